@@ -1,0 +1,280 @@
+Interface
+=========
+
+Pleat-UMQ has four interfaces on two clocks. Header ingress, the receive
+request and the match result run on ``core_clk``. The register port runs on
+``csr_clk``, which is asynchronous to ``core_clk``. Everything a user of the
+block can observe is defined here, and the testbench checks against this
+page.
+
+Ports
+-----
+
+===============  =========  =====  ========  ============================================
+Port             Direction  Width  Clock     Use
+===============  =========  =====  ========  ============================================
+``core_clk``     in         1                core clock, 800 MHz
+``core_rst_n``   in         1      async     core reset, active low
+``hdr_valid``    in         1      core_clk  header offered
+``hdr_ready``    out        1      core_clk  header accepted when valid is high
+``hdr_data``     in         128    core_clk  header
+``req_valid``    in         1      core_clk  receive request offered
+``req_ready``    out        1      core_clk  request accepted when valid is high
+``req_data``     in         84     core_clk  receive request
+``res_valid``    out        1      core_clk  match result offered
+``res_ready``    in         1      core_clk  result taken when valid is high
+``res_data``     out        137    core_clk  match result
+``csr_clk``      in         1                register port clock, 100 MHz
+``csr_rst_n``    in         1      async     register port reset, active low
+``csr_req``      in         1      csr_clk   register access offered
+``csr_ack``      out        1      csr_clk   register access completed
+``csr_write``    in         1      csr_clk   1 for a write, 0 for a read
+``csr_addr``     in         8      csr_clk   word address
+``csr_wdata``    in         32     csr_clk   write data
+``csr_rdata``    out        32     csr_clk   read data, valid while ``csr_ack`` is high
+``scan_en``      in         1                scan shift enable, 0 in functional mode
+``scan_in``      in         8                scan chain inputs
+``scan_out``     out        8                scan chain outputs
+===============  =========  =====  ========  ============================================
+
+Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``csr_clk``. The
+scan ports are declared in the RTL and joined to the chains in the layout, so
+``scan_out`` is 0 in RTL simulation.
+
+Valid/ready transfers
+---------------------
+
+A transfer happens on a rising ``core_clk`` edge where valid and ready are
+both high. Valid never waits for ready, and the data must hold its value from
+the cycle in which valid rises until the transfer. No ready output depends on
+its valid input in the same cycle. The block obeys the same rules as the
+source of ``res_valid`` and ``res_data``.
+
+Header
+------
+
+=============  =========  ==================================
+Field          Bits       Meaning
+=============  =========  ==================================
+context        127:112    communicator context
+source         111:88     sending rank
+tag            87:56      message tag
+length         55:24      payload length in bytes
+handle         23:8       buffer handle
+flags          7:0        message flags
+=============  =========  ==================================
+
+The block compares only context, source and tag. The other fields are stored
+and returned unchanged.
+
+Receive request
+---------------
+
+=============  =========  ==================================
+Field          Bits       Meaning
+=============  =========  ==================================
+id             83:76      request ID, returned in the result
+context        75:60      context to match
+source         59:36      source to match
+tag            35:4       tag to match
+any_source     3          source wildcard
+any_tag        2          tag wildcard
+op             1:0        operation
+=============  =========  ==================================
+
+====  ===========  ==========================================================
+op    Name         Action
+====  ===========  ==========================================================
+0     receive      returns the oldest live matching header and claims it
+1     probe        returns the oldest live matching header and leaves it live
+2, 3  reserved     answered as a miss, without a search
+====  ===========  ==========================================================
+
+The block never interprets ``id``. The host keeps the IDs of requests in
+flight distinct if it needs to tell their results apart.
+
+Match result
+------------
+
+=============  =========  ==================================
+Field          Bits       Meaning
+=============  =========  ==================================
+id             136:129    ID of the request
+found          128        1 if a header matched
+header         127:0      the matching header, 0 on a miss
+=============  =========  ==================================
+
+Matching and order
+------------------
+
+A header matches a request when the contexts are equal, the sources are equal
+or ``any_source`` is set, and the tags are equal or ``any_tag`` is set.
+
+Each accepted header gets the next sequence number, counted from 0 at the
+header port after a core reset. Its age is its sequence number. A request
+sees exactly the headers accepted in earlier cycles than its own acceptance.
+A header accepted in the same cycle as the request is not seen by it.
+
+The results are those of carrying out the accepted requests one at a time, in
+the order of acceptance:
+
+* A receive returns the oldest live header that it sees and that matches it.
+  That header is then claimed and no later request sees it.
+* A probe returns the same header as a receive would and leaves it live.
+* A request with no such header returns a miss.
+
+Results leave in completion order, which can differ from request order. Every
+accepted request gets exactly one result unless a core reset discards it.
+
+Cases that meet on one header
+-----------------------------
+
+======================================================  ===============================================================
+Case                                                    Outcome
+======================================================  ===============================================================
+header and matching receive accepted in the same cycle  the receive does not see the header
+header accepted one cycle before a matching receive     the receive sees it and can claim it
+two receives that match the same oldest header          the older receive claims it; the younger one gets the next live match or a miss
+a probe older than a receive, both matching one header  the probe returns it, then the receive claims it
+a receive older than a probe, both matching one header  the receive claims it; the probe returns the next live match or a miss
+a matching receive while the header waits in the FIFO   the receive claims it there; it is logged already claimed
+a header appended to a chain while the compactor        the header is seen by every later request on that chain
+removes the chain's oldest entry
+======================================================  ===============================================================
+
+Capacity and flow control
+-------------------------
+
+The header log holds 1,024 entries, live or claimed but not yet reclaimed,
+and the header FIFO holds 8 more. Claimed entries are reclaimed from the
+oldest end in the background. A live header at the oldest end stops
+reclamation, so the log can fill behind it. The FIFO then fills and
+``hdr_ready`` stays low until that header is claimed. Requests are still
+accepted and searched in that state, and a request can claim a header that
+waits in the FIFO.
+
+``req_ready`` is low while every walker is busy or held, and while an append,
+compactor or scrub access has waited 16 cycles for a bank or bucket memory.
+That second rule keeps a stream of searches from starving appends and
+reclamation. Searches already accepted go on normally.
+
+``res_ready`` may be held low for any time. Finished searches then wait, and
+``req_ready`` falls once every walker waits.
+
+Performance
+-----------
+
+Latency is counted in ``core_clk`` edges from the edge that accepts a request
+to the edge that transfers its result, with ``res_ready`` high.
+
+==========================================================  ===========
+Figure                                                      Limit
+==========================================================  ===========
+latency, match on the first entry of its chain              8 edges
+added latency for each further chain entry walked           2 edges
+append interval, headers offered back to back, sustained    4 cycles
+hops per pointer bank per cycle, at least 2 walkers waiting 1
+==========================================================  ===========
+
+These hold with appends running at full rate. A search with a source walks
+the source chain, a search with only a tag walks the tag chain, and a search
+with both wildcards walks the log from its oldest entry, so for it the first
+entry is the log's oldest entry.
+
+Chain placement
+---------------
+
+Chain placement changes only timing, never a result, but tests need it to
+build collisions and bank loads. Slot ``s`` of a header is its sequence
+number modulo 1,024, and it lives in bank ``s mod 4``. The source chain index
+is the XOR of the 7-bit groups of ``x = {context, source}`` (40 bits)::
+
+   x[6:0] ^ x[13:7] ^ x[20:14] ^ x[27:21] ^ x[34:28] ^ {2'b0, x[39:35]}
+
+The tag chain index is the XOR of the 7-bit groups of ``y = {context, tag}``
+(48 bits)::
+
+   y[6:0] ^ y[13:7] ^ y[20:14] ^ y[27:21] ^ y[34:28] ^ y[41:35] ^ {1'b0, y[47:42]}
+
+Resets
+------
+
+Each reset passes a two-flop synchronizer in its own domain. It asserts at
+once and releases on the second edge of its clock.
+
+``core_rst_n`` alone:
+
+* ``hdr_ready``, ``req_ready`` and ``res_valid`` fall at once, so no transfer
+  happens on any edge while ``core_rst_n`` is low.
+* The log, the FIFO and every search in flight are discarded. No result is
+  given for a discarded search.
+* The counters and SCRATCH clear, and the sequence number restarts at 0.
+* After release the bucket memories are swept (256 cycles), then
+  ``hdr_ready`` and ``req_ready`` rise. STATUS bit 20 reads 1 from then on.
+  A transfer offered before that waits and is accepted when ready rises.
+* A register access whose ``csr_ack`` has not been given is carried out after
+  the core reset ends, so a write takes effect and a read returns the value
+  after the reset.
+
+``csr_rst_n`` alone:
+
+* ``csr_ack`` falls at once.
+* A register access in flight is abandoned. Its write may or may not take
+  effect, and it gets no acknowledge.
+* Core traffic is not disturbed.
+* An access offered in the first cycle after the release completes normally.
+
+Register port
+-------------
+
+An access is offered by holding ``csr_req`` high with ``csr_write``,
+``csr_addr`` and ``csr_wdata`` stable. It completes on the ``csr_clk`` edge
+where ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for one
+cycle per access, and ``csr_rdata`` is valid in that cycle. ``csr_req`` may
+stay high for the next access. An access takes about eight ``csr_clk`` cycles
+because it crosses to ``core_clk`` and back.
+
+=======  ==========  ======  ==============================================================
+Address  Name        Access  Content
+=======  ==========  ======  ==============================================================
+0x00     ID          RO      0x504C_0001
+0x01     STATUS      RO      [10:0] log occupancy, [14:11] FIFO level, [19:15] busy walkers,
+                             [20] ready
+0x02     HEADERS     RO      headers accepted
+0x03     REQUESTS    RO      requests accepted
+0x04     MATCHES     RO      results transferred with found set
+0x05     MISSES      RO      results transferred with found clear
+0x06     RECLAIMED   RO      log slots reclaimed
+0x07     CONTROL     WO      bit 0: write 1 to clear the five counters, reads 0
+0x08     SCRATCH     RW      32 bits, cleared by core reset
+=======  ==========  ======  ==============================================================
+
+Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. The
+registers live in the core domain and are sampled in one ``core_clk`` cycle
+between the request and the acknowledge. Log occupancy counts the slots from
+the oldest end to the tail. It reads 0 when the log holds no live header and
+the compactor has finished. An event in the same cycle as a counter clear is
+lost.
+
+Boundary conditions
+-------------------
+
+Timing assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each
+output. The port budgets are counted from the mean arrival of the clock at
+the registers.
+
+==========================================  ==============  ===================
+Ports                                       Direction       Budget (base, ECO)
+==========================================  ==============  ===================
+``hdr_valid``, ``hdr_data``                 input delay     560 ps, 560 ps
+``hdr_ready``                               output delay    560 ps, 560 ps
+``req_valid``, ``req_data``                 input delay     500 ps, 680 ps
+``req_ready``                               output delay    500 ps, 680 ps
+``res_valid``, ``res_data``                 output delay    500 ps, 625 ps
+``res_ready``                               input delay     500 ps, 625 ps
+register port inputs                        input delay     5 ns
+``csr_ack``, ``csr_rdata``                  output delay    5 ns
+==========================================  ==============  ===================
+
+The ready signals are not budgeted by the specification. Each takes the
+budget of its own interface, because it runs between the same two blocks.
