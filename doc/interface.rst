@@ -167,14 +167,14 @@ Performance
 Latency is counted in ``core_clk`` edges from the edge that accepts a request
 to the edge that transfers its result, with ``res_ready`` high.
 
-==========================================================  ===========
-Figure                                                      Limit
-==========================================================  ===========
-latency, match on the first entry of its chain              8 edges
-added latency for each further chain entry walked           2 edges
-append interval, headers offered back to back, sustained    4 cycles
-hops per pointer bank per cycle, at least 2 walkers waiting 1
-==========================================================  ===========
+============================================================  ===========
+Figure                                                        Limit
+============================================================  ===========
+latency, match on the first entry of its chain                8 edges
+added latency for each further chain entry walked             2 edges
+append interval, headers offered back to back, sustained      4 cycles
+hops per pointer bank per cycle, at least 2 walkers waiting   1
+============================================================  ===========
 
 These hold with appends running at full rate. A search with a source walks
 the source chain, a search with only a tag walks the tag chain, and a search
