@@ -1,0 +1,231 @@
+Pleat-UMQ block specification
+=============================
+
+Pleat-UMQ is the unexpected-message queue of one of the four matching slices
+of an HPC NIC. A message header that arrives before any receive has been
+posted for it is kept here, in arrival order, until the host posts a receive
+that matches it. Posted receives search the queue, claim the oldest live
+match and return it. The block is one flat level, ``pleat_umq``, built in
+ASAP7 at 800 MHz with ten SRAM macros placed beside the logic.
+
+The port-level behaviour is given in the Interface chapter, and the register port
+in the Register port chapter. The pipeline as built is described in
+the Microarchitecture chapter. This page gives the structure, the memories, the
+budgets and the physical plan. The requirements are the Pleat-UMQ block
+implementation specification, which this page follows.
+
+Function
+--------
+
+Accepted headers are appended to a circular log of 1,024 entries. Each header
+is also linked into two hash chains, one keyed by context and source and one
+by context and tag, each kept oldest first. A receive with a source walks its
+source chain, a receive with only a tag walks its tag chain, and a receive
+with both wildcards walks the log from its oldest entry. The first live match
+is tombstoned and returned. A background compactor splices tombstones out of
+the chains and advances the oldest end of the log. It runs only in bank slots
+that appends and searches leave idle, and never frees a slot that a search in
+flight still stands on.
+
+Units
+-----
+
+=================  ======================  ===========================================================
+Unit               Module                  Function
+=================  ======================  ===========================================================
+ingress            ``umq_ingress``         8-entry header FIFO, sequence numbers, chain hashes,
+                                           match against headers not yet linked
+append             ``umq_append``          slot allocation at the tail, log and pointer writes,
+                                           chain linking
+bank controller    ``umq_bank`` (4)        arbitration of one log bank and its pointer bank,
+                                           read-modify-write sequencing, held tombstones
+bucket controller  ``umq_bucket``          both bucket memories, chain-index locks, initial sweep,
+                                           scrub
+dispatch           ``umq_dispatch``        request register, hash, head read, walker allocation
+walker             ``umq_walker``          key, snapshot, current slot, hop register, compare
+                   (``WALKERS``)
+crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
+ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
+compactor          ``umq_compact``         tombstone splicing, oldest-end advance
+result             ``umq_result``          arbitration of finished walkers, output register
+register port      ``umq_csr``             ``csr_clk`` handshake, crossing, registers, counters
+wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizers
+                   ``umq_sram_pointer``,
+                   ``umq_clock_gate``,
+                   ``umq_sync``,
+                   ``umq_sync_reset``
+=================  ======================  ===========================================================
+
+``WALKERS`` is 16 in the plan and may be set from 8 to 24 once synthesis has
+given the area. Search concurrency scales with it, and the ordering check
+grows with its square.
+
+Memories
+--------
+
+===============================  ====================  =====  ===================================================
+Memory                           Macro                 Count  Word
+===============================  ====================  =====  ===================================================
+header log                       ``fakeram_256x128``   4      one header
+chain pointers and slot state    ``fakeram7_256x32``   4      source next, tag next (10 bits and a null flag
+                                                              each), tombstone, unlinked from source, unlinked
+                                                              from tag
+source buckets                   ``fakeram7_256x32``   1      rows 0 to 127 hold chain heads, rows 128 to 255
+                                                              their tails
+tag buckets                      ``fakeram7_256x32``   1      the same for tag chains
+===============================  ====================  =====  ===================================================
+
+Slot ``i`` lives in log bank and pointer bank ``i[1:0]`` at row ``i[9:2]``, so
+consecutive appends rotate over the four banks, and a log bank and its
+pointer bank are always addressed together. A sequence number is 20 bits and
+the slot is its low 10 bits. Head and tail words hold a valid bit and the
+entry's sequence number. A chain is empty when its tail's sequence number is
+outside the live window, which runs from the oldest end to the last linked
+entry, so emptying a chain costs no bucket write. A scrub rewrites every
+bucket word whose sequence number has left the window as invalid, and visits
+each word within 2^18 appends, so a dormant word cannot alias into the window
+after the 20-bit sequence number wraps.
+
+Each macro has one port and no write mask. Only its own controller writes it,
+and a controller runs one read-modify-write on an address at a time. SRAM
+content at power-up is random, so after a core reset both bucket memories are
+swept to invalid (256 cycles) before the ports become ready. Log and pointer
+words need no sweep because no search reaches a slot outside the live window.
+Each macro sits behind a wrapper that holds chip enable low in scan shift,
+and logic uses the read data only in the cycle after an enabled read.
+
+Budgets
+-------
+
+Append rate
+~~~~~~~~~~~
+
+The specification asks for one append every four cycles. For each entry a
+bucket memory serves the append's tail read and tail write, a head write when
+the chain was empty, the compactor's head write when the chain does not
+empty, and on average about half a search start (one per request, shared by
+the two memories). That is at most four accesses per chain type in four
+cycles, in the sparse case (one-entry chains) and the dense case alike, and
+the scrub adds under 1%. The head and tail are kept in separate words so that
+every bucket update is a blind write with no read-modify-write.
+
+For each entry the pointer banks serve five append accesses (three when both
+tails are the same slot), the claim's read-modify-write and the compactor's
+read. That is about eight of the sixteen bank cycles in four cycles, so with
+appends at full rate about half of the pointer-bank cycles remain for hops.
+Append accesses queue at the bank controllers and may run into the next
+append's four cycles, and a tail still being written is forwarded to the next
+append.
+
+Latency
+~~~~~~~
+
+A search accepted at edge 0 hashes its key and reads its head word in
+cycle 1, loads the head into a free walker in cycle 2, issues its first hop
+in cycle 3, has the log and pointer words in cycle 4, compares and passes the
+ordering check in cycle 5, and loads the result register in cycle 6. The
+result is transferred at edge 7, one cycle inside the limit of 8. Each further
+hop takes one cycle from the walker's pointer register through the bank
+arbiter to the SRAM, and one cycle from the SRAM through the crossbar back to
+the walker, which meets the limit of two. The compare of one hop overlaps the
+issue of the next.
+
+Walker hops rank above append accesses on a bank pair, and an append access
+that has waited two cycles at the front of its bank's queue ranks above hops.
+A lone walker uses a bank pair at most every other cycle, so it delays such
+an access by one cycle at most and never meets the ageing rule, and both
+latency limits hold with appends at full rate.
+
+Clock cycle
+~~~~~~~~~~~
+
+======================================================  ==========
+Item                                                    ps
+======================================================  ==========
+period                                                  1,250
+setup uncertainty                                       35
+SRAM clock to data, typical view plus 10% derate        240
+SRAM setup, typical view plus 10% derate                55
+hold buffers on an SRAM input at SS                     about 150
+======================================================  ==========
+
+The binding loops are the walker's pointer register through the bank arbiter
+to the SRAM address, and the SRAM output through the crossbar to the
+walker's register. The first leaves 1,250 - 35 - 55 - 150 = 1,010 ps for the
+arbiter and the wire from the west end of the walker row to the farthest
+bank, about 1,050 ps in the plan's estimate with 80 ps of skew, so it binds.
+The second leaves 1,250 - 35 - 240 = 975 ps for the 4-to-1 selection and the
+wire to the walker. Figures on SRAM paths rest on the macros' typical-only
+views and are estimates.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.8 to 1, long side east-west, sized for
+48% starting utilization (cell and macro area over core area at the
+floorplan). It is fixed at RTL freeze. The Floorplan chapter derives its size from
+the synthesized netlist.
+
+The ten macros stand in one row flush with the north edge, because the 84 um
+log banks fit the core's height only once. From west to east the row holds
+log bank 0, pointer banks 0 and 1 stacked, log bank 1, log bank 2, pointer
+banks 2 and 3 stacked, log bank 3, and at the east end the two bucket
+memories stacked. Every fakeram pin lies on the macro's west edge, so each log
+bank faces its own pointer bank across a routing channel of about 20 um, and
+the channel carries that bank pair's pins. Orientations are R0 and MY only.
+The bucket memories face east, toward dispatch. The channels carry soft
+placement blockages.
+
+Below the macro row a band of about 45 um holds the walkers under the bank
+pairs, with the crossbar between them and the channels. The west strip holds
+ingress, append and the compactor beside the header pins. The east strip
+holds the request register and dispatch beside the request pins, the
+ordering check, and the result register in the northeast corner.
+
+============================  ========================  =========================
+Interface                     Base revision             ECO revision
+============================  ========================  =========================
+header ingress                west edge                 west edge
+receive request               east edge, south half     east edge, south half
+match result                  east edge, north half     north edge, east half
+register port                 south edge, west half     south edge, west half
+scan                          south edge                south edge
+``core_clk``, ``core_rst_n``  southwest corner          southwest corner
+============================  ========================  =========================
+
+Clocks, power and test
+----------------------
+
+``core_clk`` enters at the southwest corner, where the NIC's clock spine ends,
+and the farthest sinks are the northeast macros about 370 um away. Insertion
+delay within 350 ps and skew within 80 ps, SRAM clock pins included, are
+measured at SS by the project's own script and bind the tree. It is one tree
+with the SRAM clock pins on the register tree and an upper-layer trunk. Clock
+gates (the kit's ICG cell, test enable on ``scan_en``) gate the walker
+registers, the FIFO entries and the register groups.
+
+The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9
+that carries no signal. Signals use M1 to M7. The macros' M4 supply pins join
+the straps through a macro grid. Static IR drop within 3% per rail is
+computed with 3 mW for each log bank and 1 mW for each other macro (18 mW of
+macro power in all).
+
+Each reset passes a synchronizer of two asynchronous-clear flops in its own
+domain. Its output gates ``hdr_ready``, ``req_ready``, ``res_valid`` and
+``csr_ack``, so no port completes a transfer once its reset is asserted, and
+it drives the synchronous reset of every other flop. Full scan uses the kit's
+scan flops, which have no asynchronous reset. The reset synchronizers are the
+only flops off the chains. Seven chains run on ``core_clk`` and one on
+``csr_clk``. Flops are swapped to scan flops after the floorplan and stitched
+by location after global placement, and no chain ends on a synchronizer's
+first stage. Cells are LVT and RVT, with SLVT at most 35% of cells.
+
+Revisions
+---------
+
+The base revision is frozen after sign-off. The ECO revision starts from its
+routed database, moves the match-result pins to the east half of the north
+edge, applies the 680 ps request and 625 ps result budgets, and repairs
+timing by sizing and buffering only. It changes no function, adds no clock
+buffer or gate, and changes at most 2% of the instances. Both revisions
+deliver GDS, netlist, SDC by mode, LEF, Liberty by corner and the pin order.
