@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second set of cases was raised against it later. Each finding below was
+worked through the plan with a concrete failing case, and the plan was fixed
+without easing a requirement. The last column names the testbench run
+(``+test=NAME``) or the flow run that shows the case cannot happen. Runs are
+described in the Verification chapter, and their results are in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two receives match one slot. The older is granted it, but its
+       tombstone write waits behind walker hops, so the younger reads the
+       slot live and is granted it too.
+     - serious
+     - The bank controller holds a granted slot until its tombstone is
+       written and returns any read of it as a tombstone. Tombstone writes
+       rank above hops.
+     - ``order`` (equal-key receives offset by 1 to 6 cycles on a busy bank),
+       pipeline model
+   * - R2
+     - The two old tails and the new slot share one pointer bank, so an
+       append needs five accesses on one port and cannot finish in four
+       cycles.
+     - serious
+     - Appends start every four cycles, their pointer accesses queue at the
+       bank controllers, a tail still being written is forwarded, and two
+       updates of one slot merge into one write.
+     - ``append`` (same-bank tails, equal source and tag tails),
+       ``workload`` append interval
+   * - R3
+     - The compactor empties a one-entry chain while an append links a new
+       entry behind it, and the new entry is lost.
+     - serious
+     - Append, compactor and scrub lock the chain index. Emptiness is
+       decided from the tail while the lock is held.
+     - ``compact``, pipeline model
+   * - R4
+     - Appends at full rate rank above hops, so a lone receive's first hop
+       waits and the 8-cycle latency is missed.
+     - serious
+     - Hops rank above append accesses, an append access that has waited two
+       cycles at the front of its queue ranks first, and search starts rank
+       first on the bucket memories.
+     - ``latency`` with appends at full rate
+   * - R5
+     - A chain head read by dispatch is reclaimed and reused before it
+       reaches a walker.
+     - serious
+     - The compactor's guard covers walker slots, heads in dispatch and hops
+       queued at the bank controllers.
+     - ``compact`` (full log, all walkers busy, tombstoned oldest head),
+       message model
+   * - R6
+     - A header waiting in the FIFO is invisible to a receive accepted after
+       it, so both wait for ever.
+     - serious
+     - A search's snapshot is the header sequence number at its acceptance.
+       At its chain end it waits for headers in its snapshot to be linked,
+       or asks the ingress, which can claim a FIFO entry.
+     - ``pending`` (full log with headers in the FIFO, header and receive in
+       the same and adjacent cycles)
+   * - R7
+     - Ports accept transfers in the two edges before a reset reaches the
+       ready registers.
+     - serious
+     - The reset synchronizer's output, which asserts at once, gates every
+       ready, valid and acknowledge output.
+     - ``reset_core``, ``reset_csr``
+   * - R8
+     - Head and tail in one bucket word need read-modify-writes, and the
+       bucket memories cannot sustain one append every four cycles.
+     - serious
+     - Head and tail in separate words, emptiness from the live window,
+       blind writes only, a scrub against sequence-number aliasing, and
+       compactor head writes ahead of search starts when the log is three
+       quarters full.
+     - ``workload`` append interval over more than twice the log,
+       ``full`` (dormant chain across a sequence wrap)
+   * - R9
+     - The kit's SRAM models OR writes into the word and return X when
+       disabled, which breaks the sweep and the first cycle after shift.
+     - minor
+     - The project's own macro models replace the word on a write. Logic
+       uses read data only after an enabled read.
+     - every testbench run and the four-state simulation
+   * - R10
+     - The plan's SRAM timing left out the 10% derate on typical-only views
+       and the hold buffers on SRAM inputs.
+     - minor
+     - Figures corrected in the Budgets section of the specification.
+     - placed timing at SS of both walker loops, first placement run record
+   * - R11
+     - The ordering check was estimated at a third of its size.
+     - minor
+     - Estimate corrected. ``WALKERS`` is set from the first synthesis.
+     - cell count by module in the first synthesis run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The compactor decides, without a lock, that a one-entry chain empties.
+       An append links a new header behind that entry before the oldest end
+       advances, and the chain's head then points outside the window, so the
+       new header is never found.
+     - serious
+     - The compactor locks both chains of the oldest entry before reading its
+       pointer word and holds the locks until the oldest end has advanced.
+       If a search holds the slot it releases them and retries.
+     - ``compact``, pipeline model
+   * - S2
+     - With a full log, a pending header shares its slot with a live logged
+       entry. A younger search claims the pending header ahead of an older
+       one, or the claim's tombstone lands on the logged entry.
+     - serious
+     - Pending claims pass the ordering check by full sequence number and
+       are applied to the FIFO or append-stage entry. Bank controllers act
+       only on entries already in the log.
+     - ``pending``, message model
+   * - S3
+     - A stream of probes takes every bank and bucket cycle, so the
+       compactor and appends never run and the block livelocks.
+     - serious
+     - Once an append, compactor or scrub access has waited 16 cycles,
+       ``req_ready`` stays low until it is served.
+     - ``full`` (probe stream at a full log), ``workload``
+   * - S4
+     - A search follows a new link to a slot whose own words are not yet
+       written and reads the previous occupant.
+     - serious
+     - An append writes the new slot's log and pointer words before any
+       link, head or tail write.
+     - ``append``, pipeline model
+   * - S5
+     - The append ageing rule lets a second queued append access jump ahead
+       of a lone walker, so one hop takes three cycles.
+     - serious
+     - An append access ages only while it is at the front of its bank's
+       queue.
+     - ``latency`` (lone walker on one bank with same-bank append tails)
