@@ -1,0 +1,30 @@
+# synthesis, place and route, equivalence
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+
+# synthesis at the slow corner, LVT and RVT, macros' views last
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(foreach vt,LVT RVT,\
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SYNTH_SDC=$(2) $(SYNTH_EXE) tools/synth.tcl $(TOP) $(1) $(3) > $(1)/synth.log 2>&1
+
+# $(call reference,OUT_FILE,SOURCES): the RTL as the equivalence reference, scan outputs off
+reference = $(SYNTH_EXE) ref --top $(TOP) --lib $(KIT_LIB)/fakeram_256x128.lib --lib $(KIT_LIB)/fakeram7_256x32.lib \
+    --remove-port scan_out -o $(1) $(2)
+
+# $(call equivalence,JOB_DIR): runs inside the job's own folder
+equivalence = cd $(1) && $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1
+
+# the flow's steps run in the place and route tool
+FLOW_TOOL_ARGS := OPENROAD_EXE=$(PNR_EXE)
+pnr_script = $(PNR_EXE) -exit -threads $(THREADS) $(1)
