@@ -1,4 +1,5 @@
 module umq_csr #(
+  // the top hands every unit the walker count, and five status bits cover any allowed value
   // verilator lint_off UNUSEDPARAM
   parameter WALKERS = 16
   // verilator lint_on UNUSEDPARAM
@@ -95,6 +96,8 @@ module umq_csr #(
     hold_data <= csr_wdata;
   end
 
+  // a port reset outlasts the core's acknowledge, so clearing this synchronizer
+  // never hides a stale acknowledge from the next access
   umq_sync u_acknowledge_sync (
     .clk      (csr_clk),
     .reset    (csr_reset),
