@@ -212,9 +212,13 @@ once and releases on the second edge of its clock.
 * After release the bucket memories are swept (256 cycles), then
   ``hdr_ready`` and ``req_ready`` rise. STATUS bit 20 reads 1 from then on.
   A transfer offered before that waits and is accepted when ready rises.
-* A register access whose ``csr_ack`` has not been given is carried out after
-  the core reset ends, so a write takes effect and a read returns the value
-  after the reset.
+* A register access that the core had not yet carried out when
+  ``core_rst_n`` was asserted is carried out after the core reset ends, so a
+  write takes effect and a read returns the value after the reset.
+* An access that the core had already carried out can still be acknowledged
+  with the value read before the reset, up to the third ``csr_clk`` edge
+  after ``core_rst_n`` falls. A write acknowledged in that window may be
+  applied a second time after the reset.
 
 ``csr_rst_n`` alone:
 
@@ -231,8 +235,8 @@ An access is offered by holding ``csr_req`` high with ``csr_write``,
 ``csr_addr`` and ``csr_wdata`` stable. It completes on the ``csr_clk`` edge
 where ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for one
 cycle per access, and ``csr_rdata`` is valid in that cycle. ``csr_req`` may
-stay high for the next access. An access takes about eight ``csr_clk`` cycles
-because it crosses to ``core_clk`` and back.
+stay high for the next access. Back-to-back accesses take six ``csr_clk``
+cycles each, because each one crosses to ``core_clk`` and back.
 
 =======  ==========  ======  ==============================================================
 Address  Name        Access  Content
