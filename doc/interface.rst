@@ -231,34 +231,8 @@ once and releases on the second edge of its clock.
 Register port
 -------------
 
-An access is offered by holding ``csr_req`` high with ``csr_write``,
-``csr_addr`` and ``csr_wdata`` stable. It completes on the ``csr_clk`` edge
-where ``csr_req`` and ``csr_ack`` are both high. ``csr_ack`` is high for one
-cycle per access, and ``csr_rdata`` is valid in that cycle. ``csr_req`` may
-stay high for the next access. Back-to-back accesses take six ``csr_clk``
-cycles each, because each one crosses to ``core_clk`` and back.
-
-=======  ==========  ======  ==============================================================
-Address  Name        Access  Content
-=======  ==========  ======  ==============================================================
-0x00     ID          RO      0x504C_0001
-0x01     STATUS      RO      [10:0] log occupancy, [14:11] FIFO level, [19:15] busy walkers,
-                             [20] ready
-0x02     HEADERS     RO      headers accepted
-0x03     REQUESTS    RO      requests accepted
-0x04     MATCHES     RO      results transferred with found set
-0x05     MISSES      RO      results transferred with found clear
-0x06     RECLAIMED   RO      log slots reclaimed
-0x07     CONTROL     WO      bit 0: write 1 to clear the five counters, reads 0
-0x08     SCRATCH     RW      32 bits, cleared by core reset
-=======  ==========  ======  ==============================================================
-
-Other addresses read 0 and ignore writes. Counters are 32 bits and wrap. The
-registers live in the core domain and are sampled in one ``core_clk`` cycle
-between the request and the acknowledge. Log occupancy counts the slots from
-the oldest end to the tail. It reads 0 when the log holds no live header and
-the compactor has finished. An event in the same cycle as a counter clear is
-lost.
+The register port's protocol, its register map and the behaviour of each
+reset at that port are given in the Register port chapter.
 
 Boundary conditions
 -------------------
