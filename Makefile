@@ -1,0 +1,77 @@
+TOP := pleat_umq
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+comma := ,
+space := $(eval) $(eval)
+
+include tools/tools.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+BUILD ?= build/flow
+BUILD_DIR := $(abspath $(BUILD))
+SYNTH_DIR := $(BUILD_DIR)/synth
+RESULTS := $(BUILD_DIR)/results/asap7/$(TOP)/base
+REPORTS := $(BUILD_DIR)/reports/asap7/$(TOP)/base
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) WORK_HOME=$(BUILD_DIR) \
+    SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
+# the netlist is made here, so the flow must not remake its copies
+FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place export flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
+
+synth:
+	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),constraints/$(TOP)_func.sdc,$(RTL_FILES))
+	$(PYTHON) scripts/cell_count.py $(NETLIST) > $(SYNTH_DIR)/cells_by_module.txt
+	$(FLOW) synth
+
+floorplan:
+	$(FLOW) $(FLOW_KEEP) floorplan
+
+place: floorplan
+	$(FLOW) $(FLOW_KEEP) place
+
+export:
+	cd $(RESULTS) && RESULTS_DIR=$(RESULTS) EXPORT_STAGE=3_place $(call pnr_script,$(CURDIR)/flow/export.tcl) > $(BUILD_DIR)/export.log 2>&1
+
+flow-check:
+	for mode in func shift; do \
+	    RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) CHECK_SDC=constraints/$(TOP)_$$mode.sdc \
+	        $(call pnr_script,$(CURDIR)/flow/check_flow.tcl) > $(BUILD_DIR)/flow_check_$$mode.log 2>&1 || exit 1; \
+	    grep '^FAIL\|^flow check' $(BUILD_DIR)/flow_check_$$mode.log; \
+	    ! grep -q '^FAIL' $(BUILD_DIR)/flow_check_$$mode.log || exit 1; \
+	done
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
+	    --placed $(RESULTS)/3_place.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# the check must reject a floorplan whose log bank 2 is turned
+check-floorplan-bad:
+	sed -f tests/cases/turned_macro.sed $(RESULTS)/3_place.def > $(BUILD_DIR)/turned_macro.def
+	! $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
+	    --placed $(BUILD_DIR)/turned_macro.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(BUILD_DIR)/turned_macro.log
+	grep '^FAIL macro orientation: turned: u_bank2.u_log_ram.u_macro R180' $(BUILD_DIR)/turned_macro.log
+
+ci-flow: synth place export flow-check check-floorplan check-floorplan-bad
+
+eqcheck:
+	rm -rf $(BUILD_DIR)/eqcheck
+	mkdir -p $(BUILD_DIR)/eqcheck/reference $(BUILD_DIR)/eqcheck/netlist
+	$(call reference,$(BUILD_DIR)/eqcheck/reference/$(TOP).v,$(RTL_FILES))
+	$(PYTHON) scripts/strip_port.py scan_out < $(RESULTS)/3_place.v > $(BUILD_DIR)/eqcheck/netlist/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/eqcheck.yaml.in > $(BUILD_DIR)/eqcheck/job.yaml
+	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck)
+
+early:
+	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/signoff/$(TOP).early
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,49 @@
+export DESIGN_NAME = pleat_umq
+export DESIGN_NICKNAME = pleat_umq
+export PLATFORM = asap7
+
+# synthesis
+# The netlist comes from the project's own synthesis step.
+export SDC_FILE = $(PROJECT_DIR)/constraints/pleat_umq_flow.sdc
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+# The platform sets this list after the design does, so override holds it.
+# Scan flops and clock gates stay free for sizing, DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
+export FLOORPLAN_UTILIZATION = 0.48
+export FLOORPLAN_ASPECT = 1.8
+export FLOORPLAN_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_CHANNEL = 20
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export SCAN_CHAINS = core_clk 7 csr_clk 1
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
