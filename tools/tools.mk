@@ -19,8 +19,8 @@ synthesize = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE=
     SYNTH_SDC=$(2) $(SYNTH_EXE) tools/synth.tcl $(TOP) $(1) $(3) > $(1)/synth.log 2>&1
 
 # $(call reference,OUT_FILE,SOURCES): the RTL as the equivalence reference, scan outputs off
-reference = $(SYNTH_EXE) ref --top $(TOP) --lib $(KIT_LIB)/fakeram_256x128.lib --lib $(KIT_LIB)/fakeram7_256x32.lib \
-    --remove-port scan_out -o $(1) $(2)
+reference = $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(2) \
+    > $(dir $(1))reference.log 2>&1
 
 # $(call equivalence,JOB_DIR): runs inside the job's own folder
 equivalence = cd $(1) && $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1
