@@ -1,0 +1,170 @@
+Floorplan
+=========
+
+The block is a rectangle with its long side east-west. The ten SRAM macros
+stand in one row along the north edge, the walkers and the crossbar fill the
+band below them, and the ingress and the request and result logic sit in
+strips at the west and east ends, beside their pins. The floorplan is built by
+the flow's own scripts (``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pins.tcl`` and ``flow/pdn.tcl``), which find the macros and ports by
+their names, and ``make check-floorplan`` holds every placed database to the
+rules below.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at the start of the floorplan
+step, before any tap, buffer or scan flop is added:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.48},
+   \qquad
+   H = \left\lceil \sqrt{A_\mathrm{core} / 1.8} \right\rceil_{2.16\,\mu m},
+   \qquad
+   W = \left\lceil A_\mathrm{core} / H \right\rceil_{0.054\,\mu m}
+
+The height is rounded up to a whole number of eight-row steps (2.16 um). That
+step is also a whole number of M4 tracks (0.048 um), so macros that are flush
+with the north edge have their M4 pins on track. The width is rounded up to
+the placement site (0.054 um). A margin of 2.16 um on every side separates
+the core from the die edge, where the pins are. The figures of each run are
+written to ``reports/.../outline.txt``.
+
+==========================  ==================  =====================
+Quantity                    Plan (50,000 cells)  Formula
+==========================  ==================  =====================
+macro area                  7,724.6 um2         4 x 16.72 x 84 + 6 x 8.36 x 42
+cell area                   about 7,600 um2     from the netlist
+core area                   about 31,900 um2    (cells + macros) / 0.48
+core height                 133.92 um           62 steps of 2.16 um
+core width                  238.3 um            area / height
+die                         242.6 x 138.2 um    core + 2 x 2.16 um
+==========================  ==================  =====================
+
+The outline is fixed at RTL freeze from the frozen netlist. Until then it
+follows each synthesis.
+
+Macro row
+---------
+
+The log banks are 84 um tall, so with a core of about 133 um the ten macros
+fit in one row only. The row is flush with the north edge, and every macro is
+placed R0 or MY. All fakeram pins are on the west edge of the macro in M4, so
+the orientation decides which way a macro faces.
+
+===============  ======================  ===========  ===========================
+Position         Macro                   Orientation  Faces
+===============  ======================  ===========  ===========================
+1                log bank 0              MY           east, to pointer bank 0
+2, upper         pointer bank 0          R0           west, to log bank 0
+2, lower         pointer bank 1          MY           east, to log bank 1
+3                log bank 1              R0           west, to pointer bank 1
+4                log bank 2              MY           east, to pointer bank 2
+5, upper         pointer bank 2          R0           west, to log bank 2
+5, lower         pointer bank 3          MY           east, to log bank 3
+6                log bank 3              R0           west, to pointer bank 3
+7, upper         source buckets          MY           east, to dispatch
+7, lower         tag buckets             MY           east, to dispatch
+===============  ======================  ===========  ===========================
+
+Each log bank faces its own pointer bank across a routing channel, so one
+channel carries the pins of one bank pair and its bank controller sits at the
+channel's south mouth. Where two macros turn their backs to each other (log
+banks 1 and 2, log bank 3 and the buckets) they stand 4.05 um apart, which is
+the two row halos of 2 um rounded up to the site, so no row sliver is left
+between them.
+
+Channels
+--------
+
+A channel holds the pins of a log bank (128 read data, 128 write data, 8
+address, write enable, chip enable and clock: 267) and of the pointer bank
+that faces it (75), so 342 nets leave each channel to the south. The
+north-south layers give 64 tracks per um (M3 at 0.036 um, M5 at 0.048 um and
+M7 at 0.064 um pitch). The global router keeps 75% of them, and the M5 and M7
+supply straps take about 15% of what is left, so one um of channel carries
+about 40 nets and the nets alone need about 8.5 um.
+
+Every SRAM input needs about 50 ps of hold at every corner, which costs about
+five hold buffers an input. The 180 inputs of a channel's two macros then
+need about 71 um2 of buffers, or about 1.7 um of channel width at half
+density. Routing and buffers together need about 10 um. The channel is 20 um
+(20.03 um on the site grid), which leaves the rest for the crossbar's fan-out
+into the walker band and for detours around the bank controller.
+
+The channels carry soft placement blockages over their full height. Global
+placement leaves them empty, and repair can still put its hold and slew
+buffers there, next to the pins.
+
+Strips and band
+---------------
+
+With the row at its width of 4 x 16.72 + 3 x 8.36 + 4 x 20.03 + 2 x 4.05 =
+180.2 um, the rest of the core width is split one third to the west strip and
+two thirds to the east strip. The west strip holds ingress, append and the
+compactor beside the header pins. The east strip holds the request register
+and dispatch near the request pins, the ordering check, which is the largest
+unit, and the result register in the northeast corner, so the result pins can
+later move round the corner to the north edge without a long path. The band
+below the macros (about 45 um at the planned size) holds the walkers under the
+bank pairs with the crossbar between them and the channels. Placement inside
+the strips and the band is left to the placer.
+
+Standard-cell rows stop 2 um from every macro edge. Tap cells are inserted at
+the platform's distance of 25 um, which keeps every cell within the kit's
+30 um of a tap.
+
+Pins
+----
+
+=================  ==========================================  ==========================
+Interface          Ports                                       Edge
+=================  ==========================================  ==========================
+header ingress     ``hdr_valid``, ``hdr_ready``, ``hdr_data``  west
+receive request    ``req_valid``, ``req_ready``, ``req_data``  east, south half
+match result       ``res_valid``, ``res_ready``, ``res_data``  east, north half
+register port      ``csr_*``, with ``csr_clk`` and             south, west half
+                   ``csr_rst_n``
+scan               ``scan_en``, ``scan_in``, ``scan_out``      south, east half, in chain
+                                                               order
+clock and reset    ``core_clk``, ``core_rst_n``                south, within 6 um of the
+                                                               southwest corner
+=================  ==========================================  ==========================
+
+Pins are on M4 on the west and east edges and on M5 on the south edge.
+
+Power grid
+----------
+
+========  ==================  ========  ========  ======================================
+Layer     Use                 Width     Pitch     Note
+========  ==================  ========  ========  ======================================
+M1, M2    rails               0.018     0.54      follow the rows
+M5        straps              0.12      5.4       north-south
+M6        straps              0.288     5.4       east-west
+M7        joining straps      0.544     21.6      under the M9 straps only
+M8        mesh                1.6       21.6      east-west, no signal
+M9        mesh and pins       1.6       21.6      north-south, no signal
+M5        SRAM grid           0.12      2.7       over each macro, on its M4 supply bars
+========  ==================  ========  ========  ======================================
+
+M6 and M8 both run east-west, so they cannot be joined where they cross.
+Short M7 straps under the M9 straps join them, and take about 7% of the M7
+tracks. The vias from M6 to M8 are set to a cut pitch of 0.078 um and those
+from M8 to M9 to 0.114 um, because vias at the default pitch break the cut
+spacing rules of V6, V7 and V8.
+
+Signals are routed on M2 to M7. M8 and M9 carry only supply.
+
+Scan
+----
+
+Every flop but the reset synchronizers is swapped to a scan flop of the same
+drive right after the floorplan, and the chains are stitched after global
+placement, by place. The seven ``core_clk`` chains each take a band of equal
+flop count from west to east, climb the west half of their band and come back
+down the east half, so they start and end near the south edge. The one
+``csr_clk`` chain runs the same way over the register port. A chain never ends
+on the first stage of a synchronizer. The scan flops of the kit have only an
+inverted output, so the shifted data inverts at every stage.
