@@ -21,7 +21,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the netlist is made here, so the flow must not remake its copies
 FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place export flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan place export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -38,6 +38,11 @@ place: floorplan
 
 export:
 	cd $(RESULTS) && RESULTS_DIR=$(RESULTS) EXPORT_STAGE=3_place $(call pnr_script,$(CURDIR)/flow/export.tcl) > $(BUILD_DIR)/export.log 2>&1
+
+timing:
+	RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) REPORT_STAGE=3_place REPORT_SDC=constraints/$(TOP)_func.sdc \
+	    $(call pnr_script,$(CURDIR)/flow/report_timing.tcl) > $(BUILD_DIR)/timing_place.log 2>&1
+	grep -A3 '^tns\|^wns' $(BUILD_DIR)/timing_place.log | head -8
 
 flow-check:
 	for mode in func shift; do \
