@@ -1,0 +1,308 @@
+module umq_bank #(
+  parameter WALKERS = 16
+) (
+  input  wire                       clk,
+  input  wire                       reset,
+  input  wire                       scan_en,
+
+  input  wire [WALKERS-1:0]         hop_request,
+  input  wire [WALKERS*8-1:0]       hop_row,
+  input  wire [WALKERS*WALKERS-1:0] older,
+  output wire [WALKERS-1:0]         hop_grant,
+
+  input  wire                       new_valid,
+  input  wire [7:0]                 new_row,
+  input  wire [127:0]               new_log,
+  input  wire [31:0]                new_pointer,
+  output wire                       new_done,
+
+  input  wire                       link_source_valid,
+  input  wire [7:0]                 link_source_row,
+  input  wire                       link_source_set_tag,
+  input  wire                       link_tag_valid,
+  input  wire [7:0]                 link_tag_row,
+  input  wire [9:0]                 link_value,
+  output wire                       link_source_done,
+  output wire                       link_tag_done,
+
+  input  wire                       claim_valid,
+  input  wire [7:0]                 claim_row,
+  output wire                       hold_full,
+
+  input  wire                       compact_valid,
+  input  wire [7:0]                 compact_row,
+  output wire                       compact_done,
+
+  input  wire                       guard_valid,
+  input  wire [7:0]                 guard_row,
+  output wire                       guard_hit,
+
+  output wire [127:0]               read_log,
+  output wire [31:0]                read_pointer,
+  output wire                       starving
+);
+
+  localparam HOLD_DEPTH = 4;
+
+  localparam ENGINE_IDLE = 2'd0;
+  localparam ENGINE_READ = 2'd1;
+  localparam ENGINE_CAPTURE = 2'd2;
+  localparam ENGINE_WRITE = 2'd3;
+
+  localparam KIND_TOMB = 2'd0;
+  localparam KIND_SOURCE = 2'd1;
+  localparam KIND_TAG = 2'd2;
+
+  // claimed rows whose tombstone is not yet in the pointer word
+  reg  [HOLD_DEPTH-1:0] hold_valid;
+  reg  [7:0]            hold_row [0:HOLD_DEPTH-1];
+
+  // read-modify-write engine
+  reg  [1:0]  engine_phase;
+  reg  [1:0]  engine_kind;
+  reg  [7:0]  engine_row;
+  reg  [1:0]  engine_hold;
+  reg         engine_set_source;
+  reg         engine_set_tag;
+  reg  [9:0]  engine_value;
+  reg  [31:0] engine_data;
+
+  reg  [4:0]  append_wait;
+  reg  [4:0]  compact_wait;
+  reg         hold_hit_q;
+
+  wire [127:0] log_read_data;
+  wire [31:0]  pointer_read_data;
+
+  // next update for the engine: tombstones first
+  reg        pick_hold_valid;
+  reg  [1:0] pick_hold;
+  integer h;
+
+  always @(*) begin
+    pick_hold_valid = 1'b0;
+    pick_hold = 2'd0;
+    for (h = HOLD_DEPTH - 1; h >= 0; h = h - 1) begin
+      if (hold_valid[h]) begin
+        pick_hold_valid = 1'b1;
+        pick_hold = h[1:0];
+      end
+    end
+  end
+
+  wire       engine_start = (engine_phase == ENGINE_IDLE) && (pick_hold_valid || link_source_valid || link_tag_valid);
+  wire [1:0] start_kind = pick_hold_valid ? KIND_TOMB : (link_source_valid ? KIND_SOURCE : KIND_TAG);
+  wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold] : (link_source_valid ? link_source_row : link_tag_row);
+
+  // the engine reads in the cycle it starts, so its port request covers both
+  wire       engine_reading = engine_start || (engine_phase == ENGINE_READ);
+  wire       engine_writing = (engine_phase == ENGINE_WRITE);
+  wire [1:0] engine_kind_now = engine_start ? start_kind : engine_kind;
+  wire [7:0] engine_row_now = engine_start ? start_row : engine_row;
+  wire       engine_wants = engine_reading || engine_writing;
+  wire       tomb_wants = engine_wants && (engine_kind_now == KIND_TOMB);
+  wire       link_wants = engine_wants && (engine_kind_now != KIND_TOMB);
+
+  // oldest walker first
+  wire [WALKERS-1:0] hop_win;
+  genvar w;
+  generate
+    for (w = 0; w < WALKERS; w = w + 1) begin : hop_age
+      wire [WALKERS-1:0] older_requests;
+      genvar v;
+      for (v = 0; v < WALKERS; v = v + 1) begin : column
+        assign older_requests[v] = hop_request[v] & older[v*WALKERS + w];
+      end
+      assign hop_win[w] = hop_request[w] & ~(|older_requests);
+    end
+  endgenerate
+
+  reg [7:0] hop_address;
+  integer r;
+
+  always @(*) begin
+    hop_address = 8'd0;
+    for (r = 0; r < WALKERS; r = r + 1) begin
+      hop_address = hop_address | ({8{hop_win[r]}} & hop_row[r*8 +: 8]);
+    end
+  end
+
+  // port arbitration
+  wire append_wants = new_valid || link_wants;
+  wire append_aged = (append_wait >= 5'd2);
+  wire hop_wants = |hop_request;
+  wire select_tomb = tomb_wants;
+  wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
+  wire select_hop = !select_tomb && !select_append && hop_wants;
+  wire select_compact = !select_tomb && !select_append && !select_hop && compact_valid;
+  wire append_new = select_append && new_valid;
+  wire append_link = select_append && !new_valid;
+  wire engine_granted = select_tomb || append_link;
+
+  assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
+  assign new_done = append_new;
+  assign compact_done = select_compact;
+  assign link_source_done = append_link && engine_writing && (engine_kind == KIND_SOURCE);
+  assign link_tag_done = append_link && engine_writing && (engine_kind == KIND_TAG);
+
+  reg [7:0] address;
+
+  always @(*) begin
+    if (select_tomb || append_link) begin
+      address = engine_row_now;
+    end else if (append_new) begin
+      address = new_row;
+    end else if (select_hop) begin
+      address = hop_address;
+    end else begin
+      address = compact_row;
+    end
+  end
+
+  wire log_enable = select_hop || select_compact || append_new;
+  wire pointer_enable = select_tomb || select_append || select_hop || select_compact;
+  wire pointer_write = append_new || (engine_granted && engine_writing);
+  wire [31:0] pointer_write_data = append_new ? new_pointer : engine_data;
+
+  umq_sram_log u_log_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (log_enable),
+    .write      (append_new),
+    .address    (address),
+    .write_data (new_log),
+    .read_data  (log_read_data)
+  );
+
+  umq_sram_pointer u_pointer_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (pointer_enable),
+    .write      (pointer_write),
+    .address    (address),
+    .write_data (pointer_write_data),
+    .read_data  (pointer_read_data)
+  );
+
+  // a held row reads as a tombstone
+  reg hold_hit;
+  reg [HOLD_DEPTH-1:0] guard_match;
+  integer g;
+
+  always @(*) begin
+    hold_hit = 1'b0;
+    for (g = 0; g < HOLD_DEPTH; g = g + 1) begin
+      hold_hit = hold_hit | (hold_valid[g] && (hold_row[g] == address));
+      guard_match[g] = hold_valid[g] && (hold_row[g] == guard_row);
+    end
+  end
+
+  assign guard_hit = guard_valid && (|guard_match);
+  assign read_log = log_read_data;
+  assign read_pointer = pointer_read_data | {9'd0, hold_hit_q, 22'd0};
+
+  reg [2:0] hold_count;
+  reg       free_valid;
+  reg [1:0] free_entry;
+  integer c;
+
+  always @(*) begin
+    hold_count = 3'd0;
+    free_valid = 1'b0;
+    free_entry = 2'd0;
+    for (c = HOLD_DEPTH - 1; c >= 0; c = c - 1) begin
+      hold_count = hold_count + {2'b00, hold_valid[c]};
+      if (!hold_valid[c]) begin
+        free_valid = 1'b1;
+        free_entry = c[1:0];
+      end
+    end
+  end
+
+  // one grant can still be on its way from the ordering check
+  assign hold_full = (hold_count >= 3'd3);
+
+  wire tomb_written = select_tomb && engine_writing;
+  integer e;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= {HOLD_DEPTH{1'b0}};
+      hold_hit_q <= 1'b0;
+      engine_phase <= ENGINE_IDLE;
+      engine_kind <= KIND_TOMB;
+      engine_row <= 8'd0;
+      engine_hold <= 2'd0;
+      engine_set_source <= 1'b0;
+      engine_set_tag <= 1'b0;
+      engine_value <= 10'd0;
+      engine_data <= 32'd0;
+      append_wait <= 5'd0;
+      compact_wait <= 5'd0;
+      for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
+        hold_row[e] <= 8'd0;
+      end
+    end else begin
+      hold_hit_q <= hold_hit && (select_hop || select_compact);
+
+      if (tomb_written) begin
+        hold_valid[engine_hold] <= 1'b0;
+      end
+      if (claim_valid && free_valid) begin
+        hold_valid[free_entry] <= 1'b1;
+        hold_row[free_entry] <= claim_row;
+      end
+
+      case (engine_phase)
+        ENGINE_IDLE: begin
+          if (engine_start) begin
+            engine_kind <= start_kind;
+            engine_row <= start_row;
+            engine_hold <= pick_hold;
+            engine_set_source <= !pick_hold_valid && link_source_valid;
+            engine_set_tag <= !pick_hold_valid && (!link_source_valid || link_source_set_tag);
+            engine_value <= link_value;
+            engine_phase <= engine_granted ? ENGINE_CAPTURE : ENGINE_READ;
+          end
+        end
+        ENGINE_READ: begin
+          if (engine_granted) begin
+            engine_phase <= ENGINE_CAPTURE;
+          end
+        end
+        ENGINE_CAPTURE: begin
+          engine_data <= pointer_read_data;
+          if (engine_set_source) begin
+            engine_data[10:0] <= {1'b1, engine_value};
+          end
+          if (engine_set_tag) begin
+            engine_data[21:11] <= {1'b1, engine_value};
+          end
+          if (engine_kind == KIND_TOMB) begin
+            engine_data[22] <= 1'b1;
+          end
+          engine_phase <= ENGINE_WRITE;
+        end
+        default: begin
+          if (engine_granted) begin
+            engine_phase <= ENGINE_IDLE;
+          end
+        end
+      endcase
+
+      if (select_append || !append_wants) begin
+        append_wait <= 5'd0;
+      end else if (append_wait != 5'd31) begin
+        append_wait <= append_wait + 5'd1;
+      end
+      if (select_compact || !compact_valid) begin
+        compact_wait <= 5'd0;
+      end else if (compact_wait != 5'd31) begin
+        compact_wait <= compact_wait + 5'd1;
+      end
+    end
+  end
+
+  assign starving = (append_wait >= 5'd16) || (compact_wait >= 5'd16);
+
+endmodule

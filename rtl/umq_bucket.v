@@ -1,0 +1,290 @@
+module umq_bucket (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
+
+  input  wire        search_valid,
+  input  wire        search_tag,
+  input  wire [6:0]  search_index,
+  output wire [20:0] source_read_data,
+  output wire [20:0] tag_read_data,
+
+  input  wire        append_source_valid,
+  input  wire        append_source_write,
+  input  wire [7:0]  append_source_row,
+  input  wire [31:0] append_source_data,
+  output wire        append_source_accept,
+  input  wire        append_tag_valid,
+  input  wire        append_tag_write,
+  input  wire [7:0]  append_tag_row,
+  input  wire [31:0] append_tag_data,
+  output wire        append_tag_accept,
+
+  input  wire        compact_source_valid,
+  input  wire [6:0]  compact_source_row,
+  input  wire [31:0] compact_source_data,
+  output wire        compact_source_accept,
+  input  wire        compact_tag_valid,
+  input  wire [6:0]  compact_tag_row,
+  input  wire [31:0] compact_tag_data,
+  output wire        compact_tag_accept,
+
+  input  wire        compact_lock_request,
+  input  wire        compact_locked,
+  input  wire [6:0]  compact_source_index,
+  input  wire [6:0]  compact_tag_index,
+  output wire        compact_lock_grant,
+
+  input  wire        stage_source_hold,
+  input  wire        stage_tag_hold,
+  input  wire        stage_source_block,
+  input  wire        stage_tag_block,
+  input  wire [6:0]  stage_source_index,
+  input  wire [6:0]  stage_tag_index,
+  input  wire        link_source_hold,
+  input  wire        link_tag_hold,
+  input  wire        link_source_block,
+  input  wire        link_tag_block,
+  input  wire [6:0]  link_source_index,
+  input  wire [6:0]  link_tag_index,
+
+  output reg         scrub_locked,
+  output wire        scrub_tag,
+  output wire [6:0]  scrub_index,
+
+  input  wire [19:0] oldest_seq,
+  input  wire [19:0] append_seq,
+  input  wire        log_urgent,
+  output reg         sweep_done,
+  output wire        starving
+);
+
+  localparam SCRUB_WAIT = 3'd0;
+  localparam SCRUB_LOCK = 3'd1;
+  localparam SCRUB_READ = 3'd2;
+  localparam SCRUB_CHECK = 3'd3;
+  localparam SCRUB_WRITE = 3'd4;
+
+  reg  [7:0]  sweep_row;
+  reg  [8:0]  scrub_timer;
+  reg  [8:0]  scrub_word;
+  reg  [2:0]  scrub_state;
+  reg  [4:0]  append_source_wait;
+  reg  [4:0]  append_tag_wait;
+  reg  [4:0]  compact_source_wait;
+  reg  [4:0]  compact_tag_wait;
+  reg  [4:0]  scrub_wait;
+
+  wire        scrub_on_tag = scrub_word[8];
+  wire [7:0]  scrub_row = scrub_word[7:0];
+  wire [20:0] scrub_read_data = scrub_on_tag ? tag_read_data : source_read_data;
+
+  assign scrub_tag = scrub_on_tag;
+  assign scrub_index = scrub_row[6:0];
+
+  // source memory: sweep, search start, append, compactor, scrub
+  wire source_sweep = !sweep_done;
+  wire source_search = sweep_done && search_valid && !search_tag;
+  wire source_append = sweep_done && !source_search && append_source_valid;
+  wire source_compact = sweep_done && !source_search && !append_source_valid && compact_source_valid;
+  wire source_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && !scrub_on_tag;
+  wire source_scrub = sweep_done && !source_search && !append_source_valid && !compact_source_valid && source_scrub_wants;
+
+  wire tag_sweep = !sweep_done;
+  wire tag_search = sweep_done && search_valid && search_tag;
+  wire tag_append = sweep_done && !tag_search && append_tag_valid;
+  wire tag_compact = sweep_done && !tag_search && !append_tag_valid && compact_tag_valid;
+  wire tag_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && scrub_on_tag;
+  wire tag_scrub = sweep_done && !tag_search && !append_tag_valid && !compact_tag_valid && tag_scrub_wants;
+
+  assign append_source_accept = source_append;
+  assign append_tag_accept = tag_append;
+  assign compact_source_accept = source_compact;
+  assign compact_tag_accept = tag_compact;
+
+  wire scrub_write = (scrub_state == SCRUB_WRITE);
+
+  // the upper bits of a bucket word are written as zero and never read
+  // verilator lint_off UNUSEDSIGNAL
+  wire [31:0] source_word;
+  wire [31:0] tag_word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign source_read_data = source_word[20:0];
+  assign tag_read_data = tag_word[20:0];
+
+  reg        source_enable;
+  reg        source_write;
+  reg [7:0]  source_address;
+  reg [31:0] source_write_data;
+  reg        tag_enable;
+  reg        tag_write;
+  reg [7:0]  tag_address;
+  reg [31:0] tag_write_data;
+
+  always @(*) begin
+    source_enable = source_sweep || source_search || source_append || source_compact || source_scrub;
+    source_write = source_sweep || (source_append && append_source_write) || source_compact
+                 || (source_scrub && scrub_write);
+    source_write_data = 32'd0;
+    source_address = sweep_row;
+    if (source_search) begin
+      source_address = {1'b0, search_index};
+    end else if (source_append) begin
+      source_address = append_source_row;
+      source_write_data = append_source_data;
+    end else if (source_compact) begin
+      source_address = {1'b0, compact_source_row};
+      source_write_data = compact_source_data;
+    end else if (source_scrub) begin
+      source_address = scrub_row;
+    end
+    tag_enable = tag_sweep || tag_search || tag_append || tag_compact || tag_scrub;
+    tag_write = tag_sweep || (tag_append && append_tag_write) || tag_compact
+              || (tag_scrub && scrub_write);
+    tag_write_data = 32'd0;
+    tag_address = sweep_row;
+    if (tag_search) begin
+      tag_address = {1'b0, search_index};
+    end else if (tag_append) begin
+      tag_address = append_tag_row;
+      tag_write_data = append_tag_data;
+    end else if (tag_compact) begin
+      tag_address = {1'b0, compact_tag_row};
+      tag_write_data = compact_tag_data;
+    end else if (tag_scrub) begin
+      tag_address = scrub_row;
+    end
+  end
+
+  umq_sram_pointer u_source_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (source_enable),
+    .write      (source_write),
+    .address    (source_address),
+    .write_data (source_write_data),
+    .read_data  (source_word)
+  );
+
+  umq_sram_pointer u_tag_ram (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (tag_enable),
+    .write      (tag_write),
+    .address    (tag_address),
+    .write_data (tag_write_data),
+    .read_data  (tag_word)
+  );
+
+  // chain-index locks
+  wire compact_source_conflict = (stage_source_block && (stage_source_index == compact_source_index))
+                               || (link_source_block && (link_source_index == compact_source_index))
+                               || (scrub_locked && !scrub_on_tag && (scrub_row[6:0] == compact_source_index));
+  wire compact_tag_conflict = (stage_tag_block && (stage_tag_index == compact_tag_index))
+                            || (link_tag_block && (link_tag_index == compact_tag_index))
+                            || (scrub_locked && scrub_on_tag && (scrub_row[6:0] == compact_tag_index));
+
+  assign compact_lock_grant = compact_lock_request && !compact_source_conflict && !compact_tag_conflict;
+
+  wire scrub_source_conflict = !scrub_on_tag
+                             && ((stage_source_hold && (stage_source_index == scrub_row[6:0]))
+                                 || (link_source_hold && (link_source_index == scrub_row[6:0]))
+                                 || ((compact_locked || compact_lock_request)
+                                     && (compact_source_index == scrub_row[6:0])));
+  wire scrub_tag_conflict = scrub_on_tag
+                          && ((stage_tag_hold && (stage_tag_index == scrub_row[6:0]))
+                              || (link_tag_hold && (link_tag_index == scrub_row[6:0]))
+                              || ((compact_locked || compact_lock_request)
+                                  && (compact_tag_index == scrub_row[6:0])));
+
+  // a word is stale once its sequence number has left the log
+  wire [19:0] scrub_distance = scrub_read_data[19:0] - oldest_seq;
+  wire [19:0] scrub_window = append_seq - oldest_seq;
+  wire        scrub_stale = scrub_read_data[20] && (scrub_distance >= scrub_window);
+  wire        scrub_served = source_scrub || tag_scrub;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      sweep_row <= 8'd0;
+      sweep_done <= 1'b0;
+      scrub_timer <= 9'd0;
+      scrub_word <= 9'd0;
+      scrub_state <= SCRUB_WAIT;
+      scrub_locked <= 1'b0;
+    end else begin
+      if (!sweep_done) begin
+        sweep_row <= sweep_row + 8'd1;
+        if (sweep_row == 8'd255) begin
+          sweep_done <= 1'b1;
+        end
+      end
+      case (scrub_state)
+        SCRUB_WAIT: begin
+          if (sweep_done) begin
+            scrub_timer <= scrub_timer + 9'd1;
+            if (scrub_timer == 9'd511) begin
+              scrub_state <= SCRUB_LOCK;
+            end
+          end
+        end
+        SCRUB_LOCK: begin
+          if (!scrub_source_conflict && !scrub_tag_conflict) begin
+            scrub_locked <= 1'b1;
+            scrub_state <= SCRUB_READ;
+          end
+        end
+        SCRUB_READ: begin
+          if (scrub_served) begin
+            scrub_state <= SCRUB_CHECK;
+          end
+        end
+        SCRUB_CHECK: begin
+          if (scrub_stale) begin
+            scrub_state <= SCRUB_WRITE;
+          end else begin
+            scrub_locked <= 1'b0;
+            scrub_word <= scrub_word + 9'd1;
+            scrub_state <= SCRUB_WAIT;
+          end
+        end
+        default: begin
+          if (scrub_served) begin
+            scrub_locked <= 1'b0;
+            scrub_word <= scrub_word + 9'd1;
+            scrub_state <= SCRUB_WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // waits that hold req_ready low once they reach 16 cycles
+  always @(posedge clk) begin
+    if (reset) begin
+      append_source_wait <= 5'd0;
+      append_tag_wait <= 5'd0;
+      compact_source_wait <= 5'd0;
+      compact_tag_wait <= 5'd0;
+      scrub_wait <= 5'd0;
+    end else begin
+      append_source_wait <= (append_source_valid && !source_append && (append_source_wait != 5'd31))
+                          ? append_source_wait + 5'd1 : (append_source_valid && !source_append ? append_source_wait : 5'd0);
+      append_tag_wait <= (append_tag_valid && !tag_append && (append_tag_wait != 5'd31))
+                       ? append_tag_wait + 5'd1 : (append_tag_valid && !tag_append ? append_tag_wait : 5'd0);
+      compact_source_wait <= (compact_source_valid && !source_compact && (compact_source_wait != 5'd31))
+                           ? compact_source_wait + 5'd1 : (compact_source_valid && !source_compact ? compact_source_wait : 5'd0);
+      compact_tag_wait <= (compact_tag_valid && !tag_compact && (compact_tag_wait != 5'd31))
+                        ? compact_tag_wait + 5'd1 : (compact_tag_valid && !tag_compact ? compact_tag_wait : 5'd0);
+      scrub_wait <= ((source_scrub_wants || tag_scrub_wants) && !scrub_served && (scrub_wait != 5'd31))
+                  ? scrub_wait + 5'd1 : ((source_scrub_wants || tag_scrub_wants) && !scrub_served ? scrub_wait : 5'd0);
+    end
+  end
+
+  // while the log is more than three quarters full a waiting head write stops new searches
+  assign starving = (append_source_wait >= 5'd16) || (append_tag_wait >= 5'd16)
+                  || (compact_source_wait >= 5'd16) || (compact_tag_wait >= 5'd16)
+                  || (scrub_wait >= 5'd16)
+                  || (log_urgent && (compact_source_valid || compact_tag_valid));
+
+endmodule

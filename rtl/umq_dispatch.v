@@ -1,0 +1,125 @@
+module umq_dispatch #(
+  parameter WALKERS = 16
+) (
+  input  wire               clk,
+  input  wire               reset,
+
+  input  wire               req_valid,
+  input  wire [83:0]        req_data,
+  output reg                req_ready_q,
+  input  wire               accept_enable,
+  input  wire [19:0]        header_seq,
+  input  wire [WALKERS-1:0] walker_busy,
+
+  output wire [WALKERS-1:0] load,
+  output wire [15:0]        load_context,
+  output wire [23:0]        load_source,
+  output wire [31:0]        load_tag,
+  output wire               load_any_source,
+  output wire               load_any_tag,
+  output wire [1:0]         load_op,
+  output wire [7:0]         load_id,
+  output wire [19:0]        load_snap,
+  output wire [1:0]         load_type,
+  output wire [6:0]         load_index,
+
+  output wire               search_valid,
+  output wire               search_tag,
+  output wire [6:0]         search_index,
+  output wire [WALKERS-1:0] head_load,
+  output reg                head_from_tag,
+
+  output wire               active,
+  output wire               count_request
+);
+
+  localparam TYPE_SOURCE = 2'd0;
+  localparam TYPE_TAG = 2'd1;
+  localparam TYPE_LOG = 2'd2;
+  localparam TYPE_RESERVED = 2'd3;
+
+  // pin register: data and snapshot are captured every cycle
+  reg  [83:0] req_q;
+  reg  [19:0] snap_q;
+  reg         req_valid_q;
+  wire        accept = req_valid & req_ready_q;
+
+  always @(posedge clk) begin
+    req_q <= req_data;
+    snap_q <= header_seq;
+  end
+
+  assign load_id = req_q[83:76];
+  assign load_context = req_q[75:60];
+  assign load_source = req_q[59:36];
+  assign load_tag = req_q[35:4];
+  assign load_any_source = req_q[3];
+  assign load_any_tag = req_q[2];
+  assign load_op = req_q[1:0];
+  assign load_snap = snap_q;
+
+  wire [6:0] source_index;
+  wire [6:0] tag_index;
+
+  umq_hash u_hash (
+    .context_id   (load_context),
+    .source       (load_source),
+    .tag          (load_tag),
+    .source_index (source_index),
+    .tag_index    (tag_index)
+  );
+
+  assign load_type = load_op[1] ? TYPE_RESERVED
+                   : (!load_any_source ? TYPE_SOURCE : (!load_any_tag ? TYPE_TAG : TYPE_LOG));
+  assign load_index = (load_type == TYPE_TAG) ? tag_index : source_index;
+
+  // lowest free walker
+  wire [WALKERS-1:0] free = ~walker_busy;
+  wire [WALKERS-1:0] first_free = free & (~free + {{(WALKERS-1){1'b0}}, 1'b1});
+
+  assign load = req_valid_q ? first_free : {WALKERS{1'b0}};
+
+  assign search_valid = req_valid_q && ((load_type == TYPE_SOURCE) || (load_type == TYPE_TAG));
+  assign search_tag = (load_type == TYPE_TAG);
+  assign search_index = load_index;
+
+  reg                head_valid_q;
+  reg                second_valid_q;
+  reg  [WALKERS-1:0] head_walker;
+
+  assign head_load = head_valid_q ? head_walker : {WALKERS{1'b0}};
+  assign active = req_valid_q || second_valid_q;
+  assign count_request = req_valid_q;
+
+  // a request accepted now loads a walker two cycles later, after the one in the pin register
+  reg  [5:0] free_count;
+  integer i;
+
+  always @(*) begin
+    free_count = 6'd0;
+    for (i = 0; i < WALKERS; i = i + 1) begin
+      free_count = free_count + {5'd0, free[i]};
+    end
+  end
+
+  wire [5:0] needed = 6'd1 + {5'd0, req_valid_q} + {5'd0, accept};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      req_valid_q <= 1'b0;
+      req_ready_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
+      head_walker <= {WALKERS{1'b0}};
+      head_from_tag <= 1'b0;
+    end else begin
+      req_valid_q <= accept;
+      req_ready_q <= accept_enable && (free_count >= needed);
+      head_valid_q <= search_valid;
+      second_valid_q <= req_valid_q;
+      head_walker <= first_free;
+      head_from_tag <= search_tag;
+    end
+  end
+
+endmodule

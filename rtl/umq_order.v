@@ -1,0 +1,125 @@
+module umq_order #(
+  parameter WALKERS = 16,
+  parameter INDEX_WIDTH = 4
+) (
+  input  wire                       clk,
+  input  wire                       reset,
+
+  input  wire [WALKERS-1:0]         allocate,
+  input  wire [WALKERS-1:0]         busy,
+  input  wire [WALKERS-1:0]         active,
+  input  wire [WALKERS*12-1:0]      position,
+  input  wire [WALKERS-1:0]         position_none,
+  input  wire [WALKERS*12-1:0]      snapshot,
+  input  wire [WALKERS*12-1:0]      target,
+  input  wire [WALKERS-1:0]         claim_request,
+  input  wire [WALKERS-1:0]         claim_pending,
+  input  wire [WALKERS-1:0]         claim_probe,
+  input  wire [WALKERS*10-1:0]      claim_slot,
+  input  wire [WALKERS*20-1:0]      claim_seq,
+  input  wire [3:0]                 hold_full,
+
+  output wire [WALKERS*WALKERS-1:0] older,
+
+  output reg                        grant_valid,
+  output reg                        grant_claim,
+  output reg                        grant_pending,
+  output reg  [INDEX_WIDTH-1:0]     grant_index,
+  output reg  [9:0]                 grant_slot,
+  output reg  [19:0]                grant_seq
+);
+
+  // older[j*WALKERS + i]: the search in walker j was accepted before the one in walker i
+  reg [WALKERS*WALKERS-1:0] age;
+  integer j;
+  integer i;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      age <= {(WALKERS*WALKERS){1'b0}};
+    end else begin
+      for (i = 0; i < WALKERS; i = i + 1) begin
+        if (allocate[i]) begin
+          for (j = 0; j < WALKERS; j = j + 1) begin
+            age[j*WALKERS + i] <= busy[j] && (j != i);
+            age[i*WALKERS + j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign older = age;
+
+  // first stage: is any older search short of each walker's target
+  reg  [WALKERS-1:0] blocked;
+  wire [WALKERS-1:0] blocked_now;
+
+  genvar a;
+  genvar b;
+  generate
+    for (a = 0; a < WALKERS; a = a + 1) begin : claimant
+      wire [WALKERS-1:0] holds_back;
+      for (b = 0; b < WALKERS; b = b + 1) begin : other
+        wire passed = !position_none[b] && ($signed(target[a*12 +: 12] - position[b*12 +: 12]) < 0);
+        wire outside = ($signed(target[a*12 +: 12] - snapshot[b*12 +: 12]) >= 0);
+        assign holds_back[b] = age[b*WALKERS + a] && active[b] && !passed && !outside;
+      end
+      assign blocked_now[a] = |holds_back;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      blocked <= {WALKERS{1'b1}};
+    end else begin
+      blocked <= blocked_now;
+    end
+  end
+
+  // second stage: one grant per cycle
+  reg [WALKERS-1:0] bank_free;
+  integer k;
+
+  always @(*) begin
+    for (k = 0; k < WALKERS; k = k + 1) begin
+      bank_free[k] = claim_pending[k] || claim_probe[k] || !hold_full[claim_slot[k*10 +: 2]];
+    end
+  end
+
+  wire [WALKERS-1:0] eligible = claim_request & ~blocked & bank_free;
+  wire [WALKERS-1:0] pick;
+  wire [INDEX_WIDTH-1:0] pick_index;
+
+  umq_round_robin #(.WIDTH(WALKERS)) u_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (eligible),
+    .advance (1'b1),
+    .grant   (pick)
+  );
+
+  umq_encode #(.WIDTH(WALKERS), .INDEX_WIDTH(INDEX_WIDTH)) u_encode (
+    .one_hot (pick),
+    .index   (pick_index)
+  );
+
+  always @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      grant_claim <= 1'b0;
+      grant_pending <= 1'b0;
+      grant_index <= {INDEX_WIDTH{1'b0}};
+      grant_slot <= 10'd0;
+      grant_seq <= 20'd0;
+    end else begin
+      grant_valid <= |eligible;
+      grant_claim <= !claim_probe[pick_index];
+      grant_pending <= claim_pending[pick_index];
+      grant_index <= pick_index;
+      grant_slot <= claim_slot[pick_index*10 +: 10];
+      grant_seq <= claim_seq[pick_index*20 +: 20];
+    end
+  end
+
+endmodule

@@ -1,0 +1,516 @@
+module umq_walker (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  input  wire         load,
+  input  wire [15:0]  load_context,
+  input  wire [23:0]  load_source,
+  input  wire [31:0]  load_tag,
+  input  wire         load_any_source,
+  input  wire         load_any_tag,
+  input  wire [1:0]   load_op,
+  input  wire [7:0]   load_id,
+  input  wire [19:0]  load_snap,
+  input  wire [1:0]   load_type,
+  input  wire [6:0]   load_index,
+  input  wire         head_load,
+  input  wire [20:0]  head_word,
+
+  input  wire [19:0]  oldest_seq,
+  input  wire [19:0]  frontier,
+  input  wire         stalled,
+
+  output wire         hop_request,
+  output wire [9:0]   hop_slot_out,
+  input  wire         hop_grant,
+  output reg  [1:0]   return_bank,
+  input  wire [127:0] return_log,
+  input  wire [22:0]  return_pointer,
+
+  input  wire         snoop_source_valid,
+  input  wire         snoop_tag_valid,
+  input  wire [6:0]   snoop_source_index,
+  input  wire [6:0]   snoop_tag_index,
+  input  wire [19:0]  snoop_seq,
+
+  output wire         active,
+  output wire [11:0]  position_out,
+  output wire         position_none_out,
+  output wire [11:0]  snapshot_out,
+  output wire [11:0]  target_out,
+  output wire         claim_request,
+  output wire         claim_pending,
+  output wire         claim_probe,
+  output wire [9:0]   claim_slot,
+  output wire [19:0]  claim_seq,
+
+  input  wire         broadcast_valid,
+  input  wire         broadcast_claim,
+  input  wire         broadcast_pending,
+  input  wire         broadcast_self,
+  input  wire [9:0]   broadcast_slot,
+  input  wire [19:0]  broadcast_seq,
+
+  output wire         query_request,
+  output wire [73:0]  query_key,
+  output wire [19:0]  query_snap,
+  input  wire         query_grant,
+  input  wire         query_done,
+  input  wire         query_found,
+  input  wire [19:0]  query_seq,
+  input  wire [127:0] query_header,
+
+  output wire         done,
+  output reg          found,
+  output wire [7:0]   result_id,
+  output wire [127:0] result_header,
+  input  wire         taken,
+
+  output wire         busy,
+  output wire         holds_oldest,
+  output wire         pending
+);
+
+  localparam STATE_FREE = 4'd0;
+  localparam STATE_HEAD = 4'd1;
+  localparam STATE_WALK = 4'd2;
+  localparam STATE_LOG_WAIT = 4'd3;
+  localparam STATE_END_WAIT = 4'd4;
+  localparam STATE_EMPTY_WAIT = 4'd5;
+  localparam STATE_QUERY = 4'd6;
+  localparam STATE_CLAIM = 4'd7;
+  localparam STATE_PENDING_CLAIM = 4'd8;
+  localparam STATE_DONE = 4'd9;
+
+  localparam TYPE_SOURCE = 2'd0;
+  localparam TYPE_TAG = 2'd1;
+  localparam TYPE_LOG = 2'd2;
+
+  // search key, loaded once per request
+  wire [111:0] key;
+
+  umq_gated_register #(.WIDTH(112)) u_key (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (load),
+    .d       ({load_context, load_source, load_tag, load_any_source, load_any_tag, load_op == 2'd1,
+               load_id, load_snap, load_type, load_index}),
+    .q       (key)
+  );
+
+  wire [15:0] key_context = key[111:96];
+  wire [23:0] key_source = key[95:72];
+  wire [31:0] key_tag = key[71:40];
+  wire        key_any_source = key[39];
+  wire        key_any_tag = key[38];
+  wire        key_probe = key[37];
+  wire [7:0]  key_id = key[36:29];
+  wire [19:0] snap = key[28:9];
+  wire [1:0]  chain_type = key[8:7];
+  wire [6:0]  chain_index = key[6:0];
+
+  reg  [3:0]  state;
+
+  // hop register: the next slot to read
+  reg         hop_valid;
+  reg  [9:0]  hop_slot;
+  reg  [19:0] hop_seq;
+  reg         hop_in_range;
+  reg         hop_reread;
+  reg         hop_head_check;
+
+  // entry being returned or evaluated
+  reg         flight;
+  reg         evaluate;
+  reg  [9:0]  current_slot;
+  reg  [19:0] current_seq;
+  reg         current_in_range;
+  reg         current_reread;
+  reg         current_head_check;
+  reg         dead;
+  reg         match_q;
+  reg  [22:0] pointer_q;
+  reg  [19:0] frontier_read;
+  reg  [20:0] head_word_q;
+  reg         head_ok;
+
+  reg  [19:0] position;
+  reg         position_none;
+  reg         snoop_valid;
+  reg  [19:0] snoop_seq_q;
+  reg         query_issued;
+  reg         claim_settled;
+
+  // sequence comparisons inside the live window fit in 12 bits
+  function automatic earlier;
+    input [11:0] a;
+    input [11:0] b;
+    begin
+      earlier = ($signed(a - b) < 0);
+    end
+  endfunction
+
+  // broadcast snoops
+  wire log_claim = broadcast_valid && broadcast_claim && !broadcast_pending;
+  wire hit_hop = log_claim && (broadcast_slot == hop_slot);
+  wire hit_current = log_claim && (broadcast_slot == current_slot);
+  wire kill_log = hit_current && !broadcast_self;
+  wire kill_pending = broadcast_valid && broadcast_claim && broadcast_pending && !broadcast_self
+                    && (broadcast_seq == current_seq);
+  wire granted = broadcast_valid && broadcast_self;
+
+  // key compare on the crossbar output
+  wire return_match = (return_log[127:112] == key_context)
+                    && (key_any_source || (return_log[111:88] == key_source))
+                    && (key_any_tag || (return_log[87:56] == key_tag));
+
+  wire        return_next_valid = (chain_type == TYPE_TAG) ? return_pointer[21] : return_pointer[10];
+  wire [9:0]  return_next_slot = (chain_type == TYPE_TAG) ? return_pointer[20:11] : return_pointer[9:0];
+  wire [19:0] log_next_seq = current_seq + 20'd1;
+  wire        log_next_ready = earlier(log_next_seq[11:0], snap[11:0]) && earlier(log_next_seq[11:0], frontier[11:0]);
+
+  // evaluation of the returned entry
+  wire        pointer_tomb = pointer_q[22];
+  wire        next_valid = (chain_type == TYPE_TAG) ? pointer_q[21] : pointer_q[10];
+  wire [9:0]  next_slot = (chain_type == TYPE_LOG) ? current_slot + 10'd1
+                        : ((chain_type == TYPE_TAG) ? pointer_q[20:11] : pointer_q[9:0]);
+  wire [9:0]  next_step = next_slot - current_slot;
+  wire [19:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {10'd0, next_step};
+  wire        next_in_snap = earlier(next_seq[11:0], snap[11:0]);
+  wire        entry_ok = current_in_range && (!current_head_check || head_ok);
+  wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && match_q;
+  wire        empty_chain = current_head_check && !head_ok;
+  wire        snapshot_linked = !earlier(frontier_read[11:0], snap[11:0]);
+  wire        snoop_hit = earlier(snoop_seq[11:0], snap[11:0])
+                        && (((chain_type == TYPE_SOURCE) && snoop_source_valid && (snoop_source_index == chain_index))
+                            || ((chain_type == TYPE_TAG) && snoop_tag_valid && (snoop_tag_index == chain_index)));
+  wire        snoop_any = snoop_valid || snoop_hit;
+  wire [19:0] snoop_head = snoop_valid ? snoop_seq_q : snoop_seq;
+
+  wire eval_log = evaluate && !empty_chain && !live && (chain_type == TYPE_LOG);
+  wire eval_chain = evaluate && !empty_chain && !live && (chain_type != TYPE_LOG);
+  wire eval_continue = (eval_log && next_in_snap && (hop_valid || hop_grant))
+                     || (eval_chain && next_valid && next_in_snap);
+
+  // a hop granted in the evaluation cycle is kept only if the walk goes on
+  wire keep_grant = hop_grant && (!evaluate || eval_continue);
+
+  assign hop_request = hop_valid && (state == STATE_WALK);
+  assign hop_slot_out = hop_slot;
+
+  wire in_claim = (state == STATE_CLAIM);
+  wire in_pending_claim = (state == STATE_PENDING_CLAIM);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      state <= STATE_FREE;
+      hop_valid <= 1'b0;
+      hop_slot <= 10'd0;
+      hop_seq <= 20'd0;
+      hop_in_range <= 1'b0;
+      hop_reread <= 1'b0;
+      hop_head_check <= 1'b0;
+      flight <= 1'b0;
+      evaluate <= 1'b0;
+      current_slot <= 10'd0;
+      current_seq <= 20'd0;
+      current_in_range <= 1'b0;
+      current_reread <= 1'b0;
+      current_head_check <= 1'b0;
+      dead <= 1'b0;
+      match_q <= 1'b0;
+      pointer_q <= 23'd0;
+      frontier_read <= 20'd0;
+      head_word_q <= 21'd0;
+      head_ok <= 1'b0;
+      position <= 20'd0;
+      position_none <= 1'b0;
+      snoop_valid <= 1'b0;
+      snoop_seq_q <= 20'd0;
+      query_issued <= 1'b0;
+      claim_settled <= 1'b0;
+      return_bank <= 2'd0;
+      found <= 1'b0;
+    end else if (load) begin
+      hop_valid <= 1'b0;
+      flight <= 1'b0;
+      evaluate <= 1'b0;
+      dead <= 1'b0;
+      snoop_valid <= 1'b0;
+      query_issued <= 1'b0;
+      claim_settled <= 1'b0;
+      found <= 1'b0;
+      frontier_read <= frontier;
+      position <= oldest_seq;
+      position_none <= (load_type != TYPE_LOG);
+      if (load_op[1]) begin
+        state <= STATE_DONE;
+      end else if (load_type == TYPE_LOG) begin
+        state <= STATE_LOG_WAIT;
+      end else begin
+        state <= STATE_HEAD;
+      end
+    end else begin
+      if (!snoop_valid && snoop_hit) begin
+        snoop_valid <= 1'b1;
+        snoop_seq_q <= snoop_seq;
+      end
+
+      head_ok <= head_word_q[20] && ((head_word_q[19:0] - oldest_seq) < (snap - oldest_seq));
+
+      // issue
+      if (keep_grant) begin
+        flight <= 1'b1;
+        hop_valid <= 1'b0;
+        current_slot <= hop_slot;
+        current_seq <= evaluate ? next_seq : hop_seq;
+        current_in_range <= evaluate ? 1'b1 : hop_in_range;
+        current_reread <= evaluate ? 1'b0 : hop_reread;
+        current_head_check <= evaluate ? 1'b0 : hop_head_check;
+        dead <= hit_hop;
+        frontier_read <= frontier;
+        return_bank <= hop_slot[1:0];
+      end else if (flight || evaluate || in_claim) begin
+        flight <= 1'b0;
+        dead <= dead || hit_current;
+      end
+
+      // return
+      if (flight) begin
+        evaluate <= 1'b1;
+        match_q <= return_match;
+        pointer_q <= return_pointer;
+        if (chain_type == TYPE_LOG) begin
+          hop_slot <= current_slot + 10'd1;
+          hop_seq <= log_next_seq;
+          hop_in_range <= 1'b1;
+          hop_valid <= log_next_ready;
+        end else begin
+          hop_slot <= return_next_slot;
+          hop_valid <= return_next_valid && (!current_head_check || head_ok);
+        end
+        hop_reread <= 1'b0;
+        hop_head_check <= 1'b0;
+      end else if (!keep_grant) begin
+        evaluate <= 1'b0;
+      end
+
+      case (state)
+        STATE_HEAD: begin
+          if (head_load) begin
+            head_word_q <= head_word;
+            hop_slot <= head_word[9:0];
+            hop_seq <= head_word[19:0];
+            hop_in_range <= 1'b1;
+            hop_reread <= 1'b0;
+            hop_head_check <= 1'b1;
+            hop_valid <= 1'b1;
+            state <= STATE_WALK;
+          end
+        end
+
+        STATE_WALK: begin
+          if (evaluate) begin
+            if (empty_chain) begin
+              if (snoop_any) begin
+                hop_valid <= 1'b1;
+                hop_slot <= snoop_head[9:0];
+                hop_seq <= snoop_head;
+                hop_in_range <= 1'b1;
+                hop_head_check <= 1'b0;
+                hop_reread <= 1'b0;
+                position <= snoop_head;
+                position_none <= 1'b0;
+              end else if (snapshot_linked) begin
+                hop_valid <= 1'b0;
+                state <= STATE_DONE;
+              end else begin
+                hop_valid <= 1'b0;
+                state <= STATE_EMPTY_WAIT;
+              end
+            end else if (live) begin
+              hop_valid <= 1'b0;
+              position <= current_seq;
+              position_none <= 1'b0;
+              claim_settled <= 1'b1;
+              state <= STATE_CLAIM;
+            end else if (eval_continue) begin
+              position <= next_seq;
+              position_none <= 1'b0;
+              if (!hop_grant) begin
+                hop_valid <= 1'b1;
+                hop_slot <= next_slot;
+                hop_seq <= next_seq;
+                hop_in_range <= 1'b1;
+                hop_reread <= 1'b0;
+                hop_head_check <= 1'b0;
+              end
+            end else if (chain_type == TYPE_LOG) begin
+              hop_valid <= 1'b0;
+              position <= next_seq;
+              position_none <= 1'b0;
+              state <= next_in_snap ? STATE_LOG_WAIT : STATE_DONE;
+            end else if (next_valid || snapshot_linked) begin
+              hop_valid <= 1'b0;
+              state <= STATE_DONE;
+            end else begin
+              hop_valid <= 1'b0;
+              position <= current_seq + 20'd1;
+              position_none <= 1'b0;
+              state <= STATE_END_WAIT;
+            end
+          end
+        end
+
+        STATE_LOG_WAIT: begin
+          if (!earlier(position[11:0], snap[11:0])) begin
+            state <= STATE_DONE;
+          end else if (earlier(position[11:0], frontier[11:0])) begin
+            hop_valid <= 1'b1;
+            hop_slot <= position[9:0];
+            hop_seq <= position;
+            hop_in_range <= 1'b1;
+            hop_reread <= 1'b0;
+            hop_head_check <= 1'b0;
+            state <= STATE_WALK;
+          end else if (stalled) begin
+            query_issued <= 1'b0;
+            state <= STATE_QUERY;
+          end
+        end
+
+        STATE_END_WAIT: begin
+          if (!earlier(frontier[11:0], snap[11:0]) || (stalled && (frontier != frontier_read))) begin
+            hop_valid <= 1'b1;
+            hop_slot <= current_slot;
+            hop_seq <= current_seq;
+            hop_in_range <= 1'b1;
+            hop_reread <= 1'b1;
+            hop_head_check <= 1'b0;
+            state <= STATE_WALK;
+          end else if (stalled) begin
+            query_issued <= 1'b0;
+            state <= STATE_QUERY;
+          end
+        end
+
+        STATE_EMPTY_WAIT: begin
+          if (snoop_any) begin
+            hop_valid <= 1'b1;
+            hop_slot <= snoop_head[9:0];
+            hop_seq <= snoop_head;
+            hop_in_range <= 1'b1;
+            hop_reread <= 1'b0;
+            hop_head_check <= 1'b0;
+            position <= snoop_head;
+            position_none <= 1'b0;
+            state <= STATE_WALK;
+          end else if (!earlier(frontier[11:0], snap[11:0])) begin
+            state <= STATE_DONE;
+          end else if (stalled) begin
+            query_issued <= 1'b0;
+            state <= STATE_QUERY;
+          end
+        end
+
+        STATE_QUERY: begin
+          if (query_grant) begin
+            query_issued <= 1'b1;
+          end
+          if (query_done) begin
+            if (!query_found) begin
+              state <= STATE_DONE;
+            end else if (broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq == query_seq)) begin
+              query_issued <= 1'b0;
+            end else begin
+              current_seq <= query_seq;
+              position <= query_seq;
+              position_none <= 1'b0;
+              claim_settled <= 1'b0;
+              state <= STATE_PENDING_CLAIM;
+            end
+          end
+        end
+
+        STATE_CLAIM: begin
+          if (granted) begin
+            found <= 1'b1;
+            state <= taken ? STATE_FREE : STATE_DONE;
+          end else if (kill_log) begin
+            evaluate <= 1'b1;
+            dead <= 1'b1;
+            state <= STATE_WALK;
+          end
+        end
+
+        STATE_PENDING_CLAIM: begin
+          claim_settled <= 1'b1;
+          if (granted) begin
+            found <= 1'b1;
+            state <= taken ? STATE_FREE : STATE_DONE;
+          end else if (kill_pending) begin
+            query_issued <= 1'b0;
+            state <= STATE_QUERY;
+          end
+        end
+
+        STATE_DONE: begin
+          if (taken) begin
+            state <= STATE_FREE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // header of the entry under evaluation, or of a pending match
+  wire         capture_return = flight;
+  wire         capture_query = (state == STATE_QUERY) && query_done && query_found;
+  wire [127:0] data;
+
+  umq_gated_register #(.WIDTH(128)) u_data (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (capture_return || capture_query),
+    .d       (capture_query ? query_header : return_log),
+    .q       (data)
+  );
+
+  assign active = (state != STATE_FREE) && (state != STATE_DONE);
+  assign position_out = position[11:0];
+  assign position_none_out = position_none;
+  assign snapshot_out = snap[11:0];
+  assign target_out = current_seq[11:0];
+  assign claim_request = !granted
+                       && ((in_claim && claim_settled && !kill_log)
+                           || (in_pending_claim && claim_settled && !kill_pending));
+  assign claim_pending = in_pending_claim;
+  assign claim_probe = key_probe;
+  assign claim_slot = current_slot;
+  assign claim_seq = current_seq;
+
+  assign query_request = (state == STATE_QUERY) && !query_issued;
+  assign query_key = {key_context, key_source, key_tag, key_any_source, key_any_tag};
+  assign query_snap = snap;
+
+  assign done = (state == STATE_DONE);
+  assign result_id = key_id;
+  assign result_header = data;
+
+  assign busy = (state != STATE_FREE);
+  assign pending = (state == STATE_QUERY) || in_pending_claim;
+
+  wire [9:0] oldest_slot = oldest_seq[9:0];
+  wire       current_held = flight || evaluate || (state == STATE_END_WAIT) || in_claim;
+
+  assign holds_oldest = (hop_valid && (hop_slot == oldest_slot))
+                      || (current_held && (current_slot == oldest_slot))
+                      || ((state == STATE_LOG_WAIT) && (position[9:0] == oldest_slot));
+
+endmodule
