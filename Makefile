@@ -76,7 +76,7 @@ eqcheck:
 	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck)
 
 early:
-	signoff run signoff/$(TOP).toml --early $(RESULTS)/3_place.def --out build/signoff/$(TOP).early
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff/$(TOP).early
 
 clean:
 	rm -rf $(BUILD_DIR)

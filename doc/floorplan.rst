@@ -31,16 +31,17 @@ the placement site (0.054 um). A margin of 2.16 um on every side separates
 the core from the die edge, where the pins are. The figures of each run are
 written to ``reports/.../outline.txt``.
 
-==========================  ==================  =====================
-Quantity                    Plan (50,000 cells)  Formula
-==========================  ==================  =====================
-macro area                  7,724.6 um2         4 x 16.72 x 84 + 6 x 8.36 x 42
-cell area                   about 7,600 um2     from the netlist
-core area                   about 31,900 um2    (cells + macros) / 0.48
-core height                 133.92 um           62 steps of 2.16 um
-core width                  238.3 um            area / height
-die                         242.6 x 138.2 um    core + 2 x 2.16 um
-==========================  ==================  =====================
+==============  ====================  =======================  ==============================
+Quantity        Plan (50,000 cells)   First netlist (67,397)   Formula
+==============  ====================  =======================  ==============================
+macro area      7,724.6 um2           7,724.6 um2              4 x 16.72 x 84 + 6 x 8.36 x 42
+cell area       about 7,600 um2       9,213.5 um2              from the netlist
+core area       about 31,900 um2      35,292 um2               (cells + macros) / 0.48
+core height     133.92 um             140.40 um                steps of 2.16 um
+core width      238.3 um              251.37 um                area / height, on the site
+core aspect     1.78                  1.79                     width / height
+die             242.6 x 138.2 um      255.69 x 144.72 um       core + 2 x 2.16 um
+==============  ====================  =======================  ==============================
 
 The outline is fixed at RTL freeze from the frozen netlist. Until then it
 follows each synthesis.
@@ -102,7 +103,7 @@ Strips and band
 
 With the row at its width of 4 x 16.72 + 3 x 8.36 + 4 x 20.03 + 2 x 4.05 =
 180.2 um, the rest of the core width is split one third to the west strip and
-two thirds to the east strip. The west strip holds ingress, append and the
+two thirds to the east strip (about 24 um and 47 um on the first netlist). The west strip holds ingress, append and the
 compactor beside the header pins. The east strip holds the request register
 and dispatch near the request pins, the ordering check, which is the largest
 unit, and the result register in the northeast corner, so the result pins can
