@@ -80,3 +80,7 @@ early:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+.PHONY: test
+test:
+	scripts/run_tests.sh
