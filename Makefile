@@ -84,3 +84,5 @@ clean:
 .PHONY: test
 test:
 	scripts/run_tests.sh
+
+-include scripts/checks.mk
