@@ -28,3 +28,8 @@ equivalence = cd $(1) && $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1
 # the flow's steps run in the place and route tool
 FLOW_TOOL_ARGS := OPENROAD_EXE=$(PNR_EXE)
 pnr_script = $(PNR_EXE) -exit -threads $(THREADS) $(1)
+
+# four-state simulation of a netlist with the kit's cell models, timing off
+SIM_EXE := poppy
+# $(call simulate,LOG,TOP,FILES,PLUSARGS)
+simulate = $(SIM_EXE) sim --top $(2) -nospecify $(4) $(3) > $(1) 2>&1
