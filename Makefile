@@ -1,5 +1,6 @@
 TOP := pleat_umq
 THREADS := 4
+ROUTE_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 comma := ,
@@ -21,7 +22,9 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the netlist is made here, so the flow must not remake its copies
 FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
+.DEFAULT_GOAL := all
+
+.PHONY: all views pictures signoff synth floorplan place cts route finish export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -35,6 +38,15 @@ floorplan:
 
 place: floorplan
 	$(FLOW) $(FLOW_KEEP) place
+
+cts: place
+	$(FLOW) $(FLOW_KEEP) cts
+
+route: cts
+	$(FLOW) $(FLOW_KEEP) NUM_CORES=$(ROUTE_THREADS) route
+
+finish: route
+	$(FLOW) $(FLOW_KEEP) finish
 
 export:
 	cd $(RESULTS) && RESULTS_DIR=$(RESULTS) EXPORT_STAGE=3_place $(call pnr_script,$(CURDIR)/flow/export.tcl) > $(BUILD_DIR)/export.log 2>&1
@@ -80,6 +92,51 @@ early:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hand-off views of the routed block
+HANDOFF := build/handoff
+VIEW = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(abspath $(HANDOFF)) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
+
+all: views
+
+views: finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	for corner in slow typical fast; do \
+	    $(VIEW) VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_SDC=constraints/$(TOP)_func.sdc \
+	        $(call pnr_script,flow/views.tcl) > $(HANDOFF)/timing_$$corner.log 2>&1 || exit 1; \
+	done
+	$(VIEW) VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=constraints/$(TOP)_func.sdc \
+	    $(call pnr_script,flow/views.tcl) > $(HANDOFF)/layout.log 2>&1
+	for mode in func shift; do \
+	    $(VIEW) VIEW_KIND=constraints VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
+	        $(call pnr_script,flow/views.tcl) > $(HANDOFF)/constraints_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
+	    --placed $(RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pin-order $(HANDOFF)/$(TOP).pins \
+	    > $(HANDOFF)/pins.log
+	ls $(HANDOFF)
+
+# pictures of the routed layout and its congestion, for the run records
+PICTURES ?= $(BUILD_DIR)/pictures
+pictures:
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_DIR=$(abspath $(PICTURES)) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -gui -exit flow/pictures.tcl > $(PICTURES)/pictures.log 2>&1
+
+# the whole block from a clean build, then sign-off and the project's own checks
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff:
+	$(MAKE) clean
+	$(MAKE) synth
+	$(MAKE) views
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT).log; \
+	    $(MAKE) -k checks checks-bad; checks=$$?; \
+	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 .PHONY: test
 test:

@@ -40,10 +40,23 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
+# The skew bound keeps the builder from spending skew on timing, and leaves
+# room for the SRAM clock pins that are hung on the tree afterwards.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+    -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # routing
+# Clock nets that reach no register run on M5 to M7.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# finishing
+# Decap cells placed after routing can break spacing to wires, so the rows
+# are filled with plain fillers.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pre_final.tcl

@@ -78,6 +78,43 @@ dict for {clock insts} $flops {
     }
 }
 
+# A scan output must be known once reset is applied, so every chain ends on a
+# flop with a synchronous reset. Such a flop has a gate on its D pin that reads
+# the reset tree, which fans out from the asynchronous-clear synchronizers
+# through buffers and inverters.
+set ::scan_reset_nets {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm RESETN] eq "NULL"} continue
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set pending [list [$output getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $::scan_reset_nets [$net getName]]} continue
+        dict set ::scan_reset_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
+            set next [[$load findITerm Y] getNet]
+            if {$next ne "NULL"} { lappend pending $next }
+        }
+    }
+}
+
+proc has_reset {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 0 }
+    foreach input [[$driver getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        if {[dict exists $::scan_reset_nets [[$input getNet] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # chains by place
 # Each chain takes a band of equal count from west to east, runs north up the
 # west half of its band and back south down the east half, so it starts and
@@ -94,8 +131,10 @@ foreach {clock count} $::env(SCAN_CHAINS) {
         set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
         set chain [lmap entry [concat $north $south] { lindex $entry 0 }]
         for {set at [expr {[llength $chain] - 1}]} {$at > 0} {incr at -1} {
-            if {![dict exists $first_stage [[lindex $chain $at] getName]]} break
+            set inst [lindex $chain $at]
+            if {![dict exists $first_stage [$inst getName]] && [has_reset $inst]} break
         }
+        if {$at == 0} { error "scan: chain [llength $chains] has no flop with a reset to end on" }
         set chain [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
         lappend chains $chain
     }

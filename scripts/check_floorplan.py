@@ -247,12 +247,43 @@ def check_pins(placed, result):
     layers = {pin[0] for pin in placed.pins.values() if not pin[2]}
     result.report("pin layers", layers <= set(SIGNAL_LAYERS), "signal pins on " + " ".join(sorted(layers)))
 
+    # scan pins run west to east in chain order
+    order = ["scan_en"] + [name for index in range(8) for name in (f"scan_in[{index}]", f"scan_out[{index}]")]
+    placed_order = [name for name in order if name in placed.pins and placed.pins[name][1] is not None]
+    by_x = sorted(placed_order, key=lambda name: placed.pins[name][1][0])
+    result.report("pin order", placed_order == order and by_x == order,
+                  "scan pins west to east in chain order" if by_x == order
+                  else "scan pins out of order: " + " ".join(by_x[:6]))
+
+
+def write_pin_order(placed, path):
+    die_left, die_bottom, die_right, die_top = placed.die
+    rows = []
+    for name, (layer, place, special) in placed.pins.items():
+        if special or place is None:
+            continue
+        x, y = place
+        if abs(y - die_bottom) < 0.5:
+            rows.append(("south", x, name, layer, x, y))
+        elif abs(x - die_right) < 0.5:
+            rows.append(("east", y, name, layer, x, y))
+        elif abs(y - die_top) < 0.5:
+            rows.append(("north", -x, name, layer, x, y))
+        else:
+            rows.append(("west", -y, name, layer, x, y))
+    edges = {"south": 0, "east": 1, "north": 2, "west": 3}
+    with open(path, "w") as out:
+        out.write("# edge order pin layer x_um y_um, counterclockwise from the southwest corner\n")
+        for index, (edge, _, name, layer, x, y) in enumerate(sorted(rows, key=lambda row: (edges[row[0]], row[1]))):
+            out.write(f"{edge} {index} {name} {layer} {x:.3f} {y:.3f}\n")
+
 
 def check_layers(placed, settings, result):
-    allowed = SIGNAL_LAYERS[SIGNAL_LAYERS.index(settings["MIN_ROUTING_LAYER"]):SIGNAL_LAYERS.index(settings["MAX_ROUTING_LAYER"]) + 1] \
+    # the router reaches pins on M1 below its lowest routing layer
+    allowed = SIGNAL_LAYERS[:SIGNAL_LAYERS.index(settings["MAX_ROUTING_LAYER"]) + 1] \
         if settings.get("MAX_ROUTING_LAYER") in SIGNAL_LAYERS else []
     result.report("routing layers", settings.get("MAX_ROUTING_LAYER") in SIGNAL_LAYERS and placed.signal_route_layers <= set(allowed),
-                  f"signals on {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}"
+                  f"signals on M1 to {settings.get('MAX_ROUTING_LAYER')}"
                   + (f", wires on {' '.join(sorted(placed.signal_route_layers))}" if placed.signal_route_layers else ", no signal wires yet"))
     result.report("supply mesh", {"M8", "M9"} <= placed.special_layers, "supply on " + " ".join(sorted(placed.special_layers)))
 
@@ -364,6 +395,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pin-order", help="file to write the pins in edge order to")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -379,6 +411,8 @@ def main():
     check_pins(placed, result)
     check_layers(placed, settings, result)
     check_chains(placed, directions, settings, result)
+    if args.pin_order:
+        write_pin_order(placed, args.pin_order)
 
     print(f"floorplan check: {result.failures} failed")
     return 1 if result.failures else 0
