@@ -1,0 +1,1549 @@
+  // background headers and requests
+  bit feeder_on;
+  bit feeder_claims;
+  bit [15:0] feeder_context;
+  int feeder_source_base;
+  int feeder_tag_base;
+  int feeder_spread;
+  int feeder_depth;
+
+  bit prober_on;
+  int prober_percent;
+
+  initial begin
+    feeder_on = 0;
+    feeder_claims = 0;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+    feeder_depth = 3;
+    prober_on = 0;
+    prober_percent = 30;
+    forever begin
+      @(negedge core_clk);
+      if (feeder_on && header_queue.size() < feeder_depth)
+        void'(send_filler(feeder_claims));
+      if (prober_on && request_queue.size() < 2 && random_below(100) < prober_percent)
+        random_request();
+    end
+  end
+
+  function automatic longint send_filler(bit claim);
+    bit [127:0] header;
+    longint arrival;
+    header = header_on_chains(feeder_context, feeder_source_base + random_below(feeder_spread),
+                              feeder_tag_base + random_below(feeder_spread));
+    arrival = send_header(header);
+    if (claim)
+      autoclaim[arrival] = 1;
+    return arrival;
+  endfunction
+
+  // a request on a recent header, or a key that is absent, or a reserved op
+  function automatic void random_request();
+    longint serial;
+    bit [127:0] header;
+    int pick;
+    pick = random_below(100);
+    if (model.next_sequence > 0)
+      header = header_data_of[(model.next_sequence - 1 - random_below(8)) % RING];
+    else
+      header = new_header(16'h0E0E, random32(), random32());
+    if (pick < 15)
+      header = new_header(header_context(header), random32(), random32());
+    if (pick < 80)
+      serial = send_request(header, search_kind_random(), OP_PROBE);
+    else if (pick < 92)
+      serial = send_request(header, search_kind_random(), OP_RECEIVE);
+    else
+      serial = send_request(header, search_kind_random(), 2'd2 + random_below(2));
+  endfunction
+
+  function automatic real mean_interval(longint first, longint last);
+    return real'(header_cycle[last % RING] - header_cycle[first % RING]) / real'(last - first);
+  endfunction
+
+  task automatic pad_to_bank(int bank, bit claim);
+    while (push_sequence % 4 != bank)
+      void'(send_filler(claim));
+  endtask
+
+  task automatic settle(string name);
+    claim_all();
+    wait_compacted(name, 20000);
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  task automatic test_workload();
+    int total;
+    bit [15:0] dense_context;
+    bit [23:0] sources[4];
+    bit [31:0] tags[8];
+    bit producer_done;
+    real steady;
+    real pattern_mean[5];
+    string pattern_name[5];
+    longint reclaimed;
+
+    total = 2600;
+    dense_context = 16'h0D0D;
+    for (int i = 0; i < 4; i++)
+      sources[i] = source_on_chain(dense_context, random32(), 10 + i);
+    for (int i = 0; i < 8; i++)
+      tags[i] = tag_on_chain(dense_context, random32(), 20 + i);
+    pattern_name[0] = "sparse chains";
+    pattern_name[1] = "dense chains";
+    pattern_name[2] = "source and tag tails in the new slot's bank";
+    pattern_name[3] = "equal source and tag tails";
+    pattern_name[4] = "colliding keys";
+
+    for (int k = 0; k < total; k++) begin
+      bit [127:0] header;
+      case ((k / 400) % 5)
+        0: header = header_on_chains(16'h0100 + random_below(4), k % 128, (k * 37) % 128);
+        1: header = new_header(dense_context, sources[random_below(4)], tags[random_below(8)]);
+        2: header = new_header(dense_context, sources[k % 4], tags[k % 8]);
+        3: header = new_header(dense_context, sources[k % 4], tags[k % 4]);
+        default: header = header_on_chains(16'h0200 + random_below(64), 50 + k % 2, 60 + k % 2);
+      endcase
+      void'(send_header(header));
+    end
+
+    producer_done = 0;
+    fork
+      begin
+        for (int k = 0; k < total; k++) begin
+          longint serial;
+          wait_accepted(k);
+          serial = send_request(header_data_of[k % RING], search_kind_random(), OP_RECEIVE,
+                                header_cycle[k % RING] + 4 + random_below(36));
+          if (random_below(100) < 10)
+            serial = send_request(header_data_of[(k + RING - random_below(6)) % RING], search_kind_random(),
+                                  OP_PROBE);
+          if (random_below(100) < 4)
+            serial = send_request(header_data_of[k % RING], search_kind_random(), 2'd2 + random_below(2));
+        end
+        producer_done = 1;
+      end
+      begin
+        while (!producer_done) begin
+          wait_cycles(300);
+          check_counter_bounds(REG_HEADERS);
+          check_counter_bounds(REG_REQUESTS);
+          check_counter_bounds(REG_MATCHES);
+          check_counter_bounds(REG_MISSES);
+        end
+      end
+    join
+
+    wait_quiet();
+    wait_compacted("workload steady state", 20000);
+    check_counters_exact("workload steady state", total);
+
+    steady = mean_interval(100, total - 1);
+    for (int p = 0; p < 5; p++) begin
+      pattern_mean[p] = mean_interval(p * 400 + 40, p * 400 + 399);
+      $display("append interval, %s: %0.3f cycles", pattern_name[p], pattern_mean[p]);
+    end
+    check(pattern_mean[2] <= 4.02, "R2",
+          $sformatf("append interval %0.3f cycles with both tails in the new slot's bank (at most 4)", pattern_mean[2]));
+    check(pattern_mean[3] <= 4.02, "R2-equal-tails",
+          $sformatf("append interval %0.3f cycles with equal source and tag tails (at most 4)", pattern_mean[3]));
+    check(steady <= 4.02, "R8",
+          $sformatf("%0d headers (over twice the log) matched and reclaimed at %0.3f cycles per append",
+                    total, steady));
+
+    hop_rate_phase();
+
+    reclaimed = model.headers;
+    settle("workload hop phase");
+    check_counters_exact("workload end", reclaimed);
+    $display("FIGURE append_interval_cycles %0.3f", steady);
+  endtask
+
+  // sixteen probes, four per bank, on chains whose entries all sit in one bank
+  task automatic hop_rate_phase();
+    localparam int CHAINS = 16;
+    localparam int SHORT = 8;
+    localparam int LONG = 24;
+    bit [15:0] hop_context;
+    bit [23:0] chain_source[CHAINS];
+    bit [31:0] entry_tag[CHAINS][LONG];
+    longint span[2];
+    real rate;
+
+    hop_context = 16'h0B0B;
+    for (int c = 0; c < CHAINS; c++) begin
+      chain_source[c] = source_on_chain(hop_context, random32(), 70 + c);
+      for (int k = 0; k < LONG; k++)
+        entry_tag[c][k] = tag_on_chain(hop_context, random32(), random_below(128));
+    end
+
+    pad_to_bank(0, 1);
+    for (int k = 0; k < LONG; k++)
+      for (int i = 0; i < 4; i++)
+        for (int b = 0; b < 4; b++)
+          void'(send_header(new_header(hop_context, chain_source[b + 4 * i], entry_tag[b + 4 * i][k])));
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(100);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int length;
+      longint serial[CHAINS];
+      longint first;
+      longint last;
+      length = pass == 0 ? SHORT : LONG;
+      for (int c = 0; c < CHAINS; c++)
+        serial[c] = send_request(new_header(hop_context, chain_source[c], entry_tag[c][length - 1]), BY_KEY,
+                                 OP_PROBE);
+      for (int c = 0; c < CHAINS; c++)
+        wait_done(serial[c]);
+      first = accept_cycle_of[serial[0]];
+      last = 0;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (!done_found[serial[c]])
+          fail($sformatf("hop phase: probe of chain %0d missed", c));
+        if (accept_cycle_of[serial[c]] + done_latency[serial[c]] > last)
+          last = accept_cycle_of[serial[c]] + done_latency[serial[c]];
+      end
+      span[pass] = last - first;
+      $display("hop phase: %0d probes of %0d hops took %0d cycles", CHAINS, length, span[pass]);
+      wait_cycles(20);
+    end
+
+    rate = real'(CHAINS * (LONG - SHORT)) / 4.0 / real'(span[1] - span[0]);
+    check(rate >= 0.95, "hop-rate", $sformatf("%0.3f marginal hops per bank per cycle", rate));
+    $display("FIGURE hop_rate_per_bank %0.3f", rate);
+  endtask
+
+  // ---------------------------------------------------------------- latency
+
+  int first_hit_worst;
+  real extra_hop_worst;
+
+  // waits for a result and holds it to the latency rule; returns the latency
+  task automatic latency_sample(longint serial, int further, string what, output longint latency);
+    wait_done(serial);
+    latency = done_latency[serial];
+    if (!done_found[serial])
+      fail($sformatf("latency sample %s missed", what));
+    if (latency > 8 + 2 * further)
+      fail($sformatf("latency %s: %0d cycles with %0d further entries, limit %0d", what, latency, further,
+                     8 + 2 * further));
+    if (further == 0 && latency > first_hit_worst)
+      first_hit_worst = latency;
+  endtask
+
+  task automatic test_latency();
+    bit [15:0] first_context;
+    bit [15:0] chain_context;
+    bit [127:0] oldest;
+    bit [127:0] entry[6][8];
+    int chain_kind[6];
+    longint serials[$];
+    longint latency;
+    int errors_before;
+
+    first_hit_worst = 0;
+    extra_hop_worst = 0;
+    first_context = 16'h0A1A;
+    chain_context = 16'h0C1C;
+
+    // fillers keep appends at full rate on chains 112 to 127 only
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    feeder_claims = 0;
+
+    oldest = new_header(first_context, random32(), random32());
+    void'(send_header(oldest));
+
+    // chains for the further-hop samples: sources 0 to 3, tags 0 and 1
+    for (int j = 0; j < 6; j++) begin
+      bit [23:0] source;
+      bit [31:0] tag;
+      chain_kind[j] = j < 2 ? BY_SOURCE : (j < 4 ? BY_KEY : BY_TAG);
+      source = source_on_chain(chain_context, random32(), j);
+      tag = tag_on_chain(chain_context, random32(), j - 4);
+      for (int k = 0; k < 8; k++) begin
+        case (chain_kind[j])
+          BY_SOURCE: entry[j][k] = new_header(chain_context, source_on_chain(chain_context, random32(), j),
+                                             tag_on_chain(chain_context, random32(), 112 + random_below(16)));
+          BY_KEY: entry[j][k] = new_header(chain_context, source,
+                                          tag_on_chain(chain_context, random32(), 112 + random_below(16)));
+          default: entry[j][k] = new_header(chain_context,
+                                            source_on_chain(chain_context, random32(), 112 + random_below(16)),
+                                            tag_on_chain(chain_context, random32(), j - 4));
+        endcase
+      end
+    end
+    for (int k = 0; k < 8; k++)
+      for (int j = 0; j < 6; j++)
+        void'(send_header(entry[j][k]));
+    feeder_on = 1;
+    wait_cycles(300);
+
+    // first-entry matches on fresh chains, one search at a time
+    errors_before = errors;
+    for (int i = 0; i < 48; i++) begin
+      bit [127:0] target;
+      longint arrival;
+      int kind;
+      if (i % 3 == 2) begin
+        target = new_header(chain_context, source_on_chain(chain_context, random32(), 112 + random_below(16)),
+                            tag_on_chain(chain_context, random32(), 8 + i));
+        kind = BY_TAG;
+      end else begin
+        target = new_header(chain_context, source_on_chain(chain_context, random32(), 8 + i),
+                            tag_on_chain(chain_context, random32(), 112 + random_below(16)));
+        kind = i % 3 == 0 ? BY_KEY : BY_SOURCE;
+      end
+      arrival = send_header(target);
+      wait_accepted(arrival);
+      serials.push_back(send_request(target, kind, i % 2 ? OP_PROBE : OP_RECEIVE, header_cycle[arrival % RING] + 100));
+      if (i % 8 == 4)
+        serials.push_back(send_request(oldest, BY_CONTEXT, OP_PROBE, header_cycle[arrival % RING] + 104));
+      wait_cycles(8);
+    end
+    foreach (serials[i])
+      latency_sample(serials[i], 0, $sformatf("first entry %0d", i), latency);
+    check(errors == errors_before, "R4-first-hit",
+          $sformatf("%0d first-entry searches with appends at full rate, worst %0d cycles", serials.size(),
+                    first_hit_worst));
+
+    // one search at a time down chains of eight
+    errors_before = errors;
+    for (int j = 0; j < 6; j++) begin
+      longint entry_latency[8];
+      for (int k = 0; k < 8; k++) begin
+        longint serial;
+        serial = send_request(entry[j][k], chain_kind[j], OP_PROBE);
+        latency_sample(serial, k, $sformatf("chain %0d entry %0d", j, k), entry_latency[k]);
+        wait_cycles(3);
+      end
+      for (int k = 1; k < 8; k++) begin
+        real per_hop;
+        per_hop = real'(entry_latency[k] - entry_latency[0]) / real'(k);
+        if (per_hop > extra_hop_worst)
+          extra_hop_worst = per_hop;
+      end
+    end
+    check(errors == errors_before, "R4-further-hops",
+          $sformatf("48 probes at depths 0 to 7 on source and tag chains, worst %0.2f cycles a hop",
+                    extra_hop_worst));
+
+    lone_walker_bank0();
+
+    feeder_on = 0;
+    wait_quiet();
+    $display("FIGURE first_hit_latency_cycles %0d", first_hit_worst);
+    $display("FIGURE extra_hop_cycles %0.2f", extra_hop_worst);
+  endtask
+
+  // a lone walker in bank 0 while appends read two bank-0 tails each
+  task automatic lone_walker_bank0();
+    localparam int WALK = 8;
+    localparam int SEEDS = 21;
+    bit [15:0] walk_context;
+    bit [23:0] walk_source;
+    bit [127:0] walk_entry[WALK];
+    bit [127:0] seed_entry[SEEDS];
+    int walk_used;
+    int seed_used;
+    int errors_before;
+    int probes;
+    longint last_hazard;
+
+    walk_context = 16'h0C2C;
+    walk_source = source_on_chain(walk_context, random32(), 60);
+    for (int k = 0; k < WALK; k++)
+      walk_entry[k] = new_header(walk_context, walk_source,
+                                 tag_on_chain(walk_context, random32(), 112 + random_below(16)));
+    for (int j = 0; j < SEEDS; j++)
+      seed_entry[j] = new_header(walk_context, source_on_chain(walk_context, random32(), 64 + j),
+                                 tag_on_chain(walk_context, random32(), 64 + j));
+
+    feeder_on = 0;
+    wait_quiet();
+    pad_to_bank(0, 0);
+    walk_used = 0;
+    seed_used = 0;
+    while (walk_used < WALK || seed_used < SEEDS) begin
+      if (walk_used < WALK && (seed_used >= SEEDS || (walk_used + seed_used) % 2 == 0))
+        void'(send_header(walk_entry[walk_used++]));
+      else
+        void'(send_header(seed_entry[seed_used++]));
+      for (int f = 0; f < 3; f++)
+        void'(send_filler(0));
+    end
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(60);
+
+    // hazard j extends source chain 64+j and tag chain 65+j, both tails in bank 0
+    errors_before = errors;
+    for (int j = 0; j + 1 < SEEDS; j++)
+      last_hazard = send_header(new_header(walk_context, header_source(seed_entry[j]),
+                                           header_tag(seed_entry[j + 1])));
+    probes = 0;
+    while (model.next_sequence <= last_hazard) begin
+      longint serial;
+      longint latency;
+      serial = send_request(walk_entry[WALK - 1], BY_KEY, OP_PROBE);
+      latency_sample(serial, WALK - 1, "bank-0 walk beside bank-0 appends", latency);
+      probes++;
+    end
+    check(errors == errors_before && probes >= 2, "issue5-case5",
+          $sformatf("%0d lone probes of %0d bank-0 entries beside appends with both tails in bank 0, worst %0.2f cycles a hop",
+                    probes, WALK, extra_hop_worst));
+  endtask
+
+  // ---------------------------------------------------------------- ordering
+
+  task automatic test_order();
+    int errors_before;
+    int kinds_a[3];
+    int kinds_c[3];
+    kinds_a[0] = BY_KEY;
+    kinds_c[0] = BY_KEY;
+    kinds_a[1] = BY_SOURCE;
+    kinds_c[1] = BY_TAG;
+    kinds_a[2] = BY_TAG;
+    kinds_c[2] = BY_CONTEXT;
+
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+
+    errors_before = errors;
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = 1; offset <= 6; offset++)
+        two_receives(16'h0100 + variant * 16 + offset, kinds_a[variant], kinds_c[variant], offset, 0);
+    check(errors == errors_before, "R1",
+          "two equal-key receives 1 to 6 cycles apart on a busy bank, then a probe: each entry claimed once");
+
+    errors_before = errors;
+    for (int offset = 1; offset <= 4; offset++)
+      two_receives(16'h0140 + offset, BY_SOURCE, BY_KEY, offset, 1);
+    check(errors == errors_before, "probe-then-receive",
+          "a probe ahead of a receive on one entry sees it live, the receive claims it");
+
+    errors_before = errors;
+    for (int offset = 0; offset < 6; offset++)
+      cross_chain_order(16'h0150 + offset, offset);
+    check(errors == errors_before, "cross-chain-order",
+          "a younger tag search waits for an older source search on the same entry");
+  endtask
+
+  // entries: noise chain in bank 0, two colliding keys, then three equal keys
+  task automatic two_receives(bit [15:0] context_id, int kind_a, int kind_c, int offset, bit probe_first);
+    bit [127:0] noise[3];
+    bit [127:0] equal[3];
+    bit [127:0] collide[2];
+    bit [15:0] other_context;
+    bit [23:0] noise_source;
+    bit [23:0] equal_source;
+    bit [31:0] equal_tag;
+    bit [6:0] source_chain;
+    longint start;
+    longint serial_a;
+    longint serial_c;
+    longint serial_p;
+
+    other_context = context_id ^ 16'h8000;
+    source_chain = random_below(128);
+    noise_source = source_on_chain(other_context, random32(), source_chain ^ 7'h40);
+    equal_source = source_on_chain(context_id, random32(), source_chain);
+    equal_tag = random32();
+    for (int i = 0; i < 3; i++) begin
+      noise[i] = new_header(other_context, noise_source, random32());
+      equal[i] = new_header(context_id, equal_source, equal_tag);
+    end
+    for (int i = 0; i < 2; i++)
+      collide[i] = new_header(other_context ^ 16'h0001, source_on_chain(other_context ^ 16'h0001, random32(),
+                                                                        source_chain), equal_tag);
+
+    wait_quiet();
+    pad_to_bank(0, 1);
+    void'(send_header(noise[0]));
+    void'(send_header(collide[0]));
+    void'(send_header(collide[1]));
+    void'(send_filler(1));
+    void'(send_header(noise[1]));
+    void'(send_filler(1));
+    void'(send_filler(1));
+    void'(send_filler(1));
+    void'(send_header(noise[2]));
+    void'(send_filler(1));
+    void'(send_filler(1));
+    void'(send_filler(1));
+    void'(send_header(equal[0]));
+    void'(send_header(equal[1]));
+    void'(send_header(equal[2]));
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(20);
+
+    // keep bank 0 busy with walks while the receives race
+    start = cycle + 8;
+    for (int i = 0; i < 6; i++)
+      void'(send_request(noise[2], BY_KEY, OP_PROBE, start - 6 + i));
+    if (probe_first) begin
+      serial_p = send_request(equal[0], BY_KEY, OP_PROBE, start);
+      serial_a = send_request(equal[0], kind_a, OP_RECEIVE, start + offset);
+      serial_c = send_request(equal[0], kind_c, OP_RECEIVE, start + offset + 1);
+    end else begin
+      serial_a = send_request(equal[0], kind_a, OP_RECEIVE, start);
+      serial_c = send_request(equal[0], kind_c, OP_RECEIVE, start + offset);
+      serial_p = send_request(equal[0], BY_KEY, OP_PROBE, start + offset + 1);
+    end
+    wait_done(serial_a);
+    wait_done(serial_c);
+    wait_done(serial_p);
+    if (accept_cycle_of[serial_c] - accept_cycle_of[serial_a] != (probe_first ? 1 : offset))
+      fail($sformatf("order: receives accepted %0d cycles apart, wanted %0d",
+                     accept_cycle_of[serial_c] - accept_cycle_of[serial_a], probe_first ? 1 : offset));
+    claim_all();
+  endtask
+
+  // a source receive and a tag receive on one entry, then a probe
+  task automatic cross_chain_order(bit [15:0] context_id, int offset);
+    bit [127:0] first;
+    bit [127:0] second;
+    bit [127:0] ahead[4];
+    longint start;
+    longint serial_a;
+    longint serial_b;
+
+    first = header_on_chains(context_id, 90, 91);
+    second = new_header(context_id, header_source(first), header_tag(first));
+    for (int i = 0; i < 4; i++)
+      ahead[i] = new_header(context_id ^ 16'h4000,
+                            source_on_chain(context_id ^ 16'h4000, random32(), 90), random32());
+    wait_quiet();
+    for (int i = 0; i < 4; i++)
+      void'(send_header(ahead[i]));
+    void'(send_header(first));
+    void'(send_header(second));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(40);
+    start = cycle + 4;
+    serial_a = send_request(first, BY_SOURCE, OP_RECEIVE, start);
+    serial_b = send_request(first, BY_TAG, OP_RECEIVE, start + offset);
+    void'(send_request(first, BY_KEY, OP_PROBE, start + offset + 1));
+    wait_done(serial_a);
+    wait_done(serial_b);
+    claim_all();
+  endtask
+
+  // ---------------------------------------------------------------- pending headers
+
+  task automatic test_pending();
+    int achieved[4];
+    int errors_before;
+    int kinds[3];
+    kinds[0] = BY_KEY;
+    kinds[1] = BY_TAG;
+    kinds[2] = BY_CONTEXT;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+
+    errors_before = errors;
+    for (int i = 0; i < 4; i++)
+      achieved[i] = 0;
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++)
+      for (int k = 0; k < 3; k++)
+        for (int relation = -1; relation <= 2; relation++) begin
+          bit [127:0] header;
+          longint arrival;
+          longint serial;
+          longint start;
+          longint actual;
+          header = new_header(16'h0300 + k, random32(), random32());
+          wait_quiet();
+          wait_cycles(8);
+          start = cycle + 4;
+          arrival = send_header(header, start);
+          serial = send_request(header, kinds[k], OP_RECEIVE, start + relation);
+          wait_done(serial);
+          actual = accept_cycle_of[serial] - header_cycle[arrival % RING];
+          if (actual == relation)
+            achieved[relation + 1]++;
+          if ((actual <= 0) == result_found(serial))
+            fail($sformatf("pending: receive %0d cycles after its header: found %0d", actual,
+                           result_found(serial)));
+          claim_all();
+        end
+    check(errors == errors_before && achieved[0] > 0 && achieved[1] > 0 && achieved[2] > 0 && achieved[3] > 0,
+          "R6-same-cycle",
+          $sformatf("header and receive a cycle before (%0d), same cycle (%0d), a cycle after (%0d), two after (%0d)",
+                    achieved[0], achieved[1], achieved[2], achieved[3]));
+
+    // a header still in the FIFO behind a backlog
+    errors_before = errors;
+    for (int k = 0; k < 3; k++) begin
+      bit [127:0] header;
+      longint arrival;
+      longint serial;
+      longint probe_serial;
+      header = new_header(16'h0310 + k, random32(), random32());
+      wait_quiet();
+      for (int i = 0; i < 10; i++)
+        void'(send_filler(1));
+      arrival = send_header(header);
+      for (int i = 0; i < 10; i++)
+        void'(send_filler(1));
+      wait_accepted(arrival);
+      serial = send_request(header, kinds[k], OP_RECEIVE, header_cycle[arrival % RING] + 1);
+      wait_done(serial);
+      if (!result_found(serial))
+        fail("pending: a receive missed a header waiting in the FIFO");
+      probe_serial = send_request(header, BY_KEY, OP_PROBE, cycle + 30);
+      wait_done(probe_serial);
+      claim_all();
+    end
+    check(errors == errors_before, "R6-fifo",
+          "receives claim headers waiting in the FIFO, and a later probe finds them gone");
+    settle("pending");
+    check_counters_exact("pending", model.headers);
+  endtask
+
+  // ---------------------------------------------------------------- full log
+
+  task automatic test_full();
+    bit [127:0] oldest;
+    bit [127:0] second;
+    bit [127:0] pending_header;
+    bit [127:0] late_twin;
+    bit [127:0] waiting[6];
+    bit [127:0] collide[40];
+    bit [127:0] absent;
+    bit [15:0] collide_context;
+    bit [23:0] source_a;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    int errors_before;
+    longint serial_a;
+    longint serial_b;
+    longint serial_r;
+    longint serial_h;
+    longint start;
+    longint total;
+
+    feeder_context = 16'h0A03;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 32;
+
+    collide_context = 16'h0A02;
+    oldest = new_header(16'h0A00, random32(), random32());
+    second = new_header(16'h0A00, header_source(oldest), header_tag(oldest));
+    late_twin = new_header(16'h0A00, header_source(oldest), header_tag(oldest));
+    source_a = source_on_chain(collide_context, random32(), 33);
+    pending_header = new_header(collide_context, source_a, tag_on_chain(collide_context, random32(), 99));
+    absent = new_header(collide_context, source_on_chain(collide_context, random32(), 33), random32());
+    for (int i = 0; i < 40; i++)
+      collide[i] = new_header(collide_context, source_on_chain(collide_context, random32(), 33),
+                              tag_on_chain(collide_context, random32(), 40 + i));
+    for (int i = 0; i < 6; i++)
+      waiting[i] = new_header(16'h0A04, random32(), random32());
+
+    // sequence 0 stays live, so the log fills behind it
+    void'(send_header(oldest));
+    for (int s = 1; s < 1024; s++) begin
+      if (s == 5)
+        void'(send_header(second));
+      else if (s >= 10 && s < 50)
+        void'(send_header(collide[s - 10]));
+      else
+        void'(send_filler(1));
+    end
+    void'(send_header(pending_header));
+    void'(send_header(late_twin));
+    for (int i = 0; i < 6; i++)
+      void'(send_header(waiting[i]));
+    for (int s = 1032; s < 1100; s++)
+      void'(send_filler(1));
+    total = push_sequence;
+
+    wait_accepted(1031);
+    wait_cycles(800);
+    read_status(occupancy, fifo_level, busy, ready);
+    check(model.next_sequence == 1032 && occupancy == 1024 && fifo_level == 8, "full-log",
+          $sformatf("accepted %0d headers behind a live oldest one (1032 expected), STATUS occupancy %0d fifo %0d",
+                    model.next_sequence, occupancy, fifo_level));
+
+    // requests served from the FIFO while the log is full
+    errors_before = errors;
+    serial_r = send_request(waiting[0], BY_KEY, OP_RECEIVE);
+    serial_h = send_request(waiting[1], BY_TAG, OP_PROBE);
+    wait_done(serial_r);
+    wait_done(serial_h);
+    check(errors == errors_before && result_found(serial_r) && result_found(serial_h), "R6-full",
+          "a receive and a probe at full log find headers waiting in the FIFO");
+
+    // older source search walks 40 colliding entries, younger tag search has an empty chain
+    errors_before = errors;
+    start = cycle + 4;
+    serial_a = send_request(pending_header, BY_SOURCE, OP_RECEIVE, start);
+    serial_b = send_request(pending_header, BY_TAG, OP_RECEIVE, start + 1);
+    wait_done(serial_a);
+    wait_done(serial_b);
+    serial_h = send_request(oldest, BY_KEY, OP_PROBE);
+    wait_done(serial_h);
+    check(errors == errors_before && result_found(serial_a) && !result_found(serial_b) && result_found(serial_h)
+          && done_header[serial_h] == oldest, "issue5-case2",
+          "the older search claims the pending header, the younger misses, and entry 0 stays live");
+
+    // claim the oldest while every walker is busy, then search its chain
+    errors_before = errors;
+    start = cycle + 4;
+    serial_h = send_request(oldest, BY_KEY, OP_RECEIVE, start);
+    for (int i = 0; i < 18; i++)
+      void'(send_request(absent, BY_SOURCE, OP_PROBE, start + 1 + i));
+    serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + 20);
+    wait_cycles(40);
+    read_status(occupancy, fifo_level, busy, ready);
+    if (busy > 16)
+      fail($sformatf("STATUS shows %0d busy walkers", busy));
+    $display("full: %0d walkers busy during the flood", busy);
+    wait_done(serial_r);
+    check(errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
+          "with every walker busy, a search on the reclaimed oldest head claims the next live entry");
+    wait_accepted(1041);
+    wait_cycles(600);
+    check(model.next_sequence == 1042, "full-refill",
+          $sformatf("%0d headers accepted once the oldest live entry is sequence 10 (1042 expected)",
+                    model.next_sequence));
+
+    // continuous missing probes must not starve the compactor
+    errors_before = errors;
+    start = cycle;
+    serial_r = send_request(collide[0], BY_KEY, OP_RECEIVE);
+    fork
+      begin
+        while (cycle - start < 3000) begin
+          if (request_queue.size() < 4)
+            void'(send_request(absent, BY_SOURCE, OP_PROBE));
+          @(negedge core_clk);
+        end
+      end
+      begin
+        wait_done(serial_r);
+        while (model.next_sequence <= 1042 && cycle - start < 3000)
+          @(negedge core_clk);
+      end
+    join
+    check(errors == errors_before && model.next_sequence > 1042, "issue5-case3",
+          $sformatf("with probes flooding the walkers, a header was accepted %0d cycles after the oldest was claimed",
+                    header_cycle[1042 % RING] - accept_cycle_of[serial_r]));
+
+    claim_live_now();
+    wait_accepted(total - 1);
+    settle("full");
+    check_counters_exact("full", total);
+  endtask
+
+  // ---------------------------------------------------------------- appends
+
+  task automatic test_append();
+    bit [15:0] append_context;
+    bit [23:0] sources[4];
+    bit [31:0] tags[8];
+    longint first;
+    longint last;
+    real mean;
+    bit flood;
+    int errors_before;
+
+    append_context = 16'h0D1D;
+    for (int i = 0; i < 4; i++)
+      sources[i] = source_on_chain(append_context, random32(), 10 + i);
+    for (int i = 0; i < 8; i++)
+      tags[i] = tag_on_chain(append_context, random32(), 20 + i);
+    autoclaim_lag = 20;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      wait_quiet();
+      pad_to_bank(0, 1);
+      first = push_sequence + 20;
+      for (int k = 0; k < 300; k++) begin
+        longint arrival;
+        arrival = send_header(new_header(append_context, sources[k % 4], tags[pattern == 0 ? k % 8 : k % 4]));
+        autoclaim[arrival] = 1;
+      end
+      last = push_sequence - 1;
+      wait_accepted(last);
+      mean = mean_interval(first, last);
+      if (pattern == 0)
+        check(mean <= 4.02, "R2", $sformatf("appends with source and tag tails in one bank, different slots: %0.3f cycles",
+                                             mean));
+      else
+        check(mean <= 4.02, "R2-equal-tails", $sformatf("appends with equal source and tag tails: %0.3f cycles", mean));
+    end
+
+    // a source probe every cycle on short chains beside back-to-back headers
+    wait_quiet();
+    first = push_sequence + 20;
+    for (int k = 0; k < 300; k++)
+      void'(send_filler(1));
+    last = push_sequence - 1;
+    flood = 1;
+    fork
+      begin
+        while (flood) begin
+          if (request_queue.size() < 3)
+            void'(send_request(new_header(16'h0D2D, random32(), random32()), BY_SOURCE, OP_PROBE));
+          @(negedge core_clk);
+        end
+      end
+      begin
+        wait_accepted(last);
+        flood = 0;
+      end
+    join
+    mean = mean_interval(first, last);
+    check(mean <= 4.02, "issue5-case3-buckets",
+          $sformatf("appends beside a source probe every cycle: %0.3f cycles", mean));
+
+    errors_before = errors;
+    for (int offset = 1; offset <= 10; offset++)
+      link_before_write(16'h0D40 + offset, offset);
+    check(errors == errors_before, "issue5-case4",
+          "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
+
+    settle("append");
+    check_counters_exact("append", model.headers);
+  endtask
+
+  // tail T in bank 0, tail U in bank 2, new slot N in bank 1
+  task automatic link_before_write(bit [15:0] context_id, int offset);
+    bit [127:0] tail_source;
+    bit [127:0] tail_tag;
+    bit [127:0] busy_entry[6];
+    bit [127:0] fresh;
+    bit [23:0] busy_source;
+    longint arrival;
+    longint serial;
+
+    tail_source = header_on_chains(context_id, random_below(128), random_below(128));
+    tail_tag = header_on_chains(context_id, random_below(128), random_below(128));
+    busy_source = random32();
+    for (int i = 0; i < 6; i++)
+      busy_entry[i] = new_header(context_id ^ 16'h2000, busy_source, random32());
+    fresh = new_header(context_id, header_source(tail_source), header_tag(tail_tag));
+
+    wait_quiet();
+    pad_to_bank(0, 1);
+    void'(send_header(tail_source));
+    void'(send_filler(1));
+    void'(send_header(tail_tag));
+    void'(send_filler(1));
+    for (int i = 0; i < 6; i++) begin
+      void'(send_filler(1));
+      void'(send_filler(1));
+      void'(send_header(busy_entry[i]));
+      void'(send_filler(1));
+    end
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(30);
+
+    pad_to_bank(1, 1);
+    wait_quiet();
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++)
+      void'(send_request(busy_entry[i], BY_KEY, OP_RECEIVE, cycle + 3 + i));
+    arrival = send_header(fresh, cycle + 6);
+    wait_accepted(arrival);
+    serial = send_request(fresh, BY_KEY, OP_RECEIVE, header_cycle[arrival % RING] + offset);
+    wait_done(serial);
+    if (!result_found(serial))
+      fail($sformatf("a receive %0d cycles after a new header missed it", offset));
+    claim_all();
+  endtask
+
+  // ---------------------------------------------------------------- compactor
+
+  task automatic test_compact();
+    int errors_before;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+
+    // a one-entry chain emptied by a receive while a header extends it
+    errors_before = errors;
+    for (int offset = -3; offset <= 12; offset++) begin
+      bit [127:0] only;
+      bit [127:0] next;
+      bit [127:0] after;
+      longint arrival;
+      longint start;
+      longint serial[4];
+      bit [15:0] context_id;
+      context_id = 16'h0C00 + offset + 3;
+      only = header_on_chains(context_id, random_below(128), random_below(128));
+      next = new_header(context_id, header_source(only), header_tag(only));
+      after = new_header(context_id, header_source(only), header_tag(only));
+      wait_quiet();
+      wait_compacted("one-entry chain", 4000);
+      arrival = send_header(only);
+      wait_accepted(arrival);
+      wait_cycles(40);
+      start = cycle + 4;
+      serial[0] = send_request(only, BY_KEY, OP_RECEIVE, start);
+      arrival = send_header(next, start + offset);
+      void'(send_header(after, start + offset + 16));
+      wait_accepted(arrival + 1);
+      serial[1] = send_request(next, BY_SOURCE, OP_PROBE, cycle + 4);
+      serial[2] = send_request(next, BY_TAG, OP_RECEIVE, cycle + 10);
+      serial[3] = send_request(after, BY_SOURCE, OP_RECEIVE, cycle + 30);
+      for (int i = 0; i < 4; i++)
+        wait_done(serial[i]);
+      if (!(result_found(serial[1]) && result_found(serial[2]) && result_found(serial[3])))
+        fail($sformatf("one-entry chain: header %0d cycles after the receive was lost", offset));
+    end
+    check(errors == errors_before, "R3",
+          "receive and header on a one-entry chain at offsets -3 to 12: the new entry and the next are found");
+    check(errors == errors_before, "issue5-case1",
+          "a chain whose only entry is the oldest tombstone is extended while the compactor retires it");
+
+    // interior tombstones spliced out
+    errors_before = errors;
+    begin
+      bit [127:0] chain[10];
+      bit [23:0] source;
+      bit [15:0] context_id;
+      context_id = 16'h0C40;
+      source = random32();
+      for (int i = 0; i < 10; i++)
+        chain[i] = new_header(context_id, source, tag_on_chain(context_id, random32(), 5));
+      wait_quiet();
+      for (int i = 0; i < 10; i++)
+        void'(send_header(chain[i]));
+      wait_accepted(push_sequence - 1);
+      wait_cycles(40);
+      foreach (chain[i])
+        if (i == 2 || i == 3 || i == 5 || i == 7)
+          void'(send_request(chain[i], BY_KEY, OP_RECEIVE));
+      wait_quiet();
+      wait_cycles(100);
+      for (int i = 9; i >= 0; i--) begin
+        void'(send_request(chain[i], BY_KEY, OP_PROBE));
+        void'(send_request(chain[i], BY_TAG, OP_PROBE));
+      end
+      wait_quiet();
+      void'(send_request(chain[0], BY_SOURCE, OP_RECEIVE));
+      void'(send_request(chain[9], BY_KEY, OP_RECEIVE));
+      void'(send_request(chain[4], BY_TAG, OP_RECEIVE));
+      claim_all();
+    end
+    check(errors == errors_before, "interior-splice",
+          "probes on source and tag chains after interior claims see exactly the live entries");
+
+    // a chain left dormant while the log wraps its slots
+    errors_before = errors;
+    begin
+      bit [127:0] dormant[3];
+      bit [15:0] context_id;
+      longint serial[3];
+      context_id = 16'h0C77;
+      dormant[0] = header_on_chains(context_id, 5, 6);
+      for (int i = 1; i < 3; i++)
+        dormant[i] = new_header(context_id, header_source(dormant[0]), header_tag(dormant[0]));
+      feeder_source_base = 8;
+      feeder_tag_base = 8;
+      feeder_spread = 120;
+      wait_accepted(send_header(dormant[0]));
+      serial[0] = send_request(dormant[0], BY_KEY, OP_RECEIVE, cycle + 2);
+      for (int i = 0; i < 1100; i++)
+        void'(send_filler(1));
+      wait_accepted(push_sequence - 1);
+      void'(send_header(dormant[1]));
+      void'(send_header(dormant[2]));
+      wait_accepted(push_sequence - 1);
+      serial[1] = send_request(dormant[1], BY_SOURCE, OP_RECEIVE, cycle + 20);
+      serial[2] = send_request(dormant[2], BY_TAG, OP_RECEIVE, cycle + 22);
+      for (int i = 0; i < 3; i++)
+        wait_done(serial[i]);
+      if (!(result_found(serial[0]) && result_found(serial[1]) && result_found(serial[2])))
+        fail("dormant chain: a header was missed after the log wrapped");
+    end
+    check(errors == errors_before, "R8-dormant-slots",
+          "a chain idle for 1,100 appends is found empty and extended correctly");
+
+    settle("compact");
+    check_counters_exact("compact", model.headers);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // places a core reset at one phase of a transfer
+  task automatic core_reset_at(int phase, int hold, bit keep_offers, output bit placed);
+    longint start;
+    placed = 0;
+    start = cycle;
+    case (phase)
+      0, 3, 6: begin
+        // valid and ready high: assert just before the edge that would transfer
+        do @(negedge core_clk);
+        while (!(phase == 0 ? hdr_valid && hdr_ready : phase == 3 ? req_valid && req_ready : res_valid && res_ready)
+               && cycle - start < 4000);
+        #(core_period / 2.0 - 0.002);
+      end
+      1, 4, 7: begin
+        // just after a transfer edge
+        forever begin
+          @(core_sampled);
+          if (phase == 1 ? header_fire : phase == 4 ? request_fire : result_fire)
+            break;
+          if (cycle - start > 4000)
+            break;
+        end
+        #0.002;
+      end
+      default: begin
+        // offered and waiting, mid-cycle
+        do @(negedge core_clk);
+        while (!(phase == 2 ? hdr_valid && !hdr_ready : phase == 5 ? req_valid && !req_ready : res_valid && !res_ready)
+               && cycle - start < 4000);
+        #(core_period / 4.0);
+      end
+    endcase
+    placed = cycle - start < 4000;
+    assert_core_reset(keep_offers);
+    repeat (hold) @(negedge core_clk);
+  endtask
+
+  task automatic test_reset_core();
+    string phase_name[9];
+    bit placed;
+    bit [31:0] value;
+    bit completed;
+    int errors_before;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+
+    phase_name[0] = "header offered and ready";
+    phase_name[1] = "header just transferred";
+    phase_name[2] = "header offered, not ready";
+    phase_name[3] = "request offered and ready";
+    phase_name[4] = "request just transferred";
+    phase_name[5] = "request offered, not ready";
+    phase_name[6] = "result valid and ready";
+    phase_name[7] = "result just transferred";
+    phase_name[8] = "result valid, not ready";
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 16;
+    autoclaim_lag = 30;
+
+    // alone, with nothing in flight
+    errors_before = errors;
+    csr_write_register(REG_SCRATCH, 32'hC0DE_0001);
+    wait_cycles(5);
+    assert_core_reset(0);
+    wait_cycles(3);
+    release_core_reset("idle reset");
+    read_status(occupancy, fifo_level, busy, ready);
+    csr_read(REG_SCRATCH, value);
+    check(errors == errors_before && ready && value == 0 && occupancy == 0, "reset-core-idle",
+          $sformatf("ready after release, STATUS ready %0d, SCRATCH cleared (%h)", ready, value));
+
+    for (int phase = 0; phase < 9; phase++) begin
+      bit [127:0] header;
+      longint serial;
+      longint arrival;
+      errors_before = errors;
+      csr_write_register(REG_SCRATCH, 32'h5A5A_0000 + phase);
+      res_ready_percent = phase == 8 ? 20 : 60;
+      feeder_claims = 1;
+      feeder_depth = phase == 2 ? 12 : 3;
+      feeder_on = 1;
+      prober_on = 1;
+      prober_percent = phase == 5 ? 100 : 40;
+      wait_cycles(200);
+      res_ready_hold_low = phase == 5;
+      core_reset_at(phase, 1 + phase % 3 * 7, phase % 2, placed);
+      res_ready_hold_low = 0;
+      feeder_on = 0;
+      prober_on = 0;
+      res_ready_percent = 100;
+
+      // a header and its receive offered from the first cycle after release
+      header = new_header(16'h0E00 + phase, random32(), random32());
+      arrival = send_header(header);
+      serial = send_request(header, BY_KEY, OP_RECEIVE);
+      release_core_reset(phase_name[phase]);
+      wait_done(serial);
+      if (!done_found[serial] && model.is_live(arrival))
+        serial = send_request(header, BY_SOURCE, OP_RECEIVE);
+      wait_quiet();
+      settle(phase_name[phase]);
+      csr_read(REG_SCRATCH, value);
+      if (value != 0)
+        fail($sformatf("SCRATCH reads %h after a core reset", value));
+      check_counters_exact(phase_name[phase], model.headers);
+      check(errors == errors_before && placed, "R7-core",
+            $sformatf("core reset with %s: no transfer while asserted, nothing from before survives", phase_name[phase]));
+    end
+
+    // a register write outstanding across a core reset completes after it
+    errors_before = errors;
+    fork
+      begin
+        bit [31:0] unused;
+        csr_access(1, REG_SCRATCH, 32'h1234_5678, unused, completed);
+      end
+      begin
+        wait (csr_req === 1'b1);
+        #0.5;
+        if (csr_ack === 1'b1)
+          fail("register write acknowledged before the core reset could be placed");
+        assert_core_reset(0);
+        wait_cycles(60);
+        release_core_reset("register write across a core reset");
+      end
+    join
+    csr_read(REG_SCRATCH, value);
+    check(errors == errors_before && completed && value == 32'h1234_5678, "reset-core-register-write",
+          $sformatf("write offered before a core reset completes after it and holds (%h)", value));
+
+    // a counter read across a core reset returns the value after it
+    errors_before = errors;
+    feeder_claims = 1;
+    for (int i = 0; i < 10; i++)
+      void'(send_filler(1));
+    wait_quiet();
+    fork
+      begin
+        csr_access(0, REG_HEADERS, 0, value, completed);
+      end
+      begin
+        wait (csr_req === 1'b1);
+        #0.5;
+        assert_core_reset(0);
+        wait_cycles(60);
+        release_core_reset("register read across a core reset");
+      end
+    join
+    check(errors == errors_before && completed && value == 0, "reset-core-register-read",
+          $sformatf("HEADERS read across a core reset returns %0d", value));
+    settle("reset_core end");
+  endtask
+
+  task automatic test_reset_csr();
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit completed;
+    int errors_before;
+
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 32;
+    feeder_claims = 1;
+    autoclaim_lag = 20;
+    res_ready_percent = 80;
+    feeder_on = 1;
+    prober_on = 1;
+    prober_percent = 40;
+
+    // alone, and an access in the first cycle after release
+    errors_before = errors;
+    csr_write_register(REG_SCRATCH, 32'h0BAD_F00D);
+    @(negedge csr_clk);
+    assert_csr_reset();
+    repeat (3) @(negedge csr_clk);
+    csr_rst_n = 1'b1;
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = REG_ID;
+    begin
+      int waited;
+      waited = 0;
+      forever begin
+        @(csr_sampled);
+        if (csr_ack_sampled) begin
+          value = csr_rdata_sampled;
+          break;
+        end
+        if (++waited > CSR_TIMEOUT) begin
+          fail("no acknowledge for an access offered right after a register reset");
+          break;
+        end
+      end
+      csr_req <= #(DRIVE) 1'b0;
+      @(negedge csr_clk);
+    end
+    check(errors == errors_before && value == ID_VALUE, "reset-csr-first-cycle",
+          $sformatf("ID read offered in the first cycle after release returns %h", value));
+
+    for (int phase = 0; phase < 3; phase++) begin
+      bit [31:0] written;
+      errors_before = errors;
+      csr_read(REG_SCRATCH, previous);
+      written = 32'h7700_0000 + phase;
+      fork
+        begin
+          bit [31:0] unused;
+          csr_access(1, REG_SCRATCH, written, unused, completed);
+        end
+        begin
+          wait (csr_req === 1'b1);
+          case (phase)
+            // waiting for the acknowledge
+            0: begin
+              @(posedge csr_clk);
+              #0.002;
+            end
+            // acknowledge high, just before the edge that would complete
+            1: begin
+              wait (csr_ack === 1'b1);
+              @(negedge csr_clk);
+              #(csr_period / 2.0 - 0.002);
+            end
+            // just after completion
+            default: begin
+              wait (csr_ack === 1'b1);
+              @(posedge csr_clk);
+              #0.002;
+            end
+          endcase
+          assert_csr_reset();
+          repeat (2) @(negedge csr_clk);
+          release_csr_reset();
+        end
+      join
+      csr_read(REG_SCRATCH, value);
+      if (phase < 2 && completed)
+        fail("a register access completed after csr_rst_n was asserted");
+      if (phase == 2 && value != written)
+        fail($sformatf("SCRATCH %h after a completed write of %h", value, written));
+      if (value != written && value != previous)
+        fail($sformatf("SCRATCH %h after an abandoned write of %h over %h", value, written, previous));
+      check(errors == errors_before, "R7-csr",
+            $sformatf("register reset %s: no completion after assertion, SCRATCH %h",
+                      phase == 0 ? "while waiting" : phase == 1 ? "in the acknowledge cycle" : "after completion",
+                      value));
+    end
+
+    // the core side carried on
+    errors_before = errors;
+    wait_cycles(500);
+    feeder_on = 0;
+    prober_on = 0;
+    res_ready_percent = 100;
+    wait_quiet();
+    settle("reset_csr");
+    check_counters_exact("across register resets", model.headers);
+    check(errors == errors_before, "reset-csr-core-untouched", "core traffic and counters unaffected");
+  endtask
+
+  // ---------------------------------------------------------------- backpressure
+
+  task automatic test_backpressure();
+    bit [127:0] header;
+    longint serial;
+    longint start;
+    int errors_before;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 64;
+    feeder_claims = 1;
+    autoclaim_lag = 10;
+
+    // valid must not wait for ready
+    errors_before = errors;
+    res_ready_hold_low = 1;
+    header = new_header(16'h0B00, random32(), random32());
+    void'(send_header(header));
+    wait_cycles(40);
+    serial = send_request(header, BY_KEY, OP_PROBE);
+    start = cycle;
+    while (res_valid !== 1'b1 && cycle - start < 100)
+      @(negedge core_clk);
+    if (res_valid !== 1'b1)
+      fail("res_valid did not rise while res_ready was low");
+    wait_cycles(50);
+    res_ready_hold_low = 0;
+    wait_done(serial);
+    claim_all();
+    check(errors == errors_before, "res-valid-independent", "res_valid rises and holds with res_ready low");
+
+    // random and long stalls under traffic
+    errors_before = errors;
+    feeder_on = 1;
+    prober_on = 1;
+    prober_percent = 60;
+    for (int step = 0; step < 6; step++) begin
+      res_ready_percent = step % 2 ? 30 : 90;
+      wait_cycles(500);
+      res_ready_hold_low = 1;
+      wait_cycles(step * 80);
+      res_ready_hold_low = 0;
+    end
+    feeder_on = 0;
+    prober_on = 0;
+    res_ready_percent = 100;
+    wait_quiet();
+    settle("backpressure");
+    check_counters_exact("backpressure", model.headers);
+    check(errors == errors_before, "backpressure",
+          "results stable while stalled, every accepted request answered once under random and long stalls");
+  endtask
+
+  // ---------------------------------------------------------------- registers
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] patterns[6];
+    bit [7:0] unmapped[24];
+    int errors_before;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'hA5A5_5A5A;
+    patterns[3] = 32'h5A5A_A5A5;
+    patterns[4] = 32'h8000_0001;
+    patterns[5] = 32'h0123_4567;
+
+    errors_before = errors;
+    csr_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h", value));
+    read_status(occupancy, fifo_level, busy, ready);
+    if (occupancy != 0 || fifo_level != 0 || busy != 0 || !ready)
+      fail($sformatf("STATUS at rest: occupancy %0d fifo %0d busy %0d ready %0d", occupancy, fifo_level, busy,
+                     ready));
+    csr_read(REG_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads %h", value));
+    csr_read(REG_SCRATCH, value);
+    if (value != 0)
+      fail($sformatf("SCRATCH reads %h after reset", value));
+    for (int i = 0; i < 6; i++) begin
+      csr_write_register(REG_SCRATCH, patterns[i]);
+      csr_read(REG_SCRATCH, value);
+      if (value != patterns[i])
+        fail($sformatf("SCRATCH wrote %h read %h", patterns[i], value));
+    end
+    for (int i = 0; i < 12; i++)
+      unmapped[i] = 9 + i;
+    for (int i = 12; i < 23; i++)
+      unmapped[i] = 21 + random_below(234);
+    unmapped[23] = 8'hFF;
+    foreach (unmapped[i])
+      csr_write_register(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) begin
+      csr_read(unmapped[i], value);
+      if (value != 0)
+        fail($sformatf("unmapped address 0x%02h reads %h", unmapped[i], value));
+    end
+    csr_read(REG_SCRATCH, value);
+    if (value != patterns[5])
+      fail($sformatf("SCRATCH changed to %h by writes elsewhere", value));
+    csr_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h after writes elsewhere", value));
+    check(errors == errors_before, "register-map", "ID, STATUS, CONTROL, SCRATCH and every unmapped address");
+
+    // counters during traffic, then exact at rest
+    errors_before = errors;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 128;
+    feeder_claims = 1;
+    autoclaim_lag = 15;
+    feeder_on = 1;
+    prober_on = 1;
+    prober_percent = 50;
+    res_ready_percent = 70;
+    for (int i = 0; i < 12; i++) begin
+      check_counter_bounds(REG_HEADERS);
+      check_counter_bounds(REG_REQUESTS);
+      check_counter_bounds(REG_MATCHES);
+      check_counter_bounds(REG_MISSES);
+      csr_read(REG_RECLAIMED, value);
+      if (value > model.headers)
+        fail($sformatf("RECLAIMED %0d exceeds the %0d headers accepted", value, model.headers));
+      read_status(occupancy, fifo_level, busy, ready);
+      if (occupancy > LOG_ENTRIES || fifo_level > FIFO_ENTRIES || busy > 16 || !ready)
+        fail($sformatf("STATUS during traffic: occupancy %0d fifo %0d busy %0d ready %0d", occupancy,
+                       fifo_level, busy, ready));
+      if (occupancy > model.next_sequence)
+        fail($sformatf("STATUS occupancy %0d with %0d headers accepted", occupancy, model.next_sequence));
+    end
+    feeder_on = 0;
+    prober_on = 0;
+    res_ready_percent = 100;
+    wait_quiet();
+    settle("registers");
+    check_counters_exact("registers", model.headers);
+    check(errors == errors_before && model.headers > 0 && model.missed > 0 && model.matched > 0, "counters",
+          "counters within bounds during traffic and exact at rest");
+
+    // clearing
+    errors_before = errors;
+    csr_write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    check_counters_exact("after a write without bit 0", model.headers);
+    csr_write_register(REG_CONTROL, 32'h0000_0001);
+    model.clear_counters();
+    check_counters_exact("after clear", 0);
+    csr_read(REG_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads %h after a clear", value));
+    for (int i = 0; i < 20; i++)
+      void'(send_filler(1));
+    wait_quiet();
+    settle("after clear");
+    check_counters_exact("counting after clear", 20);
+    check(errors == errors_before, "counter-clear", "CONTROL bit 0 clears the five counters and nothing else does");
+  endtask
+
+  // ---------------------------------------------------------------- random
+
+  task automatic test_random();
+    bit [15:0] contexts[3];
+    bit [23:0] sources[6];
+    bit [31:0] tags[6];
+    longint reset_at;
+    longint end_at;
+    bit [31:0] value;
+
+    for (int i = 0; i < 3; i++)
+      contexts[i] = random32();
+    for (int i = 0; i < 6; i++) begin
+      sources[i] = random32();
+      tags[i] = random32();
+    end
+    reset_at = cycle + 3000 + random_below(4000);
+    end_at = cycle + 14000;
+    while (cycle < end_at) begin
+      int pick;
+      pick = random_below(100);
+      if (pick < 2)
+        res_ready_percent = 20 + random_below(81);
+      if (header_queue.size() < 2 && random_below(100) < 30) begin
+        int c;
+        c = random_below(3);
+        void'(send_header(new_header(contexts[c], sources[random_below(6)], tags[random_below(6)]),
+                          cycle + random_below(4)));
+      end
+      if (request_queue.size() < 2 && random_below(100) < 25) begin
+        bit [127:0] key;
+        longint oldest;
+        oldest = model.oldest_live();
+        if (oldest >= 0 && random_below(100) < 30)
+          key = model.live[oldest];
+        else
+          key = new_header(contexts[random_below(3)], sources[random_below(6)], tags[random_below(6)]);
+        void'(send_request(key, search_kind_random(), random_below(100) < 70 ? OP_RECEIVE
+                           : (random_below(100) < 80 ? OP_PROBE : 2'd2 + random_below(2)), cycle + random_below(3)));
+      end
+      if (pick == 50)
+        check_counter_bounds(REG_REQUESTS);
+      if (cycle >= reset_at && reset_at > 0) begin
+        bit placed;
+        int phase;
+        phase = random_below(9);
+        $display("random: core reset at phase %0d", phase);
+        core_reset_at(phase, 1 + random_below(20), random_below(2), placed);
+        release_core_reset("random reset");
+        reset_at = 0;
+      end
+      @(negedge core_clk);
+    end
+    res_ready_percent = 100;
+    wait_quiet();
+    settle("random");
+    check_counters_exact("random", model.headers);
+    csr_read(REG_ID, value);
+    check(value == ID_VALUE && errors == 0, "random", $sformatf("seed %0d", seed));
+  endtask
+
+  // ---------------------------------------------------------------- arrival wrap
+
+  task automatic test_wrap();
+    localparam longint WRAP = 64'd1 << 20;
+    localparam int DORMANT = 8;
+    bit [127:0] dormant[DORMANT];
+    bit [127:0] revived[DORMANT];
+    longint revive_at[DORMANT];
+    longint serial[DORMANT];
+    int errors_before;
+
+    cycle_limit = 6000000;
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 16;
+    feeder_tag_base = 16;
+    feeder_spread = 112;
+    feeder_claims = 1;
+    autoclaim_lag = 12;
+
+    // dormant chains on indices 0 to 7, used once near arrival 0
+    for (int i = 0; i < DORMANT; i++) begin
+      dormant[i] = header_on_chains(16'h0707, i, i);
+      revived[i] = new_header(16'h0707, header_source(dormant[i]), header_tag(dormant[i]));
+      revive_at[i] = WRAP + i + 1 + i / 2;
+    end
+    for (int i = 0; i < DORMANT; i++) begin
+      longint arrival;
+      arrival = send_header(dormant[i]);
+      autoclaim[arrival] = 1;
+    end
+
+    feeder_depth = 6;
+    feeder_on = 1;
+    for (int i = 0; i < DORMANT; i++) begin
+      while (push_sequence < revive_at[i]) begin
+        @(negedge core_clk);
+        if (model.next_sequence % 65536 == 0 && done_found.num() > 1000) begin
+          done_found.delete();
+          done_latency.delete();
+          done_header.delete();
+          accept_cycle_of.delete();
+        end
+      end
+      feeder_on = 0;
+      void'(send_header(revived[i]));
+      feeder_on = 1;
+    end
+    wait_accepted(push_sequence - 1);
+    feeder_on = 0;
+    wait_quiet();
+    errors_before = errors;
+    for (int i = 0; i < DORMANT; i++)
+      serial[i] = send_request(revived[i], i % 2 ? BY_TAG : BY_SOURCE, OP_RECEIVE);
+    for (int i = 0; i < DORMANT; i++) begin
+      wait_done(serial[i]);
+      if (!result_found(serial[i]))
+        fail($sformatf("header on a chain dormant since sequence %0d missed after the wrap", i));
+    end
+    check(errors == errors_before, "R8-wrap",
+          $sformatf("%0d chains dormant across the 20-bit arrival wrap are found after it", DORMANT));
+    settle("wrap");
+  endtask
