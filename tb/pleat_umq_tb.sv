@@ -82,6 +82,7 @@ module pleat_umq_tb;
   int seed;
   real core_period;
   real csr_period;
+  real period;
   longint cycle_limit;
 
   umq_model model;
@@ -142,13 +143,45 @@ module pleat_umq_tb;
   // clocks
   initial begin
     core_clk = 0;
+    wait (core_period > 0.0);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     csr_clk = 0;
+    wait (csr_period > 0.0);
     #(csr_period / 3.0);
     forever #(csr_period / 2.0) csr_clk = ~csr_clk;
+  end
+
+  // outputs change only on their own clock's rising edge, or when their reset asserts
+  realtime core_edge_time;
+  realtime csr_edge_time;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge csr_clk)
+    csr_edge_time = $realtime;
+
+  always @(hdr_ready or req_ready or res_valid or res_data) begin
+    realtime changed;
+    bit settled;
+    changed = $realtime;
+    settled = core_rst_n && reset_seen;
+    #0.0005;
+    if (settled && core_rst_n && changed - core_edge_time > 0.0001)
+      fail($sformatf("a core_clk output changed %0.3f ns after the clock edge", changed - core_edge_time));
+  end
+
+  always @(csr_ack or csr_rdata) begin
+    realtime changed;
+    bit settled;
+    changed = $realtime;
+    settled = csr_rst_n && csr_reset_seen && core_rst_n;
+    #0.0005;
+    if (settled && csr_rst_n && core_rst_n && changed - csr_edge_time > 0.0001)
+      fail($sformatf("a csr_clk output changed %0.3f ns after the clock edge", changed - csr_edge_time));
   end
 
   // source queues
@@ -368,8 +401,8 @@ module pleat_umq_tb;
       finish_run();
     end
     if (core_rst_n && (model.in_flight() > 0 || hdr_valid || req_valid) && cycle - last_progress > 20000) begin
-      fail($sformatf("watchdog: no transfer for 20000 cycles with %0d requests in flight, hdr_valid %b req_valid %b",
-                     model.in_flight(), hdr_valid, req_valid));
+      fail($sformatf("watchdog: no transfer for 20000 cycles with %0d requests in flight, hdr_valid %b req_valid %b, %0d live headers of %0d",
+                     model.in_flight(), hdr_valid, req_valid, model.live_count(), model.next_sequence));
       finish_run();
     end
     -> core_sampled;
@@ -410,11 +443,14 @@ module pleat_umq_tb;
         fail("csr_ack high with no access offered");
       if (csr_ack === 1'b1 && $isunknown(csr_rdata))
         fail($sformatf("unknown bits in csr_rdata %h", csr_rdata));
+      if (csr_ack !== 1'b1 && csr_rdata !== 32'd0)
+        fail($sformatf("csr_rdata %h without csr_ack", csr_rdata));
     end
   end
 
   // register access; completed is 0 when a register reset abandoned it
   int csr_reset_count;
+  longint csr_completed_cycle;
 
   task automatic csr_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit completed);
@@ -438,6 +474,9 @@ module pleat_umq_tb;
       if (csr_ack_sampled) begin
         rdata = csr_rdata_sampled;
         completed = 1;
+        csr_completed_cycle = csr_cycle;
+        if (write && rdata != 0)
+          fail($sformatf("csr_rdata %h in the acknowledge of a write", rdata));
         break;
       end
       waited++;
@@ -614,12 +653,23 @@ module pleat_umq_tb;
     end
   endfunction
 
+  // claims every live header until nothing is queued, offered or in flight
   task automatic claim_all();
     forever begin
-      wait_quiet();
-      if (model.live_count() == 0)
+      bit idle;
+      idle = request_queue.size() == 0 && !req_valid && model.in_flight() == 0;
+      if (idle && header_queue.size() == 0 && !hdr_valid && model.live_count() == 0)
         break;
-      claim_live_now();
+      if (idle && model.live_count() > 0)
+        claim_live_now();
+      if (idle && model.live_count() == 0 && hdr_valid && cycle - last_progress > 5000) begin
+        bit [31:0] status;
+        csr_read(REG_STATUS, status);
+        fail($sformatf("headers refused for 5000 cycles with no live header: %0d accepted, STATUS occupancy %0d fifo %0d busy %0d",
+                       model.next_sequence, status[10:0], status[14:11], status[19:15]));
+        finish_run();
+      end
+      @(negedge core_clk);
     end
   endtask
 
@@ -707,6 +757,10 @@ module pleat_umq_tb;
   `include "umq_tests.svh"
 
   initial begin
+    core_period = 0.0;
+    csr_period = 0.0;
+    core_edge_time = 0.0;
+    csr_edge_time = 0.0;
     errors = 0;
     cycle = 0;
     csr_cycle = 0;
@@ -746,9 +800,10 @@ module pleat_umq_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 1.25;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.25;
     csr_period = 10.0;
+    core_period = period;
     cycle_limit = 400000;
     stimulus_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
     port_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 29) ^ longint'(seed);

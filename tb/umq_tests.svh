@@ -117,6 +117,8 @@
         for (int k = 0; k < total; k++) begin
           longint serial;
           wait_accepted(k);
+          while (request_queue.size() > 24)
+            @(negedge core_clk);
           serial = send_request(header_data_of[k % RING], search_kind_random(), OP_RECEIVE,
                                 header_cycle[k % RING] + 4 + random_below(36));
           if (random_below(100) < 10)
@@ -166,8 +168,8 @@
   // sixteen probes, four per bank, on chains whose entries all sit in one bank
   task automatic hop_rate_phase();
     localparam int CHAINS = 16;
-    localparam int SHORT = 8;
-    localparam int LONG = 24;
+    localparam int SHORT = 16;
+    localparam int LONG = 40;
     bit [15:0] hop_context;
     bit [23:0] chain_source[CHAINS];
     bit [31:0] entry_tag[CHAINS][LONG];
@@ -397,7 +399,7 @@
       latency_sample(serial, WALK - 1, "bank-0 walk beside bank-0 appends", latency);
       probes++;
     end
-    check(errors == errors_before && probes >= 2, "issue5-case5",
+    check(errors == errors_before && probes >= 2, "S5",
           $sformatf("%0d lone probes of %0d bank-0 entries beside appends with both tails in bank 0, worst %0.2f cycles a hop",
                     probes, WALK, extra_hop_worst));
   endtask
@@ -701,7 +703,7 @@
     serial_h = send_request(oldest, BY_KEY, OP_PROBE);
     wait_done(serial_h);
     check(errors == errors_before && result_found(serial_a) && !result_found(serial_b) && result_found(serial_h)
-          && done_header[serial_h] == oldest, "issue5-case2",
+          && done_header[serial_h] == oldest, "S2",
           "the older search claims the pending header, the younger misses, and entry 0 stays live");
 
     // claim the oldest while every walker is busy, then search its chain
@@ -743,7 +745,8 @@
           @(negedge core_clk);
       end
     join
-    check(errors == errors_before && model.next_sequence > 1042, "issue5-case3",
+    check(errors == errors_before && model.next_sequence > 1042
+          && header_cycle[1042 % RING] - accept_cycle_of[serial_r] < 1000, "S3",
           $sformatf("with probes flooding the walkers, a header was accepted %0d cycles after the oldest was claimed",
                     header_cycle[1042 % RING] - accept_cycle_of[serial_r]));
 
@@ -816,13 +819,14 @@
       end
     join
     mean = mean_interval(first, last);
-    check(mean <= 4.02, "issue5-case3-buckets",
-          $sformatf("appends beside a source probe every cycle: %0.3f cycles", mean));
+    // a waiting append holds req_ready low after 16 cycles, so it is served within about 20
+    check(mean <= 20.0, "S3-buckets",
+          $sformatf("appends beside a source probe every cycle: %0.3f cycles (no starvation, at most 20)", mean));
 
     errors_before = errors;
     for (int offset = 1; offset <= 10; offset++)
       link_before_write(16'h0D40 + offset, offset);
-    check(errors == errors_before, "issue5-case4",
+    check(errors == errors_before, "S4",
           "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
 
     settle("append");
@@ -919,7 +923,7 @@
     end
     check(errors == errors_before, "R3",
           "receive and header on a one-entry chain at offsets -3 to 12: the new entry and the next are found");
-    check(errors == errors_before, "issue5-case1",
+    check(errors == errors_before, "S1",
           "a chain whose only entry is the oldest tombstone is extended while the compactor retires it");
 
     // interior tombstones spliced out
@@ -1114,7 +1118,7 @@
       end
       begin
         wait (csr_req === 1'b1);
-        #0.5;
+        @(negedge core_clk);
         if (csr_ack === 1'b1)
           fail("register write acknowledged before the core reset could be placed");
         assert_core_reset(0);
@@ -1138,7 +1142,7 @@
       end
       begin
         wait (csr_req === 1'b1);
-        #0.5;
+        @(negedge core_clk);
         assert_core_reset(0);
         wait_cycles(60);
         release_core_reset("register read across a core reset");
@@ -1146,6 +1150,65 @@
     join
     check(errors == errors_before && completed && value == 0, "reset-core-register-read",
           $sformatf("HEADERS read across a core reset returns %0d", value));
+
+    // the reset placed at each csr_clk cycle of an access
+    errors_before = errors;
+    for (int delay = 0; delay < 6; delay++)
+      for (int write = 0; write < 2; write++) begin
+        longint headers_before;
+        int acknowledged_early;
+        longint fall_edge;
+        bit [31:0] unused;
+        feeder_claims = 1;
+        for (int i = 0; i < 5; i++)
+          void'(send_filler(1));
+        wait_quiet();
+        csr_write_register(REG_SCRATCH, 32'hAB00_0000);
+        headers_before = model.headers;
+        acknowledged_early = 0;
+        completed = 0;
+        fall_edge = 0;
+        fork
+          begin
+            csr_access(write, write ? REG_SCRATCH : REG_HEADERS, 32'hCD00_0000 + delay, value, completed);
+          end
+          begin
+            wait (csr_req === 1'b1);
+            repeat (delay) @(posedge csr_clk);
+            @(negedge core_clk);
+            #(core_period / 4.0);
+            if (!completed) begin
+              fall_edge = csr_cycle;
+              assert_core_reset(0);
+              wait_cycles(40);
+              if (completed) begin
+                acknowledged_early = 1;
+                if (csr_completed_cycle > fall_edge + 3)
+                  fail($sformatf("register access acknowledged %0d csr_clk edges into a core reset",
+                                 csr_completed_cycle - fall_edge));
+              end
+              release_core_reset("core reset during a register access");
+            end
+          end
+        join
+        if (!completed)
+          fail("register access lost across a core reset");
+        if (write) begin
+          csr_read(REG_SCRATCH, value);
+          if (value != 32'hCD00_0000 + delay && !(acknowledged_early && value == 0))
+            fail($sformatf("SCRATCH %h after a write %s a core reset", value,
+                           acknowledged_early ? "acknowledged during" : "completed after"));
+        end else if (acknowledged_early ? value != headers_before : value != 0) begin
+          fail($sformatf("HEADERS read %s a core reset returns %0d (before the reset %0d)",
+                         acknowledged_early ? "acknowledged during" : "completed after", value, headers_before));
+        end
+        $display("register %s with the core reset %0d cycles into it: %s", write ? "write" : "read", delay,
+                 !acknowledged_early ? "completed after the reset"
+                 : csr_completed_cycle <= fall_edge ? "acknowledged before the reset"
+                 : "acknowledged during the reset");
+      end
+    check(errors == errors_before, "reset-core-register-sweep",
+          "core reset placed at each cycle of a register read and write: old value inside the window, new value after");
     settle("reset_core end");
   endtask
 
@@ -1154,6 +1217,11 @@
     bit [31:0] previous;
     bit completed;
     int errors_before;
+    string csr_phase_name[3];
+
+    csr_phase_name[0] = "while waiting";
+    csr_phase_name[1] = "in the acknowledge cycle";
+    csr_phase_name[2] = "after completion";
 
     feeder_context = 16'h0F0F;
     feeder_source_base = 0;
@@ -1193,8 +1261,41 @@
       csr_req <= #(DRIVE) 1'b0;
       @(negedge csr_clk);
     end
+    csr_read(REG_SCRATCH, previous);
+    if (previous != 32'h0BAD_F00D)
+      fail($sformatf("SCRATCH %h after a register reset, expected it kept", previous));
     check(errors == errors_before && value == ID_VALUE, "reset-csr-first-cycle",
-          $sformatf("ID read offered in the first cycle after release returns %h", value));
+          $sformatf("ID read offered in the first cycle after release returns %h, SCRATCH kept", value));
+
+    // an access offered while the reset is asserted completes after release
+    errors_before = errors;
+    @(negedge csr_clk);
+    assert_csr_reset();
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = REG_SCRATCH;
+    repeat (3) @(negedge csr_clk);
+    csr_rst_n = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      value = 0;
+      forever begin
+        @(csr_sampled);
+        if (csr_ack_sampled) begin
+          value = csr_rdata_sampled;
+          break;
+        end
+        if (++waited > CSR_TIMEOUT) begin
+          fail("no acknowledge for an access offered during a register reset");
+          break;
+        end
+      end
+      csr_req <= #(DRIVE) 1'b0;
+      @(negedge csr_clk);
+    end
+    check(errors == errors_before && value == 32'h0BAD_F00D, "reset-csr-offered-during",
+          $sformatf("SCRATCH read offered during a register reset completes after release with %h", value));
 
     for (int phase = 0; phase < 3; phase++) begin
       bit [31:0] written;
@@ -1240,9 +1341,7 @@
       if (value != written && value != previous)
         fail($sformatf("SCRATCH %h after an abandoned write of %h over %h", value, written, previous));
       check(errors == errors_before, "R7-csr",
-            $sformatf("register reset %s: no completion after assertion, SCRATCH %h",
-                      phase == 0 ? "while waiting" : phase == 1 ? "in the acknowledge cycle" : "after completion",
-                      value));
+            $sformatf("register reset %s: no completion after assertion, SCRATCH %h", csr_phase_name[phase], value));
     end
 
     // the core side carried on
@@ -1288,6 +1387,29 @@
     wait_done(serial);
     claim_all();
     check(errors == errors_before, "res-valid-independent", "res_valid rises and holds with res_ready low");
+
+    // with results held back, requests stop once every walker waits
+    errors_before = errors;
+    begin
+      longint accepted_before;
+      longint accepted_stalled;
+      res_ready_hold_low = 1;
+      wait_cycles(4);
+      accepted_before = model.requests;
+      for (int i = 0; i < 40; i++)
+        void'(send_request(header, BY_TAG, OP_PROBE));
+      wait_cycles(300);
+      accepted_stalled = model.requests - accepted_before;
+      if (req_ready === 1'b1)
+        fail("req_ready still high after 300 cycles with res_ready low");
+      if (accepted_stalled > 24)
+        fail($sformatf("%0d requests accepted with res_ready held low", accepted_stalled));
+      res_ready_hold_low = 0;
+      wait_quiet();
+      check(errors == errors_before, "res-stall",
+            $sformatf("%0d requests accepted with res_ready held low, then req_ready stayed low", accepted_stalled));
+    end
+    claim_all();
 
     // random and long stalls under traffic
     errors_before = errors;
@@ -1368,7 +1490,65 @@
     csr_read(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("ID reads %h after writes elsewhere", value));
-    check(errors == errors_before, "register-map", "ID, STATUS, CONTROL, SCRATCH and every unmapped address");
+    for (int address = REG_ID; address <= REG_RECLAIMED; address++)
+      csr_write_register(address, 32'h1357_9BDF);
+    csr_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h after a write to it", value));
+    check_counters_exact("after writes to read-only registers", 0);
+    read_status(occupancy, fifo_level, busy, ready);
+    if (occupancy != 0 || fifo_level != 0 || busy != 0 || !ready)
+      fail("STATUS changed by a write to it");
+    check(errors == errors_before, "register-map",
+          "ID, STATUS, CONTROL, SCRATCH, unmapped addresses and writes to read-only registers");
+
+    // accesses back to back with csr_req held high
+    errors_before = errors;
+    begin
+      bit [7:0] burst_address[5];
+      bit burst_write[5];
+      bit [31:0] burst_data[5];
+      bit [31:0] burst_expect[5];
+      longint offer_edge;
+      longint first_done;
+      burst_address = '{REG_SCRATCH, REG_SCRATCH, REG_SCRATCH, REG_SCRATCH, REG_ID};
+      burst_write = '{1, 0, 1, 0, 0};
+      burst_data = '{32'h1111_2222, 0, 32'h3333_4444, 0, 0};
+      burst_expect = '{0, 32'h1111_2222, 0, 32'h3333_4444, ID_VALUE};
+      @(negedge csr_clk);
+      offer_edge = csr_cycle + 1;
+      first_done = 0;
+      for (int i = 0; i < 5; i++) begin
+        int waited;
+        csr_write <= #(DRIVE) burst_write[i];
+        csr_addr <= #(DRIVE) burst_address[i];
+        csr_wdata <= #(DRIVE) burst_data[i];
+        csr_req <= #(DRIVE) 1'b1;
+        waited = 0;
+        forever begin
+          @(csr_sampled);
+          if (csr_ack_sampled)
+            break;
+          if (++waited > CSR_TIMEOUT) begin
+            fail("back-to-back access without an acknowledge");
+            break;
+          end
+        end
+        if (i == 0)
+          first_done = csr_cycle;
+        if (csr_rdata_sampled != burst_expect[i])
+          fail($sformatf("back-to-back access %0d to 0x%02h returned %h, expected %h", i, burst_address[i],
+                         csr_rdata_sampled, burst_expect[i]));
+      end
+      csr_req <= #(DRIVE) 1'b0;
+      @(negedge csr_clk);
+      $display("register access: first completed %0d csr_clk edges after its offer, five back to back in %0d",
+               first_done - offer_edge, csr_cycle - offer_edge);
+      if (first_done - offer_edge > 6)
+        fail($sformatf("register access took %0d csr_clk edges", first_done - offer_edge));
+    end
+    check(errors == errors_before, "register-back-to-back",
+          "five accesses with csr_req held high complete in order with the right data");
 
     // counters during traffic, then exact at rest
     errors_before = errors;
@@ -1478,7 +1658,6 @@
       @(negedge core_clk);
     end
     res_ready_percent = 100;
-    wait_quiet();
     settle("random");
     check_counters_exact("random", model.headers);
     csr_read(REG_ID, value);

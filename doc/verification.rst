@@ -1,0 +1,215 @@
+Verification
+============
+
+The block is verified at its top level by one self-checking testbench,
+``pleat_umq_tb``. It drives the four interfaces as a host and a receive
+pipeline would, and it checks every result, every port rule and every
+register read against a transaction-level reference model. Both are written
+from the Interface and Register port chapters alone. The testbench reads no
+signal inside ``dut``, overrides no parameter (``WALKERS`` stays 16), uses no
+DPI and writes no file.
+
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``tb/umq_model.sv``         package ``umq_model_pkg``: field layout, chain
+                            indices and the reference model class ``umq_model``
+``tb/pleat_umq_tb.sv``      clocks, sources, result sink, scoreboard, port and
+                            reset checks, register driver, watchdog
+``tb/umq_tests.svh``        the runs, included into the testbench module
+``sim/*.v``                 macro and clock-gate models, listed with the RTL
+==========================  ====================================================
+
+Reference model
+---------------
+
+The model keeps every live header by sequence number. At each rising edge
+of ``core_clk`` the testbench first hands the model the request accepted on
+that edge, then the header accepted on it, so a request never sees a header
+from its own edge. A receive or probe scans the live headers from the oldest
+and takes the first that matches (equal context, and equal source and tag
+unless wildcarded). A receive removes it. Ops 2 and 3 are misses. The
+expected result is fixed at acceptance and held by request ID until the
+result appears, in any order. The model also counts headers, requests and
+results with and without a match, which the register checks compare with
+HEADERS, REQUESTS, MATCHES and MISSES.
+
+A core reset empties the model. Results of requests accepted before it are
+then errors, since the bench keeps IDs unique among requests in flight.
+
+Checks in every run
+-------------------
+
+==================================  ==========================================================
+Check                               Fails when
+==================================  ==========================================================
+scoreboard                          a result differs from the model, has an unknown ID, or
+                                    a request is still unanswered at the end of the run
+result port                         ``res_valid`` falls or ``res_data`` changes before the
+                                    transfer
+reset gating                        ``hdr_ready``, ``req_ready`` or ``res_valid`` is high
+                                    1 ps after ``core_rst_n`` falls or on any edge while it
+                                    is low; ``csr_ack`` likewise for ``csr_rst_n``
+unknown values                      a ready, valid or acknowledge output is X or Z after its
+                                    reset, or ``res_data`` or ``csr_rdata`` has an X bit
+                                    while qualified
+register protocol                   ``csr_ack`` is high with ``csr_req`` low, ``csr_rdata`` is
+                                    not 0 outside an acknowledge or in a write's acknowledge,
+                                    or an access waits 2,000 ``csr_clk`` cycles
+capacity                            more than 1,032 headers are accepted from the oldest live
+                                    one onwards
+ready after reset                   ``hdr_ready`` and ``req_ready`` are not both high within
+                                    400 cycles of a core reset release
+watchdog                            the run passes its cycle limit, or nothing is transferred
+                                    for 20,000 cycles while work is pending
+==================================  ==========================================================
+
+Stimulus respects the port rules as a source: valid never waits for ready,
+data holds until the transfer, and inputs change 100 ps after the clock edge
+so that no register behind a clock gate can take a value from the wrong
+cycle. Request IDs are reused only after their result. Data on an idle port
+is random. Random choices come from the testbench's own generator, seeded by
+``+seed``, so a run repeats exactly in either simulator.
+
+A run prints ``CHECK name pass`` or an error for each directed check, and
+ends with ``BENCH PASS`` only when no error was counted.
+
+Runs
+----
+
+Each run starts with both resets and is selected by ``+test=NAME``.
+Cycle counts are for ``core_clk`` and are approximate.
+
+================  ========  ===================================================================
+Run               Cycles    Content
+================  ========  ===================================================================
+``workload``      33,000    2,600 headers offered back to back in five patterns of 400
+                            (sparse chains, dense chains, both old tails in the new slot's
+                            bank with different slots, equal source and tag tails, colliding
+                            keys), each claimed by a receive 4 to 40 cycles after acceptance
+                            with a random search kind, plus probes of recent headers and
+                            reserved ops. Counter reads during traffic, exact counters and an
+                            empty log at rest. Then the hop phase (below). Prints
+                            ``append_interval_cycles`` and ``hop_rate_per_bank``.
+``latency``       3,000     Appends at full rate on chains 112 to 127 while single searches
+                            run on other chains: 54 first-entry matches on fresh source and
+                            tag chains and on the log's oldest entry, then probes at depths 0
+                            to 7 of six chains, then a lone walker on a chain held in bank 0.
+                            Prints ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
+``order``         4,000     Two receives on one key 1 to 6 cycles apart on a busy bank, in
+                            three pairings of search kinds, then a probe; a probe ahead of
+                            a receive; a source search and a younger tag search on one entry.
+``append``        11,000    300 appends with both tails in the new slot's bank, 300 with
+                            equal tails, 300 beside a source probe every cycle, and a
+                            search through a bank-0 tail to a new slot in bank 1 while bank 2
+                            takes tombstone writes, at 10 offsets.
+``compact``       10,000    A receive emptying a one-entry chain and a header extending it at
+                            offsets -3 to 12 cycles; interior claims in a chain of ten; a
+                            chain left idle for 1,100 appends.
+``pending``       2,000     A header and its receive a cycle apart either way and in the same
+                            cycle, for three search kinds; receives of headers waiting behind
+                            a FIFO backlog.
+``full``          9,000     The log filled behind a live oldest header: 1,032 headers
+                            accepted and STATUS at 1,024 and 8; requests served from the FIFO;
+                            an older source search and a younger tag search meeting on a
+                            pending header; the oldest claimed while every walker is busy;
+                            a probe stream while the oldest is reclaimed.
+``reset_core``    16,000    A core reset alone, then in traffic at nine phases (each port
+                            offered and ready, just transferred, and offered but not ready),
+                            with a header and its receive offered from the first cycle after
+                            release; register accesses across a core reset at six points.
+``reset_csr``     9,000     A register reset alone with an access in the first cycle after
+                            release and one offered during the reset, then during an access
+                            (waiting, in the acknowledge cycle, just after), with core traffic
+                            running.
+``backpressure``  5,000     ``res_valid`` rising with ``res_ready`` low, requests stopping
+                            while results are held, then random and long stalls in traffic.
+``registers``     25,000    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
+                            read-only registers, five accesses back to back, counter bounds
+                            during traffic, exact counters at rest and the counter clear.
+``random``        16,000    Random headers and requests on a small key pool, random
+                            ``res_ready``, one core reset at a random phase; ``+seed=N``.
+================  ========  ===================================================================
+
+The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
+(about 4.3 million cycles, over a minute in Verilator). It leaves eight chains
+idle from sequence numbers 0 to 7, revives each near the 20-bit wrap while its
+old sequence number is back inside the log's window, and searches it. Run it
+before each RTL freeze::
+
+   verilator --binary --timing --timescale 1ns/1ps -Itb --top-module pleat_umq_tb \
+       -f FILES.f -Mdir build/tb/obj
+   build/tb/obj/Vpleat_umq_tb +test=wrap
+
+where ``FILES.f`` lists ``sim/*.v``, the RTL and the two testbench files.
+
+Figures
+-------
+
+``append_interval_cycles`` is the mean interval between header acceptances
+over headers 100 to 2,599 of the workload, with headers offered back to back
+and every header matched and reclaimed. ``hop_rate_per_bank`` comes from the
+workload's hop phase, where no header is appended: sixteen chains, four in
+each bank and each held in one bank, are probed at once for their last entry,
+first with 16 entries and then with 40. The rate is the extra hops per bank
+divided by the extra time, ``16 x 24 / 4 / (T40 - T16)``, where ``T`` runs from
+the first acceptance to the last result.
+
+``first_hit_latency_cycles`` is the worst latency of the latency run's
+first-entry matches, and ``extra_hop_cycles`` the worst of
+``(L(k) - L(0)) / k`` over each chain's probes at depth ``k``. Every single
+search is also held to ``8 + 2k`` edges. The workload run prints no latency
+figure.
+
+Review coverage
+---------------
+
+======  ==============================================  ========================
+ID      Test                                            Run and check
+======  ==============================================  ========================
+R1      equal-key receives 1 to 6 cycles apart          ``order``, ``R1``
+R2      both tails in the new slot's bank, and equal    ``append`` and
+        tails, at one append every 4 cycles             ``workload``, ``R2``,
+                                                        ``R2-equal-tails``
+R3      receive and header on a one-entry chain         ``compact``, ``R3``
+R4      first-entry and per-hop latency beside full     ``latency``,
+        rate appends                                    ``R4-first-hit``,
+                                                        ``R4-further-hops``
+R5      oldest head claimed and reclaimed while every   ``full``, ``R5``
+        walker is busy
+R6      header and receive in the same and adjacent     ``pending``,
+        cycles; receives of FIFO headers, at a full     ``R6-same-cycle``,
+        log too                                         ``R6-fifo``; ``full``,
+                                                        ``R6-full``
+R7      resets at every phase of each port, first       ``reset_core``,
+        access after release                            ``R7-core``;
+                                                        ``reset_csr``, ``R7-csr``
+R8      over twice the log at one append every 4        ``workload``, ``R8``;
+        cycles, all matched and reclaimed; idle chain   ``compact``,
+        across the slot wrap and the sequence wrap      ``R8-dormant-slots``;
+                                                        ``wrap``, ``R8-wrap``
+S1      chain extended while its only entry is          ``compact``, ``S1``
+        retired
+S2      older and younger searches meeting on a         ``full``, ``S2``
+        pending header at a full log
+S3      probe stream at a full log; a source probe      ``full``, ``S3``;
+        every cycle beside appends                      ``append``, ``S3-buckets``
+S4      search reaching a new slot through its link     ``append``, ``S4``
+S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
+        both tails in bank 0
+======  ==============================================  ========================
+
+Not covered
+-----------
+
+* The 20-bit sequence wrap and the scrub run only in ``wrap``, outside the
+  signoff list.
+* Timing-dependent interleavings are reached by offset sweeps, not
+  exhaustively. The message and pipeline models cover the protocol itself.
+* Scan shift is not simulated here, and ``scan_out`` is not checked, because
+  the chains exist only in the netlist.
+* Counters are not run to their 2^32 wrap.
+* ``WALKERS`` other than 16 is not simulated.
+* Register reads during traffic are held to bounds, not exact values, and
+  RECLAIMED only to at most the headers accepted, since the compactor's
+  timing is not specified.
