@@ -136,14 +136,26 @@ module pleat_umq #(
   wire [127:0] new_log;
   wire [31:0]  new_pointer;
   wire [3:0]   new_done;
-  wire         link_source_valid;
-  wire [9:0]   link_source_slot;
-  wire         link_source_set_tag;
-  wire         link_tag_valid;
-  wire [9:0]   link_tag_slot;
-  wire [9:0]   link_value;
-  wire [3:0]   link_source_done;
-  wire [3:0]   link_tag_done;
+  wire [3:0]   link_valid;
+  wire [39:0]  link_slot;
+  wire [3:0]   link_set_source;
+  wire [3:0]   link_set_tag;
+  wire [39:0]  link_value;
+  wire [15:0]  link_done;
+  wire [31:0]  link_row;
+  wire [15:0]  link_bank;
+
+  // each bank takes the links whose tail lives in it
+  genvar n;
+  generate
+    for (n = 0; n < 4; n = n + 1) begin : link_route
+      assign link_row[n*8 +: 8] = link_slot[n*10 + 2 +: 8];
+      assign link_bank[n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd0);
+      assign link_bank[4 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd1);
+      assign link_bank[8 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd2);
+      assign link_bank[12 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd3);
+    end
+  endgenerate
 
   wire         append_source_valid;
   wire         append_source_write;
@@ -171,12 +183,14 @@ module pleat_umq #(
   wire         stage_tag_block;
   wire [6:0]   stage_source_index;
   wire [6:0]   stage_tag_index;
-  wire         link_source_hold;
-  wire         link_tag_hold;
-  wire         link_source_block;
-  wire         link_tag_block;
-  wire [6:0]   link_source_index;
-  wire [6:0]   link_tag_index;
+  wire         write_source_hold;
+  wire         write_tag_hold;
+  wire [6:0]   write_source_index;
+  wire [6:0]   write_tag_index;
+  wire [1:0]   link_source_block;
+  wire [1:0]   link_tag_block;
+  wire [13:0]  link_source_index;
+  wire [13:0]  link_tag_index;
 
   wire         snoop_source_valid;
   wire         snoop_tag_valid;
@@ -203,14 +217,12 @@ module pleat_umq #(
     .new_log              (new_log),
     .new_pointer          (new_pointer),
     .new_done             (|new_done),
-    .link_source_valid    (link_source_valid),
-    .link_source_slot     (link_source_slot),
-    .link_source_set_tag  (link_source_set_tag),
-    .link_tag_valid       (link_tag_valid),
-    .link_tag_slot        (link_tag_slot),
+    .link_request         (link_valid),
+    .link_slot            (link_slot),
+    .link_set_source      (link_set_source),
+    .link_set_tag         (link_set_tag),
     .link_value           (link_value),
-    .link_source_done     (|link_source_done),
-    .link_tag_done        (|link_tag_done),
+    .link_done            (link_done[3:0] | link_done[7:4] | link_done[11:8] | link_done[15:12]),
     .source_valid         (append_source_valid),
     .source_write         (append_source_write),
     .source_row           (append_source_row),
@@ -235,8 +247,10 @@ module pleat_umq #(
     .stage_tag_block      (stage_tag_block),
     .stage_source_index   (stage_source_index),
     .stage_tag_index      (stage_tag_index),
-    .link_source_hold     (link_source_hold),
-    .link_tag_hold        (link_tag_hold),
+    .write_source_hold    (write_source_hold),
+    .write_tag_hold       (write_tag_hold),
+    .write_source_index   (write_source_index),
+    .write_tag_index      (write_tag_index),
     .link_source_block    (link_source_block),
     .link_tag_block       (link_tag_block),
     .link_source_index    (link_source_index),
@@ -278,7 +292,7 @@ module pleat_umq #(
     .req_valid       (req_valid),
     .req_data        (req_data),
     .req_ready_q     (req_ready_q),
-    .accept_enable   (sweep_done && !bucket_starving && !(|bank_starving)),
+    .accept_enable   (sweep_done && !bucket_starving && !(|bank_starving) && !compact_starving),
     .header_seq      (header_seq),
     .walker_busy     (walker_busy),
     .load            (load),
@@ -305,6 +319,7 @@ module pleat_umq #(
 
   // walkers
   wire [WALKERS-1:0]          hop_request;
+  wire [WALKERS-1:0]          hop_urgent;
   wire [WALKERS*10-1:0]       hop_slot;
   wire [WALKERS*8-1:0]        hop_row;
   wire [WALKERS-1:0]          hop_grant;
@@ -360,6 +375,7 @@ module pleat_umq #(
         .frontier           (frontier),
         .stalled            (stalled),
         .hop_request        (hop_request[i]),
+        .hop_urgent         (hop_urgent[i]),
         .hop_slot_out       (hop_slot[i*10 +: 10]),
         .hop_grant          (hop_grant[i]),
         .return_bank        (return_bank[i*2 +: 2]),
@@ -417,6 +433,11 @@ module pleat_umq #(
   wire [3:0]       guard_hit;
   wire             compact_read_valid;
   wire [9:0]       compact_read_slot;
+  wire             compact_fetch_valid;
+  wire [9:0]       compact_fetch_slot;
+  wire             compact_starving;
+  wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
+  wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;
   wire [4*WALKERS-1:0] bank_request;
 
@@ -435,6 +456,7 @@ module pleat_umq #(
       .reset               (core_reset),
       .scan_en             (scan_en),
       .hop_request         (bank_request[0*WALKERS +: WALKERS]),
+      .hop_urgent          (hop_urgent),
       .hop_row             (hop_row),
       .older               (older),
       .hop_grant           (bank_hop_grant[0*WALKERS +: WALKERS]),
@@ -443,19 +465,17 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[0]),
-      .link_source_valid   (link_source_valid && (link_source_slot[1:0] == 2'd0)),
-      .link_source_row     (link_source_slot[9:2]),
-      .link_source_set_tag (link_source_set_tag),
-      .link_tag_valid      (link_tag_valid && (link_tag_slot[1:0] == 2'd0)),
-      .link_tag_row        (link_tag_slot[9:2]),
+      .link_valid          (link_bank[0 +: 4]),
+      .link_row            (link_row),
+      .link_set_source     (link_set_source),
+      .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_source_done    (link_source_done[0]),
-      .link_tag_done       (link_tag_done[0]),
+      .link_done           (link_done[0 +: 4]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
-      .compact_valid       (compact_read_valid && (compact_read_slot[1:0] == 2'd0)),
-      .compact_row         (compact_read_slot[9:2]),
+      .compact_valid       (compact_read_bank[0] || compact_fetch_bank[0]),
+      .compact_row         (compact_read_bank[0] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[0]),
       .guard_valid         (oldest_seq[1:0] == 2'd0),
       .guard_row           (oldest_seq[9:2]),
@@ -470,6 +490,7 @@ module pleat_umq #(
       .reset               (core_reset),
       .scan_en             (scan_en),
       .hop_request         (bank_request[1*WALKERS +: WALKERS]),
+      .hop_urgent          (hop_urgent),
       .hop_row             (hop_row),
       .older               (older),
       .hop_grant           (bank_hop_grant[1*WALKERS +: WALKERS]),
@@ -478,19 +499,17 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[1]),
-      .link_source_valid   (link_source_valid && (link_source_slot[1:0] == 2'd1)),
-      .link_source_row     (link_source_slot[9:2]),
-      .link_source_set_tag (link_source_set_tag),
-      .link_tag_valid      (link_tag_valid && (link_tag_slot[1:0] == 2'd1)),
-      .link_tag_row        (link_tag_slot[9:2]),
+      .link_valid          (link_bank[4 +: 4]),
+      .link_row            (link_row),
+      .link_set_source     (link_set_source),
+      .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_source_done    (link_source_done[1]),
-      .link_tag_done       (link_tag_done[1]),
+      .link_done           (link_done[4 +: 4]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
-      .compact_valid       (compact_read_valid && (compact_read_slot[1:0] == 2'd1)),
-      .compact_row         (compact_read_slot[9:2]),
+      .compact_valid       (compact_read_bank[1] || compact_fetch_bank[1]),
+      .compact_row         (compact_read_bank[1] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[1]),
       .guard_valid         (oldest_seq[1:0] == 2'd1),
       .guard_row           (oldest_seq[9:2]),
@@ -505,6 +524,7 @@ module pleat_umq #(
       .reset               (core_reset),
       .scan_en             (scan_en),
       .hop_request         (bank_request[2*WALKERS +: WALKERS]),
+      .hop_urgent          (hop_urgent),
       .hop_row             (hop_row),
       .older               (older),
       .hop_grant           (bank_hop_grant[2*WALKERS +: WALKERS]),
@@ -513,19 +533,17 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[2]),
-      .link_source_valid   (link_source_valid && (link_source_slot[1:0] == 2'd2)),
-      .link_source_row     (link_source_slot[9:2]),
-      .link_source_set_tag (link_source_set_tag),
-      .link_tag_valid      (link_tag_valid && (link_tag_slot[1:0] == 2'd2)),
-      .link_tag_row        (link_tag_slot[9:2]),
+      .link_valid          (link_bank[8 +: 4]),
+      .link_row            (link_row),
+      .link_set_source     (link_set_source),
+      .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_source_done    (link_source_done[2]),
-      .link_tag_done       (link_tag_done[2]),
+      .link_done           (link_done[8 +: 4]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
-      .compact_valid       (compact_read_valid && (compact_read_slot[1:0] == 2'd2)),
-      .compact_row         (compact_read_slot[9:2]),
+      .compact_valid       (compact_read_bank[2] || compact_fetch_bank[2]),
+      .compact_row         (compact_read_bank[2] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[2]),
       .guard_valid         (oldest_seq[1:0] == 2'd2),
       .guard_row           (oldest_seq[9:2]),
@@ -540,6 +558,7 @@ module pleat_umq #(
       .reset               (core_reset),
       .scan_en             (scan_en),
       .hop_request         (bank_request[3*WALKERS +: WALKERS]),
+      .hop_urgent          (hop_urgent),
       .hop_row             (hop_row),
       .older               (older),
       .hop_grant           (bank_hop_grant[3*WALKERS +: WALKERS]),
@@ -548,19 +567,17 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[3]),
-      .link_source_valid   (link_source_valid && (link_source_slot[1:0] == 2'd3)),
-      .link_source_row     (link_source_slot[9:2]),
-      .link_source_set_tag (link_source_set_tag),
-      .link_tag_valid      (link_tag_valid && (link_tag_slot[1:0] == 2'd3)),
-      .link_tag_row        (link_tag_slot[9:2]),
+      .link_valid          (link_bank[12 +: 4]),
+      .link_row            (link_row),
+      .link_set_source     (link_set_source),
+      .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_source_done    (link_source_done[3]),
-      .link_tag_done       (link_tag_done[3]),
+      .link_done           (link_done[12 +: 4]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),
-      .compact_valid       (compact_read_valid && (compact_read_slot[1:0] == 2'd3)),
-      .compact_row         (compact_read_slot[9:2]),
+      .compact_valid       (compact_read_bank[3] || compact_fetch_bank[3]),
+      .compact_row         (compact_read_bank[3] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[3]),
       .guard_valid         (oldest_seq[1:0] == 2'd3),
       .guard_row           (oldest_seq[9:2]),
@@ -636,8 +653,10 @@ module pleat_umq #(
     .stage_tag_block       (stage_tag_block),
     .stage_source_index    (stage_source_index),
     .stage_tag_index       (stage_tag_index),
-    .link_source_hold      (link_source_hold),
-    .link_tag_hold         (link_tag_hold),
+    .write_source_hold     (write_source_hold),
+    .write_tag_hold        (write_tag_hold),
+    .write_source_index    (write_source_index),
+    .write_tag_index       (write_tag_index),
     .link_source_block     (link_source_block),
     .link_tag_block        (link_tag_block),
     .link_source_index     (link_source_index),
@@ -656,6 +675,15 @@ module pleat_umq #(
   reg         guard_busy;
   wire        count_reclaim;
   wire [1:0]  compact_bank = oldest_seq[1:0];
+  wire [1:0]  fetch_bank;
+  reg  [1:0]  fetch_bank_q;
+
+  // the prefetched word returns in the cycle after its read
+  always @(posedge core_clk) begin
+    fetch_bank_q <= compact_fetch_slot[1:0];
+  end
+
+  assign fetch_bank = fetch_bank_q;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
@@ -673,9 +701,13 @@ module pleat_umq #(
     .count_reclaim      (count_reclaim),
     .read_valid         (compact_read_valid),
     .read_slot          (compact_read_slot),
-    .read_done          (|compact_done),
-    .read_key           (bank_log[compact_bank*128 + 56 +: 72]),
-    .read_pointer       (bank_pointer[compact_bank*32 +: 25]),
+    .read_done          (|(compact_done & compact_read_bank)),
+    .read_pointer       (bank_pointer[compact_bank*32 +: 22]),
+    .prefetch_valid     (compact_fetch_valid),
+    .prefetch_slot      (compact_fetch_slot),
+    .prefetch_done      (|(compact_done & compact_fetch_bank)),
+    .prefetch_key       (bank_log[fetch_bank*128 + 56 +: 72]),
+    .prefetch_pointer   (bank_pointer[fetch_bank*32 +: 25]),
     .lock_request       (compact_lock_request),
     .locked             (compact_locked),
     .source_index       (compact_source_index),
@@ -689,6 +721,7 @@ module pleat_umq #(
     .head_tag_accept    (compact_head_tag_accept),
     .guard_busy         (guard_busy),
     .dispatch_active    (dispatch_active),
+    .starving           (compact_starving),
     .claim_valid        (claim_log),
     .claim_slot         (grant_slot)
   );

@@ -20,14 +20,12 @@ module umq_append (
   output wire [31:0]  new_pointer,
   input  wire         new_done,
 
-  output wire         link_source_valid,
-  output wire [9:0]   link_source_slot,
-  output wire         link_source_set_tag,
-  output wire         link_tag_valid,
-  output wire [9:0]   link_tag_slot,
-  output wire [9:0]   link_value,
-  input  wire         link_source_done,
-  input  wire         link_tag_done,
+  output wire [3:0]   link_request,
+  output wire [39:0]  link_slot,
+  output wire [3:0]   link_set_source,
+  output wire [3:0]   link_set_tag,
+  output wire [39:0]  link_value,
+  input  wire [3:0]   link_done,
 
   output wire         source_valid,
   output wire         source_write,
@@ -55,12 +53,14 @@ module umq_append (
   output wire         stage_tag_block,
   output wire [6:0]   stage_source_index,
   output wire [6:0]   stage_tag_index,
-  output wire         link_source_hold,
-  output wire         link_tag_hold,
-  output wire         link_source_block,
-  output wire         link_tag_block,
-  output wire [6:0]   link_source_index,
-  output wire [6:0]   link_tag_index,
+  output wire         write_source_hold,
+  output wire         write_tag_hold,
+  output wire [6:0]   write_source_index,
+  output wire [6:0]   write_tag_index,
+  output wire [1:0]   link_source_block,
+  output wire [1:0]   link_tag_block,
+  output wire [13:0]  link_source_index,
+  output wire [13:0]  link_tag_index,
 
   output wire         snoop_source_valid,
   output wire         snoop_tag_valid,
@@ -96,7 +96,7 @@ module umq_append (
   reg  [20:0] source_tail;
   reg  [20:0] tag_tail;
 
-  // link stage: bucket writes and pointer links still to land
+  // write stage: bucket writes, with its pointer links under way
   reg         link_valid;
   reg  [19:0] link_seq;
   reg  [6:0]  link_source;
@@ -106,11 +106,33 @@ module umq_append (
   reg         source_head_pending;
   reg         tag_tail_pending;
   reg         tag_head_pending;
-  reg         source_link_pending;
-  reg  [9:0]  source_link_slot;
-  reg         source_link_merged;
-  reg         tag_link_pending;
-  reg  [9:0]  tag_link_slot;
+  reg         link_pair;
+
+  // wait stage: an append whose bucket writes are done and whose links are still landing
+  reg         wait_valid;
+  reg  [19:0] wait_seq;
+  reg  [6:0]  wait_source;
+  reg  [6:0]  wait_tag;
+  reg         wait_pair;
+
+  // two sets of link requests, each kept by one append from the write stage to its end
+  reg  [1:0]  pair_source_pending;
+  reg  [19:0] pair_source_slot;
+  reg  [1:0]  pair_merged;
+  reg  [1:0]  pair_tag_pending;
+  reg  [19:0] pair_tag_slot;
+  reg  [19:0] pair_value;
+
+  wire        source_link_pending = pair_source_pending[link_pair];
+  wire [9:0]  source_link_slot = pair_source_slot[link_pair*10 +: 10];
+  wire        source_link_merged = pair_merged[link_pair];
+  wire        tag_link_pending = pair_tag_pending[link_pair];
+  wire [9:0]  tag_link_slot = pair_tag_slot[link_pair*10 +: 10];
+  wire        wait_source_pending = pair_source_pending[wait_pair];
+  wire [9:0]  wait_source_slot = pair_source_slot[wait_pair*10 +: 10];
+  wire        wait_source_merged = pair_merged[wait_pair];
+  wire        wait_tag_pending = pair_tag_pending[wait_pair];
+  wire [9:0]  wait_tag_slot = pair_tag_slot[wait_pair*10 +: 10];
 
   wire prepare_to_stage;
   wire stage_to_link;
@@ -155,7 +177,7 @@ module umq_append (
   wire        source_ready = (source_state == TAIL_HAVE) && !source_retry;
   wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry;
 
-  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_complete);
+  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving);
 
   // bucket ports: link-stage writes first, then the tail stage's reads
   wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
@@ -191,22 +213,37 @@ module umq_append (
   assign snoop_tag_index = link_tag;
   assign snoop_seq = link_seq;
 
-  assign link_source_valid = link_valid && source_link_pending;
-  assign link_source_slot = source_link_slot;
-  assign link_source_set_tag = source_link_merged;
-  assign link_tag_valid = link_valid && tag_link_pending;
-  assign link_tag_slot = tag_link_slot;
-  assign link_value = link_seq[9:0];
+  // link requests by set: source and tag of set 0, then of set 1
+  wire [1:0] pair_live = {(link_valid && link_pair) || (wait_valid && wait_pair),
+                          (link_valid && !link_pair) || (wait_valid && !wait_pair)};
+
+  assign link_request = {pair_live[1] && pair_tag_pending[1], pair_live[1] && pair_source_pending[1],
+                         pair_live[0] && pair_tag_pending[0], pair_live[0] && pair_source_pending[0]};
+  assign link_slot = {pair_tag_slot[19:10], pair_source_slot[19:10], pair_tag_slot[9:0], pair_source_slot[9:0]};
+  assign link_set_source = 4'b0101;
+  assign link_set_tag = {1'b1, pair_merged[1], 1'b1, pair_merged[0]};
+  assign link_value = {pair_value[19:10], pair_value[19:10], pair_value[9:0], pair_value[9:0]};
+
+  wire [1:0] source_done = {link_done[2], link_done[0]};
+  wire [1:0] tag_done = {link_done[3], link_done[1]};
 
   wire source_tail_left = source_tail_pending && !source_tail_done;
   wire source_head_left = source_head_pending && !source_head_done;
   wire tag_tail_left = tag_tail_pending && !tag_tail_done;
   wire tag_head_left = tag_head_pending && !tag_head_done;
-  wire source_link_left = source_link_pending && !link_source_done;
-  wire tag_link_left = tag_link_pending && !link_tag_done;
+  wire source_link_left = source_link_pending && !source_done[link_pair];
+  wire tag_link_left = tag_link_pending && !tag_done[link_pair];
+  wire wait_source_left = wait_source_pending && !source_done[wait_pair];
+  wire wait_tag_left = wait_tag_pending && !tag_done[wait_pair];
+  wire wait_complete = wait_valid && !wait_source_left && !wait_tag_left;
+  wire wait_free = !wait_valid || wait_complete;
+  wire writes_done = !(source_tail_left || source_head_left || tag_tail_left || tag_head_left);
+  wire links_done = !(source_link_left || tag_link_left);
 
-  assign link_complete = link_valid && !(source_tail_left || source_head_left || tag_tail_left
-                                         || tag_head_left || source_link_left || tag_link_left);
+  // the write stage completes on its own only behind a finished wait stage
+  assign link_complete = link_valid && writes_done && links_done && wait_free;
+  wire link_to_wait = link_valid && writes_done && !links_done && wait_free;
+  wire link_leaving = link_complete || link_to_wait;
 
   wire merged = source_live && tag_live && (source_tail[9:0] == tag_tail[9:0]);
 
@@ -290,15 +327,13 @@ module umq_append (
       source_head_pending <= 1'b0;
       tag_tail_pending <= 1'b0;
       tag_head_pending <= 1'b0;
-      source_link_pending <= 1'b0;
-      source_link_slot <= 10'd0;
-      source_link_merged <= 1'b0;
-      tag_link_pending <= 1'b0;
-      tag_link_slot <= 10'd0;
+      link_pair <= 1'b0;
       frontier <= 20'd0;
     end else begin
       if (link_complete) begin
         frontier <= link_seq + 20'd1;
+      end else if (wait_complete) begin
+        frontier <= wait_seq + 20'd1;
       end
       if (stage_to_link) begin
         link_valid <= 1'b1;
@@ -310,13 +345,9 @@ module umq_append (
         source_head_pending <= !stage_claimed && !source_live;
         tag_tail_pending <= !stage_claimed;
         tag_head_pending <= !stage_claimed && !tag_live;
-        source_link_pending <= !stage_claimed && source_live;
-        source_link_slot <= source_tail[9:0];
-        source_link_merged <= merged;
-        tag_link_pending <= !stage_claimed && tag_live && !merged;
-        tag_link_slot <= tag_tail[9:0];
+        link_pair <= new_pair;
       end else begin
-        if (link_complete) begin
+        if (link_leaving) begin
           link_valid <= 1'b0;
         end
         if (source_tail_done) begin
@@ -331,12 +362,59 @@ module umq_append (
         if (tag_head_done) begin
           tag_head_pending <= 1'b0;
         end
-        if (link_source_done) begin
-          source_link_pending <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      wait_valid <= 1'b0;
+      wait_seq <= 20'd0;
+      wait_source <= 7'd0;
+      wait_tag <= 7'd0;
+      wait_pair <= 1'b0;
+    end else if (link_to_wait) begin
+      wait_valid <= 1'b1;
+      wait_seq <= link_seq;
+      wait_source <= link_source;
+      wait_tag <= link_tag;
+      wait_pair <= link_pair;
+    end else if (wait_complete) begin
+      wait_valid <= 1'b0;
+    end
+  end
+
+  // a new append takes the set that the wait stage does not hold
+  wire wait_pair_next = link_to_wait ? link_pair : wait_pair;
+  wire wait_valid_next = link_to_wait || (wait_valid && !wait_complete);
+  wire new_pair = wait_valid_next ? !wait_pair_next : 1'b0;
+
+  integer q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pair_source_pending <= 2'b00;
+      pair_source_slot <= 20'd0;
+      pair_merged <= 2'b00;
+      pair_tag_pending <= 2'b00;
+      pair_tag_slot <= 20'd0;
+      pair_value <= 20'd0;
+    end else begin
+      for (q = 0; q < 2; q = q + 1) begin
+        if (source_done[q]) begin
+          pair_source_pending[q] <= 1'b0;
         end
-        if (link_tag_done) begin
-          tag_link_pending <= 1'b0;
+        if (tag_done[q]) begin
+          pair_tag_pending[q] <= 1'b0;
         end
+      end
+      if (stage_to_link) begin
+        pair_source_pending[new_pair] <= !stage_claimed && source_live;
+        pair_source_slot[new_pair*10 +: 10] <= source_tail[9:0];
+        pair_merged[new_pair] <= merged;
+        pair_tag_pending[new_pair] <= !stage_claimed && tag_live && !merged;
+        pair_tag_slot[new_pair*10 +: 10] <= tag_tail[9:0];
+        pair_value[new_pair*10 +: 10] <= stage_seq[9:0];
       end
     end
   end
@@ -348,15 +426,22 @@ module umq_append (
   assign stage_tag_block = stage_tag_hold && ((tag_state != TAIL_HAVE) || tag_on_oldest);
   assign stage_source_index = stage_source;
   assign stage_tag_index = stage_tag;
-  assign link_source_hold = link_valid && (source_tail_pending || source_head_pending);
-  assign link_tag_hold = link_valid && (tag_tail_pending || tag_head_pending);
-  assign link_source_block = link_valid && source_link_pending && (source_link_slot == oldest_seq[9:0]);
-  assign link_tag_block = link_valid && ((tag_link_pending && (tag_link_slot == oldest_seq[9:0]))
-                                         || (source_link_pending && source_link_merged
-                                             && (source_link_slot == oldest_seq[9:0])));
-  assign link_source_index = link_source;
-  assign link_tag_index = link_tag;
+  assign write_source_hold = link_valid && (source_tail_pending || source_head_pending);
+  assign write_tag_hold = link_valid && (tag_tail_pending || tag_head_pending);
+  assign write_source_index = link_source;
+  assign write_tag_index = link_tag;
 
-  assign idle = !prepare_valid && !stage_valid && !link_valid;
+  wire [9:0] oldest_slot = oldest_seq[9:0];
+
+  assign link_source_block = {link_valid && source_link_pending && (source_link_slot == oldest_slot),
+                              wait_valid && wait_source_pending && (wait_source_slot == oldest_slot)};
+  assign link_tag_block = {link_valid && ((tag_link_pending && (tag_link_slot == oldest_slot))
+                                          || (source_link_pending && source_link_merged && (source_link_slot == oldest_slot))),
+                           wait_valid && ((wait_tag_pending && (wait_tag_slot == oldest_slot))
+                                          || (wait_source_pending && wait_source_merged && (wait_source_slot == oldest_slot)))};
+  assign link_source_index = {link_source, wait_source};
+  assign link_tag_index = {link_tag, wait_tag};
+
+  assign idle = !prepare_valid && !stage_valid && !link_valid && !wait_valid;
 
 endmodule

@@ -6,6 +6,7 @@ module umq_bank #(
   input  wire                       scan_en,
 
   input  wire [WALKERS-1:0]         hop_request,
+  input  wire [WALKERS-1:0]         hop_urgent,
   input  wire [WALKERS*8-1:0]       hop_row,
   input  wire [WALKERS*WALKERS-1:0] older,
   output wire [WALKERS-1:0]         hop_grant,
@@ -16,14 +17,12 @@ module umq_bank #(
   input  wire [31:0]                new_pointer,
   output wire                       new_done,
 
-  input  wire                       link_source_valid,
-  input  wire [7:0]                 link_source_row,
-  input  wire                       link_source_set_tag,
-  input  wire                       link_tag_valid,
-  input  wire [7:0]                 link_tag_row,
-  input  wire [9:0]                 link_value,
-  output wire                       link_source_done,
-  output wire                       link_tag_done,
+  input  wire [3:0]                 link_valid,
+  input  wire [31:0]                link_row,
+  input  wire [3:0]                 link_set_source,
+  input  wire [3:0]                 link_set_tag,
+  input  wire [39:0]                link_value,
+  output wire [3:0]                 link_done,
 
   input  wire                       claim_valid,
   input  wire [7:0]                 claim_row,
@@ -44,14 +43,16 @@ module umq_bank #(
 
   localparam HOLD_DEPTH = 4;
 
+  // a compactor read that has waited this long ranks above hops; a lone walker never lets it wait so long
+  localparam [4:0] COMPACT_AGE = 5'd4;
+
   localparam ENGINE_IDLE = 2'd0;
   localparam ENGINE_READ = 2'd1;
   localparam ENGINE_CAPTURE = 2'd2;
   localparam ENGINE_WRITE = 2'd3;
 
-  localparam KIND_TOMB = 2'd0;
-  localparam KIND_SOURCE = 2'd1;
-  localparam KIND_TAG = 2'd2;
+  localparam KIND_TOMB = 1'b0;
+  localparam KIND_LINK = 1'b1;
 
   // claimed rows whose tombstone is not yet in the pointer word
   reg  [HOLD_DEPTH-1:0] hold_valid;
@@ -59,9 +60,10 @@ module umq_bank #(
 
   // read-modify-write engine
   reg  [1:0]  engine_phase;
-  reg  [1:0]  engine_kind;
+  reg         engine_kind;
   reg  [7:0]  engine_row;
   reg  [1:0]  engine_hold;
+  reg  [1:0]  engine_link;
   reg         engine_set_source;
   reg         engine_set_tag;
   reg  [9:0]  engine_value;
@@ -90,20 +92,37 @@ module umq_bank #(
     end
   end
 
-  wire       engine_start = (engine_phase == ENGINE_IDLE) && (pick_hold_valid || link_source_valid || link_tag_valid);
-  wire [1:0] start_kind = pick_hold_valid ? KIND_TOMB : (link_source_valid ? KIND_SOURCE : KIND_TAG);
-  wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold] : (link_source_valid ? link_source_row : link_tag_row);
+  reg        pick_link_valid;
+  reg  [1:0] pick_link;
+  integer l;
+
+  always @(*) begin
+    pick_link_valid = 1'b0;
+    pick_link = 2'd0;
+    for (l = 3; l >= 0; l = l - 1) begin
+      if (link_valid[l]) begin
+        pick_link_valid = 1'b1;
+        pick_link = l[1:0];
+      end
+    end
+  end
+
+  wire       engine_start = (engine_phase == ENGINE_IDLE) && (pick_hold_valid || pick_link_valid);
+  wire       start_kind = pick_hold_valid ? KIND_TOMB : KIND_LINK;
+  wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold] : link_row[pick_link*8 +: 8];
 
   // the engine reads in the cycle it starts, so its port request covers both
   wire       engine_reading = engine_start || (engine_phase == ENGINE_READ);
   wire       engine_writing = (engine_phase == ENGINE_WRITE);
-  wire [1:0] engine_kind_now = engine_start ? start_kind : engine_kind;
+  wire       engine_kind_now = engine_start ? start_kind : engine_kind;
   wire [7:0] engine_row_now = engine_start ? start_row : engine_row;
   wire       engine_wants = engine_reading || engine_writing;
   wire       tomb_wants = engine_wants && (engine_kind_now == KIND_TOMB);
-  wire       link_wants = engine_wants && (engine_kind_now != KIND_TOMB);
+  wire       link_wants = engine_wants && (engine_kind_now == KIND_LINK);
 
-  // oldest walker first
+  // oldest walker first, among hops onto the oldest slot if there are any
+  wire [WALKERS-1:0] urgent_requests = hop_request & hop_urgent;
+  wire [WALKERS-1:0] hop_candidates = (|urgent_requests) ? urgent_requests : hop_request;
   wire [WALKERS-1:0] hop_win;
   genvar w;
   generate
@@ -111,9 +130,9 @@ module umq_bank #(
       wire [WALKERS-1:0] older_requests;
       genvar v;
       for (v = 0; v < WALKERS; v = v + 1) begin : column
-        assign older_requests[v] = hop_request[v] & older[v*WALKERS + w];
+        assign older_requests[v] = hop_candidates[v] & older[v*WALKERS + w];
       end
-      assign hop_win[w] = hop_request[w] & ~(|older_requests);
+      assign hop_win[w] = hop_candidates[w] & ~(|older_requests);
     end
   endgenerate
 
@@ -131,10 +150,11 @@ module umq_bank #(
   wire append_wants = new_valid || link_wants;
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
+  wire compact_aged = (compact_wait >= COMPACT_AGE);
   wire select_tomb = tomb_wants;
   wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
-  wire select_hop = !select_tomb && !select_append && hop_wants;
-  wire select_compact = !select_tomb && !select_append && !select_hop && compact_valid;
+  wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
+  wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
   wire append_new = select_append && new_valid;
   wire append_link = select_append && !new_valid;
   wire engine_granted = select_tomb || append_link;
@@ -142,8 +162,7 @@ module umq_bank #(
   assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
   assign new_done = append_new;
   assign compact_done = select_compact;
-  assign link_source_done = append_link && engine_writing && (engine_kind == KIND_SOURCE);
-  assign link_tag_done = append_link && engine_writing && (engine_kind == KIND_TAG);
+  assign link_done = (append_link && engine_writing) ? (4'd1 << engine_link) : 4'd0;
 
   reg [7:0] address;
 
@@ -233,6 +252,7 @@ module umq_bank #(
       engine_kind <= KIND_TOMB;
       engine_row <= 8'd0;
       engine_hold <= 2'd0;
+      engine_link <= 2'd0;
       engine_set_source <= 1'b0;
       engine_set_tag <= 1'b0;
       engine_value <= 10'd0;
@@ -259,9 +279,10 @@ module umq_bank #(
             engine_kind <= start_kind;
             engine_row <= start_row;
             engine_hold <= pick_hold;
-            engine_set_source <= !pick_hold_valid && link_source_valid;
-            engine_set_tag <= !pick_hold_valid && (!link_source_valid || link_source_set_tag);
-            engine_value <= link_value;
+            engine_link <= pick_link;
+            engine_set_source <= !pick_hold_valid && link_set_source[pick_link];
+            engine_set_tag <= !pick_hold_valid && link_set_tag[pick_link];
+            engine_value <= link_value[pick_link*10 +: 10];
             engine_phase <= engine_granted ? ENGINE_CAPTURE : ENGINE_READ;
           end
         end

@@ -41,12 +41,14 @@ module umq_bucket (
   input  wire        stage_tag_block,
   input  wire [6:0]  stage_source_index,
   input  wire [6:0]  stage_tag_index,
-  input  wire        link_source_hold,
-  input  wire        link_tag_hold,
-  input  wire        link_source_block,
-  input  wire        link_tag_block,
-  input  wire [6:0]  link_source_index,
-  input  wire [6:0]  link_tag_index,
+  input  wire        write_source_hold,
+  input  wire        write_tag_hold,
+  input  wire [6:0]  write_source_index,
+  input  wire [6:0]  write_tag_index,
+  input  wire [1:0]  link_source_block,
+  input  wire [1:0]  link_tag_block,
+  input  wire [13:0] link_source_index,
+  input  wire [13:0] link_tag_index,
 
   output reg         scrub_locked,
   output wire        scrub_tag,
@@ -179,22 +181,24 @@ module umq_bucket (
 
   // chain-index locks
   wire compact_source_conflict = (stage_source_block && (stage_source_index == compact_source_index))
-                               || (link_source_block && (link_source_index == compact_source_index))
+                               || (link_source_block[0] && (link_source_index[6:0] == compact_source_index))
+                               || (link_source_block[1] && (link_source_index[13:7] == compact_source_index))
                                || (scrub_locked && !scrub_on_tag && (scrub_row[6:0] == compact_source_index));
   wire compact_tag_conflict = (stage_tag_block && (stage_tag_index == compact_tag_index))
-                            || (link_tag_block && (link_tag_index == compact_tag_index))
+                            || (link_tag_block[0] && (link_tag_index[6:0] == compact_tag_index))
+                            || (link_tag_block[1] && (link_tag_index[13:7] == compact_tag_index))
                             || (scrub_locked && scrub_on_tag && (scrub_row[6:0] == compact_tag_index));
 
   assign compact_lock_grant = compact_lock_request && !compact_source_conflict && !compact_tag_conflict;
 
   wire scrub_source_conflict = !scrub_on_tag
                              && ((stage_source_hold && (stage_source_index == scrub_row[6:0]))
-                                 || (link_source_hold && (link_source_index == scrub_row[6:0]))
+                                 || (write_source_hold && (write_source_index == scrub_row[6:0]))
                                  || ((compact_locked || compact_lock_request)
                                      && (compact_source_index == scrub_row[6:0])));
   wire scrub_tag_conflict = scrub_on_tag
                           && ((stage_tag_hold && (stage_tag_index == scrub_row[6:0]))
-                              || (link_tag_hold && (link_tag_index == scrub_row[6:0]))
+                              || (write_tag_hold && (write_tag_index == scrub_row[6:0]))
                               || ((compact_locked || compact_lock_request)
                                   && (compact_tag_index == scrub_row[6:0])));
 

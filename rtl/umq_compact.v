@@ -9,8 +9,12 @@ module umq_compact (
   output wire         read_valid,
   output wire [9:0]   read_slot,
   input  wire         read_done,
-  input  wire [71:0]  read_key,
-  input  wire [24:0]  read_pointer,
+  input  wire [21:0]  read_pointer,
+  output wire         prefetch_valid,
+  output wire [9:0]   prefetch_slot,
+  input  wire         prefetch_done,
+  input  wire [71:0]  prefetch_key,
+  input  wire [24:0]  prefetch_pointer,
 
   output wire         lock_request,
   output reg          locked,
@@ -27,60 +31,110 @@ module umq_compact (
 
   input  wire         guard_busy,
   input  wire         dispatch_active,
+  output wire         starving,
 
   input  wire         claim_valid,
   input  wire [9:0]   claim_slot
 );
 
-  localparam STATE_IDLE = 4'd0;
-  localparam STATE_READ_LOG = 4'd1;
-  localparam STATE_CAPTURE_LOG = 4'd2;
-  localparam STATE_WAIT_CLAIM = 4'd3;
-  localparam STATE_LOCK = 4'd4;
-  localparam STATE_READ_POINTER = 4'd5;
-  localparam STATE_CAPTURE_POINTER = 4'd6;
-  localparam STATE_HEADS = 4'd7;
-  localparam STATE_ADVANCE = 4'd8;
-  localparam STATE_RETRY = 4'd9;
+  localparam STATE_IDLE = 3'd0;
+  localparam STATE_WAIT_CLAIM = 3'd1;
+  localparam STATE_LOCK = 3'd2;
+  localparam STATE_READ_POINTER = 3'd3;
+  localparam STATE_CAPTURE_POINTER = 3'd4;
+  localparam STATE_HEADS = 3'd5;
+  localparam STATE_RETRY = 3'd6;
 
-  reg [3:0]  state;
+  reg [2:0]  state;
   reg        oldest_claimed;
+  reg [21:0] pointer;
+  reg [1:0]  unlinked;
   reg        source_pending;
   reg        tag_pending;
   reg [19:0] source_next_seq;
   reg [19:0] tag_next_seq;
-  reg [3:0]  retry_count;
+  reg [4:0]  guard_wait;
+
+  // the words of the next entry to reclaim are read ahead
+  reg        fetch_returning;
+  reg        fetched;
+  reg [19:0] fetch_seq;
+  reg [6:0]  fetch_source_index;
+  reg [6:0]  fetch_tag_index;
+  reg [24:0] fetch_pointer;
+  reg        fetch_claimed;
 
   wire [9:0] oldest_slot = oldest_seq[9:0];
   wire       claim_on_oldest = claim_valid && (claim_slot == oldest_slot);
+  wire       claim_on_fetch = claim_valid && (claim_slot == fetch_seq[9:0]);
 
-  wire [6:0] log_source_index;
-  wire [6:0] log_tag_index;
+  wire [6:0] key_source_index;
+  wire [6:0] key_tag_index;
 
   umq_hash u_hash (
-    .context_id   (read_key[71:56]),
-    .source       (read_key[55:32]),
-    .tag          (read_key[31:0]),
-    .source_index (log_source_index),
-    .tag_index    (log_tag_index)
+    .context_id   (prefetch_key[71:56]),
+    .source       (prefetch_key[55:32]),
+    .tag          (prefetch_key[31:0]),
+    .source_index (key_source_index),
+    .tag_index    (key_tag_index)
   );
 
-  assign read_valid = (state == STATE_READ_LOG) || (state == STATE_READ_POINTER);
-  assign read_slot = oldest_slot;
+  assign prefetch_valid = !fetched && !fetch_returning && (fetch_seq != frontier);
+  assign prefetch_slot = fetch_seq[9:0];
+
+  // a set next pointer never changes again, so only an unset one needs the locked read
+  wire pointer_settled = (unlinked[0] || pointer[10]) && (unlinked[1] || pointer[21]);
+
+  wire [9:0] source_step = pointer[9:0] - oldest_slot;
+  wire [9:0] tag_step = pointer[20:11] - oldest_slot;
+  wire       source_left = source_pending && !head_source_accept;
+  wire       tag_left = tag_pending && !head_tag_accept;
+
+  // the slot is freed only when no search can stand on it
+  wire free_to_advance = !guard_busy && !dispatch_active;
+  wire heads_done = (state == STATE_HEADS) && !source_left && !tag_left;
+  wire advance = heads_done && free_to_advance;
+  wire take_next = fetched && ((state == STATE_IDLE) || advance);
+  wire next_claimed = fetch_claimed || claim_on_fetch || fetch_pointer[22] || ((state == STATE_IDLE) && oldest_claimed);
+
   assign lock_request = (state == STATE_LOCK);
+  assign read_valid = ((state == STATE_LOCK) && lock_grant && !pointer_settled) || (state == STATE_READ_POINTER);
+  assign read_slot = oldest_slot;
 
   assign head_source_valid = (state == STATE_HEADS) && source_pending;
   assign head_source_data = {11'd0, 1'b1, source_next_seq};
   assign head_tag_valid = (state == STATE_HEADS) && tag_pending;
   assign head_tag_data = {11'd0, 1'b1, tag_next_seq};
 
-  wire [9:0]  source_step = read_pointer[9:0] - oldest_slot;
-  wire [9:0]  tag_step = read_pointer[20:11] - oldest_slot;
-  wire        source_left = source_pending && !head_source_accept;
-  wire        tag_left = tag_pending && !head_tag_accept;
+  assign starving = (guard_wait >= 5'd16);
 
-  // the slot is freed only when no search can stand on it
-  wire        free_to_advance = !guard_busy && !dispatch_active;
+  always @(posedge clk) begin
+    if (reset) begin
+      fetch_returning <= 1'b0;
+      fetched <= 1'b0;
+      fetch_seq <= 20'd0;
+      fetch_source_index <= 7'd0;
+      fetch_tag_index <= 7'd0;
+      fetch_pointer <= 25'd0;
+      fetch_claimed <= 1'b0;
+    end else begin
+      fetch_returning <= prefetch_valid && prefetch_done;
+      if (fetch_returning) begin
+        fetched <= 1'b1;
+        fetch_source_index <= key_source_index;
+        fetch_tag_index <= key_tag_index;
+        fetch_pointer <= prefetch_pointer;
+      end
+      if (claim_on_fetch) begin
+        fetch_claimed <= 1'b1;
+      end
+      if (take_next) begin
+        fetched <= 1'b0;
+        fetch_claimed <= 1'b0;
+        fetch_seq <= fetch_seq + 20'd1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -91,95 +145,98 @@ module umq_compact (
       source_index <= 7'd0;
       tag_index <= 7'd0;
       oldest_claimed <= 1'b0;
+      pointer <= 22'd0;
+      unlinked <= 2'b00;
       source_pending <= 1'b0;
       tag_pending <= 1'b0;
       source_next_seq <= 20'd0;
       tag_next_seq <= 20'd0;
-      retry_count <= 4'd0;
+      guard_wait <= 5'd0;
     end else begin
       count_reclaim <= 1'b0;
       if (claim_on_oldest) begin
         oldest_claimed <= 1'b1;
       end
 
-      case (state)
-        STATE_IDLE: begin
-          if (oldest_seq != frontier) begin
-            state <= STATE_READ_LOG;
+      if (take_next) begin
+        source_index <= fetch_source_index;
+        tag_index <= fetch_tag_index;
+        pointer <= fetch_pointer[21:0];
+        unlinked <= fetch_pointer[24:23];
+        oldest_claimed <= next_claimed;
+        state <= next_claimed ? STATE_LOCK : STATE_WAIT_CLAIM;
+      end else begin
+        case (state)
+          STATE_WAIT_CLAIM: begin
+            if (oldest_claimed) begin
+              state <= STATE_LOCK;
+            end
           end
-        end
 
-        STATE_READ_LOG: begin
-          if (read_done) begin
-            state <= STATE_CAPTURE_LOG;
+          STATE_LOCK: begin
+            if (lock_grant) begin
+              locked <= 1'b1;
+              if (pointer_settled) begin
+                source_pending <= !unlinked[0];
+                tag_pending <= !unlinked[1];
+                source_next_seq <= oldest_seq + {10'd0, source_step};
+                tag_next_seq <= oldest_seq + {10'd0, tag_step};
+                state <= STATE_HEADS;
+              end else begin
+                state <= read_done ? STATE_CAPTURE_POINTER : STATE_READ_POINTER;
+              end
+            end
           end
-        end
 
-        STATE_CAPTURE_LOG: begin
-          source_index <= log_source_index;
-          tag_index <= log_tag_index;
-          if (read_pointer[22] || oldest_claimed || claim_on_oldest) begin
-            state <= STATE_LOCK;
-          end else begin
-            state <= STATE_WAIT_CLAIM;
+          STATE_READ_POINTER: begin
+            if (read_done) begin
+              state <= STATE_CAPTURE_POINTER;
+            end
           end
-        end
 
-        STATE_WAIT_CLAIM: begin
-          if (oldest_claimed) begin
-            state <= STATE_LOCK;
+          STATE_CAPTURE_POINTER: begin
+            pointer <= read_pointer[21:0];
+            source_pending <= !unlinked[0] && read_pointer[10];
+            tag_pending <= !unlinked[1] && read_pointer[21];
+            source_next_seq <= oldest_seq + {10'd0, read_pointer[9:0] - oldest_slot};
+            tag_next_seq <= oldest_seq + {10'd0, read_pointer[20:11] - oldest_slot};
+            state <= STATE_HEADS;
           end
-        end
 
-        STATE_LOCK: begin
-          if (lock_grant) begin
-            locked <= 1'b1;
-            state <= STATE_READ_POINTER;
+          STATE_HEADS: begin
+            source_pending <= source_left;
+            tag_pending <= tag_left;
+            if (heads_done) begin
+              locked <= 1'b0;
+              state <= free_to_advance ? STATE_IDLE : STATE_RETRY;
+            end
           end
-        end
 
-        STATE_READ_POINTER: begin
-          if (read_done) begin
-            state <= STATE_CAPTURE_POINTER;
+          STATE_RETRY: begin
+            if (!guard_busy) begin
+              state <= STATE_LOCK;
+            end
           end
-        end
 
-        STATE_CAPTURE_POINTER: begin
-          source_pending <= !read_pointer[23] && read_pointer[10];
-          tag_pending <= !read_pointer[24] && read_pointer[21];
-          source_next_seq <= oldest_seq + {10'd0, source_step};
-          tag_next_seq <= oldest_seq + {10'd0, tag_step};
-          state <= STATE_HEADS;
-        end
-
-        STATE_HEADS: begin
-          source_pending <= source_left;
-          tag_pending <= tag_left;
-          if (!source_left && !tag_left) begin
-            state <= STATE_ADVANCE;
+          default: begin
           end
-        end
+        endcase
+      end
 
-        STATE_ADVANCE: begin
-          locked <= 1'b0;
-          if (free_to_advance) begin
-            oldest_seq <= oldest_seq + 20'd1;
-            count_reclaim <= 1'b1;
-            oldest_claimed <= 1'b0;
-            state <= STATE_IDLE;
-          end else begin
-            retry_count <= 4'd0;
-            state <= STATE_RETRY;
-          end
-        end
+      if (advance) begin
+        oldest_seq <= oldest_seq + 20'd1;
+        count_reclaim <= 1'b1;
+        locked <= 1'b0;
+      end
 
-        default: begin
-          retry_count <= retry_count + 4'd1;
-          if (!guard_busy && (retry_count == 4'd15)) begin
-            state <= STATE_LOCK;
-          end
+      // a search standing on the oldest slot for 16 cycles stops new searches
+      if ((state == STATE_RETRY) || ((state == STATE_HEADS) && !free_to_advance)) begin
+        if (guard_wait != 5'd31) begin
+          guard_wait <= guard_wait + 5'd1;
         end
-      endcase
+      end else begin
+        guard_wait <= 5'd0;
+      end
     end
   end
 

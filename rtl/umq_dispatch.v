@@ -84,11 +84,11 @@ module umq_dispatch #(
   assign search_index = load_index;
 
   reg                head_valid_q;
-  reg                second_valid_q;
   reg  [WALKERS-1:0] head_walker;
 
   assign head_load = head_valid_q ? head_walker : {WALKERS{1'b0}};
-  assign active = req_valid_q || second_valid_q;
+  // a log search takes the oldest slot as it loads, a chain search may find it as its head
+  assign active = (req_valid_q && (load_type == TYPE_LOG)) || head_valid_q;
   assign count_request = req_valid_q;
 
   // a request accepted now loads a walker two cycles later, after the one in the pin register
@@ -109,14 +109,12 @@ module umq_dispatch #(
       req_valid_q <= 1'b0;
       req_ready_q <= 1'b0;
       head_valid_q <= 1'b0;
-      second_valid_q <= 1'b0;
       head_walker <= {WALKERS{1'b0}};
       head_from_tag <= 1'b0;
     end else begin
       req_valid_q <= accept;
       req_ready_q <= accept_enable && (free_count >= needed);
       head_valid_q <= search_valid;
-      second_valid_q <= req_valid_q;
       head_walker <= first_free;
       head_from_tag <= search_tag;
     end

@@ -22,6 +22,7 @@ module umq_walker (
   input  wire         stalled,
 
   output wire         hop_request,
+  output reg          hop_urgent,
   output wire [9:0]   hop_slot_out,
   input  wire         hop_grant,
   output reg  [1:0]   return_bank,
@@ -189,6 +190,10 @@ module umq_walker (
   wire        snoop_any = snoop_valid || snoop_hit;
   wire [19:0] snoop_head = snoop_valid ? snoop_seq_q : snoop_seq;
 
+  // everything linked before the read that found the chain's end has been seen
+  wire [19:0] after_current = current_seq + 20'd1;
+  wire [19:0] end_position = earlier(after_current[11:0], frontier_read[11:0]) ? frontier_read : after_current;
+
   wire eval_log = evaluate && !empty_chain && !live && (chain_type == TYPE_LOG);
   wire eval_chain = evaluate && !empty_chain && !live && (chain_type != TYPE_LOG);
   wire eval_continue = (eval_log && next_in_snap && (hop_valid || hop_grant))
@@ -293,7 +298,7 @@ module umq_walker (
         end
         hop_reread <= 1'b0;
         hop_head_check <= 1'b0;
-      end else if (!keep_grant) begin
+      end else begin
         evaluate <= 1'b0;
       end
 
@@ -328,6 +333,8 @@ module umq_walker (
                 state <= STATE_DONE;
               end else begin
                 hop_valid <= 1'b0;
+                position <= frontier_read;
+                position_none <= 1'b0;
                 state <= STATE_EMPTY_WAIT;
               end
             end else if (live) begin
@@ -357,7 +364,7 @@ module umq_walker (
               state <= STATE_DONE;
             end else begin
               hop_valid <= 1'b0;
-              position <= current_seq + 20'd1;
+              position <= end_position;
               position_none <= 1'b0;
               state <= STATE_END_WAIT;
             end
@@ -508,6 +515,15 @@ module umq_walker (
 
   wire [9:0] oldest_slot = oldest_seq[9:0];
   wire       current_held = flight || evaluate || (state == STATE_END_WAIT) || in_claim;
+
+  // a hop onto the oldest slot goes first, so that the compactor is not held by a starved walker
+  always @(posedge clk) begin
+    if (reset) begin
+      hop_urgent <= 1'b0;
+    end else begin
+      hop_urgent <= hop_valid && (hop_slot == oldest_slot);
+    end
+  end
 
   assign holds_oldest = (hop_valid && (hop_slot == oldest_slot))
                       || (current_held && (current_slot == oldest_slot))
