@@ -179,24 +179,22 @@ module umq_append (
 
   assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving);
 
-  // bucket ports: link-stage writes first, then the tail stage's reads
+  // bucket ports: the tail stage's reads first, since a tail of the same chain is forwarded
   wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
   wire source_read = stage_valid && !stage_claimed && (source_state == TAIL_NEED) && !source_scrubbed;
   wire tag_read = stage_valid && !stage_claimed && (tag_state == TAIL_NEED) && !tag_scrubbed;
-  wire source_link_write = link_valid && (source_tail_pending || source_head_pending);
-  wire tag_link_write = link_valid && (tag_tail_pending || tag_head_pending);
+  wire source_link_write = link_valid && (source_tail_pending || source_head_pending) && !source_read;
+  wire tag_link_write = link_valid && (tag_tail_pending || tag_head_pending) && !tag_read;
   wire [31:0] bucket_word = {11'd0, 1'b1, link_seq};
 
   assign source_valid = source_link_write || source_read;
   assign source_write = source_link_write;
-  assign source_row = source_link_write ? {~source_head_pending || source_tail_pending, link_source}
-                                        : {1'b1, stage_source};
+  assign source_row = source_link_write ? {source_tail_pending, link_source} : {1'b1, stage_source};
   assign source_data = bucket_word;
   assign tag_valid = tag_link_write || tag_read;
   assign tag_write = tag_link_write;
-  assign tag_row = tag_link_write ? {~tag_head_pending || tag_tail_pending, link_tag}
-                                  : {1'b1, stage_tag};
+  assign tag_row = tag_link_write ? {tag_tail_pending, link_tag} : {1'b1, stage_tag};
   assign tag_data = bucket_word;
 
   wire source_tail_done = source_accept && source_link_write && source_tail_pending;

@@ -227,6 +227,9 @@ module umq_compact (
         oldest_seq <= oldest_seq + 20'd1;
         count_reclaim <= 1'b1;
         locked <= 1'b0;
+        if (!take_next) begin
+          oldest_claimed <= claim_valid && (claim_slot == oldest_slot + 10'd1);
+        end
       end
 
       // a search standing on the oldest slot for 16 cycles stops new searches
