@@ -17,7 +17,8 @@ File                        Content
 ``tb/pleat_umq_tb.sv``      clocks, sources, result sink, scoreboard, port and
                             reset checks, register driver, watchdog
 ``tb/umq_tests.svh``        the runs, included into the testbench module
-``sim/*.v``                 macro and clock-gate models, listed with the RTL
+``tb/bench.f``              file list for running the testbench by hand
+``sim/*.v``                 macro and clock-gate models
 ==========================  ====================================================
 
 Reference model
@@ -132,16 +133,27 @@ Run               Cycles    Content
 ================  ========  ===================================================================
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
-(about 4.3 million cycles, over a minute in Verilator). It leaves eight chains
-idle from sequence numbers 0 to 7, revives each near the 20-bit wrap while its
-old sequence number is back inside the log's window, and searches it. Run it
-before each RTL freeze::
+(about 4.3 million cycles, near a minute in Verilator against 40 seconds for
+all twelve runs). It leaves eight chains idle from sequence numbers 0 to 7,
+revives each just after the 20-bit wrap, while its old sequence number is
+back inside the log's window, and searches it. It should be run before each
+RTL freeze.
 
-   verilator --binary --timing --timescale 1ns/1ps -Itb --top-module pleat_umq_tb \
-       -f FILES.f -Mdir build/tb/obj
+Running
+-------
+
+``tb/bench.f`` lists the testbench, the macro and clock-gate models, and the
+RTL folder as a library, for Verilator and for the simulator alike. From the
+project's root::
+
+   verilator --binary --timing --timescale 1ns/1ps -f tb/bench.f \
+       --top-module pleat_umq_tb -Mdir build/tb/obj
+   build/tb/obj/Vpleat_umq_tb +test=workload
+   build/tb/obj/Vpleat_umq_tb +test=random +seed=2
    build/tb/obj/Vpleat_umq_tb +test=wrap
 
-where ``FILES.f`` lists ``sim/*.v``, the RTL and the two testbench files.
+Verilator takes about twenty minutes to build the testbench with the full
+design, and all twelve listed runs then take about four seconds together.
 
 Figures
 -------

@@ -22,7 +22,8 @@
     prober_percent = 30;
     forever begin
       @(negedge core_clk);
-      if (feeder_on && header_queue.size() < feeder_depth)
+      // hold headers back while claims queue up behind stalled results
+      if (feeder_on && header_queue.size() < feeder_depth && request_queue.size() < 32)
         void'(send_filler(feeder_claims));
       if (prober_on && request_queue.size() < 2 && random_below(100) < prober_percent)
         random_request();
@@ -261,7 +262,7 @@
     feeder_spread = 16;
     feeder_claims = 0;
 
-    oldest = new_header(first_context, random32(), random32());
+    oldest = header_on_chains(first_context, 112 + random_below(16), 112 + random_below(16));
     void'(send_header(oldest));
 
     // chains for the further-hop samples: sources 0 to 3, tags 0 and 1
