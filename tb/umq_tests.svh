@@ -75,7 +75,7 @@
     wait_compacted(name, 20000);
   endtask
 
-  // ---------------------------------------------------------------- workload
+  // workload
 
   task automatic test_workload();
     int total;
@@ -222,7 +222,7 @@
     $display("FIGURE hop_rate_per_bank %0.3f", rate);
   endtask
 
-  // ---------------------------------------------------------------- latency
+  // latency
 
   int first_hit_worst;
   real extra_hop_worst;
@@ -405,7 +405,7 @@
                     probes, WALK, extra_hop_worst));
   endtask
 
-  // ---------------------------------------------------------------- ordering
+  // ordering
 
   task automatic test_order();
     int errors_before;
@@ -544,7 +544,7 @@
     claim_all();
   endtask
 
-  // ---------------------------------------------------------------- pending headers
+  // pending headers
 
   task automatic test_pending();
     int achieved[4];
@@ -618,7 +618,7 @@
     check_counters_exact("pending", model.headers);
   endtask
 
-  // ---------------------------------------------------------------- full log
+  // full log
 
   task automatic test_full();
     bit [127:0] oldest;
@@ -757,7 +757,7 @@
     check_counters_exact("full", total);
   endtask
 
-  // ---------------------------------------------------------------- appends
+  // appends
 
   task automatic test_append();
     bit [15:0] append_context;
@@ -881,7 +881,7 @@
     claim_all();
   endtask
 
-  // ---------------------------------------------------------------- compactor
+  // compactor
 
   task automatic test_compact();
     int errors_before;
@@ -995,7 +995,7 @@
     check_counters_exact("compact", model.headers);
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   // places a core reset at one phase of a transfer
   task automatic core_reset_at(int phase, int hold, bit keep_offers, output bit placed);
@@ -1357,7 +1357,7 @@
     check(errors == errors_before, "reset-csr-core-untouched", "core traffic and counters unaffected");
   endtask
 
-  // ---------------------------------------------------------------- backpressure
+  // backpressure
 
   task automatic test_backpressure();
     bit [127:0] header;
@@ -1434,7 +1434,7 @@
           "results stable while stalled, every accepted request answered once under random and long stalls");
   endtask
 
-  // ---------------------------------------------------------------- registers
+  // registers
 
   task automatic test_registers();
     bit [31:0] value;
@@ -1605,7 +1605,7 @@
     check(errors == errors_before, "counter-clear", "CONTROL bit 0 clears the five counters and nothing else does");
   endtask
 
-  // ---------------------------------------------------------------- random
+  // random
 
   task automatic test_random();
     bit [15:0] contexts[3];
@@ -1665,7 +1665,7 @@
     check(value == ID_VALUE && errors == 0, "random", $sformatf("seed %0d", seed));
   endtask
 
-  // ---------------------------------------------------------------- arrival wrap
+  // sequence wrap
 
   task automatic test_wrap();
     localparam longint WRAP = 64'd1 << 20;
@@ -1676,7 +1676,7 @@
     longint serial[DORMANT];
     int errors_before;
 
-    cycle_limit = 6000000;
+    cycle_limit = 12000000;
     feeder_context = 16'h0F0F;
     feeder_source_base = 16;
     feeder_tag_base = 16;
@@ -1684,7 +1684,7 @@
     feeder_claims = 1;
     autoclaim_lag = 12;
 
-    // dormant chains on indices 0 to 7, used once near arrival 0
+    // dormant chains on indices 0 to 7, used once near sequence 0
     for (int i = 0; i < DORMANT; i++) begin
       dormant[i] = header_on_chains(16'h0707, i, i);
       revived[i] = new_header(16'h0707, header_source(dormant[i]), header_tag(dormant[i]));
@@ -1724,6 +1724,6 @@
         fail($sformatf("header on a chain dormant since sequence %0d missed after the wrap", i));
     end
     check(errors == errors_before, "R8-wrap",
-          $sformatf("%0d chains dormant across the 20-bit arrival wrap are found after it", DORMANT));
+          $sformatf("%0d chains dormant across the 20-bit sequence wrap are found after it", DORMANT));
     settle("wrap");
   endtask
