@@ -716,8 +716,8 @@
     serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + 20);
     wait_cycles(40);
     read_status(occupancy, fifo_level, busy, ready);
-    if (busy > 16)
-      fail($sformatf("STATUS shows %0d busy walkers", busy));
+    if (busy != 16)
+      fail($sformatf("STATUS shows %0d busy walkers with 19 long searches in flight", busy));
     $display("full: %0d walkers busy during the flood", busy);
     wait_done(serial_r);
     check(errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
@@ -1066,7 +1066,27 @@
     wait_cycles(5);
     assert_core_reset(0);
     wait_cycles(3);
-    release_core_reset("idle reset");
+    fork
+      release_core_reset("idle reset");
+      begin
+        bit [31:0] sweeping;
+        longint done_cycle;
+        longint release_cycle;
+        longint ready_seen;
+        wait (core_rst_n === 1'b1);
+        release_cycle = cycle;
+        csr_read(REG_STATUS, sweeping);
+        done_cycle = cycle;
+        wait (hdr_ready === 1'b1);
+        ready_seen = cycle;
+        if (done_cycle < ready_seen - 1 && sweeping[20])
+          fail($sformatf("STATUS ready bit set %0d cycles before hdr_ready rose", ready_seen - done_cycle));
+        if (sweeping != 0 && !sweeping[20])
+          fail($sformatf("STATUS %h during the sweep", sweeping));
+        $display("STATUS read offered at release: %h, acknowledged %0d cycles after release, ready after %0d",
+                 sweeping, done_cycle - release_cycle, ready_seen - release_cycle);
+      end
+    join
     read_status(occupancy, fifo_level, busy, ready);
     csr_read(REG_SCRATCH, value);
     check(errors == errors_before && ready && value == 0 && occupancy == 0, "reset-core-idle",
