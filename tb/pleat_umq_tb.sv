@@ -124,6 +124,7 @@ module pleat_umq_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
