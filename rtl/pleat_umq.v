@@ -136,24 +136,24 @@ module pleat_umq #(
   wire [127:0] new_log;
   wire [31:0]  new_pointer;
   wire [3:0]   new_done;
-  wire [3:0]   link_valid;
-  wire [39:0]  link_slot;
-  wire [3:0]   link_set_source;
-  wire [3:0]   link_set_tag;
-  wire [39:0]  link_value;
-  wire [15:0]  link_done;
-  wire [31:0]  link_row;
-  wire [15:0]  link_bank;
+  wire [7:0]   link_valid;
+  wire [79:0]  link_slot;
+  wire [7:0]   link_set_source;
+  wire [7:0]   link_set_tag;
+  wire [79:0]  link_value;
+  wire [31:0]  link_done;
+  wire [63:0]  link_row;
+  wire [31:0]  link_bank;
 
   // each bank takes the links whose tail lives in it
   genvar n;
   generate
-    for (n = 0; n < 4; n = n + 1) begin : link_route
+    for (n = 0; n < 8; n = n + 1) begin : link_route
       assign link_row[n*8 +: 8] = link_slot[n*10 + 2 +: 8];
       assign link_bank[n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd0);
-      assign link_bank[4 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd1);
-      assign link_bank[8 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd2);
-      assign link_bank[12 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd3);
+      assign link_bank[8 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd1);
+      assign link_bank[16 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd2);
+      assign link_bank[24 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd3);
     end
   endgenerate
 
@@ -187,10 +187,10 @@ module pleat_umq #(
   wire         write_tag_hold;
   wire [6:0]   write_source_index;
   wire [6:0]   write_tag_index;
-  wire [1:0]   link_source_block;
-  wire [1:0]   link_tag_block;
-  wire [13:0]  link_source_index;
-  wire [13:0]  link_tag_index;
+  wire [3:0]   link_source_block;
+  wire [3:0]   link_tag_block;
+  wire [27:0]  link_source_index;
+  wire [27:0]  link_tag_index;
 
   wire         snoop_source_valid;
   wire         snoop_tag_valid;
@@ -222,7 +222,7 @@ module pleat_umq #(
     .link_set_source      (link_set_source),
     .link_set_tag         (link_set_tag),
     .link_value           (link_value),
-    .link_done            (link_done[3:0] | link_done[7:4] | link_done[11:8] | link_done[15:12]),
+    .link_done            (link_done[7:0] | link_done[15:8] | link_done[23:16] | link_done[31:24]),
     .source_valid         (append_source_valid),
     .source_write         (append_source_write),
     .source_row           (append_source_row),
@@ -266,7 +266,7 @@ module pleat_umq #(
 
   // dispatch
   wire                   req_ready_q;
-  wire                   dispatch_active;
+  wire                   dispatch_log_start;
   wire                   count_request;
   wire [WALKERS-1:0]     walker_busy;
   wire [WALKERS-1:0]     load;
@@ -311,7 +311,7 @@ module pleat_umq #(
     .search_index    (search_index),
     .head_load       (head_load),
     .head_from_tag   (head_from_tag),
-    .active          (dispatch_active),
+    .log_start       (dispatch_log_start),
     .count_request   (count_request)
   );
 
@@ -342,6 +342,7 @@ module pleat_umq #(
   wire [WALKERS*128-1:0]      walker_header;
   wire [WALKERS-1:0]          taken;
   wire [WALKERS-1:0]          holds_oldest;
+  wire [WALKERS-1:0]          reads_oldest;
   wire [WALKERS-1:0]          walker_pending;
   wire [WALKERS*WALKERS-1:0]  older;
   wire [20:0]                 head_word = head_from_tag ? tag_read_data : source_read_data;
@@ -417,6 +418,7 @@ module pleat_umq #(
         .taken              (taken[i]),
         .busy               (walker_busy[i]),
         .holds_oldest       (holds_oldest[i]),
+        .reads_oldest       (reads_oldest[i]),
         .pending            (walker_pending[i])
       );
 
@@ -465,12 +467,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[0]),
-      .link_valid          (link_bank[0 +: 4]),
+      .link_valid          (link_bank[0 +: 8]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[0 +: 4]),
+      .link_done           (link_done[0 +: 8]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
@@ -499,12 +501,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[1]),
-      .link_valid          (link_bank[4 +: 4]),
+      .link_valid          (link_bank[8 +: 8]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[4 +: 4]),
+      .link_done           (link_done[8 +: 8]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
@@ -533,12 +535,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[2]),
-      .link_valid          (link_bank[8 +: 4]),
+      .link_valid          (link_bank[16 +: 8]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[8 +: 4]),
+      .link_done           (link_done[16 +: 8]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
@@ -567,12 +569,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[3]),
-      .link_valid          (link_bank[12 +: 4]),
+      .link_valid          (link_bank[24 +: 8]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[12 +: 4]),
+      .link_done           (link_done[24 +: 8]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),
@@ -672,7 +674,10 @@ module pleat_umq #(
   );
 
   // compactor
+  // a chain search holds the oldest slot only if its head word names it
+  wire        dispatch_holds = dispatch_log_start || ((|head_load) && head_word[20] && (head_word[19:0] == oldest_seq));
   reg         guard_busy;
+  reg         guard_reading;
   wire        count_reclaim;
   wire [1:0]  compact_bank = oldest_seq[1:0];
   wire [1:0]  fetch_bank;
@@ -688,8 +693,10 @@ module pleat_umq #(
   always @(posedge core_clk) begin
     if (core_reset) begin
       guard_busy <= 1'b1;
+      guard_reading <= 1'b1;
     end else begin
-      guard_busy <= (|holds_oldest) || (|guard_hit) || dispatch_active;
+      guard_busy <= (|holds_oldest) || dispatch_holds;
+      guard_reading <= |reads_oldest;
     end
   end
 
@@ -720,7 +727,9 @@ module pleat_umq #(
     .head_tag_data      (compact_head_tag_data),
     .head_tag_accept    (compact_head_tag_accept),
     .guard_busy         (guard_busy),
-    .dispatch_active    (dispatch_active),
+    .guard_tomb         (|guard_hit),
+    .guard_reading      (guard_reading),
+    .dispatch_active    (dispatch_holds),
     .starving           (compact_starving),
     .claim_valid        (claim_log),
     .claim_slot         (grant_slot)

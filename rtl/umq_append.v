@@ -20,12 +20,12 @@ module umq_append (
   output wire [31:0]  new_pointer,
   input  wire         new_done,
 
-  output wire [3:0]   link_request,
-  output wire [39:0]  link_slot,
-  output wire [3:0]   link_set_source,
-  output wire [3:0]   link_set_tag,
-  output wire [39:0]  link_value,
-  input  wire [3:0]   link_done,
+  output wire [7:0]   link_request,
+  output wire [79:0]  link_slot,
+  output wire [7:0]   link_set_source,
+  output wire [7:0]   link_set_tag,
+  output wire [79:0]  link_value,
+  input  wire [7:0]   link_done,
 
   output wire         source_valid,
   output wire         source_write,
@@ -57,10 +57,10 @@ module umq_append (
   output wire         write_tag_hold,
   output wire [6:0]   write_source_index,
   output wire [6:0]   write_tag_index,
-  output wire [1:0]   link_source_block,
-  output wire [1:0]   link_tag_block,
-  output wire [13:0]  link_source_index,
-  output wire [13:0]  link_tag_index,
+  output wire [3:0]   link_source_block,
+  output wire [3:0]   link_tag_block,
+  output wire [27:0]  link_source_index,
+  output wire [27:0]  link_tag_index,
 
   output wire         snoop_source_valid,
   output wire         snoop_tag_valid,
@@ -96,47 +96,34 @@ module umq_append (
   reg  [20:0] source_tail;
   reg  [20:0] tag_tail;
 
-  // write stage: bucket writes, with its pointer links under way
+  // write stage: the bucket writes of one append
   reg         link_valid;
   reg  [19:0] link_seq;
   reg  [6:0]  link_source;
   reg  [6:0]  link_tag;
-  reg         link_claimed;
   reg         source_tail_pending;
   reg         source_head_pending;
   reg         tag_tail_pending;
   reg         tag_head_pending;
-  reg         link_pair;
 
-  // wait stage: an append whose bucket writes are done and whose links are still landing
-  reg         wait_valid;
-  reg  [19:0] wait_seq;
-  reg  [6:0]  wait_source;
-  reg  [6:0]  wait_tag;
-  reg         wait_pair;
+  // link table: the pointer links of up to four appends, retired in order
+  localparam LINKS = 4;
 
-  // two sets of link requests, each kept by one append from the write stage to its end
-  reg  [1:0]  pair_source_pending;
-  reg  [19:0] pair_source_slot;
-  reg  [1:0]  pair_merged;
-  reg  [1:0]  pair_tag_pending;
-  reg  [19:0] pair_tag_slot;
-  reg  [19:0] pair_value;
-
-  wire        source_link_pending = pair_source_pending[link_pair];
-  wire [9:0]  source_link_slot = pair_source_slot[link_pair*10 +: 10];
-  wire        source_link_merged = pair_merged[link_pair];
-  wire        tag_link_pending = pair_tag_pending[link_pair];
-  wire [9:0]  tag_link_slot = pair_tag_slot[link_pair*10 +: 10];
-  wire        wait_source_pending = pair_source_pending[wait_pair];
-  wire [9:0]  wait_source_slot = pair_source_slot[wait_pair*10 +: 10];
-  wire        wait_source_merged = pair_merged[wait_pair];
-  wire        wait_tag_pending = pair_tag_pending[wait_pair];
-  wire [9:0]  wait_tag_slot = pair_tag_slot[wait_pair*10 +: 10];
+  reg  [LINKS-1:0]    entry_valid;
+  reg  [LINKS-1:0]    entry_writing;
+  reg  [LINKS*20-1:0] entry_seq;
+  reg  [LINKS*7-1:0]  entry_source;
+  reg  [LINKS*7-1:0]  entry_tag;
+  reg  [LINKS-1:0]    entry_source_pending;
+  reg  [LINKS*10-1:0] entry_source_slot;
+  reg  [LINKS-1:0]    entry_merged;
+  reg  [LINKS-1:0]    entry_tag_pending;
+  reg  [LINKS*10-1:0] entry_tag_slot;
+  reg  [1:0]          entry_first;
+  reg  [1:0]          entry_next;
 
   wire prepare_to_stage;
   wire stage_to_link;
-  wire link_complete;
 
   assign pop = head_valid && !log_full && !freeze && (!prepare_valid || prepare_to_stage);
 
@@ -156,13 +143,58 @@ module umq_append (
 
   assign prepare_to_stage = prepare_valid && prepare_written && (!stage_valid || stage_to_link);
 
-  // a tail still being written by the link stage is forwarded instead of read
-  wire        forward_valid = stage_to_link ? (stage_valid && !stage_claimed) : (link_valid && !link_claimed);
-  wire [19:0] forward_seq = stage_to_link ? stage_seq : link_seq;
-  wire [6:0]  forward_source = stage_to_link ? stage_source : link_source;
-  wire [6:0]  forward_tag = stage_to_link ? stage_tag : link_tag;
-  wire        forward_source_hit = forward_valid && (forward_source == prepare_source_index);
-  wire        forward_tag_hit = forward_valid && (forward_tag == prepare_tag_index);
+  // the last eight linked appends; a chain's newest among them is its tail, so no read is needed
+  localparam RECENT = 8;
+
+  reg [RECENT-1:0]    recent_valid;
+  reg [RECENT*20-1:0] recent_seq;
+  reg [RECENT*7-1:0]  recent_source;
+  reg [RECENT*7-1:0]  recent_tag;
+
+  reg        forward_source_hit;
+  reg        forward_tag_hit;
+  reg [19:0] forward_source_seq;
+  reg [19:0] forward_tag_seq;
+  integer r;
+
+  always @(*) begin
+    forward_source_hit = 1'b0;
+    forward_tag_hit = 1'b0;
+    forward_source_seq = 20'd0;
+    forward_tag_seq = 20'd0;
+    for (r = RECENT - 1; r >= 0; r = r - 1) begin
+      if (recent_valid[r] && (recent_source[r*7 +: 7] == prepare_source_index)) begin
+        forward_source_hit = 1'b1;
+        forward_source_seq = recent_seq[r*20 +: 20];
+      end
+      if (recent_valid[r] && (recent_tag[r*7 +: 7] == prepare_tag_index)) begin
+        forward_tag_hit = 1'b1;
+        forward_tag_seq = recent_seq[r*20 +: 20];
+      end
+    end
+    if (stage_to_link && !stage_claimed && (stage_source == prepare_source_index)) begin
+      forward_source_hit = 1'b1;
+      forward_source_seq = stage_seq;
+    end
+    if (stage_to_link && !stage_claimed && (stage_tag == prepare_tag_index)) begin
+      forward_tag_hit = 1'b1;
+      forward_tag_seq = stage_seq;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      recent_valid <= {RECENT{1'b0}};
+      recent_seq <= {(RECENT*20){1'b0}};
+      recent_source <= {(RECENT*7){1'b0}};
+      recent_tag <= {(RECENT*7){1'b0}};
+    end else if (stage_to_link) begin
+      recent_valid <= {recent_valid[RECENT-2:0], !stage_claimed};
+      recent_seq <= {recent_seq[(RECENT-1)*20-1:0], stage_seq};
+      recent_source <= {recent_source[(RECENT-1)*7-1:0], stage_source};
+      recent_tag <= {recent_tag[(RECENT-1)*7-1:0], stage_tag};
+    end
+  end
 
   // tail window check and the compactor retry rule
   wire [19:0] window = stage_seq - oldest_seq;
@@ -177,9 +209,10 @@ module umq_append (
   wire        source_ready = (source_state == TAIL_HAVE) && !source_retry;
   wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry;
 
-  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving);
+  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving)
+                       && (!table_full || first_complete);
 
-  // bucket ports: the tail stage's reads first, since a tail of the same chain is forwarded
+  // bucket ports: the tail stage's reads first, since a tail still being written is forwarded
   wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
   wire source_read = stage_valid && !stage_claimed && (source_state == TAIL_NEED) && !source_scrubbed;
@@ -211,37 +244,36 @@ module umq_append (
   assign snoop_tag_index = link_tag;
   assign snoop_seq = link_seq;
 
-  // link requests by set: source and tag of set 0, then of set 1
-  wire [1:0] pair_live = {(link_valid && link_pair) || (wait_valid && wait_pair),
-                          (link_valid && !link_pair) || (wait_valid && !wait_pair)};
-
-  assign link_request = {pair_live[1] && pair_tag_pending[1], pair_live[1] && pair_source_pending[1],
-                         pair_live[0] && pair_tag_pending[0], pair_live[0] && pair_source_pending[0]};
-  assign link_slot = {pair_tag_slot[19:10], pair_source_slot[19:10], pair_tag_slot[9:0], pair_source_slot[9:0]};
-  assign link_set_source = 4'b0101;
-  assign link_set_tag = {1'b1, pair_merged[1], 1'b1, pair_merged[0]};
-  assign link_value = {pair_value[19:10], pair_value[19:10], pair_value[9:0], pair_value[9:0]};
-
-  wire [1:0] source_done = {link_done[2], link_done[0]};
-  wire [1:0] tag_done = {link_done[3], link_done[1]};
+  // link requests: source and tag of each table entry
+  genvar e;
+  generate
+    for (e = 0; e < LINKS; e = e + 1) begin : link_entry
+      assign link_request[2*e] = entry_valid[e] && entry_source_pending[e];
+      assign link_request[2*e + 1] = entry_valid[e] && entry_tag_pending[e];
+      assign link_slot[20*e +: 10] = entry_source_slot[10*e +: 10];
+      assign link_slot[20*e + 10 +: 10] = entry_tag_slot[10*e +: 10];
+      assign link_set_source[2*e] = 1'b1;
+      assign link_set_source[2*e + 1] = 1'b0;
+      assign link_set_tag[2*e] = entry_merged[e];
+      assign link_set_tag[2*e + 1] = 1'b1;
+      assign link_value[20*e +: 10] = entry_seq[20*e +: 10];
+      assign link_value[20*e + 10 +: 10] = entry_seq[20*e +: 10];
+    end
+  endgenerate
 
   wire source_tail_left = source_tail_pending && !source_tail_done;
   wire source_head_left = source_head_pending && !source_head_done;
   wire tag_tail_left = tag_tail_pending && !tag_tail_done;
   wire tag_head_left = tag_head_pending && !tag_head_done;
-  wire source_link_left = source_link_pending && !source_done[link_pair];
-  wire tag_link_left = tag_link_pending && !tag_done[link_pair];
-  wire wait_source_left = wait_source_pending && !source_done[wait_pair];
-  wire wait_tag_left = wait_tag_pending && !tag_done[wait_pair];
-  wire wait_complete = wait_valid && !wait_source_left && !wait_tag_left;
-  wire wait_free = !wait_valid || wait_complete;
   wire writes_done = !(source_tail_left || source_head_left || tag_tail_left || tag_head_left);
-  wire links_done = !(source_link_left || tag_link_left);
+  wire link_leaving = link_valid && writes_done;
 
-  // the write stage completes on its own only behind a finished wait stage
-  assign link_complete = link_valid && writes_done && links_done && wait_free;
-  wire link_to_wait = link_valid && writes_done && !links_done && wait_free;
-  wire link_leaving = link_complete || link_to_wait;
+  // the oldest entry retires once its bucket writes and links are done
+  wire first_complete = entry_valid[entry_first]
+                      && !(entry_writing[entry_first] && !link_leaving)
+                      && !(entry_source_pending[entry_first] && !link_done[2*entry_first])
+                      && !(entry_tag_pending[entry_first] && !link_done[2*entry_first + 1]);
+  wire table_full = &entry_valid;
 
   wire merged = source_live && tag_live && (source_tail[9:0] == tag_tail[9:0]);
 
@@ -289,8 +321,8 @@ module umq_append (
         stage_claimed <= prepare_claimed;
         source_state <= forward_source_hit ? TAIL_HAVE : TAIL_NEED;
         tag_state <= forward_tag_hit ? TAIL_HAVE : TAIL_NEED;
-        source_tail <= {1'b1, forward_seq};
-        tag_tail <= {1'b1, forward_seq};
+        source_tail <= {1'b1, forward_source_seq};
+        tag_tail <= {1'b1, forward_tag_seq};
       end else if (stage_to_link) begin
         stage_valid <= 1'b0;
       end else begin
@@ -320,99 +352,84 @@ module umq_append (
       link_seq <= 20'd0;
       link_source <= 7'd0;
       link_tag <= 7'd0;
-      link_claimed <= 1'b0;
       source_tail_pending <= 1'b0;
       source_head_pending <= 1'b0;
       tag_tail_pending <= 1'b0;
       tag_head_pending <= 1'b0;
-      link_pair <= 1'b0;
-      frontier <= 20'd0;
+    end else if (stage_to_link) begin
+      link_valid <= 1'b1;
+      link_seq <= stage_seq;
+      link_source <= stage_source;
+      link_tag <= stage_tag;
+      source_tail_pending <= !stage_claimed;
+      source_head_pending <= !stage_claimed && !source_live;
+      tag_tail_pending <= !stage_claimed;
+      tag_head_pending <= !stage_claimed && !tag_live;
     end else begin
-      if (link_complete) begin
-        frontier <= link_seq + 20'd1;
-      end else if (wait_complete) begin
-        frontier <= wait_seq + 20'd1;
+      if (link_leaving) begin
+        link_valid <= 1'b0;
       end
-      if (stage_to_link) begin
-        link_valid <= 1'b1;
-        link_seq <= stage_seq;
-        link_source <= stage_source;
-        link_tag <= stage_tag;
-        link_claimed <= stage_claimed;
-        source_tail_pending <= !stage_claimed;
-        source_head_pending <= !stage_claimed && !source_live;
-        tag_tail_pending <= !stage_claimed;
-        tag_head_pending <= !stage_claimed && !tag_live;
-        link_pair <= new_pair;
-      end else begin
-        if (link_leaving) begin
-          link_valid <= 1'b0;
-        end
-        if (source_tail_done) begin
-          source_tail_pending <= 1'b0;
-        end
-        if (source_head_done) begin
-          source_head_pending <= 1'b0;
-        end
-        if (tag_tail_done) begin
-          tag_tail_pending <= 1'b0;
-        end
-        if (tag_head_done) begin
-          tag_head_pending <= 1'b0;
-        end
+      if (source_tail_done) begin
+        source_tail_pending <= 1'b0;
+      end
+      if (source_head_done) begin
+        source_head_pending <= 1'b0;
+      end
+      if (tag_tail_done) begin
+        tag_tail_pending <= 1'b0;
+      end
+      if (tag_head_done) begin
+        tag_head_pending <= 1'b0;
       end
     end
   end
-
-  always @(posedge clk) begin
-    if (reset) begin
-      wait_valid <= 1'b0;
-      wait_seq <= 20'd0;
-      wait_source <= 7'd0;
-      wait_tag <= 7'd0;
-      wait_pair <= 1'b0;
-    end else if (link_to_wait) begin
-      wait_valid <= 1'b1;
-      wait_seq <= link_seq;
-      wait_source <= link_source;
-      wait_tag <= link_tag;
-      wait_pair <= link_pair;
-    end else if (wait_complete) begin
-      wait_valid <= 1'b0;
-    end
-  end
-
-  // a new append takes the set that the wait stage does not hold
-  wire wait_pair_next = link_to_wait ? link_pair : wait_pair;
-  wire wait_valid_next = link_to_wait || (wait_valid && !wait_complete);
-  wire new_pair = wait_valid_next ? !wait_pair_next : 1'b0;
 
   integer q;
 
   always @(posedge clk) begin
     if (reset) begin
-      pair_source_pending <= 2'b00;
-      pair_source_slot <= 20'd0;
-      pair_merged <= 2'b00;
-      pair_tag_pending <= 2'b00;
-      pair_tag_slot <= 20'd0;
-      pair_value <= 20'd0;
+      entry_valid <= {LINKS{1'b0}};
+      entry_writing <= {LINKS{1'b0}};
+      entry_seq <= {(LINKS*20){1'b0}};
+      entry_source <= {(LINKS*7){1'b0}};
+      entry_tag <= {(LINKS*7){1'b0}};
+      entry_source_pending <= {LINKS{1'b0}};
+      entry_source_slot <= {(LINKS*10){1'b0}};
+      entry_merged <= {LINKS{1'b0}};
+      entry_tag_pending <= {LINKS{1'b0}};
+      entry_tag_slot <= {(LINKS*10){1'b0}};
+      entry_first <= 2'd0;
+      entry_next <= 2'd0;
+      frontier <= 20'd0;
     end else begin
-      for (q = 0; q < 2; q = q + 1) begin
-        if (source_done[q]) begin
-          pair_source_pending[q] <= 1'b0;
+      for (q = 0; q < LINKS; q = q + 1) begin
+        if (link_done[2*q]) begin
+          entry_source_pending[q] <= 1'b0;
         end
-        if (tag_done[q]) begin
-          pair_tag_pending[q] <= 1'b0;
+        if (link_done[2*q + 1]) begin
+          entry_tag_pending[q] <= 1'b0;
+        end
+        if (link_leaving) begin
+          entry_writing[q] <= 1'b0;
         end
       end
+      if (first_complete) begin
+        entry_valid[entry_first] <= 1'b0;
+        entry_first <= entry_first + 2'd1;
+        frontier <= entry_seq[entry_first*20 +: 20] + 20'd1;
+      end
       if (stage_to_link) begin
-        pair_source_pending[new_pair] <= !stage_claimed && source_live;
-        pair_source_slot[new_pair*10 +: 10] <= source_tail[9:0];
-        pair_merged[new_pair] <= merged;
-        pair_tag_pending[new_pair] <= !stage_claimed && tag_live && !merged;
-        pair_tag_slot[new_pair*10 +: 10] <= tag_tail[9:0];
-        pair_value[new_pair*10 +: 10] <= stage_seq[9:0];
+        entry_valid[entry_next] <= 1'b1;
+        entry_writing[entry_next] <= 1'b1;
+        entry_seq[entry_next*20 +: 20] <= stage_seq;
+        entry_source[entry_next*7 +: 7] <= stage_source;
+        entry_tag[entry_next*7 +: 7] <= stage_tag;
+        entry_source_pending[entry_next] <= !stage_claimed && source_live;
+        entry_source_slot[entry_next*10 +: 10] <= source_tail[9:0];
+        entry_merged[entry_next] <= merged;
+        entry_tag_pending[entry_next] <= !stage_claimed && tag_live && !merged;
+        entry_tag_slot[entry_next*10 +: 10] <= tag_tail[9:0];
+        entry_next <= entry_next + 2'd1;
       end
     end
   end
@@ -431,15 +448,18 @@ module umq_append (
 
   wire [9:0] oldest_slot = oldest_seq[9:0];
 
-  assign link_source_block = {link_valid && source_link_pending && (source_link_slot == oldest_slot),
-                              wait_valid && wait_source_pending && (wait_source_slot == oldest_slot)};
-  assign link_tag_block = {link_valid && ((tag_link_pending && (tag_link_slot == oldest_slot))
-                                          || (source_link_pending && source_link_merged && (source_link_slot == oldest_slot))),
-                           wait_valid && ((wait_tag_pending && (wait_tag_slot == oldest_slot))
-                                          || (wait_source_pending && wait_source_merged && (wait_source_slot == oldest_slot)))};
-  assign link_source_index = {link_source, wait_source};
-  assign link_tag_index = {link_tag, wait_tag};
+  generate
+    for (e = 0; e < LINKS; e = e + 1) begin : link_lock
+      wire source_on_oldest_slot = entry_source_pending[e] && (entry_source_slot[10*e +: 10] == oldest_slot);
+      wire tag_on_oldest_slot = entry_tag_pending[e] && (entry_tag_slot[10*e +: 10] == oldest_slot);
+      assign link_source_block[e] = entry_valid[e] && source_on_oldest_slot;
+      assign link_tag_block[e] = entry_valid[e] && (tag_on_oldest_slot || (source_on_oldest_slot && entry_merged[e]));
+    end
+  endgenerate
 
-  assign idle = !prepare_valid && !stage_valid && !link_valid && !wait_valid;
+  assign link_source_index = entry_source;
+  assign link_tag_index = entry_tag;
+
+  assign idle = !prepare_valid && !stage_valid && !link_valid && !(|entry_valid);
 
 endmodule

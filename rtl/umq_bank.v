@@ -17,12 +17,12 @@ module umq_bank #(
   input  wire [31:0]                new_pointer,
   output wire                       new_done,
 
-  input  wire [3:0]                 link_valid,
-  input  wire [31:0]                link_row,
-  input  wire [3:0]                 link_set_source,
-  input  wire [3:0]                 link_set_tag,
-  input  wire [39:0]                link_value,
-  output wire [3:0]                 link_done,
+  input  wire [7:0]                 link_valid,
+  input  wire [63:0]                link_row,
+  input  wire [7:0]                 link_set_source,
+  input  wire [7:0]                 link_set_tag,
+  input  wire [79:0]                link_value,
+  output wire [7:0]                 link_done,
 
   input  wire                       claim_valid,
   input  wire [7:0]                 claim_row,
@@ -63,7 +63,7 @@ module umq_bank #(
   reg         engine_kind;
   reg  [7:0]  engine_row;
   reg  [1:0]  engine_hold;
-  reg  [1:0]  engine_link;
+  reg  [2:0]  engine_link;
   reg         engine_set_source;
   reg         engine_set_tag;
   reg  [9:0]  engine_value;
@@ -93,16 +93,16 @@ module umq_bank #(
   end
 
   reg        pick_link_valid;
-  reg  [1:0] pick_link;
+  reg  [2:0] pick_link;
   integer l;
 
   always @(*) begin
     pick_link_valid = 1'b0;
-    pick_link = 2'd0;
-    for (l = 3; l >= 0; l = l - 1) begin
+    pick_link = 3'd0;
+    for (l = 7; l >= 0; l = l - 1) begin
       if (link_valid[l]) begin
         pick_link_valid = 1'b1;
-        pick_link = l[1:0];
+        pick_link = l[2:0];
       end
     end
   end
@@ -162,7 +162,7 @@ module umq_bank #(
   assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
   assign new_done = append_new;
   assign compact_done = select_compact;
-  assign link_done = (append_link && engine_writing) ? (4'd1 << engine_link) : 4'd0;
+  assign link_done = (append_link && engine_writing) ? (8'd1 << engine_link) : 8'd0;
 
   reg [7:0] address;
 
@@ -252,7 +252,7 @@ module umq_bank #(
       engine_kind <= KIND_TOMB;
       engine_row <= 8'd0;
       engine_hold <= 2'd0;
-      engine_link <= 2'd0;
+      engine_link <= 3'd0;
       engine_set_source <= 1'b0;
       engine_set_tag <= 1'b0;
       engine_value <= 10'd0;

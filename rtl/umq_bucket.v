@@ -45,10 +45,10 @@ module umq_bucket (
   input  wire        write_tag_hold,
   input  wire [6:0]  write_source_index,
   input  wire [6:0]  write_tag_index,
-  input  wire [1:0]  link_source_block,
-  input  wire [1:0]  link_tag_block,
-  input  wire [13:0] link_source_index,
-  input  wire [13:0] link_tag_index,
+  input  wire [3:0]  link_source_block,
+  input  wire [3:0]  link_tag_block,
+  input  wire [27:0] link_source_index,
+  input  wire [27:0] link_tag_index,
 
   output reg         scrub_locked,
   output wire        scrub_tag,
@@ -180,13 +180,22 @@ module umq_bucket (
   );
 
   // chain-index locks
+  wire [3:0] link_source_conflict;
+  wire [3:0] link_tag_conflict;
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : link_lock
+      assign link_source_conflict[k] = link_source_block[k] && (link_source_index[7*k +: 7] == compact_source_index);
+      assign link_tag_conflict[k] = link_tag_block[k] && (link_tag_index[7*k +: 7] == compact_tag_index);
+    end
+  endgenerate
+
   wire compact_source_conflict = (stage_source_block && (stage_source_index == compact_source_index))
-                               || (link_source_block[0] && (link_source_index[6:0] == compact_source_index))
-                               || (link_source_block[1] && (link_source_index[13:7] == compact_source_index))
+                               || (|link_source_conflict)
                                || (scrub_locked && !scrub_on_tag && (scrub_row[6:0] == compact_source_index));
   wire compact_tag_conflict = (stage_tag_block && (stage_tag_index == compact_tag_index))
-                            || (link_tag_block[0] && (link_tag_index[6:0] == compact_tag_index))
-                            || (link_tag_block[1] && (link_tag_index[13:7] == compact_tag_index))
+                            || (|link_tag_conflict)
                             || (scrub_locked && scrub_on_tag && (scrub_row[6:0] == compact_tag_index));
 
   assign compact_lock_grant = compact_lock_request && !compact_source_conflict && !compact_tag_conflict;

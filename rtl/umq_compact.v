@@ -30,6 +30,8 @@ module umq_compact (
   input  wire         head_tag_accept,
 
   input  wire         guard_busy,
+  input  wire         guard_tomb,
+  input  wire         guard_reading,
   input  wire         dispatch_active,
   output wire         starving,
 
@@ -90,10 +92,12 @@ module umq_compact (
   wire       source_left = source_pending && !head_source_accept;
   wire       tag_left = tag_pending && !head_tag_accept;
 
-  // the slot is freed only when no search can stand on it
-  wire free_to_advance = !guard_busy && !dispatch_active;
+  // the slot is freed only when no search can stand on it and its tombstone is written
+  reg  heads_written;
+  wire free_to_advance = !guard_busy && !guard_tomb && !dispatch_active && (pointer_settled || !guard_reading);
   wire heads_done = (state == STATE_HEADS) && !source_left && !tag_left;
-  wire advance = heads_done && free_to_advance;
+  wire relock_done = (state == STATE_LOCK) && lock_grant && heads_written;
+  wire advance = (heads_done || relock_done) && free_to_advance;
   wire take_next = fetched && ((state == STATE_IDLE) || advance);
   wire next_claimed = fetch_claimed || claim_on_fetch || fetch_pointer[22] || ((state == STATE_IDLE) && oldest_claimed);
 
@@ -152,6 +156,7 @@ module umq_compact (
       source_next_seq <= 20'd0;
       tag_next_seq <= 20'd0;
       guard_wait <= 5'd0;
+      heads_written <= 1'b0;
     end else begin
       count_reclaim <= 1'b0;
       if (claim_on_oldest) begin
@@ -164,6 +169,7 @@ module umq_compact (
         pointer <= fetch_pointer[21:0];
         unlinked <= fetch_pointer[24:23];
         oldest_claimed <= next_claimed;
+        heads_written <= 1'b0;
         state <= next_claimed ? STATE_LOCK : STATE_WAIT_CLAIM;
       end else begin
         case (state)
@@ -174,7 +180,10 @@ module umq_compact (
           end
 
           STATE_LOCK: begin
-            if (lock_grant) begin
+            if (relock_done) begin
+              // heads already point past this entry and its next pointers are final
+              state <= free_to_advance ? STATE_IDLE : STATE_RETRY;
+            end else if (lock_grant) begin
               locked <= 1'b1;
               if (pointer_settled) begin
                 source_pending <= !unlinked[0];
@@ -207,13 +216,19 @@ module umq_compact (
             source_pending <= source_left;
             tag_pending <= tag_left;
             if (heads_done) begin
-              locked <= 1'b0;
-              state <= free_to_advance ? STATE_IDLE : STATE_RETRY;
+              heads_written <= pointer_settled;
+              if (free_to_advance) begin
+                locked <= 1'b0;
+                state <= STATE_IDLE;
+              end else if (guard_busy || dispatch_active) begin
+                locked <= 1'b0;
+                state <= STATE_RETRY;
+              end
             end
           end
 
           STATE_RETRY: begin
-            if (!guard_busy) begin
+            if (!guard_busy && !guard_tomb) begin
               state <= STATE_LOCK;
             end
           end

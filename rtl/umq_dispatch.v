@@ -29,7 +29,7 @@ module umq_dispatch #(
   output wire [WALKERS-1:0] head_load,
   output reg                head_from_tag,
 
-  output wire               active,
+  output wire               log_start,
   output wire               count_request
 );
 
@@ -87,8 +87,8 @@ module umq_dispatch #(
   reg  [WALKERS-1:0] head_walker;
 
   assign head_load = head_valid_q ? head_walker : {WALKERS{1'b0}};
-  // a log search takes the oldest slot as it loads, a chain search may find it as its head
-  assign active = (req_valid_q && (load_type == TYPE_LOG)) || head_valid_q;
+  // a log search takes the oldest slot as it loads
+  assign log_start = req_valid_q && (load_type == TYPE_LOG);
   assign count_request = req_valid_q;
 
   // a request accepted now loads a walker two cycles later, after the one in the pin register

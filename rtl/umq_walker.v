@@ -70,6 +70,7 @@ module umq_walker (
 
   output wire         busy,
   output wire         holds_oldest,
+  output wire         reads_oldest,
   output wire         pending
 );
 
@@ -514,7 +515,10 @@ module umq_walker (
   assign pending = (state == STATE_QUERY) || in_pending_claim;
 
   wire [9:0] oldest_slot = oldest_seq[9:0];
-  wire       current_held = flight || evaluate || (state == STATE_END_WAIT) || in_claim;
+  wire       current_held = (state == STATE_END_WAIT) || in_claim;
+
+  // a slot whose read has been issued is needed again only at the end of a chain
+  assign reads_oldest = (flight || evaluate) && (current_slot == oldest_slot);
 
   // a hop onto the oldest slot goes first, so that the compactor is not held by a starved walker
   always @(posedge clk) begin
