@@ -62,6 +62,7 @@ module pleat_umq #(
   wire [19:0] head_seq;
   wire        sweep_done;
   wire        bucket_starving;
+  wire        compact_starving;
   wire [3:0]  bank_starving;
   wire [10:0] log_occupancy = head_seq[10:0] - oldest_seq[10:0];
   wire        log_full = log_occupancy[10];
@@ -437,7 +438,6 @@ module pleat_umq #(
   wire [9:0]       compact_read_slot;
   wire             compact_fetch_valid;
   wire [9:0]       compact_fetch_slot;
-  wire             compact_starving;
   wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
   wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;

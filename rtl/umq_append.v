@@ -124,6 +124,9 @@ module umq_append (
 
   wire prepare_to_stage;
   wire stage_to_link;
+  wire first_complete;
+  wire table_full;
+  wire link_leaving;
 
   assign pop = head_valid && !log_full && !freeze && (!prepare_valid || prepare_to_stage);
 
@@ -266,14 +269,14 @@ module umq_append (
   wire tag_tail_left = tag_tail_pending && !tag_tail_done;
   wire tag_head_left = tag_head_pending && !tag_head_done;
   wire writes_done = !(source_tail_left || source_head_left || tag_tail_left || tag_head_left);
-  wire link_leaving = link_valid && writes_done;
+  assign link_leaving = link_valid && writes_done;
 
   // the oldest entry retires once its bucket writes and links are done
-  wire first_complete = entry_valid[entry_first]
+  assign first_complete = entry_valid[entry_first]
                       && !(entry_writing[entry_first] && !link_leaving)
                       && !(entry_source_pending[entry_first] && !link_done[2*entry_first])
                       && !(entry_tag_pending[entry_first] && !link_done[2*entry_first + 1]);
-  wire table_full = &entry_valid;
+  assign table_full = &entry_valid;
 
   wire merged = source_live && tag_live && (source_tail[9:0] == tag_tail[9:0]);
 
