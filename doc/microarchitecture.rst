@@ -1,0 +1,340 @@
+Microarchitecture
+=================
+
+This chapter describes the pipeline of ``pleat_umq`` as built in ``rtl/``. All
+logic runs on ``core_clk`` except the register port. Every flip-flop has a
+synchronous reset from the core reset synchronizer (``u_core_reset_sync``),
+except data registers whose contents are never read before they are written.
+Cycle numbers below count from the edge that accepts a request, which ends
+cycle 0.
+
+Words and sequence numbers
+--------------------------
+
+Every header accepted at the header port gets the next 20-bit sequence number.
+Its slot is the sequence number modulo 1,024, its bank is ``slot[1:0]`` and its
+row is ``slot[9:2]``. The log keeps the entries from the oldest end
+(``oldest_seq``, owned by the compactor) up to the append tail. The link
+frontier (``frontier``, owned by the append unit) is one past the newest
+entry whose log word, pointer word, bucket words and links are all written.
+Entries below the frontier are complete in every chain that holds them.
+
+============  =========  ===============================================
+Word          Bits       Content
+============  =========  ===============================================
+log           127:0      the header as received
+pointer       9:0        next slot in the source chain
+pointer       10         source next valid
+pointer       20:11      next slot in the tag chain
+pointer       21         tag next valid
+pointer       22         tombstone
+pointer       23         not linked into the source chain
+pointer       24         not linked into the tag chain
+pointer       31:25      zero
+bucket        19:0       sequence number of the chain's head or tail
+bucket        20         valid
+bucket        31:21      zero
+============  =========  ===============================================
+
+Bucket rows 0 to 127 hold chain heads and rows 128 to 255 hold chain tails, so
+the head of chain ``i`` is row ``i`` and its tail is row ``128 + i``. A bucket
+word names a live entry only if its sequence number lies in
+``[oldest_seq, append tail)``, so a chain empties without a bucket write when
+its tail is reclaimed.
+
+Sequence numbers that the ordering check and the walkers compare all lie
+within the log, the FIFO and the pin register, at most 1,033 apart, so they
+are compared as 12-bit differences. Bucket words can be arbitrarily stale and
+are compared over all 20 bits.
+
+Search pipeline
+---------------
+
+A search whose match is the first entry of its chain takes the following
+path. A log search (both wildcards) loads the oldest sequence number in
+cycle 1 instead of reading a head word, and joins at cycle 3.
+
+=====  ====================================================================
+Cycle  Action
+=====  ====================================================================
+0      ``req_data`` and the header sequence number (the snapshot) are
+       registered at the pins
+1      hashes are formed; the search start reads the head word from the
+       source or tag bucket memory; the lowest free walker is loaded with
+       the key, the snapshot and the chain index
+2      the head word from the bucket memory is loaded into the walker's hop
+       register
+3      the walker requests its bank; the bank arbiter grants and the log and
+       pointer words are read
+4      the words return through the crossbar; the key compare runs on the
+       crossbar output and is registered; the next pointer is loaded into
+       the hop register
+5      the walker evaluates the entry and, on a live match, enters the claim
+       state; the ordering check computes from registered walker state
+       whether any older search is short of the entry; the next hop is
+       issued in the same cycle
+6      the ordering check grants one claim and registers the grant
+7      the grant is broadcast; the result unit loads the granted walker's
+       header into the result register
+8      ``res_valid`` is high; the transfer ends cycle 8
+=====  ====================================================================
+
+A first-entry match therefore takes 8 cycles from acceptance to transfer.
+Each further chain entry adds exactly 2 cycles when the bank grants at once,
+because the hop of entry k+1 is issued speculatively while entry k is
+evaluated. The speculative read is discarded when entry k matches.
+
+An entry is live when it lies inside the search's snapshot, its tombstone bit
+is clear, it is not held by its bank as claimed, and no claim of it has been
+broadcast since the walker's read was issued.
+
+Walker states
+-------------
+
+=================  ==========================================================
+State              Meaning
+=================  ==========================================================
+free               no search
+head               waiting one cycle for the head word
+walk               a hop pending, in flight or under evaluation
+log wait           log search waiting for the next entry to pass the frontier
+end wait           at a chain end, before all snapshot headers were linked
+empty wait         chain was empty, before all snapshot headers were linked
+query              asking the FIFO for a pending header
+claim              live match on a log entry, waiting for the ordering check
+pending claim      live match on a FIFO entry, waiting for the ordering check
+done               result waiting for the result port
+=================  ==========================================================
+
+A walker at a chain end whose read saw a frontier below its snapshot waits.
+When the frontier reaches the snapshot it rereads the chain end, because the
+link of every snapshot header is then written. A walker whose head read found
+an empty chain watches the append unit's head writes for its chain and index
+and follows the first one inside its snapshot. When no append can proceed
+(the append unit is idle, the FIFO holds a header, and the log is full or a
+pending claim freezes the FIFO), a waiting walker queries the FIFO instead.
+
+Walker position
+---------------
+
+Each walker reports a position to the ordering check: every entry of its
+chain below the position has been evaluated. The position is the entry under
+evaluation or being hopped to, one past the chain end (and at least the
+frontier seen at that read) in end wait, the frontier seen by the head read in
+empty wait, the next entry in log wait, and the pending entry in pending
+claim. A walker whose head has not yet been evaluated has no position and
+holds back every younger claim. Positions only increase while a search runs.
+
+Ordering check
+--------------
+
+``umq_order`` keeps an age matrix of one bit per ordered pair of walkers. A
+walker that is loaded becomes younger than every busy walker. The check has
+two registered stages.
+
+* Stage 1 compares, for every walker i and every older active walker j,
+  walker i's target with j's position and snapshot. Walker i is held back if
+  some older j has not passed the target and its snapshot covers the target.
+  This is 240 pairs at 16 walkers, each with two 12-bit comparisons.
+* Stage 2 takes the walkers that request a claim, are not held back, and
+  whose target bank has room in its hold table, and grants one of them by
+  round robin. The grant is registered and broadcast in the next cycle.
+
+A walker requests only one cycle after entering a claim state, so stage 1
+has always seen the same target. A walker drops its request in the cycle it
+sees a broadcast of its own entry from another walker, and in the cycle of
+its own grant. Probes pass the check in the same way and claim nothing.
+
+A granted receive on a log entry is sent to the entry's bank, which holds the
+row until the tombstone is written. A granted receive on a FIFO entry marks
+that entry claimed. It is then appended with the tombstone set and with
+both "not linked" bits set, and it is linked into no chain.
+
+Bank controller
+---------------
+
+Each ``umq_bank`` owns one log macro and one pointer macro, addressed
+together. One access per cycle is chosen in this order:
+
+1. a read or write of the read-modify-write engine for a tombstone
+2. an append access that has waited 2 cycles at the front of the bank's
+   append queue
+3. a compactor read that has waited 4 cycles
+4. a walker hop, oldest walker first, with hops onto the oldest log slot
+   ahead of other hops
+5. an append access (a new-slot write ahead of a link read-modify-write)
+6. a compactor read
+
+A lone walker uses a bank at most every other cycle, so an append access or a
+compactor read never waits the 2 or 4 cycles that would let it pass the
+walker, and the 2-cycle hop bound holds with appends at full rate.
+
+The read-modify-write engine handles one pointer update at a time: a
+tombstone from the hold table first, then links in request order. It reads
+the pointer word, registers the merged word in the next cycle, and writes it
+when granted. Only the engine and the new-slot write write pointer words, and
+a new-slot write goes to a free slot, so no other write can make the engine's
+read stale.
+
+The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
+stage 2 saw the table, so the table reports itself full at 3 entries. A hop
+or compactor read of a held row returns the tombstone bit set.
+
+Append
+------
+
+``umq_append`` has three stages and a link table.
+
+=================  ==========================================================
+Stage              Work
+=================  ==========================================================
+prepare            pops the FIFO when a slot is free and no pending claim is
+                   open; writes the new slot's log word and pointer word
+tail               reads both tail words, or takes them from the last eight
+                   appends; decides which tails are live
+write              writes both tail words and the head word of each chain
+                   that was empty
+link table         up to 4 appends whose tail pointer links are being written
+                   by the bank engines
+=================  ==========================================================
+
+The tail stage starts only after the new slot's log and pointer words are in
+the SRAMs, so a link, head or tail write can never expose an unwritten slot.
+A tail is live if it is valid and lies in ``[oldest_seq, new sequence
+number)``. When both tails are the same slot the two links are merged into
+one read-modify-write. Entries leave the link table in sequence order, and
+the frontier moves past an append when its bucket writes and links are done.
+
+The tail of a chain that one of the last eight appends linked into is that
+append's sequence number, so it is taken without a bucket read. This also
+covers a tail whose write is still pending in the write stage. Tail reads
+therefore go ahead of the write stage's bucket writes.
+
+Bucket controller
+-----------------
+
+``umq_bucket`` owns the source and the tag bucket memories. After a core
+reset it writes every row of both memories to zero (256 cycles), and
+``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
+Each memory then takes one access per cycle in this order: search start,
+append (tail read ahead of the write stage's writes), compactor head write,
+scrub.
+
+The scrub visits one bucket word every 512 cycles, alternating over the 256
+rows of both memories, so each word is visited every 2^18 cycles. It rewrites
+a valid word whose sequence number lies outside ``[oldest_seq, append
+tail)`` as zero. Sequence numbers advance at most once per cycle and wrap
+after 2^20, so a dormant word is cleared long before it could alias into the
+log.
+
+Chain-index locks
+-----------------
+
+The compactor and the scrub lock a source index and a tag index in the
+bucket controller. An append holds its two indices from its tail stage until
+its links are written. Against the compactor, the hold counts only while the
+append's tail is unread or is the oldest entry, because only then can its
+link meet the compactor's decision.
+
+* The compactor's lock on an index is granted only when no append in the tail
+  stage with that index has an unread tail or a tail equal to the oldest
+  entry, no link in the link table for that index points at the oldest slot,
+  and the scrub does not hold the index.
+* While the compactor holds an index, an append whose tail for that index is
+  the oldest entry rereads the tail after the compactor releases it.
+* The scrub's lock is granted only when no append in the tail or write stage
+  uses the index and the compactor neither holds nor requests it. An append
+  does not read a tail that the scrub holds.
+
+Compactor
+---------
+
+``umq_compact`` reclaims the oldest entry once it is a tombstone and lies
+below the frontier.
+
+1. The log word and pointer word of the next entry to reclaim are read ahead
+   while the current entry is worked on. The log word gives the chain
+   indices. A claim broadcast for that slot marks it claimed.
+2. The compactor locks both chain indices.
+3. If either next pointer of a chain that still holds the entry was unset at
+   the read ahead, the pointer word is read again under the lock. A next
+   pointer, once set, never changes, so a settled word needs no second read.
+4. For each chain that still holds the entry and has a next entry, the head
+   word is written with the next entry's sequence number. A chain whose next
+   pointer is unset empties when the oldest end advances.
+5. The oldest end advances and the locks are released in the same edge.
+
+The oldest end advances only when no search can stand on the slot. The guard
+covers a walker's pending hop, its current entry in end wait or claim, a log
+search in log wait at that slot, a log search being loaded, a head word being
+loaded that names the slot, and a tombstone write still pending in the bank.
+A walker whose read of the slot has already been issued is counted only if
+the entry's pointer word was not settled, because only such a walker can
+return to the slot at its chain end. If a search holds the slot, the
+compactor releases its locks and retries once the guard clears. It then
+advances without rewriting heads that it has already written. A pending
+tombstone write is waited out with the locks kept.
+
+The compactor does not yet splice tombstones out of the middle of a chain.
+Tombstones are removed only at the oldest end of the log.
+
+Request and header flow control
+-------------------------------
+
+``hdr_ready`` is registered and is high when the FIFO and the pin register
+together will hold at most 7 headers after the current edge, so a header in
+the pin register always moves into the FIFO in the next cycle.
+
+``req_ready`` is registered and is high when all of these hold:
+
+* the bucket sweep has finished;
+* the number of free walkers is at least 1 plus the requests already in the
+  pin register and being accepted in this cycle;
+* no append access at a bank or bucket memory, no compactor access, and no
+  scrub access has waited 16 cycles;
+* the compactor has not waited 16 cycles for a search to leave the oldest
+  slot;
+* no compactor head write is waiting while the log holds more than 768
+  entries.
+
+Searches already accepted go on in every case. Both ready outputs and
+``res_valid`` are ANDed with the reset synchronizer's output.
+
+Results
+-------
+
+``umq_result`` holds the result register (``res_data``, ``res_valid``) and a
+spare entry. A walker granted in this cycle is loaded first, otherwise the
+finished walkers take turns. The header field is zero on a miss. Requests
+with op 2 or 3 finish as a miss at once. The match and miss counters count
+transfers, and the reclaim counter counts advances of the oldest end.
+
+Sizes
+-----
+
+=================================  ========  ===================================
+Structure                          Size      Reason
+=================================  ========  ===================================
+walkers (``WALKERS``)              16        plan; 8 to 24 allowed
+ordering comparisons               480       2 per ordered pair of walkers
+age matrix                         256 bits  1 per ordered pair
+header FIFO                        8         plan
+bank hold table                    4         2-cycle grant pipeline plus one
+link table                         4         covers a slow link in each bank
+recent appends for tail forwarding 8         chain counts of the append tests
+sequence comparison width          12 bits   live span at most 1,033
+scrub interval                     512       every word within 2^18 cycles
+=================================  ========  ===================================
+
+Timing loops
+------------
+
+Two single-cycle loops set the walker's hop rate. The hop register drives the
+bank arbiter, whose winner selects the SRAM address. The SRAM output passes
+the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
+compare registers. The ordering check's inputs and outputs are registers.
+
+``hdr_data`` and ``req_data`` go straight into registers. ``hdr_valid`` and
+``req_valid`` also reach the ready registers and the header sequence counter
+through a few gates, and ``res_ready`` reaches the result register's load
+enable. ``res_data`` and ``res_valid`` leave from the result register.
