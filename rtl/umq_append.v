@@ -144,7 +144,8 @@ module umq_append (
   assign new_log = prepare_header;
   assign new_pointer = {7'd0, prepare_claimed, prepare_claimed, prepare_claimed, 22'd0};
 
-  assign prepare_to_stage = prepare_valid && prepare_written && (!stage_valid || stage_to_link);
+  // the new slot's words are written at the edge that ends a granted write, before any later link or bucket write
+  assign prepare_to_stage = prepare_valid && (prepare_written || new_done) && (!stage_valid || stage_to_link);
 
   // the last eight linked appends; a chain's newest among them is its tail, so no read is needed
   localparam RECENT = 8;
