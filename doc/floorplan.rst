@@ -76,6 +76,13 @@ banks 1 and 2, log bank 3 and the buckets) they stand 4.05 um apart, which is
 the two row halos of 2 um rounded up to the site, so no row sliver is left
 between them.
 
+The two 256x32 macros of a column stand 0.096 um apart (two M4 tracks). The
+lowest read data pin of that macro lies 0.048 um above its south edge, and
+with the lower macro abutting it the router could reach that pin only by
+breaking M4 spacing to the lower macro's obstruction (three markers in run
+r2). The gap is a whole number of M4 tracks, so the lower macro's pins stay on
+track.
+
 Channels
 --------
 
@@ -156,7 +163,45 @@ tracks. The vias from M6 to M8 are set to a cut pitch of 0.078 um and those
 from M8 to M9 to 0.114 um, because vias at the default pitch break the cut
 spacing rules of V6, V7 and V8.
 
-Signals are routed on M2 to M7. M8 and M9 carry only supply.
+Signals are routed on M2 to M7, and the router reaches cell pins on M1. M8
+and M9 carry only supply.
+
+Clock tree
+----------
+
+``core_clk`` enters within 6 um of the southwest corner, and the farthest
+sinks are the bucket memories in the northeast corner. The tree is built as
+one tree over every register and clock gate, with a skew bound of 40 ps for
+the builder and BUFx4, BUFx8 and BUFx12f cells of the LVT flavour. Clock nets
+that reach no register run on M5 to M7, and the tree is estimated with M5
+wire values while it is built.
+
+The SRAM clock pins are taken off the clock before the tree is built, because
+the builder would otherwise put the macros on a tree of their own that is
+clocked well ahead of the registers. After the tree is built, each SRAM gets a
+copy of the register leaf buffer nearest to its clock pin. The copy is fed
+from the same net as that leaf buffer and stands beside the SRAM pin, so the
+SRAM is clocked with the registers around it and the long wire is on the
+stronger net. The constraints are then read again, because the port budgets
+count from the mean clock arrival of the built tree, and setup and hold are
+repaired at both corners.
+
+``make check-clock`` measures the late clock arrival at the slow corner, with
+the constraints' derates and extracted wires, at every register clock pin and
+every SRAM clock pin of ``core_clk``. Insertion delay is the latest arrival
+and skew is the latest less the earliest. The limits are 350 ps and 80 ps.
+
+Routing and finishing
+---------------------
+
+Global routing uses the platform's adjustment of 0.25 on M2 to M7. After
+detailed routing the rows are filled with plain filler cells of both
+flavours, since decap cells placed after routing can break spacing to wires.
+The GDS is merged from the cell and macro layouts by KLayout. ``make views``
+writes the hand-off views into ``build/handoff``: GDS, netlist, abstract LEF,
+Liberty at the slow, typical and fast corners (each written in a session of
+its own, from constraints without the boundary driving cell), SPEF, the
+constraints of each mode and the pin order.
 
 Scan
 ----
@@ -167,5 +212,8 @@ placement, by place. The seven ``core_clk`` chains each take a band of equal
 flop count from west to east, climb the west half of their band and come back
 down the east half, so they start and end near the south edge. The one
 ``csr_clk`` chain runs the same way over the register port. A chain never ends
-on the first stage of a synchronizer. The scan flops of the kit have only an
+on the first stage of a synchronizer, and it always ends on a flop with a
+synchronous reset, so that no scan output is unknown after reset. Such a flop
+is found by the gate on its D pin, which reads the reset tree of the
+synchronizers. The scan flops of the kit have only an
 inverted output, so the shifted data inverts at every stage.

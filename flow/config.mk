@@ -28,6 +28,7 @@ export FLOORPLAN_ASPECT = 1.8
 export FLOORPLAN_MARGIN = 2.16
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_CHANNEL = 20
+export MACRO_STACK_GAP = 0.096
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

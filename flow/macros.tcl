@@ -60,6 +60,10 @@ set west_strip [on_sites [expr {$free / 3}]]
 set x [expr {$core_left + $west_strip}]
 set log_bottom [expr {$core_top - [height_of $log(0)]}]
 set pointer_upper [expr {$core_top - [height_of $pointer(0)]}]
+# The lowest read data pin of a 256x32 macro is 0.048 um above its edge, so a
+# macro stacked right below it leaves no room to reach the pin. The lower one
+# stands a few M4 tracks lower, which keeps its pins on track.
+set pointer_lower [expr {$pointer_upper - $::env(MACRO_STACK_GAP) - [height_of $pointer(0)]}]
 set channels {}
 
 foreach pair {{0 1} {2 3}} {
@@ -69,7 +73,7 @@ foreach pair {{0 1} {2 3}} {
     lappend channels [list $x [expr {$x + $channel}]]
     set x [expr {$x + $channel}]
     place_macro -macro_name [$pointer($west) getName] -location [list $x $pointer_upper] -orientation R0 -exact
-    place_macro -macro_name [$pointer($east) getName] -location [list $x $log_bottom] -orientation MY -exact
+    place_macro -macro_name [$pointer($east) getName] -location [list $x $pointer_lower] -orientation MY -exact
     set x [expr {$x + $pointer_width}]
     lappend channels [list $x [expr {$x + $channel}]]
     set x [expr {$x + $channel}]
@@ -77,7 +81,7 @@ foreach pair {{0 1} {2 3}} {
     set x [expr {$x + $log_width + $back_gap}]
 }
 place_macro -macro_name [$source_bucket getName] -location [list $x $pointer_upper] -orientation MY -exact
-place_macro -macro_name [$tag_bucket getName] -location [list $x $log_bottom] -orientation MY -exact
+place_macro -macro_name [$tag_bucket getName] -location [list $x $pointer_lower] -orientation MY -exact
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

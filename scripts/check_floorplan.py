@@ -164,10 +164,12 @@ def check_macros(placed, sizes, settings, result):
                   if not wrong else "wrong: " + ", ".join(wrong))
 
     loose = [role for role in roles if role not in ("pointer1", "pointer3", "tag") and abs(macros[role][2][3] - top) > 0.001]
-    loose += [role for role in ("pointer1", "pointer3", "tag") if abs(macros[role][2][3] - macros[role.replace("1", "0").replace("3", "2").replace("tag", "source")][2][1]) > 0.001]
+    stack_gap = float(settings.get("MACRO_STACK_GAP", 0))
+    loose += [role for role in ("pointer1", "pointer3", "tag")
+              if abs(macros[role.replace("1", "0").replace("3", "2").replace("tag", "source")][2][1] - macros[role][2][3] - stack_gap) > 0.001]
     outside = [role for role in roles if macros[role][2][0] < left or macros[role][2][2] > right or macros[role][2][1] < bottom]
     result.report("macro row", not loose and not outside,
-                  f"one row flush with the north edge at {top:.3f} um" if not loose and not outside
+                  f"one row flush with the north edge at {top:.3f} um, stacked macros {stack_gap} um apart" if not loose and not outside
                   else f"not flush: {' '.join(loose)} outside: {' '.join(outside)}")
 
     order = [("log0", "pointer0"), ("pointer0", "log1"), ("log1", "log2"), ("log2", "pointer2"),

@@ -106,8 +106,14 @@ reason = "each reset asserts at once through a two-flop synchronizer of its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request_level", "u_csr.acknowledge"]
-reason = "four-phase handshake: request and acknowledge cross as levels through two-flop synchronizers"
+from = ["u_csr.request_level"]
+reason = "four-phase handshake: the request crosses as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.acknowledge"]
+gated_by = ["u_core_reset_sync.second_stage"]
+reason = "four-phase handshake: the acknowledge crosses as a level through a two-flop synchronizer, and the core's synchronized reset drops that level so that a core reset ends the access"
 
 [[crossing]]
 scheme = "qualified"
