@@ -128,7 +128,9 @@ module umq_append (
   wire table_full;
   wire link_leaving;
 
-  assign pop = head_valid && !log_full && !freeze && (!prepare_valid || prepare_to_stage);
+  // stage moves depend on registered state only, so that bank and bucket grants stay off the fifo's path
+  assign pop = head_valid && !log_full && !freeze
+             && (!prepare_valid || (prepare_written && (!stage_valid || stage_to_link)));
 
   umq_gated_register #(.WIDTH(128)) u_prepare_header (
     .clk     (clk),
@@ -214,7 +216,7 @@ module umq_append (
   wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry;
 
   assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving)
-                       && (!table_full || first_complete);
+                       && !table_full;
 
   // bucket ports: the tail stage's reads first, since a tail still being written is forwarded
   wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
@@ -265,12 +267,7 @@ module umq_append (
     end
   endgenerate
 
-  wire source_tail_left = source_tail_pending && !source_tail_done;
-  wire source_head_left = source_head_pending && !source_head_done;
-  wire tag_tail_left = tag_tail_pending && !tag_tail_done;
-  wire tag_head_left = tag_head_pending && !tag_head_done;
-  wire writes_done = !(source_tail_left || source_head_left || tag_tail_left || tag_head_left);
-  assign link_leaving = link_valid && writes_done;
+  assign link_leaving = link_valid && !(source_tail_pending || source_head_pending || tag_tail_pending || tag_head_pending);
 
   // the oldest entry retires once its bucket writes and links are done
   assign first_complete = entry_valid[entry_first]

@@ -102,7 +102,8 @@ module umq_compact (
   wire next_claimed = fetch_claimed || claim_on_fetch || fetch_pointer[22] || ((state == STATE_IDLE) && oldest_claimed);
 
   assign lock_request = (state == STATE_LOCK);
-  assign read_valid = ((state == STATE_LOCK) && lock_grant && !pointer_settled) || (state == STATE_READ_POINTER);
+  // the locked read is issued from a register so that the lock check stays off the bank arbiter's path
+  assign read_valid = (state == STATE_READ_POINTER);
   assign read_slot = oldest_slot;
 
   assign head_source_valid = (state == STATE_HEADS) && source_pending;
@@ -192,7 +193,7 @@ module umq_compact (
                 tag_next_seq <= oldest_seq + {10'd0, tag_step};
                 state <= STATE_HEADS;
               end else begin
-                state <= read_done ? STATE_CAPTURE_POINTER : STATE_READ_POINTER;
+                state <= STATE_READ_POINTER;
               end
             end
           end
