@@ -321,7 +321,7 @@ age matrix                         256 bits  1 per ordered pair
 header FIFO                        8         plan
 bank hold table                    4         2-cycle grant pipeline plus one
 link table                         4         covers a slow link in each bank
-recent appends for tail forwarding 8         chain counts of the append tests
+recent appends for tail forwarding 8         chains that recur within 8 appends
 sequence comparison width          12 bits   live span at most 1,033
 scrub interval                     512       every word within 2^18 cycles
 =================================  ========  ===================================
@@ -333,6 +333,10 @@ Two single-cycle loops set the walker's hop rate. The hop register drives the
 bank arbiter, whose winner selects the SRAM address. The SRAM output passes
 the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
 compare registers. The ordering check's inputs and outputs are registers.
+
+Bank and bucket grants stay off the paths into the FIFO: the append unit pops
+the FIFO and moves a header out of its write stage on registered state only,
+and the compactor issues its locked pointer read from a register.
 
 ``hdr_data`` and ``req_data`` go straight into registers. ``hdr_valid`` and
 ``req_valid`` also reach the ready registers and the header sequence counter
