@@ -85,6 +85,14 @@ module umq_append (
   reg         prepare_claimed;
   wire [127:0] prepare_header;
 
+  // a second header waits behind the prepare stage, so that the fifo pops on registered state alone
+  reg         spare_valid;
+  reg  [19:0] spare_seq;
+  reg  [6:0]  spare_source_index;
+  reg  [6:0]  spare_tag_index;
+  reg         spare_claimed;
+  wire [127:0] spare_header;
+
   // tail stage: tail reads and the link decision
   reg         stage_valid;
   reg  [19:0] stage_seq;
@@ -129,16 +137,28 @@ module umq_append (
   wire link_leaving;
 
   // stage moves depend on registered state only, so that bank and bucket grants stay off the fifo's path
-  assign pop = head_valid && !log_full && !freeze
-             && (!prepare_valid || (prepare_written && (!stage_valid || stage_to_link)));
+  assign pop = head_valid && !log_full && !freeze && !spare_valid;
+
+  wire prepare_load = prepare_to_stage ? (spare_valid || pop) : (!prepare_valid && pop);
+  wire prepare_from_spare = prepare_to_stage && spare_valid;
+  wire spare_load = pop && prepare_valid && !(prepare_to_stage && !spare_valid);
 
   umq_gated_register #(.WIDTH(128)) u_prepare_header (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (pop),
-    .d       (head_header),
+    .enable  (prepare_load),
+    .d       (prepare_from_spare ? spare_header : head_header),
     .q       (prepare_header)
+  );
+
+  umq_gated_register #(.WIDTH(128)) u_spare_header (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (spare_load),
+    .d       (head_header),
+    .q       (spare_header)
   );
 
   assign new_valid = prepare_valid && !prepare_written;
@@ -286,18 +306,32 @@ module umq_append (
       prepare_source_index <= 7'd0;
       prepare_tag_index <= 7'd0;
       prepare_claimed <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_seq <= 20'd0;
+      spare_source_index <= 7'd0;
+      spare_tag_index <= 7'd0;
+      spare_claimed <= 1'b0;
     end else begin
-      if (pop) begin
+      if (prepare_load) begin
         prepare_valid <= 1'b1;
         prepare_written <= 1'b0;
-        prepare_seq <= head_seq;
-        prepare_source_index <= head_source_index;
-        prepare_tag_index <= head_tag_index;
-        prepare_claimed <= head_claimed;
+        prepare_seq <= prepare_from_spare ? spare_seq : head_seq;
+        prepare_source_index <= prepare_from_spare ? spare_source_index : head_source_index;
+        prepare_tag_index <= prepare_from_spare ? spare_tag_index : head_tag_index;
+        prepare_claimed <= prepare_from_spare ? spare_claimed : head_claimed;
       end else if (prepare_to_stage) begin
         prepare_valid <= 1'b0;
       end else if (new_done) begin
         prepare_written <= 1'b1;
+      end
+      if (spare_load) begin
+        spare_valid <= 1'b1;
+        spare_seq <= head_seq;
+        spare_source_index <= head_source_index;
+        spare_tag_index <= head_tag_index;
+        spare_claimed <= head_claimed;
+      end else if (prepare_from_spare) begin
+        spare_valid <= 1'b0;
       end
     end
   end
@@ -461,6 +495,6 @@ module umq_append (
   assign link_source_index = entry_source;
   assign link_tag_index = entry_tag;
 
-  assign idle = !prepare_valid && !stage_valid && !link_valid && !(|entry_valid);
+  assign idle = !prepare_valid && !spare_valid && !stage_valid && !link_valid && !(|entry_valid);
 
 endmodule

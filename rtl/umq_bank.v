@@ -203,7 +203,8 @@ module umq_bank #(
     .read_data  (pointer_read_data)
   );
 
-  // a held row reads as a tombstone
+  // a held row reads as a tombstone; only hops and compactor reads look, so the engine's address stays off this path
+  wire [7:0] look_address = select_hop ? hop_address : compact_row;
   reg hold_hit;
   reg [HOLD_DEPTH-1:0] guard_match;
   integer g;
@@ -211,7 +212,7 @@ module umq_bank #(
   always @(*) begin
     hold_hit = 1'b0;
     for (g = 0; g < HOLD_DEPTH; g = g + 1) begin
-      hold_hit = hold_hit | (hold_valid[g] && (hold_row[g] == address));
+      hold_hit = hold_hit | (hold_valid[g] && (hold_row[g] == look_address));
       guard_match[g] = hold_valid[g] && (hold_row[g] == guard_row);
     end
   end

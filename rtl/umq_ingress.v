@@ -10,7 +10,7 @@ module umq_ingress #(
   input  wire [127:0]             hdr_data,
   output reg                      hdr_ready_q,
   input  wire                     accept_enable,
-  output reg  [19:0]              header_seq,
+  output wire [19:0]              header_seq,
   output wire                     count_header,
 
   output wire                     head_valid,
@@ -41,6 +41,7 @@ module umq_ingress #(
   // pin register
   reg  [127:0] hdr_q;
   reg          hdr_valid_q;
+  reg  [19:0]  registered_count;
   wire         accept = hdr_valid & hdr_ready_q;
 
   always @(posedge clk) begin
@@ -50,14 +51,17 @@ module umq_ingress #(
   always @(posedge clk) begin
     if (reset) begin
       hdr_valid_q <= 1'b0;
-      header_seq <= 20'd0;
+      registered_count <= 20'd0;
     end else begin
       hdr_valid_q <= accept;
-      if (accept) begin
-        header_seq <= header_seq + 20'd1;
+      if (hdr_valid_q) begin
+        registered_count <= registered_count + 20'd1;
       end
     end
   end
+
+  // headers accepted before the current edge, counted from registers so that hdr_valid stays local
+  assign header_seq = registered_count + {19'd0, hdr_valid_q};
 
   assign count_header = hdr_valid_q;
 
