@@ -188,8 +188,10 @@ Append
 =================  ==========================================================
 Stage              Work
 =================  ==========================================================
-prepare            pops the FIFO when a slot is free and no pending claim is
-                   open; writes the new slot's log word and pointer word
+prepare            takes a header from the FIFO, or from a spare register
+                   that the FIFO fills behind it, when a slot is free and no
+                   pending claim is open; writes the new slot's log word and
+                   pointer word
 tail               reads both tail words, or takes them from the last eight
                    appends; decides which tails are live
 write              writes both tail words and the head word of each chain
@@ -319,6 +321,7 @@ walkers (``WALKERS``)              16        plan; 8 to 24 allowed
 ordering comparisons               480       2 per ordered pair of walkers
 age matrix                         256 bits  1 per ordered pair
 header FIFO                        8         plan
+prepare stage and spare            2         a pop every cycle from registers
 bank hold table                    4         2-cycle grant pipeline plus one
 link table                         4         covers a slow link in each bank
 recent appends for tail forwarding 8         chains that recur within 8 appends
@@ -334,9 +337,13 @@ bank arbiter, whose winner selects the SRAM address. The SRAM output passes
 the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
 compare registers. The ordering check's inputs and outputs are registers.
 
-Bank and bucket grants stay off the paths into the FIFO: the append unit pops
-the FIFO and moves a header out of its write stage on registered state only,
-and the compactor issues its locked pointer read from a register.
+Bank and bucket grants stay off the paths into the FIFO. The append unit pops
+the FIFO into its spare register on registered state only and moves a header
+out of its write stage on registered state only, and the compactor issues its
+locked pointer read from a register. The banks look up their hold tables with
+hop and compactor addresses only. The snapshot is formed from the registered
+header transfer (the count of earlier transfers plus the one in the pin
+register).
 
 ``hdr_data`` and ``req_data`` go straight into registers. ``hdr_valid`` and
 ``req_valid`` also reach the ready registers and the header sequence counter
