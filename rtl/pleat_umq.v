@@ -137,24 +137,24 @@ module pleat_umq #(
   wire [127:0] new_log;
   wire [31:0]  new_pointer;
   wire [3:0]   new_done;
-  wire [7:0]   link_valid;
-  wire [79:0]  link_slot;
-  wire [7:0]   link_set_source;
-  wire [7:0]   link_set_tag;
-  wire [79:0]  link_value;
-  wire [31:0]  link_done;
-  wire [63:0]  link_row;
-  wire [31:0]  link_bank;
+  wire [15:0]  link_valid;
+  wire [159:0] link_slot;
+  wire [15:0]  link_set_source;
+  wire [15:0]  link_set_tag;
+  wire [159:0] link_value;
+  wire [63:0]  link_done;
+  wire [127:0] link_row;
+  wire [63:0]  link_bank;
 
   // each bank takes the links whose tail lives in it
   genvar n;
   generate
-    for (n = 0; n < 8; n = n + 1) begin : link_route
+    for (n = 0; n < 16; n = n + 1) begin : link_route
       assign link_row[n*8 +: 8] = link_slot[n*10 + 2 +: 8];
       assign link_bank[n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd0);
-      assign link_bank[8 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd1);
-      assign link_bank[16 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd2);
-      assign link_bank[24 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd3);
+      assign link_bank[16 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd1);
+      assign link_bank[32 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd2);
+      assign link_bank[48 + n] = link_valid[n] && (link_slot[n*10 +: 2] == 2'd3);
     end
   endgenerate
 
@@ -188,10 +188,10 @@ module pleat_umq #(
   wire         write_tag_hold;
   wire [6:0]   write_source_index;
   wire [6:0]   write_tag_index;
-  wire [3:0]   link_source_block;
-  wire [3:0]   link_tag_block;
-  wire [27:0]  link_source_index;
-  wire [27:0]  link_tag_index;
+  wire [7:0]   link_source_block;
+  wire [7:0]   link_tag_block;
+  wire [55:0]  link_source_index;
+  wire [55:0]  link_tag_index;
 
   wire         snoop_source_valid;
   wire         snoop_tag_valid;
@@ -223,7 +223,7 @@ module pleat_umq #(
     .link_set_source      (link_set_source),
     .link_set_tag         (link_set_tag),
     .link_value           (link_value),
-    .link_done            (link_done[7:0] | link_done[15:8] | link_done[23:16] | link_done[31:24]),
+    .link_done            (link_done[15:0] | link_done[31:16] | link_done[47:32] | link_done[63:48]),
     .source_valid         (append_source_valid),
     .source_write         (append_source_write),
     .source_row           (append_source_row),
@@ -467,12 +467,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[0]),
-      .link_valid          (link_bank[0 +: 8]),
+      .link_valid          (link_bank[0 +: 16]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[0 +: 8]),
+      .link_done           (link_done[0 +: 16]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
@@ -501,12 +501,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[1]),
-      .link_valid          (link_bank[8 +: 8]),
+      .link_valid          (link_bank[16 +: 16]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[8 +: 8]),
+      .link_done           (link_done[16 +: 16]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
@@ -535,12 +535,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[2]),
-      .link_valid          (link_bank[16 +: 8]),
+      .link_valid          (link_bank[32 +: 16]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[16 +: 8]),
+      .link_done           (link_done[32 +: 16]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
@@ -569,12 +569,12 @@ module pleat_umq #(
       .new_log             (new_log),
       .new_pointer         (new_pointer),
       .new_done            (new_done[3]),
-      .link_valid          (link_bank[24 +: 8]),
+      .link_valid          (link_bank[48 +: 16]),
       .link_row            (link_row),
       .link_set_source     (link_set_source),
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
-      .link_done           (link_done[24 +: 8]),
+      .link_done           (link_done[48 +: 16]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),

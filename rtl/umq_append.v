@@ -20,12 +20,12 @@ module umq_append (
   output wire [31:0]  new_pointer,
   input  wire         new_done,
 
-  output wire [7:0]   link_request,
-  output wire [79:0]  link_slot,
-  output wire [7:0]   link_set_source,
-  output wire [7:0]   link_set_tag,
-  output wire [79:0]  link_value,
-  input  wire [7:0]   link_done,
+  output wire [15:0]  link_request,
+  output wire [159:0] link_slot,
+  output wire [15:0]  link_set_source,
+  output wire [15:0]  link_set_tag,
+  output wire [159:0] link_value,
+  input  wire [15:0]  link_done,
 
   output wire         source_valid,
   output wire         source_write,
@@ -57,10 +57,10 @@ module umq_append (
   output wire         write_tag_hold,
   output wire [6:0]   write_source_index,
   output wire [6:0]   write_tag_index,
-  output wire [3:0]   link_source_block,
-  output wire [3:0]   link_tag_block,
-  output wire [27:0]  link_source_index,
-  output wire [27:0]  link_tag_index,
+  output wire [7:0]   link_source_block,
+  output wire [7:0]   link_tag_block,
+  output wire [55:0]  link_source_index,
+  output wire [55:0]  link_tag_index,
 
   output wire         snoop_source_valid,
   output wire         snoop_tag_valid,
@@ -114,8 +114,8 @@ module umq_append (
   reg         tag_tail_pending;
   reg         tag_head_pending;
 
-  // link table: the pointer links of up to four appends, retired in order
-  localparam LINKS = 4;
+  // link table: the pointer links of up to eight appends, retired in order
+  localparam LINKS = 8;
 
   reg  [LINKS-1:0]    entry_valid;
   reg  [LINKS-1:0]    entry_writing;
@@ -127,8 +127,8 @@ module umq_append (
   reg  [LINKS-1:0]    entry_merged;
   reg  [LINKS-1:0]    entry_tag_pending;
   reg  [LINKS*10-1:0] entry_tag_slot;
-  reg  [1:0]          entry_first;
-  reg  [1:0]          entry_next;
+  reg  [2:0]          entry_first;
+  reg  [2:0]          entry_next;
 
   wire prepare_to_stage;
   wire stage_to_link;
@@ -433,8 +433,8 @@ module umq_append (
       entry_merged <= {LINKS{1'b0}};
       entry_tag_pending <= {LINKS{1'b0}};
       entry_tag_slot <= {(LINKS*10){1'b0}};
-      entry_first <= 2'd0;
-      entry_next <= 2'd0;
+      entry_first <= 3'd0;
+      entry_next <= 3'd0;
       frontier <= 20'd0;
     end else begin
       for (q = 0; q < LINKS; q = q + 1) begin
@@ -450,7 +450,7 @@ module umq_append (
       end
       if (first_complete) begin
         entry_valid[entry_first] <= 1'b0;
-        entry_first <= entry_first + 2'd1;
+        entry_first <= entry_first + 3'd1;
         frontier <= entry_seq[entry_first*20 +: 20] + 20'd1;
       end
       if (stage_to_link) begin
@@ -464,7 +464,7 @@ module umq_append (
         entry_merged[entry_next] <= merged;
         entry_tag_pending[entry_next] <= !stage_claimed && tag_live && !merged;
         entry_tag_slot[entry_next*10 +: 10] <= tag_tail[9:0];
-        entry_next <= entry_next + 2'd1;
+        entry_next <= entry_next + 3'd1;
       end
     end
   end

@@ -17,12 +17,12 @@ module umq_bank #(
   input  wire [31:0]                new_pointer,
   output wire                       new_done,
 
-  input  wire [7:0]                 link_valid,
-  input  wire [63:0]                link_row,
-  input  wire [7:0]                 link_set_source,
-  input  wire [7:0]                 link_set_tag,
-  input  wire [79:0]                link_value,
-  output wire [7:0]                 link_done,
+  input  wire [15:0]                link_valid,
+  input  wire [127:0]               link_row,
+  input  wire [15:0]                link_set_source,
+  input  wire [15:0]                link_set_tag,
+  input  wire [159:0]               link_value,
+  output wire [15:0]                link_done,
 
   input  wire                       claim_valid,
   input  wire [7:0]                 claim_row,
@@ -63,7 +63,7 @@ module umq_bank #(
   reg         engine_kind;
   reg  [7:0]  engine_row;
   reg  [1:0]  engine_hold;
-  reg  [2:0]  engine_link;
+  reg  [3:0]  engine_link;
   reg         engine_set_source;
   reg         engine_set_tag;
   reg  [9:0]  engine_value;
@@ -72,6 +72,7 @@ module umq_bank #(
   reg  [4:0]  append_wait;
   reg  [4:0]  compact_wait;
   reg         hold_hit_q;
+  reg         engine_write_waited;
 
   wire [127:0] log_read_data;
   wire [31:0]  pointer_read_data;
@@ -93,16 +94,16 @@ module umq_bank #(
   end
 
   reg        pick_link_valid;
-  reg  [2:0] pick_link;
+  reg  [3:0] pick_link;
   integer l;
 
   always @(*) begin
     pick_link_valid = 1'b0;
-    pick_link = 3'd0;
-    for (l = 7; l >= 0; l = l - 1) begin
+    pick_link = 4'd0;
+    for (l = 15; l >= 0; l = l - 1) begin
       if (link_valid[l]) begin
         pick_link_valid = 1'b1;
-        pick_link = l[2:0];
+        pick_link = l[3:0];
       end
     end
   end
@@ -116,9 +117,11 @@ module umq_bank #(
   wire       engine_writing = (engine_phase == ENGINE_WRITE);
   wire       engine_kind_now = engine_start ? start_kind : engine_kind;
   wire [7:0] engine_row_now = engine_start ? start_row : engine_row;
-  wire       engine_wants = engine_reading || engine_writing;
-  wire       tomb_wants = engine_wants && (engine_kind_now == KIND_TOMB);
-  wire       link_wants = engine_wants && (engine_kind_now == KIND_LINK);
+  // a link write that has waited one cycle goes first; a lone walker, which uses the bank at most
+  // every other cycle, cannot have been in its way in that cycle and so is never delayed by it
+  wire       write_aged = engine_writing && engine_write_waited;
+  wire       tomb_wants = ((engine_reading || engine_writing) && (engine_kind_now == KIND_TOMB)) || write_aged;
+  wire       link_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_LINK) && !write_aged;
 
   // oldest walker first, among hops onto the oldest slot if there are any
   wire [WALKERS-1:0] urgent_requests = hop_request & hop_urgent;
@@ -162,7 +165,7 @@ module umq_bank #(
   assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
   assign new_done = append_new;
   assign compact_done = select_compact;
-  assign link_done = (append_link && engine_writing) ? (8'd1 << engine_link) : 8'd0;
+  assign link_done = ((select_tomb || append_link) && engine_writing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0;
 
   reg [7:0] address;
 
@@ -203,16 +206,18 @@ module umq_bank #(
     .read_data  (pointer_read_data)
   );
 
-  // a held row reads as a tombstone; only hops and compactor reads look, so the engine's address stays off this path
-  wire [7:0] look_address = select_hop ? hop_address : compact_row;
-  reg hold_hit;
+  // a held row reads as a tombstone; hop and compactor addresses are looked up apart from the arbitration
+  reg hold_hit_hop;
+  reg hold_hit_compact;
   reg [HOLD_DEPTH-1:0] guard_match;
   integer g;
 
   always @(*) begin
-    hold_hit = 1'b0;
+    hold_hit_hop = 1'b0;
+    hold_hit_compact = 1'b0;
     for (g = 0; g < HOLD_DEPTH; g = g + 1) begin
-      hold_hit = hold_hit | (hold_valid[g] && (hold_row[g] == look_address));
+      hold_hit_hop = hold_hit_hop | (hold_valid[g] && (hold_row[g] == hop_address));
+      hold_hit_compact = hold_hit_compact | (hold_valid[g] && (hold_row[g] == compact_row));
       guard_match[g] = hold_valid[g] && (hold_row[g] == guard_row);
     end
   end
@@ -242,7 +247,7 @@ module umq_bank #(
   // one grant can still be on its way from the ordering check
   assign hold_full = (hold_count >= 3'd3);
 
-  wire tomb_written = select_tomb && engine_writing;
+  wire tomb_written = select_tomb && engine_writing && (engine_kind == KIND_TOMB);
   integer e;
 
   always @(posedge clk) begin
@@ -253,18 +258,19 @@ module umq_bank #(
       engine_kind <= KIND_TOMB;
       engine_row <= 8'd0;
       engine_hold <= 2'd0;
-      engine_link <= 3'd0;
+      engine_link <= 4'd0;
       engine_set_source <= 1'b0;
       engine_set_tag <= 1'b0;
       engine_value <= 10'd0;
       engine_data <= 32'd0;
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
+      engine_write_waited <= 1'b0;
       for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
         hold_row[e] <= 8'd0;
       end
     end else begin
-      hold_hit_q <= hold_hit && (select_hop || select_compact);
+      hold_hit_q <= (hold_hit_hop && select_hop) || (hold_hit_compact && select_compact);
 
       if (tomb_written) begin
         hold_valid[engine_hold] <= 1'b0;
@@ -273,6 +279,8 @@ module umq_bank #(
         hold_valid[free_entry] <= 1'b1;
         hold_row[free_entry] <= claim_row;
       end
+
+      engine_write_waited <= engine_writing && !engine_granted;
 
       case (engine_phase)
         ENGINE_IDLE: begin

@@ -45,10 +45,10 @@ module umq_bucket (
   input  wire        write_tag_hold,
   input  wire [6:0]  write_source_index,
   input  wire [6:0]  write_tag_index,
-  input  wire [3:0]  link_source_block,
-  input  wire [3:0]  link_tag_block,
-  input  wire [27:0] link_source_index,
-  input  wire [27:0] link_tag_index,
+  input  wire [7:0]  link_source_block,
+  input  wire [7:0]  link_tag_block,
+  input  wire [55:0] link_source_index,
+  input  wire [55:0] link_tag_index,
 
   output reg         scrub_locked,
   output wire        scrub_tag,
@@ -180,12 +180,12 @@ module umq_bucket (
   );
 
   // chain-index locks
-  wire [3:0] link_source_conflict;
-  wire [3:0] link_tag_conflict;
+  wire [7:0] link_source_conflict;
+  wire [7:0] link_tag_conflict;
 
   genvar k;
   generate
-    for (k = 0; k < 4; k = k + 1) begin : link_lock
+    for (k = 0; k < 8; k = k + 1) begin : link_lock
       assign link_source_conflict[k] = link_source_block[k] && (link_source_index[7*k +: 7] == compact_source_index);
       assign link_tag_conflict[k] = link_tag_block[k] && (link_tag_index[7*k +: 7] == compact_tag_index);
     end
