@@ -156,7 +156,8 @@ Bank controller
 Each ``umq_bank`` owns one log macro and one pointer macro, addressed
 together. One access per cycle is chosen in this order:
 
-1. a read or write of the read-modify-write engine for a tombstone
+1. a read or write of the read-modify-write engine for a tombstone, and a
+   link write that has waited 1 cycle
 2. an append access that has waited 2 cycles at the front of the bank's
    append queue
 3. a compactor read that has waited 4 cycles
@@ -165,9 +166,11 @@ together. One access per cycle is chosen in this order:
 5. an append access (a new-slot write ahead of a link read-modify-write)
 6. a compactor read
 
-A lone walker uses a bank at most every other cycle, so an append access or a
-compactor read never waits the 2 or 4 cycles that would let it pass the
-walker, and the 2-cycle hop bound holds with appends at full rate.
+A lone walker uses a bank at most every other cycle. A link write that was
+held back for one cycle therefore never meets the lone walker in the next
+cycle, and an append access or a compactor read finds a free cycle before it
+has waited 2 or 4 cycles. The 2-cycle hop bound holds with appends at full
+rate.
 
 The read-modify-write engine handles one pointer update at a time: a
 tombstone from the hold table first, then links in request order. It reads
@@ -178,7 +181,9 @@ read stale.
 
 The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
 stage 2 saw the table, so the table reports itself full at 3 entries. A hop
-or compactor read of a held row returns the tombstone bit set.
+or compactor read of a held row returns the tombstone bit set. The lookup
+compares the hop address and the compactor address with the table apart from
+the arbitration, which then picks one of the two results.
 
 Append
 ------
@@ -196,7 +201,7 @@ tail               reads both tail words, or takes them from the last eight
                    appends; decides which tails are live
 write              writes both tail words and the head word of each chain
                    that was empty
-link table         up to 4 appends whose tail pointer links are being written
+link table         up to 8 appends whose tail pointer links are being written
                    by the bank engines
 =================  ==========================================================
 
@@ -323,7 +328,7 @@ age matrix                         256 bits  1 per ordered pair
 header FIFO                        8         plan
 prepare stage and spare            2         a pop every cycle from registers
 bank hold table                    4         2-cycle grant pipeline plus one
-link table                         4         covers a slow link in each bank
+link table                         8         two appends' links in each bank
 recent appends for tail forwarding 8         chains that recur within 8 appends
 sequence comparison width          12 bits   live span at most 1,033
 scrub interval                     512       every word within 2^18 cycles
