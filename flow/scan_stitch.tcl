@@ -153,6 +153,8 @@ proc port_net {name} {
     return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
 set index 0
 foreach chain $chains {
     set previous [port_net "scan_in\[$index\]"]
@@ -163,21 +165,34 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # the tie cell that held the scan output low goes with its net
+    # the tie cell that held the scan output low goes with its net, and with
+    # the port buffer that placement may have put behind it
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
-        set terms [$old getITerms]
-        if {[llength $terms] == 1 && ![llength [$old getBTerms]]} {
-            set tie [[lindex $terms 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $old
-            }
+        while {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+            set driver [[lindex [$old getITerms] 0] getInst]
+            if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} break
+            set input [$driver findITerm A]
+            set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old
+            set old $next
         }
     }
-    $scan_out connect $previous
+
+    # Each scan output leaves through a buffer of its own, which repair must
+    # keep, since the port's load is outside the block.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation $pin_x [expr {max($pin_y, [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+    [$buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
+    set_dont_touch [get_cells "scan_out_buffer_$index"]
     puts "scan: chain $index has [llength $chain] flops"
     incr index
 }
