@@ -87,48 +87,34 @@ module pleat_umq_tb;
 
   umq_model model;
 
-  int errors;
   longint cycle;
   longint csr_cycle;
 
   // random numbers, own generators so a seed repeats in every simulator
-  longint unsigned stimulus_state;
-  longint unsigned port_state;
-
-  function automatic int unsigned step_random(ref longint unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 7);
-    state = state ^ (state << 17);
-    return state[63:32];
-  endfunction
+  umq_random stimulus;
+  umq_random port_random;
 
   function automatic int unsigned random32();
-    return step_random(stimulus_state);
+    return stimulus.next();
   endfunction
 
   function automatic int unsigned random_below(int unsigned limit);
-    return step_random(stimulus_state) % limit;
-  endfunction
-
-  function automatic bit [127:0] random128(ref longint unsigned state);
-    return {step_random(state), step_random(state), step_random(state), step_random(state)};
+    return stimulus.next() % limit;
   endfunction
 
   // reporting
+  umq_report report;
+
   function automatic void fail(string message);
-    errors++;
-    if (errors <= 40)
-      $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, message);
-    if (errors == 40)
-      $display("ERROR further errors are counted but not printed");
+    report.fail(cycle, message);
   endfunction
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    if (errors == 0) begin
+    if (report.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("errors: %0d", errors);
+      $display("errors: %0d", report.errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -372,7 +358,7 @@ module pleat_umq_tb;
         hdr_data <= #(DRIVE) item.data;
       end else begin
         hdr_valid <= #(DRIVE) 1'b0;
-        hdr_data <= #(DRIVE) random128(port_state);
+        hdr_data <= #(DRIVE) port_random.next128();
       end
     end
 
@@ -386,7 +372,7 @@ module pleat_umq_tb;
         offered_serial = item.serial;
       end else begin
         req_valid <= #(DRIVE) 1'b0;
-        req_data <= #(DRIVE) random128(port_state);
+        req_data <= #(DRIVE) port_random.next128();
       end
     end
 
@@ -394,7 +380,7 @@ module pleat_umq_tb;
     if (res_ready_hold_low)
       res_ready <= #(DRIVE) 1'b0;
     else
-      res_ready <= #(DRIVE) (step_random(port_state) % 100) < res_ready_percent;
+      res_ready <= #(DRIVE) (port_random.next() % 100) < res_ready_percent;
 
     // watchdogs
     if (cycle > cycle_limit) begin
@@ -762,7 +748,7 @@ module pleat_umq_tb;
     csr_period = 0.0;
     core_edge_time = 0.0;
     csr_edge_time = 0.0;
-    errors = 0;
+    report = new();
     cycle = 0;
     csr_cycle = 0;
     model = new();
@@ -806,12 +792,8 @@ module pleat_umq_tb;
     csr_period = 10.0;
     core_period = period;
     cycle_limit = 400000;
-    stimulus_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
-    port_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 29) ^ longint'(seed);
-    for (int i = 0; i < 8; i++) begin
-      void'(step_random(stimulus_state));
-      void'(step_random(port_state));
-    end
+    stimulus = new(64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed));
+    port_random = new(64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 29) ^ longint'(seed));
     $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period);
 
     power_on();

@@ -21,22 +21,26 @@ package umq_model_pkg;
 
   function automatic bit [127:0] make_header(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag,
                                              bit [31:0] length, bit [15:0] handle, bit [7:0] flags);
+    /*verilator no_inline_task*/
     return {context_id, source, tag, length, handle, flags};
   endfunction
 
   function automatic bit [83:0] make_request(bit [7:0] id, bit [15:0] context_id, bit [23:0] source,
                                              bit [31:0] tag, bit any_source, bit any_tag, bit [1:0] op);
+    /*verilator no_inline_task*/
     return {id, context_id, source, tag, any_source, any_tag, op};
   endfunction
 
   // chain indices
   function automatic bit [6:0] source_index(bit [15:0] context_id, bit [23:0] source);
+    /*verilator no_inline_task*/
     bit [39:0] x;
     x = {context_id, source};
     return x[6:0] ^ x[13:7] ^ x[20:14] ^ x[27:21] ^ x[34:28] ^ {2'b0, x[39:35]};
   endfunction
 
   function automatic bit [6:0] tag_index(bit [15:0] context_id, bit [31:0] tag);
+    /*verilator no_inline_task*/
     bit [47:0] y;
     y = {context_id, tag};
     return y[6:0] ^ y[13:7] ^ y[20:14] ^ y[27:21] ^ y[34:28] ^ y[41:35] ^ {1'b0, y[47:42]};
@@ -44,18 +48,21 @@ package umq_model_pkg;
 
   // keys on a chosen chain: the low seven bits steer the index
   function automatic bit [23:0] source_on_chain(bit [15:0] context_id, bit [23:0] source, bit [6:0] index);
+    /*verilator no_inline_task*/
     bit [23:0] base;
     base = {source[23:7], 7'd0};
     return {source[23:7], source_index(context_id, base) ^ index};
   endfunction
 
   function automatic bit [31:0] tag_on_chain(bit [15:0] context_id, bit [31:0] tag, bit [6:0] index);
+    /*verilator no_inline_task*/
     bit [31:0] base;
     base = {tag[31:7], 7'd0};
     return {tag[31:7], tag_index(context_id, base) ^ index};
   endfunction
 
   function automatic bit header_matches(bit [127:0] header, bit [83:0] request);
+    /*verilator no_inline_task*/
     if (header[127:112] != request[75:60])
       return 0;
     if (!request[3] && header[111:88] != request[59:36])
@@ -74,6 +81,40 @@ package umq_model_pkg;
     longint accept_cycle;
     longint serial;
   } expect_t;
+
+  // xorshift generator, the same sequence in every simulator
+  class umq_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed;
+      for (int i = 0; i < 8; i++)
+        void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function bit [127:0] next128();
+      return {next(), next(), next(), next()};
+    endfunction
+  endclass
+
+  class umq_report;
+    int errors;
+
+    function void fail(longint cycle, string message);
+      errors++;
+      if (errors <= 40)
+        $display("ERROR cycle %0d time %0t: %s", cycle, $realtime, message);
+      if (errors == 40)
+        $display("ERROR further errors are counted but not printed");
+    endfunction
+  endclass
 
   class umq_model;
 

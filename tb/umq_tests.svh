@@ -291,7 +291,7 @@
     wait_cycles(300);
 
     // first-entry matches on fresh chains, one search at a time
-    errors_before = errors;
+    errors_before = report.errors;
     for (int i = 0; i < 48; i++) begin
       bit [127:0] target;
       longint arrival;
@@ -314,12 +314,12 @@
     end
     foreach (serials[i])
       latency_sample(serials[i], 0, $sformatf("first entry %0d", i), latency);
-    check(errors == errors_before, "R4-first-hit",
+    check(report.errors == errors_before, "R4-first-hit",
           $sformatf("%0d first-entry searches with appends at full rate, worst %0d cycles", serials.size(),
                     first_hit_worst));
 
     // one search at a time down chains of eight
-    errors_before = errors;
+    errors_before = report.errors;
     for (int j = 0; j < 6; j++) begin
       longint entry_latency[8];
       for (int k = 0; k < 8; k++) begin
@@ -335,7 +335,7 @@
           extra_hop_worst = per_hop;
       end
     end
-    check(errors == errors_before, "R4-further-hops",
+    check(report.errors == errors_before, "R4-further-hops",
           $sformatf("48 probes at depths 0 to 7 on source and tag chains, worst %0.2f cycles a hop",
                     extra_hop_worst));
 
@@ -388,7 +388,7 @@
     wait_cycles(60);
 
     // hazard j extends source chain 64+j and tag chain 65+j, both tails in bank 0
-    errors_before = errors;
+    errors_before = report.errors;
     for (int j = 0; j + 1 < SEEDS; j++)
       last_hazard = send_header(new_header(walk_context, header_source(seed_entry[j]),
                                            header_tag(seed_entry[j + 1])));
@@ -400,7 +400,7 @@
       latency_sample(serial, WALK - 1, "bank-0 walk beside bank-0 appends", latency);
       probes++;
     end
-    check(errors == errors_before && probes >= 2, "S5",
+    check(report.errors == errors_before && probes >= 2, "S5",
           $sformatf("%0d lone probes of %0d bank-0 entries beside appends with both tails in bank 0, worst %0.2f cycles a hop",
                     probes, WALK, extra_hop_worst));
   endtask
@@ -423,23 +423,23 @@
     feeder_tag_base = 0;
     feeder_spread = 128;
 
-    errors_before = errors;
+    errors_before = report.errors;
     for (int variant = 0; variant < 3; variant++)
       for (int offset = 1; offset <= 6; offset++)
         two_receives(16'h0100 + variant * 16 + offset, kinds_a[variant], kinds_c[variant], offset, 0);
-    check(errors == errors_before, "R1",
+    check(report.errors == errors_before, "R1",
           "two equal-key receives 1 to 6 cycles apart on a busy bank, then a probe: each entry claimed once");
 
-    errors_before = errors;
+    errors_before = report.errors;
     for (int offset = 1; offset <= 4; offset++)
       two_receives(16'h0140 + offset, BY_SOURCE, BY_KEY, offset, 1);
-    check(errors == errors_before, "probe-then-receive",
+    check(report.errors == errors_before, "probe-then-receive",
           "a probe ahead of a receive on one entry sees it live, the receive claims it");
 
-    errors_before = errors;
+    errors_before = report.errors;
     for (int offset = 0; offset < 6; offset++)
       cross_chain_order(16'h0150 + offset, offset);
-    check(errors == errors_before, "cross-chain-order",
+    check(report.errors == errors_before, "cross-chain-order",
           "a younger tag search waits for an older source search on the same entry");
   endtask
 
@@ -558,7 +558,7 @@
     feeder_tag_base = 0;
     feeder_spread = 128;
 
-    errors_before = errors;
+    errors_before = report.errors;
     for (int i = 0; i < 4; i++)
       achieved[i] = 0;
     for (int repeat_index = 0; repeat_index < 2; repeat_index++)
@@ -584,13 +584,13 @@
                            result_found(serial)));
           claim_all();
         end
-    check(errors == errors_before && achieved[0] > 0 && achieved[1] > 0 && achieved[2] > 0 && achieved[3] > 0,
+    check(report.errors == errors_before && achieved[0] > 0 && achieved[1] > 0 && achieved[2] > 0 && achieved[3] > 0,
           "R6-same-cycle",
           $sformatf("header and receive a cycle before (%0d), same cycle (%0d), a cycle after (%0d), two after (%0d)",
                     achieved[0], achieved[1], achieved[2], achieved[3]));
 
     // a header still in the FIFO behind a backlog
-    errors_before = errors;
+    errors_before = report.errors;
     for (int k = 0; k < 3; k++) begin
       bit [127:0] header;
       longint arrival;
@@ -612,7 +612,7 @@
       wait_done(probe_serial);
       claim_all();
     end
-    check(errors == errors_before, "R6-fifo",
+    check(report.errors == errors_before, "R6-fifo",
           "receives claim headers waiting in the FIFO, and a later probe finds them gone");
     settle("pending");
     check_counters_exact("pending", model.headers);
@@ -686,16 +686,16 @@
                     model.next_sequence, occupancy, fifo_level));
 
     // requests served from the FIFO while the log is full
-    errors_before = errors;
+    errors_before = report.errors;
     serial_r = send_request(waiting[0], BY_KEY, OP_RECEIVE);
     serial_h = send_request(waiting[1], BY_TAG, OP_PROBE);
     wait_done(serial_r);
     wait_done(serial_h);
-    check(errors == errors_before && result_found(serial_r) && result_found(serial_h), "R6-full",
+    check(report.errors == errors_before && result_found(serial_r) && result_found(serial_h), "R6-full",
           "a receive and a probe at full log find headers waiting in the FIFO");
 
     // older source search walks 40 colliding entries, younger tag search has an empty chain
-    errors_before = errors;
+    errors_before = report.errors;
     start = cycle + 4;
     serial_a = send_request(pending_header, BY_SOURCE, OP_RECEIVE, start);
     serial_b = send_request(pending_header, BY_TAG, OP_RECEIVE, start + 1);
@@ -703,12 +703,12 @@
     wait_done(serial_b);
     serial_h = send_request(oldest, BY_KEY, OP_PROBE);
     wait_done(serial_h);
-    check(errors == errors_before && result_found(serial_a) && !result_found(serial_b) && result_found(serial_h)
+    check(report.errors == errors_before && result_found(serial_a) && !result_found(serial_b) && result_found(serial_h)
           && done_header[serial_h] == oldest, "S2",
           "the older search claims the pending header, the younger misses, and entry 0 stays live");
 
     // claim the oldest while every walker is busy, then search its chain
-    errors_before = errors;
+    errors_before = report.errors;
     start = cycle + 4;
     serial_h = send_request(oldest, BY_KEY, OP_RECEIVE, start);
     for (int i = 0; i < 18; i++)
@@ -720,7 +720,7 @@
       fail($sformatf("STATUS shows %0d busy walkers with 19 long searches in flight", busy));
     $display("full: %0d walkers busy during the flood", busy);
     wait_done(serial_r);
-    check(errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
+    check(report.errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
           "with every walker busy, a search on the reclaimed oldest head claims the next live entry");
     wait_accepted(1041);
     wait_cycles(600);
@@ -729,7 +729,7 @@
                     model.next_sequence));
 
     // continuous missing probes must not starve the compactor
-    errors_before = errors;
+    errors_before = report.errors;
     start = cycle;
     serial_r = send_request(collide[0], BY_KEY, OP_RECEIVE);
     fork
@@ -746,7 +746,7 @@
           @(negedge core_clk);
       end
     join
-    check(errors == errors_before && model.next_sequence > 1042
+    check(report.errors == errors_before && model.next_sequence > 1042
           && header_cycle[1042 % RING] - accept_cycle_of[serial_r] < 1000, "S3",
           $sformatf("with probes flooding the walkers, a header was accepted %0d cycles after the oldest was claimed",
                     header_cycle[1042 % RING] - accept_cycle_of[serial_r]));
@@ -824,10 +824,10 @@
     check(mean <= 20.0, "S3-buckets",
           $sformatf("appends beside a source probe every cycle: %0.3f cycles (no starvation, at most 20)", mean));
 
-    errors_before = errors;
+    errors_before = report.errors;
     for (int offset = 1; offset <= 10; offset++)
       link_before_write(16'h0D40 + offset, offset);
-    check(errors == errors_before, "S4",
+    check(report.errors == errors_before, "S4",
           "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
 
     settle("append");
@@ -891,7 +891,7 @@
     feeder_spread = 128;
 
     // a one-entry chain emptied by a receive while a header extends it
-    errors_before = errors;
+    errors_before = report.errors;
     for (int offset = -3; offset <= 12; offset++) begin
       bit [127:0] only;
       bit [127:0] next;
@@ -922,13 +922,13 @@
       if (!(result_found(serial[1]) && result_found(serial[2]) && result_found(serial[3])))
         fail($sformatf("one-entry chain: header %0d cycles after the receive was lost", offset));
     end
-    check(errors == errors_before, "R3",
+    check(report.errors == errors_before, "R3",
           "receive and header on a one-entry chain at offsets -3 to 12: the new entry and the next are found");
-    check(errors == errors_before, "S1",
+    check(report.errors == errors_before, "S1",
           "a chain whose only entry is the oldest tombstone is extended while the compactor retires it");
 
     // interior tombstones spliced out
-    errors_before = errors;
+    errors_before = report.errors;
     begin
       bit [127:0] chain[10];
       bit [23:0] source;
@@ -957,11 +957,11 @@
       void'(send_request(chain[4], BY_TAG, OP_RECEIVE));
       claim_all();
     end
-    check(errors == errors_before, "interior-splice",
+    check(report.errors == errors_before, "interior-splice",
           "probes on source and tag chains after interior claims see exactly the live entries");
 
     // a chain left dormant while the log wraps its slots
-    errors_before = errors;
+    errors_before = report.errors;
     begin
       bit [127:0] dormant[3];
       bit [15:0] context_id;
@@ -988,7 +988,7 @@
       if (!(result_found(serial[0]) && result_found(serial[1]) && result_found(serial[2])))
         fail("dormant chain: a header was missed after the log wrapped");
     end
-    check(errors == errors_before, "R8-dormant-slots",
+    check(report.errors == errors_before, "R8-dormant-slots",
           "a chain idle for 1,100 appends is found empty and extended correctly");
 
     settle("compact");
@@ -1061,7 +1061,7 @@
     autoclaim_lag = 30;
 
     // alone, with nothing in flight
-    errors_before = errors;
+    errors_before = report.errors;
     csr_write_register(REG_SCRATCH, 32'hC0DE_0001);
     wait_cycles(5);
     assert_core_reset(0);
@@ -1089,14 +1089,14 @@
     join
     read_status(occupancy, fifo_level, busy, ready);
     csr_read(REG_SCRATCH, value);
-    check(errors == errors_before && ready && value == 0 && occupancy == 0, "reset-core-idle",
+    check(report.errors == errors_before && ready && value == 0 && occupancy == 0, "reset-core-idle",
           $sformatf("ready after release, STATUS ready %0d, SCRATCH cleared (%h)", ready, value));
 
     for (int phase = 0; phase < 9; phase++) begin
       bit [127:0] header;
       longint serial;
       longint arrival;
-      errors_before = errors;
+      errors_before = report.errors;
       csr_write_register(REG_SCRATCH, 32'h5A5A_0000 + phase);
       res_ready_percent = phase == 8 ? 20 : 60;
       feeder_claims = 1;
@@ -1126,12 +1126,12 @@
       if (value != 0)
         fail($sformatf("SCRATCH reads %h after a core reset", value));
       check_counters_exact(phase_name[phase], model.headers);
-      check(errors == errors_before && placed, "R7-core",
+      check(report.errors == errors_before && placed, "R7-core",
             $sformatf("core reset with %s: no transfer while asserted, nothing from before survives", phase_name[phase]));
     end
 
     // a register write outstanding across a core reset completes after it
-    errors_before = errors;
+    errors_before = report.errors;
     fork
       begin
         bit [31:0] unused;
@@ -1148,11 +1148,11 @@
       end
     join
     csr_read(REG_SCRATCH, value);
-    check(errors == errors_before && completed && value == 32'h1234_5678, "reset-core-register-write",
+    check(report.errors == errors_before && completed && value == 32'h1234_5678, "reset-core-register-write",
           $sformatf("write offered before a core reset completes after it and holds (%h)", value));
 
     // a counter read across a core reset returns the value after it
-    errors_before = errors;
+    errors_before = report.errors;
     feeder_claims = 1;
     for (int i = 0; i < 10; i++)
       void'(send_filler(1));
@@ -1169,11 +1169,11 @@
         release_core_reset("register read across a core reset");
       end
     join
-    check(errors == errors_before && completed && value == 0, "reset-core-register-read",
+    check(report.errors == errors_before && completed && value == 0, "reset-core-register-read",
           $sformatf("HEADERS read across a core reset returns %0d", value));
 
     // the reset placed at each csr_clk cycle of an access
-    errors_before = errors;
+    errors_before = report.errors;
     for (int delay = 0; delay < 6; delay++)
       for (int write = 0; write < 2; write++) begin
         longint headers_before;
@@ -1228,7 +1228,7 @@
                  : csr_completed_cycle <= fall_edge ? "acknowledged before the reset"
                  : "acknowledged during the reset");
       end
-    check(errors == errors_before, "reset-core-register-sweep",
+    check(report.errors == errors_before, "reset-core-register-sweep",
           "core reset placed at each cycle of a register read and write: old value inside the window, new value after");
     settle("reset_core end");
   endtask
@@ -1256,7 +1256,7 @@
     prober_percent = 40;
 
     // alone, and an access in the first cycle after release
-    errors_before = errors;
+    errors_before = report.errors;
     csr_write_register(REG_SCRATCH, 32'h0BAD_F00D);
     @(negedge csr_clk);
     assert_csr_reset();
@@ -1285,11 +1285,11 @@
     csr_read(REG_SCRATCH, previous);
     if (previous != 32'h0BAD_F00D)
       fail($sformatf("SCRATCH %h after a register reset, expected it kept", previous));
-    check(errors == errors_before && value == ID_VALUE, "reset-csr-first-cycle",
+    check(report.errors == errors_before && value == ID_VALUE, "reset-csr-first-cycle",
           $sformatf("ID read offered in the first cycle after release returns %h, SCRATCH kept", value));
 
     // an access offered while the reset is asserted completes after release
-    errors_before = errors;
+    errors_before = report.errors;
     @(negedge csr_clk);
     assert_csr_reset();
     csr_req = 1'b1;
@@ -1315,12 +1315,12 @@
       csr_req <= #(DRIVE) 1'b0;
       @(negedge csr_clk);
     end
-    check(errors == errors_before && value == 32'h0BAD_F00D, "reset-csr-offered-during",
+    check(report.errors == errors_before && value == 32'h0BAD_F00D, "reset-csr-offered-during",
           $sformatf("SCRATCH read offered during a register reset completes after release with %h", value));
 
     for (int phase = 0; phase < 3; phase++) begin
       bit [31:0] written;
-      errors_before = errors;
+      errors_before = report.errors;
       csr_read(REG_SCRATCH, previous);
       written = 32'h7700_0000 + phase;
       fork
@@ -1361,12 +1361,12 @@
         fail($sformatf("SCRATCH %h after a completed write of %h", value, written));
       if (value != written && value != previous)
         fail($sformatf("SCRATCH %h after an abandoned write of %h over %h", value, written, previous));
-      check(errors == errors_before, "R7-csr",
+      check(report.errors == errors_before, "R7-csr",
             $sformatf("register reset %s: no completion after assertion, SCRATCH %h", csr_phase_name[phase], value));
     end
 
     // the core side carried on
-    errors_before = errors;
+    errors_before = report.errors;
     wait_cycles(500);
     feeder_on = 0;
     prober_on = 0;
@@ -1374,7 +1374,7 @@
     wait_quiet();
     settle("reset_csr");
     check_counters_exact("across register resets", model.headers);
-    check(errors == errors_before, "reset-csr-core-untouched", "core traffic and counters unaffected");
+    check(report.errors == errors_before, "reset-csr-core-untouched", "core traffic and counters unaffected");
   endtask
 
   // backpressure
@@ -1392,7 +1392,7 @@
     autoclaim_lag = 10;
 
     // valid must not wait for ready
-    errors_before = errors;
+    errors_before = report.errors;
     res_ready_hold_low = 1;
     header = new_header(16'h0B00, random32(), random32());
     void'(send_header(header));
@@ -1407,10 +1407,10 @@
     res_ready_hold_low = 0;
     wait_done(serial);
     claim_all();
-    check(errors == errors_before, "res-valid-independent", "res_valid rises and holds with res_ready low");
+    check(report.errors == errors_before, "res-valid-independent", "res_valid rises and holds with res_ready low");
 
     // with results held back, requests stop once every walker waits
-    errors_before = errors;
+    errors_before = report.errors;
     begin
       longint accepted_before;
       longint accepted_stalled;
@@ -1427,13 +1427,13 @@
         fail($sformatf("%0d requests accepted with res_ready held low", accepted_stalled));
       res_ready_hold_low = 0;
       wait_quiet();
-      check(errors == errors_before, "res-stall",
+      check(report.errors == errors_before, "res-stall",
             $sformatf("%0d requests accepted with res_ready held low, then req_ready stayed low", accepted_stalled));
     end
     claim_all();
 
     // random and long stalls under traffic
-    errors_before = errors;
+    errors_before = report.errors;
     feeder_on = 1;
     prober_on = 1;
     prober_percent = 60;
@@ -1450,7 +1450,7 @@
     wait_quiet();
     settle("backpressure");
     check_counters_exact("backpressure", model.headers);
-    check(errors == errors_before, "backpressure",
+    check(report.errors == errors_before, "backpressure",
           "results stable while stalled, every accepted request answered once under random and long stalls");
   endtask
 
@@ -1473,7 +1473,7 @@
     patterns[4] = 32'h8000_0001;
     patterns[5] = 32'h0123_4567;
 
-    errors_before = errors;
+    errors_before = report.errors;
     csr_read(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("ID reads %h", value));
@@ -1520,11 +1520,11 @@
     read_status(occupancy, fifo_level, busy, ready);
     if (occupancy != 0 || fifo_level != 0 || busy != 0 || !ready)
       fail("STATUS changed by a write to it");
-    check(errors == errors_before, "register-map",
+    check(report.errors == errors_before, "register-map",
           "ID, STATUS, CONTROL, SCRATCH, unmapped addresses and writes to read-only registers");
 
     // accesses back to back with csr_req held high
-    errors_before = errors;
+    errors_before = report.errors;
     begin
       bit [7:0] burst_address[5];
       bit burst_write[5];
@@ -1568,11 +1568,11 @@
       if (first_done - offer_edge > 6)
         fail($sformatf("register access took %0d csr_clk edges", first_done - offer_edge));
     end
-    check(errors == errors_before, "register-back-to-back",
+    check(report.errors == errors_before, "register-back-to-back",
           "five accesses with csr_req held high complete in order with the right data");
 
     // counters during traffic, then exact at rest
-    errors_before = errors;
+    errors_before = report.errors;
     feeder_context = 16'h0F0F;
     feeder_source_base = 0;
     feeder_tag_base = 0;
@@ -1604,11 +1604,11 @@
     wait_quiet();
     settle("registers");
     check_counters_exact("registers", model.headers);
-    check(errors == errors_before && model.headers > 0 && model.missed > 0 && model.matched > 0, "counters",
+    check(report.errors == errors_before && model.headers > 0 && model.missed > 0 && model.matched > 0, "counters",
           "counters within bounds during traffic and exact at rest");
 
     // clearing
-    errors_before = errors;
+    errors_before = report.errors;
     csr_write_register(REG_CONTROL, 32'hFFFF_FFFE);
     check_counters_exact("after a write without bit 0", model.headers);
     csr_write_register(REG_CONTROL, 32'h0000_0001);
@@ -1622,7 +1622,7 @@
     wait_quiet();
     settle("after clear");
     check_counters_exact("counting after clear", 20);
-    check(errors == errors_before, "counter-clear", "CONTROL bit 0 clears the five counters and nothing else does");
+    check(report.errors == errors_before, "counter-clear", "CONTROL bit 0 clears the five counters and nothing else does");
   endtask
 
   // random
@@ -1682,7 +1682,7 @@
     settle("random");
     check_counters_exact("random", model.headers);
     csr_read(REG_ID, value);
-    check(value == ID_VALUE && errors == 0, "random", $sformatf("seed %0d", seed));
+    check(value == ID_VALUE && report.errors == 0, "random", $sformatf("seed %0d", seed));
   endtask
 
   // sequence wrap
@@ -1735,7 +1735,7 @@
     wait_accepted(push_sequence - 1);
     feeder_on = 0;
     wait_quiet();
-    errors_before = errors;
+    errors_before = report.errors;
     for (int i = 0; i < DORMANT; i++)
       serial[i] = send_request(revived[i], i % 2 ? BY_TAG : BY_SOURCE, OP_RECEIVE);
     for (int i = 0; i < DORMANT; i++) begin
@@ -1743,7 +1743,7 @@
       if (!result_found(serial[i]))
         fail($sformatf("header on a chain dormant since sequence %0d missed after the wrap", i));
     end
-    check(errors == errors_before, "R8-wrap",
+    check(report.errors == errors_before, "R8-wrap",
           $sformatf("%0d chains dormant across the 20-bit sequence wrap are found after it", DORMANT));
     settle("wrap");
   endtask
