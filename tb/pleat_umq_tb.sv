@@ -203,8 +203,10 @@ module pleat_umq_tb;
   longint header_cycle[RING];
   bit [127:0] header_data_of[RING];
 
-  // headers that get a matching receive as soon as they are accepted
+  // headers that get a matching receive as soon as they are accepted, deferred while ids run short
   bit autoclaim[longint];
+  header_item_t deferred_claims[$];
+  int ids_in_use;
   int autoclaim_lag;
   int autoclaim_kind;
 
@@ -222,6 +224,8 @@ module pleat_umq_tb;
   longint result_count;
 
   function automatic void free_id(bit [7:0] id);
+    if (id_busy[id])
+      ids_in_use--;
     id_busy[id] = 0;
   endfunction
 
@@ -231,6 +235,7 @@ module pleat_umq_tb;
       id = (id_next + i) % 256;
       if (!id_busy[id]) begin
         id_busy[id] = 1;
+        ids_in_use++;
         id_next = (id + 1) % 256;
         return id;
       end
@@ -316,7 +321,10 @@ module pleat_umq_tb;
         if (autoclaim.exists(arrival)) begin
           longint serial;
           autoclaim.delete(arrival);
-          serial = queue_request(request_for(hdr_data, autoclaim_kind, OP_RECEIVE), cycle + autoclaim_lag);
+          if (ids_in_use < 200 && deferred_claims.size() == 0)
+            serial = queue_request(request_for(hdr_data, autoclaim_kind, OP_RECEIVE), cycle + autoclaim_lag);
+          else
+            deferred_claims.push_back('{hdr_data, cycle + autoclaim_lag});
         end
       end
 
@@ -619,7 +627,7 @@ module pleat_umq_tb;
 
   task automatic wait_quiet();
     while (header_queue.size() > 0 || request_queue.size() > 0 || hdr_valid || req_valid
-           || model.in_flight() > 0)
+           || model.in_flight() > 0 || deferred_claims.size() > 0)
       @(negedge core_clk);
   endtask
 
@@ -644,7 +652,7 @@ module pleat_umq_tb;
   task automatic claim_all();
     forever begin
       bit idle;
-      idle = request_queue.size() == 0 && !req_valid && model.in_flight() == 0;
+      idle = request_queue.size() == 0 && !req_valid && model.in_flight() == 0 && deferred_claims.size() == 0;
       if (idle && header_queue.size() == 0 && !hdr_valid && model.live_count() == 0)
         break;
       if (idle && model.live_count() > 0)
@@ -671,6 +679,7 @@ module pleat_umq_tb;
     foreach (request_queue[i])
       free_id(request_queue[i].data[83:76]);
     request_queue.delete();
+    deferred_claims.delete();
     header_queue.delete();
     autoclaim.delete();
     if (!keep_offers) begin
@@ -766,6 +775,7 @@ module pleat_umq_tb;
     push_sequence = 0;
     offered_serial = -1;
     id_next = 0;
+    ids_in_use = 0;
     next_serial = 0;
     autoclaim_lag = 8;
     autoclaim_kind = BY_KEY;

@@ -22,6 +22,11 @@
     prober_percent = 30;
     forever begin
       @(negedge core_clk);
+      while (deferred_claims.size() > 0 && ids_in_use < 200) begin
+        header_item_t claim;
+        claim = deferred_claims.pop_front();
+        void'(queue_request(request_for(claim.data, autoclaim_kind, OP_RECEIVE), claim.not_before));
+      end
       // hold headers back while claims queue up behind stalled results
       if (feeder_on && header_queue.size() < feeder_depth && request_queue.size() < 32)
         void'(send_filler(feeder_claims));
