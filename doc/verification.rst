@@ -84,7 +84,7 @@ Cycle counts are for ``core_clk`` and are approximate.
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      29,000    2,600 headers offered back to back in five patterns of 400
+``workload``      22,000    2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -92,30 +92,30 @@ Run               Cycles    Content
                             reserved ops. Counter reads during traffic, exact counters and an
                             empty log at rest. Then the hop phase (below). Prints
                             ``append_interval_cycles`` and ``hop_rate_per_bank``.
-``latency``       3,400     Appends at full rate on chains 112 to 127 while single searches
+``latency``       3,200     Appends at full rate on chains 112 to 127 while single searches
                             run on other chains: 54 first-entry matches on fresh source and
                             tag chains and on the log's oldest entry, then probes at depths 0
                             to 7 of six chains, then a lone walker on a chain held in bank 0.
                             Prints ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
-``order``         4,400     Two receives on one key 1 to 6 cycles apart on a busy bank, in
+``order``         4,600     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry.
-``append``        9,800     300 appends with both tails in the new slot's bank, 300 with
+``append``        8,900     300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets.
-``compact``       10,200    A receive emptying a one-entry chain and a header extending it at
+``compact``       9,500     A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles; interior claims in a chain of ten; a
                             chain left idle for 1,100 appends.
 ``pending``       1,700     A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog.
-``full``          15,600    The log filled behind a live oldest header: 1,032 headers
+``full``          15,400    The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
                             (STATUS shows 16); a probe stream while the oldest is reclaimed.
-``reset_core``    15,300    A core reset alone, with STATUS read during the bucket sweep
+``reset_core``    15,400    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
@@ -124,12 +124,12 @@ Run               Cycles    Content
                             release and one offered during the reset, then during an access
                             (waiting, in the acknowledge cycle, just after), with core traffic
                             running.
-``backpressure``  5,600     ``res_valid`` rising with ``res_ready`` low, requests stopping
+``backpressure``  5,700     ``res_valid`` rising with ``res_ready`` low, requests stopping
                             while results are held, then random and long stalls in traffic.
-``registers``     10,100    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
+``registers``     10,700    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.
-``random``        19,200    Random headers and requests on a small key pool, random
+``random``        17,200    Random headers and requests on a small key pool, random
                             ``res_ready``, one core reset at a random phase; ``+seed=N``.
 ================  ========  ===================================================================
 
