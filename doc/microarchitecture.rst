@@ -156,8 +156,7 @@ Bank controller
 Each ``umq_bank`` owns one log macro and one pointer macro, addressed
 together. One access per cycle is chosen in this order:
 
-1. a read or write of the read-modify-write engine for a tombstone, and a
-   link write that has waited 1 cycle
+1. a read or write of the read-modify-write engine for a tombstone
 2. an append access that has waited 2 cycles at the front of the bank's
    append queue
 3. a compactor read that has waited 4 cycles
@@ -166,11 +165,9 @@ together. One access per cycle is chosen in this order:
 5. an append access (a new-slot write ahead of a link read-modify-write)
 6. a compactor read
 
-A lone walker uses a bank at most every other cycle. A link write that was
-held back for one cycle therefore never meets the lone walker in the next
-cycle, and an append access or a compactor read finds a free cycle before it
-has waited 2 or 4 cycles. The 2-cycle hop bound holds with appends at full
-rate.
+A lone walker uses a bank at most every other cycle, so an append access or a
+compactor read finds a free cycle before it has waited 2 or 4 cycles, and the
+2-cycle hop bound holds with appends at full rate.
 
 The read-modify-write engine handles one pointer update at a time: a
 tombstone from the hold table first, then links in request order. It reads

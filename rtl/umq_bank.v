@@ -72,7 +72,6 @@ module umq_bank #(
   reg  [4:0]  append_wait;
   reg  [4:0]  compact_wait;
   reg         hold_hit_q;
-  reg         engine_write_waited;
 
   wire [127:0] log_read_data;
   wire [31:0]  pointer_read_data;
@@ -117,11 +116,8 @@ module umq_bank #(
   wire       engine_writing = (engine_phase == ENGINE_WRITE);
   wire       engine_kind_now = engine_start ? start_kind : engine_kind;
   wire [7:0] engine_row_now = engine_start ? start_row : engine_row;
-  // a link write that has waited one cycle goes first; a lone walker, which uses the bank at most
-  // every other cycle, cannot have been in its way in that cycle and so is never delayed by it
-  wire       write_aged = engine_writing && engine_write_waited;
-  wire       tomb_wants = ((engine_reading || engine_writing) && (engine_kind_now == KIND_TOMB)) || write_aged;
-  wire       link_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_LINK) && !write_aged;
+  wire       tomb_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_TOMB);
+  wire       link_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_LINK);
 
   // oldest walker first, among hops onto the oldest slot if there are any
   wire [WALKERS-1:0] urgent_requests = hop_request & hop_urgent;
@@ -265,7 +261,6 @@ module umq_bank #(
       engine_data <= 32'd0;
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
-      engine_write_waited <= 1'b0;
       for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
         hold_row[e] <= 8'd0;
       end
@@ -279,8 +274,6 @@ module umq_bank #(
         hold_valid[free_entry] <= 1'b1;
         hold_row[free_entry] <= claim_row;
       end
-
-      engine_write_waited <= engine_writing && !engine_granted;
 
       case (engine_phase)
         ENGINE_IDLE: begin
