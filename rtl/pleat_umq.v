@@ -1,5 +1,5 @@
 module pleat_umq #(
-  parameter WALKERS = 16
+  parameter WALKERS = 10
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
