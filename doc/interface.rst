@@ -153,7 +153,9 @@ reclamation, so the log can fill behind it. The FIFO then fills and
 accepted and searched in that state, and a request can claim a header that
 waits in the FIFO.
 
-``req_ready`` is low while every walker is busy or held, and while an append,
+The block has 10 search walkers (parameter ``WALKERS``), so at most 10
+searches are in flight, and the busy walker count in STATUS reaches 10 when
+every walker is busy. ``req_ready`` is low while every walker is busy or held, and while an append,
 compactor or scrub access has waited 16 cycles for a bank or bucket memory.
 That second rule keeps a stream of searches from starving appends and
 reclamation. Searches already accepted go on normally.
