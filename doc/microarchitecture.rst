@@ -170,11 +170,23 @@ compactor read finds a free cycle before it has waited 2 or 4 cycles, and the
 2-cycle hop bound holds with appends at full rate.
 
 The read-modify-write engine handles one pointer update at a time: a
-tombstone from the hold table first, then links in request order. It reads
-the pointer word, registers the merged word in the next cycle, and writes it
-when granted. Only the engine and the new-slot write write pointer words, and
-a new-slot write goes to a free slot, so no other write can make the engine's
-read stale.
+tombstone from the hold table first, then links in request order. It picks
+the update in one cycle and asks for the port from the next. The bank keeps
+the row and word of its last 8 pointer writes. When the update's row is among
+them, the engine merges the update into the newest such word as it picks it
+and goes straight to the write. Otherwise it reads the pointer word,
+registers the merged word in the cycle after the read, and writes it when
+granted.
+
+Only the engine and the new-slot write write pointer words, and both pass
+through the recent-word list, so the list always agrees with the macro for
+the rows it holds. A new-slot write goes to a free slot, and a tail cannot be
+reclaimed while a link into it is pending, so no other write can make the
+engine's word stale. A tail's word was written a few appends earlier by its
+own new-slot write or by an earlier link or tombstone. With chains that recur
+within a few appends, each link and most tombstones therefore cost one bank
+cycle instead of two. The append interval with both tails in the new slot's
+bank at different slots fell from 4.50 to 3.30 cycles in the ``append`` run.
 
 The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
 stage 2 saw the table, so the table reports itself full at 3 entries. A hop
@@ -325,6 +337,7 @@ age matrix                         256 bits  1 per ordered pair
 header FIFO                        8         plan
 prepare stage and spare            2         a pop every cycle from registers
 bank hold table                    4         2-cycle grant pipeline plus one
+recent pointer words per bank      8         tails written within a few appends
 link table                         8         two appends' links in each bank
 recent appends for tail forwarding 8         chains that recur within 8 appends
 sequence comparison width          12 bits   live span at most 1,033

@@ -109,9 +109,10 @@ cycles, in the sparse case (one-entry chains) and the dense case alike, and
 the scrub adds under 1%. The head and tail are kept in separate words so that
 every bucket update is a blind write with no read-modify-write.
 
-For each entry the pointer banks serve five append accesses (three when both
-tails are the same slot), the claim's read-modify-write and the compactor's
-read. That is about eight of the sixteen bank cycles in four cycles, so with
+For each entry the pointer banks serve at most five append accesses (three
+when both tails are the same slot), the claim's read-modify-write and the
+compactor's read. A link or tombstone needs no read when its row is among
+the bank's last eight pointer writes, which is the usual case for a tail. That is about eight of the sixteen bank cycles in four cycles, so with
 appends at full rate about half of the pointer-bank cycles remain for hops.
 Append accesses queue at the bank controllers and may run into the next
 append's four cycles, and a tail still being written is forwarded to the next

@@ -42,6 +42,7 @@ module umq_bank #(
 );
 
   localparam HOLD_DEPTH = 4;
+  localparam RECENT_WORDS = 8;
 
   // a compactor read that has waited this long ranks above hops; a lone walker never lets it wait so long
   localparam [4:0] COMPACT_AGE = 5'd4;
@@ -68,6 +69,11 @@ module umq_bank #(
   reg         engine_set_tag;
   reg  [9:0]  engine_value;
   reg  [31:0] engine_data;
+
+  // the last pointer words written, newest first; every pointer write passes the port below
+  reg  [RECENT_WORDS-1:0]    recent_valid;
+  reg  [RECENT_WORDS*8-1:0]  recent_row;
+  reg  [RECENT_WORDS*25-1:0] recent_word;
 
   reg  [4:0]  append_wait;
   reg  [4:0]  compact_wait;
@@ -110,14 +116,47 @@ module umq_bank #(
   wire       engine_start = (engine_phase == ENGINE_IDLE) && (pick_hold_valid || pick_link_valid);
   wire       start_kind = pick_hold_valid ? KIND_TOMB : KIND_LINK;
   wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold] : link_row[pick_link*8 +: 8];
+  wire       start_set_source = !pick_hold_valid && link_set_source[pick_link];
+  wire       start_set_tag = !pick_hold_valid && link_set_tag[pick_link];
+  wire [9:0] start_value = link_value[pick_link*10 +: 10];
 
-  // the engine reads in the cycle it starts, so its port request covers both
-  wire       engine_reading = engine_start || (engine_phase == ENGINE_READ);
+  // a row written lately is merged from its recent word, and the engine skips the read
+  reg        start_hit;
+  reg [24:0] start_word;
+  integer k;
+
+  always @(*) begin
+    start_hit = 1'b0;
+    start_word = 25'd0;
+    for (k = RECENT_WORDS - 1; k >= 0; k = k - 1) begin
+      if (recent_valid[k] && (recent_row[k*8 +: 8] == start_row)) begin
+        start_hit = 1'b1;
+        start_word = recent_word[k*25 +: 25];
+      end
+    end
+  end
+
+  reg [31:0] start_merged;
+
+  always @(*) begin
+    start_merged = {7'd0, start_word};
+    if (start_set_source) begin
+      start_merged[10:0] = {1'b1, start_value};
+    end
+    if (start_set_tag) begin
+      start_merged[21:11] = {1'b1, start_value};
+    end
+    if (start_kind == KIND_TOMB) begin
+      start_merged[22] = 1'b1;
+    end
+  end
+
+  // the engine picks its update in one cycle and asks for the port from the next
+  wire       engine_reading = (engine_phase == ENGINE_READ);
   wire       engine_writing = (engine_phase == ENGINE_WRITE);
-  wire       engine_kind_now = engine_start ? start_kind : engine_kind;
-  wire [7:0] engine_row_now = engine_start ? start_row : engine_row;
-  wire       tomb_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_TOMB);
-  wire       link_wants = (engine_reading || engine_writing) && (engine_kind_now == KIND_LINK);
+  wire       engine_busy = engine_reading || engine_writing;
+  wire       tomb_wants = engine_busy && (engine_kind == KIND_TOMB);
+  wire       link_wants = engine_busy && (engine_kind == KIND_LINK);
 
   // oldest walker first, among hops onto the oldest slot if there are any
   wire [WALKERS-1:0] urgent_requests = hop_request & hop_urgent;
@@ -167,7 +206,7 @@ module umq_bank #(
 
   always @(*) begin
     if (select_tomb || append_link) begin
-      address = engine_row_now;
+      address = engine_row;
     end else if (append_new) begin
       address = new_row;
     end else if (select_hop) begin
@@ -261,11 +300,20 @@ module umq_bank #(
       engine_data <= 32'd0;
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
+      recent_valid <= {RECENT_WORDS{1'b0}};
+      recent_row <= {(RECENT_WORDS*8){1'b0}};
+      recent_word <= {(RECENT_WORDS*25){1'b0}};
       for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
         hold_row[e] <= 8'd0;
       end
     end else begin
       hold_hit_q <= (hold_hit_hop && select_hop) || (hold_hit_compact && select_compact);
+
+      if (pointer_write) begin
+        recent_valid <= {recent_valid[RECENT_WORDS-2:0], 1'b1};
+        recent_row <= {recent_row[(RECENT_WORDS-1)*8-1:0], address};
+        recent_word <= {recent_word[(RECENT_WORDS-1)*25-1:0], pointer_write_data[24:0]};
+      end
 
       if (tomb_written) begin
         hold_valid[engine_hold] <= 1'b0;
@@ -282,10 +330,11 @@ module umq_bank #(
             engine_row <= start_row;
             engine_hold <= pick_hold;
             engine_link <= pick_link;
-            engine_set_source <= !pick_hold_valid && link_set_source[pick_link];
-            engine_set_tag <= !pick_hold_valid && link_set_tag[pick_link];
-            engine_value <= link_value[pick_link*10 +: 10];
-            engine_phase <= engine_granted ? ENGINE_CAPTURE : ENGINE_READ;
+            engine_set_source <= start_set_source;
+            engine_set_tag <= start_set_tag;
+            engine_value <= start_value;
+            engine_data <= start_merged;
+            engine_phase <= start_hit ? ENGINE_WRITE : ENGINE_READ;
           end
         end
         ENGINE_READ: begin
