@@ -135,7 +135,7 @@ two registered stages.
 * Stage 1 compares, for every walker i and every older active walker j,
   walker i's target with j's position and snapshot. Walker i is held back if
   some older j has not passed the target and its snapshot covers the target.
-  This is 240 pairs at 16 walkers, each with two 12-bit comparisons.
+  This is 90 pairs at 10 walkers, each with two 12-bit comparisons.
 * Stage 2 takes the walkers that request a claim, are not held back, and
   whose target bank has room in its hold table, and grants one of them by
   round robin. The grant is registered and broadcast in the next cycle.
@@ -291,9 +291,6 @@ compactor releases its locks and retries once the guard clears. It then
 advances without rewriting heads that it has already written. A pending
 tombstone write is waited out with the locks kept.
 
-The compactor does not yet splice tombstones out of the middle of a chain.
-Tombstones are removed only at the oldest end of the log.
-
 Request and header flow control
 -------------------------------
 
@@ -331,9 +328,9 @@ Sizes
 =================================  ========  ===================================
 Structure                          Size      Reason
 =================================  ========  ===================================
-walkers (``WALKERS``)              16        plan; 8 to 24 allowed
-ordering comparisons               480       2 per ordered pair of walkers
-age matrix                         256 bits  1 per ordered pair
+walkers (``WALKERS``)              10        cell count; 8 to 24 allowed
+ordering comparisons               180       2 per ordered pair of walkers
+age matrix                         100 bits  1 per ordered pair
 header FIFO                        8         plan
 prepare stage and spare            2         a pop every cycle from registers
 bank hold table                    4         2-cycle grant pipeline plus one
@@ -364,3 +361,21 @@ register).
 ``req_valid`` also reach the ready registers and the header sequence counter
 through a few gates, and ``res_ready`` reaches the result register's load
 enable. ``res_data`` and ``res_valid`` leave from the result register.
+
+Open items
+----------
+
+Interior splicing is not built. The compactor removes tombstones only at the
+oldest end, so a search steps over every tombstone between a chain's head and
+its next live entry until the oldest end passes them. A splice rewrites the
+predecessor's next pointer, which breaks the rule that a set next pointer
+never changes. The compactor's read-ahead relies on that rule to skip the
+locked reread of a settled word, so a splicer must keep the read-ahead off
+every entry whose word it is still changing. It also needs its own scan for
+predecessors, in bank cycles that the compactor's reads leave idle.
+
+With one-entry chains an append costs its bucket memory a tail read, a tail
+write and a head write, but the tail stage moves only after the write stage
+has finished its last write, so each append takes four bucket cycles and a
+search start adds a fifth. The workload's sparse-chain part runs at about 4.6
+cycles an append, and the whole workload at about 3.45.

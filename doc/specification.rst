@@ -22,10 +22,12 @@ is also linked into two hash chains, one keyed by context and source and one
 by context and tag, each kept oldest first. A receive with a source walks its
 source chain, a receive with only a tag walks its tag chain, and a receive
 with both wildcards walks the log from its oldest entry. The first live match
-is tombstoned and returned. A background compactor splices tombstones out of
-the chains and advances the oldest end of the log. It runs only in bank slots
-that appends and searches leave idle, and never frees a slot that a search in
-flight still stands on.
+is tombstoned and returned. A background compactor reclaims tombstones at the
+oldest end of the log, moves the head of each chain that held the reclaimed
+entry past it, and advances the oldest end. It runs only in bank slots that
+appends and searches leave idle, and never frees a slot that a search in
+flight still stands on. Tombstones in the middle of a chain stay linked until
+they reach the oldest end, because interior splicing is not built yet.
 
 Units
 -----
@@ -46,7 +48,7 @@ walker             ``umq_walker``          key, snapshot, current slot, hop regi
                    (``WALKERS``)
 crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
 ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
-compactor          ``umq_compact``         tombstone splicing, oldest-end advance
+compactor          ``umq_compact``         tombstone reclaim and oldest-end advance
 result             ``umq_result``          arbitration of finished walkers, output register
 register port      ``umq_csr``             ``csr_clk`` handshake, crossing, registers, counters
 wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizers
