@@ -57,6 +57,7 @@ module pleat_umq #(
 
   // shared state
   wire [19:0] oldest_seq;
+  wire [19:0] oldest_append;
   wire [19:0] frontier;
   wire [19:0] header_seq;
   wire [19:0] head_seq;
@@ -212,7 +213,7 @@ module pleat_umq #(
     .pop                  (pop),
     .log_full             (log_full),
     .freeze               (freeze),
-    .oldest_seq           (oldest_seq),
+    .oldest_seq           (oldest_append),
     .new_valid            (new_valid),
     .new_slot             (new_slot),
     .new_log              (new_log),
@@ -705,6 +706,7 @@ module pleat_umq #(
     .reset              (core_reset),
     .frontier           (frontier),
     .oldest_seq         (oldest_seq),
+    .oldest_append      (oldest_append),
     .count_reclaim      (count_reclaim),
     .read_valid         (compact_read_valid),
     .read_slot          (compact_read_slot),

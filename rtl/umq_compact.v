@@ -4,6 +4,7 @@ module umq_compact (
 
   input  wire [19:0]  frontier,
   output reg  [19:0]  oldest_seq,
+  output reg  [19:0]  oldest_append,
   output reg          count_reclaim,
 
   output wire         read_valid,
@@ -47,6 +48,10 @@ module umq_compact (
   localparam STATE_HEADS = 3'd5;
   localparam STATE_RETRY = 3'd6;
 
+  // the oldest end is kept three times, so that the increment and the append unit each see a light load
+  reg [19:0] oldest_own;
+  reg [19:0] oldest_next;
+
   reg [2:0]  state;
   reg        oldest_claimed;
   reg [21:0] pointer;
@@ -66,7 +71,7 @@ module umq_compact (
   reg [24:0] fetch_pointer;
   reg        fetch_claimed;
 
-  wire [9:0] oldest_slot = oldest_seq[9:0];
+  wire [9:0] oldest_slot = oldest_own[9:0];
   wire       claim_on_oldest = claim_valid && (claim_slot == oldest_slot);
   wire       claim_on_fetch = claim_valid && (claim_slot == fetch_seq[9:0]);
 
@@ -145,6 +150,9 @@ module umq_compact (
     if (reset) begin
       state <= STATE_IDLE;
       oldest_seq <= 20'd0;
+      oldest_append <= 20'd0;
+      oldest_own <= 20'd0;
+      oldest_next <= 20'd1;
       count_reclaim <= 1'b0;
       locked <= 1'b0;
       source_index <= 7'd0;
@@ -189,8 +197,8 @@ module umq_compact (
               if (pointer_settled) begin
                 source_pending <= !unlinked[0];
                 tag_pending <= !unlinked[1];
-                source_next_seq <= oldest_seq + {10'd0, source_step};
-                tag_next_seq <= oldest_seq + {10'd0, tag_step};
+                source_next_seq <= oldest_own + {10'd0, source_step};
+                tag_next_seq <= oldest_own + {10'd0, tag_step};
                 state <= STATE_HEADS;
               end else begin
                 state <= STATE_READ_POINTER;
@@ -208,8 +216,8 @@ module umq_compact (
             pointer <= read_pointer[21:0];
             source_pending <= !unlinked[0] && read_pointer[10];
             tag_pending <= !unlinked[1] && read_pointer[21];
-            source_next_seq <= oldest_seq + {10'd0, read_pointer[9:0] - oldest_slot};
-            tag_next_seq <= oldest_seq + {10'd0, read_pointer[20:11] - oldest_slot};
+            source_next_seq <= oldest_own + {10'd0, read_pointer[9:0] - oldest_slot};
+            tag_next_seq <= oldest_own + {10'd0, read_pointer[20:11] - oldest_slot};
             state <= STATE_HEADS;
           end
 
@@ -240,11 +248,14 @@ module umq_compact (
       end
 
       if (advance) begin
-        oldest_seq <= oldest_seq + 20'd1;
+        oldest_seq <= oldest_next;
+        oldest_append <= oldest_next;
+        oldest_own <= oldest_next;
+        oldest_next <= oldest_next + 20'd1;
         count_reclaim <= 1'b1;
         locked <= 1'b0;
         if (!take_next) begin
-          oldest_claimed <= claim_valid && (claim_slot == oldest_slot + 10'd1);
+          oldest_claimed <= claim_valid && (claim_slot == oldest_next[9:0]);
         end
       end
 
