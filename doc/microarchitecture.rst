@@ -357,6 +357,11 @@ hop and compactor addresses only. The snapshot is formed from the registered
 header transfer (the count of earlier transfers plus the one in the pin
 register).
 
+The compactor keeps the oldest end in three equal registers, one for the
+walkers, dispatch, banks and buckets, one for the append unit and one for its
+own use, and the next value in a fourth. Its increment therefore starts from
+a lightly loaded register and never passes the walkers' fanout.
+
 ``hdr_data`` and ``req_data`` go straight into registers. ``hdr_valid`` and
 ``req_valid`` also reach the ready registers and the header sequence counter
 through a few gates, and ``res_ready`` reaches the result register's load
