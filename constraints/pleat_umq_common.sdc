@@ -91,6 +91,12 @@ set_input_delay {*}$csr_outside -max $csr_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$csr_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$csr_outside -max $csr_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$csr_outside -min 0 [get_ports {scan_out[7]}]
+# Each scan output is gated by scan enable, which both modes hold constant, so
+# the gate's path from scan enable to the scan outputs never switches within a
+# mode. Only the flow's own file, which leaves scan enable free, sees it.
+if {$scan_enable eq ""} {
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}
 
 # resets
 # Each reset only clears its own two-flop synchronizer, which asserts at once

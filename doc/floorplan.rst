@@ -212,8 +212,8 @@ placement, by place. The seven ``core_clk`` chains each take a band of equal
 flop count from west to east, climb the west half of their band and come back
 down the east half, so they start and end near the south edge. The one
 ``csr_clk`` chain runs the same way over the register port. A chain never ends
-on the first stage of a synchronizer, and it always ends on a flop with a
-synchronous reset, so that no scan output is unknown after reset. Such a flop
-is found by the gate on its D pin, which reads the reset tree of the
-synchronizers. The scan flops of the kit have only an
+on the first stage of a synchronizer. Each scan output is the chain's last
+output gated by ``scan_en`` (an AND2x2 and a BUFx4 of its own, both kept from
+repair), so it is low and known in functional operation whatever the last
+flop of its chain holds. The scan flops of the kit have only an
 inverted output, so the shifted data inverts at every stage.

@@ -78,43 +78,6 @@ dict for {clock insts} $flops {
     }
 }
 
-# A scan output must be known once reset is applied, so every chain ends on a
-# flop with a synchronous reset. Such a flop has a gate on its D pin that reads
-# the reset tree, which fans out from the asynchronous-clear synchronizers
-# through buffers and inverters.
-set ::scan_reset_nets {}
-foreach inst [$block getInsts] {
-    if {[$inst findITerm RESETN] eq "NULL"} continue
-    set output [$inst findITerm QN]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set pending [list [$output getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        if {[dict exists $::scan_reset_nets [$net getName]]} continue
-        dict set ::scan_reset_nets [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
-            set next [[$load findITerm Y] getNet]
-            if {$next ne "NULL"} { lappend pending $next }
-        }
-    }
-}
-
-proc has_reset {inst} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    set driver [driver_of $net]
-    if {$driver eq ""} { return 0 }
-    foreach input [[$driver getInst] getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-        if {[dict exists $::scan_reset_nets [[$input getNet] getName]]} { return 1 }
-    }
-    return 0
-}
-
 # chains by place
 # Each chain takes a band of equal count from west to east, runs north up the
 # west half of its band and back south down the east half, so it starts and
@@ -131,10 +94,8 @@ foreach {clock count} $::env(SCAN_CHAINS) {
         set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
         set chain [lmap entry [concat $north $south] { lindex $entry 0 }]
         for {set at [expr {[llength $chain] - 1}]} {$at > 0} {incr at -1} {
-            set inst [lindex $chain $at]
-            if {![dict exists $first_stage [$inst getName]] && [has_reset $inst]} break
+            if {![dict exists $first_stage [[lindex $chain $at] getName]]} break
         }
-        if {$at == 0} { error "scan: chain [llength $chains] has no flop with a reset to end on" }
         set chain [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
         lappend chains $chain
     }
@@ -153,6 +114,7 @@ proc port_net {name} {
     return $net
 }
 
+set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]
 set index 0
@@ -182,17 +144,29 @@ foreach chain $chains {
         }
     }
 
-    # Each scan output leaves through a buffer of its own, which repair must
-    # keep, since the port's load is outside the block.
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    # Each scan output is gated by scan enable, so it is low and known in
+    # functional operation whatever the last flop of the chain holds, and it
+    # leaves through a buffer of its own. Repair must keep both cells.
     lassign [$scan_out getFirstPinLocation] found pin_x pin_y
-    $buffer setLocation $pin_x [expr {max($pin_y, [$core yMin])}]
+    set pin_y [expr {max($pin_y, [$core yMin])}]
+    set gate [odb::dbInst_create $block $port_gate "scan_out_gate_$index"]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[[lindex $chain end] findITerm SE] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     set out_net [odb::dbNet_create $block "scan_out_net_$index"]
     [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
-    set_dont_touch [get_cells "scan_out_buffer_$index"]
+    set_dont_touch [get_cells [list "scan_out_gate_$index" "scan_out_buffer_$index"]]
     puts "scan: chain $index has [llength $chain] flops"
     incr index
 }
+
+# supplies of the new output cells
+global_connect

@@ -366,9 +366,9 @@ def check_chains(placed, directions, settings, result):
         if not members:
             faults.append(f"chain {index} is not stitched")
             continue
-        # the port may sit behind buffers that repair added
+        # the port sits behind its scan enable gate and any buffers
         end = pin_net.get(("PIN", f"scan_out[{index}]"))
-        while end != net and end in drivers and re.match(r"(BUF|INV|HB)", masters.get(drivers[end][0], "")):
+        while end != net and end in drivers and re.match(r"(BUF|INV|HB|AND2)", masters.get(drivers[end][0], "")):
             end = pin_net.get((drivers[end][0], "A"))
         if end != net:
             faults.append(f"chain {index} does not end at scan_out[{index}]")
