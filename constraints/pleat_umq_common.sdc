@@ -91,10 +91,11 @@ set_input_delay {*}$csr_outside -max $csr_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$csr_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$csr_outside -max $csr_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$csr_outside -min 0 [get_ports {scan_out[7]}]
-# Each scan output is gated by scan enable, which both modes hold constant, so
-# the gate's path from scan enable to the scan outputs never switches within a
-# mode. Only the flow's own file, which leaves scan enable free, sees it.
 if {$scan_enable eq ""} {
+    # Each scan output is gated by scan enable, which both modes hold
+    # constant, so the gate's path from scan enable to the scan outputs never
+    # switches within a mode. Only the flow's own file, which leaves scan
+    # enable free, sees it.
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
@@ -114,4 +115,5 @@ set_max_delay -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks c
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks csr_clk] $core_period
 # The same four-phase handshake makes hold across the crossing meaningless.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
+# The acknowledge direction, for the same reason.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]
