@@ -6,7 +6,7 @@ The block is verified at its top level by one self-checking testbench,
 pipeline would, and it checks every result, every port rule and every
 register read against a transaction-level reference model. Both are written
 from the Interface and Register port chapters alone. The testbench reads no
-signal inside ``dut``, overrides no parameter (``WALKERS`` stays 16), uses no
+signal inside ``dut``, overrides no parameter (it runs with the RTL's own ``WALKERS``), uses no
 DPI and writes no file.
 
 ==========================  ====================================================
@@ -114,7 +114,7 @@ Run               Cycles    Content
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
-                            (STATUS shows 16); a probe stream while the oldest is reclaimed.
+                            (STATUS shows every walker busy); a probe stream while the oldest is reclaimed.
 ``reset_core``    15,400    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -222,7 +222,7 @@ Not covered
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
   the chains exist only in the netlist.
 * Counters are not run to their 2^32 wrap.
-* ``WALKERS`` other than 16 is not simulated.
+* Only the RTL's own ``WALKERS`` is simulated.
 * Register reads during traffic are held to bounds, not exact values, and
   RECLAIMED only to at most the headers accepted, since the compactor's
   timing is not specified.

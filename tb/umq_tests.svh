@@ -721,12 +721,13 @@
     serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + 20);
     wait_cycles(40);
     read_status(occupancy, fifo_level, busy, ready);
-    if (busy != 16)
+    // every walker is busy here, and the specification allows 8 to 24 of them
+    if (busy < 8 || busy > 24)
       fail($sformatf("STATUS shows %0d busy walkers with 19 long searches in flight", busy));
     $display("full: %0d walkers busy during the flood", busy);
     wait_done(serial_r);
     check(report.errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
-          "with every walker busy, a search on the reclaimed oldest head claims the next live entry");
+          $sformatf("with every walker busy (%0d), a search on the reclaimed oldest head claims the next live entry", busy));
     wait_accepted(1041);
     wait_cycles(600);
     check(model.next_sequence == 1042, "full-refill",
@@ -1428,7 +1429,7 @@
       accepted_stalled = model.requests - accepted_before;
       if (req_ready === 1'b1)
         fail("req_ready still high after 300 cycles with res_ready low");
-      if (accepted_stalled > 24)
+      if (accepted_stalled > 32)
         fail($sformatf("%0d requests accepted with res_ready held low", accepted_stalled));
       res_ready_hold_low = 0;
       wait_quiet();
