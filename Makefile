@@ -48,8 +48,9 @@ route: cts
 finish: route
 	$(FLOW) $(FLOW_KEEP) finish
 
+EXPORT_STAGE ?= 3_place
 export:
-	cd $(RESULTS) && RESULTS_DIR=$(RESULTS) EXPORT_STAGE=3_place $(call pnr_script,$(CURDIR)/flow/export.tcl) > $(BUILD_DIR)/export.log 2>&1
+	cd $(RESULTS) && RESULTS_DIR=$(RESULTS) EXPORT_STAGE=$(EXPORT_STAGE) $(call pnr_script,$(CURDIR)/flow/export.tcl) > $(BUILD_DIR)/export.log 2>&1
 
 timing:
 	RESULTS_DIR=$(RESULTS) FLOW_HOME=$(FLOW_HOME) REPORT_STAGE=3_place REPORT_SDC=constraints/$(TOP)_func.sdc \
@@ -119,12 +120,15 @@ views: finish
 	    > $(HANDOFF)/pins.log
 	ls $(HANDOFF)
 
-# pictures of the routed layout and its congestion, for the run records
+# pictures of the routed layout and of its congestion, for the run records
 PICTURES ?= $(BUILD_DIR)/pictures
+PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/pictures.tcl
 pictures:
 	mkdir -p $(PICTURES)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_DIR=$(abspath $(PICTURES)) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_splash -gui -exit flow/pictures.tcl > $(PICTURES)/pictures.log 2>&1
+	PICTURE_KIND=layout PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(abspath $(PICTURES))/layout.png \
+	    $(PICTURE) > $(PICTURES)/layout.log 2>&1
+	PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(abspath $(PICTURES))/congestion.png \
+	    PICTURE_MARKERS=$(REPORTS)/congestion.rpt $(PICTURE) > $(PICTURES)/congestion.log 2>&1
 
 # the whole block from a clean build, then sign-off and the project's own checks
 SIGNOFF_OUT ?= build/signoff/$(TOP)
