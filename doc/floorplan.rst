@@ -31,17 +31,20 @@ the placement site (0.054 um). A margin of 2.16 um on every side separates
 the core from the die edge, where the pins are. The figures of each run are
 written to ``reports/.../outline.txt``.
 
-==============  ====================  =======================  ==============================
-Quantity        Plan (50,000 cells)   First netlist (67,397)   Formula
-==============  ====================  =======================  ==============================
-macro area      7,724.6 um2           7,724.6 um2              4 x 16.72 x 84 + 6 x 8.36 x 42
-cell area       about 7,600 um2       9,213.5 um2              from the netlist
-core area       about 31,900 um2      35,292 um2               (cells + macros) / 0.48
-core height     133.92 um             140.40 um                steps of 2.16 um
-core width      238.3 um              251.37 um                area / height, on the site
-core aspect     1.78                  1.79                     width / height
-die             242.6 x 138.2 um      255.69 x 144.72 um       core + 2 x 2.16 um
-==============  ====================  =======================  ==============================
+==============  ====================  =======================  =======================  ==============================
+Quantity        Plan (50,000 cells)   16 walkers (67,386)      10 walkers (54,785)      Formula
+==============  ====================  =======================  =======================  ==============================
+macro area      7,724.6 um2           7,724.6 um2              7,724.6 um2              4 x 16.72 x 84 + 6 x 8.36 x 42
+cell area       about 7,600 um2       9,213.5 um2              7,642.5 um2              from the netlist
+core area       about 31,900 um2      35,292 um2               32,022 um2               (cells + macros) / 0.48
+core height     133.92 um             140.40 um                133.92 um                steps of 2.16 um
+core width      238.3 um              251.37 um                239.11 um                area / height, on the site
+core aspect     1.78                  1.79                     1.79                     width / height
+die             242.6 x 138.2 um      255.69 x 144.72 um       243.43 x 138.24 um       core + 2 x 2.16 um
+==============  ====================  =======================  =======================  ==============================
+
+The 16-walker column is the netlist of runs r0 to r5 and the 10-walker column
+that of run r6 (commit f3b3da7).
 
 The outline is fixed at RTL freeze from the frozen netlist. Until then it
 follows each synthesis.
@@ -217,3 +220,33 @@ output gated by ``scan_en`` (an AND2x2 and a BUFx4 of its own, both kept from
 repair), so it is low and known in functional operation whatever the last
 flop of its chain holds. The scan flops of the kit have only an
 inverted output, so the shifted data inverts at every stage.
+
+Layout checks
+-------------
+
+The flow's own checks cover what sign-off does not measure. Each runs on the
+routed block, and each has a bad input under ``tests/cases`` that it must
+reject (``make checks-bad``). A miss is listed in ``signoff/pending`` under a
+key without a colon.
+
+=====================  ======================  =====================================  ==========================
+Check                  Target                  Rule                                   Bad input
+=====================  ======================  =====================================  ==========================
+``check-layout``       utilization             48% within 0.5 points at the           ``wide_rows.awk``
+                                               floorplan
+``check-layout``       pin sides and order     edges as in Pins, scan pins west to    ``header_pin_east.awk``,
+                                               east in chain order                    ``scan_pins_swapped.awk``
+``check-layout``       routing layers          signal wires on M1 to M7 only          ``wire_on_m8.awk``
+``check-clock``        skew and insertion      80 ps and 350 ps at SS                 ``late_sram_clock.tcl``
+``check-vt``           SLVT share              at most 35% of standard cells          ``all_slvt.sed``
+``check-scan``         scan shift              a pattern through every chain to its   ``scan_in_tied.sed``
+                                               scan output, inverted once per stage
+``check-reset``        four-state reset        no control output unknown for 400      ``reset_cut.sed``
+                                               cycles after reset
+=====================  ======================  =====================================  ==========================
+
+The scan and reset checks simulate the routed netlist in four states with
+the kit's cell models and timing off. The scan check shifts twice as many
+cycles as the block has scan flops, so it does not depend on the chain
+lengths. The control outputs are ``hdr_ready``, ``req_ready``, ``res_valid``,
+``csr_ack`` and ``scan_out``.
