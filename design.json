@@ -58,11 +58,22 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=workload",
+      "+test=latency",
+      "+test=order",
+      "+test=append",
+      "+test=compact",
+      "+test=pending",
+      "+test=full",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/umq_model.sv",

@@ -61,7 +61,7 @@ First review
      - serious
      - The compactor's guard covers walker slots, heads in dispatch and hops
        queued at the bank controllers.
-     - ``compact`` (full log, all walkers busy, tombstoned oldest head),
+     - ``full`` (full log, all walkers busy, tombstoned oldest head),
        message model
    * - R6
      - A header waiting in the FIFO is invisible to a receive accepted after
@@ -88,7 +88,8 @@ First review
        compactor head writes ahead of search starts when the log is three
        quarters full.
      - ``workload`` append interval over more than twice the log,
-       ``full`` (dormant chain across a sequence wrap)
+       ``compact`` (slot wrap), ``wrap`` (long run outside the sign-off
+       list: dormant chain across the 20-bit sequence wrap)
    * - R9
      - The kit's SRAM models OR writes into the word and return X when
        disabled, which breaks the sweep and the first cycle after shift.
@@ -138,14 +139,14 @@ Second review
      - Pending claims pass the ordering check by full sequence number and
        are applied to the FIFO or append-stage entry. Bank controllers act
        only on entries already in the log.
-     - ``pending``, message model
+     - ``full``, message model
    * - S3
      - A stream of probes takes every bank and bucket cycle, so the
        compactor and appends never run and the block livelocks.
      - serious
      - Once an append, compactor or scrub access has waited 16 cycles,
        ``req_ready`` stays low until it is served.
-     - ``full`` (probe stream at a full log), ``workload``
+     - ``full`` (probe stream at a full log), ``append`` (bucket starvation)
    * - S4
      - A search follows a new link to a slot whose own words are not yet
        written and reads the previous occupant.

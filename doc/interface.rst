@@ -214,13 +214,8 @@ once and releases on the second edge of its clock.
 * After release the bucket memories are swept (256 cycles), then
   ``hdr_ready`` and ``req_ready`` rise. STATUS bit 20 reads 1 from then on.
   A transfer offered before that waits and is accepted when ready rises.
-* A register access that the core had not yet carried out when
-  ``core_rst_n`` was asserted is carried out after the core reset ends, so a
-  write takes effect and a read returns the value after the reset.
-* An access that the core had already carried out can still be acknowledged
-  with the value read before the reset, up to the third ``csr_clk`` edge
-  after ``core_rst_n`` falls. A write acknowledged in that window may be
-  applied a second time after the reset.
+* What a core reset does to a register access in flight is given in the
+  Register port chapter.
 
 ``csr_rst_n`` alone:
 
