@@ -33,3 +33,6 @@ pnr_script = $(PNR_EXE) -exit -threads $(THREADS) $(1)
 SIM_EXE := poppy
 # $(call simulate,LOG,TOP,FILES,PLUSARGS)
 simulate = $(SIM_EXE) sim --top $(2) -nospecify $(4) $(3) > $(1) 2>&1
+
+# the testbench in the simulator, one run: $(call bench_run,LOG,PLUSARGS)
+bench_run = $(SIM_EXE) sim -f tb/bench.f --timescale 1ns/1ps --top pleat_umq_tb --seed 1 $(2) > $(1) 2>&1
