@@ -147,3 +147,26 @@ test:
 	scripts/run_tests.sh
 
 -include scripts/checks.mk
+
+# testbench in the simulator: every sign-off run, then the long sequence wrap
+BENCH_RUNS := workload latency order append compact pending full reset_core reset_csr backpressure registers random
+BENCH_DIR := build/bench
+
+.PHONY: bench bench-wrap model
+bench:
+	mkdir -p $(BENCH_DIR)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(call bench_run,$(BENCH_DIR)/$$run.log,+test=$$run) || status=1; \
+	    echo "$$run: $$(tail -n 1 $(BENCH_DIR)/$$run.log)"; \
+	    tail -n 1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' || status=1; \
+	done; \
+	exit $$status
+
+bench-wrap:
+	mkdir -p $(BENCH_DIR)
+	$(call bench_run,$(BENCH_DIR)/wrap.log,+test=wrap)
+	tail -n 1 $(BENCH_DIR)/wrap.log | grep -q '^BENCH PASS'
+
+model:
+	$(MAKE) -C model model
