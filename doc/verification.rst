@@ -222,6 +222,13 @@ Not covered
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
   the chains exist only in the netlist.
 * Counters are not run to their 2^32 wrap.
+* Mutation runs give no result yet. The sign-off simulates the Yosys reading
+  from Verilog in which the append unit's five writes at a computed offset
+  (``entry_seq``, ``entry_source``, ``entry_tag``, ``entry_source_slot`` and
+  ``entry_tag_slot``) become selects with a negative offset, and Verilator
+  truncates that offset. Link entries 1 to 7 then keep sequence 0, and the
+  workload fails there with no mutant on. The row in ``tb/pending`` gives the
+  evidence.
 * Only the RTL's own ``WALKERS`` is simulated.
 * Register reads during traffic are held to bounds, not exact values, and
   RECLAIMED only to at most the headers accepted, since the compactor's
