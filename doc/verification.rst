@@ -70,7 +70,10 @@ data holds until the transfer, and inputs change 100 ps after the clock edge
 so that no register behind a clock gate can take a value from the wrong
 cycle. Request IDs are reused only after their result. Data on an idle port
 is random. Random choices come from the testbench's own generator, seeded by
-``+seed``, so a run repeats exactly in either simulator.
+``+seed``, so a run repeats exactly in one simulator. Runs in Verilator and in
+the simulator differ, because many stimulus calls take two or three draws as
+arguments and the two tools evaluate arguments in different orders. The
+workload's first header already differs in its length, handle and flags.
 
 A run prints ``CHECK name pass`` or an error for each directed check, and
 ends with ``BENCH PASS`` only when no error was counted.
