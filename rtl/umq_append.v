@@ -453,17 +453,22 @@ module umq_append (
         entry_first <= entry_first + 3'd1;
         frontier <= entry_seq[entry_first*20 +: 20] + 20'd1;
       end
+      // new entry, written at constant offsets
+      for (q = 0; q < LINKS; q = q + 1) begin
+        if (stage_to_link && (entry_next == q[2:0])) begin
+          entry_valid[q] <= 1'b1;
+          entry_writing[q] <= 1'b1;
+          entry_seq[q*20 +: 20] <= stage_seq;
+          entry_source[q*7 +: 7] <= stage_source;
+          entry_tag[q*7 +: 7] <= stage_tag;
+          entry_source_pending[q] <= !stage_claimed && source_live;
+          entry_source_slot[q*10 +: 10] <= source_tail[9:0];
+          entry_merged[q] <= merged;
+          entry_tag_pending[q] <= !stage_claimed && tag_live && !merged;
+          entry_tag_slot[q*10 +: 10] <= tag_tail[9:0];
+        end
+      end
       if (stage_to_link) begin
-        entry_valid[entry_next] <= 1'b1;
-        entry_writing[entry_next] <= 1'b1;
-        entry_seq[entry_next*20 +: 20] <= stage_seq;
-        entry_source[entry_next*7 +: 7] <= stage_source;
-        entry_tag[entry_next*7 +: 7] <= stage_tag;
-        entry_source_pending[entry_next] <= !stage_claimed && source_live;
-        entry_source_slot[entry_next*10 +: 10] <= source_tail[9:0];
-        entry_merged[entry_next] <= merged;
-        entry_tag_pending[entry_next] <= !stage_claimed && tag_live && !merged;
-        entry_tag_slot[entry_next*10 +: 10] <= tag_tail[9:0];
         entry_next <= entry_next + 3'd1;
       end
     end
