@@ -105,6 +105,11 @@ from = ["core_rst_n", "csr_rst_n"]
 reason = "each reset asserts at once through a two-flop synchronizer of its own domain and releases on its clock"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the core's synchronized reset enters the register port's clock only through the acknowledge synchronizer, where it drops the acknowledge level so that a core reset ends the access"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_level"]
 reason = "four-phase handshake: the request crosses as a level through a two-flop synchronizer"
