@@ -1,8 +1,8 @@
-run,commit,netlist,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,timing source
+run,commit,netlist,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,design_area_um2,timing source
 r0,803ddcf,16 walkers 67386 cells,placement,-23.0,-73.3,,,,18460,slow corner func with placement estimates
 r1,803ddcf + tree and route settings,16 walkers 67386 cells,detailed route (fill stopped),25.5,0.0,10.9,611 tracks on 573 edges,3,19252,flow repair estimate at global route
 r2,55d1edd,16 walkers 67386 cells,GDS and full sign-off,59.4,0.0,6.3,208 tracks on 202 edges,3,19110,sign-off: setup func SS and hold func FF extracted
 r3,df91641,16 walkers 67386 cells,GDS,37.0,0.0,10.1,181 tracks on 176 edges,0,,flow repair estimate at global route
 r4,74e2b6a,16 walkers 67386 cells,GDS,14.4,0.0,10.0,202 tracks on 195 edges,0,,flow repair estimate at global route
-r5,5cb445d,16 walkers 67386 cells,GDS,20.2,0.0,10.0,173 tracks on 170 edges,0,,flow repair estimate at global route
-r6,f3b3da7,10 walkers 54785 cells,GDS and full sign-off from a clean clone,63.3,0.0,8.4,149 tracks on 142 edges,0,9194,sign-off: setup func SS and hold func FF extracted
+r5,5cb445d,16 walkers 67386 cells,GDS,20.2,0.0,10.0,173 tracks on 170 edges,0,18992,flow repair estimate at global route
+r6,f3b3da7,10 walkers 54785 cells,GDS and full sign-off from a clean clone,63.3,0.0,8.4,149 tracks on 142 edges,0,17069,sign-off: setup func SS and hold func FF extracted
