@@ -186,7 +186,8 @@ engine's word stale. A tail's word was written a few appends earlier by its
 own new-slot write or by an earlier link or tombstone. With chains that recur
 within a few appends, each link and most tombstones therefore cost one bank
 cycle instead of two. The append interval with both tails in the new slot's
-bank at different slots fell from 4.50 to 3.30 cycles in the ``append`` run.
+bank at different slots fell from 4.50 to 3.30 cycles in the ``append`` run,
+before the drain stage was added.
 
 The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
 stage 2 saw the table, so the table reports itself full at 3 entries. A hop
@@ -197,7 +198,7 @@ the arbitration, which then picks one of the two results.
 Append
 ------
 
-``umq_append`` has three stages and a link table.
+``umq_append`` has four stages and a link table.
 
 =================  ==========================================================
 Stage              Work
@@ -210,16 +211,26 @@ tail               reads both tail words, or takes them from the last eight
                    appends; decides which tails are live
 write              writes both tail words and the head word of each chain
                    that was empty
+drain              finishes head writes that the write stage handed on
 link table         up to 8 appends whose tail pointer links are being written
                    by the bank engines
 =================  ==========================================================
 
 The tail stage starts only after the new slot's log and pointer words are in
 the SRAMs, so a link, head or tail write can never expose an unwritten slot.
+An append moves from the tail stage to the write stage once the write stage's
+tail writes are done. Any head write still open then passes to the drain
+stage, which must be empty at that point. The move depends on registered
+state only, and a head write granted in the same cycle is not passed
+on, so each append costs its bucket memory no idle cycle. The write stage
+writes a head only while the drain stage is empty, and drain writes rank
+ahead of it, so head writes reach each memory in sequence order and the
+walkers' head snoop carries one sequence number.
 A tail is live if it is valid and lies in ``[oldest_seq, new sequence
 number)``. When both tails are the same slot the two links are merged into
 one read-modify-write. Entries leave the link table in sequence order, and
-the frontier moves past an append when its bucket writes and links are done.
+the frontier moves past an append when its bucket writes and links are done,
+including a head write in the drain stage.
 
 The tail of a chain that one of the last eight appends linked into is that
 append's sequence number, so it is taken without a bucket read. This also
@@ -233,8 +244,8 @@ Bucket controller
 reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
-append (tail read ahead of the write stage's writes), compactor head write,
-scrub.
+append (tail read, then a drain head write, then the write stage's writes),
+compactor head write, scrub.
 
 The scrub visits one bucket word every 512 cycles, alternating over the 256
 rows of both memories, so each word is visited every 2^18 cycles. It rewrites
@@ -258,8 +269,8 @@ link meet the compactor's decision.
   and the scrub does not hold the index.
 * While the compactor holds an index, an append whose tail for that index is
   the oldest entry rereads the tail after the compactor releases it.
-* The scrub's lock is granted only when no append in the tail or write stage
-  uses the index and the compactor neither holds nor requests it. An append
+* The scrub's lock is granted only when no append in the tail, write or drain
+  stage uses the index and the compactor neither holds nor requests it. An append
   does not read a tail that the scrub holds.
 
 Compactor
@@ -379,8 +390,15 @@ locked reread of a settled word, so a splicer must keep the read-ahead off
 every entry whose word it is still changing. It also needs its own scan for
 predecessors, in bank cycles that the compactor's reads leave idle.
 
-With one-entry chains an append costs its bucket memory a tail read, a tail
-write and a head write, but the tail stage moves only after the write stage
-has finished its last write, so each append takes four bucket cycles and a
-search start adds a fifth. The workload's sparse-chain part runs at about 4.6
-cycles an append, and the whole workload at about 3.45.
+With one-entry chains an append costs each bucket memory a tail read, a tail
+write and a head write, and the drain stage lets these run back to back. The
+workload's sparse-chain part runs at 3.33 cycles an append (4.56 without the
+drain stage) and its dense-chain part at 2.78 (3.10). The whole workload
+measures 3.53 (3.42), because it is bound by the searches at 10 walkers and
+faster appends fill the log earlier. The colliding-key part slows from 2.37 to
+3.39 for the same reason. In the ``append`` run the same-bank pattern slows
+from 3.30 to 3.65 cycles, because new-slot writes rank ahead of links at a
+bank that is busy with hops. Links then wait longer, more of them miss the
+recent pointer words and need a read, and the link table fills. With a link
+table of 5 entries that pattern measured 3.16, but the workload did not
+improve, so the table was left at 8.

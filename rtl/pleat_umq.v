@@ -189,6 +189,10 @@ module pleat_umq #(
   wire         write_tag_hold;
   wire [6:0]   write_source_index;
   wire [6:0]   write_tag_index;
+  wire         drain_source_hold;
+  wire         drain_tag_hold;
+  wire [6:0]   drain_source_index;
+  wire [6:0]   drain_tag_index;
   wire [7:0]   link_source_block;
   wire [7:0]   link_tag_block;
   wire [55:0]  link_source_index;
@@ -253,6 +257,10 @@ module pleat_umq #(
     .write_tag_hold       (write_tag_hold),
     .write_source_index   (write_source_index),
     .write_tag_index      (write_tag_index),
+    .drain_source_hold    (drain_source_hold),
+    .drain_tag_hold       (drain_tag_hold),
+    .drain_source_index   (drain_source_index),
+    .drain_tag_index      (drain_tag_index),
     .link_source_block    (link_source_block),
     .link_tag_block       (link_tag_block),
     .link_source_index    (link_source_index),
@@ -660,6 +668,10 @@ module pleat_umq #(
     .write_tag_hold        (write_tag_hold),
     .write_source_index    (write_source_index),
     .write_tag_index       (write_tag_index),
+    .drain_source_hold     (drain_source_hold),
+    .drain_tag_hold        (drain_tag_hold),
+    .drain_source_index    (drain_source_index),
+    .drain_tag_index       (drain_tag_index),
     .link_source_block     (link_source_block),
     .link_tag_block        (link_tag_block),
     .link_source_index     (link_source_index),

@@ -57,6 +57,10 @@ module umq_append (
   output wire         write_tag_hold,
   output wire [6:0]   write_source_index,
   output wire [6:0]   write_tag_index,
+  output wire         drain_source_hold,
+  output wire         drain_tag_hold,
+  output wire [6:0]   drain_source_index,
+  output wire [6:0]   drain_tag_index,
   output wire [7:0]   link_source_block,
   output wire [7:0]   link_tag_block,
   output wire [55:0]  link_source_index,
@@ -105,7 +109,7 @@ module umq_append (
   reg  [20:0] tag_tail;
 
   // write stage: the bucket writes of one append
-  reg         link_valid;
+  reg  [2:0]  write_entry;
   reg  [19:0] link_seq;
   reg  [6:0]  link_source;
   reg  [6:0]  link_tag;
@@ -114,11 +118,18 @@ module umq_append (
   reg         tag_tail_pending;
   reg         tag_head_pending;
 
+  // drain stage: head writes left over when the write stage moves on
+  reg         drain_source_valid;
+  reg         drain_tag_valid;
+  reg  [2:0]  drain_entry;
+  reg  [19:0] drain_seq;
+  reg  [6:0]  drain_source;
+  reg  [6:0]  drain_tag;
+
   // link table: the pointer links of up to eight appends, retired in order
   localparam LINKS = 8;
 
   reg  [LINKS-1:0]    entry_valid;
-  reg  [LINKS-1:0]    entry_writing;
   reg  [LINKS*20-1:0] entry_seq;
   reg  [LINKS*7-1:0]  entry_source;
   reg  [LINKS*7-1:0]  entry_tag;
@@ -134,7 +145,7 @@ module umq_append (
   wire stage_to_link;
   wire first_complete;
   wire table_full;
-  wire link_leaving;
+  wire write_free;
 
   // stage moves depend on registered state only, so that bank and bucket grants stay off the fifo's path
   assign pop = head_valid && !log_full && !freeze && !spare_valid;
@@ -235,40 +246,56 @@ module umq_append (
   wire        source_ready = (source_state == TAIL_HAVE) && !source_retry;
   wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry;
 
-  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && (!link_valid || link_leaving)
-                       && !table_full;
+  // The write stage frees once its tail writes are done, and hands any head write still open to the
+  // drain stage. Its last head write may be granted in the same cycle, so the move waits for no grant.
+  wire write_tails = source_tail_pending || tag_tail_pending;
+  wire write_heads = source_head_pending || tag_head_pending;
+  wire drain_empty = !drain_source_valid && !drain_tag_valid;
 
-  // bucket ports: the tail stage's reads first, since a tail still being written is forwarded
+  assign write_free = !write_tails && (!write_heads || drain_empty);
+
+  assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && write_free && !table_full;
+
+  wire drain_load = stage_to_link && write_heads;
+
+  // bucket ports: tail reads, then drain head writes, then the write stage
+  // The tail reads go first because a tail still being written is forwarded. The write stage writes a
+  // head only while the drain stage is empty, so head writes stay in order and share one snoop sequence.
   wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
   wire source_read = stage_valid && !stage_claimed && (source_state == TAIL_NEED) && !source_scrubbed;
   wire tag_read = stage_valid && !stage_claimed && (tag_state == TAIL_NEED) && !tag_scrubbed;
-  wire source_link_write = link_valid && (source_tail_pending || source_head_pending) && !source_read;
-  wire tag_link_write = link_valid && (tag_tail_pending || tag_head_pending) && !tag_read;
-  wire [31:0] bucket_word = {11'd0, 1'b1, link_seq};
+  wire source_drain_write = drain_source_valid && !source_read;
+  wire tag_drain_write = drain_tag_valid && !tag_read;
+  wire source_link_write = (source_tail_pending || (source_head_pending && drain_empty)) && !source_read
+                         && !drain_source_valid;
+  wire tag_link_write = (tag_tail_pending || (tag_head_pending && drain_empty)) && !tag_read && !drain_tag_valid;
 
-  assign source_valid = source_link_write || source_read;
-  assign source_write = source_link_write;
-  assign source_row = source_link_write ? {source_tail_pending, link_source} : {1'b1, stage_source};
-  assign source_data = bucket_word;
-  assign tag_valid = tag_link_write || tag_read;
-  assign tag_write = tag_link_write;
-  assign tag_row = tag_link_write ? {tag_tail_pending, link_tag} : {1'b1, stage_tag};
-  assign tag_data = bucket_word;
+  assign source_valid = source_read || source_drain_write || source_link_write;
+  assign source_write = source_drain_write || source_link_write;
+  assign source_row = source_drain_write ? {1'b0, drain_source}
+                    : (source_link_write ? {source_tail_pending, link_source} : {1'b1, stage_source});
+  assign source_data = {11'd0, 1'b1, drain_source_valid ? drain_seq : link_seq};
+  assign tag_valid = tag_read || tag_drain_write || tag_link_write;
+  assign tag_write = tag_drain_write || tag_link_write;
+  assign tag_row = tag_drain_write ? {1'b0, drain_tag} : (tag_link_write ? {tag_tail_pending, link_tag} : {1'b1, stage_tag});
+  assign tag_data = {11'd0, 1'b1, drain_tag_valid ? drain_seq : link_seq};
 
   wire source_tail_done = source_accept && source_link_write && source_tail_pending;
   wire source_head_done = source_accept && source_link_write && !source_tail_pending;
+  wire source_drain_done = source_accept && source_drain_write;
   wire tag_tail_done = tag_accept && tag_link_write && tag_tail_pending;
   wire tag_head_done = tag_accept && tag_link_write && !tag_tail_pending;
-  wire source_read_issued = source_accept && !source_link_write;
-  wire tag_read_issued = tag_accept && !tag_link_write;
+  wire tag_drain_done = tag_accept && tag_drain_write;
+  wire source_read_issued = source_accept && source_read;
+  wire tag_read_issued = tag_accept && tag_read;
 
   // walkers on an empty chain watch the head writes
-  assign snoop_source_valid = source_head_done;
-  assign snoop_tag_valid = tag_head_done;
-  assign snoop_source_index = link_source;
-  assign snoop_tag_index = link_tag;
-  assign snoop_seq = link_seq;
+  assign snoop_source_valid = source_head_done || source_drain_done;
+  assign snoop_tag_valid = tag_head_done || tag_drain_done;
+  assign snoop_source_index = drain_empty ? link_source : drain_source;
+  assign snoop_tag_index = drain_empty ? link_tag : drain_tag;
+  assign snoop_seq = drain_empty ? link_seq : drain_seq;
 
   // link requests: source and tag of each table entry
   genvar e;
@@ -287,11 +314,12 @@ module umq_append (
     end
   endgenerate
 
-  assign link_leaving = link_valid && !(source_tail_pending || source_head_pending || tag_tail_pending || tag_head_pending);
-
   // the oldest entry retires once its bucket writes and links are done
+  wire first_writing = ((write_tails || write_heads) && (write_entry == entry_first))
+                     || (!drain_empty && (drain_entry == entry_first));
+
   assign first_complete = entry_valid[entry_first]
-                      && !(entry_writing[entry_first] && !link_leaving)
+                      && !first_writing
                       && !(entry_source_pending[entry_first] && !link_done[2*entry_first])
                       && !(entry_tag_pending[entry_first] && !link_done[2*entry_first + 1]);
   assign table_full = &entry_valid;
@@ -383,7 +411,7 @@ module umq_append (
 
   always @(posedge clk) begin
     if (reset) begin
-      link_valid <= 1'b0;
+      write_entry <= 3'd0;
       link_seq <= 20'd0;
       link_source <= 7'd0;
       link_tag <= 7'd0;
@@ -392,7 +420,7 @@ module umq_append (
       tag_tail_pending <= 1'b0;
       tag_head_pending <= 1'b0;
     end else if (stage_to_link) begin
-      link_valid <= 1'b1;
+      write_entry <= entry_next;
       link_seq <= stage_seq;
       link_source <= stage_source;
       link_tag <= stage_tag;
@@ -401,9 +429,6 @@ module umq_append (
       tag_tail_pending <= !stage_claimed;
       tag_head_pending <= !stage_claimed && !tag_live;
     end else begin
-      if (link_leaving) begin
-        link_valid <= 1'b0;
-      end
       if (source_tail_done) begin
         source_tail_pending <= 1'b0;
       end
@@ -419,12 +444,36 @@ module umq_append (
     end
   end
 
+  always @(posedge clk) begin
+    if (reset) begin
+      drain_source_valid <= 1'b0;
+      drain_tag_valid <= 1'b0;
+      drain_entry <= 3'd0;
+      drain_seq <= 20'd0;
+      drain_source <= 7'd0;
+      drain_tag <= 7'd0;
+    end else if (drain_load) begin
+      drain_source_valid <= source_head_pending && !source_head_done;
+      drain_tag_valid <= tag_head_pending && !tag_head_done;
+      drain_entry <= write_entry;
+      drain_seq <= link_seq;
+      drain_source <= link_source;
+      drain_tag <= link_tag;
+    end else begin
+      if (source_drain_done) begin
+        drain_source_valid <= 1'b0;
+      end
+      if (tag_drain_done) begin
+        drain_tag_valid <= 1'b0;
+      end
+    end
+  end
+
   integer q;
 
   always @(posedge clk) begin
     if (reset) begin
       entry_valid <= {LINKS{1'b0}};
-      entry_writing <= {LINKS{1'b0}};
       entry_seq <= {(LINKS*20){1'b0}};
       entry_source <= {(LINKS*7){1'b0}};
       entry_tag <= {(LINKS*7){1'b0}};
@@ -444,9 +493,6 @@ module umq_append (
         if (link_done[2*q + 1]) begin
           entry_tag_pending[q] <= 1'b0;
         end
-        if (link_leaving) begin
-          entry_writing[q] <= 1'b0;
-        end
       end
       if (first_complete) begin
         entry_valid[entry_first] <= 1'b0;
@@ -457,7 +503,6 @@ module umq_append (
       for (q = 0; q < LINKS; q = q + 1) begin
         if (stage_to_link && (entry_next == q[2:0])) begin
           entry_valid[q] <= 1'b1;
-          entry_writing[q] <= 1'b1;
           entry_seq[q*20 +: 20] <= stage_seq;
           entry_source[q*7 +: 7] <= stage_source;
           entry_tag[q*7 +: 7] <= stage_tag;
@@ -481,10 +526,14 @@ module umq_append (
   assign stage_tag_block = stage_tag_hold && ((tag_state != TAIL_HAVE) || tag_on_oldest);
   assign stage_source_index = stage_source;
   assign stage_tag_index = stage_tag;
-  assign write_source_hold = link_valid && (source_tail_pending || source_head_pending);
-  assign write_tag_hold = link_valid && (tag_tail_pending || tag_head_pending);
+  assign write_source_hold = source_tail_pending || source_head_pending;
+  assign write_tag_hold = tag_tail_pending || tag_head_pending;
   assign write_source_index = link_source;
   assign write_tag_index = link_tag;
+  assign drain_source_hold = drain_source_valid;
+  assign drain_tag_hold = drain_tag_valid;
+  assign drain_source_index = drain_source;
+  assign drain_tag_index = drain_tag;
 
   wire [9:0] oldest_slot = oldest_seq[9:0];
 
@@ -500,6 +549,7 @@ module umq_append (
   assign link_source_index = entry_source;
   assign link_tag_index = entry_tag;
 
-  assign idle = !prepare_valid && !spare_valid && !stage_valid && !link_valid && !(|entry_valid);
+  assign idle = !prepare_valid && !spare_valid && !stage_valid && !write_tails && !write_heads && drain_empty
+              && !(|entry_valid);
 
 endmodule

@@ -45,6 +45,10 @@ module umq_bucket (
   input  wire        write_tag_hold,
   input  wire [6:0]  write_source_index,
   input  wire [6:0]  write_tag_index,
+  input  wire        drain_source_hold,
+  input  wire        drain_tag_hold,
+  input  wire [6:0]  drain_source_index,
+  input  wire [6:0]  drain_tag_index,
   input  wire [7:0]  link_source_block,
   input  wire [7:0]  link_tag_block,
   input  wire [55:0] link_source_index,
@@ -203,11 +207,13 @@ module umq_bucket (
   wire scrub_source_conflict = !scrub_on_tag
                              && ((stage_source_hold && (stage_source_index == scrub_row[6:0]))
                                  || (write_source_hold && (write_source_index == scrub_row[6:0]))
+                                 || (drain_source_hold && (drain_source_index == scrub_row[6:0]))
                                  || ((compact_locked || compact_lock_request)
                                      && (compact_source_index == scrub_row[6:0])));
   wire scrub_tag_conflict = scrub_on_tag
                           && ((stage_tag_hold && (stage_tag_index == scrub_row[6:0]))
                               || (write_tag_hold && (write_tag_index == scrub_row[6:0]))
+                              || (drain_tag_hold && (drain_tag_index == scrub_row[6:0]))
                               || ((compact_locked || compact_lock_request)
                                   && (compact_tag_index == scrub_row[6:0])));
 
