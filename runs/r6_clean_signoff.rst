@@ -62,8 +62,10 @@ Diagnosis and fixes
 
 The ``gated_by`` entry of r2's fix was not enough: the crossing check treats
 the core's synchronized reset as a reset that enters the other clock, so it
-is now listed as a reset crossing (commit 8638999) and was checked again with
-``--only crossings``. The bench, mutant and goal failures come from the
+is now listed as a reset crossing (commit 8638999). A second run on the same
+build with ``--only crossings,slack --record`` (r6b) then read::
+
+    PASS  crossings    7 of 7 items passed The bench, mutant and goal failures come from the
 testbench and the RTL as read by Yosys, not from the layout. The record needs
 a run with ``--record``.
 
