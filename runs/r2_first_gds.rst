@@ -53,7 +53,7 @@ The scan outputs were tied low until the stitch, and placement had put its
 port buffers behind those tie cells. The stitch removed only the tie cells, so
 three scan outputs were left on the last flop of their chain. The stitch now
 removes the tie and its buffer and puts a gate and a buffer of its own, kept
-from repair, in front of each scan output (r4 and r6).
+from repair, in front of each scan output (r4 and r5).
 
 The three router markers sat where the lowest read data pin of an upper
 256x32 macro meets the lower macro of its stack. The stacked macros now stand
