@@ -7,6 +7,7 @@ module pleat_umq_tb;
   localparam int RING = 4096;
   localparam int READY_AFTER_RESET_LIMIT = 400;
   localparam int CSR_TIMEOUT = 2000;
+  localparam int WALKERS = 10;
 
   // inputs change this long after the clock edge, clear of the gated clocks inside the block
   localparam realtime DRIVE = 0.1;
@@ -595,8 +596,23 @@ module pleat_umq_tb;
   endtask
 
   // stimulus helpers
+  // random values are drawn one statement at a time, since simulators order call arguments differently
   function automatic bit [127:0] new_header(bit [15:0] context_id, bit [23:0] source, bit [31:0] tag);
-    return make_header(context_id, source, tag, random32(), random32(), random32());
+    bit [31:0] length;
+    bit [15:0] handle;
+    bit [7:0] flags;
+    length = random32();
+    handle = random32();
+    flags = random32();
+    return make_header(context_id, source, tag, length, handle, flags);
+  endfunction
+
+  function automatic bit [127:0] random_header(bit [15:0] context_id);
+    bit [23:0] source;
+    bit [31:0] tag;
+    source = random32();
+    tag = random32();
+    return new_header(context_id, source, tag);
   endfunction
 
   function automatic longint send_header(bit [127:0] header, longint not_before = 0);
@@ -736,6 +752,24 @@ module pleat_umq_tb;
     source = source_on_chain(context_id, random32(), source_chain);
     tag = tag_on_chain(context_id, random32(), tag_chain);
     return new_header(context_id, source, tag);
+  endfunction
+
+  function automatic bit [23:0] random_source_on_chain(bit [15:0] context_id, bit [6:0] chain);
+    return source_on_chain(context_id, random32(), chain);
+  endfunction
+
+  function automatic bit [31:0] random_tag_on_chain(bit [15:0] context_id, bit [6:0] chain);
+    return tag_on_chain(context_id, random32(), chain);
+  endfunction
+
+  // chains drawn from base to base + spread - 1, unless fixed at base
+  function automatic bit [127:0] header_on_random_chains(bit [15:0] context_id, int source_base, int tag_base,
+                                                         int spread, bit source_fixed = 0, bit tag_fixed = 0);
+    int source_chain;
+    int tag_chain;
+    source_chain = source_fixed ? source_base : source_base + random_below(spread);
+    tag_chain = tag_fixed ? tag_base : tag_base + random_below(spread);
+    return header_on_chains(context_id, source_chain, tag_chain);
   endfunction
 
   function automatic int search_kind_random();

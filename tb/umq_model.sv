@@ -100,7 +100,10 @@ package umq_model_pkg;
     endfunction
 
     function bit [127:0] next128();
-      return {next(), next(), next(), next()};
+      bit [127:0] value;
+      for (int i = 0; i < 4; i++)
+        value[32 * i +: 32] = next();
+      return value;
     endfunction
   endclass
 

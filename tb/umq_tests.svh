@@ -38,8 +38,7 @@
   function automatic longint send_filler(bit claim);
     bit [127:0] header;
     longint arrival;
-    header = header_on_chains(feeder_context, feeder_source_base + random_below(feeder_spread),
-                              feeder_tag_base + random_below(feeder_spread));
+    header = header_on_random_chains(feeder_context, feeder_source_base, feeder_tag_base, feeder_spread);
     arrival = send_header(header);
     if (claim)
       autoclaim[arrival] = 1;
@@ -55,9 +54,9 @@
     if (model.next_sequence > 0)
       header = header_data_of[(model.next_sequence - 1 - random_below(8)) % RING];
     else
-      header = new_header(16'h0E0E, random32(), random32());
+      header = random_header(16'h0E0E);
     if (pick < 15)
-      header = new_header(header_context(header), random32(), random32());
+      header = random_header(header_context(header));
     if (pick < 80)
       serial = send_request(header, search_kind_random(), OP_PROBE);
     else if (pick < 92)
@@ -109,7 +108,11 @@
       bit [127:0] header;
       case ((k / 400) % 5)
         0: header = header_on_chains(16'h0100 + random_below(4), k % 128, (k * 37) % 128);
-        1: header = new_header(dense_context, sources[random_below(4)], tags[random_below(8)]);
+        1: begin
+          int source_pick;
+          source_pick = random_below(4);
+          header = new_header(dense_context, sources[source_pick], tags[random_below(8)]);
+        end
         2: header = new_header(dense_context, sources[k % 4], tags[k % 8]);
         3: header = new_header(dense_context, sources[k % 4], tags[k % 4]);
         default: header = header_on_chains(16'h0200 + random_below(64), 50 + k % 2, 60 + k % 2);
@@ -186,7 +189,7 @@
     for (int c = 0; c < CHAINS; c++) begin
       chain_source[c] = source_on_chain(hop_context, random32(), 70 + c);
       for (int k = 0; k < LONG; k++)
-        entry_tag[c][k] = tag_on_chain(hop_context, random32(), random_below(128));
+        entry_tag[c][k] = random_tag_on_chain(hop_context, random_below(128));
     end
 
     pad_to_bank(0, 1);
@@ -267,7 +270,7 @@
     feeder_spread = 16;
     feeder_claims = 0;
 
-    oldest = header_on_chains(first_context, 112 + random_below(16), 112 + random_below(16));
+    oldest = header_on_random_chains(first_context, 112, 112, 16);
     void'(send_header(oldest));
 
     // chains for the further-hop samples: sources 0 to 3, tags 0 and 1
@@ -279,13 +282,9 @@
       tag = tag_on_chain(chain_context, random32(), j - 4);
       for (int k = 0; k < 8; k++) begin
         case (chain_kind[j])
-          BY_SOURCE: entry[j][k] = new_header(chain_context, source_on_chain(chain_context, random32(), j),
-                                             tag_on_chain(chain_context, random32(), 112 + random_below(16)));
-          BY_KEY: entry[j][k] = new_header(chain_context, source,
-                                          tag_on_chain(chain_context, random32(), 112 + random_below(16)));
-          default: entry[j][k] = new_header(chain_context,
-                                            source_on_chain(chain_context, random32(), 112 + random_below(16)),
-                                            tag_on_chain(chain_context, random32(), j - 4));
+          BY_SOURCE: entry[j][k] = header_on_random_chains(chain_context, j, 112, 16, 1);
+          BY_KEY: entry[j][k] = new_header(chain_context, source, random_tag_on_chain(chain_context, 112 + random_below(16)));
+          default: entry[j][k] = header_on_random_chains(chain_context, 112, j - 4, 16, 0, 1);
         endcase
       end
     end
@@ -302,12 +301,10 @@
       longint arrival;
       int kind;
       if (i % 3 == 2) begin
-        target = new_header(chain_context, source_on_chain(chain_context, random32(), 112 + random_below(16)),
-                            tag_on_chain(chain_context, random32(), 8 + i));
+        target = header_on_random_chains(chain_context, 112, 8 + i, 16, 0, 1);
         kind = BY_TAG;
       end else begin
-        target = new_header(chain_context, source_on_chain(chain_context, random32(), 8 + i),
-                            tag_on_chain(chain_context, random32(), 112 + random_below(16)));
+        target = header_on_random_chains(chain_context, 8 + i, 112, 16, 1);
         kind = i % 3 == 0 ? BY_KEY : BY_SOURCE;
       end
       arrival = send_header(target);
@@ -369,11 +366,9 @@
     walk_context = 16'h0C2C;
     walk_source = source_on_chain(walk_context, random32(), 60);
     for (int k = 0; k < WALK; k++)
-      walk_entry[k] = new_header(walk_context, walk_source,
-                                 tag_on_chain(walk_context, random32(), 112 + random_below(16)));
+      walk_entry[k] = new_header(walk_context, walk_source, random_tag_on_chain(walk_context, 112 + random_below(16)));
     for (int j = 0; j < SEEDS; j++)
-      seed_entry[j] = new_header(walk_context, source_on_chain(walk_context, random32(), 64 + j),
-                                 tag_on_chain(walk_context, random32(), 64 + j));
+      seed_entry[j] = header_on_chains(walk_context, 64 + j, 64 + j);
 
     feeder_on = 0;
     wait_quiet();
@@ -530,9 +525,13 @@
 
     first = header_on_chains(context_id, 90, 91);
     second = new_header(context_id, header_source(first), header_tag(first));
-    for (int i = 0; i < 4; i++)
-      ahead[i] = new_header(context_id ^ 16'h4000,
-                            source_on_chain(context_id ^ 16'h4000, random32(), 90), random32());
+    for (int i = 0; i < 4; i++) begin
+      bit [23:0] source;
+      bit [31:0] tag;
+      source = random_source_on_chain(context_id ^ 16'h4000, 90);
+      tag = random32();
+      ahead[i] = new_header(context_id ^ 16'h4000, source, tag);
+    end
     wait_quiet();
     for (int i = 0; i < 4; i++)
       void'(send_header(ahead[i]));
@@ -574,7 +573,7 @@
           longint serial;
           longint start;
           longint actual;
-          header = new_header(16'h0300 + k, random32(), random32());
+          header = random_header(16'h0300 + k);
           wait_quiet();
           wait_cycles(8);
           start = cycle + 4;
@@ -601,7 +600,7 @@
       longint arrival;
       longint serial;
       longint probe_serial;
-      header = new_header(16'h0310 + k, random32(), random32());
+      header = random_header(16'h0310 + k);
       wait_quiet();
       for (int i = 0; i < 10; i++)
         void'(send_filler(1));
@@ -635,6 +634,7 @@
     bit [127:0] absent;
     bit [15:0] collide_context;
     bit [23:0] source_a;
+    bit [23:0] absent_source;
     int occupancy;
     int fifo_level;
     int busy;
@@ -653,17 +653,17 @@
     feeder_spread = 32;
 
     collide_context = 16'h0A02;
-    oldest = new_header(16'h0A00, random32(), random32());
+    oldest = random_header(16'h0A00);
     second = new_header(16'h0A00, header_source(oldest), header_tag(oldest));
     late_twin = new_header(16'h0A00, header_source(oldest), header_tag(oldest));
     source_a = source_on_chain(collide_context, random32(), 33);
     pending_header = new_header(collide_context, source_a, tag_on_chain(collide_context, random32(), 99));
-    absent = new_header(collide_context, source_on_chain(collide_context, random32(), 33), random32());
+    absent_source = random_source_on_chain(collide_context, 33);
+    absent = new_header(collide_context, absent_source, random32());
     for (int i = 0; i < 40; i++)
-      collide[i] = new_header(collide_context, source_on_chain(collide_context, random32(), 33),
-                              tag_on_chain(collide_context, random32(), 40 + i));
+      collide[i] = header_on_chains(collide_context, 33, 40 + i);
     for (int i = 0; i < 6; i++)
-      waiting[i] = new_header(16'h0A04, random32(), random32());
+      waiting[i] = random_header(16'h0A04);
 
     // sequence 0 stays live, so the log fills behind it
     void'(send_header(oldest));
@@ -761,6 +761,162 @@
     wait_accepted(total - 1);
     settle("full");
     check_counters_exact("full", total);
+
+    walker_ladder();
+    full_log_ladder();
+  endtask
+
+  // every walker in turn
+
+  // Two results fill the output register and its spare, which frees their walkers, so the
+  // blockers that follow stay on walkers 0 and up until res_ready returns.
+  task automatic hold_walkers(int count, bit [127:0] blocker);
+    wait_quiet();
+    res_ready_hold_low = 1;
+    void'(send_request(blocker, BY_SOURCE, OP_PROBE));
+    void'(send_request(blocker, BY_SOURCE, OP_PROBE));
+    wait_cycles(60);
+    for (int i = 0; i < count; i++)
+      void'(send_request(blocker, BY_SOURCE, OP_PROBE));
+    wait_cycles(40 + 2 * count);
+  endtask
+
+  // a walk of walk_limit entries after the first is held to the latency limits, with two cycles allowed
+  // for each result held ahead of it
+  task automatic search_on_walker(int position, bit [127:0] blocker, bit [127:0] header, int kind,
+                                  bit [1:0] op, bit found, string name, int walk_limit = -1);
+    longint serial;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    int errors_before;
+    errors_before = report.errors;
+    hold_walkers(position, blocker);
+    serial = send_request(header, kind, op);
+    wait_cycles(12);
+    read_status(occupancy, fifo_level, busy, ready);
+    res_ready_hold_low = 0;
+    wait_done(serial);
+    if (busy != position + 1)
+      fail($sformatf("%s: STATUS shows %0d busy walkers with %0d held and one searching", name, busy, position));
+    if (done_found[serial] != found)
+      fail($sformatf("%s: search on walker %0d returned found %0d, expected %0d", name, position,
+                     done_found[serial], found));
+    if (walk_limit >= 0 && done_latency[serial] > 8 + 2 * walk_limit + 2 * (position + 2))
+      fail($sformatf("%s: walk of %0d entries on walker %0d took %0d cycles, limit %0d with %0d results ahead",
+                     name, walk_limit, position, done_latency[serial], 8 + 2 * walk_limit + 2 * (position + 2),
+                     position + 2));
+    if (report.errors != errors_before)
+      $display("%s: walker %0d kind %0d op %0d failed", name, position, kind, op);
+  endtask
+
+  task automatic walker_ladder();
+    bit [127:0] blocker;
+    bit [127:0] decoy[24];
+    bit [127:0] log_target[WALKERS];
+    bit [127:0] chain_target[WALKERS];
+    int errors_before;
+
+    blocker = random_header(16'h0B3E);
+    for (int i = 0; i < 24; i++)
+      decoy[i] = random_header(16'h0B11);
+    for (int p = 0; p < WALKERS; p++) begin
+      log_target[p] = random_header(16'h0B20 + p);
+      chain_target[p] = random_header(16'h0B11);
+    end
+    for (int i = 0; i < 24; i++)
+      void'(send_header(decoy[i]));
+    for (int p = 0; p < WALKERS; p++) begin
+      void'(send_header(log_target[p]));
+      void'(send_header(chain_target[p]));
+    end
+    wait_quiet();
+
+    errors_before = report.errors;
+    for (int p = 0; p < WALKERS; p++) begin
+      search_on_walker(p, blocker, log_target[p], BY_CONTEXT, OP_RECEIVE, 1, "ladder", 24 + 2 * p);
+      search_on_walker(p, blocker, random_header(16'h0B3F), BY_CONTEXT, OP_PROBE, 0, "ladder");
+      search_on_walker(p, blocker, decoy[p], BY_KEY, OP_PROBE, 1, "ladder");
+      search_on_walker(p, blocker, chain_target[p], BY_TAG, OP_RECEIVE, 1, "ladder");
+      search_on_walker(p, blocker, decoy[WALKERS + p], BY_SOURCE, OP_RECEIVE, 1, "ladder");
+    end
+    check(report.errors == errors_before, "walker-ladder",
+          $sformatf("log walks, misses, probes and receives on each of the %0d walkers, the walkers below held by unread results",
+                    WALKERS));
+    settle("ladder");
+    check_counters_exact("ladder", model.headers);
+  endtask
+
+  // the log full again, with bit 9 set in the sequence numbers of the FIFO headers
+  task automatic full_log_ladder();
+    bit [127:0] anchor;
+    bit [127:0] blocker;
+    bit [127:0] queued[8];
+    longint first;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    int errors_before;
+
+    anchor = random_header(16'h0B40);
+    blocker = random_header(16'h0B41);
+    for (int i = 0; i < 8; i++)
+      queued[i] = random_header(16'h0B50 + i);
+
+    while (push_sequence % 1024 != 600)
+      void'(send_filler(1));
+    first = push_sequence;
+    void'(send_header(anchor));
+    for (int s = 1; s < 1024; s++)
+      void'(send_filler(1));
+    for (int i = 0; i < 8; i++)
+      void'(send_header(queued[i]));
+    wait_accepted(first + 1031);
+    wait_quiet();
+    wait_cycles(800);
+    read_status(occupancy, fifo_level, busy, ready);
+    check(model.next_sequence == first + 1032 && occupancy == 1024 && fifo_level == 8, "full-log-again",
+          $sformatf("log full from sequence %0d, STATUS occupancy %0d fifo %0d", first, occupancy, fifo_level));
+
+    // FIFO searches on every walker
+    errors_before = report.errors;
+    for (int p = 0; p < WALKERS; p++) begin
+      search_on_walker(p, blocker, queued[p % 8], BY_TAG, OP_PROBE, 1, "full-ladder");
+      search_on_walker(p, blocker, queued[(p + 3) % 8], BY_KEY, OP_PROBE, 1, "full-ladder");
+    end
+    check(report.errors == errors_before, "full-ladder",
+          "probes of FIFO headers from each walker at a full log");
+
+    // two receives meet on one FIFO header, the younger on walker 5 or 6
+    errors_before = report.errors;
+    for (int race = 0; race < 7; race++) begin
+      longint serial_a;
+      longint serial_b;
+      longint start;
+      int position;
+      int offset;
+      position = race < 4 ? 4 : 5;
+      offset = race < 4 ? race : race - 4;
+      hold_walkers(position, blocker);
+      start = cycle + 2;
+      serial_a = send_request(queued[race + 1], BY_SOURCE, OP_RECEIVE, start);
+      serial_b = send_request(queued[race + 1], BY_TAG, OP_RECEIVE, start + offset);
+      wait_cycles(offset + 12);
+      res_ready_hold_low = 0;
+      wait_done(serial_a);
+      wait_done(serial_b);
+      if (!result_found(serial_a) || result_found(serial_b))
+        fail($sformatf("full-race %0d: older found %0d, younger found %0d", race, result_found(serial_a),
+                       result_found(serial_b)));
+    end
+    check(report.errors == errors_before, "full-race",
+          "of two receives on one FIFO header, 0 to 3 cycles apart on walkers 4 to 6, the older claims it");
+
+    claim_live_now();
+    settle("full-ladder");
+    check_counters_exact("full-ladder", model.headers);
   endtask
 
   // appends
@@ -816,7 +972,7 @@
       begin
         while (flood) begin
           if (request_queue.size() < 3)
-            void'(send_request(new_header(16'h0D2D, random32(), random32()), BY_SOURCE, OP_PROBE));
+            void'(send_request(random_header(16'h0D2D), BY_SOURCE, OP_PROBE));
           @(negedge core_clk);
         end
       end
@@ -850,8 +1006,8 @@
     longint arrival;
     longint serial;
 
-    tail_source = header_on_chains(context_id, random_below(128), random_below(128));
-    tail_tag = header_on_chains(context_id, random_below(128), random_below(128));
+    tail_source = header_on_random_chains(context_id, 0, 0, 128);
+    tail_tag = header_on_random_chains(context_id, 0, 0, 128);
     busy_source = random32();
     for (int i = 0; i < 6; i++)
       busy_entry[i] = new_header(context_id ^ 16'h2000, busy_source, random32());
@@ -907,7 +1063,7 @@
       longint serial[4];
       bit [15:0] context_id;
       context_id = 16'h0C00 + offset + 3;
-      only = header_on_chains(context_id, random_below(128), random_below(128));
+      only = header_on_random_chains(context_id, 0, 0, 128);
       next = new_header(context_id, header_source(only), header_tag(only));
       after = new_header(context_id, header_source(only), header_tag(only));
       wait_quiet();
@@ -1119,7 +1275,7 @@
       res_ready_percent = 100;
 
       // a header and its receive offered from the first cycle after release
-      header = new_header(16'h0E00 + phase, random32(), random32());
+      header = random_header(16'h0E00 + phase);
       arrival = send_header(header);
       serial = send_request(header, BY_KEY, OP_RECEIVE);
       release_core_reset(phase_name[phase]);
@@ -1400,7 +1556,7 @@
     // valid must not wait for ready
     errors_before = report.errors;
     res_ready_hold_low = 1;
-    header = new_header(16'h0B00, random32(), random32());
+    header = random_header(16'h0B00);
     void'(send_header(header));
     wait_cycles(40);
     serial = send_request(header, BY_KEY, OP_PROBE);
@@ -1652,33 +1808,60 @@
     while (cycle < end_at) begin
       int pick;
       pick = random_below(100);
+      // results may stall for long stretches, which keeps every walker busy
       if (pick < 2)
-        res_ready_percent = 20 + random_below(81);
+        res_ready_percent = random_below(5) == 0 ? 0 : 20 + random_below(81);
       if (header_queue.size() < 2 && random_below(100) < 30) begin
         int c;
+        int s;
+        int t;
+        int lag;
         c = random_below(3);
-        void'(send_header(new_header(contexts[c], sources[random_below(6)], tags[random_below(6)]),
-                          cycle + random_below(4)));
+        s = random_below(6);
+        t = random_below(6);
+        lag = random_below(4);
+        void'(send_header(new_header(contexts[c], sources[s], tags[t]), cycle + lag));
       end
-      if (request_queue.size() < 2 && random_below(100) < 25) begin
+      if (request_queue.size() < 4 && random_below(100) < 40) begin
         bit [127:0] key;
         longint oldest;
+        int kind;
+        bit [1:0] op;
+        int lag;
         oldest = model.oldest_live();
-        if (oldest >= 0 && random_below(100) < 30)
+        if (oldest >= 0 && random_below(100) < 30) begin
           key = model.live[oldest];
+        end else begin
+          int c;
+          int s;
+          int t;
+          c = random_below(3);
+          s = random_below(6);
+          t = random_below(6);
+          key = new_header(contexts[c], sources[s], tags[t]);
+        end
+        kind = search_kind_random();
+        if (random_below(100) < 70)
+          op = OP_RECEIVE;
+        else if (random_below(100) < 80)
+          op = OP_PROBE;
         else
-          key = new_header(contexts[random_below(3)], sources[random_below(6)], tags[random_below(6)]);
-        void'(send_request(key, search_kind_random(), random_below(100) < 70 ? OP_RECEIVE
-                           : (random_below(100) < 80 ? OP_PROBE : 2'd2 + random_below(2)), cycle + random_below(3)));
+          op = 2'd2 + random_below(2);
+        lag = random_below(3);
+        void'(send_request(key, kind, op, cycle + lag));
       end
       if (pick == 50)
         check_counter_bounds(REG_REQUESTS);
       if (cycle >= reset_at && reset_at > 0) begin
         bit placed;
         int phase;
+        int hold;
+        bit keep_offers;
         phase = random_below(9);
         $display("random: core reset at phase %0d", phase);
-        core_reset_at(phase, 1 + random_below(20), random_below(2), placed);
+        hold = 1 + random_below(20);
+        keep_offers = random_below(2);
+        core_reset_at(phase, hold, keep_offers, placed);
         release_core_reset("random reset");
         reset_at = 0;
       end
