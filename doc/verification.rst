@@ -70,10 +70,11 @@ data holds until the transfer, and inputs change 100 ps after the clock edge
 so that no register behind a clock gate can take a value from the wrong
 cycle. Request IDs are reused only after their result. Data on an idle port
 is random. Random choices come from the testbench's own generator, seeded by
-``+seed``, so a run repeats exactly in one simulator. Runs in Verilator and in
-the simulator differ, because many stimulus calls take two or three draws as
-arguments and the two tools evaluate arguments in different orders. The
-workload's first header already differs in its length, handle and flags.
+``+seed``. Every draw is made in a statement of its own and never as one of
+several arguments of a call, because simulators evaluate arguments in
+different orders. A seed therefore gives the same run in Verilator and in the
+simulator. This changed the stimulus of every run, so figures measured
+before it are not comparable draw for draw.
 
 A run prints ``CHECK name pass`` or an error for each directed check, and
 ends with ``BENCH PASS`` only when no error was counted.
@@ -87,7 +88,7 @@ Cycle counts are for ``core_clk`` and are approximate.
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      22,000    2,600 headers offered back to back in five patterns of 400
+``workload``      19,900    2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -103,22 +104,28 @@ Run               Cycles    Content
 ``order``         4,600     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry.
-``append``        8,900     300 appends with both tails in the new slot's bank, 300 with
+``append``        8,800     300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets.
-``compact``       9,500     A receive emptying a one-entry chain and a header extending it at
+``compact``       9,300     A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles; interior claims in a chain of ten; a
                             chain left idle for 1,100 appends.
-``pending``       1,700     A header and its receive a cycle apart either way and in the same
+``pending``       1,600     A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog.
-``full``          15,400    The log filled behind a live oldest header: 1,032 headers
+``full``          44,200    The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
-                            (STATUS shows every walker busy); a probe stream while the oldest is reclaimed.
-``reset_core``    15,400    A core reset alone, with STATUS read during the bucket sweep
+                            (STATUS shows every walker busy); a probe stream while the oldest
+                            is reclaimed. Then the walker ladder (below) on a log of 44
+                            headers, and the log filled again from sequence 1,624, so that
+                            the FIFO headers and the snapshots that reach them have bit 9
+                            set. There each walker probes FIFO headers, and two receives
+                            meet on one FIFO header 0 to 3 cycles apart on walkers 4 and 5
+                            or 5 and 6, where the older must claim it.
+``reset_core``    15,300    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
@@ -127,14 +134,27 @@ Run               Cycles    Content
                             release and one offered during the reset, then during an access
                             (waiting, in the acknowledge cycle, just after), with core traffic
                             running.
-``backpressure``  5,700     ``res_valid`` rising with ``res_ready`` low, requests stopping
+``backpressure``  5,600     ``res_valid`` rising with ``res_ready`` low, requests stopping
                             while results are held, then random and long stalls in traffic.
-``registers``     10,700    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
+``registers``     10,500    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.
-``random``        17,200    Random headers and requests on a small key pool, random
-                            ``res_ready``, one core reset at a random phase; ``+seed=N``.
+``random``        17,800    Random headers and requests on a small key pool, up to four
+                            requests queued, ``res_ready`` random and held low for long
+                            stretches (so that every walker fills up), one core reset at a
+                            random phase; ``+seed=N``.
 ================  ========  ===================================================================
+
+Walkers are allocated lowest free first, so most runs seldom reach the
+upper walkers. The walker ladder places one search on walker ``p`` for each
+``p`` from 0 to 9. It holds ``res_ready`` low, sends two quick misses whose
+results fill the output register and its spare and free their walkers, then
+``p`` misses that stay on walkers 0 to ``p - 1``, and then the search. STATUS
+must show ``p + 1`` busy walkers before ``res_ready`` returns. At each
+position it runs a log walk past 24 to 42 older headers to a receive hit, a
+log walk that misses, a key probe, a tag receive and a source receive. The
+log walk that hits is held to ``8 + 2k`` edges with ``k`` entries walked,
+plus two edges for each result held ahead of it.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (about 4.3 million cycles, near a minute in Verilator against 40 seconds for
@@ -215,23 +235,49 @@ S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
         both tails in bank 0
 ======  ==============================================  ========================
 
+Mutation results
+----------------
+
+The sign-off mutation check was run on the testbench of this revision with the
+full run's walker ladder, second full log and FIFO races, and the random run's
+result stalls.
+
+===================  ===========  ===========  ====
+Draw                 Before       After        Bar
+===================  ===========  ===========  ====
+all modules          21 of 30     25 of 30     26
+control logic        16 of 20     17 of 20     14
+===================  ===========  ===========  ====
+
+The full run now catches four former survivors: the result state after a
+claim on walker 8, the pending-claim race on walker 5 (``full-race``), the
+query snapshot's bit 9 (``full-ladder``) and a log walk on walker 5 that
+re-enters the wait state after every entry, which only the ladder's latency
+limit shows. The all-module draw is still short of its bar by one. Five
+survivors remain:
+
+=====================================================  ==============================================
+Mutant                                                 Reason
+=====================================================  ==============================================
+``umq_compact`` tag head kept pending after an unlink  not reached by a directed test yet
+``umq_append`` link table entry 5 blocking the oldest  not reached by a directed test yet
+``umq_bucket`` scrub word bit 7 stuck at 1             the scrub shows only across the sequence wrap
+query arbiter, walker 9 alone in the mask              the stray grant serves walker 0 with its own
+                                                       key, so only timing changes
+walker 6 log walk ending in the wrong state            caught by ``random`` in Verilator without
+                                                       random reset values, passes with them
+=====================================================  ==============================================
+
 Not covered
 -----------
 
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, outside the
-  signoff list.
+  signoff list. A scrub that skips a word changes no result before the wrap.
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
   the chains exist only in the netlist.
 * Counters are not run to their 2^32 wrap.
-* Mutation runs give no result yet. The sign-off simulates the Yosys reading
-  from Verilog in which the append unit's five writes at a computed offset
-  (``entry_seq``, ``entry_source``, ``entry_tag``, ``entry_source_slot`` and
-  ``entry_tag_slot``) become selects with a negative offset, and Verilator
-  truncates that offset. Link entries 1 to 7 then keep sequence 0, and the
-  workload fails there with no mutant on. The row in ``tb/pending`` gives the
-  evidence.
 * Only the RTL's own ``WALKERS`` is simulated.
 * Register reads during traffic are held to bounds, not exact values, and
   RECLAIMED only to at most the headers accepted, since the compactor's
