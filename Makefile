@@ -24,7 +24,7 @@ FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := all
 
-.PHONY: all views pictures signoff synth floorplan place cts route finish export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
+.PHONY: all views pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -94,13 +94,34 @@ early:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# hold buffers at the SRAM pins on the routed block, then the GDS again
+# The flow's finish step is kept as 6_final_pre_eco.* and the stage always
+# starts from it, so a second run adds no buffers on top of the first.
+LOGS := $(BUILD_DIR)/logs/asap7/$(TOP)/base
+ECO_LOG := $(BUILD_DIR)/eco.log
+ECO = ECO_DB=$(RESULTS)/6_final_pre_eco.odb ECO_RESULTS=$(RESULTS) ECO_REPORTS=$(REPORTS) \
+    ECO_SDC=constraints/$(TOP)_flow.sdc ECO_HOLD_MARGIN=8 ECO_ROUNDS=4 ECO_BUFFER=BUFx2_ASAP7_75t_R \
+    FLOW_HOME=$(FLOW_HOME)
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_LOG)
+
+$(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl
+	if [ ! $(RESULTS)/6_final_pre_eco.odb -nt $(LOGS)/6_report.log ]; then \
+	    for kind in odb def v gds; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/6_final_pre_eco.$$kind; done; \
+	fi
+	$(ECO) $(call pnr_script,flow/eco_hold.tcl) > $@.part 2>&1
+	$(FLOW) $(FLOW_KEEP) do-gds > $(BUILD_DIR)/eco_gds.log 2>&1
+	grep '^eco' $@.part
+	mv $@.part $@
+
 # hand-off views of the routed block
 HANDOFF := build/handoff
 VIEW = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(abspath $(HANDOFF)) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
 
 all: views
 
-views: finish
+views: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
@@ -132,12 +153,13 @@ pictures:
 
 # the whole block from a clean build, then sign-off and the project's own checks
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) synth
 	$(MAKE) views
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT).log; \
 	    $(MAKE) -k checks checks-bad; checks=$$?; \
 	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]

@@ -1,0 +1,144 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set margin $::env(ECO_HOLD_MARGIN)
+
+# slow and fast corners
+# The kit also holds a later SIMPLE release, whose delays would override
+# these, so each library is named by its release.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT} {
+        foreach name [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                          OA_${vt}_${tag}_nldm_211120.lib.gz SEQ_${vt}_${tag}_nldm_220123.lib \
+                          SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+        }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+}
+read_db $::env(ECO_DB)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract_to {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+proc report_slack {stage} {
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    puts [format "eco %s: worst hold %.1f ps, worst setup %.1f ps" $stage [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
+    report_checks -path_delay min -corner fast -group_path_count 10 -format end > $::reports/eco_hold_$stage.rpt
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end > $::reports/eco_setup_$stage.rpt
+}
+
+# extraction of the routed block
+# The flow's own SDC leaves scan enable free, so the hold misses of both
+# sign-off modes show here in one pass.
+extract_to $reports/eco.spef
+report_slack before
+
+# The rows are filled again with the masters that the flow used.
+set block [ord::get_db_block]
+set fill_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { lappend fill_masters [$master getName] }
+}
+set fill_masters [lsort -unique $fill_masters]
+remove_fillers
+
+# hold misses at the fast corner, in rounds
+# Each round reroutes the nets that it touched, which moves the arrival at
+# their other loads too, so the misses are read again from a new extraction.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell $::env(ECO_BUFFER)
+set added 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set misses {}
+    foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        lappend misses [get_full_name $pin] [get_property $end slack]
+    }
+    puts "eco round $round: [expr {[llength $misses] / 2}] endpoints under $margin ps of hold at the fast corner"
+    if {![llength $misses]} break
+
+    # one buffer at each pin
+    # The buffer stands at the pin, not between the loads, so the driver
+    # keeps its wire and the net's other loads see little change.
+    global_route -start_incremental
+    set new_cells {}
+    set touched_nets {}
+    foreach {name slack} $misses {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend touched_nets [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name eco_hold -net_name eco_hold_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        lappend new_cells $inst
+        lappend touched_nets [[$inst findITerm Y] getNet]
+        puts [format "eco: %s before %s at %.1f ps" [$inst getName] $name $slack]
+        incr added
+    }
+
+    # legalize only the new cells
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] >= 0} continue
+        dict set held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst status} $held { $inst setPlacementStatus $status }
+
+    # reroute the touched nets
+    foreach net [lsort -unique $touched_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+    extract_to $reports/eco.spef
+    report_slack round_$round
+}
+
+# fill and supplies
+filler_placement $fill_masters
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# results
+write_db $results/6_final.odb
+write_def $results/6_final.def
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} continue
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL"} { set signal 1 }
+        }
+        if {!$signal} { lappend physical_only [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_only $results/6_final.v
+extract_to $results/6_final.spef
+report_slack after
+file delete $reports/eco.spef
+puts "eco: $added buffers"
