@@ -114,17 +114,23 @@ Run               Cycles    Content
 ``pending``       1,600     A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog.
-``full``          44,200    The log filled behind a live oldest header: 1,032 headers
+``full``          69,000    The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
                             (STATUS shows every walker busy); a probe stream while the oldest
-                            is reclaimed. Then the walker ladder (below) on a log of 44
-                            headers, and the log filled again from sequence 1,624, so that
-                            the FIFO headers and the snapshots that reach them have bit 9
-                            set. There each walker probes FIFO headers, and two receives
-                            meet on one FIFO header 0 to 3 cycles apart on walkers 4 and 5
-                            or 5 and 6, where the older must claim it.
+                            is reclaimed; a tag receive of a younger header on the tag chain
+                            of a header claimed in the FIFO, once the oldest end has passed
+                            it. Then the walker ladder (below) on a log of 44 headers, the
+                            frontier ladder (below), and the log filled again from sequence
+                            1,624, so that the FIFO headers and the snapshots that reach them
+                            have bit 9 set. There each walker probes FIFO headers, and two
+                            receives meet on one FIFO header 0 to 3 cycles apart on walkers 4
+                            and 5 or 5 and 6, where the older must claim it. Last, the race
+                            sweep fills the log behind 64 live anchors and runs such a pair
+                            at every offset from 0 to 31 cycles, on walkers 4 and 5 and then
+                            5 and 6, claiming one anchor after each race so that exactly one
+                            header leaves the FIFO.
 ``reset_core``    15,300    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -155,6 +161,12 @@ position it runs a log walk past 24 to 42 older headers to a receive hit, a
 log walk that misses, a key probe, a tag receive and a source receive. The
 log walk that hits is held to ``8 + 2k`` edges with ``k`` entries walked,
 plus two edges for each result held ahead of it.
+
+The frontier ladder holds the walkers below ``p`` in the same way and sends
+eight headers back to back into an empty log, the last with a context of its
+own. A log receive for that context is accepted two cycles after the last
+header. Its walk overtakes the appends, so it must wait for the frontier
+between entries, and it must still return the last header.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (about 4.3 million cycles, near a minute in Verilator against 40 seconds for
@@ -238,34 +250,38 @@ S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
 Mutation results
 ----------------
 
-The sign-off mutation check was run on the testbench of this revision with the
-full run's walker ladder, second full log and FIFO races, and the random run's
-result stalls.
+The sign-off mutation check was last run on the working tree on top of
+1a572bb, with the full run's unlinked-reclaim step, frontier ladder and race
+sweep. All twelve runs took 3.1 s together in Verilator, 1.1 s of it in
+``full``.
 
 ===================  ===========  ===========  ====
 Draw                 Before       After        Bar
 ===================  ===========  ===========  ====
-all modules          21 of 30     25 of 30     26
-control logic        16 of 20     17 of 20     14
+all modules          25 of 30     27 of 30     26
+control logic        17 of 20     17 of 20     14
 ===================  ===========  ===========  ====
 
-The full run now catches four former survivors: the result state after a
-claim on walker 8, the pending-claim race on walker 5 (``full-race``), the
-query snapshot's bit 9 (``full-ladder``) and a log walk on walker 5 that
-re-enters the wait state after every entry, which only the ladder's latency
-limit shows. The all-module draw is still short of its bar by one. Five
-survivors remain:
+The full run now catches two former survivors. A compactor that writes the
+tag head of an entry that was claimed in the FIFO, and so was never linked,
+makes the chain's younger entries unreachable (``unlinked-reclaim``). A log
+walk on walker 6 that enters the head state instead of the log wait state
+when it overtakes the appends hangs its search (``frontier-ladder``). The
+pending-claim race on walker 5 (bit 8 of the broadcast sequence number in the
+query compare) was caught before only through the chain lengths that the
+random FIFO headers of ``full-race`` happened to give, and it escaped once
+those draws changed. The race sweep uses empty chains and catches it at
+offsets 0 and 1. Three survivors remain:
 
 =====================================================  ==============================================
 Mutant                                                 Reason
 =====================================================  ==============================================
-``umq_compact`` tag head kept pending after an unlink  not reached by a directed test yet
-``umq_append`` link table entry 5 blocking the oldest  not reached by a directed test yet
+``umq_append`` link entry 5 valid stuck at 1           no effect at the ports, because an invalid
+                                                       entry never has a link pending, but the
+                                                       mutation check's proof does not finish
 ``umq_bucket`` scrub word bit 7 stuck at 1             the scrub shows only across the sequence wrap
 query arbiter, walker 9 alone in the mask              the stray grant serves walker 0 with its own
                                                        key, so only timing changes
-walker 6 log walk ending in the wrong state            caught by ``random`` in Verilator without
-                                                       random reset values, passes with them
 =====================================================  ==============================================
 
 Not covered

@@ -664,6 +664,8 @@
       collide[i] = header_on_chains(collide_context, 33, 40 + i);
     for (int i = 0; i < 6; i++)
       waiting[i] = random_header(16'h0A04);
+    // waiting[2] shares the tag chain of waiting[0], which is claimed in the FIFO and never linked
+    waiting[2] = new_header(16'h0A04, header_source(waiting[2]), header_tag(waiting[0]));
 
     // sequence 0 stays live, so the log fills behind it
     void'(send_header(oldest));
@@ -757,13 +759,45 @@
           $sformatf("with probes flooding the walkers, a header was accepted %0d cycles after the oldest was claimed",
                     header_cycle[1042 % RING] - accept_cycle_of[serial_r]));
 
-    claim_live_now();
+    // the oldest end passes the unlinked waiting[0] while its tag chain holds waiting[2]
+    errors_before = report.errors;
+    begin
+      longint arrival;
+      if (model.live.first(arrival)) begin
+        do begin
+          if (arrival < 1026)
+            void'(send_request(model.live[arrival], BY_KEY, OP_RECEIVE));
+        end while (model.live.next(arrival) && arrival < 1026);
+      end
+    end
     wait_accepted(total - 1);
+    wait_quiet();
+    start = cycle;
+    forever begin
+      read_status(occupancy, fifo_level, busy, ready);
+      if (fifo_level == 0 && occupancy <= total - 1027)
+        break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("unlinked-reclaim: oldest end short of sequence 1027 after %0d cycles, occupancy %0d fifo %0d",
+                       cycle - start, occupancy, fifo_level));
+        break;
+      end
+    end
+    serial_r = send_request(waiting[2], BY_TAG, OP_RECEIVE);
+    wait_done(serial_r);
+    check(report.errors == errors_before && result_found(serial_r) && done_header[serial_r] == waiting[2]
+          && occupancy == total - 1027, "unlinked-reclaim",
+          $sformatf("tag receive after the oldest end passed a header claimed in the FIFO finds its chain sibling (occupancy %0d)",
+                    occupancy));
+
+    claim_live_now();
     settle("full");
     check_counters_exact("full", total);
 
     walker_ladder();
+    frontier_ladder();
     full_log_ladder();
+    full_race_sweep();
   endtask
 
   // every walker in turn
@@ -848,6 +882,47 @@
     check_counters_exact("ladder", model.headers);
   endtask
 
+  // log walks that overtake a burst of appends, on every walker
+  task automatic frontier_ladder();
+    localparam int BURST = 8;
+    bit [127:0] blocker;
+    int errors_before;
+
+    blocker = random_header(16'h0B3E);
+    errors_before = report.errors;
+    for (int p = 0; p < WALKERS; p++) begin
+      bit [127:0] burst[BURST];
+      longint arrival;
+      longint serial;
+      int occupancy;
+      int fifo_level;
+      int busy;
+      bit ready;
+      for (int i = 0; i < BURST - 1; i++)
+        burst[i] = random_header(16'h0B60);
+      burst[BURST - 1] = random_header(16'h0B70 + p);
+
+      hold_walkers(p, blocker);
+      for (int i = 0; i < BURST; i++)
+        arrival = send_header(burst[i]);
+      wait_accepted(arrival);
+      serial = send_request(burst[BURST - 1], BY_CONTEXT, OP_RECEIVE);
+      wait_cycles(12);
+      read_status(occupancy, fifo_level, busy, ready);
+      res_ready_hold_low = 0;
+      wait_done(serial);
+      if (busy != p + 1)
+        fail($sformatf("frontier-ladder: STATUS shows %0d busy walkers with %0d held and one searching", busy, p));
+      if (!result_found(serial) || done_header[serial] != burst[BURST - 1])
+        fail($sformatf("frontier-ladder: log walk on walker %0d behind a burst of %0d headers found %0d", p, BURST,
+                       result_found(serial)));
+      settle("frontier-ladder");
+    end
+    check(report.errors == errors_before, "frontier-ladder",
+          $sformatf("log walks that catch up with appends, on each of the %0d walkers", WALKERS));
+    check_counters_exact("frontier-ladder", model.headers);
+  endtask
+
   // the log full again, with bit 9 set in the sequence numbers of the FIFO headers
   task automatic full_log_ladder();
     bit [127:0] anchor;
@@ -917,6 +992,75 @@
     claim_live_now();
     settle("full-ladder");
     check_counters_exact("full-ladder", model.headers);
+  endtask
+
+  // Two receives race for one FIFO header at a full log, the younger 0 to 31 cycles behind the older.
+  // Each race ends by claiming the live anchor at the oldest end. That frees exactly one slot, so the
+  // claimed header leaves the FIFO and the next target enters it.
+  task automatic full_race_sweep();
+    localparam int OFFSETS = 32;
+    localparam int RACES = 2 * OFFSETS;
+    bit [127:0] anchor[RACES];
+    bit [127:0] target[RACES];
+    bit [127:0] blocker;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    int errors_before;
+
+    blocker = random_header(16'h0B41);
+    for (int r = 0; r < RACES; r++) begin
+      anchor[r] = header_on_chains(16'h0B80, 64 + r % 32, 64 + r % 32);
+      target[r] = header_on_chains(16'h0B90 + r, 40, 80);
+    end
+
+    wait_quiet();
+    for (int r = 0; r < RACES; r++)
+      void'(send_header(anchor[r]));
+    for (int s = RACES; s < LOG_ENTRIES; s++)
+      void'(send_filler(1));
+    for (int r = 0; r < FIFO_ENTRIES; r++)
+      void'(send_header(target[r]));
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(800);
+    read_status(occupancy, fifo_level, busy, ready);
+    errors_before = report.errors;
+    if (occupancy != LOG_ENTRIES || fifo_level != FIFO_ENTRIES)
+      fail($sformatf("race-sweep: STATUS occupancy %0d fifo %0d behind %0d live anchors", occupancy, fifo_level,
+                     RACES));
+
+    for (int r = 0; r < RACES; r++) begin
+      longint serial_a;
+      longint serial_b;
+      longint serial;
+      longint start;
+      int offset;
+      offset = r % OFFSETS;
+      hold_walkers(r < OFFSETS ? 4 : 5, blocker);
+      start = cycle + 2;
+      serial_a = send_request(target[r], BY_SOURCE, OP_RECEIVE, start);
+      serial_b = send_request(target[r], BY_TAG, OP_RECEIVE, start + offset);
+      wait_cycles(offset + 12);
+      res_ready_hold_low = 0;
+      wait_done(serial_a);
+      wait_done(serial_b);
+      if (!result_found(serial_a) || result_found(serial_b))
+        fail($sformatf("race-sweep %0d: younger %0d cycles behind, older found %0d, younger found %0d", r, offset,
+                       result_found(serial_a), result_found(serial_b)));
+
+      serial = send_request(anchor[r], BY_KEY, OP_RECEIVE);
+      wait_done(serial);
+      if (r + FIFO_ENTRIES < RACES)
+        wait_accepted(send_header(target[r + FIFO_ENTRIES]));
+    end
+    check(report.errors == errors_before, "race-sweep",
+          $sformatf("of two receives on one FIFO header at a full log, 0 to %0d cycles apart on walkers 4 to 6, the older claims it",
+                    OFFSETS - 1));
+
+    settle("race-sweep");
+    check_counters_exact("race-sweep", model.headers);
   endtask
 
   // appends
