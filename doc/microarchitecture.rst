@@ -113,6 +113,13 @@ an empty chain watches the append unit's head writes for its chain and index
 and follows the first one inside its snapshot. When no append can proceed
 (the append unit is idle, the FIFO holds a header, and the log is full or a
 pending claim freezes the FIFO), a waiting walker queries the FIFO instead.
+Before it queries, a walker in end wait rereads its chain end if the frontier
+has moved since its read, because an entry linked since then may match. A
+walker in empty wait needs no reread, because its watch runs from
+the cycle after it is loaded and so also catches a head write in the cycle
+its head word is loaded. A query answered in the cycle in which a pending
+grant of the same header is broadcast is repeated, because the FIFO marks
+the header claimed only at the end of that cycle.
 
 Walker position
 ---------------
@@ -191,9 +198,11 @@ before the drain stage was added.
 
 The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
 stage 2 saw the table, so the table reports itself full at 3 entries. A hop
-or compactor read of a held row returns the tombstone bit set. The lookup
-compares the hop address and the compactor address with the table apart from
-the arbitration, which then picks one of the two results.
+or compactor read of a held row returns the tombstone bit set. A row is
+released by the edge that writes its tombstone, so a read granted in the
+cycle before still sees the hold although its data is the old word. The
+lookup compares the hop address and the compactor address with the table
+apart from the arbitration, which then picks one of the two results.
 
 Append
 ------
@@ -299,8 +308,11 @@ A walker whose read of the slot has already been issued is counted only if
 the entry's pointer word was not settled, because only such a walker can
 return to the slot at its chain end. If a search holds the slot, the
 compactor releases its locks and retries once the guard clears. It then
-advances without rewriting heads that it has already written. A pending
-tombstone write is waited out with the locks kept.
+advances without rewriting heads that it has already written. This holds
+only for a settled pointer word. An unsettled one is read again under the
+lock after the retry, because an append may have linked a new entry behind
+the oldest while the locks were free. A pending tombstone write is waited out
+with the locks kept.
 
 Request and header flow control
 -------------------------------
@@ -380,6 +392,14 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 
 Open items
 ----------
+
+The bank order above ranks tombstone accesses first, and an append access
+ages in every cycle it waits. The pipeline model (Protocol models chapter,
+rules M9 and M10) shows that a lone search then loses its first hop to the
+tombstone write of an earlier claim, or to an access that aged behind it,
+and its first entry takes 9 edges. Tombstone accesses must rank with append
+accesses below hops, and an access must age only in cycles in which it loses
+its bank to a hop.
 
 Interior splicing is not built. The compactor removes tombstones only at the
 oldest end, so a search steps over every tombstone between a chain's head and

@@ -1,0 +1,589 @@
+Protocol models
+===============
+
+The claim, link, unlink and snapshot protocol is checked by two Murphi models
+in ``model/``. The message model follows the units as processes that exchange
+requests and replies in any order. The pipeline model follows the bank pair,
+the bucket memories and the units around them one ``core_clk`` cycle at a
+time, with the arbiters, the read-modify-write engine, the hold table and the
+two-stage ordering check. Both are explored exhaustively with rumur at the
+smallest size at which the requests collide. Each rule below that the
+specification must state was either confirmed or found necessary by them, and
+each counterexample that led to a rule is reproduced by ``make -C model
+counterexamples``.
+
+Both models number sequence numbers from the log's oldest end, which is
+always 0. Reclaiming the oldest entry shifts every sequence number, slot and
+table down by one, so states that differ only by the position of the oldest
+end are one state. A bucket word left behind the oldest end reads as invalid,
+which is what the live-window test makes of it while the scrub keeps stale
+words from aliasing. Idle fields are undefined, so that they do not multiply
+the states.
+
+Message model
+-------------
+
+``model/umq_messages.m`` has these processes. Each memory access is a request
+and a reply, and any process may take a step whenever it has one.
+
+==================  ===========================================================
+Process             Steps
+==================  ===========================================================
+header port         accepts a header into the FIFO and gives it the next
+                    sequence number
+request port        accepts a receive or probe into a free walker with the
+                    header sequence number as its snapshot
+search              head read, hops, claim request, pending-header query,
+                    reread when the link frontier moved
+bucket controller   head reads, tail reads, head and tail writes, chain locks
+                    (a source index and the tag index taken together)
+bank controllers    hop reads, slot writes, link and tombstone
+                    read-modify-writes, hold of granted slots
+ingress             pending-header match over the FIFO and the append stage
+append              lock and tail read, slot words, links or head writes,
+                    tail writes with the release
+compactor           key read, lock, pointer read, head writes, guard and
+                    advance
+ordering check      grants a claim once every older search has passed the
+                    entry, and broadcasts it
+==================  ===========================================================
+
+A reply that reaches a search in a state that does not expect it is an
+error. With the inputs stopped, a state in which no process can move and the
+searches, the append and the compactor have not settled is a deadlock
+(rumur's ``stuck`` detection with a rule that marks the settled states).
+
+======================  =========================================================
+Item                    Size
+======================  =========================================================
+log                     2 slots
+header FIFO             1 entry, plus the entry in the append stage
+walkers                 2
+keys                    2 sources and 1 tag (run ``messages_sources``), or
+                        1 source and 2 tags in one tag chain (run
+                        ``messages_tags``)
+requests                receive or probe by source, receive by tag, receive
+                        with both wildcards
+======================  =========================================================
+
+Pipeline model
+--------------
+
+``model/umq_pipeline.m`` fires one rule per cycle. The inputs of a cycle are a
+header or none and a request or none. All slots share one bank pair, so every
+access meets every other one. SRAM read data is used in the cycle after the
+read. The units follow the Microarchitecture chapter, with the changes that
+the rules below make.
+
+=====  ==========================================================================
+Cycle  Search step in the model
+=====  ==========================================================================
+0      request accepted, snapshot taken
+1      head read on the source bucket memory (a log search samples the oldest
+       end instead)
+2      head word loaded, compared with the window
+3      hop granted by the bank arbiter and read
+4      data returns, the hold applied, compare and next pointer registered
+5      entry evaluated, next hop issued, claim state entered on a live match
+6      ordering check stage 2 grants (stage 1 ran in cycle 5)
+7      grant broadcast, result loaded, hold and FIFO mark take effect
+=====  ==========================================================================
+
+The bank arbiter serves, in this order: an aged tombstone access, an aged
+append access, a compactor read that has waited 4 cycles, a hop (oldest walker
+first, hops onto the oldest slot ahead), a tombstone access, an append access,
+a compactor read. The read-modify-write engine handles one update at a time.
+It reads, registers the merged word in the next cycle and writes when granted.
+The bucket memories serve a search start, then the append (tail reads ahead
+of writes), then the compactor. ``req_ready`` is held low while an append or
+compactor access has waited ``STARVE_LIMIT`` cycles.
+
+A walker whose head read found its chain empty waits as in the
+Microarchitecture chapter. It follows the first head write for its chain
+inside its snapshot, which it watches from the cycle its head word is loaded,
+and finishes as a miss once the frontier reaches its snapshot, without
+reading the head again (``EMPTY_CHAIN_REREAD`` false).
+
+A settling check runs in ``pipeline_settling`` only (``CHECK_SETTLING``). It
+is rumur's liveness check, which asks that from every reachable state the
+block can reach one with every walker idle, the append unit and the compactor
+idle, every header appended unless the log is full, and no claimed entry left
+at the oldest end. Every cycle has a rule, so rumur's ``stuck`` detection
+finds nothing here.
+
+======================  =========================================================
+Item                    Size
+======================  =========================================================
+log                     2 slots with probes (run ``pipeline_two_slots``), 3
+                        slots without probes (run ``pipeline_three_slots``),
+                        or 2 slots without probes with the settling check
+                        (run ``pipeline_settling``)
+bank pairs              1
+header FIFO             1 entry, appends one at a time, 4 cycles apart at least
+walkers                 2
+keys                    2 sources, one tag chain holding every entry
+requests                receive or probe by source, receive with both wildcards
+``STARVE_LIMIT``        4 cycles (16 in the design)
+======================  =========================================================
+
+Properties
+----------
+
+==============================  ====================================  =========
+Property                        Checked by                            Models
+==============================  ====================================  =========
+no entry claimed twice          a ghost flag per sequence number,     both
+                                set at the grant
+no freed slot read or written   every slot carries its owner's        both
+                                sequence number; reads, links and
+                                tombstones check it
+data                            the result is the entry with the      both
+                                expected sequence number, read from
+                                the slot it owns
+order                           the result equals a reference that    both
+                                runs the searches one at a time in
+                                acceptance order, each over the
+                                headers accepted before it
+no live entry reclaimed         the reclaimed entry was granted       both
+tombstones only when claimed    invariant                             both
+deadlock                        with the inputs stopped, no state     messages
+                                without a move is unsettled
+settling                        a settled state is reachable from     pipeline
+                                every state
+bounded waits                   no append or compactor access waits   pipeline
+                                40 cycles
+latency                         a search alone in the block loses     pipeline
+                                no cycle to arbitration, so a first
+                                entry takes 8 edges and each further
+                                entry 2
+==============================  ====================================  =========
+
+The message model also has cover points for each collision it is meant to
+reach: a claim lost to an older search, a claim on a header in the FIFO and
+on one written but not linked, a read of a held slot, a reread after a link,
+a claimed header appended as a tombstone, reclaims with and without a head
+write, a reclaim waiting for a search, and a header waiting behind a full log.
+An unreached cover point fails the run.
+
+Results
+-------
+
+``make -C model model`` builds each run with rumur 2025.02.02, compiles it
+with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
+finds an error, misses a cover point or reaches the limit fails the target,
+and so does a run that cannot be built, including one on a machine without
+rumur. The figures below are from ``make -C model model THREADS=4`` on the
+working tree on top of 1a572bb, on the project machine while other jobs were
+running, so the times are indicative.
+
+========================  ============  ==============  =======
+Run                       States        Rules fired     Time
+========================  ============  ==============  =======
+``messages_sources``      31,042,382    138,154,562     155 s
+``messages_tags``         27,003,160    118,811,752     136 s
+``pipeline_two_slots``    889,070       16,003,260      54 s
+``pipeline_three_slots``  4,078,274     48,939,288      172 s
+``pipeline_settling``     383,338       4,600,056       155 s
+========================  ============  ==============  =======
+
+``make -C model counterexamples THREADS=4`` on the same tree found the
+expected error in each of its 26 runs. All but three took under 10 s.
+``pipeline_retry_without_reread`` took 37 s, ``pipeline_requests_not_held``
+117 s and ``pipeline_query_only_when_full`` 153 s.
+
+The message model with 4 slots, a 2-entry FIFO and 2 tags had explored 75
+million states when the 300 s limit stopped it. The pipeline model with 3
+slots and probes passed with 9,553,305 states but took 680 s. Rumur's
+liveness pass runs on one thread, and a trial of the settling check with
+probes at 2 slots took 561 s. Hence the sizes above.
+
+Rules the models settle
+-----------------------
+
+These rules are needed for the properties above and must hold in the design.
+Rules M1 to M8 come from the message model and M9 to M16 from the pipeline
+model.
+
+M1. A claim on a header that is not yet written to the log passes the
+ordering check by its full sequence number. A grant marks that header claimed
+in the FIFO or append stage. A grant on an entry whose log and pointer words
+are written goes to the slot's bank controller, which holds it. An entry is
+written to the log from the cycle its slot write is performed.
+
+M2. A held slot is not reclaimable. The compactor treats a slot with a
+tombstone write still due as live, even though reads of it return the
+tombstone.
+
+M3. The compactor checks its guard in the step that advances the oldest end,
+after its head writes are in the bucket memory. The guard covers a head word
+read by dispatch and not yet in a walker, and a log search loading the oldest
+end.
+
+M4. The compactor takes both chain locks of the oldest entry before it reads
+the pointer word it decides on.
+
+M5. Sequence numbers held by searches (snapshot, position, sampled frontier)
+are compared as differences of sequence numbers, or as ages clamped at the
+oldest end. An age taken modulo the number range relative to the oldest end
+is wrong once the oldest end passes a value that a search still holds.
+
+M6. A search at its chain end never waits for an append that cannot proceed.
+It asks the pending-header match when no append can proceed, which includes a
+FIFO frozen by a pending claim below a full log, and a search that asks is
+answered by every pending header inside its snapshot.
+
+M7. An append writes the new slot's log and pointer words before any link,
+head or tail write.
+
+M8. A claimed pending header is written with the tombstone and both
+"not linked" bits set, and links nothing.
+
+M9. Tombstone reads and writes rank below hops, like append accesses. The
+hold already makes a granted slot read as a tombstone, so the write need not
+be urgent.
+
+M10. An append, tombstone or compactor access ages only in a cycle in which
+it loses the bank to a hop. An access that has lost twice ranks above hops. A
+search alone in the block hops at most every other cycle, so nothing ranks
+above its hops and the 8-edge and 2-edge limits hold with appends, tombstones
+and reclaims at any rate.
+
+M11. A slot stays held until the edge that writes its tombstone. A read
+granted in the cycle before that write returns the old word in the write
+cycle and must still see the hold.
+
+M12. The grant broadcast retires the entry in every walker whose read of it
+returns in the broadcast cycle or is under evaluation.
+
+M13. A pending-header query in the cycle of a pending grant's broadcast
+treats that header as claimed, because the FIFO's claimed bit is set only at
+the end of that cycle.
+
+M14. A search at a chain end (or a log search at its position) that is about
+to ask the pending-header match first reads the chain end again if the link
+frontier has moved since its last read. Only entries below the frontier that
+it read are covered by its walk.
+
+M15. After a retry, the compactor reads an unsettled pointer word again under
+the lock before it advances. While it waited without the locks, an append may
+have linked a new entry behind the oldest.
+
+M16. A walker whose head read found its chain empty watches the append's head
+writes for its chain from the cycle its head word is loaded. Without a head
+reread, a head write in that cycle is otherwise lost.
+
+==================  ==========================================================
+Rule                Stated in
+==================  ==========================================================
+M1                  Microarchitecture, Ordering check (grant to the bank or
+                    the FIFO) and Append (no header taken while a pending
+                    claim is open)
+M2, M3              Microarchitecture, Compactor (the guard and the pending
+                    tombstone write)
+M4, M15             Microarchitecture, Compactor (steps 2 and 3, and the
+                    retry)
+M5                  Microarchitecture, Words and sequence numbers (12-bit
+                    differences)
+M6, M13, M14, M16   Microarchitecture, Walker states
+M7                  Microarchitecture, Append (tail stage after the slot
+                    words)
+M8                  Microarchitecture, Ordering check
+M9, M10             Specification, Latency, and Microarchitecture, Open
+                    items, because the bank order as built ranks tombstone
+                    accesses first
+M11                 Microarchitecture, Bank controller (hold table)
+M12                 Microarchitecture, Search pipeline (live entries)
+==================  ==========================================================
+
+Effect on the decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Decision
+     - Result
+   * - compactor locks before the pointer read, keeps them until the advance,
+       retries
+     - holds (M4), but the retry must reread an unsettled pointer word (M15)
+   * - pending claims by sequence number, to the FIFO entry
+     - holds, with the hand-over point of M1 and the broadcast rule of M13
+   * - ``req_ready`` low after a 16-cycle wait
+     - holds for searches: without it the compactor waits without bound. It
+       does not stop appends.
+   * - slot words before links
+     - holds (M7)
+   * - ageing only at the queue front
+     - not enough: a tombstone write of an earlier claim takes a lone
+       search's first hop, and an access aged by that loss takes the next
+       (M9, M10)
+   * - hold until the tombstone, tombstones above hops (R1)
+     - the hold holds, but the ranking above hops breaks the latency limit
+       (M9), and the hold must last to the write edge (M11) and block
+       reclaim (M2)
+   * - guard over dispatch heads and queued hops (R5)
+     - holds, checked at the advance (M3)
+   * - snapshot and pending match (R6)
+     - holds with M6, M13, M14 and M16
+   * - empty-chain watch
+     - needed as built, from the head load (M16). A walker that reads its
+       head word again instead also passes both runs.
+   * - compactor first at a released lock
+     - not needed by the models (below)
+
+With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
+before it asks the FIFO or finishes. That variant passed with 932,518 states
+in the settings of ``pipeline_two_slots`` and 4,142,518 states in those of
+``pipeline_three_slots``.
+
+With ``COMPACTOR_FIRST_AT_LOCK`` false, appends and the compactor take a
+released chain lock in turn. Both pipeline runs still pass (897,170 and
+4,134,317 states). At 3 slots without probes the compactor's worst wait lies
+between 20 and 29 cycles with either lock rule, because a 20-cycle bound
+fails and a 30-cycle bound passes in both cases. The priority is kept in the
+model, but the models do not require it.
+
+Counterexamples
+---------------
+
+Each line relaxes one rule (the constant in the model) and gives the error
+and the trace in short. The runs use 4 threads, so the trace found can differ
+from run to run, and the error can too where the Makefile allows two. Cycle
+numbers count from the acceptance of the search concerned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Run
+     - Error
+     - Trace
+   * - ``messages_lock_after_read`` (M4)
+     - link written to a freed slot
+     - Entry 0 is a tombstone and the only entry of its chains. Header 1 on
+       the same chains reads tail 0 as live and writes its slot. The
+       compactor reads the pointer word of 0 without locks, finds both next
+       pointers null and advances, and the link of 1 then lands on the freed
+       slot, so header 1 is never found.
+   * - ``messages_links_first`` (M7)
+     - search read a freed slot
+     - Header 1 is linked behind entry 0 before its own words are written. A
+       search follows the link and reads slot 1 before its words are written.
+   * - ``messages_no_hold`` (R1)
+     - entry claimed twice
+     - A receive is granted entry 0. Before its tombstone is written, a
+       younger receive reads 0 live and is granted it too.
+   * - ``messages_hold_reclaimable`` (M2)
+     - slot reclaimed before its tombstone was written
+     - A receive is granted entry 0. The compactor's pointer read sees the
+       held slot as a tombstone, writes no head and advances while the
+       tombstone write is still due.
+   * - ``messages_guard_no_heads`` (R5)
+     - search read a freed slot
+     - A search reads head 0 of its chain. The compactor unlinks and
+       reclaims 0 before the head reaches a walker, and the walker reads the
+       freed slot.
+   * - ``messages_guard_before_heads`` (M3)
+     - search read a freed slot
+     - The compactor checks its guard when it reads the pointer word. A log
+       search starts after that at the oldest end, and the compactor then
+       advances.
+   * - ``messages_ages_wrap`` (M5)
+     - search result is not the oldest live match in acceptance order
+     - A source search reads its head word while nothing is linked, so the
+       reply carries a frontier of 0. Entry 0, claimed by another search, is
+       reclaimed before the reply arrives. Taken modulo the number range,
+       the frontier then reads as the youngest age, and the search misses its
+       header, which is still in the FIFO.
+   * - ``messages_wait_for_link`` (M6)
+     - deadlock
+     - The log is full of live entries of source 1 and header 2 waits in the
+       FIFO. A receive for source 0 waits at its chain end for header 2 to
+       be linked, which needs a free slot, and with the inputs stopped
+       nothing frees one.
+   * - ``messages_ingress_claims`` (M1)
+     - search result is not the oldest live match in acceptance order
+     - Header 0 waits in the FIFO. An older source search and a younger
+       wildcard search both match it. The ingress gives it to the younger
+       search, which reached the chain end first.
+   * - ``messages_hold_by_slot`` (M1)
+     - tombstone written to a freed or reused slot
+     - A pending claim is held by slot index. The bank writes the tombstone
+       into the slot before the header is appended, onto a freed slot or onto
+       the live entry that still occupies it.
+   * - ``pipeline_as_built_arbiter`` (M9, M10)
+     - a lone search lost a cycle beyond its latency limit
+     - A receive claims entry 0, and the next search is accepted alone. Its
+       first hop in cycle 3 loses the bank to the tombstone write of entry 0,
+       so its result comes at edge 9. With the 7-edge pipeline of the
+       Specification chapter (``pipeline_as_built_arbiter_slack``), the hop
+       loses first to the tombstone write and then to a link access that
+       aged while losing to it.
+   * - ``pipeline_tomb_above_hops``, ``pipeline_age_on_any_loss`` (M9, M10)
+     - a lone search lost a cycle beyond its latency limit
+     - Each rule relaxed alone gives a trace like the one above.
+   * - ``pipeline_no_hold`` (R1)
+     - entry claimed twice
+     - The older receive is granted entry 0 in cycle 6. A younger search
+       reads 0 after the broadcast but before the tombstone write, sees it
+       live and is granted it.
+   * - ``pipeline_hold_released_early`` (M11)
+     - entry claimed twice, or search claimed a reclaimed entry
+     - The hold is released in the cycle of the tombstone write. A read
+       granted one cycle earlier returns the old word in that cycle, live
+       and no longer held.
+   * - ``pipeline_no_kill`` (M12)
+     - entry claimed twice
+     - A younger search's read of entry 0 returns in the broadcast cycle of
+       the older search's grant, before the hold applies, and is evaluated
+       live.
+   * - ``pipeline_links_first`` (M7)
+     - search read a freed slot
+     - As in the message model, at cycle level.
+   * - ``pipeline_lock_after_read`` (M4)
+     - link read from a freed slot
+     - The compactor advances over a one-entry chain without locks while an
+       append's link read-modify-write on that entry is due.
+   * - ``pipeline_guard_no_heads`` (R5)
+     - search read a freed slot
+     - A search reads head 0 in cycle 1. The compactor, whose head write
+       waited behind that read, advances in cycle 2 while the head word is
+       being loaded, and the hop in cycle 3 reads the freed slot.
+   * - ``pipeline_retry_without_reread`` (M15)
+     - search result is not the oldest live match in acceptance order
+     - Entry 0, a tombstone, is the only entry of source chain 0. The
+       compactor finds its next pointer null, writes no head, and retries
+       because a search stands on 0. While its locks are free, header 1 of
+       source 0 links behind 0. The retry advances, the chain's head still
+       names 0, and a later receive for source 0 misses header 1.
+   * - ``pipeline_query_without_reread`` (M14)
+     - search result is not the oldest live match in acceptance order
+     - A receive for source 1 reads entry 1 as its chain end. Header 2 of
+       source 1 is then linked behind it. The log fills and a header of
+       source 0 waits, so the search asks the FIFO, finds no match and misses
+       header 2.
+   * - ``pipeline_query_misses_broadcast`` (M13)
+     - entry claimed twice
+     - Receive A is granted FIFO header 2. In the broadcast cycle, receive B
+       asks the FIFO, still sees 2 unclaimed, enters its claim after the
+       broadcast and is granted 2.
+   * - ``pipeline_query_only_when_full`` (M6)
+     - liveness property "block settles" violated
+     - The log is full, entry 0 is a tombstone about to be reclaimed, and
+       header 2 of source 1 waits in the FIFO. Two receives for source 1 wait
+       at their chain ends. The younger asks the FIFO in the cycle the oldest
+       end advances and takes a pending claim on header 2, which freezes
+       appends. The log is no longer full, so the older cannot ask, and it
+       holds the younger's claim back. Neither finishes.
+   * - ``pipeline_empty_wait_unwatched`` (M16)
+     - search result is not the oldest live match in acceptance order
+     - A receive finds its chain empty. The append's head write for header 0
+       of that chain lands in the cycle the head word is loaded, before the
+       watch starts. The walker misses it and finishes as a miss once the
+       frontier passes its snapshot.
+   * - ``pipeline_requests_not_held`` (case 3)
+     - the compactor waited without bound
+     - Two walkers keep the single bank pair busy with hops, and the
+       compactor's read never wins.
+
+What the models leave out
+-------------------------
+
+* More than one append in flight, tail forwarding from recent appends, the
+  link table, and the Microarchitecture chapter's finer lock grant to the
+  compactor. Appends in the models hold their locks from the tail read until
+  their links and tail writes are done, and a unit's two chain locks are
+  granted together.
+* Interior splicing, which the design does not do yet.
+* The scrub, and aliasing of sequence numbers. A stale bucket word is
+  modelled as invalid. The scrub interval is a counting argument in the
+  Microarchitecture chapter.
+* Hold table and link table capacities, the result port and ``res_ready``,
+  and the bucket sweep after reset.
+* Resets, the register port and scan.
+* Tag searches in the pipeline model, and tag mismatches inside a source
+  chain in the message model (the ``messages_tags`` run has them in the tag
+  chain).
+* Cycles of states that never settle in the message model, whose deadlock
+  check finds only states without a move. The pipeline model checks settling
+  at 2 slots without probes only.
+* Throughput. The models check bounded waits and the latency of a lone search,
+  not the append interval or the hop rate, which the workload run measures.
+* More than one bank pair in the pipeline model, and ``WALKERS`` other than 2.
+
+Testbench coverage
+------------------
+
+Each counterexample should have a directed check in the testbench. The table
+gives the run and check (Verification chapter) that sets up the situation of
+each trace. Most checks reach the exact cycle of the trace only through an
+offset sweep, whose range is given, and no simulation has shown that the
+cycle is hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Counterexample
+     - Run and check
+     - Note
+   * - ``messages_lock_after_read``, ``pipeline_lock_after_read`` (M4)
+     - ``compact``, ``S1``
+     - header offsets -3 to 12 around the claim of a one-entry chain
+   * - ``messages_links_first``, ``pipeline_links_first`` (M7)
+     - ``append``, ``S4``
+     - 10 offsets
+   * - ``messages_no_hold``, ``pipeline_no_hold`` (R1)
+     - ``order``, ``R1``
+     - receives 1 to 6 cycles apart on a busy bank
+   * - ``pipeline_hold_released_early`` (M11), ``pipeline_no_kill`` (M12)
+     - ``order``, ``R1``
+     - receives 1 to 6 cycles apart on a busy bank
+   * - ``messages_guard_no_heads``, ``pipeline_guard_no_heads`` (R5)
+     - ``full``, ``R5``
+     -
+   * - ``messages_wait_for_link`` (M6)
+     - ``full``, ``R6-full``
+     -
+   * - ``messages_ingress_claims`` (M1)
+     - ``full``, ``S2`` and ``race-sweep``
+     -
+   * - ``messages_hold_by_slot`` (M1)
+     - ``full``, ``S2``
+     - the live entry in the pending header's slot must stay
+   * - ``pipeline_query_misses_broadcast`` (M13)
+     - ``full``, ``race-sweep``
+     - receives 0 to 31 cycles apart
+   * - ``pipeline_requests_not_held`` (case 3)
+     - ``full``, ``S3``
+     -
+   * - ``pipeline_empty_wait_unwatched`` (M16)
+     - ``pending``, ``R6-same-cycle``
+     - receive -1 to 2 cycles after its header, on an empty chain
+
+The following counterexamples have no directed check yet. They are open
+items of the testbench.
+
+* ``messages_hold_reclaimable`` (M2). No check claims the oldest entry while
+  the compactor waits on it and its bank delays the tombstone write, then
+  reuses the slot. The workload may reach it, but no check is aimed at it.
+* ``messages_guard_before_heads`` (M3). No check starts a log search at the
+  oldest entry in the cycles around the compactor's head write and advance.
+* ``messages_ages_wrap`` (M5). ``full-ladder`` and ``full-race`` compare
+  sequence numbers with bit 9 set, but no check lets the oldest end pass a
+  frontier or position that a waiting search holds.
+* ``pipeline_as_built_arbiter``, ``pipeline_as_built_arbiter_slack``,
+  ``pipeline_tomb_above_hops`` and ``pipeline_age_on_any_loss`` (M9, M10). No
+  check accepts a lone search whose first hop meets the tombstone write of
+  the claim before it in the same bank. With the bank order as built, such a
+  check is expected to fail the 8-edge limit.
+* ``pipeline_retry_without_reread`` (M15). ``S1`` extends a one-entry chain
+  around its reclaim, but no search stands on the entry while the compactor
+  decides, so the compactor does not retry.
+* ``pipeline_query_without_reread`` (M14). No check links an entry behind a
+  waiting search and then fills the log, so that the search must read its
+  chain end again before it asks the FIFO.
+* ``pipeline_query_only_when_full`` (M6). ``R6-fifo`` asks the FIFO below a
+  full log one search at a time. No check has an older search wait at its
+  chain end while a younger one holds a pending claim that freezes appends.

@@ -1,0 +1,1066 @@
+-- Sequence numbers are held relative to the oldest end, which is always 0.
+-- Reclaiming an entry shifts every number, slot and table down by one.
+
+const
+  SLOTS: 2;
+  SEQS: 4;
+  FIFO_DEPTH: 1;
+  WALKERS: 2;
+  SOURCES: 2;
+  TAGS: 1;
+  PROBE_ANY_WALK: false;
+  NIL: 2;
+
+  -- protocol rules, each true as specified
+  LOCK_BEFORE_POINTER_READ: true;
+  SLOT_WORDS_BEFORE_LINKS: true;
+  HOLD_GRANTED_SLOT: true;
+  HOLD_BLOCKS_RECLAIM: true;
+  GUARD_DISPATCH_HEADS: true;
+  GUARD_AFTER_HEAD_WRITES: true;
+  CLAMP_AGES: true;
+  PENDING_MATCH_AT_END: true;
+
+  -- pending claims: 0 taken by the ingress at once, 1 granted and held by slot, 2 granted by sequence number
+  PENDING_CLAIM_RULE: 2;
+
+type
+  seq_t: 0..SEQS-1;
+  slot_t: 0..SLOTS-1;
+  next_t: 0..SLOTS;
+  source_t: scalarset(SOURCES);
+  tag_t: scalarset(TAGS);
+  kind_t: enum { SOURCE_CHAIN, TAG_CHAIN };
+  walker_t: 0..WALKERS-1;
+
+  entry_t: record
+    source: source_t;
+    tag: tag_t;
+    owner: seq_t;
+    next: array [kind_t] of next_t;
+    tomb: boolean;
+    unlinked: array [kind_t] of boolean;
+  end;
+
+  bucket_word_t: record
+    valid: boolean;
+    seq: seq_t;
+  end;
+
+  lock_t: enum { UNLOCKED, APPEND_LOCK, COMPACT_LOCK };
+
+  chain_rec_t: record
+    head: bucket_word_t;
+    tail: bucket_word_t;
+    lock: lock_t;
+  end;
+
+  header_t: record
+    source: source_t;
+    tag: tag_t;
+    claimed: boolean;
+  end;
+
+  walk_t: enum { WALK_SOURCE, WALK_TAG, WALK_LOG };
+  walker_state_t: enum { W_IDLE, W_HEAD, W_HOP, W_END, W_PENDING, W_CLAIM };
+  walker_message_t: enum { NO_MESSAGE, HEAD_DATA, HOP_DATA, PENDING_ANSWER };
+
+  -- walkers are kept in acceptance order, so index 0 is the oldest search
+  walker_rec_t: record
+    state: walker_state_t;
+    probe: boolean;
+    any_source: boolean;
+    any_tag: boolean;
+    source: source_t;
+    tag: tag_t;
+    walk: walk_t;
+    snap: seq_t;
+    pos: seq_t;
+    cur: seq_t;
+    next: next_t;
+    target: seq_t;
+    from_chain: boolean;
+    lend: seq_t;
+    asked: boolean;
+    inbox: walker_message_t;
+    in_found: boolean;
+    in_seq: seq_t;
+    in_next: next_t;
+    in_lend: seq_t;
+    expect_found: boolean;
+    expect: seq_t;
+  end;
+
+  append_state_t: enum { A_IDLE, A_LOCK, A_SLOT, A_LINKS, A_DONE };
+
+  append_rec_t: record
+    state: append_state_t;
+    seq: seq_t;
+    source: source_t;
+    tag: tag_t;
+    written: boolean;
+    tail_live: array [kind_t] of boolean;
+    tail_seq: array [kind_t] of seq_t;
+    link_due: array [kind_t] of boolean;
+  end;
+
+  compact_state_t: enum { C_IDLE, C_LOCK, C_POINTER, C_LOCK_HEADS, C_HEADS, C_WAIT };
+
+  compact_rec_t: record
+    state: compact_state_t;
+    locked: boolean;
+    source: source_t;
+    head_due: array [kind_t] of boolean;
+    head_seq: array [kind_t] of seq_t;
+  end;
+
+var
+  log: array [slot_t] of entry_t;
+  source_chain: array [source_t] of chain_rec_t;
+  tag_chain: chain_rec_t;
+  header: array [seq_t] of header_t;
+  tomb_due: array [slot_t] of boolean;
+  tomb_seq: array [slot_t] of seq_t;
+  linked_end: seq_t;
+  next_seq: seq_t;
+  walker: array [walker_t] of walker_rec_t;
+  append: append_rec_t;
+  compactor: compact_rec_t;
+  granted: array [seq_t] of boolean;
+  ref_live: array [seq_t] of boolean;
+  drain: boolean;
+
+function later(a: seq_t; b: seq_t): seq_t;
+begin
+  if a > b then return a; else return b; end;
+end;
+
+function chain(k: kind_t; source: source_t): chain_rec_t;
+begin
+  if k = SOURCE_CHAIN then return source_chain[source]; else return tag_chain; end;
+end;
+
+procedure write_word(k: kind_t; source: source_t; is_head: boolean; e: seq_t);
+begin
+  if k = SOURCE_CHAIN & is_head then
+    source_chain[source].head.valid := true;
+    source_chain[source].head.seq := e;
+  elsif k = SOURCE_CHAIN then
+    source_chain[source].tail.valid := true;
+    source_chain[source].tail.seq := e;
+  elsif is_head then
+    tag_chain.head.valid := true;
+    tag_chain.head.seq := e;
+  else
+    tag_chain.tail.valid := true;
+    tag_chain.tail.seq := e;
+  end;
+end;
+
+function both_unlocked(source: source_t): boolean;
+begin
+  return source_chain[source].lock = UNLOCKED & tag_chain.lock = UNLOCKED;
+end;
+
+procedure lock_both(source: source_t; owner: lock_t);
+begin
+  source_chain[source].lock := owner;
+  tag_chain.lock := owner;
+end;
+
+function written(e: seq_t): boolean;
+begin
+  return !isundefined(log[e % SLOTS].owner) & log[e % SLOTS].owner = e;
+end;
+
+function pending(e: seq_t): boolean;
+begin
+  return e >= linked_end & e < next_seq;
+end;
+
+function source_of(e: seq_t): source_t;
+begin
+  if written(e) then return log[e % SLOTS].source; else return header[e].source; end;
+end;
+
+function tag_of(e: seq_t): tag_t;
+begin
+  if written(e) then return log[e % SLOTS].tag; else return header[e].tag; end;
+end;
+
+function matches(w: walker_t; source: source_t; tag: tag_t): boolean;
+begin
+  return (walker[w].any_source | walker[w].source = source)
+       & (walker[w].any_tag | walker[w].tag = tag);
+end;
+
+function walk_kind(w: walker_t): kind_t;
+begin
+  if walker[w].walk = WALK_SOURCE then return SOURCE_CHAIN; else return TAG_CHAIN; end;
+end;
+
+function search_holds(e: seq_t): boolean;
+begin
+  for w: walker_t do
+    if walker[w].state != W_IDLE & !isundefined(walker[w].cur) & walker[w].cur = e then
+      return true;
+    end;
+    if GUARD_DISPATCH_HEADS & walker[w].state = W_HEAD & walker[w].inbox = HEAD_DATA
+       & walker[w].in_found & walker[w].in_seq = e then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- entries below a search's position are judged by it
+function position(w: walker_t): seq_t;
+begin
+  switch walker[w].state
+  case W_HOP: return walker[w].cur;
+  case W_CLAIM: return walker[w].target;
+  case W_PENDING, W_END: return walker[w].pos;
+  else return 0;
+  end;
+end;
+
+procedure release(owner: lock_t);
+begin
+  for c: source_t do
+    if source_chain[c].lock = owner then source_chain[c].lock := UNLOCKED; end;
+  end;
+  if tag_chain.lock = owner then tag_chain.lock := UNLOCKED; end;
+end;
+
+-- search steps
+
+procedure finish(w: walker_t; found: boolean; e: seq_t);
+begin
+  assert (found = walker[w].expect_found) & (!found | e = walker[w].expect)
+    "search result is not the oldest live match in acceptance order";
+  undefine walker[w];
+  walker[w].state := W_IDLE;
+  walker[w].inbox := NO_MESSAGE;
+end;
+
+procedure close_ranks();
+begin
+  for pass: walker_t do
+    for w: walker_t do
+      if w < WALKERS - 1 & walker[w].state = W_IDLE then
+        walker[w] := walker[w + 1];
+        undefine walker[w + 1];
+        walker[w + 1].state := W_IDLE;
+        walker[w + 1].inbox := NO_MESSAGE;
+      end;
+    end;
+  end;
+end;
+
+procedure hop(w: walker_t);
+begin
+  walker[w].state := W_HOP;
+  walker[w].asked := true;
+  undefine walker[w].pos;
+  undefine walker[w].lend;
+  undefine walker[w].target;
+  undefine walker[w].next;
+  undefine walker[w].from_chain;
+end;
+
+procedure chain_end(w: walker_t);
+begin
+  undefine walker[w].target;
+  undefine walker[w].next;
+  undefine walker[w].from_chain;
+  if walker[w].snap <= walker[w].lend then
+    finish(w, false, 0);
+  elsif PENDING_MATCH_AT_END then
+    walker[w].state := W_PENDING;
+    walker[w].asked := true;
+    walker[w].pos := walker[w].lend;
+  else
+    walker[w].state := W_END;
+    walker[w].asked := false;
+    walker[w].pos := walker[w].lend;
+  end;
+end;
+
+procedure advance(w: walker_t; pointer: next_t);
+var n: seq_t;
+begin
+  if walker[w].walk = WALK_LOG then
+    n := walker[w].cur + 1;
+    if n < walker[w].lend then
+      walker[w].cur := n;
+      hop(w);
+    else
+      chain_end(w);
+    end;
+  elsif pointer = NIL then
+    chain_end(w);
+  else
+    walker[w].cur := pointer;
+    hop(w);
+  end;
+end;
+
+procedure reread(w: walker_t);
+begin
+  if !isundefined(walker[w].cur) then
+    hop(w);
+  elsif walker[w].walk != WALK_LOG then
+    walker[w].state := W_HEAD;
+    walker[w].asked := true;
+    undefine walker[w].pos;
+    undefine walker[w].lend;
+  elsif linked_end != 0 then
+    walker[w].cur := 0;
+    hop(w);
+  else
+    walker[w].lend := linked_end;
+    chain_end(w);
+  end;
+end;
+
+procedure broadcast(e: seq_t; winner: walker_t);
+begin
+  for v: walker_t do
+    if v != winner & walker[v].state = W_CLAIM & walker[v].asked & walker[v].target = e then
+      cover "claim lost to an older search" true;
+      if walker[v].from_chain then
+        advance(v, walker[v].next);
+      else
+        walker[v].pos := e + 1;
+        walker[v].state := W_PENDING;
+        walker[v].asked := true;
+        undefine walker[v].target;
+        undefine walker[v].from_chain;
+      end;
+    end;
+  end;
+end;
+
+procedure claim(w: walker_t; e: seq_t);
+begin
+  assert !granted[e] "entry claimed twice";
+  cover "claim on a header in the fifo or append stage" !written(e);
+  cover "claim on a written header that is not yet linked" written(e) & pending(e);
+  granted[e] := true;
+  if PENDING_CLAIM_RULE = 1 then
+    assert !tomb_due[e % SLOTS] "two tombstones due on one slot";
+    tomb_due[e % SLOTS] := true;
+    tomb_seq[e % SLOTS] := e;
+  else
+    if pending(e) then header[e].claimed := true; end;
+    if written(e) then
+      assert !tomb_due[e % SLOTS] "two tombstones due on one slot";
+      tomb_due[e % SLOTS] := true;
+      tomb_seq[e % SLOTS] := e;
+    end;
+  end;
+  broadcast(e, w);
+end;
+
+-- search replies
+
+procedure deliver(w: walker_t);
+var message: walker_message_t;
+begin
+  message := walker[w].inbox;
+  walker[w].inbox := NO_MESSAGE;
+
+  if walker[w].state = W_HEAD & message = HEAD_DATA then
+    walker[w].lend := walker[w].in_lend;
+    if walker[w].in_found then
+      walker[w].cur := walker[w].in_seq;
+      hop(w);
+    else
+      chain_end(w);
+    end;
+
+  elsif walker[w].state = W_HOP & message = HOP_DATA then
+    walker[w].lend := walker[w].in_lend;
+    if walker[w].cur >= walker[w].snap then
+      finish(w, false, 0);
+    elsif walker[w].in_found then
+      walker[w].state := W_CLAIM;
+      walker[w].asked := true;
+      walker[w].target := walker[w].cur;
+      walker[w].from_chain := true;
+      if walker[w].walk = WALK_LOG then
+        walker[w].next := NIL;
+      else
+        walker[w].next := walker[w].in_next;
+      end;
+    elsif walker[w].walk = WALK_LOG then
+      advance(w, NIL);
+    else
+      advance(w, walker[w].in_next);
+    end;
+
+  elsif walker[w].state = W_PENDING & message = PENDING_ANSWER then
+    if walker[w].in_found & PENDING_CLAIM_RULE = 0 & !walker[w].probe then
+      finish(w, true, walker[w].in_seq);
+    elsif walker[w].in_lend != walker[w].lend then
+      cover "search rereads after a link" true;
+      reread(w);
+    elsif walker[w].in_found then
+      walker[w].state := W_CLAIM;
+      walker[w].asked := true;
+      walker[w].target := walker[w].in_seq;
+      walker[w].from_chain := false;
+      undefine walker[w].pos;
+    else
+      finish(w, false, 0);
+    end;
+
+  else
+    error "unexpected message at a search";
+  end;
+
+  if walker[w].state != W_IDLE then
+    undefine walker[w].in_found;
+    undefine walker[w].in_seq;
+    undefine walker[w].in_next;
+    undefine walker[w].in_lend;
+  end;
+end;
+
+-- header port
+
+ruleset source: source_t; tag: tag_t do
+  rule "header accepted"
+    !drain & (next_seq - linked_end < FIFO_DEPTH
+              | (append.state != A_IDLE & next_seq - linked_end = FIFO_DEPTH))
+  ==>
+  begin
+    cover "header waits behind a full log" linked_end = SLOTS;
+    header[next_seq].source := source;
+    header[next_seq].tag := tag;
+    header[next_seq].claimed := false;
+    ref_live[next_seq] := true;
+    granted[next_seq] := false;
+    next_seq := next_seq + 1;
+  end;
+end;
+
+-- request port
+
+function free_walker(): walker_t;
+var w: walker_t;
+begin
+  w := WALKERS - 1;
+  for v: walker_t do
+    if walker[WALKERS - 1 - v].state = W_IDLE then w := WALKERS - 1 - v; end;
+  end;
+  return w;
+end;
+
+procedure start_search(w: walker_t; probe: boolean);
+var found: boolean;
+begin
+  walker[w].probe := probe;
+  walker[w].snap := next_seq;
+  walker[w].inbox := NO_MESSAGE;
+
+  -- reference result in acceptance order
+  found := false;
+  for e := 0 to SEQS - 1 do
+    if !found & e < next_seq then
+      if ref_live[e] & matches(w, source_of(e), tag_of(e)) then
+        found := true;
+        walker[w].expect := e;
+      end;
+    end;
+  end;
+  walker[w].expect_found := found;
+  if found & !probe then ref_live[walker[w].expect] := false; end;
+
+  if walker[w].walk != WALK_LOG then
+    walker[w].state := W_HEAD;
+    walker[w].asked := true;
+  elsif linked_end != 0 then
+    walker[w].cur := 0;
+    hop(w);
+  else
+    walker[w].lend := linked_end;
+    chain_end(w);
+  end;
+  close_ranks();
+end;
+
+ruleset probe: boolean; source: source_t do
+  rule "source request accepted"
+    !drain & walker[WALKERS - 1].state = W_IDLE
+  ==>
+  var w: walker_t;
+  begin
+    w := free_walker();
+    walker[w].walk := WALK_SOURCE;
+    walker[w].any_source := false;
+    walker[w].source := source;
+    walker[w].any_tag := true;
+    start_search(w, probe);
+  end;
+end;
+
+ruleset probe: boolean; tag: tag_t do
+  rule "tag request accepted"
+    !drain & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe)
+  ==>
+  var w: walker_t;
+  begin
+    w := free_walker();
+    walker[w].walk := WALK_TAG;
+    walker[w].any_source := true;
+    walker[w].any_tag := false;
+    walker[w].tag := tag;
+    start_search(w, probe);
+  end;
+end;
+
+ruleset probe: boolean do
+  rule "wildcard request accepted"
+    !drain & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe)
+  ==>
+  var w: walker_t;
+  begin
+    w := free_walker();
+    walker[w].walk := WALK_LOG;
+    walker[w].any_source := true;
+    walker[w].any_tag := true;
+    start_search(w, probe);
+  end;
+end;
+
+-- bucket controller serving searches
+
+ruleset w: walker_t do
+  rule "head read"
+    walker[w].state = W_HEAD & walker[w].asked & walker[w].inbox = NO_MESSAGE
+  ==>
+  var word: bucket_word_t;
+  begin
+    if walker[w].walk = WALK_SOURCE then
+      word := source_chain[walker[w].source].head;
+    else
+      word := tag_chain.head;
+    end;
+    walker[w].asked := false;
+    walker[w].inbox := HEAD_DATA;
+    walker[w].in_found := word.valid & word.seq < linked_end;
+    if walker[w].in_found then walker[w].in_seq := word.seq; end;
+    walker[w].in_lend := linked_end;
+  end;
+end;
+
+-- bank controllers serving searches
+
+ruleset w: walker_t do
+  rule "hop read"
+    walker[w].state = W_HOP & walker[w].asked & walker[w].inbox = NO_MESSAGE
+  ==>
+  var s: slot_t;
+  begin
+    s := walker[w].cur % SLOTS;
+    assert written(walker[w].cur) "search read a freed slot";
+    walker[w].asked := false;
+    walker[w].inbox := HOP_DATA;
+    walker[w].in_found := !log[s].tomb & !(HOLD_GRANTED_SLOT & tomb_due[s])
+                          & matches(w, log[s].source, log[s].tag);
+    cover "search reads a held slot" tomb_due[s] & !log[s].tomb;
+    if walker[w].walk != WALK_LOG then
+      walker[w].in_next := log[s].next[walk_kind(w)];
+    end;
+    walker[w].in_lend := linked_end;
+    deliver(w);
+    close_ranks();
+  end;
+end;
+
+-- pending-header match in the ingress
+
+ruleset w: walker_t do
+  rule "pending match"
+    walker[w].state = W_PENDING & walker[w].asked & walker[w].inbox = NO_MESSAGE
+  ==>
+  var found: boolean;
+      start: seq_t;
+  begin
+    start := later(walker[w].pos, linked_end);
+    found := false;
+    for e := 0 to SEQS - 1 do
+      if !found & e >= start & e < walker[w].snap & pending(e) then
+        if !header[e].claimed & matches(w, header[e].source, header[e].tag) then
+          found := true;
+          walker[w].in_seq := e;
+        end;
+      end;
+    end;
+    if found & PENDING_CLAIM_RULE = 0 & !walker[w].probe then
+      assert !granted[walker[w].in_seq] "entry claimed twice";
+      granted[walker[w].in_seq] := true;
+      header[walker[w].in_seq].claimed := true;
+    end;
+    walker[w].asked := false;
+    walker[w].inbox := PENDING_ANSWER;
+    walker[w].in_found := found;
+    walker[w].in_lend := linked_end;
+    deliver(w);
+    close_ranks();
+  end;
+end;
+
+-- ordering check
+
+ruleset w: walker_t do
+  rule "claim granted"
+    walker[w].state = W_CLAIM & walker[w].asked & walker[w].inbox = NO_MESSAGE
+    & forall v: walker_t do
+        v >= w
+        | walker[v].snap <= walker[w].target
+        | position(v) > walker[w].target
+      end
+  ==>
+  begin
+    cover "younger search granted ahead of an older one" w > 0;
+    cover "probe returns an entry" walker[w].probe;
+    if !walker[w].probe then claim(w, walker[w].target); end;
+    finish(w, true, walker[w].target);
+    close_ranks();
+  end;
+end;
+
+ruleset w: walker_t do
+  rule "search reply"
+    walker[w].state != W_IDLE & walker[w].inbox != NO_MESSAGE
+  ==>
+  begin
+    deliver(w);
+    close_ranks();
+  end;
+end;
+
+ruleset w: walker_t do
+  rule "link awaited"
+    walker[w].state = W_END
+    & (linked_end != walker[w].lend | walker[w].snap <= walker[w].lend)
+  ==>
+  begin
+    if walker[w].snap <= walker[w].lend then
+      finish(w, false, 0);
+    else
+      reread(w);
+    end;
+    close_ranks();
+  end;
+end;
+
+-- tombstone writes
+
+ruleset s: slot_t do
+  rule "tombstone write"
+    tomb_due[s]
+  ==>
+  begin
+    assert !isundefined(log[s].owner) & log[s].owner = tomb_seq[s]
+      "tombstone written to a freed or reused slot";
+    assert !log[s].tomb "entry tombstoned twice";
+    log[s].tomb := true;
+    tomb_due[s] := false;
+    undefine tomb_seq[s];
+  end;
+end;
+
+-- append
+
+procedure append_done();
+begin
+  release(APPEND_LOCK);
+  undefine header[append.seq];
+  linked_end := linked_end + 1;
+  undefine append;
+  append.state := A_IDLE;
+end;
+
+procedure append_links();
+begin
+  append.state := A_LINKS;
+  for k: kind_t do
+    append.link_due[k] := true;
+  end;
+end;
+
+rule "append start"
+  append.state = A_IDLE & linked_end != next_seq & linked_end < SLOTS
+==>
+begin
+  append.seq := linked_end;
+  append.source := header[linked_end].source;
+  append.tag := header[linked_end].tag;
+  append.written := false;
+  if header[linked_end].claimed then
+    append.state := A_SLOT;
+  else
+    append.state := A_LOCK;
+  end;
+end;
+
+rule "append lock and tail read"
+  append.state = A_LOCK
+  & both_unlocked(append.source)
+==>
+var found: chain_rec_t;
+    word: bucket_word_t;
+begin
+  lock_both(append.source, APPEND_LOCK);
+  for k: kind_t do
+    found := chain(k, append.source);
+    word := found.tail;
+    append.tail_live[k] := word.valid & word.seq < linked_end;
+    if append.tail_live[k] then append.tail_seq[k] := word.seq; end;
+  end;
+  if SLOT_WORDS_BEFORE_LINKS then
+    append.state := A_SLOT;
+  else
+    append_links();
+  end;
+end;
+
+rule "append slot write"
+  append.state = A_SLOT
+==>
+var s: slot_t;
+    claimed: boolean;
+begin
+  s := append.seq % SLOTS;
+  assert isundefined(log[s].owner) "slot written while still in use";
+  claimed := header[append.seq].claimed;
+  log[s].source := append.source;
+  log[s].tag := append.tag;
+  log[s].owner := append.seq;
+  log[s].tomb := claimed;
+  for k: kind_t do
+    log[s].next[k] := NIL;
+    log[s].unlinked[k] := claimed & SLOT_WORDS_BEFORE_LINKS;
+  end;
+  append.written := true;
+  if !SLOT_WORDS_BEFORE_LINKS then
+    append.state := A_DONE;
+  elsif claimed then
+    cover "claimed header appended as a tombstone" true;
+    release(APPEND_LOCK);
+    append.state := A_DONE;
+  else
+    append_links();
+  end;
+end;
+
+-- a link into a live tail, or the head word of an empty chain
+ruleset k: kind_t do
+  rule "append link"
+    append.state = A_LINKS & append.link_due[k]
+  ==>
+  var s: slot_t;
+  begin
+    if append.tail_live[k] then
+      s := append.tail_seq[k] % SLOTS;
+      assert written(append.tail_seq[k]) "link written to a freed slot";
+      log[s].next[k] := append.seq % SLOTS;
+    else
+      write_word(k, append.source, true, append.seq);
+    end;
+    append.link_due[k] := false;
+    if forall j: kind_t do !append.link_due[j] end then
+      if append.written then
+        append.state := A_DONE;
+      else
+        append.state := A_SLOT;
+      end;
+    end;
+  end;
+end;
+
+-- tail writes are seen only under the chain locks, so they go with the release
+rule "append done"
+  append.state = A_DONE
+==>
+begin
+  if tag_chain.lock = APPEND_LOCK then
+    for k: kind_t do
+      write_word(k, append.source, false, append.seq);
+    end;
+  end;
+  append_done();
+end;
+
+-- compactor
+
+procedure compact_retry();
+begin
+  release(COMPACT_LOCK);
+  undefine compactor;
+  compactor.state := C_IDLE;
+end;
+
+function down(e: seq_t): seq_t;
+begin
+  return (e + SEQS - 1) % SEQS;
+end;
+
+function age_down(e: seq_t): seq_t;
+begin
+  if CLAMP_AGES & e = 0 then return 0; else return down(e); end;
+end;
+
+procedure shift_bucket(var word: bucket_word_t);
+begin
+  if word.valid then
+    if word.seq = 0 then
+      -- a word left behind the oldest end reads as empty, and the scrub keeps it from aliasing
+      undefine word;
+      word.valid := false;
+    else
+      word.seq := word.seq - 1;
+    end;
+  end;
+end;
+
+procedure shift_seq(var e: seq_t);
+begin
+  if !isundefined(e) then e := down(e); end;
+end;
+
+procedure shift_age(var e: seq_t);
+begin
+  if !isundefined(e) then e := age_down(e); end;
+end;
+
+procedure shift_slot(var n: next_t);
+begin
+  if !isundefined(n) & n != NIL then n := (n + SLOTS - 1) % SLOTS; end;
+end;
+
+procedure compact_advance();
+begin
+  assert granted[0] "live entry reclaimed";
+  cover "reclaim with a head write"
+    exists k: kind_t do !isundefined(compactor.head_due[k]) & compactor.head_due[k] end;
+  cover "reclaim empties a chain" log[0].next[SOURCE_CHAIN] = NIL & !log[0].unlinked[SOURCE_CHAIN];
+  assert !tomb_due[0] "slot reclaimed before its tombstone was written";
+
+  -- rotate the log, pending headers and ghost tables down by one
+  for s := 0 to SLOTS - 2 do
+    log[s] := log[s + 1];
+    tomb_due[s] := tomb_due[s + 1];
+    if isundefined(tomb_seq[s + 1]) then
+      undefine tomb_seq[s];
+    else
+      tomb_seq[s] := tomb_seq[s + 1];
+    end;
+  end;
+  undefine log[SLOTS - 1];
+  tomb_due[SLOTS - 1] := false;
+  undefine tomb_seq[SLOTS - 1];
+  for s: slot_t do
+    shift_seq(log[s].owner);
+    shift_slot(log[s].next[SOURCE_CHAIN]);
+    shift_slot(log[s].next[TAG_CHAIN]);
+    shift_seq(tomb_seq[s]);
+  end;
+  for e := 0 to SEQS - 2 do
+    header[e] := header[e + 1];
+    if isundefined(granted[e + 1]) then
+      undefine granted[e];
+      undefine ref_live[e];
+    else
+      granted[e] := granted[e + 1];
+      ref_live[e] := ref_live[e + 1];
+    end;
+  end;
+  undefine header[SEQS - 1];
+  undefine granted[SEQS - 1];
+  undefine ref_live[SEQS - 1];
+  for c: source_t do
+    shift_bucket(source_chain[c].head);
+    shift_bucket(source_chain[c].tail);
+  end;
+  shift_bucket(tag_chain.head);
+  shift_bucket(tag_chain.tail);
+  linked_end := linked_end - 1;
+  next_seq := next_seq - 1;
+
+  shift_seq(append.seq);
+  for k: kind_t do
+    shift_seq(append.tail_seq[k]);
+  end;
+
+  -- ages saturate at the oldest end
+  for w: walker_t do
+    if walker[w].state != W_IDLE then
+      shift_age(walker[w].snap);
+      shift_age(walker[w].pos);
+      shift_age(walker[w].lend);
+      shift_age(walker[w].in_lend);
+      shift_seq(walker[w].cur);
+      shift_seq(walker[w].target);
+      shift_seq(walker[w].in_seq);
+      shift_seq(walker[w].expect);
+      shift_slot(walker[w].next);
+      shift_slot(walker[w].in_next);
+    end;
+  end;
+  compact_retry();
+end;
+
+-- the compactor polls the oldest entry, modelled as waiting until it is claimed
+rule "compact key read"
+  compactor.state = C_IDLE & linked_end != 0 & granted[0]
+==>
+begin
+  assert written(0) "compactor read a freed slot";
+  compactor.source := log[0].source;
+  compactor.locked := false;
+  if LOCK_BEFORE_POINTER_READ then
+    compactor.state := C_LOCK;
+  else
+    compactor.state := C_POINTER;
+  end;
+end;
+
+rule "compact lock"
+  (compactor.state = C_LOCK | compactor.state = C_LOCK_HEADS)
+  & both_unlocked(compactor.source)
+==>
+begin
+  lock_both(compactor.source, COMPACT_LOCK);
+  compactor.locked := true;
+  if compactor.state = C_LOCK then
+    compactor.state := C_POINTER;
+  else
+    compactor.state := C_HEADS;
+  end;
+end;
+
+rule "compact pointer read"
+  compactor.state = C_POINTER
+==>
+var tomb: boolean;
+    any_head: boolean;
+begin
+  assert written(0) "compactor read a freed slot";
+  tomb := log[0].tomb | (HOLD_GRANTED_SLOT & !HOLD_BLOCKS_RECLAIM & tomb_due[0]);
+  if !tomb then
+    compactor.state := C_WAIT;
+  elsif !GUARD_AFTER_HEAD_WRITES & search_holds(0) then
+    compactor.state := C_WAIT;
+  else
+    any_head := false;
+    for k: kind_t do
+      compactor.head_due[k] := !log[0].unlinked[k] & log[0].next[k] != NIL;
+      if compactor.head_due[k] then
+        compactor.head_seq[k] := log[0].next[k];
+        any_head := true;
+      end;
+    end;
+    if compactor.locked | !any_head then
+      compactor.state := C_HEADS;
+    else
+      compactor.state := C_LOCK_HEADS;
+    end;
+  end;
+  if compactor.state = C_WAIT then
+    release(COMPACT_LOCK);
+    compactor.locked := false;
+  end;
+end;
+
+rule "compact heads and advance"
+  compactor.state = C_HEADS
+==>
+begin
+  for k: kind_t do
+    if compactor.head_due[k] then
+      write_word(k, compactor.source, true, compactor.head_seq[k]);
+    end;
+  end;
+  if GUARD_AFTER_HEAD_WRITES & search_holds(0) then
+    cover "reclaim waits for a search" true;
+    release(COMPACT_LOCK);
+    undefine compactor;
+    compactor.state := C_WAIT;
+  else
+    compact_advance();
+    close_ranks();
+  end;
+end;
+
+-- a retry waits for a change rather than spinning
+rule "compact retry"
+  compactor.state = C_WAIT & !search_holds(0) & (log[0].tomb | tomb_due[0])
+==>
+begin
+  compact_retry();
+end;
+
+rule "inputs stop"
+  !drain
+==>
+begin
+  drain := true;
+end;
+
+startstate "reset"
+begin
+  undefine log;
+  undefine header;
+  undefine granted;
+  undefine ref_live;
+  undefine tomb_seq;
+  for c: source_t do
+    undefine source_chain[c];
+    source_chain[c].head.valid := false;
+    source_chain[c].tail.valid := false;
+    source_chain[c].lock := UNLOCKED;
+  end;
+  undefine tag_chain;
+  tag_chain.head.valid := false;
+  tag_chain.tail.valid := false;
+  tag_chain.lock := UNLOCKED;
+  for s: slot_t do
+    tomb_due[s] := false;
+  end;
+  linked_end := 0;
+  next_seq := 0;
+  for w: walker_t do
+    undefine walker[w];
+    walker[w].state := W_IDLE;
+    walker[w].inbox := NO_MESSAGE;
+  end;
+  undefine append;
+  append.state := A_IDLE;
+  undefine compactor;
+  compactor.state := C_IDLE;
+  drain := false;
+end;
+
+invariant "tombstones only on claimed entries"
+  forall s: slot_t do
+    isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
+  end;
+
+invariant "log and fifo within their sizes"
+  linked_end <= SLOTS & next_seq <= SLOTS + FIFO_DEPTH;
+
+-- with inputs stopped, a state with no enabled rule that is not settled is a deadlock
+rule "settled"
+  drain
+  & forall w: walker_t do walker[w].state = W_IDLE end
+  & append.state = A_IDLE
+  & (compactor.state = C_IDLE | compactor.state = C_WAIT)
+  & (linked_end = next_seq | linked_end = SLOTS)
+  & (linked_end = 0 | !granted[0])
+==>
+begin
+end;

@@ -1,0 +1,1264 @@
+-- One rule firing is one core_clk cycle. Sequence numbers are relative to the
+-- oldest end, and reclaiming an entry shifts every number and slot down by one.
+-- All slots share one bank pair, so every access meets every other.
+
+const
+  SLOTS: 2;
+  SEQS: 4;
+  NIL: 2;
+  WALKERS: 2;
+  SOURCES: 2;
+  FIFO_DEPTH: 1;
+  START_INTERVAL: 4;
+  APPEND_AGE: 2;
+  COMPACT_AGE: 4;
+  STARVE_LIMIT: 4;
+  WAIT_BOUND: 40;
+  FIRST_HIT_SLACK: 0;
+  PROBES: true;
+  EMPTY_CHAIN_REREAD: false;
+  CHECK_LATENCY: true;
+  CHECK_SETTLING: false;
+
+  -- arbitration and protocol rules, each true as specified
+  TOMB_BELOW_HOPS: true;
+  AGE_ONLY_ON_HOP_LOSS: true;
+  HOLD_GRANTED_SLOT: true;
+  HOLD_UNTIL_WRITE_EDGE: true;
+  SNOOP_HEAD_WRITES: true;
+  WATCH_FROM_HEAD_LOAD: true;
+  REREAD_BEFORE_QUERY: true;
+  QUERY_WHEN_FROZEN: true;
+  QUERY_SEES_BROADCAST: true;
+  KILL_ON_BROADCAST: true;
+  SLOT_WORDS_BEFORE_LINKS: true;
+  LOCK_BEFORE_POINTER_READ: true;
+  GUARD_HEAD_READS: true;
+  REREAD_AFTER_RETRY: true;
+  COMPACTOR_FIRST_AT_LOCK: true;
+  STARVE_HOLDS_REQUESTS: true;
+
+type
+  seq_t: 0..SEQS-1;
+  slot_t: 0..SLOTS-1;
+  next_t: 0..SLOTS;
+  source_t: scalarset(SOURCES);
+  request_t: enum { NO_REQUEST, RECEIVE, PROBE, LOG_RECEIVE };
+  kind_t: enum { SOURCE_CHAIN, TAG_CHAIN };
+  walker_t: 0..WALKERS-1;
+  age_t: 0..COMPACT_AGE;
+  wait_t: 0..WAIT_BOUND;
+
+  entry_t: record
+    source: source_t;
+    owner: seq_t;
+    next: array [kind_t] of next_t;
+    tomb: boolean;
+    unlinked: array [kind_t] of boolean;
+  end;
+
+  word_t: record
+    valid: boolean;
+    seq: seq_t;
+  end;
+
+  lock_t: enum { FREE, APPEND_LOCK, COMPACT_LOCK };
+
+  header_t: record
+    source: source_t;
+    claimed: boolean;
+  end;
+
+  walk_t: enum { WALK_SOURCE, WALK_LOG };
+  walker_state_t: enum { W_IDLE, W_START, W_HEAD, W_HOP, W_DATA, W_EVAL,
+                         W_CLAIM, W_GRANTED, W_END };
+
+  -- walkers are kept in acceptance order, so index 0 is the oldest search
+  walker_rec_t: record
+    state: walker_state_t;
+    probe: boolean;
+    walk: walk_t;
+    source: source_t;
+    snap: seq_t;
+    cur: seq_t;
+    head: word_t;
+    data: entry_t;
+    live: boolean;
+    next: next_t;
+    frontier: seq_t;
+    killed: boolean;
+    gone: boolean;
+    target: seq_t;
+    pending: boolean;
+    pos: seq_t;
+    held_back: boolean;
+    lone: boolean;
+    hopped: boolean;
+    late: 0..1;
+    expect_found: boolean;
+    expect: seq_t;
+  end;
+
+  engine_op_t: enum { E_IDLE, E_TOMB, E_LINK };
+
+  -- one read-modify-write at a time: read, merge in the next cycle, then write
+  engine_rec_t: record
+    op: engine_op_t;
+    merged: boolean;
+    slot: slot_t;
+    kinds: array [kind_t] of boolean;
+    target: slot_t;
+  end;
+
+  append_state_t: enum { A_IDLE, A_PREPARE, A_TAIL, A_WRITE };
+
+  append_rec_t: record
+    state: append_state_t;
+    seq: seq_t;
+    source: source_t;
+    claimed: boolean;
+    written: boolean;
+    locked: boolean;
+    tail_read: array [kind_t] of boolean;
+    tail_live: array [kind_t] of boolean;
+    tail_seq: array [kind_t] of seq_t;
+    link_due: array [kind_t] of boolean;
+    link_busy: boolean;
+    word_due: array [kind_t] of boolean;
+    head_due: array [kind_t] of boolean;
+    age: age_t;
+    wait: wait_t;
+  end;
+
+  compact_state_t: enum { C_IDLE, C_READ, C_LOCK, C_REREAD, C_HEADS, C_ADVANCE, C_RETRY };
+
+  compact_rec_t: record
+    state: compact_state_t;
+    source: source_t;
+    word: entry_t;
+    fresh: boolean;
+    locked: boolean;
+    head_due: array [kind_t] of boolean;
+    age: age_t;
+    wait: wait_t;
+  end;
+
+var
+  log: array [slot_t] of entry_t;
+  held: array [slot_t] of boolean;
+  engine: engine_rec_t;
+  tomb_age: age_t;
+  source_head: array [source_t] of word_t;
+  source_tail: array [source_t] of word_t;
+  source_lock: array [source_t] of lock_t;
+  tag_head: word_t;
+  tag_tail: word_t;
+  tag_lock: lock_t;
+  header: array [seq_t] of header_t;
+  written_end: seq_t;
+  frontier: seq_t;
+  next_seq: seq_t;
+  start_timer: 0..START_INTERVAL;
+  walker: array [walker_t] of walker_rec_t;
+  round_robin: walker_t;
+  append: append_rec_t;
+  compactor: compact_rec_t;
+  granted: array [seq_t] of boolean;
+  ref_live: array [seq_t] of boolean;
+
+-- helpers
+
+function slot_of(e: seq_t): slot_t;
+begin
+  return e % SLOTS;
+end;
+
+function written(e: seq_t): boolean;
+begin
+  return !isundefined(log[e % SLOTS].owner) & log[e % SLOTS].owner = e;
+end;
+
+function header_source(e: seq_t): source_t;
+begin
+  if written(e) then return log[e % SLOTS].source; else return header[e].source; end;
+end;
+
+function active(w: walker_t): boolean;
+begin
+  return walker[w].state != W_IDLE;
+end;
+
+function chain_word(k: kind_t; source: source_t; tail: boolean): word_t;
+begin
+  if k = SOURCE_CHAIN & tail then return source_tail[source];
+  elsif k = SOURCE_CHAIN then return source_head[source];
+  elsif tail then return tag_tail;
+  else return tag_head;
+  end;
+end;
+
+procedure write_word(k: kind_t; source: source_t; tail: boolean; e: seq_t);
+begin
+  if k = SOURCE_CHAIN & tail then
+    source_tail[source].valid := true;
+    source_tail[source].seq := e;
+  elsif k = SOURCE_CHAIN then
+    source_head[source].valid := true;
+    source_head[source].seq := e;
+  elsif tail then
+    tag_tail.valid := true;
+    tag_tail.seq := e;
+  else
+    tag_head.valid := true;
+    tag_head.seq := e;
+  end;
+end;
+
+function locks_free(source: source_t): boolean;
+begin
+  return source_lock[source] = FREE & tag_lock = FREE;
+end;
+
+procedure set_locks(source: source_t; owner: lock_t);
+begin
+  source_lock[source] := owner;
+  tag_lock := owner;
+end;
+
+procedure release(owner: lock_t);
+begin
+  for s: source_t do
+    if source_lock[s] = owner then source_lock[s] := FREE; end;
+  end;
+  if tag_lock = owner then tag_lock := FREE; end;
+end;
+
+function matches(w: walker_t; source: source_t): boolean;
+begin
+  return walker[w].walk = WALK_LOG | walker[w].source = source;
+end;
+
+function pending_claim_open(): boolean;
+begin
+  return exists w: walker_t do
+    (walker[w].state = W_CLAIM | walker[w].state = W_GRANTED) & walker[w].pending
+  end;
+end;
+
+-- entries below a search's position are judged by it
+function has_position(w: walker_t): boolean;
+begin
+  return walker[w].state = W_HOP | walker[w].state = W_DATA | walker[w].state = W_EVAL
+       | walker[w].state = W_CLAIM | walker[w].state = W_END;
+end;
+
+function position(w: walker_t): seq_t;
+begin
+  switch walker[w].state
+  case W_HOP, W_DATA, W_EVAL: return walker[w].cur;
+  case W_CLAIM: return walker[w].target;
+  else return walker[w].pos;
+  end;
+end;
+
+function held_back(w: walker_t; e: seq_t): boolean;
+begin
+  for v: walker_t do
+    if v < w & active(v) & walker[v].state != W_GRANTED & walker[v].snap > e then
+      if !has_position(v) then return true; end;
+      if position(v) <= e then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- the compactor may not free slot 0 while a search can still read it
+function search_holds_oldest(): boolean;
+var settled: boolean;
+begin
+  settled := log[0].next[SOURCE_CHAIN] != NIL & log[0].next[TAG_CHAIN] != NIL;
+  for w: walker_t do
+    switch walker[w].state
+    case W_START:
+      if walker[w].walk = WALK_LOG then return true; end;
+    case W_HEAD:
+      if walker[w].walk = WALK_LOG then return true; end;
+      if GUARD_HEAD_READS & walker[w].head.valid & walker[w].head.seq = 0 then return true; end;
+    case W_HOP:
+      if walker[w].cur = 0 then return true; end;
+    case W_DATA, W_EVAL:
+      if walker[w].cur = 0 & !settled then return true; end;
+    case W_CLAIM, W_GRANTED:
+      if !walker[w].pending & walker[w].target = 0 then return true; end;
+    case W_END:
+      if !isundefined(walker[w].cur) & walker[w].cur = 0 then return true; end;
+      if walker[w].walk = WALK_LOG & walker[w].pos = 0 then return true; end;
+    else
+    end;
+  end;
+  return false;
+end;
+
+-- search steps
+
+procedure finish(w: walker_t; found: boolean; e: seq_t);
+begin
+  assert (found = walker[w].expect_found) & (!found | e = walker[w].expect)
+    "search result is not the oldest live match in acceptance order";
+  undefine walker[w];
+  walker[w].state := W_IDLE;
+end;
+
+procedure close_ranks();
+begin
+  for w: walker_t do
+    if w < WALKERS - 1 then
+      if walker[w].state = W_IDLE & walker[w + 1].state != W_IDLE then
+        walker[w] := walker[w + 1];
+        undefine walker[w + 1];
+        walker[w + 1].state := W_IDLE;
+      end;
+    end;
+  end;
+  if walker[round_robin].state = W_IDLE then round_robin := 0; end;
+end;
+
+procedure lose(w: walker_t);
+begin
+  if walker[w].lone & CHECK_LATENCY then
+    assert !walker[w].hopped & walker[w].late < FIRST_HIT_SLACK
+      "a lone search lost a cycle beyond its latency limit";
+    walker[w].late := walker[w].late + 1;
+  end;
+end;
+
+procedure to_end(w: walker_t; pos: seq_t);
+begin
+  walker[w].state := W_END;
+  walker[w].pos := pos;
+  walker[w].lone := false;
+  undefine walker[w].data;
+  undefine walker[w].live;
+  undefine walker[w].next;
+  undefine walker[w].killed;
+  undefine walker[w].gone;
+  undefine walker[w].head;
+  undefine walker[w].frontier;
+  undefine walker[w].held_back;
+  undefine walker[w].late;
+  undefine walker[w].hopped;
+end;
+
+procedure hop_to(w: walker_t; e: seq_t; issued: boolean);
+begin
+  walker[w].cur := e;
+  if issued then
+    assert written(e) "search read a freed slot";
+    walker[w].state := W_DATA;
+    walker[w].data := log[e % SLOTS];
+  else
+    walker[w].state := W_HOP;
+    undefine walker[w].data;
+  end;
+  walker[w].killed := false;
+  walker[w].gone := false;
+  undefine walker[w].live;
+  undefine walker[w].next;
+  undefine walker[w].head;
+  undefine walker[w].frontier;
+  undefine walker[w].pos;
+end;
+
+-- reclaiming the oldest entry renumbers everything
+
+function down(e: seq_t): seq_t;
+begin
+  return (e + SEQS - 1) % SEQS;
+end;
+
+procedure shift_seq(var e: seq_t);
+begin
+  if !isundefined(e) then e := down(e); end;
+end;
+
+-- a snapshot, position or frontier behind the oldest end compares as the oldest end
+procedure shift_age(var e: seq_t);
+begin
+  if !isundefined(e) & e > 0 then e := e - 1; end;
+end;
+
+procedure shift_slot(var n: next_t);
+begin
+  if !isundefined(n) & n != NIL then n := (n + SLOTS - 1) % SLOTS; end;
+end;
+
+procedure shift_entry(var entry: entry_t);
+begin
+  shift_seq(entry.owner);
+  shift_slot(entry.next[SOURCE_CHAIN]);
+  shift_slot(entry.next[TAG_CHAIN]);
+end;
+
+procedure shift_word(var word: word_t);
+begin
+  if !isundefined(word.valid) & word.valid then
+    if word.seq = 0 then
+      -- a word left behind the oldest end reads as empty; the scrub keeps it from aliasing
+      undefine word;
+      word.valid := false;
+    else
+      word.seq := word.seq - 1;
+    end;
+  end;
+end;
+
+procedure reclaim();
+begin
+  assert granted[0] "live entry reclaimed";
+  assert !held[0] "slot reclaimed before its tombstone was written";
+  assert engine.op = E_IDLE | engine.slot != 0 "slot reclaimed during a read-modify-write";
+
+  for s := 0 to SLOTS - 2 do
+    log[s] := log[s + 1];
+    held[s] := held[s + 1];
+  end;
+  undefine log[SLOTS - 1];
+  held[SLOTS - 1] := false;
+  for s: slot_t do
+    shift_entry(log[s]);
+  end;
+  if engine.op != E_IDLE then
+    engine.slot := (engine.slot + SLOTS - 1) % SLOTS;
+    if engine.op = E_LINK then engine.target := (engine.target + SLOTS - 1) % SLOTS; end;
+  end;
+
+  for e := 0 to SEQS - 2 do
+    header[e] := header[e + 1];
+    if isundefined(granted[e + 1]) then
+      undefine granted[e];
+      undefine ref_live[e];
+    else
+      granted[e] := granted[e + 1];
+      ref_live[e] := ref_live[e + 1];
+    end;
+  end;
+  undefine header[SEQS - 1];
+  undefine granted[SEQS - 1];
+  undefine ref_live[SEQS - 1];
+
+  for s: source_t do
+    shift_word(source_head[s]);
+    shift_word(source_tail[s]);
+  end;
+  shift_word(tag_head);
+  shift_word(tag_tail);
+  written_end := written_end - 1;
+  frontier := frontier - 1;
+  next_seq := next_seq - 1;
+
+  shift_seq(append.seq);
+  for k: kind_t do
+    shift_seq(append.tail_seq[k]);
+  end;
+
+  for w: walker_t do
+    if active(w) then
+      shift_age(walker[w].snap);
+      shift_age(walker[w].pos);
+      shift_age(walker[w].frontier);
+      -- a read of a settled slot may finish after the slot is reclaimed
+      if (walker[w].state = W_DATA | walker[w].state = W_EVAL) & walker[w].cur = 0 then
+        walker[w].gone := true;
+      else
+        shift_seq(walker[w].cur);
+      end;
+      shift_seq(walker[w].target);
+      shift_seq(walker[w].expect);
+      shift_word(walker[w].head);
+      shift_entry(walker[w].data);
+      shift_slot(walker[w].next);
+    end;
+  end;
+
+  release(COMPACT_LOCK);
+  undefine compactor;
+  compactor.state := C_IDLE;
+  compactor.age := 0;
+  compactor.wait := 0;
+end;
+
+function chosen_source(): source_t;
+var any: source_t;
+begin
+  for s: source_t do any := s; end;
+  return any;
+end;
+
+-- one clock cycle
+
+procedure cycle(header_on: boolean; header_in: source_t; request: request_t; request_in: source_t);
+var
+  held_before: array [slot_t] of boolean;
+  holds_oldest: boolean;
+  back: array [walker_t] of boolean;
+  hop_wants: array [walker_t] of boolean;
+  hop_slot: array [walker_t] of seq_t;
+  any_hop: boolean;
+  hop_walker: walker_t;
+  append_waiting, append_ready, compact_ready, tomb_ready: boolean;
+  bank_tomb, bank_append, bank_hop, bank_compact: boolean;
+  engine_started: boolean;
+  start_grant: boolean;
+  head_written: boolean;
+  head_source: source_t;
+  head_seq: seq_t;
+  start_walker: walker_t;
+  source_bucket_free, tag_bucket_free: boolean;
+  grant: boolean;
+  grant_walker: walker_t;
+  broadcast, broadcast_receive: boolean;
+  broadcast_seq: seq_t;
+  append_state: append_state_t;
+  compact_state: compact_state_t;
+  append_served, compact_served: boolean;
+  advance, done, found: boolean;
+  req_ready, hdr_ready: boolean;
+  w: walker_t;
+  e: seq_t;
+  word: word_t;
+  link_slot: slot_t;
+begin
+  advance := false;
+  held_before := held;
+
+  -- the guard and ordering stage 1 see the registers at the start of the cycle
+  holds_oldest := written(0) & search_holds_oldest();
+  for v: walker_t do
+    if walker[v].state = W_EVAL then
+      back[v] := held_back(v, walker[v].cur);
+    elsif walker[v].state = W_CLAIM then
+      back[v] := held_back(v, walker[v].target);
+    else
+      back[v] := true;
+    end;
+  end;
+  append_state := append.state;
+  compact_state := compactor.state;
+  append_served := false;
+  compact_served := false;
+
+  -- the grant of the last cycle is broadcast in this one
+  broadcast := false;
+  broadcast_receive := false;
+  for v: walker_t do
+    if walker[v].state = W_GRANTED then
+      broadcast := true;
+      broadcast_seq := walker[v].target;
+      broadcast_receive := !walker[v].probe;
+    end;
+  end;
+
+  -- requests at the bank pair
+  any_hop := false;
+  for v: walker_t do
+    hop_wants[v] := false;
+    if walker[v].state = W_HOP then
+      hop_wants[v] := true;
+      hop_slot[v] := walker[v].cur;
+    elsif walker[v].state = W_EVAL & walker[v].walk = WALK_SOURCE then
+      if walker[v].next != NIL then
+        hop_wants[v] := true;
+        hop_slot[v] := walker[v].next;
+      end;
+    elsif walker[v].state = W_EVAL then
+      if walker[v].gone then e := 0; else e := walker[v].cur + 1; end;
+      if e < walker[v].frontier & e < walker[v].snap then
+        hop_wants[v] := true;
+        hop_slot[v] := e;
+      end;
+    end;
+    if hop_wants[v] then any_hop := true; end;
+  end;
+
+  append_waiting := false;
+  append_ready := false;
+  if append.state = A_PREPARE & SLOT_WORDS_BEFORE_LINKS & !append.written then
+    append_waiting := true;
+    append_ready := true;
+  elsif append.state = A_WRITE & append.link_busy then
+    append_waiting := true;
+    append_ready := engine.op = E_LINK & engine.merged;
+  elsif append.state = A_WRITE & exists k: kind_t do append.link_due[k] end then
+    append_waiting := true;
+    append_ready := engine.op = E_IDLE;
+  elsif append.state = A_WRITE & !append.written then
+    append_waiting := true;
+    append_ready := true;
+  end;
+  compact_ready := (compactor.state = C_READ | compactor.state = C_REREAD) & !compactor.fresh;
+
+  -- bank pair arbiter
+  bank_tomb := false;
+  bank_append := false;
+  bank_hop := false;
+  bank_compact := false;
+  tomb_ready := engine.op = E_TOMB & engine.merged
+                | engine.op = E_IDLE & exists s: slot_t do held[s] end;
+  if tomb_ready & (!TOMB_BELOW_HOPS | tomb_age >= APPEND_AGE) then
+    bank_tomb := true;
+  elsif append_ready & append.age >= APPEND_AGE then
+    bank_append := true;
+  elsif compact_ready & compactor.age >= COMPACT_AGE then
+    bank_compact := true;
+  elsif any_hop then
+    bank_hop := true;
+    hop_walker := WALKERS - 1;
+    for v: walker_t do
+      if hop_wants[WALKERS - 1 - v] then hop_walker := WALKERS - 1 - v; end;
+    end;
+    -- hops onto the oldest slot go first
+    for v: walker_t do
+      if hop_wants[WALKERS - 1 - v] & hop_slot[WALKERS - 1 - v] = 0 then
+        hop_walker := WALKERS - 1 - v;
+      end;
+    end;
+  elsif tomb_ready then
+    bank_tomb := true;
+  elsif append_ready then
+    bank_append := true;
+  elsif compact_ready then
+    bank_compact := true;
+  end;
+
+  engine_started := false;
+  if bank_tomb then
+    if engine.op = E_TOMB then
+      assert !isundefined(log[engine.slot].owner) "tombstone written to a freed slot";
+      log[engine.slot].tomb := true;
+      held[engine.slot] := false;
+      undefine engine;
+      engine.op := E_IDLE;
+    else
+      for s: slot_t do
+        if engine.op = E_IDLE & held[s] then
+          engine.op := E_TOMB;
+          engine.merged := false;
+          engine.slot := s;
+          engine_started := true;
+        end;
+      end;
+    end;
+  elsif bank_append then
+    append_served := true;
+    if append.link_busy then
+      assert !isundefined(log[engine.slot].owner) "link written to a freed slot";
+      for k: kind_t do
+        if engine.kinds[k] then log[engine.slot].next[k] := engine.target; end;
+      end;
+      append.link_busy := false;
+      undefine engine;
+      engine.op := E_IDLE;
+    elsif exists k: kind_t do append.link_due[k] end then
+      for k: kind_t do
+        if engine.op = E_IDLE & append.link_due[k] then
+          link_slot := slot_of(append.tail_seq[k]);
+          assert written(append.tail_seq[k]) "link read from a freed slot";
+          engine.op := E_LINK;
+          engine.merged := false;
+          engine.slot := link_slot;
+          engine.target := slot_of(append.seq);
+          for j: kind_t do
+            engine.kinds[j] := append.link_due[j] & slot_of(append.tail_seq[j]) = link_slot;
+            if engine.kinds[j] then append.link_due[j] := false; end;
+          end;
+          append.link_busy := true;
+          engine_started := true;
+        end;
+      end;
+    else
+      e := append.seq;
+      assert isundefined(log[slot_of(e)].owner) "slot written while still in use";
+      log[slot_of(e)].source := append.source;
+      log[slot_of(e)].owner := e;
+      log[slot_of(e)].tomb := header[e].claimed;
+      for k: kind_t do
+        log[slot_of(e)].next[k] := NIL;
+        log[slot_of(e)].unlinked[k] := header[e].claimed & SLOT_WORDS_BEFORE_LINKS;
+      end;
+      append.written := true;
+      append.claimed := header[e].claimed;
+    end;
+  elsif bank_compact then
+    compact_served := true;
+    assert written(0) "compactor read a freed slot";
+    compactor.word := log[0];
+    compactor.fresh := true;
+  end;
+  if engine.op != E_IDLE & !engine_started then
+    engine.merged := true;
+  end;
+
+  -- ageing
+  if tomb_ready & !bank_tomb then
+    if !AGE_ONLY_ON_HOP_LOSS | bank_hop then
+      if tomb_age < APPEND_AGE then tomb_age := tomb_age + 1; end;
+    end;
+  else
+    tomb_age := 0;
+  end;
+  if append_waiting & !append_served then
+    if !AGE_ONLY_ON_HOP_LOSS | (bank_hop & append_ready) then
+      if append.age < APPEND_AGE then append.age := append.age + 1; end;
+    end;
+  else
+    append.age := 0;
+  end;
+  if compact_ready & !compact_served then
+    if !AGE_ONLY_ON_HOP_LOSS | bank_hop then
+      if compactor.age < COMPACT_AGE then compactor.age := compactor.age + 1; end;
+    end;
+  else
+    compactor.age := 0;
+  end;
+
+  -- bucket memories: search start, then append, then compactor
+  start_grant := false;
+  for v: walker_t do
+    if walker[WALKERS - 1 - v].state = W_START & walker[WALKERS - 1 - v].walk = WALK_SOURCE then
+      start_grant := true;
+      start_walker := WALKERS - 1 - v;
+    end;
+  end;
+  source_bucket_free := !start_grant;
+  tag_bucket_free := true;
+
+  head_written := false;
+  if append.state = A_TAIL & append.locked then
+    for k: kind_t do
+      if !append.tail_read[k] & (k = TAG_CHAIN | source_bucket_free) then
+        word := chain_word(k, append.source, true);
+        append.tail_live[k] := word.valid & word.seq < append.seq;
+        if append.tail_live[k] then append.tail_seq[k] := word.seq; end;
+        append.tail_read[k] := true;
+        append_served := true;
+        if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+      end;
+    end;
+  elsif append.state = A_WRITE then
+    for k: kind_t do
+      if append.word_due[k] & (k = TAG_CHAIN | source_bucket_free) then
+        write_word(k, append.source, !append.head_due[k], append.seq);
+        if k = SOURCE_CHAIN & append.head_due[k] then
+          head_written := true;
+          head_source := append.source;
+          head_seq := append.seq;
+        end;
+        if append.head_due[k] then
+          append.head_due[k] := false;
+        else
+          append.word_due[k] := false;
+        end;
+        append_served := true;
+        if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+      end;
+    end;
+  end;
+  if compactor.state = C_HEADS then
+    for k: kind_t do
+      if compactor.head_due[k] & (k = TAG_CHAIN | source_bucket_free) then
+        write_word(k, compactor.source, false, compactor.word.next[k]);
+        compactor.head_due[k] := false;
+        compact_served := true;
+        if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+      end;
+    end;
+  end;
+
+  -- ordering check, stage 2 grants one claim that stage 1 did not hold back
+  grant := false;
+  for i: walker_t do
+    w := (round_robin + i) % WALKERS;
+    if !grant & walker[w].state = W_CLAIM & !walker[w].held_back then
+      if !(broadcast & broadcast_receive & broadcast_seq = walker[w].target) then
+        grant := true;
+        grant_walker := w;
+      end;
+    end;
+  end;
+
+  -- walkers
+  for v: walker_t do
+    if active(v) & exists u: walker_t do u != v & active(u) end then
+      walker[v].lone := false;
+    end;
+
+    -- the broadcast retires every copy of the claimed entry
+    if broadcast & broadcast_receive & KILL_ON_BROADCAST then
+      if (walker[v].state = W_DATA | walker[v].state = W_EVAL) & walker[v].cur = broadcast_seq then
+        walker[v].killed := true;
+      end;
+    end;
+
+    switch walker[v].state
+    case W_START:
+      if walker[v].walk = WALK_LOG then
+        walker[v].state := W_HEAD;
+        walker[v].head.valid := 0 < frontier;
+        if walker[v].head.valid then walker[v].head.seq := 0; end;
+        walker[v].frontier := frontier;
+      elsif start_grant & start_walker = v then
+        walker[v].state := W_HEAD;
+        walker[v].head := source_head[walker[v].source];
+        walker[v].frontier := frontier;
+      else
+        lose(v);
+      end;
+
+    case W_HEAD:
+      if walker[v].head.valid & walker[v].head.seq < written_end then
+        hop_to(v, walker[v].head.seq, false);
+      elsif SNOOP_HEAD_WRITES & WATCH_FROM_HEAD_LOAD & head_written & walker[v].walk = WALK_SOURCE
+            & walker[v].source = head_source & head_seq < walker[v].snap then
+        hop_to(v, head_seq, false);
+      else
+        e := walker[v].frontier;
+        to_end(v, e);
+        undefine walker[v].cur;
+      end;
+
+    case W_HOP:
+      if bank_hop & hop_walker = v then
+        hop_to(v, walker[v].cur, true);
+      else
+        lose(v);
+      end;
+
+    case W_DATA:
+      if !HOLD_UNTIL_WRITE_EDGE then held_before := held; end;
+      walker[v].live := !walker[v].data.tomb
+                        & !(HOLD_GRANTED_SLOT & held_before[slot_of(walker[v].cur)])
+                        & matches(v, walker[v].data.source)
+                        & walker[v].cur < walker[v].snap;
+      if walker[v].walk = WALK_SOURCE then
+        walker[v].next := walker[v].data.next[SOURCE_CHAIN];
+      end;
+      walker[v].frontier := frontier;
+      walker[v].hopped := true;
+      undefine walker[v].data;
+      walker[v].state := W_EVAL;
+
+    case W_EVAL:
+      assert !(walker[v].gone & walker[v].live & !walker[v].killed)
+        "search claimed a reclaimed entry";
+      if walker[v].live & !walker[v].killed then
+        walker[v].state := W_CLAIM;
+        walker[v].target := walker[v].cur;
+        walker[v].pending := false;
+        walker[v].held_back := true;
+        undefine walker[v].live;
+        undefine walker[v].killed;
+        undefine walker[v].frontier;
+        undefine walker[v].next;
+      elsif walker[v].cur >= walker[v].snap then
+        finish(v, false, 0);
+      elsif hop_wants[v] then
+        hop_to(v, hop_slot[v], bank_hop & hop_walker = v);
+        if walker[v].state = W_HOP then lose(v); end;
+      elsif walker[v].walk = WALK_LOG then
+        if walker[v].gone then e := 0; else e := walker[v].cur + 1; end;
+        to_end(v, e);
+        undefine walker[v].cur;
+      else
+        assert !walker[v].gone "search stands on a reclaimed entry";
+        e := walker[v].frontier;
+        if e < walker[v].cur + 1 then e := walker[v].cur + 1; end;
+        to_end(v, e);
+      end;
+
+    case W_CLAIM:
+      if broadcast & broadcast_receive & broadcast_seq = walker[v].target then
+        -- an older search took the entry: carry on from it
+        if walker[v].pending then
+          e := walker[v].target + 1;
+          to_end(v, e);
+          undefine walker[v].cur;
+        else
+          hop_to(v, walker[v].target, false);
+        end;
+        undefine walker[v].target;
+        undefine walker[v].pending;
+      elsif grant & grant_walker = v then
+        walker[v].state := W_GRANTED;
+        round_robin := (v + 1) % WALKERS;
+        if !walker[v].probe then
+          assert !granted[walker[v].target] "entry claimed twice";
+          granted[walker[v].target] := true;
+        end;
+      elsif !walker[v].pending then
+        lose(v);
+      end;
+
+    case W_GRANTED:
+      finish(v, true, broadcast_seq);
+
+    case W_END:
+      if walker[v].snap <= walker[v].pos then
+        finish(v, false, 0);
+      elsif SNOOP_HEAD_WRITES & head_written & isundefined(walker[v].cur)
+            & walker[v].walk = WALK_SOURCE & walker[v].source = head_source
+            & head_seq < walker[v].snap then
+        -- an empty-chain walker follows the append's head write for its chain
+        hop_to(v, head_seq, false);
+      elsif frontier >= walker[v].snap then
+        -- every snapshot header is linked, so read the chain end again
+        if walker[v].walk = WALK_LOG then
+          hop_to(v, walker[v].pos, false);
+        elsif isundefined(walker[v].cur) & !EMPTY_CHAIN_REREAD then
+          -- an empty-chain walker relies on its head-write watch
+          finish(v, false, 0);
+        elsif isundefined(walker[v].cur) then
+          walker[v].state := W_START;
+          undefine walker[v].pos;
+        else
+          hop_to(v, walker[v].cur, false);
+        end;
+      elsif REREAD_BEFORE_QUERY & frontier > walker[v].pos & append.state = A_IDLE
+            & (EMPTY_CHAIN_REREAD | walker[v].walk = WALK_LOG | !isundefined(walker[v].cur))
+            & written_end < next_seq
+            & (written_end = SLOTS | QUERY_WHEN_FROZEN & pending_claim_open()) then
+        -- entries were linked since the read, so read the chain end again first
+        if walker[v].walk = WALK_LOG then
+          hop_to(v, walker[v].pos, false);
+        elsif isundefined(walker[v].cur) then
+          walker[v].state := W_START;
+          undefine walker[v].pos;
+        else
+          hop_to(v, walker[v].cur, false);
+        end;
+      elsif append.state = A_IDLE & written_end < next_seq
+            & (written_end = SLOTS | QUERY_WHEN_FROZEN & pending_claim_open()) then
+        -- no append can proceed, so ask the fifo
+        found := false;
+        for i := 0 to SEQS - 1 do
+          if !found & i >= walker[v].pos & i >= written_end & i < walker[v].snap then
+            if !header[i].claimed & matches(v, header[i].source)
+               & !(QUERY_SEES_BROADCAST & broadcast & broadcast_receive & broadcast_seq = i) then
+              found := true;
+              e := i;
+            end;
+          end;
+        end;
+        if found then
+          walker[v].state := W_CLAIM;
+          walker[v].target := e;
+          walker[v].pending := true;
+          walker[v].held_back := true;
+          undefine walker[v].pos;
+        else
+          finish(v, false, 0);
+        end;
+      end;
+
+    else
+    end;
+  end;
+
+  -- the grant reaches the bank or the fifo at the end of the broadcast cycle
+  if broadcast & broadcast_receive then
+    if written(broadcast_seq) then
+      held[slot_of(broadcast_seq)] := true;
+    else
+      header[broadcast_seq].claimed := true;
+    end;
+  end;
+
+  -- ordering check, stage 1 for the next cycle
+  for v: walker_t do
+    if walker[v].state = W_CLAIM then
+      walker[v].held_back := back[v];
+    end;
+  end;
+
+  -- append
+  done := false;
+  switch append.state
+  case A_PREPARE:
+    if !SLOT_WORDS_BEFORE_LINKS then
+      append.state := A_TAIL;
+    elsif append.written & append.claimed then
+      done := true;
+    elsif append.written then
+      append.state := A_TAIL;
+    end;
+  case A_TAIL:
+    if !append.locked & locks_free(append.source)
+       & !(COMPACTOR_FIRST_AT_LOCK
+           & (compactor.state = C_LOCK
+              | compactor.state = C_RETRY & !search_holds_oldest())) then
+      set_locks(append.source, APPEND_LOCK);
+      append.locked := true;
+      append_served := true;
+    elsif append.locked & append.tail_read[SOURCE_CHAIN] & append.tail_read[TAG_CHAIN] then
+      append.state := A_WRITE;
+      for k: kind_t do
+        append.link_due[k] := append.tail_live[k];
+        append.head_due[k] := !append.tail_live[k];
+        append.word_due[k] := true;
+      end;
+      append.link_busy := false;
+    end;
+  case A_WRITE:
+    if append.written & !append.link_busy
+       & forall k: kind_t do !append.link_due[k] & !append.word_due[k] end then
+      done := true;
+    end;
+  else
+  end;
+  if done then
+    release(APPEND_LOCK);
+    undefine header[append.seq];
+    frontier := append.seq + 1;
+    undefine append;
+    append.state := A_IDLE;
+    append.age := 0;
+    append.wait := 0;
+  elsif append.state = A_IDLE | append_served | append.state != append_state then
+    append.wait := 0;
+  elsif append.wait < WAIT_BOUND then
+    append.wait := append.wait + 1;
+  end;
+
+  if start_timer > 0 then start_timer := start_timer - 1; end;
+  if append.state = A_IDLE & written_end < next_seq & written_end < SLOTS
+     & !pending_claim_open() & start_timer = 0 then
+    append.state := A_PREPARE;
+    append.seq := written_end;
+    append.source := header[written_end].source;
+    append.written := false;
+    append.claimed := false;
+    append.locked := false;
+    append.link_busy := false;
+    written_end := written_end + 1;
+    start_timer := START_INTERVAL - 1;
+    for k: kind_t do
+      append.tail_read[k] := false;
+      append.link_due[k] := false;
+      append.word_due[k] := false;
+      append.head_due[k] := false;
+    end;
+  end;
+
+  -- compactor
+  switch compactor.state
+  case C_IDLE:
+    if 0 < frontier & granted[0] then
+      compactor.state := C_READ;
+      compactor.locked := false;
+      compactor.fresh := false;
+    end;
+  case C_READ:
+    if compactor.fresh then
+      compactor.source := compactor.word.source;
+      compactor.state := C_LOCK;
+      compactor.fresh := false;
+    end;
+  case C_LOCK:
+    if !LOCK_BEFORE_POINTER_READ
+       & compactor.word.next[SOURCE_CHAIN] = NIL & compactor.word.next[TAG_CHAIN] = NIL then
+      compactor.state := C_HEADS;
+      for k: kind_t do compactor.head_due[k] := false; end;
+    elsif locks_free(compactor.source) then
+      set_locks(compactor.source, COMPACT_LOCK);
+      compactor.locked := true;
+      if compactor.word.next[SOURCE_CHAIN] = NIL | compactor.word.next[TAG_CHAIN] = NIL then
+        compactor.state := C_REREAD;
+      else
+        compactor.state := C_HEADS;
+        for k: kind_t do
+          compactor.head_due[k] := !compactor.word.unlinked[k];
+        end;
+      end;
+    end;
+  case C_REREAD:
+    if compactor.fresh then
+      compactor.fresh := false;
+      compactor.state := C_HEADS;
+      for k: kind_t do
+        compactor.head_due[k] := !compactor.word.unlinked[k] & compactor.word.next[k] != NIL;
+      end;
+    end;
+  case C_HEADS:
+    if forall k: kind_t do !compactor.head_due[k] end then
+      compactor.state := C_ADVANCE;
+    end;
+  case C_ADVANCE:
+    if held[0] | !log[0].tomb then
+      -- a pending tombstone write is waited out with the locks kept
+    elsif holds_oldest then
+      release(COMPACT_LOCK);
+      compactor.locked := false;
+      compactor.state := C_RETRY;
+    else
+      advance := true;
+    end;
+  case C_RETRY:
+    if !holds_oldest & locks_free(compactor.source) then
+      set_locks(compactor.source, COMPACT_LOCK);
+      compactor.locked := true;
+      if REREAD_AFTER_RETRY then
+        compactor.state := C_REREAD;
+      else
+        compactor.state := C_ADVANCE;
+      end;
+    end;
+  else
+  end;
+  if compactor.state = C_IDLE | compact_served | compactor.state != compact_state then
+    compactor.wait := 0;
+  elsif compactor.wait < WAIT_BOUND then
+    compactor.wait := compactor.wait + 1;
+  end;
+
+  assert append.wait < WAIT_BOUND "an append access waited without bound";
+  assert compactor.wait < WAIT_BOUND "the compactor waited without bound";
+
+  -- ports
+  hdr_ready := next_seq - written_end < FIFO_DEPTH;
+  req_ready := walker[WALKERS - 1].state = W_IDLE;
+  if STARVE_HOLDS_REQUESTS then
+    req_ready := req_ready & append.wait < STARVE_LIMIT & compactor.wait < STARVE_LIMIT;
+  end;
+
+  if header_on & hdr_ready then
+    header[next_seq].source := header_in;
+    header[next_seq].claimed := false;
+    ref_live[next_seq] := true;
+    granted[next_seq] := false;
+    next_seq := next_seq + 1;
+  end;
+
+  if request != NO_REQUEST & req_ready then
+    w := WALKERS - 1;
+    for v: walker_t do
+      if walker[WALKERS - 1 - v].state = W_IDLE then w := WALKERS - 1 - v; end;
+    end;
+    walker[w].state := W_START;
+    walker[w].probe := request = PROBE;
+    if request = LOG_RECEIVE then
+      walker[w].walk := WALK_LOG;
+    else
+      walker[w].walk := WALK_SOURCE;
+      walker[w].source := request_in;
+    end;
+    walker[w].snap := next_seq;
+    walker[w].lone := !exists v: walker_t do v != w & active(v) end;
+    walker[w].hopped := false;
+    walker[w].late := 0;
+
+    -- reference result in acceptance order
+    found := false;
+    for i := 0 to SEQS - 1 do
+      if !found & i < next_seq then
+        if ref_live[i] & matches(w, header_source(i)) then
+          found := true;
+          walker[w].expect := i;
+        end;
+      end;
+    end;
+    walker[w].expect_found := found;
+    if found & !walker[w].probe then ref_live[walker[w].expect] := false; end;
+  end;
+
+  if advance then reclaim(); end;
+  close_ranks();
+end;
+
+-- inputs of the cycle: a header or none, and a request or none
+ruleset log_request: boolean do
+  rule "cycle, no header"
+  var any: source_t;
+  begin
+    any := chosen_source();
+    if log_request then cycle(false, any, LOG_RECEIVE, any); else cycle(false, any, NO_REQUEST, any); end;
+  end;
+end;
+
+ruleset source: source_t; log_request: boolean do
+  rule "cycle, header"
+  begin
+    if log_request then cycle(true, source, LOG_RECEIVE, source); else cycle(true, source, NO_REQUEST, source); end;
+  end;
+end;
+
+ruleset request: request_t; target: source_t do
+  rule "cycle, source request"
+    request = RECEIVE | PROBES & request = PROBE
+  ==>
+  begin
+    cycle(false, target, request, target);
+  end;
+end;
+
+ruleset source: source_t; request: request_t; target: source_t do
+  rule "cycle, header and source request"
+    request = RECEIVE | PROBES & request = PROBE
+  ==>
+  begin
+    cycle(true, source, request, target);
+  end;
+end;
+
+startstate "reset"
+begin
+  undefine log;
+  for s: slot_t do held[s] := false; end;
+  undefine engine;
+  engine.op := E_IDLE;
+  tomb_age := 0;
+  for s: source_t do
+    undefine source_head[s];
+    undefine source_tail[s];
+    source_head[s].valid := false;
+    source_tail[s].valid := false;
+    source_lock[s] := FREE;
+  end;
+  undefine tag_head;
+  undefine tag_tail;
+  tag_head.valid := false;
+  tag_tail.valid := false;
+  tag_lock := FREE;
+  undefine header;
+  written_end := 0;
+  frontier := 0;
+  next_seq := 0;
+  start_timer := 0;
+  for w: walker_t do
+    undefine walker[w];
+    walker[w].state := W_IDLE;
+  end;
+  round_robin := 0;
+  undefine append;
+  append.state := A_IDLE;
+  append.age := 0;
+  append.wait := 0;
+  undefine compactor;
+  compactor.state := C_IDLE;
+  compactor.age := 0;
+  compactor.wait := 0;
+  undefine granted;
+  undefine ref_live;
+end;
+
+invariant "tombstones only on claimed entries"
+  forall s: slot_t do
+    isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
+  end;
+
+-- from every state the block can go idle with nothing left to append or reclaim
+liveness "block settles"
+  !CHECK_SETTLING
+  | forall w: walker_t do walker[w].state = W_IDLE end
+    & append.state = A_IDLE
+    & compactor.state = C_IDLE
+    & (written_end = next_seq | written_end = SLOTS)
+    & (frontier = 0 | !granted[0]);
