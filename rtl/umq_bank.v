@@ -75,6 +75,7 @@ module umq_bank #(
   reg  [RECENT_WORDS*8-1:0]  recent_row;
   reg  [RECENT_WORDS*25-1:0] recent_word;
 
+  reg  [4:0]  tomb_wait;
   reg  [4:0]  append_wait;
   reg  [4:0]  compact_wait;
   reg         hold_hit_q;
@@ -185,11 +186,15 @@ module umq_bank #(
   end
 
   // port arbitration
+  // Tombstone accesses rank below hops like append accesses, and every access
+  // ages only in cycles that it loses to a hop. A lone walker hops at most
+  // every other cycle, so nothing it leaves behind can age above it.
   wire append_wants = new_valid || link_wants;
+  wire tomb_aged = (tomb_wait >= 5'd2);
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
   wire compact_aged = (compact_wait >= COMPACT_AGE);
-  wire select_tomb = tomb_wants;
+  wire select_tomb = tomb_wants && (tomb_aged || !hop_wants);
   wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
   wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
@@ -298,6 +303,7 @@ module umq_bank #(
       engine_set_tag <= 1'b0;
       engine_value <= 10'd0;
       engine_data <= 32'd0;
+      tomb_wait <= 5'd0;
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
       recent_valid <= {RECENT_WORDS{1'b0}};
@@ -362,14 +368,19 @@ module umq_bank #(
         end
       endcase
 
+      if (select_tomb || !tomb_wants) begin
+        tomb_wait <= 5'd0;
+      end else if (select_hop && (tomb_wait != 5'd31)) begin
+        tomb_wait <= tomb_wait + 5'd1;
+      end
       if (select_append || !append_wants) begin
         append_wait <= 5'd0;
-      end else if (append_wait != 5'd31) begin
+      end else if (select_hop && (append_wait != 5'd31)) begin
         append_wait <= append_wait + 5'd1;
       end
       if (select_compact || !compact_valid) begin
         compact_wait <= 5'd0;
-      end else if (compact_wait != 5'd31) begin
+      end else if (select_hop && (compact_wait != 5'd31)) begin
         compact_wait <= compact_wait + 5'd1;
       end
     end
