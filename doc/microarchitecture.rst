@@ -147,6 +147,12 @@ two registered stages.
   whose target bank has room in its hold table, and grants one of them by
   round robin. The grant is registered and broadcast in the next cycle.
 
+Stage 1 registers which older walkers hold each walker back. A granted
+search ends, so stage 2 ignores a walker whose grant is broadcast in the
+current or the previous cycle, which stage 1 still sees active. A receive
+accepted one cycle after a probe of the same entry is then granted in the
+cycle after the probe, and not two cycles later.
+
 A walker requests only one cycle after entering a claim state, so stage 1
 has always seen the same target. A walker drops its request in the cycle it
 sees a broadcast of its own entry from another walker, and in the cycle of
@@ -163,18 +169,25 @@ Bank controller
 Each ``umq_bank`` owns one log macro and one pointer macro, addressed
 together. One access per cycle is chosen in this order:
 
-1. a read or write of the read-modify-write engine for a tombstone
-2. an append access that has waited 2 cycles at the front of the bank's
-   append queue
-3. a compactor read that has waited 4 cycles
+1. a read or write of the read-modify-write engine for a tombstone that has
+   lost the bank to a hop twice
+2. an append access that has lost the bank to a hop twice at the front of the
+   bank's append queue
+3. a compactor read that has lost the bank to a hop 4 times
 4. a walker hop, oldest walker first, with hops onto the oldest log slot
    ahead of other hops
-5. an append access (a new-slot write ahead of a link read-modify-write)
-6. a compactor read
+5. a read or write of the engine for a tombstone
+6. an append access (a new-slot write ahead of a link read-modify-write)
+7. a compactor read
 
-A lone walker uses a bank at most every other cycle, so an append access or a
-compactor read finds a free cycle before it has waited 2 or 4 cycles, and the
-2-cycle hop bound holds with appends at full rate.
+An access ages only in a cycle in which a hop takes its bank. A lone walker
+uses a bank at most every other cycle, so no access that it delays can age
+above its next hop, and the 8-cycle and 2-cycle bounds hold with appends,
+tombstones and reclaims at any rate. Tombstone accesses rank below hops
+because the hold already makes a granted slot read as a tombstone. With
+tombstones first, the tombstone write of a claim took the first hop of a
+search accepted just after it, and that search returned its first entry after
+9 cycles (rules M9 and M10 of the Protocol models chapter).
 
 The read-modify-write engine handles one pointer update at a time: a
 tombstone from the hold table first, then links in request order. It picks
@@ -392,14 +405,6 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 
 Open items
 ----------
-
-The bank order above ranks tombstone accesses first, and an append access
-ages in every cycle it waits. The pipeline model (Protocol models chapter,
-rules M9 and M10) shows that a lone search then loses its first hop to the
-tombstone write of an earlier claim, or to an access that aged behind it,
-and its first entry takes 9 edges. Tombstone accesses must rank with append
-accesses below hops, and an access must age only in cycles in which it loses
-its bank to a hop.
 
 Interior splicing is not built. The compactor removes tombstones only at the
 oldest end, so a search steps over every tombstone between a chain's head and

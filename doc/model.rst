@@ -288,9 +288,8 @@ M6, M13, M14, M16   Microarchitecture, Walker states
 M7                  Microarchitecture, Append (tail stage after the slot
                     words)
 M8                  Microarchitecture, Ordering check
-M9, M10             Specification, Latency, and Microarchitecture, Open
-                    items, because the bank order as built ranks tombstone
-                    accesses first
+M9, M10             Specification, Latency, and Microarchitecture, Bank
+                    controller
 M11                 Microarchitecture, Bank controller (hold table)
 M12                 Microarchitecture, Search pipeline (live entries)
 ==================  ==========================================================
@@ -412,12 +411,12 @@ numbers count from the acceptance of the search concerned.
      - A pending claim is held by slot index. The bank writes the tombstone
        into the slot before the header is appended, onto a freed slot or onto
        the live entry that still occupies it.
-   * - ``pipeline_as_built_arbiter`` (M9, M10)
+   * - ``pipeline_plan_arbiter`` (M9, M10)
      - a lone search lost a cycle beyond its latency limit
      - A receive claims entry 0, and the next search is accepted alone. Its
        first hop in cycle 3 loses the bank to the tombstone write of entry 0,
        so its result comes at edge 9. With the 7-edge pipeline of the
-       Specification chapter (``pipeline_as_built_arbiter_slack``), the hop
+       Specification chapter (``pipeline_plan_arbiter_slack``), the hop
        loses first to the tombstone write and then to a link access that
        aged while losing to it.
    * - ``pipeline_tomb_above_hops``, ``pipeline_age_on_any_loss`` (M9, M10)
@@ -573,7 +572,7 @@ items of the testbench.
 * ``messages_ages_wrap`` (M5). ``full-ladder`` and ``full-race`` compare
   sequence numbers with bit 9 set, but no check lets the oldest end pass a
   frontier or position that a waiting search holds.
-* ``pipeline_as_built_arbiter``, ``pipeline_as_built_arbiter_slack``,
+* ``pipeline_plan_arbiter``, ``pipeline_plan_arbiter_slack``,
   ``pipeline_tomb_above_hops`` and ``pipeline_age_on_any_loss`` (M9, M10). No
   check accepts a lone search whose first hop meets the tombstone write of
   the claim before it in the same bank. With the bank order as built, such a

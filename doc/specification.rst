@@ -138,9 +138,9 @@ that has waited two cycles at the front of its bank's queue ranks above hops.
 A lone walker uses a bank pair at most every other cycle, so it delays such
 an access by one cycle at most and never meets the ageing rule, and both
 latency limits hold with appends at full rate. This needs two rules that the
-pipeline model found. Tombstone reads and writes rank with append accesses,
-below hops, and an access ages only in a cycle in which it loses its bank to
-a hop. Otherwise the tombstone write of an earlier claim, or an access that
+pipeline model found. Tombstone reads and writes rank below hops, like append
+accesses, and an access ages only in a cycle in which it loses its bank to a
+hop. Otherwise the tombstone write of an earlier claim, or an access that
 aged while waiting behind it, takes a lone search's hop.
 
 Clock cycle

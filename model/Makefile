@@ -6,7 +6,7 @@ export BUILD THREADS LIMIT
 MESSAGES := umq_messages.m
 PIPELINE := umq_pipeline.m
 THREE_SLOTS := SLOTS=3,SEQS=6,NIL=3
-AS_BUILT_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
+PLAN_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
 
 model: | $(BUILD)
 	sh check.sh messages_sources $(MESSAGES) ''
@@ -27,8 +27,8 @@ counterexamples: | $(BUILD)
 	sh check.sh messages_wait_for_link $(MESSAGES) PENDING_MATCH_AT_END=false 'deadlock'
 	sh check.sh messages_ingress_claims $(MESSAGES) PENDING_CLAIM_RULE=0 'oldest live match'
 	sh check.sh messages_hold_by_slot $(MESSAGES) PENDING_CLAIM_RULE=1 'tombstone written to a freed or reused slot'
-	sh check.sh pipeline_as_built_arbiter $(PIPELINE) $(AS_BUILT_ARBITER) 'lone search lost a cycle'
-	sh check.sh pipeline_as_built_arbiter_slack $(PIPELINE) $(AS_BUILT_ARBITER),FIRST_HIT_SLACK=1 'lone search lost a cycle'
+	sh check.sh pipeline_plan_arbiter $(PIPELINE) $(PLAN_ARBITER) 'lone search lost a cycle'
+	sh check.sh pipeline_plan_arbiter_slack $(PIPELINE) $(PLAN_ARBITER),FIRST_HIT_SLACK=1 'lone search lost a cycle'
 	sh check.sh pipeline_tomb_above_hops $(PIPELINE) TOMB_BELOW_HOPS=false 'lone search lost a cycle'
 	sh check.sh pipeline_age_on_any_loss $(PIPELINE) AGE_ONLY_ON_HOP_LOSS=false 'lone search lost a cycle'
 	sh check.sh pipeline_no_hold $(PIPELINE) HOLD_GRANTED_SLOT=false 'entry claimed twice'
