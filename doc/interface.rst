@@ -178,10 +178,17 @@ append interval, headers offered back to back, sustained      4 cycles
 hops per pointer bank per cycle, at least 2 walkers waiting   1
 ============================================================  ===========
 
-These hold with appends running at full rate. A search with a source walks
-the source chain, a search with only a tag walks the tag chain, and a search
-with both wildcards walks the log from its oldest entry, so for it the first
-entry is the log's oldest entry.
+These hold with appends, tombstone writes and reclaims running at full rate,
+for a search that meets no other search on its bank pairs, at the ordering
+check or at the result port. A receive behind an older search on the same
+entry is granted in the cycle after the older one, so it meets the limits when
+the older search does. Searches that hop one bank pair in consecutive cycles
+share it with the append unit. An append access that two such hops have
+delayed ranks above the next hop, so a third search that hops the bank pair in
+the cycle after two others can take one more edge. A search with a source
+walks the source chain, a search with only a tag walks the tag chain, and a
+search with both wildcards walks the log from its oldest entry, so for it the
+first entry is the log's oldest entry.
 
 Chain placement
 ---------------

@@ -51,9 +51,9 @@ module umq_order #(
 
   assign older = age;
 
-  // first stage: is any older search short of each walker's target
-  reg  [WALKERS-1:0] blocked;
-  wire [WALKERS-1:0] blocked_now;
+  // first stage: which older searches are short of each walker's target
+  reg  [WALKERS*WALKERS-1:0] blocked_by;
+  wire [WALKERS*WALKERS-1:0] blocked_by_now;
 
   genvar a;
   genvar b;
@@ -65,15 +65,38 @@ module umq_order #(
         wire outside = ($signed(target[a*12 +: 12] - snapshot[b*12 +: 12]) >= 0);
         assign holds_back[b] = age[b*WALKERS + a] && active[b] && !passed && !outside;
       end
-      assign blocked_now[a] = |holds_back;
+      assign blocked_by_now[a*WALKERS +: WALKERS] = holds_back;
     end
   endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      blocked <= {WALKERS{1'b1}};
+      blocked_by <= {(WALKERS*WALKERS){1'b1}};
     end else begin
-      blocked <= blocked_now;
+      blocked_by <= blocked_by_now;
+    end
+  end
+
+  // A granted search ends, so it holds nobody back from its broadcast on.
+  // The first stage sees it inactive only two cycles later, so its grants of
+  // the last two cycles are masked here.
+  reg  [WALKERS-1:0] granted_last;
+  wire [WALKERS-1:0] granted_now = grant_valid ? ({{(WALKERS-1){1'b0}}, 1'b1} << grant_index) : {WALKERS{1'b0}};
+  wire [WALKERS-1:0] finished = granted_now | granted_last;
+  reg  [WALKERS-1:0] blocked;
+  integer m;
+
+  always @(*) begin
+    for (m = 0; m < WALKERS; m = m + 1) begin
+      blocked[m] = |(blocked_by[m*WALKERS +: WALKERS] & ~finished);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      granted_last <= {WALKERS{1'b0}};
+    end else begin
+      granted_last <= granted_now;
     end
   end
 
