@@ -25,6 +25,8 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export FLOORPLAN_UTILIZATION = 0.48
 export FLOORPLAN_ASPECT = 1.8
+# core width and height that 48% gave on the netlist of the RTL freeze
+export FLOORPLAN_CORE_SIZE = 240.138 133.92
 export FLOORPLAN_MARGIN = 2.16
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_CHANNEL = 20

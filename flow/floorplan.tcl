@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "floorplan: %.1f um2 of cells and macros, %.1f um2 of core at %.0f%%" \
+    [expr {$cell_area + $macro_area}] $core_area [expr {100 * $utilization}]]
 
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $::env(PLACE_SITE)]
@@ -30,6 +32,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set height_step [expr {8 * $row_height}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $height_step) * $height_step}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Once the RTL is frozen the outline is fixed, so later netlists keep it.
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+}
 
 # The margin is a whole number of rows and of sites, so the core stays on both grids.
 set margin $::env(FLOORPLAN_MARGIN)
