@@ -96,11 +96,19 @@ Run               Cycles    Content
                             reserved ops. Counter reads during traffic, exact counters and an
                             empty log at rest. Then the hop phase (below). Prints
                             ``append_interval_cycles`` and ``hop_rate_per_bank``.
-``latency``       3,200     Appends at full rate on chains 112 to 127 while single searches
+``latency``       11,000    Appends at full rate on chains 112 to 127 while single searches
                             run on other chains: 54 first-entry matches on fresh source and
                             tag chains and on the log's oldest entry, then probes at depths 0
                             to 7 of six chains, then a lone walker on a chain held in bank 0.
-                            Prints ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
+                            Then the log is emptied and refilled behind a live anchor with 48
+                            pairs of chain heads in bank 2. A receive claims one head, and a
+                            receive or probe of the other is accepted 1 to 8 cycles later,
+                            alone, beside appends at full rate, and one cycle behind a probe
+                            of the claimed head. The probe, the claiming receive and the
+                            other search are each held to 8 edges, except the search
+                            accepted one cycle after a claim behind a probe, which is held
+                            to 9. Prints ``first_hit_latency_cycles`` and
+                            ``extra_hop_cycles``.
 ``order``         4,600     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry.
@@ -204,9 +212,14 @@ divided by the extra time, ``16 x 24 / 4 / (T40 - T16)``, where ``T`` runs from
 the first acceptance to the last result.
 
 ``first_hit_latency_cycles`` is the worst latency of the latency run's
-first-entry matches, and ``extra_hop_cycles`` the worst of
-``(L(k) - L(0)) / k`` over each chain's probes at depth ``k``. Every single
-search is also held to ``8 + 2k`` edges. The workload run prints no latency
+first-entry searches that are held to 8 edges, and ``extra_hop_cycles`` the
+worst of ``(L(k) - L(0)) / k`` over each chain's probes at depth ``k``. Every
+single search is also held to ``8 + 2k`` edges. The one exception is a search
+whose first hop follows the first hops of two other searches into the same
+bank in the two cycles before, which the interface allows one more edge. In
+the claimed-bank sweep this is the search accepted one cycle after a claim
+that is itself accepted one cycle after a probe. It is held to 9 edges and is
+left out of ``first_hit_latency_cycles``. The workload run prints no latency
 figure.
 
 Review coverage
@@ -221,8 +234,9 @@ R2      both tails in the new slot's bank, and equal    ``append`` and
                                                         ``R2-equal-tails``
 R3      receive and header on a one-entry chain         ``compact``, ``R3``
 R4      first-entry and per-hop latency beside full     ``latency``,
-        rate appends                                    ``R4-first-hit``,
-                                                        ``R4-further-hops``
+        rate appends, a first entry in the bank of a    ``R4-first-hit``,
+        claim just before, and the claim itself, also   ``R4-further-hops``,
+        behind a probe of its entry                     ``R4-claimed-bank``
 R5      oldest head claimed and reclaimed while every   ``full``, ``R5``
         walker is busy
 R6      header and receive in the same and adjacent     ``pending``,
@@ -283,6 +297,30 @@ Mutant                                                 Reason
 query arbiter, walker 9 alone in the mask              the stray grant serves walker 0 with its own
                                                        key, so only timing changes
 =====================================================  ==============================================
+
+Failing checks
+--------------
+
+No check fails. ``R4-claimed-bank`` failed before two RTL changes. With
+tombstone accesses ranked above hops, the claimed head's tombstone read or
+write took the first hop of a search accepted 6 to 8 cycles after the
+receive, which then answered after 9 edges. Tombstone accesses now rank below
+hops (Microarchitecture, Bank controller). Behind a probe of the claimed
+head, the receive waited two cycles in the ordering check and answered after
+10 edges, and a search accepted 2 cycles after it lost the single claim grant
+to it and answered after 9. The ordering check now ignores a walker whose
+grant is being or was just broadcast, so the receive is granted in the cycle
+after the probe (Microarchitecture, Ordering check).
+
+In signoff run ``h_al1`` the ``latency`` run ends with ``BENCH PASS``:
+
+.. code-block:: text
+
+   CHECK R4-claimed-bank pass: 48 claims of a head in bank 2 with a first-entry search of another head 1 to 8 cycles behind, worst 8 cycles, 9 for a third first hop in consecutive cycles
+   FIGURE first_hit_latency_cycles 8
+
+The 9 edges are those of the receive accepted one cycle after a claim behind
+a probe, the case that the interface allows one more edge.
 
 Not covered
 -----------

@@ -236,15 +236,19 @@
   real extra_hop_worst;
 
   // waits for a result and holds it to the latency rule; returns the latency
-  task automatic latency_sample(longint serial, int further, string what, output longint latency);
+  // A sample given extra edges is kept out of first_hit_worst, which reports the plain limit.
+  task automatic latency_sample(longint serial, int further, string what, output longint latency,
+                                input int extra_edges = 0);
+    int limit;
     wait_done(serial);
     latency = done_latency[serial];
+    limit = 8 + 2 * further + extra_edges;
     if (!done_found[serial])
       fail($sformatf("latency sample %s missed", what));
-    if (latency > 8 + 2 * further)
+    if (latency > limit)
       fail($sformatf("latency %s: %0d cycles with %0d further entries, limit %0d", what, latency, further,
-                     8 + 2 * further));
-    if (further == 0 && latency > first_hit_worst)
+                     limit));
+    if (further == 0 && extra_edges == 0 && latency > first_hit_worst)
       first_hit_worst = latency;
   endtask
 
@@ -342,6 +346,7 @@
                     extra_hop_worst));
 
     lone_walker_bank0();
+    claimed_bank_sweep();
 
     feeder_on = 0;
     wait_quiet();
@@ -403,6 +408,121 @@
     check(report.errors == errors_before && probes >= 2, "S5",
           $sformatf("%0d lone probes of %0d bank-0 entries beside appends with both tails in bank 0, worst %0.2f cycles a hop",
                     probes, WALK, extra_hop_worst));
+  endtask
+
+  // a first-entry search in the bank of an entry that a receive has just claimed
+  // The claimed entry's tombstone is read, or written at once from a recent word, in cycle 9 of the
+  // receive, and a write after a read comes in cycle 11. Offsets 6 and 8 put the search's first hop,
+  // in its cycle 3, into those cycles.
+  task automatic claimed_bank_sweep();
+    localparam int BANK = 2;
+    localparam int PAIRS = 48;
+    bit [15:0] sweep_context;
+    bit [127:0] claimed[PAIRS];
+    bit [127:0] neighbour[PAIRS];
+    int errors_before;
+    int sweep_worst;
+    int third_worst;
+
+    sweep_context = 16'h0C3C;
+    feeder_on = 0;
+    settle("latency");
+
+    // a live anchor in bank 0 keeps the compactor away from the pairs
+    pad_to_bank(0, 0);
+    void'(send_header(header_on_chains(sweep_context ^ 16'h8000, 100, 100)));
+
+    // per pair: neighbour and claimed heads both in the bank, their next entries in bank 3
+    for (int p = 0; p < PAIRS; p++) begin
+      pad_to_bank(BANK, 0);
+      neighbour[p] = header_on_chains(sweep_context, 2 * p + 1, 2 * p + 1);
+      void'(send_header(neighbour[p]));
+      void'(send_header(header_on_chains(sweep_context, 2 * p + 1, 2 * p + 1)));
+      pad_to_bank(BANK, 0);
+      claimed[p] = header_on_chains(sweep_context, 2 * p, 2 * p);
+      void'(send_header(claimed[p]));
+      void'(send_header(header_on_chains(sweep_context, 2 * p, 2 * p)));
+    end
+    wait_accepted(push_sequence - 1);
+    wait_quiet();
+    wait_cycles(60);
+
+    // alone, beside appends at full rate, then behind a probe of the claimed entry
+    errors_before = report.errors;
+    sweep_worst = 0;
+    third_worst = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      int variant;
+      int offset;
+      int extra_edges;
+      bit [1:0] op;
+      longint start;
+      longint probe;
+      longint first;
+      longint second;
+      longint latency;
+      string name;
+      variant = p / 16;
+      offset = p % 8 + 1;
+      op = p % 16 < 8 ? OP_RECEIVE : OP_PROBE;
+      name = $sformatf("%0d cycles behind a claim in bank %0d", offset, BANK);
+      name = {op == OP_PROBE ? "probe " : "receive ", name};
+      if (variant == 1)
+        name = {name, " beside appends"};
+      if (variant == 2)
+        name = {name, ", probe ahead"};
+      feeder_on = variant == 1;
+      if (variant == 1)
+        wait_cycles(20);
+      else
+        wait_quiet();
+      wait_cycles(10);
+
+      start = cycle + 4;
+      if (variant == 2)
+        probe = send_request(claimed[p], BY_KEY, OP_PROBE, start - 1);
+      first = send_request(claimed[p], BY_KEY, OP_RECEIVE, start);
+      second = send_request(neighbour[p], BY_SOURCE, op, start + offset);
+
+      // spacing
+      wait_done(second);
+      wait_done(first);
+      if (accept_cycle_of[second] - accept_cycle_of[first] != offset)
+        fail($sformatf("claimed bank: searches accepted %0d cycles apart, wanted %0d",
+                       accept_cycle_of[second] - accept_cycle_of[first], offset));
+      extra_edges = 0;
+      if (variant == 2) begin
+        wait_done(probe);
+        if (accept_cycle_of[first] - accept_cycle_of[probe] != 1)
+          fail($sformatf("claimed bank: probe accepted %0d cycles ahead of the claim, wanted 1",
+                         accept_cycle_of[first] - accept_cycle_of[probe]));
+
+        // The probe, the claim and the second search make their first hops into the bank in three
+        // consecutive cycles, so an append access delayed by the first two may take the third one's
+        // slot, and the interface allows that search one more edge.
+        if (accept_cycle_of[second] - accept_cycle_of[probe] == 2)
+          extra_edges = 1;
+      end
+
+      // limits
+      if (variant == 2) begin
+        latency_sample(probe, 0, {"probe ahead of a claim, ", name}, latency);
+        if (latency > sweep_worst)
+          sweep_worst = latency;
+      end
+      latency_sample(first, 0, {"claim, ", name}, latency);
+      if (latency > sweep_worst)
+        sweep_worst = latency;
+      latency_sample(second, 0, name, latency, extra_edges);
+      if (extra_edges > 0 && latency > third_worst)
+        third_worst = latency;
+      if (extra_edges == 0 && latency > sweep_worst)
+        sweep_worst = latency;
+    end
+    feeder_on = 0;
+    check(report.errors == errors_before, "R4-claimed-bank",
+          $sformatf("%0d claims of a head in bank %0d with a first-entry search of another head 1 to 8 cycles behind, worst %0d cycles, %0d for a third first hop in consecutive cycles",
+                    PAIRS, BANK, sweep_worst, third_worst));
   endtask
 
   // ordering
