@@ -159,5 +159,7 @@ Second review
        of a lone walker, so one hop takes three cycles.
      - serious
      - An append access ages only while it is at the front of its bank's
-       queue.
-     - ``latency`` (lone walker on one bank with same-bank append tails)
+       queue, and only in cycles in which a hop takes its bank. Tombstone
+       accesses rank below hops (Protocol models, rules M9 and M10).
+     - ``latency`` (lone walker on one bank with same-bank append tails,
+       ``R4-claimed-bank``), pipeline model
