@@ -361,21 +361,22 @@ transfers, and the reclaim counter counts advances of the oldest end.
 Sizes
 -----
 
-=================================  ========  ===================================
-Structure                          Size      Reason
-=================================  ========  ===================================
-walkers (``WALKERS``)              10        cell count; 8 to 24 allowed
-ordering comparisons               180       2 per ordered pair of walkers
-age matrix                         100 bits  1 per ordered pair
-header FIFO                        8         plan
-prepare stage and spare            2         a pop every cycle from registers
-bank hold table                    4         2-cycle grant pipeline plus one
-recent pointer words per bank      8         tails written within a few appends
-link table                         8         two appends' links in each bank
-recent appends for tail forwarding 8         chains that recur within 8 appends
-sequence comparison width          12 bits   live span at most 1,033
-scrub interval                     512       every word within 2^18 cycles
-=================================  ========  ===================================
+==================================  ========  ===================================
+Structure                           Size      Reason
+==================================  ========  ===================================
+walkers (``WALKERS``)               10        cell count; 8 to 24 allowed
+ordering comparisons                180       2 per ordered pair of walkers
+ordering hold-back bits             100       1 per ordered pair, stage 1
+age matrix                          100 bits  1 per ordered pair
+header FIFO                         8         plan
+prepare stage and spare             2         a pop every cycle from registers
+bank hold table                     4         2-cycle grant pipeline plus one
+recent pointer words per bank       8         tails written within a few appends
+link table                          8         two appends' links in each bank
+recent appends for tail forwarding  8         chains that recur within 8 appends
+sequence comparison width           12 bits   live span at most 1,033
+scrub interval                      512       every word within 2^18 cycles
+==================================  ========  ===================================
 
 Timing loops
 ------------

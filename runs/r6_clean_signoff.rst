@@ -65,9 +65,11 @@ the core's synchronized reset as a reset that enters the other clock, so it
 is now listed as a reset crossing (commit 8638999). A second run on the same
 build with ``--only crossings,slack --record`` (r6b) then read::
 
-    PASS  crossings    7 of 7 items passed The bench, mutant and goal failures come from the
-testbench and the RTL as read by Yosys, not from the layout. The record needs
-a run with ``--record``.
+    PASS  crossings    7 of 7 items passed
+
+The bench, mutant and goal failures come from the testbench and the RTL as
+read by Yosys, not from the layout. The record needs a run with
+``--record``.
 
 The own checks all passed: layout (utilization, pins, order, layers, chains),
 clock, SLVT share, scan shift (seven chains of 1,366 or 1,367 flops and one of
