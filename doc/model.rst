@@ -560,6 +560,12 @@ cycle is hit.
    * - ``pipeline_empty_wait_unwatched`` (M16)
      - ``pending``, ``R6-same-cycle``
      - receive -1 to 2 cycles after its header, on an empty chain
+   * - ``pipeline_plan_arbiter``, ``pipeline_plan_arbiter_slack``,
+       ``pipeline_tomb_above_hops``, ``pipeline_age_on_any_loss`` (M9, M10)
+     - ``latency``, ``R4-claimed-bank``
+     - a first-entry search 1 to 8 cycles behind a claim in its bank. With
+       the earlier bank order it answered after 9 edges at offsets 6 to 8,
+       which a simulation showed.
 
 The following counterexamples have no directed check yet. They are open
 items of the testbench.
@@ -572,11 +578,6 @@ items of the testbench.
 * ``messages_ages_wrap`` (M5). ``full-ladder`` and ``full-race`` compare
   sequence numbers with bit 9 set, but no check lets the oldest end pass a
   frontier or position that a waiting search holds.
-* ``pipeline_plan_arbiter``, ``pipeline_plan_arbiter_slack``,
-  ``pipeline_tomb_above_hops`` and ``pipeline_age_on_any_loss`` (M9, M10). No
-  check accepts a lone search whose first hop meets the tombstone write of
-  the claim before it in the same bank. With the bank order as built, such a
-  check is expected to fail the 8-edge limit.
 * ``pipeline_retry_without_reread`` (M15). ``S1`` extends a one-entry chain
   around its reclaim, but no search stands on the entry while the compactor
   decides, so the compactor does not retry.
