@@ -517,8 +517,10 @@ Testbench coverage
 Each counterexample should have a directed check in the testbench. The table
 gives the run and check (Verification chapter) that sets up the situation of
 each trace. Most checks reach the exact cycle of the trace only through an
-offset sweep, whose range is given, and no simulation has shown that the
-cycle is hit.
+offset sweep, whose range is given. For the older rows no simulation has
+shown that the cycle is hit. The checks marked "relaxed copy" were run against
+a copy of the RTL outside the repository with that one rule relaxed, and
+each failed it as noted, while the RTL passes.
 
 .. list-table::
    :header-rows: 1
@@ -560,6 +562,37 @@ cycle is hit.
    * - ``pipeline_empty_wait_unwatched`` (M16)
      - ``pending``, ``R6-same-cycle``
      - receive -1 to 2 cycles after its header, on an empty chain
+   * - ``messages_hold_reclaimable`` (M2)
+     - ``full``, ``hold-reclaim``
+     - oldest entry claimed 0 to 15 cycles into a burst of 2, 4 or 8 probes
+       on its bank, with its pointer word settled, then a receive of the
+       FIFO header that takes its slot. Relaxed copy (no wait for the
+       tombstone write): that receive misses.
+   * - ``messages_guard_before_heads`` (M3)
+     - ``full``, ``guard-log-start``
+     - log receive 1 to 24 cycles after the claim of the oldest entry,
+       beside 4 or 8 probes on every bank, with a younger match of its
+       context at the FIFO head. Relaxed copy (guard taken at the lock, or
+       without the log-search term): the younger match is returned.
+   * - ``pipeline_retry_without_reread`` (M15)
+     - ``compact``, ``retry-reread``
+     - header 0 to 15 cycles after the claim of a one-entry chain, and a
+       probe of it 1 or 2 cycles behind the header that waits on the
+       claimed entry. Relaxed copy (no reread after a retry): the later
+       source receive and tag probe miss the header, which ``S1`` does not
+       catch.
+   * - ``pipeline_query_without_reread`` (M14)
+     - ``full``, ``query-reread``
+     - the match queued behind 0 to 6 headers that wait for 8 free slots,
+       the receive 2 to 5 cycles after the last of them. Relaxed copy
+       (query without the reread): the receive misses.
+   * - ``pipeline_query_only_when_full`` (M6)
+     - ``full``, ``query-frozen``
+     - an older source receive that walks 6 entries and a younger tag
+       receive on an empty chain, 1 or 2 cycles apart and 1 to 16 cycles
+       after a claim that frees one slot of a full log. Relaxed copy (query
+       only at a full log): the two receives never finish and the watchdog
+       ends the run.
    * - ``pipeline_plan_arbiter``, ``pipeline_plan_arbiter_slack``,
        ``pipeline_tomb_above_hops``, ``pipeline_age_on_any_loss`` (M9, M10)
      - ``latency``, ``R4-claimed-bank``
@@ -567,23 +600,17 @@ cycle is hit.
        the earlier bank order it answered after 9 edges at offsets 6 to 8,
        which a simulation showed.
 
-The following counterexamples have no directed check yet. They are open
-items of the testbench.
+One counterexample has no directed check. It is an open item of the
+testbench.
 
-* ``messages_hold_reclaimable`` (M2). No check claims the oldest entry while
-  the compactor waits on it and its bank delays the tombstone write, then
-  reuses the slot. The workload may reach it, but no check is aimed at it.
-* ``messages_guard_before_heads`` (M3). No check starts a log search at the
-  oldest entry in the cycles around the compactor's head write and advance.
-* ``messages_ages_wrap`` (M5). ``full-ladder`` and ``full-race`` compare
-  sequence numbers with bit 9 set, but no check lets the oldest end pass a
-  frontier or position that a waiting search holds.
-* ``pipeline_retry_without_reread`` (M15). ``S1`` extends a one-entry chain
-  around its reclaim, but no search stands on the entry while the compactor
-  decides, so the compactor does not retry.
-* ``pipeline_query_without_reread`` (M14). No check links an entry behind a
-  waiting search and then fills the log, so that the search must read its
-  chain end again before it asks the FIFO.
-* ``pipeline_query_only_when_full`` (M6). ``R6-fifo`` asks the FIFO below a
-  full log one search at a time. No check has an older search wait at its
-  chain end while a younger one holds a pending claim that freezes appends.
+* ``messages_ages_wrap`` (M5). Only a walker in empty wait can hold a
+  position below the oldest end, because the guard keeps the oldest end at
+  or below every other position. A younger search must then request the
+  match before that walker follows the match's source head write, either
+  through its tag chain or through a FIFO query under a freeze that stays
+  open while the log drains past the sampled frontier. The ports give no
+  means to hold the source head write back or to keep such a freeze open
+  for long enough. A trial sweep (1 to 4 claimed headers ahead of the match,
+  0 to 8 source probes beside it, the tag receive 0 to 11 cycles behind) did
+  not fail a relaxed copy that compares positions as ages from the oldest
+  end, so it was not added. The existing runs do not fail that copy either.

@@ -116,13 +116,15 @@ Run               Cycles    Content
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets.
-``compact``       9,300     A receive emptying a one-entry chain and a header extending it at
-                            offsets -3 to 12 cycles; interior claims in a chain of ten; a
-                            chain left idle for 1,100 appends.
+``compact``       15,300    A receive emptying a one-entry chain and a header extending it at
+                            offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
+                            header 1 or 2 cycles behind it that waits on the claimed entry
+                            (``retry-reread``); interior claims in a chain of ten; a chain
+                            left idle for 1,100 appends.
 ``pending``       1,600     A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog.
-``full``          69,000    The log filled behind a live oldest header: 1,032 headers
+``full``          139,500   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
@@ -138,7 +140,8 @@ Run               Cycles    Content
                             sweep fills the log behind 64 live anchors and runs such a pair
                             at every offset from 0 to 31 cycles, on walkers 4 and 5 and then
                             5 and 6, claiming one anchor after each race so that exactly one
-                            header leaves the FIFO.
+                            header leaves the FIFO. Then four sweeps, each on a log filled
+                            again behind live anchors (below).
 ``reset_core``    15,300    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -175,6 +178,34 @@ eight headers back to back into an empty log, the last with a context of its
 own. A log receive for that context is accepted two cycles after the last
 header. Its walk overtakes the appends, so it must wait for the frontier
 between entries, and it must still return the last header.
+
+The four sweeps at the end of the full run each claim one anchor per round,
+which frees a known number of slots for the FIFO headers behind it. A round
+counts as placed when its requests are accepted at the planned cycles, and at
+least half of the rounds of each sweep must be placed, because ``req_ready``
+may fall while an append or compactor access waits.
+
+=====================  =============================================================
+Check                  Round
+=====================  =============================================================
+``hold-reclaim``       the oldest entry, in bank 0 with a settled pointer word, is
+                       claimed 0 to 15 cycles into a burst of 2, 4 or 8 probes that
+                       hop bank 0, and a receive of the FIFO header appended into
+                       its slot must find it
+``guard-log-start``    a log receive 1 to 24 cycles after the claim of the oldest
+                       entry, beside 4 or 8 probes on every bank, must return the
+                       next entry and not the younger FIFO header of the same
+                       context that takes the freed slot
+``query-reread``       a source receive accepted 2 to 5 cycles after the last of
+                       eight headers that wait for the claim of an anchor reads the
+                       end of its chain, its match is linked behind that end after
+                       0 to 6 other headers, and the log fills, so it must read the
+                       end again before it asks the FIFO
+``query-frozen``       an older source receive walking six entries and a younger tag
+                       receive on an empty chain, 1 or 2 cycles apart and 1 to 16
+                       cycles after a claim that frees one slot, meet on the FIFO
+                       head, and the older must claim it
+=====================  =============================================================
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (about 4.3 million cycles, near a minute in Verilator against 40 seconds for
@@ -260,6 +291,11 @@ S4      search reaching a new slot through its link     ``append``, ``S4``
 S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
         both tails in bank 0
 ======  ==============================================  ========================
+
+The checks that reproduce the counterexamples of the protocol models
+(``retry-reread``, ``hold-reclaim``, ``guard-log-start``, ``query-reread``,
+``query-frozen`` and the checks above) are listed by counterexample in the
+Protocol models chapter.
 
 Mutation results
 ----------------

@@ -918,6 +918,10 @@
     frontier_ladder();
     full_log_ladder();
     full_race_sweep();
+    hold_reclaim_sweep();
+    guard_log_sweep();
+    query_reread_sweep();
+    frozen_query_sweep();
   endtask
 
   // every walker in turn
@@ -1183,6 +1187,333 @@
     check_counters_exact("race-sweep", model.headers);
   endtask
 
+  // waits for a fill behind live entries and checks that the log is full
+  task automatic wait_full(string name, int fifo_expected);
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    wait_accepted(push_sequence - 1 - (fifo_expected > FIFO_ENTRIES ? fifo_expected - FIFO_ENTRIES : 0));
+    wait_cycles(800);
+    read_status(occupancy, fifo_level, busy, ready);
+    if (occupancy != LOG_ENTRIES || fifo_level != (fifo_expected > FIFO_ENTRIES ? FIFO_ENTRIES : fifo_expected))
+      fail($sformatf("%s: STATUS occupancy %0d fifo %0d after the fill", name, occupancy, fifo_level));
+  endtask
+
+  // Anchor r sits in bank 0 with three claimed entries behind it, and 2, 4 or 8 probes keep bank 0
+  // busy with hops while it is claimed, so its tombstone write waits. Each anchor has a later entry
+  // on both of its chains, so its pointer word is settled and the compactor can advance without a
+  // bank access. Reclaiming the anchor frees four slots, and FIFO header 4r is appended into the
+  // anchor's slot.
+  task automatic hold_reclaim_sweep();
+    localparam int OFFSETS = 16;
+    localparam int ROUNDS = 3 * OFFSETS;
+    localparam int HOPS = 48;
+    localparam int TARGETS = 4 * ROUNDS + FIFO_ENTRIES;
+    bit [127:0] anchor[ROUNDS];
+    bit [127:0] target[TARGETS];
+    bit [127:0] hop[HOPS];
+    bit [127:0] absent;
+    bit [15:0] hop_context;
+    int errors_before;
+    int placed;
+
+    hop_context = 16'h0B60;
+    for (int r = 0; r < ROUNDS; r++)
+      anchor[r] = header_on_chains(16'h0BA0, r, 64 + r % 32);
+    for (int t = 0; t < TARGETS; t++)
+      target[t] = header_on_chains(16'h0BB0 + t, 96 + t % 32, 96 + t % 32);
+    for (int i = 0; i < HOPS; i++)
+      hop[i] = new_header(hop_context, random_source_on_chain(hop_context, 50), random32());
+    absent = new_header(hop_context, random_source_on_chain(hop_context, 50), random32());
+
+    wait_quiet();
+    pad_to_bank(0, 1);
+    for (int i = 0; i < LOG_ENTRIES; i++) begin
+      if (i % 4 == 0 && i / 4 < ROUNDS)
+        void'(send_header(anchor[i / 4]));
+      else if (i % 4 == 0 && i / 4 < ROUNDS + HOPS)
+        void'(send_header(hop[i / 4 - ROUNDS]));
+      else if (i % 4 == 1 && i / 4 >= ROUNDS + HOPS && i / 4 < 2 * ROUNDS + HOPS)
+        void'(send_header(header_on_chains(16'h0BA1, i / 4 - ROUNDS - HOPS, 64 + (i / 4 - ROUNDS - HOPS) % 32)));
+      else
+        void'(send_filler(1));
+    end
+    for (int t = 0; t < FIFO_ENTRIES; t++)
+      void'(send_header(target[t]));
+    wait_full("hold-reclaim", FIFO_ENTRIES);
+
+    // a first burst alone, so that the compactor's read-ahead is not delayed into the sweep
+    for (int i = 0; i < 8; i++)
+      void'(send_request(absent, BY_SOURCE, OP_PROBE));
+    wait_quiet();
+    wait_cycles(40);
+
+    placed = 0;
+    errors_before = report.errors;
+    for (int r = 0; r < ROUNDS; r++) begin
+      longint start;
+      longint serial_a;
+      longint serial_p;
+      longint serial_t;
+      int probes;
+      int offset;
+      probes = 2 << (r / OFFSETS);
+      offset = r % OFFSETS;
+      start = cycle + 4;
+      serial_p = send_request(absent, BY_SOURCE, OP_PROBE, start);
+      for (int i = 1; i < probes; i++)
+        void'(send_request(absent, BY_SOURCE, OP_PROBE, start + i));
+      serial_a = send_request(anchor[r], BY_KEY, OP_RECEIVE, start + probes + offset);
+      wait_done(serial_a);
+      wait_quiet();
+      if (accept_cycle_of[serial_a] - accept_cycle_of[serial_p] == probes + offset)
+        placed++;
+      for (int t = 4 * r + FIFO_ENTRIES; t < 4 * r + FIFO_ENTRIES + 4 && t < TARGETS; t++)
+        void'(send_header(target[t]));
+      wait_cycles(40);
+      serial_t = send_request(target[4 * r], BY_SOURCE, OP_RECEIVE);
+      wait_done(serial_t);
+      if (!result_found(serial_t))
+        fail($sformatf("hold-reclaim: anchor claimed %0d cycles into a burst of %0d probes, header appended into its slot lost",
+                       offset, probes));
+    end
+    check(report.errors == errors_before && 2 * placed >= ROUNDS, "hold-reclaim",
+          $sformatf("oldest entry claimed 0 to %0d cycles into a burst of 2, 4 or 8 probes hopping its bank at a full log (%0d of %0d placed): the header appended into its slot is found",
+                    OFFSETS - 1, placed, ROUNDS));
+
+    claim_live_now();
+    settle("hold-reclaim");
+    check_counters_exact("hold-reclaim", model.headers);
+  endtask
+
+  // Pairs of live entries at the oldest end, anchor r then L of context r, with T of context r
+  // at the head of the FIFO. Claiming the anchor frees its slot for T. A log receive for context r
+  // started around the advance must return L, the older of the two. Four or eight probes walk a
+  // chain that covers every bank, so that a hop to the freed slot waits while T's slot words are
+  // written.
+  task automatic guard_log_sweep();
+    localparam int OFFSETS = 24;
+    localparam int ROUNDS = 2 * OFFSETS;
+    localparam int HOPS = 64;
+    bit [127:0] anchor[ROUNDS];
+    bit [127:0] older[ROUNDS];
+    bit [127:0] queued[2 * ROUNDS + FIFO_ENTRIES];
+    bit [127:0] absent;
+    bit [15:0] hop_context;
+    int errors_before;
+    int placed;
+
+    hop_context = 16'h0B61;
+    for (int r = 0; r < ROUNDS; r++) begin
+      older[r] = header_on_chains(16'h0BC0 + r, 64 + r % 32, 64 + r % 32);
+      // the anchor heads the same source chain, so its reclaim writes a head
+      anchor[r] = header_on_chains(16'h0BBF, 64 + r % 32, 100);
+    end
+    for (int q = 0; q < 2 * ROUNDS + FIFO_ENTRIES; q++)
+      if (q % 2 == 0 && q / 2 < ROUNDS)
+        queued[q] = header_on_chains(16'h0BC0 + q / 2, 96, 96);
+      else
+        queued[q] = random_header(16'h0BBE);
+    absent = new_header(hop_context, random_source_on_chain(hop_context, 51), random32());
+
+    wait_quiet();
+    for (int r = 0; r < ROUNDS; r++) begin
+      void'(send_header(anchor[r]));
+      void'(send_header(older[r]));
+    end
+    for (int i = 0; i < HOPS; i++)
+      void'(send_header(new_header(hop_context, random_source_on_chain(hop_context, 51), random32())));
+    for (int s = 2 * ROUNDS + HOPS; s < LOG_ENTRIES; s++)
+      void'(send_filler(1));
+    for (int q = 0; q < FIFO_ENTRIES; q++)
+      void'(send_header(queued[q]));
+    wait_full("guard-log-start", FIFO_ENTRIES);
+
+    placed = 0;
+    errors_before = report.errors;
+    for (int r = 0; r < ROUNDS; r++) begin
+      longint start;
+      longint serial_a;
+      longint serial_l;
+      int probes;
+      int offset;
+      probes = 4 << (r / OFFSETS);
+      offset = r % OFFSETS;
+      start = cycle + 4;
+      for (int i = 0; i < probes; i++)
+        void'(send_request(absent, BY_SOURCE, OP_PROBE, start + i));
+      serial_a = send_request(anchor[r], BY_KEY, OP_RECEIVE, start + probes);
+      serial_l = send_request(older[r], BY_CONTEXT, OP_RECEIVE, start + probes + 1 + offset);
+      wait_done(serial_a);
+      wait_done(serial_l);
+      if (accept_cycle_of[serial_l] - accept_cycle_of[serial_a] == 1 + offset)
+        placed++;
+      if (!result_found(serial_l) || done_header[serial_l] != older[r])
+        fail($sformatf("guard-log-start: log receive %0d cycles after the claim of the oldest, beside %0d probes, did not return the older match",
+                       1 + offset, probes));
+      wait_quiet();
+      for (int q = 2 * r + FIFO_ENTRIES; q < 2 * r + FIFO_ENTRIES + 2 && q < 2 * ROUNDS + FIFO_ENTRIES; q++)
+        wait_accepted(send_header(queued[q]));
+      wait_cycles(20);
+    end
+    check(report.errors == errors_before && 2 * placed >= ROUNDS, "guard-log-start",
+          $sformatf("log receive 1 to %0d cycles after the claim of the oldest entry, beside 4 or 8 probes on every bank (%0d of %0d placed), whose slot a younger match of the same context takes: the older match is returned",
+                    OFFSETS, placed, ROUNDS));
+
+    claim_live_now();
+    settle("guard-log-start");
+    check_counters_exact("guard-log-start", model.headers);
+  endtask
+
+  // Entry E of chain 96 + r ends its chain. Eight headers queue behind the last round's W for the
+  // claim of anchor r, which frees eight slots, with N (matching the receive) after k of them and
+  // the new W last. The receive is accepted just after W, reads E before N is linked and waits at
+  // E. Once N is linked the log is full again and W cannot be appended, so the receive turns to
+  // the FIFO.
+  task automatic query_reread_sweep();
+    localparam int BACKLOG = 7;
+    localparam int LAGS = 4;
+    localparam int ROUNDS = BACKLOG * LAGS;
+    localparam int GAP = 8;
+    bit [127:0] anchor[ROUNDS];
+    bit [127:0] chain_end[ROUNDS];
+    bit [127:0] target[ROUNDS];
+    bit [127:0] carry;
+    int errors_before;
+    int placed;
+
+    for (int r = 0; r < ROUNDS; r++) begin
+      anchor[r] = header_on_chains(16'h0BD0, 64 + r, 64 + r);
+      chain_end[r] = header_on_chains(16'h0BD1, 96 + r, 96 + r);
+      target[r] = new_header(16'h0BD2 + r, random_source_on_chain(16'h0BD2 + r, 96 + r), random32());
+    end
+
+    wait_quiet();
+    for (int r = 0; r < ROUNDS; r++) begin
+      void'(send_header(anchor[r]));
+      for (int i = 1; i < GAP; i++)
+        void'(send_filler(1));
+    end
+    for (int r = 0; r < ROUNDS; r++)
+      void'(send_header(chain_end[r]));
+    for (int s = GAP * ROUNDS + ROUNDS; s < LOG_ENTRIES; s++)
+      void'(send_filler(1));
+    carry = random_header(16'h0BD3);
+    void'(send_header(carry));
+    wait_full("query-reread", 1);
+
+    placed = 0;
+    errors_before = report.errors;
+    for (int r = 0; r < ROUNDS; r++) begin
+      longint last;
+      longint serial_a;
+      longint serial_s;
+      int backlog;
+      int lag;
+      backlog = r % BACKLOG;
+      lag = r / BACKLOG;
+      for (int i = 0; i < backlog; i++)
+        void'(send_header(random_header(16'h0BD3)));
+      void'(send_header(target[r]));
+      for (int i = backlog + 1; i < GAP - 1; i++)
+        void'(send_header(random_header(16'h0BD3)));
+      last = send_header(random_header(16'h0BD3));
+      wait_cycles(20);
+      serial_a = send_request(anchor[r], BY_KEY, OP_RECEIVE);
+      wait_accepted(last);
+      serial_s = send_request(target[r], BY_SOURCE, OP_RECEIVE, header_cycle[last % RING] + 2 + lag);
+      wait_done(serial_a);
+      wait_done(serial_s);
+      if (accept_cycle_of[serial_s] - header_cycle[last % RING] == 2 + lag)
+        placed++;
+      if (!result_found(serial_s))
+        fail($sformatf("query-reread: receive at chain end, %0d headers queued ahead of its match, lag %0d: missed it",
+                       backlog, lag));
+      wait_cycles(40);
+    end
+    check(report.errors == errors_before && 2 * placed >= ROUNDS, "query-reread",
+          $sformatf("receive 2 to %0d cycles behind the last header (%0d of %0d placed), waiting at its chain end while its match is linked behind it with 0 to %0d headers ahead and the log fills: the match is returned",
+                    1 + LAGS, placed, ROUNDS, BACKLOG - 1));
+
+    claim_live_now();
+    settle("query-reread");
+    check_counters_exact("query-reread", model.headers);
+  endtask
+
+  // Two receives for FIFO header T, an older source receive that walks six other entries of its
+  // chain and a younger tag receive on an empty chain, so the younger reaches the FIFO first.
+  // They are accepted 1 to 16 cycles after a claim that frees one slot of the full log.
+  task automatic frozen_query_sweep();
+    localparam int OFFSETS = 16;
+    localparam int ROUNDS = 2 * OFFSETS;
+    localparam int DECOYS = 6;
+    bit [127:0] anchor[ROUNDS + 2];
+    bit [127:0] target[ROUNDS];
+    bit [127:0] spare;
+    int errors_before;
+
+    for (int r = 0; r < ROUNDS + 2; r++)
+      anchor[r] = header_on_chains(16'h0BE0, 64 + r, 64 + r);
+    for (int r = 0; r < ROUNDS; r++)
+      target[r] = header_on_chains(16'h0BF0 + r, 96 + r % 32, 96 + r % 32);
+    spare = random_header(16'h0BE1);
+
+    // the first anchor only moves the spare into the log, and the last one stays live, so no
+    // round runs next to a long reclaim
+    wait_quiet();
+    for (int r = 0; r < ROUNDS + 2; r++)
+      void'(send_header(anchor[r]));
+    for (int r = 0; r < ROUNDS; r++)
+      for (int i = 0; i < DECOYS; i++)
+        void'(send_header(header_on_chains(16'h0BE2, 96 + r % 32, i)));
+    for (int s = ROUNDS + 2 + ROUNDS * DECOYS; s < LOG_ENTRIES; s++)
+      void'(send_filler(1));
+    void'(send_header(spare));
+    for (int r = 0; r < FIFO_ENTRIES - 1; r++)
+      void'(send_header(target[r]));
+    wait_full("query-frozen", FIFO_ENTRIES);
+    wait_done(send_request(anchor[0], BY_KEY, OP_RECEIVE));
+    wait_accepted(send_header(target[FIFO_ENTRIES - 1]));
+    wait_cycles(40);
+
+    errors_before = report.errors;
+    for (int r = 0; r < ROUNDS; r++) begin
+      longint start;
+      longint serial_a;
+      longint serial_b;
+      longint serial_c;
+      int offset;
+      int apart;
+      offset = r % OFFSETS;
+      apart = 1 + r / OFFSETS;
+      start = cycle + 4;
+      serial_c = send_request(anchor[r + 1], BY_KEY, OP_RECEIVE, start);
+      serial_a = send_request(target[r], BY_SOURCE, OP_RECEIVE, start + 1 + offset);
+      serial_b = send_request(target[r], BY_TAG, OP_RECEIVE, start + 1 + offset + apart);
+      wait_done(serial_a);
+      wait_done(serial_b);
+      if (accept_cycle_of[serial_b] - accept_cycle_of[serial_a] != apart
+          || accept_cycle_of[serial_a] - accept_cycle_of[serial_c] != offset + 1)
+        fail($sformatf("query-frozen %0d: receives accepted %0d and %0d cycles after the claim, wanted %0d and %0d", r,
+                       accept_cycle_of[serial_a] - accept_cycle_of[serial_c],
+                       accept_cycle_of[serial_b] - accept_cycle_of[serial_c], offset + 1, offset + 1 + apart));
+      if (!result_found(serial_a) || result_found(serial_b))
+        fail($sformatf("query-frozen %0d: older found %0d, younger found %0d", r, result_found(serial_a),
+                       result_found(serial_b)));
+      wait_quiet();
+      if (r + FIFO_ENTRIES < ROUNDS)
+        wait_accepted(send_header(target[r + FIFO_ENTRIES]));
+    end
+    check(report.errors == errors_before, "query-frozen",
+          $sformatf("an older source receive walking %0d entries and a younger tag receive on an empty chain, 1 or 2 cycles apart, for a FIFO header, 1 to %0d cycles after a claim that frees one slot of a full log: the older claims it and both finish",
+                    DECOYS, OFFSETS));
+
+    claim_live_now();
+    settle("query-frozen");
+    check_counters_exact("query-frozen", model.headers);
+  endtask
+
   // appends
 
   task automatic test_append();
@@ -1353,6 +1684,14 @@
     check(report.errors == errors_before, "S1",
           "a chain whose only entry is the oldest tombstone is extended while the compactor retires it");
 
+    // the same with a search standing on the entry, so the compactor must retry
+    errors_before = report.errors;
+    for (int offset = 0; offset <= 15; offset++)
+      for (int lag = 1; lag <= 2; lag++)
+        retry_reread(16'h0C20 + 2 * offset + lag - 1, offset, lag);
+    check(report.errors == errors_before, "retry-reread",
+          "a one-entry chain extended while a search stands on its claimed entry, header 0 to 15 cycles after the claim: the new entry stays reachable on both chains");
+
     // interior tombstones spliced out
     errors_before = report.errors;
     begin
@@ -1419,6 +1758,46 @@
 
     settle("compact");
     check_counters_exact("compact", model.headers);
+  endtask
+
+  // Entry E is the oldest and the only entry of its chains. A receive claims it, header N extends
+  // both chains, and a probe for N accepted just behind N reads E as its chain end and waits there,
+  // which holds the compactor off E while N is linked behind it.
+  task automatic retry_reread(bit [15:0] context_id, int offset, int lag);
+    bit [127:0] only;
+    bit [127:0] next;
+    longint arrival;
+    longint start;
+    longint serial[4];
+
+    only = header_on_random_chains(context_id, 0, 0, 128);
+    next = new_header(context_id, header_source(only), header_tag(only));
+    wait_quiet();
+    wait_compacted("retry-reread", 4000);
+    wait_accepted(send_header(only));
+    wait_cycles(40);
+
+    start = cycle + 4;
+    serial[0] = send_request(only, BY_KEY, OP_RECEIVE, start);
+    arrival = send_header(next, start + offset);
+    serial[1] = send_request(next, BY_SOURCE, OP_PROBE, start + offset + lag);
+    wait_done(serial[0]);
+    wait_done(serial[1]);
+    if (header_cycle[arrival % RING] != start + offset || accept_cycle_of[serial[1]] - header_cycle[arrival % RING] != lag)
+      fail($sformatf("retry-reread: header at %0d and probe %0d cycles behind it, wanted %0d and %0d",
+                     header_cycle[arrival % RING] - start, accept_cycle_of[serial[1]] - header_cycle[arrival % RING],
+                     offset, lag));
+
+    // once the compactor has passed E, N must be reached from both heads
+    wait_cycles(60);
+    serial[2] = send_request(next, BY_TAG, OP_PROBE);
+    serial[3] = send_request(next, BY_SOURCE, OP_RECEIVE, cycle + 4);
+    wait_done(serial[2]);
+    wait_done(serial[3]);
+    if (!(result_found(serial[1]) && result_found(serial[2]) && result_found(serial[3])))
+      fail($sformatf("retry-reread: header %0d cycles after the claim, probe %0d behind it: found %0d %0d %0d",
+                     offset, lag, result_found(serial[1]), result_found(serial[2]), result_found(serial[3])));
+    claim_all();
   endtask
 
   // resets
