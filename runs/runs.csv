@@ -7,3 +7,4 @@ r4,74e2b6a,16 walkers 67386 cells,GDS,14.4,0.0,10.0,202 tracks on 195 edges,0,,f
 r5,5cb445d,16 walkers 67386 cells,GDS,20.2,0.0,10.0,173 tracks on 170 edges,0,18992,flow repair estimate at global route
 r6,f3b3da7,10 walkers 54785 cells,GDS and full sign-off from a clean clone,63.3,0.0,8.4,149 tracks on 142 edges,0,17069,sign-off: setup func SS and hold func FF extracted
 r7,1a572bb,10 walkers 55903 cells (RTL e111272 frozen),GDS with hold ECO and full sign-off from a clean clone,72.1,0.0,5.5,352 tracks on 343 edges,0,17177,sign-off: setup func SS and hold func FF extracted
+r8,3d8c764,10 walkers 55616 cells (frozen outline),GDS with hold ECO and full sign-off from a clean clone: SIGNOFF PASS,48.0,0.0,7.3,31 tracks on 31 edges,0,17169,sign-off: setup func SS and hold func FF extracted
