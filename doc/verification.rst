@@ -300,16 +300,17 @@ Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run on the working tree on top of
-1a572bb, with the full run's unlinked-reclaim step, frontier ladder and race
-sweep. All twelve runs took 3.1 s together in Verilator, 1.1 s of it in
-``full``.
+The sign-off mutation check was last run in run r8b, on commit 728efe4.
+The column Before gives the testbench of 76f8e65, and the full run's
+unlinked-reclaim step, frontier ladder and race sweep came after it. The
+directed checks of the later commits left the all-module figure at 27 of 30
+and raised the control figure by one.
 
 ===================  ===========  ===========  ====
-Draw                 Before       After        Bar
+Draw                 Before       r8b          Bar
 ===================  ===========  ===========  ====
 all modules          25 of 30     27 of 30     26
-control logic        17 of 20     17 of 20     14
+control logic        17 of 20     18 of 20     14
 ===================  ===========  ===========  ====
 
 The full run now catches two former survivors. A compactor that writes the
@@ -333,6 +334,10 @@ Mutant                                                 Reason
 query arbiter, walker 9 alone in the mask              the stray grant serves walker 0 with its own
                                                        key, so only timing changes
 =====================================================  ==============================================
+
+The control draw leaves two survivors in ``umq_walker``: walker 0's source
+snoop valid stuck at 1, and the query-found term of the query state stuck at
+1. Neither has been traced to a missing test yet.
 
 Failing checks
 --------------
