@@ -10,64 +10,70 @@ port on its own clock gives status and counters. The block is one flat level,
 `pleat_umq`, built in ASAP7 at 800 MHz with ten fakeram macros in a row along
 its north edge.
 
-![Routed layout of run r6](runs/r6_layout.png)
+![Routed layout of run r8](runs/r8_layout.png)
 
 ## Targets and results
 
-Figures come from run r6 (`make signoff` on a clean clone of commit f3b3da7)
-unless another run is named. Paths through the SRAMs rest on their
-typical-only views with a 10% derate, so their slack is an estimate.
+Layout figures come from run r8 (`make signoff` on a clean clone of commit
+3d8c764, on the outline frozen with the RTL). Testbench figures come from run
+r8b, the function checks of commit 728efe4 on the same build. Paths through
+the SRAMs rest on their typical-only views with a 10% derate, so their slack
+is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +63.3 ps | r6 |
-| hold at FF, func and shift | no negative slack | +8.4 ps | r6 |
-| shift mode, 100 MHz | no negative slack | +4,653 ps setup, +30.8 ps hold at SS | r6 |
-| clock skew, core clock | 80 ps | 60.4 ps (own check, SS) | r6 |
-| clock insertion delay | 350 ps | 316.1 ps (own check, SS) | r6 |
-| static IR drop per rail | 3% | 1.10% | r6 |
-| SLVT share of cells | 35% | 0% | r6 |
-| starting utilization | 48% | 47.95% | r6 |
-| router markers, DRC | 0 | 0 and 0 | r6 |
-| cells | about 50,000 (ceiling 100,000) | 54,785 after synthesis, 63,055 placed | r6 |
-| append interval, sustained | 4 cycles | 3.421 cycles | bench, lead_function2 |
-| hops per pointer bank per cycle | at least 1 | 1.000 | bench, lead_function2 |
-| first-hit latency | 8 cycles | 8 | bench, lead_function2 |
-| added cycles per further hop | 2 | 2 | bench, lead_function2 |
-| RTL coverage, lines and branches | 90% | 99.3% and 96.8% | mutants_debug |
-| mutants caught, all and control | 85% and 70% | 70% (21 of 30), control passed | lead_function2 |
-
-The bench figures were measured by the sign-off command's `bench` check on
-commit 69b8bcc (run `lead_function2`). Coverage comes from the same check on
-commit c62c176.
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +48.0 ps | r8 |
+| hold, func and shift, every corner | no negative slack | +7.3 ps at FF | r8 |
+| shift mode, 100 MHz | no negative slack | +4,652 ps setup at SS | r8 |
+| clock skew, core clock | 80 ps | 53.2 ps (own check, SS) | r8 |
+| clock insertion delay | 350 ps | 309.7 ps (own check, SS) | r8 |
+| static IR drop per rail | 3% | 1.10% | r8 |
+| SLVT share of cells | 35% | 0% | r8 |
+| starting utilization | 48% | 48.00% | r8 |
+| router violations, DRC | 0 | 0 and 0 | r8 |
+| cells | about 50,000 (ceiling 100,000) | 55,616 after synthesis, 64,100 placed | r8 |
+| append interval, sustained | 4 cycles | 3.696 cycles | r8b |
+| hops per pointer bank per cycle | at least 1 | 1.011 | r8b |
+| first-hit latency | 8 cycles | 8 | r8b |
+| added cycles per further hop | 2 | 2 | r8b |
+| RTL coverage, lines and branches | 90% | 99.7% and 98.9% | r8b |
+| mutants caught, all and control | 85% and 70% | 90 (27 of 30)% and 90 (18 of 20)% | r8b |
 
 ## Status
 
-Not signed off. The last full sign-off run (r6) ended in `SIGNOFF FAIL`.
-Timing in both modes at every corner, clocks, electrical rules, constraints,
-exceptions, placement, grid, routing, DRC, LVS, equivalence, the RTL check,
-gate-level simulation, power, IR drop and coverage passed there. The open
-items are listed in `signoff/pending` and `tb/pending`, each with its
-figure.
+Run r8 ended in `SIGNOFF PASS`, with every check of the sign-off command
+passed in both modes and at every corner, and the project's own checks
+passed. Run r8b then passed the function checks with the testbench of
+728efe4 on the same build. `signoff/pending` is empty. The RTL was frozen at
+commit e111272 with `WALKERS` = 10 and a core of 240.138 x 133.92 um (run
+record `runs/r7_freeze_and_eco.rst`). Two later RTL changes, each for a
+failing check, are listed in `runs/r8_latency_fixes.rst`.
 
 Closed:
 
-- Specification, interface, register port, microarchitecture and review
-  table (`doc/`).
+- Specification, interface, register port, microarchitecture, floorplan,
+  integration and review tables (`doc/`), with both review rounds.
+- Protocol models in Murphi (`make model`), with each counterexample but one
+  reproduced by a directed testbench check (doc/model.rst).
 - Full-size RTL with 10 walkers, testbench and reference model, all twelve
-  bench runs passing in both simulators.
-- Flow to GDS with the project's own floorplan, grid, clock, scan and check
-  scripts, and the hand-off views.
+  bench runs passing in Verilator and in the simulator, coverage and
+  mutation checks in CI.
+- Flow to GDS with the project's own floorplan, grid, clock, scan, hold ECO
+  and check scripts, and the hand-off views.
 
 Open:
 
-- Mutants: 21 of 30 caught in the all-module draw, against 26.
 - The compactor removes tombstones at the oldest end only. Splicing around
   interior tombstones is not built (doc/microarchitecture.rst, Open items).
 - With one-entry chains alone, appends run at about 4.6 cycles. The
   sustained workload with mixed chains meets 4 cycles.
 - The sequence-number wrap run (`make bench-wrap`) is outside the sign-off
   list because it takes minutes.
+- Three mutants survive, and the model's counterexample M5 has no directed
+  check (doc/verification.rst, Mutation results, and doc/model.rst).
+- The latency limits are stated for a search that meets no other search. A
+  third search hopping a bank pair in the cycle after two others can take
+  one more edge (doc/interface.rst, Performance).
 - The ECO revision has not been started.
 
 ## Running it
@@ -76,7 +82,8 @@ Open:
 |---|---|
 | `make test` | the CI checks: function checks of the sign-off command, the flow through placement with its checks, equivalence, early sign-off |
 | `make synth`, `make place` | synthesis, then floorplan and placement |
-| `make signoff` | clean build to GDS and hand-off views, the sign-off command and the project's own checks |
+| `make signoff` | clean build to GDS with the hold ECO stage and the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the hold ECO stage on the routed block, then the GDS again |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make bench-wrap` | the long sequence-number wrap run |
 | `make model` | the protocol models in Murphi (outside CI) |
@@ -93,7 +100,7 @@ needs Debian's `rumur` package.
 |---|---|
 | `rtl/` | the design, one module per file |
 | `sim/` | simulation models of the macros and the clock-gate cell |
-| `tb/` | testbench, reference model, open testbench items |
+| `tb/` | testbench and reference model |
 | `constraints/` | SDC by mode |
 | `flow/` | flow settings and layout scripts |
 | `scripts/` | the project's own checks and helpers |
