@@ -2,6 +2,7 @@
 SYNTH_EXE := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
+EQUIV_JOB := tools/eqcheck.yaml.in
 
 # synthesis at the slow corner, LVT and RVT, macros' views last
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
