@@ -24,7 +24,7 @@ FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := all
 
-.PHONY: all views pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow eqcheck early check-floorplan check-floorplan-bad clean
+.PHONY: all views pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow equivalence early check-floorplan check-floorplan-bad clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -78,15 +78,15 @@ check-floorplan-bad:
 
 ci-flow: synth place export flow-check check-floorplan check-floorplan-bad
 
-eqcheck:
-	rm -rf $(BUILD_DIR)/eqcheck
-	mkdir -p $(BUILD_DIR)/eqcheck/reference $(BUILD_DIR)/eqcheck/netlist
-	$(call reference,$(BUILD_DIR)/eqcheck/reference/$(TOP).v,$(RTL_FILES))
-	$(PYTHON) scripts/strip_port.py scan_out < $(RESULTS)/3_place.v > $(BUILD_DIR)/eqcheck/netlist/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(BUILD_DIR)/eqcheck/stages
+equivalence:
+	rm -rf $(BUILD_DIR)/equivalence
+	mkdir -p $(BUILD_DIR)/equivalence/reference $(BUILD_DIR)/equivalence/netlist
+	$(call reference,$(BUILD_DIR)/equivalence/reference/$(TOP).v,$(RTL_FILES))
+	$(PYTHON) scripts/strip_port.py scan_out < $(RESULTS)/3_place.v > $(BUILD_DIR)/equivalence/netlist/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(BUILD_DIR)/equivalence/stages
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
-	    tools/eqcheck.yaml.in > $(BUILD_DIR)/eqcheck/job.yaml
-	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck)
+	    $(EQUIV_JOB) > $(BUILD_DIR)/equivalence/job.yaml
+	$(call equivalence,$(realpath $(BUILD_DIR))/equivalence)
 
 early:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff/$(TOP).early

@@ -33,7 +33,7 @@ signoff_step() {
 mkdir -p build/signoff
 step function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants -j 8
 step flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early signoff_step build/signoff/ci_early --early build/flow/results/asap7/pleat_umq/base/3_place.def
 
 echo "failed steps:${failures:- none}"
