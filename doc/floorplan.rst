@@ -46,8 +46,12 @@ die             242.6 x 138.2 um      255.69 x 144.72 um       243.43 x 138.24 u
 The 16-walker column is the netlist of runs r0 to r5 and the 10-walker column
 that of run r6 (commit f3b3da7).
 
-The outline is fixed at RTL freeze from the frozen netlist. Until then it
-follows each synthesis.
+The outline is fixed at RTL freeze from the frozen netlist of commit
+e111272 (55,903 cells): a core of 240.138 x 133.92 um
+(32,159 um2, 1.79 to 1) and a die of 244.458 x 138.24 um. ``flow/config.mk``
+holds it as ``FLOORPLAN_CORE_SIZE``, and the floorplan step then uses it in
+place of the formula. The later netlist of run r8 would have needed
+32,175 um2 at 48%, and starts at 48.00% in the frozen core.
 
 Macro row
 ---------
