@@ -62,6 +62,11 @@ name = ["csr_ack", "csr_rdata"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
+# outline fixed at RTL freeze: die 244.458 x 138.24 um (core 240.138 x 133.92 um at 48% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 33794
+
 # throughput and latency, from the testbench's FIGURE lines
 [[goal]]
 figure = "bench_append_interval_cycles"
