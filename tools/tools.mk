@@ -37,3 +37,9 @@ simulate = $(SIM_EXE) sim --top $(2) -nospecify $(4) $(3) > $(1) 2>&1
 
 # the testbench in the simulator, one run: $(call bench_run,LOG,PLUSARGS)
 bench_run = $(SIM_EXE) sim -f tb/bench.f --timescale 1ns/1ps --top pleat_umq_tb --seed 1 $(2) > $(1) 2>&1
+
+# The place and route tool puts its name and version on the first line of
+# every view it writes. The line is taken off the hand-off views, so that a
+# committed view equals a rebuild and names no tool.
+# $(call unstamp,FILES)
+unstamp = sed -i '1{/ generated-by: /d}' $(1)
