@@ -24,7 +24,7 @@ FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := all
 
-.PHONY: all views pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow equivalence early check-floorplan check-floorplan-bad clean
+.PHONY: all views views-base views-eco views-commit-base views-commit-eco pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow equivalence early check-floorplan check-floorplan-bad clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -115,31 +115,55 @@ $(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl
 	grep '^eco' $@.part
 	mv $@.part $@
 
-# hand-off views of the routed block
-HANDOFF := build/handoff
-VIEW = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(abspath $(HANDOFF)) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
+# hand-off views of each revision, from its routed database and its
+# constraints by mode, into a folder of its own
+REVISIONS := base eco
+VIEW_MODES := func shift
+HANDOFF ?= build/handoff
+ROUTED_base := $(RESULTS)
+ROUTED_eco ?= build/eco
+SDC_base_func := constraints/$(TOP)_func.sdc
+SDC_base_shift := constraints/$(TOP)_shift.sdc
+SDC_eco_func ?= eco/$(TOP)_eco_func.sdc
+SDC_eco_shift ?= eco/$(TOP)_eco_shift.sdc
+VIEW = VIEW_DB=$(abspath $(ROUTED_$*))/6_final.odb VIEW_DIR=$(abspath $(HANDOFF)/$*) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
+VIEW_LOGS = $(HANDOFF)/$*/logs
 
 all: views
 
 views: eco
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
+	$(MAKE) --no-print-directory views-base
+
+# The timing views are written from the functional constraints, each in a
+# session with its own corner only. The SPEF is written once, in the layout
+# session, because the kit's extraction rules have a single corner.
+$(addprefix views-,$(REVISIONS)): views-%:
+	for file in $(addprefix $(ROUTED_$*)/6_final.,odb def v gds) $(foreach mode,$(VIEW_MODES),$(SDC_$*_$(mode))); do \
+	    [ -f $$file ] || { echo "views-$*: $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(VIEW_LOGS)
+	cp $(ROUTED_$*)/6_final.gds $(HANDOFF)/$*/$(TOP).gds
+	cp $(ROUTED_$*)/6_final.v $(HANDOFF)/$*/$(TOP).v
 	for corner in slow typical fast; do \
-	    $(VIEW) VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_SDC=constraints/$(TOP)_func.sdc \
-	        $(call pnr_script,flow/views.tcl) > $(HANDOFF)/timing_$$corner.log 2>&1 || exit 1; \
+	    $(VIEW) VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_SDC=$(SDC_$*_func) \
+	        $(call pnr_script,flow/views.tcl) > $(VIEW_LOGS)/timing_$$corner.log 2>&1 || exit 1; \
 	done
-	$(VIEW) VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=constraints/$(TOP)_func.sdc \
-	    $(call pnr_script,flow/views.tcl) > $(HANDOFF)/layout.log 2>&1
-	for mode in func shift; do \
-	    $(VIEW) VIEW_KIND=constraints VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/$(TOP)_$$mode.sdc \
-	        $(call pnr_script,flow/views.tcl) > $(HANDOFF)/constraints_$$mode.log 2>&1 || exit 1; \
-	done
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
-	    --placed $(RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pin-order $(HANDOFF)/$(TOP).pins \
-	    > $(HANDOFF)/pins.log
-	ls $(HANDOFF)
+	$(VIEW) VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=$(SDC_$*_func) \
+	    $(call pnr_script,flow/views.tcl) > $(VIEW_LOGS)/layout.log 2>&1
+	$(foreach mode,$(VIEW_MODES),\
+	    $(VIEW) VIEW_KIND=constraints VIEW_CORNER=slow VIEW_MODE=$(mode) VIEW_SDC=$(SDC_$*_$(mode)) \
+	        $(call pnr_script,flow/views.tcl) > $(VIEW_LOGS)/constraints_$(mode).log 2>&1 &&) true
+	$(PYTHON) scripts/pin_order.py $(ROUTED_$*)/6_final.def -o $(HANDOFF)/$*/$(TOP).pins
+	$(call unstamp,$(HANDOFF)/$*/$(TOP).lef $(HANDOFF)/$*/$(TOP)_*.lib $(HANDOFF)/$*/$(TOP)_*.sdc)
+	ls $(HANDOFF)/$*
+
+# the committed views of a revision, rebuilt from its routed database;
+# [[rebuilt]] in its sign-off configuration compares them with build/handoff
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(addprefix $(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) $(TOP).pins
+$(addprefix views-commit-,$(REVISIONS)): views-commit-%: views-%
+	mkdir -p views/$*
+	cp $(addprefix $(HANDOFF)/$*/,$(COMMITTED_VIEWS)) views/$*/
 
 # pictures of the routed layout and of its congestion, for the run records
 PICTURES ?= $(BUILD_DIR)/pictures

@@ -5,7 +5,9 @@ set corner_tag [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 set suffix [string tolower $corner_tag]
 
 # one corner per session, so no view takes another corner's arcs
-foreach library [concat [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_\[LR\]VT_${corner_tag}_nldm_2*.lib*] \
+# The list is sorted because the written constraints name the libraries in
+# the order they were read.
+foreach library [concat [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_\[LR\]VT_${corner_tag}_nldm_2*.lib*]] \
                      $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib] {
     read_liberty $library
 }

@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+import pin_order
+
 ROTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
@@ -259,25 +261,8 @@ def check_pins(placed, result):
 
 
 def write_pin_order(placed, path):
-    die_left, die_bottom, die_right, die_top = placed.die
-    rows = []
-    for name, (layer, place, special) in placed.pins.items():
-        if special or place is None:
-            continue
-        x, y = place
-        if abs(y - die_bottom) < 0.5:
-            rows.append(("south", x, name, layer, x, y))
-        elif abs(x - die_right) < 0.5:
-            rows.append(("east", y, name, layer, x, y))
-        elif abs(y - die_top) < 0.5:
-            rows.append(("north", -x, name, layer, x, y))
-        else:
-            rows.append(("west", -y, name, layer, x, y))
-    edges = {"south": 0, "east": 1, "north": 2, "west": 3}
     with open(path, "w") as out:
-        out.write("# edge order pin layer x_um y_um, counterclockwise from the southwest corner\n")
-        for index, (edge, _, name, layer, x, y) in enumerate(sorted(rows, key=lambda row: (edges[row[0]], row[1]))):
-            out.write(f"{edge} {index} {name} {layer} {x:.3f} {y:.3f}\n")
+        pin_order.write_order(placed.die, placed.pins, out)
 
 
 def check_layers(placed, settings, result):
