@@ -124,3 +124,20 @@ reason = "four-phase handshake: the acknowledge crosses as a level through a two
 scheme = "qualified"
 from = ["u_csr.hold_write", "u_csr.hold_address", "u_csr.hold_data", "u_csr.read_hold"]
 reason = "address, data and read value stay still from before the request level rises until the acknowledge falls"
+
+# hand-off views, committed by make views-commit-base from build/handoff/base
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/handoff/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/handoff/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/handoff/base/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.pins"
+built = "build/handoff/base/*.pins"
