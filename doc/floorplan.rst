@@ -205,10 +205,11 @@ Global routing uses the platform's adjustment of 0.25 on M2 to M7. After
 detailed routing the rows are filled with plain filler cells of both
 flavours, since decap cells placed after routing can break spacing to wires.
 The GDS is merged from the cell and macro layouts by KLayout. ``make views``
-writes the hand-off views into ``build/handoff``: GDS, netlist, abstract LEF,
-Liberty at the slow, typical and fast corners (each written in a session of
-its own, from constraints without the boundary driving cell), SPEF, the
-constraints of each mode and the pin order.
+writes the hand-off views into ``build/handoff/base``: GDS, netlist, abstract
+LEF, Liberty at the slow, typical and fast corners (each written in a session
+of its own, from constraints without the boundary driving cell), SPEF, the
+constraints of each mode and the pin order. The Integration chapter lists
+them for both revisions.
 
 Scan
 ----

@@ -84,6 +84,8 @@ Open:
 | `make synth`, `make place` | synthesis, then floorplan and placement |
 | `make signoff` | clean build to GDS with the hold ECO stage and the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco` | the hold ECO stage on the routed block, then the GDS again |
+| `make views-base`, `make views-eco` | the hand-off views of a revision from its routed database, into `build/handoff/base` or `build/handoff/eco` |
+| `make views-commit-base`, `make views-commit-eco` | the same, then a copy of the committed views into `views/base` or `views/eco` |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make bench-wrap` | the long sequence-number wrap run |
 | `make model` | the protocol models in Murphi (outside CI) |
@@ -109,3 +111,4 @@ needs Debian's `rumur` package.
 | `doc/` | specification and reference chapters |
 | `runs/` | table of runs and run records |
 | `tools/` | tool commands, synthesis script and tool notes |
+| `views/` | committed hand-off views of each revision |
