@@ -160,10 +160,11 @@ $(addprefix views-,$(REVISIONS)): views-%:
 
 # the committed views of a revision, rebuilt from its routed database;
 # [[rebuilt]] in its sign-off configuration compares them with build/handoff
+COMMITTED ?= views
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(addprefix $(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) $(TOP).pins
 $(addprefix views-commit-,$(REVISIONS)): views-commit-%: views-%
-	mkdir -p views/$*
-	cp $(addprefix $(HANDOFF)/$*/,$(COMMITTED_VIEWS)) views/$*/
+	mkdir -p $(COMMITTED)/$*
+	cp $(addprefix $(HANDOFF)/$*/,$(COMMITTED_VIEWS)) $(COMMITTED)/$*/
 
 # pictures of the routed layout and of its congestion, for the run records
 PICTURES ?= $(BUILD_DIR)/pictures
