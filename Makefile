@@ -158,8 +158,8 @@ $(addprefix views-,$(REVISIONS)): views-%:
 	$(call unstamp,$(HANDOFF)/$*/$(TOP).lef $(HANDOFF)/$*/$(TOP)_*.lib $(HANDOFF)/$*/$(TOP)_*.sdc)
 	ls $(HANDOFF)/$*
 
-# the committed views of a revision, rebuilt from its routed database;
-# [[rebuilt]] in its sign-off configuration compares them with build/handoff
+# the committed views of a revision, rebuilt from its routed database and
+# compared with build/handoff by [[rebuilt]] in its sign-off configuration
 COMMITTED ?= views
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(addprefix $(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) $(TOP).pins
 $(addprefix views-commit-,$(REVISIONS)): views-commit-%: views-%
