@@ -1,4 +1,5 @@
 +incdir+tb
++define+UMQ_WATCH
 -y rtl
 +libext+.v
 sim/fakeram_256x128.v

@@ -111,6 +111,9 @@ module pleat_umq_tb;
   endfunction
 
   task automatic finish_run();
+`ifdef UMQ_WATCH
+    watch_summary();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (report.errors == 0) begin
       $display("BENCH PASS");
@@ -783,6 +786,10 @@ module pleat_umq_tb;
       return BY_TAG;
     return BY_CONTEXT;
   endfunction
+
+`ifdef UMQ_WATCH
+  `include "umq_watch.svh"
+`endif
 
   `include "umq_tests.svh"
 

@@ -91,8 +91,14 @@
     real pattern_mean[5];
     string pattern_name[5];
     longint reclaimed;
+    longint tombstones_before;
+    longint searches_before;
 
     total = 2600;
+`ifdef UMQ_WATCH
+    tombstones_before = tombstone_steps;
+    searches_before = chain_searches;
+`endif
     dense_context = 16'h0D0D;
     for (int i = 0; i < 4; i++)
       sources[i] = source_on_chain(dense_context, random32(), 10 + i);
@@ -166,12 +172,112 @@
           $sformatf("%0d headers (over twice the log) matched and reclaimed at %0.3f cycles per append",
                     total, steady));
 
+    append_pattern("append_interval_sparse_chains_cycles", "append-sparse-chains", "sparse chains", 40, 399);
+    append_pattern("append_interval_dense_chains_cycles", "append-dense-chains", "dense chains", 440, 799);
+    append_pattern("append_interval_same_bank_tails_cycles", "append-same-bank-tails", "source and tag tails in the new slot's bank", 840, 1199);
+    append_pattern("append_interval_equal_tails_cycles", "append-equal-tails", "equal source and tag tails", 1240, 1599);
+    append_pattern("append_interval_colliding_keys_cycles", "append-colliding-keys", "colliding keys", 1640, 1999);
+    tombstone_figures(tombstones_before, searches_before);
+
+    one_entry_phase();
     hop_rate_phase();
 
     reclaimed = model.headers;
     settle("workload hop phase");
     check_counters_exact("workload end", reclaimed);
     $display("FIGURE append_interval_cycles %0.3f", steady);
+  endtask
+
+  // Rounds of 128 headers into an empty log, each on a source chain and a tag chain of its own, so
+  // that every append starts a new chain in both memories, with the workload's searches. Longer runs
+  // reuse an index while its last entry still waits for the compactor behind the searches.
+  task automatic one_entry_phase();
+    localparam int ROUNDS = 3;
+    localparam int COUNT = 128;
+    longint firsts[$];
+    longint lasts[$];
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint first;
+      first = push_sequence;
+      for (int k = 0; k < COUNT; k++)
+        void'(send_header(header_on_chains(16'h0300 + random_below(4), k, (k * 37 + 64) % 128)));
+      for (int k = 0; k < COUNT; k++) begin
+        longint serial;
+        wait_accepted(first + k);
+        while (request_queue.size() > 24)
+          @(negedge core_clk);
+        serial = send_request(header_data_of[(first + k) % RING], search_kind_random(), OP_RECEIVE,
+                              header_cycle[(first + k) % RING] + 4 + random_below(36));
+        if (random_below(100) < 10)
+          serial = send_request(header_data_of[(first + k + RING - random_below(6)) % RING], search_kind_random(),
+                                OP_PROBE);
+        if (random_below(100) < 4)
+          serial = send_request(header_data_of[(first + k) % RING], search_kind_random(), 2'd2 + random_below(2));
+      end
+      wait_quiet();
+      wait_compacted("one-entry chains", 20000);
+      $display("append interval, one-entry chains, round %0d: %0.3f cycles", round,
+               mean_interval(first + 16, first + COUNT - 1));
+      firsts.push_back(first + 16);
+      lasts.push_back(first + COUNT - 1);
+    end
+    append_pattern_parts("append_interval_one_entry_chains_cycles", "append-one-entry-chains", "one-entry chains",
+                         firsts, lasts, 1);
+  endtask
+
+  // append interval of one pattern, counted only over intervals in which the log had room
+  task automatic append_pattern(string name, string check_name, string label, longint first, longint last);
+    longint firsts[$];
+    longint lasts[$];
+    firsts.push_back(first);
+    lasts.push_back(last);
+    append_pattern_parts(name, check_name, label, firsts, lasts, 0);
+  endtask
+
+  task automatic append_pattern_parts(string name, string check_name, string label, longint firsts[$], longint lasts[$],
+                                      bit all_start_both);
+`ifdef UMQ_WATCH
+    longint total;
+    int counted;
+    int intervals;
+    int starts;
+    int appends;
+    real mean;
+    bit good;
+    total = 0;
+    counted = 0;
+    intervals = 0;
+    starts = 0;
+    appends = 0;
+    foreach (firsts[i]) begin
+      interval_with_room(firsts[i], lasts[i], total, counted);
+      intervals += lasts[i] - firsts[i];
+      starts += new_chain_count(firsts[i], lasts[i]);
+      appends += lasts[i] - firsts[i] + 1;
+    end
+    mean = counted > 0 ? real'(total) / real'(counted) : 0.0;
+    $display("append interval with room, %s: %0.3f cycles over %0d of %0d intervals, %0d of %0d appends start both chains",
+             label, mean, counted, intervals, starts, appends);
+    $display("FIGURE %s %0.3f", name, mean);
+    good = counted >= intervals / 2 && mean <= 4.0 && (!all_start_both || starts == appends);
+    check(good, check_name,
+          $sformatf("%0.3f cycles an append with %s over %0d intervals with room, %0d of %0d appends start both chains (at most 4)",
+                    mean, label, counted, starts, appends));
+`endif
+  endtask
+
+  task automatic tombstone_figures(longint steps_before, longint searches_before);
+`ifdef UMQ_WATCH
+    longint steps;
+    longint searches;
+    steps = tombstone_steps - steps_before;
+    searches = chain_searches - searches_before;
+    $display("tombstones stepped over: %0d on %0d chain searches, at most %0d in one search", steps, searches,
+             steps_worst);
+    $display("FIGURE tombstones_stepped_per_search %0.3f", searches > 0 ? real'(steps) / real'(searches) : 0.0);
+    $display("FIGURE tombstones_stepped_worst %0d", steps_worst);
+`endif
   endtask
 
   // sixteen probes, four per bank, on chains whose entries all sit in one bank
@@ -1550,6 +1656,12 @@
       wait_accepted(last);
       mean = mean_interval(first, last);
       if (pattern == 0)
+        append_pattern("append_run_interval_same_bank_tails_cycles", "append-run-same-bank-tails",
+                       "source and tag tails in the new slot's bank", first, last);
+      else
+        append_pattern("append_run_interval_equal_tails_cycles", "append-run-equal-tails",
+                       "equal source and tag tails", first, last);
+      if (pattern == 0)
         check(mean <= 4.02, "R2", $sformatf("appends with source and tag tails in one bank, different slots: %0.3f cycles",
                                              mean));
       else
@@ -1577,6 +1689,8 @@
       end
     join
     mean = mean_interval(first, last);
+    append_pattern("append_run_interval_beside_source_probes_cycles", "append-run-beside-source-probes",
+                   "a source probe offered every cycle", first, last);
     // a waiting append holds req_ready low after 16 cycles, so it is served within about 20
     check(mean <= 20.0, "S3-buckets",
           $sformatf("appends beside a source probe every cycle: %0.3f cycles (no starvation, at most 20)", mean));

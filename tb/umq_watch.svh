@@ -1,0 +1,123 @@
+  // These blocks read signals inside dut, so tb/bench.f compiles them with UMQ_WATCH. The sign-off
+  // runs and the netlist simulations build without it and see the ports alone.
+
+  localparam int WALK_STATE = 2;
+  localparam int EMPTY_WAIT_STATE = 5;
+  localparam int QUERY_STATE = 6;
+  localparam int PENDING_CLAIM_STATE = 8;
+  localparam int LOG_CHAIN = 2;
+
+  // log room and chain starts, by sequence number
+  longint watch_sequence;
+  bit full_since_accept;
+  bit room_before[RING];
+  bit starts_both[RING];
+  bit start_known[RING];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      watch_sequence = 0;
+      full_since_accept = 0;
+    end else begin
+      if (dut.log_full)
+        full_since_accept = 1;
+      if (hdr_valid && hdr_ready === 1'b1) begin
+        room_before[watch_sequence % RING] = !full_since_accept;
+        start_known[watch_sequence % RING] = 0;
+        full_since_accept = 0;
+        watch_sequence++;
+      end
+      if (dut.u_append.stage_to_link && !dut.u_append.stage_claimed) begin
+        starts_both[dut.u_append.stage_seq % RING] = !dut.u_append.source_live && !dut.u_append.tag_live;
+        start_known[dut.u_append.stage_seq % RING] = 1;
+      end
+    end
+  end
+
+  // cycles and count of those intervals between acceptances that held no full-log edge
+  function automatic void interval_with_room(longint first, longint last, inout longint total, inout int counted);
+    for (longint k = first + 1; k <= last; k++) begin
+      if (room_before[k % RING]) begin
+        total += header_cycle[k % RING] - header_cycle[(k - 1) % RING];
+        counted++;
+      end
+    end
+  endfunction
+
+  function automatic int new_chain_count(longint first, longint last);
+    int count;
+    count = 0;
+    for (longint k = first; k <= last; k++)
+      if (start_known[k % RING] && starts_both[k % RING])
+        count++;
+    return count;
+  endfunction
+
+  // tombstones stepped over on chain walks, and the searches that walk a chain
+  longint tombstone_steps;
+  longint chain_searches;
+  int steps_this_search[WALKERS];
+  int steps_worst;
+
+  // M5: a walker's position may fall behind the oldest end only while it waits on an empty
+  // chain or asks the FIFO from there, and never by more than the log.
+  longint positions_behind;
+  string force_case;
+
+  for (genvar w = 0; w < WALKERS; w++) begin : walker_watch
+    always @(posedge core_clk) begin
+      if (core_rst_n && reset_seen) begin
+        bit [11:0] behind;
+        int state;
+        state = dut.walker[w].u_walker.state;
+        if (dut.walker[w].u_walker.load) begin
+          if (steps_this_search[w] > steps_worst)
+            steps_worst = steps_this_search[w];
+          steps_this_search[w] = 0;
+          if (dut.load_type != LOG_CHAIN && !dut.load_op[1])
+            chain_searches++;
+        end else if (state == WALK_STATE && dut.walker[w].u_walker.evaluate
+                     && dut.walker[w].u_walker.chain_type != LOG_CHAIN
+                     && dut.walker[w].u_walker.entry_ok && !dut.walker[w].u_walker.current_reread
+                     && !dut.walker[w].u_walker.empty_chain && dut.walker[w].u_walker.pointer_tomb) begin
+          tombstone_steps++;
+          steps_this_search[w]++;
+        end
+
+        behind = dut.oldest_seq[11:0] - dut.position[w*12 +: 12];
+        if (dut.walker_active[w] && !dut.position_none[w] && behind != 0 && !behind[11]) begin
+          positions_behind++;
+          if (state != EMPTY_WAIT_STATE && state != QUERY_STATE && state != PENDING_CLAIM_STATE)
+            fail($sformatf("M5: walker %0d in state %0d holds position %0d, %0d behind the oldest end",
+                           w, state, dut.position[w*12 +: 12], behind));
+          else if (behind >= LOG_ENTRIES)
+            fail($sformatf("M5: walker %0d waits at position %0d, %0d behind the oldest end",
+                           w, dut.position[w*12 +: 12], behind));
+        end
+      end
+    end
+  end
+
+  function automatic void watch_summary();
+    $display("watch: %0d walker cycles with a position behind the oldest end, %0d tombstones stepped over on %0d chain searches",
+             positions_behind, tombstone_steps, chain_searches);
+  endfunction
+
+  // +force=position_behind moves walker 0's position two entries behind the oldest end in its
+  // first walk, so that the M5 check is seen to fire
+  initial begin
+    if (!$value$plusargs("force=%s", force_case))
+      force_case = "";
+    if (force_case == "position_behind") begin
+      wait (reset_seen && core_rst_n);
+      forever begin
+        @(negedge core_clk);
+        if (dut.walker[0].u_walker.state == WALK_STATE && !dut.position_none[0]) begin
+          force dut.walker[0].u_walker.position = dut.oldest_seq - 20'd2;
+          repeat (2) @(negedge core_clk);
+          release dut.walker[0].u_walker.position;
+          break;
+        end
+      end
+    end
+  end
