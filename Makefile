@@ -170,8 +170,8 @@ test:
 
 -include scripts/checks.mk
 
-# testbench in the simulator: every sign-off run, then the long sequence wrap
-BENCH_RUNS := workload latency order append compact pending full reset_core reset_csr backpressure registers random
+# testbench in the simulator: every sign-off run and the splice run, then the long sequence wrap
+BENCH_RUNS := workload latency order append compact pending full reset_core reset_csr backpressure registers random splice
 BENCH_DIR := build/bench
 
 .PHONY: bench bench-wrap model

@@ -863,6 +863,7 @@ module pleat_umq_tb;
       "registers": test_registers();
       "random": test_random();
       "wrap": test_wrap();
+      "splice": test_splice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

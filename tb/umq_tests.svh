@@ -2693,3 +2693,138 @@
           $sformatf("%0d chains dormant across the 20-bit sequence wrap are found after it", DORMANT));
     settle("wrap");
   endtask
+
+  // splice
+
+  // One chain with claimed entries at its front, behind a live anchor that keeps the oldest end
+  // still. Every entry has a key of its own on the chain. After the claims a search for a live
+  // entry must see only the live entries ahead of it: 8 edges for the first, 2 more for the next.
+  // Shape 0 puts the claimed entries first, shape 1 puts one live entry ahead of them and claims it
+  // last.
+  int splice_misses;
+  int splice_rounds;
+
+  task automatic splice_round(int round, int kind, int claimed, int shape, bit traffic, output bit good);
+    bit [15:0] splice_context;
+    bit [127:0] anchor;
+    bit [127:0] entry[$];
+    int dead[$];
+    int live[$];
+    longint serials[$];
+    longint probe_first;
+    longint probe_second;
+    longint latency_first;
+    longint latency_second;
+
+    good = 1;
+    splice_context = 16'h5000 + round;
+    anchor = header_on_chains(16'h5EFF, 100, 100);
+    void'(send_header(anchor));
+
+    if (shape == 1) begin
+      live.push_back(entry.size());
+      entry.push_back(0);
+    end
+    for (int k = 0; k < claimed; k++) begin
+      dead.push_back(entry.size());
+      entry.push_back(0);
+    end
+    live.push_back(entry.size());
+    entry.push_back(0);
+    live.push_back(entry.size());
+    entry.push_back(0);
+    foreach (entry[k]) begin
+      if (kind == BY_SOURCE)
+        entry[k] = header_on_chains(splice_context, round % 100, random_below(100));
+      else
+        entry[k] = header_on_chains(splice_context, random_below(100), round % 100);
+      void'(send_header(entry[k]));
+    end
+    wait_accepted(push_sequence - 1);
+
+    // the prober draws from the last eight headers, so it starts once the feeder has passed them
+    if (traffic) begin
+      feeder_claims = 1;
+      feeder_on = 1;
+      wait_accepted(push_sequence + 8);
+      prober_on = 1;
+    end
+    wait_cycles(20);
+
+    // claims of the entries at the front, the live one ahead last
+    foreach (dead[k])
+      serials.push_back(send_request(entry[dead[k]], BY_KEY, OP_RECEIVE));
+    if (shape == 1)
+      serials.push_back(send_request(entry[live[0]], BY_KEY, OP_RECEIVE));
+    foreach (serials[k]) begin
+      wait_done(serials[k]);
+      if (!done_found[serials[k]])
+        fail($sformatf("splice round %0d: claim %0d missed", round, k));
+    end
+
+    // the splice has 8 cycles for each claimed entry; with traffic the searches drain first
+    if (traffic) begin
+      prober_on = 0;
+      feeder_claims = 0;
+      while (request_queue.size() > 0 || req_valid || model.in_flight() > 0 || deferred_claims.size() > 0)
+        @(negedge core_clk);
+      wait_cycles(64);
+    end
+    wait_cycles(8 * serials.size());
+
+    probe_first = send_request(entry[live[shape]], kind, OP_PROBE);
+    wait_done(probe_first);
+    latency_first = done_latency[probe_first];
+    probe_second = send_request(entry[live[shape + 1]], kind, OP_PROBE);
+    wait_done(probe_second);
+    latency_second = done_latency[probe_second];
+    if (!done_found[probe_first] || !done_found[probe_second] || latency_first > 8 || latency_second > 10) begin
+      good = 0;
+      splice_misses++;
+      $display("splice round %0d (%s chain, %0d claimed, shape %0d%s): first live entry after %0d edges (limit 8), second after %0d (limit 10)",
+               round, kind == BY_SOURCE ? "source" : "tag", serials.size(), shape, traffic ? ", traffic" : "",
+               latency_first, latency_second);
+    end
+    splice_rounds++;
+
+    feeder_on = 0;
+    wait_quiet();
+    for (int k = shape; k < live.size(); k++)
+      void'(send_request(entry[live[k]], BY_KEY, OP_RECEIVE));
+    void'(send_request(anchor, BY_KEY, OP_RECEIVE));
+    settle($sformatf("splice round %0d", round));
+  endtask
+
+  task automatic test_splice();
+    int round;
+    int misses_before;
+    bit good;
+
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    feeder_depth = 3;
+    autoclaim_lag = 12;
+    autoclaim_kind = BY_KEY;
+    prober_percent = 30;
+    splice_misses = 0;
+    splice_rounds = 0;
+    round = 0;
+
+    for (int traffic = 0; traffic < 2; traffic++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        misses_before = splice_misses;
+        for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+          for (int claimed = 1; claimed <= 4; claimed++) begin
+            splice_round(round, kind, claimed, shape, traffic, good);
+            round++;
+          end
+        check(splice_misses == misses_before,
+              $sformatf("splice-%s%s", shape == 0 ? "front" : "behind-claimed-live", traffic ? "-traffic" : ""),
+              $sformatf("%0d of 8 rounds on source and tag chains, with %s ahead of two live entries, reach the first in 8 edges and the second in 10",
+                        8 - (splice_misses - misses_before),
+                        shape == 0 ? "1 to 4 claimed entries" : "a live entry claimed after the 1 to 4 claimed entries behind it"));
+      end
+    end
+  endtask
