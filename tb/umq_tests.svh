@@ -667,6 +667,8 @@
       cross_chain_order(16'h0150 + offset, offset);
     check(report.errors == errors_before, "cross-chain-order",
           "a younger tag search waits for an older source search on the same entry");
+
+    ages_wrap_sweep();
   endtask
 
   // entries: noise chain in bank 0, two colliding keys, then three equal keys
@@ -2682,6 +2684,13 @@
     feeder_on = 0;
     wait_quiet();
     errors_before = report.errors;
+
+    // +wrap_wrong_key asks for a source and a tag that were never sent, so that the check is seen to fail
+    if ($test$plusargs("wrap_wrong_key"))
+      for (int i = 0; i < DORMANT; i++) begin
+        revived[i][88] = !revived[i][88];
+        revived[i][56] = !revived[i][56];
+      end
     for (int i = 0; i < DORMANT; i++)
       serial[i] = send_request(revived[i], i % 2 ? BY_TAG : BY_SOURCE, OP_RECEIVE);
     for (int i = 0; i < DORMANT; i++) begin
@@ -2827,4 +2836,75 @@
                         shape == 0 ? "1 to 4 claimed entries" : "a live entry claimed after the 1 to 4 claimed entries behind it"));
       end
     end
+  endtask
+
+  // ages across the oldest end
+
+  // An older source receive finds its chain empty while its match H waits to be linked, and waits
+  // with the frontier it sampled. The headers ahead of H are claimed, so the oldest end passes that
+  // frontier. Source probes behind a younger tag receive hold H's source head write back, so the tag
+  // receive reaches H first and must wait for the older one. Compared as ages from the oldest end,
+  // the older receive's position would read as passed.
+  task automatic ages_wrap_sweep();
+    int errors_before;
+    int rounds;
+    int reached;
+    string detail;
+
+    errors_before = report.errors;
+    rounds = 0;
+    reached = 0;
+    for (int ahead = 1; ahead <= 4; ahead++)
+      for (int flood = 8; flood <= 16; flood += 8)
+        for (int lag = 0; lag <= 7; lag++) begin
+          bit [15:0] ages_context;
+          bit [127:0] ahead_header[4];
+          bit [127:0] match;
+          longint start;
+          longint older;
+          longint younger;
+          longint hold_backs;
+
+          ages_context = 16'h4A00 + ahead * 64 + flood * 2 + lag;
+          wait_quiet();
+          wait_cycles(8);
+`ifdef UMQ_WATCH
+          hold_backs = behind_hold_backs;
+`endif
+          start = cycle + 4;
+          for (int i = 0; i < ahead; i++) begin
+            ahead_header[i] = header_on_chains(ages_context, 40 + i, 50 + i);
+            void'(send_header(ahead_header[i], start));
+          end
+          match = header_on_chains(ages_context, 20, 30);
+          void'(send_header(match, start));
+
+          for (int i = 0; i < ahead; i++)
+            void'(send_request(ahead_header[i], BY_KEY, OP_RECEIVE, start + 1 + i));
+          older = send_request(match, BY_SOURCE, OP_RECEIVE, start + ahead + 1);
+          younger = send_request(match, BY_TAG, OP_RECEIVE, start + ahead + 2 + lag);
+          for (int i = 0; i < flood; i++)
+            void'(send_request(header_on_chains(ages_context, 60 + i % 8, 70 + i % 8), BY_SOURCE, OP_PROBE));
+          wait_done(older);
+          wait_done(younger);
+          if (!result_found(older) || result_found(younger))
+            fail($sformatf("ages-wrap: %0d claimed ahead, %0d probes, tag receive %0d cycles behind: older found %0d, younger found %0d",
+                           ahead, flood, lag + 1, result_found(older), result_found(younger)));
+          rounds++;
+`ifdef UMQ_WATCH
+          if (behind_hold_backs != hold_backs)
+            reached++;
+`endif
+          claim_all();
+        end
+
+    detail = $sformatf("%0d rounds: an older source receive waiting on an empty chain claims its match ahead of a younger tag receive",
+                       rounds);
+`ifdef UMQ_WATCH
+    detail = $sformatf("%s; in %0d the older one's position was behind the oldest end when the younger one asked to claim",
+                       detail, reached);
+    if (reached == 0)
+      fail("ages-wrap: no round held a claim back on a position behind the oldest end");
+`endif
+    check(report.errors == errors_before, "ages-wrap", detail);
   endtask

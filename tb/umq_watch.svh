@@ -98,9 +98,26 @@
     end
   end
 
+  // claims that the ordering check holds back on a walker whose position is behind the oldest end
+  longint behind_hold_backs;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      bit [WALKERS-1:0] behind_mask;
+      for (int b = 0; b < WALKERS; b++) begin
+        bit [11:0] behind;
+        behind = dut.oldest_seq[11:0] - dut.position[b*12 +: 12];
+        behind_mask[b] = dut.walker_active[b] && !dut.position_none[b] && behind != 0 && !behind[11];
+      end
+      for (int a = 0; a < WALKERS; a++)
+        if (dut.claim_request[a] && (dut.u_order.blocked_by_now[a*WALKERS +: WALKERS] & behind_mask) != 0)
+          behind_hold_backs++;
+    end
+  end
+
   function automatic void watch_summary();
-    $display("watch: %0d walker cycles with a position behind the oldest end, %0d tombstones stepped over on %0d chain searches",
-             positions_behind, tombstone_steps, chain_searches);
+    $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
+             positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
   endfunction
 
   // +force=position_behind moves walker 0's position two entries behind the oldest end in its

@@ -1,0 +1,1 @@
+s|wire passed = !position_none\[b\] && (\$signed(target\[a\*12 +: 12\] - position\[b\*12 +: 12\]) < 0);|wire passed = !position_none[b] \&\& ((target[a*12 +: 12] - pleat_umq_tb.dut.oldest_seq[11:0]) < (position[b*12 +: 12] - pleat_umq_tb.dut.oldest_seq[11:0]));|
