@@ -10,12 +10,13 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk -
 CLOCK_CHECK = CHECK_SDC=constraints/$(TOP)_func.sdc CHECK_PARASITICS=extract FLOW_HOME=$(FLOW_HOME) \
     $(call pnr_script,scripts/check_clock_tree.tcl)
 
-.PHONY: checks checks-bad check-layout check-clock check-vt check-scan check-reset \
-    check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad
+.PHONY: checks checks-bad check-layout check-clock check-vt check-scan check-reset check-wrap \
+    check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad check-wrap-bad
 
-checks: check-layout check-clock check-vt check-scan check-reset
+checks: check-layout check-clock check-vt check-scan check-reset check-wrap
 
-checks-bad: check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad
+checks-bad: check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad \
+    check-wrap-bad
 
 $(CHECKS):
 	mkdir -p $@
@@ -53,6 +54,13 @@ check-reset: $(SIM_CELLS)/.done
 	$(call simulate,$(CHECKS)/reset.log,reset_tb,sim/reset_tb.sv $(FINAL_NETLIST) $(SIM_FILES)) || true
 	grep 'unknown\|PASS\|FAIL' $(CHECKS)/reset.log | head -8
 	grep -q '^PASS reset' $(CHECKS)/reset.log
+
+# the 20-bit sequence wrap, which is too long for the sign-off runs
+WRAP_PLUSARGS ?=
+check-wrap: | $(CHECKS)
+	$(call bench_run,$(CHECKS)/wrap.log,+test=wrap $(WRAP_PLUSARGS)) || true
+	grep '^CHECK R8-wrap\|R8-wrap failed\|^BENCH' $(CHECKS)/wrap.log
+	tail -n 1 $(CHECKS)/wrap.log | grep -q '^BENCH PASS'
 
 # each check must reject a bad input
 check-utilization-bad: | $(CHECKS)
@@ -93,3 +101,8 @@ check-reset-bad: $(SIM_CELLS)/.done
 	sed -f tests/cases/reset_cut.sed $(FINAL_NETLIST) > $(CHECKS)/reset_cut.v
 	$(call simulate,$(CHECKS)/reset_cut.log,reset_tb,sim/reset_tb.sv $(CHECKS)/reset_cut.v $(SIM_FILES)) || true
 	grep '^FAIL reset\|FAIL reset' $(CHECKS)/reset_cut.log
+
+check-wrap-bad: | $(CHECKS)
+	$(call bench_run,$(CHECKS)/wrap_wrong_key.log,+test=wrap +wrap_wrong_key) || true
+	grep 'CHECK R8-wrap failed' $(CHECKS)/wrap_wrong_key.log
+	tail -n 1 $(CHECKS)/wrap_wrong_key.log | grep -q '^BENCH FAIL'
