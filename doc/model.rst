@@ -599,18 +599,27 @@ each failed it as noted, while the RTL passes.
      - a first-entry search 1 to 8 cycles behind a claim in its bank. With
        the earlier bank order it answered after 9 edges at offsets 6 to 8,
        which a simulation showed.
+   * - ``messages_ages_wrap`` (M5)
+     - ``order``, ``ages-wrap``
+     - an older source receive on an empty chain and a younger tag receive
+       of the same header 1 to 8 cycles behind it, with 1 to 4 claimed
+       headers ahead of the match and 8 or 16 source probes behind the tag
+       receive. Relaxed copy (``tests/cases/ages_from_oldest_end.sed``,
+       positions compared as ages from the oldest end): the younger receive
+       claims the match in 5 of 64 rounds and the older one misses.
 
-One counterexample has no directed check. It is an open item of the
-testbench.
-
-* ``messages_ages_wrap`` (M5). Only a walker in empty wait can hold a
-  position below the oldest end, because the guard keeps the oldest end at
-  or below every other position. A younger search must then request the
-  match before that walker follows the match's source head write, either
-  through its tag chain or through a FIFO query under a freeze that stays
-  open while the log drains past the sampled frontier. The ports give no
-  means to hold the source head write back or to keep such a freeze open
-  for long enough. A trial sweep (1 to 4 claimed headers ahead of the match,
-  0 to 8 source probes beside it, the tag receive 0 to 11 cycles behind) did
-  not fail a relaxed copy that compares positions as ages from the oldest
-  end, so it was not added. The existing runs do not fail that copy either.
+The trace of ``messages_ages_wrap`` needs a walker in empty wait whose
+sampled frontier the oldest end has passed, and a younger search that asks
+to claim the match before that walker follows the match's source head
+write. The source probes behind the tag receive take the source bucket
+memory, whose search starts rank above the append's head write, so the tag
+receive reads the match through its tag chain first. Only the probes behind
+the tag receive hold the write back long enough. Probes placed ahead of the
+two receives, or between them, were tried and reach the case in no round.
+The simulator's runs count the claims that the ordering check holds back on
+such a position (Verification chapter, Internal watch). The ``order`` run
+reaches the case in 10 of its 64 rounds, when 2 or 3 headers are claimed
+ahead of the match and the tag receive is offered 4 to 7 cycles after the
+source receive. Positions behind the oldest end also occur in the
+``compact``, ``pending``, ``backpressure`` and ``registers`` runs, but no
+claim is held back on them there.

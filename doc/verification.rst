@@ -5,9 +5,10 @@ The block is verified at its top level by one self-checking testbench,
 ``pleat_umq_tb``. It drives the four interfaces as a host and a receive
 pipeline would, and it checks every result, every port rule and every
 register read against a transaction-level reference model. Both are written
-from the Interface and Register port chapters alone. The testbench reads no
-signal inside ``dut``, overrides no parameter (it runs with the RTL's own ``WALKERS``), uses no
-DPI and writes no file.
+from the Interface and Register port chapters alone. The testbench overrides
+no parameter (it runs with the RTL's own ``WALKERS``), uses no DPI and writes
+no file. As the sign-off command builds it, it reads no signal inside
+``dut``. The simulator's runs add the internal watch described below.
 
 ==========================  ====================================================
 File                        Content
@@ -17,7 +18,9 @@ File                        Content
 ``tb/pleat_umq_tb.sv``      clocks, sources, result sink, scoreboard, port and
                             reset checks, register driver, watchdog
 ``tb/umq_tests.svh``        the runs, included into the testbench module
-``tb/bench.f``              file list for running the testbench by hand
+``tb/umq_watch.svh``        internal watch, included with ``UMQ_WATCH``
+``tb/bench.f``              file list for running the testbench by hand, with
+                            ``UMQ_WATCH`` defined
 ``sim/*.v``                 macro and clock-gate models
 ==========================  ====================================================
 
@@ -79,6 +82,46 @@ before it are not comparable draw for draw.
 A run prints ``CHECK name pass`` or an error for each directed check, and
 ends with ``BENCH PASS`` only when no error was counted.
 
+Internal watch
+--------------
+
+``tb/bench.f`` defines ``UMQ_WATCH``, which includes ``tb/umq_watch.svh``
+into the testbench. The watch reads signals inside ``dut`` by hierarchical
+name. The sign-off command builds the testbench from ``design.json`` without
+that define, for the RTL and the netlists alike, so its runs see the ports
+alone. Every run in the simulator has the watch (``make bench`` and the wrap
+run of ``make signoff``), and prints a ``watch:`` line with its counts before
+its last lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signals watched
+     - Use
+   * - ``log_full``
+     - marks each interval between two header acceptances in which the log
+       was full on some edge, so that append intervals can leave it out
+   * - tail decision of ``u_append`` (``stage_to_link``, ``source_live``,
+       ``tag_live``)
+     - counts appends that start a new chain in both memories
+   * - walker evaluation (``evaluate``, ``pointer_tomb``, ``entry_ok``)
+     - counts tombstones stepped over: chain entries evaluated with the
+       tombstone bit set, by searches with a source or with only a tag
+   * - walker positions against ``oldest_seq``, ordering check hold-backs
+     - the M5 check (below), and a count of the claims that the ordering
+       check holds back on a position behind the oldest end
+
+The M5 check fails when a walker that is active holds a position behind the
+oldest end in any state but empty wait and the FIFO query or pending claim
+that follow it, or holds one 1,024 entries or more behind. Only there can the
+oldest end pass a position (Protocol models chapter). The check was seen to
+fail once on a forced case: ``+force=position_behind`` moves walker 0's
+position two entries behind the oldest end during its first walk, and the
+``order`` run then ends in ``BENCH FAIL`` with::
+
+   M5: walker 0 in state 2 holds position 4094, 2 behind the oldest end
+
 Runs
 ----
 
@@ -88,14 +131,18 @@ Cycle counts are for ``core_clk`` and are approximate.
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      19,900    2,600 headers offered back to back in five patterns of 400
+``workload``      24,400    2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
                             with a random search kind, plus probes of recent headers and
                             reserved ops. Counter reads during traffic, exact counters and an
-                            empty log at rest. Then the hop phase (below). Prints
-                            ``append_interval_cycles`` and ``hop_rate_per_bank``.
+                            empty log at rest. Then three rounds of 128 headers into an empty
+                            log with the same searches, each header on a source chain and a
+                            tag chain of its own (one-entry chains), and the hop phase
+                            (below). Prints ``append_interval_cycles``,
+                            ``hop_rate_per_bank`` and, in the simulator, the append interval
+                            of each pattern and the tombstones stepped over.
 ``latency``       11,000    Appends at full rate on chains 112 to 127 while single searches
                             run on other chains: 54 first-entry matches on fresh source and
                             tag chains and on the log's oldest entry, then probes at depths 0
@@ -109,13 +156,15 @@ Run               Cycles    Content
                             accepted one cycle after a claim behind a probe, which is held
                             to 9. Prints ``first_hit_latency_cycles`` and
                             ``extra_hop_cycles``.
-``order``         4,600     Two receives on one key 1 to 6 cycles apart on a busy bank, in
+``order``         7,200     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
-                            a receive; a source search and a younger tag search on one entry.
+                            a receive; a source search and a younger tag search on one entry;
+                            the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
 ``append``        8,800     300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
-                            takes tombstone writes, at 10 offsets.
+                            takes tombstone writes, at 10 offsets. Prints the append interval
+                            of each of the three patterns in the simulator.
 ``compact``       15,300    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
@@ -160,6 +209,15 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
+``splice``        16,200    32 rounds on one source or tag chain behind a live anchor that
+                            holds the oldest end: 1 to 4 claimed entries at the chain's
+                            front, or behind a live entry that is claimed after them, ahead
+                            of two live entries with keys of their own. After 8 cycles for
+                            each claimed entry, a search for the first live entry is held to
+                            8 edges and one for the second to 10. Half the rounds run alone,
+                            half beside appends at full rate with claims and probes, which
+                            stop 64 cycles before the wait. Not in the sign-off list
+                            (``make bench`` runs it).
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -208,11 +266,15 @@ Check                  Round
 =====================  =============================================================
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
-(about 4.3 million cycles, near a minute in Verilator against 40 seconds for
-all twelve runs). It leaves eight chains idle from sequence numbers 0 to 7,
-revives each just after the 20-bit wrap, while its old sequence number is
-back inside the log's window, and searches it. It should be run before each
-RTL freeze.
+(about 6 million cycles, near a minute in Verilator or in the simulator,
+against 40 seconds for all twelve runs). It leaves eight chains idle from
+sequence numbers 0 to 7, revives each just after the 20-bit wrap, while its
+old sequence number is back inside the log's window, and searches it.
+``make signoff`` runs it in the simulator among the project's own checks
+(``check-wrap``) and fails when it fails. ``check-wrap-bad`` runs it with
+``+wrap_wrong_key``, which searches the revived chains for a source and a tag
+that were never sent, and passes only when the run ends in ``BENCH FAIL``
+with ``R8-wrap`` failed.
 
 Running
 -------
@@ -252,6 +314,61 @@ the claimed-bank sweep this is the search accepted one cycle after a claim
 that is itself accepted one cycle after a probe. It is held to 9 edges and is
 left out of ``first_hit_latency_cycles``. The workload run prints no latency
 figure.
+
+Append interval by pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pattern is held to 4 cycles an append while the log has room. The
+interval between two header acceptances counts only if ``log_full`` was low
+on every edge from the first acceptance up to and including the second, as
+the internal watch records it. A pattern passes when it has room in at least
+half of its intervals and their mean is at most 4 cycles. The workload's five
+patterns are measured over headers 40 to 399 of each block of 400, the
+one-entry rounds over headers 16 to 127 of each round, and the ``append``
+run's patterns over their headers 20 to 299. These figures and checks exist
+only in the simulator's runs, since the sign-off build has no watch.
+
+The sparse pattern uses each chain index again after 128 headers, and in 83
+of its appends the index's last entry was still in the log, so it does not
+show one-entry chains alone. The one-entry rounds start from an empty log
+with 128 different indices in each memory, and the check also requires that
+every one of their appends starts a new chain in both memories.
+
+The figures below come from ``make bench`` on commit 566db48 of the
+testbench, in the simulator.
+
+=====================================================  ========  =========  ==========  =============
+Figure                                                 Run       Cycles an  Intervals   Appends
+                                                                 append     with room   starting both
+                                                                                        chains
+=====================================================  ========  =========  ==========  =============
+``append_interval_sparse_chains_cycles``               workload  3.515      359 of 359  277 of 360
+``append_interval_dense_chains_cycles``                workload  3.017      359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  3.089      359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  2.407      359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.317      243 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  3.634      333 of 333  336 of 336
+``append_run_interval_same_bank_tails_cycles``         append    3.896      279 of 279  0 of 280
+``append_run_interval_equal_tails_cycles``             append    3.183      279 of 279  0 of 280
+``append_run_interval_beside_source_probes_cycles``    append    3.932      279 of 279  44 of 280
+=====================================================  ========  =========  ==========  =============
+
+Every pattern passes. The colliding keys fill the log, and over all their
+intervals they measure 3.326 cycles. ``append_interval_cycles`` (3.734) is
+unchanged, because the one-entry rounds run after the headers it covers.
+
+Tombstones stepped over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tombstones_stepped_per_search`` is the number of chain entries that walkers
+evaluated with the tombstone bit set, divided by the searches loaded with a
+source or with only a tag, over the workload's five patterns (from the first
+header to the last result, before the one-entry rounds and the hop phase).
+Log walks are not counted, because they step over every claimed entry in the
+log whether or not chains are spliced. A held row reads as a tombstone and
+counts. ``tombstones_stepped_worst`` is the most that one search stepped
+over. On the RTL without a splicer (``make bench`` on commit 566db48) they
+are 3.995 (10,172 over 2,546 searches) and 15.
 
 Review coverage
 ---------------
@@ -294,8 +411,8 @@ S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
 
 The checks that reproduce the counterexamples of the protocol models
 (``retry-reread``, ``hold-reclaim``, ``guard-log-start``, ``query-reread``,
-``query-frozen`` and the checks above) are listed by counterexample in the
-Protocol models chapter.
+``query-frozen``, ``ages-wrap`` and the checks above) are listed by
+counterexample in the Protocol models chapter.
 
 Mutation results
 ----------------
@@ -342,7 +459,12 @@ snoop valid stuck at 1, and the query-found term of the query state stuck at
 Failing checks
 --------------
 
-No check fails. ``R4-claimed-bank`` failed before two RTL changes. With
+The four checks of the ``splice`` run fail on the current RTL, which has no
+splicer, as expected. Every search steps over each claimed entry ahead of
+it, at 2 edges each, so the first live entry answers after ``8 + 2n`` edges
+with ``n`` claimed entries ahead of it (10 to 18 edges) against 8. The same
+holds beside appends and searches. They are listed misses until a splicer is
+built. Every other check passes. ``R4-claimed-bank`` failed before two RTL changes. With
 tombstone accesses ranked above hops, the claimed head's tombstone read or
 write took the first hop of a search accepted 6 to 8 cycles after the
 receive, which then answered after 9 edges. Tombstone accesses now rank below
@@ -366,8 +488,12 @@ a probe, the case that the interface allows one more edge.
 Not covered
 -----------
 
-* The 20-bit sequence wrap and the scrub run only in ``wrap``, outside the
-  signoff list. A scrub that skips a word changes no result before the wrap.
+* The 20-bit sequence wrap and the scrub run only in ``wrap``, which
+  ``make signoff`` runs but the sign-off command does not. A scrub that skips
+  a word changes no result before the wrap.
+* The append interval of each pattern, the tombstones stepped over and the
+  M5 check are measured only in the simulator, because they read signals
+  inside ``dut``.
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because

@@ -53,7 +53,7 @@ Closed:
 
 - Specification, interface, register port, microarchitecture, floorplan,
   integration and review tables (`doc/`), with both review rounds.
-- Protocol models in Murphi (`make model`), with each counterexample but one
+- Protocol models in Murphi (`make model`), with each counterexample
   reproduced by a directed testbench check (doc/model.rst).
 - Full-size RTL with 10 walkers, testbench and reference model, all twelve
   bench runs passing in Verilator and in the simulator, coverage and
@@ -64,13 +64,10 @@ Closed:
 Open:
 
 - The compactor removes tombstones at the oldest end only. Splicing around
-  interior tombstones is not built (doc/microarchitecture.rst, Open items).
-- With one-entry chains alone, appends run at about 4.6 cycles. The
-  sustained workload with mixed chains meets 4 cycles.
-- The sequence-number wrap run (`make bench-wrap`) is outside the sign-off
-  list because it takes minutes.
-- Three mutants survive, and the model's counterexample M5 has no directed
-  check (doc/verification.rst, Mutation results, and doc/model.rst).
+  interior tombstones is not built (doc/microarchitecture.rst, Open items),
+  so the splice run of `make bench` fails. A search steps over 3.995
+  claimed entries per chain search in the workload (doc/verification.rst).
+- Three mutants survive (doc/verification.rst, Mutation results).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
@@ -84,8 +81,8 @@ Open:
 | `make synth`, `make place` | synthesis, then floorplan and placement |
 | `make signoff` | clean build to GDS with the hold ECO stage and the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco` | the hold ECO stage on the routed block, then the GDS again |
-| `make bench` | the twelve testbench runs in the simulator |
-| `make bench-wrap` | the long sequence-number wrap run |
+| `make bench` | the twelve testbench runs and the splice run in the simulator |
+| `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
 
 The project needs the `signoff` command, which is the project's sign-off,
