@@ -2788,11 +2788,18 @@
     wait_done(probe_second);
     latency_second = done_latency[probe_second];
     if (!done_found[probe_first] || !done_found[probe_second] || latency_first > 8 || latency_second > 10) begin
+      string chain_name;
+      string beside;
+      chain_name = "tag";
+      if (kind == BY_SOURCE)
+        chain_name = "source";
+      beside = "";
+      if (traffic)
+        beside = ", with traffic";
       good = 0;
       splice_misses++;
       $display("splice round %0d (%s chain, %0d claimed, shape %0d%s): first live entry after %0d edges (limit 8), second after %0d (limit 10)",
-               round, kind == BY_SOURCE ? "source" : "tag", serials.size(), shape, traffic ? ", traffic" : "",
-               latency_first, latency_second);
+               round, chain_name, serials.size(), shape, beside, latency_first, latency_second);
     end
     splice_rounds++;
 
@@ -2808,6 +2815,8 @@
     int round;
     int misses_before;
     bit good;
+    string check_name;
+    string layout;
 
     feeder_context = 16'h0F0F;
     feeder_source_base = 112;
@@ -2829,11 +2838,17 @@
             splice_round(round, kind, claimed, shape, traffic, good);
             round++;
           end
-        check(splice_misses == misses_before,
-              $sformatf("splice-%s%s", shape == 0 ? "front" : "behind-claimed-live", traffic ? "-traffic" : ""),
+        check_name = "splice-front";
+        layout = "1 to 4 claimed entries";
+        if (shape == 1) begin
+          check_name = "splice-behind-claimed-live";
+          layout = "a live entry claimed after the 1 to 4 claimed entries behind it";
+        end
+        if (traffic)
+          check_name = {check_name, "-traffic"};
+        check(splice_misses == misses_before, check_name,
               $sformatf("%0d of 8 rounds on source and tag chains, with %s ahead of two live entries, reach the first in 8 edges and the second in 10",
-                        8 - (splice_misses - misses_before),
-                        shape == 0 ? "1 to 4 claimed entries" : "a live entry claimed after the 1 to 4 claimed entries behind it"));
+                        8 - (splice_misses - misses_before), layout));
       end
     end
   endtask
