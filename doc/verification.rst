@@ -357,6 +357,12 @@ Every pattern passes. The colliding keys fill the log, and over all their
 intervals they measure 3.326 cycles. ``append_interval_cycles`` (3.734) is
 unchanged, because the one-entry rounds run after the headers it covers.
 
+Verilator, building ``tb/bench.f`` by hand on the same commit, gives the same
+``append`` run figures but a slightly different workload: 3.501, 3.212,
+3.120, 2.457, 2.420 and 3.568 cycles in the order of the table, and 3.696 for
+``append_interval_cycles``, as in the sign-off command's run. Every pattern
+passes there too.
+
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -368,7 +374,8 @@ Log walks are not counted, because they step over every claimed entry in the
 log whether or not chains are spliced. A held row reads as a tombstone and
 counts. ``tombstones_stepped_worst`` is the most that one search stepped
 over. On the RTL without a splicer (``make bench`` on commit 566db48) they
-are 3.995 (10,172 over 2,546 searches) and 15.
+are 3.995 (10,172 over 2,546 searches) and 15, and 4.562 and 17 in
+Verilator.
 
 Review coverage
 ---------------
