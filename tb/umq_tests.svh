@@ -2710,6 +2710,8 @@
   // entry must see only the live entries ahead of it: 8 edges for the first, 2 more for the next.
   // Shape 0 puts the claimed entries first, shape 1 puts one live entry ahead of them and claims it
   // last.
+  localparam int SPLICE_CYCLES = 8;
+
   int splice_misses;
   int splice_rounds;
 
@@ -2771,7 +2773,7 @@
         fail($sformatf("splice round %0d: claim %0d missed", round, k));
     end
 
-    // the splice has 8 cycles for each claimed entry; with traffic the searches drain first
+    // the splice has SPLICE_CYCLES for each claimed entry; with traffic the searches drain first
     if (traffic) begin
       prober_on = 0;
       feeder_claims = 0;
@@ -2779,7 +2781,7 @@
         @(negedge core_clk);
       wait_cycles(64);
     end
-    wait_cycles(8 * serials.size());
+    wait_cycles(SPLICE_CYCLES * serials.size());
 
     probe_first = send_request(entry[live[shape]], kind, OP_PROBE);
     wait_done(probe_first);
