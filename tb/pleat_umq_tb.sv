@@ -111,6 +111,9 @@ module pleat_umq_tb;
   endfunction
 
   task automatic finish_run();
+`ifdef UMQ_WATCH
+    watch_summary();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (report.errors == 0) begin
       $display("BENCH PASS");
@@ -784,6 +787,10 @@ module pleat_umq_tb;
     return BY_CONTEXT;
   endfunction
 
+`ifdef UMQ_WATCH
+  `include "umq_watch.svh"
+`endif
+
   `include "umq_tests.svh"
 
   initial begin
@@ -856,6 +863,7 @@ module pleat_umq_tb;
       "registers": test_registers();
       "random": test_random();
       "wrap": test_wrap();
+      "splice": test_splice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -91,8 +91,14 @@
     real pattern_mean[5];
     string pattern_name[5];
     longint reclaimed;
+    longint tombstones_before;
+    longint searches_before;
 
     total = 2600;
+`ifdef UMQ_WATCH
+    tombstones_before = tombstone_steps;
+    searches_before = chain_searches;
+`endif
     dense_context = 16'h0D0D;
     for (int i = 0; i < 4; i++)
       sources[i] = source_on_chain(dense_context, random32(), 10 + i);
@@ -166,12 +172,112 @@
           $sformatf("%0d headers (over twice the log) matched and reclaimed at %0.3f cycles per append",
                     total, steady));
 
+    append_pattern("append_interval_sparse_chains_cycles", "append-sparse-chains", "sparse chains", 40, 399);
+    append_pattern("append_interval_dense_chains_cycles", "append-dense-chains", "dense chains", 440, 799);
+    append_pattern("append_interval_same_bank_tails_cycles", "append-same-bank-tails", "source and tag tails in the new slot's bank", 840, 1199);
+    append_pattern("append_interval_equal_tails_cycles", "append-equal-tails", "equal source and tag tails", 1240, 1599);
+    append_pattern("append_interval_colliding_keys_cycles", "append-colliding-keys", "colliding keys", 1640, 1999);
+    tombstone_figures(tombstones_before, searches_before);
+
+    one_entry_phase();
     hop_rate_phase();
 
     reclaimed = model.headers;
     settle("workload hop phase");
     check_counters_exact("workload end", reclaimed);
     $display("FIGURE append_interval_cycles %0.3f", steady);
+  endtask
+
+  // Rounds of 128 headers into an empty log, each on a source chain and a tag chain of its own, so
+  // that every append starts a new chain in both memories, with the workload's searches. Longer runs
+  // reuse an index while its last entry still waits for the compactor behind the searches.
+  task automatic one_entry_phase();
+    localparam int ROUNDS = 3;
+    localparam int COUNT = 128;
+    longint firsts[$];
+    longint lasts[$];
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint first;
+      first = push_sequence;
+      for (int k = 0; k < COUNT; k++)
+        void'(send_header(header_on_chains(16'h0300 + random_below(4), k, (k * 37 + 64) % 128)));
+      for (int k = 0; k < COUNT; k++) begin
+        longint serial;
+        wait_accepted(first + k);
+        while (request_queue.size() > 24)
+          @(negedge core_clk);
+        serial = send_request(header_data_of[(first + k) % RING], search_kind_random(), OP_RECEIVE,
+                              header_cycle[(first + k) % RING] + 4 + random_below(36));
+        if (random_below(100) < 10)
+          serial = send_request(header_data_of[(first + k + RING - random_below(6)) % RING], search_kind_random(),
+                                OP_PROBE);
+        if (random_below(100) < 4)
+          serial = send_request(header_data_of[(first + k) % RING], search_kind_random(), 2'd2 + random_below(2));
+      end
+      wait_quiet();
+      wait_compacted("one-entry chains", 20000);
+      $display("append interval, one-entry chains, round %0d: %0.3f cycles", round,
+               mean_interval(first + 16, first + COUNT - 1));
+      firsts.push_back(first + 16);
+      lasts.push_back(first + COUNT - 1);
+    end
+    append_pattern_parts("append_interval_one_entry_chains_cycles", "append-one-entry-chains", "one-entry chains",
+                         firsts, lasts, 1);
+  endtask
+
+  // append interval of one pattern, counted only over intervals in which the log had room
+  task automatic append_pattern(string name, string check_name, string label, longint first, longint last);
+    longint firsts[$];
+    longint lasts[$];
+    firsts.push_back(first);
+    lasts.push_back(last);
+    append_pattern_parts(name, check_name, label, firsts, lasts, 0);
+  endtask
+
+  task automatic append_pattern_parts(string name, string check_name, string label, longint firsts[$], longint lasts[$],
+                                      bit all_start_both);
+`ifdef UMQ_WATCH
+    longint total;
+    int counted;
+    int intervals;
+    int starts;
+    int appends;
+    real mean;
+    bit good;
+    total = 0;
+    counted = 0;
+    intervals = 0;
+    starts = 0;
+    appends = 0;
+    foreach (firsts[i]) begin
+      interval_with_room(firsts[i], lasts[i], total, counted);
+      intervals += lasts[i] - firsts[i];
+      starts += new_chain_count(firsts[i], lasts[i]);
+      appends += lasts[i] - firsts[i] + 1;
+    end
+    mean = counted > 0 ? real'(total) / real'(counted) : 0.0;
+    $display("append interval with room, %s: %0.3f cycles over %0d of %0d intervals, %0d of %0d appends start both chains",
+             label, mean, counted, intervals, starts, appends);
+    $display("FIGURE %s %0.3f", name, mean);
+    good = counted >= intervals / 2 && mean <= 4.0 && (!all_start_both || starts == appends);
+    check(good, check_name,
+          $sformatf("%0.3f cycles an append with %s over %0d intervals with room, %0d of %0d appends start both chains (at most 4)",
+                    mean, label, counted, starts, appends));
+`endif
+  endtask
+
+  task automatic tombstone_figures(longint steps_before, longint searches_before);
+`ifdef UMQ_WATCH
+    longint steps;
+    longint searches;
+    steps = tombstone_steps - steps_before;
+    searches = chain_searches - searches_before;
+    $display("tombstones stepped over: %0d on %0d chain searches, at most %0d in one search", steps, searches,
+             steps_worst);
+    $display("FIGURE tombstones_stepped_per_search %0.3f", searches > 0 ? real'(steps) / real'(searches) : 0.0);
+    $display("FIGURE tombstones_stepped_worst %0d", steps_worst);
+`endif
   endtask
 
   // sixteen probes, four per bank, on chains whose entries all sit in one bank
@@ -561,6 +667,8 @@
       cross_chain_order(16'h0150 + offset, offset);
     check(report.errors == errors_before, "cross-chain-order",
           "a younger tag search waits for an older source search on the same entry");
+
+    ages_wrap_sweep();
   endtask
 
   // entries: noise chain in bank 0, two colliding keys, then three equal keys
@@ -1550,6 +1658,12 @@
       wait_accepted(last);
       mean = mean_interval(first, last);
       if (pattern == 0)
+        append_pattern("append_run_interval_same_bank_tails_cycles", "append-run-same-bank-tails",
+                       "source and tag tails in the new slot's bank", first, last);
+      else
+        append_pattern("append_run_interval_equal_tails_cycles", "append-run-equal-tails",
+                       "equal source and tag tails", first, last);
+      if (pattern == 0)
         check(mean <= 4.02, "R2", $sformatf("appends with source and tag tails in one bank, different slots: %0.3f cycles",
                                              mean));
       else
@@ -1577,6 +1691,8 @@
       end
     join
     mean = mean_interval(first, last);
+    append_pattern("append_run_interval_beside_source_probes_cycles", "append-run-beside-source-probes",
+                   "a source probe offered every cycle", first, last);
     // a waiting append holds req_ready low after 16 cycles, so it is served within about 20
     check(mean <= 20.0, "S3-buckets",
           $sformatf("appends beside a source probe every cycle: %0.3f cycles (no starvation, at most 20)", mean));
@@ -2568,6 +2684,13 @@
     feeder_on = 0;
     wait_quiet();
     errors_before = report.errors;
+
+    // +wrap_wrong_key asks for a source and a tag that were never sent, so that the check is seen to fail
+    if ($test$plusargs("wrap_wrong_key"))
+      for (int i = 0; i < DORMANT; i++) begin
+        revived[i][88] = !revived[i][88];
+        revived[i][56] = !revived[i][56];
+      end
     for (int i = 0; i < DORMANT; i++)
       serial[i] = send_request(revived[i], i % 2 ? BY_TAG : BY_SOURCE, OP_RECEIVE);
     for (int i = 0; i < DORMANT; i++) begin
@@ -2578,4 +2701,227 @@
     check(report.errors == errors_before, "R8-wrap",
           $sformatf("%0d chains dormant across the 20-bit sequence wrap are found after it", DORMANT));
     settle("wrap");
+  endtask
+
+  // splice
+
+  // One chain with claimed entries at its front, behind a live anchor that keeps the oldest end
+  // still. Every entry has a key of its own on the chain. After the claims a search for a live
+  // entry must see only the live entries ahead of it: 8 edges for the first, 2 more for the next.
+  // Shape 0 puts the claimed entries first, shape 1 puts one live entry ahead of them and claims it
+  // last.
+  localparam int SPLICE_CYCLES = 8;
+
+  int splice_misses;
+  int splice_rounds;
+
+  task automatic splice_round(int round, int kind, int claimed, int shape, bit traffic, output bit good);
+    bit [15:0] splice_context;
+    bit [127:0] anchor;
+    bit [127:0] entry[$];
+    int dead[$];
+    int live[$];
+    longint serials[$];
+    longint probe_first;
+    longint probe_second;
+    longint latency_first;
+    longint latency_second;
+
+    good = 1;
+    splice_context = 16'h5000 + round;
+    anchor = header_on_chains(16'h5EFF, 100, 100);
+    void'(send_header(anchor));
+
+    if (shape == 1) begin
+      live.push_back(entry.size());
+      entry.push_back(0);
+    end
+    for (int k = 0; k < claimed; k++) begin
+      dead.push_back(entry.size());
+      entry.push_back(0);
+    end
+    live.push_back(entry.size());
+    entry.push_back(0);
+    live.push_back(entry.size());
+    entry.push_back(0);
+    foreach (entry[k]) begin
+      if (kind == BY_SOURCE)
+        entry[k] = header_on_chains(splice_context, round % 100, random_below(100));
+      else
+        entry[k] = header_on_chains(splice_context, random_below(100), round % 100);
+      void'(send_header(entry[k]));
+    end
+    wait_accepted(push_sequence - 1);
+
+    // the prober draws from the last eight headers, so it starts once the feeder has passed them
+    if (traffic) begin
+      feeder_claims = 1;
+      feeder_on = 1;
+      wait_accepted(push_sequence + 8);
+      prober_on = 1;
+    end
+    wait_cycles(20);
+
+    // claims of the entries at the front, the live one ahead last
+    foreach (dead[k])
+      serials.push_back(send_request(entry[dead[k]], BY_KEY, OP_RECEIVE));
+    if (shape == 1)
+      serials.push_back(send_request(entry[live[0]], BY_KEY, OP_RECEIVE));
+    foreach (serials[k]) begin
+      wait_done(serials[k]);
+      if (!done_found[serials[k]])
+        fail($sformatf("splice round %0d: claim %0d missed", round, k));
+    end
+
+    // the splice has SPLICE_CYCLES for each claimed entry; with traffic the searches drain first
+    if (traffic) begin
+      prober_on = 0;
+      feeder_claims = 0;
+      while (request_queue.size() > 0 || req_valid || model.in_flight() > 0 || deferred_claims.size() > 0)
+        @(negedge core_clk);
+      wait_cycles(64);
+    end
+    wait_cycles(SPLICE_CYCLES * serials.size());
+
+    probe_first = send_request(entry[live[shape]], kind, OP_PROBE);
+    wait_done(probe_first);
+    latency_first = done_latency[probe_first];
+    probe_second = send_request(entry[live[shape + 1]], kind, OP_PROBE);
+    wait_done(probe_second);
+    latency_second = done_latency[probe_second];
+    if (!done_found[probe_first] || !done_found[probe_second] || latency_first > 8 || latency_second > 10) begin
+      string chain_name;
+      string beside;
+      chain_name = "tag";
+      if (kind == BY_SOURCE)
+        chain_name = "source";
+      beside = "";
+      if (traffic)
+        beside = ", with traffic";
+      good = 0;
+      splice_misses++;
+      $display("splice round %0d (%s chain, %0d claimed, shape %0d%s): first live entry after %0d edges (limit 8), second after %0d (limit 10)",
+               round, chain_name, serials.size(), shape, beside, latency_first, latency_second);
+    end
+    splice_rounds++;
+
+    feeder_on = 0;
+    wait_quiet();
+    for (int k = shape; k < live.size(); k++)
+      void'(send_request(entry[live[k]], BY_KEY, OP_RECEIVE));
+    void'(send_request(anchor, BY_KEY, OP_RECEIVE));
+    settle($sformatf("splice round %0d", round));
+  endtask
+
+  task automatic test_splice();
+    int round;
+    int misses_before;
+    bit good;
+    string check_name;
+    string layout;
+
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    feeder_depth = 3;
+    autoclaim_lag = 12;
+    autoclaim_kind = BY_KEY;
+    prober_percent = 30;
+    splice_misses = 0;
+    splice_rounds = 0;
+    round = 0;
+
+    for (int traffic = 0; traffic < 2; traffic++) begin
+      for (int shape = 0; shape < 2; shape++) begin
+        misses_before = splice_misses;
+        for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+          for (int claimed = 1; claimed <= 4; claimed++) begin
+            splice_round(round, kind, claimed, shape, traffic, good);
+            round++;
+          end
+        check_name = "splice-front";
+        layout = "1 to 4 claimed entries";
+        if (shape == 1) begin
+          check_name = "splice-behind-claimed-live";
+          layout = "a live entry claimed after the 1 to 4 claimed entries behind it";
+        end
+        if (traffic)
+          check_name = {check_name, "-traffic"};
+        check(splice_misses == misses_before, check_name,
+              $sformatf("%0d of 8 rounds on source and tag chains, with %s ahead of two live entries, reach the first in 8 edges and the second in 10",
+                        8 - (splice_misses - misses_before), layout));
+      end
+    end
+  endtask
+
+  // ages across the oldest end
+
+  // An older source receive finds its chain empty while its match H waits to be linked, and waits
+  // with the frontier it sampled. The headers ahead of H are claimed, so the oldest end passes that
+  // frontier. Source probes behind a younger tag receive hold H's source head write back, so the tag
+  // receive reaches H first and must wait for the older one. Compared as ages from the oldest end,
+  // the older receive's position would read as passed.
+  task automatic ages_wrap_sweep();
+    int errors_before;
+    int rounds;
+    int reached;
+    string detail;
+
+    errors_before = report.errors;
+    rounds = 0;
+    reached = 0;
+    for (int ahead = 1; ahead <= 4; ahead++)
+      for (int flood = 8; flood <= 16; flood += 8)
+        for (int lag = 0; lag <= 7; lag++) begin
+          bit [15:0] ages_context;
+          bit [127:0] ahead_header[4];
+          bit [127:0] match;
+          longint start;
+          longint older;
+          longint younger;
+          longint hold_backs;
+
+          ages_context = 16'h4A00 + ahead * 64 + flood * 2 + lag;
+          wait_quiet();
+          wait_cycles(8);
+`ifdef UMQ_WATCH
+          hold_backs = behind_hold_backs;
+`endif
+          start = cycle + 4;
+          for (int i = 0; i < ahead; i++) begin
+            ahead_header[i] = header_on_chains(ages_context, 40 + i, 50 + i);
+            void'(send_header(ahead_header[i], start));
+          end
+          match = header_on_chains(ages_context, 20, 30);
+          void'(send_header(match, start));
+
+          for (int i = 0; i < ahead; i++)
+            void'(send_request(ahead_header[i], BY_KEY, OP_RECEIVE, start + 1 + i));
+          older = send_request(match, BY_SOURCE, OP_RECEIVE, start + ahead + 1);
+          younger = send_request(match, BY_TAG, OP_RECEIVE, start + ahead + 2 + lag);
+          for (int i = 0; i < flood; i++)
+            void'(send_request(header_on_chains(ages_context, 60 + i % 8, 70 + i % 8), BY_SOURCE, OP_PROBE));
+          wait_done(older);
+          wait_done(younger);
+          if (!result_found(older) || result_found(younger))
+            fail($sformatf("ages-wrap: %0d claimed ahead, %0d probes, tag receive %0d cycles behind: older found %0d, younger found %0d",
+                           ahead, flood, lag + 1, result_found(older), result_found(younger)));
+          rounds++;
+`ifdef UMQ_WATCH
+          if (behind_hold_backs != hold_backs)
+            reached++;
+`endif
+          claim_all();
+        end
+
+    detail = $sformatf("%0d rounds: an older source receive waiting on an empty chain claims its match ahead of a younger tag receive",
+                       rounds);
+`ifdef UMQ_WATCH
+    detail = $sformatf("%s; in %0d the older one's position was behind the oldest end when the younger one asked to claim",
+                       detail, reached);
+    if (reached == 0)
+      fail("ages-wrap: no round held a claim back on a position behind the oldest end");
+`endif
+    check(report.errors == errors_before, "ages-wrap", detail);
   endtask
