@@ -140,6 +140,8 @@ a receive older than a probe, both matching one header  the receive claims it; t
 a matching receive while the header waits in the FIFO   the receive claims it there; it is logged already claimed
 a header appended to a chain while the compactor        the header is seen by every later request on that chain
 removes the chain's oldest entry
+a header appended behind a claimed entry at the front   the header is seen by every later request on that chain
+of its chain
 ======================================================  ===============================================================
 
 Capacity and flow control
@@ -158,7 +160,8 @@ searches are in flight, and the busy walker count in STATUS reaches 10 when
 every walker is busy. ``req_ready`` is low while every walker is busy or held, and while an append,
 compactor or scrub access has waited 16 cycles for a bank or bucket memory.
 That second rule keeps a stream of searches from starving appends and
-reclamation. Searches already accepted go on normally.
+reclamation. Searches already accepted go on normally. Splices of claimed
+entries out of the front of their chains never hold ``req_ready`` low.
 
 ``res_ready`` may be held low for any time. Finished searches then wait, and
 ``req_ready`` falls once every walker waits.
@@ -189,6 +192,14 @@ the cycle after two others can take one more edge. A search with a source
 walks the source chain, a search with only a tag walks the tag chain, and a
 search with both wildcards walks the log from its oldest entry, so for it the
 first entry is the log's oldest entry.
+
+Claimed entries at the front of a chain are spliced out in the background,
+and a spliced entry no longer counts as an entry walked. With no other
+request or header in flight, the claimed entries ahead of a chain's first
+live entry are spliced out within 8 cycles each after the result of the last
+of them is transferred. Claimed entries behind a live entry, and a claimed
+entry at a chain's end, are walked until the live entries ahead of them are
+claimed or an entry is appended behind them.
 
 Chain placement
 ---------------

@@ -179,6 +179,7 @@ together. One access per cycle is chosen in this order:
 5. a read or write of the engine for a tombstone
 6. an append access (a new-slot write ahead of a link read-modify-write)
 7. a compactor read
+8. a splicer read, which never ages and never holds ``req_ready`` low
 
 An access ages only in a cycle in which a hop takes its bank. A lone walker
 uses a bank at most every other cycle, so no access that it delays can age
@@ -267,7 +268,7 @@ reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
 append (tail read, then a drain head write, then the write stage's writes),
-compactor head write, scrub.
+compactor head read or write (the oldest end's, else the splicer's), scrub.
 
 The scrub visits one bucket word every 512 cycles, alternating over the 256
 rows of both memories, so each word is visited every 2^18 cycles. It rewrites
@@ -295,6 +296,8 @@ link meet the compactor's decision.
   stage uses the index and the compactor neither holds nor requests it. An append
   does not read a tail that the scrub holds.
 
+The splicer takes no lock, for the reasons given under Splicer.
+
 Compactor
 ---------
 
@@ -309,8 +312,10 @@ below the frontier.
    the read ahead, the pointer word is read again under the lock. A next
    pointer, once set, never changes, so a settled word needs no second read.
 4. For each chain that still holds the entry and has a next entry, the head
-   word is written with the next entry's sequence number. A chain whose next
-   pointer is unset empties when the oldest end advances.
+   word is read, and it is written with the next entry's sequence number only
+   if it still names the entry. A head that a splice has already moved past
+   the entry is left alone, because writing it would move it back. A chain
+   whose next pointer is unset empties when the oldest end advances.
 5. The oldest end advances and the locks are released in the same edge.
 
 The oldest end advances only when no search can stand on the slot. The guard
@@ -327,6 +332,110 @@ lock after the retry, because an append may have linked a new entry behind
 the oldest while the locks were free. A pending tombstone write is waited out
 with the locks kept.
 
+Splicer
+-------
+
+``umq_splice`` lies inside the compactor and moves each chain's head word past
+the tombstones at the front of the chain. It rewrites no next pointer. The
+predecessor of a leading tombstone is the head word itself, so no scan for a
+predecessor is needed, and a set next pointer still never changes. The
+compactor's read-ahead and every walker's pointer read therefore stay valid
+as they are.
+
+A slot enters the candidate queue (8 slots of 10 bits) in these cases:
+
+* a claim of a log entry is broadcast (the claimed slot)
+* a bank's read-modify-write engine writes a link into a tail word that is a
+  tombstone or whose row is held (the tail's slot)
+
+The queue takes the claim and the link of the lowest-numbered bank in one
+cycle. A candidate that finds the queue full, or a link that loses to a lower
+bank, is dropped. A dropped candidate costs searches hops only, until the
+oldest end passes its entry or a splice of an entry ahead of it runs on
+through it.
+
+The splicer takes the candidate at the front of the queue and works first the
+source chain and then the tag chain from it. The candidate's sequence number
+is ``oldest_seq`` plus the slot distance from the oldest slot, modulo 1,024. A
+candidate whose entry lies at or above the frontier, less than 16 slots past
+it, waits at the front, because its append is still linking. Any other
+candidate outside ``[oldest_seq, frontier)`` is dropped. Each step on a chain
+runs as follows.
+
+1. The entry's log and pointer words are read.
+2. The step goes on only if the entry lies in ``[oldest_seq, frontier)``, its
+   tombstone bit is set (a held row reads as a tombstone), it is linked into
+   the chain, and its next pointer in the chain is set. Otherwise the chain is
+   done.
+3. The chain's head word is read. Its row is hashed from the log word.
+4. If the head word is valid and names the entry, it is written with the next
+   entry's sequence number, which is the entry's plus the slot distance to the
+   next slot, modulo 1,024. The next entry then starts a new step. Otherwise
+   the chain is done.
+
+A step thus costs one bank read, one head read and at most one head write. A
+run of tombstones at the front of a chain is spliced out step by step, and a
+live entry or a tail ends the run.
+
+The splicer's bank reads take rank 8 of the bank order. Its head reads and
+writes take the bucket memories' compactor rank, below search starts and
+appends, and only while the oldest end neither holds nor requests its lock, so
+the oldest end goes first. None of the splicer's waits counts toward the
+16-cycle rule or the 768-entry rule of ``req_ready``, so it uses only slots
+that appends and searches leave idle.
+
+No chain-index lock is needed. Only the oldest end and the splicer write a
+head word that names a live entry with a set next pointer. An append writes a
+head only into an empty chain, and a chain that holds a live entry is not
+empty. The scrub writes only a word whose sequence number has left the log.
+The compactor keeps the oldest end and the splicer apart. The splicer issues
+head accesses only while the oldest end is idle, waits for the oldest entry to
+be claimed, or waits to retry. If the oldest end leaves these states between
+the splicer's head read and its head write, the splicer reads the head again.
+Holding the bucket lock instead would make appends on the locked indices
+reread their tails, and could hold them while the splicer waits for a bucket
+slot.
+
+==================================  ==============================================
+Case                                Rule that keeps it safe
+==================================  ==============================================
+walker that loaded the old head     follows the tombstone's pointer word, which
+                                    never changes, and steps over it
+walker standing on the tombstone    keeps its pointer word and goes on; a splice
+                                    frees no slot
+walker in end wait on a tail        a tail is never spliced
+walker that loads the new head      skips only tombstones; a head beyond its
+                                    snapshot means no entry of the chain in the
+                                    snapshot is live
+append linking behind a tombstoned  the tail is left while its next pointer is
+tail                                unset, and the link write makes it a
+                                    candidate again
+oldest end reaching a spliced       writes the head only if it still names the
+entry                               entry (Compactor, step 4)
+compactor's read-ahead              unchanged, because no next pointer changes
+snapshot rule                       a head word is taken only inside
+                                    ``[oldest_seq, snapshot)``, as before
+ordering check                      positions skip only tombstones, which no
+                                    search can claim
+==================================  ==============================================
+
+The following tombstones are not spliced.
+
+* A tombstone behind a live entry of its chain stays until every live entry
+  ahead of it is claimed. The claim of the last one then starts a run that
+  splices it out. Splicing it earlier would rewrite the live predecessor's
+  next pointer. The read-ahead skips the locked reread of a settled word, and
+  a walker that has read the predecessor holds its old next pointer, so both
+  would need rules for a pointer that changes. Finding the predecessor would
+  also take a scan of the chain in bank cycles that searches lose.
+* A chain's tail stays while it is a tombstone, because an append may be
+  linking behind it. The link write makes it a candidate.
+* A dropped candidate stays, with the run behind it, until a splice from an
+  entry ahead of it or the oldest end passes it.
+
+The number of tombstones that a search steps over in the sustained workload
+is measured by the workload run and given in its run record.
+
 Request and header flow control
 -------------------------------
 
@@ -340,7 +449,7 @@ the pin register always moves into the FIFO in the next cycle.
 * the number of free walkers is at least 1 plus the requests already in the
   pin register and being accepted in this cycle;
 * no append access at a bank or bucket memory, no compactor access, and no
-  scrub access has waited 16 cycles;
+  scrub access has waited 16 cycles (splicer accesses do not count);
 * the compactor has not waited 16 cycles for a search to leave the oldest
   slot;
 * no compactor head write is waiting while the log holds more than 768
@@ -374,6 +483,7 @@ bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
+splice candidate queue              8         a dropped candidate costs only hops
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================
@@ -407,14 +517,20 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 Open items
 ----------
 
-Interior splicing is not built. The compactor removes tombstones only at the
-oldest end, so a search steps over every tombstone between a chain's head and
-its next live entry until the oldest end passes them. A splice rewrites the
-predecessor's next pointer, which breaks the rule that a set next pointer
-never changes. The compactor's read-ahead relies on that rule to skip the
-locked reread of a settled word, so a splicer must keep the read-ahead off
-every entry whose word it is still changing. It also needs its own scan for
-predecessors, in bank cycles that the compactor's reads leave idle.
+Tombstones behind a live entry are not spliced until the entries ahead of
+them are claimed, and a tombstone at a chain's tail waits for a link behind
+it. A search therefore still steps over such tombstones. Their number per
+search in the sustained workload is given by the workload run's record.
+
+The splicer and the oldest end's head reads add bucket accesses. In the dense
+case a bucket memory can be asked for five to six accesses in four cycles,
+above the four of the append-rate budget. The excess falls on the splicer and
+the compactor, which rank last, so splices lag and candidates are dropped
+when the queue fills.
+
+The protocol models of the Protocol models chapter do not contain the
+splicer. Its exclusion from the oldest end and its independence of the
+chain-index locks rest on the argument under Splicer and on the testbench.
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The

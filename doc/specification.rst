@@ -26,8 +26,17 @@ is tombstoned and returned. A background compactor reclaims tombstones at the
 oldest end of the log, moves the head of each chain that held the reclaimed
 entry past it, and advances the oldest end. It runs only in bank slots that
 appends and searches leave idle, and never frees a slot that a search in
-flight still stands on. Tombstones in the middle of a chain stay linked until
-they reach the oldest end, because interior splicing is not built yet.
+flight still stands on.
+
+The compactor also splices chains around tombstones. A splice moves a chain's
+head word past the tombstones at the front of the chain, so a search that
+starts after it reaches the first live entry at once. Splices rewrite only
+head words and never a next pointer, so a next pointer, once set, never
+changes, and a splice frees no slot. A tombstone behind a live entry of its
+chain stays linked until every live entry ahead of it is claimed, and is then
+spliced out with them. A chain's tail stays linked while it is a tombstone
+until a new entry is linked behind it. Both rules are given in the
+Microarchitecture chapter, with the reasons for them.
 
 Units
 -----
@@ -49,6 +58,8 @@ walker             ``umq_walker``          key, snapshot, current slot, hop regi
 crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
 ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
 compactor          ``umq_compact``         tombstone reclaim and oldest-end advance
+splicer            ``umq_splice``          candidate queue, head splicing around leading
+                                           tombstones, within the compactor
 result             ``umq_result``          arbitration of finished walkers, output register
 register port      ``umq_csr``             ``csr_clk`` handshake, crossing, registers, counters
 wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizers
@@ -104,16 +115,24 @@ Append rate
 
 The specification asks for one append every four cycles. For each entry a
 bucket memory serves the append's tail read and tail write, a head write when
-the chain was empty, the compactor's head write when the chain does not
-empty, and on average about half a search start (one per request, shared by
-the two memories). That is at most four accesses per chain type in four
-cycles, in the sparse case (one-entry chains) and the dense case alike, and
-the scrub adds under 1%. The head and tail are kept in separate words so that
-every bucket update is a blind write with no read-modify-write.
+the chain was empty, and on average about half a search start (one per
+request, shared by the two memories). When the chain does not empty, the
+compactor adds a head read at the oldest end, and the splicer a head read and
+a head write. In the sparse case (one-entry chains) the entry is its chain's
+tail, so neither reads a head, and the total stays at four accesses per chain
+type in four cycles. In the dense case it is five to six, or four to five
+where the tail read is forwarded from a recent append. The excess falls on
+the compactor and the splicer alone, because their accesses rank below search
+starts and appends. A splice that waits only costs hops. The oldest end
+writes a head only where no splice went first, so in the dense case it needs
+one bucket slot per chain type for each entry it reclaims. The workload run
+measures the append interval with both running. The scrub adds under 1%. Appends keep the head and tail in
+separate words so that every append update is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
-compactor's read. A link or tombstone needs no read when its row is among
+compactor's read. The splicer's reads come on top, one for each splice step,
+but only in bank cycles that nothing else uses. A link or tombstone needs no read when its row is among
 the bank's last eight pointer writes, which is the usual case for a tail. That is about eight of the sixteen bank cycles in four cycles, so with
 appends at full rate about half of the pointer-bank cycles remain for hops.
 Append accesses queue at the bank controllers and may run into the next
