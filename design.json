@@ -16,6 +16,7 @@
     "rtl/umq_order.v",
     "rtl/umq_result.v",
     "rtl/umq_round_robin.v",
+    "rtl/umq_splice.v",
     "rtl/umq_sram_log.v",
     "rtl/umq_sram_pointer.v",
     "rtl/umq_sync.v",

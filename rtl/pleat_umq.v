@@ -346,6 +346,7 @@ module pleat_umq #(
   wire [WALKERS-1:0]          claim_probe;
   wire [WALKERS*10-1:0]       claim_slot;
   wire [WALKERS*20-1:0]       claim_seq;
+  wire [WALKERS*24-1:0]       claim_pointer;
   wire [WALKERS-1:0]          walker_done;
   wire [WALKERS-1:0]          walker_found;
   wire [WALKERS*8-1:0]        walker_id;
@@ -407,6 +408,7 @@ module pleat_umq #(
         .claim_probe        (claim_probe[i]),
         .claim_slot         (claim_slot[i*10 +: 10]),
         .claim_seq          (claim_seq[i*20 +: 20]),
+        .claim_pointer      (claim_pointer[i*24 +: 24]),
         .broadcast_valid    (grant_valid),
         .broadcast_claim    (grant_claim),
         .broadcast_pending  (grant_pending),
@@ -449,6 +451,11 @@ module pleat_umq #(
   wire [9:0]       compact_fetch_slot;
   wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
   wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
+  wire             splice_read_valid;
+  wire [9:0]       splice_read_slot;
+  wire [3:0]       splice_read_bank = splice_read_valid ? (4'd1 << splice_read_slot[1:0]) : 4'd0;
+  wire [3:0]       link_on_tomb;
+  wire [31:0]      link_on_tomb_row;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;
   wire [4*WALKERS-1:0] bank_request;
 
@@ -485,9 +492,13 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
-      .compact_valid       (compact_read_bank[0] || compact_fetch_bank[0]),
-      .compact_row         (compact_read_bank[0] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
+      .compact_valid       (compact_read_bank[0] || compact_fetch_bank[0] || splice_read_bank[0]),
+      .compact_spare       (splice_read_bank[0]),
+      .compact_row         (compact_read_bank[0] ? compact_read_slot[9:2]
+                            : (compact_fetch_bank[0] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
       .compact_done        (compact_done[0]),
+      .link_on_tomb        (link_on_tomb[0]),
+      .link_on_tomb_row    (link_on_tomb_row[0*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd0),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[0]),
@@ -519,9 +530,13 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
-      .compact_valid       (compact_read_bank[1] || compact_fetch_bank[1]),
-      .compact_row         (compact_read_bank[1] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
+      .compact_valid       (compact_read_bank[1] || compact_fetch_bank[1] || splice_read_bank[1]),
+      .compact_spare       (splice_read_bank[1]),
+      .compact_row         (compact_read_bank[1] ? compact_read_slot[9:2]
+                            : (compact_fetch_bank[1] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
       .compact_done        (compact_done[1]),
+      .link_on_tomb        (link_on_tomb[1]),
+      .link_on_tomb_row    (link_on_tomb_row[1*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd1),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[1]),
@@ -553,9 +568,13 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
-      .compact_valid       (compact_read_bank[2] || compact_fetch_bank[2]),
-      .compact_row         (compact_read_bank[2] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
+      .compact_valid       (compact_read_bank[2] || compact_fetch_bank[2] || splice_read_bank[2]),
+      .compact_spare       (splice_read_bank[2]),
+      .compact_row         (compact_read_bank[2] ? compact_read_slot[9:2]
+                            : (compact_fetch_bank[2] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
       .compact_done        (compact_done[2]),
+      .link_on_tomb        (link_on_tomb[2]),
+      .link_on_tomb_row    (link_on_tomb_row[2*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd2),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[2]),
@@ -587,9 +606,13 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),
-      .compact_valid       (compact_read_bank[3] || compact_fetch_bank[3]),
-      .compact_row         (compact_read_bank[3] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
+      .compact_valid       (compact_read_bank[3] || compact_fetch_bank[3] || splice_read_bank[3]),
+      .compact_spare       (splice_read_bank[3]),
+      .compact_row         (compact_read_bank[3] ? compact_read_slot[9:2]
+                            : (compact_fetch_bank[3] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
       .compact_done        (compact_done[3]),
+      .link_on_tomb        (link_on_tomb[3]),
+      .link_on_tomb_row    (link_on_tomb_row[3*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd3),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[3]),
@@ -620,11 +643,17 @@ module pleat_umq #(
   wire        compact_lock_request;
   wire        compact_lock_grant;
   wire        compact_head_source_valid;
+  wire        compact_head_source_read;
+  wire [6:0]  compact_head_source_row;
   wire [31:0] compact_head_source_data;
   wire        compact_head_source_accept;
   wire        compact_head_tag_valid;
+  wire        compact_head_tag_read;
+  wire [6:0]  compact_head_tag_row;
   wire [31:0] compact_head_tag_data;
   wire        compact_head_tag_accept;
+  wire        compact_head_source_spare;
+  wire        compact_head_tag_spare;
 
   umq_bucket u_bucket (
     .clk                   (core_clk),
@@ -646,13 +675,17 @@ module pleat_umq #(
     .append_tag_data       (append_tag_data),
     .append_tag_accept     (append_tag_accept),
     .compact_source_valid  (compact_head_source_valid),
-    .compact_source_row    (compact_source_index),
+    .compact_source_read   (compact_head_source_read),
+    .compact_source_row    (compact_head_source_row),
     .compact_source_data   (compact_head_source_data),
     .compact_source_accept (compact_head_source_accept),
     .compact_tag_valid     (compact_head_tag_valid),
-    .compact_tag_row       (compact_tag_index),
+    .compact_tag_read      (compact_head_tag_read),
+    .compact_tag_row       (compact_head_tag_row),
     .compact_tag_data      (compact_head_tag_data),
     .compact_tag_accept    (compact_head_tag_accept),
+    .compact_source_spare  (compact_head_source_spare),
+    .compact_tag_spare     (compact_head_tag_spare),
     .compact_lock_request  (compact_lock_request),
     .compact_locked        (compact_locked),
     .compact_source_index  (compact_source_index),
@@ -687,6 +720,20 @@ module pleat_umq #(
   );
 
   // compactor
+  wire [71:0] grant_key;
+  reg  [23:0] grant_pointer;
+  integer p;
+
+  // next pointers that the granted walker read, for the splicer
+  always @(*) begin
+    grant_pointer = 24'd0;
+    for (p = 0; p < WALKERS; p = p + 1) begin
+      if ({{(32-INDEX_WIDTH){1'b0}}, grant_index} == p) begin
+        grant_pointer = grant_pointer | claim_pointer[p*24 +: 24];
+      end
+    end
+  end
+
   // a chain search holds the oldest slot only if its head word names it
   wire        dispatch_holds = dispatch_log_start || ((|head_load) && head_word[20] && (head_word[19:0] == oldest_seq));
   reg         guard_busy;
@@ -696,9 +743,9 @@ module pleat_umq #(
   wire [1:0]  fetch_bank;
   reg  [1:0]  fetch_bank_q;
 
-  // the prefetched word returns in the cycle after its read
+  // the prefetched or spliced word returns in the cycle after its read
   always @(posedge core_clk) begin
-    fetch_bank_q <= compact_fetch_slot[1:0];
+    fetch_bank_q <= compact_fetch_valid ? compact_fetch_slot[1:0] : splice_read_slot[1:0];
   end
 
   assign fetch_bank = fetch_bank_q;
@@ -735,18 +782,34 @@ module pleat_umq #(
     .tag_index          (compact_tag_index),
     .lock_grant         (compact_lock_grant),
     .head_source_valid  (compact_head_source_valid),
+    .head_source_read   (compact_head_source_read),
+    .head_source_row    (compact_head_source_row),
     .head_source_data   (compact_head_source_data),
     .head_source_accept (compact_head_source_accept),
     .head_tag_valid     (compact_head_tag_valid),
+    .head_tag_read      (compact_head_tag_read),
+    .head_tag_row       (compact_head_tag_row),
     .head_tag_data      (compact_head_tag_data),
     .head_tag_accept    (compact_head_tag_accept),
+    .head_source_spare  (compact_head_source_spare),
+    .head_tag_spare     (compact_head_tag_spare),
+    .source_read_data   (source_read_data),
+    .tag_read_data      (tag_read_data),
+    .link_valid         (link_on_tomb),
+    .link_row           (link_on_tomb_row),
+    .splice_read_valid  (splice_read_valid),
+    .splice_read_slot   (splice_read_slot),
+    .splice_read_done   (|(compact_done & splice_read_bank)),
     .guard_busy         (guard_busy),
     .guard_tomb         (|guard_hit),
     .guard_reading      (guard_reading),
     .dispatch_active    (dispatch_holds),
     .starving           (compact_starving),
     .claim_valid        (claim_log),
-    .claim_slot         (grant_slot)
+    .claim_slot         (grant_slot),
+    .claim_seq          (grant_seq[10:0]),
+    .claim_key          (grant_key),
+    .claim_pointer      (grant_pointer)
   );
 
   // ordering check
@@ -791,6 +854,7 @@ module pleat_umq #(
     .grant_valid   (grant_valid),
     .grant_index   (grant_index),
     .taken         (taken),
+    .grant_key     (grant_key),
     .res_ready     (res_ready),
     .res_valid_q   (res_valid_q),
     .res_data_q    (res_data),

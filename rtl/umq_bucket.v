@@ -21,13 +21,17 @@ module umq_bucket (
   output wire        append_tag_accept,
 
   input  wire        compact_source_valid,
+  input  wire        compact_source_read,
   input  wire [6:0]  compact_source_row,
   input  wire [31:0] compact_source_data,
   output wire        compact_source_accept,
   input  wire        compact_tag_valid,
+  input  wire        compact_tag_read,
   input  wire [6:0]  compact_tag_row,
   input  wire [31:0] compact_tag_data,
   output wire        compact_tag_accept,
+  input  wire        compact_source_spare,
+  input  wire        compact_tag_spare,
 
   input  wire        compact_lock_request,
   input  wire        compact_locked,
@@ -130,7 +134,7 @@ module umq_bucket (
 
   always @(*) begin
     source_enable = source_sweep || source_search || source_append || source_compact || source_scrub;
-    source_write = source_sweep || (source_append && append_source_write) || source_compact
+    source_write = source_sweep || (source_append && append_source_write) || (source_compact && !compact_source_read)
                  || (source_scrub && scrub_write);
     source_write_data = 32'd0;
     source_address = sweep_row;
@@ -146,7 +150,7 @@ module umq_bucket (
       source_address = scrub_row;
     end
     tag_enable = tag_sweep || tag_search || tag_append || tag_compact || tag_scrub;
-    tag_write = tag_sweep || (tag_append && append_tag_write) || tag_compact
+    tag_write = tag_sweep || (tag_append && append_tag_write) || (tag_compact && !compact_tag_read)
               || (tag_scrub && scrub_write);
     tag_write_data = 32'd0;
     tag_address = sweep_row;
@@ -278,7 +282,10 @@ module umq_bucket (
     end
   end
 
-  // waits that hold req_ready low once they reach 16 cycles
+  // waits that hold req_ready low once they reach 16 cycles; a splice only takes idle slots
+  wire compact_source_waiting = compact_source_valid && !compact_source_spare && !source_compact;
+  wire compact_tag_waiting = compact_tag_valid && !compact_tag_spare && !tag_compact;
+
   always @(posedge clk) begin
     if (reset) begin
       append_source_wait <= 5'd0;
@@ -291,10 +298,10 @@ module umq_bucket (
                           ? append_source_wait + 5'd1 : (append_source_valid && !source_append ? append_source_wait : 5'd0);
       append_tag_wait <= (append_tag_valid && !tag_append && (append_tag_wait != 5'd31))
                        ? append_tag_wait + 5'd1 : (append_tag_valid && !tag_append ? append_tag_wait : 5'd0);
-      compact_source_wait <= (compact_source_valid && !source_compact && (compact_source_wait != 5'd31))
-                           ? compact_source_wait + 5'd1 : (compact_source_valid && !source_compact ? compact_source_wait : 5'd0);
-      compact_tag_wait <= (compact_tag_valid && !tag_compact && (compact_tag_wait != 5'd31))
-                        ? compact_tag_wait + 5'd1 : (compact_tag_valid && !tag_compact ? compact_tag_wait : 5'd0);
+      compact_source_wait <= (compact_source_waiting && (compact_source_wait != 5'd31))
+                           ? compact_source_wait + 5'd1 : (compact_source_waiting ? compact_source_wait : 5'd0);
+      compact_tag_wait <= (compact_tag_waiting && (compact_tag_wait != 5'd31))
+                        ? compact_tag_wait + 5'd1 : (compact_tag_waiting ? compact_tag_wait : 5'd0);
       scrub_wait <= ((source_scrub_wants || tag_scrub_wants) && !scrub_served && (scrub_wait != 5'd31))
                   ? scrub_wait + 5'd1 : ((source_scrub_wants || tag_scrub_wants) && !scrub_served ? scrub_wait : 5'd0);
     end
@@ -304,6 +311,7 @@ module umq_bucket (
   assign starving = (append_source_wait >= 5'd16) || (append_tag_wait >= 5'd16)
                   || (compact_source_wait >= 5'd16) || (compact_tag_wait >= 5'd16)
                   || (scrub_wait >= 5'd16)
-                  || (log_urgent && (compact_source_valid || compact_tag_valid));
+                  || (log_urgent && ((compact_source_valid && !compact_source_spare && !compact_source_read)
+                                     || (compact_tag_valid && !compact_tag_spare && !compact_tag_read)));
 
 endmodule

@@ -24,11 +24,25 @@ module umq_compact (
   input  wire         lock_grant,
 
   output wire         head_source_valid,
+  output wire         head_source_read,
+  output wire [6:0]   head_source_row,
   output wire [31:0]  head_source_data,
   input  wire         head_source_accept,
   output wire         head_tag_valid,
+  output wire         head_tag_read,
+  output wire [6:0]   head_tag_row,
   output wire [31:0]  head_tag_data,
   input  wire         head_tag_accept,
+  output wire         head_source_spare,
+  output wire         head_tag_spare,
+  input  wire [20:0]  source_read_data,
+  input  wire [20:0]  tag_read_data,
+
+  input  wire [3:0]   link_valid,
+  input  wire [31:0]  link_row,
+  output wire         splice_read_valid,
+  output wire [9:0]   splice_read_slot,
+  input  wire         splice_read_done,
 
   input  wire         guard_busy,
   input  wire         guard_tomb,
@@ -37,7 +51,10 @@ module umq_compact (
   output wire         starving,
 
   input  wire         claim_valid,
-  input  wire [9:0]   claim_slot
+  input  wire [9:0]   claim_slot,
+  input  wire [10:0]  claim_seq,
+  input  wire [71:0]  claim_key,
+  input  wire [23:0]  claim_pointer
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -56,6 +73,11 @@ module umq_compact (
   reg        oldest_claimed;
   reg [21:0] pointer;
   reg [1:0]  unlinked;
+  reg        heads_written;
+  reg        source_lookup;
+  reg        tag_lookup;
+  reg        source_returning;
+  reg        tag_returning;
   reg        source_pending;
   reg        tag_pending;
   reg [19:0] source_next_seq;
@@ -91,19 +113,32 @@ module umq_compact (
 
   // a set next pointer never changes again, so only an unset one needs the locked read
   wire pointer_settled = (unlinked[0] || pointer[10]) && (unlinked[1] || pointer[21]);
+  wire fetch_settled = (fetch_pointer[23] || fetch_pointer[10]) && (fetch_pointer[24] || fetch_pointer[21]);
+  wire relock_source_lookup = pointer_settled && !heads_written && !unlinked[0];
+  wire relock_tag_lookup = pointer_settled && !heads_written && !unlinked[1];
 
   wire [9:0] source_step = pointer[9:0] - oldest_slot;
   wire [9:0] tag_step = pointer[20:11] - oldest_slot;
-  wire       source_left = source_pending && !head_source_accept;
-  wire       tag_left = tag_pending && !head_tag_accept;
+  // heads named by a settled word are read while the lock is awaited, because no append writes them
+  wire       heads_reading = (state == STATE_LOCK) || (state == STATE_HEADS);
+  wire       oldest_source_valid = (heads_reading && source_lookup) || ((state == STATE_HEADS) && source_pending);
+  wire       oldest_tag_valid = (heads_reading && tag_lookup) || ((state == STATE_HEADS) && tag_pending);
+  wire       oldest_source_accept = oldest_source_valid && head_source_accept;
+  wire       oldest_tag_accept = oldest_tag_valid && head_tag_accept;
+  wire       source_left = source_lookup || source_returning || (source_pending && !oldest_source_accept);
+  wire       tag_left = tag_lookup || tag_returning || (tag_pending && !oldest_tag_accept);
+
+  // a head that a splice has moved past the entry must not be moved back
+  wire       source_names_oldest = (source_read_data == {1'b1, oldest_own});
+  wire       tag_names_oldest = (tag_read_data == {1'b1, oldest_own});
 
   // the slot is freed only when no search can stand on it and its tombstone is written
-  reg  heads_written;
   wire free_to_advance = !guard_busy && !guard_tomb && !dispatch_active && (pointer_settled || !guard_reading);
   wire heads_done = (state == STATE_HEADS) && !source_left && !tag_left;
   wire relock_done = (state == STATE_LOCK) && lock_grant && heads_written;
   wire advance = (heads_done || relock_done) && free_to_advance;
   wire take_next = fetched && ((state == STATE_IDLE) || advance);
+
   wire next_claimed = fetch_claimed || claim_on_fetch || fetch_pointer[22] || ((state == STATE_IDLE) && oldest_claimed);
 
   assign lock_request = (state == STATE_LOCK);
@@ -111,10 +146,73 @@ module umq_compact (
   assign read_valid = (state == STATE_READ_POINTER);
   assign read_slot = oldest_slot;
 
-  assign head_source_valid = (state == STATE_HEADS) && source_pending;
-  assign head_source_data = {11'd0, 1'b1, source_next_seq};
-  assign head_tag_valid = (state == STATE_HEADS) && tag_pending;
-  assign head_tag_data = {11'd0, 1'b1, tag_next_seq};
+  wire        splice_read_wanted;
+  wire        splice_source_valid;
+  wire        splice_source_read;
+  wire [6:0]  splice_source_row;
+  wire [19:0] splice_source_seq;
+  wire        splice_tag_valid;
+  wire        splice_tag_read;
+  wire [6:0]  splice_tag_row;
+  wire [19:0] splice_tag_seq;
+
+  // The splicer keeps off a head row that the oldest end may read and write, and rereads its own head
+  // if the oldest end comes to that row between its read and its write.
+  // the oldest end's own head accesses run from its lock request until its head writes are done
+  wire        oldest_section = ((state == STATE_LOCK) && !heads_written) || (state == STATE_READ_POINTER)
+                             || (state == STATE_CAPTURE_POINTER)
+                             || ((state == STATE_HEADS) && (source_lookup || source_returning || source_pending
+                                                            || tag_lookup || tag_returning || tag_pending));
+  wire        splice_source_conflict = oldest_section && (splice_source_row == source_index);
+  wire        splice_tag_conflict = oldest_section && (splice_tag_row == tag_index);
+  wire        splice_source_port = splice_source_valid && !splice_source_conflict && !oldest_source_valid;
+  wire        splice_tag_port = splice_tag_valid && !splice_tag_conflict && !oldest_tag_valid;
+
+  assign head_source_valid = oldest_source_valid || splice_source_port;
+  assign head_source_read = oldest_source_valid ? source_lookup : splice_source_read;
+  assign head_source_row = oldest_source_valid ? source_index : splice_source_row;
+  assign head_source_data = {11'd0, 1'b1, oldest_source_valid ? source_next_seq : splice_source_seq};
+  assign head_source_spare = !oldest_source_valid;
+  assign head_tag_valid = oldest_tag_valid || splice_tag_port;
+  assign head_tag_read = oldest_tag_valid ? tag_lookup : splice_tag_read;
+  assign head_tag_row = oldest_tag_valid ? tag_index : splice_tag_row;
+  assign head_tag_data = {11'd0, 1'b1, oldest_tag_valid ? tag_next_seq : splice_tag_seq};
+  assign head_tag_spare = !oldest_tag_valid;
+
+  // splicer reads share the read-ahead's return path, so they wait for the compactor's own reads
+  assign splice_read_valid = splice_read_wanted && !read_valid && !prefetch_valid;
+
+  umq_splice u_splice (
+    .clk                (clk),
+    .reset              (reset),
+    .oldest_seq         (oldest_own),
+    .frontier           (frontier[10:0]),
+    .claim_valid        (claim_valid),
+    .claim_seq          (claim_seq),
+    .claim_key          (claim_key),
+    .claim_pointer      (claim_pointer),
+    .link_valid         (link_valid),
+    .link_row           (link_row),
+    .read_valid         (splice_read_wanted),
+    .read_slot          (splice_read_slot),
+    .read_done          (splice_read_done),
+    .read_key           (prefetch_key),
+    .read_pointer       (prefetch_pointer),
+    .source_conflict    (splice_source_conflict),
+    .tag_conflict       (splice_tag_conflict),
+    .head_source_valid  (splice_source_valid),
+    .head_source_read   (splice_source_read),
+    .head_source_row    (splice_source_row),
+    .head_source_seq    (splice_source_seq),
+    .head_source_accept (splice_source_port && head_source_accept),
+    .head_tag_valid     (splice_tag_valid),
+    .head_tag_read      (splice_tag_read),
+    .head_tag_row       (splice_tag_row),
+    .head_tag_seq       (splice_tag_seq),
+    .head_tag_accept    (splice_tag_port && head_tag_accept),
+    .source_read_data   (source_read_data),
+    .tag_read_data      (tag_read_data)
+  );
 
   assign starving = (guard_wait >= 5'd16);
 
@@ -129,6 +227,8 @@ module umq_compact (
       fetch_claimed <= 1'b0;
     end else begin
       fetch_returning <= prefetch_valid && prefetch_done;
+
+
       if (fetch_returning) begin
         fetched <= 1'b1;
         fetch_source_index <= key_source_index;
@@ -160,6 +260,10 @@ module umq_compact (
       oldest_claimed <= 1'b0;
       pointer <= 22'd0;
       unlinked <= 2'b00;
+      source_lookup <= 1'b0;
+      tag_lookup <= 1'b0;
+      source_returning <= 1'b0;
+      tag_returning <= 1'b0;
       source_pending <= 1'b0;
       tag_pending <= 1'b0;
       source_next_seq <= 20'd0;
@@ -172,7 +276,32 @@ module umq_compact (
         oldest_claimed <= 1'b1;
       end
 
+      if (heads_reading) begin
+        if (oldest_source_accept) begin
+          source_lookup <= 1'b0;
+          source_pending <= 1'b0;
+        end
+        if (oldest_tag_accept) begin
+          tag_lookup <= 1'b0;
+          tag_pending <= 1'b0;
+        end
+        source_returning <= source_lookup && oldest_source_accept;
+        tag_returning <= tag_lookup && oldest_tag_accept;
+        if (source_returning) begin
+          source_pending <= source_names_oldest;
+        end
+        if (tag_returning) begin
+          tag_pending <= tag_names_oldest;
+        end
+      end
+
       if (take_next) begin
+        source_lookup <= fetch_settled && !fetch_pointer[23];
+        tag_lookup <= fetch_settled && !fetch_pointer[24];
+        source_returning <= 1'b0;
+        tag_returning <= 1'b0;
+        source_pending <= 1'b0;
+        tag_pending <= 1'b0;
         source_index <= fetch_source_index;
         tag_index <= fetch_tag_index;
         pointer <= fetch_pointer[21:0];
@@ -195,8 +324,6 @@ module umq_compact (
             end else if (lock_grant) begin
               locked <= 1'b1;
               if (pointer_settled) begin
-                source_pending <= !unlinked[0];
-                tag_pending <= !unlinked[1];
                 source_next_seq <= oldest_own + {10'd0, source_step};
                 tag_next_seq <= oldest_own + {10'd0, tag_step};
                 state <= STATE_HEADS;
@@ -214,16 +341,16 @@ module umq_compact (
 
           STATE_CAPTURE_POINTER: begin
             pointer <= read_pointer[21:0];
-            source_pending <= !unlinked[0] && read_pointer[10];
-            tag_pending <= !unlinked[1] && read_pointer[21];
+            source_lookup <= !unlinked[0] && read_pointer[10];
+            tag_lookup <= !unlinked[1] && read_pointer[21];
+            source_pending <= 1'b0;
+            tag_pending <= 1'b0;
             source_next_seq <= oldest_own + {10'd0, read_pointer[9:0] - oldest_slot};
             tag_next_seq <= oldest_own + {10'd0, read_pointer[20:11] - oldest_slot};
             state <= STATE_HEADS;
           end
 
           STATE_HEADS: begin
-            source_pending <= source_left;
-            tag_pending <= tag_left;
             if (heads_done) begin
               heads_written <= pointer_settled;
               if (free_to_advance) begin
@@ -238,6 +365,8 @@ module umq_compact (
 
           STATE_RETRY: begin
             if (!guard_busy && !guard_tomb) begin
+              source_lookup <= relock_source_lookup;
+              tag_lookup <= relock_tag_lookup;
               state <= STATE_LOCK;
             end
           end

@@ -13,6 +13,7 @@ module umq_result #(
   input  wire                   grant_valid,
   input  wire [INDEX_WIDTH-1:0] grant_index,
   output wire [WALKERS-1:0]     taken,
+  output wire [71:0]            grant_key,
 
   input  wire                   res_ready,
   output wire                   res_valid_q,
@@ -54,6 +55,8 @@ module umq_result #(
       end
     end
   end
+
+  assign grant_key = push_data[127:56];
 
   // output register and one spare entry
   wire         pop = output_valid && res_ready;

@@ -45,6 +45,7 @@ module umq_walker (
   output wire         claim_probe,
   output wire [9:0]   claim_slot,
   output wire [19:0]  claim_seq,
+  output wire [23:0]  claim_pointer,
 
   input  wire         broadcast_valid,
   input  wire         broadcast_claim,
@@ -502,6 +503,9 @@ module umq_walker (
   assign claim_probe = key_probe;
   assign claim_slot = current_slot;
   assign claim_seq = current_seq;
+  // a match loaded straight from the head word is still its chain's head when it is granted
+  assign claim_pointer = {current_head_check && (chain_type == TYPE_TAG), current_head_check && (chain_type == TYPE_SOURCE),
+                          pointer_q[21:0]};
 
   assign query_request = (state == STATE_QUERY) && !query_issued;
   assign query_key = {key_context, key_source, key_tag, key_any_source, key_any_tag};
