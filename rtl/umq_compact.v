@@ -74,6 +74,11 @@ module umq_compact (
   reg [21:0] pointer;
   reg [1:0]  unlinked;
   reg        heads_written;
+  reg        heads_deciding;
+
+  // chains whose head a splice has written since the oldest end last wrote it
+  reg  [127:0] source_touched;
+  reg  [127:0] tag_touched;
   reg        source_lookup;
   reg        tag_lookup;
   reg        source_returning;
@@ -266,6 +271,9 @@ module umq_compact (
       tag_returning <= 1'b0;
       source_pending <= 1'b0;
       tag_pending <= 1'b0;
+      heads_deciding <= 1'b0;
+      source_touched <= 128'd0;
+      tag_touched <= 128'd0;
       source_next_seq <= 20'd0;
       tag_next_seq <= 20'd0;
       guard_wait <= 5'd0;
@@ -295,9 +303,33 @@ module umq_compact (
         end
       end
 
+      // A head that no splice has written since the oldest end last wrote it still names the oldest entry of
+      // its chain, so it is written unread. The choice is made under the row exclusion, in the first lock cycle.
+      if ((state == STATE_LOCK) && heads_deciding) begin
+        heads_deciding <= 1'b0;
+        source_lookup <= !unlinked[0] && source_touched[source_index];
+        tag_lookup <= !unlinked[1] && tag_touched[tag_index];
+        source_pending <= !unlinked[0] && !source_touched[source_index];
+        tag_pending <= !unlinked[1] && !tag_touched[tag_index];
+      end
+
+      if (splice_source_port && head_source_accept && !splice_source_read) begin
+        source_touched[splice_source_row] <= 1'b1;
+      end
+      if (oldest_source_accept && !source_lookup) begin
+        source_touched[source_index] <= 1'b0;
+      end
+      if (splice_tag_port && head_tag_accept && !splice_tag_read) begin
+        tag_touched[splice_tag_row] <= 1'b1;
+      end
+      if (oldest_tag_accept && !tag_lookup) begin
+        tag_touched[tag_index] <= 1'b0;
+      end
+
       if (take_next) begin
-        source_lookup <= fetch_settled && !fetch_pointer[23];
-        tag_lookup <= fetch_settled && !fetch_pointer[24];
+        source_lookup <= 1'b0;
+        tag_lookup <= 1'b0;
+        heads_deciding <= fetch_settled;
         source_returning <= 1'b0;
         tag_returning <= 1'b0;
         source_pending <= 1'b0;
