@@ -196,7 +196,7 @@ first entry is the log's oldest entry.
 Claimed entries at the front of a chain are spliced out in the background,
 and a spliced entry no longer counts as an entry walked. With no other
 request or header in flight, the claimed entries ahead of a chain's first
-live entry are spliced out within 8 cycles each after the result of the last
+live entry are spliced out within 16 cycles each after the result of the last
 of them is transferred. Claimed entries behind a live entry, and a claimed
 entry at a chain's end, are walked until the live entries ahead of them are
 claimed or an entry is appended behind them.

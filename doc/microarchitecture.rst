@@ -312,10 +312,11 @@ below the frontier.
    the read ahead, the pointer word is read again under the lock. A next
    pointer, once set, never changes, so a settled word needs no second read.
 4. For each chain that still holds the entry and has a next entry, the head
-   word is read, and it is written with the next entry's sequence number only
-   if it still names the entry. A head that a splice has already moved past
-   the entry is left alone, because writing it would move it back. A chain
-   whose next pointer is unset empties when the oldest end advances.
+   word is written with the next entry's sequence number. A chain whose next
+   pointer is unset empties when the oldest end advances. Where a splice may
+   have moved the head past the entry already, the head is read first and
+   written only if it still names the entry, because writing it would move it
+   back.
 5. The oldest end advances and the locks are released in the same edge.
 
 The oldest end advances only when no search can stand on the slot. The guard
@@ -332,6 +333,16 @@ lock after the retry, because an append may have linked a new entry behind
 the oldest while the locks were free. A pending tombstone write is waited out
 with the locks kept.
 
+The compactor keeps one flag per chain (128 for source chains and 128 for tag
+chains). A splice's head write sets the flag of its chain, and a head write of
+the oldest end clears it. A chain whose flag is clear was last written by the
+oldest end, an append or the scrub, so its head names the oldest entry of the chain
+and is written unread. A chain whose flag is set is read first. The oldest end
+takes the flags in the first cycle of its lock request, when the splicer can
+no longer write the entry's rows, and reads a flagged head before the lock is
+granted, because no append writes the head of a chain that holds a live
+entry.
+
 Splicer
 -------
 
@@ -342,59 +353,74 @@ predecessor is needed, and a set next pointer still never changes. The
 compactor's read-ahead and every walker's pointer read therefore stay valid
 as they are.
 
-A slot enters the candidate queue (8 slots of 10 bits) in these cases:
+Work arrives in two queues, and the claim queue is served first.
 
-* a claim of a log entry is broadcast (the claimed slot)
-* a bank's read-modify-write engine writes a link into a tail word that is a
-  tombstone or whose row is held (the tail's slot)
+==============  =======  ==========================================================
+Queue           Entries  Entry and source
+==============  =======  ==========================================================
+claim queue     4        a claim of a log entry, at its broadcast: the low 11 bits
+                         of its sequence number, both chain indices hashed from the
+                         header that the result unit takes from the granted walker,
+                         the next pointers that the walker read, and whether the
+                         walker loaded the entry straight from its chain's head word
+slot queue      4        a slot whose words must be read first: a tail into which a
+                         bank's read-modify-write engine writes a link while the
+                         tail is a tombstone or its row is held, a claim whose
+                         walker read an unset next pointer, and each entry that a
+                         splice has just made a chain's head
+==============  =======  ==========================================================
 
-The queue takes the claim and the link of the lowest-numbered bank in one
-cycle. A candidate that finds the queue full, or a link that loses to a lower
-bank, is dropped. A dropped candidate costs searches hops only, until the
-oldest end passes its entry or a splice of an entry ahead of it runs on
-through it.
+A claim is taken with the next pointers that its walker read, so it needs no
+bank access. A next pointer that the walker read unset may have been set
+since, so such a claim also enters the slot queue. The slot queue takes one
+entry from the splicer and the link of the lowest-numbered bank in one cycle.
+A candidate that finds its queue full, or a link that loses to a lower bank,
+is dropped. A dropped candidate costs searches hops only, until the oldest end
+passes its entry or a splice of an entry ahead of it runs on through it.
 
-The splicer takes the candidate at the front of the queue and works first the
-source chain and then the tag chain from it. The candidate's sequence number
-is ``oldest_seq`` plus the slot distance from the oldest slot, modulo 1,024. A
-candidate whose entry lies at or above the frontier, less than 16 slots past
-it, waits at the front, because its append is still linking. Any other
-candidate outside ``[oldest_seq, frontier)`` is dropped. Each step on a chain
-runs as follows.
+A claim whose sequence number lies behind ``oldest_seq`` is dropped. A slot
+is placed against ``oldest_seq`` by its distance from the oldest slot. A slot
+at or above the frontier and less than 16 slots past it waits, because its
+append is still linking, and any other slot outside ``[oldest_seq, frontier)``
+is dropped. A slot job reads the entry's log and pointer words at rank 8 of
+the bank order, and only while the compactor's own reads are idle, because it
+shares their return path. It leaves the queue once its words are read, so a
+claim that arrives while it waits for its bank goes first. The slot job goes
+on only for the chains that hold the entry, and only if the entry lies in
+``[oldest_seq, frontier)``, its tombstone bit is set (a held row reads as a
+tombstone) and its next pointer in the chain is set.
 
-1. The entry's log and pointer words are read.
-2. The step goes on only if the entry lies in ``[oldest_seq, frontier)``, its
-   tombstone bit is set (a held row reads as a tombstone), it is linked into
-   the chain, and its next pointer in the chain is set. Otherwise the chain is
-   done.
-3. The chain's head word is read. Its row is hashed from the log word.
-4. If the head word is valid and names the entry, it is written with the next
-   entry's sequence number, which is the entry's plus the slot distance to the
-   next slot, modulo 1,024. The next entry then starts a new step. Otherwise
-   the chain is done.
+The job then works both chains at once, one in each bucket memory. For each
+chain with a set next pointer the head word is read, and written with the next
+entry's sequence number only if it still names the entry. The next entry's
+sequence number is the entry's plus the slot distance to the next slot,
+modulo 1,024. Each chain whose head moved then puts the next entry into the
+slot queue, so a run of tombstones at the front of a chain is spliced out one
+entry at a time, and a live entry or a tail ends the run.
 
-A step thus costs one bank read, one head read and at most one head write. A
-run of tombstones at the front of a chain is spliced out step by step, and a
-live entry or a tail ends the run.
+A claim that its walker loaded straight from the head word of its chain is
+written without the read. Such an entry was live from that head read up to
+its claim, so no splice or reclaim can have moved the head, and an append
+writes only the head of an empty chain. The write is dropped once the oldest
+end has passed the entry, because the oldest end then owns that head.
 
-The splicer's bank reads take rank 8 of the bank order. Its head reads and
-writes take the bucket memories' compactor rank, below search starts and
-appends, and only while the oldest end neither holds nor requests its lock, so
-the oldest end goes first. None of the splicer's waits counts toward the
-16-cycle rule or the 768-entry rule of ``req_ready``, so it uses only slots
-that appends and searches leave idle.
+The splicer's head accesses take the bucket memories' compactor rank, below
+search starts and appends, and the oldest end's own head accesses go first.
+None of the splicer's waits counts toward the 16-cycle rule or the 768-entry
+rule of ``req_ready``, so it uses only slots that appends and searches leave
+idle.
 
 No chain-index lock is needed. Only the oldest end and the splicer write a
 head word that names a live entry with a set next pointer. An append writes a
 head only into an empty chain, and a chain that holds a live entry is not
 empty. The scrub writes only a word whose sequence number has left the log.
-The compactor keeps the oldest end and the splicer apart. The splicer issues
-head accesses only while the oldest end is idle, waits for the oldest entry to
-be claimed, or waits to retry. If the oldest end leaves these states between
-the splicer's head read and its head write, the splicer reads the head again.
-Holding the bucket lock instead would make appends on the locked indices
-reread their tails, and could hold them while the splicer waits for a bucket
-slot.
+The oldest end and the splicer are kept apart by head row. From its lock
+request until its head writes are done, the oldest end owns the head rows of
+the oldest entry, and the splicer issues no access to them. If the oldest end
+comes to a row between the splicer's read and write of that row, the splicer
+reads the head again. Holding the bucket lock instead would make appends on
+the locked indices reread their tails, and could hold them while the splicer
+waits for a bucket slot.
 
 ==================================  ==============================================
 Case                                Rule that keeps it safe
@@ -453,7 +479,7 @@ the pin register always moves into the FIFO in the next cycle.
 * the compactor has not waited 16 cycles for a search to leave the oldest
   slot;
 * no compactor head write is waiting while the log holds more than 768
-  entries.
+  entries (head reads and splicer accesses do not count).
 
 Searches already accepted go on in every case. Both ready outputs and
 ``res_valid`` are ANDed with the reset synchronizer's output.
@@ -483,7 +509,9 @@ bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
-splice candidate queue              8         a dropped candidate costs only hops
+splice claim queue                  4         a dropped claim costs only hops
+splice slot queue                   4         a dropped slot costs only hops
+chain flags in the compactor        256 bits  1 per chain, heads read only if spliced
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================
@@ -522,11 +550,31 @@ them are claimed, and a tombstone at a chain's tail waits for a link behind
 it. A search therefore still steps over such tombstones. Their number per
 search in the sustained workload is given by the workload run's record.
 
-The splicer and the oldest end's head reads add bucket accesses. In the dense
-case a bucket memory can be asked for five to six accesses in four cycles,
-above the four of the append-rate budget. The excess falls on the splicer and
+The ``append`` run's check R2 fails. Its pattern with both tails in one
+bank, at different slots, measured 3.896 cycles an append before the
+splicer, 4.136 with the splicer and a head read on every reclaim, and 4.043
+with the chain flags, against 4.02. The pattern's claims arrive in bursts of
+up to 18 within 30 cycles while its source bucket memory is busy with search
+starts, and the claim queue of 4 drops most of a burst, so heads there still
+move mostly at the oldest end, and a flagged chain's reclaim takes two cycles
+more. The figure also moved by up to 0.07 cycles with changes that only
+shifted the reclaim by a cycle, so it sits close to its limit whatever the
+splicer does. The workload run's append interval is 3.706 cycles (3.734
+before splicing, 3.917 with a head read on every reclaim).
+
+The splicer's head reads and writes add bucket accesses. In the dense case a
+bucket memory can be asked for about five and a half accesses in four
+cycles, above the four of the append-rate budget. The excess falls on the splicer and
 the compactor, which rank last, so splices lag and candidates are dropped
-when the queue fills.
+when a queue fills.
+
+Synthesis grew from 55,626 to 59,555 cells and from 9,801 to 10,377
+registers. The compactor went from 1,715 to 4,944 cells, of which the chain
+flags take about 1,550, and the top level from 6,972 to 7,519 for the
+granted walker's next pointers and the splicer's bank selection. The worst
+slack estimated before repair moved from -465 to -624 ps. None of this has
+been through the layout flow, and the frozen core's utilization rises with
+the cell area from 15,287 to 15,809 um2.
 
 The protocol models of the Protocol models chapter do not contain the
 splicer. Its exclusion from the oldest end and its independence of the

@@ -117,17 +117,17 @@ The specification asks for one append every four cycles. For each entry a
 bucket memory serves the append's tail read and tail write, a head write when
 the chain was empty, and on average about half a search start (one per
 request, shared by the two memories). When the chain does not empty, the
-compactor adds a head read at the oldest end, and the splicer a head read and
-a head write. In the sparse case (one-entry chains) the entry is its chain's
-tail, so neither reads a head, and the total stays at four accesses per chain
-type in four cycles. In the dense case it is five to six, or four to five
-where the tail read is forwarded from a recent append. The excess falls on
-the compactor and the splicer alone, because their accesses rank below search
-starts and appends. A splice that waits only costs hops. The oldest end
-writes a head only where no splice went first, so in the dense case it needs
-one bucket slot per chain type for each entry it reclaims. The workload run
-measures the append interval with both running. The scrub adds under 1%. Appends keep the head and tail in
-separate words so that every append update is a blind write.
+oldest end writes the head, or only reads it where a splice has moved it
+already, and the splicer adds a head read and a head write. In the sparse
+case (one-entry chains) the entry is its chain's tail, so neither touches a
+head, and the total stays at four accesses per chain type in four cycles. In
+the dense case it is about five and a half, or four and a half where the
+tail read is forwarded from a recent append. The excess falls on the
+compactor and the splicer alone, because their accesses rank below search
+starts and appends, and a splice that waits only costs hops. The workload run
+measures the append interval with both running. The scrub adds under 1%.
+Appends keep the head and tail in separate words so that every append update
+is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
