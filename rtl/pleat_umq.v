@@ -346,7 +346,7 @@ module pleat_umq #(
   wire [WALKERS-1:0]          claim_probe;
   wire [WALKERS*10-1:0]       claim_slot;
   wire [WALKERS*20-1:0]       claim_seq;
-  wire [WALKERS*24-1:0]       claim_pointer;
+  wire [WALKERS*26-1:0]       claim_pointer;
   wire [WALKERS-1:0]          walker_done;
   wire [WALKERS-1:0]          walker_found;
   wire [WALKERS*8-1:0]        walker_id;
@@ -408,7 +408,7 @@ module pleat_umq #(
         .claim_probe        (claim_probe[i]),
         .claim_slot         (claim_slot[i*10 +: 10]),
         .claim_seq          (claim_seq[i*20 +: 20]),
-        .claim_pointer      (claim_pointer[i*24 +: 24]),
+        .claim_pointer      (claim_pointer[i*26 +: 26]),
         .broadcast_valid    (grant_valid),
         .broadcast_claim    (grant_claim),
         .broadcast_pending  (grant_pending),
@@ -451,11 +451,6 @@ module pleat_umq #(
   wire [9:0]       compact_fetch_slot;
   wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
   wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
-  wire             splice_read_valid;
-  wire [9:0]       splice_read_slot;
-  wire [3:0]       splice_read_bank = splice_read_valid ? (4'd1 << splice_read_slot[1:0]) : 4'd0;
-  wire [3:0]       link_on_tomb;
-  wire [31:0]      link_on_tomb_row;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;
   wire [4*WALKERS-1:0] bank_request;
 
@@ -492,13 +487,9 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
-      .compact_valid       (compact_read_bank[0] || compact_fetch_bank[0] || splice_read_bank[0]),
-      .compact_spare       (splice_read_bank[0]),
-      .compact_row         (compact_read_bank[0] ? compact_read_slot[9:2]
-                            : (compact_fetch_bank[0] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
+      .compact_valid       (compact_read_bank[0] || compact_fetch_bank[0]),
+      .compact_row         (compact_read_bank[0] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[0]),
-      .link_on_tomb        (link_on_tomb[0]),
-      .link_on_tomb_row    (link_on_tomb_row[0*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd0),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[0]),
@@ -530,13 +521,9 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
-      .compact_valid       (compact_read_bank[1] || compact_fetch_bank[1] || splice_read_bank[1]),
-      .compact_spare       (splice_read_bank[1]),
-      .compact_row         (compact_read_bank[1] ? compact_read_slot[9:2]
-                            : (compact_fetch_bank[1] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
+      .compact_valid       (compact_read_bank[1] || compact_fetch_bank[1]),
+      .compact_row         (compact_read_bank[1] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[1]),
-      .link_on_tomb        (link_on_tomb[1]),
-      .link_on_tomb_row    (link_on_tomb_row[1*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd1),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[1]),
@@ -568,13 +555,9 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
-      .compact_valid       (compact_read_bank[2] || compact_fetch_bank[2] || splice_read_bank[2]),
-      .compact_spare       (splice_read_bank[2]),
-      .compact_row         (compact_read_bank[2] ? compact_read_slot[9:2]
-                            : (compact_fetch_bank[2] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
+      .compact_valid       (compact_read_bank[2] || compact_fetch_bank[2]),
+      .compact_row         (compact_read_bank[2] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[2]),
-      .link_on_tomb        (link_on_tomb[2]),
-      .link_on_tomb_row    (link_on_tomb_row[2*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd2),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[2]),
@@ -606,13 +589,9 @@ module pleat_umq #(
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),
-      .compact_valid       (compact_read_bank[3] || compact_fetch_bank[3] || splice_read_bank[3]),
-      .compact_spare       (splice_read_bank[3]),
-      .compact_row         (compact_read_bank[3] ? compact_read_slot[9:2]
-                            : (compact_fetch_bank[3] ? compact_fetch_slot[9:2] : splice_read_slot[9:2])),
+      .compact_valid       (compact_read_bank[3] || compact_fetch_bank[3]),
+      .compact_row         (compact_read_bank[3] ? compact_read_slot[9:2] : compact_fetch_slot[9:2]),
       .compact_done        (compact_done[3]),
-      .link_on_tomb        (link_on_tomb[3]),
-      .link_on_tomb_row    (link_on_tomb_row[3*8 +: 8]),
       .guard_valid         (oldest_seq[1:0] == 2'd3),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[3]),
@@ -721,15 +700,15 @@ module pleat_umq #(
 
   // compactor
   wire [71:0] grant_key;
-  reg  [23:0] grant_pointer;
+  reg  [25:0] grant_pointer;
   integer p;
 
   // next pointers that the granted walker read, for the splicer
   always @(*) begin
-    grant_pointer = 24'd0;
+    grant_pointer = 26'd0;
     for (p = 0; p < WALKERS; p = p + 1) begin
       if ({{(32-INDEX_WIDTH){1'b0}}, grant_index} == p) begin
-        grant_pointer = grant_pointer | claim_pointer[p*24 +: 24];
+        grant_pointer = grant_pointer | claim_pointer[p*26 +: 26];
       end
     end
   end
@@ -743,9 +722,9 @@ module pleat_umq #(
   wire [1:0]  fetch_bank;
   reg  [1:0]  fetch_bank_q;
 
-  // the prefetched or spliced word returns in the cycle after its read
+  // the prefetched word returns in the cycle after its read
   always @(posedge core_clk) begin
-    fetch_bank_q <= compact_fetch_valid ? compact_fetch_slot[1:0] : splice_read_slot[1:0];
+    fetch_bank_q <= compact_fetch_slot[1:0];
   end
 
   assign fetch_bank = fetch_bank_q;
@@ -795,11 +774,6 @@ module pleat_umq #(
     .head_tag_spare     (compact_head_tag_spare),
     .source_read_data   (source_read_data),
     .tag_read_data      (tag_read_data),
-    .link_valid         (link_on_tomb),
-    .link_row           (link_on_tomb_row),
-    .splice_read_valid  (splice_read_valid),
-    .splice_read_slot   (splice_read_slot),
-    .splice_read_done   (|(compact_done & splice_read_bank)),
     .guard_busy         (guard_busy),
     .guard_tomb         (|guard_hit),
     .guard_reading      (guard_reading),

@@ -29,11 +29,8 @@ module umq_bank #(
   output wire                       hold_full,
 
   input  wire                       compact_valid,
-  input  wire                       compact_spare,
   input  wire [7:0]                 compact_row,
   output wire                       compact_done,
-  output wire                       link_on_tomb,
-  output wire [7:0]                 link_on_tomb_row,
 
   input  wire                       guard_valid,
   input  wire [7:0]                 guard_row,
@@ -196,7 +193,7 @@ module umq_bank #(
   wire tomb_aged = (tomb_wait >= 5'd2);
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
-  wire compact_aged = (compact_wait >= COMPACT_AGE) && !compact_spare;
+  wire compact_aged = (compact_wait >= COMPACT_AGE);
   wire select_tomb = tomb_wants && (tomb_aged || !hop_wants);
   wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
@@ -252,25 +249,18 @@ module umq_bank #(
   // a held row reads as a tombstone; hop and compactor addresses are looked up apart from the arbitration
   reg hold_hit_hop;
   reg hold_hit_compact;
-  reg hold_hit_engine;
   reg [HOLD_DEPTH-1:0] guard_match;
   integer g;
 
   always @(*) begin
     hold_hit_hop = 1'b0;
     hold_hit_compact = 1'b0;
-    hold_hit_engine = 1'b0;
     for (g = 0; g < HOLD_DEPTH; g = g + 1) begin
       hold_hit_hop = hold_hit_hop | (hold_valid[g] && (hold_row[g] == hop_address));
       hold_hit_compact = hold_hit_compact | (hold_valid[g] && (hold_row[g] == compact_row));
-      hold_hit_engine = hold_hit_engine | (hold_valid[g] && (hold_row[g] == engine_row));
       guard_match[g] = hold_valid[g] && (hold_row[g] == guard_row);
     end
   end
-
-  // a link written behind a claimed tail makes the tail a splice candidate
-  assign link_on_tomb = append_link && engine_writing && (engine_data[22] || hold_hit_engine);
-  assign link_on_tomb_row = engine_row;
 
   assign guard_hit = guard_valid && (|guard_match);
   assign read_log = log_read_data;
@@ -388,7 +378,7 @@ module umq_bank #(
       end else if (select_hop && (append_wait != 5'd31)) begin
         append_wait <= append_wait + 5'd1;
       end
-      if (select_compact || !compact_valid || compact_spare) begin
+      if (select_compact || !compact_valid) begin
         compact_wait <= 5'd0;
       end else if (select_hop && (compact_wait != 5'd31)) begin
         compact_wait <= compact_wait + 5'd1;

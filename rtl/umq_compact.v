@@ -38,12 +38,6 @@ module umq_compact (
   input  wire [20:0]  source_read_data,
   input  wire [20:0]  tag_read_data,
 
-  input  wire [3:0]   link_valid,
-  input  wire [31:0]  link_row,
-  output wire         splice_read_valid,
-  output wire [9:0]   splice_read_slot,
-  input  wire         splice_read_done,
-
   input  wire         guard_busy,
   input  wire         guard_tomb,
   input  wire         guard_reading,
@@ -54,7 +48,7 @@ module umq_compact (
   input  wire [9:0]   claim_slot,
   input  wire [10:0]  claim_seq,
   input  wire [71:0]  claim_key,
-  input  wire [23:0]  claim_pointer
+  input  wire [25:0]  claim_pointer
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -74,15 +68,6 @@ module umq_compact (
   reg [21:0] pointer;
   reg [1:0]  unlinked;
   reg        heads_written;
-  reg        heads_deciding;
-
-  // chains whose head a splice has written since the oldest end last wrote it
-  reg  [127:0] source_touched;
-  reg  [127:0] tag_touched;
-  reg        source_lookup;
-  reg        tag_lookup;
-  reg        source_returning;
-  reg        tag_returning;
   reg        source_pending;
   reg        tag_pending;
   reg [19:0] source_next_seq;
@@ -118,24 +103,17 @@ module umq_compact (
 
   // a set next pointer never changes again, so only an unset one needs the locked read
   wire pointer_settled = (unlinked[0] || pointer[10]) && (unlinked[1] || pointer[21]);
-  wire fetch_settled = (fetch_pointer[23] || fetch_pointer[10]) && (fetch_pointer[24] || fetch_pointer[21]);
-  wire relock_source_lookup = pointer_settled && !heads_written && !unlinked[0];
-  wire relock_tag_lookup = pointer_settled && !heads_written && !unlinked[1];
 
   wire [9:0] source_step = pointer[9:0] - oldest_slot;
   wire [9:0] tag_step = pointer[20:11] - oldest_slot;
-  // heads named by a settled word are read while the lock is awaited, because no append writes them
-  wire       heads_reading = (state == STATE_LOCK) || (state == STATE_HEADS);
-  wire       oldest_source_valid = (heads_reading && source_lookup) || ((state == STATE_HEADS) && source_pending);
-  wire       oldest_tag_valid = (heads_reading && tag_lookup) || ((state == STATE_HEADS) && tag_pending);
+  // Heads are written unread. Where a splice has moved a head past the entry, this moves it back to an
+  // entry that is still in the log, which costs hops but never loses an entry.
+  wire       oldest_source_valid = (state == STATE_HEADS) && source_pending;
+  wire       oldest_tag_valid = (state == STATE_HEADS) && tag_pending;
   wire       oldest_source_accept = oldest_source_valid && head_source_accept;
   wire       oldest_tag_accept = oldest_tag_valid && head_tag_accept;
-  wire       source_left = source_lookup || source_returning || (source_pending && !oldest_source_accept);
-  wire       tag_left = tag_lookup || tag_returning || (tag_pending && !oldest_tag_accept);
-
-  // a head that a splice has moved past the entry must not be moved back
-  wire       source_names_oldest = (source_read_data == {1'b1, oldest_own});
-  wire       tag_names_oldest = (tag_read_data == {1'b1, oldest_own});
+  wire       source_left = source_pending && !oldest_source_accept;
+  wire       tag_left = tag_pending && !oldest_tag_accept;
 
   // the slot is freed only when no search can stand on it and its tombstone is written
   wire free_to_advance = !guard_busy && !guard_tomb && !dispatch_active && (pointer_settled || !guard_reading);
@@ -151,7 +129,6 @@ module umq_compact (
   assign read_valid = (state == STATE_READ_POINTER);
   assign read_slot = oldest_slot;
 
-  wire        splice_read_wanted;
   wire        splice_source_valid;
   wire        splice_source_read;
   wire [6:0]  splice_source_row;
@@ -166,43 +143,32 @@ module umq_compact (
   // the oldest end's own head accesses run from its lock request until its head writes are done
   wire        oldest_section = ((state == STATE_LOCK) && !heads_written) || (state == STATE_READ_POINTER)
                              || (state == STATE_CAPTURE_POINTER)
-                             || ((state == STATE_HEADS) && (source_lookup || source_returning || source_pending
-                                                            || tag_lookup || tag_returning || tag_pending));
+                             || ((state == STATE_HEADS) && (source_pending || tag_pending));
   wire        splice_source_conflict = oldest_section && (splice_source_row == source_index);
   wire        splice_tag_conflict = oldest_section && (splice_tag_row == tag_index);
   wire        splice_source_port = splice_source_valid && !splice_source_conflict && !oldest_source_valid;
   wire        splice_tag_port = splice_tag_valid && !splice_tag_conflict && !oldest_tag_valid;
 
   assign head_source_valid = oldest_source_valid || splice_source_port;
-  assign head_source_read = oldest_source_valid ? source_lookup : splice_source_read;
+  assign head_source_read = !oldest_source_valid && splice_source_read;
   assign head_source_row = oldest_source_valid ? source_index : splice_source_row;
   assign head_source_data = {11'd0, 1'b1, oldest_source_valid ? source_next_seq : splice_source_seq};
   assign head_source_spare = !oldest_source_valid;
   assign head_tag_valid = oldest_tag_valid || splice_tag_port;
-  assign head_tag_read = oldest_tag_valid ? tag_lookup : splice_tag_read;
+  assign head_tag_read = !oldest_tag_valid && splice_tag_read;
   assign head_tag_row = oldest_tag_valid ? tag_index : splice_tag_row;
   assign head_tag_data = {11'd0, 1'b1, oldest_tag_valid ? tag_next_seq : splice_tag_seq};
   assign head_tag_spare = !oldest_tag_valid;
 
-  // splicer reads share the read-ahead's return path, so they wait for the compactor's own reads
-  assign splice_read_valid = splice_read_wanted && !read_valid && !prefetch_valid;
 
   umq_splice u_splice (
     .clk                (clk),
     .reset              (reset),
     .oldest_seq         (oldest_own),
-    .frontier           (frontier[10:0]),
     .claim_valid        (claim_valid),
     .claim_seq          (claim_seq),
     .claim_key          (claim_key),
     .claim_pointer      (claim_pointer),
-    .link_valid         (link_valid),
-    .link_row           (link_row),
-    .read_valid         (splice_read_wanted),
-    .read_slot          (splice_read_slot),
-    .read_done          (splice_read_done),
-    .read_key           (prefetch_key),
-    .read_pointer       (prefetch_pointer),
     .source_conflict    (splice_source_conflict),
     .tag_conflict       (splice_tag_conflict),
     .head_source_valid  (splice_source_valid),
@@ -265,15 +231,8 @@ module umq_compact (
       oldest_claimed <= 1'b0;
       pointer <= 22'd0;
       unlinked <= 2'b00;
-      source_lookup <= 1'b0;
-      tag_lookup <= 1'b0;
-      source_returning <= 1'b0;
-      tag_returning <= 1'b0;
       source_pending <= 1'b0;
       tag_pending <= 1'b0;
-      heads_deciding <= 1'b0;
-      source_touched <= 128'd0;
-      tag_touched <= 128'd0;
       source_next_seq <= 20'd0;
       tag_next_seq <= 20'd0;
       guard_wait <= 5'd0;
@@ -284,56 +243,7 @@ module umq_compact (
         oldest_claimed <= 1'b1;
       end
 
-      if (heads_reading) begin
-        if (oldest_source_accept) begin
-          source_lookup <= 1'b0;
-          source_pending <= 1'b0;
-        end
-        if (oldest_tag_accept) begin
-          tag_lookup <= 1'b0;
-          tag_pending <= 1'b0;
-        end
-        source_returning <= source_lookup && oldest_source_accept;
-        tag_returning <= tag_lookup && oldest_tag_accept;
-        if (source_returning) begin
-          source_pending <= source_names_oldest;
-        end
-        if (tag_returning) begin
-          tag_pending <= tag_names_oldest;
-        end
-      end
-
-      // A head that no splice has written since the oldest end last wrote it still names the oldest entry of
-      // its chain, so it is written unread. The choice is made under the row exclusion, in the first lock cycle.
-      if ((state == STATE_LOCK) && heads_deciding) begin
-        heads_deciding <= 1'b0;
-        source_lookup <= !unlinked[0] && source_touched[source_index];
-        tag_lookup <= !unlinked[1] && tag_touched[tag_index];
-        source_pending <= !unlinked[0] && !source_touched[source_index];
-        tag_pending <= !unlinked[1] && !tag_touched[tag_index];
-      end
-
-      if (splice_source_port && head_source_accept && !splice_source_read) begin
-        source_touched[splice_source_row] <= 1'b1;
-      end
-      if (oldest_source_accept && !source_lookup) begin
-        source_touched[source_index] <= 1'b0;
-      end
-      if (splice_tag_port && head_tag_accept && !splice_tag_read) begin
-        tag_touched[splice_tag_row] <= 1'b1;
-      end
-      if (oldest_tag_accept && !tag_lookup) begin
-        tag_touched[tag_index] <= 1'b0;
-      end
-
       if (take_next) begin
-        source_lookup <= 1'b0;
-        tag_lookup <= 1'b0;
-        heads_deciding <= fetch_settled;
-        source_returning <= 1'b0;
-        tag_returning <= 1'b0;
-        source_pending <= 1'b0;
-        tag_pending <= 1'b0;
         source_index <= fetch_source_index;
         tag_index <= fetch_tag_index;
         pointer <= fetch_pointer[21:0];
@@ -356,6 +266,8 @@ module umq_compact (
             end else if (lock_grant) begin
               locked <= 1'b1;
               if (pointer_settled) begin
+                source_pending <= !unlinked[0];
+                tag_pending <= !unlinked[1];
                 source_next_seq <= oldest_own + {10'd0, source_step};
                 tag_next_seq <= oldest_own + {10'd0, tag_step};
                 state <= STATE_HEADS;
@@ -373,16 +285,16 @@ module umq_compact (
 
           STATE_CAPTURE_POINTER: begin
             pointer <= read_pointer[21:0];
-            source_lookup <= !unlinked[0] && read_pointer[10];
-            tag_lookup <= !unlinked[1] && read_pointer[21];
-            source_pending <= 1'b0;
-            tag_pending <= 1'b0;
+            source_pending <= !unlinked[0] && read_pointer[10];
+            tag_pending <= !unlinked[1] && read_pointer[21];
             source_next_seq <= oldest_own + {10'd0, read_pointer[9:0] - oldest_slot};
             tag_next_seq <= oldest_own + {10'd0, read_pointer[20:11] - oldest_slot};
             state <= STATE_HEADS;
           end
 
           STATE_HEADS: begin
+            source_pending <= source_left;
+            tag_pending <= tag_left;
             if (heads_done) begin
               heads_written <= pointer_settled;
               if (free_to_advance) begin
@@ -397,8 +309,6 @@ module umq_compact (
 
           STATE_RETRY: begin
             if (!guard_busy && !guard_tomb) begin
-              source_lookup <= relock_source_lookup;
-              tag_lookup <= relock_tag_lookup;
               state <= STATE_LOCK;
             end
           end

@@ -45,7 +45,7 @@ module umq_walker (
   output wire         claim_probe,
   output wire [9:0]   claim_slot,
   output wire [19:0]  claim_seq,
-  output wire [23:0]  claim_pointer,
+  output wire [25:0]  claim_pointer,
 
   input  wire         broadcast_valid,
   input  wire         broadcast_claim,
@@ -504,7 +504,8 @@ module umq_walker (
   assign claim_slot = current_slot;
   assign claim_seq = current_seq;
   // a match loaded straight from the head word is still its chain's head when it is granted
-  assign claim_pointer = {current_head_check && (chain_type == TYPE_TAG), current_head_check && (chain_type == TYPE_SOURCE),
+  assign claim_pointer = {chain_type == TYPE_TAG, chain_type == TYPE_SOURCE,
+                          current_head_check && (chain_type == TYPE_TAG), current_head_check && (chain_type == TYPE_SOURCE),
                           pointer_q[21:0]};
 
   assign query_request = (state == STATE_QUERY) && !query_issued;
