@@ -194,12 +194,16 @@ search with both wildcards walks the log from its oldest entry, so for it the
 first entry is the log's oldest entry.
 
 Claimed entries at the front of a chain are spliced out in the background,
-and a spliced entry no longer counts as an entry walked. With no other
-request or header in flight, the claimed entries ahead of a chain's first
-live entry are spliced out within 16 cycles each after the result of the last
-of them is transferred. Claimed entries behind a live entry, and a claimed
-entry at a chain's end, are walked until the live entries ahead of them are
-claimed or an entry is appended behind them.
+and a spliced entry no longer counts as an entry walked, so the first live
+entry of the chain is then reached in 8 edges. With no other request or
+header in flight, the claimed entries ahead of a chain's first live entry are
+spliced out within 8 cycles for each of them after the result of the last is
+transferred. This includes up to eight claimed entries that stood behind a
+live entry until that entry was claimed. A search accepted before the splice
+is done steps over the claimed entries at 2 edges each. With other traffic a
+splice can be dropped, and its claimed entries are then walked until the
+oldest end passes them. A claimed entry at a chain's end is walked until the
+oldest end passes it.
 
 Chain placement
 ---------------

@@ -179,7 +179,6 @@ together. One access per cycle is chosen in this order:
 5. a read or write of the engine for a tombstone
 6. an append access (a new-slot write ahead of a link read-modify-write)
 7. a compactor read
-8. a splicer read, which never ages and never holds ``req_ready`` low
 
 An access ages only in a cycle in which a hop takes its bank. A lone walker
 uses a bank at most every other cycle, so no access that it delays can age
@@ -312,11 +311,8 @@ below the frontier.
    the read ahead, the pointer word is read again under the lock. A next
    pointer, once set, never changes, so a settled word needs no second read.
 4. For each chain that still holds the entry and has a next entry, the head
-   word is written with the next entry's sequence number. A chain whose next
-   pointer is unset empties when the oldest end advances. Where a splice may
-   have moved the head past the entry already, the head is read first and
-   written only if it still names the entry, because writing it would move it
-   back.
+   word is written with the next entry's sequence number, unread. A chain
+   whose next pointer is unset empties when the oldest end advances.
 5. The oldest end advances and the locks are released in the same edge.
 
 The oldest end advances only when no search can stand on the slot. The guard
@@ -333,76 +329,71 @@ lock after the retry, because an append may have linked a new entry behind
 the oldest while the locks were free. A pending tombstone write is waited out
 with the locks kept.
 
-The compactor keeps one flag per chain (128 for source chains and 128 for tag
-chains). A splice's head write sets the flag of its chain, and a head write of
-the oldest end clears it. A chain whose flag is clear was last written by the
-oldest end, an append or the scrub, so its head names the oldest entry of the chain
-and is written unread. A chain whose flag is set is read first. The oldest end
-takes the flags in the first cycle of its lock request, when the splicer can
-no longer write the entry's rows, and reads a flagged head before the lock is
-granted, because no append writes the head of a chain that holds a live
-entry.
+Where a splice has already moved a head past the entry, the oldest end's
+write moves it back to the entry's next entry. That entry is still in the log,
+and every entry between it and the spliced head is a tombstone, so no entry is
+lost. It only costs hops until the oldest end passes the run. Reading the head
+first, or keeping a flag per chain to decide when to read it, cost the append
+rate more than the hops it saved (see the run record of the splice attempts).
 
 Splicer
 -------
 
 ``umq_splice`` lies inside the compactor and moves each chain's head word past
-the tombstones at the front of the chain. It rewrites no next pointer. The
-predecessor of a leading tombstone is the head word itself, so no scan for a
-predecessor is needed, and a set next pointer still never changes. The
-compactor's read-ahead and every walker's pointer read therefore stay valid
-as they are.
+the claimed entries at the front of the chain. It rewrites no next pointer,
+because the predecessor of a leading tombstone is the head word itself. A set
+next pointer therefore still never changes, and the compactor's read-ahead and
+every walker's pointer read stay valid as they are. The splicer reads no
+pointer bank. It works from claims alone.
 
-Work arrives in two queues, and the claim queue is served first.
+Every claim broadcast for a log entry (not a probe) brings the entry's
+sequence number, its two chain indices (hashed from the header that the
+result unit takes from the granted walker), the two next pointers that the
+walker read, which chain the walker walked, and whether the walker loaded the
+entry straight from that chain's head word. Each claim enters two structures.
 
-==============  =======  ==========================================================
-Queue           Entries  Entry and source
-==============  =======  ==========================================================
-claim queue     4        a claim of a log entry, at its broadcast: the low 11 bits
-                         of its sequence number, both chain indices hashed from the
-                         header that the result unit takes from the granted walker,
-                         the next pointers that the walker read, and whether the
-                         walker loaded the entry straight from its chain's head word
-slot queue      4        a slot whose words must be read first: a tail into which a
-                         bank's read-modify-write engine writes a link while the
-                         tail is a tombstone or its row is held, a claim whose
-                         walker read an unset next pointer, and each entry that a
-                         splice has just made a chain's head
-==============  =======  ==========================================================
+==================  =======  =====================================================
+Structure           Entries  Use
+==================  =======  =====================================================
+claim queue         4        claims waiting for the splicer, oldest first; a claim
+                             that finds it full is dropped
+recent claims       8        sequence number and both next pointers of the last
+                             eight claims; an entry is invalidated when the oldest
+                             end reaches it
+last head written   1 each   chain index and sequence number of the splicer's
+                    type     last head write on a source and on a tag chain
+==================  =======  =====================================================
 
-A claim is taken with the next pointers that its walker read, so it needs no
-bank access. A next pointer that the walker read unset may have been set
-since, so such a claim also enters the slot queue. The slot queue takes one
-entry from the splicer and the link of the lowest-numbered bank in one cycle.
-A candidate that finds its queue full, or a link that loses to a lower bank,
-is dropped. A dropped candidate costs searches hops only, until the oldest end
-passes its entry or a splice of an entry ahead of it runs on through it.
+For each claim taken from the queue the splicer decides, per chain with a set
+next pointer, whether the entry is the chain's head.
 
-A claim whose sequence number lies behind ``oldest_seq`` is dropped. A slot
-is placed against ``oldest_seq`` by its distance from the oldest slot. A slot
-at or above the frontier and less than 16 slots past it waits, because its
-append is still linking, and any other slot outside ``[oldest_seq, frontier)``
-is dropped. A slot job reads the entry's log and pointer words at rank 8 of
-the bank order, and only while the compactor's own reads are idle, because it
-shares their return path. It leaves the queue once its words are read, so a
-claim that arrives while it waits for its bank goes first. The slot job goes
-on only for the chains that hold the entry, and only if the entry lies in
-``[oldest_seq, frontier)``, its tombstone bit is set (a held row reads as a
-tombstone) and its next pointer in the chain is set.
+* The walker loaded the entry straight from that chain's head word. The entry
+  stayed live from that read to its claim, so no splice or reclaim moved the
+  head past it, and an append writes only the head of an empty chain.
+* The splicer's own last head write on that chain type was to this chain and
+  named this entry.
+* Otherwise, for the chain that the walker did not walk, the head word is read
+  and compared with the entry. The chain that the walker walked is not read,
+  because such reads took bucket slots from the busy source memory and slowed
+  the ``append`` run's R2 pattern to 4.35 cycles an append.
 
-The job then works both chains at once, one in each bucket memory. For each
-chain with a set next pointer the head word is read, and written with the next
-entry's sequence number only if it still names the entry. The next entry's
-sequence number is the entry's plus the slot distance to the next slot,
-modulo 1,024. Each chain whose head moved then puts the next entry into the
-slot queue, so a run of tombstones at the front of a chain is spliced out one
-entry at a time, and a live entry or a tail ends the run.
+The target is the entry's next entry. Its sequence number is the entry's plus
+the slot distance, modulo 1,024. While the target is itself in the recent
+claims with a set next pointer on that chain, the target moves on to that
+next entry, one step per cycle. The head is then written with the target,
+unread. A run of claimed entries at the front of a chain is so spliced out
+with one write, including entries that were claimed while a live entry still
+stood ahead of them, once that live entry is claimed and while they are among
+the last eight claims. A claim that the oldest end has passed is dropped, and
+no write is made once the oldest end passes the claim.
 
-A claim that its walker loaded straight from the head word of its chain is
-written without the read. Such an entry was live from that head read up to
-its claim, so no splice or reclaim can have moved the head, and an append
-writes only the head of an empty chain. The write is dropped once the oldest
-end has passed the entry, because the oldest end then owns that head.
+An unread write is safe because only the splicer moves a head forward past a
+live entry's position, and it passes only claimed entries. The oldest end
+moves a head back at most to an entry that is still in the log, with only
+tombstones between it and the spliced position, and an append writes a head
+only into an empty chain, which a chain holding the claimed entry is not. The
+last-head registers and the recent claims are cleared when the oldest end
+reaches their entry, so no 11-bit sequence number can alias after a wrap.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
 search starts and appends, and the oldest end's own head accesses go first.
@@ -411,16 +402,15 @@ rule of ``req_ready``, so it uses only slots that appends and searches leave
 idle.
 
 No chain-index lock is needed. Only the oldest end and the splicer write a
-head word that names a live entry with a set next pointer. An append writes a
-head only into an empty chain, and a chain that holds a live entry is not
-empty. The scrub writes only a word whose sequence number has left the log.
-The oldest end and the splicer are kept apart by head row. From its lock
-request until its head writes are done, the oldest end owns the head rows of
-the oldest entry, and the splicer issues no access to them. If the oldest end
-comes to a row between the splicer's read and write of that row, the splicer
-reads the head again. Holding the bucket lock instead would make appends on
-the locked indices reread their tails, and could hold them while the splicer
-waits for a bucket slot.
+head word that names a live entry with a set next pointer. The scrub writes
+only a word whose sequence number has left the log. The oldest end and the
+splicer are kept apart by head row. From its lock request until its head
+writes are done, the oldest end owns the head rows of the oldest entry, and
+the splicer issues no access to them. If the oldest end comes to a row while
+the splicer holds a read, a target or a pending write for it, the splicer reads
+the head again and compares it with the claimed entry. Holding the bucket lock
+instead would make appends on the locked indices reread their tails, and
+could hold them while the splicer waits for a bucket slot.
 
 ==================================  ==============================================
 Case                                Rule that keeps it safe
@@ -429,15 +419,15 @@ walker that loaded the old head     follows the tombstone's pointer word, which
                                     never changes, and steps over it
 walker standing on the tombstone    keeps its pointer word and goes on; a splice
                                     frees no slot
-walker in end wait on a tail        a tail is never spliced
+walker in end wait on a tail        a tail is never spliced, because the target
+                                    is always a next entry
 walker that loads the new head      skips only tombstones; a head beyond its
                                     snapshot means no entry of the chain in the
                                     snapshot is live
-append linking behind a tombstoned  the tail is left while its next pointer is
-tail                                unset, and the link write makes it a
-                                    candidate again
-oldest end reaching a spliced       writes the head only if it still names the
-entry                               entry (Compactor, step 4)
+append linking behind a claimed     the claim's next pointer was unset, so the
+tail                                chain is not spliced past it
+oldest end reaching a spliced       writes the head unread; a move back is to an
+entry                               entry still in the log (Compactor)
 compactor's read-ahead              unchanged, because no next pointer changes
 snapshot rule                       a head word is taken only inside
                                     ``[oldest_seq, snapshot)``, as before
@@ -448,19 +438,19 @@ ordering check                      positions skip only tombstones, which no
 The following tombstones are not spliced.
 
 * A tombstone behind a live entry of its chain stays until every live entry
-  ahead of it is claimed. The claim of the last one then starts a run that
-  splices it out. Splicing it earlier would rewrite the live predecessor's
-  next pointer. The read-ahead skips the locked reread of a settled word, and
-  a walker that has read the predecessor holds its old next pointer, so both
-  would need rules for a pointer that changes. Finding the predecessor would
-  also take a scan of the chain in bank cycles that searches lose.
-* A chain's tail stays while it is a tombstone, because an append may be
-  linking behind it. The link write makes it a candidate.
-* A dropped candidate stays, with the run behind it, until a splice from an
-  entry ahead of it or the oldest end passes it.
+  ahead of it is claimed. It is then spliced out only while it is among the
+  last eight claims. Splicing it earlier would rewrite the live predecessor's
+  next pointer, which the read-ahead and every walker take as final.
+* A chain's tail stays while it is a tombstone, and so does a claimed entry
+  whose walker read an unset next pointer, because finding the entry linked
+  behind it later would take a pointer-bank read.
+* The chain that a claim's walker walked is spliced only when the entry is
+  known to be at its head (walker's head flag or the splicer's last write).
+  Claims that find the claim queue full are dropped. Both stay until the
+  oldest end passes them or a later splice runs through them.
 
 The number of tombstones that a search steps over in the sustained workload
-is measured by the workload run and given in its run record.
+is given in the run record of the splice attempts.
 
 Request and header flow control
 -------------------------------
@@ -510,8 +500,7 @@ recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  4         a dropped claim costs only hops
-splice slot queue                   4         a dropped slot costs only hops
-chain flags in the compactor        256 bits  1 per chain, heads read only if spliced
+recent claims in the splicer        8         runs of up to 8 claimed entries
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================
@@ -545,40 +534,34 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 Open items
 ----------
 
-Tombstones behind a live entry are not spliced until the entries ahead of
-them are claimed, and a tombstone at a chain's tail waits for a link behind
-it. A search therefore still steps over such tombstones. Their number per
-search in the sustained workload is given by the workload run's record.
+A search accepted soon after a claim at the front of its chain can still step
+over the claimed entry, because the splice is a queued head write at the
+lowest bucket rank and no search start compares its head read with pending
+splices. With no other traffic the splice lands within 8 cycles of each claim,
+as the testbench's ``splice`` run checks. With traffic beside it, claims are
+dropped when the claim queue of 4 is full and runs fall out of the eight
+recent claims, and that run's checks with traffic pass 6 and 5 of their 8
+rounds. An 8-entry claim queue with 16 recent claims passed all four checks
+but added about 2,000 cells, so it was not taken.
 
-The ``append`` run's check R2 fails. Its pattern with both tails in one
-bank, at different slots, measured 3.896 cycles an append before the
-splicer, 4.136 with the splicer and a head read on every reclaim, and 4.043
-with the chain flags, against 4.02. The pattern's claims arrive in bursts of
-up to 18 within 30 cycles while its source bucket memory is busy with search
-starts, and the claim queue of 4 drops most of a burst, so heads there still
-move mostly at the oldest end, and a flagged chain's reclaim takes two cycles
-more. The figure also moved by up to 0.07 cycles with changes that only
-shifted the reclaim by a cycle, so it sits close to its limit whatever the
-splicer does. The workload run's append interval is 3.706 cycles (3.734
-before splicing, 3.917 with a head read on every reclaim).
+The oldest end moves a spliced head back to the next entry of the entry that
+it reclaims. In the sustained receive workload the claims come in chain order,
+so the move back is to the entry that the splice already named, but a run of
+claims ahead of the oldest end is walked again once it passes the first of
+them.
 
-The splicer's head reads and writes add bucket accesses. In the dense case a
-bucket memory can be asked for about five and a half accesses in four
-cycles, above the four of the append-rate budget. The excess falls on the splicer and
-the compactor, which rank last, so splices lag and candidates are dropped
-when a queue fills.
-
-Synthesis grew from 55,626 to 59,555 cells and from 9,801 to 10,377
-registers. The compactor went from 1,715 to 4,944 cells, of which the chain
-flags take about 1,550, and the top level from 6,972 to 7,519 for the
-granted walker's next pointers and the splicer's bank selection. The worst
-slack estimated before repair moved from -465 to -624 ps. None of this has
-been through the layout flow, and the frozen core's utilization rises with
-the cell area from 15,287 to 15,809 um2.
+Synthesis grew from 55,626 to 58,686 cells and from 9,801 to 10,405
+registers. The compactor went from 1,715 to 4,663 cells, of which the splicer
+takes 2,942, and the top level from 6,972 to 7,512 for the granted walker's
+next pointers and flags. The worst slack estimated before repair moved from
+-465 to -633 ps, on the scrub's comparison with the oldest end, whose register
+the splicer's comparisons also load. None of this has been through the layout
+flow, and the frozen core's cell area rises from 15,287 to 15,727 um2.
 
 The protocol models of the Protocol models chapter do not contain the
-splicer. Its exclusion from the oldest end and its independence of the
-chain-index locks rest on the argument under Splicer and on the testbench.
+splicer. Its exclusion from the oldest end, its unread writes and its
+independence of the chain-index locks rest on the argument under Splicer and
+on the testbench.
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The

@@ -29,14 +29,16 @@ appends and searches leave idle, and never frees a slot that a search in
 flight still stands on.
 
 The compactor also splices chains around tombstones. A splice moves a chain's
-head word past the tombstones at the front of the chain, so a search that
-starts after it reaches the first live entry at once. Splices rewrite only
-head words and never a next pointer, so a next pointer, once set, never
-changes, and a splice frees no slot. A tombstone behind a live entry of its
-chain stays linked until every live entry ahead of it is claimed, and is then
-spliced out with them. A chain's tail stays linked while it is a tombstone
-until a new entry is linked behind it. Both rules are given in the
-Microarchitecture chapter, with the reasons for them.
+head word past the claimed entries at the front of the chain, so a search that
+starts after it reaches the first live entry at once. Splices are driven by
+claims alone. Each claim carries the next pointers that its walker read, and
+the splicer steps over claimed entries through a table of recent claims, so a
+splice needs no pointer-bank access. Splices rewrite only head words and never
+a next pointer, so a next pointer, once set, never changes, and a splice frees
+no slot. A tombstone behind a live entry of its chain stays linked until the
+live entries ahead of it are claimed, and is then spliced out with them if it
+is still among the recent claims. The Microarchitecture chapter lists the
+tombstones that are not spliced and the reasons.
 
 Units
 -----
@@ -58,8 +60,8 @@ walker             ``umq_walker``          key, snapshot, current slot, hop regi
 crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
 ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
 compactor          ``umq_compact``         tombstone reclaim and oldest-end advance
-splicer            ``umq_splice``          candidate queue, head splicing around leading
-                                           tombstones, within the compactor
+splicer            ``umq_splice``          claim queue, recent-claim table, head splicing
+                                           around leading tombstones, within the compactor
 result             ``umq_result``          arbitration of finished walkers, output register
 register port      ``umq_csr``             ``csr_clk`` handshake, crossing, registers, counters
 wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizers
@@ -69,9 +71,9 @@ wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizer
                    ``umq_sync_reset``
 =================  ======================  ===========================================================
 
-``WALKERS`` is 16 in the plan and may be set from 8 to 24 once synthesis has
-given the area. Search concurrency scales with it, and the ordering check
-grows with its square.
+``WALKERS`` is 10, chosen from the cell count, and may be set from 8 to 24.
+Search concurrency scales with it, and the ordering check grows with its
+square.
 
 Memories
 --------
@@ -113,26 +115,40 @@ Budgets
 Append rate
 ~~~~~~~~~~~
 
-The specification asks for one append every four cycles. For each entry a
-bucket memory serves the append's tail read and tail write, a head write when
-the chain was empty, and on average about half a search start (one per
-request, shared by the two memories). When the chain does not empty, the
-oldest end writes the head, or only reads it where a splice has moved it
-already, and the splicer adds a head read and a head write. In the sparse
-case (one-entry chains) the entry is its chain's tail, so neither touches a
-head, and the total stays at four accesses per chain type in four cycles. In
-the dense case it is about five and a half, or four and a half where the
-tail read is forwarded from a recent append. The excess falls on the
-compactor and the splicer alone, because their accesses rank below search
-starts and appends, and a splice that waits only costs hops. The workload run
-measures the append interval with both running. The scrub adds under 1%.
-Appends keep the head and tail in separate words so that every append update
-is a blind write.
+The specification asks for one append every four cycles. In steady state the
+oldest end must reclaim one entry for each append, or the log fills and
+``hdr_ready`` paces appends at the reclaim rate, so its head writes count in
+the budget. The count below takes one search start per append, all on one
+bucket memory, which is the sustained receive workload (every receive names a
+source and claims the oldest entry of its chain).
+
+==========================================  =================  ==============
+Access on the busier bucket memory          Chains recur       Chains recur
+                                            after more than 8  within 8
+                                            appends            appends
+==========================================  =================  ==============
+tail read                                   1                  0 (forwarded)
+tail write                                  1                  1
+search start                                1                  1
+oldest end's head write (written unread)    1                  1
+total for appends and the oldest end        4                  3
+==========================================  =================  ==============
+
+A head write for an empty chain replaces the oldest end's head write, because
+a one-entry chain's oldest entry is its tail and leaves no head to write. The
+oldest end never reads a head. Appends and the oldest end therefore fit in
+four accesses in four cycles in both cases, with no room left where chains do
+not recur. The splicer's head write (and, for the chain that the claim's
+walker did not walk, a head read) comes on top. Its accesses rank last and
+never hold ``req_ready`` low, so it takes only slots that the other users
+leave idle. Where none is left, splices wait, claims are dropped once the
+claim queue is full, and searches step over the tombstones that stay. That
+costs hops, never the append rate. The scrub adds under 1%. Appends keep the
+head and tail in separate words so that every append update is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
-compactor's read. The splicer's reads come on top, one for each splice step,
-but only in bank cycles that nothing else uses. A link or tombstone needs no read when its row is among
+compactor's read. The splicer makes no pointer-bank access. A link or tombstone needs no read when its row is among
 the bank's last eight pointer writes, which is the usual case for a tail. That is about eight of the sixteen bank cycles in four cycles, so with
 appends at full rate about half of the pointer-bank cycles remain for hops.
 Append accesses queue at the bank controllers and may run into the next
