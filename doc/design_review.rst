@@ -163,3 +163,81 @@ Second review
        accesses rank below hops (Protocol models, rules M9 and M10).
      - ``latency`` (lone walker on one bank with same-bank append tails,
        ``R4-claimed-bank``), pipeline model
+
+Splice review
+-------------
+
+These cases were raised against the first splice plan, which queued claims
+and slot candidates, read pointer words for runs and links, and read heads at
+the oldest end. The second splice design, described in the Microarchitecture
+chapter, answers P1, P2, P3 and part of P5. P4 stays open, so the latency
+target for the first live entry is not met by a search that starts before its
+chain's splice is done. The figures are from ``make bench`` and from the
+testbench's ``splice`` and ``workload`` runs on commit 1988026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With 16 source ranks sending in turn, the source bucket memory serves
+       a tail read, a tail write, a search start, the oldest end's head read
+       and its head write for each append, five accesses in four cycles. The
+       log fills and appends fall to the reclaim rate. With 4 ranks the
+       splicer's head read and write turn four accesses into five.
+     - serious
+     - The oldest end writes heads unread and keeps no chain flags. The
+       splicer reads only the head of the chain that the claim's walker did
+       not walk, and its accesses take only idle slots. With one search start
+       per append on one memory, appends and the oldest end need four
+       accesses where chains do not recur within 8 appends and three where
+       they do (Specification, Append rate).
+     - ``append`` (R2 3.896 cycles), ``workload`` (append interval 3.655),
+       sign-off bench in Verilator
+   * - P2
+     - A candidate for a slot that was reclaimed and not yet reused maps to
+       the append tail, waits for the frontier to pass it, and blocks the
+       queue for good once headers stop.
+     - serious
+     - The slot queue is removed. The splicer queues claims only, and a claim
+       whose entry the oldest end has passed is dropped, so no job waits on
+       the frontier.
+     - ``full``, ``random``; no directed check, because the waiting rule no
+       longer exists
+   * - P3
+     - The splicer reads a claimed row after the engine's read and before the
+       tombstone write, sees no tombstone and no hold, and ends the run.
+     - serious
+     - The splicer reads no pointer bank. A claim brings the next pointers
+       that its walker read, and a run of claimed entries is stepped over
+       through the recent claims.
+     - ``splice`` (claimed entries behind a live entry, 8 of 8 rounds
+       without traffic)
+   * - P4
+     - The plan held the latency target for the first entry, not the first
+       live entry. A search accepted just after a claim at its chain's front
+       reads the old head, steps over the claimed entry and answers after
+       10 edges. A dropped splice leaves the extra hop on every later search.
+     - serious
+     - Not fixed. The splice is a queued head write at the lowest bucket rank,
+       and search starts do not compare their head reads with pending
+       splices. The Interface chapter states the bound with its condition,
+       and the Microarchitecture chapter lists it as an open item.
+     - ``splice``: without traffic 8 of 8 rounds in both checks after 8
+       cycles for each claim; with traffic 6 of 8 and 5 of 8 rounds, listed
+       misses
+   * - P5
+     - A link that loses to a lower bank, or a candidate that meets a full
+       queue, is dropped with no retry. ``WALKERS`` is 16 in the
+       Specification and 10 elsewhere.
+     - minor
+     - Links are no longer candidates, and a claimed tail is listed as not
+       spliced. A claim that meets a full claim queue is still dropped. An
+       8-entry queue passed the front check with traffic at about 840 cells
+       more and was not taken. The Specification gives ``WALKERS`` as 10.
+     - ``splice`` with traffic
