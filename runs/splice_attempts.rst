@@ -1,0 +1,128 @@
+Splice attempts
+===============
+
+Two designs were built for splicing chains around tombstones. The first did
+not meet the ``append`` run's R2 check. The second meets every bench check
+but leaves the latency of a search that starts before its chain's splice
+open. Figures come from ``make bench`` (the simulator), from the sign-off
+bench in Verilator (``signoff run signoff/pleat_umq.toml --only design,bench
+-j 4``), from ``make synth``, and from the ``splice`` and ``workload`` runs of
+the testbench branch (commit afdc313) built in the simulator against the
+working RTL. Without a splicer that testbench measured 3.995 tombstones
+stepped over per chain search.
+
+First design
+------------
+
+Commits d6ec21d and 52ebe9f, described in 16985be. Claims went into a claim
+queue of 4 with the granted walker's next pointers and a head flag. A slot
+queue of 4 took links written behind a claimed tail, claims whose walker read
+an unset next pointer, and each new head, and read their pointer words in
+idle bank cycles. Each job read the head and wrote it only if it still named
+the entry. The oldest end read a head before writing it, at first always and
+then only for a chain whose flag (256 in all) said a splice had written it.
+
+It closed every check but R2 (appends with both tails in one bank, different
+slots, limit 4.02 cycles)::
+
+   ERROR cycle 1475 time 1843750: CHECK R2 failed: appends with source and
+   tag tails in one bank, different slots: 4.043 cycles
+
+R2 was 4.136 on d6ec21d (head read on every reclaim) and 4.043 on 52ebe9f,
+against 3.896 without a splicer. Synthesis grew from 55,626 to 59,555 cells,
+and the worst slack before repair from -465 to -624 ps. The testbench's
+``splice`` run on 16985be passed 8 of 8 rounds with claimed entries at a
+chain's front, but only 3 of 8 with them behind a live entry, and 3 and 1 of 8
+with traffic. Its ``workload`` run measured 4.013 tombstones stepped over per
+chain search, more than without a splicer. The review of its plan found the
+five faults listed as P1 to P5 in the design review chapter.
+
+Where R2 went
+-------------
+
+Parts of the first splicer were switched off one at a time in uncommitted
+copies of 16985be, and the ``append`` run was repeated in the simulator.
+
+=================================================  ==========
+Splicer in the working copy                        R2 cycles
+=================================================  ==========
+none, oldest end with chain flags                  4.143
+none, oldest end writing heads unread              3.896
+all, oldest end writing heads unread               4.097
+all but link candidates                            4.190
+all but the slot queue's own follow-ups            4.097
+head writes from flagged claims only               3.896
+flagged claims and tag-chain head reads            3.896
+flagged claims and head reads on both chains       4.348
+flagged claims and link or follow-up bank reads    4.036
+=================================================  ==========
+
+The bucket memories were not the limit in this pattern. Counters in a copy of
+the bank showed that append accesses lost their bank to hops about 23% more
+often with the splicer, and that the link table was full more often. The
+bucket memories' append waits barely moved. Two things slowed appends. The
+first was the splicer's pointer-bank reads and its head reads on the source
+chain, which the walker had just walked. The second was the chain-flag
+compactor, which cost R2 0.25 cycles with no splice at all.
+Head writes from claims whose walker loaded the entry from the head cost
+nothing measurable.
+
+Second design
+-------------
+
+Commit 1988026. The splicer works from claims alone and reads no pointer
+bank. A claim is at its chain's head if its walker loaded it from that head
+or if the splicer's last head write on that chain named it. For the chain the
+walker did not walk, the head is read and compared. The target steps over
+claimed entries through a table of the last eight claims, and the head is
+written unread. The oldest end writes heads unread again, with no flags and
+no reads. The slot queue, link candidates and bank reads are gone.
+
+========================================  ============  =============
+Figure                                    First design  Second design
+========================================  ============  =============
+``append`` R2, cycles (limit 4.02)        4.043         3.896
+bench runs passing, simulator             11 of 12      12 of 12
+sign-off bench, Verilator                 15 of 16      16 of 16
+``splice``, front, no traffic             8 of 8        8 of 8
+``splice``, behind a live entry           3 of 8        8 of 8
+``splice``, front, with traffic           3 of 8        6 of 8
+``splice``, behind, with traffic          1 of 8        5 of 8
+tombstones stepped per chain search       4.013         3.810
+synthesis cells (55,626 without)          59,555        58,686
+worst slack before repair (-465 without)  -624 ps       -633 ps
+========================================  ============  =============
+
+The Verilator run (``build/signoff/splice2``) gave::
+
+   PASS  bench        16 of 16 items passed, 115 s
+   figures: bench_hop_rate_per_bank=1.011 bench_append_interval_cycles=3.695
+   bench_cycles=21870 bench_first_hit_latency_cycles=8 bench_extra_hop_cycles=2
+
+The four locked goals hold (append interval at most 4.0, hop rate at least
+1.0, first hit 8, extra hop 2). In the ``workload`` run the append interval
+is 3.655 cycles and the worst search stepped over 13 tombstones (15 without a
+splicer).
+
+The splicer takes 2,942 of the compactor's 4,663 cells, so the second design
+is about 880 cells smaller than the first, not far smaller. Two larger sizes
+were synthesized in uncommitted copies. An 8-entry claim queue gave 59,522
+cells, passed the front check with traffic 8 of 8 and the behind check 5 of
+8, and measured 3.587 tombstones per search. An 8-entry queue with 16 recent
+claims gave 60,697 cells and passed all four ``splice`` checks. Neither was
+taken, because the growth matches or exceeds the first design's.
+
+What stays open
+---------------
+
+The design does not close the latency target for the first live entry in
+every case. A search accepted before its chain's splice lands steps over the
+claimed entry (finding P4), and with traffic a claim can be dropped at a full
+claim queue, so the ``splice`` run's two checks with traffic remain listed
+misses. The fix needs the search start to compare its head read with pending
+splices, which was not built.
+
+Not checked: the ``splice`` run in Verilator, the protocol models (which do
+not contain the splicer), and any layout. The slack figures are synthesis
+estimates before repair, and the worst path runs from the oldest end's
+register, which the splicer's comparisons also load, to the scrub.
