@@ -494,7 +494,7 @@ What the models leave out
   compactor. Appends in the models hold their locks from the tail read until
   their links and tail writes are done, and a unit's two chain locks are
   granted together.
-* Interior splicing, which the design does not do yet.
+* The splicer, whose head writes are argued in the Microarchitecture chapter.
 * The scrub, and aliasing of sequence numbers. A stale bucket word is
   modelled as invalid. The scrub interval is a counting argument in the
   Microarchitecture chapter.

@@ -63,8 +63,12 @@ Closed:
 
 Open:
 
-- The compactor removes tombstones at the oldest end only. Splicing around
-  interior tombstones is not built (doc/microarchitecture.rst, Open items).
+- The splicer moves chain heads past claimed entries from claims alone, but
+  a search that starts before its chain's splice lands still steps over the
+  claimed entry, and with traffic a claim can be dropped, so the testbench's
+  two splice checks with traffic are listed misses (runs/splice_attempts.rst,
+  doc/microarchitecture.rst, Open items). The RTL with the splicer has not
+  been through the layout flow.
 - With one-entry chains alone, appends run at about 4.6 cycles. The
   sustained workload with mixed chains meets 4 cycles.
 - The sequence-number wrap run (`make bench-wrap`) is outside the sign-off
