@@ -100,7 +100,9 @@ The Verilator run (``build/signoff/splice2``) gave::
    bench_cycles=21870 bench_first_hit_latency_cycles=8 bench_extra_hop_cycles=2
 
 The four locked goals hold (append interval at most 4.0, hop rate at least
-1.0, first hit 8, extra hop 2). In the ``workload`` run the append interval
+1.0, first hit 8, extra hop 2). Every other run of the testbench branch,
+``wrap`` included, passes against commit 1988026 in the simulator, and so does
+``random`` with seeds 2 to 7. In the ``workload`` run the append interval
 is 3.655 cycles and the worst search stepped over 13 tombstones (15 without a
 splicer).
 
