@@ -22,13 +22,7 @@ module umq_splice (
   output wire [19:0]  head_tag_seq,
   input  wire         head_tag_accept,
   input  wire [20:0]  source_read_data,
-  input  wire [20:0]  tag_read_data,
-
-  input  wire         search_valid,
-  input  wire         search_tag,
-  input  wire [6:0]   search_index,
-  output wire         forward_valid,
-  output wire [19:0]  forward_seq
+  input  wire [20:0]  tag_read_data
 );
 
   localparam CLAIMS = 4;
@@ -142,67 +136,6 @@ module umq_splice (
   assign head_tag_valid = busy && (tag_lookup || (tag_pending && job_kept));
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
-
-  // A search start that reads a head with a splice still pending gets the spliced head instead, from a
-  // queued claim that its walker loaded from that head or from the job once it knows the entry is the head.
-  reg         queue_hit;
-  reg  [10:0] queue_hit_low;
-  reg  [9:0]  queue_hit_slot;
-  reg  [1:0]  queue_offset;
-  // verilator lint_off UNUSEDSIGNAL
-  reg  [50:0] queue_word;
-  // verilator lint_on UNUSEDSIGNAL
-  integer f;
-
-  always @(*) begin
-    queue_hit = 1'b0;
-    queue_hit_low = 11'd0;
-    queue_hit_slot = 10'd0;
-    queue_offset = 2'd0;
-    queue_word = 51'd0;
-    for (f = 0; f < CLAIMS; f = f + 1) begin
-      queue_offset = f[1:0] - claim_front;
-      queue_word = claim_entry[f];
-      if (({1'b0, queue_offset} < claim_count) && ((queue_word[50:40] - oldest_seq[10:0]) < 11'd1024)
-          && (search_tag ? (queue_word[23] && queue_word[21] && (queue_word[32:26] == search_index))
-                         : (queue_word[22] && queue_word[10] && (queue_word[39:33] == search_index)))) begin
-        queue_hit = 1'b1;
-        queue_hit_low = queue_word[50:40];
-        queue_hit_slot = search_tag ? queue_word[20:11] : queue_word[9:0];
-      end
-    end
-  end
-
-  wire job_hit = busy && job_kept
-               && (search_tag ? ((tag_check || tag_pending) && (head_tag_row == search_index))
-                              : ((source_check || source_pending) && (head_source_row == search_index)));
-
-  reg         forward_job;
-  reg         forward_queue;
-  reg  [19:0] forward_job_seq;
-  reg  [10:0] forward_low;
-  reg  [9:0]  forward_slot;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      forward_job <= 1'b0;
-      forward_queue <= 1'b0;
-      forward_job_seq <= 20'd0;
-      forward_low <= 11'd0;
-      forward_slot <= 10'd0;
-    end else begin
-      forward_job <= search_valid && job_hit;
-      forward_queue <= search_valid && !job_hit && queue_hit;
-      forward_job_seq <= search_tag ? tag_target : source_target;
-      forward_low <= queue_hit_low;
-      forward_slot <= queue_hit_slot;
-    end
-  end
-
-  wire [19:0] forward_claim_seq = oldest_seq + {9'd0, forward_low - oldest_seq[10:0]};
-
-  assign forward_valid = forward_job || forward_queue;
-  assign forward_seq = forward_job ? forward_job_seq : forward_claim_seq + {10'd0, forward_slot - forward_low[9:0]};
 
   // an entry leaves the table when the oldest end reaches it
   reg [RECENT-1:0] recent_kept;
