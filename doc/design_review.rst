@@ -226,11 +226,15 @@ testbench's ``splice`` and ``workload`` runs on commit 1988026.
      - serious
      - Not fixed. The splice is a queued head write at the lowest bucket rank,
        and search starts do not compare their head reads with pending
-       splices. The Interface chapter states the bound with its condition,
-       and the Microarchitecture chapter lists it as an open item.
+       splices. Such a comparison was built and taken out, because random
+       runs lost matches with it (run record of the splice attempts). The
+       Interface chapter states the bound with its condition, and the
+       Microarchitecture chapter lists it as an open item.
      - ``splice``: without traffic 8 of 8 rounds in both checks after 8
        cycles for each claim; with traffic 6 of 8 and 5 of 8 rounds, listed
-       misses
+       misses. The immediate case has no testbench check. A scratch probe
+       measured 10 edges for a search accepted within a cycle of the claim's
+       transfer
    * - P5
      - A link that loses to a lower bank, or a candidate that meets a full
        queue, is dropped with no retry. ``WALKERS`` is 16 in the

@@ -102,7 +102,7 @@ The Verilator run (``build/signoff/splice2``) gave::
 The four locked goals hold (append interval at most 4.0, hop rate at least
 1.0, first hit 8, extra hop 2). Every other run of the testbench branch,
 ``wrap`` included, passes against commit 1988026 in the simulator, and so does
-``random`` with seeds 2 to 7. In the ``workload`` run the append interval
+``random`` with seeds 2 to 16. In the ``workload`` run the append interval
 is 3.655 cycles and the worst search stepped over 13 tombstones (15 without a
 splicer).
 
@@ -114,17 +114,53 @@ cells, passed the front check with traffic 8 of 8 and the behind check 5 of
 claims gave 60,697 cells and passed all four ``splice`` checks. Neither was
 taken, because the growth matches or exceeds the first design's.
 
+Forwarding to search starts, taken out
+--------------------------------------
+
+Commit a18597d gave a search start the spliced head while a splice was still
+pending. A head read whose chain had a queued claim that its walker loaded
+from the head, or a job that knew its entry was the head, handed the walker
+that claim's next entry or the job's target. A scratch probe in the build
+folder (three entries on a fresh source chain, the first claimed by key, a
+source search for the first live entry 0 to 11 cycles after the claim was
+accepted, the claim's result transferred 8 cycles after acceptance) measured:
+
+=====================================================  ========  ========
+Search accepted                                        1988026   a18597d
+=====================================================  ========  ========
+1 cycle before to 1 cycle after the claim's transfer   10 edges  8 edges
+2 or more cycles after the transfer                    8 edges   8 edges
+=====================================================  ========  ========
+
+With it all twelve ``make bench`` runs passed, the Verilator bench passed 16
+of 16 (``build/signoff/splice2b``, append interval 3.684), R2 stayed at
+3.896, the ``splice`` run gave 8, 8, 6 and 4 of 8 rounds, tombstones per
+search fell to 3.782, and synthesis gave 59,334 cells. The ``random`` run
+with seeds 3, 4 and 6 then failed::
+
+   ERROR cycle 5114 time 6391875: id 242 op 0: expected found 1 header
+   6ffdd1492758066fde274a343600f296 (sequence 198), got found 0 header 0...
+
+A receive found nothing where the model expected a live header. The cause was
+not found in the time available. A likely one is a forwarded head at or past
+the snapshot of a search that rereads its head, which the walker takes as an
+empty chain and then waits only for head writes. The change was taken out,
+and the same seeds, with seeds 2 to 16, pass on the RTL of 1988026.
+
 What stays open
 ---------------
 
 The design does not close the latency target for the first live entry in
 every case. A search accepted before its chain's splice lands steps over the
-claimed entry (finding P4), and with traffic a claim can be dropped at a full
-claim queue, so the ``splice`` run's two checks with traffic remain listed
-misses. The fix needs the search start to compare its head read with pending
-splices, which was not built.
+claimed entry (finding P4, 10 edges in the probe), and with traffic a claim
+can be dropped at a full claim queue, so the ``splice`` run's two checks with
+traffic remain listed misses. The fix needs the search start to compare its
+head read with pending splices. The attempt above did that and lost matches,
+so it is not in the RTL.
 
 Not checked: the ``splice`` run in Verilator, the protocol models (which do
 not contain the splicer), and any layout. The slack figures are synthesis
 estimates before repair, and the worst path runs from the oldest end's
-register, which the splicer's comparisons also load, to the scrub.
+register, which the splicer's comparisons also load, to the scrub. They
+moved between -416 and -633 ps across the netlists of this record without a
+pattern.
