@@ -360,8 +360,9 @@ claim queue         4        claims waiting for the splicer, oldest first; a cla
 recent claims       8        sequence number and both next pointers of the last
                              eight claims; an entry is invalidated when the oldest
                              end reaches it
-last head written   1 each   chain index and sequence number of the splicer's
-                    type     last head write on a source and on a tag chain
+last head written   2        chain index and sequence number of the splicer's
+                             last head write, one for source and one for tag
+                             chains
 ==================  =======  =====================================================
 
 For each claim taken from the queue the splicer decides, per chain with a set
@@ -387,8 +388,9 @@ stood ahead of them, once that live entry is claimed and while they are among
 the last eight claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
 
-An unread write is safe because only the splicer moves a head forward past a
-live entry's position, and it passes only claimed entries. The oldest end
+An unread write is safe because, apart from an append's write into an empty
+chain, only the splicer moves a head forward, and it passes only claimed
+entries. The oldest end
 moves a head back at most to an entry that is still in the log, with only
 tombstones between it and the spliced position, and an append writes a head
 only into an empty chain, which a chain holding the claimed entry is not. The
