@@ -388,13 +388,12 @@ stood ahead of them, once that live entry is claimed and while they are among
 the last eight claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
 
-An unread write is safe because, apart from an append's write into an empty
-chain, only the splicer moves a head forward, and it passes only claimed
-entries. The oldest end
-moves a head back at most to an entry that is still in the log, with only
-tombstones between it and the spliced position, and an append writes a head
-only into an empty chain, which a chain holding the claimed entry is not. The
-last-head registers and the recent claims are cleared when the oldest end
+An unread write is safe because only the splicer moves the head of a chain
+that holds an entry forward, and it passes only claimed entries. An append
+writes only the head of an empty chain, which a chain holding the claimed
+entry is not. The oldest end moves a head back at most to an entry that is
+still in the log, with only tombstones between it and the spliced position.
+The last-head registers and the recent claims are cleared when the oldest end
 reaches their entry, so no 11-bit sequence number can alias after a wrap.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
