@@ -267,7 +267,7 @@ reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
 append (tail read, then a drain head write, then the write stage's writes),
-compactor head write, scrub.
+compactor head read or write (the oldest end's, else the splicer's), scrub.
 
 The scrub visits one bucket word every 512 cycles, alternating over the 256
 rows of both memories, so each word is visited every 2^18 cycles. It rewrites
@@ -295,6 +295,8 @@ link meet the compactor's decision.
   stage uses the index and the compactor neither holds nor requests it. An append
   does not read a tail that the scrub holds.
 
+The splicer takes no lock, for the reasons given under Splicer.
+
 Compactor
 ---------
 
@@ -309,8 +311,8 @@ below the frontier.
    the read ahead, the pointer word is read again under the lock. A next
    pointer, once set, never changes, so a settled word needs no second read.
 4. For each chain that still holds the entry and has a next entry, the head
-   word is written with the next entry's sequence number. A chain whose next
-   pointer is unset empties when the oldest end advances.
+   word is written with the next entry's sequence number, unread. A chain
+   whose next pointer is unset empties when the oldest end advances.
 5. The oldest end advances and the locks are released in the same edge.
 
 The oldest end advances only when no search can stand on the slot. The guard
@@ -327,6 +329,130 @@ lock after the retry, because an append may have linked a new entry behind
 the oldest while the locks were free. A pending tombstone write is waited out
 with the locks kept.
 
+Where a splice has already moved a head past the entry, the oldest end's
+write moves it back to the entry's next entry. That entry is still in the log,
+and every entry between it and the spliced head is a tombstone, so no entry is
+lost. It only costs hops until the oldest end passes the run. Reading the head
+first, or keeping a flag per chain to decide when to read it, cost the append
+rate more than the hops it saved (see the run record of the splice attempts).
+
+Splicer
+-------
+
+``umq_splice`` lies inside the compactor and moves each chain's head word past
+the claimed entries at the front of the chain. It rewrites no next pointer,
+because the predecessor of a leading tombstone is the head word itself. A set
+next pointer therefore still never changes, and the compactor's read-ahead and
+every walker's pointer read stay valid as they are. The splicer reads no
+pointer bank. It works from claims alone.
+
+Every claim broadcast for a log entry (not a probe) brings the entry's
+sequence number, its two chain indices (hashed from the header that the
+result unit takes from the granted walker), the two next pointers that the
+walker read, which chain the walker walked, and whether the walker loaded the
+entry straight from that chain's head word. Each claim enters two structures.
+
+==================  =======  =====================================================
+Structure           Entries  Use
+==================  =======  =====================================================
+claim queue         4        claims waiting for the splicer, oldest first; a claim
+                             that finds it full is dropped
+recent claims       8        sequence number and both next pointers of the last
+                             eight claims; an entry is invalidated when the oldest
+                             end reaches it
+last head written   2        chain index and sequence number of the splicer's
+                             last head write, one for source and one for tag
+                             chains
+==================  =======  =====================================================
+
+For each claim taken from the queue the splicer decides, per chain with a set
+next pointer, whether the entry is the chain's head.
+
+* The walker loaded the entry straight from that chain's head word. The entry
+  stayed live from that read to its claim, so no splice or reclaim moved the
+  head past it, and an append writes only the head of an empty chain.
+* The splicer's own last head write on that chain type was to this chain and
+  named this entry.
+* Otherwise, for the chain that the walker did not walk, the head word is read
+  and compared with the entry. The chain that the walker walked is not read,
+  because such reads took bucket slots from the busy source memory and slowed
+  the ``append`` run's R2 pattern to 4.35 cycles an append.
+
+The target is the entry's next entry. Its sequence number is the entry's plus
+the slot distance, modulo 1,024. While the target is itself in the recent
+claims with a set next pointer on that chain, the target moves on to that
+next entry, one step per cycle. The head is then written with the target,
+unread. A run of claimed entries at the front of a chain is so spliced out
+with one write, including entries that were claimed while a live entry still
+stood ahead of them, once that live entry is claimed and while they are among
+the last eight claims. A claim that the oldest end has passed is dropped, and
+no write is made once the oldest end passes the claim.
+
+An unread write is safe because only the splicer moves the head of a chain
+that holds an entry forward, and it passes only claimed entries. An append
+writes only the head of an empty chain, which a chain holding the claimed
+entry is not. The oldest end moves a head back at most to an entry that is
+still in the log, with only tombstones between it and the spliced position.
+The last-head registers and the recent claims are cleared when the oldest end
+reaches their entry, so no 11-bit sequence number can alias after a wrap.
+
+The splicer's head accesses take the bucket memories' compactor rank, below
+search starts and appends, and the oldest end's own head accesses go first.
+None of the splicer's waits counts toward the 16-cycle rule or the 768-entry
+rule of ``req_ready``, so it uses only slots that appends and searches leave
+idle.
+
+No chain-index lock is needed. Only the oldest end and the splicer write a
+head word that names a live entry with a set next pointer. The scrub writes
+only a word whose sequence number has left the log. The oldest end and the
+splicer are kept apart by head row. From its lock request until its head
+writes are done, the oldest end owns the head rows of the oldest entry, and
+the splicer issues no access to them. If the oldest end comes to a row while
+the splicer holds a read, a target or a pending write for it, the splicer reads
+the head again and compares it with the claimed entry. Holding the bucket lock
+instead would make appends on the locked indices reread their tails, and
+could hold them while the splicer waits for a bucket slot.
+
+==================================  ==============================================
+Case                                Rule that keeps it safe
+==================================  ==============================================
+walker that loaded the old head     follows the tombstone's pointer word, which
+                                    never changes, and steps over it
+walker standing on the tombstone    keeps its pointer word and goes on; a splice
+                                    frees no slot
+walker in end wait on a tail        a tail is never spliced, because the target
+                                    is always a next entry
+walker that loads the new head      skips only tombstones; a head beyond its
+                                    snapshot means no entry of the chain in the
+                                    snapshot is live
+append linking behind a claimed     the claim's next pointer was unset, so the
+tail                                chain is not spliced past it
+oldest end reaching a spliced       writes the head unread; a move back is to an
+entry                               entry still in the log (Compactor)
+compactor's read-ahead              unchanged, because no next pointer changes
+snapshot rule                       a head word is taken only inside
+                                    ``[oldest_seq, snapshot)``, as before
+ordering check                      positions skip only tombstones, which no
+                                    search can claim
+==================================  ==============================================
+
+The following tombstones are not spliced.
+
+* A tombstone behind a live entry of its chain stays until every live entry
+  ahead of it is claimed. It is then spliced out only while it is among the
+  last eight claims. Splicing it earlier would rewrite the live predecessor's
+  next pointer, which the read-ahead and every walker take as final.
+* A chain's tail stays while it is a tombstone, and so does a claimed entry
+  whose walker read an unset next pointer, because finding the entry linked
+  behind it later would take a pointer-bank read.
+* The chain that a claim's walker walked is spliced only when the entry is
+  known to be at its head (walker's head flag or the splicer's last write).
+  Claims that find the claim queue full are dropped. Both stay until the
+  oldest end passes them or a later splice runs through them.
+
+The number of tombstones that a search steps over in the sustained workload
+is given in the run record of the splice attempts.
+
 Request and header flow control
 -------------------------------
 
@@ -340,11 +466,11 @@ the pin register always moves into the FIFO in the next cycle.
 * the number of free walkers is at least 1 plus the requests already in the
   pin register and being accepted in this cycle;
 * no append access at a bank or bucket memory, no compactor access, and no
-  scrub access has waited 16 cycles;
+  scrub access has waited 16 cycles (splicer accesses do not count);
 * the compactor has not waited 16 cycles for a search to leave the oldest
   slot;
 * no compactor head write is waiting while the log holds more than 768
-  entries.
+  entries (head reads and splicer accesses do not count).
 
 Searches already accepted go on in every case. Both ready outputs and
 ``res_valid`` are ANDed with the reset synchronizer's output.
@@ -374,6 +500,8 @@ bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
+splice claim queue                  4         a dropped claim costs only hops
+recent claims in the splicer        8         runs of up to 8 claimed entries
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================
@@ -407,14 +535,34 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 Open items
 ----------
 
-Interior splicing is not built. The compactor removes tombstones only at the
-oldest end, so a search steps over every tombstone between a chain's head and
-its next live entry until the oldest end passes them. A splice rewrites the
-predecessor's next pointer, which breaks the rule that a set next pointer
-never changes. The compactor's read-ahead relies on that rule to skip the
-locked reread of a settled word, so a splicer must keep the read-ahead off
-every entry whose word it is still changing. It also needs its own scan for
-predecessors, in bank cycles that the compactor's reads leave idle.
+A search accepted soon after a claim at the front of its chain can still step
+over the claimed entry, because the splice is a queued head write at the
+lowest bucket rank and no search start compares its head read with pending
+splices. With no other traffic the splice lands within 8 cycles of each claim,
+as the testbench's ``splice`` run checks. With traffic beside it, claims are
+dropped when the claim queue of 4 is full and runs fall out of the eight
+recent claims, and that run's checks with traffic pass 6 and 5 of their 8
+rounds. An 8-entry claim queue with 16 recent claims passed all four checks
+but added about 2,000 cells, so it was not taken.
+
+The oldest end moves a spliced head back to the next entry of the entry that
+it reclaims. In the sustained receive workload the claims come in chain order,
+so the move back is to the entry that the splice already named, but a run of
+claims ahead of the oldest end is walked again once it passes the first of
+them.
+
+Synthesis grew from 55,626 to 58,686 cells and from 9,801 to 10,405
+registers. The compactor went from 1,715 to 4,663 cells, of which the splicer
+takes 2,942, and the top level from 6,972 to 7,512 for the granted walker's
+next pointers and flags. The worst slack estimated before repair moved from
+-465 to -633 ps, on the scrub's comparison with the oldest end, whose register
+the splicer's comparisons also load. None of this has been through the layout
+flow, and the frozen core's cell area rises from 15,287 to 15,727 um2.
+
+The protocol models of the Protocol models chapter do not contain the
+splicer. Its exclusion from the oldest end, its unread writes and its
+independence of the chain-index locks rest on the argument under Splicer and
+on the testbench.
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The

@@ -24,11 +24,19 @@ module umq_compact (
   input  wire         lock_grant,
 
   output wire         head_source_valid,
+  output wire         head_source_read,
+  output wire [6:0]   head_source_row,
   output wire [31:0]  head_source_data,
   input  wire         head_source_accept,
   output wire         head_tag_valid,
+  output wire         head_tag_read,
+  output wire [6:0]   head_tag_row,
   output wire [31:0]  head_tag_data,
   input  wire         head_tag_accept,
+  output wire         head_source_spare,
+  output wire         head_tag_spare,
+  input  wire [20:0]  source_read_data,
+  input  wire [20:0]  tag_read_data,
 
   input  wire         guard_busy,
   input  wire         guard_tomb,
@@ -37,7 +45,10 @@ module umq_compact (
   output wire         starving,
 
   input  wire         claim_valid,
-  input  wire [9:0]   claim_slot
+  input  wire [9:0]   claim_slot,
+  input  wire [10:0]  claim_seq,
+  input  wire [71:0]  claim_key,
+  input  wire [25:0]  claim_pointer
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -56,6 +67,7 @@ module umq_compact (
   reg        oldest_claimed;
   reg [21:0] pointer;
   reg [1:0]  unlinked;
+  reg        heads_written;
   reg        source_pending;
   reg        tag_pending;
   reg [19:0] source_next_seq;
@@ -94,16 +106,22 @@ module umq_compact (
 
   wire [9:0] source_step = pointer[9:0] - oldest_slot;
   wire [9:0] tag_step = pointer[20:11] - oldest_slot;
-  wire       source_left = source_pending && !head_source_accept;
-  wire       tag_left = tag_pending && !head_tag_accept;
+  // Heads are written unread. Where a splice has moved a head past the entry, this moves it back to an
+  // entry that is still in the log, which costs hops but never loses an entry.
+  wire       oldest_source_valid = (state == STATE_HEADS) && source_pending;
+  wire       oldest_tag_valid = (state == STATE_HEADS) && tag_pending;
+  wire       oldest_source_accept = oldest_source_valid && head_source_accept;
+  wire       oldest_tag_accept = oldest_tag_valid && head_tag_accept;
+  wire       source_left = source_pending && !oldest_source_accept;
+  wire       tag_left = tag_pending && !oldest_tag_accept;
 
   // the slot is freed only when no search can stand on it and its tombstone is written
-  reg  heads_written;
   wire free_to_advance = !guard_busy && !guard_tomb && !dispatch_active && (pointer_settled || !guard_reading);
   wire heads_done = (state == STATE_HEADS) && !source_left && !tag_left;
   wire relock_done = (state == STATE_LOCK) && lock_grant && heads_written;
   wire advance = (heads_done || relock_done) && free_to_advance;
   wire take_next = fetched && ((state == STATE_IDLE) || advance);
+
   wire next_claimed = fetch_claimed || claim_on_fetch || fetch_pointer[22] || ((state == STATE_IDLE) && oldest_claimed);
 
   assign lock_request = (state == STATE_LOCK);
@@ -111,10 +129,61 @@ module umq_compact (
   assign read_valid = (state == STATE_READ_POINTER);
   assign read_slot = oldest_slot;
 
-  assign head_source_valid = (state == STATE_HEADS) && source_pending;
-  assign head_source_data = {11'd0, 1'b1, source_next_seq};
-  assign head_tag_valid = (state == STATE_HEADS) && tag_pending;
-  assign head_tag_data = {11'd0, 1'b1, tag_next_seq};
+  wire        splice_source_valid;
+  wire        splice_source_read;
+  wire [6:0]  splice_source_row;
+  wire [19:0] splice_source_seq;
+  wire        splice_tag_valid;
+  wire        splice_tag_read;
+  wire [6:0]  splice_tag_row;
+  wire [19:0] splice_tag_seq;
+
+  // The splicer keeps off a head row that the oldest end may read and write, and rereads its own head
+  // if the oldest end comes to that row between its read and its write.
+  // the oldest end's own head accesses run from its lock request until its head writes are done
+  wire        oldest_section = ((state == STATE_LOCK) && !heads_written) || (state == STATE_READ_POINTER)
+                             || (state == STATE_CAPTURE_POINTER)
+                             || ((state == STATE_HEADS) && (source_pending || tag_pending));
+  wire        splice_source_conflict = oldest_section && (splice_source_row == source_index);
+  wire        splice_tag_conflict = oldest_section && (splice_tag_row == tag_index);
+  wire        splice_source_port = splice_source_valid && !splice_source_conflict && !oldest_source_valid;
+  wire        splice_tag_port = splice_tag_valid && !splice_tag_conflict && !oldest_tag_valid;
+
+  assign head_source_valid = oldest_source_valid || splice_source_port;
+  assign head_source_read = !oldest_source_valid && splice_source_read;
+  assign head_source_row = oldest_source_valid ? source_index : splice_source_row;
+  assign head_source_data = {11'd0, 1'b1, oldest_source_valid ? source_next_seq : splice_source_seq};
+  assign head_source_spare = !oldest_source_valid;
+  assign head_tag_valid = oldest_tag_valid || splice_tag_port;
+  assign head_tag_read = !oldest_tag_valid && splice_tag_read;
+  assign head_tag_row = oldest_tag_valid ? tag_index : splice_tag_row;
+  assign head_tag_data = {11'd0, 1'b1, oldest_tag_valid ? tag_next_seq : splice_tag_seq};
+  assign head_tag_spare = !oldest_tag_valid;
+
+
+  umq_splice u_splice (
+    .clk                (clk),
+    .reset              (reset),
+    .oldest_seq         (oldest_own),
+    .claim_valid        (claim_valid),
+    .claim_seq          (claim_seq),
+    .claim_key          (claim_key),
+    .claim_pointer      (claim_pointer),
+    .source_conflict    (splice_source_conflict),
+    .tag_conflict       (splice_tag_conflict),
+    .head_source_valid  (splice_source_valid),
+    .head_source_read   (splice_source_read),
+    .head_source_row    (splice_source_row),
+    .head_source_seq    (splice_source_seq),
+    .head_source_accept (splice_source_port && head_source_accept),
+    .head_tag_valid     (splice_tag_valid),
+    .head_tag_read      (splice_tag_read),
+    .head_tag_row       (splice_tag_row),
+    .head_tag_seq       (splice_tag_seq),
+    .head_tag_accept    (splice_tag_port && head_tag_accept),
+    .source_read_data   (source_read_data),
+    .tag_read_data      (tag_read_data)
+  );
 
   assign starving = (guard_wait >= 5'd16);
 
@@ -129,6 +198,8 @@ module umq_compact (
       fetch_claimed <= 1'b0;
     end else begin
       fetch_returning <= prefetch_valid && prefetch_done;
+
+
       if (fetch_returning) begin
         fetched <= 1'b1;
         fetch_source_index <= key_source_index;

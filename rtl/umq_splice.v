@@ -1,0 +1,311 @@
+module umq_splice (
+  input  wire         clk,
+  input  wire         reset,
+
+  input  wire [19:0]  oldest_seq,
+
+  input  wire         claim_valid,
+  input  wire [10:0]  claim_seq,
+  input  wire [71:0]  claim_key,
+  input  wire [25:0]  claim_pointer,
+
+  input  wire         source_conflict,
+  input  wire         tag_conflict,
+  output wire         head_source_valid,
+  output wire         head_source_read,
+  output reg  [6:0]   head_source_row,
+  output wire [19:0]  head_source_seq,
+  input  wire         head_source_accept,
+  output wire         head_tag_valid,
+  output wire         head_tag_read,
+  output reg  [6:0]   head_tag_row,
+  output wire [19:0]  head_tag_seq,
+  input  wire         head_tag_accept,
+  input  wire [20:0]  source_read_data,
+  input  wire [20:0]  tag_read_data
+);
+
+  localparam CLAIMS = 4;
+  localparam RECENT = 8;
+
+  // claims, with the chain indices and next pointers that the granted walker read
+  wire [6:0]  claim_source_index;
+  wire [6:0]  claim_tag_index;
+
+  umq_hash u_claim_hash (
+    .context_id   (claim_key[71:56]),
+    .source       (claim_key[55:32]),
+    .tag          (claim_key[31:0]),
+    .source_index (claim_source_index),
+    .tag_index    (claim_tag_index)
+  );
+
+  reg  [50:0] claim_entry [0:CLAIMS-1];
+  reg  [1:0]  claim_front;
+  reg  [1:0]  claim_back;
+  reg  [2:0]  claim_count;
+
+  wire [50:0] claim_head = claim_entry[claim_front];
+  wire [10:0] claim_head_low = claim_head[50:40];
+  wire [6:0]  claim_head_source_index = claim_head[39:33];
+  wire [6:0]  claim_head_tag_index = claim_head[32:26];
+  wire [25:0] claim_head_pointer = claim_head[25:0];
+  wire [10:0] claim_distance = claim_head_low - oldest_seq[10:0];
+  wire        claim_waiting = (claim_count != 3'd0);
+
+  // the last eight claims and their next pointers, so that a run of claimed entries is passed unread
+  reg  [RECENT-1:0]    recent_valid;
+  reg  [RECENT*11-1:0] recent_seq;
+  reg  [RECENT*11-1:0] recent_source_next;
+  reg  [RECENT*11-1:0] recent_tag_next;
+
+  // the head each chain type last had written, which names a claimed entry until the oldest end reaches it
+  reg         last_source_valid;
+  reg  [6:0]  last_source_row;
+  reg  [10:0] last_source_seq;
+  reg         last_tag_valid;
+  reg  [6:0]  last_tag_row;
+  reg  [10:0] last_tag_seq;
+
+  reg         busy;
+  reg  [19:0] job_seq;
+  reg  [19:0] source_target;
+  reg  [19:0] tag_target;
+  reg         source_lookup;
+  reg         source_returning;
+  reg         source_check;
+  reg         source_pending;
+  reg         tag_lookup;
+  reg         tag_returning;
+  reg         tag_check;
+  reg         tag_pending;
+
+  // a claim whose entry the oldest end has passed is dropped
+  wire        take_claim = !busy && claim_waiting && !claim_distance[10];
+  wire        drop_claim = !busy && claim_waiting && claim_distance[10];
+  wire        claim_push = claim_valid && (claim_count != 3'd4);
+  wire        claim_pop = take_claim || drop_claim;
+
+  // A claim is at its chain's head if its walker loaded it from the head word, or if the splicer's own
+  // last write on that chain named it. The chain the walker did not walk is read and compared instead.
+  wire        source_at_head = claim_head_pointer[22]
+                             || (last_source_valid && (last_source_row == claim_head_source_index)
+                                 && (last_source_seq == claim_head_low));
+  wire        tag_at_head = claim_head_pointer[23]
+                          || (last_tag_valid && (last_tag_row == claim_head_tag_index)
+                              && (last_tag_seq == claim_head_low));
+  wire [19:0] claim_full_seq = oldest_seq + {9'd0, claim_distance};
+
+  // targets that are claimed entries themselves are stepped over through their recorded next pointers
+  reg         source_hit;
+  reg  [9:0]  source_hit_slot;
+  reg         tag_hit;
+  reg  [9:0]  tag_hit_slot;
+  integer r;
+
+  always @(*) begin
+    source_hit = 1'b0;
+    source_hit_slot = 10'd0;
+    tag_hit = 1'b0;
+    tag_hit_slot = 10'd0;
+    for (r = 0; r < RECENT; r = r + 1) begin
+      if (recent_valid[r] && (recent_seq[r*11 +: 11] == source_target[10:0]) && recent_source_next[r*11 + 10]) begin
+        source_hit = 1'b1;
+        source_hit_slot = recent_source_next[r*11 +: 10];
+      end
+      if (recent_valid[r] && (recent_seq[r*11 +: 11] == tag_target[10:0]) && recent_tag_next[r*11 + 10]) begin
+        tag_hit = 1'b1;
+        tag_hit_slot = recent_tag_next[r*11 +: 10];
+      end
+    end
+  end
+
+  wire [10:0] job_distance = job_seq[10:0] - oldest_seq[10:0];
+  // nothing is written once the oldest end has passed the claimed entry
+  wire        job_kept = (job_distance < 11'd1024);
+  wire        source_match = (source_read_data == {1'b1, job_seq});
+  wire        tag_match = (tag_read_data == {1'b1, job_seq});
+  wire        source_busy = source_lookup || source_returning || source_check || source_pending;
+  wire        tag_busy = tag_lookup || tag_returning || tag_check || tag_pending;
+  wire        source_written = source_pending && head_source_accept;
+  wire        tag_written = tag_pending && head_tag_accept;
+
+  assign head_source_valid = busy && (source_lookup || (source_pending && job_kept));
+  assign head_source_read = source_lookup;
+  assign head_source_seq = source_target;
+  assign head_tag_valid = busy && (tag_lookup || (tag_pending && job_kept));
+  assign head_tag_read = tag_lookup;
+  assign head_tag_seq = tag_target;
+
+  // an entry leaves the table when the oldest end reaches it
+  reg [RECENT-1:0] recent_kept;
+  integer q;
+
+  always @(*) begin
+    for (q = 0; q < RECENT; q = q + 1) begin
+      recent_kept[q] = recent_valid[q] && (recent_seq[q*11 +: 11] != oldest_seq[10:0]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      claim_front <= 2'd0;
+      claim_back <= 2'd0;
+      claim_count <= 3'd0;
+      for (q = 0; q < CLAIMS; q = q + 1) begin
+        claim_entry[q] <= 51'd0;
+      end
+      recent_valid <= {RECENT{1'b0}};
+      recent_seq <= {(RECENT*11){1'b0}};
+      recent_source_next <= {(RECENT*11){1'b0}};
+      recent_tag_next <= {(RECENT*11){1'b0}};
+    end else begin
+      if (claim_push) begin
+        claim_entry[claim_back] <= {claim_seq, claim_source_index, claim_tag_index, claim_pointer};
+        claim_back <= claim_back + 2'd1;
+      end
+      if (claim_pop) begin
+        claim_front <= claim_front + 2'd1;
+      end
+      claim_count <= claim_count + {2'd0, claim_push} - {2'd0, claim_pop};
+
+      if (claim_valid) begin
+        recent_valid <= {recent_kept[RECENT-2:0], 1'b1};
+        recent_seq <= {recent_seq[(RECENT-1)*11-1:0], claim_seq};
+        recent_source_next <= {recent_source_next[(RECENT-1)*11-1:0], claim_pointer[10:0]};
+        recent_tag_next <= {recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11]};
+      end else begin
+        recent_valid <= recent_kept;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_source_valid <= 1'b0;
+      last_source_row <= 7'd0;
+      last_source_seq <= 11'd0;
+      last_tag_valid <= 1'b0;
+      last_tag_row <= 7'd0;
+      last_tag_seq <= 11'd0;
+    end else begin
+      if (last_source_seq == oldest_seq[10:0]) begin
+        last_source_valid <= 1'b0;
+      end
+      if (last_tag_seq == oldest_seq[10:0]) begin
+        last_tag_valid <= 1'b0;
+      end
+      if (source_written) begin
+        last_source_valid <= 1'b1;
+        last_source_row <= head_source_row;
+        last_source_seq <= source_target[10:0];
+      end
+      if (tag_written) begin
+        last_tag_valid <= 1'b1;
+        last_tag_row <= head_tag_row;
+        last_tag_seq <= tag_target[10:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      job_seq <= 20'd0;
+      source_target <= 20'd0;
+      tag_target <= 20'd0;
+      head_source_row <= 7'd0;
+      head_tag_row <= 7'd0;
+      source_lookup <= 1'b0;
+      source_returning <= 1'b0;
+      source_check <= 1'b0;
+      source_pending <= 1'b0;
+      tag_lookup <= 1'b0;
+      tag_returning <= 1'b0;
+      tag_check <= 1'b0;
+      tag_pending <= 1'b0;
+    end else if (!busy) begin
+      if (take_claim) begin
+        busy <= 1'b1;
+        job_seq <= claim_full_seq;
+        head_source_row <= claim_head_source_index;
+        head_tag_row <= claim_head_tag_index;
+        source_target <= claim_full_seq + {10'd0, claim_head_pointer[9:0] - claim_head_low[9:0]};
+        tag_target <= claim_full_seq + {10'd0, claim_head_pointer[20:11] - claim_head_low[9:0]};
+        source_lookup <= claim_head_pointer[10] && !source_at_head && claim_head_pointer[25];
+        tag_lookup <= claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
+        source_check <= claim_head_pointer[10] && source_at_head;
+        tag_check <= claim_head_pointer[21] && tag_at_head;
+      end
+    end else begin
+      // source chain: read and compare, step over claimed targets, then write
+      if (source_conflict && (source_returning || source_check || source_pending)) begin
+        source_lookup <= 1'b1;
+        source_returning <= 1'b0;
+        source_check <= 1'b0;
+        source_pending <= 1'b0;
+      end else begin
+        if (source_lookup && head_source_accept) begin
+          source_lookup <= 1'b0;
+        end
+        source_returning <= source_lookup && head_source_accept;
+        if (source_returning) begin
+          source_check <= source_match;
+        end
+        if (source_check) begin
+          if (source_hit) begin
+            source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
+          end else begin
+            source_check <= 1'b0;
+            source_pending <= 1'b1;
+          end
+        end
+        if (source_written) begin
+          source_pending <= 1'b0;
+        end
+      end
+
+      // tag chain
+      if (tag_conflict && (tag_returning || tag_check || tag_pending)) begin
+        tag_lookup <= 1'b1;
+        tag_returning <= 1'b0;
+        tag_check <= 1'b0;
+        tag_pending <= 1'b0;
+      end else begin
+        if (tag_lookup && head_tag_accept) begin
+          tag_lookup <= 1'b0;
+        end
+        tag_returning <= tag_lookup && head_tag_accept;
+        if (tag_returning) begin
+          tag_check <= tag_match;
+        end
+        if (tag_check) begin
+          if (tag_hit) begin
+            tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
+          end else begin
+            tag_check <= 1'b0;
+            tag_pending <= 1'b1;
+          end
+        end
+        if (tag_written) begin
+          tag_pending <= 1'b0;
+        end
+      end
+
+      if (!job_kept) begin
+        source_lookup <= 1'b0;
+        source_returning <= 1'b0;
+        source_check <= 1'b0;
+        source_pending <= 1'b0;
+        tag_lookup <= 1'b0;
+        tag_returning <= 1'b0;
+        tag_check <= 1'b0;
+        tag_pending <= 1'b0;
+      end
+      if (!source_busy && !tag_busy) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -63,10 +63,12 @@ Closed:
 
 Open:
 
-- The compactor removes tombstones at the oldest end only. Splicing around
-  interior tombstones is not built (doc/microarchitecture.rst, Open items),
-  so the splice run of `make bench` fails. A search steps over 3.995
-  claimed entries per chain search in the workload (doc/verification.rst).
+- The splicer moves chain heads past claimed entries from claims alone, but
+  a search that starts before its chain's splice lands still steps over the
+  claimed entry, and with traffic a claim can be dropped, so the testbench's
+  two splice checks with traffic are listed misses (runs/splice_attempts.rst,
+  doc/microarchitecture.rst, Open items). The RTL with the splicer has not
+  been through the layout flow.
 - Three mutants survive (doc/verification.rst, Mutation results).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
