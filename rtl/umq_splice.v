@@ -25,8 +25,8 @@ module umq_splice (
   input  wire [20:0]  tag_read_data
 );
 
-  localparam CLAIMS = 4;
-  localparam RECENT = 8;
+  localparam CLAIMS = 8;
+  localparam RECENT = 16;
 
   // claims, with the chain indices and next pointers that the granted walker read
   wire [6:0]  claim_source_index;
@@ -41,9 +41,9 @@ module umq_splice (
   );
 
   reg  [50:0] claim_entry [0:CLAIMS-1];
-  reg  [1:0]  claim_front;
-  reg  [1:0]  claim_back;
-  reg  [2:0]  claim_count;
+  reg  [2:0]  claim_front;
+  reg  [2:0]  claim_back;
+  reg  [3:0]  claim_count;
 
   wire [50:0] claim_head = claim_entry[claim_front];
   wire [10:0] claim_head_low = claim_head[50:40];
@@ -51,7 +51,7 @@ module umq_splice (
   wire [6:0]  claim_head_tag_index = claim_head[32:26];
   wire [25:0] claim_head_pointer = claim_head[25:0];
   wire [10:0] claim_distance = claim_head_low - oldest_seq[10:0];
-  wire        claim_waiting = (claim_count != 3'd0);
+  wire        claim_waiting = (claim_count != 4'd0);
 
   // the last eight claims and their next pointers, so that a run of claimed entries is passed unread
   reg  [RECENT-1:0]    recent_valid;
@@ -83,7 +83,7 @@ module umq_splice (
   // a claim whose entry the oldest end has passed is dropped
   wire        take_claim = !busy && claim_waiting && !claim_distance[10];
   wire        drop_claim = !busy && claim_waiting && claim_distance[10];
-  wire        claim_push = claim_valid && (claim_count != 3'd4);
+  wire        claim_push = claim_valid && (claim_count != 4'd8);
   wire        claim_pop = take_claim || drop_claim;
 
   // A claim is at its chain's head if its walker loaded it from the head word, or if the splicer's own
@@ -149,9 +149,9 @@ module umq_splice (
 
   always @(posedge clk) begin
     if (reset) begin
-      claim_front <= 2'd0;
-      claim_back <= 2'd0;
-      claim_count <= 3'd0;
+      claim_front <= 3'd0;
+      claim_back <= 3'd0;
+      claim_count <= 4'd0;
       for (q = 0; q < CLAIMS; q = q + 1) begin
         claim_entry[q] <= 51'd0;
       end
@@ -162,12 +162,12 @@ module umq_splice (
     end else begin
       if (claim_push) begin
         claim_entry[claim_back] <= {claim_seq, claim_source_index, claim_tag_index, claim_pointer};
-        claim_back <= claim_back + 2'd1;
+        claim_back <= claim_back + 3'd1;
       end
       if (claim_pop) begin
-        claim_front <= claim_front + 2'd1;
+        claim_front <= claim_front + 3'd1;
       end
-      claim_count <= claim_count + {2'd0, claim_push} - {2'd0, claim_pop};
+      claim_count <= claim_count + {3'd0, claim_push} - {3'd0, claim_pop};
 
       if (claim_valid) begin
         recent_valid <= {recent_kept[RECENT-2:0], 1'b1};
