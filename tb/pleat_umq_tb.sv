@@ -785,6 +785,7 @@ module pleat_umq_tb;
   endfunction
 
   `include "umq_tests.svh"
+  `include "umq_pending_checks.svh"
 
   initial begin
     core_period = 0.0;

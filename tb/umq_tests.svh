@@ -740,6 +740,8 @@
           "receives claim headers waiting in the FIFO, and a later probe finds them gone");
     settle("pending");
     check_counters_exact("pending", model.headers);
+
+    claimed_append_sweep();
   endtask
 
   // full log
