@@ -192,3 +192,9 @@ bench-wrap:
 
 model:
 	$(MAKE) -C model model
+
+# proof that a pending link always has a valid link-table entry
+.PHONY: proof-link-pending
+proof-link-pending:
+	mkdir -p build/formal
+	cd tests/cases && sby -f link_pending.sby -d ../../build/formal/link_pending
