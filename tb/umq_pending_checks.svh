@@ -101,3 +101,62 @@
     settle("claimed-append");
     check_counters_exact("claimed-append", model.headers);
   endtask
+
+  // probes of revived chains, each accepted just after its header
+
+  longint revival_probe[int];
+  longint revival_arrival[int];
+
+  // the request goes ahead of every queued one, so claims already queued cannot delay it
+  function automatic longint send_request_first(bit [127:0] header, int kind, bit [1:0] op);
+    longint serial;
+    request_item_t item;
+    serial = send_request(header, kind, op);
+    item = request_queue.pop_back();
+    request_queue.push_front(item);
+    return serial;
+  endfunction
+
+  // A live header from this sequence number on keeps the oldest end from passing it, so the
+  // sequence numbers just after the wrap stay inside the log while the chains are revived.
+  task automatic hold_oldest_from(longint first);
+    fork
+      begin
+        wait (push_sequence >= first);
+        void'(send_header(header_on_chains(16'h0708, 12, 12)));
+      end
+    join_none
+  endtask
+
+  // The walkers are left idle first, so the probe's head read comes before the header's head write.
+  task automatic revive_with_probe(int index, bit [127:0] header, int kind);
+    longint start;
+    start = cycle;
+    while ((request_queue.size() > 0 || req_valid || model.in_flight() > 0) && cycle - start < 2000)
+      @(negedge core_clk);
+    revival_arrival[index] = send_header(header);
+    wait_accepted(revival_arrival[index]);
+    revival_probe[index] = send_request_first(header, kind, OP_PROBE);
+  endtask
+
+  // A chain's head word still names its dormant entry if the scrub missed it, and after the wrap
+  // that sequence number lies in the log again. A probe whose head read comes before the revived
+  // header's head write then walks the chain of the header in that slot and misses.
+  task automatic check_revival_probes(int count);
+    int errors_before;
+    int worst;
+    errors_before = report.errors;
+    worst = 0;
+    for (int i = 0; i < count; i++) begin
+      longint gap;
+      wait_done(revival_probe[i]);
+      gap = accept_cycle_of[revival_probe[i]] - header_cycle[revival_arrival[i] % RING];
+      if (gap > worst)
+        worst = gap;
+      if (!result_found(revival_probe[i]))
+        fail($sformatf("probe %0d cycles after the header that revives chain %0d after the wrap missed it", gap, i));
+    end
+    check(report.errors == errors_before && worst <= 4, "R8-wrap-revival",
+          $sformatf("probes of %0d chains revived after the wrap, accepted at most %0d cycles after the reviving header, find it",
+                    count, worst));
+  endtask

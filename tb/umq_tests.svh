@@ -2552,6 +2552,7 @@
 
     feeder_depth = 6;
     feeder_on = 1;
+    hold_oldest_from(WRAP - 8);
     for (int i = 0; i < DORMANT; i++) begin
       while (push_sequence < revive_at[i]) begin
         @(negedge core_clk);
@@ -2563,12 +2564,13 @@
         end
       end
       feeder_on = 0;
-      void'(send_header(revived[i]));
+      revive_with_probe(i, revived[i], i % 2 ? BY_TAG : BY_SOURCE);
       feeder_on = 1;
     end
     wait_accepted(push_sequence - 1);
     feeder_on = 0;
     wait_quiet();
+    check_revival_probes(DORMANT);
     errors_before = report.errors;
     for (int i = 0; i < DORMANT; i++)
       serial[i] = send_request(revived[i], i % 2 ? BY_TAG : BY_SOURCE, OP_RECEIVE);
