@@ -117,16 +117,18 @@
     return serial;
   endfunction
 
+  bit oldest_held;
+
   // A live header from this sequence number on keeps the oldest end from passing it, so the
   // sequence numbers just after the wrap stay inside the log while the chains are revived.
-  task automatic hold_oldest_from(longint first);
-    fork
-      begin
-        wait (push_sequence >= first);
-        void'(send_header(header_on_chains(16'h0708, 12, 12)));
-      end
-    join_none
-  endtask
+  // The run polls it every cycle, because a wait inside a forked task dereferenced a null pointer in
+  // Verilator.
+  function automatic void hold_oldest_from(longint first);
+    if (!oldest_held && push_sequence >= first) begin
+      oldest_held = 1;
+      void'(send_header(header_on_chains(16'h0708, 12, 12)));
+    end
+  endfunction
 
   // The walkers are left idle first, so the probe's head read comes before the header's head write.
   task automatic revive_with_probe(int index, bit [127:0] header, int kind);

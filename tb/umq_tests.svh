@@ -2552,10 +2552,10 @@
 
     feeder_depth = 6;
     feeder_on = 1;
-    hold_oldest_from(WRAP - 8);
     for (int i = 0; i < DORMANT; i++) begin
       while (push_sequence < revive_at[i]) begin
         @(negedge core_clk);
+        hold_oldest_from(WRAP - 8);
         if (model.next_sequence % 65536 == 0 && done_found.num() > 1000) begin
           done_found.delete();
           done_latency.delete();
