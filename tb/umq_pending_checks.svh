@@ -121,8 +121,8 @@
 
   // A live header from this sequence number on keeps the oldest end from passing it, so the
   // sequence numbers just after the wrap stay inside the log while the chains are revived.
-  // The run polls it every cycle, because a wait inside a forked task dereferenced a null pointer in
-  // Verilator.
+  // The run polls it every cycle, because in the bench built by Verilator a forked wait on it
+  // dereferenced a null pointer.
   function automatic void hold_oldest_from(longint first);
     if (!oldest_held && push_sequence >= first) begin
       oldest_held = 1;
