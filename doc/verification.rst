@@ -9,17 +9,20 @@ from the Interface and Register port chapters alone. The testbench reads no
 signal inside ``dut``, overrides no parameter (it runs with the RTL's own ``WALKERS``), uses no
 DPI and writes no file.
 
-==========================  ====================================================
-File                        Content
-==========================  ====================================================
-``tb/umq_model.sv``         package ``umq_model_pkg``: field layout, chain
-                            indices and the reference model class ``umq_model``
-``tb/pleat_umq_tb.sv``      clocks, sources, result sink, scoreboard, port and
-                            reset checks, register driver, watchdog
-``tb/umq_tests.svh``        the runs, included into the testbench module
-``tb/bench.f``              file list for running the testbench by hand
-``sim/*.v``                 macro and clock-gate models
-==========================  ====================================================
+==============================  ====================================================
+File                            Content
+==============================  ====================================================
+``tb/umq_model.sv``             package ``umq_model_pkg``: field layout, chain
+                                indices and the reference model class ``umq_model``
+``tb/pleat_umq_tb.sv``          clocks, sources, result sink, scoreboard, port and
+                                reset checks, register driver, watchdog
+``tb/umq_tests.svh``            the runs, included into the testbench module
+``tb/umq_pending_checks.svh``   the claimed-append sweep of ``pending`` and the
+                                revival probes of ``wrap``, included after it
+``tb/bench.f``                  file list for running the testbench by hand
+``sim/*.v``                     macro and clock-gate models
+``tests/cases/link_pending*``   proof of the link table's pending invariant
+==============================  ====================================================
 
 Reference model
 ---------------
@@ -121,9 +124,9 @@ Run               Cycles    Content
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
                             left idle for 1,100 appends.
-``pending``       1,600     A header and its receive a cycle apart either way and in the same
+``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
-                            a FIFO backlog.
+                            a FIFO backlog. Then the claimed-append sweep (below).
 ``full``          139,500   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
@@ -207,12 +210,28 @@ Check                  Round
                        head, and the older must claim it
 =====================  =============================================================
 
+The claimed-append sweep of the ``pending`` run fills the log behind 25 live
+anchors, each with seven claimed entries behind it. In each of 24 rounds the
+FIFO holds a header P, then a header Q with the same context, source and
+chains, and six others. A receive claims P in the FIFO, so P is appended with
+its tombstone set and is linked into no chain. With walkers 0 to 6 held, the
+anchor's receive runs on walker 7, and a source receive for Q on walker 8 is
+accepted 0 to 23 cycles after it. Reclaiming the anchor frees the eight slots
+that P, Q and the six others take, and Q writes the head of its chain. The
+receive must return Q (``claimed-append``), whether it meets Q in the FIFO,
+at the head write or at the head. At least half of the rounds must be
+placed.
+
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
-(about 4.3 million cycles, near a minute in Verilator against 40 seconds for
-all twelve runs). It leaves eight chains idle from sequence numbers 0 to 7,
-revives each just after the 20-bit wrap, while its old sequence number is
-back inside the log's window, and searches it. It should be run before each
-RTL freeze.
+(5,997,830 cycles in the simulator, about three minutes). It leaves eight
+chains idle from sequence numbers 0 to 7, revives each just after the 20-bit
+wrap, while its old sequence number is back inside the log's window, and
+searches it. A live header accepted about 8 sequence numbers before the wrap keeps
+the oldest end from passing those numbers. Each reviving header is sent once
+no request is queued or in flight, and a probe of it goes ahead of the
+queued requests as soon as it is accepted, so its head read comes before the
+header's head write. Every probe must find the header
+(``R8-wrap-revival``). The run should be made before each RTL freeze.
 
 Running
 -------
@@ -280,7 +299,8 @@ R7      resets at every phase of each port, first       ``reset_core``,
 R8      over twice the log at one append every 4        ``workload``, ``R8``;
         cycles, all matched and reclaimed; idle chain   ``compact``,
         across the slot wrap and the sequence wrap      ``R8-dormant-slots``;
-                                                        ``wrap``, ``R8-wrap``
+                                                        ``wrap``, ``R8-wrap``,
+                                                        ``R8-wrap-revival``
 S1      chain extended while its only entry is          ``compact``, ``S1``
         retired
 S2      older and younger searches meeting on a         ``full``, ``S2``
@@ -300,44 +320,118 @@ Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run in run r8b, on commit 728efe4.
-The column Before gives the testbench of 76f8e65, and the full run's
-unlinked-reclaim step, frontier ladder and race sweep came after it. The
-directed checks of the later commits left the all-module figure at 27 of 30
-and raised the control figure by one.
+The sign-off mutation check was last run in run mut4, on commit 014404f.
+Run mut1, on commit 9011c76 with the RTL of r8b, drew the same mutants as r8b
+and left the same survivors. The column Before gives the testbench of 76f8e65,
+and the full run's unlinked-reclaim step, frontier ladder and race sweep came
+after it. Mutant numbers below are the mutation check's own.
 
-===================  ===========  ===========  ====
-Draw                 Before       r8b          Bar
-===================  ===========  ===========  ====
-all modules          25 of 30     27 of 30     26
-control logic        17 of 20     18 of 20     14
-===================  ===========  ===========  ====
+===================  ===========  ===========  ===========  ====
+Draw                 Before       r8b          mut4         Bar
+===================  ===========  ===========  ===========  ====
+all modules          25 of 30     27 of 30     27 of 30     26
+control logic        17 of 20     18 of 20     19 of 20     14
+===================  ===========  ===========  ===========  ====
 
-The full run now catches two former survivors. A compactor that writes the
-tag head of an entry that was claimed in the FIFO, and so was never linked,
-makes the chain's younger entries unreachable (``unlinked-reclaim``). A log
-walk on walker 6 that enters the head state instead of the log wait state
-when it overtakes the appends hangs its search (``frontier-ladder``). The
+The full run catches two former survivors. A compactor that writes the tag
+head of an entry that was claimed in the FIFO, and so was never linked, makes
+the chain's younger entries unreachable (``unlinked-reclaim``). A log walk on
+walker 6 that enters the head state instead of the log wait state when it
+overtakes the appends hangs its search (``frontier-ladder``). The
 pending-claim race on walker 5 (bit 8 of the broadcast sequence number in the
 query compare) was caught before only through the chain lengths that the
 random FIFO headers of ``full-race`` happened to give, and it escaped once
 those draws changed. The race sweep uses empty chains and catches it at
-offsets 0 and 1. Three survivors remain:
+offsets 0 and 1.
 
-=====================================================  ==============================================
-Mutant                                                 Reason
-=====================================================  ==============================================
-``umq_append`` link entry 5 valid stuck at 1           no effect at the ports, because an invalid
-                                                       entry never has a link pending, but the
-                                                       mutation check's proof does not finish
-``umq_bucket`` scrub word bit 7 stuck at 1             the scrub shows only across the sequence wrap
-query arbiter, walker 9 alone in the mask              the stray grant serves walker 0 with its own
-                                                       key, so only timing changes
-=====================================================  ==============================================
+Runs mut2 and mut3 stopped before any mutant, because the bench failed in
+Verilator, first on a forked wait and then on a comment that it read as a
+pragma (fixed in d24bc54 and 014404f). In mut4 the twelve runs pass on the RTL
+in Verilator, and the ``pending`` run catches mutant 90.
 
-The control draw leaves two survivors in ``umq_walker``: walker 0's source
-snoop valid stuck at 1, and the query-found term of the query state stuck at
-1. Neither has been traced to a missing test yet.
+Runs r8b and mut1 left five survivors. Each was traced to the ports and run
+in the simulator on a copy of the RTL with the change applied.
+
+======  ============================================  ==========================================
+Mutant  Change                                        Outcome
+======  ============================================  ==========================================
+6       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
+        in the tag lock block                         ``make proof-link-pending``
+10      ``umq_bucket`` scrub word bit 7 stuck at 1    caught by ``wrap``, ``R8-wrap-revival``,
+                                                      outside the signoff list
+16      query arbiter, walker 9 alone in the mask     changes timing only, which no interface
+                                                      limit covers
+90      walker 8's head-write watch, source valid     caught by ``pending``, ``claimed-append``
+        term stuck at 1
+102     walker 7's query capture, query-found term    equivalent
+        stuck at 1
+======  ============================================  ==========================================
+
+Mutant 6. The lock block of link entry ``e`` is the entry's valid bit ANDed
+with terms that each contain one of the entry's pending bits. A pending bit is
+set only in the edge that writes the entry valid. The entry is retired only
+when each pending bit is clear or its link completes in that same edge, which
+clears the bit. A pending bit therefore implies a valid entry, and the valid
+term changes nothing in any reachable state. A retired entry keeps its slot
+fields, but with both pending bits clear it blocks no lock, so a stale slot
+equal to the oldest slot never holds up the compactor. ``make
+proof-link-pending`` proves the invariant by induction over the append unit
+with free inputs (SymbiYosys, inductive at step 1). The same set-up with a
+false assertion fails at step 6, so the proof is not vacuous. The mutation
+check's own proof does not finish for this mutant within its time limit, so
+the check still counts it as a survivor.
+
+Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits only tail
+rows, each twice in a pass, and never a head row. Before the sequence wrap
+this changes no result. A search compares its head word with the log's
+window over all 20 bits, so a stale head reads as an empty chain just as a
+zero word does, and the append unit reads only tail words, which are still
+scrubbed. What changes is only when the scrub holds its lock and writes,
+because a tail that it has already cleared is not written again. That can
+delay a tail read or a compactor lock by a cycle, and the interface bounds
+neither, so no run of the signoff list can catch the mutant. After the wrap, a
+dormant chain's head word names a sequence number that is back in the log. A
+probe whose head read comes before the reviving header's head write then
+follows the stale head into the chain of the header that now holds that slot,
+and misses. The wrap run without its revival probes passed on the mutant,
+because its searches come after the head writes. With them (commit d24bc54),
+all eight probes missed on the mutant and all found their header on the RTL.
+The wrap run is outside the signoff list, so the mutation check still counts
+the mutant as a survivor.
+
+Mutant 16. When walker 9 is the only requester above the arbiter's mask, the
+mutant's grant is empty. The query port still runs a round with index 0, so
+walker 0 gets the answer for its own key and snapshot if it is waiting in the
+query state, and ignores it otherwise. The mask then clears, and walker 9 is
+served once it is the lowest requester, which can take as long as lower
+walkers keep asking. Only the cycle in which walker 9's query is answered
+moves. The interface gives no latency limit for a search answered from the
+FIFO (its limits cover matches on chain entries) and no order of results, so
+no port check taken from it can reject the delay. A wrong result would need
+walker 0 to be loaded in the cycle of the empty grant and to wait in the query
+state two cycles later, when the answer for the previous search's key
+arrives. Only a log search gets there that fast, and only while a pending
+claim freezes the FIFO with every logged header already reclaimed, which no
+run reaches. All twelve runs pass on the mutant.
+
+Mutant 90. Walker 8 with the valid term stuck at 1 takes every header that
+passes the append unit's write stage on its source chain index for a head
+write. A header claimed in the FIFO passes that stage without writing
+anything. The walker hops to it, finds its tombstone and no next pointer,
+and waits there instead of following the head write of the next header of
+the chain, so the receive misses. The claimed-append sweep builds that case.
+On the mutant 13 of its 24 rounds, with the receive accepted 2 to 17 cycles
+after the anchor's, returned a miss for Q, and the RTL passes.
+
+Mutant 102. Walker 7 with the query-found term stuck at 1 also loads its
+header register after a query that finds nothing, with the FIFO head. The
+walker then finishes as a miss, and the result unit sends a zero header for a
+miss (found clear and no grant), so the loaded value never reaches
+``res_data``. Every path to a match loads the register again first. The claim
+state follows the evaluation of an entry whose return loaded it, and the
+pending-claim state follows a query that found its header, which loads it
+in the RTL as well. The mutant is therefore equivalent at the ports. All
+twelve runs pass on it.
 
 Failing checks
 --------------
@@ -367,7 +461,8 @@ Not covered
 -----------
 
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, outside the
-  signoff list. A scrub that skips a word changes no result before the wrap.
+  signoff list. A scrub that skips a word changes no result before the wrap,
+  only the cycles in which the scrub holds a chain index.
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
