@@ -223,14 +223,14 @@ at the head write or at the head. At least half of the rounds must be
 placed.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
-(5,997,830 cycles in the simulator, about three minutes). It leaves eight
-chains idle from sequence numbers 0 to 7, revives each just after the 20-bit
-wrap, while its old sequence number is back inside the log's window, and
-searches it. A live header accepted about 8 sequence numbers before the wrap keeps
-the oldest end from passing those numbers. Each reviving header is sent once
-no request is queued or in flight, and a probe of it goes ahead of the
-queued requests as soon as it is accepted, so its head read comes before the
-header's head write. Every probe must find the header
+(5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
+eight chains idle from sequence numbers 0 to 7, revives each just after the
+20-bit wrap, while its old sequence number is back inside the log's window,
+and searches it. A live header accepted about 8 sequence numbers before the
+wrap keeps the oldest end from passing those numbers. Each reviving header is
+sent once no request is queued or in flight, and a probe of it goes ahead of
+the queued requests as soon as it is accepted, so its head read comes before
+the header's head write. Every probe must find the header
 (``R8-wrap-revival``). The run should be made before each RTL freeze.
 
 Running
