@@ -792,6 +792,7 @@ module pleat_umq_tb;
 `endif
 
   `include "umq_tests.svh"
+  `include "umq_pending_checks.svh"
 
   initial begin
     core_period = 0.0;

@@ -848,6 +848,8 @@
           "receives claim headers waiting in the FIFO, and a later probe finds them gone");
     settle("pending");
     check_counters_exact("pending", model.headers);
+
+    claimed_append_sweep();
   endtask
 
   // full log
@@ -2669,6 +2671,7 @@
     for (int i = 0; i < DORMANT; i++) begin
       while (push_sequence < revive_at[i]) begin
         @(negedge core_clk);
+        hold_oldest_from(WRAP - 8);
         if (model.next_sequence % 65536 == 0 && done_found.num() > 1000) begin
           done_found.delete();
           done_latency.delete();
@@ -2677,12 +2680,13 @@
         end
       end
       feeder_on = 0;
-      void'(send_header(revived[i]));
+      revive_with_probe(i, revived[i], i % 2 ? BY_TAG : BY_SOURCE);
       feeder_on = 1;
     end
     wait_accepted(push_sequence - 1);
     feeder_on = 0;
     wait_quiet();
+    check_revival_probes(DORMANT);
     errors_before = report.errors;
 
     // +wrap_wrong_key asks for a source and a tag that were never sent, so that the check is seen to fail
