@@ -10,19 +10,6 @@ no parameter (it runs with the RTL's own ``WALKERS``), uses no DPI and writes
 no file. As the sign-off command builds it, it reads no signal inside
 ``dut``. The simulator's runs add the internal watch described below.
 
-File                        Content
-==========================  ====================================================
-``tb/umq_model.sv``         package ``umq_model_pkg``: field layout, chain
-                            indices and the reference model class ``umq_model``
-``tb/pleat_umq_tb.sv``      clocks, sources, result sink, scoreboard, port and
-                            reset checks, register driver, watchdog
-``tb/umq_tests.svh``        the runs, included into the testbench module
-``tb/umq_watch.svh``        internal watch, included with ``UMQ_WATCH``
-``tb/bench.f``              file list for running the testbench by hand, with
-                            ``UMQ_WATCH`` defined
-``sim/*.v``                 macro and clock-gate models
-==========================  ====================================================
-=======
 ==============================  ====================================================
 File                            Content
 ==============================  ====================================================
@@ -302,7 +289,7 @@ wrap keeps the oldest end from passing those numbers. Each reviving header is
 sent once no request is queued or in flight, and a probe of it goes ahead of
 the queued requests as soon as it is accepted, so its head read comes before
 the header's head write. Every probe must find the header
-(``R8-wrap-revival``). The run should be made before each RTL freeze.
+(``R8-wrap-revival``).
 ``make signoff`` runs it in the simulator among the project's own checks
 (``check-wrap``) and fails when it fails. ``check-wrap-bad`` runs it with
 ``+wrap_wrong_key``, which searches the revived chains for a source and a tag
