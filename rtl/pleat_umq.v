@@ -356,7 +356,11 @@ module pleat_umq #(
   wire [WALKERS-1:0]          reads_oldest;
   wire [WALKERS-1:0]          walker_pending;
   wire [WALKERS*WALKERS-1:0]  older;
-  wire [20:0]                 head_word = head_from_tag ? tag_read_data : source_read_data;
+  wire                        forward_valid;
+  wire [19:0]                 forward_seq;
+  wire [20:0]                 head_read = head_from_tag ? tag_read_data : source_read_data;
+  // a head with a splice still pending is taken as spliced
+  wire [20:0]                 head_word = forward_valid ? {1'b1, forward_seq} : head_read;
 
   assign freeze = |walker_pending;
 
@@ -714,7 +718,8 @@ module pleat_umq #(
   end
 
   // a chain search holds the oldest slot only if its head word names it
-  wire        dispatch_holds = dispatch_log_start || ((|head_load) && head_word[20] && (head_word[19:0] == oldest_seq));
+  wire        dispatch_holds = dispatch_log_start || ((|head_load) && head_word[20] && (head_word[19:0] == oldest_seq))
+                             || ((|head_load) && head_read[20] && (head_read[19:0] == oldest_seq));
   reg         guard_busy;
   reg         guard_reading;
   wire        count_reclaim;
@@ -774,6 +779,11 @@ module pleat_umq #(
     .head_tag_spare     (compact_head_tag_spare),
     .source_read_data   (source_read_data),
     .tag_read_data      (tag_read_data),
+    .search_valid       (search_valid),
+    .search_tag         (search_tag),
+    .search_index       (search_index),
+    .forward_valid      (forward_valid),
+    .forward_seq        (forward_seq),
     .guard_busy         (guard_busy),
     .guard_tomb         (|guard_hit),
     .guard_reading      (guard_reading),

@@ -37,6 +37,11 @@ module umq_compact (
   output wire         head_tag_spare,
   input  wire [20:0]  source_read_data,
   input  wire [20:0]  tag_read_data,
+  input  wire         search_valid,
+  input  wire         search_tag,
+  input  wire [6:0]   search_index,
+  output wire         forward_valid,
+  output wire [19:0]  forward_seq,
 
   input  wire         guard_busy,
   input  wire         guard_tomb,
@@ -182,7 +187,12 @@ module umq_compact (
     .head_tag_seq       (splice_tag_seq),
     .head_tag_accept    (splice_tag_port && head_tag_accept),
     .source_read_data   (source_read_data),
-    .tag_read_data      (tag_read_data)
+    .tag_read_data      (tag_read_data),
+    .search_valid       (search_valid),
+    .search_tag         (search_tag),
+    .search_index       (search_index),
+    .forward_valid      (forward_valid),
+    .forward_seq        (forward_seq)
   );
 
   assign starving = (guard_wait >= 5'd16);

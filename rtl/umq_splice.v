@@ -22,7 +22,13 @@ module umq_splice (
   output wire [19:0]  head_tag_seq,
   input  wire         head_tag_accept,
   input  wire [20:0]  source_read_data,
-  input  wire [20:0]  tag_read_data
+  input  wire [20:0]  tag_read_data,
+
+  input  wire         search_valid,
+  input  wire         search_tag,
+  input  wire [6:0]   search_index,
+  output wire         forward_valid,
+  output wire [19:0]  forward_seq
 );
 
   localparam CLAIMS = 8;
@@ -136,6 +142,65 @@ module umq_splice (
   assign head_tag_valid = busy && (tag_lookup || (tag_pending && job_kept));
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
+
+  // pending splices forwarded to search starts
+  reg         queue_hit;
+  reg  [10:0] queue_hit_low;
+  reg  [9:0]  queue_hit_slot;
+  reg  [2:0]  queue_offset;
+  // verilator lint_off UNUSEDSIGNAL
+  reg  [50:0] queue_word;
+  // verilator lint_on UNUSEDSIGNAL
+  integer f;
+
+  always @(*) begin
+    queue_hit = 1'b0;
+    queue_hit_low = 11'd0;
+    queue_hit_slot = 10'd0;
+    queue_offset = 3'd0;
+    queue_word = 51'd0;
+    for (f = 0; f < CLAIMS; f = f + 1) begin
+      queue_offset = f[2:0] - claim_front;
+      queue_word = claim_entry[f];
+      if (({1'b0, queue_offset} < claim_count) && ((queue_word[50:40] - oldest_seq[10:0]) < 11'd1024)
+          && (search_tag ? (queue_word[23] && queue_word[21] && (queue_word[32:26] == search_index))
+                         : (queue_word[22] && queue_word[10] && (queue_word[39:33] == search_index)))) begin
+        queue_hit = 1'b1;
+        queue_hit_low = queue_word[50:40];
+        queue_hit_slot = search_tag ? queue_word[20:11] : queue_word[9:0];
+      end
+    end
+  end
+
+  // The full sequence number is formed against the oldest end of the search cycle, the one that the
+  // distance check used. A cycle later the oldest end may have passed the claim, and the 11-bit distance
+  // would then wrap and name an entry 2,048 ahead, which the walker takes as an empty chain.
+  wire [19:0] queue_hit_seq = oldest_seq + {9'd0, queue_hit_low - oldest_seq[10:0]}
+                            + {10'd0, queue_hit_slot - queue_hit_low[9:0]};
+
+  wire job_hit = busy && job_kept
+               && (search_tag ? ((tag_check || tag_pending) && (head_tag_row == search_index))
+                              : ((source_check || source_pending) && (head_source_row == search_index)));
+
+  reg         forward_hit;
+  reg  [19:0] forward_head;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      forward_hit <= 1'b0;
+      forward_head <= 20'd0;
+    end else begin
+      forward_hit <= search_valid && (job_hit || queue_hit);
+      if (job_hit) begin
+        forward_head <= search_tag ? tag_target : source_target;
+      end else begin
+        forward_head <= queue_hit_seq;
+      end
+    end
+  end
+
+  assign forward_valid = forward_hit;
+  assign forward_seq = forward_head;
 
   // an entry leaves the table when the oldest end reaches it
   reg [RECENT-1:0] recent_kept;
