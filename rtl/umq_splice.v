@@ -175,8 +175,11 @@ module umq_splice (
   // The full sequence number is formed against the oldest end of the search cycle, the one that the
   // distance check used. A cycle later the oldest end may have passed the claim, and the 11-bit distance
   // would then wrap and name an entry 2,048 ahead, which the walker takes as an empty chain.
-  wire [19:0] queue_hit_seq = oldest_seq + {9'd0, queue_hit_low - oldest_seq[10:0]}
-                            + {10'd0, queue_hit_slot - queue_hit_low[9:0]};
+  wire        queue_next_carry = (queue_hit_slot < queue_hit_low[9:0]);
+  wire [10:0] queue_next_low = {queue_hit_low[10] ^ queue_next_carry, queue_hit_slot};
+  wire [8:0]  oldest_high_next = oldest_seq[19:11] + 9'd1;
+  wire [19:0] queue_hit_seq = (queue_next_low < oldest_seq[10:0]) ? {oldest_high_next, queue_next_low}
+                                                                  : {oldest_seq[19:11], queue_next_low};
 
   wire job_hit = busy && job_kept
                && (search_tag ? ((tag_check || tag_pending) && (head_tag_row == search_index))
