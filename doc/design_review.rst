@@ -170,10 +170,11 @@ Splice review
 These cases were raised against the first splice plan, which queued claims
 and slot candidates, read pointer words for runs and links, and read heads at
 the oldest end. The second splice design, described in the Microarchitecture
-chapter, answers P1, P2, P3 and part of P5. P4 stays open, so the latency
-target for the first live entry is not met by a search that starts before its
-chain's splice is done. The figures are from ``make bench`` and from the
-testbench's ``splice`` and ``workload`` runs on commit 1988026.
+chapter, answers P1, P2, P3 and part of P5. P4 is answered for the chain
+that the claim's search walked by forwarding pending splices to search
+starts. The figures are from ``make bench`` and from the testbench's
+``splice`` and ``workload`` runs on commit 1988026, and for P4 on commit
+b9d675f.
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +225,21 @@ testbench's ``splice`` and ``workload`` runs on commit 1988026.
        reads the old head, steps over the claimed entry and answers after
        10 edges. A dropped splice leaves the extra hop on every later search.
      - serious
-     - Not fixed. The splice is a queued head write at the lowest bucket rank,
-       and search starts do not compare their head reads with pending
-       splices. Such a comparison was built and taken out, because random
-       runs lost matches with it (run record of the splice attempts). The
-       Interface chapter states the bound with its condition, and the
-       Microarchitecture chapter lists it as an open item.
-     - ``splice``: without traffic 8 of 8 rounds in both checks after 8
-       cycles for each claim; with traffic 6 of 8 and 5 of 8 rounds, listed
-       misses. The immediate case has no testbench check. A scratch probe
-       measured 10 edges for a search accepted within a cycle of the claim's
-       transfer
+     - A search start whose chain has a pending move takes the moved head
+       from the splicer, either from a queued claim whose walker loaded the
+       entry from that head or from the job once it knows that its entry is
+       the head. The forwarded head's sequence number is formed in the
+       search start's cycle, because one formed a cycle later lost matches
+       when the oldest end passed the claim in between (run record of the
+       splice attempts). A search on the claimed entry's other chain is
+       forwarded only after the splicer's head read, and one accepted up to a
+       cycle after the transfer still takes 10 edges (Microarchitecture,
+       Open items).
+     - ``P4-front-claim`` and ``P4-front-claim-tag`` in the ``splice`` run
+       of the testbench branch (commit 1eada9d), run against this RTL with
+       seeds 1 to 8 (receives 0 to 9 edges after the transfer, worst 8
+       edges, 10 before the fix); ``random`` with seeds 1 to 16; the
+       traffic rounds of that run stay listed misses
    * - P5
      - A link that loses to a lower bank, or a candidate that meets a full
        queue, is dropped with no retry. ``WALKERS`` is 16 in the

@@ -198,11 +198,15 @@ and a spliced entry no longer counts as an entry walked, so the first live
 entry of the chain is then reached in 8 edges. With no other request or
 header in flight, the claimed entries ahead of a chain's first live entry are
 spliced out within 8 cycles for each of them after the result of the last is
-transferred. This includes up to eight claimed entries that stood behind a
-live entry until that entry was claimed. A search accepted before the splice
-is done steps over the claimed entries at 2 edges each. With other traffic a
-splice can be dropped, and its claimed entries are then walked until the
-oldest end passes them. A claimed entry at a chain's end is walked until the
+transferred. This includes up to 16 claimed entries that stood behind a
+live entry until that entry was claimed. A search that starts while the
+splice is still pending is given the spliced head, and so reaches the first
+live entry in 8 edges, if it is accepted no earlier than one cycle before the
+claim's result transfer and walks the chain that the claim's search walked.
+On the claimed entry's other chain this holds from the second cycle after the
+transfer. A search accepted earlier steps over the claimed entries at 2 edges
+each. With other traffic a splice can be dropped, and its claimed entries are
+then walked until the oldest end passes them. A claimed entry at a chain's end is walked until the
 oldest end passes it.
 
 Chain placement

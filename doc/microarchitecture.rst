@@ -60,10 +60,11 @@ Cycle  Action
 0      ``req_data`` and the header sequence number (the snapshot) are
        registered at the pins
 1      hashes are formed; the search start reads the head word from the
-       source or tag bucket memory; the lowest free walker is loaded with
-       the key, the snapshot and the chain index
-2      the head word from the bucket memory is loaded into the walker's hop
-       register
+       source or tag bucket memory, and the splicer looks up a pending move
+       of that head; the lowest free walker is loaded with the key, the
+       snapshot and the chain index
+2      the head word from the bucket memory, or the pending move's head,
+       is loaded into the walker's hop register
 3      the walker requests its bank; the bank arbiter grants and the log and
        pointer words are read
 4      the words return through the crossbar; the key compare runs on the
@@ -355,10 +356,10 @@ entry straight from that chain's head word. Each claim enters two structures.
 ==================  =======  =====================================================
 Structure           Entries  Use
 ==================  =======  =====================================================
-claim queue         4        claims waiting for the splicer, oldest first; a claim
+claim queue         8        claims waiting for the splicer, oldest first; a claim
                              that finds it full is dropped
-recent claims       8        sequence number and both next pointers of the last
-                             eight claims; an entry is invalidated when the oldest
+recent claims       16       sequence number and both next pointers of the last
+                             16 claims; an entry is invalidated when the oldest
                              end reaches it
 last head written   2        chain index and sequence number of the splicer's
                              last head write, one for source and one for tag
@@ -385,7 +386,7 @@ next entry, one step per cycle. The head is then written with the target,
 unread. A run of claimed entries at the front of a chain is so spliced out
 with one write, including entries that were claimed while a live entry still
 stood ahead of them, once that live entry is claimed and while they are among
-the last eight claims. A claim that the oldest end has passed is dropped, and
+the last 16 claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
 
 An unread write is safe because only the splicer moves the head of a chain
@@ -395,6 +396,37 @@ entry is not. The oldest end moves a head back at most to an entry that is
 still in the log, with only tombstones between it and the spliced position.
 The last-head registers and the recent claims are cleared when the oldest end
 reaches their entry, so no 11-bit sequence number can alias after a wrap.
+
+A splice waits for an idle bucket slot, so a search can start on a chain
+whose head move is still pending. In the search start's cycle the splicer
+compares the search's chain type and index with its pending moves and
+registers the head that the move will write, which replaces the bucket word
+in the next cycle. Two moves are forwarded.
+
+* A queued claim whose walker loaded the entry from that chain's head word,
+  with that chain's next pointer set, which the oldest end has not passed.
+  The forwarded head is the claim's next entry on that chain.
+* The current job, once it knows that its entry is the chain's head (from
+  the walker's flag, its own last write, or its head read and compare) and
+  while the oldest end has not passed the entry. The forwarded head is the
+  job's target.
+
+Either head differs from the bucket word only by claimed entries, the same
+ones that the unread write passes, so a search that takes it skips only
+tombstones. A walker that claims the forwarded head's entry reports it as
+loaded from the head, and its claim queues behind the claim that moved the
+head. The oldest-slot guard checks both the bucket word and the forwarded
+head. A queued claim carries an 11-bit sequence number, and its next entry
+lies less than 2,048 entries above the oldest end, so the full sequence
+number is formed from the oldest end of the search start's cycle: its upper
+bits, or their increment where the 11-bit value lies below the oldest end's.
+Formed a cycle later, after the oldest end had passed the claim, it would
+name an entry 2,048 ahead, which the walker would take as an empty chain
+(run record of the splice attempts).
+
+The chain that a claim's walker did not walk is forwarded only after the
+job's head read and compare, because nothing before it says that the entry
+is that chain's head.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
 search starts and appends, and the oldest end's own head accesses go first.
@@ -424,7 +456,8 @@ walker in end wait on a tail        a tail is never spliced, because the target
                                     is always a next entry
 walker that loads the new head      skips only tombstones; a head beyond its
                                     snapshot means no entry of the chain in the
-                                    snapshot is live
+                                    snapshot is live; the same holds for a
+                                    forwarded head
 append linking behind a claimed     the claim's next pointer was unset, so the
 tail                                chain is not spliced past it
 oldest end reaching a spliced       writes the head unread; a move back is to an
@@ -440,7 +473,7 @@ The following tombstones are not spliced.
 
 * A tombstone behind a live entry of its chain stays until every live entry
   ahead of it is claimed. It is then spliced out only while it is among the
-  last eight claims. Splicing it earlier would rewrite the live predecessor's
+  last 16 claims. Splicing it earlier would rewrite the live predecessor's
   next pointer, which the read-ahead and every walker take as final.
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
@@ -500,8 +533,8 @@ bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
-splice claim queue                  4         a dropped claim costs only hops
-recent claims in the splicer        8         runs of up to 8 claimed entries
+splice claim queue                  8         a dropped claim costs only hops
+recent claims in the splicer        16        runs of up to 16 claimed entries
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================
@@ -535,15 +568,14 @@ enable. ``res_data`` and ``res_valid`` leave from the result register.
 Open items
 ----------
 
-A search accepted soon after a claim at the front of its chain can still step
-over the claimed entry, because the splice is a queued head write at the
-lowest bucket rank and no search start compares its head read with pending
-splices. With no other traffic the splice lands within 8 cycles of each claim,
-as the testbench's ``splice`` run checks. With traffic beside it, claims are
-dropped when the claim queue of 4 is full and runs fall out of the eight
-recent claims, and that run's checks with traffic pass 6 and 5 of their 8
-rounds. An 8-entry claim queue with 16 recent claims passed all four checks
-but added about 2,000 cells, so it was not taken.
+A search whose start reads a head in or before the cycle in which a claim at
+the front of its chain is broadcast steps over the claimed entry, because the
+claim is not yet known to the splicer. For a search on the chain that the
+claim's walker did not walk, the move is forwarded only after the splicer's
+head read, and a scratch probe measured 10 edges for such a search accepted
+up to one cycle after the claim's result transfer. With traffic, claims are
+dropped when the claim queue is full, and their entries are then walked until
+the oldest end or a later splice passes them.
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
@@ -551,13 +583,15 @@ so the move back is to the entry that the splice already named, but a run of
 claims ahead of the oldest end is walked again once it passes the first of
 them.
 
-Synthesis grew from 55,626 to 58,686 cells and from 9,801 to 10,405
-registers. The compactor went from 1,715 to 4,663 cells, of which the splicer
-takes 2,942, and the top level from 6,972 to 7,512 for the granted walker's
-next pointers and flags. The worst slack estimated before repair moved from
--465 to -633 ps, on the scrub's comparison with the oldest end, whose register
-the splicer's comparisons also load. None of this has been through the layout
-flow, and the frozen core's cell area rises from 15,287 to 15,727 um2.
+``make synth`` on commit b9d675f gives 59,958 cells and 10,905 registers,
+against 60,697 and 10,884 on d124516 (claim queue of 8 and 16 recent claims,
+no forwarding) and 55,626 cells without a splicer. The compactor went from
+6,796 to 7,530 cells with the forwarding. The walkers (23,510 to 22,758) and
+the top level (7,426 to 6,750) came out smaller in the same run, so the total
+fell although no function was removed. The worst slack estimated before
+repair is -112 ps, against -460 ps on d124516, and the forwarded head's
+register, fed from the request register through the claim queue's compare,
+is at -94 ps. None of this has been through the layout flow.
 
 The protocol models of the Protocol models chapter do not contain the
 splicer. Its exclusion from the oldest end, its unread writes and its
