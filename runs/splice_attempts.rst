@@ -2,9 +2,10 @@ Splice attempts
 ===============
 
 Two designs were built for splicing chains around tombstones. The first did
-not meet the ``append`` run's R2 check. The second meets every bench check
-but leaves the latency of a search that starts before its chain's splice
-open. Figures come from ``make bench`` (the simulator), from the sign-off
+not meet the ``append`` run's R2 check. The second meets every bench check,
+and with pending splices forwarded to search starts it also meets the
+latency target for a search that starts just after a claim at its chain's
+front, on the chain that the claim's search walked. Figures come from ``make bench`` (the simulator), from the sign-off
 bench in Verilator (``signoff run signoff/pleat_umq.toml --only design,bench
 -j 4``), from ``make synth``, and from the ``splice`` and ``workload`` runs of
 the testbench branch (commit afdc313) built in the simulator against the
@@ -147,20 +148,111 @@ the snapshot of a search that rereads its head, which the walker takes as an
 empty chain and then waits only for head writes. The change was taken out,
 and the same seeds, with seeds 2 to 16, pass on the RTL of 1988026.
 
+Forwarding to search starts, restored
+-------------------------------------
+
+Commit 9693ca3 brought the forwarding of a18597d back onto d124516 (claim
+queue of 8, 16 recent claims) and b9d675f reshaped its last step. Before the
+fix the ``random`` run failed with seeds 1, 3, 5, 6 and 7 of seeds 1 to 16. A
+watch module in the build folder printed every forwarded head that lay 1,024
+or more above the oldest end. Each failing seed had exactly one such head,
+shortly before its first lost match, and none of the 11 passing seeds had
+one::
+
+   WRAP cycle 5485 head read 1000b3 forwarded 2227 oldest 160
+   ERROR cycle 5552 time 6939375: id 9 op 0: expected found 1 header
+   70643146775c426ba42ba6682965f151 (sequence 180), got found 0 header 0...
+
+In seed 1 the claim queue held a claim of entry 159 on source chain 23,
+loaded from the head, with its next entry at slot 179. The bucket word
+already named 179. The claim passed the distance check against the oldest
+end of the search start's cycle (159). The registered forward kept only the
+claim's 11-bit sequence number and slot, and the full number was formed a
+cycle later against an oldest end that had meanwhile reclaimed 159 and moved
+to 160. The 11-bit distance from 160 back to 159 wrapped to 2,047, so the
+walker was given 2,227 instead of 179. That head lies beyond the search's
+snapshot, which the walker takes as an empty chain, and it answered with
+nothing. Seeds 3 and 6 showed the same pattern (217 given as 2,265, 134 as
+2,182). The head that the claim named was right in each case. The earlier
+guess, a forwarded head past the snapshot read as an empty chain, was the
+symptom, and the 11-bit distance against a moved oldest end was its cause.
+
+The fix forms the full sequence number in the search start's cycle, from the
+oldest end that the distance check used, and registers it. Commit b9d675f
+then builds the upper bits by selecting the oldest end's upper bits or their
+increment from one 11-bit compare, instead of two chained adds, which took
+the forward register's estimated slack from -122 to -94 ps.
+
+A scratch probe in the build folder (three entries on a fresh chain, a
+receive claiming the first, a search for the second accepted 1 to 12 cycles
+after the claim's acceptance, the claim's result transferred 8 cycles after
+its acceptance) measured the edges below. It ran with the claim and the
+search on one source chain, on one tag chain, and with the claim walking the
+source chain and the search the tag chain (the other chain).
+
+================================================  =======  =======
+Search accepted, relative to the transfer         d124516  b9d675f
+================================================  =======  =======
+6 to 2 cycles before, either chain                10       10
+1 cycle before to 1 after, walked chain           10       8
+1 cycle before to 1 after, other chain            10       10
+2 cycles after, other chain                       10       8
+3 cycles after, walked chain                      8        8
+3 cycles after, other chain                       10       8
+================================================  =======  =======
+
+The walked chain gives the same figures on source and tag chains. On
+d124516 a search on the walked chain reached 8 edges from the second cycle
+after the transfer, and on the other chain from the fourth.
+
+=====================================================  ========  ========
+Run                                                    d124516   b9d675f
+=====================================================  ========  ========
+``make bench``, 13 runs                                13 pass   13 pass
+``random``, seeds 1 to 16                              16 pass   16 pass
+forwarded heads in ``random``, seeds 1 to 16           none      57 to 102
+``append`` R2, cycles (limit 4.02)                     3.896     3.896
+tombstones stepped per chain search, ``workload``      3.726     3.678
+worst search, tombstones, ``workload``                 13        15
+sign-off bench in Verilator                            not run   16 of 16
+testbench branch ``splice``, P4 checks, seeds 1 to 8   fail      pass
+testbench branch ``splice``, traffic rounds missed     4 of 128  7 of 128
+synthesis cells                                        60,697    59,958
+worst slack before repair                              -460 ps   -112 ps
+=====================================================  ========  ========
+
+The Verilator run (``build/signoff/p4``) gave::
+
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  bench        16 of 16 items passed, 136 s
+   figures: bench_hop_rate_per_bank=1.011 bench_append_interval_cycles=3.682
+   bench_cycles=24230 bench_first_hit_latency_cycles=8 bench_extra_hop_cycles=2
+
+The testbench branch (commit 1eada9d) adds ``P4-front-claim`` and
+``P4-front-claim-tag`` to its ``splice`` run. Against d124516 both fail at 8
+of 10 receives (worst 10 edges), and against b9d675f both pass 10 of 10
+(worst 8) with seeds 1 to 8. Its two traffic rounds missed 4 of 128 rounds on
+d124516 (seeds 2, 4 and 5) and 7 of 128 on b9d675f (seeds 1, 3, 4, 5 and 6).
+In the one miss traced (seed 1, round 16) the round's claim met a full claim
+queue after a burst of nine claims in nine cycles and was dropped. Over that
+run the splicer dropped 364 of 1,623 claims with forwarding and 351 of 1,625
+without, so the difference in misses was not traced to the forwarding. The
+committed ``splice`` run, whose traffic rounds differ, passes on both.
+
 What stays open
 ---------------
 
-The design does not close the latency target for the first live entry in
-every case. A search accepted before its chain's splice lands steps over the
-claimed entry (finding P4, 10 edges in the probe), and with traffic a claim
-can be dropped at a full claim queue, so the ``splice`` run's two checks with
-traffic remain listed misses. The fix needs the search start to compare its
-head read with pending splices. The attempt above did that and lost matches,
-so it is not in the RTL.
+A search that starts before its chain's claim is broadcast still steps over
+the claimed entry, and so does one on the claimed entry's other chain within
+a cycle of the transfer, because the splicer reads that head before it knows
+the move. Comparing the bucket word itself with the recent claims in the
+cycle it returns would cover the other chain, at the cost of an 11-bit
+compare against 16 entries on the head word's path into the walkers. With
+traffic, claims are dropped at a full claim queue, so the traffic rounds
+remain listed misses.
 
 Not checked: the ``splice`` run in Verilator, the protocol models (which do
-not contain the splicer), and any layout. The slack figures are synthesis
-estimates before repair, and the worst path runs from the oldest end's
-register, which the splicer's comparisons also load, to the scrub. They
-moved between -416 and -633 ps across the netlists of this record without a
+not contain the splicer or the forwarding), random seeds above 16, and any
+layout. The slack figures are synthesis estimates before repair and moved
+between -112 and -633 ps across the netlists of this record without a
 pattern.

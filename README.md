@@ -63,10 +63,11 @@ Closed:
 
 Open:
 
-- The splicer moves chain heads past claimed entries from claims alone, but
-  a search that starts before its chain's splice lands still steps over the
-  claimed entry, and with traffic a claim can be dropped, so the testbench's
-  two splice checks with traffic are listed misses (runs/splice_attempts.rst,
+- The splicer moves chain heads past claimed entries from claims alone and
+  forwards pending moves to search starts. A search that starts before the
+  claim is broadcast, or on the claimed entry's other chain within a cycle of
+  the claim's transfer, still steps over the claimed entry, and with traffic
+  a claim can be dropped at a full claim queue (runs/splice_attempts.rst,
   doc/microarchitecture.rst, Open items). The RTL with the splicer has not
   been through the layout flow.
 - Three mutants survive (doc/verification.rst, Mutation results).
