@@ -210,6 +210,7 @@ Run                                                    d124516   b9d675f
 =====================================================  ========  ========
 ``make bench``, 13 runs                                13 pass   13 pass
 ``random``, seeds 1 to 16                              16 pass   16 pass
+``random``, seeds 17 to 64                             not run   48 pass
 forwarded heads in ``random``, seeds 1 to 16           none      57 to 102
 ``append`` R2, cycles (limit 4.02)                     3.896     3.896
 tombstones stepped per chain search, ``workload``      3.726     3.678
@@ -217,6 +218,7 @@ worst search, tombstones, ``workload``                 13        15
 sign-off bench in Verilator                            not run   16 of 16
 testbench branch ``splice``, P4 checks, seeds 1 to 8   fail      pass
 testbench branch ``splice``, traffic rounds missed     4 of 128  7 of 128
+testbench branch, other 13 runs with ``wrap``, seed 1  not run   13 pass
 synthesis cells                                        60,697    59,958
 worst slack before repair                              -460 ps   -112 ps
 =====================================================  ========  ========
@@ -252,7 +254,7 @@ traffic, claims are dropped at a full claim queue, so the traffic rounds
 remain listed misses.
 
 Not checked: the ``splice`` run in Verilator, the protocol models (which do
-not contain the splicer or the forwarding), random seeds above 16, and any
-layout. The slack figures are synthesis estimates before repair and moved
+not contain the splicer or the forwarding), ``random`` seeds above 64, and
+any layout. The slack figures are synthesis estimates before repair and moved
 between -112 and -633 ps across the netlists of this record without a
 pattern.
