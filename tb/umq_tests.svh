@@ -1872,6 +1872,9 @@
     check(report.errors == errors_before, "R8-dormant-slots",
           "a chain idle for 1,100 appends is found empty and extended correctly");
 
+    settle("compact dormant chain");
+    splice_sweep(0);
+
     settle("compact");
     check_counters_exact("compact", model.headers);
   endtask
@@ -2813,7 +2816,7 @@
     settle($sformatf("splice round %0d", round));
   endtask
 
-  task automatic test_splice();
+  task automatic splice_sweep(bit traffic);
     int round;
     int misses_before;
     bit good;
@@ -2830,29 +2833,123 @@
     prober_percent = 30;
     splice_misses = 0;
     splice_rounds = 0;
-    round = 0;
+    round = traffic ? 16 : 0;
 
-    for (int traffic = 0; traffic < 2; traffic++) begin
-      for (int shape = 0; shape < 2; shape++) begin
-        misses_before = splice_misses;
-        for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
-          for (int claimed = 1; claimed <= 4; claimed++) begin
-            splice_round(round, kind, claimed, shape, traffic, good);
-            round++;
-          end
-        check_name = "splice-front";
-        layout = "1 to 4 claimed entries";
-        if (shape == 1) begin
-          check_name = "splice-behind-claimed-live";
-          layout = "a live entry claimed after the 1 to 4 claimed entries behind it";
+    for (int shape = 0; shape < 2; shape++) begin
+      misses_before = splice_misses;
+      for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+        for (int claimed = 1; claimed <= 4; claimed++) begin
+          splice_round(round, kind, claimed, shape, traffic, good);
+          round++;
         end
-        if (traffic)
-          check_name = {check_name, "-traffic"};
-        check(splice_misses == misses_before, check_name,
-              $sformatf("%0d of 8 rounds on source and tag chains, with %s ahead of two live entries, reach the first in 8 edges and the second in 10",
-                        8 - (splice_misses - misses_before), layout));
+      check_name = "splice-front";
+      layout = "1 to 4 claimed entries";
+      if (shape == 1) begin
+        check_name = "splice-behind-claimed-live";
+        layout = "a live entry claimed after the 1 to 4 claimed entries behind it";
       end
+      if (traffic)
+        check_name = {check_name, "-traffic"};
+      check(splice_misses == misses_before, check_name,
+            $sformatf("%0d of 8 rounds on source and tag chains, with %s ahead of two live entries, reach the first in 8 edges and the second in 10",
+                      8 - (splice_misses - misses_before), layout));
     end
+  endtask
+
+  // search just after a front claim
+
+  // A receive claims A, the first entry of a chain whose next entry B is live, and a receive for B is
+  // accepted 0 to 9 edges after the claim's result transfer, with no other search in flight. B is
+  // then the first live entry of its chain, so it is held to 8 edges whether or not the splice is done.
+  // A first round on each chain has no second receive and measures the claim's latency, so that the
+  // second receive can be placed at a set edge after the transfer.
+  localparam int FRONT_OFFSETS = 10;
+
+  task automatic front_claim_sweep();
+    int errors_before;
+    int claim_latency;
+    int worst;
+    int misses;
+    int other_chain;
+    string chain_name;
+    string by_offset;
+
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++) begin
+      errors_before = report.errors;
+      chain_name = kind == BY_SOURCE ? "source" : "tag";
+      claim_latency = 0;
+      worst = 0;
+      misses = 0;
+      by_offset = "";
+      for (int offset = -1; offset < FRONT_OFFSETS; offset++) begin
+        bit [15:0] round_context;
+        bit [127:0] anchor;
+        bit [127:0] first;
+        bit [127:0] second;
+        longint claim;
+        longint search;
+        longint transfer;
+        longint latency;
+        int chain;
+
+        round_context = 16'h5800 + kind * 16 + offset + 1;
+        chain = 40 + offset + 1;
+        anchor = header_on_chains(16'h58FF, 101, 101);
+        other_chain = random_below(100);
+        first = kind == BY_SOURCE ? header_on_chains(round_context, chain, other_chain)
+                                  : header_on_chains(round_context, other_chain, chain);
+        other_chain = random_below(100);
+        second = kind == BY_SOURCE ? header_on_chains(round_context, chain, other_chain)
+                                   : header_on_chains(round_context, other_chain, chain);
+        wait_quiet();
+        void'(send_header(anchor));
+        void'(send_header(first));
+        void'(send_header(second));
+        wait_accepted(push_sequence - 1);
+        wait_cycles(20);
+
+        claim = send_request(first, kind, OP_RECEIVE, cycle + 4);
+        if (offset >= 0)
+          search = send_request(second, kind, OP_RECEIVE, cycle + 4 + claim_latency + offset);
+        wait_done(claim);
+        transfer = accept_cycle_of[claim] + done_latency[claim];
+        if (!result_found(claim) || done_latency[claim] > 8)
+          fail($sformatf("front claim on the %s chain: claim of the first entry found %0d after %0d edges, limit 8",
+                         chain_name, result_found(claim), done_latency[claim]));
+        if (offset < 0)
+          claim_latency = done_latency[claim];
+
+        if (offset >= 0) begin
+          wait_done(search);
+          latency = done_latency[search];
+          if (accept_cycle_of[search] - transfer != offset)
+            fail($sformatf("front claim on the %s chain: receive accepted %0d edges after the claim's transfer, wanted %0d",
+                           chain_name, accept_cycle_of[search] - transfer, offset));
+          if (!result_found(search))
+            fail($sformatf("front claim on the %s chain: receive %0d edges after the claim's transfer missed",
+                           chain_name, offset));
+          by_offset = {by_offset, $sformatf(" %0d", latency)};
+          if (latency > worst)
+            worst = latency;
+          if (latency > 8) begin
+            misses++;
+            $display("front claim on the %s chain: receive accepted %0d edges after the claim's transfer answered after %0d edges (limit 8)",
+                     chain_name, offset, latency);
+          end
+        end
+        settle($sformatf("front claim round %0d", offset));
+      end
+      $display("front claim on the %s chain: edges by offset 0 to %0d:%s", chain_name, FRONT_OFFSETS - 1, by_offset);
+      $display("FIGURE front_claim_%s_latency_cycles %0d", chain_name, worst);
+      check(report.errors == errors_before && misses == 0, kind == BY_SOURCE ? "P4-front-claim" : "P4-front-claim-tag",
+            $sformatf("%0d of %0d receives for the next live entry of a %s chain, accepted 0 to %0d edges after the transfer of a claim of its first entry, answer within 8 edges, worst %0d",
+                      FRONT_OFFSETS - misses, FRONT_OFFSETS, chain_name, FRONT_OFFSETS - 1, worst));
+    end
+  endtask
+
+  task automatic test_splice();
+    front_claim_sweep();
+    splice_sweep(1);
   endtask
 
   // ages across the oldest end
