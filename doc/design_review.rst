@@ -232,9 +232,10 @@ testbench's ``splice`` and ``workload`` runs on commit 1988026.
        Microarchitecture chapter lists it as an open item.
      - ``splice``: without traffic 8 of 8 rounds in both checks after 8
        cycles for each claim; with traffic 6 of 8 and 5 of 8 rounds, listed
-       misses. The immediate case has no testbench check. A scratch probe
-       measured 10 edges for a search accepted within a cycle of the claim's
-       transfer
+       misses. The immediate case is checked by ``P4-front-claim`` and
+       ``P4-front-claim-tag`` in the ``splice`` run (Verification chapter),
+       listed misses at 10 edges for a receive accepted 0 or 1 edges after
+       the claim's transfer
    * - P5
      - A link that loses to a lower bank, or a candidate that meets a full
        queue, is dropped with no retry. ``WALKERS`` is 16 in the

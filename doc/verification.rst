@@ -165,11 +165,13 @@ Run               Cycles    Content
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator.
-``compact``       15,300    A receive emptying a one-entry chain and a header extending it at
+``compact``       18,400    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
-                            left idle for 1,100 appends.
+                            left idle for 1,100 appends. Then the 16 splice rounds without
+                            traffic (below), in checks ``splice-front`` and
+                            ``splice-behind-claimed-live``.
 ``pending``       1,600     A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog.
@@ -209,15 +211,11 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        16,200    32 rounds on one source or tag chain behind a live anchor that
-                            holds the oldest end: 1 to 4 claimed entries at the chain's
-                            front, or behind a live entry that is claimed after them, ahead
-                            of two live entries with keys of their own. After 8 cycles for
-                            each claimed entry, a search for the first live entry is held to
-                            8 edges and one for the second to 10. Half the rounds run alone,
-                            half beside appends at full rate with claims and probes, which
-                            stop 64 cycles before the wait. Not in the sign-off list
-                            (``make bench`` runs it).
+``splice``        15,200    The front-claim sweep (below), then the 16 splice rounds beside
+                            traffic, in checks ``splice-front-traffic`` and
+                            ``splice-behind-claimed-live-traffic``. Not in the sign-off
+                            list (``make bench`` runs it), because its checks are listed
+                            misses.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -264,6 +262,28 @@ Check                  Round
                        cycles after a claim that frees one slot, meet on the FIFO
                        head, and the older must claim it
 =====================  =============================================================
+
+A splice round places one source or tag chain behind a live anchor that
+holds the oldest end. The chain has 1 to 4 claimed entries at its front, or
+behind a live entry that is claimed after them, ahead of two live entries
+with keys of their own. After 8 cycles for each claimed entry, a search for
+the first live entry is held to 8 edges and one for the second to 10. Each
+check covers 8 rounds, on source and tag chains. The rounds with traffic run
+beside appends at full rate with claims and probes, which stop 64 cycles
+before the wait.
+
+The front-claim sweep covers the case in which a search starts before the
+splice can be done. A receive claims the first entry of a source chain whose
+next entry is live, and a receive for that next entry is accepted 0 to 9
+edges after the claim's result transfer, with no other search in flight. The
+next entry is then the first live entry of its chain, so the second receive
+is held to 8 edges (``P4-front-claim``). The same is done on tag chains
+(``P4-front-claim-tag``). A first round on each chain has no second receive
+and measures the claim's own latency, so that the second receive can be
+placed at an exact edge after the transfer. A round whose receive is not
+accepted at its planned edge fails. The run prints the latency at each
+offset and ``front_claim_source_latency_cycles`` and
+``front_claim_tag_latency_cycles``, the worst of each sweep.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (about 6 million cycles, near a minute in Verilator or in the simulator,
@@ -375,7 +395,9 @@ log whether or not chains are spliced. A held row reads as a tombstone and
 counts. ``tombstones_stepped_worst`` is the most that one search stepped
 over. On the RTL without a splicer (``make bench`` on commit 566db48) they
 are 3.995 (10,172 over 2,546 searches) and 15, and 4.562 and 17 in
-Verilator.
+Verilator. With the splicer of commit d124516 (a claim queue of 8 and a table
+of 16 recent claims), ``make bench`` on commit 1eada9d of the testbench gives
+3.726 (9,456 over 2,538 searches) and 13 in the simulator's ``workload`` run.
 
 Review coverage
 ---------------
@@ -414,6 +436,10 @@ S3      probe stream at a full log; a source probe      ``full``, ``S3``;
 S4      search reaching a new slot through its link     ``append``, ``S4``
 S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
         both tails in bank 0
+P4      search for a chain's next live entry 0 to 9     ``splice``,
+        edges after a claim of its first entry          ``P4-front-claim``,
+                                                        ``P4-front-claim-tag``
+                                                        (listed misses)
 ======  ==============================================  ========================
 
 The checks that reproduce the counterexamples of the protocol models
@@ -466,12 +492,56 @@ snoop valid stuck at 1, and the query-found term of the query state stuck at
 Failing checks
 --------------
 
-The four checks of the ``splice`` run fail on the current RTL, which has no
-splicer, as expected. Every search steps over each claimed entry ahead of
-it, at 2 edges each, so the first live entry answers after ``8 + 2n`` edges
-with ``n`` claimed entries ahead of it (10 to 18 edges) against 8. The same
-holds beside appends and searches. They are listed misses until a splicer is
-built. Every other check passes. ``R4-claimed-bank`` failed before two RTL changes. With
+The four checks of the ``splice`` run are listed misses. The run is kept out
+of the sign-off list, so that its failures hide no other check there. Every
+check of the twelve sign-off runs passes, on the RTL of commit d124516 in the
+simulator and in Verilator.
+
+``P4-front-claim`` and ``P4-front-claim-tag`` fail on that RTL. A receive
+accepted at the edge of the claim's result transfer, or one edge after it,
+still reads the claimed entry as the head, steps over it and answers after
+10 edges against 8. Receives accepted 2 to 9 edges after the transfer answer
+in 8. The Interface chapter promises 8 edges only once the splice is done,
+but the Pleat-UMQ block implementation specification (Targets) holds every
+request whose match is the first live entry of its chain to 8 cycles. In
+``make bench`` on commit 1eada9d of the testbench, in the simulator, and the
+same with seeds 1 to 12:
+
+.. code-block:: text
+
+   front claim on the source chain: edges by offset 0 to 9: 10 10 8 8 8 8 8 8 8 8
+   FIGURE front_claim_source_latency_cycles 10
+   front claim on the tag chain: edges by offset 0 to 9: 10 10 8 8 8 8 8 8 8 8
+   FIGURE front_claim_tag_latency_cycles 10
+
+``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` pass with
+seed 1, which ``make bench`` uses, and fail with other seeds. In each failing
+round the first live entry answers after ``8 + 2n`` edges with all ``n``
+claimed entries still walked, so the whole splice was dropped while the
+traffic ran. The Interface chapter allows that, and the specification's
+target does not. The same rounds drawn inside the ``compact`` run, after its
+other rounds, failed as well (round 31), so only the rounds without traffic
+moved into the sign-off list. The ``splice`` run on commit 1eada9d in the
+simulator, with ``+seed=N``:
+
+=======  ==================================================================
+Seed     Failing rounds (chain, claimed entries, shape: first and second
+         live entry in edges, against 8 and 10)
+=======  ==================================================================
+1, 3,    none
+6, 7,
+8, 10,
+11
+2        31 (tag, 5, behind a live entry: 18 and 20)
+4        31 (tag, 5, behind a live entry: 18 and 20)
+5        25 (source, 3, behind a live entry: 14 and 16), 29 (tag, 3,
+         behind a live entry: 14 and 16)
+9        29 (tag, 3, behind a live entry: 14 and 16)
+12       19 (source, 4, at the front: 16 and 18), 25 (source, 3, behind a
+         live entry: 14 and 16), 31 (tag, 5, behind a live entry: 16 and 18)
+=======  ==================================================================
+
+``R4-claimed-bank`` failed before two RTL changes. With
 tombstone accesses ranked above hops, the claimed head's tombstone read or
 write took the first hop of a search accepted 6 to 8 cycles after the
 receive, which then answered after 9 edges. Tombstone accesses now rank below
@@ -501,6 +571,9 @@ Not covered
 * The append interval of each pattern, the tombstones stepped over and the
   M5 check are measured only in the simulator, because they read signals
   inside ``dut``.
+* The splice rounds beside traffic and the front-claim sweep run only in
+  ``make bench`` (the ``splice`` run), so the sign-off bench, its coverage
+  and its mutants see only the splice rounds without traffic.
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
