@@ -514,6 +514,13 @@ same with seeds 1 to 12:
    front claim on the tag chain: edges by offset 0 to 9: 10 10 8 8 8 8 8 8 8 8
    FIGURE front_claim_tag_latency_cycles 10
 
+The RTL of commit b9d675f, which forwards pending splices to search starts,
+passes both checks with 8 edges at every offset, in the simulator with the
+testbench of commit 1eada9d and seeds 1 to 12. The twelve sign-off runs pass
+there too, and the ``workload`` run steps over 3.678 tombstones per chain
+search, at most 15. Its splice rounds beside traffic fail with 7 of those 12
+seeds, seed 1 among them.
+
 ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` pass with
 seed 1, which ``make bench`` uses, and fail with other seeds. In each failing
 round the first live entry answers after ``8 + 2n`` edges with all ``n``
