@@ -397,7 +397,9 @@ over. On the RTL without a splicer (``make bench`` on commit 566db48) they
 are 3.995 (10,172 over 2,546 searches) and 15, and 4.562 and 17 in
 Verilator. With the splicer of commit d124516 (a claim queue of 8 and a table
 of 16 recent claims), ``make bench`` on commit 1eada9d of the testbench gives
-3.726 (9,456 over 2,538 searches) and 13 in the simulator's ``workload`` run.
+3.726 (9,456 over 2,538 searches) and 13 in the simulator's ``workload`` run,
+and 4.160 (10,642 over 2,558) and 17 in Verilator, building ``tb/bench.f`` by
+hand.
 
 Review coverage
 ---------------
@@ -505,7 +507,7 @@ in 8. The Interface chapter promises 8 edges only once the splice is done,
 but the Pleat-UMQ block implementation specification (Targets) holds every
 request whose match is the first live entry of its chain to 8 cycles. In
 ``make bench`` on commit 1eada9d of the testbench, in the simulator, and the
-same with seeds 1 to 12:
+same with seeds 1 to 12 and in Verilator without ``UMQ_WATCH``:
 
 .. code-block:: text
 
@@ -516,10 +518,11 @@ same with seeds 1 to 12:
 
 The RTL of commit b9d675f, which forwards pending splices to search starts,
 passes both checks with 8 edges at every offset, in the simulator with the
-testbench of commit 1eada9d and seeds 1 to 12. The twelve sign-off runs pass
-there too, and the ``workload`` run steps over 3.678 tombstones per chain
-search, at most 15. Its splice rounds beside traffic fail with 7 of those 12
-seeds, seed 1 among them.
+testbench of commit 1eada9d and seeds 1 to 12, and in Verilator without
+``UMQ_WATCH``. The twelve sign-off runs pass there too, in both, and the
+simulator's ``workload`` run steps over 3.678 tombstones per chain search, at
+most 15. Its splice rounds beside traffic fail with 7 of those 12 seeds in the
+simulator, seed 1 among them, and with seed 1 in Verilator.
 
 ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` pass with
 seed 1, which ``make bench`` uses, and fail with other seeds. In each failing
