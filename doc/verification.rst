@@ -168,13 +168,14 @@ Run               Cycles    Content
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator.
-``compact``       18,400    A receive emptying a one-entry chain and a header extending it at
+``compact``       21,400    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
                             left idle for 1,100 appends. Then the 16 splice rounds without
                             traffic (below), in checks ``splice-front`` and
-                            ``splice-behind-claimed-live``.
+                            ``splice-behind-claimed-live``, and the front-claim sweep
+                            (below), in checks ``P4-front-claim`` and ``P4-front-claim-tag``.
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -214,11 +215,10 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        15,200    The front-claim sweep (below), then the 16 splice rounds beside
-                            traffic, in checks ``splice-front-traffic`` and
-                            ``splice-behind-claimed-live-traffic``. Not in the sign-off
-                            list (``make bench`` runs it), because its checks are listed
-                            misses.
+``splice``        15,200    The 16 splice rounds beside traffic, in checks
+                            ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``.
+                            Not in the sign-off list (``make bench`` runs it), because its
+                            checks are listed misses.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -459,10 +459,9 @@ S3      probe stream at a full log; a source probe      ``full``, ``S3``;
 S4      search reaching a new slot through its link     ``append``, ``S4``
 S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
         both tails in bank 0
-P4      search for a chain's next live entry 0 to 9     ``splice``,
+P4      search for a chain's next live entry 0 to 9     ``compact``,
         edges after a claim of its first entry          ``P4-front-claim``,
                                                         ``P4-front-claim-tag``
-                                                        (listed misses)
 ======  ==============================================  ========================
 
 The checks that reproduce the counterexamples of the protocol models
@@ -676,9 +675,9 @@ Not covered
 * The append interval of each pattern, the tombstones stepped over and the
   M5 check are measured only in the simulator, because they read signals
   inside ``dut``.
-* The splice rounds beside traffic and the front-claim sweep run only in
-  ``make bench`` (the ``splice`` run), so the sign-off bench, its coverage
-  and its mutants see only the splice rounds without traffic.
+* The splice rounds beside traffic run only in ``make bench`` (the
+  ``splice`` run), so the sign-off bench, its coverage and its mutants see
+  the splice rounds without traffic and the front-claim sweep only.
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because

@@ -1876,6 +1876,7 @@
 
     settle("compact dormant chain");
     splice_sweep(0);
+    front_claim_sweep();
 
     settle("compact");
     check_counters_exact("compact", model.headers);
@@ -2952,7 +2953,6 @@
   endtask
 
   task automatic test_splice();
-    front_claim_sweep();
     splice_sweep(1);
   endtask
 
