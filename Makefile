@@ -115,6 +115,51 @@ $(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl
 	grep '^eco' $@.part
 	mv $@.part $@
 
+# ECO revision on the routed block of the base revision
+# It starts from the base revision's 6_final after make eco, and leaves the
+# base build as it is. The last round is finished by the flow as its own
+# variant, so its GDS is merged the way the base one is.
+ECO_DIR := build/eco
+ECO_START := $(RESULTS)/6_final
+ECO_ROUNDS := 2
+ECO_RESULTS := $(BUILD_DIR)/results/asap7/$(TOP)/eco
+ECO_FINAL := $(ECO_DIR)/round$(ECO_ROUNDS)
+ECO_ROUND = ECO_OUT=$(abspath $(ECO_DIR)) ECO_SDC=eco/$(TOP)_eco_flow.sdc FLOW_HOME=$(FLOW_HOME)
+ECO_TIMING = TIMING_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)
+ECO_DERATES = DERATE_DB=$(ECO_FINAL).odb DERATE_SPEF=$(ECO_FINAL).spef DERATE_SDC=eco/$(TOP)_eco_func.sdc \
+    DERATE_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: eco-revision eco-derates
+eco-revision: $(ECO_START).odb $(ECO_START).spef
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR)/reports $(ECO_RESULTS)
+	db=$(ECO_START).odb; spef=$(ECO_START).spef; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(ECO_ROUND) ECO_ROUND=$$round ECO_DB=$$db ECO_SPEF=$$spef \
+	        $(call pnr_script,eco/eco_round.tcl) > $(ECO_DIR)/round$$round.log 2>&1 || exit 1; \
+	    grep '^eco' $(ECO_DIR)/round$$round.log; \
+	    db=$(ECO_DIR)/round$$round.odb; spef=$(ECO_DIR)/round$$round.spef; \
+	    for mode in func shift; do \
+	        $(ECO_TIMING) TIMING_DB=$$db TIMING_SPEF=$$spef TIMING_SDC=eco/$(TOP)_eco_$$mode.sdc \
+	            TIMING_LABEL=round$${round}_$$mode TIMING_SDC_OUT=$(ECO_DIR)/$(TOP)_$$mode.sdc \
+	            $(call pnr_script,eco/eco_timing.tcl) > $(ECO_DIR)/round$${round}_timing_$$mode.log 2>&1 || exit 1; \
+	        grep '^eco timing' $(ECO_DIR)/round$${round}_timing_$$mode.log; \
+	    done; \
+	done
+	cp $(ECO_FINAL).odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW) $(FLOW_KEEP) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1
+	for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/$(TOP).$$kind; done
+	$(MAKE) --no-print-directory eco-derates
+
+# the derates on the worst setup path at SS and the worst hold path at FF
+eco-derates:
+	for path in setup hold; do \
+	    $(ECO_DERATES) DERATE_PATH=$$path $(call pnr_script,eco/derate_evidence.tcl) > $(ECO_DIR)/derates_$$path.log 2>&1 \
+	        || { tail -n 3 $(ECO_DIR)/derates_$$path.log; exit 1; }; \
+	    grep '^derate .*:' $(ECO_DIR)/derates_$$path.log; \
+	done
+
 # hand-off views of the routed block
 HANDOFF := build/handoff
 VIEW = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(abspath $(HANDOFF)) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
