@@ -214,7 +214,10 @@ def check_keepouts(placed, sizes, settings, macros, result):
                   else f"{len(intruders)} cells, such as {intruders[0]}")
 
 
-def check_pins(placed, result):
+RESULT_PINS = ["res_valid", "res_ready"] + [f"res_data[{bit}]" for bit in range(137)]
+
+
+def check_pins(placed, result, revision="base", frozen=None):
     die_left, die_bottom, die_right, die_top = placed.die
     middle_x = (die_left + die_right) / 2
     middle_y = (die_bottom + die_top) / 2
@@ -233,7 +236,8 @@ def check_pins(placed, result):
     rules = [
         ("header ingress", r"hdr_", lambda x, y: edge(x, y) == "west"),
         ("receive request", r"req_", lambda x, y: edge(x, y) == "east" and y < middle_y),
-        ("match result", r"res_", lambda x, y: edge(x, y) == "east" and y >= middle_y),
+        ("match result", r"res_", lambda x, y: edge(x, y) == "east" and y >= middle_y) if revision == "base"
+        else ("match result", r"res_", lambda x, y: edge(x, y) == "north" and x >= middle_x),
         ("register port", r"csr_", lambda x, y: edge(x, y) == "south" and x < middle_x),
         ("scan", r"scan_", lambda x, y: edge(x, y) == "south"),
         ("clock and reset", r"core_(clk|rst_n)$", lambda x, y: edge(x, y) in ("south", "west")
@@ -256,6 +260,32 @@ def check_pins(placed, result):
     result.report("pin order", placed_order == order and by_x == order,
                   "scan pins west to east in chain order" if by_x == order
                   else "scan pins out of order: " + " ".join(by_x[:6]))
+    if revision == "eco":
+        check_eco_pins(placed, frozen, result)
+
+
+def check_eco_pins(placed, frozen, result):
+    # result pins west to east on the north edge: res_valid, res_ready, then res_data from bit 0
+    top = placed.die[3]
+    missing = [name for name in RESULT_PINS if placed.pins.get(name, (None, None))[1] is None]
+    off_edge = [name for name in RESULT_PINS if name not in missing and abs(placed.pins[name][1][1] - top) >= 0.5]
+    placed_order = [name for name in RESULT_PINS if name not in missing]
+    behind = [(west, east) for west, east in zip(placed_order, placed_order[1:])
+              if placed.pins[east][1][0] <= placed.pins[west][1][0]]
+    ok = not missing and not off_edge and not behind
+    result.report("result pin order", ok,
+                  f"{len(RESULT_PINS)} result pins west to east on the north edge from res_valid to res_data[136]" if ok
+                  else (f"unplaced: {' '.join(missing[:5])} " if missing else "")
+                  + (f"off the north edge: {' '.join(off_edge[:5])} " if off_edge else "")
+                  + " ".join(f"{east} not east of {west}" for west, east in behind[:3]))
+
+    # every other pin keeps the frozen layer and place
+    others = sorted(set(frozen.pins) - set(RESULT_PINS))
+    changed = [name for name in others if placed.pins.get(name) != frozen.pins[name]]
+    added = sorted(set(placed.pins) - set(frozen.pins))
+    result.report("pins unchanged", not changed and not added,
+                  f"{len(others)} other pins on the frozen layer and place" if not changed and not added
+                  else f"changed: {' '.join(changed[:5])}" + (f" added: {' '.join(added[:5])}" if added else ""))
 
 
 def write_pin_order(placed, path):
@@ -398,7 +428,12 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--pin-order", help="file to write the pins in edge order to")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco: result pins on the east half of the north edge, other pins as in --frozen")
+    parser.add_argument("--frozen", help="routed DEF of the base revision, for --revision eco")
     args = parser.parse_args()
+    if args.revision == "eco" and not args.frozen:
+        parser.error("--revision eco needs --frozen")
 
     settings = read_config(args.config)
     sizes, directions = read_lef(args.lef_dir)
@@ -410,7 +445,7 @@ def main():
     found = check_macros(placed, sizes, settings, result)
     if found:
         check_keepouts(placed, sizes, settings, found[0], result)
-    check_pins(placed, result)
+    check_pins(placed, result, args.revision, Def(args.frozen) if args.frozen else None)
     check_layers(placed, settings, result)
     check_chains(placed, directions, settings, result)
     if args.pin_order:

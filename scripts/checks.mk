@@ -11,7 +11,8 @@ CLOCK_CHECK = CHECK_SDC=constraints/$(TOP)_func.sdc CHECK_PARASITICS=extract FLO
     $(call pnr_script,scripts/check_clock_tree.tcl)
 
 .PHONY: checks checks-bad check-layout check-clock check-vt check-scan check-reset \
-    check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad
+    check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad \
+    eco-checks eco-checks-bad check-eco-layout check-eco-clock check-eco-pins-bad
 
 checks: check-layout check-clock check-vt check-scan check-reset
 
@@ -93,3 +94,34 @@ check-reset-bad: $(SIM_CELLS)/.done
 	sed -f tests/cases/reset_cut.sed $(FINAL_NETLIST) > $(CHECKS)/reset_cut.v
 	$(call simulate,$(CHECKS)/reset_cut.log,reset_tb,sim/reset_tb.sv $(CHECKS)/reset_cut.v $(SIM_FILES)) || true
 	grep '^FAIL reset\|FAIL reset' $(CHECKS)/reset_cut.log
+
+# the ECO revision: result pins on the north edge, every other pin as frozen
+ECO_CHECKS := $(abspath build/eco/checks)
+ECO_DEF := build/eco/$(TOP).def
+ECO_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --revision eco --frozen $(FINAL_DEF)
+
+eco-checks: check-eco-layout check-eco-clock
+
+eco-checks-bad: check-eco-pins-bad
+
+$(ECO_CHECKS):
+	mkdir -p $@
+
+check-eco-layout: | $(ECO_CHECKS)
+	$(ECO_FLOORPLAN_CHECK) --placed $(ECO_DEF) --pin-order $(ECO_CHECKS)/$(TOP).pins | tee $(ECO_CHECKS)/layout.log
+	! grep -q '^FAIL' $(ECO_CHECKS)/layout.log
+
+check-eco-clock: | $(ECO_CHECKS)
+	CHECK_DB=$(abspath build/eco/$(TOP).odb) CHECK_SDC=eco/$(TOP)_eco_func.sdc CHECK_PARASITICS=extract FLOW_HOME=$(FLOW_HOME) \
+	    $(call pnr_script,scripts/check_clock_tree.tcl) > $(ECO_CHECKS)/clock.log 2>&1 || true
+	grep '^sram\|^clock pins\|^earliest\|^latest\|clock insertion\|clock skew' $(ECO_CHECKS)/clock.log
+	! grep -q '^FAIL' $(ECO_CHECKS)/clock.log
+
+# the base layout given as the ECO revision, and result pins out of order
+check-eco-pins-bad: | $(ECO_CHECKS)
+	! $(ECO_FLOORPLAN_CHECK) --placed $(FINAL_DEF) > $(ECO_CHECKS)/base_as_eco.log
+	grep '^FAIL pins match result' $(ECO_CHECKS)/base_as_eco.log
+	grep '^FAIL result pin order' $(ECO_CHECKS)/base_as_eco.log
+	awk -f tests/cases/result_pins_swapped.awk $(ECO_DEF) > $(ECO_CHECKS)/result_pins_swapped.def
+	! $(ECO_FLOORPLAN_CHECK) --placed $(ECO_CHECKS)/result_pins_swapped.def > $(ECO_CHECKS)/result_pins_swapped.log
+	grep '^FAIL result pin order: res_data\[1\] not east of res_data\[0\]' $(ECO_CHECKS)/result_pins_swapped.log
