@@ -1,0 +1,159 @@
+include = ["signoff/pleat_umq_eco.limits.toml", "signoff/pleat_umq.limits.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/pleat_umq.v"
+def = "build/eco/pleat_umq.def"
+gds = "build/eco/pleat_umq.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["eco/pleat_umq_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/pleat_umq_eco_shift.sdc"]
+
+# boundary of every port, and the ready signals, which take their interface's budget
+[[timing.port]]
+name = ["hdr_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["res_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+# scan ports take half the period of their chain's clock
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 5.0]
+
+# shift mode keeps the functional budgets of the ECO
+[[timing.port]]
+name = ["hdr_valid", "hdr_data"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["hdr_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["req_valid", "req_data"]
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["res_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["res_valid", "res_data"]
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["csr_req", "csr_write", "csr_addr", "csr_wdata"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["csr_ack", "csr_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# the ECO starts from the base revision's routed block as make builds it
+[frozen]
+start = "build/flow/results/asap7/pleat_umq/base/6_final.def"
+keep = ["logic", "clock_tree", "outline", "pins", "pin_order"]
+except = ["res_valid", "res_ready", "res_data"]
+reason = "the ECO moves the match-result pins from the north half of the east edge to the east half of the north edge"
+
+# At most 2% of the 64,457 instances of the frozen layout (fill and taps
+# aside) are added, resized or moved, and none is removed.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 1289
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# the ECO budgets must be in the ECO constraints
+[[fault]]
+patch = "tests/faults/eco_base_budgets.patch"
+fails = "sdc"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "csr_rst_n"]
+reason = "each reset asserts at once through a two-flop synchronizer of its own domain and releases on its clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the core's synchronized reset enters the register port's clock only through the acknowledge synchronizer, where it drops the acknowledge level so that a core reset ends the access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_level"]
+reason = "four-phase handshake: the request crosses as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.acknowledge"]
+gated_by = ["u_core_reset_sync.second_stage"]
+reason = "four-phase handshake: the acknowledge crosses as a level through a two-flop synchronizer, and the core's synchronized reset drops that level so that a core reset ends the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold_write", "u_csr.hold_address", "u_csr.hold_data", "u_csr.read_hold"]
+reason = "address, data and read value stay still from before the request level rises until the acknowledge falls"
