@@ -148,6 +148,13 @@ clock and reset    ``core_clk``, ``core_rst_n``                south, within 6 u
 =================  ==========================================  ==========================
 
 Pins are on M4 on the west and east edges and on M5 on the south edge.
+The ECO revision moves the match-result pins to the east half of the north
+edge. The macro row is flush with that edge and the fakeram LEFs obstruct
+M1 to M4, so those pins are on M5 over the east strip, one on every fifth
+M5 track (0.24 um) and clear of the M5 supply straps, and each has a free
+track down to the rows. ``eco/eco_round.tcl`` places them from the ordered
+list of ports, and ``check_floorplan.py --revision eco`` holds them to that
+order and every other pin to the base revision's place.
 
 Power grid
 ----------

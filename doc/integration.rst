@@ -56,6 +56,15 @@ scan                     south
 ``core_rst_n``
 =======================  =====================================
 
+In the ECO revision the match-result pins stand on the east half of the
+north edge, over the strip east of the macro row, in this order from west to
+east: ``res_valid``, ``res_ready``, ``res_data[0]``, ``res_data[1]`` and so
+on up to ``res_data[136]``. They are on M5, one every 0.24 um, from
+x = 204.876 um to x = 240.684 um in the run eco1, with the M5 supply straps
+left clear. Every other pin keeps its layer, place and order from the base
+revision. ``build/eco/checks/pleat_umq.pins`` gives the pin order of the ECO
+revision by edge.
+
 Supply
 ------
 
