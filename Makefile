@@ -152,6 +152,30 @@ eco-revision: $(ECO_START).odb $(ECO_START).spef
 	for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/$(TOP).$$kind; done
 	$(MAKE) --no-print-directory eco-derates
 
+# hand-off views of the ECO revision
+ECO_HANDOFF := build/eco/handoff
+ECO_VIEW = VIEW_DB=$(abspath $(ECO_DIR))/$(TOP).odb VIEW_DIR=$(abspath $(ECO_HANDOFF)) VIEW_TOP=$(TOP) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: eco-views
+eco-views:
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	for kind in gds v; do cp $(ECO_DIR)/$(TOP).$$kind $(ECO_HANDOFF)/; done
+	for corner in slow typical fast; do \
+	    $(ECO_VIEW) VIEW_KIND=timing VIEW_CORNER=$$corner VIEW_SDC=eco/$(TOP)_eco_func.sdc \
+	        $(call pnr_script,flow/views.tcl) > $(ECO_HANDOFF)/timing_$$corner.log 2>&1 || exit 1; \
+	done
+	$(ECO_VIEW) VIEW_KIND=layout VIEW_CORNER=slow VIEW_SDC=eco/$(TOP)_eco_func.sdc \
+	    $(call pnr_script,flow/views.tcl) > $(ECO_HANDOFF)/layout.log 2>&1
+	for mode in func shift; do \
+	    $(ECO_VIEW) VIEW_KIND=constraints VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=eco/$(TOP)_eco_$$mode.sdc \
+	        $(call pnr_script,flow/views.tcl) > $(ECO_HANDOFF)/constraints_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
+	    --placed $(ECO_DIR)/$(TOP).def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --revision eco --frozen $(RESULTS)/6_final.def \
+	    --pin-order $(ECO_HANDOFF)/$(TOP).pins > $(ECO_HANDOFF)/pins.log
+	ls $(ECO_HANDOFF)
+
 # the derates on the worst setup path at SS and the worst hold path at FF
 eco-derates:
 	for path in setup hold; do \
