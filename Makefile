@@ -129,7 +129,7 @@ ECO_TIMING = TIMING_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)
 ECO_DERATES = DERATE_DB=$(ECO_FINAL).odb DERATE_SPEF=$(ECO_FINAL).spef DERATE_SDC=eco/$(TOP)_eco_func.sdc \
     DERATE_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: eco-revision eco-derates
+.PHONY: eco-revision eco-derates eco-derates-bad
 eco-revision: $(ECO_START).odb $(ECO_START).spef
 	rm -rf $(ECO_DIR) $(ECO_RESULTS)
 	mkdir -p $(ECO_DIR)/reports $(ECO_RESULTS)
@@ -176,13 +176,20 @@ eco-views:
 	    --pin-order $(ECO_HANDOFF)/$(TOP).pins > $(ECO_HANDOFF)/pins.log
 	ls $(ECO_HANDOFF)
 
-# the derates on the worst setup path at SS and the worst hold path at FF
+# the derates on the worst setup path at SS, the worst hold path at FF and
+# the worst setup path from an SRAM
 eco-derates:
-	for path in setup hold; do \
+	for path in setup hold sram; do \
 	    $(ECO_DERATES) DERATE_PATH=$$path $(call pnr_script,eco/derate_evidence.tcl) > $(ECO_DIR)/derates_$$path.log 2>&1 \
 	        || { tail -n 3 $(ECO_DIR)/derates_$$path.log; exit 1; }; \
 	    grep '^derate .*:' $(ECO_DIR)/derates_$$path.log; \
 	done
+
+# the derate tables must fail on constraints whose derates are all 1.0
+eco-derates-bad:
+	! $(ECO_DERATES) DERATE_SDC=tests/cases/no_derates.sdc DERATE_PATH=setup \
+	    $(call pnr_script,eco/derate_evidence.tcl) > $(ECO_DIR)/no_derates.log 2>&1
+	grep 'setup_ss: .* arcs off their derate' $(ECO_DIR)/no_derates.log
 
 # hand-off views of the routed block
 HANDOFF := build/handoff

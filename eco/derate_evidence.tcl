@@ -49,9 +49,24 @@ proc report_path {file args} {
     report_checks {*}$args -format full_clock_expanded -fields {input_pin} -digits 3 -no_line_splits > $file
 }
 
-proc derate_table {label corner delay_kind} {
+# The expected factor of an arc: the late or early derate of its side of
+# the check, and the SRAM derate on the cell arcs of the fakeram macros.
+proc expected_factor {section delay_kind pin} {
+    set late [expr {($section eq "capture_clock") == ($delay_kind eq "min")}]
+    set cell_arc 0
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] && [get_property $pins direction] eq "output"} {
+        set cell_arc 1
+    }
+    if {$cell_arc && [string match fakeram* [get_property [get_cells -of_objects $pins] ref_name]]} {
+        return [expr {$late ? 1.10 : 0.90}]
+    }
+    return [expr {$late ? 1.05 : 0.95}]
+}
+
+proc derate_table {label corner delay_kind args} {
     set derated $::reports/${label}_derated.rpt
-    report_path $derated -path_delay $delay_kind -corner $corner -group_path_count 1 -sort_by_slack
+    report_path $derated -path_delay $delay_kind -corner $corner -group_path_count 1 -sort_by_slack {*}$args
     lassign [path_rows $derated] start end rows
     set slack_line [exec grep -m1 {slack (} $derated]
 
@@ -77,32 +92,40 @@ proc derate_table {label corner delay_kind} {
     }
 
     puts "derate $label: $start to $end at $corner, $slack_line"
-    puts [format "derate %-14s %-14s %4s %10s %10s %7s  %s" $label section edge derated plain factor pin]
+    puts [format "derate %-14s %-14s %4s %10s %10s %7s %8s  %s" $label section edge derated plain factor expected pin]
     set factors {}
+    set wrong {}
     foreach row $rows plain_row $plain_rows {
         lassign $row section edge pin delay
         lassign $plain_row plain_section plain_edge plain_pin plain_delay
         if {$pin ne $plain_pin || $edge ne $plain_edge} {
             error "$label: arc $pin $edge was timed as $plain_pin $plain_edge without derates"
         }
+        set expected [format %.3f [expected_factor $section $delay_kind $pin]]
         if {abs($plain_delay) >= 1.0} {
             set factor [format %.3f [expr {$delay / $plain_delay}]]
             dict lappend factors $section $factor
+            if {abs($factor - $expected) > 0.002} { lappend wrong "$pin $factor" }
         } else {
             set factor -
         }
-        puts [format "derate %-14s %-14s %4s %10.3f %10.3f %7s  %s" $label $section $edge $delay $plain_delay $factor $pin]
+        puts [format "derate %-14s %-14s %4s %10.3f %10.3f %7s %8s  %s" $label $section $edge $delay $plain_delay $factor $expected $pin]
     }
     foreach section {launch_clock launch_data capture_clock} {
         if {![dict exists $factors $section]} { error "$label: no arc of the $section over 1 ps to judge" }
         set values [lsort -real [dict get $factors $section]]
         puts [format "derate %s %s: %d arcs, factors %s to %s" $label $section [llength $values] [lindex $values 0] [lindex $values end]]
     }
+    if {[llength $wrong]} {
+        error "$label: [llength $wrong] arcs off their derate, such as [lindex $wrong 0]"
+    }
 }
 
-# worst setup path at the slow corner, or worst hold path at the fast one
+# worst setup path at the slow corner, worst hold path at the fast one, or
+# worst setup path from an SRAM, whose read arc takes the SRAM derate
 switch $::env(DERATE_PATH) {
     setup { derate_table setup_ss slow max }
     hold { derate_table hold_ff fast min }
+    sram { derate_table sram_setup_ss slow max -from [get_cells -filter "ref_name =~ fakeram*" *] }
     default { error "DERATE_PATH is setup or hold" }
 }
