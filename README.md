@@ -74,7 +74,12 @@ Open:
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
-- The ECO revision has not been started.
+- The ECO revision (680 ps request and 625 ps result budgets, result pins
+  on the east half of the north edge) is built by `make eco-revision` from
+  the routed base block. Its development run eco1
+  (`runs/eco1_development.rst`) met setup at SS (+36.4 ps) and hold at FF
+  (+6.0 ps) in both modes with 1,157 changed cells against 1,289. It has
+  not had a whole sign-off run, and its hand-off views are not built.
 
 ## Running it
 
@@ -84,6 +89,8 @@ Open:
 | `make synth`, `make place` | synthesis, then floorplan and placement |
 | `make signoff` | clean build to GDS with the hold ECO stage and the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco` | the hold ECO stage on the routed block, then the GDS again |
+| `make eco-revision` | the ECO revision from the routed block of `make eco` into `build/eco`, with its derate tables (`make eco-derates`) |
+| `make eco-checks`, `make eco-checks-bad` | pin and clock checks of the ECO revision, and the bad inputs that the pin check must reject |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make bench-wrap` | the long sequence-number wrap run |
 | `make model` | the protocol models in Murphi (outside CI) |
@@ -102,6 +109,7 @@ needs Debian's `rumur` package.
 | `sim/` | simulation models of the macros and the clock-gate cell |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC by mode |
+| `eco/` | ECO revision: its SDC by mode and its scripts |
 | `flow/` | flow settings and layout scripts |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
