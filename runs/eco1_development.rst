@@ -115,6 +115,51 @@ printed without a factor.
 Checks and sign-off
 -------------------
 
+The sign-off command was run on the ECO revision by groups, with its own
+configuration ``signoff/pleat_umq_eco.toml``:
+
+=======================================================  ==========================================
+Run                                                      Result
+=======================================================  ==========================================
+``--only timing`` (``build/signoff/eco_timing``)         every check passed: slack, clocks,
+                                                         electrical, sdc, constrained, exceptions,
+                                                         parasitics, corners
+``--only frozen,equiv`` (``build/signoff/eco_logic``)    both passed; the frozen pins and pin order
+                                                         allow the 139 moved result pins
+``--only placement,macros,grid,routing,antenna``         placement, macros, grid and routing passed;
+(``build/signoff/eco_layout``)                           antenna N/A, the kit has no antenna rules
+``--only frozen,goals`` (``build/signoff/eco_goals``)    frozen passed, and the two ECO goals passed
+                                                         (``eco_cells_changed`` = 1,157, none
+                                                         removed); the five locked goals failed for
+                                                         want of figures that only the layout and
+                                                         bench groups measure
+``--only faults`` (``build/signoff/eco_faults``)         see below
+=======================================================  ==========================================
+
+Figures of these runs::
+
+    figures: period_ns=1.25 setup_slack_ns=0.046952 hold_slack_ns=0.003309 timed_endpoints=40708 exceptions=7 excepted_endpoints=1072 max_delays_ns=11.25
+    cells_added 386, cells_removed 0, cells_resized 468, cells_moved 303, nets_rerouted 2991
+
+Sign-off counts the same 1,157 changed cells as the ECO script. It reads
+setup at SS 10.6 ps better than the ECO's own timing (+47.0 against
++36.4 ps) and hold at FF 2.7 ps worse (+3.3 against +6.0 ps), on the same
+hold path to ``u_bank0.u_log_ram.u_macro/wd_in[53]``. The difference there
+is in the capture clock: sign-off's extraction gives the SRAM clock buffer
+``clkbuf_sram_0`` 42.7 ps where the flow's gives 34.7 ps. Shift mode reads
++4,635.5 ps of setup at SS and the same +3.3 ps of hold at FF. The run's
+``clock_skew_ns`` figure is 0.031 and its ``port_skew_ns`` 0.021.
+
+The planted fault (``tests/faults/eco_base_budgets.patch``) puts the base
+budgets of 500 ps back into both ECO mode files, and the sdc check of the
+planted copy failed as it must::
+
+    FAIL  sdc          17 of 21 items passed, 2146 s
+            fail input_delay/func: req_data[0], req_data[10], req_data[11] and 82 more: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.68); res_ready: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.625)
+            fail output_delay/func: req_ready: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.68); res_data[0], res_data[100], res_data[101] and 135 more: [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at least 0.625)
+
+The same two lines stand for the shift mode.
+
 ``make check-eco-layout`` passed every floorplan rule, with the result pins
 west to east on the north edge and the other 314 pins on their frozen layer
 and place. ``make check-eco-pins-bad`` showed that the check fails on the
