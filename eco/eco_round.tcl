@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+
 # the flow's DONT_USE_CELLS
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 
@@ -197,8 +198,7 @@ if {$round == 1} {
     puts "eco round $round: $port_cells port buffers moved under their pins"
 }
 
-# The old wires of the moved pins and cells would still be read as their
-# parasitics, so they go now and repair sees estimates of the new routes.
+# wires of changed nets, for the router to rebuild
 proc destroy_wires {nets} {
     foreach net $nets {
         if {[lsearch -exact $::clock_nets $net] >= 0} { error "clock net [$net getName] would be rerouted" }
@@ -296,6 +296,9 @@ set moved [llength $moved]
 set limit [expr {int(0.02 * [dict size $frozen])}]
 puts [format "eco round %d: %d cells added, %d resized, %d moved, %d in all against %d (2%% of %d)" \
           $round $added $resized $moved [expr {$added + $resized + $moved}] $limit [dict size $frozen]]
+if {$added + $resized + $moved > $limit} {
+    error "the ECO changes more than 2% of the frozen cells"
+}
 
 # reroute every net on a cell that this round changed, and on a moved pin
 set nets [lsort -unique [concat $rerouted [nets_of [concat {*}[changes $start]]]]]
