@@ -254,6 +254,11 @@ Check                  Target                  Rule                             
                                                scan output, inverted once per stage
 ``check-reset``        four-state reset        no control output unknown for 400      ``reset_cut.sed``
                                                cycles after reset
+``check-eco-layout``   ECO revision pins       result pins west to east on the east   base DEF as the ECO,
+                                               half of the north edge, every other    ``result_pins_swapped.awk``
+                                               pin on its frozen layer and place
+``check-eco-clock``    ECO skew and insertion  80 ps and 350 ps at SS on the ECO      that of ``check-clock``
+                                               database
 =====================  ======================  =====================================  ==========================
 
 The scan and reset checks simulate the routed netlist in four states with
