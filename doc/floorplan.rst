@@ -148,6 +148,13 @@ clock and reset    ``core_clk``, ``core_rst_n``                south, within 6 u
 =================  ==========================================  ==========================
 
 Pins are on M4 on the west and east edges and on M5 on the south edge.
+The ECO revision moves the match-result pins to the east half of the north
+edge. The macro row is flush with that edge and the fakeram LEFs obstruct
+M1 to M4, so those pins are on M5 over the east strip, one on every fifth
+M5 track (0.24 um) and clear of the M5 supply straps, and each has a free
+track down to the rows. ``eco/eco_round.tcl`` places them from the ordered
+list of ports, and ``check_floorplan.py --revision eco`` holds them to that
+order and every other pin to the base revision's place.
 
 Power grid
 ----------
@@ -248,6 +255,11 @@ Check                  Target                  Rule                             
                                                scan output, inverted once per stage
 ``check-reset``        four-state reset        no control output unknown for 400      ``reset_cut.sed``
                                                cycles after reset
+``check-eco-layout``   ECO revision pins       result pins west to east on the east   base DEF as the ECO,
+                                               half of the north edge, every other    ``result_pins_swapped.awk``
+                                               pin on its frozen layer and place
+``check-eco-clock``    ECO skew and insertion  80 ps and 350 ps at SS on the ECO      that of ``check-clock``
+                                               database
 =====================  ======================  =====================================  ==========================
 
 The scan and reset checks simulate the routed netlist in four states with

@@ -74,7 +74,12 @@ Open:
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
-- The ECO revision has not been started.
+- The ECO revision (680 ps request and 625 ps result budgets, result pins
+  on the east half of the north edge) is built by `make eco-revision` from
+  the routed base block. Its development run eco1
+  (`runs/eco1_development.rst`) met setup at SS (+36.4 ps) and hold at FF
+  (+6.0 ps) in both modes with 1,157 changed cells against 1,289. It has
+  not had a whole sign-off run, and its hand-off views are not built.
 
 ## Running it
 
@@ -86,6 +91,8 @@ Open:
 | `make eco` | the hold ECO stage on the routed block, then the GDS again |
 | `make views-base`, `make views-eco` | the hand-off views of a revision from its routed database, into `build/handoff/base` or `build/handoff/eco` |
 | `make views-commit-base`, `make views-commit-eco` | the same, then a copy of the committed views into `views/base` or `views/eco` |
+| `make eco-revision` | the ECO revision from the routed block of `make eco` into `build/eco`, with its derate tables (`make eco-derates`) |
+| `make eco-checks`, `make eco-checks-bad` | pin and clock checks of the ECO revision, and the bad inputs that the pin check must reject |
 | `make bench` | the twelve testbench runs and the splice run in the simulator |
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
@@ -104,6 +111,7 @@ needs Debian's `rumur` package.
 | `sim/` | simulation models of the macros and the clock-gate cell |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC by mode |
+| `eco/` | ECO revision: its SDC by mode and its scripts |
 | `flow/` | flow settings and layout scripts |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
