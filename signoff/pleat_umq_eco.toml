@@ -116,12 +116,13 @@ keep = ["logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["res_valid", "res_ready", "res_data"]
 reason = "the ECO moves the match-result pins from the north half of the east edge to the east half of the north edge"
 
-# At most 2% of the 64,457 instances of the frozen layout (fill and taps
-# aside) are added, resized or moved, and none is removed.
+# At most 2% of the frozen layout's instances are added, resized or moved,
+# and none is removed. The frozen count is the ECO's placed cells less those
+# that it added.
 [[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_resized + cells_moved"
-max = 1289
+figure = "eco_changed_share"
+value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.02
 
 [[goal]]
 figure = "cells_removed"
@@ -157,3 +158,20 @@ reason = "four-phase handshake: the acknowledge crosses as a level through a two
 scheme = "qualified"
 from = ["u_csr.hold_write", "u_csr.hold_address", "u_csr.hold_data", "u_csr.read_hold"]
 reason = "address, data and read value stay still from before the request level rises until the acknowledge falls"
+
+# hand-off views, committed by make views-commit-eco from build/handoff/eco
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/handoff/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/handoff/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/handoff/eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/*.pins"
+built = "build/handoff/eco/*.pins"
