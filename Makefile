@@ -229,18 +229,28 @@ pictures:
 	PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(abspath $(PICTURES))/congestion.png \
 	    PICTURE_MARKERS=$(REPORTS)/congestion.rpt $(PICTURE) > $(PICTURES)/congestion.log 2>&1
 
-# the whole block from a clean build, then sign-off and the project's own checks
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# both revisions from a clean build, then sign-off and the project's own
+# checks on each; any failure fails the target, after every step has run
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco
 signoff:
 	$(MAKE) clean
+	rm -rf build/eco build/handoff
 	$(MAKE) synth
 	$(MAKE) views
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_OUT).log; \
-	    $(MAKE) -k checks checks-bad; checks=$$?; \
-	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	$(MAKE) eco-revision
+	$(MAKE) views-eco
+	mkdir -p build/signoff
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
+	        > build/signoff/$$config.log 2>&1; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/$$config.log; \
+	    tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) -k checks checks-bad || status=1; \
+	$(MAKE) -k eco-checks eco-checks-bad eco-derates-bad || status=1; \
+	exit $$status
 
 .PHONY: test
 test:
