@@ -86,9 +86,15 @@ module umq_splice (
   reg         tag_check;
   reg         tag_pending;
 
+  // A job's last busy cycle, with every chain idle, takes the next claim, and a claim that moves no head
+  // leaves the queue without a busy cycle. Bursts of claims beside traffic filled the queue otherwise.
+  wire        source_busy = source_lookup || source_returning || source_check || source_pending;
+  wire        tag_busy = tag_lookup || tag_returning || tag_check || tag_pending;
+  wire        splice_idle = !busy || (!source_busy && !tag_busy);
+
   // a claim whose entry the oldest end has passed is dropped
-  wire        take_claim = !busy && claim_waiting && !claim_distance[10];
-  wire        drop_claim = !busy && claim_waiting && claim_distance[10];
+  wire        take_claim = splice_idle && claim_waiting && !claim_distance[10];
+  wire        drop_claim = splice_idle && claim_waiting && claim_distance[10];
   wire        claim_push = claim_valid && (claim_count != 4'd8);
   wire        claim_pop = take_claim || drop_claim;
 
@@ -100,7 +106,26 @@ module umq_splice (
   wire        tag_at_head = claim_head_pointer[23]
                           || (last_tag_valid && (last_tag_row == claim_head_tag_index)
                               && (last_tag_seq == claim_head_low));
-  wire [19:0] claim_full_seq = oldest_seq + {9'd0, claim_distance};
+  // Sequence numbers of the claim and its two targets are selected from the oldest end's upper bits and
+  // their increments by 11-bit and 10-bit compares, to keep three chained adds off the take path.
+  wire [8:0]  oldest_high = oldest_seq[19:11];
+  wire [8:0]  oldest_high_next = oldest_seq[19:11] + 9'd1;
+  wire [8:0]  oldest_high_after = oldest_seq[19:11] + 9'd2;
+  wire        claim_wrap = (claim_head_low < oldest_seq[10:0]);
+  wire [8:0]  claim_high = claim_wrap ? oldest_high_next : oldest_high;
+  wire [8:0]  claim_high_next = claim_wrap ? oldest_high_after : oldest_high_next;
+  wire [19:0] claim_full_seq = {claim_high, claim_head_low};
+  wire [9:0]  claim_upper = {claim_high, claim_head_low[10]};
+  wire [9:0]  claim_upper_next = claim_head_low[10] ? {claim_high_next, 1'b0} : {claim_high, 1'b1};
+  wire        claim_source_carry = (claim_head_pointer[9:0] < claim_head_low[9:0]);
+  wire        claim_tag_carry = (claim_head_pointer[20:11] < claim_head_low[9:0]);
+  wire [19:0] claim_source_target = {claim_source_carry ? claim_upper_next : claim_upper, claim_head_pointer[9:0]};
+  wire [19:0] claim_tag_target = {claim_tag_carry ? claim_upper_next : claim_upper, claim_head_pointer[20:11]};
+
+  wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && claim_head_pointer[25];
+  wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
+  wire        claim_source_check = claim_head_pointer[10] && source_at_head;
+  wire        claim_tag_check = claim_head_pointer[21] && tag_at_head;
 
   // targets that are claimed entries themselves are stepped over through their recorded next pointers
   reg         source_hit;
@@ -131,8 +156,6 @@ module umq_splice (
   wire        job_kept = (job_distance < 11'd1024);
   wire        source_match = (source_read_data == {1'b1, job_seq});
   wire        tag_match = (tag_read_data == {1'b1, job_seq});
-  wire        source_busy = source_lookup || source_returning || source_check || source_pending;
-  wire        tag_busy = tag_lookup || tag_returning || tag_check || tag_pending;
   wire        source_written = source_pending && head_source_accept;
   wire        tag_written = tag_pending && head_tag_accept;
 
@@ -177,13 +200,18 @@ module umq_splice (
   // would then wrap and name an entry 2,048 ahead, which the walker takes as an empty chain.
   wire        queue_next_carry = (queue_hit_slot < queue_hit_low[9:0]);
   wire [10:0] queue_next_low = {queue_hit_low[10] ^ queue_next_carry, queue_hit_slot};
-  wire [8:0]  oldest_high_next = oldest_seq[19:11] + 9'd1;
   wire [19:0] queue_hit_seq = (queue_next_low < oldest_seq[10:0]) ? {oldest_high_next, queue_next_low}
-                                                                  : {oldest_seq[19:11], queue_next_low};
+                                                                  : {oldest_high, queue_next_low};
 
-  wire job_hit = busy && job_kept
-               && (search_tag ? ((tag_check || tag_pending) && (head_tag_row == search_index))
-                              : ((source_check || source_pending) && (head_source_row == search_index)));
+  // A job whose head read returns in the search cycle is forwarded when that word names its entry. The
+  // compare only gates the forward flag, and the head is chosen from the job's state alone, so a job that
+  // finds another head drops the forward rather than pass a queued one.
+  wire job_select = busy && job_kept
+                  && (search_tag ? ((tag_returning || tag_check || tag_pending) && (head_tag_row == search_index))
+                                 : ((source_returning || source_check || source_pending) && (head_source_row == search_index)));
+  wire job_hit = job_select
+               && (search_tag ? (!tag_returning || (tag_match && !tag_conflict))
+                              : (!source_returning || (source_match && !source_conflict)));
 
   reg         forward_hit;
   reg  [19:0] forward_head;
@@ -193,8 +221,8 @@ module umq_splice (
       forward_hit <= 1'b0;
       forward_head <= 20'd0;
     end else begin
-      forward_hit <= search_valid && (job_hit || queue_hit);
-      if (job_hit) begin
+      forward_hit <= search_valid && (job_hit || (queue_hit && !job_select));
+      if (job_select) begin
         forward_head <= search_tag ? tag_target : source_target;
       end else begin
         forward_head <= queue_hit_seq;
@@ -292,20 +320,18 @@ module umq_splice (
       tag_returning <= 1'b0;
       tag_check <= 1'b0;
       tag_pending <= 1'b0;
-    end else if (!busy) begin
-      if (take_claim) begin
-        busy <= 1'b1;
-        job_seq <= claim_full_seq;
-        head_source_row <= claim_head_source_index;
-        head_tag_row <= claim_head_tag_index;
-        source_target <= claim_full_seq + {10'd0, claim_head_pointer[9:0] - claim_head_low[9:0]};
-        tag_target <= claim_full_seq + {10'd0, claim_head_pointer[20:11] - claim_head_low[9:0]};
-        source_lookup <= claim_head_pointer[10] && !source_at_head && claim_head_pointer[25];
-        tag_lookup <= claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
-        source_check <= claim_head_pointer[10] && source_at_head;
-        tag_check <= claim_head_pointer[21] && tag_at_head;
-      end
-    end else begin
+    end else if (take_claim) begin
+      busy <= claim_source_lookup || claim_tag_lookup || claim_source_check || claim_tag_check;
+      job_seq <= claim_full_seq;
+      head_source_row <= claim_head_source_index;
+      head_tag_row <= claim_head_tag_index;
+      source_target <= claim_source_target;
+      tag_target <= claim_tag_target;
+      source_lookup <= claim_source_lookup;
+      tag_lookup <= claim_tag_lookup;
+      source_check <= claim_source_check;
+      tag_check <= claim_tag_check;
+    end else if (busy) begin
       // source chain: read and compare, step over claimed targets, then write
       if (source_conflict && (source_returning || source_check || source_pending)) begin
         source_lookup <= 1'b1;
