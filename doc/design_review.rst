@@ -171,10 +171,11 @@ These cases were raised against the first splice plan, which queued claims
 and slot candidates, read pointer words for runs and links, and read heads at
 the oldest end. The second splice design, described in the Microarchitecture
 chapter, answers P1, P2, P3 and part of P5. P4 is answered for the chain
-that the claim's search walked by forwarding pending splices to search
-starts. The figures are from ``make bench`` and from the testbench's
-``splice`` and ``workload`` runs on commit 1988026, and for P4 on commit
-b9d675f.
+that the claim's search walked, and from the cycle after the transfer for
+the other chain, by forwarding pending splices to search starts. The figures
+are from ``make bench`` and from the testbench's ``splice`` and ``workload``
+runs on commit 1988026, for P4 on commits b9d675f and 1fd0f0a, and for P5 on
+commit 1fd0f0a.
 
 .. list-table::
    :header-rows: 1
@@ -232,21 +233,24 @@ b9d675f.
        search start's cycle, because one formed a cycle later lost matches
        when the oldest end passed the claim in between (run record of the
        splice attempts). A search on the claimed entry's other chain is
-       forwarded only after the splicer's head read, and one accepted up to a
-       cycle after the transfer still takes 10 edges (Microarchitecture,
-       Open items).
+       forwarded from the cycle in which the splicer's head read returns a
+       word naming the entry, so one accepted a cycle after the transfer
+       answers in 8 edges (10 on b9d675f). One accepted in the transfer's
+       cycle still takes 10 edges (Microarchitecture, Open items).
      - ``P4-front-claim`` and ``P4-front-claim-tag`` in the ``splice`` run
        of the testbench branch (commit 1eada9d), run against this RTL with
        seeds 1 to 8 (receives 0 to 9 edges after the transfer, worst 8
-       edges, 10 before the fix); ``random`` with seeds 1 to 16; the
-       traffic rounds of that run stay listed misses
+       edges, 10 before the fix); ``random`` with seeds 1 to 16; the other
+       chain by a scratch probe only (run record of the splice attempts)
    * - P5
      - A link that loses to a lower bank, or a candidate that meets a full
        queue, is dropped with no retry. ``WALKERS`` is 16 in the
        Specification and 10 elsewhere.
      - minor
      - Links are no longer candidates, and a claimed tail is listed as not
-       spliced. A claim that meets a full claim queue is still dropped. An
-       8-entry queue passed the front check with traffic at about 840 cells
-       more and was not taken. The Specification gives ``WALKERS`` as 10.
-     - ``splice`` with traffic
+       spliced. A claim that meets a full claim queue is still dropped. The
+       queue is 8 entries, a claim that moves no head leaves it without a
+       job, and a job's last cycle takes the next claim, so the traffic
+       rounds no longer lose their claims. The Specification gives ``WALKERS`` as 10.
+     - traffic rounds of the testbench branch's ``splice`` run, 0 of 128
+       missed with seeds 1 to 8 (7 of 128 on b9d675f)

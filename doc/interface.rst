@@ -203,7 +203,7 @@ live entry until that entry was claimed. A search that starts while the
 splice is still pending is given the spliced head, and so reaches the first
 live entry in 8 edges, if it is accepted no earlier than one cycle before the
 claim's result transfer and walks the chain that the claim's search walked.
-On the claimed entry's other chain this holds from the second cycle after the
+On the claimed entry's other chain this holds from the cycle after the
 transfer. A search accepted earlier steps over the claimed entries at 2 edges
 each. With other traffic a splice can be dropped, and its claimed entries are
 then walked until the oldest end passes them. A claimed entry at a chain's end is walked until the

@@ -379,8 +379,16 @@ next pointer, whether the entry is the chain's head.
   because such reads took bucket slots from the busy source memory and slowed
   the ``append`` run's R2 pattern to 4.35 cycles an append.
 
+A claim for which none of these applies, because no next pointer is set or
+the walked chain's entry is not known to be at its head and the other
+chain's next pointer is unset, leaves the queue in one cycle and starts no
+job. A job's last cycle, in which both chains are idle, takes the next claim.
+
 The target is the entry's next entry. Its sequence number is the entry's plus
-the slot distance, modulo 1,024. While the target is itself in the recent
+the slot distance, modulo 1,024. Both numbers are selected from the oldest
+end's upper bits and their increments by comparing the claim's 11 bits with
+the oldest end's and the next slot with the entry's, so no add lies between
+the claim queue and the targets. While the target is itself in the recent
 claims with a set next pointer on that chain, the target moves on to that
 next entry, one step per cycle. The head is then written with the target,
 unread. A run of claimed entries at the front of a chain is so spliced out
@@ -407,9 +415,9 @@ in the next cycle. Two moves are forwarded.
   with that chain's next pointer set, which the oldest end has not passed.
   The forwarded head is the claim's next entry on that chain.
 * The current job, once it knows that its entry is the chain's head (from
-  the walker's flag, its own last write, or its head read and compare) and
-  while the oldest end has not passed the entry. The forwarded head is the
-  job's target.
+  the walker's flag, its own last write, or its head read from the cycle in
+  which the read returns a word naming the entry) and while the oldest end
+  has not passed the entry. The forwarded head is the job's target.
 
 Either head differs from the bucket word only by claimed entries, the same
 ones that the unread write passes, so a search that takes it skips only
@@ -424,9 +432,13 @@ Formed a cycle later, after the oldest end had passed the claim, it would
 name an entry 2,048 ahead, which the walker would take as an empty chain
 (run record of the splice attempts).
 
-The chain that a claim's walker did not walk is forwarded only after the
-job's head read and compare, because nothing before it says that the entry
-is that chain's head.
+The chain that a claim's walker did not walk is forwarded only from the
+cycle in which the job's head read returns, because nothing before it says
+that the entry is that chain's head. In that cycle the job's state alone
+selects the forwarded head, and the compare of the returned word gates only
+the forward flag. The memory's read data so reaches one flip-flop and no
+multiplexer select, and a job whose read finds another head gives no
+forward in that cycle, not even a queued claim's.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
 search starts and appends, and the oldest end's own head accesses go first.
@@ -571,11 +583,17 @@ Open items
 A search whose start reads a head in or before the cycle in which a claim at
 the front of its chain is broadcast steps over the claimed entry, because the
 claim is not yet known to the splicer. For a search on the chain that the
-claim's walker did not walk, the move is forwarded only after the splicer's
-head read, and a scratch probe measured 10 edges for such a search accepted
-up to one cycle after the claim's result transfer. With traffic, claims are
-dropped when the claim queue is full, and their entries are then walked until
-the oldest end or a later splice passes them.
+claim's walker did not walk, the move is forwarded only from the return of
+the splicer's head read, and a scratch probe measured 10 edges for such a
+search accepted in the cycle of the claim's result transfer (8 edges from
+the next cycle). Taking a claim in its own cycle would close that case, but
+a claim reaches the splicer late in the cycle, and the tried bypass gave
+-170 ps before repair (run record of the splice attempts). With traffic,
+claims are still dropped when the claim queue is full (1,771 of 12,973 in the
+testbench branch's ``splice`` run with seeds 1 to 8, from a scratch
+counter), mostly behind other-chain head reads, of which about three in four
+find another entry at the head. Their entries are then walked until the
+oldest end or a later splice passes them.
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
@@ -583,15 +601,14 @@ so the move back is to the entry that the splice already named, but a run of
 claims ahead of the oldest end is walked again once it passes the first of
 them.
 
-``make synth`` on commit b9d675f gives 59,958 cells and 10,905 registers,
-against 60,697 and 10,884 on d124516 (claim queue of 8 and 16 recent claims,
-no forwarding) and 55,626 cells without a splicer. The compactor went from
-6,796 to 7,530 cells with the forwarding. The walkers (23,510 to 22,758) and
-the top level (7,426 to 6,750) came out smaller in the same run, so the total
-fell although no function was removed. The worst slack estimated before
-repair is -112 ps, against -460 ps on d124516, and the forwarded head's
-register, fed from the request register through the claim queue's compare,
-is at -94 ps. None of this has been through the layout flow.
+``make synth`` on commit 1fd0f0a gives 59,903 cells and 10,905 registers,
+against 59,958 and 10,905 on b9d675f, and 55,626 cells without a splicer. The
+compactor went from 7,530 to 7,465 cells, with the targets' sequence
+numbers now selected instead of added. The worst slack estimated before
+repair is -103 ps, against -112 ps on b9d675f. The 20 worst endpoints are
+all claim queue entries, fed from the granted walker's state through the
+grant multiplexer and the chain-index hash, and the forwarded head's register
+is not among them. None of this has been through the layout flow.
 
 The protocol models of the Protocol models chapter do not contain the
 splicer. Its exclusion from the oldest end, its unread writes and its

@@ -241,20 +241,121 @@ run the splicer dropped 364 of 1,623 claims with forwarding and 351 of 1,625
 without, so the difference in misses was not traced to the forwarding. The
 committed ``splice`` run, whose traffic rounds differ, passes on both.
 
+Faster draining and the other chain's returning head
+-----------------------------------------------------
+
+With forwarding, the testbench branch's traffic rounds of ``splice`` missed 7
+of 128 rounds at seeds 1 to 8. A counter on the splicer's queue and states, in
+a scratch copy of the testbench, gave for seed 1 on fa499b2::
+
+   claims 1,623, dropped at a full queue 364, queue full in 848 of 15,134 cycles
+   taken 1,255, of which 631 moved no head
+   other-chain head reads 574 (260 cycles waiting for a slot), 158 matched
+
+Half of the taken claims moved no head (no set next pointer, or the walked
+chain's entry not known to be at its head and the other chain's next pointer
+unset), yet each held the splicer for two cycles, the take cycle and one busy
+cycle. Every job also ended with a cycle in which both chains were idle and
+nothing was taken. A claim whose other chain needed a head read cost at
+least four cycles, and only about a quarter of those reads found the claimed
+entry at the head. Claims arrive in bursts of up to one a cycle beside the
+traffic, so the queue of 8 overflowed and the round's own claim was lost.
+
+Commit 1fd0f0a takes the next claim in a job's last cycle, when both chains
+are idle, and lets a claim that moves no head leave the queue in one cycle
+without starting a job. Skipping the other chain's head read while the queue
+held 4, 3 or 2 claims was also tried. It cut the drops over seeds 1 to 8 to
+184, 132 and 110, but the rounds then missed 5, 12 and 17 times, because the
+rounds on tag chains rely on those reads, so it was not kept.
+
+The same commit forwards the job's head in the cycle in which its head read
+returns, when the returned word names the job's entry. Before, a search on the
+claimed entry's other chain whose start fell in that cycle took the old head.
+The job's state alone selects the forwarded head, and the word compare gates
+only the forward flag, so the memory's read data reaches one flip-flop and
+no multiplexer select. A job whose read finds another entry at the head gives
+no forward in that cycle, not even a queued claim's.
+
+The first synthesis of these changes gave -323 ps, on the targets' sequence
+numbers. Taking a claim in a busy cycle put the take decision ahead of the
+three chained adds (distance, full number, target) on the targets' load.
+The claim's full number and both targets are now selected from the oldest
+end's upper bits and their increments by an 11-bit and two 10-bit compares,
+which a random check of two million values showed equal to the adds. The
+worst path is then again the claim's chain indices into the queue, from the
+granted walker's state through the hash.
+
+A bypass that took a claim in its own cycle when the queue was empty was
+tried on top. It moved the other chain's 8-edge bound one cycle earlier, to a
+search accepted in the transfer's cycle, and passed ``splice`` with seeds 1 to
+8 and ``random`` with seeds 1 to 16. Its worst slack before repair was -170
+ps, on the splicer's busy flag, because a claim reaches the splicer about 970
+ps after the clock through the grant multiplexer, and the hash and the
+last-head compare then follow. It was not committed.
+
+The scratch probe gave the edges below (claim's result transferred 8 cycles
+after its acceptance).
+
+================================================  =======  =======  ======
+Search accepted, relative to the transfer         fa499b2  1fd0f0a  bypass
+================================================  =======  =======  ======
+6 to 2 cycles before, either chain                10       10       10
+1 cycle before, walked chain                      8        8        8
+1 cycle before, other chain                       10       10       10
+at the transfer, walked chain                     8        8        8
+at the transfer, other chain                      10       10       8
+1 cycle after, walked chain                       8        8        8
+1 cycle after, other chain                        10       8        8
+2 or more cycles after, either chain              8        8        8
+================================================  =======  =======  ======
+
+The walked chain gives the same figures on source and tag chains.
+
+=====================================================  ===============  ===============
+Run                                                    fa499b2          1fd0f0a
+=====================================================  ===============  ===============
+``make bench``, 13 runs                                13 pass          13 pass
+``random``, seeds 1 to 16                              16 pass          16 pass
+``random``, seeds 17 to 64                             48 pass          48 pass
+``append`` R2, cycles (limit 4.02)                     3.896            3.896
+tombstones stepped per chain search, ``workload``      3.678            3.676
+worst search, tombstones, ``workload``                 15               15
+sign-off bench in Verilator                            16 of 16         16 of 16
+testbench branch ``splice``, seeds 1 to 8              3 of 8 pass      8 of 8 pass
+testbench branch ``splice``, traffic rounds missed     7 of 128         0 of 128
+claims dropped there (scratch counter)                 2,976 of 12,978  1,771 of 12,973
+testbench branch, other 13 runs with ``wrap``, seed 1  13 pass          13 pass
+synthesis cells                                        59,958           59,903
+worst slack before repair                              -112 ps          -103 ps
+=====================================================  ===============  ===============
+
+The Verilator run on 1fd0f0a (``build/signoff/p4b``) gave::
+
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  bench        16 of 16 items passed, 125 s
+   figures: bench_hop_rate_per_bank=1.011 bench_append_interval_cycles=3.685
+   bench_cycles=24238 bench_first_hit_latency_cycles=8 bench_extra_hop_cycles=2
+
+On 1fd0f0a the testbench branch's ``splice`` run passes its ``P4-front-claim``
+and ``P4-front-claim-tag`` checks (10 of 10, worst 8 edges) and both traffic
+checks (8 of 8 rounds each) with seeds 1 to 8. The worst synthesis path
+moved from the append unit's source tail (-112 ps) to the claim queue's
+entries (-103 ps), fed from the granted walker through the hash.
+
 What stays open
 ---------------
 
 A search that starts before its chain's claim is broadcast still steps over
-the claimed entry, and so does one on the claimed entry's other chain within
-a cycle of the transfer, because the splicer reads that head before it knows
-the move. Comparing the bucket word itself with the recent claims in the
-cycle it returns would cover the other chain, at the cost of an 11-bit
-compare against 16 entries on the head word's path into the walkers. With
-traffic, claims are dropped at a full claim queue, so the traffic rounds
-remain listed misses.
+the claimed entry, and so does one on the claimed entry's other chain
+accepted in the cycle of the transfer, because the splicer's head read has
+not yet returned. The bypass above closes that case, but not within the
+clock as synthesized. Claims are still dropped at a full claim queue with
+traffic (1,771 of 12,973 over seeds 1 to 8), mostly behind other-chain head
+reads, and their entries are then walked. The traffic rounds pass at seeds 1
+to 8, and other seeds of ``splice`` were not run.
 
 Not checked: the ``splice`` run in Verilator, the protocol models (which do
-not contain the splicer or the forwarding), ``random`` seeds above 64, and
-any layout. The slack figures are synthesis estimates before repair and moved
-between -112 and -633 ps across the netlists of this record without a
-pattern.
+not contain the splicer or the forwarding), ``random`` seeds above 64, the
+bypass beyond ``splice`` and ``random``, and any layout. The slack figures are
+synthesis estimates before repair and moved between -103 and -633 ps across
+the netlists of this record without a pattern.

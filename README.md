@@ -65,7 +65,7 @@ Open:
 
 - The splicer moves chain heads past claimed entries from claims alone and
   forwards pending moves to search starts. A search that starts before the
-  claim is broadcast, or on the claimed entry's other chain within a cycle of
+  claim is broadcast, or on the claimed entry's other chain in the cycle of
   the claim's transfer, still steps over the claimed entry, and with traffic
   a claim can be dropped at a full claim queue (runs/splice_attempts.rst,
   doc/microarchitecture.rst, Open items). The RTL with the splicer has not
