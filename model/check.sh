@@ -2,11 +2,13 @@
 # check.sh NAME MODEL CHANGES [EXPECTED]
 # CHANGES is a comma-separated list of CONSTANT=VALUE edits, or empty.
 # Without EXPECTED the run must find no error; with it, it must fail with that message.
+# UNREACHED, if set, is a pattern of cover points that the run's size cannot reach.
 set -u
 name=$1
 model=$2
 changes=$3
 expected=${4:-}
+unreached=${UNREACHED:-}
 out=$BUILD/$name
 
 if ! command -v rumur > /dev/null 2>&1; then
@@ -55,6 +57,15 @@ if [ -z "$expected" ]; then
   if [ $status -eq 0 ] && grep -q 'No error found' "$out.log"; then
     echo "$name: pass, $explored, $seconds s"
     exit 0
+  fi
+  # a run whose only errors are cover points it is known not to reach
+  if [ -n "$unreached" ] && ! grep -q 'error trace for\|liveness property .* violated' "$out.log"; then
+    found=$(grep -o '[0-9]* error(s) found' "$out.log" | grep -o '^[0-9]*')
+    excused=$(grep 'cover .* not hit' "$out.log" | grep -Ec "$unreached")
+    if [ -n "$found" ] && [ "$found" -eq "$excused" ]; then
+      echo "$name: pass, $explored, $seconds s, $excused cover points out of reach"
+      exit 0
+    fi
   fi
   echo "$name: FAIL, exit status $status, see $out.log"
   [ -n "$errors" ] && echo "$errors"

@@ -21,6 +21,15 @@ const
   CLAMP_AGES: true;
   PENDING_MATCH_AT_END: true;
 
+  -- splicer: candidate queue size, and its rules, each true as specified
+  SPLICE: true;
+  CANDIDATES: 2;
+  HEAD_WRITE_IF_NAMED: true;
+  SPLICE_WHILE_OLDEST_IDLE: true;
+  SPLICE_REREAD_AFTER_OLDEST: true;
+  SPLICE_NEEDS_TOMB: true;
+  SPLICE_DROP_UNWRITTEN: true;
+
   -- pending claims: 0 taken by the ingress at once, 1 granted and held by slot, 2 granted by sequence number
   PENDING_CLAIM_RULE: 2;
 
@@ -106,6 +115,23 @@ type
 
   compact_state_t: enum { C_IDLE, C_LOCK, C_POINTER, C_LOCK_HEADS, C_HEADS, C_WAIT };
 
+  splice_state_t: enum { S_IDLE, S_ENTRY, S_HEAD, S_WRITE };
+
+  splice_rec_t: record
+    state: splice_state_t;
+    kind: kind_t;
+    start: seq_t;
+    start_gone: boolean;
+    seq: seq_t;
+    gone: boolean;
+    source: source_t;
+    next: seq_t;
+    next_gone: boolean;
+    moved: boolean;
+  end;
+
+  candidate_t: 0..CANDIDATES;
+
   compact_rec_t: record
     state: compact_state_t;
     locked: boolean;
@@ -126,6 +152,9 @@ var
   walker: array [walker_t] of walker_rec_t;
   append: append_rec_t;
   compactor: compact_rec_t;
+  splicer: splice_rec_t;
+  queue: array [0..CANDIDATES-1] of slot_t;
+  queued: candidate_t;
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
   drain: boolean;
@@ -138,6 +167,13 @@ end;
 function chain(k: kind_t; source: source_t): chain_rec_t;
 begin
   if k = SOURCE_CHAIN then return source_chain[source]; else return tag_chain; end;
+end;
+
+function head_names(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: bucket_word_t;
+begin
+  if k = SOURCE_CHAIN then word := source_chain[source].head; else word := tag_chain.head; end;
+  return word.valid & word.seq = e;
 end;
 
 procedure write_word(k: kind_t; source: source_t; is_head: boolean; e: seq_t);
@@ -230,6 +266,15 @@ begin
     if source_chain[c].lock = owner then source_chain[c].lock := UNLOCKED; end;
   end;
   if tag_chain.lock = owner then tag_chain.lock := UNLOCKED; end;
+end;
+
+procedure enqueue(s: slot_t);
+begin
+  if !SPLICE then
+  elsif queued < CANDIDATES then
+    queue[queued] := s;
+    queued := queued + 1;
+  end;
 end;
 
 -- search steps
@@ -357,6 +402,7 @@ begin
       assert !tomb_due[e % SLOTS] "two tombstones due on one slot";
       tomb_due[e % SLOTS] := true;
       tomb_seq[e % SLOTS] := e;
+      enqueue(e % SLOTS);
     end;
   end;
   broadcast(e, w);
@@ -768,6 +814,10 @@ ruleset k: kind_t do
       s := append.tail_seq[k] % SLOTS;
       assert written(append.tail_seq[k]) "link written to a freed slot";
       log[s].next[k] := append.seq % SLOTS;
+      if log[s].tomb | tomb_due[s] then
+        cover "link into a claimed tail" true;
+        enqueue(s);
+      end;
     else
       write_word(k, append.source, true, append.seq);
     end;
@@ -842,6 +892,18 @@ begin
   if !isundefined(n) & n != NIL then n := (n + SLOTS - 1) % SLOTS; end;
 end;
 
+procedure shift_splice(var e: seq_t; var gone: boolean);
+begin
+  if !isundefined(e) & !gone then
+    if e = 0 then
+      gone := true;
+      undefine e;
+    else
+      e := e - 1;
+    end;
+  end;
+end;
+
 procedure compact_advance();
 begin
   assert granted[0] "live entry reclaimed";
@@ -896,6 +958,15 @@ begin
     shift_seq(append.tail_seq[k]);
   end;
 
+  if splicer.state != S_IDLE then
+    shift_splice(splicer.start, splicer.start_gone);
+    shift_splice(splicer.seq, splicer.gone);
+    shift_splice(splicer.next, splicer.next_gone);
+  end;
+  for i := 0 to CANDIDATES - 1 do
+    if i < queued then queue[i] := (queue[i] + SLOTS - 1) % SLOTS; end;
+  end;
+
   -- ages saturate at the oldest end
   for w: walker_t do
     if walker[w].state != W_IDLE then
@@ -920,6 +991,7 @@ rule "compact key read"
 ==>
 begin
   assert written(0) "compactor read a freed slot";
+  if splicer.state = S_WRITE then splicer.moved := true; end;
   compactor.source := log[0].source;
   compactor.locked := false;
   if LOCK_BEFORE_POINTER_READ then
@@ -981,8 +1053,10 @@ rule "compact heads and advance"
 ==>
 begin
   for k: kind_t do
-    if compactor.head_due[k] then
+    if compactor.head_due[k] & (!HEAD_WRITE_IF_NAMED | head_names(k, compactor.source, 0)) then
       write_word(k, compactor.source, true, compactor.head_seq[k]);
+    elsif compactor.head_due[k] then
+      cover "reclaim finds its head spliced" true;
     end;
   end;
   if GUARD_AFTER_HEAD_WRITES & search_holds(0) then
@@ -1002,6 +1076,128 @@ rule "compact retry"
 ==>
 begin
   compact_retry();
+end;
+
+-- splicer
+
+function oldest_end_idle(): boolean;
+begin
+  return !SPLICE_WHILE_OLDEST_IDLE | compactor.state = C_IDLE | compactor.state = C_WAIT;
+end;
+
+procedure chain_done();
+begin
+  if splicer.kind = SOURCE_CHAIN then
+    splicer.kind := TAG_CHAIN;
+    if splicer.start_gone then undefine splicer.seq; else splicer.seq := splicer.start; end;
+    splicer.gone := splicer.start_gone;
+    undefine splicer.next;
+    undefine splicer.next_gone;
+    undefine splicer.moved;
+    undefine splicer.source;
+    splicer.state := S_ENTRY;
+  else
+    undefine splicer;
+    splicer.state := S_IDLE;
+  end;
+end;
+
+-- the pointer word read of a step is folded into the rule that starts the step
+procedure splice_read();
+var s: slot_t;
+begin
+  for pass := 0 to 1 do
+    if splicer.state = S_ENTRY then
+      if splicer.gone then
+        chain_done();
+      elsif splicer.seq >= linked_end then
+        chain_done();
+      else
+        s := splicer.seq % SLOTS;
+        assert written(splicer.seq) "splicer read a freed slot";
+        if (log[s].tomb | tomb_due[s]) & !log[s].unlinked[splicer.kind]
+           & log[s].next[splicer.kind] != NIL then
+          splicer.source := log[s].source;
+          splicer.next := splicer.seq + (log[s].next[splicer.kind] + SLOTS - s) % SLOTS;
+          splicer.next_gone := false;
+          splicer.state := S_HEAD;
+        else
+          chain_done();
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- a candidate at or above the frontier waits while its append links
+rule "splice take"
+  splicer.state = S_IDLE & queued > 0
+  & (queue[0] < linked_end | SPLICE_DROP_UNWRITTEN & !written(queue[0]))
+==>
+var e: seq_t;
+begin
+  e := queue[0];
+  for i := 0 to CANDIDATES - 1 do
+    if i + 1 < queued then queue[i] := queue[i + 1]; end;
+  end;
+  queued := queued - 1;
+  undefine queue[queued];
+  if e < linked_end then
+    splicer.kind := SOURCE_CHAIN;
+    splicer.start := e;
+    splicer.start_gone := false;
+    splicer.seq := e;
+    splicer.gone := false;
+    splicer.state := S_ENTRY;
+    splice_read();
+  else
+    cover "candidate of a freed slot dropped" true;
+  end;
+end;
+
+rule "splice head read"
+  splicer.state = S_HEAD & oldest_end_idle()
+==>
+begin
+  if !splicer.gone & head_names(splicer.kind, splicer.source, splicer.seq) then
+    splicer.moved := false;
+    splicer.state := S_WRITE;
+  else
+    chain_done();
+    splice_read();
+  end;
+end;
+
+rule "splice head write"
+  splicer.state = S_WRITE & oldest_end_idle()
+==>
+begin
+  if splicer.moved & SPLICE_REREAD_AFTER_OLDEST then
+    cover "splice rereads its head" true;
+    splicer.state := S_HEAD;
+  else
+    cover "splice moves a head" true;
+    if splicer.next_gone then
+      -- a head behind the oldest end reads as empty
+      if splicer.kind = SOURCE_CHAIN then
+        undefine source_chain[splicer.source].head;
+        source_chain[splicer.source].head.valid := false;
+      else
+        undefine tag_chain.head;
+        tag_chain.head.valid := false;
+      end;
+    else
+      write_word(splicer.kind, splicer.source, true, splicer.next);
+    end;
+    if splicer.next_gone then undefine splicer.seq; else splicer.seq := splicer.next; end;
+    splicer.gone := splicer.next_gone;
+    undefine splicer.next;
+    undefine splicer.next_gone;
+    undefine splicer.moved;
+    undefine splicer.source;
+    splicer.state := S_ENTRY;
+    splice_read();
+  end;
 end;
 
 rule "inputs stop"
@@ -1042,6 +1238,10 @@ begin
   append.state := A_IDLE;
   undefine compactor;
   compactor.state := C_IDLE;
+  undefine splicer;
+  splicer.state := S_IDLE;
+  undefine queue;
+  queued := 0;
   drain := false;
 end;
 
@@ -1059,6 +1259,7 @@ rule "settled"
   & forall w: walker_t do walker[w].state = W_IDLE end
   & append.state = A_IDLE
   & (compactor.state = C_IDLE | compactor.state = C_WAIT)
+  & splicer.state = S_IDLE & queued = 0
   & (linked_end = next_seq | linked_end = SLOTS)
   & (linked_end = 0 | !granted[0])
 ==>

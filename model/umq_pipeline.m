@@ -38,6 +38,15 @@ const
   COMPACTOR_FIRST_AT_LOCK: true;
   STARVE_HOLDS_REQUESTS: true;
 
+  -- splicer: candidate queue size, and its rules, each true as specified
+  SPLICE: true;
+  SPLICE_TAG_CHAIN: true;
+  CANDIDATES: 2;
+  HEAD_WRITE_IF_NAMED: true;
+  SPLICE_WHILE_OLDEST_IDLE: true;
+  SPLICE_REREAD_AFTER_OLDEST: true;
+  SPLICE_DROP_UNWRITTEN: true;
+
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..SLOTS-1;
@@ -138,10 +147,31 @@ type
     word: entry_t;
     fresh: boolean;
     locked: boolean;
+    head_read: array [kind_t] of boolean;
+    head_loaded: array [kind_t] of boolean;
     head_due: array [kind_t] of boolean;
     age: age_t;
     wait: wait_t;
   end;
+
+  splice_state_t: enum { S_IDLE, S_ENTRY, S_ENTRY_DATA, S_HEAD, S_WRITE };
+
+  splice_rec_t: record
+    state: splice_state_t;
+    kind: kind_t;
+    start: seq_t;
+    start_gone: boolean;
+    seq: seq_t;
+    gone: boolean;
+    data: entry_t;
+    data_tomb: boolean;
+    source: source_t;
+    next: seq_t;
+    next_gone: boolean;
+    moved: boolean;
+  end;
+
+  candidate_t: 0..CANDIDATES;
 
 var
   log: array [slot_t] of entry_t;
@@ -163,6 +193,10 @@ var
   round_robin: walker_t;
   append: append_rec_t;
   compactor: compact_rec_t;
+  splicer: splice_rec_t;
+  queue: array [0..CANDIDATES-1] of slot_t;
+  queued: candidate_t;
+  front_wait: wait_t;
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
 
@@ -211,6 +245,46 @@ begin
   else
     tag_head.valid := true;
     tag_head.seq := e;
+  end;
+end;
+
+function head_names(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: word_t;
+begin
+  if k = SOURCE_CHAIN then word := source_head[source]; else word := tag_head; end;
+  return word.valid & word.seq = e;
+end;
+
+procedure enqueue(s: slot_t);
+begin
+  if !SPLICE then
+  elsif queued < CANDIDATES then
+    queue[queued] := s;
+    queued := queued + 1;
+  end;
+end;
+
+function oldest_end_idle(state: compact_state_t): boolean;
+begin
+  return !SPLICE_WHILE_OLDEST_IDLE | state = C_IDLE | state = C_RETRY;
+end;
+
+procedure splice_chain_done();
+begin
+  if splicer.kind = SOURCE_CHAIN & SPLICE_TAG_CHAIN then
+    splicer.kind := TAG_CHAIN;
+    if splicer.start_gone then undefine splicer.seq; else splicer.seq := splicer.start; end;
+    splicer.gone := splicer.start_gone;
+    undefine splicer.data;
+    undefine splicer.data_tomb;
+    undefine splicer.source;
+    undefine splicer.next;
+    undefine splicer.next_gone;
+    undefine splicer.moved;
+    splicer.state := S_ENTRY;
+  else
+    undefine splicer;
+    splicer.state := S_IDLE;
   end;
 end;
 
@@ -412,6 +486,18 @@ begin
   end;
 end;
 
+procedure shift_splice(var e: seq_t; var gone: boolean);
+begin
+  if !isundefined(e) & !gone then
+    if e = 0 then
+      gone := true;
+      undefine e;
+    else
+      e := e - 1;
+    end;
+  end;
+end;
+
 procedure reclaim();
 begin
   assert granted[0] "live entry reclaimed";
@@ -459,6 +545,16 @@ begin
   shift_seq(append.seq);
   for k: kind_t do
     shift_seq(append.tail_seq[k]);
+  end;
+
+  if splicer.state != S_IDLE then
+    shift_splice(splicer.start, splicer.start_gone);
+    shift_splice(splicer.seq, splicer.gone);
+    shift_splice(splicer.next, splicer.next_gone);
+    shift_entry(splicer.data);
+  end;
+  for i := 0 to CANDIDATES - 1 do
+    if i < queued then queue[i] := (queue[i] + SLOTS - 1) % SLOTS; end;
   end;
 
   for w: walker_t do
@@ -655,6 +751,10 @@ begin
       for k: kind_t do
         if engine.kinds[k] then log[engine.slot].next[k] := engine.target; end;
       end;
+      if log[engine.slot].tomb | held[engine.slot] then
+        cover "link into a claimed tail" true;
+        enqueue(engine.slot);
+      end;
       append.link_busy := false;
       undefine engine;
       engine.op := E_IDLE;
@@ -765,12 +865,116 @@ begin
   end;
   if compactor.state = C_HEADS then
     for k: kind_t do
-      if compactor.head_due[k] & (k = TAG_CHAIN | source_bucket_free) then
+      compactor.head_loaded[k] := false;
+      if compactor.head_read[k] & (k = TAG_CHAIN | source_bucket_free) then
+        cover "reclaim finds its head spliced" !head_names(k, compactor.source, 0);
+        compactor.head_due[k] := head_names(k, compactor.source, 0);
+        compactor.head_read[k] := false;
+        compactor.head_loaded[k] := true;
+        compact_served := true;
+        if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+      elsif compactor.head_due[k] & !compactor.head_read[k] & !compactor.head_loaded[k]
+            & (k = TAG_CHAIN | source_bucket_free) then
         write_word(k, compactor.source, false, compactor.word.next[k]);
         compactor.head_due[k] := false;
         compact_served := true;
         if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
       end;
+    end;
+  end;
+
+  -- splicer: bank reads only in a cycle that nothing else uses, bucket accesses after the compactor
+  if SPLICE then
+    switch splicer.state
+    case S_IDLE:
+      if queued > 0 then
+        e := queue[0];
+        if e >= frontier & !(SPLICE_DROP_UNWRITTEN & !written(e)) then
+          front_wait := front_wait + 1;
+          assert front_wait < WAIT_BOUND "a splice candidate waited without bound";
+        else
+          front_wait := 0;
+        end;
+        if e < frontier | SPLICE_DROP_UNWRITTEN & !written(e) then
+          for i := 0 to CANDIDATES - 1 do
+            if i + 1 < queued then queue[i] := queue[i + 1]; end;
+          end;
+          queued := queued - 1;
+          undefine queue[queued];
+          if e < frontier then
+            splicer.kind := SOURCE_CHAIN;
+            splicer.start := e;
+            splicer.start_gone := false;
+            splicer.seq := e;
+            splicer.gone := false;
+            splicer.state := S_ENTRY;
+          else
+            cover "candidate of a freed slot dropped" true;
+          end;
+        end;
+      end;
+    case S_ENTRY:
+      if splicer.gone | splicer.seq >= frontier then
+        splice_chain_done();
+      elsif !bank_tomb & !bank_append & !bank_hop & !bank_compact then
+        assert written(splicer.seq) "splicer read a freed slot";
+        splicer.data := log[slot_of(splicer.seq)];
+        splicer.data_tomb := log[slot_of(splicer.seq)].tomb | held[slot_of(splicer.seq)];
+        splicer.state := S_ENTRY_DATA;
+      end;
+    case S_ENTRY_DATA, S_HEAD:
+      -- the pointer word is judged in the cycle after its read, and the head read may go out in the same cycle
+      if splicer.state = S_ENTRY_DATA then
+        if !splicer.gone & splicer.data_tomb & !splicer.data.unlinked[splicer.kind]
+           & splicer.data.next[splicer.kind] != NIL then
+          splicer.source := splicer.data.source;
+          splicer.next := splicer.seq
+            + (splicer.data.next[splicer.kind] + SLOTS - slot_of(splicer.seq)) % SLOTS;
+          splicer.next_gone := false;
+          undefine splicer.data;
+          undefine splicer.data_tomb;
+          splicer.state := S_HEAD;
+        else
+          splice_chain_done();
+        end;
+      end;
+      if splicer.state = S_HEAD & oldest_end_idle(compact_state)
+         & (splicer.kind = TAG_CHAIN & tag_bucket_free | splicer.kind = SOURCE_CHAIN & source_bucket_free) then
+        if splicer.kind = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+        if !splicer.gone & head_names(splicer.kind, splicer.source, splicer.seq) then
+          splicer.moved := false;
+          splicer.state := S_WRITE;
+        else
+          splice_chain_done();
+        end;
+      end;
+    case S_WRITE:
+      if splicer.moved & SPLICE_REREAD_AFTER_OLDEST then
+        cover "splice rereads its head" true;
+        splicer.state := S_HEAD;
+      elsif oldest_end_idle(compact_state)
+            & (splicer.kind = TAG_CHAIN & tag_bucket_free | splicer.kind = SOURCE_CHAIN & source_bucket_free) then
+        cover "splice moves a head" true;
+        if splicer.next_gone & splicer.kind = SOURCE_CHAIN then
+          -- a head behind the oldest end reads as empty
+          undefine source_head[splicer.source];
+          source_head[splicer.source].valid := false;
+        elsif splicer.next_gone then
+          undefine tag_head;
+          tag_head.valid := false;
+        else
+          write_word(splicer.kind, splicer.source, false, splicer.next);
+        end;
+        if splicer.kind = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+        if splicer.next_gone then undefine splicer.seq; else splicer.seq := splicer.next; end;
+        splicer.gone := splicer.next_gone;
+        undefine splicer.source;
+            undefine splicer.next;
+        undefine splicer.next_gone;
+        undefine splicer.moved;
+        splicer.state := S_ENTRY;
+      end;
+    else
     end;
   end;
 
@@ -967,6 +1171,7 @@ begin
   if broadcast & broadcast_receive then
     if written(broadcast_seq) then
       held[slot_of(broadcast_seq)] := true;
+      enqueue(slot_of(broadcast_seq));
     else
       header[broadcast_seq].claimed := true;
     end;
@@ -1066,7 +1271,11 @@ begin
     if !LOCK_BEFORE_POINTER_READ
        & compactor.word.next[SOURCE_CHAIN] = NIL & compactor.word.next[TAG_CHAIN] = NIL then
       compactor.state := C_HEADS;
-      for k: kind_t do compactor.head_due[k] := false; end;
+      for k: kind_t do
+        compactor.head_due[k] := false;
+        compactor.head_read[k] := false;
+        compactor.head_loaded[k] := false;
+      end;
     elsif locks_free(compactor.source) then
       set_locks(compactor.source, COMPACT_LOCK);
       compactor.locked := true;
@@ -1076,6 +1285,8 @@ begin
         compactor.state := C_HEADS;
         for k: kind_t do
           compactor.head_due[k] := !compactor.word.unlinked[k];
+          compactor.head_read[k] := compactor.head_due[k] & HEAD_WRITE_IF_NAMED;
+          compactor.head_loaded[k] := false;
         end;
       end;
     end;
@@ -1085,10 +1296,14 @@ begin
       compactor.state := C_HEADS;
       for k: kind_t do
         compactor.head_due[k] := !compactor.word.unlinked[k] & compactor.word.next[k] != NIL;
+        compactor.head_read[k] := compactor.head_due[k] & HEAD_WRITE_IF_NAMED;
+        compactor.head_loaded[k] := false;
       end;
     end;
   case C_HEADS:
-    if forall k: kind_t do !compactor.head_due[k] end then
+    if forall k: kind_t do
+         !compactor.head_due[k] & !compactor.head_read[k] & !compactor.head_loaded[k]
+       end then
       compactor.state := C_ADVANCE;
     end;
   case C_ADVANCE:
@@ -1112,6 +1327,9 @@ begin
       end;
     end;
   else
+  end;
+  if splicer.state = S_WRITE & !oldest_end_idle(compactor.state) then
+    splicer.moved := true;
   end;
   if compactor.state = C_IDLE | compact_served | compactor.state != compact_state then
     compactor.wait := 0;
@@ -1245,6 +1463,11 @@ begin
   compactor.state := C_IDLE;
   compactor.age := 0;
   compactor.wait := 0;
+  undefine splicer;
+  splicer.state := S_IDLE;
+  undefine queue;
+  queued := 0;
+  front_wait := 0;
   undefine granted;
   undefine ref_live;
 end;
@@ -1260,5 +1483,6 @@ liveness "block settles"
   | forall w: walker_t do walker[w].state = W_IDLE end
     & append.state = A_IDLE
     & compactor.state = C_IDLE
+    & splicer.state = S_IDLE & queued = 0
     & (written_end = next_seq | written_end = SLOTS)
     & (frontier = 0 | !granted[0]);
