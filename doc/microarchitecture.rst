@@ -528,9 +528,10 @@ above the four of the append-rate budget. The excess falls on the splicer and
 the compactor, which rank last, so splices lag and candidates are dropped
 when the queue fills.
 
-The protocol models of the Protocol models chapter do not contain the
-splicer. Its exclusion from the oldest end and its independence of the
-chain-index locks rest on the argument under Splicer and on the testbench.
+The protocol models of the Protocol models chapter contain the splicer. They
+confirm its exclusion from the oldest end with the head reread (rule M18) and
+find that the wait at the queue front must be limited to candidates below the
+append tail (rule M17), which the Splicer section above does not yet do.
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The

@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-The claim, link, unlink and snapshot protocol is checked by two Murphi models
-in ``model/``. The message model follows the units as processes that exchange
+The claim, link, unlink, snapshot and splice protocol is checked by two
+Murphi models in ``model/``. The message model follows the units as processes that exchange
 requests and replies in any order. The pipeline model follows the bank pair,
 the bucket memories and the units around them one ``core_clk`` cycle at a
 time, with the arbiters, the read-modify-write engine, the hold table and the
@@ -46,24 +46,44 @@ compactor           key read, lock, pointer read, head writes, guard and
                     advance
 ordering check      grants a claim once every older search has passed the
                     entry, and broadcasts it
+splicer             candidate take, pointer word read, head read, head write,
+                    head reread after the oldest end has moved
 ==================  ===========================================================
+
+The splicer's candidates are slots, as in the design. A claim of a written
+entry and a link into a tail that is a tombstone or held each queue one, and a
+full queue drops it. A candidate's sequence number is its slot's distance from
+the oldest end. The design waits with a candidate that lies at or above the
+frontier and less than 16 slots past it. In the model every slot lies within
+16 of the frontier, so every candidate at or above the frontier falls under
+that rule. The pointer word read of a splice step is taken in the same step as
+the take, the head write or the end of the source chain that leads to it. The
+head read and the head write are steps of their own, and both wait while the
+oldest end is past its idle state or its retry wait. The oldest end reads and
+writes a head in one step, so it writes only a head that still names its
+entry.
 
 A reply that reaches a search in a state that does not expect it is an
 error. With the inputs stopped, a state in which no process can move and the
-searches, the append and the compactor have not settled is a deadlock
-(rumur's ``stuck`` detection with a rule that marks the settled states).
+searches, the append, the compactor and the splicer have not settled is a
+deadlock (rumur's ``stuck`` detection with a rule that marks the settled
+states). The splicer has settled when it is idle and its queue is empty.
 
 ======================  =========================================================
 Item                    Size
 ======================  =========================================================
 log                     2 slots
 header FIFO             1 entry, plus the entry in the append stage
-walkers                 2
-keys                    2 sources and 1 tag (run ``messages_sources``), or
-                        1 source and 2 tags in one tag chain (run
-                        ``messages_tags``)
+walkers                 2, or 1 in the splice runs
+keys                    2 sources and 1 tag (runs ``messages_sources`` and
+                        ``messages_splice_sources``), or 1 source and 2 tags
+                        in one tag chain (runs ``messages_tags`` and
+                        ``messages_splice_tags``)
 requests                receive or probe by source, receive by tag, receive
                         with both wildcards
+splicer                 none in ``messages_sources`` and ``messages_tags``.
+                        The splice runs splice both chains of each candidate
+                        and queue 2 candidates.
 ======================  =========================================================
 
 Pipeline model
@@ -95,8 +115,22 @@ first, hops onto the oldest slot ahead), a tombstone access, an append access,
 a compactor read. The read-modify-write engine handles one update at a time.
 It reads, registers the merged word in the next cycle and writes when granted.
 The bucket memories serve a search start, then the append (tail reads ahead
-of writes), then the compactor. ``req_ready`` is held low while an append or
-compactor access has waited ``STARVE_LIMIT`` cycles.
+of writes), then the compactor, then the splicer. ``req_ready`` is held low
+while an append or compactor access has waited ``STARVE_LIMIT`` cycles.
+
+The compactor reads each head word that it may move and, in the cycle after
+the read, writes it only if it still names the oldest entry. The splicer
+takes the candidate at the front of its queue in one cycle and reads the
+pointer word in a later cycle in which no other access uses the bank pair. In
+the cycle after that read it judges the word and may already read the head
+word. It writes the head word in a later cycle, and the compare of the head
+word with its entry is made from the data read. Head reads and writes go out
+only in a cycle that starts with the compactor idle or waiting to retry. If
+the compactor leaves those states between the splicer's head read and its
+write, the splicer reads the head again. ``pipeline_splice`` splices source
+chains only, because no search in the pipeline model walks the tag chain, and
+queues 1 candidate. A candidate that waits 40 cycles at the front of the queue
+is an error.
 
 A walker whose head read found its chain empty waits as in the
 Microarchitecture chapter. It follows the first head write for its chain
@@ -119,6 +153,8 @@ log                     2 slots with probes (run ``pipeline_two_slots``), 3
                         or 2 slots without probes with the settling check
                         (run ``pipeline_settling``)
 bank pairs              1
+splicer                 none, except in ``pipeline_splice`` (2 slots without
+                        probes, source chains, 1 queued candidate)
 header FIFO             1 entry, appends one at a time, 4 cycles apart at least
 walkers                 2
 keys                    2 sources, one tag chain holding every entry
@@ -135,8 +171,8 @@ Property                        Checked by                            Models
 no entry claimed twice          a ghost flag per sequence number,     both
                                 set at the grant
 no freed slot read or written   every slot carries its owner's        both
-                                sequence number; reads, links and
-                                tombstones check it
+                                sequence number, which reads, links,
+                                tombstones and splicer reads check
 data                            the result is the entry with the      both
                                 expected sequence number, read from
                                 the slot it owns
@@ -147,11 +183,13 @@ order                           the result equals a reference that    both
 no live entry reclaimed         the reclaimed entry was granted       both
 tombstones only when claimed    invariant                             both
 deadlock                        with the inputs stopped, no state     messages
-                                without a move is unsettled
+                                without a move is unsettled, and the
+                                splicer's queue is worked off
 settling                        a settled state is reachable from     pipeline
                                 every state
 bounded waits                   no append or compactor access waits   pipeline
-                                40 cycles
+                                40 cycles, and no splice candidate
+                                waits 40 cycles at the queue front
 latency                         a search alone in the block loses     pipeline
                                 no cycle to arbitration, so a first
                                 entry takes 8 edges and each further
@@ -163,7 +201,14 @@ reach: a claim lost to an older search, a claim on a header in the FIFO and
 on one written but not linked, a read of a held slot, a reread after a link,
 a claimed header appended as a tombstone, reclaims with and without a head
 write, a reclaim waiting for a search, and a header waiting behind a full log.
-An unreached cover point fails the run.
+Both models cover a link into a claimed tail, a splice that moves a head, a
+head reread by the splicer, a reclaim that finds its head already spliced,
+and a dropped candidate of a freed slot. An unreached cover point fails the
+run, except that ``check.sh`` excuses those named in ``UNREACHED``. The
+single-walker splice runs cannot lose a claim to an older search or grant a
+younger search first, and ``pipeline_splice`` does not reach a head reread,
+so the Makefile names these cover points for those runs. The message model
+reaches the reread.
 
 Results
 -------
@@ -272,6 +317,22 @@ M16. A walker whose head read found its chain empty watches the append's head
 writes for its chain from the cycle its head word is loaded. Without a head
 reread, a head write in that cycle is otherwise lost.
 
+M17. A splice candidate at or above the frontier waits at the front of the
+queue only while its slot holds a written entry, that is, while its sequence
+number lies below the append tail. Every other candidate outside
+``[oldest_seq, frontier)`` is dropped. The Splicer section of the
+Microarchitecture chapter keeps every candidate less than 16 slots past the
+frontier. A claimed entry that the oldest end reclaims before the splicer
+takes its candidate then names its slot's next use. When the log holds 1,009
+or more entries at that moment, that number lies within 16 of the frontier,
+and the candidate blocks the queue until enough headers arrive to reach it.
+With no header, no later candidate is ever worked.
+
+M18. The splicer reads the head word again when the oldest end has left its
+idle state or its retry wait between the splicer's head read and its head
+write. Otherwise a head write can name an entry that the oldest end has
+reclaimed since, and the chain reads as empty while it holds a live entry.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -292,6 +353,9 @@ M9, M10             Specification, Latency, and Microarchitecture, Bank
                     controller
 M11                 Microarchitecture, Bank controller (hold table)
 M12                 Microarchitecture, Search pipeline (live entries)
+M17                 not yet stated. The Splicer section must limit the wait
+                    to candidates below the append tail.
+M18                 Microarchitecture, Splicer (the paragraph on locks)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -330,11 +394,31 @@ Effect on the decisions
        head word again instead also passes both runs.
    * - compactor first at a released lock
      - not needed by the models (below)
+   * - splicer without a lock, kept apart from the oldest end by its state
+     - holds in both models with the reread (M18)
+   * - splicer head accesses only while the oldest end is idle or waits to
+       retry
+     - not needed by the message model (below)
+   * - oldest end writes a head only while it still names the entry
+     - not needed for safety by the models (below)
+   * - candidates at or above the frontier wait at the queue front
+     - fails: a candidate of a reclaimed entry can wait for ever (M17)
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
 in the settings of ``pipeline_two_slots`` and 4,142,518 states in those of
 ``pipeline_three_slots``.
+
+With ``SPLICE_WHILE_OLDEST_IDLE`` false, the splicer reads and writes heads
+whatever the oldest end does. The settings of ``messages_splice_sources``
+still pass (35,060,552 states, 253 s), because the reread of M18 catches every
+reclaim that lands between the splicer's read and write, and a reclaim that
+is already under way when the splicer reads writes the same next entry as
+the splice. With ``HEAD_WRITE_IF_NAMED`` false, the oldest end writes its head
+whether or not a splice moved it. That run also finds no error (30,658,124
+states, 216 s). The head then
+moves back onto tombstones that a splice had passed, which costs searches
+hops but breaks no property. Both rules are kept in the models.
 
 With ``COMPACTOR_FIRST_AT_LOCK`` false, appends and the compactor take a
 released chain lock in turn. Both pipeline runs still pass (897,170 and
@@ -485,6 +569,30 @@ numbers count from the acceptance of the search concerned.
      - the compactor waited without bound
      - Two walkers keep the single bank pair busy with hops, and the
        compactor's read never wins.
+   * - ``messages_splice_freed_candidate`` (M17, the plan as written)
+     - deadlock
+     - A tag receive finds its chain empty and claims header 0 through the
+       FIFO query while the header is written but not yet linked. The claim
+       queues slot 0, which waits at the queue front because entry 0 lies at
+       the frontier. Entry 0 is linked, and the oldest end reclaims it before
+       the splicer takes the candidate. Slot 0 now stands for the next entry
+       that the slot will hold, which lies at the frontier, so the candidate
+       waits again. With the inputs stopped it waits for ever.
+   * - ``pipeline_splice_freed_candidate`` (M17, the plan as written)
+     - a splice candidate waited without bound
+     - As in the message model, at cycle level. The candidate of a reclaimed
+       entry stays at the front of the queue for 40 cycles with no header
+       arriving.
+   * - ``messages_splice_no_reread`` (M18)
+     - search result is not the oldest live match in acceptance order
+     - Entries 0 and 1 form the tag chain, and both are claimed. The splicer
+       takes the candidate of entry 0, finds the tag head naming 0 and is
+       about to write it with 1. The oldest end then reclaims 0 (the tag
+       head becomes 1) and 1 (the chain empties), and header 2 of the same
+       tag is appended into the empty chain, whose head now names 2. The
+       splicer's write lands last and names entry 1, which has left the log,
+       so the tag chain reads as empty and a later tag receive misses
+       header 2.
 
 What the models leave out
 -------------------------
@@ -494,7 +602,33 @@ What the models leave out
   compactor. Appends in the models hold their locks from the tail read until
   their links and tail writes are done, and a unit's two chain locks are
   granted together.
-* Interior splicing, which the design does not do yet.
+* Splicing together with two walkers. The splice runs have 1 walker in the
+  message model, and the runs with 2 walkers have no splicer. Claims that
+  race between searches therefore never meet a splice in the models. Two
+  walkers with the splicer, without probes and log searches and with one
+  chain kind spliced, had explored 38 million states (source chains) and 42
+  million states (tag chains) when the 300 s limit stopped them.
+* In the pipeline model, splicing with probes, at 3 slots, on the tag chain,
+  with more than 1 queued candidate, and under the settling check. The
+  splicer's liveness there rests on the 40-cycle bound at the queue front.
+* The queue of 8 candidates, the choice of the lowest-numbered bank's link
+  and the drops that bank conflicts cause. The models queue 2 (message) or 1
+  (pipeline) candidates and drop a candidate only when the queue is full.
+* The 16-slot wait window and sequence-number wrap of candidates. With 2
+  slots every candidate at or above the frontier lies in the window, so the
+  trace of M17 needs a nearly full log in the design but an empty one in the
+  models.
+* A check that every leading tombstone is spliced once the queue is empty.
+  A tombstone that a splice could pass and that is not the oldest entry
+  needs four entries in the log, more than either model holds. One such case
+  follows from the plan. When the oldest end moves a head onto a claimed
+  entry whose candidate was worked while the head still named the oldest
+  entry, and the candidate of the oldest entry is taken only after its
+  reclaim, nothing queues that entry again, and it stays at the head until
+  the oldest end reaches it. The Interface chapter's bound on splicing does
+  not hold then.
+* The splicer's share of the bucket memories and the bank pairs, which the
+  workload run measures.
 * The scrub, and aliasing of sequence numbers. A stale bucket word is
   modelled as invalid. The scrub interval is a counting argument in the
   Microarchitecture chapter.
@@ -600,8 +734,52 @@ each failed it as noted, while the RTL passes.
        the earlier bank order it answered after 9 edges at offsets 6 to 8,
        which a simulation showed.
 
-One counterexample has no directed check. It is an open item of the
-testbench.
+The splice counterexamples have no directed check yet. The checks below are
+defined at the ports for the testbench. Each needs the offset sweep given,
+because the race lasts a few cycles, and each passes on the plan as amended
+by M17 and M18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Counterexample and check
+     - Sequence at the ports
+     - Expected outcome
+   * - ``messages_splice_freed_candidate``, ``pipeline_splice_freed_candidate``
+       (M17), check ``splice-freed-candidate`` in run ``full``
+     - Append 1,009 to 1,023 headers, each of its own source and tag chain
+       except sources X and Y, which hold two entries each near the newest
+       end. In one burst, send receives that claim 4 to 8 entries from the
+       middle of the log, then one that claims the oldest entry, so that its
+       candidate queues behind the others while the oldest end reclaims it.
+       Send no further header. 50 cycles later, claim X's first entry. 100
+       cycles later, send a receive for source X.
+     - The receive for X returns X's second entry 8 edges after it is
+       accepted, the first-entry latency, because its claimed first entry was
+       spliced out. With the plan's wait rule the candidate of the reclaimed
+       oldest entry blocks the queue, the receive takes 10 edges, and it
+       does so until enough headers arrive to reach that slot. Sweep the log
+       occupancy over 1,009 to 1,023 and the position of the oldest entry's
+       claim in the burst over 0 to 8.
+   * - ``messages_splice_no_reread`` (M18), check ``splice-head-reread`` in
+       run ``compact``
+     - Headers 0 and 1 carry tag T and sources A and B, and no other header
+       carries T. A probe for A stands on entry 0 while receives for A and B
+       claim both entries, so that the oldest end waits to retry and the
+       splicer reads T's head naming entry 0. Back-to-back receives on other
+       tags then keep the tag bucket memory busy with search starts, so that
+       the splicer's head write waits while the oldest end reclaims both
+       entries. Header 2 with tag T and source C is appended into the empty
+       chain. The stream stops, and a receive for tag T follows.
+     - The receive for T returns header 2. A splicer that writes without
+       rereading leaves T's head naming entry 1, which has left the log, and
+       the receive misses header 2, which stays in the log. Sweep the stream
+       length over 16 to 64 requests and the header over 0 to 32 cycles
+       after the second claim.
+
+One counterexample of the earlier protocol has no directed check. It is an
+open item of the testbench.
 
 * ``messages_ages_wrap`` (M5). Only a walker in empty wait can hold a
   position below the oldest end, because the guard keeps the oldest end at

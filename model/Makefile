@@ -12,15 +12,16 @@ SPLICE_SOURCES := WALKERS=1
 SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2
 SPLICE_PIPELINE := PROBES=false,SPLICE_TAG_CHAIN=false,CANDIDATES=1
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
+SPLICE_COVERS := splice moves a head|splice rereads its head|reclaim finds its head spliced|candidate of a freed slot dropped
 
 model: | $(BUILD)
-	sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
-	sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
 	UNREACHED='$(ONE_WALKER)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
 	UNREACHED='$(ONE_WALKER)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
-	sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
-	sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
-	sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
 	UNREACHED='splice rereads its head' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
 
 # each rule relaxed alone must give its counterexample again
@@ -51,6 +52,9 @@ counterexamples: | $(BUILD)
 	sh check.sh pipeline_query_only_when_full $(PIPELINE) QUERY_WHEN_FROZEN=false,PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) 'block settles'
 	sh check.sh pipeline_empty_wait_unwatched $(PIPELINE) WATCH_FROM_HEAD_LOAD=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_requests_not_held $(PIPELINE) STARVE_HOLDS_REQUESTS=false,$(NO_SPLICE) 'compactor waited without bound'
+	sh check.sh messages_splice_freed_candidate $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_UNWRITTEN=false 'deadlock'
+	sh check.sh messages_splice_no_reread $(MESSAGES) $(SPLICE_SOURCES),SPLICE_REREAD_AFTER_OLDEST=false 'oldest live match'
+	sh check.sh pipeline_splice_freed_candidate $(PIPELINE) $(SPLICE_PIPELINE),SPLICE_DROP_UNWRITTEN=false 'splice candidate waited without bound'
 
 $(BUILD):
 	mkdir -p $@
