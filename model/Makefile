@@ -12,7 +12,7 @@ SPLICE_SOURCES := WALKERS=1
 SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2
 SPLICE_PIPELINE := PROBES=false,SPLICE_TAG_CHAIN=false,CANDIDATES=1
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
-SPLICE_COVERS := splice moves a head|splice rereads its head|reclaim finds its head spliced|candidate of a freed slot dropped
+SPLICE_COVERS := splice moves a head|splice rereads its head|candidate of a freed slot dropped
 
 model: | $(BUILD)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)

@@ -2,7 +2,7 @@
 # check.sh NAME MODEL CHANGES [EXPECTED]
 # CHANGES is a comma-separated list of CONSTANT=VALUE edits, or empty.
 # Without EXPECTED the run must find no error; with it, it must fail with that message.
-# UNREACHED, if set, is a pattern of cover points that the run's size cannot reach.
+# UNREACHED, if set, names cover points that the run cannot reach; they are taken out of its copy.
 set -u
 name=$1
 model=$2
@@ -26,6 +26,12 @@ for change in $(echo "$changes" | tr ',' ' '); do
     exit 1
   fi
 done
+
+removed=0
+if [ -n "$unreached" ]; then
+  removed=$(grep -Ec "^ *cover \"($unreached)\"" "$out.m")
+  grep -Ev "^ *cover \"($unreached)\"" "$out.m" > "$out.tmp" && mv "$out.tmp" "$out.m"
+fi
 
 if ! rumur --threads "$THREADS" --deadlock-detection stuck --output "$out.c" "$out.m" > "$out.rumur.log" 2>&1; then
   echo "$name: FAIL, rumur rejected the model"
@@ -55,17 +61,8 @@ if [ $status -eq 124 ]; then
 fi
 if [ -z "$expected" ]; then
   if [ $status -eq 0 ] && grep -q 'No error found' "$out.log"; then
-    echo "$name: pass, $explored, $seconds s"
+    echo "$name: pass, $explored, $seconds s, $removed cover points taken out"
     exit 0
-  fi
-  # a run whose only errors are cover points it is known not to reach
-  if [ -n "$unreached" ] && ! grep -q 'error trace for\|liveness property .* violated' "$out.log"; then
-    found=$(grep -o '[0-9]* error(s) found' "$out.log" | grep -o '^[0-9]*')
-    excused=$(grep 'cover .* not hit' "$out.log" | grep -Ec "$unreached")
-    if [ -n "$found" ] && [ "$found" -eq "$excused" ]; then
-      echo "$name: pass, $explored, $seconds s, $excused cover points out of reach"
-      exit 0
-    fi
   fi
   echo "$name: FAIL, exit status $status, see $out.log"
   [ -n "$errors" ] && echo "$errors"
