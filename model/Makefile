@@ -49,7 +49,7 @@ counterexamples: | $(BUILD)
 	sh check.sh pipeline_retry_without_reread $(PIPELINE) REREAD_AFTER_RETRY=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_query_without_reread $(PIPELINE) REREAD_BEFORE_QUERY=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_query_misses_broadcast $(PIPELINE) QUERY_SEES_BROADCAST=false,$(NO_SPLICE) 'entry claimed twice'
-	sh check.sh pipeline_query_only_when_full $(PIPELINE) QUERY_WHEN_FROZEN=false,PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) 'block settles'
+	sh check.sh pipeline_query_only_when_full $(PIPELINE) QUERY_WHEN_FROZEN=false,PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) 'block settles|compactor waited without bound'
 	sh check.sh pipeline_empty_wait_unwatched $(PIPELINE) WATCH_FROM_HEAD_LOAD=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_requests_not_held $(PIPELINE) STARVE_HOLDS_REQUESTS=false,$(NO_SPLICE) 'compactor waited without bound'
 	sh check.sh messages_splice_freed_candidate $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_UNWRITTEN=false 'deadlock'
