@@ -265,8 +265,8 @@ Rules the models settle
 -----------------------
 
 These rules are needed for the properties above and must hold in the design.
-Rules M1 to M8 come from the message model and M9 to M16 from the pipeline
-model.
+Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
+model, and M17 and M18 from both.
 
 M1. A claim on a header that is not yet written to the log passes the
 ordering check by its full sequence number. A grant marks that header claimed
