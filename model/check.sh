@@ -2,11 +2,13 @@
 # check.sh NAME MODEL CHANGES [EXPECTED]
 # CHANGES is a comma-separated list of CONSTANT=VALUE edits, or empty.
 # Without EXPECTED the run must find no error; with it, it must fail with that message.
+# UNREACHED, if set, names cover points that the run cannot reach; they are taken out of its copy.
 set -u
 name=$1
 model=$2
 changes=$3
 expected=${4:-}
+unreached=${UNREACHED:-}
 out=$BUILD/$name
 
 if ! command -v rumur > /dev/null 2>&1; then
@@ -24,6 +26,12 @@ for change in $(echo "$changes" | tr ',' ' '); do
     exit 1
   fi
 done
+
+removed=0
+if [ -n "$unreached" ]; then
+  removed=$(grep -Ec "^ *cover \"($unreached)\"" "$out.m")
+  grep -Ev "^ *cover \"($unreached)\"" "$out.m" > "$out.tmp" && mv "$out.tmp" "$out.m"
+fi
 
 if ! rumur --threads "$THREADS" --deadlock-detection stuck --output "$out.c" "$out.m" > "$out.rumur.log" 2>&1; then
   echo "$name: FAIL, rumur rejected the model"
@@ -53,7 +61,7 @@ if [ $status -eq 124 ]; then
 fi
 if [ -z "$expected" ]; then
   if [ $status -eq 0 ] && grep -q 'No error found' "$out.log"; then
-    echo "$name: pass, $explored, $seconds s"
+    echo "$name: pass, $explored, $seconds s, $removed cover points taken out"
     exit 0
   fi
   echo "$name: FAIL, exit status $status, see $out.log"
