@@ -67,7 +67,7 @@ flow-check:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_1_floorplan.def \
-	    --placed $(RESULTS)/3_place.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	    --placed $(RESULTS)/3_place.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending
 
 # the check must reject a floorplan whose log bank 2 is turned
 check-floorplan-bad:

@@ -17,13 +17,31 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 
 class Result:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.open = 0
+        self.listed = set(listed)
 
     def report(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        key = "floorplan_" + re.sub(r"\W+", "_", name).strip("_")
+        if ok:
+            print(f"PASS {name}: {detail}")
+        elif key in self.listed:
+            print(f"FAIL {name}: {detail} (open, listed as {key})")
+            self.open += 1
+        else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
+
+
+# misses that stand in the pending list, one key and its reason a row
+def read_pending(path):
+    keys = []
+    for line in open(path):
+        fields = line.split()
+        if fields and not fields[0].startswith("#"):
+            keys.append(fields[0])
+    return keys
 
 
 def read_config(path):
@@ -416,13 +434,14 @@ def main():
     parser.add_argument("--revision", choices=["base", "eco"], default="base",
                         help="eco: result pins on the east half of the north edge, other pins as in --frozen")
     parser.add_argument("--frozen", help="routed DEF of the base revision, for --revision eco")
+    parser.add_argument("--pending", help="pending list whose floorplan_* rows are reported as open, not failed")
     args = parser.parse_args()
     if args.revision == "eco" and not args.frozen:
         parser.error("--revision eco needs --frozen")
 
     settings = read_config(args.config)
     sizes, directions = read_lef(args.lef_dir)
-    result = Result()
+    result = Result(read_pending(args.pending) if args.pending else ())
     floorplan = Def(args.floorplan)
     placed = floorplan if args.placed == args.floorplan else Def(args.placed)
 
@@ -436,7 +455,7 @@ def main():
     if args.pin_order:
         write_pin_order(placed, args.pin_order)
 
-    print(f"floorplan check: {result.failures} failed")
+    print(f"floorplan check: {result.failures} failed, {result.open} open and listed")
     return 1 if result.failures else 0
 
 

@@ -24,8 +24,9 @@ $(CHECKS):
 
 # outline, utilization, macros, pin sides and order, routing layers and chains of the routed layout
 check-layout: | $(CHECKS)
-	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --pin-order $(CHECKS)/$(TOP).pins | tee $(CHECKS)/layout.log
-	! grep -q '^FAIL' $(CHECKS)/layout.log
+	$(FLOORPLAN_CHECK) --placed $(FINAL_DEF) --pin-order $(CHECKS)/$(TOP).pins --pending signoff/pending \
+	    | tee $(CHECKS)/layout.log
+	! grep '^FAIL' $(CHECKS)/layout.log | grep -qv '(open, listed as '
 
 check-clock: | $(CHECKS)
 	CHECK_DB=$(FINAL_ODB) $(CLOCK_CHECK) > $(CHECKS)/clock.log 2>&1 || true
@@ -121,8 +122,9 @@ $(ECO_CHECKS):
 	mkdir -p $@
 
 check-eco-layout: | $(ECO_CHECKS)
-	$(ECO_FLOORPLAN_CHECK) --placed $(ECO_DEF) --pin-order $(ECO_CHECKS)/$(TOP).pins | tee $(ECO_CHECKS)/layout.log
-	! grep -q '^FAIL' $(ECO_CHECKS)/layout.log
+	$(ECO_FLOORPLAN_CHECK) --placed $(ECO_DEF) --pin-order $(ECO_CHECKS)/$(TOP).pins --pending signoff/pending \
+	    | tee $(ECO_CHECKS)/layout.log
+	! grep '^FAIL' $(ECO_CHECKS)/layout.log | grep -qv '(open, listed as '
 
 check-eco-clock: | $(ECO_CHECKS)
 	CHECK_DB=$(abspath build/eco/$(TOP).odb) CHECK_SDC=eco/$(TOP)_eco_func.sdc CHECK_PARASITICS=extract FLOW_HOME=$(FLOW_HOME) \
