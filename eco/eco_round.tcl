@@ -263,30 +263,27 @@ if {$round == 1} {
 set rerouted [lsort -unique $rerouted]
 destroy_wires $rerouted
 
-# In the round that moves pins and cells, repair times every net by
-# placement estimates, which came within 7 ps of the extracted setup slack
-# on the frozen layout. A net keeps its extracted values until repair
-# itself edits it, so the moved nets would otherwise be timed by their old
-# routes. Later rounds move nothing first and keep the extraction.
-if {$round == 1} {
-    estimate_parasitics -placement
+# Round 1 only moves the result pins and their port buffers, and is routed
+# and extracted before any repair. Repair in the later rounds then times
+# every net by its extracted wires. Placement estimates of every net put
+# paths that met on extraction up to 190 ps short, and repair sized cells
+# on them.
+if {$round > 1} {
+    # repair at both corners with the flow's constraints, which leave scan
+    # enable free and so see the paths of both modes
+    repair_design
+    # Setup repair may only size up and buffer. Left free, it also sized down
+    # and swapped the threshold of thousands of cells with slack to spare,
+    # which spends the disturbance budget on cells that no path needs.
+    repair_timing -setup -sequence {size buffer} -skip_size_down -skip_vt_swap -skip_buffer_removal \
+        -skip_pin_swap -skip_gate_cloning -skip_remap
+    # Only ends that miss 4 ps of hold are mended. The frozen layout already
+    # meets hold, and padding every narrow end would spend the budget.
+    repair_timing -hold -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
+        -hold_margin 4 -hold_missed_only
+    legalize $start
+    report_slack repaired
 }
-report_slack edited
-
-# repair at both corners with the flow's constraints, which leave scan
-# enable free and so see the paths of both modes
-repair_design
-# Setup repair may only size up and buffer. Left free, it also sized down
-# and swapped the threshold of thousands of cells with slack to spare,
-# which spends the disturbance budget on cells that no path needs.
-repair_timing -setup -sequence {size buffer} -skip_size_down -skip_vt_swap -skip_buffer_removal \
-    -skip_pin_swap -skip_gate_cloning -skip_remap
-# Only ends that miss 4 ps of hold are mended. The frozen layout already
-# meets hold, and padding every narrow end would spend the budget.
-repair_timing -hold -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
-    -hold_margin 4 -hold_missed_only
-legalize $start
-report_slack repaired
 
 # the disturbance against the frozen layout
 lassign [changes $frozen] added resized moved
@@ -296,6 +293,25 @@ set moved [llength $moved]
 set limit [expr {int(0.02 * [dict size $frozen])}]
 puts [format "eco round %d: %d cells added, %d resized, %d moved, %d in all against %d (2%% of %d)" \
           $round $added $resized $moved [expr {$added + $resized + $moved}] $limit [dict size $frozen]]
+set channel [open $reports/round${round}_changed_cells.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![logic_master $master]} continue
+    set name [$inst getName]
+    lassign [$inst getLocation] now_x now_y
+    if {![dict exists $frozen $name]} {
+        puts $channel [format "added %s %s %.3f %.3f" $name [$master getName] [um $now_x] [um $now_y]]
+        continue
+    }
+    lassign [dict get $frozen $name] was_master x y orient
+    set kind {}
+    if {$was_master ne [$master getName]} { lappend kind resized }
+    if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} { lappend kind moved }
+    if {![llength $kind]} continue
+    puts $channel [format "%s %s %s %s %.3f %.3f" [join $kind +] $name $was_master [$master getName] \
+                       [um [expr {$now_x - $x}]] [um [expr {$now_y - $y}]]]
+}
+close $channel
 if {$added + $resized + $moved > $limit} {
     error "the ECO changes more than 2% of the frozen cells"
 }
