@@ -265,9 +265,9 @@ destroy_wires $rerouted
 
 # Round 1 only moves the result pins and their port buffers, and is routed
 # and extracted before any repair. Repair in the later rounds then times
-# every net by its extracted wires. Placement estimates of every net put
-# paths that met on extraction up to 190 ps short, and repair sized cells
-# on them.
+# every net by its extracted wires. Placement estimates of every net read
+# the block 188 ps worse than its extraction after the same moves, and
+# repair sized hundreds of cells on paths that met.
 if {$round > 1} {
     # repair at both corners with the flow's constraints, which leave scan
     # enable free and so see the paths of both modes
