@@ -133,7 +133,8 @@ Run                                                      Result
                                                          removed); the five locked goals failed for
                                                          want of figures that only the layout and
                                                          bench groups measure
-``--only faults`` (``build/signoff/eco_faults``)         see below
+``--only faults`` (``build/signoff/eco_faults``)         passed: the planted fault below failed the
+                                                         sdc check, which passed on the clean copy
 =======================================================  ==========================================
 
 Figures of these runs::
