@@ -8,6 +8,11 @@ eco-revision`` on the routed build of commit 9011c76, after ``make eco``.
 The ECO scripts are those of this branch. The frozen database is that
 build's ``6_final`` (64,457 cells, fill and taps aside).
 
+The sign-off runs below read the build of the scripts at commit 80d8fc0.
+``make eco-revision`` was run again with the scripts of commit 50fa09e,
+which only add a stop at the 2% limit, and printed the same round and
+timing lines.
+
 Method
 ------
 
