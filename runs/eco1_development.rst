@@ -8,6 +8,11 @@ eco-revision`` on the routed build of commit 9011c76, after ``make eco``.
 The ECO scripts are those of this branch. The frozen database is that
 build's ``6_final`` (64,457 cells, fill and taps aside).
 
+The sign-off runs below read the build of the scripts at commit 80d8fc0.
+``make eco-revision`` was run again with the scripts of commit 50fa09e,
+which only add a stop at the 2% limit, and printed the same round and
+timing lines.
+
 Method
 ------
 
@@ -133,7 +138,8 @@ Run                                                      Result
                                                          removed); the five locked goals failed for
                                                          want of figures that only the layout and
                                                          bench groups measure
-``--only faults`` (``build/signoff/eco_faults``)         see below
+``--only faults`` (``build/signoff/eco_faults``)         passed: the planted fault below failed the
+                                                         sdc check, which passed on the clean copy
 =======================================================  ==========================================
 
 Figures of these runs::
