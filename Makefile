@@ -117,8 +117,10 @@ $(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl
 
 # ECO revision on the routed block of the base revision
 # It starts from the base revision's 6_final after make eco, and leaves the
-# base build as it is. The last round is finished by the flow as its own
-# variant, so its GDS is merged the way the base one is.
+# base build as it is. Round 1 only moves the result pins and is routed and
+# extracted, so that round 2 repairs on extracted wires. The last round is
+# finished by the flow as its own variant, so its GDS is merged the way the
+# base one is.
 ECO_DIR := build/eco
 ECO_START := $(RESULTS)/6_final
 ECO_ROUNDS := 2
