@@ -111,3 +111,20 @@ target of 48%). The frozen ``6_final`` of the r11 base reads the same
 50.51%, and that of 7a626cf 50.48% on base and ECO alike, so the figure
 comes from the grown netlist and not from the ECO. Every pin, macro and
 routing rule passed on both ECO layouts.
+
+``signoff run signoff/pleat_umq_eco.toml --only timing,logic --out
+build/signoff/eco2 -j 4`` on the r11 run passed size, structure, crossings,
+frozen, equiv, parasitics, slack and corners, and failed two checks::
+
+    fail slew/func/SS: 3 pins over; worst output373/A 0.3508 ns (at most 0.32), output457/A 0.3429 ns (at most 0.32)
+    fail registers: 105 of 10903 registers' next states differ from the RTL: u_compact.u_splice.busy, ...
+
+The slew check's extraction reads three moved result nets above the
+320 ps limit that ``repair_design`` met on the flow's extraction. A round 2
+with ``repair_design -slew_margin 20`` on the same round 1 changed 416 cells
+and routed at +19.5 ps setup and +7.4 ps hold (flow constraints), but it was
+not taken through ``make eco-revision`` or the sign-off command, so it is not
+in the scripts. The register check compares the r11 build's netlist with the
+RTL of this branch, which differs from the r11 RTL in the splicer. It says
+nothing about the ECO, whose equivalence with that netlist passed, and it
+must be run again on a build of this branch's RTL.
