@@ -271,12 +271,16 @@ destroy_wires $rerouted
 if {$round > 1} {
     # repair at both corners with the flow's constraints, which leave scan
     # enable free and so see the paths of both modes
-    repair_design
+    # The slew margin covers the gap to sign-off's extraction, which read
+    # three moved result nets up to 31 ps over the 320 ps limit at SS where
+    # this session's extraction met it.
+    repair_design -slew_margin 20
     # Setup repair may only size up and buffer. Left free, it also sized down
     # and swapped the threshold of thousands of cells with slack to spare,
     # which spends the disturbance budget on cells that no path needs.
+    # The 10 ps setup margin is kept for the same reason.
     repair_timing -setup -sequence {size buffer} -skip_size_down -skip_vt_swap -skip_buffer_removal \
-        -skip_pin_swap -skip_gate_cloning -skip_remap
+        -skip_pin_swap -skip_gate_cloning -skip_remap -setup_margin 10
     # Only ends that miss 4 ps of hold are mended. The frozen layout already
     # meets hold, and padding every narrow end would spend the budget.
     repair_timing -hold -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
