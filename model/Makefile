@@ -6,19 +6,22 @@ export BUILD THREADS LIMIT
 MESSAGES := umq_messages.m
 PIPELINE := umq_pipeline.m
 THREE_SLOTS := SLOTS=3,SEQS=6,NIL=3
+MESSAGE_THREE_SLOTS := SLOTS=3,SEQS=5,NIL=3
 PLAN_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
 NO_SPLICE := SPLICE=false
-SPLICE_SOURCES := WALKERS=1
-SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2
+SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false
+SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false
 SPLICE_PIPELINE := PROBES=false,SPLICE_TAG_CHAIN=false,CANDIDATES=1
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
 SPLICE_COVERS := splice moves a head|splice rereads its head|candidate of a freed slot dropped
+CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
+TWO_SLOT_SPLICE := splice steps over a recent claim|claim dropped by a full queue
 
 model: | $(BUILD)
-	UNREACHED='$(SPLICE_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
-	UNREACHED='$(SPLICE_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
-	UNREACHED='$(ONE_WALKER)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
-	UNREACHED='$(ONE_WALKER)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
+	UNREACHED='$(CLAIM_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
+	UNREACHED='$(CLAIM_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
@@ -52,9 +55,10 @@ counterexamples: | $(BUILD)
 	sh check.sh pipeline_query_only_when_full $(PIPELINE) QUERY_WHEN_FROZEN=false,PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) 'block settles|compactor waited without bound'
 	sh check.sh pipeline_empty_wait_unwatched $(PIPELINE) WATCH_FROM_HEAD_LOAD=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_requests_not_held $(PIPELINE) STARVE_HOLDS_REQUESTS=false,$(NO_SPLICE) 'compactor waited without bound'
-	sh check.sh messages_splice_freed_candidate $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_UNWRITTEN=false 'deadlock'
-	sh check.sh messages_splice_no_reread $(MESSAGES) $(SPLICE_SOURCES),SPLICE_REREAD_AFTER_OLDEST=false 'oldest live match'
-	sh check.sh pipeline_splice_freed_candidate $(PIPELINE) $(SPLICE_PIPELINE),SPLICE_DROP_UNWRITTEN=false 'splice candidate waited without bound'
+	sh check.sh messages_splice_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_PASSED=false 'oldest live match|freed slot'
+	sh check.sh messages_splice_forward_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_FORWARD_KEPT=false 'oldest live match|freed slot'
+	sh check.sh messages_splice_walked_no_flag $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),SPLICE_WALKED_NEEDS_FLAG=false 'oldest live match|freed slot'
+	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot'
 
 $(BUILD):
 	mkdir -p $@

@@ -21,14 +21,16 @@ const
   CLAMP_AGES: true;
   PENDING_MATCH_AT_END: true;
 
-  -- splicer: candidate queue size, and its rules, each true as specified
+  -- splicer: claim queue size, and its rules, each true as built
   SPLICE: true;
   CANDIDATES: 2;
-  HEAD_WRITE_IF_NAMED: true;
-  SPLICE_WHILE_OLDEST_IDLE: true;
-  SPLICE_REREAD_AFTER_OLDEST: true;
-  SPLICE_NEEDS_TOMB: true;
-  SPLICE_DROP_UNWRITTEN: true;
+  RECENT_CLAIMS: true;
+  HEAD_WRITE_IF_NAMED: false;
+  SPLICE_WALKED_NEEDS_FLAG: true;
+  SPLICE_COMPARE_OTHER: true;
+  SPLICE_DROP_PASSED: true;
+  SPLICE_FORWARD_KEPT: true;
+  SPLICE_REREAD_ON_CONFLICT: true;
 
   -- pending claims: 0 taken by the ingress at once, 1 granted and held by slot, 2 granted by sequence number
   PENDING_CLAIM_RULE: 2;
@@ -89,12 +91,15 @@ type
     next: next_t;
     target: seq_t;
     from_chain: boolean;
+    at_head: boolean;
+    word: array [kind_t] of next_t;
     lend: seq_t;
     asked: boolean;
     inbox: walker_message_t;
     in_found: boolean;
     in_seq: seq_t;
     in_next: next_t;
+    in_word: array [kind_t] of next_t;
     in_lend: seq_t;
     expect_found: boolean;
     expect: seq_t;
@@ -115,19 +120,34 @@ type
 
   compact_state_t: enum { C_IDLE, C_LOCK, C_POINTER, C_LOCK_HEADS, C_HEADS, C_WAIT };
 
-  splice_state_t: enum { S_IDLE, S_ENTRY, S_HEAD, S_WRITE };
-
-  splice_rec_t: record
-    state: splice_state_t;
-    kind: kind_t;
-    start: seq_t;
-    start_gone: boolean;
+  -- a claim as the splicer gets it, with the pointer word that its walker read
+  claim_rec_t: record
     seq: seq_t;
     gone: boolean;
     source: source_t;
-    next: seq_t;
-    next_gone: boolean;
-    moved: boolean;
+    next_set: array [kind_t] of boolean;
+    next: array [kind_t] of seq_t;
+    next_gone: array [kind_t] of boolean;
+    at_head: array [kind_t] of boolean;
+    walked: array [kind_t] of boolean;
+  end;
+
+  job_state_t: enum { J_NONE, J_READ, J_WRITE };
+
+  job_rec_t: record
+    busy: boolean;
+    seq: seq_t;
+    gone: boolean;
+    source: source_t;
+    state: array [kind_t] of job_state_t;
+    target: array [kind_t] of seq_t;
+    target_gone: array [kind_t] of boolean;
+  end;
+
+  last_head_t: record
+    valid: boolean;
+    source: source_t;
+    seq: seq_t;
   end;
 
   candidate_t: 0..CANDIDATES;
@@ -152,9 +172,12 @@ var
   walker: array [walker_t] of walker_rec_t;
   append: append_rec_t;
   compactor: compact_rec_t;
-  splicer: splice_rec_t;
-  queue: array [0..CANDIDATES-1] of slot_t;
+  job: job_rec_t;
+  queue: array [0..CANDIDATES-1] of claim_rec_t;
   queued: candidate_t;
+  recent_valid: array [seq_t] of boolean;
+  recent_next: array [seq_t] of array [kind_t] of next_t;
+  last_head: array [kind_t] of last_head_t;
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
   drain: boolean;
@@ -268,12 +291,38 @@ begin
   if tag_chain.lock = owner then tag_chain.lock := UNLOCKED; end;
 end;
 
-procedure enqueue(s: slot_t);
+function seq_after(e: seq_t; n: next_t): seq_t;
 begin
-  if !SPLICE then
-  elsif queued < CANDIDATES then
-    queue[queued] := s;
-    queued := queued + 1;
+  return e + (n + SLOTS - e % SLOTS) % SLOTS;
+end;
+
+-- every claim from a pointer word read is recorded, and queued while the queue has room
+procedure enqueue(w: walker_t; e: seq_t);
+var c: claim_rec_t;
+begin
+  if SPLICE & walker[w].from_chain then
+    if RECENT_CLAIMS & e != 0 then
+      recent_valid[e] := true;
+      recent_next[e] := walker[w].word;
+    end;
+    c.seq := e;
+    c.gone := false;
+    c.source := log[e % SLOTS].source;
+    for k: kind_t do
+      c.next_set[k] := walker[w].word[k] != NIL;
+      if c.next_set[k] then
+        c.next[k] := seq_after(e, walker[w].word[k]);
+        c.next_gone[k] := false;
+      end;
+      c.at_head[k] := walker[w].at_head & walk_kind(w) = k & walker[w].walk != WALK_LOG;
+      c.walked[k] := walk_kind(w) = k & walker[w].walk != WALK_LOG;
+    end;
+    if queued < CANDIDATES then
+      queue[queued] := c;
+      queued := queued + 1;
+    else
+      cover "claim dropped by a full queue" true;
+    end;
   end;
 end;
 
@@ -304,6 +353,7 @@ end;
 
 procedure hop(w: walker_t);
 begin
+  if SPLICE & isundefined(walker[w].at_head) then walker[w].at_head := false; end;
   walker[w].state := W_HOP;
   walker[w].asked := true;
   undefine walker[w].pos;
@@ -311,6 +361,7 @@ begin
   undefine walker[w].target;
   undefine walker[w].next;
   undefine walker[w].from_chain;
+  undefine walker[w].word;
 end;
 
 procedure chain_end(w: walker_t);
@@ -318,6 +369,8 @@ begin
   undefine walker[w].target;
   undefine walker[w].next;
   undefine walker[w].from_chain;
+  undefine walker[w].word;
+  if isundefined(walker[w].cur) then undefine walker[w].at_head; end;
   if walker[w].snap <= walker[w].lend then
     finish(w, false, 0);
   elsif PENDING_MATCH_AT_END then
@@ -334,6 +387,7 @@ end;
 procedure advance(w: walker_t; pointer: next_t);
 var n: seq_t;
 begin
+  if SPLICE then walker[w].at_head := false; end;
   if walker[w].walk = WALK_LOG then
     n := walker[w].cur + 1;
     if n < walker[w].lend then
@@ -402,7 +456,7 @@ begin
       assert !tomb_due[e % SLOTS] "two tombstones due on one slot";
       tomb_due[e % SLOTS] := true;
       tomb_seq[e % SLOTS] := e;
-      enqueue(e % SLOTS);
+      enqueue(w, e);
     end;
   end;
   broadcast(e, w);
@@ -420,6 +474,7 @@ begin
     walker[w].lend := walker[w].in_lend;
     if walker[w].in_found then
       walker[w].cur := walker[w].in_seq;
+      walker[w].at_head := SPLICE & walker[w].walk != WALK_LOG;
       hop(w);
     else
       chain_end(w);
@@ -434,6 +489,7 @@ begin
       walker[w].asked := true;
       walker[w].target := walker[w].cur;
       walker[w].from_chain := true;
+      if SPLICE then walker[w].word := walker[w].in_word; end;
       if walker[w].walk = WALK_LOG then
         walker[w].next := NIL;
       else
@@ -469,6 +525,7 @@ begin
     undefine walker[w].in_found;
     undefine walker[w].in_seq;
     undefine walker[w].in_next;
+    undefine walker[w].in_word;
     undefine walker[w].in_lend;
   end;
 end;
@@ -528,6 +585,7 @@ begin
     walker[w].asked := true;
   elsif linked_end != 0 then
     walker[w].cur := 0;
+    if SPLICE then walker[w].at_head := false; end;
     hop(w);
   else
     walker[w].lend := linked_end;
@@ -582,6 +640,33 @@ end;
 
 -- bucket controller serving searches
 
+-- a search start takes the head that a pending splice of its chain will write
+procedure forward_head(w: walker_t; var word: bucket_word_t);
+var k: kind_t;
+    hit: boolean;
+begin
+  k := walk_kind(w);
+  hit := false;
+  if job.busy & job.state[k] = J_WRITE then
+    if k = TAG_CHAIN | job.source = walker[w].source then
+      hit := true;
+      cover "search start takes the head of a pending job" true;
+      word.valid := !job.target_gone[k];
+      if word.valid then word.seq := job.target[k]; else undefine word.seq; end;
+    end;
+  end;
+  for i := 0 to CANDIDATES - 1 do
+    if !hit & i < queued then
+      if queue[i].at_head[k] & queue[i].next_set[k] & (!queue[i].gone | !SPLICE_FORWARD_KEPT)
+         & (k = TAG_CHAIN | queue[i].source = walker[w].source) then
+        cover "search start takes the head of a queued claim" true;
+        word.valid := !queue[i].next_gone[k];
+        if word.valid then word.seq := queue[i].next[k]; else undefine word.seq; end;
+      end;
+    end;
+  end;
+end;
+
 ruleset w: walker_t do
   rule "head read"
     walker[w].state = W_HEAD & walker[w].asked & walker[w].inbox = NO_MESSAGE
@@ -593,6 +678,7 @@ ruleset w: walker_t do
     else
       word := tag_chain.head;
     end;
+    forward_head(w, word);
     walker[w].asked := false;
     walker[w].inbox := HEAD_DATA;
     walker[w].in_found := word.valid & word.seq < linked_end;
@@ -618,6 +704,14 @@ ruleset w: walker_t do
     cover "search reads a held slot" tomb_due[s] & !log[s].tomb;
     if walker[w].walk != WALK_LOG then
       walker[w].in_next := log[s].next[walk_kind(w)];
+    end;
+    for k: kind_t do
+      if !SPLICE then
+      elsif log[s].unlinked[k] then
+        walker[w].in_word[k] := NIL;
+      else
+        walker[w].in_word[k] := log[s].next[k];
+      end;
     end;
     walker[w].in_lend := linked_end;
     deliver(w);
@@ -814,10 +908,7 @@ ruleset k: kind_t do
       s := append.tail_seq[k] % SLOTS;
       assert written(append.tail_seq[k]) "link written to a freed slot";
       log[s].next[k] := append.seq % SLOTS;
-      if log[s].tomb | tomb_due[s] then
-        cover "link into a claimed tail" true;
-        enqueue(s);
-      end;
+      cover "link into a claimed tail" log[s].tomb | tomb_due[s];
     else
       write_word(k, append.source, true, append.seq);
     end;
@@ -843,6 +934,33 @@ begin
     end;
   end;
   append_done();
+end;
+
+-- splicer helpers
+
+function row_matches(k: kind_t; a: source_t; b: source_t): boolean;
+begin
+  return k = TAG_CHAIN | a = b;
+end;
+
+-- from its lock request until its head writes, the oldest end owns the head rows of the oldest entry
+function oldest_owns(k: kind_t; source: source_t): boolean;
+begin
+  return compactor.state != C_IDLE & compactor.state != C_WAIT
+       & row_matches(k, compactor.source, source);
+end;
+
+-- the oldest end coming to a row that a job holds makes the job read and compare the head again
+procedure splice_conflict();
+begin
+  if job.busy & SPLICE_REREAD_ON_CONFLICT then
+    for k: kind_t do
+      if job.state[k] = J_WRITE & row_matches(k, compactor.source, job.source) then
+        cover "splice rereads its head" true;
+        job.state[k] := J_READ;
+      end;
+    end;
+  end;
 end;
 
 -- compactor
@@ -958,13 +1076,46 @@ begin
     shift_seq(append.tail_seq[k]);
   end;
 
-  if splicer.state != S_IDLE then
-    shift_splice(splicer.start, splicer.start_gone);
-    shift_splice(splicer.seq, splicer.gone);
-    shift_splice(splicer.next, splicer.next_gone);
+  -- a job or claim whose entry has left the log is marked gone
+  if job.busy then
+    shift_splice(job.seq, job.gone);
+    for k: kind_t do
+      if job.state[k] != J_NONE then shift_splice(job.target[k], job.target_gone[k]); end;
+    end;
+    if job.gone & SPLICE_DROP_PASSED then
+      undefine job;
+      job.busy := false;
+    end;
   end;
   for i := 0 to CANDIDATES - 1 do
-    if i < queued then queue[i] := (queue[i] + SLOTS - 1) % SLOTS; end;
+    if i < queued then
+      shift_splice(queue[i].seq, queue[i].gone);
+      for k: kind_t do
+        if queue[i].next_set[k] then shift_splice(queue[i].next[k], queue[i].next_gone[k]); end;
+      end;
+    end;
+  end;
+
+  -- an entry leaves the recent claims, and a last head stops counting, when the oldest end reaches it
+  for e := 0 to SEQS - 2 do
+    if isundefined(recent_valid[e + 1]) | e = 0 then
+      undefine recent_valid[e];
+      undefine recent_next[e];
+    else
+      recent_valid[e] := true;
+      recent_next[e] := recent_next[e + 1];
+      for k: kind_t do shift_slot(recent_next[e][k]); end;
+    end;
+  end;
+  undefine recent_valid[SEQS - 1];
+  undefine recent_next[SEQS - 1];
+  for k: kind_t do
+    if last_head[k].valid & last_head[k].seq > 1 then
+      last_head[k].seq := last_head[k].seq - 1;
+    elsif last_head[k].valid then
+      undefine last_head[k];
+      last_head[k].valid := false;
+    end;
   end;
 
   -- ages saturate at the oldest end
@@ -980,6 +1131,10 @@ begin
       shift_seq(walker[w].expect);
       shift_slot(walker[w].next);
       shift_slot(walker[w].in_next);
+      for k: kind_t do
+        if !isundefined(walker[w].word[k]) then shift_slot(walker[w].word[k]); end;
+        if !isundefined(walker[w].in_word[k]) then shift_slot(walker[w].in_word[k]); end;
+      end;
     end;
   end;
   compact_retry();
@@ -991,8 +1146,8 @@ rule "compact key read"
 ==>
 begin
   assert written(0) "compactor read a freed slot";
-  if splicer.state = S_WRITE then splicer.moved := true; end;
   compactor.source := log[0].source;
+  splice_conflict();
   compactor.locked := false;
   if LOCK_BEFORE_POINTER_READ then
     compactor.state := C_LOCK;
@@ -1053,10 +1208,11 @@ rule "compact heads and advance"
 ==>
 begin
   for k: kind_t do
+    if compactor.head_due[k] then
+      cover "reclaim finds its head spliced" head_names(k, compactor.source, compactor.head_seq[k]);
+    end;
     if compactor.head_due[k] & (!HEAD_WRITE_IF_NAMED | head_names(k, compactor.source, 0)) then
       write_word(k, compactor.source, true, compactor.head_seq[k]);
-    elsif compactor.head_due[k] then
-      cover "reclaim finds its head spliced" true;
     end;
   end;
   if GUARD_AFTER_HEAD_WRITES & search_holds(0) then
@@ -1080,123 +1236,117 @@ end;
 
 -- splicer
 
-function oldest_end_idle(): boolean;
+procedure job_done();
 begin
-  return !SPLICE_WHILE_OLDEST_IDLE | compactor.state = C_IDLE | compactor.state = C_WAIT;
-end;
-
-procedure chain_done();
-begin
-  if splicer.kind = SOURCE_CHAIN then
-    splicer.kind := TAG_CHAIN;
-    if splicer.start_gone then undefine splicer.seq; else splicer.seq := splicer.start; end;
-    splicer.gone := splicer.start_gone;
-    undefine splicer.next;
-    undefine splicer.next_gone;
-    undefine splicer.moved;
-    undefine splicer.source;
-    splicer.state := S_ENTRY;
-  else
-    undefine splicer;
-    splicer.state := S_IDLE;
+  if forall k: kind_t do job.state[k] = J_NONE end then
+    undefine job;
+    job.busy := false;
   end;
 end;
 
--- the pointer word read of a step is folded into the rule that starts the step
-procedure splice_read();
-var s: slot_t;
-begin
-  for pass := 0 to 1 do
-    if splicer.state = S_ENTRY then
-      if splicer.gone then
-        chain_done();
-      elsif splicer.seq >= linked_end then
-        chain_done();
-      else
-        s := splicer.seq % SLOTS;
-        assert written(splicer.seq) "splicer read a freed slot";
-        if (log[s].tomb | tomb_due[s]) & !log[s].unlinked[splicer.kind]
-           & log[s].next[splicer.kind] != NIL then
-          splicer.source := log[s].source;
-          splicer.next := splicer.seq + (log[s].next[splicer.kind] + SLOTS - s) % SLOTS;
-          splicer.next_gone := false;
-          splicer.state := S_HEAD;
-        else
-          chain_done();
-        end;
-      end;
-    end;
-  end;
-end;
-
--- a candidate at or above the frontier waits while its append links
 rule "splice take"
-  splicer.state = S_IDLE & queued > 0
-  & (queue[0] < linked_end | SPLICE_DROP_UNWRITTEN & !written(queue[0]))
+  !job.busy & queued > 0
 ==>
-var e: seq_t;
+var c: claim_rec_t;
+    known: boolean;
 begin
-  e := queue[0];
+  c := queue[0];
   for i := 0 to CANDIDATES - 1 do
     if i + 1 < queued then queue[i] := queue[i + 1]; end;
   end;
   queued := queued - 1;
   undefine queue[queued];
-  if e < linked_end then
-    splicer.kind := SOURCE_CHAIN;
-    splicer.start := e;
-    splicer.start_gone := false;
-    splicer.seq := e;
-    splicer.gone := false;
-    splicer.state := S_ENTRY;
-    splice_read();
+
+  if c.gone & SPLICE_DROP_PASSED then
+    cover "claim passed by the oldest end dropped" true;
   else
-    cover "candidate of a freed slot dropped" true;
+    job.busy := true;
+    if !c.gone then job.seq := c.seq; end;
+    job.gone := c.gone;
+    job.source := c.source;
+    for k: kind_t do
+      known := c.at_head[k];
+      if !c.gone & last_head[k].valid then
+        if last_head[k].seq = c.seq & (k = TAG_CHAIN | last_head[k].source = c.source) then
+          known := true;
+        end;
+      end;
+      if !c.next_set[k] then
+        job.state[k] := J_NONE;
+      elsif known | !SPLICE_WALKED_NEEDS_FLAG & c.walked[k] | !SPLICE_COMPARE_OTHER & !c.walked[k] then
+        job.state[k] := J_WRITE;
+      elsif !c.walked[k] then
+        job.state[k] := J_READ;
+      else
+        job.state[k] := J_NONE;
+      end;
+      if job.state[k] = J_NONE then
+        undefine job.target[k];
+        undefine job.target_gone[k];
+      else
+        if !c.next_gone[k] then job.target[k] := c.next[k]; else undefine job.target[k]; end;
+        job.target_gone[k] := c.next_gone[k];
+      end;
+      if job.state[k] = J_WRITE & oldest_owns(k, c.source) & SPLICE_REREAD_ON_CONFLICT then
+        job.state[k] := J_READ;
+      end;
+    end;
+    cover "claim moves no head" forall k: kind_t do job.state[k] = J_NONE end;
+    job_done();
   end;
 end;
 
-rule "splice head read"
-  splicer.state = S_HEAD & oldest_end_idle()
-==>
-begin
-  if !splicer.gone & head_names(splicer.kind, splicer.source, splicer.seq) then
-    splicer.moved := false;
-    splicer.state := S_WRITE;
-  else
-    chain_done();
-    splice_read();
+ruleset k: kind_t do
+  rule "splice head read"
+    job.busy & job.state[k] = J_READ & !oldest_owns(k, job.source)
+  ==>
+  begin
+    if !job.gone & head_names(k, job.source, job.seq) then
+      job.state[k] := J_WRITE;
+    else
+      cover "splice finds another head" true;
+      job.state[k] := J_NONE;
+      undefine job.target[k];
+      undefine job.target_gone[k];
+    end;
+    job_done();
   end;
 end;
 
-rule "splice head write"
-  splicer.state = S_WRITE & oldest_end_idle()
-==>
-begin
-  if splicer.moved & SPLICE_REREAD_AFTER_OLDEST then
-    cover "splice rereads its head" true;
-    splicer.state := S_HEAD;
-  else
+-- the target steps over claimed entries through their recorded next pointers, and the head is written unread
+ruleset k: kind_t do
+  rule "splice head write"
+    job.busy & job.state[k] = J_WRITE & !oldest_owns(k, job.source)
+  ==>
+  begin
+    for pass: seq_t do
+      if !job.target_gone[k] & !isundefined(recent_valid[job.target[k]]) then
+        if recent_next[job.target[k]][k] != NIL then
+          cover "splice steps over a recent claim" true;
+          job.target[k] := seq_after(job.target[k], recent_next[job.target[k]][k]);
+        end;
+      end;
+    end;
     cover "splice moves a head" true;
-    if splicer.next_gone then
+    if job.target_gone[k] then
       -- a head behind the oldest end reads as empty
-      if splicer.kind = SOURCE_CHAIN then
-        undefine source_chain[splicer.source].head;
-        source_chain[splicer.source].head.valid := false;
+      if k = SOURCE_CHAIN then
+        undefine source_chain[job.source].head;
+        source_chain[job.source].head.valid := false;
       else
         undefine tag_chain.head;
         tag_chain.head.valid := false;
       end;
     else
-      write_word(splicer.kind, splicer.source, true, splicer.next);
+      write_word(k, job.source, true, job.target[k]);
+      last_head[k].valid := true;
+      if k = SOURCE_CHAIN then last_head[k].source := job.source; end;
+      last_head[k].seq := job.target[k];
     end;
-    if splicer.next_gone then undefine splicer.seq; else splicer.seq := splicer.next; end;
-    splicer.gone := splicer.next_gone;
-    undefine splicer.next;
-    undefine splicer.next_gone;
-    undefine splicer.moved;
-    undefine splicer.source;
-    splicer.state := S_ENTRY;
-    splice_read();
+    job.state[k] := J_NONE;
+    undefine job.target[k];
+    undefine job.target_gone[k];
+    job_done();
   end;
 end;
 
@@ -1238,10 +1388,16 @@ begin
   append.state := A_IDLE;
   undefine compactor;
   compactor.state := C_IDLE;
-  undefine splicer;
-  splicer.state := S_IDLE;
+  undefine job;
+  job.busy := false;
   undefine queue;
   queued := 0;
+  undefine recent_valid;
+  undefine recent_next;
+  for k: kind_t do
+    undefine last_head[k];
+    last_head[k].valid := false;
+  end;
   drain := false;
 end;
 
@@ -1259,7 +1415,7 @@ rule "settled"
   & forall w: walker_t do walker[w].state = W_IDLE end
   & append.state = A_IDLE
   & (compactor.state = C_IDLE | compactor.state = C_WAIT)
-  & splicer.state = S_IDLE & queued = 0
+  & !job.busy & queued = 0
   & (linked_end = next_seq | linked_end = SLOTS)
   & (linked_end = 0 | !granted[0])
 ==>
