@@ -46,22 +46,33 @@ compactor           key read, lock, pointer read, head reads and writes, guard
                     and advance
 ordering check      grants a claim once every older search has passed the
                     entry, and broadcasts it
-splicer             candidate take, pointer word read, head read, head write,
-                    head reread after the oldest end has moved
+splicer             claim take, head read of the chain the walker did not
+                    walk, head write, reread when the oldest end comes to
+                    the row
 ==================  ===========================================================
 
-The splicer's candidates are slots, as in the design. A claim of a written
-entry and a link into a tail that is a tombstone or held each queue one, and a
-full queue drops it. A candidate's sequence number is its slot's distance from
-the oldest end. The plan waits with a candidate that lies at or above the
-frontier and less than 16 slots past it. In the model every slot lies within
-16 of the frontier, so every candidate at or above the frontier falls under
-that rule, unless ``SPLICE_DROP_UNWRITTEN`` (rule M17) drops it because its
-slot holds no written entry. The pointer word read of a splice step is taken
-in the same step as the take, the head write or the end of the source chain
-that leads to it. The head read and the head write are steps of their own,
-and both wait while the oldest end is past its idle state or its retry wait. The oldest end reads a
-head and, if the head still names its entry, writes it in one step.
+The splicer follows the Splicer section of the Microarchitecture chapter as
+built. It reads no pointer word. Every claim of a written entry whose walker
+read its pointer word brings that word's two next pointers, which chain the
+walker walked, and whether the walker loaded the entry from that chain's head
+word or from a forwarded head. A claim enters the recent claims, and the
+claim queue if it has room (a full queue drops the claim). For each chain with
+a set next pointer the splicer takes the entry as the head when the walker's
+flag says so or its own last head write on that chain named the entry, and
+then writes the head unread. It reads the head of a chain that the walker did
+not walk and writes only if the head names the entry. A claim that moves no
+head leaves the queue in the step that takes it. Before the write the target
+steps over claimed entries through the recent claims. A claim or job whose
+entry the oldest end has reclaimed is dropped, and no write is made for it.
+
+A walker's head read takes the head that a pending move of its chain will
+write, from the current job once it knows its entry is the head or else from
+a queued claim with the head flag, while the oldest end has not passed that
+claim. From the compactor's key read until its head writes, the oldest end
+owns the head rows of the oldest entry. The splicer makes no access to those
+rows then, and a job that holds a write for such a row turns it into a read
+and compare. The oldest end writes its heads unread, so it can move a head
+back onto an entry that a splice had passed, which costs hops only.
 
 A reply that reaches a search in a state that does not expect it is an
 error. With the inputs stopped, a state in which no process can move and the
@@ -82,8 +93,10 @@ keys                    2 sources and 1 tag (runs ``messages_sources`` and
 requests                receive or probe by source, receive by tag, receive
                         with both wildcards
 splicer                 none in ``messages_sources`` and ``messages_tags``.
-                        The splice runs splice both chains of each candidate
-                        and queue 2 candidates.
+                        The splice runs queue 2 claims and splice both chains
+                        of each. They keep no recent claims
+                        (``RECENT_CLAIMS`` false), because at 2 slots a
+                        target never has a set next pointer of its own.
 ======================  =========================================================
 
 Pipeline model
@@ -118,8 +131,18 @@ The bucket memories serve a search start, then the append (tail reads ahead
 of writes), then the compactor, then the splicer. ``req_ready`` is held low
 while an append or compactor access has waited ``STARVE_LIMIT`` cycles.
 
-The compactor reads each head word that it may move and, in the cycle after
-the read, writes it only if it still names the oldest entry. The splicer
+The pipeline model still holds the first splice design, not the splicer as
+built. Its splicer works from slot candidates queued by claims and by links
+into claimed tails, reads the pointer bank, reads every head before it writes
+it and rereads it after the oldest end has moved, and has no head flag, no
+recent claims, no last head written and no forwarding to search starts. Its
+compactor reads each head word and writes it only if it still names the
+oldest entry, where the RTL writes it unread. ``pipeline_splice`` therefore
+checks the first design only and says nothing of the RTL's splicer. In
+the runs without the splicer its write decision is the RTL's, because every
+head it may move names the oldest entry or, after a retry, that entry's next
+entry, but its head read takes a bucket memory cycle that the RTL does not
+spend. As modelled, the splicer
 takes the candidate at the front of its queue in one cycle and reads the
 pointer word in a later cycle in which no other access uses the bank pair. In
 the cycle after that read it judges the word and may already read the head
@@ -266,7 +289,9 @@ Rules the models settle
 
 These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
-model, and M17 and M18 from both.
+model, and M19 to M22 from the message model's splicer as built. M17 and M18
+belonged to the first splice design, whose slot candidates and head reread
+the built splicer does not have. They are kept below for the record only.
 
 M1. A claim on a header that is not yet written to the log passes the
 ordering check by its full sequence number. A grant marks that header claimed
@@ -336,22 +361,34 @@ M16. A walker whose head read found its chain empty watches the append's head
 writes for its chain from the cycle its head word is loaded. Without a head
 reread, a head write in that cycle is otherwise lost.
 
-M17. A splice candidate at or above the frontier waits at the front of the
-queue only while its slot holds a written entry, that is, while its sequence
-number lies below the append tail. Every other candidate outside
-``[oldest_seq, frontier)`` is dropped. The Splicer section of the
-Microarchitecture chapter keeps every candidate less than 16 slots past the
-frontier. A claimed entry that the oldest end reclaims before the splicer
-takes its candidate then stands for its slot's next use, 1,024 past it. When
-the frontier lies within 16 of that number, which a log of about 1,008
-entries or more allows, the candidate blocks the queue until the header that
-reuses the slot is linked. With no further header, no later candidate is
-worked, and the Interface chapter's bound on splicing fails.
+M17 (first design only). A slot candidate at or above the frontier waited at
+the queue front only while its slot held a written entry. The built splicer
+queues claims, not slots, and drops a claim that the oldest end has passed,
+so no candidate waits and the rule does not apply.
 
-M18. The splicer reads the head word again when the oldest end has left its
-idle state or its retry wait between the splicer's head read and its head
-write. Otherwise a head write can name an entry that the oldest end has
-reclaimed since, and the chain reads as empty while it holds a live entry.
+M18 (first design only). The splicer read the head again when the oldest end
+had moved between its head read and its write. The built splicer writes the
+walked chain's head unread, and the trace of M18 is now stopped by M21.
+
+M19. The splicer writes the head of the chain that the claim's walker walked
+without reading it only if the walker loaded the entry from that chain's head
+word (or from a forwarded head), or if the splicer's own last head write on
+that chain named the entry. A walker that reached the entry by a hop may have
+passed a live entry of another tag in a shared chain, which the write would
+skip.
+
+M20. The splicer moves the head of the chain that the walker did not walk
+only if a read of that head names the claimed entry. That chain can hold a
+live entry ahead of the claimed one.
+
+M21. No head is written for a claim whose entry the oldest end has passed.
+The entry and its next entry may have been reclaimed, and an append into the
+emptied chain may have written a new head, which the late write would
+replace with a number behind the oldest end.
+
+M22. A pending move is forwarded to a search start only while the oldest end
+has not passed the claim. Otherwise the forwarded head can name an entry that
+has left the log, and the search takes its chain as empty.
 
 ==================  ==========================================================
 Rule                Stated in
@@ -373,9 +410,11 @@ M9, M10             Specification, Latency, and Microarchitecture, Bank
                     controller
 M11                 Microarchitecture, Bank controller (hold table)
 M12                 Microarchitecture, Search pipeline (live entries)
-M17                 not yet stated. The Splicer section must limit the wait
-                    to candidates below the append tail.
-M18                 Microarchitecture, Splicer (the paragraph on locks)
+M19, M20            Microarchitecture, Splicer (the three head tests)
+M21                 Microarchitecture, Splicer (no write once the oldest end
+                    passes the claim)
+M22                 Microarchitecture, Splicer (forwarding, and the full
+                    sequence number formed in the search start's cycle)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -414,31 +453,24 @@ Effect on the decisions
        head word again instead also passes both runs.
    * - compactor first at a released lock
      - not needed by the models (below)
-   * - splicer without a lock, kept apart from the oldest end by its state
-     - holds in both models with the reread (M18)
-   * - splicer head accesses only while the oldest end is idle or waits to
-       retry
-     - not needed by the message model (below)
-   * - oldest end writes a head only while it still names the entry
-     - not needed for safety by the models (below)
-   * - candidates at or above the frontier wait at the queue front
-     - fails: a candidate of a reclaimed entry can wait for ever (M17)
+   * - splicer without a lock, kept apart from the oldest end by head row,
+       with a reread and compare when the oldest end comes to the row
+     - holds in the message model. At 2 slots the reread is not needed,
+       because the oldest end can only come to the claimed entry itself,
+       whose job M21 then drops.
+   * - walked chain's head written unread on the walker's head flag (M19),
+       other chain's head compared (M20)
+     - needed, and holds
+   * - oldest end writes heads unread
+     - holds. The head can move back onto tombstones that a splice had
+       passed, which costs hops only.
+   * - forwarding of pending moves to search starts
+     - holds with M22
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
 in the settings of ``pipeline_two_slots`` and 4,142,518 states in those of
 ``pipeline_three_slots``.
-
-With ``SPLICE_WHILE_OLDEST_IDLE`` false, the splicer reads and writes heads
-whatever the oldest end does. The settings of ``messages_splice_sources``
-still pass (35,060,552 states, 253 s), because the reread of M18 catches every
-reclaim that lands between the splicer's read and write, and a reclaim that
-is already under way when the splicer reads writes the same next entry as
-the splice. With ``HEAD_WRITE_IF_NAMED`` false, the oldest end writes its head
-whether or not a splice moved it. That run also finds no error (30,658,124
-states, 216 s). The head then
-moves back onto tombstones that a splice had passed, which costs searches
-hops but breaks no property. Both rules are kept in the models.
 
 With ``COMPACTOR_FIRST_AT_LOCK`` false, appends and the compactor take a
 released chain lock in turn. Both pipeline runs still pass (897,170 and
@@ -589,32 +621,43 @@ numbers count from the acceptance of the search concerned.
      - the compactor waited without bound
      - Two walkers keep the single bank pair busy with hops, and the
        compactor's read never wins.
-   * - ``messages_splice_freed_candidate`` (M17, the plan as written)
-     - deadlock
-     - A tag receive finds its chain empty and claims header 0 through the
-       FIFO query while the header is written but not yet linked. The claim
-       queues slot 0, which waits at the queue front because entry 0 lies at
-       the frontier. Entry 0 is linked, and the oldest end reclaims it before
-       the splicer takes the candidate. Slot 0 now stands for the next entry
-       that the slot will hold, which lies at the frontier, so the candidate
-       waits again. With the inputs stopped it waits for ever.
-   * - ``pipeline_splice_freed_candidate`` (M17, the plan as written)
-     - a splice candidate waited without bound
-     - Two log receives claim entries 0 and 1 in turn. Each claim queues its
-       slot while the splicer still works the candidate before it, and the
-       oldest end reclaims the entry first. The queued slot then stands for
-       its next use, at or above the frontier, and with no further header it
-       stays at the queue front for 40 cycles.
-   * - ``messages_splice_no_reread`` (M18)
+   * - ``messages_splice_passed`` (M21)
      - search result is not the oldest live match in acceptance order
-     - Entries 0 and 1 form the tag chain, and both are claimed. The splicer
-       takes the candidate of entry 0, finds the tag head naming 0 and is
-       about to write it with 1. The oldest end then reclaims 0 (the tag
-       head becomes 1) and 1 (the chain empties), and header 2 of the same
-       tag is appended into the empty chain, whose head now names 2. The
-       splicer's write lands last and names entry 1, which has left the log,
-       so the tag chain reads as empty and a later tag receive misses
-       header 2.
+     - Entries 0 and 1 form the tag chain. A tag receive loads entry 0 from
+       the tag head and claims it, and a wildcard receive claims entry 1.
+       The oldest end reclaims both, and header 2 of the same tag is
+       appended into the emptied chain, whose head now names 2. The splicer
+       then takes the claim of entry 0 and writes the tag head with entry 1,
+       which has left the log, so a later tag receive reads the chain as
+       empty and misses header 2.
+   * - ``messages_splice_forward_passed`` (M22)
+     - search result is not the oldest live match in acceptance order
+     - As above, but the claim of entry 0 still waits in the queue when the
+       later tag receive starts. Its head read takes the claim's forwarded
+       head, entry 1, which has left the log, and the receive misses
+       header 2. In the RTL the same fault showed as an 11-bit claim number
+       formed after the oldest end had passed it (run record of the splice
+       attempts).
+   * - ``messages_splice_walked_no_flag`` (M19, 3 slots)
+     - search result is not the oldest live match in acceptance order
+     - Entries 0 (tag T1), 1 and 2 (tag T0) share one tag chain. A T0
+       receive reads entry 0 from the head, hops past it and claims entry 1.
+       Without the head flag test the splicer writes the tag head with entry
+       2 unread, and a T1 receive no longer finds the live entry 0.
+   * - ``messages_splice_other_no_compare`` (M20, 3 slots)
+     - search result is not the oldest live match in acceptance order
+     - Entries 0 (source A), 1 (source B) and 2 (source A) form the tag
+       chain. A receive for B loads entry 1 from B's head and claims it.
+       Without the compare the splicer writes the tag head with entry 2,
+       passing the live entry 0, and a tag receive returns entry 2.
+
+The first design's counterexamples ``messages_splice_freed_candidate``,
+``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
+(M18) were removed with their rules. The message model no longer has slot
+candidates or the head reread, and the trace of M18 (a late head write after
+the oldest end has reclaimed the entry and its next) is the trace of
+``messages_splice_passed``. The pipeline model still holds the M17 rule, but
+it is not run relaxed, because the RTL has no such candidate.
 
 What the models leave out
 -------------------------
@@ -624,31 +667,34 @@ What the models leave out
   compactor. Appends in the models hold their locks from the tail read until
   their links and tail writes are done, and a unit's two chain locks are
   granted together.
-* Splicing together with two walkers. The splice runs have 1 walker in the
-  message model, and the runs with 2 walkers have no splicer. Claims that
-  race between searches therefore never meet a splice in the models. Two
-  walkers with the splicer, without probes and log searches and with one
-  chain kind spliced, had explored 38 million states (source chains) and 42
-  million states (tag chains) when the 300 s limit stopped them.
-* In the pipeline model, splicing with probes, at 3 slots, on the tag chain,
-  with more than 1 queued candidate, and under the settling check. The
-  splicer's liveness there rests on the 40-cycle bound at the queue front.
-* The queue of 8 candidates, the choice of the lowest-numbered bank's link
-  and the drops that bank conflicts cause. The models queue 2 (message) or 1
-  (pipeline) candidates and drop a candidate only when the queue is full.
-* The 16-slot wait window and sequence-number wrap of candidates. With 2
-  slots every candidate at or above the frontier lies in the window, so the
-  trace of M17 needs a nearly full log in the design but an empty one in the
-  models.
-* A check that every leading tombstone is spliced once the queue is empty.
-  A tombstone that a splice could pass and that is not the oldest entry
-  needs four entries in the log, more than either model holds. One such case
-  follows from the plan. When the oldest end moves a head onto a claimed
-  entry whose candidate was worked while the head still named the oldest
-  entry, and the candidate of the oldest entry is taken only after its
-  reclaim, nothing queues that entry again, and it stays at the head until
-  the oldest end reaches it. The Interface chapter's bound on splicing does
-  not hold then.
+* The splicer as built in the pipeline model, which still holds the first
+  design (Pipeline model above). The cycle timing of the built splicer, its
+  two chains worked side by side, its one-cycle pop of a claim that moves no
+  head, and the forwarding in the search start's cycle are therefore not
+  checked cycle by cycle. The message model checks the forwarding's rule
+  (M22) but not its timing.
+* Splicing together with two walkers. The splice runs have 1 walker, and
+  the runs with 2 walkers have no splicer. Claims that race between searches
+  therefore never meet a splice in the models.
+* The claim queue of 8 and a full queue. The splice runs queue 1 claim
+  (``CANDIDATES``), because with 2 both runs passed 46 million states
+  without an end within the 300 s limit. A drop by a full queue costs hops
+  only, and no run reaches one.
+* The recent claims and stepping over a run of claimed entries. At 2 slots a
+  target never has a next pointer of its own, so the splice runs keep no
+  recent claims. The three-slot counterexample runs keep them, but no
+  three-slot run that must pass was made.
+* The last head written and the reread when the oldest end comes to a row
+  are modelled, but at 2 slots neither can change a result, because the only
+  entry with a set next pointer is the oldest, whose job M21 drops once it
+  is reclaimed. A trace that needs them (the oldest end moving a head back
+  onto an entry ahead of a job's entry) takes 3 slots.
+* Sequence-number wrap and the 11-bit claim numbers. Numbers in the model
+  are relative to the oldest end, so the forwarding fault of the run record,
+  which came from aliasing, appears only as its cause (M22).
+* A check that every leading tombstone is eventually spliced. Claims that
+  move no head, drops, and tombstones behind live entries are left until the
+  oldest end passes them, which the Splicer section accepts.
 * The splicer's share of the bucket memories and the bank pairs, which the
   workload run measures.
 * The scrub, and aliasing of sequence numbers. A stale bucket word is
@@ -780,10 +826,15 @@ source receive. Positions behind the oldest end also occur in the
 ``compact``, ``pending``, ``backpressure`` and ``registers`` runs, but no
 claim is held back on them there.
 
-The splice counterexamples have no directed check yet. The checks below are
-defined at the ports for the testbench. Each needs the offset sweep given,
-because the race lasts a few cycles, and each passes on the plan as amended
-by M17 and M18.
+Each of the four splice counterexamples applies to the built splicer, whose
+RTL has the rule that each relaxes: the head flags of the claim word and the
+last head written (M19), the head read and compare of the other chain (M20),
+the drop of a claim and a job that the oldest end has passed (M21), and the
+distance check of a queued claim against the oldest end of the search start's
+cycle (M22). None of them has a directed check in the testbench yet. The
+checks below are defined at the ports for the testbench. The chains named
+must not share a bucket row with any other chain in the sequence, and the
+two tags of M19 must share one (chosen through the hash).
 
 .. list-table::
    :header-rows: 1
@@ -792,37 +843,46 @@ by M17 and M18.
    * - Counterexample and check
      - Sequence at the ports
      - Expected outcome
-   * - ``messages_splice_freed_candidate``, ``pipeline_splice_freed_candidate``
-       (M17), check ``splice-freed-candidate`` in run ``full``
-     - Append 1,009 to 1,023 headers, each of its own source and tag chain
-       except sources X and Y, which hold two entries each near the newest
-       end. In one burst, send receives that claim 4 to 8 entries from the
-       middle of the log, then one that claims the oldest entry, so that its
-       candidate queues behind the others while the oldest end reclaims it.
-       Send no further header. 50 cycles later, claim X's first entry. 100
-       cycles later, send a receive for source X.
-     - The receive for X returns X's second entry 8 edges after it is
-       accepted, the first-entry latency, because its claimed first entry was
-       spliced out. With the plan's wait rule the candidate of the reclaimed
-       oldest entry blocks the queue, the receive takes 10 edges, and it
-       does so until enough headers arrive to reach that slot. Sweep the log
-       occupancy over 1,009 to 1,023 and the position of the oldest entry's
-       claim in the burst over 0 to 8.
-   * - ``messages_splice_no_reread`` (M18), check ``splice-head-reread`` in
-       run ``compact``
-     - Headers 0 and 1 carry tag T and sources A and B, and no other header
-       carries T. A probe for A stands on entry 0 while receives for A and B
-       claim both entries, so that the oldest end waits to retry and the
-       splicer reads T's head naming entry 0. Back-to-back receives on other
-       tags then keep the tag bucket memory busy with search starts, so that
-       the splicer's head write waits while the oldest end reclaims both
-       entries. Header 2 with tag T and source C is appended into the empty
-       chain. The stream stops, and a receive for tag T follows.
-     - The receive for T returns header 2. A splicer that writes without
-       rereading leaves T's head naming entry 1, which has left the log, and
-       the receive misses header 2, which stays in the log. Sweep the stream
-       length over 16 to 64 requests and the header over 0 to 32 cycles
-       after the second claim.
+   * - ``messages_splice_walked_no_flag`` (M19), check
+       ``splice-walked-flag`` in run ``compact``
+     - Headers 0 (tag T1, source A), 1 (tag T0, source B) and 2 (tag T0,
+       source C), where T0 and T1 share a tag chain. A receive for tag T0
+       walks past header 0 and claims header 1. A receive for tag T1
+       follows 0 to 20 cycles after the claim's result transfer.
+     - The T1 receive returns header 0. A splicer that wrote the tag head
+       unread for a claim loaded by a hop would pass header 0, and the
+       receive would miss it.
+   * - ``messages_splice_other_no_compare`` (M20), check
+       ``splice-other-compare`` in run ``compact``
+     - Headers 0 (source A, tag T), 1 (source B, tag T) and 2 (source A,
+       tag T). A receive for source B claims header 1 from B's head. A
+       receive for tag T follows 0 to 20 cycles after the transfer.
+     - The tag receive returns header 0. Without the compare the tag head
+       is moved to header 2 and the receive returns it.
+   * - ``messages_splice_passed`` (M21), check ``splice-passed`` in run
+       ``compact``
+     - Headers 0 (source A, tag T) and 1 (source B, tag T), no other header
+       with T. A receive for tag T claims header 0 from the head, and a
+       receive for source B claims header 1 right after it. Back-to-back
+       receives on other tags in T's tag memory keep the splicer's head
+       access waiting while the oldest end reclaims both entries. Header 2
+       (source C, tag T) is appended into the empty chain. The stream
+       stops, and a receive for tag T follows.
+     - The receive for T returns header 2. A late write would name header
+       1, which has left the log, and the receive would miss header 2.
+       Sweep the stream length over 16 to 64 requests and header 2 over 0
+       to 32 cycles after the second claim.
+   * - ``messages_splice_forward_passed`` (M22), check
+       ``splice-forward-passed`` in run ``compact``
+     - As ``splice-passed``, but with 7 claims of other chains queued ahead
+       of the claim of header 0, so that the claim still waits in the queue
+       when the receive for T starts. Offer the receive on every edge from
+       2 cycles before to 8 cycles after the oldest end reclaims header 0.
+     - The receive for T returns header 2. A forward formed after the
+       oldest end passed the claim names an entry outside the log, and the
+       receive answers with nothing. The ``random`` run found the RTL's
+       version of this fault only at some seeds (run record of the splice
+       attempts).
 
 One counterexample of the earlier protocol has no directed check. It is an
 open item of the testbench.

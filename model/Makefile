@@ -9,8 +9,8 @@ THREE_SLOTS := SLOTS=3,SEQS=6,NIL=3
 MESSAGE_THREE_SLOTS := SLOTS=3,SEQS=5,NIL=3
 PLAN_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
 NO_SPLICE := SPLICE=false
-SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false
-SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false
+SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false,CANDIDATES=1
+SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1
 SPLICE_PIPELINE := PROBES=false,SPLICE_TAG_CHAIN=false,CANDIDATES=1
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
 SPLICE_COVERS := splice moves a head|splice rereads its head|candidate of a freed slot dropped
