@@ -93,7 +93,7 @@ keys                    2 sources and 1 tag (runs ``messages_sources`` and
 requests                receive or probe by source, receive by tag, receive
                         with both wildcards
 splicer                 none in ``messages_sources`` and ``messages_tags``.
-                        The splice runs queue 2 claims and splice both chains
+                        The splice runs queue 1 claim and splice both chains
                         of each. They keep no recent claims
                         (``RECENT_CLAIMS`` false), because at 2 slots a
                         target never has a set next pointer of its own.
@@ -224,16 +224,21 @@ reach: a claim lost to an older search, a claim on a header in the FIFO and
 on one written but not linked, a read of a held slot, a reread after a link,
 a claimed header appended as a tombstone, reclaims with and without a head
 write, a reclaim waiting for a search, and a header waiting behind a full log.
-Both models cover a link into a claimed tail, a splice that moves a head, a
-head reread by the splicer, a reclaim that finds its head already moved (by a
-splice, or by its own first pass before a retry), and a dropped candidate of
-a freed slot. An unreached cover point fails the run. ``check.sh`` takes the
-cover points named in ``UNREACHED`` out of a run's copy of the model, and the
-Makefile names those that a run cannot reach. Runs without the splicer cannot
-move a head by a splice, reread it or drop a candidate. The single-walker
-splice runs cannot lose a claim to an older search or grant a younger search
-first. ``pipeline_splice`` does not reach a head reread, which the message
-model reaches.
+Both models cover a link into a claimed tail and a reclaim that finds its
+head already moved (by a splice, or by its own first pass before a retry).
+The message model's splice runs cover a splice that moves a head, a claim
+that moves no head, a compare that finds another head, a reread when the
+oldest end comes to the row, a claim dropped because the oldest end passed
+it, and search starts that take the head of a pending job and of a queued
+claim. The pipeline model covers its first-design splice points (a head
+write, a head reread and a dropped candidate of a freed slot). An unreached
+cover point fails the run. ``check.sh`` takes the cover points named in
+``UNREACHED`` out of a run's copy of the model, and the Makefile names those
+that a run cannot reach. Runs without the splicer reach no splice point. The
+single-walker splice runs cannot lose a claim to an older search or grant a
+younger search first, and at 2 slots with 1 queued claim they cannot step
+over a recent claim or drop a claim at a full queue. ``pipeline_splice`` does
+not reach a head reread.
 
 Results
 -------
@@ -242,45 +247,50 @@ Results
 with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
 finds an error, misses a cover point or reaches the limit fails the target,
 and so does a run that cannot be built, including one on a machine without
-rumur. The figures below are from ``make -C model model THREADS=4`` at
-997cbcc, on the project machine while other jobs were running, so the times
-are indicative. The runs without the splicer explore the same states as
-before it was added, except that the pipeline model's compactor now reads
-each head word before it writes it.
+rumur. The message model's four runs below were made from the Makefile lines
+of ``make -C model model THREADS=4`` at the commit that brought in the built
+splicer, two or three at a time on the project machine while other jobs were
+running, so the times are indicative. The pipeline model and its Makefile
+lines are unchanged since 997cbcc, and its four figures are those of that
+commit. The runs without the splicer explore the same states as before.
 
-============================  ============  ==============  =======
-Run                           States        Rules fired     Time
-============================  ============  ==============  =======
-``messages_sources``          31,042,382    138,154,562     263 s
-``messages_tags``             27,003,160    118,811,752     148 s
-``messages_splice_sources``   30,658,124    128,579,485     145 s
-``messages_splice_tags``      20,912,228    86,862,742      99 s
-``pipeline_two_slots``        952,074       17,137,332      53 s
-``pipeline_three_slots``      4,429,135     53,149,620      189 s
-``pipeline_settling``         410,558       4,926,696       218 s
-``pipeline_splice``           1,835,319     22,023,828      85 s
-============================  ============  ==============  =======
+============================  ============  ==============  =======  =========
+Run                           States        Rules fired     Time     Commit
+============================  ============  ==============  =======  =========
+``messages_sources``          31,042,382    138,154,562     148 s    3ad8350
+``messages_tags``             27,003,160    118,811,752     148 s    3ad8350
+``messages_splice_sources``   18,272,270    83,320,216      74 s     3ad8350
+``messages_splice_tags``      12,368,532    55,425,389      52 s     3ad8350
+``pipeline_two_slots``        952,074       17,137,332      53 s     997cbcc
+``pipeline_three_slots``      4,429,135     53,149,620      189 s    997cbcc
+``pipeline_settling``         410,558       4,926,696       218 s    997cbcc
+``pipeline_splice``           1,835,319     22,023,828      85 s     997cbcc
+============================  ============  ==============  =======  =========
 
-``make -C model counterexamples THREADS=4`` at the same commit found the
-expected error in each of its first 23 runs. All but one took under 15 s, and
-``pipeline_retry_without_reread`` took 53 s. The run
-``pipeline_query_only_when_full`` then stopped at the assertion that the
-compactor waited without bound (404,989 states, 16 s), before the settling
-check could report, which ended the target. Its Makefile line now accepts
-either error. Why the bound is now reached first was not examined, and the
-compactor's added head read is the likely cause. The three splice
-counterexamples were run alone with the settings of their Makefile lines and
-found their errors in 0 s, 27 s and 217 s. The two runs after it, ``pipeline_empty_wait_unwatched`` and
-``pipeline_requests_not_held``, were run alone with their Makefile settings
-and found their errors in 1 s and 90 s.
+``pipeline_splice`` checks the first splice design (Pipeline model). The
+four splice counterexamples of the built design were run from their Makefile
+lines at 3ad8350 and found their errors as follows:
+``messages_splice_passed`` in 85 s, ``messages_splice_forward_passed`` in 37 s,
+``messages_splice_walked_no_flag`` in 30 s and
+``messages_splice_other_no_compare`` in 13 s, the last two at 3 slots. The
+other counterexamples of ``make -C model counterexamples`` are unchanged and
+were not run again. At 997cbcc they found their errors as the figures of that
+commit record: the first 23 in under 15 s each except
+``pipeline_retry_without_reread`` (53 s), ``pipeline_query_only_when_full``
+at the compactor's wait bound (404,989 states, 16 s), whose Makefile line
+accepts that error as well as the settling failure, and
+``pipeline_empty_wait_unwatched`` and ``pipeline_requests_not_held`` in 1 s
+and 90 s.
 
 The message model with 4 slots, a 2-entry FIFO and 2 tags had explored 75
 million states when the 300 s limit stopped it. The pipeline model with 3
 slots and probes passed with 9,553,305 states but took 680 s. Rumur's
 liveness pass runs on one thread, and a trial of the settling check with
-probes at 2 slots took 561 s. With the splicer, the message model with 2
-walkers reached the limit as given under What the models leave out, and
-a trial of ``pipeline_splice`` with 2 queued candidates, before the bound on
+probes at 2 slots took 561 s. With the built splicer, the message model's
+splice runs with 2 queued claims had passed 46 million states each, with over
+a million states still queued, when the 300 s limit stopped them, and the
+first design's message model with 2 walkers had reached the limit before (What the models leave out).
+A trial of the first design's ``pipeline_splice`` with 2 queued candidates, before the bound on
 the wait at the queue front was added, explored 3,980,206 states in 285 s.
 Hence the sizes above.
 
@@ -682,8 +692,8 @@ What the models leave out
   only, and no run reaches one.
 * The recent claims and stepping over a run of claimed entries. At 2 slots a
   target never has a next pointer of its own, so the splice runs keep no
-  recent claims. The three-slot counterexample runs keep them, but no
-  three-slot run that must pass was made.
+  recent claims. No run keeps them, the three-slot counterexample runs included, so the
+  stepping is written in the model but not checked.
 * The last head written and the reread when the oldest end comes to a row
   are modelled, but at 2 slots neither can change a result, because the only
   entry with a set next pointer is the oldest, whose job M21 drops once it
