@@ -129,7 +129,8 @@ Runs
 ----
 
 Each run starts with both resets and is selected by ``+test=NAME``.
-Cycle counts are for ``core_clk`` and are approximate.
+Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
+d17497a at seed 1 (``FIGURE cycles``).
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -146,7 +147,7 @@ Run               Cycles    Content
                             (below). Prints ``append_interval_cycles``,
                             ``hop_rate_per_bank`` and, in the simulator, the append interval
                             of each pattern and the tombstones stepped over.
-``latency``       11,000    Appends at full rate on chains 112 to 127 while single searches
+``latency``       10,900    Appends at full rate on chains 112 to 127 while single searches
                             run on other chains: 54 first-entry matches on fresh source and
                             tag chains and on the log's oldest entry, then probes at depths 0
                             to 7 of six chains, then a lone walker on a chain held in bank 0.
@@ -163,7 +164,7 @@ Run               Cycles    Content
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
-``append``        8,800     300 appends with both tails in the new slot's bank, 300 with
+``append``        8,700     300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
@@ -179,7 +180,7 @@ Run               Cycles    Content
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
-``full``          139,500   The log filled behind a live oldest header: 1,032 headers
+``full``          139,300   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
@@ -197,7 +198,7 @@ Run               Cycles    Content
                             5 and 6, claiming one anchor after each race so that exactly one
                             header leaves the FIFO. Then four sweeps, each on a log filled
                             again behind live anchors (below).
-``reset_core``    15,300    A core reset alone, with STATUS read during the bucket sweep
+``reset_core``    15,200    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
@@ -211,14 +212,13 @@ Run               Cycles    Content
 ``registers``     10,500    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.
-``random``        17,800    Random headers and requests on a small key pool, up to four
+``random``        18,000    Random headers and requests on a small key pool, up to four
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        15,200    The 16 splice rounds beside traffic, in checks
+``splice``        12,400    The 16 splice rounds beside traffic, in checks
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``.
-                            Not in the sign-off list (``make bench`` runs it), because its
-                            checks are listed misses.
+                            Not in the sign-off list. ``make bench`` runs it.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -374,8 +374,8 @@ show one-entry chains alone. The one-entry rounds start from an empty log
 with 128 different indices in each memory, and the check also requires that
 every one of their appends starts a new chain in both memories.
 
-The figures below come from ``make bench`` on commit 566db48 of the
-testbench, in the simulator.
+The figures below come from ``make bench`` on commit d17497a, in the
+simulator.
 
 =====================================================  ========  =========  ==========  =============
 Figure                                                 Run       Cycles an  Intervals   Appends
@@ -383,25 +383,25 @@ Figure                                                 Run       Cycles an  Inte
                                                                                         chains
 =====================================================  ========  =========  ==========  =============
 ``append_interval_sparse_chains_cycles``               workload  3.515      359 of 359  277 of 360
-``append_interval_dense_chains_cycles``                workload  3.017      359 of 359  0 of 360
-``append_interval_same_bank_tails_cycles``             workload  3.089      359 of 359  0 of 360
-``append_interval_equal_tails_cycles``                 workload  2.407      359 of 359  0 of 360
-``append_interval_colliding_keys_cycles``              workload  2.317      243 of 359  0 of 360
-``append_interval_one_entry_chains_cycles``            workload  3.634      333 of 333  336 of 336
+``append_interval_dense_chains_cycles``                workload  2.950      359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  3.223      359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  2.451      359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.497      304 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  3.465      333 of 333  336 of 336
 ``append_run_interval_same_bank_tails_cycles``         append    3.896      279 of 279  0 of 280
 ``append_run_interval_equal_tails_cycles``             append    3.183      279 of 279  0 of 280
 ``append_run_interval_beside_source_probes_cycles``    append    3.932      279 of 279  44 of 280
 =====================================================  ========  =========  ==========  =============
 
 Every pattern passes. The colliding keys fill the log, and over all their
-intervals they measure 3.326 cycles. ``append_interval_cycles`` (3.734) is
-unchanged, because the one-entry rounds run after the headers it covers.
+intervals they measure 2.969 cycles. ``append_interval_cycles`` is 3.687,
+and the one-entry rounds do not enter it, because they run after the headers
+that it covers.
 
-Verilator, building ``tb/bench.f`` by hand on the same commit, gives the same
-``append`` run figures but a slightly different workload: 3.501, 3.212,
-3.120, 2.457, 2.420 and 3.568 cycles in the order of the table, and 3.696 for
-``append_interval_cycles``, as in the sign-off command's run. Every pattern
-passes there too.
+The sign-off command's build in Verilator has no watch, so it gives only
+``append_interval_cycles``: 3.685 on the RTL of 1fd0f0a (run record of the
+splice attempts). The per-pattern figures were last compared with Verilator
+on commit 566db48, before the splicer, and every pattern passed there too.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +413,18 @@ header to the last result, before the one-entry rounds and the hop phase).
 Log walks are not counted, because they step over every claimed entry in the
 log whether or not chains are spliced. A held row reads as a tombstone and
 counts. ``tombstones_stepped_worst`` is the most that one search stepped
-over. On the RTL without a splicer (``make bench`` on commit 566db48) they
-are 3.995 (10,172 over 2,546 searches) and 15, and 4.562 and 17 in
-Verilator. With the splicer of commit d124516 (a claim queue of 8 and a table
-of 16 recent claims), ``make bench`` on commit 1eada9d of the testbench gives
-3.726 (9,456 over 2,538 searches) and 13 in the simulator's ``workload`` run,
-and 4.160 (10,642 over 2,558) and 17 in Verilator, building ``tb/bench.f`` by
-hand.
+over.
+
+===========================================  ==================  =====  ======================
+RTL                                          Per chain search    Worst  Run
+===========================================  ==================  =====  ======================
+without a splicer                            3.995 (10,172 over  15     ``make bench``, 566db48
+                                             2,546 searches)
+splicer of 1fd0f0a                           3.676 (9,304 over   15     ``make bench``, d17497a
+                                             2,531 searches)
+===========================================  ==================  =====  ======================
+
+Both are from the simulator. The figure is not checked against a limit.
 
 Review coverage
 ---------------
