@@ -477,54 +477,50 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run in run mut4, on commit 014404f.
-Run mut1, on commit 9011c76 with the RTL of r8b, drew the same mutants as r8b
-and left the same survivors. The column Before gives the testbench of 76f8e65,
-and the full run's unlinked-reclaim step, frontier ladder and race sweep came
-after it. Mutant numbers below are the mutation check's own.
+The sign-off mutation check was last run in run ``m_func``, on commit
+293ab67 (the RTL of 1fd0f0a and the testbench of 9ef72a6), with ``signoff
+run signoff/pleat_umq.toml --only lock,design,bench,coverage,mutants -j 4``.
+That run passed the lock, design (14 of 14) and bench (16 of 16) checks, and
+its coverage is 99.7% of lines and 99.1% of branches. The splicer changed the
+RTL, so the mutants drawn differ from those of earlier runs, and the numbers
+below are the check's own in ``m_func``.
 
-===================  ===========  ===========  ===========  ====
-Draw                 Before       r8b          mut4         Bar
-===================  ===========  ===========  ===========  ====
-all modules          25 of 30     27 of 30     27 of 30     26
-control logic        17 of 20     18 of 20     19 of 20     14
-===================  ===========  ===========  ===========  ====
+===================  ===========  ===========  ====
+Draw                 mut4         m_func       Bar
+===================  ===========  ===========  ====
+all modules          27 of 30     27 of 30     26
+control logic        19 of 20     18 of 20     14
+===================  ===========  ===========  ====
 
-The full run catches two former survivors. A compactor that writes the tag
-head of an entry that was claimed in the FIFO, and so was never linked, makes
-the chain's younger entries unreachable (``unlinked-reclaim``). A log walk on
-walker 6 that enters the head state instead of the log wait state when it
-overtakes the appends hangs its search (``frontier-ladder``). The
-pending-claim race on walker 5 (bit 8 of the broadcast sequence number in the
-query compare) was caught before only through the chain lengths that the
-random FIFO headers of ``full-race`` happened to give, and it escaped once
-those draws changed. The race sweep uses empty chains and catches it at
-offsets 0 and 1.
-
-Runs mut2 and mut3 stopped before any mutant, because the bench failed in
-Verilator, first on a forked wait and then on a comment that it read as a
-pragma (fixed in d24bc54 and 014404f). In mut4 the twelve runs pass on the RTL
-in Verilator, and the ``pending`` run catches mutant 90.
-
-Runs r8b and mut1 left five survivors. Each was traced to the ports and run
-in the simulator on a copy of the RTL with the change applied.
+Over all modules, 26 mutants were caught by a failing run and mutant 21 (the
+register reset synchronizer's second stage inverted) hung ``reset_csr`` and
+counts as caught. Mutant 15, the pointer memory's chip enable stuck at 1 at
+the macro pin, was set aside by the check and is not counted. In control
+logic the check's own proof showed mutant 102 equivalent (the evaluation
+branch of walker 0's walk state never taken for ``hop_head_check``), so it
+is not counted either. Mutant 90, walker 8's
+head-write watch with its source valid term stuck at 1, is caught by the
+``pending`` run's claimed-append sweep, as it was in mut4. Five mutants
+survive.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
 ======  ============================================  ==========================================
-6       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
+7       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
         in the tag lock block                         ``make proof-link-pending``
-10      ``umq_bucket`` scrub word bit 7 stuck at 1    caught by ``wrap``, ``R8-wrap-revival``,
-                                                      outside the signoff list
-16      query arbiter, walker 9 alone in the mask     changes timing only, which no interface
-                                                      limit covers
-90      walker 8's head-write watch, source valid     caught by ``pending``, ``claimed-append``
-        term stuck at 1
-102     walker 7's query capture, query-found term    equivalent
+11      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``,
+                                                      ``R8-wrap-revival``, outside the sign-off
+                                                      list
+17      query arbiter, bit 9 of the first-masked      changes timing only, which no interface
+        term stuck at 0                               limit covers
+104     compactor, ``splice_source_row ==             survivor without a test
+        source_index`` inverted in the splicer's
+        source row conflict
+105     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
 
-Mutant 6. The lock block of link entry ``e`` is the entry's valid bit ANDed
+Mutant 7. The lock block of link entry ``e`` is the entry's valid bit ANDed
 with terms that each contain one of the entry's pending bits. A pending bit is
 set only in the edge that writes the entry valid. The entry is retired only
 when each pending bit is clear or its link completes in that same edge, which
@@ -534,61 +530,76 @@ fields, but with both pending bits clear it blocks no lock, so a stale slot
 equal to the oldest slot never holds up the compactor. ``make
 proof-link-pending`` proves the invariant by induction over the append unit
 with free inputs (SymbiYosys, inductive at step 1). The same set-up with a
-false assertion fails at step 6, so the proof is not vacuous. The mutation
-check's own proof does not finish for this mutant within its time limit, so
-the check still counts it as a survivor.
+false assertion fails at step 6, so the proof is not vacuous. The append unit
+has not changed since the proof was added. The mutation check's own proof
+does not finish for this mutant within its time limit, so the check counts it
+as a survivor.
 
-Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits only tail
+Mutant 11. With bit 7 of the scrub word held at 1 the scrub visits only tail
 rows, each twice in a pass, and never a head row. Before the sequence wrap
 this changes no result. A search compares its head word with the log's
 window over all 20 bits, so a stale head reads as an empty chain just as a
-zero word does, and the append unit reads only tail words, which are still
-scrubbed. What changes is only when the scrub holds its lock and writes,
-because a tail that it has already cleared is not written again. That can
-delay a tail read or a compactor lock by a cycle, and the interface bounds
-neither, so no run of the signoff list can catch the mutant. After the wrap, a
-dormant chain's head word names a sequence number that is back in the log. A
-probe whose head read comes before the reviving header's head write then
-follows the stale head into the chain of the header that now holds that slot,
-and misses. The wrap run without its revival probes passed on the mutant,
-because its searches come after the head writes. With them (commit d24bc54),
-all eight probes missed on the mutant and all found their header on the RTL.
-The wrap run is outside the signoff list, so the mutation check still counts
-the mutant as a survivor.
+zero word does, and the splicer's compare of a head word with a claimed entry
+cannot match a number that has left the log. The append unit reads only tail
+words, which are still scrubbed. What changes is only when the scrub holds
+its lock and writes, because a tail that it has already cleared is not
+written again. That can delay a tail read or a compactor lock by a cycle, and
+the interface bounds neither, so no run of the sign-off list can catch the
+mutant. After the wrap, a dormant chain's head word names a sequence number
+that is back in the log. A probe whose head read comes before the reviving
+header's head write then follows the stale head into the chain of the header
+that now holds that slot, and misses. With the revival probes (commit
+d24bc54), all eight probes of ``wrap`` missed on the mutant and all found
+their header on the RTL of that commit. That trial has not been repeated on
+the RTL with the splicer. ``make signoff`` runs ``wrap``, the sign-off bench
+does not, so the mutation check counts the mutant as a survivor.
 
-Mutant 16. When walker 9 is the only requester above the arbiter's mask, the
-mutant's grant is empty. The query port still runs a round with index 0, so
-walker 0 gets the answer for its own key and snapshot if it is waiting in the
-query state, and ignores it otherwise. The mask then clears, and walker 9 is
-served once it is the lowest requester, which can take as long as lower
-walkers keep asking. Only the cycle in which walker 9's query is answered
-moves. The interface gives no latency limit for a search answered from the
-FIFO (its limits cover matches on chain entries) and no order of results, so
-no port check taken from it can reject the delay. A wrong result would need
-walker 0 to be loaded in the cycle of the empty grant and to wait in the query
-state two cycles later, when the answer for the previous search's key
-arrives. Only a log search gets there that fast, and only while a pending
-claim freezes the FIFO with every logged header already reclaimed, which no
-run reaches. All twelve runs pass on the mutant.
+Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is the
+only requester above the arbiter's mask the grant is empty. The query port
+still runs a round with index 0, so walker 0 gets the answer for its own key
+and snapshot if it is waiting in the query state, and ignores it otherwise.
+The mask then clears, and walker 9 is served once it is the lowest
+requester, which can take as long as lower walkers keep asking. Only the
+cycle in which walker 9's query is answered moves. The interface gives no
+latency limit for a search answered from the FIFO (its limits cover matches
+on chain entries) and no order of results, so no port check taken from it
+can reject the delay. A wrong result would need walker 0 to be loaded in the
+cycle of the empty grant and to wait in the query state two cycles later,
+when the answer for the previous search's key arrives. Only a log search gets
+there that fast, and only while a pending claim freezes the FIFO with every
+logged header already reclaimed, which no run reaches. The twelve sign-off
+runs pass on the mutant in ``m_func``.
 
-Mutant 90. Walker 8 with the valid term stuck at 1 takes every header that
-passes the append unit's write stage on its source chain index for a head
-write. A header claimed in the FIFO passes that stage without writing
-anything. The walker hops to it, finds its tombstone and no next pointer,
-and waits there instead of following the head write of the next header of
-the chain, so the receive misses. The claimed-append sweep builds that case.
-On the mutant 13 of its 24 rounds, with the receive accepted 2 to 17 cycles
-after the anchor's, returned a miss for Q, and the RTL passes.
+Mutant 104. The compactor keeps the splicer off the head rows that the oldest
+end works, from the oldest end's lock request until its head writes are done,
+and tells the splicer of a conflict so that it reads the head again
+(Microarchitecture, Splicer). With the compare inverted, a splice job on the
+source head row that the oldest end is working is neither held off the port
+nor made to reread, while jobs on every other source row are restarted and
+held off, which costs only time. No run places a splice job's source head
+access in the oldest end's section on the same row, so the mutant survives.
+This is a gap in the testbench. A test that kills it needs a splice job and
+the oldest end working the same source head row at once: a claim of an entry
+on a source chain whose head read or pending head write falls between the
+oldest end's lock request and its head writes for an entry of the same chain
+index, followed by a search that depends on the head that is then written.
+Whether such a sequence can be placed at the ports, and what result it would
+change, has not been worked out. The tag row's conflict (mutants of
+``splice_tag_conflict``) was not drawn in ``m_func``.
 
-Mutant 102. Walker 7 with the query-found term stuck at 1 also loads its
+Mutant 105. Walker 7 with the query-found term stuck at 1 also loads its
 header register after a query that finds nothing, with the FIFO head. The
 walker then finishes as a miss, and the result unit sends a zero header for a
 miss (found clear and no grant), so the loaded value never reaches
-``res_data``. Every path to a match loads the register again first. The claim
-state follows the evaluation of an entry whose return loaded it, and the
-pending-claim state follows a query that found its header, which loads it
-in the RTL as well. The mutant is therefore equivalent at the ports. All
-twelve runs pass on it.
+``res_data``. The claim key that the result unit passes to the splicer is
+taken from the same zeroed word and is used only for a granted claim. Every
+path to a match loads the register again first. The claim state follows the
+evaluation of an entry whose return loaded it, and the pending-claim state
+follows a query that found its header, which loads it in the RTL as well.
+The mutant is therefore equivalent at the ports. The same change on the RTL
+before the splicer (mutant 102 of mut4) was shown equivalent in the same way.
+The twelve sign-off runs pass on it in ``m_func``, and the mutation check
+counts it as a survivor because its own proof does not show it.
 
 Failing checks
 --------------
