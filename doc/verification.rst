@@ -293,10 +293,11 @@ next entry is live, and a receive for that next entry is accepted 0 to 9
 edges after the claim's result transfer, with no other search in flight. The
 next entry is then the first live entry of its chain, so the second receive
 is held to 8 edges (``P4-front-claim``). The same is done on tag chains
-(``P4-front-claim-tag``). A first round on each chain has no second receive
-and measures the claim's own latency, so that the second receive can be
-placed at an exact edge after the transfer. A round whose receive is not
-accepted at its planned edge fails. The run prints the latency at each
+(``P4-front-claim-tag``). Both receives search the same kind of chain, so
+the sweep never searches the claimed entry's other chain. A first round on
+each chain has no second receive and measures the claim's own latency, so
+that the second receive can be placed at an exact edge after the transfer. A round whose receive is not
+accepted at its planned edge fails. The ``compact`` run prints the latency at each
 offset and ``front_claim_source_latency_cycles`` and
 ``front_claim_tag_latency_cycles``, the worst of each sweep.
 
@@ -330,7 +331,8 @@ project's root::
    build/tb/obj/Vpleat_umq_tb +test=wrap
 
 Verilator takes about twenty minutes to build the testbench with the full
-design, and all twelve listed runs then take a few seconds together. Each run also prints ``FIGURE cycles``, its length in ``core_clk`` cycles.
+design, and all twelve listed runs then take a few seconds together. Each
+run also prints ``FIGURE cycles``, its length in ``core_clk`` cycles.
 
 Figures
 -------
@@ -604,62 +606,39 @@ counts it as a survivor because its own proof does not show it.
 Failing checks
 --------------
 
-The four checks of the ``splice`` run are listed misses. The run is kept out
-of the sign-off list, so that its failures hide no other check there. Every
-check of the twelve sign-off runs passes, on the RTL of commit d124516 in the
-simulator and in Verilator.
+No check fails on the RTL of 1fd0f0a. ``make bench`` on commit d17497a, in
+the simulator, ends all thirteen runs (the twelve sign-off runs and
+``splice``) in ``BENCH PASS`` at seed 1, and the ``splice`` run passes with
+``+seed=2`` to ``+seed=8`` as well. The sign-off bench of run ``m_func``
+passes 16 of 16 items. The front-claim sweep of the ``compact`` run gives::
 
-``P4-front-claim`` and ``P4-front-claim-tag`` fail on that RTL. A receive
-accepted at the edge of the claim's result transfer, or one edge after it,
-still reads the claimed entry as the head, steps over it and answers after
-10 edges against 8. Receives accepted 2 to 9 edges after the transfer answer
-in 8. The Interface chapter promises 8 edges only once the splice is done,
-but the Pleat-UMQ block implementation specification (Targets) holds every
-request whose match is the first live entry of its chain to 8 cycles. In
-``make bench`` on commit 1eada9d of the testbench, in the simulator, and the
-same with seeds 1 to 12 and in Verilator without ``UMQ_WATCH``:
+   front claim on the source chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
+   FIGURE front_claim_source_latency_cycles 8
+   front claim on the tag chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
+   FIGURE front_claim_tag_latency_cycles 8
 
-.. code-block:: text
+On the RTL of d124516 the same sweep answered after 10 edges at offsets 0 and
+1, and the traffic rounds failed at some seeds because claims were dropped at
+a full claim queue. Forwarding pending splices to search starts (b9d675f)
+brought the sweep to 8 edges, and the queue changes of 1fd0f0a stopped the
+traffic rounds from missing (run record of the splice attempts).
 
-   front claim on the source chain: edges by offset 0 to 9: 10 10 8 8 8 8 8 8 8 8
-   FIGURE front_claim_source_latency_cycles 10
-   front claim on the tag chain: edges by offset 0 to 9: 10 10 8 8 8 8 8 8 8 8
-   FIGURE front_claim_tag_latency_cycles 10
+The Pleat-UMQ block implementation specification (Targets) holds every
+request whose match is the first live entry of its chain to 8 cycles. The
+following cases stay open against it, and no check covers them:
 
-The RTL of commit b9d675f, which forwards pending splices to search starts,
-passes both checks with 8 edges at every offset, in the simulator with the
-testbench of commit 1eada9d and seeds 1 to 12, and in Verilator without
-``UMQ_WATCH``. The twelve sign-off runs pass there too, in both, and the
-simulator's ``workload`` run steps over 3.678 tombstones per chain search, at
-most 15. Its splice rounds beside traffic fail with 7 of those 12 seeds in the
-simulator, seed 1 among them, and with seed 1 in Verilator.
-
-``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` pass with
-seed 1, which ``make bench`` uses, and fail with other seeds. In each failing
-round the first live entry answers after ``8 + 2n`` edges with all ``n``
-claimed entries still walked, so the whole splice was dropped while the
-traffic ran. The Interface chapter allows that, and the specification's
-target does not. The same rounds drawn inside the ``compact`` run, after its
-other rounds, failed as well (round 31), so only the rounds without traffic
-moved into the sign-off list. The ``splice`` run on commit 1eada9d in the
-simulator, with ``+seed=N``:
-
-=======  ==================================================================
-Seed     Failing rounds (chain, claimed entries, shape: first and second
-         live entry in edges, against 8 and 10)
-=======  ==================================================================
-1, 3,    none
-6, 7,
-8, 10,
-11
-2        31 (tag, 5, behind a live entry: 18 and 20)
-4        31 (tag, 5, behind a live entry: 18 and 20)
-5        25 (source, 3, behind a live entry: 14 and 16), 29 (tag, 3,
-         behind a live entry: 14 and 16)
-9        29 (tag, 3, behind a live entry: 14 and 16)
-12       19 (source, 4, at the front: 16 and 18), 25 (source, 3, behind a
-         live entry: 14 and 16), 31 (tag, 5, behind a live entry: 16 and 18)
-=======  ==================================================================
+* A search on the claimed entry's other chain accepted in the cycle of the
+  claim's result transfer takes 10 edges, because the splicer's head read
+  for that chain has not yet returned. From the next cycle it takes 8. The
+  front-claim sweep searches the walked chain only, so these figures come
+  from a scratch probe (run record of the splice attempts).
+* A search that starts before the claim is broadcast steps over the claimed
+  entry, at 2 more edges for each claimed entry.
+* With traffic, claims are still dropped when the claim queue is full, and
+  their entries are walked until the oldest end or a later splice passes
+  them. The traffic rounds pass at seeds 1 to 8, and other seeds of
+  ``splice`` were not run.
+* The ``splice`` run has not been run in Verilator.
 
 ``R4-claimed-bank`` failed before two RTL changes. With
 tombstone accesses ranked above hops, the claimed head's tombstone read or
@@ -672,7 +651,8 @@ to it and answered after 9. The ordering check now ignores a walker whose
 grant is being or was just broadcast, so the receive is granted in the cycle
 after the probe (Microarchitecture, Ordering check).
 
-In signoff run ``h_al1`` the ``latency`` run ends with ``BENCH PASS``:
+In signoff run ``h_al1``, and again in ``make bench`` on commit d17497a, the
+``latency`` run ends with ``BENCH PASS``:
 
 .. code-block:: text
 
@@ -694,6 +674,10 @@ Not covered
 * The splice rounds beside traffic run only in ``make bench`` (the
   ``splice`` run), so the sign-off bench, its coverage and its mutants see
   the splice rounds without traffic and the front-claim sweep only.
+* No run places a splice job's head access on the row that the oldest end
+  is working (mutant 104 survives).
+* A search on the claimed entry's other chain just after a front claim is
+  not checked (Failing checks).
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
