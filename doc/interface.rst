@@ -206,8 +206,8 @@ claim's result transfer and walks the chain that the claim's search walked.
 On the claimed entry's other chain this holds from the cycle after the
 transfer. A search accepted earlier steps over the claimed entries at 2 edges
 each. With other traffic a splice can be dropped, and its claimed entries are
-then walked until the oldest end passes them. A claimed entry at a chain's end is walked until the
-oldest end passes it.
+then walked until the oldest end or a later splice passes them. A claimed
+entry at a chain's end is walked until the oldest end passes it.
 
 Chain placement
 ---------------

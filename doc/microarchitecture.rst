@@ -593,7 +593,9 @@ claims are still dropped when the claim queue is full (1,771 of 12,973 in the
 testbench branch's ``splice`` run with seeds 1 to 8, from a scratch
 counter), mostly behind other-chain head reads, of which about three in four
 find another entry at the head. Their entries are then walked until the
-oldest end or a later splice passes them.
+oldest end or a later splice passes them. The splice rounds beside traffic
+still pass with seeds 1 to 8, and no check covers the other chain's case
+(Verification, Failing checks).
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
@@ -610,10 +612,14 @@ all claim queue entries, fed from the granted walker's state through the
 grant multiplexer and the chain-index hash, and the forwarded head's register
 is not among them. None of this has been through the layout flow.
 
-The protocol models of the Protocol models chapter do not contain the
-splicer. Its exclusion from the oldest end, its unread writes and its
-independence of the chain-index locks rest on the argument under Splicer and
-on the testbench.
+The message model contains the splicer as built, but its splice runs have
+one walker, queue one claim and keep no recent claims, and at 2 slots the
+reread when the oldest end comes to a row cannot change a result (Protocol
+models chapter). A full claim queue, the recent claims and the splicer's
+exclusion from the oldest end's head rows therefore rest on the argument
+under Splicer and on the testbench. No testbench run places a splice job's
+head access on the row that the oldest end is working, and the mutant that
+inverts that row compare survives (Verification, Mutation results).
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The
