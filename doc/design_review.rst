@@ -173,9 +173,8 @@ the oldest end. The second splice design, described in the Microarchitecture
 chapter, answers P1, P2, P3 and part of P5. P4 is answered for the chain
 that the claim's search walked, and from the cycle after the transfer for
 the other chain, by forwarding pending splices to search starts. The figures
-are from ``make bench`` and from the testbench's ``splice`` and ``workload``
-runs on commit 1988026, for P4 on commits b9d675f and 1fd0f0a, and for P5 on
-commit 1fd0f0a.
+are from ``make bench`` on commit d17497a, whose RTL is that of 1fd0f0a,
+unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +198,8 @@ commit 1fd0f0a.
        per append on one memory, appends and the oldest end need four
        accesses where chains do not recur within 8 appends and three where
        they do (Specification, Append rate).
-     - ``append`` (R2 3.896 cycles), ``workload`` (append interval 3.655),
-       sign-off bench in Verilator
+     - ``append`` (R2 3.896 cycles), ``workload`` (append interval 3.687),
+       sign-off bench of run ``m_func`` (16 of 16)
    * - P2
      - A candidate for a slot that was reclaimed and not yet reused maps to
        the append tail, waits for the frontier to pass it, and blocks the
@@ -218,8 +217,9 @@ commit 1fd0f0a.
      - The splicer reads no pointer bank. A claim brings the next pointers
        that its walker read, and a run of claimed entries is stepped over
        through the recent claims.
-     - ``splice`` (claimed entries behind a live entry, 8 of 8 rounds
-       without traffic)
+     - ``compact``, ``splice-behind-claimed-live`` (claimed entries behind a
+       live entry, 8 of 8 rounds without traffic), ``splice``,
+       ``splice-behind-claimed-live-traffic`` (8 of 8 with seeds 1 to 8)
    * - P4
      - The plan held the latency target for the first entry, not the first
        live entry. A search accepted just after a claim at its chain's front
@@ -237,11 +237,11 @@ commit 1fd0f0a.
        word naming the entry, so one accepted a cycle after the transfer
        answers in 8 edges (10 on b9d675f). One accepted in the transfer's
        cycle still takes 10 edges (Microarchitecture, Open items).
-     - ``P4-front-claim`` and ``P4-front-claim-tag`` in the ``splice`` run
-       of the testbench branch (commit 1eada9d), run against this RTL with
-       seeds 1 to 8 (receives 0 to 9 edges after the transfer, worst 8
-       edges, 10 before the fix); ``random`` with seeds 1 to 16; the other
-       chain by a scratch probe only (run record of the splice attempts)
+     - ``P4-front-claim`` and ``P4-front-claim-tag`` in the ``compact`` run
+       (receives 0 to 9 edges after the transfer on the walked chain, worst
+       8 edges, 10 on d124516); ``random`` with seeds 1 to 64 (run record of
+       the splice attempts); the other chain by a scratch probe only, with no
+       check
    * - P5
      - A link that loses to a lower bank, or a candidate that meets a full
        queue, is dropped with no retry. ``WALKERS`` is 16 in the
@@ -251,6 +251,7 @@ commit 1fd0f0a.
        spliced. A claim that meets a full claim queue is still dropped. The
        queue is 8 entries, a claim that moves no head leaves it without a
        job, and a job's last cycle takes the next claim, so the traffic
-       rounds no longer lose their claims. The Specification gives ``WALKERS`` as 10.
-     - traffic rounds of the testbench branch's ``splice`` run, 0 of 128
-       missed with seeds 1 to 8 (7 of 128 on b9d675f)
+       rounds no longer miss, although other claims are still dropped
+       beside them. The Specification gives ``WALKERS`` as 10.
+     - traffic rounds of the ``splice`` run, 0 of 128 missed with seeds 1
+       to 8 (7 of 128 on b9d675f, run record of the splice attempts)
