@@ -500,10 +500,9 @@ counts as caught. Mutant 15, the pointer memory's chip enable stuck at 1 at
 the macro pin, was set aside by the check and is not counted. In control
 logic the check's own proof showed mutant 102 equivalent (the evaluation
 branch of walker 0's walk state never taken for ``hop_head_check``), so it
-is not counted either. Mutant 90, walker 8's
-head-write watch with its source valid term stuck at 1, is caught by the
-``pending`` run's claimed-append sweep, as it was in mut4. Five mutants
-survive.
+is not counted either. Mutant 90, walker 8's head-write watch with its
+source valid term stuck at 1, is caught by the ``pending`` run's
+claimed-append sweep, as it was in mut4. Five mutants survive.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
@@ -534,8 +533,7 @@ proof-link-pending`` proves the invariant by induction over the append unit
 with free inputs (SymbiYosys, inductive at step 1). The same set-up with a
 false assertion fails at step 6, so the proof is not vacuous. The append unit
 has not changed since the proof was added. The mutation check's own proof
-does not finish for this mutant within its time limit, so the check counts it
-as a survivor.
+does not show the mutant equivalent, so the check counts it as a survivor.
 
 Mutant 11. With bit 7 of the scrub word held at 1 the scrub visits only tail
 rows, each twice in a pass, and never a head row. Before the sequence wrap
@@ -553,8 +551,8 @@ header's head write then follows the stale head into the chain of the header
 that now holds that slot, and misses. With the revival probes (commit
 d24bc54), all eight probes of ``wrap`` missed on the mutant and all found
 their header on the RTL of that commit. That trial has not been repeated on
-the RTL with the splicer. ``make signoff`` runs ``wrap``, the sign-off bench
-does not, so the mutation check counts the mutant as a survivor.
+the RTL with the splicer. The sign-off bench does not run ``wrap`` (``make
+signoff`` does), so the mutation check counts the mutant as a survivor.
 
 Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is the
 only requester above the arbiter's mask the grant is empty. The query port
@@ -578,7 +576,7 @@ and tells the splicer of a conflict so that it reads the head again
 (Microarchitecture, Splicer). With the compare inverted, a splice job on the
 source head row that the oldest end is working is neither held off the port
 nor made to reread, while jobs on every other source row are restarted and
-held off, which costs only time. No run places a splice job's source head
+held off, which delays them. No run places a splice job's source head
 access in the oldest end's section on the same row, so the mutant survives.
 This is a gap in the testbench. A test that kills it needs a splice job and
 the oldest end working the same source head row at once: a claim of an entry
