@@ -50,8 +50,11 @@ The outline is fixed at RTL freeze from the frozen netlist of commit
 e111272 (55,903 cells): a core of 240.138 x 133.92 um
 (32,159 um2, 1.79 to 1) and a die of 244.458 x 138.24 um. ``flow/config.mk``
 holds it as ``FLOORPLAN_CORE_SIZE``, and the floorplan step then uses it in
-place of the formula. The later netlist of run r8 would have needed
-32,175 um2 at 48%, and starts at 48.00% in the frozen core.
+place of the formula. The netlist of run r8 would have needed 32,175 um2
+at 48%, and started at 48.00% in the frozen core. The splicer added 4,287
+cells after the freeze, and the netlist of run r9 starts at 50.47% in the
+same core, outside the floorplan check's band of 47.5% to 48.5%. The outline
+and the band are kept, and the miss stands in ``signoff/pending``.
 
 Macro row
 ---------

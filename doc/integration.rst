@@ -60,10 +60,9 @@ revision, because the kit's extraction rules have a single corner. Timing
 through the SRAMs rests on the macros' typical-only views with a 10% derate,
 so those arcs are estimates.
 
-The base views now committed come from a routed base build of the frozen
-RTL whose hold ECO stage matches run r7 (21 buffers). They are renewed from
-the final base build with ``make views-commit-base``. The ECO revision's
-views are built and committed once its routed database exists.
+The committed views of both revisions come from the builds of commit
+7a626cf (base) and f636199 (ECO), whose inputs equal those of run r9, and
+run r9's sign-off runs compared them with its own build (``rebuilt``).
 
 Placement
 ---------
@@ -134,7 +133,7 @@ In the ECO revision the match-result pins stand on the east half of the
 north edge, over the strip east of the macro row, in this order from west to
 east: ``res_valid``, ``res_ready``, ``res_data[0]``, ``res_data[1]`` and so
 on up to ``res_data[136]``. They are on M5, one every 0.24 um, from
-x = 204.876 um to x = 240.684 um in the run eco1, with the M5 supply straps
+x = 204.876 um to x = 240.684 um in run eco3, with the M5 supply straps
 left clear. Every other pin keeps its layer, place and order from the base
 revision. ``build/eco/checks/pleat_umq.pins`` gives the pin order of the ECO
 revision by edge.
@@ -146,11 +145,12 @@ Supply
 and 21.6 um apart over the whole outline. The level above must join every
 strap. The specification's static drop limit of 3% holds per rail for the
 block as fed by the chip's grid, so the two levels share it. The block's own
-drop was 1.10% (7.7 mV) in run r8, fed at its M9 pins, with 3 mW for each
-log bank and 1 mW for each other SRAM, which leaves at most 1.9% (13.3 mV)
-for the grid above the block, on each rail.
+drop was 1.16% (8.1 mV) in both revisions (runs r9 and eco3), fed at its M9
+pins, with 3 mW for each log bank and 1 mW for each other SRAM, which leaves
+at most 1.84% (12.9 mV) for the grid above the block, on each rail.
 
-The block used 53.7 mW in run r8, of which the SRAMs took 41.4 mW. This is
+The block used 55.4 mW in both revisions (runs r9 and eco3), of which the
+SRAMs took 41.4 mW. This is
 the sign-off power figure at the typical corner in the functional mode,
 with the activity of the testbench's ``workload`` run on the routed netlist
 and ``core_clk`` at 800 MHz.
@@ -160,9 +160,11 @@ Clocks and resets
 
 ``core_clk`` runs at 800 MHz and enters at the southwest corner, where the
 clock spine of the NIC ends. The spine must balance the block's insertion
-delay, which ``make check-clock`` measured at 309.7 ps in run r8, as the
+delay, which ``make check-clock`` measured at 324.0 ps in run r9, as the
 latest arrival at a register or SRAM clock pin at the slow corner with the
-5% late derate and extracted wires. The skew across those pins was 53.2 ps.
+5% late derate and extracted wires. The skew across those pins was 70.9 ps.
+The ECO revision keeps the tree, and its check read the same 324.0 ps and
+70.9 ps in run eco3.
 The limits are 350 ps and 80 ps. The timing views carry the tree's latency
 at each corner as the clock pin's clock-tree arcs.
 
@@ -201,8 +203,8 @@ The block has eight scan chains. Chains 0 to 6 are clocked by ``core_clk``
 and chain 7 by ``csr_clk``, and ``scan_in[n]`` and ``scan_out[n]`` are the
 ends of chain ``n``. ``scan_en`` is 0 in functional operation and 1 while
 the chains shift at 100 MHz. The ``core_clk`` chains are balanced to within
-one flop. In the build of the committed base views they hold 1,371 or 1,372
-flops each and chain 7 holds 77, and run r8 shifted 9,797 flops in all.
+one flop. In run r9 they hold 1,546 or 1,547 flops each and chain 7 holds
+77, 10,901 flops in all, which ``make check-scan`` shifted through.
 ``make check-scan`` prints the length of each chain of a build. Flip-flops on
 the chains hold their data inverted between neighbours, because the kit's
 scan flop has only an inverted output, so a pattern shifted in appears at
@@ -231,7 +233,7 @@ views                  LEF (result pins), SDC (budgets) and pin order differ, an
                        Liberty, GDS, netlist and SPEF follow the changed cells
 =====================  ==========================================================
 
-The ECO revision's own figures for insertion delay, drop and power come
-from its sign-off run. Until that run exists they are not given here, and
-the rules above (budgets, pin edges, the 3% drop shared with the level above
-and the 350 ps insertion limit) apply to it as to the base revision.
+The ECO revision's insertion delay, skew, drop and power equal the base
+revision's to the figures given above (runs r9 and eco3), and the rules
+above (budgets, pin edges, the 3% drop shared with the level above and the
+350 ps insertion limit) apply to it as to the base revision.
