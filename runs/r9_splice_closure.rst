@@ -102,10 +102,11 @@ coverage, lines and branches      99.7% and 98.9% (r8b)       99.7% and 99.1%
 mutants, all and control          27 of 30, 18 of 20 (r8b)    27 of 30, 18 of 20
 ================================  ==========================  ==========================
 
-Setup at SS gained 19 ps, and its worst paths are now the walkers'
-next-hop cycle (below). Hold at FF fell to 4.5 ps, on a scan input. The splicer's 4,287 cells raised the final
-utilization by three points and the router's overflow tenfold, and detailed
-routing still ended clean. Power rose by 1.7 mW, the splicer's share.
+Setup at SS gained 19 ps, and its worst paths are now the walkers' next-hop
+cycle (below). Hold at FF fell to 4.5 ps, on a scan input. The splicer's 4,287
+cells raised the final utilization by three points and the router's overflow
+tenfold, and detailed routing still ended clean. Power rose by 1.7 mW, the
+splicer's share.
 
 Worst paths
 -----------

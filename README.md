@@ -5,81 +5,116 @@ NIC's tag-matching engine. Headers that arrive before a matching receive is
 posted are appended to a 1,024-entry circular log and linked into a source
 chain and a tag chain. Posted receives and probes search those chains with
 10 walkers in flight, and the oldest live match is claimed and returned. A
-compactor reclaims claimed entries from the log's oldest end, and a register
-port on its own clock gives status and counters. The block is one flat level,
-`pleat_umq`, built in ASAP7 at 800 MHz with ten fakeram macros in a row along
-its north edge.
+compactor splices claimed entries out of the front of their chains and
+reclaims them at the log's oldest end, and a register port on its own clock
+gives status and counters. The block is one flat level, `pleat_umq`, built in
+ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
+delivered in two revisions: the base revision, and an ECO revision with
+tighter request and result budgets and the result pins on the north edge.
 
-![Routed layout of run r8](runs/r8_layout.png)
+![Routed layout of run r9](runs/r9_layout.png)
 
 ## Targets and results
 
-Layout figures come from run r8 (`make signoff` on a clean clone of commit
-3d8c764, on the outline frozen with the RTL). Testbench figures come from run
-r8b, the function checks of commit 728efe4 on the same build. Paths through
-the SRAMs rest on their typical-only views with a 10% derate, so their slack
-is an estimate.
+All figures come from run r9 (base revision) and run eco3 (ECO revision),
+both from one `make signoff` build of a clean clone of commit 9ef72a6; the
+sign-off runs of that build were made by hand in the same clone
+(`runs/r9_splice_closure.rst`). Later commits change only documents and run
+records. Paths through the SRAMs rest on their typical-only views with a 10%
+derate, so their slack is an estimate.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Base revision (r9) | ECO revision (eco3) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +48.0 ps | r8 |
-| hold, func and shift, every corner | no negative slack | +7.3 ps at FF | r8 |
-| shift mode, 100 MHz | no negative slack | +4,652 ps setup at SS | r8 |
-| clock skew, core clock | 80 ps | 53.2 ps (own check, SS) | r8 |
-| clock insertion delay | 350 ps | 309.7 ps (own check, SS) | r8 |
-| static IR drop per rail | 3% | 1.10% | r8 |
-| SLVT share of cells | 35% | 0% | r8 |
-| starting utilization | 48% | 48.00% | r8 |
-| router violations, DRC | 0 | 0 and 0 | r8 |
-| cells | about 50,000 (ceiling 100,000) | 55,616 after synthesis, 64,100 placed | r8 |
-| append interval, sustained | 4 cycles | 3.696 cycles | r8b |
-| hops per pointer bank per cycle | at least 1 | 1.011 | r8b |
-| first-hit latency | 8 cycles | 8 | r8b |
-| added cycles per further hop | 2 | 2 | r8b |
-| RTL coverage, lines and branches | 90% | 99.7% and 98.9% | r8b |
-| mutants caught, all and control | 85% and 70% | 90 (27 of 30)% and 90 (18 of 20)% | r8b |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +66.9 ps | +37.6 ps |
+| hold, func and shift, every corner | no negative slack | +4.5 ps at FF | +4.4 ps at FF |
+| shift mode, 100 MHz | no negative slack | +4,640 ps setup at SS | +4,640 ps setup at SS |
+| request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
+| clock skew, core clock | 80 ps | 70.9 ps (own check, SS) | 70.9 ps (own check, SS) |
+| clock insertion delay | 350 ps | 324.0 ps (own check, SS) | 324.0 ps (own check, SS) |
+| static IR drop per rail | 3% | 1.16% | 1.16% |
+| SLVT share of cells | 35% | 0% | 0% |
+| starting utilization | 48% | **50.47%, open** (listed in `signoff/pending`) | the same netlist |
+| die area (locked at freeze) | 33,794 um2 | 33,793.9 um2 | 33,793.9 um2 |
+| router violations, DRC | 0 | 0 and 0 | ECO_DRC |
+| cells | about 50,000 (ceiling 100,000) | 59,893 after synthesis, 70,121 placed | ECO_PLACED placed |
+| ECO disturbance | 2% of the frozen instances | | ECO_SHARE |
+| ECO clock tree | frozen | | unchanged (sign-off `frozen`) |
+| ECO function | equivalent to the frozen netlist | | proved (sign-off `equiv`, `frozen`) |
+| append interval, sustained | 4 cycles | 3.685 cycles | the same RTL |
+| hops per pointer bank per cycle | at least 1 | 1.011 | 1.011 |
+| first-hit latency | 8 cycles | 8 | 8 |
+| added cycles per further hop | 2 | 2 | 2 |
+| RTL coverage, lines and branches | 90% | 99.7% and 99.1% | the same RTL and testbench |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20) | the same |
+| power on the workload | (reported) | 55.4 mW | 55.4 mW |
 
 ## Status
 
-Run r8 ended in `SIGNOFF PASS`, with every check of the sign-off command
-passed in both modes and at every corner, and the project's own checks
-passed. Run r8b then passed the function checks with the testbench of
-728efe4 on the same build. `signoff/pending` is empty. The RTL was frozen at
-commit e111272 with `WALKERS` = 10 and a core of 240.138 x 133.92 um (run
-record `runs/r7_freeze_and_eco.rst`). Two later RTL changes, each for a
-failing check, are listed in `runs/r8_latency_fixes.rst`.
+The block is not signed off. Both revisions were built from one clean
+clone of commit 9ef72a6, and the base revision's sign-off run ended in
+`SIGNOFF PASS` (29 checks passed). ECO_VERDICT_SENTENCE The project's own
+checks passed on both revisions but for one line of the floorplan check:
+the splicer added 4,287 cells after the outline was frozen, so the netlist
+starts at 50.47% of the frozen core against the 48% target. That miss stands
+in `signoff/pending`, and the outline and the locked die area are kept. The
+release runs (`signoff run --release` on each configuration) were not made,
+so release 1.0 is not declared. The target `make signoff` was first started
+with `--release` together with `--record`, which the sign-off command
+refuses, and the record runs that followed took the remaining time. The run
+records are `runs/r9_splice_closure.rst` and `runs/eco3_release.rst`.
+
+The base revision's netlist is frozen at commit 9ef72a6 (RTL of 1fd0f0a),
+59,893 cells by the sign-off command's count. `make views` rebuilds its
+routed database, `build/flow/results/asap7/pleat_umq/base/6_final.odb`,
+exactly, and `make eco-revision` builds the ECO revision from it into
+`build/eco`. The committed hand-off views of both revisions are in `views/`.
 
 Closed:
 
 - Specification, interface, register port, microarchitecture, floorplan,
-  integration and review tables (`doc/`), with both review rounds.
-- Protocol models in Murphi (`make model`), with each counterexample
-  reproduced by a directed testbench check (doc/model.rst).
-- Full-size RTL with 10 walkers, testbench and reference model, all twelve
-  bench runs passing in Verilator and in the simulator, coverage and
-  mutation checks in CI.
-- Flow to GDS with the project's own floorplan, grid, clock, scan, hold ECO
-  and check scripts, and the hand-off views.
+  integration and review tables (`doc/`), with the review of the splicer's
+  plan (findings P1 to P5).
+- The compactor's splicer: claims move their chains' heads past claimed
+  entries, pending moves are forwarded to search starts, and a search for
+  the first live entry just after a claim on the chain it walked answers in
+  8 cycles. Tombstones stepped over per chain search in the workload fell
+  from 3.995 to 3.676 (`runs/splice_attempts.rst`).
+- Every append pattern, one-entry chains included, runs at or under 4
+  cycles an append while the log has room (3.465 to 3.896 cycles in the
+  simulator, doc/verification.rst).
+- The sequence-number wrap run is part of `make signoff` and fails it when
+  it fails. The model's counterexample M5 is reached from the ports.
+- The ECO revision: budgets of 680 ps and 625 ps, the result pins on the
+  east half of the north edge in the order of doc/integration.rst, 402
+  changed cells against 1,402, the clock tree untouched, the derate factors
+  on its worst paths in `runs/eco3_release.rst`, its own sign-off
+  configuration with a planted fault for the base budgets.
+- Hand-off views of both revisions, built by `make views-base` and `make
+  views-eco`, with LEF, Liberty, SDC and pin order committed and compared by
+  the sign-off command (`rebuilt`).
 
 Open:
 
-- The splicer moves chain heads past claimed entries from claims alone and
-  forwards pending moves to search starts. A search that starts before the
-  claim is broadcast, or on the claimed entry's other chain in the cycle of
-  the claim's transfer, still steps over the claimed entry, and with traffic
-  a claim can be dropped at a full claim queue (runs/splice_attempts.rst,
-  doc/microarchitecture.rst, Open items). The RTL with the splicer has not
-  been through the layout flow.
-- Three mutants survive (doc/verification.rst, Mutation results).
+- Starting utilization of 50.47% in the frozen core (listed in
+  `signoff/pending`).
+- The release runs of both configurations, and with them release 1.0.
+- The splicer leaves some claimed entries in the way: tombstones behind a
+  live entry are not spliced until the entries ahead are claimed, a search
+  on the claimed entry's other chain accepted in the cycle of the claim's
+  result transfer still takes 10 cycles, a search that starts before a
+  claim is broadcast steps over it, and claims can be dropped at a full
+  queue under traffic (doc/microarchitecture.rst, Open items).
+- Five mutants survive. Mutant 104 (the splicer's conflict with the oldest
+  end on a source row) has no test yet, 11 is caught only by the wrap run,
+  17 changes timing only, and 7 and 105 are equivalent
+  (doc/verification.rst, Mutation results).
+- The pipeline model still holds the splicer's first design, and the four
+  counterexamples of the message model's splicer have no directed bench
+  check yet (doc/model.rst).
+- Hold slack is thin: +4.5 ps at FF in the base revision, on a scan input.
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
-- The ECO revision (680 ps request and 625 ps result budgets, result pins
-  on the east half of the north edge) is built by `make eco-revision` from
-  the routed base block. Its development run eco1
-  (`runs/eco1_development.rst`) met setup at SS (+36.4 ps) and hold at FF
-  (+6.0 ps) in both modes with 1,157 changed cells against 1,289. It has
-  not had a whole sign-off run, and its hand-off views are not built.
 
 ## Running it
 
@@ -87,15 +122,19 @@ Open:
 |---|---|
 | `make test` | the CI checks: function checks of the sign-off command, the flow through placement with its checks, equivalence, early sign-off |
 | `make synth`, `make place` | synthesis, then floorplan and placement |
-| `make signoff` | clean build to GDS with the hold ECO stage and the hand-off views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make eco` | the hold ECO stage on the routed block, then the GDS again |
-| `make views-base`, `make views-eco` | the hand-off views of a revision from its routed database, into `build/handoff/base` or `build/handoff/eco` |
+| `make signoff` | both revisions from a clean build, with the hold ECO stage, the ECO revision and the hand-off views, then the sign-off command on each configuration and the project's own checks of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the hold ECO stage on the routed base block, then the GDS again |
+| `make eco-revision` | the ECO revision from the routed base block into `build/eco`, with its derate tables (`make eco-derates`) |
+| `make views-base`, `make views-eco` | the hand-off views of a revision (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode, pin order) into `build/handoff/base` or `build/handoff/eco` |
 | `make views-commit-base`, `make views-commit-eco` | the same, then a copy of the committed views into `views/base` or `views/eco` |
-| `make eco-revision` | the ECO revision from the routed block of `make eco` into `build/eco`, with its derate tables (`make eco-derates`) |
-| `make eco-checks`, `make eco-checks-bad` | pin and clock checks of the ECO revision, and the bad inputs that the pin check must reject |
-| `make bench` | the twelve testbench runs and the splice run in the simulator |
+| `make checks`, `make eco-checks` | the project's own checks of each revision (`checks-bad`, `eco-checks-bad` and `eco-derates-bad` give them bad inputs) |
+| `make bench` | the twelve sign-off testbench runs and the splice run in the simulator |
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
+
+A release run of each configuration is `signoff run signoff/pleat_umq.toml
+--release` and `signoff run signoff/pleat_umq_eco.toml --release`, after a
+run with `--record` whose `runs/signoff.csv` is committed.
 
 The project needs the `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout and the
@@ -114,7 +153,7 @@ needs Debian's `rumur` package.
 | `eco/` | ECO revision: its SDC by mode and its scripts |
 | `flow/` | flow settings and layout scripts |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration of each revision, locked limits, open items |
 | `model/` | protocol models |
 | `doc/` | specification and reference chapters |
 | `runs/` | table of runs and run records |
