@@ -145,9 +145,10 @@ Supply
 and 21.6 um apart over the whole outline. The level above must join every
 strap. The specification's static drop limit of 3% holds per rail for the
 block as fed by the chip's grid, so the two levels share it. The block's own
-drop was 1.16% (8.1 mV) in both revisions (runs r9 and eco3), fed at its M9
-pins, with 3 mW for each log bank and 1 mW for each other SRAM, which leaves
-at most 1.84% (12.9 mV) for the grid above the block, on each rail.
+drop was 1.16% (8.1 mV) in the base revision (run r9) and 1.18% (8.3 mV) in
+the ECO revision (run eco3), fed at its M9 pins, with 3 mW for each log bank
+and 1 mW for each other SRAM, which leaves at most 1.82% (12.7 mV) for the
+grid above the block, on each rail.
 
 The block used 55.4 mW in both revisions (runs r9 and eco3), of which the
 SRAMs took 41.4 mW. This is
@@ -233,7 +234,7 @@ views                  LEF (result pins), SDC (budgets) and pin order differ, an
                        Liberty, GDS, netlist and SPEF follow the changed cells
 =====================  ==========================================================
 
-The ECO revision's insertion delay, skew, drop and power equal the base
+The ECO revision's insertion delay, skew and power equal the base
 revision's to the figures given above (runs r9 and eco3), and the rules
 above (budgets, pin edges, the 3% drop shared with the level above and the
 350 ps insertion limit) apply to it as to the base revision.

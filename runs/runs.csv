@@ -8,3 +8,7 @@ r5,5cb445d,16 walkers 67386 cells,GDS,20.2,0.0,10.0,173 tracks on 170 edges,0,18
 r6,f3b3da7,10 walkers 54785 cells,GDS and full sign-off from a clean clone,63.3,0.0,8.4,149 tracks on 142 edges,0,17069,sign-off: setup func SS and hold func FF extracted
 r7,1a572bb,10 walkers 55903 cells (RTL e111272 frozen),GDS with hold ECO and full sign-off from a clean clone,72.1,0.0,5.5,352 tracks on 343 edges,0,17177,sign-off: setup func SS and hold func FF extracted
 r8,3d8c764,10 walkers 55616 cells (frozen outline),GDS with hold ECO and full sign-off from a clean clone: SIGNOFF PASS,48.0,0.0,7.3,31 tracks on 31 edges,0,17169,sign-off: setup func SS and hold func FF extracted
+eco1,9011c76,ECO development on the base build before the splicer: 386 added 468 resized 303 moved,ECO rounds and sign-off groups timing logic layout,47.0,0.0,3.3,,0,,sign-off timing group on the ECO database
+eco2,7a626cf,ECO development on the base with the splicer: 44 added 107 resized 172 moved,ECO rounds,2.4,0.0,8.2,,0,,ECO scripts own timing with derates on extraction
+r9,9ef72a6,10 walkers 59893 cells with the splicer (netlist freeze of the base revision),GDS with hold ECO and full sign-off from a clean clone: SIGNOFF PASS; starting utilization 50.47% listed open,66.9,0.0,4.5,377 tracks on 367 edges,0,18127,sign-off: setup func SS and hold func FF extracted
+eco3,9ef72a6,ECO revision of r9: 139 cells added 116 resized 147 moved,ECO on the routed base with full sign-off: SIGNOFF PASS,37.6,0.0,4.4,,0,18139,sign-off: setup func SS and hold func FF extracted with the ECO budgets

@@ -31,28 +31,30 @@ derate, so their slack is an estimate.
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
 | clock skew, core clock | 80 ps | 70.9 ps (own check, SS) | 70.9 ps (own check, SS) |
 | clock insertion delay | 350 ps | 324.0 ps (own check, SS) | 324.0 ps (own check, SS) |
-| static IR drop per rail | 3% | 1.16% | 1.16% |
+| static IR drop per rail | 3% | 1.16% | 1.18% |
 | SLVT share of cells | 35% | 0% | 0% |
 | starting utilization | 48% | **50.47%, open** (listed in `signoff/pending`) | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,793.9 um2 | 33,793.9 um2 |
-| router violations, DRC | 0 | 0 and 0 | ECO_DRC |
-| cells | about 50,000 (ceiling 100,000) | 59,893 after synthesis, 70,121 placed | ECO_PLACED placed |
-| ECO disturbance | 2% of the frozen instances | | ECO_SHARE |
+| router violations, DRC | 0 | 0 and 0 | 0 and 0 |
+| cells | about 50,000 (ceiling 100,000) | 59,893 after synthesis, 70,121 placed | 59,893 after synthesis, 70,260 placed |
+| ECO disturbance | 2% of the frozen instances | | 0.57% (139 added, 116 resized, 147 moved, none removed) |
 | ECO clock tree | frozen | | unchanged (sign-off `frozen`) |
 | ECO function | equivalent to the frozen netlist | | proved (sign-off `equiv`, `frozen`) |
-| append interval, sustained | 4 cycles | 3.685 cycles | the same RTL |
+| append interval, sustained | 4 cycles | 3.685 cycles | 3.685 cycles |
 | hops per pointer bank per cycle | at least 1 | 1.011 | 1.011 |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| RTL coverage, lines and branches | 90% | 99.7% and 99.1% | the same RTL and testbench |
-| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20) | the same |
+| RTL coverage, lines and branches | 90% | 99.7% and 99.1% | 99.7% and 99.1% |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20) | 90% and 90% |
 | power on the workload | (reported) | 55.4 mW | 55.4 mW |
 
 ## Status
 
 The block is not signed off. Both revisions were built from one clean
 clone of commit 9ef72a6, and the base revision's sign-off run ended in
-`SIGNOFF PASS` (29 checks passed). ECO_VERDICT_SENTENCE The project's own
+`SIGNOFF PASS` (29 checks passed). The ECO revision's sign-off run
+ended in `SIGNOFF PASS` as well (31 checks passed, its planted fault with
+the base budgets caught by the `sdc` check). The project's own
 checks passed on both revisions but for one line of the floorplan check:
 the splicer added 4,287 cells after the outline was frozen, so the netlist
 starts at 50.47% of the frozen core against the 48% target. That miss stands
