@@ -232,7 +232,8 @@ pictures:
 	    PICTURE_MARKERS=$(REPORTS)/congestion.rpt $(PICTURE) > $(PICTURES)/congestion.log 2>&1
 
 # both revisions from a clean build, then sign-off and the project's own
-# checks on each; any failure fails the target, after every step has run
+# checks on each; any failure fails the target, after every step has run.
+# The two sign-off runs go side by side, at THREADS each.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_eco
 signoff:
@@ -243,10 +244,14 @@ signoff:
 	$(MAKE) eco-revision
 	$(MAKE) views-eco
 	mkdir -p build/signoff
-	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config \
-	        > build/signoff/$$config.log 2>&1; \
+	        > build/signoff/$$config.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== $$config"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	    tail -n 1 build/signoff/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
