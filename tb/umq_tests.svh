@@ -1760,6 +1760,14 @@
 
   task automatic test_compact();
     int errors_before;
+    string only;
+
+    // +check=NAME runs one splice rule check alone, so that it can be tried on a relaxed copy of the RTL
+    if ($value$plusargs("check=%s", only)) begin
+      splice_rule_checks(only);
+      return;
+    end
+
     feeder_context = 16'h0F0F;
     feeder_source_base = 0;
     feeder_tag_base = 0;
@@ -1877,6 +1885,7 @@
     settle("compact dormant chain");
     splice_sweep(0);
     front_claim_sweep();
+    splice_rule_checks("");
 
     settle("compact");
     check_counters_exact("compact", model.headers);
@@ -2950,6 +2959,354 @@
             $sformatf("%0d of %0d receives for the next live entry of a %s chain, accepted 0 to %0d edges after the transfer of a claim of its first entry, answer within 8 edges, worst %0d",
                       FRONT_OFFSETS - misses, FRONT_OFFSETS, chain_name, FRONT_OFFSETS - 1, worst));
     end
+  endtask
+
+  // splice rules of the message model (M19 to M22)
+
+  localparam int SPLICE_RULE_OFFSETS = 21;
+  localparam int PASSED_BACKLOG = 7;
+  localparam int FORWARD_OFFSETS = 24;
+
+  // A receive claims headers[claim_index], and a second receive for headers[search_index] follows at
+  // `offset` edges after the claim's transfer (none when offset is -1, which measures the claim).
+  task automatic splice_rule_round(string check_name, int offset, bit [127:0] headers[3], int claim_kind,
+                                   int claim_index, int search_kind, int search_index,
+                                   inout int claim_latency, inout int misses);
+    longint claim;
+    longint search;
+    longint transfer;
+
+    wait_quiet();
+    foreach (headers[i])
+      void'(send_header(headers[i]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    claim = send_request(headers[claim_index], claim_kind, OP_RECEIVE, cycle + 4);
+    if (offset >= 0)
+      search = send_request(headers[search_index], search_kind, OP_RECEIVE, cycle + 4 + claim_latency + offset);
+    wait_done(claim);
+    transfer = accept_cycle_of[claim] + done_latency[claim];
+    if (!result_found(claim) || done_header[claim] != headers[claim_index])
+      fail($sformatf("%s: the claim of header %0d did not return it", check_name, claim_index));
+    if (offset < 0)
+      claim_latency = done_latency[claim];
+
+    if (offset >= 0) begin
+      wait_done(search);
+      if (accept_cycle_of[search] - transfer != offset)
+        fail($sformatf("%s: receive accepted %0d edges after the claim's transfer, wanted %0d",
+                       check_name, accept_cycle_of[search] - transfer, offset));
+      // a live header lost by the block is never reclaimed, so the sweep ends here
+      if (!result_found(search) || done_header[search] != headers[search_index]) begin
+        misses++;
+        $display("%s: receive %0d edges after the claim's transfer found %0d, not header %0d",
+                 check_name, offset, result_found(search), search_index);
+        return;
+      end
+    end
+    settle($sformatf("%s round %0d", check_name, offset));
+  endtask
+
+  function automatic string rounds_summary(int rounds, int misses, int last);
+    if (misses == 0)
+      return $sformatf("%0d of %0d", rounds, rounds);
+    return $sformatf("round %0d missed, %0d passed before it, of the", last, rounds - misses);
+  endfunction
+
+  // Header 0 has tag T1 and headers 1 and 2 tag T0, on one tag chain. A receive for T0 loads header 0
+  // from the head and hops to header 1, so the splicer must leave the tag head, and a receive for T1
+  // must still return header 0.
+  task automatic splice_walked_flag_sweep();
+    int errors_before;
+    int claim_latency;
+    int misses;
+    int rounds;
+
+    errors_before = report.errors;
+    claim_latency = 0;
+    misses = 0;
+    rounds = 0;
+    for (int offset = -1; offset < SPLICE_RULE_OFFSETS; offset++) begin
+      bit [15:0] round_context;
+      bit [31:0] tag_taken;
+      bit [31:0] tag_passed;
+      bit [127:0] headers[3];
+
+      round_context = 16'h5900 + offset + 1;
+      tag_passed = random_tag_on_chain(round_context, 60);
+      do
+        tag_taken = random_tag_on_chain(round_context, 60);
+      while (tag_taken == tag_passed);
+      for (int i = 0; i < 3; i++) begin
+        bit [23:0] source;
+        source = random_source_on_chain(round_context, 61 + i);
+        headers[i] = new_header(round_context, source, i == 0 ? tag_passed : tag_taken);
+      end
+      splice_rule_round("splice-walked-flag", offset, headers, BY_TAG, 1, BY_TAG, 0, claim_latency, misses);
+      if (offset >= 0)
+        rounds++;
+      if (misses > 0)
+        break;
+    end
+    check(report.errors == errors_before && misses == 0, "splice-walked-flag",
+          $sformatf("%s receives for tag T1, 0 to %0d edges after a receive for T0 claimed the entry behind T1's on their shared tag chain, return the T1 header",
+                    rounds_summary(rounds, misses, rounds - 1), SPLICE_RULE_OFFSETS - 1));
+  endtask
+
+  // Headers 0 and 2 have source A and header 1 source B, all three tag T. A receive for B claims header
+  // 1 from B's head, so the splicer reads the tag head, finds header 0 and must leave it.
+  task automatic splice_other_compare_sweep();
+    int errors_before;
+    int claim_latency;
+    int misses;
+    int rounds;
+
+    errors_before = report.errors;
+    claim_latency = 0;
+    misses = 0;
+    rounds = 0;
+    for (int offset = -1; offset < SPLICE_RULE_OFFSETS; offset++) begin
+      bit [15:0] round_context;
+      bit [23:0] source_a;
+      bit [23:0] source_b;
+      bit [31:0] tag;
+      bit [127:0] headers[3];
+
+      round_context = 16'h5940 + offset + 1;
+      source_a = random_source_on_chain(round_context, 64);
+      tag = random_tag_on_chain(round_context, 65);
+      source_b = random_source_on_chain(round_context, 66);
+      headers[0] = new_header(round_context, source_a, tag);
+      headers[1] = new_header(round_context, source_b, tag);
+      headers[2] = new_header(round_context, source_a, tag);
+      splice_rule_round("splice-other-compare", offset, headers, BY_SOURCE, 1, BY_TAG, 0, claim_latency, misses);
+      if (offset >= 0)
+        rounds++;
+      if (misses > 0)
+        break;
+    end
+    check(report.errors == errors_before && misses == 0, "splice-other-compare",
+          $sformatf("%s tag receives, 0 to %0d edges after a source receive claimed the second entry of their tag chain, return the first",
+                    rounds_summary(rounds, misses, rounds - 1), SPLICE_RULE_OFFSETS - 1));
+  endtask
+
+  // Headers 0, 1 and 2 are the only entries of tag chain T, each on a source chain of its own, with the
+  // log empty ahead of them. Receives claim the first entries of `backlog` source chains whose next
+  // entry is set, then header 0 through T's head and header 1 through its source head. The claim of
+  // header 0 so waits in the claim queue while the oldest end reclaims headers 0 and 1 and writes T's
+  // head with header 2. A receive for T, `receive_at` edges after the receive of header 1 or once the
+  // block is quiet (-1), must return header 2.
+  task automatic splice_passed_round(string check_name, int round, int backlog, int receive_at,
+                                     output bit missed);
+    bit [15:0] round_context;
+    bit [31:0] tag;
+    bit [127:0] passed[3];
+    bit [127:0] front[$];
+    bit [127:0] behind[$];
+    longint start;
+    longint search;
+
+    missed = 0;
+    round_context = 16'h5980 + round;
+    tag = random_tag_on_chain(round_context, 70);
+    for (int i = 0; i < 3; i++) begin
+      bit [23:0] source;
+      source = random_source_on_chain(round_context, 71 + i);
+      passed[i] = new_header(round_context, source, tag);
+    end
+    for (int i = 0; i < backlog; i++) begin
+      front.push_back(header_on_chains(round_context, 80 + i, 90 + i));
+      behind.push_back(header_on_chains(round_context, 80 + i, 100 + i));
+    end
+
+    wait_quiet();
+    void'(send_header(passed[0]));
+    void'(send_header(passed[1]));
+    foreach (front[i])
+      void'(send_header(front[i]));
+    foreach (behind[i])
+      void'(send_header(behind[i]));
+    void'(send_header(passed[2]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    start = cycle + 4;
+    foreach (front[i])
+      void'(send_request(front[i], BY_SOURCE, OP_RECEIVE, start + i));
+    void'(send_request(passed[0], BY_TAG, OP_RECEIVE, start + backlog));
+    void'(send_request(passed[1], BY_SOURCE, OP_RECEIVE, start + backlog + 1));
+    if (receive_at < 0) begin
+      wait_quiet();
+      wait_cycles(40);
+      search = send_request(passed[2], BY_TAG, OP_RECEIVE);
+    end else begin
+      search = send_request(passed[2], BY_TAG, OP_RECEIVE, start + backlog + 1 + receive_at);
+    end
+    wait_done(search);
+    if (receive_at >= 0 && accept_cycle_of[search] != start + backlog + 1 + receive_at)
+      fail($sformatf("%s: receive for T accepted %0d edges after the receive of header 1, wanted %0d", check_name,
+                     accept_cycle_of[search] - start - backlog - 1, receive_at));
+    if (!result_found(search) || done_header[search] != passed[2]) begin
+      missed = 1;
+      $display("%s: %0d claims ahead, receive for T at %0d: found %0d, not header 2", check_name, backlog,
+               receive_at, result_found(search));
+      return;
+    end
+    settle($sformatf("%s round %0d", check_name, round));
+  endtask
+
+  task automatic splice_passed_sweep();
+    int errors_before;
+    int rounds;
+    bit missed;
+
+    errors_before = report.errors;
+    rounds = 0;
+    missed = 0;
+    for (int backlog = 0; backlog <= PASSED_BACKLOG && !missed; backlog++) begin
+      splice_passed_round("splice-passed", backlog, backlog, -1, missed);
+      rounds++;
+    end
+    check(report.errors == errors_before && !missed, "splice-passed",
+          $sformatf("%s rounds with 0 to %0d claims queued ahead of a claim that the oldest end passes: a later receive for its tag returns the header appended behind it",
+                    rounds_summary(rounds, missed, rounds - 1), PASSED_BACKLOG));
+  endtask
+
+  task automatic splice_forward_passed_sweep();
+    int errors_before;
+    int rounds;
+    bit missed;
+
+    errors_before = report.errors;
+    rounds = 0;
+    missed = 0;
+    for (int receive_at = 1; receive_at <= FORWARD_OFFSETS && !missed; receive_at++) begin
+      splice_passed_round("splice-forward-passed", PASSED_BACKLOG + receive_at, PASSED_BACKLOG, receive_at, missed);
+      rounds++;
+    end
+    check(report.errors == errors_before && !missed, "splice-forward-passed",
+          $sformatf("%s receives for the tag of a claim queued behind %0d others, 1 to %0d edges after the next claim, return the header appended behind both",
+                    rounds_summary(rounds, missed, rounds), PASSED_BACKLOG, FORWARD_OFFSETS));
+  endtask
+
+  // front claim beside a reclaim on another row
+
+  // A receive claims E, the first entry of a source chain whose next entry F is live, `lead` edges after
+  // a receive that claims O, the oldest entry and the only one of its chains, so the oldest end works
+  // O's rows while the splicer moves E's head. A receive for F follows `offset` edges after the transfer
+  // of E's claim and, F being the first live entry of its chain, is held to 8 edges.
+  localparam int RECLAIM_LEAD_FIRST = -3;
+  localparam int RECLAIM_LEAD_LAST = 4;
+  localparam int RECLAIM_OFFSETS = 5;
+
+  task automatic reclaim_claim_round(int round, int lead, int offset, int claim_latency,
+                                     output longint latency, output longint claim_edges);
+    bit [15:0] round_context;
+    bit [127:0] oldest;
+    bit [127:0] anchor;
+    bit [127:0] first;
+    bit [127:0] second;
+    longint start;
+    longint reclaim;
+    longint claim;
+    longint search;
+
+    round_context = 16'h5A00 + round;
+    oldest = header_on_chains(round_context, 74, 75);
+    anchor = header_on_chains(round_context, 76, 76);
+    first = header_on_chains(round_context, 77, 78);
+    second = header_on_chains(round_context, 77, 79);
+    wait_quiet();
+    void'(send_header(oldest));
+    void'(send_header(anchor));
+    void'(send_header(first));
+    void'(send_header(second));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    // requests leave the queue in order, so the earlier of the two claims goes first
+    start = cycle + 8;
+    if (lead > 0) begin
+      reclaim = send_request(oldest, BY_KEY, OP_RECEIVE, start);
+      claim = send_request(first, BY_SOURCE, OP_RECEIVE, start + lead);
+    end else begin
+      claim = send_request(first, BY_SOURCE, OP_RECEIVE, start + lead);
+      reclaim = send_request(oldest, BY_KEY, OP_RECEIVE, start);
+    end
+    if (offset >= 0)
+      search = send_request(second, BY_SOURCE, OP_RECEIVE, start + lead + claim_latency + offset);
+    wait_done(reclaim);
+    wait_done(claim);
+    claim_edges = done_latency[claim];
+    if (!result_found(reclaim) || !result_found(claim))
+      fail($sformatf("front claim beside a reclaim: a claim missed (lead %0d)", lead));
+    if (accept_cycle_of[claim] - accept_cycle_of[reclaim] != lead)
+      fail($sformatf("front claim beside a reclaim: claims %0d edges apart, wanted %0d",
+                     accept_cycle_of[claim] - accept_cycle_of[reclaim], lead));
+    latency = 0;
+    if (offset >= 0) begin
+      wait_done(search);
+      latency = done_latency[search];
+      if (accept_cycle_of[search] - accept_cycle_of[claim] - done_latency[claim] != offset)
+        fail($sformatf("front claim beside a reclaim: receive accepted %0d edges after the claim's transfer, wanted %0d",
+                       accept_cycle_of[search] - accept_cycle_of[claim] - done_latency[claim], offset));
+      if (!result_found(search))
+        fail($sformatf("front claim beside a reclaim: receive %0d edges after the claim's transfer missed", offset));
+    end
+    settle($sformatf("front claim beside a reclaim round %0d", round));
+  endtask
+
+  task automatic front_claim_reclaim_sweep();
+    int errors_before;
+    int claim_latency;
+    int round;
+    int rounds;
+    int misses;
+    int worst;
+    longint latency;
+    longint claim_edges;
+    string by_offset;
+
+    errors_before = report.errors;
+    round = 0;
+    rounds = 0;
+    misses = 0;
+    worst = 0;
+    reclaim_claim_round(round++, RECLAIM_LEAD_LAST, -1, 0, latency, claim_edges);
+    claim_latency = claim_edges;
+    for (int lead = RECLAIM_LEAD_FIRST; lead <= RECLAIM_LEAD_LAST; lead++) begin
+      if (lead == 0)
+        continue;
+      by_offset = "";
+      for (int offset = 0; offset < RECLAIM_OFFSETS; offset++) begin
+        reclaim_claim_round(round++, lead, offset, claim_latency, latency, claim_edges);
+        rounds++;
+        by_offset = {by_offset, $sformatf(" %0d", latency)};
+        if (latency > worst)
+          worst = latency;
+        if (latency > 8)
+          misses++;
+      end
+      $display("front claim beside a reclaim, claim %0d edges after the oldest's: edges by offset 0 to %0d:%s",
+               lead, RECLAIM_OFFSETS - 1, by_offset);
+    end
+    check(report.errors == errors_before && misses == 0, "P4-front-claim-reclaim",
+          $sformatf("%0d of %0d receives for the next live entry of a source chain, 0 to %0d edges after the transfer of a claim of its first entry made %0d to %0d edges from a claim of the oldest entry on other rows, answer within 8 edges, worst %0d",
+                    rounds - misses, rounds, RECLAIM_OFFSETS - 1, RECLAIM_LEAD_FIRST, RECLAIM_LEAD_LAST, worst));
+  endtask
+
+  task automatic splice_rule_checks(string only);
+    if (only == "" || only == "splice-walked-flag")
+      splice_walked_flag_sweep();
+    if (only == "" || only == "splice-other-compare")
+      splice_other_compare_sweep();
+    if (only == "" || only == "splice-passed")
+      splice_passed_sweep();
+    if (only == "" || only == "splice-forward-passed")
+      splice_forward_passed_sweep();
+    if (only == "" || only == "P4-front-claim-reclaim")
+      front_claim_reclaim_sweep();
   endtask
 
   task automatic test_splice();
