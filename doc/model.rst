@@ -819,6 +819,18 @@ each failed it as noted, while the RTL passes.
        receive. Relaxed copy (``tests/cases/ages_from_oldest_end.sed``,
        positions compared as ages from the oldest end): the younger receive
        claims the match in 5 of 64 rounds and the older one misses.
+   * - ``messages_splice_walked_no_flag`` (M19)
+     - ``compact``, ``splice-walked-flag``
+     - offsets 0 to 20 after the claim's transfer (below)
+   * - ``messages_splice_other_no_compare`` (M20)
+     - ``compact``, ``splice-other-compare``
+     - offsets 0 to 20 after the claim's transfer (below)
+   * - ``messages_splice_passed`` (M21)
+     - ``compact``, ``splice-passed``
+     - 0 to 7 claims queued ahead (below)
+   * - ``messages_splice_forward_passed`` (M22)
+     - ``compact``, ``splice-forward-passed``
+     - receive 1 to 24 edges after the second claim (below)
 
 The trace of ``messages_ages_wrap`` needs a walker in empty wait whose
 sampled frontier the oldest end has passed, and a younger search that asks
@@ -841,10 +853,13 @@ RTL has the rule that each relaxes: the head flags of the claim word and the
 last head written (M19), the head read and compare of the other chain (M20),
 the drop of a claim and a job that the oldest end has passed (M21), and the
 distance check of a queued claim against the oldest end of the search start's
-cycle (M22). None of them has a directed check in the testbench yet. The
-checks below are defined at the ports for the testbench. The chains named
-must not share a bucket row with any other chain in the sequence, and the
-two tags of M19 must share one (chosen through the hash).
+cycle (M22). Each has a directed check in the ``compact`` run, defined at the
+ports as below. The chains named share a bucket row with no other chain in
+the sequence, and the two tags of M19 share one (chosen through the hash).
+``+check=NAME`` runs one check alone in the ``compact`` run, which is how each
+was run on its relaxed copy. A relaxed copy fails earlier checks too
+(``interior-splice`` for M19 and M20), and a lost header then keeps the log
+from emptying, so the full run would not reach the check.
 
 .. list-table::
    :header-rows: 1
@@ -858,41 +873,46 @@ two tags of M19 must share one (chosen through the hash).
      - Headers 0 (tag T1, source A), 1 (tag T0, source B) and 2 (tag T0,
        source C), where T0 and T1 share a tag chain. A receive for tag T0
        walks past header 0 and claims header 1. A receive for tag T1
-       follows 0 to 20 cycles after the claim's result transfer.
-     - The T1 receive returns header 0. A splicer that wrote the tag head
-       unread for a claim loaded by a hop would pass header 0, and the
-       receive would miss it.
+       follows 0 to 20 cycles after the claim's result transfer, one round
+       for each offset.
+     - The T1 receive returns header 0. Relaxed copy (walked chain's head
+       written unread for a claim loaded by a hop): the receive at offset
+       0 misses.
    * - ``messages_splice_other_no_compare`` (M20), check
        ``splice-other-compare`` in run ``compact``
      - Headers 0 (source A, tag T), 1 (source B, tag T) and 2 (source A,
        tag T). A receive for source B claims header 1 from B's head. A
        receive for tag T follows 0 to 20 cycles after the transfer.
-     - The tag receive returns header 0. Without the compare the tag head
-       is moved to header 2 and the receive returns it.
+     - The tag receive returns header 0. Relaxed copy (the other chain's
+       head written without the compare): offsets 0 and 1 pass, because the
+       head read has not returned, and at offset 2 the receive returns
+       header 2.
    * - ``messages_splice_passed`` (M21), check ``splice-passed`` in run
        ``compact``
-     - Headers 0 (source A, tag T) and 1 (source B, tag T), no other header
-       with T. A receive for tag T claims header 0 from the head, and a
-       receive for source B claims header 1 right after it. Back-to-back
-       receives on other tags in T's tag memory keep the splicer's head
-       access waiting while the oldest end reclaims both entries. Header 2
-       (source C, tag T) is appended into the empty chain. The stream
-       stops, and a receive for tag T follows.
-     - The receive for T returns header 2. A late write would name header
-       1, which has left the log, and the receive would miss header 2.
-       Sweep the stream length over 16 to 64 requests and header 2 over 0
-       to 32 cycles after the second claim.
+     - Headers 0, 1 and 2 form tag chain T, each on a source chain of its
+       own, behind an empty log and ahead of the first entries of 0 to 7
+       other source chains with set next pointers. Receives claim those
+       first entries on consecutive edges, then header 0 through T's head
+       and header 1 through its source head, so the claim of header 0
+       waits in the claim queue while the oldest end reclaims headers 0 and
+       1 and writes T's head with header 2. Once the block is quiet, a
+       receive for T follows. One round for each number of claims ahead.
+     - The receive for T returns header 2. Relaxed copy (no drop and no
+       job end once the oldest end passes the claim): the rounds with 0 to
+       4 claims ahead pass, because the job is taken before the oldest end
+       comes to the row and is restarted by it, and with 5 the late write
+       names header 1, which has left the log, and the receive misses.
    * - ``messages_splice_forward_passed`` (M22), check
        ``splice-forward-passed`` in run ``compact``
-     - As ``splice-passed``, but with 7 claims of other chains queued ahead
-       of the claim of header 0, so that the claim still waits in the queue
-       when the receive for T starts. Offer the receive on every edge from
-       2 cycles before to 8 cycles after the oldest end reclaims header 0.
-     - The receive for T returns header 2. A forward formed after the
-       oldest end passed the claim names an entry outside the log, and the
-       receive answers with nothing. The ``random`` run found the RTL's
-       version of this fault only at some seeds (run record of the splice
-       attempts).
+     - As ``splice-passed`` with 7 claims ahead, but the receive for T is
+       accepted 1 to 24 edges after the receive that claims header 1, one
+       round for each edge, so that it starts while the claim of header 0
+       still waits in the queue before and after the oldest end passes it.
+     - The receive for T returns header 2. Relaxed copy (queued claims
+       forwarded without the distance check): offsets 1 to 15 pass and
+       the receive at 16 misses. Sweeps started at 17, 18, 19 and 20 on
+       that copy missed at their first offset, and one started at 21
+       passed every offset to 30.
 
 One counterexample of the earlier protocol has no directed check. It is an
 open item of the testbench.

@@ -130,7 +130,8 @@ Runs
 
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
-d17497a at seed 1 (``FIGURE cycles``).
+d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
+from ``make bench`` on commit 21f6e01.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -169,14 +170,19 @@ Run               Cycles    Content
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator.
-``compact``       21,400    A receive emptying a one-entry chain and a header extending it at
+``compact``       37,000    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
                             left idle for 1,100 appends. Then the 16 splice rounds without
                             traffic (below), in checks ``splice-front`` and
-                            ``splice-behind-claimed-live``, and the front-claim sweep
-                            (below), in checks ``P4-front-claim`` and ``P4-front-claim-tag``.
+                            ``splice-behind-claimed-live``, the front-claim sweep
+                            (below), in checks ``P4-front-claim`` and ``P4-front-claim-tag``,
+                            the splice rule checks ``splice-walked-flag``,
+                            ``splice-other-compare``, ``splice-passed`` and
+                            ``splice-forward-passed`` (Protocol models chapter), and the
+                            front claim beside a reclaim (below), in check
+                            ``P4-front-claim-reclaim``.
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -300,6 +306,66 @@ that the second receive can be placed at an exact edge after the transfer. A rou
 accepted at its planned edge fails. The ``compact`` run prints the latency at each
 offset and ``front_claim_source_latency_cycles`` and
 ``front_claim_tag_latency_cycles``, the worst of each sweep.
+
+The front claim beside a reclaim repeats the front-claim sweep on source
+chains while the oldest end works rows of its own. Each round places the
+oldest entry O, alone on its chains, a live anchor, and a chain of two
+entries E and F on other rows. A receive claims O, and a receive for E is
+accepted 3 to 1 edges before it or 1 to 4 edges after it. A receive for F is
+accepted 0 to 4 edges after the transfer of E's claim and is held to 8
+edges. The splicer then moves E's source head while the oldest end holds its
+section on O's rows, which must not delay the move on another row. The run
+prints F's latency at each offset for each spacing of the two claims.
+
+The splice rule checks and ``P4-front-claim-reclaim`` were each run alone
+(``+check=NAME``) on a copy of ``rtl/`` in the build folder with one rule
+relaxed in ``umq_splice.v``, or with mutant 104 in ``umq_compact.v``. Every
+one ends in ``BENCH FAIL`` on its copy, and ``make bench`` on commit 21f6e01
+passes on the RTL. The copies were made from the RTL of that commit and were
+not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Relaxed copy
+     - Result on it
+   * - ``splice-walked-flag``
+     - ``source_at_head`` and ``tag_at_head`` also true for the chain that
+       the walker walked (head written for a claim loaded by a hop)
+     - round 0 missed: the T1 receive returns nothing
+   * - ``splice-other-compare``
+     - ``source_check`` and ``tag_check`` set when the head read returns,
+       without the compare
+     - round 2 missed: the tag receive returns header 2
+   * - ``splice-passed``
+     - ``job_kept`` held at 1 and no claim dropped (``drop_claim`` 0)
+     - round 5 (5 claims ahead) missed: the receive for T returns nothing
+   * - ``splice-forward-passed``
+     - queued claims forwarded without the distance check against the
+       oldest end
+     - round 16 missed: the receive for T returns nothing
+   * - ``P4-front-claim-reclaim``
+     - mutant 104 (``splice_source_row != source_index``)
+     - 29 of 35 within 8 edges, worst 10, also in the whole ``compact`` run
+
+On the copies the runs print, for example::
+
+   CHECK splice-walked-flag failed: round 0 missed, 0 passed before it, of the receives for tag T1, 0 to 20 edges after a receive for T0 claimed the entry behind T1's on their shared tag chain, return the T1 header
+   CHECK splice-other-compare failed: round 2 missed, 2 passed before it, of the tag receives, 0 to 20 edges after a source receive claimed the second entry of their tag chain, return the first
+   CHECK splice-passed failed: round 5 missed, 5 passed before it, of the rounds with 0 to 7 claims queued ahead of a claim that the oldest end passes: a later receive for its tag returns the header appended behind it
+   CHECK splice-forward-passed failed: round 16 missed, 15 passed before it, of the receives for the tag of a claim queued behind 7 others, 1 to 24 edges after the next claim, return the header appended behind both
+   front claim beside a reclaim, claim -1 edges after the oldest's: edges by offset 0 to 4: 8 8 10 10 10
+   front claim beside a reclaim, claim 1 edges after the oldest's: edges by offset 0 to 4: 8 10 10 8 8
+   front claim beside a reclaim, claim 2 edges after the oldest's: edges by offset 0 to 4: 8 10 8 8 8
+   CHECK P4-front-claim-reclaim failed: 29 of 35 receives for the next live entry of a source chain, 0 to 4 edges after the transfer of a claim of its first entry made -3 to 4 edges from a claim of the oldest entry on other rows, answer within 8 edges, worst 10
+
+Each was run as ``poppy sim -f FILES --timescale 1ns/1ps --top pleat_umq_tb
+--seed 1 +test=compact +check=NAME``, with ``FILES`` a copy of
+``tb/bench.f`` whose ``-y`` names the relaxed copy. On the RTL all five
+checks pass at every offset, and ``P4-front-claim-reclaim`` answers after 8
+edges in all 35 rounds.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
@@ -514,9 +580,10 @@ Mutant  Change                                        Outcome
                                                       list
 17      query arbiter, bit 9 of the first-masked      changes timing only, which no interface
         term stuck at 0                               limit covers
-104     compactor, ``splice_source_row ==             survivor without a test
-        source_index`` inverted in the splicer's
-        source row conflict
+104     compactor, ``splice_source_row ==             caught by ``compact``,
+        source_index`` inverted in the splicer's      ``P4-front-claim-reclaim`` (added after
+        source row conflict                           ``m_func``, not yet counted by the
+                                                      mutation check)
 105     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
@@ -576,16 +643,35 @@ and tells the splicer of a conflict so that it reads the head again
 (Microarchitecture, Splicer). With the compare inverted, a splice job on the
 source head row that the oldest end is working is neither held off the port
 nor made to reread, while jobs on every other source row are restarted and
-held off, which delays them. No run places a splice job's source head
-access in the oldest end's section on the same row, so the mutant survives.
-This is a gap in the testbench. A test that kills it needs a splice job and
-the oldest end working the same source head row at once: a claim of an entry
-on a source chain whose head read or pending head write falls between the
-oldest end's lock request and its head writes for an entry of the same chain
-index, followed by a search that depends on the head that is then written.
-Whether such a sequence can be placed at the ports, and what result it would
-change, has not been worked out. The tag row's conflict (mutants of
-``splice_tag_conflict``) was not drawn in ``m_func``.
+held off. In ``m_func`` no run placed a splice job beside the oldest end's
+section at all, because the splice rounds and the front-claim sweep keep the
+oldest end at a live anchor, so the mutant survived.
+
+The mutant is caught through the other rows. A job whose walker loaded its
+entry from the head writes that head unread and forwards the target to a
+search start on the chain from the cycle after it takes the claim. On the
+mutant, a section of the oldest end on another row turns that job back into
+a head read, held off the port until the section ends, and nothing is
+forwarded until the read returns. A search for the next live entry that
+starts in that gap reads the old head, steps over the claimed entry and
+answers after 10 edges. ``P4-front-claim-reclaim`` in the ``compact`` run
+(above) places that case and holds the search to 8 edges, which the
+Pleat-UMQ block implementation specification (Targets) requires for a
+first live entry. On a copy of the RTL with the mutant the ``compact`` run
+ends in ``BENCH FAIL`` with 6 of 35 searches at 10 edges, and on the RTL all
+35 take 8. The other checks of the run pass on the mutant.
+
+The same-row case, for which the draw describes the mutant, was not made
+to fail. There the splicer's job on the oldest end's row reads or writes the
+head during the section. A head read before the oldest end's unread write can
+miss a compare that a reread would have matched, and a splicer write before
+it is replaced by the oldest end's next entry. In both cases the head is left
+on the oldest entry's next entry, which is still in the log, with only
+claimed entries between it and the splice's target, so the cost is hops
+until the oldest end passes them and no result changes. Whether such a
+sequence also breaks the 8-edge limit was not tried, because the other-row
+check already fails the mutant. The mutation check was not run again, so
+the table above still gives the counts of ``m_func``.
 
 Mutant 105. Walker 7 with the query-found term stuck at 1 also loads its
 header register after a query that finds nothing, with the FIFO head. The
@@ -608,7 +694,13 @@ No check fails on the RTL of 1fd0f0a. ``make bench`` on commit d17497a, in
 the simulator, ends all thirteen runs (the twelve sign-off runs and
 ``splice``) in ``BENCH PASS`` at seed 1, and the ``splice`` run passes with
 ``+seed=2`` to ``+seed=8`` as well. The sign-off bench of run ``m_func``
-passes 16 of 16 items. The front-claim sweep of the ``compact`` run gives::
+passes 16 of 16 items. ``make bench`` on commit 21f6e01, which adds the
+splice rule checks and ``P4-front-claim-reclaim`` to ``compact``, again ends
+all thirteen runs in ``BENCH PASS``. Run one after the other on the project
+machine, the twelve sign-off runs took 22.6 s in the simulator with that
+testbench and 23.5 s with the testbench of 11f82ea, compile included, so the
+longer ``compact`` run (21,366 to 37,038 cycles) is lost in the spread of the
+other runs' times. The front-claim sweep of the ``compact`` run gives::
 
    front claim on the source chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
    FIGURE front_claim_source_latency_cycles 8
@@ -672,8 +764,13 @@ Not covered
 * The splice rounds beside traffic run only in ``make bench`` (the
   ``splice`` run), so the sign-off bench, its coverage and its mutants see
   the splice rounds without traffic and the front-claim sweep only.
-* No run places a splice job's head access on the row that the oldest end
-  is working (mutant 104 survives).
+* No check places a splice job's head access on the row that the oldest
+  end is working. ``P4-front-claim-reclaim`` covers a section of the oldest
+  end on other rows only, which is how it catches mutant 104.
+* The splice rule checks each meet their case in a narrow window of their
+  sweep on the relaxed copies (``splice-forward-passed`` at offsets 16 to
+  20 only), so a change of the splicer's or the compactor's timing can move
+  the case out of the sweep without any check failing.
 * A search on the claimed entry's other chain just after a front claim is
   not checked (Failing checks).
 * Timing-dependent interleavings are reached by offset sweeps, not
