@@ -700,7 +700,11 @@ all thirteen runs in ``BENCH PASS``. Run one after the other on the project
 machine, the twelve sign-off runs took 22.6 s in the simulator with that
 testbench and 23.5 s with the testbench of 11f82ea, compile included, so the
 longer ``compact`` run (21,366 to 37,038 cycles) is lost in the spread of the
-other runs' times. The front-claim sweep of the ``compact`` run gives::
+other runs' times. ``make test`` on commit 65680dd, whose testbench is that
+of 21f6e01, was stopped during the mutation check of its first step, and
+the sign-off command had then passed its lock, design, bench (16 of 16
+items, in Verilator) and coverage groups. The mutation check with the new
+checks has not run to its end. The front-claim sweep of the ``compact`` run gives::
 
    front claim on the source chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
    FIGURE front_claim_source_latency_cycles 8
