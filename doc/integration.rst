@@ -200,8 +200,8 @@ register port, both directions            5 ns                    5 ns
 Hold margins at the fast corner are small. In run r9 the worst hold slack
 was 4.5 ps, from ``scan_in[0]`` with its minimum input delay of 0, and the
 worst path inside the block had 7.0 ps, a scan stitch between neighbouring
-flops. In run eco3 the worst was the same path from ``scan_in[0]``, at 4.4
-ps. Flat timing at the level above can read hold inside a macro a few
+flops. In run eco3 the worst was the same path from ``scan_in[0]``, at
+4.4 ps. Flat timing at the level above can read hold inside a macro a few
 picoseconds worse than the block's own analysis, so the scan inputs must not
 arrive earlier than the clock's mean arrival at the block, and the level
 above should time hold with the fast view rather than rely on these margins.
