@@ -361,9 +361,10 @@ On the copies the runs print, for example::
    front claim beside a reclaim, claim 2 edges after the oldest's: edges by offset 0 to 4: 8 10 8 8 8
    CHECK P4-front-claim-reclaim failed: 29 of 35 receives for the next live entry of a source chain, 0 to 4 edges after the transfer of a claim of its first entry made -3 to 4 edges from a claim of the oldest entry on other rows, answer within 8 edges, worst 10
 
-Each was run as ``poppy sim -f FILES --timescale 1ns/1ps --top pleat_umq_tb
---seed 1 +test=compact +check=NAME``, with ``FILES`` a copy of
-``tb/bench.f`` whose ``-y`` names the relaxed copy. On the RTL all five
+Each was run in the simulator as one run of ``make bench`` is (the
+``bench_run`` command of ``tools/tools.mk``) with ``+test=compact
++check=NAME``, from a copy of ``tb/bench.f`` whose library folder names the
+relaxed copy. On the RTL all five
 checks pass at every offset, and ``P4-front-claim-reclaim`` answers after 8
 edges in all 35 rounds.
 
