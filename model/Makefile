@@ -11,11 +11,13 @@ PLAN_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
 NO_SPLICE := SPLICE=false
 SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false,CANDIDATES=1
 SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1
-SPLICE_PIPELINE := PROBES=false,SPLICE_TAG_CHAIN=false,CANDIDATES=1
+SPLICE_PIPELINE := PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false
+SPLICE_PIPELINE_THREE := $(THREE_SLOTS),WALKERS=1,PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,HEAD_WRITE_IF_NAMED=false
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
-SPLICE_COVERS := splice moves a head|splice rereads its head|candidate of a freed slot dropped
+SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
 CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
 TWO_SLOT_SPLICE := splice steps over a recent claim|claim dropped by a full queue
+PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
 
 model: | $(BUILD)
 	UNREACHED='$(CLAIM_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
@@ -25,7 +27,8 @@ model: | $(BUILD)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
-	UNREACHED='splice rereads its head' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE)
 
 # each rule relaxed alone must give its counterexample again
 counterexamples: | $(BUILD)
@@ -59,6 +62,7 @@ counterexamples: | $(BUILD)
 	sh check.sh messages_splice_forward_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_FORWARD_KEPT=false 'oldest live match|freed slot'
 	sh check.sh messages_splice_walked_no_flag $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),SPLICE_WALKED_NEEDS_FLAG=false 'oldest live match|freed slot'
 	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot'
+	sh check.sh pipeline_splice_other_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_COMPARE_OTHER=false 'oldest live match'
 
 $(BUILD):
 	mkdir -p $@

@@ -38,21 +38,23 @@ const
   COMPACTOR_FIRST_AT_LOCK: true;
   STARVE_HOLDS_REQUESTS: true;
 
-  -- splicer: candidate queue size, and its rules, each true as specified
+  -- splicer: claim queue size, and its rules, each true as built
   SPLICE: true;
-  SPLICE_TAG_CHAIN: true;
+  TAG_SEARCHES: false;
   CANDIDATES: 2;
+  RECENT_CLAIMS: true;
   HEAD_WRITE_IF_NAMED: true;
-  SPLICE_WHILE_OLDEST_IDLE: true;
-  SPLICE_REREAD_AFTER_OLDEST: true;
-  SPLICE_DROP_UNWRITTEN: true;
+  SPLICE_WALKED_NEEDS_FLAG: true;
+  SPLICE_COMPARE_OTHER: true;
+  SPLICE_REREAD_ON_CONFLICT: true;
+  SPLICE_FORWARD_NEEDS_MATCH: true;
 
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..SLOTS-1;
   next_t: 0..SLOTS;
   source_t: scalarset(SOURCES);
-  request_t: enum { NO_REQUEST, RECEIVE, PROBE, LOG_RECEIVE };
+  request_t: enum { NO_REQUEST, RECEIVE, PROBE, LOG_RECEIVE, TAG_RECEIVE };
   kind_t: enum { SOURCE_CHAIN, TAG_CHAIN };
   walker_t: 0..WALKERS-1;
   age_t: 0..COMPACT_AGE;
@@ -78,7 +80,7 @@ type
     claimed: boolean;
   end;
 
-  walk_t: enum { WALK_SOURCE, WALK_LOG };
+  walk_t: enum { WALK_SOURCE, WALK_TAG, WALK_LOG };
   walker_state_t: enum { W_IDLE, W_START, W_HEAD, W_HOP, W_DATA, W_EVAL,
                          W_CLAIM, W_GRANTED, W_END };
 
@@ -101,6 +103,8 @@ type
     pending: boolean;
     pos: seq_t;
     held_back: boolean;
+    at_head: boolean;
+    word: array [kind_t] of next_t;
     lone: boolean;
     hopped: boolean;
     late: 0..1;
@@ -154,21 +158,34 @@ type
     wait: wait_t;
   end;
 
-  splice_state_t: enum { S_IDLE, S_ENTRY, S_ENTRY_DATA, S_HEAD, S_WRITE };
-
-  splice_rec_t: record
-    state: splice_state_t;
-    kind: kind_t;
-    start: seq_t;
-    start_gone: boolean;
+  -- a claim as the splicer gets it, with the pointer word that its walker read
+  claim_rec_t: record
     seq: seq_t;
     gone: boolean;
-    data: entry_t;
-    data_tomb: boolean;
     source: source_t;
-    next: seq_t;
-    next_gone: boolean;
-    moved: boolean;
+    next_set: array [kind_t] of boolean;
+    next: array [kind_t] of seq_t;
+    at_head: array [kind_t] of boolean;
+    walked: array [kind_t] of boolean;
+  end;
+
+  chain_state_t: enum { J_NONE, J_LOOKUP, J_RETURN, J_CHECK, J_PENDING };
+
+  job_rec_t: record
+    busy: boolean;
+    gone: boolean;
+    seq: seq_t;
+    source: source_t;
+    state: array [kind_t] of chain_state_t;
+    found: array [kind_t] of boolean;
+    target: array [kind_t] of seq_t;
+    wait: wait_t;
+  end;
+
+  last_head_t: record
+    valid: boolean;
+    source: source_t;
+    seq: seq_t;
   end;
 
   candidate_t: 0..CANDIDATES;
@@ -193,10 +210,12 @@ var
   round_robin: walker_t;
   append: append_rec_t;
   compactor: compact_rec_t;
-  splicer: splice_rec_t;
-  queue: array [0..CANDIDATES-1] of slot_t;
+  job: job_rec_t;
+  queue: array [0..CANDIDATES-1] of claim_rec_t;
   queued: candidate_t;
-  front_wait: wait_t;
+  recent_valid: array [seq_t] of boolean;
+  recent_next: array [seq_t] of array [kind_t] of next_t;
+  last_head: array [kind_t] of last_head_t;
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
 
@@ -255,37 +274,112 @@ begin
   return word.valid & word.seq = e;
 end;
 
-procedure enqueue(s: slot_t);
+function seq_after(e: seq_t; n: next_t): seq_t;
 begin
-  if !SPLICE then
-  elsif queued < CANDIDATES then
-    queue[queued] := s;
+  return e + (n + SLOTS - e % SLOTS) % SLOTS;
+end;
+
+function walked_kind(w: walker_t; k: kind_t): boolean;
+begin
+  return walker[w].walk = WALK_SOURCE & k = SOURCE_CHAIN | walker[w].walk = WALK_TAG & k = TAG_CHAIN;
+end;
+
+function same_row(k: kind_t; a: source_t; b: source_t): boolean;
+begin
+  return k = TAG_CHAIN | a = b;
+end;
+
+-- every claim of a written entry is recorded, and queued while the queue has room
+procedure enqueue(c: claim_rec_t);
+begin
+  if RECENT_CLAIMS & c.seq != 0 then
+    recent_valid[c.seq] := true;
+    for k: kind_t do
+      if c.next_set[k] then
+        recent_next[c.seq][k] := c.next[k] % SLOTS;
+      else
+        recent_next[c.seq][k] := NIL;
+      end;
+    end;
+  end;
+  if queued < CANDIDATES then
+    queue[queued] := c;
     queued := queued + 1;
-  end;
-end;
-
-function oldest_end_idle(state: compact_state_t): boolean;
-begin
-  return !SPLICE_WHILE_OLDEST_IDLE | state = C_IDLE | state = C_RETRY;
-end;
-
-procedure splice_chain_done();
-begin
-  if splicer.kind = SOURCE_CHAIN & SPLICE_TAG_CHAIN then
-    splicer.kind := TAG_CHAIN;
-    if splicer.start_gone then undefine splicer.seq; else splicer.seq := splicer.start; end;
-    splicer.gone := splicer.start_gone;
-    undefine splicer.data;
-    undefine splicer.data_tomb;
-    undefine splicer.source;
-    undefine splicer.next;
-    undefine splicer.next_gone;
-    undefine splicer.moved;
-    splicer.state := S_ENTRY;
   else
-    undefine splicer;
-    splicer.state := S_IDLE;
+    cover "claim dropped by a full queue" true;
   end;
+end;
+
+-- from its lock request until its head writes are done, the oldest end owns the head rows of the oldest entry
+function oldest_section(): boolean;
+begin
+  switch compactor.state
+  case C_LOCK, C_REREAD: return true;
+  case C_HEADS:
+    return exists k: kind_t do
+      compactor.head_due[k] | compactor.head_read[k] | compactor.head_loaded[k]
+    end;
+  else return false;
+  end;
+end;
+
+function splice_conflict(k: kind_t; section: boolean): boolean;
+begin
+  return section & same_row(k, compactor.source, job.source);
+end;
+
+-- the head that a pending move of the chain will write, registered in the search start's cycle
+function forward_hit(k: kind_t; w: walker_t; section: boolean): boolean;
+var hit: boolean;
+begin
+  if job.busy & !job.gone & (k = TAG_CHAIN | job.source = walker[w].source) then
+    switch job.state[k]
+    case J_RETURN:
+      return !SPLICE_FORWARD_NEEDS_MATCH | job.found[k] & !splice_conflict(k, section);
+    case J_CHECK, J_PENDING:
+      return true;
+    else
+    end;
+  end;
+  hit := false;
+  for i := 0 to CANDIDATES - 1 do
+    if i < queued then
+      if !queue[i].gone then
+        if queue[i].at_head[k] & queue[i].next_set[k] & (k = TAG_CHAIN | queue[i].source = walker[w].source) then
+          hit := true;
+        end;
+      end;
+    end;
+  end;
+  return hit;
+end;
+
+function forward_seq(k: kind_t; w: walker_t): seq_t;
+var e: seq_t;
+begin
+  if job.busy & !job.gone & (k = TAG_CHAIN | job.source = walker[w].source)
+     & (job.state[k] = J_RETURN | job.state[k] = J_CHECK | job.state[k] = J_PENDING) then
+    cover "search start takes the head of a pending job" true;
+    return job.target[k];
+  end;
+  for i := 0 to CANDIDATES - 1 do
+    if i < queued then
+      if !queue[i].gone then
+        if queue[i].at_head[k] & queue[i].next_set[k] & (k = TAG_CHAIN | queue[i].source = walker[w].source) then
+          e := queue[i].next[k];
+        end;
+      end;
+    end;
+  end;
+  cover "search start takes the head of a queued claim" true;
+  return e;
+end;
+
+procedure job_idle();
+begin
+  undefine job;
+  job.busy := false;
+  for k: kind_t do job.state[k] := J_NONE; end;
 end;
 
 function locks_free(source: source_t): boolean;
@@ -309,13 +403,25 @@ end;
 
 function matches(w: walker_t; source: source_t): boolean;
 begin
-  return walker[w].walk = WALK_LOG | walker[w].source = source;
+  return walker[w].walk != WALK_SOURCE | walker[w].source = source;
 end;
 
 function pending_claim_open(): boolean;
 begin
   return exists w: walker_t do
     (walker[w].state = W_CLAIM | walker[w].state = W_GRANTED) & walker[w].pending
+  end;
+end;
+
+-- an empty-chain walker follows the append's head write for its own chain
+function snooped(w: walker_t; head_written: array [kind_t] of boolean; head_source: source_t): boolean;
+begin
+  if walker[w].walk = WALK_SOURCE then
+    return head_written[SOURCE_CHAIN] & walker[w].source = head_source;
+  elsif walker[w].walk = WALK_TAG then
+    return head_written[TAG_CHAIN];
+  else
+    return false;
   end;
 end;
 
@@ -421,6 +527,8 @@ begin
   undefine walker[w].held_back;
   undefine walker[w].late;
   undefine walker[w].hopped;
+  undefine walker[w].at_head;
+  undefine walker[w].word;
 end;
 
 procedure hop_to(w: walker_t; e: seq_t; issued: boolean);
@@ -441,6 +549,8 @@ begin
   undefine walker[w].head;
   undefine walker[w].frontier;
   undefine walker[w].pos;
+  undefine walker[w].at_head;
+  undefine walker[w].word;
 end;
 
 -- reclaiming the oldest entry renumbers everything
@@ -482,18 +592,6 @@ begin
       word.valid := false;
     else
       word.seq := word.seq - 1;
-    end;
-  end;
-end;
-
-procedure shift_splice(var e: seq_t; var gone: boolean);
-begin
-  if !isundefined(e) & !gone then
-    if e = 0 then
-      gone := true;
-      undefine e;
-    else
-      e := e - 1;
     end;
   end;
 end;
@@ -547,14 +645,55 @@ begin
     shift_seq(append.tail_seq[k]);
   end;
 
-  if splicer.state != S_IDLE then
-    shift_splice(splicer.start, splicer.start_gone);
-    shift_splice(splicer.seq, splicer.gone);
-    shift_splice(splicer.next, splicer.next_gone);
-    shift_entry(splicer.data);
+  -- a job or claim whose entry has left the log is marked gone, and its targets go with it
+  if job.busy & !job.gone then
+    if job.seq = 0 then
+      undefine job;
+      job.busy := true;
+      job.gone := true;
+      for k: kind_t do job.state[k] := J_NONE; end;
+    else
+      job.seq := job.seq - 1;
+      for k: kind_t do
+        if job.state[k] != J_NONE then job.target[k] := job.target[k] - 1; end;
+      end;
+    end;
   end;
   for i := 0 to CANDIDATES - 1 do
-    if i < queued then queue[i] := (queue[i] + SLOTS - 1) % SLOTS; end;
+    if i < queued then
+      if queue[i].gone then
+      elsif queue[i].seq = 0 then
+        undefine queue[i];
+        queue[i].gone := true;
+      else
+        queue[i].seq := queue[i].seq - 1;
+        for k: kind_t do
+          if queue[i].next_set[k] then queue[i].next[k] := queue[i].next[k] - 1; end;
+        end;
+      end;
+    end;
+  end;
+
+  -- an entry leaves the recent claims, and a last head stops counting, when the oldest end reaches it
+  for e := 0 to SEQS - 2 do
+    if isundefined(recent_valid[e + 1]) | e = 0 then
+      undefine recent_valid[e];
+      undefine recent_next[e];
+    else
+      recent_valid[e] := true;
+      recent_next[e] := recent_next[e + 1];
+      for k: kind_t do shift_slot(recent_next[e][k]); end;
+    end;
+  end;
+  undefine recent_valid[SEQS - 1];
+  undefine recent_next[SEQS - 1];
+  for k: kind_t do
+    if last_head[k].valid & last_head[k].seq > 1 then
+      last_head[k].seq := last_head[k].seq - 1;
+    elsif last_head[k].valid then
+      undefine last_head[k];
+      last_head[k].valid := false;
+    end;
   end;
 
   for w: walker_t do
@@ -573,6 +712,8 @@ begin
       shift_word(walker[w].head);
       shift_entry(walker[w].data);
       shift_slot(walker[w].next);
+      shift_slot(walker[w].word[SOURCE_CHAIN]);
+      shift_slot(walker[w].word[TAG_CHAIN]);
     end;
   end;
 
@@ -605,7 +746,7 @@ var
   bank_tomb, bank_append, bank_hop, bank_compact: boolean;
   engine_started: boolean;
   start_grant: boolean;
-  head_written: boolean;
+  head_written: array [kind_t] of boolean;
   head_source: source_t;
   head_seq: seq_t;
   start_walker: walker_t;
@@ -623,9 +764,21 @@ var
   e: seq_t;
   word: word_t;
   link_slot: slot_t;
+  tag_start_grant: boolean;
+  tag_start_walker: walker_t;
+  forward: array [kind_t] of boolean;
+  forward_head: array [kind_t] of seq_t;
+  section: boolean;
+  conflict: boolean;
+  bucket_free: boolean;
+  claim: claim_rec_t;
+  c: claim_rec_t;
+  known: boolean;
 begin
   advance := false;
   held_before := held;
+  section := SPLICE & oldest_section();
+  undefine claim;
 
   -- the guard and ordering stage 1 see the registers at the start of the cycle
   holds_oldest := written(0) & search_holds_oldest();
@@ -651,6 +804,22 @@ begin
       broadcast := true;
       broadcast_seq := walker[v].target;
       broadcast_receive := !walker[v].probe;
+      if SPLICE & !walker[v].probe & !walker[v].pending then
+        -- the claim carries the pointer word that the walker read and how it reached the entry
+        claim.seq := walker[v].target;
+        claim.gone := false;
+        claim.source := log[slot_of(claim.seq)].source;
+        for k: kind_t do
+          claim.next_set[k] := walker[v].word[k] != NIL;
+          if claim.next_set[k] then
+            claim.next[k] := seq_after(claim.seq, walker[v].word[k]);
+          else
+            undefine claim.next[k];
+          end;
+          claim.walked[k] := walked_kind(v, k);
+          claim.at_head[k] := claim.walked[k] & !isundefined(walker[v].at_head);
+        end;
+      end;
     end;
   end;
 
@@ -661,7 +830,7 @@ begin
     if walker[v].state = W_HOP then
       hop_wants[v] := true;
       hop_slot[v] := walker[v].cur;
-    elsif walker[v].state = W_EVAL & walker[v].walk = WALK_SOURCE then
+    elsif walker[v].state = W_EVAL & walker[v].walk != WALK_LOG then
       if walker[v].next != NIL then
         hop_wants[v] := true;
         hop_slot[v] := walker[v].next;
@@ -751,10 +920,7 @@ begin
       for k: kind_t do
         if engine.kinds[k] then log[engine.slot].next[k] := engine.target; end;
       end;
-      if log[engine.slot].tomb | held[engine.slot] then
-        cover "link into a claimed tail" true;
-        enqueue(engine.slot);
-      end;
+      cover "link into a claimed tail" log[engine.slot].tomb | held[engine.slot];
       append.link_busy := false;
       undefine engine;
       engine.op := E_IDLE;
@@ -829,13 +995,35 @@ begin
       start_walker := WALKERS - 1 - v;
     end;
   end;
+  tag_start_grant := false;
+  for v: walker_t do
+    if walker[WALKERS - 1 - v].state = W_START & walker[WALKERS - 1 - v].walk = WALK_TAG then
+      tag_start_grant := true;
+      tag_start_walker := WALKERS - 1 - v;
+    end;
+  end;
   source_bucket_free := !start_grant;
-  tag_bucket_free := true;
+  tag_bucket_free := !tag_start_grant;
 
-  head_written := false;
+  -- a search start takes the head that a pending move of its chain will write
+  for k: kind_t do forward[k] := false; end;
+  if SPLICE & start_grant then
+    forward[SOURCE_CHAIN] := forward_hit(SOURCE_CHAIN, start_walker, section);
+    if forward[SOURCE_CHAIN] then
+      forward_head[SOURCE_CHAIN] := forward_seq(SOURCE_CHAIN, start_walker);
+    end;
+  end;
+  if SPLICE & tag_start_grant then
+    forward[TAG_CHAIN] := forward_hit(TAG_CHAIN, tag_start_walker, section);
+    if forward[TAG_CHAIN] then
+      forward_head[TAG_CHAIN] := forward_seq(TAG_CHAIN, tag_start_walker);
+    end;
+  end;
+
+  for k: kind_t do head_written[k] := false; end;
   if append.state = A_TAIL & append.locked then
     for k: kind_t do
-      if !append.tail_read[k] & (k = TAG_CHAIN | source_bucket_free) then
+      if !append.tail_read[k] & (k = TAG_CHAIN & tag_bucket_free | k = SOURCE_CHAIN & source_bucket_free) then
         word := chain_word(k, append.source, true);
         append.tail_live[k] := word.valid & word.seq < append.seq;
         if append.tail_live[k] then append.tail_seq[k] := word.seq; end;
@@ -846,10 +1034,10 @@ begin
     end;
   elsif append.state = A_WRITE then
     for k: kind_t do
-      if append.word_due[k] & (k = TAG_CHAIN | source_bucket_free) then
+      if append.word_due[k] & (k = TAG_CHAIN & tag_bucket_free | k = SOURCE_CHAIN & source_bucket_free) then
         write_word(k, append.source, !append.head_due[k], append.seq);
-        if k = SOURCE_CHAIN & append.head_due[k] then
-          head_written := true;
+        if append.head_due[k] then
+          head_written[k] := true;
           head_source := append.source;
           head_seq := append.seq;
         end;
@@ -866,7 +1054,7 @@ begin
   if compactor.state = C_HEADS then
     for k: kind_t do
       compactor.head_loaded[k] := false;
-      if compactor.head_read[k] & (k = TAG_CHAIN | source_bucket_free) then
+      if compactor.head_read[k] & (k = TAG_CHAIN & tag_bucket_free | k = SOURCE_CHAIN & source_bucket_free) then
         cover "reclaim finds its head spliced" !head_names(k, compactor.source, 0);
         compactor.head_due[k] := head_names(k, compactor.source, 0);
         compactor.head_read[k] := false;
@@ -874,7 +1062,8 @@ begin
         compact_served := true;
         if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
       elsif compactor.head_due[k] & !compactor.head_read[k] & !compactor.head_loaded[k]
-            & (k = TAG_CHAIN | source_bucket_free) then
+            & (k = TAG_CHAIN & tag_bucket_free | k = SOURCE_CHAIN & source_bucket_free) then
+        cover "reclaim writes over a moved head" !HEAD_WRITE_IF_NAMED & !head_names(k, compactor.source, 0);
         write_word(k, compactor.source, false, compactor.word.next[k]);
         compactor.head_due[k] := false;
         compact_served := true;
@@ -883,98 +1072,111 @@ begin
     end;
   end;
 
-  -- splicer: bank reads only in a cycle that nothing else uses, bucket accesses after the compactor
-  if SPLICE then
-    switch splicer.state
-    case S_IDLE:
-      if queued > 0 then
-        e := queue[0];
-        if e >= frontier & !(SPLICE_DROP_UNWRITTEN & !written(e)) then
-          front_wait := front_wait + 1;
-          assert front_wait < WAIT_BOUND "a splice candidate waited without bound";
-        else
-          front_wait := 0;
-        end;
-        if e < frontier | SPLICE_DROP_UNWRITTEN & !written(e) then
-          for i := 0 to CANDIDATES - 1 do
-            if i + 1 < queued then queue[i] := queue[i + 1]; end;
-          end;
-          queued := queued - 1;
-          undefine queue[queued];
-          if e < frontier then
-            splicer.kind := SOURCE_CHAIN;
-            splicer.start := e;
-            splicer.start_gone := false;
-            splicer.seq := e;
-            splicer.gone := false;
-            splicer.state := S_ENTRY;
-          else
-            cover "candidate of a freed slot dropped" true;
-          end;
-        end;
-      end;
-    case S_ENTRY:
-      if splicer.gone | splicer.seq >= frontier then
-        splice_chain_done();
-      elsif !bank_tomb & !bank_append & !bank_hop & !bank_compact then
-        assert written(splicer.seq) "splicer read a freed slot";
-        splicer.data := log[slot_of(splicer.seq)];
-        splicer.data_tomb := log[slot_of(splicer.seq)].tomb | held[slot_of(splicer.seq)];
-        splicer.state := S_ENTRY_DATA;
-      end;
-    case S_ENTRY_DATA, S_HEAD:
-      -- the pointer word is judged in the cycle after its read, and the head read may go out in the same cycle
-      if splicer.state = S_ENTRY_DATA then
-        if !splicer.gone & splicer.data_tomb & !splicer.data.unlinked[splicer.kind]
-           & splicer.data.next[splicer.kind] != NIL then
-          splicer.source := splicer.data.source;
-          splicer.next := splicer.seq
-            + (splicer.data.next[splicer.kind] + SLOTS - slot_of(splicer.seq)) % SLOTS;
-          splicer.next_gone := false;
-          undefine splicer.data;
-          undefine splicer.data_tomb;
-          splicer.state := S_HEAD;
-        else
-          splice_chain_done();
-        end;
-      end;
-      if splicer.state = S_HEAD & oldest_end_idle(compact_state)
-         & (splicer.kind = TAG_CHAIN & tag_bucket_free | splicer.kind = SOURCE_CHAIN & source_bucket_free) then
-        if splicer.kind = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
-        if !splicer.gone & head_names(splicer.kind, splicer.source, splicer.seq) then
-          splicer.moved := false;
-          splicer.state := S_WRITE;
-        else
-          splice_chain_done();
-        end;
-      end;
-    case S_WRITE:
-      if splicer.moved & SPLICE_REREAD_AFTER_OLDEST then
+  -- splicer: each chain reads and compares, or steps over claims, then writes; bucket slots after the oldest end
+  if SPLICE & job.busy & job.gone then
+    -- the oldest end passed the entry, so the job is cleared and writes nothing
+    cover "job passed by the oldest end dropped" true;
+    job_idle();
+  elsif SPLICE & job.busy then
+    for k: kind_t do
+      conflict := splice_conflict(k, section);
+      if k = TAG_CHAIN then bucket_free := tag_bucket_free; else bucket_free := source_bucket_free; end;
+      if conflict & SPLICE_REREAD_ON_CONFLICT
+         & (job.state[k] = J_RETURN | job.state[k] = J_CHECK | job.state[k] = J_PENDING) then
         cover "splice rereads its head" true;
-        splicer.state := S_HEAD;
-      elsif oldest_end_idle(compact_state)
-            & (splicer.kind = TAG_CHAIN & tag_bucket_free | splicer.kind = SOURCE_CHAIN & source_bucket_free) then
-        cover "splice moves a head" true;
-        if splicer.next_gone & splicer.kind = SOURCE_CHAIN then
-          -- a head behind the oldest end reads as empty
-          undefine source_head[splicer.source];
-          source_head[splicer.source].valid := false;
-        elsif splicer.next_gone then
-          undefine tag_head;
-          tag_head.valid := false;
+        job.state[k] := J_LOOKUP;
+        undefine job.found[k];
+      else
+        switch job.state[k]
+        case J_LOOKUP:
+          if !conflict & bucket_free then
+            job.found[k] := head_names(k, job.source, job.seq);
+            job.state[k] := J_RETURN;
+            if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+          end;
+        case J_RETURN:
+          if job.found[k] then
+            job.state[k] := J_CHECK;
+          else
+            cover "splice finds another head" true;
+            job.state[k] := J_NONE;
+            undefine job.target[k];
+          end;
+          undefine job.found[k];
+        case J_CHECK:
+          e := job.target[k];
+          if !RECENT_CLAIMS then
+            job.state[k] := J_PENDING;
+          elsif isundefined(recent_valid[e]) then
+            job.state[k] := J_PENDING;
+          elsif recent_next[e][k] = NIL then
+            job.state[k] := J_PENDING;
+          else
+            cover "splice steps over a recent claim" true;
+            job.target[k] := seq_after(e, recent_next[e][k]);
+          end;
+        case J_PENDING:
+          if !conflict & bucket_free then
+            cover "splice moves a head" true;
+            write_word(k, job.source, false, job.target[k]);
+            last_head[k].valid := true;
+            if k = SOURCE_CHAIN then last_head[k].source := job.source; end;
+            last_head[k].seq := job.target[k];
+            job.state[k] := J_NONE;
+            undefine job.target[k];
+            if k = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
+          end;
         else
-          write_word(splicer.kind, splicer.source, false, splicer.next);
         end;
-        if splicer.kind = TAG_CHAIN then tag_bucket_free := false; else source_bucket_free := false; end;
-        if splicer.next_gone then undefine splicer.seq; else splicer.seq := splicer.next; end;
-        splicer.gone := splicer.next_gone;
-        undefine splicer.source;
-            undefine splicer.next;
-        undefine splicer.next_gone;
-        undefine splicer.moved;
-        splicer.state := S_ENTRY;
       end;
+    end;
+    if forall k: kind_t do job.state[k] = J_NONE end then
+      job_idle();
+    elsif job.wait < WAIT_BOUND then
+      job.wait := job.wait + 1;
+      assert job.wait < WAIT_BOUND "a splice job waited without bound";
+    end;
+  elsif SPLICE & queued > 0 then
+    -- take the claim at the front, or drop it if the oldest end has passed it
+    c := queue[0];
+    for i := 0 to CANDIDATES - 1 do
+      if i + 1 < queued then queue[i] := queue[i + 1]; end;
+    end;
+    queued := queued - 1;
+    undefine queue[queued];
+    if c.gone then
+      cover "claim passed by the oldest end dropped" true;
     else
+      job.busy := true;
+      job.gone := false;
+      job.seq := c.seq;
+      job.source := c.source;
+      job.wait := 0;
+      for k: kind_t do
+        known := c.at_head[k];
+        if last_head[k].valid then
+          if last_head[k].seq = c.seq & (k = TAG_CHAIN | last_head[k].source = c.source) then known := true; end;
+        end;
+        if !c.next_set[k] then
+          job.state[k] := J_NONE;
+        elsif known | !SPLICE_WALKED_NEEDS_FLAG & c.walked[k]
+              | !SPLICE_COMPARE_OTHER & !c.walked[k] & exists j: kind_t do c.walked[j] end then
+          job.state[k] := J_CHECK;
+        elsif !c.walked[k] & exists j: kind_t do c.walked[j] end then
+          job.state[k] := J_LOOKUP;
+        else
+          job.state[k] := J_NONE;
+        end;
+        if job.state[k] = J_NONE then
+          undefine job.target[k];
+        else
+          job.target[k] := c.next[k];
+        end;
+      end;
+      if forall k: kind_t do job.state[k] = J_NONE end then
+        cover "claim moves no head" true;
+        job_idle();
+      end;
     end;
   end;
 
@@ -1013,6 +1215,18 @@ begin
       elsif start_grant & start_walker = v then
         walker[v].state := W_HEAD;
         walker[v].head := source_head[walker[v].source];
+        if forward[SOURCE_CHAIN] then
+          walker[v].head.valid := true;
+          walker[v].head.seq := forward_head[SOURCE_CHAIN];
+        end;
+        walker[v].frontier := frontier;
+      elsif tag_start_grant & tag_start_walker = v then
+        walker[v].state := W_HEAD;
+        walker[v].head := tag_head;
+        if forward[TAG_CHAIN] then
+          walker[v].head.valid := true;
+          walker[v].head.seq := forward_head[TAG_CHAIN];
+        end;
         walker[v].frontier := frontier;
       else
         lose(v);
@@ -1021,8 +1235,9 @@ begin
     case W_HEAD:
       if walker[v].head.valid & walker[v].head.seq < written_end then
         hop_to(v, walker[v].head.seq, false);
-      elsif SNOOP_HEAD_WRITES & WATCH_FROM_HEAD_LOAD & head_written & walker[v].walk = WALK_SOURCE
-            & walker[v].source = head_source & head_seq < walker[v].snap then
+        if SPLICE & walker[v].walk != WALK_LOG then walker[v].at_head := true; end;
+      elsif SNOOP_HEAD_WRITES & WATCH_FROM_HEAD_LOAD & snooped(v, head_written, head_source)
+            & head_seq < walker[v].snap then
         hop_to(v, head_seq, false);
       else
         e := walker[v].frontier;
@@ -1032,7 +1247,9 @@ begin
 
     case W_HOP:
       if bank_hop & hop_walker = v then
+        found := !isundefined(walker[v].at_head);
         hop_to(v, walker[v].cur, true);
+        if found then walker[v].at_head := true; end;
       else
         lose(v);
       end;
@@ -1045,7 +1262,10 @@ begin
                         & walker[v].cur < walker[v].snap;
       if walker[v].walk = WALK_SOURCE then
         walker[v].next := walker[v].data.next[SOURCE_CHAIN];
+      elsif walker[v].walk = WALK_TAG then
+        walker[v].next := walker[v].data.next[TAG_CHAIN];
       end;
+      if SPLICE then walker[v].word := walker[v].data.next; end;
       walker[v].frontier := frontier;
       walker[v].hopped := true;
       undefine walker[v].data;
@@ -1108,9 +1328,8 @@ begin
     case W_END:
       if walker[v].snap <= walker[v].pos then
         finish(v, false, 0);
-      elsif SNOOP_HEAD_WRITES & head_written & isundefined(walker[v].cur)
-            & walker[v].walk = WALK_SOURCE & walker[v].source = head_source
-            & head_seq < walker[v].snap then
+      elsif SNOOP_HEAD_WRITES & isundefined(walker[v].cur)
+            & snooped(v, head_written, head_source) & head_seq < walker[v].snap then
         -- an empty-chain walker follows the append's head write for its chain
         hop_to(v, head_seq, false);
       elsif frontier >= walker[v].snap then
@@ -1171,7 +1390,7 @@ begin
   if broadcast & broadcast_receive then
     if written(broadcast_seq) then
       held[slot_of(broadcast_seq)] := true;
-      enqueue(slot_of(broadcast_seq));
+      if SPLICE & !isundefined(claim.seq) then enqueue(claim); end;
     else
       header[broadcast_seq].claimed := true;
     end;
@@ -1328,9 +1547,6 @@ begin
     end;
   else
   end;
-  if splicer.state = S_WRITE & !oldest_end_idle(compactor.state) then
-    splicer.moved := true;
-  end;
   if compactor.state = C_IDLE | compact_served | compactor.state != compact_state then
     compactor.wait := 0;
   elsif compactor.wait < WAIT_BOUND then
@@ -1364,6 +1580,8 @@ begin
     walker[w].probe := request = PROBE;
     if request = LOG_RECEIVE then
       walker[w].walk := WALK_LOG;
+    elsif request = TAG_RECEIVE then
+      walker[w].walk := WALK_TAG;
     else
       walker[w].walk := WALK_SOURCE;
       walker[w].source := request_in;
@@ -1410,7 +1628,7 @@ end;
 
 ruleset request: request_t; target: source_t do
   rule "cycle, source request"
-    request = RECEIVE | PROBES & request = PROBE
+    request = RECEIVE | PROBES & request = PROBE | TAG_SEARCHES & request = TAG_RECEIVE
   ==>
   begin
     cycle(false, target, request, target);
@@ -1419,7 +1637,7 @@ end;
 
 ruleset source: source_t; request: request_t; target: source_t do
   rule "cycle, header and source request"
-    request = RECEIVE | PROBES & request = PROBE
+    request = RECEIVE | PROBES & request = PROBE | TAG_SEARCHES & request = TAG_RECEIVE
   ==>
   begin
     cycle(true, source, request, target);
@@ -1463,11 +1681,15 @@ begin
   compactor.state := C_IDLE;
   compactor.age := 0;
   compactor.wait := 0;
-  undefine splicer;
-  splicer.state := S_IDLE;
+  job_idle();
   undefine queue;
   queued := 0;
-  front_wait := 0;
+  undefine recent_valid;
+  undefine recent_next;
+  for k: kind_t do
+    undefine last_head[k];
+    last_head[k].valid := false;
+  end;
   undefine granted;
   undefine ref_live;
 end;
@@ -1483,6 +1705,6 @@ liveness "block settles"
   | forall w: walker_t do walker[w].state = W_IDLE end
     & append.state = A_IDLE
     & compactor.state = C_IDLE
-    & splicer.state = S_IDLE & queued = 0
+    & !job.busy & queued = 0
     & (written_end = next_seq | written_end = SLOTS)
     & (frontier = 0 | !granted[0]);
