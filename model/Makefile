@@ -63,6 +63,7 @@ counterexamples: | $(BUILD)
 	sh check.sh messages_splice_walked_no_flag $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),SPLICE_WALKED_NEEDS_FLAG=false 'oldest live match|freed slot'
 	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot'
 	sh check.sh pipeline_splice_other_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_COMPARE_OTHER=false 'oldest live match'
+	sh check.sh pipeline_splice_forward_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_FORWARD_NEEDS_MATCH=false 'oldest live match'
 
 $(BUILD):
 	mkdir -p $@
