@@ -112,8 +112,8 @@ the rules below make.
 Cycle  Search step in the model
 =====  ==========================================================================
 0      request accepted, snapshot taken
-1      head read on the source bucket memory (a log search samples the oldest
-       end instead)
+1      head read on the source or tag bucket memory, and the splicer's
+       pending moves compared (a log search samples the oldest end instead)
 2      head word loaded, compared with the window
 3      hop granted by the bank arbiter and read
 4      data returns, the hold applied, compare and next pointer registered
@@ -131,29 +131,62 @@ The bucket memories serve a search start, then the append (tail reads ahead
 of writes), then the compactor, then the splicer. ``req_ready`` is held low
 while an append or compactor access has waited ``STARVE_LIMIT`` cycles.
 
-The pipeline model still holds the first splice design, not the splicer as
-built. Its splicer works from slot candidates queued by claims and by links
-into claimed tails, reads the pointer bank, reads every head before it writes
-it and rereads it after the oldest end has moved, and has no head flag, no
-recent claims, no last head written and no forwarding to search starts. Its
-compactor reads each head word and writes it only if it still names the
-oldest entry, where the RTL writes it unread. ``pipeline_splice`` therefore
-checks the first design only and says nothing of the RTL's splicer. In
-the runs without the splicer its write decision is the RTL's, because every
-head it may move names the oldest entry or, after a retry, that entry's next
-entry, but its head read takes a bucket memory cycle that the RTL does not
-spend. As modelled, the splicer
-takes the candidate at the front of its queue in one cycle and reads the
-pointer word in a later cycle in which no other access uses the bank pair. In
-the cycle after that read it judges the word and may already read the head
-word. It writes the head word in a later cycle, and the compare of the head
-word with its entry is made from the data read. Head reads and writes go out
-only in a cycle that starts with the compactor idle or waiting to retry. If
-the compactor leaves those states between the splicer's head read and its
-write, the splicer reads the head again. ``pipeline_splice`` splices source
-chains only, because no search in the pipeline model walks the tag chain, and
-queues 1 candidate. A candidate that waits 40 cycles at the front of the queue
-is an error.
+The splicer follows the Splicer section of the Microarchitecture chapter as
+built, cycle by cycle. The grant broadcast of a receive on a written entry
+brings the walker's pointer word, the chain it walked and whether it loaded
+the entry from that chain's head word or a forwarded head. The claim enters
+the recent claims, and the claim queue if it has room. In a cycle in which no
+job is busy, the claim at the queue front is taken, or dropped if the oldest
+end has passed it. Each chain with a set next pointer then works as follows,
+and a claim that gives no chain any work leaves the queue in the cycle it is
+taken.
+
+=========  ==================================================================
+State      Work in the cycle
+=========  ==================================================================
+lookup     the chain that the walker did not walk reads its head word when
+           the bucket memory is free and the row is not the oldest end's
+return     the word read is compared with the claimed entry, and a
+           mismatch ends the chain's work
+check      the target steps to its own next entry when it is a recent claim
+           with a set next pointer on the chain, one step a cycle, and the
+           chain is otherwise pending
+pending    the head word is written unread with the target, on the same
+           terms as the read
+=========  ==================================================================
+
+The walked chain starts in check when the walker's head flag is set or the
+splicer's last head write on that chain named the entry, and is left alone
+otherwise. A log search walks no chain, so its claim moves no head. The
+splicer's bucket accesses rank after search starts, the append and the
+oldest end's head writes. From its lock request until its head writes are
+done, the oldest end owns the head rows of the oldest entry (the tag row, and
+the source row of its source). A chain in return, check or pending on such a
+row goes back to lookup, and no access is made to the row. A job whose entry
+the oldest end passes is cleared in the next cycle without a write, and the
+next claim is taken in the cycle after.
+
+In a search start's cycle the walker's head word is replaced by the head that
+a pending move of its chain will write. The current job gives its target when
+that chain is in check or pending, or in return with a word that names the
+entry and no conflict with the oldest end. A job whose chain is in return
+with another head gives no forward at all. Otherwise the newest queued claim
+with the head flag and a set next pointer on that chain, which the oldest end
+has not passed, gives its next entry. A walker that loads the entry from a
+head word or a forwarded head sets its head flag.
+
+The oldest end writes heads unread in the splice runs (``HEAD_WRITE_IF_NAMED``
+false), as in the RTL. In the runs without the splicer it reads each head word
+first and writes it only if it still names the oldest entry. Its write
+decision is then the RTL's, because every head it may move names the oldest
+entry or, after a retry, that entry's next entry, but the read takes a bucket
+memory cycle that the RTL does not spend.
+
+The splice runs add receives by tag, which walk the tag chain, so that each
+chain is spliced both as the walked chain and as the other chain. Each source
+chain and the tag chain hold only entries that every search on them matches,
+so a walker reaches a claimed entry by hops over tombstones only. A job that
+stays busy for 40 cycles is an error.
 
 A walker whose head read found its chain empty waits as in the
 Microarchitecture chapter. It follows the first head write for its chain
@@ -176,12 +209,17 @@ log                     2 slots with probes (run ``pipeline_two_slots``), 3
                         or 2 slots without probes with the settling check
                         (run ``pipeline_settling``)
 bank pairs              1
-splicer                 none, except in ``pipeline_splice`` (2 slots without
-                        probes, source chains, 1 queued candidate)
+splicer                 none, except in the splice runs. ``pipeline_splice``
+                        has 2 slots without probes, 2 walkers, 1 queued claim
+                        and no recent claims (at 2 slots a target never has a
+                        next pointer of its own). ``pipeline_splice_three_slots``
+                        has 3 slots without probes, 1 walker, 1 queued claim
+                        and the recent claims.
 header FIFO             1 entry, appends one at a time, 4 cycles apart at least
-walkers                 2
+walkers                 2, or 1 in ``pipeline_splice_three_slots``
 keys                    2 sources, one tag chain holding every entry
-requests                receive or probe by source, receive with both wildcards
+requests                receive or probe by source, receive with both
+                        wildcards, and in the splice runs receive by tag
 ``STARVE_LIMIT``        4 cycles (16 in the design)
 ======================  =========================================================
 
@@ -194,8 +232,8 @@ Property                        Checked by                            Models
 no entry claimed twice          a ghost flag per sequence number,     both
                                 set at the grant
 no freed slot read or written   every slot carries its owner's        both
-                                sequence number, which reads, links,
-                                tombstones and splicer reads check
+                                sequence number, which reads, links
+                                and tombstones check
 data                            the result is the entry with the      both
                                 expected sequence number, read from
                                 the slot it owns
@@ -211,8 +249,8 @@ deadlock                        with the inputs stopped, no state     messages
 settling                        a settled state is reachable from     pipeline
                                 every state
 bounded waits                   no append or compactor access waits   pipeline
-                                40 cycles, and no splice candidate
-                                waits 40 cycles at the queue front
+                                40 cycles, and no splice job stays
+                                busy for 40 cycles
 latency                         a search alone in the block loses     pipeline
                                 no cycle to arbitration, so a first
                                 entry takes 8 edges and each further
@@ -230,15 +268,26 @@ The message model's splice runs cover a splice that moves a head, a claim
 that moves no head, a compare that finds another head, a reread when the
 oldest end comes to the row, a claim dropped because the oldest end passed
 it, and search starts that take the head of a pending job and of a queued
-claim. The pipeline model covers its first-design splice points (a head
-write, a head reread and a dropped candidate of a freed slot). An unreached
-cover point fails the run. ``check.sh`` takes the cover points named in
-``UNREACHED`` out of a run's copy of the model, and the Makefile names those
+claim. The pipeline model's splice runs have the same cover points, and also
+a job dropped because the oldest end passed its entry and a reclaim whose
+unread write replaces a head that a splice or its own first pass had moved.
+An unreached cover point fails the run. ``check.sh`` takes the cover points
+named in ``UNREACHED`` out of a run's copy of the model, and the Makefile names those
 that a run cannot reach. Runs without the splicer reach no splice point. The
-single-walker splice runs cannot lose a claim to an older search or grant a
+message model's single-walker splice runs cannot lose a claim to an older search or grant a
 younger search first, and at 2 slots with 1 queued claim they cannot step
-over a recent claim or drop a claim at a full queue. ``pipeline_splice`` does
-not reach a head reread.
+over a recent claim or drop a claim at a full queue.
+
+Neither pipeline splice run drops a queued claim that the oldest end has
+passed, because a claimed oldest entry is reclaimed within a few cycles and a
+queued claim waits behind one job only. ``pipeline_splice`` keeps no recent
+claims and cannot fill its queue. ``pipeline_splice_three_slots`` fills its
+queue but does not step over a recent claim. At 3 slots the claimed entry
+ahead of such a target is the oldest entry, whose rows the oldest end takes
+before the job reaches its check, so the job reads the head again and finds
+it moved. Only the variant without that reread reaches the step
+(Effect on the decisions). With unread head writes, the splice runs reach no
+reclaim that reads its head.
 
 Results
 -------
@@ -247,40 +296,49 @@ Results
 with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
 finds an error, misses a cover point or reaches the limit fails the target,
 and so does a run that cannot be built, including one on a machine without
-rumur. The message model's four runs below were made from the Makefile lines
-of ``make -C model model THREADS=4`` at the commit that brought in the built
-splicer, two or three at a time on the project machine while other jobs were
-running, so the times are indicative. The pipeline model and its Makefile
-lines are unchanged since 997cbcc, and its four figures are those of that
-commit. The runs without the splicer explore the same states as before.
+rumur. The figures below come from one ``make model THREADS=4`` at 82329f4,
+with the runs one after another on the project machine while other jobs were
+running, so the times are indicative. The message model is unchanged since
+3ad8350, and every run without the splicer explored the same states and fired
+the same rules as at 3ad8350 and 997cbcc.
 
-============================  ============  ==============  =======  =========
-Run                           States        Rules fired     Time     Commit
-============================  ============  ==============  =======  =========
-``messages_sources``          31,042,382    138,154,562     148 s    3ad8350
-``messages_tags``             27,003,160    118,811,752     148 s    3ad8350
-``messages_splice_sources``   18,272,270    83,320,216      74 s     3ad8350
-``messages_splice_tags``      12,368,532    55,425,389      52 s     3ad8350
-``pipeline_two_slots``        952,074       17,137,332      53 s     997cbcc
-``pipeline_three_slots``      4,429,135     53,149,620      189 s    997cbcc
-``pipeline_settling``         410,558       4,926,696       218 s    997cbcc
-``pipeline_splice``           1,835,319     22,023,828      85 s     997cbcc
-============================  ============  ==============  =======  =========
+=================================  ============  ==============  =======  =========
+Run                                States        Rules fired     Time     Commit
+=================================  ============  ==============  =======  =========
+``messages_sources``               31,042,382    138,154,562     165 s    82329f4
+``messages_tags``                  27,003,160    118,811,752     145 s    82329f4
+``messages_splice_sources``        18,272,270    83,320,216      78 s     82329f4
+``messages_splice_tags``           12,368,532    55,425,389      62 s     82329f4
+``pipeline_two_slots``             952,074       17,137,332      58 s     82329f4
+``pipeline_three_slots``           4,429,135     53,149,620      203 s    82329f4
+``pipeline_settling``              410,558       4,926,696       187 s    82329f4
+``pipeline_splice``                874,016       15,732,288      57 s     82329f4
+``pipeline_splice_three_slots``    443,105       7,975,890       25 s     82329f4
+=================================  ============  ==============  =======  =========
 
-``pipeline_splice`` checks the first splice design (Pipeline model). The
-four splice counterexamples of the built design were run from their Makefile
-lines at 3ad8350 and found their errors as follows:
-``messages_splice_passed`` in 85 s, ``messages_splice_forward_passed`` in 37 s,
-``messages_splice_walked_no_flag`` in 30 s and
-``messages_splice_other_no_compare`` in 13 s, the last two at 3 slots. The
-other counterexamples of ``make -C model counterexamples`` are unchanged and
-were not run again. At 997cbcc they found their errors as the figures of that
-commit record: the first 23 in under 15 s each except
-``pipeline_retry_without_reread`` (53 s), ``pipeline_query_only_when_full``
-at the compactor's wait bound (404,989 states, 16 s), whose Makefile line
-accepts that error as well as the settling failure, and
-``pipeline_empty_wait_unwatched`` and ``pipeline_requests_not_held`` in 1 s
-and 90 s.
+The pipeline model's counterexamples of ``make -C model counterexamples``,
+the two splice ones included, were run from their Makefile lines at 82329f4
+with ``THREADS=2``, two at a time, and each found its error. All but two took
+under 40 s, ``pipeline_retry_without_reread`` took 66 s and
+``pipeline_requests_not_held`` 282 s, which is close to the limit on 2
+threads (90 s on 4 threads at 997cbcc). ``pipeline_query_only_when_full``
+stopped at the compactor's wait bound (404,989 states), which its Makefile
+line accepts as well as the settling failure. ``pipeline_splice_other_no_compare``
+found its error after 212,742 states in 22 s and
+``pipeline_splice_forward_no_compare`` after 270,123 states in 31 s. The
+message model's counterexamples are unchanged and were not run again. At
+3ad8350 its four splice counterexamples found their errors in 13 to 85 s
+(``messages_splice_passed`` 85 s, ``messages_splice_forward_passed`` 37 s,
+``messages_splice_walked_no_flag`` 30 s and ``messages_splice_other_no_compare``
+13 s), and at 997cbcc the others in under 15 s each.
+
+Two relaxed settings of ``pipeline_splice_three_slots`` were also run at
+82329f4 (``sh check.sh`` with that run's settings and the constant changed, 2
+threads). Without the reread when the oldest end comes to a row
+(``SPLICE_REREAD_ON_CONFLICT`` false) the run explored 684,891 states in 73 s,
+and without the head flag test on the walked chain
+(``SPLICE_WALKED_NEEDS_FLAG`` false) 428,044 states in 42 s. Neither found an
+error other than the cover points that the settings cannot reach.
 
 The message model with 4 slots, a 2-entry FIFO and 2 tags had explored 75
 million states when the 300 s limit stopped it. The pipeline model with 3
@@ -289,17 +347,17 @@ liveness pass runs on one thread, and a trial of the settling check with
 probes at 2 slots took 561 s. With the built splicer, the message model's
 splice runs with 2 queued claims had passed 46 million states each, with over
 a million states still queued, when the 300 s limit stopped them, and the
-first design's message model with 2 walkers had reached the limit before (What the models leave out).
-A trial of the first design's ``pipeline_splice`` with 2 queued candidates, before the bound on
-the wait at the queue front was added, explored 3,980,206 states in 285 s.
-Hence the sizes above.
+first design's message model with 2 walkers had reached the limit before. The
+trial of the pipeline model's splicer at 3 slots with 2 walkers is given under
+What the models leave out. Hence the sizes above.
 
 Rules the models settle
 -----------------------
 
 These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
-model, and M19 to M22 from the message model's splicer as built. M17 and M18
+model, M19 to M22 from the message model's splicer as built, and M23 from the
+pipeline model's splicer as built. M17 and M18
 belonged to the first splice design, whose slot candidates and head reread
 the built splicer does not have. They are kept below for the record only.
 
@@ -400,6 +458,13 @@ M22. A pending move is forwarded to a search start only while the oldest end
 has not passed the claim. Otherwise the forwarded head can name an entry that
 has left the log, and the search takes its chain as empty.
 
+M23. A job's head read of the chain that its walker did not walk gives a
+forward to a search start in the cycle it returns only if the word names the
+claimed entry and the oldest end does not own the row. In that cycle the job
+gives no other forward, not even a queued claim's. A search that took the
+job's target from a read that found a live entry at the head would skip that
+entry.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -425,6 +490,8 @@ M21                 Microarchitecture, Splicer (no write once the oldest end
                     passes the claim)
 M22                 Microarchitecture, Splicer (forwarding, and the full
                     sequence number formed in the search start's cycle)
+M23                 Microarchitecture, Splicer (the other chain forwarded
+                    from the return of the head read, gated by the compare)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -465,17 +532,25 @@ Effect on the decisions
      - not needed by the models (below)
    * - splicer without a lock, kept apart from the oldest end by head row,
        with a reread and compare when the oldest end comes to the row
-     - holds in the message model. At 2 slots the reread is not needed,
-       because the oldest end can only come to the claimed entry itself,
-       whose job M21 then drops.
+     - holds in both models. No run shows the reread to be needed. In the
+       message model at 2 slots the oldest end can only come to the claimed
+       entry itself, whose job M21 then drops. The pipeline model without
+       the reread (``SPLICE_REREAD_ON_CONFLICT`` false) found no error in the
+       settings of ``pipeline_splice_three_slots`` (684,891 states, Results).
    * - walked chain's head written unread on the walker's head flag (M19),
        other chain's head compared (M20)
-     - needed, and holds
+     - needed, and holds in both models. In the pipeline model every entry
+       of a chain matches every search on it, so a walker passes only
+       tombstones on its way to a claimed entry, and the variant without
+       the head flag test (``SPLICE_WALKED_NEEDS_FLAG`` false) found no
+       error in the settings of ``pipeline_splice_three_slots``
+       (428,044 states, Results). M19 rests on the message model.
    * - oldest end writes heads unread
-     - holds. The head can move back onto tombstones that a splice had
-       passed, which costs hops only.
+     - holds in both models. The head can move back onto tombstones that a
+       splice had passed, which costs hops only.
    * - forwarding of pending moves to search starts
-     - holds with M22
+     - holds with M22 and M23. The pipeline model checks it in the search
+       start's cycle, with the job's return cycle gated by the compare.
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
@@ -660,14 +735,33 @@ numbers count from the acceptance of the search concerned.
        chain. A receive for B loads entry 1 from B's head and claims it.
        Without the compare the splicer writes the tag head with entry 2,
        passing the live entry 0, and a tag receive returns entry 2.
+   * - ``pipeline_splice_other_no_compare`` (M20, 3 slots, 1 walker)
+     - search result is not the oldest live match in acceptance order
+     - The trace of ``messages_splice_other_no_compare`` at cycle level.
+       Headers 0 (source A), 1 and 2 (source B) are appended, a receive for
+       B claims entry 1 from B's head, and the tag chain's job writes the
+       tag head with entry 2 unread. A tag receive 8 cycles later returns
+       entry 2.
+   * - ``pipeline_splice_forward_no_compare`` (M23, 3 slots, 1 walker)
+     - search result is not the oldest live match in acceptance order
+     - The same log and claim. The tag chain's head read returns a word
+       that names the live entry 0, not the claimed entry 1. A tag receive
+       accepted 9 cycles after the receive for B, one cycle after its
+       result transfer, starts its search in that return cycle, is
+       forwarded the job's target, entry 2, and returns it.
 
 The first design's counterexamples ``messages_splice_freed_candidate``,
 ``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
 (M18) were removed with their rules. The message model no longer has slot
 candidates or the head reread, and the trace of M18 (a late head write after
 the oldest end has reclaimed the entry and its next) is the trace of
-``messages_splice_passed``. The pipeline model still holds the M17 rule, but
-it is not run relaxed, because the RTL has no such candidate.
+``messages_splice_passed``. The pipeline model no longer has slot candidates
+either.
+
+The pipeline model's relaxed runs of M19 and of the reread when the oldest end
+comes to a row find no error at their sizes (Effect on the decisions), and
+M21 and M22 are not relaxed in it. Its splice faults are therefore seen to
+fail only through M20 and M23.
 
 What the models leave out
 -------------------------
@@ -677,28 +771,36 @@ What the models leave out
   compactor. Appends in the models hold their locks from the tail read until
   their links and tail writes are done, and a unit's two chain locks are
   granted together.
-* The splicer as built in the pipeline model, which still holds the first
-  design (Pipeline model above). The cycle timing of the built splicer, its
-  two chains worked side by side, its one-cycle pop of a claim that moves no
-  head, and the forwarding in the search start's cycle are therefore not
-  checked cycle by cycle. The message model checks the forwarding's rule
-  (M22) but not its timing.
-* Splicing together with two walkers. The splice runs have 1 walker, and
-  the runs with 2 walkers have no splicer. Claims that race between searches
-  therefore never meet a splice in the models.
-* The claim queue of 8 and a full queue. The splice runs queue 1 claim
-  (``CANDIDATES``), because with 2 both runs passed 46 million states
-  without an end within the 300 s limit. A drop by a full queue costs hops
-  only, and no run reaches one.
-* The recent claims and stepping over a run of claimed entries. At 2 slots a
-  target never has a next pointer of its own, so the splice runs keep no
-  recent claims. No run keeps them, the three-slot counterexample runs included, so the
-  stepping is written in the model but not checked.
-* The last head written and the reread when the oldest end comes to a row
-  are modelled, but at 2 slots neither can change a result, because the only
-  entry with a set next pointer is the oldest, whose job M21 drops once it
-  is reclaimed. A trace that needs them (the oldest end moving a head back
-  onto an entry ahead of a job's entry) takes 3 slots.
+* Splicing with two walkers beyond 2 slots. The message model's splice runs
+  have 1 walker, and ``pipeline_splice`` has 2 walkers at 2 slots only, where
+  a target never has a next pointer of its own and the compare of the other
+  chain cannot fail. ``pipeline_splice_three_slots`` has 1 walker, because
+  a trial of the relaxed-compare run at 3 slots with 2 walkers, on 2 threads
+  and before the walker's pointer word was renumbered at a reclaim, had
+  explored 2.4 million states with 333,200 still queued when the 300 s limit
+  stopped it.
+* The claim queue of 8. The splice runs queue 1 claim (``CANDIDATES``),
+  because with 2 the message model's runs passed 46 million states without an
+  end within the 300 s limit. ``pipeline_splice_three_slots`` drops claims at
+  a full queue, which costs hops only. No run drops a queued claim that the
+  oldest end has passed (Properties).
+* Stepping over a run of claimed entries. The message model keeps no recent
+  claims, and ``pipeline_splice_three_slots`` keeps them but never steps
+  (Properties), so the step is checked in no passing run. Only the variant
+  without the reread when the oldest end comes to a row steps, and it
+  found no error.
+* The last head written is modelled in both models, but no cover point shows
+  that a run takes a claim as its chain's head through it. The reread when the
+  oldest end comes to a row is reached in both pipeline splice runs, but no
+  run needs it (Effect on the decisions).
+* The forward from the queue takes the newest queued claim that names the
+  chain, where the RTL takes the one at the highest queue position. With 1
+  queued claim the two are the same.
+* After a retry the pipeline model's compactor reads the pointer word again
+  and writes its heads again. The RTL does so only for an unsettled pointer
+  word and otherwise advances without a head write. The extra unread write
+  moves a head back to the oldest entry's next entry, which the splice runs
+  allow anyway.
 * Sequence-number wrap and the 11-bit claim numbers. Numbers in the model
   are relative to the oldest end, so the forwarding fault of the run record,
   which came from aliasing, appears only as its cause (M22).
@@ -713,15 +815,17 @@ What the models leave out
 * Hold table and link table capacities, the result port and ``res_ready``,
   and the bucket sweep after reset.
 * Resets, the register port and scan.
-* Tag searches in the pipeline model, and tag mismatches inside a source
-  chain in the message model (the ``messages_tags`` run has them in the tag
-  chain).
+* Tag searches in the pipeline runs without the splicer, and tag mismatches
+  inside a source chain in the message model (the ``messages_tags`` run has
+  them in the tag chain). The pipeline model's tag chain holds every entry, so
+  its tag searches never pass a mismatch.
 * Cycles of states that never settle in the message model, whose deadlock
   check finds only states without a move. The pipeline model checks settling
   at 2 slots without probes only.
 * Throughput. The models check bounded waits and the latency of a lone search,
   not the append interval or the hop rate, which the workload run measures.
-* More than one bank pair in the pipeline model, and ``WALKERS`` other than 2.
+* More than one bank pair in the pipeline model, and ``WALKERS`` other than 2,
+  except the single walker of ``pipeline_splice_three_slots``.
 
 Testbench coverage
 ------------------
@@ -908,3 +1012,40 @@ open item of the testbench.
   0 to 8 source probes beside it, the tag receive 0 to 11 cycles behind) did
   not fail a relaxed copy that compares positions as ages from the oldest
   end, so it was not added. The existing runs do not fail that copy either.
+
+Checks for the pipeline model's splicer
+---------------------------------------
+
+The pipeline model's splice runs found no fault of the splicer as built. Its
+two splice counterexamples come from rules relaxed on purpose. The trace of
+``pipeline_splice_other_no_compare`` is that of M20, whose check
+``splice-other-compare`` is defined above. M23 is stated in the Splicer
+section and built in the RTL (the compare gates ``forward_hit`` in
+``umq_splice``), and the RTL was not changed. No directed check in the
+testbench covers it yet, so it is an open item of the testbench. The check
+below is defined at the ports. The chains named must not share a bucket row
+with any other chain in the sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Counterexample and check
+     - Sequence at the ports
+     - Expected outcome
+   * - ``pipeline_splice_forward_no_compare`` (M23), check
+       ``splice-forward-compare`` in run ``compact``
+     - Headers 0 (source A, tag T), 1 (source B, tag T) and 2 (source B,
+       tag T), with no other traffic. A receive for source B claims header
+       1 from B's head, and the splicer reads T's head, which names header
+       0. A receive for tag T is offered on every edge from the claim's
+       grant to 6 cycles after its result transfer, one offset a round,
+       so that one round starts its search in the cycle the splicer's read
+       returns. In the model's trace that receive is accepted one cycle
+       after the transfer.
+     - The tag receive returns header 0 in every round. A forward taken
+       from that read without the compare names header 2, and the receive
+       returns header 2.
+
+The check is open. It exists in no testbench run, and no simulation has
+shown which offset meets the return cycle.
