@@ -773,12 +773,11 @@ What the models leave out
   granted together.
 * Splicing with two walkers beyond 2 slots. The message model's splice runs
   have 1 walker, and ``pipeline_splice`` has 2 walkers at 2 slots only, where
-  a target never has a next pointer of its own and the compare of the other
-  chain cannot fail. ``pipeline_splice_three_slots`` has 1 walker, because
-  a trial of the relaxed-compare run at 3 slots with 2 walkers, on 2 threads
-  and before the walker's pointer word was renumbered at a reclaim, had
-  explored 2.4 million states with 333,200 still queued when the 300 s limit
-  stopped it.
+  a target never has a next pointer of its own and a write without the
+  compare of the other chain could not pass a live entry.
+  ``pipeline_splice_three_slots`` has 1 walker, because the same run with 2
+  walkers (4 threads, at 9a09bc0) had explored 5,240,000 states without an
+  error, with 177,660 still queued, when the 300 s limit stopped it.
 * The claim queue of 8. The splice runs queue 1 claim (``CANDIDATES``),
   because with 2 the message model's runs passed 46 million states without an
   end within the 300 s limit. ``pipeline_splice_three_slots`` drops claims at
