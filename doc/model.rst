@@ -186,7 +186,10 @@ The splice runs add receives by tag, which walk the tag chain, so that each
 chain is spliced both as the walked chain and as the other chain. Each source
 chain and the tag chain hold only entries that every search on them matches,
 so a walker reaches a claimed entry by hops over tombstones only. A job that
-stays busy for 40 cycles is an error.
+stays busy for 40 cycles is an error. A scratch copy of
+``pipeline_splice_three_slots`` whose pending writes never go out failed that
+bound after 404,553 states. At 2 slots the same copy finds no error, because
+the oldest end reclaims every job's entry before the bound.
 
 A walker whose head read found its chain empty waits as in the
 Microarchitecture chapter. It follows the first head write for its chain
