@@ -612,14 +612,19 @@ all claim queue entries, fed from the granted walker's state through the
 grant multiplexer and the chain-index hash, and the forwarded head's register
 is not among them. None of this has been through the layout flow.
 
-The message model contains the splicer as built, but its splice runs have
-one walker, queue one claim and keep no recent claims, and at 2 slots the
-reread when the oldest end comes to a row cannot change a result (Protocol
-models chapter). A full claim queue, the recent claims and the splicer's
-exclusion from the oldest end's head rows therefore rest on the argument
-under Splicer and on the testbench. No testbench run places a splice job's
-head access on the row that the oldest end is working, and the mutant that
-inverts that row compare survives (Verification, Mutation results).
+Both protocol models contain the splicer as built. The message model's
+splice runs have one walker, queue one claim and keep no recent claims. The
+pipeline model's splice runs queue one claim, with 2 walkers at 2 slots or
+one walker and the recent claims at 3 slots, and no passing run steps over a
+recent claim or drops a queued claim that the oldest end has passed. With
+the reread on the oldest end's head rows left out, the 3-slot run finds no
+error (Protocol models chapter). A full claim queue of 8, the steps over
+recent claims and the splicer's exclusion from the oldest end's head rows
+therefore rest on the argument under Splicer and on the testbench. The
+testbench places a splice job beside the oldest end's section on other rows
+(check ``P4-front-claim-reclaim``, which catches the mutant that inverts the
+row compare), but never on the row that the oldest end is working
+(Verification, Mutation results).
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The
