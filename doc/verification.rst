@@ -546,20 +546,22 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run in run ``m_func``, on commit
-293ab67 (the RTL of 1fd0f0a and the testbench of 9ef72a6), with ``signoff
-run signoff/pleat_umq.toml --only lock,design,bench,coverage,mutants -j 4``.
-That run passed the lock, design (14 of 14) and bench (16 of 16) checks, and
-its coverage is 99.7% of lines and 99.1% of branches. The splicer changed the
-RTL, so the mutants drawn differ from those of earlier runs, and the numbers
-below are the check's own in ``m_func``.
+The sign-off mutation check was last run in the release runs of run
+``rel1`` (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+72e1711), in both configurations with the same result. Its testbench adds
+the splice rule checks and ``P4-front-claim-reclaim`` to that of run
+``m_func`` (commit 293ab67, the RTL of 1fd0f0a and the testbench of 9ef72a6,
+``signoff run signoff/pleat_umq.toml --only
+lock,design,bench,coverage,mutants -j 4``). Coverage is 99.7% of lines and
+99.1% of branches in both. The splicer changed the RTL, so the mutants
+drawn differ from those of mut4, and the numbers below are the check's own.
 
-===================  ===========  ===========  ====
-Draw                 mut4         m_func       Bar
-===================  ===========  ===========  ====
-all modules          27 of 30     27 of 30     26
-control logic        19 of 20     18 of 20     14
-===================  ===========  ===========  ====
+===================  ===========  ===========  ===========  ====
+Draw                 mut4         m_func       rel1         Bar
+===================  ===========  ===========  ===========  ====
+all modules          27 of 30     27 of 30     27 of 30     26
+control logic        19 of 20     18 of 20     19 of 20     14
+===================  ===========  ===========  ===========  ====
 
 Over all modules, 26 mutants were caught by a failing run and mutant 21 (the
 register reset synchronizer's second stage inverted) hung ``reset_csr`` and
@@ -569,7 +571,8 @@ logic the check's own proof showed mutant 102 equivalent (the evaluation
 branch of walker 0's walk state never taken for ``hop_head_check``), so it
 is not counted either. Mutant 90, walker 8's head-write watch with its
 source valid term stuck at 1, is caught by the ``pending`` run's
-claimed-append sweep, as it was in mut4. Five mutants survive.
+claimed-append sweep, as it was in mut4. Mutant 104 survived ``m_func`` and
+is caught by the ``compact`` run in ``rel1``. Four mutants survive.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
@@ -581,10 +584,9 @@ Mutant  Change                                        Outcome
                                                       list
 17      query arbiter, bit 9 of the first-masked      changes timing only, which no interface
         term stuck at 0                               limit covers
-104     compactor, ``splice_source_row ==             caught by ``compact``,
-        source_index`` inverted in the splicer's      ``P4-front-claim-reclaim`` (added after
-        source row conflict                           ``m_func``, not yet counted by the
-                                                      mutation check)
+104     compactor, ``splice_source_row ==             survived ``m_func``, caught by
+        source_index`` inverted in the splicer's      ``compact`` (``P4-front-claim-reclaim``)
+        source row conflict                           in ``rel1``
 105     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
@@ -671,8 +673,8 @@ on the oldest entry's next entry, which is still in the log, with only
 claimed entries between it and the splice's target, so the cost is hops
 until the oldest end passes them and no result changes. Whether such a
 sequence also breaks the 8-edge limit was not tried, because the other-row
-check already fails the mutant. The mutation check was not run again, so
-the table above still gives the counts of ``m_func``.
+check already fails the mutant. The mutation check of ``rel1`` counts the
+mutant as caught by ``compact``.
 
 Mutant 105. Walker 7 with the query-found term stuck at 1 also loads its
 header register after a query that finds nothing, with the FIFO head. The
@@ -704,8 +706,9 @@ longer ``compact`` run (21,366 to 37,038 cycles) is lost in the spread of the
 other runs' times. ``make test`` on commit 65680dd, whose testbench is that
 of 21f6e01, was stopped during the mutation check of its first step, and
 the sign-off command had then passed its lock, design, bench (16 of 16
-items, in Verilator) and coverage groups. The mutation check with the new
-checks has not run to its end. The front-claim sweep of the ``compact`` run gives::
+items, in Verilator) and coverage groups. The release runs of ``rel1``, on
+the testbench of 21f6e01, passed the bench (16 of 16), gate-level (24 of 24)
+and mutation checks in both configurations. The front-claim sweep of the ``compact`` run gives::
 
    front claim on the source chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
    FIGURE front_claim_source_latency_cycles 8

@@ -12,3 +12,5 @@ eco1,9011c76,ECO development on the base build before the splicer: 386 added 468
 eco2,7a626cf,ECO development on the base with the splicer: 44 added 107 resized 172 moved,ECO rounds,2.4,0.0,8.2,,0,,ECO scripts own timing with derates on extraction
 r9,9ef72a6,10 walkers 59893 cells with the splicer (netlist freeze of the base revision),GDS with hold ECO and full sign-off from a clean clone: SIGNOFF PASS; starting utilization 50.47% listed open,66.9,0.0,4.5,377 tracks on 367 edges,0,18127,sign-off: setup func SS and hold func FF extracted
 eco3,9ef72a6,ECO revision of r9: 139 cells added 116 resized 147 moved,ECO on the routed base with full sign-off: SIGNOFF PASS,37.6,0.0,4.4,,0,18139,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+rel1,72e1711,10 walkers 59893 cells (netlist of the freeze at 9ef72a6),make signoff with --release from a clean clone: SIGNOFF PASS at release; layout byte-identical to r9,66.9,0.0,4.5,377 tracks on 367 edges,0,18127,sign-off release run: setup func SS and hold func FF extracted
+rel1_eco,72e1711,ECO revision of rel1 (byte-identical to eco3),the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,37.6,0.0,4.4,,0,18139,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets

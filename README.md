@@ -16,14 +16,18 @@ tighter request and result budgets and the result pins on the north edge.
 
 ## Targets and results
 
-All figures come from run r9 (base revision) and run eco3 (ECO revision),
-both from one `make signoff` build of a clean clone of commit 9ef72a6; the
-sign-off runs of that build were made by hand in the same clone
-(`runs/r9_splice_closure.rst`). Later commits change only documents and run
-records. Paths through the SRAMs rest on their typical-only views with a 10%
+All figures come from run rel1, one `make signoff SIGNOFF_FLAGS=--release`
+on a fresh clone of commit 72e1711, whose sign-off runs of both
+configurations ended in `SIGNOFF PASS` with `--release`
+(`runs/rel1_release.rst`). Its build inputs are those of the netlist freeze
+(9ef72a6), and its routed base and ECO layouts are byte-identical to those of
+runs r9 and eco3, whose records (`runs/r9_splice_closure.rst`,
+`runs/eco3_release.rst`) give the paths and pictures. Later commits change
+only documents, run records, the protocol models and the testbench (see
+Status). Paths through the SRAMs rest on their typical-only views with a 10%
 derate, so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r9) | ECO revision (eco3) |
+| Target (specification) | Limit | Base revision (rel1) | ECO revision (rel1) |
 |---|---|---|---|
 | core clock, setup at SS, func | 1.25 ns, no negative slack | +66.9 ps | +37.6 ps |
 | hold, func and shift, every corner | no negative slack | +4.5 ps at FF | +4.4 ps at FF |
@@ -45,25 +49,22 @@ derate, so their slack is an estimate.
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
 | RTL coverage, lines and branches | 90% | 99.7% and 99.1% | 99.7% and 99.1% |
-| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 90% (18 of 20) | 90% and 90% |
+| mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 95% (19 of 20) | 90% and 95% |
 | power on the workload | (reported) | 55.4 mW | 55.4 mW |
 
 ## Status
 
-The block is not signed off. Both revisions were built from one clean
-clone of commit 9ef72a6, and the base revision's sign-off run ended in
-`SIGNOFF PASS` (29 checks passed). The ECO revision's sign-off run
-ended in `SIGNOFF PASS` as well (31 checks passed, its planted fault with
-the base budgets caught by the `sdc` check). The project's own
-checks passed on both revisions but for one line of the floorplan check:
-the splicer added 4,287 cells after the outline was frozen, so the netlist
-starts at 50.47% of the frozen core against the 48% target. That miss stands
-in `signoff/pending`, and the outline and the locked die area are kept. The
-release runs (`signoff run --release` on each configuration) were not made,
-so release 1.0 is not declared. The target `make signoff` was first started
-with `--release` together with `--record`, which the sign-off command
-refuses, and the record runs that followed took the remaining time. The run
-records are `runs/r9_splice_closure.rst` and `runs/eco3_release.rst`.
+Release 1.0 is tag `v1.0`, the commit that records run rel1. Both
+configurations passed the sign-off command's release run in one `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of 72e1711: the base
+revision with 30 checks passed and the ECO revision with 32, including its
+planted fault with the base budgets, which the `sdc` check caught. The
+project's own checks of both revisions, which the target runs after the
+verdicts, passed as well but for one listed line. The block is nevertheless
+not signed off in full: the floorplan check's starting utilization is 50.47%
+of the frozen core against the 48% target, because the splicer added 4,287
+cells after the outline was frozen. That miss stands in `signoff/pending`,
+and the outline and the locked die area are kept.
 
 The base revision's netlist is frozen at commit 9ef72a6 (RTL of 1fd0f0a),
 59,893 cells by the sign-off command's count. `make views` rebuilds its
@@ -94,26 +95,39 @@ Closed:
 - Hand-off views of both revisions, built by `make views-base` and `make
   views-eco`, with LEF, Liberty, SDC and pin order committed and compared by
   the sign-off command (`rebuilt`).
+- The release runs of both configurations (run rel1), and release 1.0.
+- Directed testbench checks for the splicer's model counterexamples: M19 to
+  M22 of the message model (`splice-walked-flag`, `splice-other-compare`,
+  `splice-passed`, `splice-forward-passed`) in the `compact` run of the
+  release, each seen to fail on a copy of the RTL with its rule relaxed.
+- The pipeline model holds the splicer as built (`pipeline_splice` at 2
+  slots with 2 walkers, `pipeline_splice_three_slots` at 3 slots with one
+  walker and the recent claims), and `make model` passes within its limit
+  on commit 82329f4 (doc/model.rst). It found no fault of the splicer.
+- Mutant 104 is caught by `P4-front-claim-reclaim` in the `compact` run, a
+  claim at a chain's front beside a reclaim on other rows (19 of 20 control
+  mutants caught in rel1).
 
 Open:
 
 - Starting utilization of 50.47% in the frozen core (listed in
   `signoff/pending`).
-- The release runs of both configurations, and with them release 1.0.
 - The splicer leaves some claimed entries in the way: tombstones behind a
   live entry are not spliced until the entries ahead are claimed, a search
   on the claimed entry's other chain accepted in the cycle of the claim's
   result transfer still takes 10 cycles, a search that starts before a
   claim is broadcast steps over it, and claims can be dropped at a full
   queue under traffic (doc/microarchitecture.rst, Open items).
-- Five mutants survive. Mutant 104 (the splicer's conflict with the oldest
-  end on a source row) has no test yet, 11 is caught only by the wrap run,
-  17 changes timing only, and 7 and 105 are equivalent
-  (doc/verification.rst, Mutation results).
-- The pipeline model still holds the splicer's first design, and the four
-  counterexamples of the message model's splicer have no directed bench
-  check yet (doc/model.rst).
-- Hold slack is thin: +4.5 ps at FF in the base revision, on a scan input.
+- Four mutants survive: 11 is caught only by the wrap run, 17 changes timing
+  only, and 7 and 105 are equivalent (doc/verification.rst, Mutation
+  results). Mutant 104's same-row case has no check of its own.
+- The splice rule checks meet their cases in narrow windows of their sweeps,
+  so a timing change in the splicer or the compactor could move a case out
+  of its sweep unseen. No pipeline-model run steps over a recent claim or
+  drops a queued claim that the oldest end has passed, and none has 2
+  walkers at 3 slots (doc/model.rst).
+- Hold slack is thin: +4.5 ps at FF in the base revision and +4.4 ps in the
+  ECO revision, on a scan input (doc/integration.rst, Budgets).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
@@ -124,7 +138,7 @@ Open:
 |---|---|
 | `make test` | the CI checks: function checks of the sign-off command, the flow through placement with its checks, equivalence, early sign-off |
 | `make synth`, `make place` | synthesis, then floorplan and placement |
-| `make signoff` | both revisions from a clean build, with the hold ECO stage, the ECO revision and the hand-off views, then the sign-off command on each configuration and the project's own checks of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both revisions from a clean build, with the hold ECO stage, the ECO revision and the hand-off views, then the sign-off command on both configurations side by side and the project's own checks of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` makes the release runs) |
 | `make eco` | the hold ECO stage on the routed base block, then the GDS again |
 | `make eco-revision` | the ECO revision from the routed base block into `build/eco`, with its derate tables (`make eco-derates`) |
 | `make views-base`, `make views-eco` | the hand-off views of a revision (GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode, pin order) into `build/handoff/base` or `build/handoff/eco` |
@@ -134,9 +148,9 @@ Open:
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
 
-A release run of each configuration is `signoff run signoff/pleat_umq.toml
---release` and `signoff run signoff/pleat_umq_eco.toml --release`, after a
-run with `--record` whose `runs/signoff.csv` is committed.
+A release is `make signoff SIGNOFF_FLAGS=--release` on a fresh clone, after
+a run with `SIGNOFF_FLAGS=--record` whose `runs/signoff.csv` is committed.
+The sign-off command refuses the two flags together.
 
 The project needs the `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout and the
