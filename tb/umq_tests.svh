@@ -2961,20 +2961,27 @@
     end
   endtask
 
-  // splice rules of the message model (M19 to M22)
+  // splice rules of the protocol models (M19 to M23)
 
   localparam int SPLICE_RULE_OFFSETS = 21;
   localparam int PASSED_BACKLOG = 7;
   localparam int FORWARD_OFFSETS = 24;
+  localparam int FORWARD_COMPARE_FIRST = -2;
+  localparam int FORWARD_COMPARE_LAST = 6;
 
-  // A receive claims headers[claim_index], and a second receive for headers[search_index] follows at
-  // `offset` edges after the claim's transfer (none when offset is -1, which measures the claim).
-  task automatic splice_rule_round(string check_name, int offset, bit [127:0] headers[3], int claim_kind,
-                                   int claim_index, int search_kind, int search_index,
+  // A receive claims headers[claim_index]. A measuring round records the claim's latency, and any other
+  // round sends a second receive for headers[search_index] `offset` edges after the claim's transfer.
+  // A negative offset places it before the transfer, but never ahead of the claim's own acceptance.
+  task automatic splice_rule_round(string check_name, bit measure, int offset, bit [127:0] headers[3],
+                                   int claim_kind, int claim_index, int search_kind, int search_index,
                                    inout int claim_latency, inout int misses);
     longint claim;
     longint search;
     longint transfer;
+
+    if (!measure && claim_latency + offset < 1)
+      fail($sformatf("%s: receive at %0d edges from the claim's transfer would come before the claim", check_name,
+                     offset));
 
     wait_quiet();
     foreach (headers[i])
@@ -2983,16 +2990,16 @@
     wait_cycles(20);
 
     claim = send_request(headers[claim_index], claim_kind, OP_RECEIVE, cycle + 4);
-    if (offset >= 0)
+    if (!measure)
       search = send_request(headers[search_index], search_kind, OP_RECEIVE, cycle + 4 + claim_latency + offset);
     wait_done(claim);
     transfer = accept_cycle_of[claim] + done_latency[claim];
     if (!result_found(claim) || done_header[claim] != headers[claim_index])
       fail($sformatf("%s: the claim of header %0d did not return it", check_name, claim_index));
-    if (offset < 0)
+    if (measure)
       claim_latency = done_latency[claim];
 
-    if (offset >= 0) begin
+    if (!measure) begin
       wait_done(search);
       if (accept_cycle_of[search] - transfer != offset)
         fail($sformatf("%s: receive accepted %0d edges after the claim's transfer, wanted %0d",
@@ -3043,7 +3050,7 @@
         source = random_source_on_chain(round_context, 61 + i);
         headers[i] = new_header(round_context, source, i == 0 ? tag_passed : tag_taken);
       end
-      splice_rule_round("splice-walked-flag", offset, headers, BY_TAG, 1, BY_TAG, 0, claim_latency, misses);
+      splice_rule_round("splice-walked-flag", offset < 0, offset, headers, BY_TAG, 1, BY_TAG, 0, claim_latency, misses);
       if (offset >= 0)
         rounds++;
       if (misses > 0)
@@ -3080,7 +3087,7 @@
       headers[0] = new_header(round_context, source_a, tag);
       headers[1] = new_header(round_context, source_b, tag);
       headers[2] = new_header(round_context, source_a, tag);
-      splice_rule_round("splice-other-compare", offset, headers, BY_SOURCE, 1, BY_TAG, 0, claim_latency, misses);
+      splice_rule_round("splice-other-compare", offset < 0, offset, headers, BY_SOURCE, 1, BY_TAG, 0, claim_latency, misses);
       if (offset >= 0)
         rounds++;
       if (misses > 0)
@@ -3089,6 +3096,55 @@
     check(report.errors == errors_before && misses == 0, "splice-other-compare",
           $sformatf("%s tag receives, 0 to %0d edges after a source receive claimed the second entry of their tag chain, return the first",
                     rounds_summary(rounds, misses, rounds - 1), SPLICE_RULE_OFFSETS - 1));
+  endtask
+
+  // Header 0 has source A and headers 1 and 2 source B, all three tag T. A receive for B claims header
+  // 1 from B's head, so the splicer reads T's head, which names header 0. A tag receive whose search
+  // starts in the cycle that read returns must not be forwarded the job's target, header 2.
+  task automatic splice_forward_compare_sweep();
+    int errors_before;
+    int claim_latency;
+    int misses;
+    int rounds;
+    string summary;
+
+    errors_before = report.errors;
+    claim_latency = 0;
+    misses = 0;
+    rounds = 0;
+    for (int round = 0; round <= FORWARD_COMPARE_LAST - FORWARD_COMPARE_FIRST + 1; round++) begin
+      bit measure;
+      int offset;
+      bit [15:0] round_context;
+      bit [23:0] source_a;
+      bit [23:0] source_b;
+      bit [31:0] tag;
+      bit [127:0] headers[3];
+
+      measure = (round == 0);
+      offset = FORWARD_COMPARE_FIRST + round - 1;
+      round_context = 16'h59C0 + round;
+      source_a = random_source_on_chain(round_context, 67);
+      tag = random_tag_on_chain(round_context, 68);
+      source_b = random_source_on_chain(round_context, 69);
+      headers[0] = new_header(round_context, source_a, tag);
+      headers[1] = new_header(round_context, source_b, tag);
+      headers[2] = new_header(round_context, source_b, tag);
+      splice_rule_round("splice-forward-compare", measure, offset, headers, BY_SOURCE, 1, BY_TAG, 0, claim_latency,
+                        misses);
+      if (!measure)
+        rounds++;
+      if (misses > 0)
+        break;
+    end
+    if (misses == 0)
+      summary = $sformatf("%0d of %0d", rounds, rounds);
+    else
+      summary = $sformatf("offset %0d missed, %0d passed before it, of the", FORWARD_COMPARE_FIRST + rounds - 1,
+                          rounds - 1);
+    check(report.errors == errors_before && misses == 0, "splice-forward-compare",
+          $sformatf("%s tag receives, %0d to %0d edges from the transfer of a source receive's claim of the second entry of their tag chain, return the first",
+                    summary, FORWARD_COMPARE_FIRST, FORWARD_COMPARE_LAST));
   endtask
 
   // Headers 0, 1 and 2 are the only entries of tag chain T, each on a source chain of its own, with the
@@ -3301,6 +3357,8 @@
       splice_walked_flag_sweep();
     if (only == "" || only == "splice-other-compare")
       splice_other_compare_sweep();
+    if (only == "" || only == "splice-forward-compare")
+      splice_forward_compare_sweep();
     if (only == "" || only == "splice-passed")
       splice_passed_sweep();
     if (only == "" || only == "splice-forward-passed")
