@@ -937,6 +937,10 @@ each failed it as noted, while the RTL passes.
    * - ``messages_splice_forward_passed`` (M22)
      - ``compact``, ``splice-forward-passed``
      - receive 1 to 24 edges after the second claim (below)
+   * - ``pipeline_splice_forward_no_compare`` (M23)
+     - ``compact``, ``splice-forward-compare``
+     - receive -2 to 6 edges from the claim's transfer (Checks for the
+       pipeline model's splicer)
 
 The trace of ``messages_ages_wrap`` needs a walker in empty wait whose
 sampled frontier the oldest end has passed, and a younger search that asks
@@ -1043,10 +1047,10 @@ two splice counterexamples come from rules relaxed on purpose. The trace of
 ``pipeline_splice_other_no_compare`` is that of M20, whose check
 ``splice-other-compare`` is defined above. M23 is stated in the Splicer
 section and built in the RTL (the compare gates ``forward_hit`` in
-``umq_splice``), and the RTL was not changed. No directed check in the
-testbench covers it yet, so it is an open item of the testbench. The check
-below is defined at the ports. The chains named must not share a bucket row
-with any other chain in the sequence.
+``umq_splice``), and the RTL was not changed. Its check
+``splice-forward-compare`` is part of the ``compact`` run and is defined at
+the ports as below. ``+check=splice-forward-compare`` runs it alone. The
+chains named share a bucket row with no other chain in the sequence.
 
 .. list-table::
    :header-rows: 1
@@ -1060,14 +1064,32 @@ with any other chain in the sequence.
      - Headers 0 (source A, tag T), 1 (source B, tag T) and 2 (source B,
        tag T), with no other traffic. A receive for source B claims header
        1 from B's head, and the splicer reads T's head, which names header
-       0. A receive for tag T is offered on every edge from the claim's
-       grant to 6 cycles after its result transfer, one offset a round,
-       so that one round starts its search in the cycle the splicer's read
-       returns. In the model's trace that receive is accepted one cycle
+       0. A first round measures the claim's latency (8 edges). A receive
+       for tag T then follows -2 to 6 edges from the claim's result
+       transfer, one offset a round, which is every edge from the claim's
+       grant (cycle 6 of the search pipeline) to 6 cycles after the
+       transfer. In the model's trace that receive is accepted one cycle
        after the transfer.
-     - The tag receive returns header 0 in every round. A forward taken
-       from that read without the compare names header 2, and the receive
-       returns header 2.
+     - The tag receive returns header 0 in every round. Relaxed copy
+       (``forward_hit`` set from the returning head read without the
+       compare): offsets -2 to 0 pass, and the receive at offset 1, whose
+       search starts in the cycle the read returns, is forwarded the job's
+       target and returns header 2.
 
-The check is open. It exists in no testbench run, and no simulation has
-shown which offset meets the return cycle.
+On the RTL of 09eaf8d the check passes all 9 rounds. On the relaxed copy of
+that RTL it ends the run in ``BENCH FAIL`` at offset 1 (Verification
+chapter), which is the model's trace at the same offset. Printouts added to
+the splicer of a second scratch copy showed T's head read returning header 0
+in the cycle in which that receive starts its search, and the forward of
+header 2. The sweep stops at its first miss, so offsets 2 to 6 were not run
+on the relaxed copy. The relaxed forward lasts only the return cycle,
+because a read that does not name the claimed entry ends the job on that
+chain, so no other offset is expected to fail. The sweep covers 3 edges
+before that offset and 5 after it, so a shift of the return cycle by that
+much stays inside it.
+
+The check overlaps with ``splice-other-compare``, whose sequence differs only
+in the source of header 2. Run alone on the relaxed copy above,
+``splice-other-compare`` also fails, at its offset 1, and
+``splice-forward-compare`` fails the relaxed copy of M20 (Verification
+chapter) at offset 2. Both copies were made from the RTL of 09eaf8d.

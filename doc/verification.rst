@@ -131,7 +131,7 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from ``make bench`` on commit 21f6e01.
+from ``make bench`` on commit 09eaf8d.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -170,7 +170,7 @@ Run               Cycles    Content
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator.
-``compact``       37,000    A receive emptying a one-entry chain and a header extending it at
+``compact``       38,100    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
@@ -179,10 +179,10 @@ Run               Cycles    Content
                             ``splice-behind-claimed-live``, the front-claim sweep
                             (below), in checks ``P4-front-claim`` and ``P4-front-claim-tag``,
                             the splice rule checks ``splice-walked-flag``,
-                            ``splice-other-compare``, ``splice-passed`` and
-                            ``splice-forward-passed`` (Protocol models chapter), and the
-                            front claim beside a reclaim (below), in check
-                            ``P4-front-claim-reclaim``.
+                            ``splice-other-compare``, ``splice-forward-compare``,
+                            ``splice-passed`` and ``splice-forward-passed`` (Protocol
+                            models chapter), and the front claim beside a reclaim
+                            (below), in check ``P4-front-claim-reclaim``.
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -322,7 +322,8 @@ The splice rule checks and ``P4-front-claim-reclaim`` were each run alone
 relaxed in ``umq_splice.v``, or with mutant 104 in ``umq_compact.v``. Every
 one ends in ``BENCH FAIL`` on its copy, and ``make bench`` on commit 21f6e01
 passes on the RTL. The copies were made from the RTL of that commit and were
-not committed.
+not committed. ``splice-forward-compare`` was run in the same way on a copy
+of the RTL of 09eaf8d, and ``make bench`` on that commit passes.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +340,11 @@ not committed.
      - ``source_check`` and ``tag_check`` set when the head read returns,
        without the compare
      - round 2 missed: the tag receive returns header 2
+   * - ``splice-forward-compare``
+     - ``job_hit`` without ``tag_match`` and ``source_match``, so
+       ``forward_hit`` is set from a returning head read without the
+       compare
+     - offset 1 missed: the tag receive returns header 2
    * - ``splice-passed``
      - ``job_kept`` held at 1 and no claim dropped (``drop_claim`` 0)
      - round 5 (5 claims ahead) missed: the receive for T returns nothing
@@ -354,6 +360,7 @@ On the copies the runs print, for example::
 
    CHECK splice-walked-flag failed: round 0 missed, 0 passed before it, of the receives for tag T1, 0 to 20 edges after a receive for T0 claimed the entry behind T1's on their shared tag chain, return the T1 header
    CHECK splice-other-compare failed: round 2 missed, 2 passed before it, of the tag receives, 0 to 20 edges after a source receive claimed the second entry of their tag chain, return the first
+   CHECK splice-forward-compare failed: offset 1 missed, 3 passed before it, of the tag receives, -2 to 6 edges from the transfer of a source receive's claim of the second entry of their tag chain, return the first
    CHECK splice-passed failed: round 5 missed, 5 passed before it, of the rounds with 0 to 7 claims queued ahead of a claim that the oldest end passes: a later receive for its tag returns the header appended behind it
    CHECK splice-forward-passed failed: round 16 missed, 15 passed before it, of the receives for the tag of a claim queued behind 7 others, 1 to 24 edges after the next claim, return the header appended behind both
    front claim beside a reclaim, claim -1 edges after the oldest's: edges by offset 0 to 4: 8 8 10 10 10
@@ -364,9 +371,15 @@ On the copies the runs print, for example::
 Each was run in the simulator as one run of ``make bench`` is (the
 ``bench_run`` command of ``tools/tools.mk``) with ``+test=compact
 +check=NAME``, from a copy of ``tb/bench.f`` whose library folder names the
-relaxed copy. On the RTL all five
+relaxed copy. On the RTL all six
 checks pass at every offset, and ``P4-front-claim-reclaim`` answers after 8
 edges in all 35 rounds.
+
+``splice-other-compare`` and ``splice-forward-compare`` also fail each
+other's copy, made from the RTL of 09eaf8d. ``splice-other-compare`` misses
+at offset 1 on the copy whose ``job_hit`` has no compare, and
+``splice-forward-compare`` misses at offset 2 on the copy that sets
+``source_check`` and ``tag_check`` without the compare.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
@@ -718,6 +731,25 @@ a full claim queue. Forwarding pending splices to search starts (b9d675f)
 brought the sweep to 8 edges, and the queue changes of 1fd0f0a stopped the
 traffic rounds from missing (run record of the splice attempts).
 
+``make bench`` on commit 09eaf8d, which adds ``splice-forward-compare`` to
+``compact``, ends all thirteen runs in ``BENCH PASS`` (28.4 s for the
+thirteen). The check adds 1,040 cycles to ``compact``. The ``compact`` run
+was timed alone three times with each testbench, alternately, with its
+compile and beside other jobs on the project machine, and the difference
+lies within the spread.
+
+=========================  ==============  ====================
+Testbench                  ``compact``     ``compact`` time
+                           cycles
+=========================  ==============  ====================
+129d46f                    37,038          2.20 to 2.69 s
+09eaf8d                    38,078          2.28 to 2.69 s
+=========================  ==============  ====================
+
+The sign-off command's build in Verilator, the mutation check and
+``make test`` were not run with ``splice-forward-compare``. A lint-only
+pass of the testbench in Verilator reports no error.
+
 The Pleat-UMQ block implementation specification (Targets) holds every
 request whose match is the first live entry of its chain to 8 cycles. The
 following cases stay open against it, and no check covers them:
@@ -774,8 +806,9 @@ Not covered
   end on other rows only, which is how it catches mutant 104.
 * The splice rule checks each meet their case in a narrow window of their
   sweep on the relaxed copies (``splice-forward-passed`` at offsets 16 to
-  20 only), so a change of the splicer's or the compactor's timing can move
-  the case out of the sweep without any check failing.
+  20 only, ``splice-forward-compare`` at offset 1 only), so a change of
+  the splicer's or the compactor's timing can move the case out of the
+  sweep without any check failing.
 * A search on the claimed entry's other chain just after a front claim is
   not checked (Failing checks).
 * Timing-dependent interleavings are reached by offset sweeps, not
