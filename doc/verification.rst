@@ -749,9 +749,12 @@ Testbench                  ``compact``     ``compact`` time
 09eaf8d                    38,078          2.28 to 2.69 s
 =========================  ==============  ====================
 
-The sign-off command's build in Verilator, the mutation check and
-``make test`` were not run with ``splice-forward-compare``. A lint-only
-pass of the testbench in Verilator reports no error.
+``make test`` on a fresh clone of commit 55fb6df, the first with
+``splice-forward-compare``, ran the sign-off command's function checks on
+that testbench. They passed the bench (16 of 16, in Verilator), coverage
+(99.7% of lines, 99.1% of branches) and mutation checks (27 of 30 and 19 of
+20, the same mutants as ``rel1``). The check is not part of the release runs
+of ``rel1``, and the gate-level runs have not been made with it.
 
 The Pleat-UMQ block implementation specification (Targets) holds every
 request whose match is the first live entry of its chain to 8 cycles. The

@@ -23,8 +23,8 @@ configurations ended in `SIGNOFF PASS` with `--release`
 (9ef72a6), and its routed base and ECO layouts are byte-identical to those of
 runs r9 and eco3, whose records (`runs/r9_splice_closure.rst`,
 `runs/eco3_release.rst`) give the paths and pictures. Later commits change
-only documents, run records, the protocol models and the testbench (see
-Status). Paths through the SRAMs rest on their typical-only views with a 10%
+only documents, run records, the protocol models and, after `v1.0`, the
+testbench, which adds the check `splice-forward-compare` (see Status). Paths through the SRAMs rest on their typical-only views with a 10%
 derate, so their slack is an estimate.
 
 | Target (specification) | Limit | Base revision (rel1) | ECO revision (rel1) |
@@ -104,6 +104,12 @@ Closed:
   slots with 2 walkers, `pipeline_splice_three_slots` at 3 slots with one
   walker and the recent claims), and `make model` passes within its limit
   on commit 82329f4 (doc/model.rst). It found no fault of the splicer.
+- The pipeline model's counterexample M23 (the forward of the other
+  chain's head read, gated by its compare) has the directed check
+  `splice-forward-compare` in `compact`, added after v1.0. It fails on a
+  copy of the RTL whose forward skips the compare, and `make test` on a
+  fresh clone of 55fb6df passed with it (bench 16 of 16, mutants 27 of 30
+  and 19 of 20). The release runs and the gate-level runs predate it.
 - Mutant 104 is caught by `P4-front-claim-reclaim` in the `compact` run, a
   claim at a chain's front beside a reclaim on other rows (19 of 20 control
   mutants caught in rel1).
