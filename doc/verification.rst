@@ -753,8 +753,10 @@ Testbench                  ``compact``     ``compact`` time
 ``splice-forward-compare``, ran the sign-off command's function checks on
 that testbench. They passed the bench (16 of 16, in Verilator), coverage
 (99.7% of lines, 99.1% of branches) and mutation checks (27 of 30 and 19 of
-20, the same mutants as ``rel1``). The check is not part of the release runs
-of ``rel1``, and the gate-level runs have not been made with it.
+20, the same mutants as ``rel1``). The sign-off command's gate-level check (``signoff
+run signoff/pleat_umq.toml --only gatesim -j 8`` on commit a8d3327, with the
+netlists of ``rel1``) passed all 24 items with it. The check is not part of
+the release runs of ``rel1``.
 
 The Pleat-UMQ block implementation specification (Targets) holds every
 request whose match is the first live entry of its chain to 8 cycles. The

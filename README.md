@@ -109,7 +109,8 @@ Closed:
   `splice-forward-compare` in `compact`, added after v1.0. It fails on a
   copy of the RTL whose forward skips the compare, and `make test` on a
   fresh clone of 55fb6df passed with it (bench 16 of 16, mutants 27 of 30
-  and 19 of 20). The release runs and the gate-level runs predate it.
+  and 19 of 20), as did the gate-level check on the netlists of rel1 (24 of
+  24, commit a8d3327). The release runs predate it.
 - Mutant 104 is caught by `P4-front-claim-reclaim` in the `compact` run, a
   claim at a chain's front beside a reclaim on other rows (19 of 20 control
   mutants caught in rel1).
