@@ -1024,20 +1024,12 @@ from emptying, so the full run would not reach the check.
        that copy missed at their first offset, and one started at 21
        passed every offset to 30.
 
-One counterexample of the earlier protocol has no directed check. It is an
-open item of the testbench.
-
-* ``messages_ages_wrap`` (M5). Only a walker in empty wait can hold a
-  position below the oldest end, because the guard keeps the oldest end at
-  or below every other position. A younger search must then request the
-  match before that walker follows the match's source head write, either
-  through its tag chain or through a FIFO query under a freeze that stays
-  open while the log drains past the sampled frontier. The ports give no
-  means to hold the source head write back or to keep such a freeze open
-  for long enough. A trial sweep (1 to 4 claimed headers ahead of the match,
-  0 to 8 source probes beside it, the tag receive 0 to 11 cycles behind) did
-  not fail a relaxed copy that compares positions as ages from the oldest
-  end, so it was not added. The existing runs do not fail that copy either.
+A first sweep for ``messages_ages_wrap`` (M5), with 1 to 4 claimed headers
+ahead of the match, 0 to 8 source probes beside it and the tag receive 0 to
+11 cycles behind, did not fail the relaxed copy that compares positions as
+ages from the oldest end. The check ``ages-wrap`` in the ``order`` run
+places the probes behind the tag receive instead, which holds the source
+head write back, and reaches the case (above).
 
 Checks for the pipeline model's splicer
 ---------------------------------------
