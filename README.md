@@ -20,12 +20,13 @@ All figures come from run rel1, one `make signoff SIGNOFF_FLAGS=--release`
 on a fresh clone of commit 72e1711, whose sign-off runs of both
 configurations ended in `SIGNOFF PASS` with `--release`
 (`runs/rel1_release.rst`). Its build inputs are those of the netlist freeze
-(9ef72a6), and its routed base and ECO layouts are byte-identical to those of
-runs r9 and eco3, whose records (`runs/r9_splice_closure.rst`,
+(9ef72a6), and its routed base and ECO layouts are byte-identical to those
+of runs r9 and eco3, whose records (`runs/r9_splice_closure.rst`,
 `runs/eco3_release.rst`) give the paths and pictures. Later commits change
 only documents, run records, the protocol models and, after `v1.0`, the
-testbench, which adds the check `splice-forward-compare` (see Status). Paths through the SRAMs rest on their typical-only views with a 10%
-derate, so their slack is an estimate.
+testbench, which adds the check `splice-forward-compare` (see Status). Paths
+through the SRAMs rest on their typical-only views with a 10% derate, so
+their slack is an estimate.
 
 | Target (specification) | Limit | Base revision (rel1) | ECO revision (rel1) |
 |---|---|---|---|
