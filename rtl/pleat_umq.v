@@ -144,6 +144,12 @@ module pleat_umq #(
   wire [15:0]  link_set_tag;
   wire [159:0] link_value;
   wire [63:0]  link_done;
+  // the splicer's rewrite of a predecessor's next pointer, done by the bank that holds the predecessor
+  wire         splice_link_valid;
+  wire [9:0]   splice_link_slot;
+  wire         splice_link_tag;
+  wire [9:0]   splice_link_value;
+  wire [3:0]   splice_link_done;
   wire [127:0] link_row;
   wire [63:0]  link_bank;
 
@@ -346,7 +352,7 @@ module pleat_umq #(
   wire [WALKERS-1:0]          claim_probe;
   wire [WALKERS*10-1:0]       claim_slot;
   wire [WALKERS*20-1:0]       claim_seq;
-  wire [WALKERS*26-1:0]       claim_pointer;
+  wire [WALKERS*37-1:0]       claim_pointer;
   wire [WALKERS-1:0]          walker_done;
   wire [WALKERS-1:0]          walker_found;
   wire [WALKERS*8-1:0]        walker_id;
@@ -412,7 +418,7 @@ module pleat_umq #(
         .claim_probe        (claim_probe[i]),
         .claim_slot         (claim_slot[i*10 +: 10]),
         .claim_seq          (claim_seq[i*20 +: 20]),
-        .claim_pointer      (claim_pointer[i*26 +: 26]),
+        .claim_pointer      (claim_pointer[i*37 +: 37]),
         .broadcast_valid    (grant_valid),
         .broadcast_claim    (grant_claim),
         .broadcast_pending  (grant_pending),
@@ -488,6 +494,11 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[0 +: 16]),
+      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd0)),
+      .splice_row          (splice_link_slot[9:2]),
+      .splice_tag          (splice_link_tag),
+      .splice_value        (splice_link_value),
+      .splice_done         (splice_link_done[0]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[0]),
@@ -522,6 +533,11 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[16 +: 16]),
+      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd1)),
+      .splice_row          (splice_link_slot[9:2]),
+      .splice_tag          (splice_link_tag),
+      .splice_value        (splice_link_value),
+      .splice_done         (splice_link_done[1]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[1]),
@@ -556,6 +572,11 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[32 +: 16]),
+      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd2)),
+      .splice_row          (splice_link_slot[9:2]),
+      .splice_tag          (splice_link_tag),
+      .splice_value        (splice_link_value),
+      .splice_done         (splice_link_done[2]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[2]),
@@ -590,6 +611,11 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[48 +: 16]),
+      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd3)),
+      .splice_row          (splice_link_slot[9:2]),
+      .splice_tag          (splice_link_tag),
+      .splice_value        (splice_link_value),
+      .splice_done         (splice_link_done[3]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
       .hold_full           (hold_full[3]),
@@ -704,15 +730,15 @@ module pleat_umq #(
 
   // compactor
   wire [71:0] grant_key;
-  reg  [25:0] grant_pointer;
+  reg  [36:0] grant_pointer;
   integer p;
 
   // next pointers that the granted walker read, for the splicer
   always @(*) begin
-    grant_pointer = 26'd0;
+    grant_pointer = 37'd0;
     for (p = 0; p < WALKERS; p = p + 1) begin
       if ({{(32-INDEX_WIDTH){1'b0}}, grant_index} == p) begin
-        grant_pointer = grant_pointer | claim_pointer[p*26 +: 26];
+        grant_pointer = grant_pointer | claim_pointer[p*37 +: 37];
       end
     end
   end
@@ -793,7 +819,12 @@ module pleat_umq #(
     .claim_slot         (grant_slot),
     .claim_seq          (grant_seq[10:0]),
     .claim_key          (grant_key),
-    .claim_pointer      (grant_pointer)
+    .claim_pointer      (grant_pointer),
+    .splice_link_valid  (splice_link_valid),
+    .splice_link_slot   (splice_link_slot),
+    .splice_link_tag    (splice_link_tag),
+    .splice_link_value  (splice_link_value),
+    .splice_link_done   (|splice_link_done)
   );
 
   // ordering check

@@ -24,6 +24,12 @@ module umq_bank #(
   input  wire [159:0]               link_value,
   output wire [15:0]                link_done,
 
+  input  wire                       splice_valid,
+  input  wire [7:0]                 splice_row,
+  input  wire                       splice_tag,
+  input  wire [9:0]                 splice_value,
+  output wire                       splice_done,
+
   input  wire                       claim_valid,
   input  wire [7:0]                 claim_row,
   output wire                       hold_full,
@@ -52,8 +58,9 @@ module umq_bank #(
   localparam ENGINE_CAPTURE = 2'd2;
   localparam ENGINE_WRITE = 2'd3;
 
-  localparam KIND_TOMB = 1'b0;
-  localparam KIND_LINK = 1'b1;
+  localparam KIND_TOMB = 2'd0;
+  localparam KIND_LINK = 2'd1;
+  localparam KIND_SPLICE = 2'd2;
 
   // claimed rows whose tombstone is not yet in the pointer word
   reg  [HOLD_DEPTH-1:0] hold_valid;
@@ -61,7 +68,7 @@ module umq_bank #(
 
   // read-modify-write engine
   reg  [1:0]  engine_phase;
-  reg         engine_kind;
+  reg  [1:0]  engine_kind;
   reg  [7:0]  engine_row;
   reg  [1:0]  engine_hold;
   reg  [3:0]  engine_link;
@@ -114,12 +121,18 @@ module umq_bank #(
     end
   end
 
-  wire       engine_start = (engine_phase == ENGINE_IDLE) && (pick_hold_valid || pick_link_valid);
-  wire       start_kind = pick_hold_valid ? KIND_TOMB : KIND_LINK;
-  wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold] : link_row[pick_link*8 +: 8];
-  wire       start_set_source = !pick_hold_valid && link_set_source[pick_link];
-  wire       start_set_tag = !pick_hold_valid && link_set_tag[pick_link];
-  wire [9:0] start_value = link_value[pick_link*10 +: 10];
+  // A splice rewrite starts only when no tombstone or link waits, and gives the engine up to either.
+  wire       pick_splice = !pick_hold_valid && !pick_link_valid && splice_valid;
+  wire       engine_preempt = (engine_phase != ENGINE_IDLE) && (engine_kind == KIND_SPLICE)
+                            && (pick_hold_valid || pick_link_valid);
+  wire       engine_start = ((engine_phase == ENGINE_IDLE) && (pick_hold_valid || pick_link_valid || splice_valid))
+                          || engine_preempt;
+  wire [1:0] start_kind = pick_hold_valid ? KIND_TOMB : (pick_link_valid ? KIND_LINK : KIND_SPLICE);
+  wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold]
+                       : (pick_link_valid ? link_row[pick_link*8 +: 8] : splice_row);
+  wire       start_set_source = pick_splice ? !splice_tag : (!pick_hold_valid && link_set_source[pick_link]);
+  wire       start_set_tag = pick_splice ? splice_tag : (!pick_hold_valid && link_set_tag[pick_link]);
+  wire [9:0] start_value = pick_splice ? splice_value : link_value[pick_link*10 +: 10];
 
   // a row written lately is merged from its recent word, and the engine skips the read
   reg        start_hit;
@@ -158,6 +171,9 @@ module umq_bank #(
   wire       engine_busy = engine_reading || engine_writing;
   wire       tomb_wants = engine_busy && (engine_kind == KIND_TOMB);
   wire       link_wants = engine_busy && (engine_kind == KIND_LINK);
+  wire       splice_wants = engine_busy && (engine_kind == KIND_SPLICE);
+  // a splice rewrite ends when the splicer withdraws it; a tombstone or link takes the engine over at once
+  wire       splice_dropped = (engine_phase != ENGINE_IDLE) && (engine_kind == KIND_SPLICE) && !splice_valid;
 
   // oldest walker first, among hops onto the oldest slot if there are any
   wire [WALKERS-1:0] urgent_requests = hop_request & hop_urgent;
@@ -198,14 +214,19 @@ module umq_bank #(
   wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
   wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
+  // a splice rewrite takes only cycles that nothing else asks for, and never ages
+  wire select_splice = splice_wants && splice_valid && !pick_hold_valid && !pick_link_valid && !new_valid
+                     && !compact_valid && !hop_wants;
+  wire splice_written = select_splice && engine_writing;
   wire append_new = select_append && new_valid;
   wire append_link = select_append && !new_valid;
-  wire engine_granted = select_tomb || append_link;
+  wire engine_granted = select_tomb || append_link || select_splice;
 
   assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
   assign new_done = append_new;
   assign compact_done = select_compact;
   assign link_done = ((select_tomb || append_link) && engine_writing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0;
+  assign splice_done = splice_written;
 
   reg [7:0] address;
 
@@ -216,13 +237,15 @@ module umq_bank #(
       address = new_row;
     end else if (select_hop) begin
       address = hop_address;
+    end else if (select_splice) begin
+      address = engine_row;
     end else begin
       address = compact_row;
     end
   end
 
   wire log_enable = select_hop || select_compact || append_new;
-  wire pointer_enable = select_tomb || select_append || select_hop || select_compact;
+  wire pointer_enable = select_tomb || select_append || select_hop || select_compact || select_splice;
   wire pointer_write = append_new || (engine_granted && engine_writing);
   wire [31:0] pointer_write_data = append_new ? new_pointer : engine_data;
 
@@ -287,6 +310,7 @@ module umq_bank #(
   // one grant can still be on its way from the ordering check
   assign hold_full = (hold_count >= 3'd3);
 
+  integer u;
   wire tomb_written = select_tomb && engine_writing && (engine_kind == KIND_TOMB);
   integer e;
 
@@ -315,7 +339,14 @@ module umq_bank #(
     end else begin
       hold_hit_q <= (hold_hit_hop && select_hop) || (hold_hit_compact && select_compact);
 
-      if (pointer_write) begin
+      // a splice rewrite updates a recent word in place and evicts none, so the tails stay
+      if (splice_written) begin
+        for (u = 0; u < RECENT_WORDS; u = u + 1) begin
+          if (recent_valid[u] && (recent_row[u*8 +: 8] == engine_row)) begin
+            recent_word[u*25 +: 25] <= engine_data[24:0];
+          end
+        end
+      end else if (pointer_write) begin
         recent_valid <= {recent_valid[RECENT_WORDS-2:0], 1'b1};
         recent_row <= {recent_row[(RECENT_WORDS-1)*8-1:0], address};
         recent_word <= {recent_word[(RECENT_WORDS-1)*25-1:0], pointer_write_data[24:0]};
@@ -329,7 +360,19 @@ module umq_bank #(
         hold_row[free_entry] <= claim_row;
       end
 
-      case (engine_phase)
+      if (engine_preempt) begin
+        engine_kind <= start_kind;
+        engine_row <= start_row;
+        engine_hold <= pick_hold;
+        engine_link <= pick_link;
+        engine_set_source <= start_set_source;
+        engine_set_tag <= start_set_tag;
+        engine_value <= start_value;
+        engine_data <= start_merged;
+        engine_phase <= start_hit ? ENGINE_WRITE : ENGINE_READ;
+      end else if (splice_dropped) begin
+        engine_phase <= ENGINE_IDLE;
+      end else case (engine_phase)
         ENGINE_IDLE: begin
           if (engine_start) begin
             engine_kind <= start_kind;

@@ -53,7 +53,13 @@ module umq_compact (
   input  wire [9:0]   claim_slot,
   input  wire [10:0]  claim_seq,
   input  wire [71:0]  claim_key,
-  input  wire [25:0]  claim_pointer
+  input  wire [36:0]  claim_pointer,
+
+  output wire         splice_link_valid,
+  output wire [9:0]   splice_link_slot,
+  output wire         splice_link_tag,
+  output wire [9:0]   splice_link_value,
+  input  wire         splice_link_done
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -106,7 +112,8 @@ module umq_compact (
   assign prefetch_valid = !fetched && !fetch_returning && (fetch_seq != frontier);
   assign prefetch_slot = fetch_seq[9:0];
 
-  // a set next pointer never changes again, so only an unset one needs the locked read
+  // A set next pointer changes only when a splice moves it past claimed entries, so a read-ahead value
+  // still names an entry in the log with only tombstones before it. Only an unset one needs the locked read.
   wire pointer_settled = (unlinked[0] || pointer[10]) && (unlinked[1] || pointer[21]);
 
   wire [9:0] source_step = pointer[9:0] - oldest_slot;
@@ -192,7 +199,12 @@ module umq_compact (
     .search_tag         (search_tag),
     .search_index       (search_index),
     .forward_valid      (forward_valid),
-    .forward_seq        (forward_seq)
+    .forward_seq        (forward_seq),
+    .link_valid         (splice_link_valid),
+    .link_slot          (splice_link_slot),
+    .link_tag           (splice_link_tag),
+    .link_value         (splice_link_value),
+    .link_done          (splice_link_done)
   );
 
   assign starving = (guard_wait >= 5'd16);

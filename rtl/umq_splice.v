@@ -7,7 +7,7 @@ module umq_splice (
   input  wire         claim_valid,
   input  wire [10:0]  claim_seq,
   input  wire [71:0]  claim_key,
-  input  wire [25:0]  claim_pointer,
+  input  wire [36:0]  claim_pointer,
 
   input  wire         source_conflict,
   input  wire         tag_conflict,
@@ -28,7 +28,14 @@ module umq_splice (
   input  wire         search_tag,
   input  wire [6:0]   search_index,
   output wire         forward_valid,
-  output wire [19:0]  forward_seq
+  output wire [19:0]  forward_seq,
+
+  // a next pointer of a claimed entry's predecessor, rewritten through its bank's update engine
+  output wire         link_valid,
+  output wire [9:0]   link_slot,
+  output wire         link_tag,
+  output wire [9:0]   link_value,
+  input  wire         link_done
 );
 
   localparam CLAIMS = 8;
@@ -46,12 +53,13 @@ module umq_splice (
     .tag_index    (claim_tag_index)
   );
 
-  reg  [50:0] claim_entry [0:CLAIMS-1];
+  reg  [61:0] claim_entry [0:CLAIMS-1];
   reg  [2:0]  claim_front;
   reg  [2:0]  claim_back;
   reg  [3:0]  claim_count;
 
-  wire [50:0] claim_head = claim_entry[claim_front];
+  wire [61:0] claim_head = claim_entry[claim_front];
+  wire [10:0] claim_head_pred = claim_head[61:51];
   wire [10:0] claim_head_low = claim_head[50:40];
   wire [6:0]  claim_head_source_index = claim_head[39:33];
   wire [6:0]  claim_head_tag_index = claim_head[32:26];
@@ -75,6 +83,12 @@ module umq_splice (
 
   reg         busy;
   reg  [19:0] job_seq;
+  // the walked chain's predecessor, whose next pointer an inner splice rewrites
+  reg  [9:0]  job_pred;
+  reg         pred_kept;
+  reg  [4:0]  inner_wait;
+  reg         source_inner;
+  reg         tag_inner;
   reg  [19:0] source_target;
   reg  [19:0] tag_target;
   reg         source_lookup;
@@ -124,8 +138,14 @@ module umq_splice (
 
   wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && claim_head_pointer[25];
   wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
-  wire        claim_source_check = claim_head_pointer[10] && source_at_head;
-  wire        claim_tag_check = claim_head_pointer[21] && tag_at_head;
+  // A claim that the walker reached from another entry of the walked chain, not through the head, is
+  // spliced out behind that predecessor by rewriting the predecessor's next pointer.
+  wire        claim_source_inner = claim_head_pointer[10] && !source_at_head && claim_head_pointer[24]
+                                 && claim_head_pred[10];
+  wire        claim_tag_inner = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[25]
+                              && claim_head_pred[10];
+  wire        claim_source_check = claim_head_pointer[10] && (source_at_head || claim_source_inner);
+  wire        claim_tag_check = claim_head_pointer[21] && (tag_at_head || claim_tag_inner);
 
   // targets that are claimed entries themselves are stepped over through their recorded next pointers
   reg         source_hit;
@@ -156,15 +176,28 @@ module umq_splice (
   wire        job_kept = (job_distance < 11'd1024);
   wire        source_match = (source_read_data == {1'b1, job_seq});
   wire        tag_match = (tag_read_data == {1'b1, job_seq});
-  wire        source_written = source_pending && head_source_accept;
-  wire        tag_written = tag_pending && head_tag_accept;
+  wire        source_written = source_pending && !source_inner && head_source_accept;
+  wire        tag_written = tag_pending && !tag_inner && head_tag_accept;
 
-  assign head_source_valid = busy && (source_lookup || (source_pending && job_kept));
+  assign head_source_valid = busy && (source_lookup || (source_pending && !source_inner && job_kept));
   assign head_source_read = source_lookup;
   assign head_source_seq = source_target;
-  assign head_tag_valid = busy && (tag_lookup || (tag_pending && job_kept));
+  assign head_tag_valid = busy && (tag_lookup || (tag_pending && !tag_inner && job_kept));
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
+
+  // The predecessor is rewritten only while it is still in the log. The flag is registered a cycle ahead
+  // and asks for one entry of margin, since the oldest end advances at most one entry a cycle.
+  wire [9:0]  pred_distance = job_pred - oldest_seq[9:0];
+  wire [9:0]  job_slot_distance = job_seq[9:0] - oldest_seq[9:0];
+  wire        inner_pending = (source_pending && source_inner) || (tag_pending && tag_inner);
+  wire        inner_written = inner_pending && link_done;
+  wire        inner_given_up = inner_pending && (!pred_kept || (inner_wait == 5'd16));
+
+  assign link_valid = busy && inner_pending && pred_kept;
+  assign link_slot = job_pred;
+  assign link_tag = tag_inner;
+  assign link_value = tag_inner ? tag_target[9:0] : source_target[9:0];
 
   // pending splices forwarded to search starts
   reg         queue_hit;
@@ -172,7 +205,7 @@ module umq_splice (
   reg  [9:0]  queue_hit_slot;
   reg  [2:0]  queue_offset;
   // verilator lint_off UNUSEDSIGNAL
-  reg  [50:0] queue_word;
+  reg  [61:0] queue_word;
   // verilator lint_on UNUSEDSIGNAL
   integer f;
 
@@ -181,7 +214,7 @@ module umq_splice (
     queue_hit_low = 11'd0;
     queue_hit_slot = 10'd0;
     queue_offset = 3'd0;
-    queue_word = 51'd0;
+    queue_word = 62'd0;
     for (f = 0; f < CLAIMS; f = f + 1) begin
       queue_offset = f[2:0] - claim_front;
       queue_word = claim_entry[f];
@@ -207,8 +240,9 @@ module umq_splice (
   // compare only gates the forward flag, and the head is chosen from the job's state alone, so a job that
   // finds another head drops the forward rather than pass a queued one.
   wire job_select = busy && job_kept
-                  && (search_tag ? ((tag_returning || tag_check || tag_pending) && (head_tag_row == search_index))
-                                 : ((source_returning || source_check || source_pending) && (head_source_row == search_index)));
+                  && (search_tag ? ((tag_returning || tag_check || tag_pending) && !tag_inner && (head_tag_row == search_index))
+                                 : ((source_returning || source_check || source_pending) && !source_inner
+                                    && (head_source_row == search_index)));
   wire job_hit = job_select
                && (search_tag ? (!tag_returning || (tag_match && !tag_conflict))
                               : (!source_returning || (source_match && !source_conflict)));
@@ -249,7 +283,7 @@ module umq_splice (
       claim_back <= 3'd0;
       claim_count <= 4'd0;
       for (q = 0; q < CLAIMS; q = q + 1) begin
-        claim_entry[q] <= 51'd0;
+        claim_entry[q] <= 62'd0;
       end
       recent_valid <= {RECENT{1'b0}};
       recent_seq <= {(RECENT*11){1'b0}};
@@ -257,7 +291,8 @@ module umq_splice (
       recent_tag_next <= {(RECENT*11){1'b0}};
     end else begin
       if (claim_push) begin
-        claim_entry[claim_back] <= {claim_seq, claim_source_index, claim_tag_index, claim_pointer};
+        claim_entry[claim_back] <= {claim_pointer[36:26], claim_seq, claim_source_index, claim_tag_index,
+                                    claim_pointer[25:0]};
         claim_back <= claim_back + 3'd1;
       end
       if (claim_pop) begin
@@ -272,6 +307,20 @@ module umq_splice (
         recent_tag_next <= {recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11]};
       end else begin
         recent_valid <= recent_kept;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pred_kept <= 1'b0;
+      inner_wait <= 5'd0;
+    end else begin
+      pred_kept <= busy && (pred_distance != 10'd0) && (pred_distance < job_slot_distance) && job_kept;
+      if (inner_pending && !take_claim) begin
+        inner_wait <= inner_wait + 5'd1;
+      end else begin
+        inner_wait <= 5'd0;
       end
     end
   end
@@ -308,6 +357,9 @@ module umq_splice (
     if (reset) begin
       busy <= 1'b0;
       job_seq <= 20'd0;
+      job_pred <= 10'd0;
+      source_inner <= 1'b0;
+      tag_inner <= 1'b0;
       source_target <= 20'd0;
       tag_target <= 20'd0;
       head_source_row <= 7'd0;
@@ -323,6 +375,9 @@ module umq_splice (
     end else if (take_claim) begin
       busy <= claim_source_lookup || claim_tag_lookup || claim_source_check || claim_tag_check;
       job_seq <= claim_full_seq;
+      job_pred <= claim_head_pred[9:0];
+      source_inner <= claim_source_inner;
+      tag_inner <= claim_tag_inner;
       head_source_row <= claim_head_source_index;
       head_tag_row <= claim_head_tag_index;
       source_target <= claim_source_target;
@@ -333,7 +388,7 @@ module umq_splice (
       tag_check <= claim_tag_check;
     end else if (busy) begin
       // source chain: read and compare, step over claimed targets, then write
-      if (source_conflict && (source_returning || source_check || source_pending)) begin
+      if (source_conflict && !source_inner && (source_returning || source_check || source_pending)) begin
         source_lookup <= 1'b1;
         source_returning <= 1'b0;
         source_check <= 1'b0;
@@ -354,13 +409,13 @@ module umq_splice (
             source_pending <= 1'b1;
           end
         end
-        if (source_written) begin
+        if (source_written || (source_inner && (inner_written || inner_given_up))) begin
           source_pending <= 1'b0;
         end
       end
 
       // tag chain
-      if (tag_conflict && (tag_returning || tag_check || tag_pending)) begin
+      if (tag_conflict && !tag_inner && (tag_returning || tag_check || tag_pending)) begin
         tag_lookup <= 1'b1;
         tag_returning <= 1'b0;
         tag_check <= 1'b0;
@@ -381,7 +436,7 @@ module umq_splice (
             tag_pending <= 1'b1;
           end
         end
-        if (tag_written) begin
+        if (tag_written || (tag_inner && (inner_written || inner_given_up))) begin
           tag_pending <= 1'b0;
         end
       end

@@ -45,7 +45,7 @@ module umq_walker (
   output wire         claim_probe,
   output wire [9:0]   claim_slot,
   output wire [19:0]  claim_seq,
-  output wire [25:0]  claim_pointer,
+  output wire [36:0]  claim_pointer,
 
   input  wire         broadcast_valid,
   input  wire         broadcast_claim,
@@ -123,6 +123,9 @@ module umq_walker (
   reg         hop_in_range;
   reg         hop_reread;
   reg         hop_head_check;
+  // the last entry before the hop target that was not a tombstone when it was read, whose next pointer
+  // leads to the target through tombstones only (its predecessor for a splice)
+  reg  [10:0] hop_pred;
 
   // entry being returned or evaluated
   reg         flight;
@@ -132,6 +135,7 @@ module umq_walker (
   reg         current_in_range;
   reg         current_reread;
   reg         current_head_check;
+  reg  [10:0] current_pred;
   reg         dead;
   reg         match_q;
   reg  [22:0] pointer_q;
@@ -185,6 +189,10 @@ module umq_walker (
   wire        entry_ok = current_in_range && (!current_head_check || head_ok);
   wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && match_q;
   wire        empty_chain = current_head_check && !head_ok;
+  // a claimed entry passes its own predecessor on; any other entry becomes the predecessor
+  wire        step_tomb = pointer_tomb || dead || hit_current;
+  wire [10:0] eval_pred = (chain_type == TYPE_LOG) ? 11'd0 : (step_tomb ? current_pred : {1'b1, current_slot});
+  wire        return_tomb = return_pointer[22] || dead || hit_current;
   wire        snapshot_linked = !earlier(frontier_read[11:0], snap[11:0]);
   wire        snoop_hit = earlier(snoop_seq[11:0], snap[11:0])
                         && (((chain_type == TYPE_SOURCE) && snoop_source_valid && (snoop_source_index == chain_index))
@@ -219,6 +227,7 @@ module umq_walker (
       hop_in_range <= 1'b0;
       hop_reread <= 1'b0;
       hop_head_check <= 1'b0;
+      hop_pred <= 11'd0;
       flight <= 1'b0;
       evaluate <= 1'b0;
       current_slot <= 10'd0;
@@ -226,6 +235,7 @@ module umq_walker (
       current_in_range <= 1'b0;
       current_reread <= 1'b0;
       current_head_check <= 1'b0;
+      current_pred <= 11'd0;
       dead <= 1'b0;
       match_q <= 1'b0;
       pointer_q <= 23'd0;
@@ -276,6 +286,7 @@ module umq_walker (
         current_in_range <= evaluate ? 1'b1 : hop_in_range;
         current_reread <= evaluate ? 1'b0 : hop_reread;
         current_head_check <= evaluate ? 1'b0 : hop_head_check;
+        current_pred <= evaluate ? eval_pred : hop_pred;
         dead <= hit_hop;
         frontier_read <= frontier;
         return_bank <= hop_slot[1:0];
@@ -294,9 +305,11 @@ module umq_walker (
           hop_seq <= log_next_seq;
           hop_in_range <= 1'b1;
           hop_valid <= log_next_ready;
+          hop_pred <= 11'd0;
         end else begin
           hop_slot <= return_next_slot;
           hop_valid <= return_next_valid && (!current_head_check || head_ok);
+          hop_pred <= return_tomb ? current_pred : {1'b1, current_slot};
         end
         hop_reread <= 1'b0;
         hop_head_check <= 1'b0;
@@ -313,6 +326,7 @@ module umq_walker (
             hop_in_range <= 1'b1;
             hop_reread <= 1'b0;
             hop_head_check <= 1'b1;
+            hop_pred <= 11'd0;
             hop_valid <= 1'b1;
             state <= STATE_WALK;
           end
@@ -327,6 +341,7 @@ module umq_walker (
                 hop_seq <= snoop_head;
                 hop_in_range <= 1'b1;
                 hop_head_check <= 1'b0;
+                hop_pred <= 11'd0;
                 hop_reread <= 1'b0;
                 position <= snoop_head;
                 position_none <= 1'b0;
@@ -355,6 +370,7 @@ module umq_walker (
                 hop_in_range <= 1'b1;
                 hop_reread <= 1'b0;
                 hop_head_check <= 1'b0;
+                hop_pred <= eval_pred;
               end
             end else if (chain_type == TYPE_LOG) begin
               hop_valid <= 1'b0;
@@ -383,6 +399,7 @@ module umq_walker (
             hop_in_range <= 1'b1;
             hop_reread <= 1'b0;
             hop_head_check <= 1'b0;
+            hop_pred <= 11'd0;
             state <= STATE_WALK;
           end else if (stalled) begin
             query_issued <= 1'b0;
@@ -398,6 +415,7 @@ module umq_walker (
             hop_in_range <= 1'b1;
             hop_reread <= 1'b1;
             hop_head_check <= 1'b0;
+            hop_pred <= current_pred;
             state <= STATE_WALK;
           end else if (stalled) begin
             query_issued <= 1'b0;
@@ -413,6 +431,7 @@ module umq_walker (
             hop_in_range <= 1'b1;
             hop_reread <= 1'b0;
             hop_head_check <= 1'b0;
+            hop_pred <= 11'd0;
             position <= snoop_head;
             position_none <= 1'b0;
             state <= STATE_WALK;
@@ -503,8 +522,10 @@ module umq_walker (
   assign claim_probe = key_probe;
   assign claim_slot = current_slot;
   assign claim_seq = current_seq;
-  // a match loaded straight from the head word is still its chain's head when it is granted
-  assign claim_pointer = {chain_type == TYPE_TAG, chain_type == TYPE_SOURCE,
+  // A match loaded straight from the head word is still its chain's head when it is granted. Any other
+  // chain match names the entry whose next pointer leads to it through tombstones only.
+  assign claim_pointer = {current_pred,
+                          chain_type == TYPE_TAG, chain_type == TYPE_SOURCE,
                           current_head_check && (chain_type == TYPE_TAG), current_head_check && (chain_type == TYPE_SOURCE),
                           pointer_q[21:0]};
 
