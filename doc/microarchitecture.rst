@@ -180,6 +180,9 @@ together. One access per cycle is chosen in this order:
 5. a read or write of the engine for a tombstone
 6. an append access (a new-slot write ahead of a link read-modify-write)
 7. a compactor read
+8. a read or write of the engine for an inner splice, only in a cycle in
+   which no hop, append access, tombstone or compactor read asks for the
+   bank; it never ages
 
 An access ages only in a cycle in which a hop takes its bank. A lone walker
 uses a bank at most every other cycle, so no access that it delays can age
@@ -191,7 +194,11 @@ search accepted just after it, and that search returned its first entry after
 9 cycles (rules M9 and M10 of the Protocol models chapter).
 
 The read-modify-write engine handles one pointer update at a time: a
-tombstone from the hold table first, then links in request order. It picks
+tombstone from the hold table first, then links in request order, then the
+splicer's inner splice (see Splicer). An inner splice gives the engine up in
+the cycle in which a tombstone or a link asks for it, and the engine starts
+that update at once; the splice starts again from its read later. It also
+ends when the splicer withdraws it. It picks
 the update in one cycle and asks for the port from the next. The bank keeps
 the row and word of its last 8 pointer writes. When the update's row is among
 them, the engine merges the update into the newest such word as it picks it
@@ -201,7 +208,8 @@ granted.
 
 Only the engine and the new-slot write write pointer words, and both pass
 through the recent-word list, so the list always agrees with the macro for
-the rows it holds. A new-slot write goes to a free slot, and a tail cannot be
+the rows it holds. An inner splice's write updates a row already in the list
+in place and adds none, so that it evicts no tail's word. A new-slot write goes to a free slot, and a tail cannot be
 reclaimed while a link into it is pending, so no other write can make the
 engine's word stale. A tail's word was written a few appends earlier by its
 own new-slot write or by an earlier link or tombstone. With chains that recur
@@ -309,8 +317,10 @@ below the frontier.
    indices. A claim broadcast for that slot marks it claimed.
 2. The compactor locks both chain indices.
 3. If either next pointer of a chain that still holds the entry was unset at
-   the read ahead, the pointer word is read again under the lock. A next
-   pointer, once set, never changes, so a settled word needs no second read.
+   the read ahead, the pointer word is read again under the lock. A set next
+   pointer changes only by an inner splice, which moves it forward past
+   claimed entries, so the value read ahead still names an entry in the log
+   with only tombstones before it, and a settled word needs no second read.
 4. For each chain that still holds the entry and has a next entry, the head
    word is written with the next entry's sequence number, unread. A chain
    whose next pointer is unset empties when the oldest end advances.
@@ -340,18 +350,26 @@ rate more than the hops it saved (see the run record of the splice attempts).
 Splicer
 -------
 
-``umq_splice`` lies inside the compactor and moves each chain's head word past
-the claimed entries at the front of the chain. It rewrites no next pointer,
-because the predecessor of a leading tombstone is the head word itself. A set
-next pointer therefore still never changes, and the compactor's read-ahead and
-every walker's pointer read stay valid as they are. The splicer reads no
-pointer bank. It works from claims alone.
+``umq_splice`` lies inside the compactor and splices in two ways, from claims
+alone. A head splice moves a chain's head word past the claimed entries at
+the front of the chain. An inner splice takes a claimed entry out of the chain
+that the claim's walker walked, behind the entry that the walker came from, by
+rewriting that entry's next pointer on that chain. The splicer reads no
+pointer bank. An inner splice's rewrite is a read-modify-write that the
+predecessor's bank controller makes in its update engine, in bank cycles that
+nothing else asks for.
 
 Every claim broadcast for a log entry (not a probe) brings the entry's
 sequence number, its two chain indices (hashed from the header that the
 result unit takes from the granted walker), the two next pointers that the
-walker read, which chain the walker walked, and whether the walker loaded the
-entry straight from that chain's head word. Each claim enters two structures.
+walker read, which chain the walker walked, whether the walker loaded the
+entry straight from that chain's head word, and the entry's predecessor on
+the walked chain. The predecessor is the last entry before the claimed one
+that the walker read and that was not a tombstone when it was read. Its next
+pointer led to the claimed entry through tombstones only. A walker that
+loaded the entry from the head word, or reached it through tombstones only
+from there, or restarted at a head given by an append, or walks the log, has
+no predecessor. Each claim enters two structures.
 
 ==================  =======  =====================================================
 Structure           Entries  Use
@@ -378,11 +396,13 @@ next pointer, whether the entry is the chain's head.
   and compared with the entry. The chain that the walker walked is not read,
   because such reads took bucket slots from the busy source memory and slowed
   the ``append`` run's R2 pattern to 4.35 cycles an append.
+* Otherwise, for the chain that the walker walked, if the walker has a
+  predecessor, the job is an inner splice behind that predecessor.
 
-A claim for which none of these applies, because no next pointer is set or
-the walked chain's entry is not known to be at its head and the other
-chain's next pointer is unset, leaves the queue in one cycle and starts no
-job. A job's last cycle, in which both chains are idle, takes the next claim.
+A claim for which none of these applies, because no next pointer is set, or
+the walked chain's entry is not known to be at its head and has no
+predecessor and the other chain's next pointer is unset, leaves the queue in
+one cycle and starts no job. A job's last cycle, in which both chains are idle, takes the next claim.
 
 The target is the entry's next entry. Its sequence number is the entry's plus
 the slot distance, modulo 1,024. Both numbers are selected from the oldest
@@ -396,6 +416,35 @@ with one write, including entries that were claimed while a live entry still
 stood ahead of them, once that live entry is claimed and while they are among
 the last 16 claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
+
+An inner splice finds its target in the same way, from the claimed entry's
+next pointer on the walked chain and the recent claims. It then asks the bank
+that holds the predecessor (slot bits 1 and 0) to set the predecessor's next
+pointer on that chain to the target's slot. The bank's engine reads the
+predecessor's pointer word, or takes it from its last eight writes, replaces
+that one field and writes the word back, so the other chain's next pointer,
+the tombstone bit and the link flags are kept. The request is withdrawn, and
+the rewrite dropped, when the predecessor leaves the log or after 16 cycles
+without the write. The splicer checks that the predecessor is still in the
+log as a registered flag: the predecessor's slot distance from the oldest end
+must be above zero and below the claimed entry's, measured a cycle ahead, and
+the oldest end advances at most one entry a cycle. The write therefore lands
+while the predecessor's slot still holds the predecessor. A new entry can take
+that slot only after the oldest end has passed it, and the append that
+decides so uses an oldest end of the same cycle or an earlier one.
+
+A rewritten next pointer moves forward along its chain past claimed entries
+only. Between the predecessor and the claimed entry lie only tombstones, by
+the walker's rule, and between the claimed entry and the target only claimed
+entries, by the recent claims. No entry is ever linked between two linked
+entries, because appends link only behind a tail, and the claimed entry's
+next pointer was set, so the predecessor is not a tail on that chain. A later
+rewrite of the same word can come from an older claim whose write was
+delayed, and may then move the pointer back to an entry between; that entry
+is still in the log, since it lies after the predecessor, and only tombstones
+lie before it. Either way each next pointer names an entry in the log with
+only claimed entries between, which is all that a walker, the oldest end and
+the ordering check need.
 
 An unread write is safe because only the splicer moves the head of a chain
 that holds an entry forward, and it passes only claimed entries. An append
@@ -460,21 +509,40 @@ could hold them while the splicer waits for a bucket slot.
 ==================================  ==============================================
 Case                                Rule that keeps it safe
 ==================================  ==============================================
-walker that loaded the old head     follows the tombstone's pointer word, which
-                                    never changes, and steps over it
+walker that loaded the old head     follows the tombstone's pointer word and
+                                    steps over it; the word names an entry in the
+                                    log, which the slot guard keeps there
 walker standing on the tombstone    keeps its pointer word and goes on; a splice
                                     frees no slot
+walker standing on the predecessor  its pointer word names the claimed entry or
+of an inner splice                  the target; the claimed entry lies after the
+                                    predecessor, which the walker holds in the
+                                    log, so it steps over it
 walker in end wait on a tail        a tail is never spliced, because the target
-                                    is always a next entry
+                                    is always a next entry; an inner splice
+                                    rewrites only a set next pointer
 walker that loads the new head      skips only tombstones; a head beyond its
                                     snapshot means no entry of the chain in the
                                     snapshot is live; the same holds for a
-                                    forwarded head
+                                    forwarded head and a rewritten next pointer
 append linking behind a claimed     the claim's next pointer was unset, so the
 tail                                chain is not spliced past it
+link into the predecessor's other   links and inner splices are read-modify-writes
+chain                               of the one engine, so neither loses the
+                                    other's field
+tombstone write on the predecessor  the same engine; a tombstone takes the engine
+                                    over and the splice reads the word again
 oldest end reaching a spliced       writes the head unread; a move back is to an
 entry                               entry still in the log (Compactor)
-compactor's read-ahead              unchanged, because no next pointer changes
+oldest end reaching the             the rewrite is withdrawn once the predecessor
+predecessor                         is the oldest entry, a cycle ahead; a
+                                    read-ahead value taken before the rewrite
+                                    names the claimed entry, which is still in
+                                    the log
+compactor's read-ahead              a set next pointer may since have moved
+                                    forward past claimed entries; the old value
+                                    names an entry after the reclaimed one, so
+                                    the head write is a move back at worst
 snapshot rule                       a head word is taken only inside
                                     ``[oldest_seq, snapshot)``, as before
 ordering check                      positions skip only tombstones, which no
@@ -483,16 +551,24 @@ ordering check                      positions skip only tombstones, which no
 
 The following tombstones are not spliced.
 
-* A tombstone behind a live entry of its chain stays until every live entry
-  ahead of it is claimed. It is then spliced out only while it is among the
-  last 16 claims. Splicing it earlier would rewrite the live predecessor's
-  next pointer, which the read-ahead and every walker take as final.
+* On the chain that the claim's walker did not walk, a tombstone behind a
+  live entry stays until every live entry ahead of it is claimed. It is then
+  spliced out only while it is among the last 16 claims. Its predecessor on
+  that chain is not known, and finding it would take pointer-bank reads along
+  the chain, which cost the append rate in the first design.
+* On the walked chain, an entry whose walker has no predecessor and did not
+  load it straight from the head word (it came through leading tombstones, or
+  from a head that an append gave it) is spliced only when the splicer's last
+  head write named it. Splicing such entries from the head as well took
+  tombstones per search in the workload to 1.94, but faster claims left more
+  empty chains, and the ``append`` run's pattern beside source probes, bound
+  by the source bucket memory, rose from 3.93 to 4.02 cycles an append
+  (run record of the splice attempts).
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
   behind it later would take a pointer-bank read.
-* The chain that a claim's walker walked is spliced only when the entry is
-  known to be at its head (walker's head flag or the splicer's last write).
-  Claims that find the claim queue full are dropped. Both stay until the
+* Claims that find the claim queue full are dropped, and inner splices that
+  find no idle bank cycle within 16 cycles are given up. Both stay until the
   oldest end passes them or a later splice runs through them.
 
 The number of tombstones that a search steps over in the sustained workload
@@ -547,6 +623,7 @@ link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a dropped claim costs only hops
 recent claims in the splicer        16        runs of up to 16 claimed entries
+inner splice wait                   16        cycles before a rewrite is given up
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================

@@ -28,14 +28,20 @@ entry past it, and advances the oldest end. It runs only in bank slots that
 appends and searches leave idle, and never frees a slot that a search in
 flight still stands on.
 
-The compactor also splices chains around tombstones. A splice moves a chain's
-head word past the claimed entries at the front of the chain, so a search that
-starts after it reaches the first live entry at once. Splices are driven by
-claims alone. Each claim carries the next pointers that its walker read, and
-the splicer steps over claimed entries through a table of recent claims, so a
-splice needs no pointer-bank access. Splices rewrite only head words and never
-a next pointer, so a next pointer, once set, never changes, and a splice frees
-no slot. A tombstone behind a live entry of its chain stays linked until the
+The compactor also splices chains around tombstones, driven by claims alone.
+Each claim carries the next pointers that its walker read, and the splicer
+steps over claimed entries through a table of recent claims. A head splice
+moves a chain's head word past the claimed entries at the front of the chain,
+so a search that starts after it reaches the first live entry at once. An
+inner splice takes a claimed entry out of the chain that its receive walked,
+behind the last entry before it that the walker found not claimed (its
+predecessor): the predecessor's next pointer on that chain is rewritten to
+name the claimed entry's next entry. The rewrite is a read-modify-write of the
+predecessor's pointer word in its bank, in a cycle that no hop, append,
+tombstone or compactor read asks for, and only while the predecessor is in
+the log. A set next pointer therefore moves, but only forward along its chain
+past claimed entries, and a splice frees no slot. On the chain that the
+receive did not walk, a tombstone behind a live entry stays linked until the
 live entries ahead of it are claimed, and is then spliced out with them if it
 is still among the recent claims. The Microarchitecture chapter lists the
 tombstones that are not spliced and the reasons.
@@ -60,8 +66,8 @@ walker             ``umq_walker``          key, snapshot, current slot, hop regi
 crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
 ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
 compactor          ``umq_compact``         tombstone reclaim and oldest-end advance
-splicer            ``umq_splice``          claim queue, recent-claim table, head splicing
-                                           around leading tombstones, within the compactor
+splicer            ``umq_splice``          claim queue, recent-claim table, head splices and
+                                           inner splices, within the compactor
 result             ``umq_result``          arbitration of finished walkers, output register
 register port      ``umq_csr``             ``csr_clk`` handshake, crossing, registers, counters
 wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizers
@@ -148,7 +154,8 @@ head and tail in separate words so that every append update is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
-compactor's read. The splicer makes no pointer-bank access. A link or tombstone needs no read when its row is among
+compactor's read. The splicer's inner splices use only pointer-bank cycles
+that nothing else asks for. A link or tombstone needs no read when its row is among
 the bank's last eight pointer writes, which is the usual case for a tail. That is about eight of the sixteen bank cycles in four cycles, so with
 appends at full rate about half of the pointer-bank cycles remain for hops.
 Append accesses queue at the bank controllers and may run into the next
