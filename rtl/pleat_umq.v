@@ -145,10 +145,10 @@ module pleat_umq #(
   wire [159:0] link_value;
   wire [63:0]  link_done;
   // the splicer's rewrite of a predecessor's next pointer, done by the bank that holds the predecessor
-  wire         splice_link_valid;
-  wire [9:0]   splice_link_slot;
-  wire         splice_link_tag;
-  wire [9:0]   splice_link_value;
+  wire [3:0]   splice_link_valid;
+  wire [31:0]  splice_link_row;
+  wire [3:0]   splice_link_tag;
+  wire [39:0]  splice_link_value;
   wire [3:0]   splice_link_done;
   wire [127:0] link_row;
   wire [63:0]  link_bank;
@@ -494,10 +494,10 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[0 +: 16]),
-      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd0)),
-      .splice_row          (splice_link_slot[9:2]),
-      .splice_tag          (splice_link_tag),
-      .splice_value        (splice_link_value),
+      .splice_valid        (splice_link_valid[0]),
+      .splice_row          (splice_link_row[0 +: 8]),
+      .splice_tag          (splice_link_tag[0]),
+      .splice_value        (splice_link_value[0 +: 10]),
       .splice_done         (splice_link_done[0]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd0)),
       .claim_row           (grant_slot[9:2]),
@@ -533,10 +533,10 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[16 +: 16]),
-      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd1)),
-      .splice_row          (splice_link_slot[9:2]),
-      .splice_tag          (splice_link_tag),
-      .splice_value        (splice_link_value),
+      .splice_valid        (splice_link_valid[1]),
+      .splice_row          (splice_link_row[8 +: 8]),
+      .splice_tag          (splice_link_tag[1]),
+      .splice_value        (splice_link_value[10 +: 10]),
       .splice_done         (splice_link_done[1]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd1)),
       .claim_row           (grant_slot[9:2]),
@@ -572,10 +572,10 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[32 +: 16]),
-      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd2)),
-      .splice_row          (splice_link_slot[9:2]),
-      .splice_tag          (splice_link_tag),
-      .splice_value        (splice_link_value),
+      .splice_valid        (splice_link_valid[2]),
+      .splice_row          (splice_link_row[16 +: 8]),
+      .splice_tag          (splice_link_tag[2]),
+      .splice_value        (splice_link_value[20 +: 10]),
       .splice_done         (splice_link_done[2]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd2)),
       .claim_row           (grant_slot[9:2]),
@@ -611,10 +611,10 @@ module pleat_umq #(
       .link_set_tag        (link_set_tag),
       .link_value          (link_value),
       .link_done           (link_done[48 +: 16]),
-      .splice_valid        (splice_link_valid && (splice_link_slot[1:0] == 2'd3)),
-      .splice_row          (splice_link_slot[9:2]),
-      .splice_tag          (splice_link_tag),
-      .splice_value        (splice_link_value),
+      .splice_valid        (splice_link_valid[3]),
+      .splice_row          (splice_link_row[24 +: 8]),
+      .splice_tag          (splice_link_tag[3]),
+      .splice_value        (splice_link_value[30 +: 10]),
       .splice_done         (splice_link_done[3]),
       .claim_valid         (claim_log && (grant_slot[1:0] == 2'd3)),
       .claim_row           (grant_slot[9:2]),
@@ -821,10 +821,10 @@ module pleat_umq #(
     .claim_key          (grant_key),
     .claim_pointer      (grant_pointer),
     .splice_link_valid  (splice_link_valid),
-    .splice_link_slot   (splice_link_slot),
+    .splice_link_row    (splice_link_row),
     .splice_link_tag    (splice_link_tag),
     .splice_link_value  (splice_link_value),
-    .splice_link_done   (|splice_link_done)
+    .splice_link_done   (splice_link_done)
   );
 
   // ordering check

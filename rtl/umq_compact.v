@@ -55,11 +55,11 @@ module umq_compact (
   input  wire [71:0]  claim_key,
   input  wire [36:0]  claim_pointer,
 
-  output wire         splice_link_valid,
-  output wire [9:0]   splice_link_slot,
-  output wire         splice_link_tag,
-  output wire [9:0]   splice_link_value,
-  input  wire         splice_link_done
+  output wire [3:0]   splice_link_valid,
+  output wire [31:0]  splice_link_row,
+  output wire [3:0]   splice_link_tag,
+  output wire [39:0]  splice_link_value,
+  input  wire [3:0]   splice_link_done
 );
 
   localparam STATE_IDLE = 3'd0;
@@ -201,7 +201,7 @@ module umq_compact (
     .forward_valid      (forward_valid),
     .forward_seq        (forward_seq),
     .link_valid         (splice_link_valid),
-    .link_slot          (splice_link_slot),
+    .link_row           (splice_link_row),
     .link_tag           (splice_link_tag),
     .link_value         (splice_link_value),
     .link_done          (splice_link_done)

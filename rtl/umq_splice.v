@@ -30,12 +30,12 @@ module umq_splice (
   output wire         forward_valid,
   output wire [19:0]  forward_seq,
 
-  // a next pointer of a claimed entry's predecessor, rewritten through its bank's update engine
-  output wire         link_valid,
-  output wire [9:0]   link_slot,
-  output wire         link_tag,
-  output wire [9:0]   link_value,
-  input  wire         link_done
+  // next pointers of claimed entries' predecessors, rewritten through each bank's update engine
+  output wire [3:0]   link_valid,
+  output wire [31:0]  link_row,
+  output wire [3:0]   link_tag,
+  output wire [39:0]  link_value,
+  input  wire [3:0]   link_done
 );
 
   localparam CLAIMS = 8;
@@ -85,8 +85,6 @@ module umq_splice (
   reg  [19:0] job_seq;
   // the walked chain's predecessor, whose next pointer an inner splice rewrites
   reg  [9:0]  job_pred;
-  reg         pred_kept;
-  reg  [4:0]  inner_wait;
   reg         source_inner;
   reg         tag_inner;
   reg  [19:0] source_target;
@@ -186,18 +184,72 @@ module umq_splice (
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
 
-  // The predecessor is rewritten only while it is still in the log. The flag is registered a cycle ahead
-  // and asks for one entry of margin, since the oldest end advances at most one entry a cycle.
-  wire [9:0]  pred_distance = job_pred - oldest_seq[9:0];
-  wire [9:0]  job_slot_distance = job_seq[9:0] - oldest_seq[9:0];
+  // A finished inner job leaves its rewrite with the predecessor's bank and ends. A bank that still
+  // holds a rewrite drops the new one, so that a busy bank never holds up the claim queue.
   wire        inner_pending = (source_pending && source_inner) || (tag_pending && tag_inner);
-  wire        inner_written = inner_pending && link_done;
-  wire        inner_given_up = inner_pending && (!pred_kept || (inner_wait == 5'd16));
+  wire [1:0]  inner_bank = job_pred[1:0];
 
-  assign link_valid = busy && inner_pending && pred_kept;
-  assign link_slot = job_pred;
-  assign link_tag = tag_inner;
-  assign link_value = tag_inner ? tag_target[9:0] : source_target[9:0];
+  reg  [3:0]  rewrite_valid;
+  reg  [3:0]  rewrite_kept;
+  reg  [7:0]  rewrite_row [0:3];
+  reg  [1:0]  rewrite_low [0:3];
+  reg  [10:0] rewrite_seq [0:3];
+  reg  [3:0]  rewrite_tag;
+  reg  [9:0]  rewrite_value [0:3];
+  reg  [4:0]  rewrite_wait [0:3];
+
+  genvar b;
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : rewrite_port
+      assign link_valid[b] = rewrite_valid[b] && rewrite_kept[b];
+      assign link_row[b*8 +: 8] = rewrite_row[b];
+      assign link_tag[b] = rewrite_tag[b];
+      assign link_value[b*10 +: 10] = rewrite_value[b];
+    end
+  endgenerate
+
+  // The predecessor is rewritten only while it is still in the log, which holds while the claimed entry
+  // is and the predecessor lies between the oldest end and it. The flag is registered a cycle ahead and
+  // asks for one entry of margin, since the oldest end advances at most one entry a cycle.
+  integer n;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rewrite_valid <= 4'd0;
+      rewrite_kept <= 4'd0;
+      rewrite_tag <= 4'd0;
+      for (n = 0; n < 4; n = n + 1) begin
+        rewrite_row[n] <= 8'd0;
+        rewrite_low[n] <= 2'd0;
+        rewrite_seq[n] <= 11'd0;
+        rewrite_value[n] <= 10'd0;
+        rewrite_wait[n] <= 5'd0;
+      end
+    end else begin
+      for (n = 0; n < 4; n = n + 1) begin
+        rewrite_kept[n] <= rewrite_valid[n]
+                        && ((rewrite_seq[n] - oldest_seq[10:0]) < 11'd1024)
+                        && (({rewrite_row[n], rewrite_low[n]} - oldest_seq[9:0]) != 10'd0)
+                        && (({rewrite_row[n], rewrite_low[n]} - oldest_seq[9:0]) < (rewrite_seq[n][9:0] - oldest_seq[9:0]));
+        if (rewrite_valid[n]) begin
+          rewrite_wait[n] <= rewrite_wait[n] + 5'd1;
+          if (link_done[n] || (rewrite_wait[n] != 5'd0 && !rewrite_kept[n]) || (rewrite_wait[n] == 5'd16)) begin
+            rewrite_valid[n] <= 1'b0;
+          end
+        end
+        if (busy && inner_pending && (inner_bank == n[1:0]) && !rewrite_valid[n]) begin
+          rewrite_valid[n] <= 1'b1;
+          rewrite_kept[n] <= 1'b0;
+          rewrite_row[n] <= job_pred[9:2];
+          rewrite_low[n] <= job_pred[1:0];
+          rewrite_seq[n] <= job_seq[10:0];
+          rewrite_tag[n] <= tag_inner;
+          rewrite_value[n] <= tag_inner ? tag_target[9:0] : source_target[9:0];
+          rewrite_wait[n] <= 5'd0;
+        end
+      end
+    end
+  end
 
   // pending splices forwarded to search starts
   reg         queue_hit;
@@ -313,20 +365,6 @@ module umq_splice (
 
   always @(posedge clk) begin
     if (reset) begin
-      pred_kept <= 1'b0;
-      inner_wait <= 5'd0;
-    end else begin
-      pred_kept <= busy && (pred_distance != 10'd0) && (pred_distance < job_slot_distance) && job_kept;
-      if (inner_pending && !take_claim) begin
-        inner_wait <= inner_wait + 5'd1;
-      end else begin
-        inner_wait <= 5'd0;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (reset) begin
       last_source_valid <= 1'b0;
       last_source_row <= 7'd0;
       last_source_seq <= 11'd0;
@@ -409,7 +447,7 @@ module umq_splice (
             source_pending <= 1'b1;
           end
         end
-        if (source_written || (source_inner && (inner_written || inner_given_up))) begin
+        if (source_written || (source_pending && source_inner)) begin
           source_pending <= 1'b0;
         end
       end
@@ -436,7 +474,7 @@ module umq_splice (
             tag_pending <= 1'b1;
           end
         end
-        if (tag_written || (tag_inner && (inner_written || inner_given_up))) begin
+        if (tag_written || (tag_pending && tag_inner)) begin
           tag_pending <= 1'b0;
         end
       end
