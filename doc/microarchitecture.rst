@@ -418,17 +418,21 @@ the last 16 claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
 
 An inner splice finds its target in the same way, from the claimed entry's
-next pointer on the walked chain and the recent claims. It then asks the bank
-that holds the predecessor (slot bits 1 and 0) to set the predecessor's next
-pointer on that chain to the target's slot. The bank's engine reads the
-predecessor's pointer word, or takes it from its last eight writes, replaces
-that one field and writes the word back, so the other chain's next pointer,
-the tombstone bit and the link flags are kept. The request is withdrawn, and
-the rewrite dropped, when the predecessor leaves the log or after 16 cycles
-without the write. The splicer checks that the predecessor is still in the
-log as a registered flag: the predecessor's slot distance from the oldest end
-must be above zero and below the claimed entry's, measured a cycle ahead, and
-the oldest end advances at most one entry a cycle. The write therefore lands
+next pointer on the walked chain and the recent claims. It then leaves the
+rewrite in the rewrite register of the bank that holds the predecessor (slot
+bits 1 and 0) and ends, so a busy bank never holds up the claim queue. A
+rewrite that finds its bank's register taken is dropped. The register asks
+the bank to set the predecessor's next pointer on that chain to the target's
+slot. The bank's engine reads the predecessor's pointer word, or takes it
+from its last eight writes, replaces that one field and writes the word
+back, so the other chain's next pointer, the tombstone bit and the link flags
+are kept. The request is withdrawn, and the rewrite dropped, when the
+predecessor leaves the log or after 16 cycles without the write. The
+register checks that the predecessor is still in the log as a registered
+flag: the claimed entry's 11-bit distance from the oldest end must be below
+1,024, and the predecessor's slot distance must be above zero and below the
+claimed entry's, measured a cycle ahead. The oldest end advances at most one
+entry a cycle. The write therefore lands
 while the predecessor's slot still holds the predecessor. A new entry can take
 that slot only after the oldest end has passed it, and the append that
 decides so uses an oldest end of the same cycle or an earlier one.
@@ -567,8 +571,9 @@ The following tombstones are not spliced.
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
   behind it later would take a pointer-bank read.
-* Claims that find the claim queue full are dropped, and inner splices that
-  find no idle bank cycle within 16 cycles are given up. Both stay until the
+* Claims that find the claim queue full are dropped, inner splices that find
+  their bank's rewrite register taken are dropped, and rewrites that find no
+  idle bank cycle within 16 cycles are given up. All of these stay until the
   oldest end passes them or a later splice runs through them.
 
 The number of tombstones that a search steps over in the sustained workload
@@ -623,6 +628,8 @@ link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a dropped claim costs only hops
 recent claims in the splicer        16        runs of up to 16 claimed entries
+inner splice rewrite registers      4         one per bank, so a busy bank holds
+                                              only its own rewrite
 inner splice wait                   16        cycles before a rewrite is given up
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
