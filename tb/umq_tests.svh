@@ -3367,8 +3367,391 @@
       front_claim_reclaim_sweep();
   endtask
 
+  // inner splice
+
+  // A chain holds a live entry L at its front, `claimed` entries that receives walking the chain past L
+  // claim one at a time, and two live entries A and B, each with a key of its own. A live anchor on
+  // chains of its own comes first, because the predecessor's next pointer is not rewritten once it is
+  // the oldest entry. `spacers` headers on other chains stand between L and the claimed entries, so
+  // that the predecessor and the claimed entries fall in different banks. Once the claims are spliced
+  // out of the chain, a search for A has L and A in its way (10 edges) and one for B has three (12).
+  localparam int INNER_WAIT = 40;
+  localparam int INNER_SPACERS = 4;
+
+  int inner_misses;
+
+  function automatic bit [127:0] header_on_walked_chain(bit [15:0] context_id, int kind, int chain);
+    int other;
+    other = random_below(100);
+    if (kind == BY_SOURCE)
+      return header_on_chains(context_id, chain, other);
+    return header_on_chains(context_id, other, chain);
+  endfunction
+
+  function automatic bit key_taken(bit [127:0] header, bit [127:0] others[$], int kind);
+    foreach (others[k])
+      if ((kind == BY_SOURCE && header_source(others[k]) == header_source(header))
+          || (kind == BY_TAG && header_tag(others[k]) == header_tag(header)))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic inner_splice_round(int round, int kind, int claimed, int spacers, bit traffic, output bit good,
+                                    output bit lost);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] entry[$];
+    bit [127:0] spacer[$];
+    bit [127:0] header;
+    longint claim;
+    longint probe_first;
+    longint probe_second;
+    longint latency_first;
+    longint latency_second;
+    int chain;
+
+    good = 1;
+    lost = 0;
+    round_context = 16'h5C00 + round;
+    chain = 20 + round % 80;
+    anchor = header_on_chains(16'h5CFF, 100, 100);
+    for (int k = 0; k < claimed + 3; k++) begin
+      do
+        header = header_on_walked_chain(round_context, kind, chain);
+      while (key_taken(header, entry, kind));
+      entry.push_back(header);
+    end
+    for (int k = 0; k < spacers; k++)
+      spacer.push_back(header_on_chains(16'h5CFE, 104 + k, 104 + k));
+
+    // anchor, L, spacers, claimed entries, A, B
+    wait_quiet();
+    void'(send_header(anchor));
+    void'(send_header(entry[0]));
+    foreach (spacer[k])
+      void'(send_header(spacer[k]));
+    for (int k = 1; k < entry.size(); k++)
+      void'(send_header(entry[k]));
+    wait_accepted(push_sequence - 1);
+
+    if (traffic) begin
+      feeder_claims = 1;
+      feeder_on = 1;
+      wait_accepted(push_sequence + 8);
+      prober_on = 1;
+    end
+    wait_cycles(20);
+
+    // each claim waits for the last, so that its walker has stepped over the earlier ones and names L
+    for (int k = 1; k <= claimed; k++) begin
+      claim = send_request(entry[k], kind, OP_RECEIVE);
+      wait_done(claim);
+      if (!result_found(claim) || done_header[claim] != entry[k]) begin
+        fail($sformatf("inner splice round %0d: claim %0d did not return its entry", round, k));
+        lost = 1;
+      end
+    end
+
+    // with traffic the splice runs beside it, then the searches drain and appends go on alone
+    if (traffic) begin
+      wait_cycles(INNER_WAIT);
+      prober_on = 0;
+      feeder_claims = 0;
+      while (request_queue.size() > 0 || req_valid || model.in_flight() > 0 || deferred_claims.size() > 0)
+        @(negedge core_clk);
+    end
+    wait_cycles(INNER_WAIT);
+
+    probe_first = send_request(entry[claimed + 1], kind, OP_PROBE);
+    wait_done(probe_first);
+    latency_first = done_latency[probe_first];
+    probe_second = send_request(entry[claimed + 2], kind, OP_PROBE);
+    wait_done(probe_second);
+    latency_second = done_latency[probe_second];
+    if (!result_found(probe_first) || done_header[probe_first] != entry[claimed + 1]
+        || !result_found(probe_second) || done_header[probe_second] != entry[claimed + 2]
+        || latency_first > 10 || latency_second > 12) begin
+      good = 0;
+      inner_misses++;
+      $display("inner splice round %0d (%s chain, %0d claimed behind L, %0d spacers%s): A found %0d after %0d edges (limit 10), B found %0d after %0d (limit 12)",
+               round, kind == BY_SOURCE ? "source" : "tag", claimed, spacers, traffic ? ", with traffic" : "",
+               result_found(probe_first), latency_first, result_found(probe_second), latency_second);
+    end
+
+    // a live header lost by the block is never reclaimed, so the sweep ends here
+    feeder_on = 0;
+    if (!result_found(probe_first) || done_header[probe_first] != entry[claimed + 1]
+        || !result_found(probe_second) || done_header[probe_second] != entry[claimed + 2])
+      lost = 1;
+    if (lost)
+      return;
+    settle($sformatf("inner splice round %0d", round));
+  endtask
+
+  task automatic inner_splice_sweep(bit traffic);
+    int errors_before;
+    int round;
+    int rounds;
+    bit good;
+    bit lost;
+    string check_name;
+    string summary;
+
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    feeder_depth = 3;
+    autoclaim_lag = 12;
+    autoclaim_kind = BY_KEY;
+    prober_percent = 30;
+    round = traffic ? 64 : 0;
+
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++) begin
+      errors_before = report.errors;
+      inner_misses = 0;
+      rounds = 0;
+      lost = 0;
+      for (int claimed = 1; claimed <= 4 && !lost; claimed++)
+        for (int spacers = 0; spacers < INNER_SPACERS && !lost; spacers++) begin
+          inner_splice_round(round, kind, claimed, spacers, traffic, good, lost);
+          round++;
+          rounds++;
+        end
+      check_name = kind == BY_SOURCE ? "inner-splice-walked" : "inner-splice-walked-tag";
+      if (traffic)
+        check_name = {check_name, "-traffic"};
+      summary = $sformatf("%0d of %0d rounds", rounds - inner_misses, rounds);
+      if (lost)
+        summary = $sformatf("round %0d lost a header, %0d of %0d rounds passed up to it", rounds - 1,
+                            rounds - inner_misses, rounds);
+      summary = $sformatf("%s on %s chains, 1 to 4 entries claimed by receives that walked past a live front entry L, 0 to %0d spacers, %0d cycles after the last claim%s: the next live entry within 10 edges and the one after within 12",
+                          summary, kind == BY_SOURCE ? "source" : "tag", INNER_SPACERS - 1, INNER_WAIT,
+                          traffic ? " and the traffic drained" : "");
+      // the summary is printed also when earlier errors have used up the printed ones
+      if (report.errors >= 40)
+        $display("CHECK %s failed: %s", check_name, summary);
+      check(report.errors == errors_before && inner_misses == 0, check_name, summary);
+      if (lost)
+        return;
+    end
+  endtask
+
+  // Source chain S and tag chain T each start with a live entry, Ls on S and Lt on T, ahead of entries
+  // on both. Source receives claim some of those past Ls and tag receives claim others past Lt, so each
+  // claim is spliced out of the chain it walked and stays linked on the other, behind a live entry.
+  // Headers on S, on T and on both are appended between the claims, some with a claimed entry's source
+  // or tag, and link behind tails that may be claimed. Searches by source, by tag, by key and by context
+  // then run one at a time until the round's headers are gone, and each must return the oldest live
+  // match in the bench's own list of the round's headers.
+  localparam int UNWALKED_ROUNDS = 16;
+
+  function automatic int oldest_live_match(bit [127:0] held[$], bit alive[$], bit [83:0] request);
+    foreach (held[k])
+      if (alive[k] && header_matches(held[k], request))
+        return k;
+    return -1;
+  endfunction
+
+  task automatic unwalked_search(input bit [127:0] held[$], inout bit alive[$], input bit [127:0] key, input int kind,
+                                 input bit [1:0] op, inout int searches, inout int misses);
+    bit [83:0] request;
+    int expected;
+    longint serial;
+
+    request = request_for(key, kind, op);
+    expected = oldest_live_match(held, alive, request);
+    serial = send_request(key, kind, op);
+    wait_done(serial);
+    searches++;
+    if (expected < 0 ? result_found(serial) : (!result_found(serial) || done_header[serial] != held[expected])) begin
+      misses++;
+      $display("inner splice, unwalked chain: %s %s search %0d returned found %0d, expected entry %0d",
+               op == OP_RECEIVE ? "receive" : "probe", kind == BY_SOURCE ? "source" : kind == BY_TAG ? "tag"
+               : kind == BY_KEY ? "key" : "context", searches, result_found(serial), expected);
+    end
+    if (expected >= 0 && op == OP_RECEIVE)
+      alive[expected] = 0;
+  endtask
+
+  task automatic unwalked_round(int round, inout int searches, inout int misses, output bit lost);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] held[$];
+    bit alive[$];
+    bit [127:0] header;
+    bit [23:0] source;
+    bit [31:0] tag;
+    int source_chain;
+    int tag_chain;
+    int other;
+    int count;
+    int order[$];
+    int kind[$];
+    longint claims[$];
+    longint start;
+    int pick;
+    int misses_before;
+
+    lost = 0;
+    misses_before = misses;
+    round_context = 16'h5D00 + round;
+    source_chain = 20 + (round * 3) % 80;
+    tag_chain = 20 + (round * 7 + 5) % 80;
+    anchor = header_on_chains(16'h5DFF, 102, 102);
+
+    // Ls, Lt, then the entries on both chains
+    other = (tag_chain + 1 + random_below(10)) % 100;
+    held.push_back(header_on_chains(round_context, source_chain, other));
+    other = (source_chain + 1 + random_below(10)) % 100;
+    held.push_back(header_on_chains(round_context, other, tag_chain));
+    count = 3 + round % 4;
+    for (int k = 0; k < count; k++)
+      held.push_back(header_on_chains(round_context, source_chain, tag_chain));
+    foreach (held[k])
+      alive.push_back(1);
+
+    wait_quiet();
+    void'(send_header(anchor));
+    foreach (held[k])
+      void'(send_header(held[k]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    // claims in a shuffled order, each by a source or a tag receive, with appends on S and T between
+    for (int k = 0; k < count; k++)
+      order.insert(random_below(k + 1), 2 + k);
+    start = cycle + 4;
+    foreach (order[k]) begin
+      pick = random_below(2);
+      kind.push_back(pick == 0 ? BY_SOURCE : BY_TAG);
+      start += random_below(8);
+      claims.push_back(send_request(held[order[k]], kind[k], OP_RECEIVE, start));
+      pick = random_below(4);
+      source = random_source_on_chain(round_context, source_chain);
+      tag = random_tag_on_chain(round_context, tag_chain);
+      if (pick == 0)
+        source = header_source(held[order[k]]);
+      if (pick == 1)
+        tag = header_tag(held[order[k]]);
+      if (pick == 2)
+        tag = random_tag_on_chain(round_context, (tag_chain + 11) % 100);
+      if (pick == 3)
+        source = random_source_on_chain(round_context, (source_chain + 11) % 100);
+      header = new_header(round_context, source, tag);
+      held.push_back(header);
+      alive.push_back(1);
+      void'(send_header(header, start + random_below(4)));
+    end
+    foreach (claims[k]) begin
+      wait_done(claims[k]);
+      if (!result_found(claims[k]) || done_header[claims[k]] != held[order[k]]) begin
+        misses++;
+        $display("inner splice, unwalked chain: round %0d claim %0d did not return its entry", round, k);
+      end
+      foreach (held[j])
+        if (result_found(claims[k]) && held[j] == done_header[claims[k]])
+          alive[j] = 0;
+    end
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    // probes of every live entry by source and by tag, by context, and misses on both chains
+    foreach (held[k])
+      if (alive[k]) begin
+        unwalked_search(held, alive, held[k], BY_SOURCE, OP_PROBE, searches, misses);
+        unwalked_search(held, alive, held[k], BY_TAG, OP_PROBE, searches, misses);
+      end
+    unwalked_search(held, alive, held[0], BY_CONTEXT, OP_PROBE, searches, misses);
+    unwalked_search(held, alive, header_on_chains(round_context, source_chain, tag_chain), BY_SOURCE, OP_PROBE,
+                    searches, misses);
+    unwalked_search(held, alive, header_on_chains(round_context, source_chain, tag_chain), BY_TAG, OP_PROBE,
+                    searches, misses);
+
+    // receives of random kinds until the round's headers are gone
+    while (oldest_live_match(held, alive, request_for(held[0], BY_CONTEXT, OP_PROBE)) >= 0) begin
+      int live_index[$];
+      foreach (alive[k])
+        if (alive[k])
+          live_index.push_back(k);
+      other = random_below(live_index.size());
+      pick = random_below(4);
+      unwalked_search(held, alive, held[live_index[other]], pick == 0 ? BY_KEY : pick == 1 ? BY_SOURCE
+                      : pick == 2 ? BY_TAG : BY_CONTEXT, OP_RECEIVE, searches, misses);
+    end
+    lost = misses != misses_before;
+    if (!lost)
+      settle($sformatf("inner splice, unwalked chain, round %0d", round));
+  endtask
+
+  task automatic unwalked_sweep();
+    int errors_before;
+    int searches;
+    int misses;
+    int rounds;
+    bit lost;
+    string summary;
+
+    errors_before = report.errors;
+    searches = 0;
+    misses = 0;
+    rounds = 0;
+    lost = 0;
+    while (rounds < UNWALKED_ROUNDS && !lost) begin
+      unwalked_round(rounds, searches, misses, lost);
+      rounds++;
+    end
+    summary = $sformatf("%0d of %0d searches by source, tag, key and context in %0d of %0d rounds, on a source and a tag chain whose entries were claimed behind a live front entry through either chain while headers were appended behind both, return the oldest live match",
+                        searches - misses, searches, rounds, UNWALKED_ROUNDS);
+    if (report.errors >= 40)
+      $display("CHECK inner-splice-unwalked failed: %s", summary);
+    check(report.errors == errors_before && misses == 0, "inner-splice-unwalked", summary);
+  endtask
+
+  // tombstones stepped over per chain search, over the traffic rounds of one sweep
+  task automatic traffic_tombstone_figure(string name, longint steps_before, longint searches_before);
+`ifdef UMQ_WATCH
+    longint steps;
+    longint searches;
+    steps = tombstone_steps - steps_before;
+    searches = chain_searches - searches_before;
+    $display("%s: %0d tombstones stepped over on %0d chain searches", name, steps, searches);
+    $display("FIGURE %s %0.3f", name, searches > 0 ? real'(steps) / real'(searches) : 0.0);
+`endif
+  endtask
+
   task automatic test_splice();
+    longint steps_before;
+    longint searches_before;
+    string only;
+
+    // +check=NAME runs one inner splice sweep alone, for a broken copy of the RTL
+    if ($value$plusargs("check=%s", only)) begin
+      if (only == "inner-splice-walked")
+        inner_splice_sweep(0);
+      else if (only == "inner-splice-walked-traffic")
+        inner_splice_sweep(1);
+      else if (only == "inner-splice-unwalked")
+        unwalked_sweep();
+      else
+        fail($sformatf("unknown check %s", only));
+      return;
+    end
+
+`ifdef UMQ_WATCH
+    steps_before = tombstone_steps;
+    searches_before = chain_searches;
+`endif
     splice_sweep(1);
+    traffic_tombstone_figure("splice_traffic_tombstones_per_search", steps_before, searches_before);
+    inner_splice_sweep(0);
+`ifdef UMQ_WATCH
+    steps_before = tombstone_steps;
+    searches_before = chain_searches;
+`endif
+    inner_splice_sweep(1);
+    traffic_tombstone_figure("inner_splice_traffic_tombstones_per_search", steps_before, searches_before);
+    unwalked_sweep();
   endtask
 
   // ages across the oldest end
