@@ -131,7 +131,8 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from ``make bench`` on commit 09eaf8d.
+from ``make bench`` on commit 09eaf8d, and that of ``splice``, which is from
+the testbench of 4c61d6d.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -222,9 +223,12 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        12,400    The 16 splice rounds beside traffic, in checks
-                            ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``.
-                            Not in the sign-off list. ``make bench`` runs it.
+``splice``        56,600    The 16 splice rounds beside traffic, in checks
+                            ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
+                            then the inner splice rounds (below) without and with traffic, and
+                            the unwalked-chain rounds (below). Prints the tombstones stepped
+                            over in the traffic rounds. Not in the sign-off list. ``make
+                            bench`` runs it.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -316,6 +320,89 @@ accepted 0 to 4 edges after the transfer of E's claim and is held to 8
 edges. The splicer then moves E's source head while the oldest end holds its
 section on O's rows, which must not delay the move on another row. The run
 prints F's latency at each offset for each spacing of the two claims.
+
+An inner splice round places one source or tag chain behind a live anchor on
+chains of its own. The anchor is needed because the predecessor's next
+pointer is not rewritten while the predecessor is the oldest entry. The chain
+holds a live entry L at its front, then 1 to 4 entries that are claimed, then
+two live entries A and B, each with a key of its own. Between L and the
+claimed entries stand 0 to 3 headers on other chains, so that L and the
+claimed entries fall in different banks. Receives on the chain claim the
+entries one by one, each accepted after the result of the one before, so
+every claim's walker steps over L without a match and names it as the
+predecessor. Once the requests have drained and 40 more cycles have passed, a
+probe for A is held to 10 edges and one for B to 12, the limits for the live
+entries in their way (L and A, then L, A and B). The check of each chain type
+covers 16 rounds (four counts by four spacings), ``inner-splice-walked`` on
+source chains and ``inner-splice-walked-tag`` on tag chains. In the rounds
+with traffic (``inner-splice-walked-traffic`` and
+``inner-splice-walked-tag-traffic``) the traffic of the splice rounds runs
+from before the claims until 40 cycles after the last result. Then the probes
+and claims stop, the requests in flight drain, and A and B are probed after 40
+more cycles beside appends alone. A round in which a search returns the wrong
+header ends its sweep, because a lost live header is never reclaimed.
+
+The unwalked-chain rounds (``inner-splice-unwalked``, 16 rounds) cover the
+chain that a claim's receive did not walk. One source chain S and one tag
+chain T hold 3 to 6 entries on both, behind a live entry on each (Ls on S
+alone, Lt on T alone). The entries are claimed in random order, 0 to 7
+cycles apart, each by a source receive, which walks S past Ls, or by a tag
+receive, which walks T past Lt. Each claimed entry is therefore spliced out of
+one chain and stays linked on the other behind a live entry. After each claim
+a header is appended on S and T, on S alone or on T alone, some with the
+source or tag of the entry just claimed, so that new entries link behind
+tails that may be claimed. Once the requests have drained and 40 cycles have
+passed, every live entry of the round is probed by source and by tag, the
+context is probed (a log walk), a key absent from the round is probed on S
+and on T, and receives of random kinds (key, source, tag, context) then take
+the round's headers one by one. Each of these searches is issued alone and
+must return the oldest live match in the bench's own list of the round's
+headers, besides the scoreboard's compare with the model. The check asserts
+no latency, because a tombstone behind a live entry on the chain that its
+receive did not walk is not spliced.
+
+The ``splice`` run prints ``splice_traffic_tombstones_per_search`` over the 16
+splice rounds with traffic and ``inner_splice_traffic_tombstones_per_search``
+over the 32 inner splice rounds with traffic. Each is the count of tombstones
+stepped over, counted as for the workload (Tombstones stepped over), divided
+by the searches with a source or with only a tag, the traffic's own included.
+``+check=NAME`` runs one sweep of the ``splice`` run alone
+(``inner-splice-walked``, ``inner-splice-walked-traffic`` or
+``inner-splice-unwalked``), each with its source and tag checks.
+
+The inner splice checks were seen to fail on two copies of ``rtl/`` in the
+build folder, made from the RTL of f95868d and never committed. On the first
+the splicer makes no inner splice (``claim_source_inner`` and
+``claim_tag_inner`` tied low in ``umq_splice.v``). On the second the bank
+writes a spliced next pointer one slot too far (``splice_value`` plus 1 where
+the update engine takes it in ``umq_bank.v``). The whole ``splice`` run was
+run on the first copy, and each sweep alone on the second, in the simulator
+as ``make bench`` runs it (the ``bench_run`` command of ``tools/tools.mk``) with
+``+test=splice`` at seed 1, from a copy of ``tb/bench.f`` whose library folder
+names the copy.
+
+=====================================  ======================  =====================  ===========
+Check                                  No inner splice         Pointer one slot on    RTL
+=====================================  ======================  =====================  ===========
+``inner-splice-walked``                0 of 16                 round 0 lost a header  16 of 16
+``inner-splice-walked-tag``            0 of 16                 not reached            16 of 16
+``inner-splice-walked-traffic``        0 of 16                 round 0 lost a header  9 of 16
+``inner-splice-walked-tag-traffic``    0 of 16                 not reached            8 of 16
+``inner-splice-unwalked``              360 of 360 (passes)     37 of 39 searches,     360 of 360
+                                                               round 1 missed
+=====================================  ======================  =====================  ===========
+
+On the first copy A and B answer 2 edges late for each claimed entry, for
+example::
+
+   CHECK inner-splice-walked failed: 0 of 16 rounds on source chains, 1 to 4 entries claimed by receives that walked past a live front entry L, 0 to 3 spacers, 40 cycles after the last claim: the next live entry within 10 edges and the one after within 12
+
+``inner-splice-unwalked`` passes on the first copy, as it must, since without
+inner splices every next pointer is the one written by its append. On the
+second copy source and tag searches behind a rewritten pointer miss::
+
+   inner splice, unwalked chain: probe source search 23 returned found 0, expected entry 6
+   CHECK inner-splice-unwalked failed: 37 of 39 searches by source, tag, key and context in 2 of 16 rounds, on a source and a tag chain whose entries were claimed behind a live front entry through either chain while headers were appended behind both, return the oldest live match
 
 The splice rule checks and ``P4-front-claim-reclaim`` were each run alone
 (``+check=NAME``) on a copy of ``rtl/`` in the build folder with one rule
@@ -504,9 +591,29 @@ without a splicer                            3.995 (10,172 over  15     ``make b
                                              2,546 searches)
 splicer of 1fd0f0a                           3.676 (9,304 over   15     ``make bench``, d17497a
                                              2,531 searches)
+f95868d with inner splices tied off          3.676 (9,304 over   15     ``workload``, 4c61d6d
+(scratch copy)                               2,531 searches)
+f95868d, inner splices                       3.306 (8,373 over   16     ``workload``, 4c61d6d
+                                             2,533 searches)
 ===========================================  ==================  =====  ======================
 
-Both are from the simulator. The figure is not checked against a limit.
+All are from the simulator. The two rows of 4c61d6d are single ``workload``
+runs at seed 1, on the first scratch copy described under Runs and on the
+RTL. The figure is not checked against a limit.
+
+The traffic rounds of the ``splice`` run give, at seed 1 with the testbench of
+4c61d6d:
+
+==============================================  ====================  ===========
+Figure                                          Inner splices tied    RTL of
+                                                off (scratch copy)    f95868d
+==============================================  ====================  ===========
+``splice_traffic_tombstones_per_search``        2.191                 2.164
+``inner_splice_traffic_tombstones_per_search``  3.130                 2.843
+==============================================  ====================  ===========
+
+Over seeds 2 to 8 on the RTL they range from 2.056 to 2.195 and from 2.805
+to 2.947.
 
 Review coverage
 ---------------
@@ -706,6 +813,67 @@ counts it as a survivor because its own proof does not show it.
 Failing checks
 --------------
 
+On the RTL of f95868d, the first with inner splices, ``make bench``'s
+thirteen runs at seed 1 with the testbench of 4c61d6d end the twelve sign-off
+runs in ``BENCH PASS`` and ``splice`` in ``BENCH FAIL``. They were run as
+``make bench`` runs them, four at a time with the simulator held to one
+thread, and ``splice`` again with ``+seed=2`` to ``+seed=8``. The seed is given
+to the testbench as ``+seed=N``, which seeds its own generator. The
+simulator's own seed option leaves the stimulus at seed 1, and eight runs of
+``splice`` that differed only in it gave identical logs.
+
+=====  ================  ================  ================  ================
+Seed   ``splice-front-   ``splice-behind-  ``inner-splice-   ``inner-splice-
+       traffic``         claimed-live-     walked-traffic``  walked-tag-
+                         traffic``                           traffic``
+=====  ================  ================  ================  ================
+1      8 of 8            8 of 8            9 of 16           8 of 16
+2      8 of 8            8 of 8            8 of 16           9 of 16
+3      8 of 8            8 of 8            10 of 16          10 of 16
+4      8 of 8            8 of 8            9 of 16           9 of 16
+5      8 of 8            8 of 8            8 of 16           13 of 16
+6      8 of 8            7 of 8            8 of 16           5 of 16
+7      8 of 8            6 of 8            7 of 16           12 of 16
+8      7 of 8            8 of 8            12 of 16          8 of 16
+=====  ================  ================  ================  ================
+
+``inner-splice-walked``, ``inner-splice-walked-tag`` and
+``inner-splice-unwalked`` pass at every seed, with 16, 16 and 360 of 360.
+No run has a scoreboard error, so no result is wrong. Every miss is a
+search that answers 2 to 8 edges late, 2 for each tombstone left in its
+chain.
+
+The inner splice checks with traffic fail at every seed. The rewrite of the
+predecessor's next pointer waits for a cycle that nothing else asks for in
+the predecessor's pointer bank, and beside appends at full rate, their links
+and tombstone writes and the probes' hops, such a cycle often does not come
+within 16 cycles. The rewrite is then given up (Microarchitecture, Splicer).
+A trace of the splicer's signals in the seed-1 run found a rewrite of the
+round given up after 16 cycles in each of the 15 missed rounds, and none in
+the rounds that passed. In two of the missed rounds a claim of the round was
+also dropped at the full claim queue. The Microarchitecture chapter lists
+both cases among the tombstones not spliced, but the requirement that
+tombstones between a chain's head and its next live entry are spliced while
+appends and searches run is not met in about half of these rounds.
+
+``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` passed at
+seeds 1 to 8 on the RTL of 1fd0f0a, and pass at seeds 6 to 8 with the
+testbench of 4c61d6d on a scratch copy of the RTL of f2ad766, the commit
+before the inner splice. On the RTL of f95868d they miss one round at seeds
+6 and 8 and two at seed 7. The stimulus of these rounds is the one of the
+older testbench, since the new sweeps run after them. In each missed round
+traced (all four) a claim of the round was dropped at the full claim queue.
+At seed 8, in round 17 (source chain, two claimed entries at the front), a
+traffic claim of sequence number 94, whose walker had passed a live entry
+(92), was taken as an inner splice at cycle 1,043 and held the splicer until
+its rewrite was written at cycle 1,048. Meanwhile eight traffic claims (95 to
+102) filled the queue, and the round's claims of 85 and 86, broadcast at
+cycles 1,047 and 1,049, were dropped. The source head stayed on 85, so the
+probe for the first live entry answered after 12 edges (limit 8) and the one
+for the second after 14 (limit 10). Before the inner splice, a claim like
+that of 94 left the queue in one cycle. An inner splice job so holds the
+claim queue for up to 16 cycles and lets head splices behind it be dropped.
+
 No check fails on the RTL of 1fd0f0a. ``make bench`` on commit d17497a, in
 the simulator, ends all thirteen runs (the twelve sign-off runs and
 ``splice``) in ``BENCH PASS`` at seed 1, and the ``splice`` run passes with
@@ -806,9 +974,17 @@ Not covered
 * The append interval of each pattern, the tombstones stepped over and the
   M5 check are measured only in the simulator, because they read signals
   inside ``dut``.
-* The splice rounds beside traffic run only in ``make bench`` (the
-  ``splice`` run), so the sign-off bench, its coverage and its mutants see
-  the splice rounds without traffic and the front-claim sweep only.
+* No inner splice check places the predecessor at the oldest end. The
+  rewrite is then withheld, so a tombstone behind the oldest live entry of a
+  chain stays until the oldest end passes it, and no check measures it.
+* The walked-chain checks accept each claim after the result of the one
+  before. Claims close together, whose walkers can take an entry that is
+  being claimed as their predecessor, run only in ``inner-splice-unwalked``,
+  which checks results and not latency.
+* The splice rounds beside traffic and the inner splice checks run only in
+  ``make bench`` (the ``splice`` run), so the sign-off bench, its coverage
+  and its mutants see the splice rounds without traffic and the front-claim
+  sweep only, and no inner splice check.
 * No check places a splice job's head access on the row that the oldest
   end is working. ``P4-front-claim-reclaim`` covers a section of the oldest
   end on other rows only, which is how it catches mutant 104.
