@@ -311,7 +311,7 @@ module umq_bucket (
   assign starving = (append_source_wait >= 5'd16) || (append_tag_wait >= 5'd16)
                   || (compact_source_wait >= 5'd16) || (compact_tag_wait >= 5'd16)
                   || (scrub_wait >= 5'd16)
-                  || (log_urgent && ((compact_source_valid && !compact_source_spare && !compact_source_read)
-                                     || (compact_tag_valid && !compact_tag_spare && !compact_tag_read)));
+                  || (log_urgent && ((compact_source_valid && !compact_source_spare && !compact_source_read && !source_compact)
+                                     || (compact_tag_valid && !compact_tag_spare && !compact_tag_read && !tag_compact)));
 
 endmodule

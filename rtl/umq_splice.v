@@ -72,6 +72,9 @@ module umq_splice (
   reg  [RECENT*11-1:0] recent_seq;
   reg  [RECENT*11-1:0] recent_source_next;
   reg  [RECENT*11-1:0] recent_tag_next;
+  // each claim's predecessor on the chain its walker walked, and whether that was a tag chain
+  reg  [RECENT*11-1:0] recent_pred;
+  reg  [RECENT-1:0]    recent_pred_tag;
 
   // the head each chain type last had written, which names a claimed entry until the oldest end reaches it
   reg         last_source_valid;
@@ -169,6 +172,24 @@ module umq_splice (
     end
   end
 
+  // An inner job whose predecessor was itself claimed steps back to that claim's predecessor, so that
+  // claims on one chain a cycle or two apart still leave no tombstone behind a live entry.
+  reg         pred_hit;
+  reg  [9:0]  pred_hit_slot;
+  integer t;
+
+  always @(*) begin
+    pred_hit = 1'b0;
+    pred_hit_slot = 10'd0;
+    for (t = 0; t < RECENT; t = t + 1) begin
+      if (recent_valid[t] && (recent_seq[t*11 +: 10] == job_pred) && recent_pred[t*11 + 10]
+          && (recent_pred_tag[t] == tag_inner)) begin
+        pred_hit = 1'b1;
+        pred_hit_slot = recent_pred[t*11 +: 10];
+      end
+    end
+  end
+
   wire [10:0] job_distance = job_seq[10:0] - oldest_seq[10:0];
   // nothing is written once the oldest end has passed the claimed entry
   wire        job_kept = (job_distance < 11'd1024);
@@ -184,72 +205,106 @@ module umq_splice (
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
 
-  // A finished inner job leaves its rewrite with the predecessor's bank and ends. A bank that still
-  // holds a rewrite drops the new one, so that a busy bank never holds up the claim queue.
-  wire        inner_pending = (source_pending && source_inner) || (tag_pending && tag_inner);
+  // A finished inner job leaves its rewrite with the predecessor's bank and ends, so that a busy bank
+  // never holds up the claim queue. Each bank keeps two rewrites, and a newer rewrite of the same word
+  // and chain replaces the one waiting. A rewrite that finds both taken is dropped.
+  // an inner job offers its rewrite from the check cycle in which nothing is left to step over
+  wire        source_settled = source_check && source_inner && !source_hit && !pred_hit;
+  wire        tag_settled = tag_check && tag_inner && !tag_hit && !pred_hit;
   wire [1:0]  inner_bank = job_pred[1:0];
-
-  reg  [3:0]  rewrite_valid;
-  reg  [3:0]  rewrite_kept;
-  reg  [7:0]  rewrite_row [0:3];
-  reg  [1:0]  rewrite_low [0:3];
-  reg  [10:0] rewrite_seq [0:3];
-  reg  [3:0]  rewrite_tag;
-  reg  [9:0]  rewrite_value [0:3];
-  reg  [4:0]  rewrite_wait [0:3];
+  wire        inner_offered = busy && (source_settled || tag_settled);
+  wire [9:0]  inner_value = tag_inner ? tag_target[9:0] : source_target[9:0];
 
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : rewrite_port
-      assign link_valid[b] = rewrite_valid[b] && rewrite_kept[b];
-      assign link_row[b*8 +: 8] = rewrite_row[b];
-      assign link_tag[b] = rewrite_tag[b];
-      assign link_value[b*10 +: 10] = rewrite_value[b];
-    end
-  endgenerate
+      reg         head_valid;
+      reg         head_kept;
+      reg  [7:0]  head_row;
+      reg  [10:0] head_seq;
+      reg         head_tag;
+      reg  [9:0]  head_value;
+      reg  [7:0]  head_wait;
+      reg         second_valid;
+      reg  [7:0]  second_row;
+      reg  [10:0] second_seq;
+      reg         second_tag;
+      reg  [9:0]  second_value;
 
-  // The predecessor is rewritten only while it is still in the log, which holds while the claimed entry
-  // is and the predecessor lies between the oldest end and it. The flag is registered a cycle ahead and
-  // asks for one entry of margin, since the oldest end advances at most one entry a cycle.
-  integer n;
+      // The predecessor is rewritten only while it is still in the log, which holds while the claimed
+      // entry is and the predecessor lies between the oldest end and it. The flag is registered a cycle
+      // ahead and asks for one entry of margin, since the oldest end advances at most one entry a cycle.
+      wire [9:0]  head_slot = {head_row, b[1:0]};
+      wire [9:0]  pred_distance = head_slot - oldest_seq[9:0];
+      wire [9:0]  claim_slot_distance = head_seq[9:0] - oldest_seq[9:0];
+      wire        head_in_log = ((head_seq - oldest_seq[10:0]) < 11'd1024) && (pred_distance != 10'd0)
+                              && (pred_distance < claim_slot_distance);
 
-  always @(posedge clk) begin
-    if (reset) begin
-      rewrite_valid <= 4'd0;
-      rewrite_kept <= 4'd0;
-      rewrite_tag <= 4'd0;
-      for (n = 0; n < 4; n = n + 1) begin
-        rewrite_row[n] <= 8'd0;
-        rewrite_low[n] <= 2'd0;
-        rewrite_seq[n] <= 11'd0;
-        rewrite_value[n] <= 10'd0;
-        rewrite_wait[n] <= 5'd0;
-      end
-    end else begin
-      for (n = 0; n < 4; n = n + 1) begin
-        rewrite_kept[n] <= rewrite_valid[n]
-                        && ((rewrite_seq[n] - oldest_seq[10:0]) < 11'd1024)
-                        && (({rewrite_row[n], rewrite_low[n]} - oldest_seq[9:0]) != 10'd0)
-                        && (({rewrite_row[n], rewrite_low[n]} - oldest_seq[9:0]) < (rewrite_seq[n][9:0] - oldest_seq[9:0]));
-        if (rewrite_valid[n]) begin
-          rewrite_wait[n] <= rewrite_wait[n] + 5'd1;
-          if (link_done[n] || (rewrite_wait[n] != 5'd0 && !rewrite_kept[n]) || (rewrite_wait[n] == 5'd16)) begin
-            rewrite_valid[n] <= 1'b0;
+      wire        head_leave = head_valid && (link_done[b] || ((head_wait != 8'd0) && !head_kept)
+                                              || (head_wait == 8'd255));
+      wire        after_head_valid = head_leave ? second_valid : head_valid;
+      wire        after_second_valid = second_valid && !head_leave;
+      wire        offered = inner_offered && (inner_bank == b[1:0]);
+      wire        after_head_same = head_leave ? (second_row == job_pred[9:2]) && (second_tag == tag_inner)
+                                               : (head_row == job_pred[9:2]) && (head_tag == tag_inner);
+      wire        into_head = offered && (!after_head_valid || after_head_same);
+      wire        into_second = offered && !into_head
+                              && (!after_second_valid || ((second_row == job_pred[9:2]) && (second_tag == tag_inner)));
+
+      assign link_valid[b] = head_valid && head_kept;
+      assign link_row[b*8 +: 8] = head_row;
+      assign link_tag[b] = head_tag;
+      assign link_value[b*10 +: 10] = head_value;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          head_valid <= 1'b0;
+          head_kept <= 1'b0;
+          head_row <= 8'd0;
+          head_seq <= 11'd0;
+          head_tag <= 1'b0;
+          head_value <= 10'd0;
+          head_wait <= 8'd0;
+          second_valid <= 1'b0;
+          second_row <= 8'd0;
+          second_seq <= 11'd0;
+          second_tag <= 1'b0;
+          second_value <= 10'd0;
+        end else begin
+          head_kept <= head_valid && head_in_log;
+          head_wait <= head_wait + {7'd0, head_valid && (head_wait != 8'd255)};
+
+          // the second rewrite moves up when the first leaves
+          if (head_leave) begin
+            head_valid <= second_valid;
+            head_row <= second_row;
+            head_seq <= second_seq;
+            head_tag <= second_tag;
+            head_value <= second_value;
+            head_kept <= 1'b0;
+            head_wait <= 8'd0;
+            second_valid <= 1'b0;
+          end
+
+          if (into_head) begin
+            head_valid <= 1'b1;
+            head_row <= job_pred[9:2];
+            head_seq <= job_seq[10:0];
+            head_tag <= tag_inner;
+            head_value <= inner_value;
+            head_kept <= 1'b0;
+            head_wait <= 8'd0;
+          end else if (into_second) begin
+            second_valid <= 1'b1;
+            second_row <= job_pred[9:2];
+            second_seq <= job_seq[10:0];
+            second_tag <= tag_inner;
+            second_value <= inner_value;
           end
         end
-        if (busy && inner_pending && (inner_bank == n[1:0]) && !rewrite_valid[n]) begin
-          rewrite_valid[n] <= 1'b1;
-          rewrite_kept[n] <= 1'b0;
-          rewrite_row[n] <= job_pred[9:2];
-          rewrite_low[n] <= job_pred[1:0];
-          rewrite_seq[n] <= job_seq[10:0];
-          rewrite_tag[n] <= tag_inner;
-          rewrite_value[n] <= tag_inner ? tag_target[9:0] : source_target[9:0];
-          rewrite_wait[n] <= 5'd0;
-        end
       end
     end
-  end
+  endgenerate
 
   // pending splices forwarded to search starts
   reg         queue_hit;
@@ -341,6 +396,8 @@ module umq_splice (
       recent_seq <= {(RECENT*11){1'b0}};
       recent_source_next <= {(RECENT*11){1'b0}};
       recent_tag_next <= {(RECENT*11){1'b0}};
+      recent_pred <= {(RECENT*11){1'b0}};
+      recent_pred_tag <= {RECENT{1'b0}};
     end else begin
       if (claim_push) begin
         claim_entry[claim_back] <= {claim_pointer[36:26], claim_seq, claim_source_index, claim_tag_index,
@@ -357,6 +414,8 @@ module umq_splice (
         recent_seq <= {recent_seq[(RECENT-1)*11-1:0], claim_seq};
         recent_source_next <= {recent_source_next[(RECENT-1)*11-1:0], claim_pointer[10:0]};
         recent_tag_next <= {recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11]};
+        recent_pred <= {recent_pred[(RECENT-1)*11-1:0], claim_pointer[36:26]};
+        recent_pred_tag <= {recent_pred_tag[RECENT-2:0], claim_pointer[25]};
       end else begin
         recent_valid <= recent_kept;
       end
@@ -440,14 +499,17 @@ module umq_splice (
           source_check <= source_match;
         end
         if (source_check) begin
+          if (source_inner && pred_hit) begin
+            job_pred <= pred_hit_slot;
+          end
           if (source_hit) begin
             source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
-          end else begin
+          end else if (!(source_inner && pred_hit)) begin
             source_check <= 1'b0;
-            source_pending <= 1'b1;
+            source_pending <= !source_inner;
           end
         end
-        if (source_written || (source_pending && source_inner)) begin
+        if (source_written) begin
           source_pending <= 1'b0;
         end
       end
@@ -467,14 +529,17 @@ module umq_splice (
           tag_check <= tag_match;
         end
         if (tag_check) begin
+          if (tag_inner && pred_hit) begin
+            job_pred <= pred_hit_slot;
+          end
           if (tag_hit) begin
             tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
-          end else begin
+          end else if (!(tag_inner && pred_hit)) begin
             tag_check <= 1'b0;
-            tag_pending <= 1'b1;
+            tag_pending <= !tag_inner;
           end
         end
-        if (tag_written || (tag_pending && tag_inner)) begin
+        if (tag_written) begin
           tag_pending <= 1'b0;
         end
       end
