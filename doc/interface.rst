@@ -159,9 +159,11 @@ The block has 10 search walkers (parameter ``WALKERS``), so at most 10
 searches are in flight, and the busy walker count in STATUS reaches 10 when
 every walker is busy. ``req_ready`` is low while every walker is busy or held, and while an append,
 compactor or scrub access has waited 16 cycles for a bank or bucket memory.
-That second rule keeps a stream of searches from starving appends and
-reclamation. Searches already accepted go on normally. Splices of claimed
-entries out of the front of their chains never hold ``req_ready`` low.
+It is also low in the cycle after one in which the log holds more than 768
+entries and a head write of the oldest end waits for its bucket memory.
+These rules keep a stream of searches from starving appends and reclamation.
+Searches already accepted go on normally. Splices of claimed entries never
+hold ``req_ready`` low.
 
 ``res_ready`` may be held low for any time. Finished searches then wait, and
 ``req_ready`` falls once every walker waits.
@@ -196,9 +198,12 @@ first entry is the log's oldest entry.
 Claimed entries at the front of a chain are spliced out in the background,
 and a spliced entry no longer counts as an entry walked, so the first live
 entry of the chain is then reached in 8 edges. With no other request or
-header in flight, the claimed entries ahead of a chain's first live entry are
-spliced out within 8 cycles for each of them after the result of the last is
-transferred. This includes up to 16 claimed entries that stood behind a
+header in flight and no earlier claim still waiting in the splicer, the
+claimed entries ahead of a chain's first live entry are spliced out within
+8 cycles for each of them after the result of the last is transferred. Each
+earlier claim that still waits delays this by the cycles it holds the
+splicer, at least one, two when it needs an inner splice and four when it
+reads the other chain's head. This includes up to 16 claimed entries that stood behind a
 live entry until that entry was claimed. A search that starts while the
 splice is still pending is given the spliced head, and so reaches the first
 live entry in 8 edges, if it is accepted no earlier than one cycle before the
@@ -208,6 +213,13 @@ transfer. A search accepted earlier steps over the claimed entries at 2 edges
 each. With other traffic a splice can be dropped, and its claimed entries are
 then walked until the oldest end or a later splice passes them. A claimed
 entry at a chain's end is walked until the oldest end passes it.
+
+A claimed entry behind a live entry of the chain that its search walked is
+spliced out behind the last entry before it that the search did not find
+claimed, in bank cycles that nothing else asks for. With no other request or
+header in flight, a search that starts 40 cycles after the claim's result
+transfer no longer walks it. On the claimed entry's other chain it is walked
+until the live entries ahead of it are claimed.
 
 Chain placement
 ---------------

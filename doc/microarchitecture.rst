@@ -320,7 +320,8 @@ below the frontier.
    the read ahead, the pointer word is read again under the lock. A set next
    pointer changes only by an inner splice, which moves it forward past
    claimed entries, so the value read ahead still names an entry in the log
-   with only tombstones before it, and a settled word needs no second read.
+   with only claimed entries before it, and a settled word needs no second
+   read.
 4. For each chain that still holds the entry and has a next entry, the head
    word is written with the next entry's sequence number, unread. A chain
    whose next pointer is unset empties when the oldest end advances.
@@ -365,8 +366,9 @@ result unit takes from the granted walker), the two next pointers that the
 walker read, which chain the walker walked, whether the walker loaded the
 entry straight from that chain's head word, and the entry's predecessor on
 the walked chain. The predecessor is the last entry before the claimed one
-that the walker read and that was not a tombstone when it was read. Its next
-pointer led to the claimed entry through tombstones only. A walker that
+that the walker read and did not find claimed, by its tombstone bit or by a
+claim broadcast seen while the read was in flight. Its next pointer led to
+the claimed entry through claimed entries only. A walker that
 loaded the entry from the head word, or reached it through tombstones only
 from there, or restarted at a head given by an append, or walks the log, has
 no predecessor. Each claim enters two structures.
@@ -418,37 +420,54 @@ the last 16 claims. A claim that the oldest end has passed is dropped, and
 no write is made once the oldest end passes the claim.
 
 An inner splice finds its target in the same way, from the claimed entry's
-next pointer on the walked chain and the recent claims. It then leaves the
-rewrite in the rewrite register of the bank that holds the predecessor (slot
-bits 1 and 0) and ends, so a busy bank never holds up the claim queue. A
-rewrite that finds its bank's register taken is dropped. The register asks
-the bank to set the predecessor's next pointer on that chain to the target's
-slot. The bank's engine reads the predecessor's pointer word, or takes it
-from its last eight writes, replaces that one field and writes the word
-back, so the other chain's next pointer, the tombstone bit and the link flags
-are kept. The request is withdrawn, and the rewrite dropped, when the
-predecessor leaves the log or after 16 cycles without the write. The
-register checks that the predecessor is still in the log as a registered
-flag: the claimed entry's 11-bit distance from the oldest end must be below
-1,024, and the predecessor's slot distance must be above zero and below the
-claimed entry's, measured a cycle ahead. The oldest end advances at most one
-entry a cycle. The write therefore lands
-while the predecessor's slot still holds the predecessor. A new entry can take
-that slot only after the oldest end has passed it, and the append that
-decides so uses an oldest end of the same cycle or an earlier one.
+next pointer on the walked chain and the recent claims. In the same check
+cycles it steps its predecessor back: while the predecessor is itself among
+the recent claims, walked on the same chain type, the predecessor becomes
+that claim's predecessor. Claims on one chain a cycle or two apart otherwise
+name each other as predecessors, because each search read the entry ahead of
+it before that entry's claim was broadcast, and one tombstone stayed behind
+the live entry. A claim that needs only an inner splice holds the splicer
+for two cycles, the take cycle and one check cycle, plus one for each step.
 
-A rewritten next pointer moves forward along its chain past claimed entries
-only. Between the predecessor and the claimed entry lie only tombstones, by
-the walker's rule, and between the claimed entry and the target only claimed
-entries, by the recent claims. No entry is ever linked between two linked
-entries, because appends link only behind a tail, and the claimed entry's
-next pointer was set, so the predecessor is not a tail on that chain. A later
-rewrite of the same word can come from an older claim whose write was
-delayed, and may then move the pointer back to an entry between; that entry
-is still in the log, since it lies after the predecessor, and only tombstones
-lie before it. Either way each next pointer names an entry in the log with
-only claimed entries between, which is all that a walker, the oldest end and
-the ordering check need.
+The job then leaves the rewrite with the bank that holds the predecessor
+(slot bits 1 and 0) and ends, so a busy bank never holds up the claim queue.
+Each bank keeps two rewrites in order. A rewrite of the same word and chain
+as one that waits replaces it, and a rewrite that finds both taken is
+dropped. The first rewrite asks the bank to set the predecessor's next
+pointer on that chain to the target's slot. The bank's engine reads the
+predecessor's pointer word, or takes it from its last eight writes, replaces
+that one field and writes the word back, so the other chain's next pointer,
+the tombstone bit and the link flags are kept. The engine never grants the
+rewrite a port cycle in which a tombstone or a link waits for it. It takes
+that update over instead, so a held tombstone is always written by its own
+update, and the rewrite starts again from its read.
+
+The request is withdrawn, and the rewrite dropped, when the predecessor
+leaves the log or after 255 cycles without the write. The bank's rewrite
+register checks both as a registered flag: the claimed entry's 11-bit
+sequence distance from the oldest end must be below 1,024, so the claimed
+entry is still in the log, and the predecessor's slot distance must be above
+zero and below the claimed entry's, measured a cycle ahead. The oldest end
+advances at most one entry a cycle. The write therefore lands while the
+predecessor's slot still holds the predecessor. A new entry can take that
+slot only after the oldest end has passed it, and the append that decides so
+uses an oldest end of the same cycle or an earlier one. A claim that the
+oldest end has passed is dropped before its job starts.
+
+Every next pointer names an entry after its own on its chain, with only
+claimed entries between, and a rewrite keeps that so. Between the
+predecessor and the claimed entry lie only tombstones, by the walker's rule,
+and between the claimed entry and the target only claimed entries, by the
+recent claims. No entry is ever linked between two linked entries, because
+appends link only behind a tail, and the claimed entry's next pointer was
+set, so the predecessor is not a tail on that chain. Rewrites of one word
+reach the bank in claim order, and a later claim with the same predecessor
+lies after every entry that an earlier rewrite passed, because those were
+claimed when its search read past them. A next pointer therefore only moves
+forward. Links and tombstones merge into the word that the bank holds, which
+already has the rewrite. A value read before a rewrite, by a walker or by the
+compactor's read-ahead, names an entry between the predecessor and the
+target, which is still in the log.
 
 An unread write is safe because only the splicer moves the head of a chain
 that holds an entry forward, and it passes only claimed entries. An append
@@ -518,10 +537,11 @@ walker that loaded the old head     follows the tombstone's pointer word and
                                     log, which the slot guard keeps there
 walker standing on the tombstone    keeps its pointer word and goes on; a splice
                                     frees no slot
-walker standing on the predecessor  its pointer word names the claimed entry or
-of an inner splice                  the target; the claimed entry lies after the
-                                    predecessor, which the walker holds in the
-                                    log, so it steps over it
+walker standing on the predecessor  its pointer word names the claimed entry, a
+of an inner splice                  tombstone before it or an earlier target; the
+                                    walker's pending hop to that entry holds it in
+                                    the log through the slot guard, and the walk
+                                    steps over it
 walker in end wait on a tail        a tail is never spliced, because the target
                                     is always a next entry; an inner splice
                                     rewrites only a set next pointer
@@ -570,11 +590,18 @@ The following tombstones are not spliced.
   (run record of the splice attempts).
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
-  behind it later would take a pointer-bank read.
-* Claims that find the claim queue full are dropped, inner splices that find
-  their bank's rewrite register taken are dropped, and rewrites that find no
-  idle bank cycle within 16 cycles are given up. All of these stay until the
-  oldest end passes them or a later splice runs through them.
+  behind it later would take a pointer-bank read. With appends running, the
+  link behind a claimed entry can still be waiting when its search reads the
+  entry, so the entry stays.
+* No inner splice is made behind the oldest entry, because the predecessor
+  must lie above the oldest end by one entry of margin. Claimed entries
+  directly behind a live oldest entry stay until it is claimed.
+* Claims that find the claim queue full are dropped, rewrites that find both
+  of their bank's registers taken are dropped, and rewrites that find no idle
+  bank cycle within 255 cycles are given up. All of these stay until the
+  oldest end passes them or a later splice runs through them. Claims come in
+  bursts beside traffic, and the queue of 8 then fills behind claims that
+  need the other chain's head read.
 
 The number of tombstones that a search steps over in the sustained workload
 is given in the run record of the splice attempts.
@@ -628,9 +655,9 @@ link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a dropped claim costs only hops
 recent claims in the splicer        16        runs of up to 16 claimed entries
-inner splice rewrite registers      4         one per bank, so a busy bank holds
-                                              only its own rewrite
-inner splice wait                   16        cycles before a rewrite is given up
+inner splice rewrite registers      8         two per bank, so a busy bank holds
+                                              only its own rewrites
+inner splice wait                   255       cycles before a rewrite is given up
 sequence comparison width           12 bits   live span at most 1,033
 scrub interval                      512       every word within 2^18 cycles
 ==================================  ========  ===================================

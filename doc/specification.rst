@@ -34,9 +34,9 @@ steps over claimed entries through a table of recent claims. A head splice
 moves a chain's head word past the claimed entries at the front of the chain,
 so a search that starts after it reaches the first live entry at once. An
 inner splice takes a claimed entry out of the chain that its receive walked,
-behind the last entry before it that the walker found not claimed (its
-predecessor): the predecessor's next pointer on that chain is rewritten to
-name the claimed entry's next entry. The rewrite is a read-modify-write of the
+behind its predecessor, the last entry before it that the walker read and
+did not find claimed. The predecessor's next pointer on that
+chain is rewritten to name the claimed entry's next entry. The rewrite is a read-modify-write of the
 predecessor's pointer word in its bank, in a cycle that no hop, append,
 tombstone or compactor read asks for, and only while the predecessor is in
 the log. A set next pointer therefore moves, but only forward along its chain
