@@ -255,3 +255,123 @@ unless a row names another run.
        beside them. The Specification gives ``WALKERS`` as 10.
      - traffic rounds of the ``splice`` run, 0 of 128 missed with seeds 1
        to 8 (7 of 128 on b9d675f, run record of the splice attempts)
+
+Inner splice review
+-------------------
+
+These cases were raised against the plan for inner splices (a claimed entry
+taken out behind the predecessor that its search read), with the serial job
+that waited on the bank for up to 16 cycles. The RTL of 646bdf6 and the
+Microarchitecture chapter answer them as the table says. Figures are from
+the simulator on that commit with ``+seed=1`` unless a row names other seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Eight receives claim entries behind live entries of their source
+       chains, whose tag next pointers are unset, and a ninth claims the
+       first entry of another chain. Each inner job holds the splicer until
+       its rewrite is written, at least 4 cycles with an idle bank, so the
+       ninth claim's head splice ends near cycle 43 against the 34 that the
+       interface chapter gives, and a search on its other chain accepted a
+       cycle after the transfer takes 10 edges. Under traffic the claim
+       queue fills behind waiting inner jobs and head-splice claims are
+       dropped.
+     - serious
+     - A job leaves its rewrite with the predecessor's bank, two rewrites
+       per bank, and ends, so an inner claim holds the splicer for two
+       cycles. The interface chapter counts the cycles that earlier claims
+       still waiting in the splicer hold it.
+     - ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
+       8 of 8 with seeds 1 to 8 (7 of 8 at seeds 6 to 8 with the serial
+       job); no directed check with eight inner claims queued ahead
+   * - I2
+     - The pipeline model's splice runs have at most 3 slots, where no
+       inner splice can meet a second walker on the predecessor or a link
+       into the predecessor's other chain, and the documents did not say
+       so.
+     - serious
+     - The message model holds the inner splice (Protocol models chapter),
+       and the chapter lists what the models leave out.
+     - ``make model`` (Protocol models chapter)
+   * - I2b
+     - Claims on one chain a cycle or two apart name each other as
+       predecessors, because each search read the entry ahead before its
+       claim was broadcast. The first rewrite cannot step over the second
+       claim, which is not yet in the recent claims, so one tombstone stays
+       behind the live entry and later searches take 2 more edges.
+     - serious
+     - The job steps its predecessor back through the recent claims to the
+       first predecessor that was not claimed.
+     - a scratch probe with claims 0 to 12 cycles apart, 1 to 4 claimed, on
+       source and tag chains: 10 and 12 edges in every case (12 and 14 at
+       spacings of 1 and 2 cycles before the fix); no committed check
+   * - I3
+     - A claim waits in the queue while the oldest end passes the claimed
+       entry and its predecessor on a full log, and the predecessor's slot is
+       reused. The slot distances alone then still place the predecessor
+       between the oldest end and the claimed entry.
+     - minor
+     - A claim that the oldest end has passed is dropped before its job
+       starts, and the rewrite register also requires the claimed entry's
+       11-bit sequence distance to be below 1,024.
+     - ``full``, ``random`` with seeds 1 to 16; no directed check
+   * - I4
+     - The chapters said both that a next pointer only moves forward and
+       that a delayed rewrite can move it back.
+     - minor
+     - Rewrites of one word reach the bank in claim order, a later claim
+       with the same predecessor lies after every entry an earlier rewrite
+       passed, and links and tombstones merge into the word that already
+       holds the rewrite, so a next pointer only moves forward. The chapters
+       say so once.
+     - ``inner-splice-unwalked`` (360 of 360 searches)
+   * - I5
+     - A tombstone or link picked in the cycle in which the rewrite's write
+       is granted was not described.
+     - minor
+     - The engine never grants the rewrite a port cycle in which a
+       tombstone or link waits. It takes that update over, and the rewrite
+       starts again from its read, so a held tombstone is always written by
+       its own update.
+     - ``inner-splice-walked-traffic``, ``inner-splice-unwalked``
+   * - I6
+     - No inner splice is made behind the oldest entry, and the list of
+       tombstones not spliced did not say so.
+     - minor
+     - Listed in the Microarchitecture chapter.
+     - none
+   * - I7
+     - The safety row for a walker standing on the predecessor gave the
+       wrong reason.
+     - minor
+     - The row now rests on the walker's pending hop, which the slot guard
+       holds.
+     - none
+   * - I8
+     - The interface chapter did not mention inner splices, and the
+       chapters defined the predecessor in two ways.
+     - minor
+     - The interface chapter states what a search sees after an inner
+       splice, and both chapters define the predecessor as the last entry
+       before the claimed one that the walker read and did not find claimed.
+     - ``inner-splice-walked``, ``inner-splice-walked-tag``
+   * - I9
+     - The cost under traffic was not measured.
+     - minor
+     - The run record of the splice attempts gives claims dropped, rewrites
+       written and tombstones per search with and without inner splices.
+     - ``workload``, ``splice``
+   * - I10
+     - Area and timing were not stated.
+     - minor
+     - The run record of the splice attempts gives cells by module and the
+       slack after placement.
+     - ``make synth``, ``make place``
