@@ -1,11 +1,13 @@
 Splice attempts
 ===============
 
-Two designs were built for splicing chains around tombstones. The first did
+Three designs were built for splicing chains around tombstones. The first did
 not meet the ``append`` run's R2 check. The second meets every bench check,
 and with pending splices forwarded to search starts it also meets the
 latency target for a search that starts just after a claim at its chain's
-front, on the chain that the claim's search walked. Figures come from ``make bench`` (the simulator), from the sign-off
+front, on the chain that the claim's search walked. The third adds inner
+splices behind the predecessor that the claim's search read, and is
+described at the end of this record. Figures come from ``make bench`` (the simulator), from the sign-off
 bench in Verilator (``signoff run signoff/pleat_umq.toml --only design,bench
 -j 4``), from ``make synth``, and from the ``splice`` and ``workload`` runs of
 the testbench branch (commit afdc313) built in the simulator against the
@@ -359,3 +361,87 @@ not contain the splicer or the forwarding), ``random`` seeds above 64, the
 bypass beyond ``splice`` and ``random``, and any layout. The slack figures are
 synthesis estimates before repair and moved between -103 and -633 ps across
 the netlists of this record without a pattern.
+
+Third design: inner splices
+---------------------------
+
+The second design splices only the front of a chain, so a claimed entry
+behind a live entry stays in the way of every search until the live entry is
+claimed. The third design keeps the head splices and adds inner splices on
+the chain that the claim's search walked. The walker keeps its predecessor,
+the last entry before the match that it did not find claimed, and the
+splicer rewrites the predecessor's next pointer on that chain through the
+bank's read-modify-write engine, in bank cycles that nothing else asks for
+(Microarchitecture, Splicer). Figures come from the simulator with the
+testbench's ``+seed`` option, from ``make synth`` and ``make route`` in the
+working tree, and from scratch counters on the splicer in the build folder.
+
+========================================  =========  =========  =========  =========
+Workload run, ``+seed=1``                 f2ad766    f95868d    271c45a    646bdf6
+========================================  =========  =========  =========  =========
+tombstones stepped per chain search       3.676      3.306      3.305      3.372
+worst search, tombstones                  15         16         15         16
+claims dropped at a full queue, of 3,624  217        375        257        227
+claims taken as inner splices             none       268        290        319
+rewrites written                          none       128        154        195
+append interval, cycles                   3.687      3.697      3.690      3.647
+========================================  =========  =========  =========  =========
+
+On f95868d the job waited on the bank for its rewrite, up to 16 cycles, and
+126 of 268 rewrites were given up while it held the claim queue. Commit
+271c45a hands the rewrite to a register of the predecessor's bank and ends
+the job. Commit 646bdf6 steps the predecessor back through the recent claims,
+keeps two rewrites per bank with a newer rewrite of the same word replacing
+the waiting one, lets a rewrite wait up to 255 cycles, and offers it from the
+check cycle. Over ``+seed=1`` to ``4`` the workload's tombstones per search
+average 3.77 on f2ad766, 3.42 on 271c45a and 3.51 on 646bdf6, so the seeds
+move the figure about as much as the last changes did. Inner splices are
+about one claim in ten in the workload. Most tombstones that searches step
+over lie on the chain that the claim's search did not walk, behind a live
+entry, where the predecessor is not known.
+
+The checks of the ``splice`` run built for the inner splice measure the case
+that the design targets. Their traffic rounds missed on the serial job and
+on one rewrite register per bank, and pass on 646bdf6 but for one round each.
+The f95868d column was run on f5d63ed, whose RTL is the same.
+
+==================================================  =========  =========  ==========
+``splice`` run, rounds passed over ``+seed=1`` to 8   f95868d    271c45a    646bdf6
+==================================================  =========  =========  ==========
+``inner-splice-walked-traffic``                     71 of 128  67 of 128  127 of 128
+``inner-splice-walked-tag-traffic``                 74 of 128  72 of 128  127 of 128
+``splice-behind-claimed-live-traffic``              61 of 64   63 of 64   64 of 64
+==================================================  =========  =========  ==========
+
+The round that each traffic check still misses at ``+seed=3`` lost a claim to
+a full claim queue in a burst of traffic claims that needed the other chain's
+head read. A scratch probe with claims on one chain 0 to 12 cycles apart
+showed one tombstone left behind the live entry at spacings of 1 and 2
+cycles on 271c45a (12 and 14 edges for the next two live entries, against 10
+and 12). The predecessor step of 646bdf6 removes it.
+
+A head splice for entries that a walker reached from the head word through
+claimed entries only, not just for the first entry it read, was tried in a
+scratch copy of f95868d. It took the workload's tombstones per search to
+1.94 alone and to 1.76 with the inner splice. The ``append`` run's pattern
+beside source probes then rose from 3.932 to 4.022 and 4.054 cycles an
+append, over its limit of 4. That pattern is bound by the source bucket
+memory: each filler header on a one-entry source chain costs a tail read, a
+tail write and a head write, and its receive a search start, four accesses
+in four cycles. Faster claims leave more chains empty, so more appends write
+a head. The same pattern measures 4.032 cycles at ``+seed=3`` on the released
+RTL (f2ad766), so it sits at its limit with or without the change, and better
+splicing waits on a fix of that budget. The change was not kept.
+
+The third design costs cells. ``make synth`` on 646bdf6 gives 64,946 cells
+and 11,705 registers, against 59,903 and 10,905 on 1fd0f0a, and estimates the
+clock met with 9 ps to spare. The compactor grew from 7,465 to 10,017 cells
+and the walkers from 22,689 to 24,626, by ``cells_by_module.txt`` of each build. In the frozen core the design area is
+16,933 um2 at floorplan, 53% of the core against 50.5% before. After
+placement the worst slack before clock-tree synthesis is -17.6 ps (-98.4 ps
+on the release's netlist), after global routing with repair +19.1 ps, and
+detailed routing ends with no violations.
+
+Not checked here: the protocol models (see the Protocol models chapter for
+what they hold), the sign-off runs (see the run record of the next
+sign-off), and seeds of ``splice`` above 8.
