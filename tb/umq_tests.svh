@@ -3720,6 +3720,474 @@
 `endif
   endtask
 
+  // claims a few cycles apart
+
+  // The round of the walked-chain checks, with the claims accepted a fixed number of idle cycles apart
+  // instead of each after the result of the last. A receive then reads the entry ahead of it before
+  // that entry's claim is broadcast and names it as its predecessor, so the splicer must step back
+  // through the recent claims to L. A gap of -1 sends each claim after the result of the one before.
+  localparam int BACK_GAPS = 13;
+
+  task automatic back_to_back_round(int round, int kind, int claimed, int gap, output bit good, output bit placed,
+                                    output bit lost, output longint latency_first, output longint latency_second);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] entry[$];
+    bit [127:0] spacer[$];
+    bit [127:0] header;
+    longint claims[$];
+    longint start;
+    longint probe_first;
+    longint probe_second;
+    int chain;
+
+    good = 1;
+    placed = 1;
+    lost = 0;
+    round_context = 16'h6000 + round;
+    chain = 20 + round % 80;
+    anchor = header_on_chains(16'h60FF, 100, 100);
+    for (int k = 0; k < claimed + 3; k++) begin
+      do
+        header = header_on_walked_chain(round_context, kind, chain);
+      while (key_taken(header, entry, kind));
+      entry.push_back(header);
+    end
+    for (int k = 0; k < round % INNER_SPACERS; k++)
+      spacer.push_back(header_on_chains(16'h60FE, 104 + k, 104 + k));
+
+    // anchor, L, spacers, claimed entries, A, B
+    wait_quiet();
+    void'(send_header(anchor));
+    void'(send_header(entry[0]));
+    foreach (spacer[k])
+      void'(send_header(spacer[k]));
+    for (int k = 1; k < entry.size(); k++)
+      void'(send_header(entry[k]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    start = cycle + 4;
+    for (int k = 1; k <= claimed; k++) begin
+      if (gap < 0) begin
+        claims.push_back(send_request(entry[k], kind, OP_RECEIVE));
+        wait_done(claims[k - 1]);
+      end else begin
+        claims.push_back(send_request(entry[k], kind, OP_RECEIVE, start + (k - 1) * (gap + 1)));
+      end
+    end
+    // req_ready may fall for an append that waits, so the spacing is taken from the first acceptance
+    foreach (claims[k]) begin
+      wait_done(claims[k]);
+      if (gap >= 0 && accept_cycle_of[claims[k]] - accept_cycle_of[claims[0]] != k * (gap + 1)) begin
+        placed = 0;
+        $display("claims back to back, round %0d: claim %0d accepted %0d cycles after the first, wanted %0d", round,
+                 k + 1, accept_cycle_of[claims[k]] - accept_cycle_of[claims[0]], k * (gap + 1));
+      end
+      if (!result_found(claims[k]) || done_header[claims[k]] != entry[k + 1]) begin
+        fail($sformatf("claims back to back, round %0d: claim %0d did not return its entry", round, k + 1));
+        lost = 1;
+      end
+    end
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    probe_first = send_request(entry[claimed + 1], kind, OP_PROBE);
+    wait_done(probe_first);
+    latency_first = done_latency[probe_first];
+    probe_second = send_request(entry[claimed + 2], kind, OP_PROBE);
+    wait_done(probe_second);
+    latency_second = done_latency[probe_second];
+    if (!result_found(probe_first) || done_header[probe_first] != entry[claimed + 1]
+        || !result_found(probe_second) || done_header[probe_second] != entry[claimed + 2])
+      lost = 1;
+    if (lost || !placed || latency_first > 10 || latency_second > 12) begin
+      good = 0;
+      $display("claims back to back, round %0d (%s chain, %0d claimed behind L, %s%s): A found %0d after %0d edges (limit 10), B found %0d after %0d (limit 12)",
+               round, kind == BY_SOURCE ? "source" : "tag", claimed,
+               gap < 0 ? "each after the last result" : $sformatf("%0d idle cycles apart", gap),
+               placed ? "" : ", not accepted as planned", result_found(probe_first), latency_first,
+               result_found(probe_second), latency_second);
+    end
+    if (!lost)
+      settle($sformatf("claims back to back, round %0d", round));
+  endtask
+
+  task automatic back_to_back_sweep();
+    int errors_before;
+    int round;
+    int rounds;
+    int passed;
+    bit good;
+    bit placed;
+    bit lost;
+    longint latency_first;
+    longint latency_second;
+    string line;
+
+    errors_before = report.errors;
+    round = 0;
+    rounds = 0;
+    passed = 0;
+    lost = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG && !lost; kind++)
+      for (int claimed = 1; claimed <= 4 && !lost; claimed++) begin
+        line = "";
+        for (int gap = -1; gap < BACK_GAPS && !lost; gap++) begin
+          back_to_back_round(round, kind, claimed, gap, good, placed, lost, latency_first, latency_second);
+          round++;
+          rounds++;
+          passed += good;
+          line = {line, $sformatf(" %0d/%0d", latency_first, latency_second)};
+        end
+        $display("claims back to back, %s chain, %0d claimed: A/B edges after the last result, then 0 to %0d idle cycles apart:%s",
+                 kind == BY_SOURCE ? "source" : "tag", claimed, BACK_GAPS - 1, line);
+      end
+    check(report.errors == errors_before && passed == rounds, "inner-splice-back-to-back",
+          $sformatf("%0d of %0d rounds on source and tag chains%s, 1 to 4 entries behind a live front entry L claimed by receives walking the chain 0 to %0d idle cycles apart or each after the last result, %0d cycles after the requests drain: the next live entry within 10 edges and the one after within 12",
+                    passed, rounds, lost ? " (a header was lost, the sweep stopped)" : "", BACK_GAPS - 1, INNER_WAIT));
+  endtask
+
+  // head splice queued behind inner claims
+
+  // Eight source chains each hold a live entry L, an entry C that is the only entry of its tag chain, and
+  // a live entry after C. Source receives for the eight C are accepted on consecutive edges, so each
+  // claim is an inner splice behind L. A source receive then claims E, the first entry of source chain
+  // Z, whose next entry F is live. E also leads tag chain Y, whose next entry G is live. The interface
+  // chapter gives 8 cycles for the one claimed entry ahead of F or G, plus 2 for each inner claim still
+  // waiting in the splicer, so a search accepted that long after E's result transfer reaches F or G in
+  // 8 edges. The bench cannot see how many inner claims still wait, so it takes all eight.
+  localparam int QUEUED_INNER = 8;
+  localparam int QUEUED_BOUND = SPLICE_CYCLES + 2 * QUEUED_INNER;
+  localparam int QUEUED_FIRST = 0;
+  localparam int QUEUED_LAST = QUEUED_BOUND + 4;
+  localparam int QUEUED_LAG = 3;
+  // the links of 28 headers trail their acceptance, and a claim whose walker read an unset next pointer
+  // is not spliced on that chain
+  localparam int QUEUED_SETTLE = 160;
+
+  // offset < 0 measures the transfer of E's result from the first claim's acceptance
+  task automatic queued_round(int round, int kind, int offset, int transfer_after, output longint transfer,
+                              output longint latency, output bit placed);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] front[QUEUED_INNER];
+    bit [127:0] claimed[QUEUED_INNER];
+    bit [127:0] behind[QUEUED_INNER];
+    bit [127:0] first;
+    bit [127:0] next_on_walked;
+    bit [127:0] next_on_other;
+    longint claims[$];
+    longint last;
+    longint search;
+    longint start;
+
+    placed = 1;
+    latency = 0;
+    round_context = 16'h6100 + round;
+    anchor = header_on_chains(16'h61FF, 100, 100);
+    for (int i = 0; i < QUEUED_INNER; i++) begin
+      front[i] = header_on_chains(round_context, 20 + i, 60 + i);
+      claimed[i] = header_on_chains(round_context, 20 + i, 40 + i);
+      behind[i] = header_on_chains(round_context, 20 + i, 60 + i);
+    end
+    first = header_on_chains(round_context, 30, 50);
+    next_on_walked = header_on_chains(round_context, 30, 51);
+    next_on_other = header_on_chains(round_context, 31, 50);
+
+    // the anchor first, so that no L is the oldest entry
+    wait_quiet();
+    void'(send_header(anchor));
+    foreach (front[i])
+      void'(send_header(front[i]));
+    foreach (claimed[i])
+      void'(send_header(claimed[i]));
+    foreach (behind[i])
+      void'(send_header(behind[i]));
+    void'(send_header(first));
+    void'(send_header(next_on_walked));
+    void'(send_header(next_on_other));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(QUEUED_SETTLE);
+
+    start = cycle + 4;
+    foreach (claimed[i])
+      claims.push_back(send_request(claimed[i], BY_SOURCE, OP_RECEIVE, start + i));
+    last = send_request(first, BY_SOURCE, OP_RECEIVE, start + QUEUED_INNER + QUEUED_LAG);
+    if (offset >= 0)
+      search = send_request(kind == BY_SOURCE ? next_on_walked : next_on_other, kind, OP_PROBE,
+                            start + transfer_after + offset);
+    wait_done(last);
+    transfer = accept_cycle_of[last] + done_latency[last];
+    foreach (claims[i]) begin
+      wait_done(claims[i]);
+      if (accept_cycle_of[claims[i]] != start + i
+          || accept_cycle_of[claims[i]] + done_latency[claims[i]] >= transfer)
+        placed = 0;
+      if (!result_found(claims[i]) || done_header[claims[i]] != claimed[i])
+        fail($sformatf("head splice behind inner claims, round %0d: claim %0d did not return its entry", round, i));
+    end
+    if (accept_cycle_of[last] != start + QUEUED_INNER + QUEUED_LAG)
+      placed = 0;
+    if (!result_found(last) || done_header[last] != first)
+      fail($sformatf("head splice behind inner claims, round %0d: the claim of E did not return it", round));
+    transfer = transfer - start;
+
+    if (offset >= 0) begin
+      wait_done(search);
+      latency = done_latency[search];
+      if (accept_cycle_of[search] - accept_cycle_of[last] - done_latency[last] != offset)
+        placed = 0;
+      if (!result_found(search) || done_header[search] != (kind == BY_SOURCE ? next_on_walked : next_on_other))
+        fail($sformatf("head splice behind inner claims, round %0d: the search %0d cycles after E's transfer did not find the next live entry",
+                       round, offset));
+    end
+    settle($sformatf("head splice behind inner claims, round %0d", round));
+  endtask
+
+  task automatic queued_sweep();
+    int errors_before;
+    int round;
+    int transfer_after;
+    int first_held;
+    int late;
+    int unplaced;
+    longint transfer;
+    longint latency;
+    bit placed;
+    string chain_name;
+    string line;
+
+    round = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++) begin
+      errors_before = report.errors;
+      chain_name = kind == BY_SOURCE ? "walked source" : "other, tag";
+      queued_round(round++, kind, -1, 0, transfer, latency, placed);
+      transfer_after = transfer;
+      first_held = -1;
+      late = 0;
+      unplaced = 0;
+      line = "";
+      for (int offset = QUEUED_FIRST; offset <= QUEUED_LAST; offset++) begin
+        queued_round(round++, kind, offset, transfer_after, transfer, latency, placed);
+        line = {line, placed ? $sformatf(" %0d", latency) : " -"};
+        if (!placed)
+          unplaced++;
+        else if (latency > 8) begin
+          first_held = -1;
+          if (offset >= QUEUED_BOUND) begin
+            late++;
+            $display("head splice behind inner claims: %s chain searched %0d cycles after E's transfer took %0d edges (limit 8)",
+                     chain_name, offset, latency);
+          end
+        end else if (first_held < 0)
+          first_held = offset;
+      end
+      $display("head splice behind inner claims, %s chain: edges by offset %0d to %0d after E's transfer:%s",
+               chain_name, QUEUED_FIRST, QUEUED_LAST, line);
+      $display("FIGURE queued_splice_%s_held_from_cycles %0d", kind == BY_SOURCE ? "walked" : "other", first_held);
+      check(report.errors == errors_before && late == 0 && unplaced == 0,
+            kind == BY_SOURCE ? "inner-splice-queued" : "inner-splice-queued-other",
+            $sformatf("a search on the %s chain of E, claimed behind %0d inner claims accepted on consecutive edges, answers within 8 edges from %0d cycles after E's result transfer on (bound %0d, 8 for E and 2 for each inner claim), held from %0d on, %0d of %0d searches placed",
+                      chain_name, QUEUED_INNER, QUEUED_BOUND, QUEUED_BOUND, first_held,
+                      QUEUED_LAST - QUEUED_FIRST + 1 - unplaced, QUEUED_LAST - QUEUED_FIRST + 1));
+    end
+  endtask
+
+  // claim queued while the oldest end passes its predecessor
+
+  // A full log holds a live anchor O, the walked chain's entries L, C and D, and two claimed entries P
+  // between L and C, with eight FIFO headers waiting. Shape 1 puts a live entry X between the P and C,
+  // which stops the oldest end ahead of C. Eight receives claim the heads of chains whose other chain
+  // has a next entry, so each claim reads a head and the claim queue fills. A receive then walks past L
+  // to claim C, and L is claimed `lag` edges later. The oldest end reclaims L and the P, and the FIFO
+  // headers take their slots, the one in L's slot with the next FIFO header linked behind it on both
+  // chains. Without X the oldest end passes C as well. Every header of the round is then searched by
+  // source, by tag and some by context, and each must return exactly that header.
+  localparam int PASSED_CLAIMS = 8;
+  localparam int PASSED_TIMEOUT = 4000;
+
+  function automatic bit [127:0] header_walking(bit [15:0] context_id, int kind, int walked, int other);
+    if (kind == BY_SOURCE)
+      return header_on_chains(context_id, walked, other);
+    return header_on_chains(context_id, other, walked);
+  endfunction
+
+  task automatic passed_search(string name, bit [127:0] header, int kind, inout int searches, inout int misses,
+                               inout bit stuck);
+    longint serial;
+    longint sent;
+    if (stuck)
+      return;
+    serial = send_request(header, kind, OP_PROBE);
+    sent = cycle;
+    while (!done_found.exists(serial) && cycle - sent < PASSED_TIMEOUT)
+      @(negedge core_clk);
+    searches++;
+    if (!done_found.exists(serial)) begin
+      misses++;
+      stuck = 1;
+      $display("claim queued past its predecessor: %s %s probe not answered after %0d cycles", name,
+               kind == BY_SOURCE ? "source" : kind == BY_TAG ? "tag" : "context", PASSED_TIMEOUT);
+    end else if (!result_found(serial) || done_header[serial] != header) begin
+      misses++;
+      $display("claim queued past its predecessor: %s %s probe found %0d, not the header", name,
+               kind == BY_SOURCE ? "source" : kind == BY_TAG ? "tag" : "context", result_found(serial));
+    end
+  endtask
+
+  task automatic passed_round(int round, int kind, int shape, int lag, inout int searches, inout int misses,
+                              output bit placed, output bit stuck);
+    bit [15:0] base;
+    bit [127:0] oldest;
+    bit [127:0] front;
+    bit [127:0] dead[2];
+    bit [127:0] between;
+    bit [127:0] claimed;
+    bit [127:0] after;
+    bit [127:0] lead[PASSED_CLAIMS];
+    bit [127:0] follow[PASSED_CLAIMS];
+    bit [127:0] waiting[FIFO_ENTRIES];
+    bit [127:0] live[$];
+    string names[$];
+    longint claims[$];
+    longint walk;
+    longint predecessor;
+    longint start;
+    int logged;
+
+    placed = 1;
+    stuck = 0;
+    base = 16'h6200 + round * 16;
+    oldest = header_on_chains(base, 100, 100);
+    front = header_walking(base + 1, kind, 20, 21);
+    dead[0] = header_on_chains(base + 2, 22, 22);
+    dead[1] = header_on_chains(base + 3, 23, 23);
+    between = header_on_chains(base + 4, 24, 24);
+    claimed = header_walking(base + 5, kind, 20, 25);
+    after = header_walking(base + 6, kind, 20, 26);
+    for (int i = 0; i < PASSED_CLAIMS; i++) begin
+      lead[i] = header_walking(base + 7, kind, 30 + i, 40 + i);
+      follow[i] = header_walking(base + 8, kind, 50 + i, 40 + i);
+    end
+    // FIFO header 1 takes L's slot and header 2 links behind it on both chains
+    for (int j = 0; j < FIFO_ENTRIES; j++)
+      waiting[j] = (j == 1 || j == 2) ? header_on_chains(base + 9 + j, 60, 61)
+                                      : header_on_chains(base + 9 + j, 62 + j, 62 + j);
+
+    // O, L, the P, X, C, D, the claimed heads and their followers, fillers, then the FIFO
+    wait_quiet();
+    logged = 0;
+    void'(send_header(oldest));
+    void'(send_header(front));
+    void'(send_header(dead[0]));
+    void'(send_header(dead[1]));
+    logged += 4;
+    if (shape == 1) begin
+      void'(send_header(between));
+      logged++;
+    end
+    void'(send_header(claimed));
+    void'(send_header(after));
+    logged += 2;
+    foreach (lead[i])
+      void'(send_header(lead[i]));
+    foreach (follow[i])
+      void'(send_header(follow[i]));
+    logged += 2 * PASSED_CLAIMS;
+    for (int s = logged; s < LOG_ENTRIES; s++) begin
+      int source_chain;
+      int tag_chain;
+      source_chain = 64 + random_below(32);
+      tag_chain = 64 + random_below(32);
+      void'(send_header(header_on_chains(16'h63F0, source_chain, tag_chain)));
+    end
+    foreach (waiting[j])
+      void'(send_header(waiting[j]));
+    wait_full("inner-splice-passed", FIFO_ENTRIES);
+
+    // the P are tombstones, and reclaiming O lets FIFO header 0 into its slot
+    wait_done(send_request(dead[0], BY_KEY, OP_RECEIVE));
+    wait_done(send_request(dead[1], BY_KEY, OP_RECEIVE));
+    wait_done(send_request(oldest, BY_KEY, OP_RECEIVE));
+    wait_cycles(40);
+
+    start = cycle + 4;
+    foreach (lead[i])
+      claims.push_back(send_request(lead[i], kind, OP_RECEIVE, start + i));
+    walk = send_request(claimed, kind, OP_RECEIVE, start + PASSED_CLAIMS);
+    predecessor = send_request(front, BY_KEY, OP_RECEIVE, start + PASSED_CLAIMS + lag);
+    foreach (claims[i]) begin
+      wait_done(claims[i]);
+      if (accept_cycle_of[claims[i]] != start + i)
+        placed = 0;
+    end
+    wait_done(walk);
+    wait_done(predecessor);
+    if (accept_cycle_of[walk] != start + PASSED_CLAIMS || accept_cycle_of[predecessor] != start + PASSED_CLAIMS + lag)
+      placed = 0;
+    if (!result_found(walk) || done_header[walk] != claimed || !result_found(predecessor)
+        || done_header[predecessor] != front)
+      fail($sformatf("claim queued past its predecessor, round %0d: the claims of C and L did not return them", round));
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    // every live header of the round, by source and by tag, and the reused slot's chain by context
+    foreach (waiting[j]) begin
+      live.push_back(waiting[j]);
+      names.push_back($sformatf("FIFO header %0d", j));
+    end
+    live.push_back(after);
+    names.push_back("D");
+    if (shape == 1) begin
+      live.push_back(between);
+      names.push_back("X");
+    end
+    foreach (follow[i]) begin
+      live.push_back(follow[i]);
+      names.push_back($sformatf("follower %0d", i));
+    end
+    foreach (live[k]) begin
+      passed_search(names[k], live[k], BY_SOURCE, searches, misses, stuck);
+      passed_search(names[k], live[k], BY_TAG, searches, misses, stuck);
+    end
+    passed_search("FIFO header 1", waiting[1], BY_CONTEXT, searches, misses, stuck);
+    passed_search("FIFO header 2", waiting[2], BY_CONTEXT, searches, misses, stuck);
+    passed_search("D", after, BY_CONTEXT, searches, misses, stuck);
+    if (!stuck)
+      settle($sformatf("claim queued past its predecessor, round %0d", round));
+  endtask
+
+  task automatic passed_sweep();
+    int errors_before;
+    int searches;
+    int misses;
+    int rounds;
+    int unplaced;
+    bit placed;
+    bit stuck;
+
+    errors_before = report.errors;
+    searches = 0;
+    misses = 0;
+    rounds = 0;
+    unplaced = 0;
+    stuck = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG && !stuck; kind++)
+      for (int shape = 0; shape < 2 && !stuck; shape++)
+        for (int lag = 2; lag <= 4 && !stuck; lag++) begin
+          passed_round(rounds, kind, shape, lag, searches, misses, placed, stuck);
+          rounds++;
+          if (!placed)
+            unplaced++;
+        end
+    check(report.errors == errors_before && misses == 0,
+          "inner-splice-passed",
+          $sformatf("%0d of %0d probes by source, tag and context in %0d rounds (%0d placed as planned)%s, on a full log where a claim behind a live predecessor waits behind %0d head-reading claims while the oldest end passes the predecessor, with or without the claimed entry, and a FIFO header takes the predecessor's slot: each returns its header",
+                    searches - misses, searches, rounds, rounds - unplaced, stuck ? ", stopped at a probe that never answered" : "",
+                    PASSED_CLAIMS));
+  endtask
+
   task automatic test_splice();
     longint steps_before;
     longint searches_before;
@@ -3733,6 +4201,12 @@
         inner_splice_sweep(1);
       else if (only == "inner-splice-unwalked")
         unwalked_sweep();
+      else if (only == "inner-splice-back-to-back")
+        back_to_back_sweep();
+      else if (only == "inner-splice-queued")
+        queued_sweep();
+      else if (only == "inner-splice-passed")
+        passed_sweep();
       else
         fail($sformatf("unknown check %s", only));
       return;
@@ -3752,6 +4226,9 @@
     inner_splice_sweep(1);
     traffic_tombstone_figure("inner_splice_traffic_tombstones_per_search", steps_before, searches_before);
     unwalked_sweep();
+    back_to_back_sweep();
+    queued_sweep();
+    passed_sweep();
   endtask
 
   // ages across the oldest end
