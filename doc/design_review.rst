@@ -264,6 +264,8 @@ taken out behind the predecessor that its search read), with the serial job
 that waited on the bank for up to 16 cycles. The RTL of 646bdf6 and the
 Microarchitecture chapter answer them as the table says. Figures are from
 the simulator on that commit with ``+seed=1`` unless a row names other seeds.
+The figures of ``inner-splice-back-to-back``, ``inner-splice-queued`` and
+``inner-splice-passed`` are from its RTL with the testbench of 17e1482.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +293,11 @@ the simulator on that commit with ``+seed=1`` unless a row names other seeds.
        still waiting in the splicer hold it.
      - ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
        8 of 8 with seeds 1 to 8 (7 of 8 at seeds 6 to 8 with the serial
-       job); no directed check with eight inner claims queued ahead
+       job); ``inner-splice-queued`` and ``inner-splice-queued-other``
+       (``splice`` run), eight inner claims queued ahead of a head claim,
+       8 edges from 0 and 8 cycles after its transfer against a bound of 24.
+       The RTL of the serial job also meets that bound (from 16), so the
+       checks fail only on a copy that holds the splicer 5 cycles a claim
    * - I2
      - The pipeline model's splice runs have at most 3 slots, where no
        inner splice can meet a second walker on the predecessor or a link
@@ -310,9 +316,11 @@ the simulator on that commit with ``+seed=1`` unless a row names other seeds.
      - serious
      - The job steps its predecessor back through the recent claims to the
        first predecessor that was not claimed.
-     - a scratch probe with claims 0 to 12 cycles apart, 1 to 4 claimed, on
-       source and tag chains: 10 and 12 edges in every case (12 and 14 at
-       spacings of 1 and 2 cycles before the fix); no committed check
+     - ``inner-splice-back-to-back`` (``splice`` run), 1 to 4 claims 0 to
+       12 idle cycles apart or one after another, on source and tag
+       chains: 112 of 112 rounds at seeds 1 to 8, and 106 of 112 with the
+       step-back held off (12 and 14 edges with claims on consecutive
+       edges)
    * - I3
      - A claim waits in the queue while the oldest end passes the claimed
        entry and its predecessor on a full log, and the predecessor's slot is
@@ -322,7 +330,12 @@ the simulator on that commit with ``+seed=1`` unless a row names other seeds.
      - A claim that the oldest end has passed is dropped before its job
        starts, and the rewrite register also requires the claimed entry's
        11-bit sequence distance to be below 1,024.
-     - ``full``, ``random`` with seeds 1 to 16; no directed check
+     - ``full``, ``random`` with seeds 1 to 16; ``inner-splice-passed``
+       (``splice`` run), a claim whose job starts after a FIFO header has
+       taken its predecessor's slot on a full log: 456 of 456 probes at
+       seeds 1 to 8, and a lost header with the rewrite register's log
+       test removed. The case in which the oldest end passes the claimed
+       entry as well ends in the dropped claim.
    * - I4
      - The chapters said both that a next pointer only moves forward and
        that a delayed rewrite can move it back.

@@ -132,7 +132,7 @@ Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
 from ``make bench`` on commit 09eaf8d, and that of ``splice``, which is from
-the testbench of 4c61d6d.
+the testbench of 17e1482.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -223,12 +223,13 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        56,600    The 16 splice rounds beside traffic, in checks
+``splice``        277,900   The 16 splice rounds beside traffic, in checks
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
-                            then the inner splice rounds (below) without and with traffic, and
-                            the unwalked-chain rounds (below). Prints the tombstones stepped
-                            over in the traffic rounds. Not in the sign-off list. ``make
-                            bench`` runs it.
+                            then the inner splice rounds (below) without and with traffic, the
+                            unwalked-chain rounds, the back-to-back claims, the head claim
+                            queued behind inner claims and the claims queued past their
+                            predecessor (all below). Prints the tombstones stepped over in the
+                            traffic rounds. Not in the sign-off list. ``make bench`` runs it.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -366,9 +367,71 @@ splice rounds with traffic and ``inner_splice_traffic_tombstones_per_search``
 over the 32 inner splice rounds with traffic. Each is the count of tombstones
 stepped over, counted as for the workload (Tombstones stepped over), divided
 by the searches with a source or with only a tag, the traffic's own included.
+The back-to-back rounds (``inner-splice-back-to-back``, 112 rounds) repeat
+the walked-chain round, with 0 to 3 spacers by round, and with the claims
+close together. The 1 to 4
+receives are accepted 0 to 12 idle cycles apart, 0 meaning consecutive
+edges, or each after the result of the one before, on source and on tag
+chains. A receive then reads the entry ahead of it before that entry's claim
+is broadcast and names it as its predecessor, so the splicer must step back
+through the recent claims to L (Microarchitecture, Splicer). Once the
+requests have drained and 40 cycles have passed, A is held to 10 edges and B
+to 12. The spacing is measured from the first receive's acceptance, because
+``req_ready`` may fall for an append that waits. A round whose receives are
+not accepted at that spacing counts as a miss.
+
+The queued-claim rounds (``inner-splice-queued`` and
+``inner-splice-queued-other``) place a head splice behind eight inner
+splices. Eight source chains each hold a live entry L, an entry C that is
+the only entry of its tag chain, and a live entry after C. Chain Z holds E
+and then the live entry F, and E also leads tag chain Y, whose next entry G
+is live. Source receives for the eight C are accepted on consecutive edges,
+and a source receive for E three edges after the last. E's result is
+transferred after the other eight. A first round measures the edge of that
+transfer, and each later round sends one probe, for F by source (Z, the
+chain that E's receive walked) or for G by tag (Y, E's other chain), which
+is accepted 0 to 28 cycles after E's transfer. The interface chapter
+(Performance) gives 8 cycles for the one claimed entry ahead of F or G, and
+each earlier claim that still waits in the splicer adds the cycles that it
+holds the splicer, 2 for an inner claim. The testbench cannot see how many
+of the eight still wait at the transfer, so it takes all eight, and the
+bound is 8 + 2 x 8 = 24 cycles. Each check fails when a probe accepted 24
+cycles or more after the transfer takes more than 8 edges, or when a round
+is not placed. The run prints the latency at each offset and
+``queued_splice_walked_held_from_cycles`` and
+``queued_splice_other_held_from_cycles``, the first offset from which every
+probe of the sweep took 8 edges.
+
+The passed-predecessor rounds (``inner-splice-passed``, 12 rounds) put a
+claim with a predecessor in the claim queue while the oldest end passes the
+predecessor on a full log. The log holds a live oldest entry O, then L, two
+entries P that are claimed, C and D on the walked chain behind L, eight
+chain heads whose other chain has a next entry, their followers, and
+fillers up to 1,024 entries, with eight headers in the FIFO. In half of the
+rounds a live entry X stands between the P and C. Receives claim the P and
+then O, so FIFO header 0 takes O's slot and L is the oldest entry. The eight
+heads are then claimed on consecutive edges, and each claim reads its other
+chain's head, so the claim queue holds about 30 cycles of work. A receive
+walks past L to claim C, and L is claimed 2 to 4 edges later. The oldest end
+reclaims L and the P, FIFO header 1 takes L's slot, and FIFO header 2, on
+the same source and tag chains, is linked behind it. Without X the oldest
+end also passes C, and C's claim is dropped when it reaches the front of
+the queue. With X the claim's job starts after the reuse and hands its
+rewrite to the bank, which must withdraw it. The rounds cover source and tag
+chains. Every live header of the round is then probed by source and by tag,
+and FIFO headers 1 and 2 and D by context. Each probe must return exactly
+its header within 4,000 cycles. A trace of the splicer on a scratch copy of
+the RTL (signals printed from ``umq_splice.v``, not committed) showed, in
+round 3 at seed 1, C's job taken with the oldest end on X, its rewrite
+offered for L's slot, and FIFO header 1 in that slot already linked to FIFO
+header 2.
+
 ``+check=NAME`` runs one sweep of the ``splice`` run alone
-(``inner-splice-walked``, ``inner-splice-walked-traffic`` or
-``inner-splice-unwalked``), each with its source and tag checks.
+(``inner-splice-walked``, ``inner-splice-walked-traffic``,
+``inner-splice-unwalked``, ``inner-splice-back-to-back``,
+``inner-splice-queued`` or ``inner-splice-passed``), the first two with their
+source and tag checks and ``inner-splice-queued`` with
+``inner-splice-queued-other``.
 
 The inner splice checks were seen to fail on two copies of ``rtl/`` in the
 build folder, made from the RTL of f95868d and never committed. On the first
@@ -403,6 +466,57 @@ second copy source and tag searches behind a rewritten pointer miss::
 
    inner splice, unwalked chain: probe source search 23 returned found 0, expected entry 6
    CHECK inner-splice-unwalked failed: 37 of 39 searches by source, tag, key and context in 2 of 16 rounds, on a source and a tag chain whose entries were claimed behind a live front entry through either chain while headers were appended behind both, return the oldest live match
+
+The three checks added with the testbench of 17e1482 were each run alone
+(``+test=splice +seed=1 +check=NAME``) on copies of ``rtl/`` in the build
+folder, made from the RTL of d63c309 (that of 646bdf6) and never committed,
+and on the RTL of the parent of 646bdf6. The simulator ran as ``make bench``
+runs it, held to one thread, from a copy of ``tb/bench.f`` whose library
+folder names the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Copy
+     - Result on it
+   * - ``inner-splice-back-to-back``
+     - no predecessor step-back (``pred_hit`` held at 0 in ``umq_splice.v``)
+     - 106 of 112: A 12 and B 14 edges with 2 to 4 claims on consecutive
+       edges, on source and tag chains
+   * - ``inner-splice-queued-other``
+     - RTL of the parent of 646bdf6 (an inner job held the splicer until
+       its rewrite was written)
+     - passes, 8 edges from offset 16 on
+   * - ``inner-splice-queued-other``
+     - each take followed by 3 cycles in which no claim is taken
+     - passes, 8 edges from offset 24 on
+   * - ``inner-splice-queued-other``
+     - each take followed by 4 cycles in which no claim is taken
+     - fails, 10 edges at every offset from 0 to 28
+   * - ``inner-splice-queued``
+     - the same, with no queued claim forwarded (``queue_hit`` held at 0)
+     - fails, 10 edges at every offset from 0 to 28
+   * - ``inner-splice-passed``
+     - the rewrite register's log test removed (``head_in_log`` set to
+       ``head_valid``)
+     - fails in round 3 (source chains, with X): the source probe and a
+       later receive of FIFO header 2 return no match, the log never
+       empties, and the watchdog ends the run
+
+On the RTL ``inner-splice-queued`` answers in 8 edges at every offset and
+``inner-splice-queued-other`` from offset 8 on. The walked chain is held at
+every offset because a search that starts while a queued claim's head move
+is pending is given the moved head (Microarchitecture, Splicer), so a slower
+splicer alone cannot make ``inner-splice-queued`` fail. The parent of 646bdf6
+and the copy with 3 idle cycles after each take also meet the bound of 24,
+so the check shows the documented bound and not the RTL's margin under it,
+which the two figures give. On the copy without the log test the corrupted
+round prints::
+
+   claim queued past its predecessor: FIFO header 2 source probe found 0, not the header
+   ERROR cycle 55437 time 69295625: id 176 op 0: expected found 1 header 623b6514f593a94d797c31a5c132dcc0 (sequence 4122), got found 0 header 00000000000000000000000000000000
 
 The splice rule checks and ``P4-front-claim-reclaim`` were each run alone
 (``+check=NAME``) on a copy of ``rtl/`` in the build folder with one rule
@@ -813,6 +927,28 @@ counts it as a survivor because its own proof does not show it.
 Failing checks
 --------------
 
+The thirteen runs of ``make bench`` were run on commit 17e1482 (the RTL of
+646bdf6) at seed 1, and ``splice`` at seeds 1 to 8, each as the
+``bench_run`` command of ``tools/tools.mk`` runs it with ``+test=RUN`` and
+``+seed=N`` added, the simulator's own seed set to the same N and held to
+one thread, four runs at a time. Every run ends in
+``BENCH PASS`` except ``splice`` at seed 3, where
+``inner-splice-walked-traffic`` and ``inner-splice-walked-tag-traffic`` pass
+15 of 16 rounds each (round 65, source chain with one claim, and round 91,
+tag chain with three, each with one tombstone left: A after 12 edges and B
+after 14). The cause of these two misses was not traced on this commit. The
+other checks of the existing runs keep their results, and the new checks
+pass at every seed.
+
+=======================================  ====================  ==============
+Check                                    Seed 1                Seeds 2 to 8
+=======================================  ====================  ==============
+``inner-splice-back-to-back``            112 of 112            112 of 112
+``inner-splice-queued``                  8 edges from 0        the same
+``inner-splice-queued-other``            8 edges from 8        the same
+``inner-splice-passed``                  456 of 456 probes     456 of 456
+=======================================  ====================  ==============
+
 On the RTL of f95868d, the first with inner splices, ``make bench``'s
 thirteen runs at seed 1 with the testbench of 4c61d6d end the twelve sign-off
 runs in ``BENCH PASS`` and ``splice`` in ``BENCH FAIL``. They were run as
@@ -977,10 +1113,20 @@ Not covered
 * No inner splice check places the predecessor at the oldest end. The
   rewrite is then withheld, so a tombstone behind the oldest live entry of a
   chain stays until the oldest end passes it, and no check measures it.
-* The walked-chain checks accept each claim after the result of the one
-  before. Claims close together, whose walkers can take an entry that is
-  being claimed as their predecessor, run only in ``inner-splice-unwalked``,
-  which checks results and not latency.
+* Claims close together on one chain are held to a latency only without
+  traffic (``inner-splice-back-to-back``). With traffic the walked-chain
+  checks accept each claim after the result of the one before.
+* ``inner-splice-queued`` and ``inner-splice-queued-other`` count all eight
+  inner claims as still waiting, because the ports do not show how many
+  wait at the transfer. The interface chapter does not say at which moment
+  a claim counts as waiting, so a bound counted from the claims still in
+  the queue at the transfer (14 or 16 cycles at seed 1, by a trace of the
+  claim queue, as the claim in progress counts or not) is not checked.
+* ``inner-splice-passed`` reaches the reused predecessor slot only in its
+  rounds with X, and only the trace on a scratch copy shows that the
+  claim's job came after the reuse. A change of the splicer's or the
+  compactor's timing can move the job before the reuse without any check
+  failing.
 * The splice rounds beside traffic and the inner splice checks run only in
   ``make bench`` (the ``splice`` run), so the sign-off bench, its coverage
   and its mutants see the splice rounds without traffic and the front-claim
