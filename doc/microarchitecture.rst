@@ -700,13 +700,27 @@ search accepted in the cycle of the claim's result transfer (8 edges from
 the next cycle). Taking a claim in its own cycle would close that case, but
 a claim reaches the splicer late in the cycle, and the tried bypass gave
 -170 ps before repair (run record of the splice attempts). With traffic,
-claims are still dropped when the claim queue is full (1,771 of 12,973 in the
-testbench branch's ``splice`` run with seeds 1 to 8, from a scratch
-counter), mostly behind other-chain head reads, of which about three in four
-find another entry at the head. Their entries are then walked until the
-oldest end or a later splice passes them. The splice rounds beside traffic
-still pass with seeds 1 to 8, and no check covers the other chain's case
-(Verification, Failing checks).
+claims are still dropped when the claim queue is full (227 of 3,624 in the
+``workload`` run with ``+seed=1`` on 646bdf6, from a scratch counter), mostly
+behind other-chain head reads, of which about three in four find another
+entry at the head. Their entries are then walked until the oldest end or a
+later splice passes them. The inner splice checks beside traffic each miss
+one round of 128 over ``+seed=1`` to 8 for that reason, and no check covers
+the other chain's case at the claim's transfer (Verification, Failing
+checks).
+
+Claimed entries behind a live entry of the chain that the claim's search did
+not walk are not spliced, and they are most of the tombstones that searches
+still step over: about 3.4 per chain search in the workload, against 3.7
+without inner splices. Finding their predecessor would take pointer-bank
+reads along the chain. A head splice for entries that the walker reached from
+the head through claimed entries only took the figure to 1.8 in a scratch
+copy, but the ``append`` run's pattern beside source probes then exceeded 4
+cycles an append. That pattern is bound by the source bucket memory (a tail
+read, a tail write and a head write for each header on a one-entry chain,
+and its receive's search start) and measures 4.032 cycles at ``+seed=3``
+even without the change, so better splicing waits on a cheaper append to an
+empty chain (run record of the splice attempts).
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
@@ -714,14 +728,11 @@ so the move back is to the entry that the splice already named, but a run of
 claims ahead of the oldest end is walked again once it passes the first of
 them.
 
-``make synth`` on commit 1fd0f0a gives 59,903 cells and 10,905 registers,
-against 59,958 and 10,905 on b9d675f, and 55,626 cells without a splicer. The
-compactor went from 7,530 to 7,465 cells, with the targets' sequence
-numbers now selected instead of added. The worst slack estimated before
-repair is -103 ps, against -112 ps on b9d675f. The 20 worst endpoints are
-all claim queue entries, fed from the granted walker's state through the
-grant multiplexer and the chain-index hash, and the forwarded head's register
-is not among them. None of this has been through the layout flow.
+``make synth`` on commit 646bdf6 gives 64,946 cells and 11,705 registers,
+against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells
+without a splicer. The compactor grew from 7,465 to 10,017 cells and the
+walkers from 22,689 to 24,626. The design area is 53% of the frozen core at
+floorplan, against 50.5% before.
 
 Both protocol models contain the splicer as built. The message model's
 splice runs have one walker, queue one claim and keep no recent claims. The
