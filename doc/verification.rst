@@ -936,9 +936,21 @@ one thread, four runs at a time. Every run ends in
 ``inner-splice-walked-traffic`` and ``inner-splice-walked-tag-traffic`` pass
 15 of 16 rounds each (round 65, source chain with one claim, and round 91,
 tag chain with three, each with one tombstone left: A after 12 edges and B
-after 14). The cause of these two misses was not traced on this commit. The
+after 14). A trace of the splicer's claims on 646bdf6 found a claim of each
+of these rounds dropped at the full claim queue, in a burst of traffic claims
+that needed the other chain's head read (Microarchitecture, Open items). The
 other checks of the existing runs keep their results, and the new checks
 pass at every seed.
+
+``append`` at ``+seed=3`` fails ``append-run-beside-source-probes`` with
+4.032 cycles an append (limit 4) on 646bdf6 and on the released RTL of
+f2ad766 alike, and passes at ``+seed=1`` (3.932) and ``+seed=2`` (3.950).
+The pattern appends filler headers on one-entry source chains, each with a
+receive 20 cycles later, and the source bucket memory then serves a tail
+read, a tail write and a head write for each header and a search start for
+each receive, four accesses in four cycles. The sign-off bench runs it at
+seed 1 only, so this miss was not seen before. It stays open, and its cause,
+the cost of an append to an empty chain, is not fixed.
 
 =======================================  ====================  ==============
 Check                                    Seed 1                Seeds 2 to 8
@@ -948,6 +960,10 @@ Check                                    Seed 1                Seeds 2 to 8
 ``inner-splice-queued-other``            8 edges from 8        the same
 ``inner-splice-passed``                  456 of 456 probes     456 of 456
 =======================================  ====================  ==============
+
+The misses below were found on the serial inner splice job and are fixed
+on 646bdf6, which passes these checks at ``+seed=1`` to ``8`` but for the
+two rounds above (run record of the splice attempts).
 
 On the RTL of f95868d, the first with inner splices, ``make bench``'s
 thirteen runs at seed 1 with the testbench of 4c61d6d end the twelve sign-off
