@@ -3365,6 +3365,9 @@
       splice_forward_passed_sweep();
     if (only == "" || only == "P4-front-claim-reclaim")
       front_claim_reclaim_sweep();
+    // in the sign-off runs too, so that the mutation check sees the inner splice
+    if (only == "" || only == "inner-splice-walked")
+      inner_splice_sweep(0);
   endtask
 
   // inner splice
