@@ -9,21 +9,26 @@ THREE_SLOTS := SLOTS=3,SEQS=6,NIL=3
 MESSAGE_THREE_SLOTS := SLOTS=3,SEQS=5,NIL=3
 PLAN_ARBITER := TOMB_BELOW_HOPS=false,AGE_ONLY_ON_HOP_LOSS=false
 NO_SPLICE := SPLICE=false
-SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false,CANDIDATES=1
-SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1
+SPLICE_SOURCES := WALKERS=1,RECENT_CLAIMS=false,CANDIDATES=1,INNER_SPLICE=false
+SPLICE_TAGS := WALKERS=1,SOURCES=1,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1,INNER_SPLICE=false
+INNER := WALKERS=1,SOURCES=2,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1,SLOTS=4,SEQS=6,NIL=4,SEEDED=true,SOURCE_REQUESTS=false,WILDCARDS=false,REQUEST_BUDGET=2
+INNER_LINKS := $(INNER),HEADER_BUDGET=1
 SPLICE_PIPELINE := PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false
 SPLICE_PIPELINE_THREE := $(THREE_SLOTS),WALKERS=1,PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,HEAD_WRITE_IF_NAMED=false
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
 SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
 CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
 TWO_SLOT_SPLICE := splice steps over a recent claim|claim dropped by a full queue
+INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end
+INNER_UNREACHED := $(ONE_WALKER)|probe returns an entry|splice steps over a recent claim
 PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
 
 model: | $(BUILD)
-	UNREACHED='$(CLAIM_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
-	UNREACHED='$(CLAIM_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
-	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
-	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
+	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
+	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
+	UNREACHED='$(INNER_UNREACHED)|header waits behind a full log' sh check.sh messages_inner_links $(MESSAGES) $(INNER_LINKS)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
 	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)

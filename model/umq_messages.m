@@ -9,6 +9,12 @@ const
   SOURCES: 2;
   TAGS: 1;
   PROBE_ANY_WALK: false;
+  SOURCE_REQUESTS: true;
+  SOURCE_PROBES: true;
+  WILDCARDS: true;
+  HEADER_BUDGET: 0;
+  REQUEST_BUDGET: 0;
+  SEEDED: false;
   NIL: 2;
 
   -- protocol rules, each true as specified
@@ -31,6 +37,15 @@ const
   SPLICE_DROP_PASSED: true;
   SPLICE_FORWARD_KEPT: true;
   SPLICE_REREAD_ON_CONFLICT: true;
+
+  -- inner splice and its rules, each true as built
+  INNER_SPLICE: true;
+  PRED_SKIPS_TOMBS: true;
+  PRED_IN_LOG_CHECK: true;
+  PRED_MARGIN: 1;
+  REWRITE_READS_WORD: true;
+  REWRITE_RESTARTS: true;
+  REWRITE_UPDATES_RECENT_WORDS: true;
 
   -- pending claims: 0 taken by the ingress at once, 1 granted and held by slot, 2 granted by sequence number
   PENDING_CLAIM_RULE: 2;
@@ -72,6 +87,21 @@ type
     claimed: boolean;
   end;
 
+  -- a predecessor keeps its slot after the oldest end passes it, for the relaxed check
+  pred_rec_t: record
+    set: boolean;
+    seq: seq_t;
+    passed: 0..2;
+    slot: slot_t;
+    word: array [kind_t] of next_t;
+  end;
+
+  pointer_word_t: record
+    next: array [kind_t] of next_t;
+    tomb: boolean;
+    unlinked: array [kind_t] of boolean;
+  end;
+
   walk_t: enum { WALK_SOURCE, WALK_TAG, WALK_LOG };
   walker_state_t: enum { W_IDLE, W_HEAD, W_HOP, W_END, W_PENDING, W_CLAIM };
   walker_message_t: enum { NO_MESSAGE, HEAD_DATA, HOP_DATA, PENDING_ANSWER };
@@ -101,6 +131,8 @@ type
     in_next: next_t;
     in_word: array [kind_t] of next_t;
     in_lend: seq_t;
+    in_tomb: boolean;
+    pred: pred_rec_t;
     expect_found: boolean;
     expect: seq_t;
   end;
@@ -130,9 +162,10 @@ type
     next_gone: array [kind_t] of boolean;
     at_head: array [kind_t] of boolean;
     walked: array [kind_t] of boolean;
+    pred: pred_rec_t;
   end;
 
-  job_state_t: enum { J_NONE, J_READ, J_WRITE };
+  job_state_t: enum { J_NONE, J_READ, J_WRITE, J_INNER_READ, J_INNER_WRITE };
 
   job_rec_t: record
     busy: boolean;
@@ -142,6 +175,9 @@ type
     state: array [kind_t] of job_state_t;
     target: array [kind_t] of seq_t;
     target_gone: array [kind_t] of boolean;
+    pred: pred_rec_t;
+    word: pointer_word_t;
+    advanced: boolean;
   end;
 
   last_head_t: record
@@ -181,6 +217,14 @@ var
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
   drain: boolean;
+  headers_left: 0..HEADER_BUDGET;
+  requests_left: 0..REQUEST_BUDGET;
+  ahead_valid: boolean;
+  ahead_seq: 0..1;
+  ahead_next: array [kind_t] of next_t;
+  stale_word: array [slot_t] of boolean;
+  stale_kind: array [slot_t] of kind_t;
+  stale_next: array [slot_t] of next_t;
 
 function later(a: seq_t; b: seq_t): seq_t;
 begin
@@ -296,6 +340,37 @@ begin
   return e + (n + SLOTS - e % SLOTS) % SLOTS;
 end;
 
+function inner(): boolean;
+begin
+  return SPLICE & INNER_SPLICE;
+end;
+
+procedure no_pred(w: walker_t);
+begin
+  if inner() then
+    undefine walker[w].pred;
+    walker[w].pred.set := false;
+  end;
+end;
+
+-- the last entry that the walker read and moved on from, live as read unless relaxed
+procedure take_pred(w: walker_t);
+begin
+  if inner() & walker[w].walk != WALK_LOG & (!walker[w].in_tomb | !PRED_SKIPS_TOMBS) then
+    undefine walker[w].pred;
+    walker[w].pred.set := true;
+    walker[w].pred.seq := walker[w].cur;
+    walker[w].pred.passed := 0;
+    walker[w].pred.slot := walker[w].cur % SLOTS;
+    if REWRITE_READS_WORD then
+    elsif !isundefined(walker[w].in_word[SOURCE_CHAIN]) then
+      walker[w].pred.word := walker[w].in_word;
+    else
+      walker[w].pred.word := walker[w].word;
+    end;
+  end;
+end;
+
 -- every claim from a pointer word read is recorded, and queued while the queue has room
 procedure enqueue(w: walker_t; e: seq_t);
 var c: claim_rec_t;
@@ -316,6 +391,13 @@ begin
       end;
       c.at_head[k] := walker[w].at_head & walk_kind(w) = k & walker[w].walk != WALK_LOG;
       c.walked[k] := walk_kind(w) = k & walker[w].walk != WALK_LOG;
+    end;
+    if inner() then
+      if walker[w].walk != WALK_LOG & walker[w].pred.set then
+        c.pred := walker[w].pred;
+      else
+        c.pred.set := false;
+      end;
     end;
     if queued < CANDIDATES then
       queue[queued] := c;
@@ -413,6 +495,7 @@ begin
     walker[w].asked := true;
     undefine walker[w].pos;
     undefine walker[w].lend;
+    no_pred(w);
   elsif linked_end != 0 then
     walker[w].cur := 0;
     hop(w);
@@ -428,6 +511,10 @@ begin
     if v != winner & walker[v].state = W_CLAIM & walker[v].asked & walker[v].target = e then
       cover "claim lost to an older search" true;
       if walker[v].from_chain then
+        if inner() then walker[v].in_tomb := false; end;
+        walker[v].cur := walker[v].target;
+        take_pred(v);
+        undefine walker[v].in_tomb;
         advance(v, walker[v].next);
       else
         walker[v].pos := e + 1;
@@ -475,6 +562,7 @@ begin
     if walker[w].in_found then
       walker[w].cur := walker[w].in_seq;
       walker[w].at_head := SPLICE & walker[w].walk != WALK_LOG;
+      no_pred(w);
       hop(w);
     else
       chain_end(w);
@@ -498,6 +586,7 @@ begin
     elsif walker[w].walk = WALK_LOG then
       advance(w, NIL);
     else
+      take_pred(w);
       advance(w, walker[w].in_next);
     end;
 
@@ -527,6 +616,7 @@ begin
     undefine walker[w].in_next;
     undefine walker[w].in_word;
     undefine walker[w].in_lend;
+    undefine walker[w].in_tomb;
   end;
 end;
 
@@ -534,7 +624,8 @@ end;
 
 ruleset source: source_t; tag: tag_t do
   rule "header accepted"
-    !drain & (next_seq - linked_end < FIFO_DEPTH
+    !drain & (HEADER_BUDGET = 0 | headers_left > 0)
+    & (next_seq - linked_end < FIFO_DEPTH
               | (append.state != A_IDLE & next_seq - linked_end = FIFO_DEPTH))
   ==>
   begin
@@ -545,6 +636,7 @@ ruleset source: source_t; tag: tag_t do
     ref_live[next_seq] := true;
     granted[next_seq] := false;
     next_seq := next_seq + 1;
+    if HEADER_BUDGET > 0 then headers_left := headers_left - 1; end;
   end;
 end;
 
@@ -563,9 +655,11 @@ end;
 procedure start_search(w: walker_t; probe: boolean);
 var found: boolean;
 begin
+  if REQUEST_BUDGET > 0 then requests_left := requests_left - 1; end;
   walker[w].probe := probe;
   walker[w].snap := next_seq;
   walker[w].inbox := NO_MESSAGE;
+  no_pred(w);
 
   -- reference result in acceptance order
   found := false;
@@ -596,7 +690,7 @@ end;
 
 ruleset probe: boolean; source: source_t do
   rule "source request accepted"
-    !drain & walker[WALKERS - 1].state = W_IDLE
+    !drain & (REQUEST_BUDGET = 0 | requests_left > 0) & walker[WALKERS - 1].state = W_IDLE & SOURCE_REQUESTS & (SOURCE_PROBES | !probe)
   ==>
   var w: walker_t;
   begin
@@ -611,7 +705,7 @@ end;
 
 ruleset probe: boolean; tag: tag_t do
   rule "tag request accepted"
-    !drain & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe)
+    !drain & (REQUEST_BUDGET = 0 | requests_left > 0) & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe)
   ==>
   var w: walker_t;
   begin
@@ -626,7 +720,7 @@ end;
 
 ruleset probe: boolean do
   rule "wildcard request accepted"
-    !drain & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe)
+    !drain & (REQUEST_BUDGET = 0 | requests_left > 0) & walker[WALKERS - 1].state = W_IDLE & (PROBE_ANY_WALK | !probe) & WILDCARDS
   ==>
   var w: walker_t;
   begin
@@ -702,6 +796,12 @@ ruleset w: walker_t do
     walker[w].in_found := !log[s].tomb & !(HOLD_GRANTED_SLOT & tomb_due[s])
                           & matches(w, log[s].source, log[s].tag);
     cover "search reads a held slot" tomb_due[s] & !log[s].tomb;
+    if inner() then
+      walker[w].in_tomb := log[s].tomb | (HOLD_GRANTED_SLOT & tomb_due[s]);
+      cover "search stands on a rewritten predecessor"
+        job.busy & !isundefined(job.pred.seq) & job.pred.seq = walker[w].cur
+        & exists k: kind_t do job.state[k] = J_INNER_READ | job.state[k] = J_INNER_WRITE end;
+    end;
     if walker[w].walk != WALK_LOG then
       walker[w].in_next := log[s].next[walk_kind(w)];
     end;
@@ -797,13 +897,43 @@ ruleset w: walker_t do
   end;
 end;
 
+function rewriting(k: kind_t): boolean;
+begin
+  return job.busy & (job.state[k] = J_INNER_READ | job.state[k] = J_INNER_WRITE);
+end;
+
+function rewrite_due(s: slot_t): boolean;
+begin
+  return exists k: kind_t do rewriting(k) end & job.pred.slot = s;
+end;
+
+-- the bank's update engine: a tombstone or link takes it over from a rewrite, which starts again from its read
+procedure engine_update(s: slot_t; cached: boolean);
+begin
+  if inner() & job.busy & REWRITE_RESTARTS then
+    for k: kind_t do
+      if job.state[k] = J_INNER_WRITE & job.pred.slot = s then
+        cover "rewrite restarted by a tombstone or link" true;
+        job.state[k] := J_INNER_READ;
+      end;
+    end;
+  end;
+  if cached then
+    log[s].next[stale_kind[s]] := stale_next[s];
+  end;
+  stale_word[s] := false;
+  undefine stale_kind[s];
+  undefine stale_next[s];
+end;
+
 -- tombstone writes
 
-ruleset s: slot_t do
+ruleset s: slot_t; cached: boolean do
   rule "tombstone write"
-    tomb_due[s]
+    tomb_due[s] & (!cached | stale_word[s])
   ==>
   begin
+    engine_update(s, cached);
     assert !isundefined(log[s].owner) & log[s].owner = tomb_seq[s]
       "tombstone written to a freed or reused slot";
     assert !log[s].tomb "entry tombstoned twice";
@@ -898,15 +1028,18 @@ begin
 end;
 
 -- a link into a live tail, or the head word of an empty chain
-ruleset k: kind_t do
+ruleset k: kind_t; cached: boolean do
   rule "append link"
     append.state = A_LINKS & append.link_due[k]
+    & (!cached | append.tail_live[k] & stale_word[append.tail_seq[k] % SLOTS])
   ==>
   var s: slot_t;
   begin
     if append.tail_live[k] then
       s := append.tail_seq[k] % SLOTS;
       assert written(append.tail_seq[k]) "link written to a freed slot";
+      engine_update(s, cached);
+      cover "link into a predecessor with a rewrite due" rewrite_due(s);
       log[s].next[k] := append.seq % SLOTS;
       cover "link into a claimed tail" log[s].tomb | tomb_due[s];
     else
@@ -1022,6 +1155,24 @@ begin
   end;
 end;
 
+procedure shift_pred(var p: pred_rec_t);
+begin
+  if !isundefined(p.set) then
+    if p.set then
+      if p.passed = 0 & p.seq > 0 then
+        p.seq := p.seq - 1;
+      else
+        undefine p.seq;
+        if p.passed < 2 then p.passed := p.passed + 1; end;
+      end;
+      p.slot := (p.slot + SLOTS - 1) % SLOTS;
+      for k: kind_t do
+        if !isundefined(p.word[k]) then shift_slot(p.word[k]); end;
+      end;
+    end;
+  end;
+end;
+
 procedure compact_advance();
 begin
   assert granted[0] "live entry reclaimed";
@@ -1043,6 +1194,28 @@ begin
   undefine log[SLOTS - 1];
   tomb_due[SLOTS - 1] := false;
   undefine tomb_seq[SLOTS - 1];
+  for s := 0 to SLOTS - 2 do
+    stale_word[s] := stale_word[s + 1];
+    if isundefined(stale_kind[s + 1]) then
+      undefine stale_kind[s];
+      undefine stale_next[s];
+    else
+      stale_kind[s] := stale_kind[s + 1];
+      stale_next[s] := stale_next[s + 1];
+      shift_slot(stale_next[s]);
+    end;
+  end;
+  stale_word[SLOTS - 1] := false;
+  undefine stale_kind[SLOTS - 1];
+  undefine stale_next[SLOTS - 1];
+  if ahead_valid & ahead_seq = 1 then
+    ahead_seq := 0;
+    for k: kind_t do shift_slot(ahead_next[k]); end;
+  else
+    undefine ahead_seq;
+    undefine ahead_next;
+    ahead_valid := false;
+  end;
   for s: slot_t do
     shift_seq(log[s].owner);
     shift_slot(log[s].next[SOURCE_CHAIN]);
@@ -1085,11 +1258,18 @@ begin
     if job.gone & SPLICE_DROP_PASSED then
       undefine job;
       job.busy := false;
+    elsif rewriting(SOURCE_CHAIN) | rewriting(TAG_CHAIN) then
+      shift_pred(job.pred);
+      job.advanced := true;
+      if !isundefined(job.word.tomb) then
+        for k: kind_t do shift_slot(job.word.next[k]); end;
+      end;
     end;
   end;
   for i := 0 to CANDIDATES - 1 do
     if i < queued then
       shift_splice(queue[i].seq, queue[i].gone);
+      shift_pred(queue[i].pred);
       for k: kind_t do
         if queue[i].next_set[k] then shift_splice(queue[i].next[k], queue[i].next_gone[k]); end;
       end;
@@ -1129,6 +1309,7 @@ begin
       shift_seq(walker[w].target);
       shift_seq(walker[w].in_seq);
       shift_seq(walker[w].expect);
+      shift_pred(walker[w].pred);
       shift_slot(walker[w].next);
       shift_slot(walker[w].in_next);
       for k: kind_t do
@@ -1190,6 +1371,11 @@ begin
         compactor.head_seq[k] := log[0].next[k];
         any_head := true;
       end;
+      -- a next pointer set at the read-ahead is not read again, and a rewrite may since have moved it
+      if ahead_valid & ahead_seq = 0 & !log[0].unlinked[k] & ahead_next[k] != NIL then
+        cover "reclaim uses a stale read-ahead" ahead_next[k] != log[0].next[k];
+        compactor.head_seq[k] := ahead_next[k];
+      end;
     end;
     if compactor.locked | !any_head then
       compactor.state := C_HEADS;
@@ -1223,6 +1409,17 @@ begin
   else
     compact_advance();
     close_ranks();
+  end;
+end;
+
+rule "compact read ahead"
+  inner() & !ahead_valid & compactor.state != C_IDLE & written(1)
+==>
+begin
+  ahead_valid := true;
+  ahead_seq := 1;
+  for k: kind_t do
+    if log[1].unlinked[k] then ahead_next[k] := NIL; else ahead_next[k] := log[1].next[k]; end;
   end;
 end;
 
@@ -1277,6 +1474,10 @@ begin
         job.state[k] := J_WRITE;
       elsif !c.walked[k] then
         job.state[k] := J_READ;
+      elsif inner() & c.pred.set then
+        job.state[k] := J_INNER_READ;
+        job.pred := c.pred;
+        job.advanced := false;
       else
         job.state[k] := J_NONE;
       end;
@@ -1313,20 +1514,25 @@ ruleset k: kind_t do
   end;
 end;
 
+procedure step_target(k: kind_t);
+begin
+  for pass: seq_t do
+    if !job.target_gone[k] & !isundefined(recent_valid[job.target[k]]) then
+      if recent_next[job.target[k]][k] != NIL then
+        cover "splice steps over a recent claim" true;
+        job.target[k] := seq_after(job.target[k], recent_next[job.target[k]][k]);
+      end;
+    end;
+  end;
+end;
+
 -- the target steps over claimed entries through their recorded next pointers, and the head is written unread
 ruleset k: kind_t do
   rule "splice head write"
     job.busy & job.state[k] = J_WRITE & !oldest_owns(k, job.source)
   ==>
   begin
-    for pass: seq_t do
-      if !job.target_gone[k] & !isundefined(recent_valid[job.target[k]]) then
-        if recent_next[job.target[k]][k] != NIL then
-          cover "splice steps over a recent claim" true;
-          job.target[k] := seq_after(job.target[k], recent_next[job.target[k]][k]);
-        end;
-      end;
-    end;
+    step_target(k);
     cover "splice moves a head" true;
     if job.target_gone[k] then
       -- a head behind the oldest end reads as empty
@@ -1350,14 +1556,128 @@ ruleset k: kind_t do
   end;
 end;
 
+-- inner splice: the predecessor's next pointer on the walked chain, rewritten by its bank's engine
+
+-- a registered check, so the oldest end may have advanced once since it was made
+function pred_kept(): boolean;
+begin
+  if !PRED_IN_LOG_CHECK then
+    return true;
+  elsif PRED_MARGIN > 0 then
+    return job.pred.passed = 0 & (job.pred.seq > 0 | job.advanced);
+  else
+    return job.pred.passed = 0 | job.pred.passed = 1 & job.advanced;
+  end;
+end;
+
+function pred_kept_now(): boolean;
+begin
+  if !PRED_IN_LOG_CHECK then
+    return true;
+  elsif PRED_MARGIN > 0 then
+    return job.pred.passed = 0 & job.pred.seq > 0;
+  else
+    return job.pred.passed = 0;
+  end;
+end;
+
+procedure rewrite_end(k: kind_t);
+begin
+  job.state[k] := J_NONE;
+  undefine job.target[k];
+  undefine job.target_gone[k];
+  if !rewriting(SOURCE_CHAIN) & !rewriting(TAG_CHAIN) then
+    undefine job.pred;
+    undefine job.word;
+    undefine job.advanced;
+  end;
+  job_done();
+end;
+
+ruleset k: kind_t do
+  rule "splice rewrite read"
+    job.busy & job.state[k] = J_INNER_READ & pred_kept()
+  ==>
+  var s: slot_t;
+  begin
+    step_target(k);
+    s := job.pred.slot;
+    undefine job.word;
+    if !REWRITE_READS_WORD then
+      -- written blind from the walker's copy of the word
+      job.word.next := job.pred.word;
+      job.word.tomb := false;
+      job.word.unlinked[SOURCE_CHAIN] := false;
+      job.word.unlinked[TAG_CHAIN] := false;
+    elsif !isundefined(log[s].owner) then
+      job.word.next := log[s].next;
+      job.word.tomb := log[s].tomb;
+      job.word.unlinked := log[s].unlinked;
+    end;
+    if !job.target_gone[k] & !isundefined(job.word.tomb) then
+      job.word.next[k] := job.target[k] % SLOTS;
+    end;
+    job.state[k] := J_INNER_WRITE;
+    job.advanced := false;
+  end;
+end;
+
+ruleset k: kind_t do
+  rule "splice rewrite write"
+    job.busy & job.state[k] = J_INNER_WRITE & pred_kept()
+  ==>
+  var s: slot_t;
+  begin
+    s := job.pred.slot;
+    assert job.pred.passed = 0 & !isundefined(log[s].owner) & log[s].owner = job.pred.seq
+      "rewrite written to a freed or reused slot";
+    cover "rewrite after the read-ahead of its predecessor" ahead_valid & job.pred.seq = ahead_seq;
+    cover "rewrite while its predecessor is the oldest entry" job.pred.seq = 0;
+    cover "rewrite of a claimed predecessor" log[s].tomb | tomb_due[s];
+    if !REWRITE_UPDATES_RECENT_WORDS then
+      stale_word[s] := true;
+      stale_kind[s] := k;
+      stale_next[s] := log[s].next[k];
+    end;
+    log[s].next := job.word.next;
+    log[s].tomb := job.word.tomb;
+    log[s].unlinked := job.word.unlinked;
+    cover "inner splice rewrites a next pointer" true;
+    rewrite_end(k);
+  end;
+end;
+
+ruleset k: kind_t do
+  rule "splice rewrite withdrawn"
+    rewriting(k) & !pred_kept_now()
+  ==>
+  begin
+    cover "rewrite withdrawn by the oldest end" true;
+    rewrite_end(k);
+  end;
+end;
+
+-- after 16 cycles without an idle bank cycle
+ruleset k: kind_t do
+  rule "splice rewrite given up"
+    rewriting(k)
+  ==>
+  begin
+    rewrite_end(k);
+  end;
+end;
+
+-- a run with budgets stops its inputs only once both are spent
 rule "inputs stop"
   !drain
+  & (HEADER_BUDGET = 0 | headers_left = 0)
+  & (REQUEST_BUDGET = 0 | requests_left = 0)
 ==>
 begin
   drain := true;
 end;
 
-startstate "reset"
+procedure reset();
 begin
   undefine log;
   undefine header;
@@ -1399,12 +1719,96 @@ begin
     last_head[k].valid := false;
   end;
   drain := false;
+  headers_left := HEADER_BUDGET;
+  requests_left := REQUEST_BUDGET;
+  undefine ahead_seq;
+  undefine ahead_next;
+  ahead_valid := false;
+  undefine stale_kind;
+  undefine stale_next;
+  for s: slot_t do
+    stale_word[s] := false;
+  end;
+end;
+
+-- a seeded run starts from a log that already holds three linked entries, each appended whole, the first claimed
+procedure seed(source: source_t; tag: tag_t; claimed: boolean);
+var e: seq_t;
+    word: bucket_word_t;
+    found: chain_rec_t;
+begin
+  e := next_seq;
+  log[e % SLOTS].source := source;
+  log[e % SLOTS].tag := tag;
+  log[e % SLOTS].owner := e;
+  log[e % SLOTS].tomb := claimed;
+  for k: kind_t do
+    log[e % SLOTS].next[k] := NIL;
+    log[e % SLOTS].unlinked[k] := false;
+    found := chain(k, source);
+    word := found.tail;
+    if word.valid then
+      log[word.seq % SLOTS].next[k] := e % SLOTS;
+    else
+      write_word(k, source, true, e);
+    end;
+    write_word(k, source, false, e);
+  end;
+  granted[e] := claimed;
+  ref_live[e] := !claimed;
+  next_seq := next_seq + 1;
+  linked_end := linked_end + 1;
+end;
+
+ruleset first_source: source_t; first_tag: tag_t; second_source: source_t; second_tag: tag_t;
+        third_source: source_t; third_tag: tag_t do
+  startstate "seeded"
+  begin
+    reset();
+    if SEEDED then
+      seed(first_source, first_tag, true);
+      seed(second_source, second_tag, false);
+      seed(third_source, third_tag, false);
+    end;
+  end;
 end;
 
 invariant "tombstones only on claimed entries"
   forall s: slot_t do
     isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
   end;
+
+-- every live entry is reached from the head of each chain that holds it
+function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: bucket_word_t;
+    at: seq_t;
+    s: slot_t;
+begin
+  if k = SOURCE_CHAIN then word := source_chain[source].head; else word := tag_chain.head; end;
+  if !word.valid then return false; end;
+  at := word.seq;
+  for step: slot_t do
+    if at = e then return true; end;
+    if at > e | !written(at) then return false; end;
+    s := at % SLOTS;
+    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
+    at := seq_after(at, log[s].next[k]);
+  end;
+  return at = e;
+end;
+
+invariant "live entry lost from a chain"
+  !inner()
+  | forall e: seq_t do
+      e >= linked_end | !written(e) | granted[e]
+      | on_chain(SOURCE_CHAIN, log[e % SLOTS].source, e) & on_chain(TAG_CHAIN, log[e % SLOTS].source, e)
+    end;
+
+invariant "claimed entry lost its tombstone"
+  !inner()
+  | forall s: slot_t do
+      isundefined(log[s].owner) | !granted[log[s].owner] | tomb_due[s] | log[s].tomb
+    end;
 
 invariant "log and fifo within their sizes"
   linked_end <= SLOTS & next_seq <= SLOTS + FIFO_DEPTH;
