@@ -48,7 +48,9 @@ ordering check      grants a claim once every older search has passed the
                     entry, and broadcasts it
 splicer             claim take, head read of the chain the walker did not
                     walk, head write, reread when the oldest end comes to
-                    the row
+                    the row, inner splice request to the predecessor's bank
+update engine       the inner splice's read of the predecessor's pointer
+                    word and its write, taken over by tombstones and links
 ==================  ===========================================================
 
 The splicer follows the Splicer section of the Microarchitecture chapter as
@@ -64,6 +66,28 @@ not walk and writes only if the head names the entry. A claim that moves no
 head leaves the queue in the step that takes it. Before the write the target
 steps over claimed entries through the recent claims. A claim or job whose
 entry the oldest end has reclaimed is dropped, and no write is made for it.
+
+The inner splice follows the same section. A walker's predecessor is the last
+entry that it read as live (neither a tombstone nor held) and moved on from on
+its chain. A head read, a head reread and a log walk clear it, and a claim
+carries it. For the walked chain, a claim that is not known to be at the head
+and has a predecessor becomes an inner splice. The bank's update engine reads
+the predecessor's pointer word, replaces the walked chain's next pointer with
+the target's slot, and writes the whole word back. A tombstone write or a link
+on the same bank while the merged word waits takes the engine over, and the
+rewrite starts again from its read. The rewrite may also be given up at any
+step (the 16-cycle limit), and it is withdrawn when the check below fails.
+
+The check that the predecessor is in the log is a registered flag in the RTL,
+made a cycle before the write, and the oldest end advances at most one entry a
+cycle. The message model has no cycles, so the engine's read and write are
+allowed when the predecessor is not the oldest entry, or when it is the oldest
+entry and the oldest end has advanced since the engine's last step, which is
+the value that the flag may still hold. The compactor reads the next entry's
+pointer word ahead while it works on the oldest entry, and it uses a next
+pointer that was set at the read-ahead without reading it again, so a rewrite
+that lands after the read-ahead leaves it a stale value. Links and tombstone
+writes are single steps of the engine, as before.
 
 A walker's head read takes the head that a pending move of its chain will
 write, from the current job once it knows its entry is the head or else from
@@ -97,6 +121,17 @@ splicer                 none in ``messages_sources`` and ``messages_tags``.
                         of each. They keep no recent claims
                         (``RECENT_CLAIMS`` false), because at 2 slots a
                         target never has a set next pointer of its own.
+                        They have no inner splice (``INNER_SPLICE`` false),
+                        which needs a predecessor, the claimed entry and its
+                        target in the log at once.
+inner splice run        ``messages_inner_links``: 4 slots, 2 sources and 2
+                        tags in one tag chain, 1 walker, 1 queued claim, no
+                        recent claims. It starts from a log that holds three
+                        linked entries of any keys, the oldest of them
+                        claimed (``SEEDED``), and then accepts 1 more header
+                        and 2 tag receives (``HEADER_BUDGET``,
+                        ``REQUEST_BUDGET``). The inputs stop only once both
+                        budgets are spent.
 ======================  =========================================================
 
 Pipeline model
@@ -191,6 +226,19 @@ stays busy for 40 cycles is an error. A scratch copy of
 bound after 404,553 states. At 2 slots the same copy finds no error, because
 the oldest end reclaims every job's entry before the bound.
 
+The pipeline model has no inner splice. In its splice runs every entry of a
+chain matches every search on it, and ``pipeline_splice_three_slots`` has one
+walker, so a walker never moves on from an entry that it read as live and no
+claim ever has a predecessor. A predecessor needs either a second tag in the
+tag chain or a second walker that loses a claim, and the rewrite's margin needs
+a fourth entry ahead of the predecessor. The run with 2 walkers at 3 slots
+already stopped at the 300 s limit without the inner splice (What the models
+leave out), and the message model's inner splice run at 4 slots takes about
+100 s at its bounded inputs. The cycle-level parts of the inner splice (the
+engine kinds and their preemption, the idle-cycle rule, the 16-cycle limit, and
+the one-cycle lag of the in-log flag) are therefore checked at cycle level by
+no model.
+
 A walker whose head read found its chain empty waits as in the
 Microarchitecture chapter. It follows the first head write for its chain
 inside its snapshot, which it watches from the cycle its head word is loaded,
@@ -254,6 +302,16 @@ settling                        a settled state is reachable from     pipeline
 bounded waits                   no append or compactor access waits   pipeline
                                 40 cycles, and no splice job stays
                                 busy for 40 cycles
+live entries on their chains    every written and linked entry that   messages
+                                is not claimed is reached from the
+                                head of each of its chains by next
+                                pointers (inner splice run only)
+claimed entries stay            a claimed entry whose tombstone       messages
+tombstones                      write is done reads as a tombstone
+                                (inner splice run only)
+rewrite only to its             the inner splice's write finds the    messages
+predecessor                     predecessor still the owner of its
+                                slot
 latency                         a search alone in the block loses     pipeline
                                 no cycle to arbitration, so a first
                                 entry takes 8 edges and each further
@@ -359,8 +417,9 @@ Rules the models settle
 
 These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
-model, M19 to M22 from the message model's splicer as built, and M23 from the
-pipeline model's splicer as built. M17 and M18
+model, M19 to M22 from the message model's splicer as built, M23 from the
+pipeline model's splicer as built, and M24 to M27 from the message model's
+inner splice. M17 and M18
 belonged to the first splice design, whose slot candidates and head reread
 the built splicer does not have. They are kept below for the record only.
 
@@ -468,6 +527,24 @@ gives no other forward, not even a queued claim's. A search that took the
 job's target from a read that found a live entry at the head would skip that
 entry.
 
+M24. An inner splice writes the predecessor's pointer word only while the
+predecessor is in the log. Otherwise the predecessor may have been claimed and
+reclaimed while the claim waited, and the write lands on a freed slot, or on
+the entry that reuses it after the log wraps.
+
+M25. The in-log check of M24 keeps one entry of margin: the predecessor must
+not be the oldest entry when the flag is registered. The flag is used a cycle
+later, and the oldest end may pass the predecessor in between.
+
+M26. The rewrite replaces only the walked chain's next pointer, in a
+read-modify-write of the predecessor's bank engine. The predecessor is usually
+the tail of its other chain, and a link into that chain, or the predecessor's
+own tombstone, can be written after its walker read the word.
+
+M27. A tombstone write or a link that takes the engine over from a rewrite
+makes the rewrite start again from its read. A merged word registered before
+the other update would write the old field back over it.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -495,6 +572,11 @@ M22                 Microarchitecture, Splicer (forwarding, and the full
                     sequence number formed in the search start's cycle)
 M23                 Microarchitecture, Splicer (the other chain forwarded
                     from the return of the head read, gated by the compare)
+M24, M25            Microarchitecture, Splicer (the registered in-log check
+                    of the predecessor, a cycle ahead)
+M26, M27            Microarchitecture, Bank controller (the update engine and
+                    its preemption by tombstones and links) and Splicer
+                    (the table of safety cases)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -554,6 +636,13 @@ Effect on the decisions
    * - forwarding of pending moves to search starts
      - holds with M22 and M23. The pipeline model checks it in the search
        start's cycle, with the job's return cycle gated by the compare.
+   * - inner splice behind the walker's predecessor, through the bank's
+       update engine, with a registered in-log check of one entry of margin
+     - holds in the message model's inner splice run, including a stale
+       read-ahead at the oldest end, links into the predecessor's other
+       chain and tombstones on the predecessor during the rewrite, and
+       walkers on the predecessor. The check (M24), its margin (M25), the
+       read-modify-write (M26) and the restart (M27) are each needed.
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
@@ -752,6 +841,39 @@ numbers count from the acceptance of the search concerned.
        accepted 9 cycles after the receive for B, one cycle after its
        result transfer, starts its search in that return cycle, is
        forwarded the job's target, entry 2, and returns it.
+   * - ``messages_inner_no_check`` (M24, inner splice run)
+     - rewrite written to a freed or reused slot
+     - Entry 0 is claimed, and entries 1 (tag T1) and 2 (tag T0) follow.
+       Header 3 (tag T0, entry 1's source) is accepted, and the oldest end
+       reclaims entry 0. A T0 receive reads entry 1 from the head as live,
+       moves on and claims entry 2 with entry 1 as its predecessor. A T1
+       receive then claims entry 1, its tombstone is written, and the oldest
+       end reclaims it. The splicer takes the claim of entry 2 only now,
+       reads the freed slot and writes it.
+   * - ``messages_inner_zero_margin`` (M25, inner splice run)
+     - rewrite written to a freed or reused slot
+     - As above, but the splicer takes the claim of entry 2 while the oldest
+       end works on entry 1. The engine reads entry 1's word, which the check
+       allows at zero distance. The oldest end advances past entry 1, and the
+       write goes out on the flag registered before the advance, onto the
+       freed slot.
+   * - ``messages_inner_blind`` (M26, inner splice run)
+     - live entry lost from a chain
+     - Entry 0 is claimed, and entries 1 (source A, tag T1) and 2 (source B,
+       tag T0) follow. A T0 receive reads entry 1 as live, when its source
+       next pointer is unset. Header 3 (source A, tag T0) is appended and
+       linked behind entry 1 on source A and behind entry 2 on the tag
+       chain. The receive claims entry 2, and the splicer writes entry 1's
+       word from the walker's copy with the tag next pointer set to entry 3.
+       The source link of entry 3 is lost.
+   * - ``messages_inner_no_restart`` (M27, inner splice run)
+     - live entry lost from a chain
+     - As above, but the receive claims entry 2 once header 3's tag link is
+       written and before its source link. The engine reads entry 1's word
+       and registers the merged word. The link into entry 1's source next
+       pointer takes the engine over and is written, and the rewrite then
+       writes its merged word, with the source next pointer unset, without
+       reading again.
 
 The first design's counterexamples ``messages_splice_freed_candidate``,
 ``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
@@ -828,6 +950,31 @@ What the models leave out
   not the append interval or the hop rate, which the workload run measures.
 * More than one bank pair in the pipeline model, and ``WALKERS`` other than 2,
   except the single walker of ``pipeline_splice_three_slots``.
+* The inner splice in the pipeline model (Pipeline model). Its cycle-level
+  rules, the engine's rank below every other bank access, the 16-cycle
+  limit and the one-cycle lag of the in-log flag, appear only as the message
+  model's asynchronous steps.
+* Slot reuse in a passing inner splice run. ``messages_inner_links`` accepts
+  one header after its seeded log, which fills the 4 slots, so no slot is
+  written twice. With 2 headers (2 threads, at 912d73d) it had explored 12.4
+  million states, with 1.7 million still queued, when the 300 s limit stopped
+  it. A write into a freed slot is an error in the run all the same, which is
+  how M24 and M25 show.
+* Inner splices from reset. ``messages_inner_links`` starts from its seeded
+  log, because runs from an empty log at 3 and 4 slots, with the header and
+  request budgets and without source requests, probes and wildcards, had
+  explored 9 to 45 million states without an end within 240 to 300 s. At 3
+  slots the predecessor is always the oldest entry, which M25 keeps from being
+  rewritten, so no run at 3 slots splices inside a chain.
+* Source receives, probes and wildcard receives in the inner splice run, and
+  a second walker. The run's two tag receives walk the shared tag chain, claim
+  the predecessor or the claimed entry, and leave the source chains to the
+  chain invariant.
+* Inner splices that step over recent claims. The inner splice run keeps no
+  recent claims, since a target with a set next pointer of its own needs a
+  fifth entry.
+* The upper bound of the in-log check (the predecessor's distance below the
+  claimed entry's), which guards against sequence-number wrap, not modelled.
 
 Testbench coverage
 ------------------
@@ -1085,3 +1232,58 @@ in the source of header 2. Run alone on the relaxed copy above,
 ``splice-other-compare`` also fails, at its offset 1, and
 ``splice-forward-compare`` fails the relaxed copy of M20 (Verification
 chapter) at offset 2. Both copies were made from the RTL of 09eaf8d.
+
+Checks for the inner splice
+---------------------------
+
+The four inner splice counterexamples (M24 to M27) come from rules relaxed on
+purpose in the message model. The RTL has each rule (``pred_kept`` in
+``umq_splice``, and the ``KIND_SPLICE`` engine update with its preemption in
+``umq_bank``), and none of the checks below exists in the testbench yet. They
+are defined at the ports as below, in the style of the ``compact`` run's
+splice checks. T0 and T1 share a tag chain (chosen through the hash), and every
+other chain named shares a bucket row with no other chain in the sequence.
+Each rewrite is made only in idle bank cycles, so each check places probes on
+the predecessor's bank to hold the rewrite back, as ``hold-reclaim`` does for
+its tombstone write, and sweeps the offsets given. No simulation has run them,
+on the RTL or on a relaxed copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Counterexample and check
+     - Sequence at the ports
+     - Expected outcome
+   * - ``messages_inner_no_check`` (M24) and ``messages_inner_zero_margin``
+       (M25)
+     - The log is filled to 1,021 entries with headers of a source and tag
+       of their own, and headers 1,021 (source D, tag T2), 1,022 (source A,
+       tag T1) and 1,023 (source B, tag T0) follow, with header 1,024
+       (source E, tag T3) waiting in the FIFO for a free slot. Receives claim
+       the filler headers and header 1,021 in order. A receive for tag T0
+       walks past header 1,022 (live) and claims header 1,023, so that its
+       inner splice behind header 1,022 is queued. A receive for tag T1
+       follows 0 to 16 cycles after the T0 receive's result transfer and
+       claims header 1,022, beside a burst of 2, 4 or 8 probes on the bank
+       of header 1,022's slot. The oldest end then reclaims header 1,022 and
+       header 1,024 takes its slot. Header 1,025 (source E, tag T3) follows
+       once the block is quiet.
+     - Two receives for source E return headers 1,024 and 1,025, and a
+       receive for tag T3 returns header 1,024. A rewrite that lands in
+       header 1,024's slot after its new-slot write gives it a tag next
+       pointer to header 1,023's slot, and the receives walk off the chain.
+   * - ``messages_inner_blind`` (M26) and ``messages_inner_no_restart``
+       (M27)
+     - Headers 0 (source D, tag T2), 1 (source A, tag T1) and 2 (source B,
+       tag T0), with header 0 left live so that header 1 is never the oldest
+       entry. A receive for tag T0 walks past header 1 and claims header 2.
+       Header 3 (source A, tag T0) is offered 8 edges before to 16 edges
+       after that receive's acceptance, one offset a round, so that its
+       links into header 2's tag next pointer and header 1's source next
+       pointer fall before, during and after the rewrite of header 1's
+       word. Probes on header 1's bank, 0 to 4 of them, widen the window.
+     - Two receives for source A return headers 1 and 3 in every round, and
+       a receive for tag T1 returns header 1. A blind write of header 1's
+       word, or a merged word written after the link without a reread,
+       loses header 3 from source A, and the second receive misses.

@@ -69,6 +69,10 @@ counterexamples: | $(BUILD)
 	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot'
 	sh check.sh pipeline_splice_other_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_COMPARE_OTHER=false 'oldest live match'
 	sh check.sh pipeline_splice_forward_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_FORWARD_NEEDS_MATCH=false 'oldest live match'
+	sh check.sh messages_inner_no_check $(MESSAGES) $(INNER_LINKS),PRED_IN_LOG_CHECK=false 'freed or reused slot'
+	sh check.sh messages_inner_zero_margin $(MESSAGES) $(INNER_LINKS),PRED_MARGIN=0 'freed or reused slot'
+	sh check.sh messages_inner_blind $(MESSAGES) $(INNER_LINKS),REWRITE_READS_WORD=false 'lost from a chain|lost its tombstone'
+	sh check.sh messages_inner_no_restart $(MESSAGES) $(INNER_LINKS),REWRITE_RESTARTS=false 'lost from a chain|lost its tombstone'
 
 $(BUILD):
 	mkdir -p $@

@@ -345,6 +345,16 @@ begin
   return SPLICE & INNER_SPLICE;
 end;
 
+function rewriting(k: kind_t): boolean;
+begin
+  return job.busy & (job.state[k] = J_INNER_READ | job.state[k] = J_INNER_WRITE);
+end;
+
+function rewrite_due(s: slot_t): boolean;
+begin
+  return exists k: kind_t do rewriting(k) end & job.pred.slot = s;
+end;
+
 procedure no_pred(w: walker_t);
 begin
   if inner() then
@@ -798,9 +808,7 @@ ruleset w: walker_t do
     cover "search reads a held slot" tomb_due[s] & !log[s].tomb;
     if inner() then
       walker[w].in_tomb := log[s].tomb | (HOLD_GRANTED_SLOT & tomb_due[s]);
-      cover "search stands on a rewritten predecessor"
-        job.busy & !isundefined(job.pred.seq) & job.pred.seq = walker[w].cur
-        & exists k: kind_t do job.state[k] = J_INNER_READ | job.state[k] = J_INNER_WRITE end;
+      cover "search stands on a rewritten predecessor" rewrite_due(walker[w].cur % SLOTS);
     end;
     if walker[w].walk != WALK_LOG then
       walker[w].in_next := log[s].next[walk_kind(w)];
@@ -895,16 +903,6 @@ ruleset w: walker_t do
     end;
     close_ranks();
   end;
-end;
-
-function rewriting(k: kind_t): boolean;
-begin
-  return job.busy & (job.state[k] = J_INNER_READ | job.state[k] = J_INNER_WRITE);
-end;
-
-function rewrite_due(s: slot_t): boolean;
-begin
-  return exists k: kind_t do rewriting(k) end & job.pred.slot = s;
 end;
 
 -- the bank's update engine: a tombstone or link takes it over from a rewrite, which starts again from its read
