@@ -7,7 +7,9 @@ requests and replies in any order. The pipeline model follows the bank pair,
 the bucket memories and the units around them one ``core_clk`` cycle at a
 time, with the arbiters, the read-modify-write engine, the hold table and the
 two-stage ordering check. Both are explored exhaustively with rumur at the
-smallest size at which the requests collide. Each rule below that the
+smallest size at which the requests collide, except the message model's inner
+splice run, which starts from a seeded log and takes a bounded number of
+headers and requests. Each rule below that the
 specification must state was either confirmed or found necessary by them, and
 each counterexample that led to a rule is reproduced by ``make -C model
 counterexamples``.
@@ -357,19 +359,21 @@ Results
 with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
 finds an error, misses a cover point or reaches the limit fails the target,
 and so does a run that cannot be built, including one on a machine without
-rumur. The figures below come from one ``make model THREADS=4`` at 82329f4,
+rumur. The figures below come from one ``make model THREADS=4`` at 685b5b7,
 with the runs one after another on the project machine while other jobs were
-running, so the times are indicative. The message model is unchanged since
-3ad8350, and every run without the splicer explored the same states and fired
-the same rules as at 3ad8350 and 997cbcc.
+running, so the times are indicative. The four message model runs that have
+no inner splice explored the same states and fired the same rules as at
+82329f4, before the inner splice was added, and every run without the splicer
+the same as at 3ad8350 and 997cbcc.
 
 =================================  ============  ==============  =======  =========
 Run                                States        Rules fired     Time     Commit
 =================================  ============  ==============  =======  =========
-``messages_sources``               31,042,382    138,154,562     165 s    82329f4
-``messages_tags``                  27,003,160    118,811,752     145 s    82329f4
-``messages_splice_sources``        18,272,270    83,320,216      78 s     82329f4
-``messages_splice_tags``           12,368,532    55,425,389      62 s     82329f4
+``messages_sources``               31,042,382    138,154,562     195 s    685b5b7
+``messages_tags``                  27,003,160    118,811,752     169 s    685b5b7
+``messages_splice_sources``        18,272,270    83,320,216      93 s     685b5b7
+``messages_splice_tags``           12,368,532    55,425,389      65 s     685b5b7
+``messages_inner_links``           9,290,407     39,311,212      97 s     685b5b7
 ``pipeline_two_slots``             952,074       17,137,332      58 s     82329f4
 ``pipeline_three_slots``           4,429,135     53,149,620      203 s    82329f4
 ``pipeline_settling``              410,558       4,926,696       187 s    82329f4
@@ -400,6 +404,33 @@ threads). Without the reread when the oldest end comes to a row
 and without the head flag test on the walked chain
 (``SPLICE_WALKED_NEEDS_FLAG`` false) 428,044 states in 42 s. Neither found an
 error other than the cover points that the settings cannot reach.
+
+The inner splice's relaxed rules were run at 912d73d, each with the settings
+of ``messages_inner_links`` and one constant changed (``sh check.sh``, the
+four with counterexamples on 1 or 2 threads). ``messages_inner_no_check``
+found its error after 8,199,097 states in 186 s and
+``messages_inner_zero_margin`` after 8,320,498 states in 189 s, both on 2
+threads, and ``messages_inner_blind`` and ``messages_inner_no_restart`` after
+about 850,000 states in 34 s each on 1 thread. These were scratch runs with
+the settings of the four new lines of ``make counterexamples``, whose own
+names and expected messages were not run. The other two relaxed rules found
+no error.
+
+* With the predecessor taken as the last entry read even when it was a
+  tombstone (``PRED_SKIPS_TOMBS`` false), the run explored 13,125,576 states
+  in 179 s on 4 threads. Such a predecessor also lies on the chain ahead of
+  the claimed entry with only tombstones between, so its rewrite still moves
+  a next pointer forward past claimed entries, and the in-log check keeps the
+  write on the slot's owner. At this size the model gives the rule no safety
+  reason, and it only keeps rewrites off words that a splice may already have
+  taken out of the chain.
+* With the recent-word list not updated by the rewrite
+  (``REWRITE_UPDATES_RECENT_WORDS`` false), the run explored 9,499,863 states
+  in 239 s on 2 threads. A scratch copy with an assertion on that path showed
+  that a link into the predecessor's other chain takes the stale word (after
+  552,355 states). The link then writes the walked chain's next pointer back to
+  the claimed entry, which stays in the log as long as the predecessor does.
+  The splice is undone, which costs hops, but no entry is lost.
 
 The message model with 4 slots, a 2-entry FIFO and 2 tags had explored 75
 million states when the 300 s limit stopped it. The pipeline model with 3
@@ -642,7 +673,9 @@ Effect on the decisions
        read-ahead at the oldest end, links into the predecessor's other
        chain and tombstones on the predecessor during the rewrite, and
        walkers on the predecessor. The check (M24), its margin (M25), the
-       read-modify-write (M26) and the restart (M27) are each needed.
+       read-modify-write (M26) and the restart (M27) are each needed. The
+       run does not need the predecessor to be live when read, nor the
+       rewrite's update of the recent-word list (Results).
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
