@@ -334,7 +334,13 @@ it, and search starts that take the head of a pending job and of a queued
 claim. The pipeline model's splice runs have the same cover points, and also
 a job dropped because the oldest end passed its entry and a reclaim whose
 unread write replaces a head that a splice or its own first pass had moved.
-An unreached cover point fails the run. ``check.sh`` takes the cover points
+The inner splice run covers a rewrite of a next pointer, a rewrite after
+the compactor's read-ahead of the predecessor, a reclaim that uses a stale
+read-ahead, a rewrite while the predecessor is the oldest entry and one of a
+claimed predecessor, a restart by a tombstone or link, a link into a
+predecessor with a rewrite due, a walker that reads the predecessor while its
+rewrite is due, and a rewrite withdrawn by the oldest end. An unreached cover
+point fails the run. ``check.sh`` takes the cover points
 named in ``UNREACHED`` out of a run's copy of the model, and the Makefile names those
 that a run cannot reach. Runs without the splicer reach no splice point. The
 message model's single-walker splice runs cannot lose a claim to an older search or grant a
