@@ -369,8 +369,9 @@ rumur. The figures below come from one ``make model THREADS=4`` at 685b5b7,
 with the runs one after another on the project machine while other jobs were
 running, so the times are indicative. The four message model runs that have
 no inner splice explored the same states and fired the same rules as at
-82329f4, before the inner splice was added, and every run without the splicer
-the same as at 3ad8350 and 997cbcc.
+82329f4, before the inner splice was added, and so did the unchanged pipeline
+model's runs. Every run without the splicer explored the same states as at
+3ad8350 and 997cbcc.
 
 =================================  ============  ==============  =======  =========
 Run                                States        Rules fired     Time     Commit
@@ -380,11 +381,11 @@ Run                                States        Rules fired     Time     Commit
 ``messages_splice_sources``        18,272,270    83,320,216      93 s     685b5b7
 ``messages_splice_tags``           12,368,532    55,425,389      65 s     685b5b7
 ``messages_inner_links``           9,290,407     39,311,212      97 s     685b5b7
-``pipeline_two_slots``             952,074       17,137,332      58 s     82329f4
-``pipeline_three_slots``           4,429,135     53,149,620      203 s    82329f4
-``pipeline_settling``              410,558       4,926,696       187 s    82329f4
-``pipeline_splice``                874,016       15,732,288      57 s     82329f4
-``pipeline_splice_three_slots``    443,105       7,975,890       25 s     82329f4
+``pipeline_two_slots``             952,074       17,137,332      56 s     685b5b7
+``pipeline_three_slots``           4,429,135     53,149,620      180 s    685b5b7
+``pipeline_settling``              410,558       4,926,696       179 s    685b5b7
+``pipeline_splice``                874,016       15,732,288      55 s     685b5b7
+``pipeline_splice_three_slots``    443,105       7,975,890       24 s     685b5b7
 =================================  ============  ==============  =======  =========
 
 The pipeline model's counterexamples of ``make -C model counterexamples``,

@@ -33,7 +33,7 @@ if [ -n "$unreached" ]; then
   grep -Ev "^ *cover \"($unreached)\"" "$out.m" > "$out.tmp" && mv "$out.tmp" "$out.m"
 fi
 
-if ! rumur --threads "$THREADS" --deadlock-detection stuck ${BOUND:+--bound "$BOUND"} --output "$out.c" "$out.m" > "$out.rumur.log" 2>&1; then
+if ! rumur --threads "$THREADS" --deadlock-detection stuck --output "$out.c" "$out.m" > "$out.rumur.log" 2>&1; then
   echo "$name: FAIL, rumur rejected the model"
   cat "$out.rumur.log"
   exit 1
