@@ -3368,6 +3368,10 @@
     // in the sign-off runs too, so that the mutation check sees the inner splice
     if (only == "" || only == "inner-splice-walked")
       inner_splice_sweep(0);
+    if (only == "" || only == "inner-splice-in-log")
+      in_log_sweep();
+    if (only == "" || only == "inner-splice-link-merge")
+      link_merge_sweep();
   endtask
 
   // inner splice
@@ -4009,6 +4013,8 @@
   // source, by tag and some by context, and each must return exactly that header.
   localparam int PASSED_CLAIMS = 8;
   localparam int PASSED_TIMEOUT = 4000;
+  localparam int IN_LOG_ROUND = 12;
+  localparam int IN_LOG_LAST_KIND = BY_SOURCE;
 
   function automatic bit [127:0] header_walking(bit [15:0] context_id, int kind, int walked, int other);
     if (kind == BY_SOURCE)
@@ -4017,7 +4023,7 @@
   endfunction
 
   task automatic passed_search(string name, bit [127:0] header, int kind, inout int searches, inout int misses,
-                               inout bit stuck);
+                               inout bit stuck, input string round_name = "claim queued past its predecessor");
     longint serial;
     longint sent;
     if (stuck)
@@ -4030,17 +4036,17 @@
     if (!done_found.exists(serial)) begin
       misses++;
       stuck = 1;
-      $display("claim queued past its predecessor: %s %s probe not answered after %0d cycles", name,
+      $display("%s: %s %s probe not answered after %0d cycles", round_name, name,
                kind == BY_SOURCE ? "source" : kind == BY_TAG ? "tag" : "context", PASSED_TIMEOUT);
     end else if (!result_found(serial) || done_header[serial] != header) begin
       misses++;
-      $display("claim queued past its predecessor: %s %s probe found %0d, not the header", name,
+      $display("%s: %s %s probe found %0d, not the header", round_name, name,
                kind == BY_SOURCE ? "source" : kind == BY_TAG ? "tag" : "context", result_found(serial));
     end
   endtask
 
-  task automatic passed_round(int round, int kind, int shape, int lag, inout int searches, inout int misses,
-                              output bit placed, output bit stuck);
+  task automatic passed_round(int round, int kind, int shape, int lag, bit brief, inout int searches,
+                              inout int misses, output bit placed, output bit stuck);
     bit [15:0] base;
     bit [127:0] oldest;
     bit [127:0] front;
@@ -4136,26 +4142,32 @@
     wait_cycles(INNER_WAIT);
 
     // every live header of the round, by source and by tag, and the reused slot's chain by context
-    foreach (waiting[j]) begin
-      live.push_back(waiting[j]);
-      names.push_back($sformatf("FIFO header %0d", j));
-    end
+    // brief: only the headers in and behind L's slot, D and X, and D alone by context
+    foreach (waiting[j])
+      if (!brief || j == 1 || j == 2) begin
+        live.push_back(waiting[j]);
+        names.push_back($sformatf("FIFO header %0d", j));
+      end
     live.push_back(after);
     names.push_back("D");
     if (shape == 1) begin
       live.push_back(between);
       names.push_back("X");
     end
-    foreach (follow[i]) begin
-      live.push_back(follow[i]);
-      names.push_back($sformatf("follower %0d", i));
-    end
+    if (!brief)
+      foreach (follow[i]) begin
+        live.push_back(follow[i]);
+        names.push_back($sformatf("follower %0d", i));
+      end
     foreach (live[k]) begin
       passed_search(names[k], live[k], BY_SOURCE, searches, misses, stuck);
       passed_search(names[k], live[k], BY_TAG, searches, misses, stuck);
     end
-    passed_search("FIFO header 1", waiting[1], BY_CONTEXT, searches, misses, stuck);
-    passed_search("FIFO header 2", waiting[2], BY_CONTEXT, searches, misses, stuck);
+    // a log walk to the reused slot takes about 2,000 cycles on the full log
+    if (!brief) begin
+      passed_search("FIFO header 1", waiting[1], BY_CONTEXT, searches, misses, stuck);
+      passed_search("FIFO header 2", waiting[2], BY_CONTEXT, searches, misses, stuck);
+    end
     passed_search("D", after, BY_CONTEXT, searches, misses, stuck);
     if (!stuck)
       settle($sformatf("claim queued past its predecessor, round %0d", round));
@@ -4179,7 +4191,7 @@
     for (int kind = BY_SOURCE; kind <= BY_TAG && !stuck; kind++)
       for (int shape = 0; shape < 2 && !stuck; shape++)
         for (int lag = 2; lag <= 4 && !stuck; lag++) begin
-          passed_round(rounds, kind, shape, lag, searches, misses, placed, stuck);
+          passed_round(rounds, kind, shape, lag, 0, searches, misses, placed, stuck);
           rounds++;
           if (!placed)
             unplaced++;
@@ -4189,6 +4201,145 @@
           $sformatf("%0d of %0d probes by source, tag and context in %0d rounds (%0d placed as planned)%s, on a full log where a claim behind a live predecessor waits behind %0d head-reading claims while the oldest end passes the predecessor, with or without the claimed entry, and a FIFO header takes the predecessor's slot: each returns its header",
                     searches - misses, searches, rounds, rounds - unplaced, stuck ? ", stopped at a probe that never answered" : "",
                     PASSED_CLAIMS));
+  endtask
+
+  // the rounds of inner-splice-passed with X, for the sign-off runs
+  task automatic in_log_sweep();
+    int errors_before;
+    int searches;
+    int misses;
+    int rounds;
+    int unplaced;
+    bit placed;
+    bit stuck;
+
+    errors_before = report.errors;
+    searches = 0;
+    misses = 0;
+    rounds = 0;
+    unplaced = 0;
+    stuck = 0;
+    for (int kind = BY_SOURCE; kind <= IN_LOG_LAST_KIND && !stuck; kind++) begin
+      passed_round(IN_LOG_ROUND + rounds, kind, 1, 2, 1, searches, misses, placed, stuck);
+      rounds++;
+      if (!placed)
+        unplaced++;
+    end
+    check(report.errors == errors_before && misses == 0, "inner-splice-in-log",
+          $sformatf("%0d of %0d probes by source, tag and context in %0d rounds (%0d placed as planned)%s, on a full log where a claim behind a live predecessor L waits behind %0d head-reading claims, L is claimed 2 edges after it and the oldest end passes L and the live entry X behind it, and a FIFO header takes L's slot: each returns its header",
+                    searches - misses, searches, rounds, rounds - unplaced, stuck ? ", stopped at a probe that never answered" : "",
+                    PASSED_CLAIMS));
+  endtask
+
+  // link into the predecessor's other chain
+
+  // The walked chain holds L, C and E behind a live anchor, and a receive that walks past L claims C,
+  // so the splicer rewrites L's walked next pointer to E. N, on L's other chain and a walked chain of
+  // its own, is offered `offset` edges from that receive, so that its link into L's word falls before,
+  // during or after the rewrite. `probes` key probes of L, which hop L's bank, hold the rewrite's
+  // write back behind the link. With `evicted` set, 32 spacers push L's word out of the bank's recent
+  // words, so that the rewrite reads it from the memory. Every live header must then be found by
+  // source and by tag, and E through the spliced pointer within 10 edges.
+  localparam int MERGE_FIRST = 2;
+  localparam int MERGE_LAST = 8;
+  localparam int MERGE_PROBES = 4;
+  localparam int MERGE_PROBE_AT = 6;
+
+  task automatic link_merge_round(int round, int kind, int offset, int probes, bit evicted, inout int searches,
+                                  inout int misses, inout int slow, output bit stuck);
+    bit [15:0] base;
+    bit [127:0] anchor;
+    bit [127:0] front;
+    bit [127:0] claimed;
+    bit [127:0] after;
+    bit [127:0] linked;
+    bit [127:0] live[$];
+    string names[$];
+    longint start;
+    longint walk;
+    longint arrival;
+    longint probe;
+    int misses_before;
+
+    stuck = 0;
+    misses_before = misses;
+    base = 16'h6400 + round;
+    anchor = header_on_chains(16'h64FF, 100, 100);
+    front = header_walking(base, kind, 30, 31);
+    claimed = header_walking(base, kind, 30, 32);
+    after = header_walking(base, kind, 30, 33);
+    linked = header_walking(base, kind, 34, 31);
+
+    // anchor, L, spacers, C, E
+    wait_quiet();
+    void'(send_header(anchor));
+    void'(send_header(front));
+    if (evicted)
+      for (int k = 0; k < 32; k++)
+        void'(send_header(header_on_chains(16'h64FE, 104 + k % 8, 104 + k % 8)));
+    void'(send_header(claimed));
+    void'(send_header(after));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    start = cycle + 4;
+    walk = send_request(claimed, kind, OP_RECEIVE, start);
+    for (int i = 0; i < probes; i++)
+      void'(send_request(front, BY_KEY, OP_PROBE, start + MERGE_PROBE_AT + i));
+    arrival = send_header(linked, start + offset);
+    wait_done(walk);
+    if (!result_found(walk) || done_header[walk] != claimed)
+      fail($sformatf("inner-splice-link-merge round %0d: the claim of C did not return it", round));
+    wait_accepted(arrival);
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    // E through L's rewritten pointer first, then every live header by source and by tag
+    probe = send_request(after, kind, OP_PROBE);
+    wait_done(probe);
+    if (!result_found(probe) || done_header[probe] != after || done_latency[probe] > 10) begin
+      slow++;
+      $display("inner-splice-link-merge round %0d: E %s probe found %0d after %0d edges (limit 10)", round,
+               kind == BY_SOURCE ? "source" : "tag", result_found(probe), done_latency[probe]);
+    end
+    live = '{anchor, front, after, linked};
+    names = '{"anchor", "L", "E", "N"};
+    foreach (live[k]) begin
+      passed_search(names[k], live[k], BY_SOURCE, searches, misses, stuck, "inner-splice-link-merge");
+      passed_search(names[k], live[k], BY_TAG, searches, misses, stuck, "inner-splice-link-merge");
+    end
+    if (misses != misses_before) begin
+      $display("inner-splice-link-merge round %0d (%s chain walked, N %0d edges from the claim, %0d probes%s) lost a header",
+               round, kind == BY_SOURCE ? "source" : "tag", offset, probes, evicted ? ", L's word evicted" : "");
+      stuck = 1;
+      return;
+    end
+    settle($sformatf("inner-splice-link-merge round %0d", round));
+  endtask
+
+  task automatic link_merge_sweep();
+    int errors_before;
+    int searches;
+    int misses;
+    int slow;
+    int rounds;
+    bit stuck;
+
+    errors_before = report.errors;
+    searches = 0;
+    misses = 0;
+    slow = 0;
+    rounds = 0;
+    stuck = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG && !stuck; kind++)
+      for (int offset = MERGE_FIRST; offset <= MERGE_LAST && !stuck; offset++) begin
+        link_merge_round(rounds, kind, offset, MERGE_PROBES, offset % 2 != 0, searches, misses, slow, stuck);
+        rounds++;
+      end
+    check(report.errors == errors_before && misses == 0 && slow == 0, "inner-splice-link-merge",
+          $sformatf("%0d of %0d probes by source and tag in %0d rounds%s, where a header N on the other chain of a live predecessor L is offered %0d to %0d edges from a receive that walks past L to claim C, beside %0d probes of L and with L's word evicted from the bank's recent words at odd offsets: each returns its header, and the entry behind C is found through L within 10 edges in %0d of %0d rounds",
+                    searches - misses, searches, rounds, stuck ? ", stopped at the first round that lost a header" : "",
+                    MERGE_FIRST, MERGE_LAST, MERGE_PROBES, rounds - slow, rounds));
   endtask
 
   task automatic test_splice();
