@@ -1128,6 +1128,19 @@ each failed it as noted, while the RTL passes.
      - ``compact``, ``splice-forward-compare``
      - receive -2 to 6 edges from the claim's transfer (Checks for the
        pipeline model's splicer)
+   * - ``messages_inner_no_check`` (M24), ``messages_inner_zero_margin``
+       (M25)
+     - ``compact``, ``inner-splice-in-log``
+     - one full-log round in which L's slot is reused while C's rewrite
+       waits (Checks for the inner splice). Relaxed copy without the in-log
+       test: a probe of the header linked behind the reused slot misses.
+       The copy without the margin passes, and no port sequence shows it.
+   * - ``messages_inner_blind`` (M26), ``messages_inner_no_restart`` (M27)
+     - ``compact``, ``inner-splice-link-merge``
+     - N offered 2 to 8 edges after the receive that walks past L, beside
+       probes of L (Checks for the inner splice). Relaxed copies (blind
+       word, merged word written after a takeover): N is lost from L's
+       other chain.
 
 The trace of ``messages_ages_wrap`` needs a walker in empty wait whose
 sampled frontier the oldest end has passed, and a younger search that asks
@@ -1277,16 +1290,16 @@ Checks for the inner splice
 ---------------------------
 
 The four inner splice counterexamples (M24 to M27) come from rules relaxed on
-purpose in the message model. The RTL has each rule (``pred_kept`` in
+purpose in the message model. The RTL has each rule (the registered in-log
+test ``head_in_log`` and ``head_kept`` of the ``rewrite_port`` block in
 ``umq_splice``, and the ``KIND_SPLICE`` engine update with its preemption in
-``umq_bank``), and none of the checks below exists in the testbench yet. They
-are defined at the ports as below, in the style of the ``compact`` run's
-splice checks. T0 and T1 share a tag chain (chosen through the hash), and every
-other chain named shares a bucket row with no other chain in the sequence.
-Each rewrite is made only in idle bank cycles, so each check places probes on
-the predecessor's bank to hold the rewrite back, as ``hold-reclaim`` does for
-its tombstone write, and sweeps the offsets given. No simulation has run them,
-on the RTL or on a relaxed copy.
+``umq_bank``). Two directed checks of the ``compact`` run cover them, defined
+at the ports as below. ``+check=NAME`` runs either alone. They replace the
+sequences first planned here, which no simulation had run. M24 needs a
+predecessor slot reused while its rewrite waits, which a round of
+``inner-splice-passed`` already reaches, and for M26 and M27 the linking
+header is kept off the walked chain, so that the claimed entry's next pointer
+is set before the receive and a rewrite is made in every round.
 
 .. list-table::
    :header-rows: 1
@@ -1296,34 +1309,97 @@ on the RTL or on a relaxed copy.
      - Sequence at the ports
      - Expected outcome
    * - ``messages_inner_no_check`` (M24) and ``messages_inner_zero_margin``
-       (M25)
-     - The log is filled to 1,021 entries with headers of a source and tag
-       of their own, and headers 1,021 (source D, tag T2), 1,022 (source A,
-       tag T1) and 1,023 (source B, tag T0) follow, with header 1,024
-       (source E, tag T3) waiting in the FIFO for a free slot. Receives claim
-       the filler headers and header 1,021 in order. A receive for tag T0
-       walks past header 1,022 (live) and claims header 1,023, so that its
-       inner splice behind header 1,022 is queued. A receive for tag T1
-       follows 0 to 16 cycles after the T0 receive's result transfer and
-       claims header 1,022, beside a burst of 2, 4 or 8 probes on the bank
-       of header 1,022's slot. The oldest end then reclaims header 1,022 and
-       header 1,024 takes its slot. Header 1,025 (source E, tag T3) follows
-       once the block is quiet.
-     - Two receives for source E return headers 1,024 and 1,025, and a
-       receive for tag T3 returns header 1,024. A rewrite that lands in
-       header 1,024's slot after its new-slot write gives it a tag next
-       pointer to header 1,023's slot, and the receives walk off the chain.
+       (M25), check ``inner-splice-in-log`` in run ``compact``
+     - One round of ``inner-splice-passed`` (Verification chapter) on source
+       chains, with the live entry X behind the claimed entries P, and L
+       claimed 2 edges after C. The log holds O, L, the two P, X, C, D,
+       eight chain heads with their followers, and fillers up to 1,024
+       entries, with eight headers in the FIFO. Receives claim the P and O,
+       then the eight heads on consecutive edges, C through L, and L. The
+       oldest end passes L and the P, FIFO header 1 takes L's slot and FIFO
+       header 2 is linked behind it, while C's claim waits behind the
+       heads' jobs.
+     - FIFO headers 1 and 2, D and X are each found by source and by tag,
+       and D by context. Relaxed copy without the in-log test: the rewrite
+       lands in L's reused slot, and the source probe of FIFO header 2
+       finds nothing.
    * - ``messages_inner_blind`` (M26) and ``messages_inner_no_restart``
-       (M27)
-     - Headers 0 (source D, tag T2), 1 (source A, tag T1) and 2 (source B,
-       tag T0), with header 0 left live so that header 1 is never the oldest
-       entry. A receive for tag T0 walks past header 1 and claims header 2.
-       Header 3 (source A, tag T0) is offered 8 edges before to 16 edges
-       after that receive's acceptance, one offset a round, so that its
-       links into header 2's tag next pointer and header 1's source next
-       pointer fall before, during and after the rewrite of header 1's
-       word. Probes on header 1's bank, 0 to 4 of them, widen the window.
-     - Two receives for source A return headers 1 and 3 in every round, and
-       a receive for tag T1 returns header 1. A blind write of header 1's
-       word, or a merged word written after the link without a reread,
-       loses header 3 from source A, and the second receive misses.
+       (M27), check ``inner-splice-link-merge`` in run ``compact``
+     - A live anchor on chains of its own, then L, C and E on the walked
+       chain, each with a key of its own. N lies on L's other chain and on
+       a walked chain of its own. A receive walks past L and claims C, so
+       the splicer rewrites L's walked next pointer to E. N is offered 2 to
+       8 edges after that receive, one offset a round, so that its link
+       into L's word meets the rewrite's read, capture and write. Four key
+       probes of L, accepted 6 to 9 edges after the receive, hop L's bank
+       and hold the rewrite's write back. At odd offsets 32 spacers stand
+       between L and C, so that L's word has left the bank's recent words
+       and the rewrite reads it from the memory. 7 rounds on source chains
+       and 7 on tag chains.
+     - A probe of E on the walked chain answers within 10 edges (L and E in
+       its way), and the anchor, L, E and N are each found by source and by
+       tag. A rewrite that drops N's link loses N from L's other chain.
+
+Each check was run alone (``+test=compact +seed=1 +check=NAME``) on copies of
+``rtl/`` in the build folder, made from the RTL of 646bdf6 (unchanged at
+6f68708) and never committed, from a copy of ``tb/bench.f`` whose library
+folder names the copy, with the testbench of 6f68708.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Copy
+     - ``inner-splice-in-log``
+     - ``inner-splice-link-merge``
+   * - M24: ``head_in_log`` tied to 1
+     - fails, 8 of 9 probes: the source probe of FIFO header 2 finds
+       nothing, and the log never empties
+     - passes, 112 of 112
+   * - M25: the term ``pred_distance != 10'd0`` removed from
+       ``head_in_log``
+     - passes, 9 of 9
+     - passes, 112 of 112
+   * - M26: a ``KIND_SPLICE`` update merges its field into a zero word at
+       the start and at the capture, in place of the recent or read word
+     - not run
+     - fails in round 0 (source chains, offset 2): the tag probe of N
+       finds nothing
+   * - M27, first form: no takeover in the write phase, and
+       ``select_splice`` ignores waiting tombstones and links
+     - not run
+     - passes, 112 of 112
+   * - M27, second form: a rewrite taken over in its write phase keeps its
+       merged word and, when it starts again on the same row, writes that
+       word without a read
+     - not run
+     - fails in round 1 (source chains, offset 3, L's word evicted): the
+       tag probe of N finds nothing
+   * - RTL
+     - 9 of 9
+     - 112 of 112, E within 10 edges in 14 of 14 rounds
+
+A trial of ``inner-splice-link-merge`` with offsets -2 to 14, without probes
+and with them, one round a run, placed the windows. On the M26 copy N was
+lost at every offset from -2 to 7 and at none from 8 on, since a link
+written after the rewrite is not touched by it. On the second M27 copy it
+was lost at offset 7 without probes, and with probes at offsets 3 to 7 on
+source chains and at 3, 5 and 7 on tag chains. The sweep of 2 to 8 so has
+one offset on each side of the widest window, and a shift of the rewrite's
+timing by more than that can move the case out of it without any check
+failing.
+
+Two relaxed copies pass, and neither fault can be seen at the ports. Without
+the margin (M25) a stale flag lets one write through in the cycle after the
+oldest end passes the predecessor. That write lands in the freed slot, and
+the append that reuses the slot writes its whole pointer word later, because
+a new-slot write in the bank blocks the rewrite in the same cycle. Nothing
+reads a freed slot in between, so the margin protects against no sequence
+that the testbench can make. M25 stays a rule of the message model, where a
+write into a freed slot is an error, and ``inner-splice-in-log`` is the check
+that comes closest. In the first form of M27 the rewrite writes its merged
+word before the waiting link reads the word, so the link merges into the
+rewritten word and only the order of the two updates changes. The model's
+fault needs a merged word registered before the other update and written
+after it, which the second form builds with a saved word that the RTL does
+not have.
