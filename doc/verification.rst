@@ -131,7 +131,7 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from ``make bench`` on commit 09eaf8d, and that of ``splice``, which is from
+from the testbench of 6f68708 at seed 1, and that of ``splice``, which is from
 the testbench of 17e1482.
 
 ================  ========  ===================================================================
@@ -171,7 +171,7 @@ Run               Cycles    Content
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator.
-``compact``       38,100    A receive emptying a one-entry chain and a header extending it at
+``compact``       59,900    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
@@ -182,8 +182,12 @@ Run               Cycles    Content
                             the splice rule checks ``splice-walked-flag``,
                             ``splice-other-compare``, ``splice-forward-compare``,
                             ``splice-passed`` and ``splice-forward-passed`` (Protocol
-                            models chapter), and the front claim beside a reclaim
-                            (below), in check ``P4-front-claim-reclaim``.
+                            models chapter), the front claim beside a reclaim
+                            (below), in check ``P4-front-claim-reclaim``, the inner
+                            splice rounds without traffic (below), in checks
+                            ``inner-splice-walked`` and ``inner-splice-walked-tag``,
+                            and the inner splice rule checks ``inner-splice-in-log``
+                            and ``inner-splice-link-merge`` (below).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -426,6 +430,26 @@ round 3 at seed 1, C's job taken with the oldest end on X, its rewrite
 offered for L's slot, and FIFO header 1 in that slot already linked to FIFO
 header 2.
 
+The ``compact`` run repeats the inner splice rounds without traffic and adds
+two inner splice rule checks, so that the sign-off runs and their mutation
+check see the inner splice. ``inner-splice-in-log`` is one round of
+``inner-splice-passed`` on source chains with X, L claimed 2 edges after C,
+and probes of FIFO headers 1 and 2, D and X by source and by tag and of D by
+context. A log walk to the reused slot takes about 2,000 cycles on the full
+log, so the context probes of FIFO headers 1 and 2 are left out.
+``inner-splice-link-merge`` places a live anchor, then L, C and E on one
+chain, and N on L's other chain. A receive walks past L and claims C, so the
+splicer rewrites L's next pointer to E, and N is offered 2 to 8 edges after
+that receive, so that its link into L's word meets the rewrite's read,
+capture and write. Four key probes of L hop L's bank and hold the rewrite's
+write back, and at odd offsets 32 spacers push L's word out of the bank's
+recent words, so that the rewrite reads the memory. The check covers 7
+rounds on source chains and 7 on tag chains. In each, a probe of E must
+answer within 10 edges, and the anchor, L, E and N must each be found by
+source and by tag. The Protocol models chapter (Checks for the inner
+splice) gives both sequences in full. ``+test=compact +check=NAME`` runs
+either alone.
+
 ``+check=NAME`` runs one sweep of the ``splice`` run alone
 (``inner-splice-walked``, ``inner-splice-walked-traffic``,
 ``inner-splice-unwalked``, ``inner-splice-back-to-back``,
@@ -581,6 +605,51 @@ other's copy, made from the RTL of 09eaf8d. ``splice-other-compare`` misses
 at offset 1 on the copy whose ``job_hit`` has no compare, and
 ``splice-forward-compare`` misses at offset 2 on the copy that sets
 ``source_check`` and ``tag_check`` without the compare.
+
+The two inner splice rule checks were run alone in the same way
+(``+test=compact +seed=1 +check=NAME``) on copies of ``rtl/`` in the build
+folder made from the RTL of 646bdf6, which 6f68708 still has, and never
+committed. Each copy relaxes one rule of the Protocol models chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Relaxed copy
+     - Result on it
+   * - ``inner-splice-in-log``
+     - ``head_in_log`` tied to 1 in ``umq_splice.v`` (M24)
+     - fails: FIFO header 2's source probe finds nothing, and the log
+       never empties
+   * - ``inner-splice-in-log``
+     - ``pred_distance != 10'd0`` removed from ``head_in_log`` (M25)
+     - passes
+   * - ``inner-splice-link-merge``
+     - a splice rewrite in ``umq_bank.v`` merged into a zero word instead
+       of the recent or read word (M26)
+     - fails in round 0: N is not found by tag
+   * - ``inner-splice-link-merge``
+     - no takeover of a rewrite in its write phase, and ``select_splice``
+       not held back by waiting tombstones and links (M27, first form)
+     - passes
+   * - ``inner-splice-link-merge``
+     - a rewrite taken over in its write phase writes its old merged word
+       when it starts again on the same row (M27, second form)
+     - fails in round 1: N is not found by tag
+
+On the M26 copy the run prints::
+
+   inner-splice-link-merge: N tag probe found 0, not the header
+   inner-splice-link-merge round 0 (source chain walked, N 2 edges from the claim, 4 probes) lost a header
+
+Neither passing copy has a fault that the ports can show. Without the margin
+the stale write lands in a slot that the oldest end has just freed, and the
+append that reuses the slot writes the whole pointer word after it. In the
+first form of M27 the rewrite is written before the link reads the word, so
+the link still merges into it. The Protocol models chapter (Checks for the
+inner splice) gives the reasons in full and the offsets at which each
+failing copy loses N.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
@@ -1069,6 +1138,30 @@ Testbench                  ``compact``     ``compact`` time
 09eaf8d                    38,078          2.28 to 2.69 s
 =========================  ==============  ====================
 
+The thirteen runs were run again on commit 6f68708, which adds
+``inner-splice-in-log`` and ``inner-splice-link-merge`` to ``compact``, at
+seed 1, and ``compact`` also at seeds 2 to 4, each as ``poppy sim -f
+tb/bench.f --timescale 1ns/1ps --top pleat_umq_tb --seed N +seed=N
++test=RUN``, held to one thread, four runs at a time. Every run ends in
+``BENCH PASS``, and every check of the earlier testbench keeps its result.
+The two checks pass at each seed (9 of 9 and 112 of 112 probes, E within 10
+edges in 14 of 14 rounds). The ``splice`` run at seed 3 and the ``append``
+run at seed 3, whose misses are described above, were not run again.
+
+=========  ============================  ==============
+Seed       ``compact`` cycles            Result
+=========  ============================  ==============
+1          59,926 (45,646 on 97a2538)    ``BENCH PASS``
+2          59,878                        ``BENCH PASS``
+3          59,974                        ``BENCH PASS``
+4          59,998                        ``BENCH PASS``
+=========  ============================  ==============
+
+The two checks add 14,280 cycles to ``compact`` at seed 1, of which the
+full-log round of ``inner-splice-in-log`` takes about 9,200 and the 14
+rounds of ``inner-splice-link-merge`` about 5,100. The sign-off command,
+its coverage and its mutation check were not run on this testbench.
+
 ``make test`` on a fresh clone of commit 55fb6df, the first with
 ``splice-forward-compare``, ran the sign-off command's function checks on
 that testbench. They passed the bench (16 of 16, in Verilator), coverage
@@ -1143,10 +1236,21 @@ Not covered
   claim's job came after the reuse. A change of the splicer's or the
   compactor's timing can move the job before the reuse without any check
   failing.
-* The splice rounds beside traffic and the inner splice checks run only in
-  ``make bench`` (the ``splice`` run), so the sign-off bench, its coverage
-  and its mutants see the splice rounds without traffic and the front-claim
-  sweep only, and no inner splice check.
+* The splice rounds beside traffic and most inner splice checks run only in
+  ``make bench`` (the ``splice`` run). The sign-off bench, its coverage and
+  its mutants see the splice rounds without traffic, the front-claim sweep,
+  ``inner-splice-walked``, ``inner-splice-walked-tag``,
+  ``inner-splice-in-log`` and ``inner-splice-link-merge`` only.
+* The one-entry margin of the in-log check (rule M25) has no check that can
+  fail, because a write that it stops would land in a freed slot that the
+  next append overwrites. A takeover that only delays the rewrite's write
+  behind a waiting link (the first form of M27) is not a fault at the ports
+  either.
+* ``inner-splice-in-log`` runs one round, on source chains, and like
+  ``inner-splice-passed`` it relies on the claim's job coming after the
+  reuse of L's slot. ``inner-splice-link-merge`` meets the relaxed copies at
+  offsets 3 to 7 of its sweep of 2 to 8, so a change of the splicer's or the
+  bank's timing by two edges can move the case out of the sweep.
 * No check places a splice job's head access on the row that the oldest
   end is working. ``P4-front-claim-reclaim`` covers a section of the oldest
   end on other rows only, which is how it catches mutant 104.
