@@ -849,33 +849,36 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run in the release runs of run
-``rel1`` (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
-72e1711), in both configurations with the same result. Its testbench adds
-the splice rule checks and ``P4-front-claim-reclaim`` to that of run
-``m_func`` (commit 293ab67, the RTL of 1fd0f0a and the testbench of 9ef72a6,
-``signoff run signoff/pleat_umq.toml --only
-lock,design,bench,coverage,mutants -j 4``). Coverage is 99.7% of lines and
-99.1% of branches in both. The splicer changed the RTL, so the mutants
-drawn differ from those of mut4, and the numbers below are the check's own.
+The sign-off mutation check was last run in the sign-off runs of run r10
+(``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of beea2ab, the
+RTL of 646bdf6 with inner splices), in both configurations with the same
+result, and again on commit 260634c, whose ``compact`` run adds the
+``inner-splice-walked`` sweeps and the checks ``inner-splice-in-log`` and
+``inner-splice-link-merge`` (``signoff run signoff/pleat_umq.toml --only
+lock,design,bench,coverage,mutants -j 4`` on a fresh clone, run ``fn6``).
+Coverage is 99.8% of lines and 99.0% of branches in both. The inner splice
+changed the RTL, so the mutants drawn differ from those of rel1, and the
+numbers below are the check's own.
 
 ===================  ===========  ===========  ===========  ====
-Draw                 mut4         m_func       rel1         Bar
+Draw                 rel1         r10          fn6          Bar
 ===================  ===========  ===========  ===========  ====
 all modules          27 of 30     27 of 30     27 of 30     26
-control logic        19 of 20     18 of 20     19 of 20     14
+control logic        19 of 20     17 of 20     19 of 20     14
 ===================  ===========  ===========  ===========  ====
 
-Over all modules, 26 mutants were caught by a failing run and mutant 21 (the
-register reset synchronizer's second stage inverted) hung ``reset_csr`` and
-counts as caught. Mutant 15, the pointer memory's chip enable stuck at 1 at
-the macro pin, was set aside by the check and is not counted. In control
-logic the check's own proof showed mutant 102 equivalent (the evaluation
-branch of walker 0's walk state never taken for ``hop_head_check``), so it
-is not counted either. Mutant 90, walker 8's head-write watch with its
-source valid term stuck at 1, is caught by the ``pending`` run's
-claimed-append sweep, as it was in mut4. Mutant 104 survived ``m_func`` and
-is caught by the ``compact`` run in ``rel1``. Four mutants survive.
+Over all modules, mutant 21 (the register reset synchronizer's second stage
+inverted) hung ``reset_csr`` and counts as caught, mutant 15 (the pointer
+memory's chip enable stuck at 1 at the macro pin) was set aside by the check,
+and mutant 23 (a bit of walker 9's predecessor on a snoop restart) was proved
+equivalent by the check. In control logic the check's own proof showed
+mutants 104 and 110 equivalent. Mutants 90 (the bank's ``splice_wants`` term
+inverted, so a rewrite never gets the port) and 105 (a rewrite's leave
+condition inverted, so every rewrite is dropped at once) survived r10,
+because only the ``splice`` run, which the sign-off bench does not run, saw
+the inner splice. Both fail the ``compact`` run's ``inner-splice-walked``
+sweeps (0 of 16 rounds on each chain type on scratch copies of the RTL), and
+fn6 counts them caught. Four mutants survive.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
@@ -887,10 +890,7 @@ Mutant  Change                                        Outcome
                                                       list
 17      query arbiter, bit 9 of the first-masked      changes timing only, which no interface
         term stuck at 0                               limit covers
-104     compactor, ``splice_source_row ==             survived ``m_func``, caught by
-        source_index`` inverted in the splicer's      ``compact`` (``P4-front-claim-reclaim``)
-        source row conflict                           in ``rel1``
-105     walker 7's query capture, query-found term    equivalent at the ports
+109     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
 
@@ -943,7 +943,8 @@ there that fast, and only while a pending claim freezes the FIFO with every
 logged header already reclaimed, which no run reaches. The twelve sign-off
 runs pass on the mutant in ``m_func``.
 
-Mutant 104. The compactor keeps the splicer off the head rows that the oldest
+Mutant 104 of rel1 (the draw of the RTL before inner splices). The compactor
+keeps the splicer off the head rows that the oldest
 end works, from the oldest end's lock request until its head writes are done,
 and tells the splicer of a conflict so that it reads the head again
 (Microarchitecture, Splicer). With the compare inverted, a splice job on the
@@ -979,7 +980,7 @@ sequence also breaks the 8-edge limit was not tried, because the other-row
 check already fails the mutant. The mutation check of ``rel1`` counts the
 mutant as caught by ``compact``.
 
-Mutant 105. Walker 7 with the query-found term stuck at 1 also loads its
+Mutant 109 (105 in rel1). Walker 7 with the query-found term stuck at 1 also loads its
 header register after a query that finds nothing, with the FIFO head. The
 walker then finishes as a miss, and the result unit sends a zero header for a
 miss (found clear and no grant), so the loaded value never reaches
