@@ -14,3 +14,5 @@ r9,9ef72a6,10 walkers 59893 cells with the splicer (netlist freeze of the base r
 eco3,9ef72a6,ECO revision of r9: 139 cells added 116 resized 147 moved,ECO on the routed base with full sign-off: SIGNOFF PASS,37.6,0.0,4.4,,0,18139,sign-off: setup func SS and hold func FF extracted with the ECO budgets
 rel1,72e1711,10 walkers 59893 cells (netlist of the freeze at 9ef72a6),make signoff with --release from a clean clone: SIGNOFF PASS at release; layout byte-identical to r9,66.9,0.0,4.5,377 tracks on 367 edges,0,18127,sign-off release run: setup func SS and hold func FF extracted
 rel1_eco,72e1711,ECO revision of rel1 (byte-identical to eco3),the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,37.6,0.0,4.4,,0,18139,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
+r10,beea2ab,10 walkers 64936 cells with inner splices (RTL of 646bdf6),make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,40.1,0.0,3.3,2492 tracks on 2371 edges,0,19032,sign-off: setup func SS and hold func FF extracted
+r10_eco,beea2ab,ECO revision of r10: 130 cells added 111 resized 160 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,19.8,0.0,3.0,,0,19045,sign-off: setup func SS and hold func FF extracted with the ECO budgets
