@@ -1141,9 +1141,10 @@ Testbench                  ``compact``     ``compact`` time
 
 The thirteen runs were run again on commit 6f68708, which adds
 ``inner-splice-in-log`` and ``inner-splice-link-merge`` to ``compact``, at
-seed 1, and ``compact`` also at seeds 2 to 4, each as ``poppy sim -f
-tb/bench.f --timescale 1ns/1ps --top pleat_umq_tb --seed N +seed=N
-+test=RUN``, held to one thread, four runs at a time. Every run ends in
+seed 1, and ``compact`` also at seeds 2 to 4, each as the ``bench_run``
+command of ``tools/tools.mk`` runs it with ``+test=RUN`` and ``+seed=N``
+added and the simulator's own seed set to the same N, held to one thread,
+four runs at a time. Every run ends in
 ``BENCH PASS``, and every check of the earlier testbench keeps its result.
 The two checks pass at each seed (9 of 9 and 112 of 112 probes, E within 10
 edges in 14 of 14 rounds). The ``splice`` run at seed 3 and the ``append``
