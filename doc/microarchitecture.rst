@@ -748,6 +748,15 @@ testbench places a splice job beside the oldest end's section on other rows
 row compare), but never on the row that the oldest end is working
 (Verification, Mutation results).
 
+Only the message model holds the inner splice (run ``messages_inner_links``,
+from a prepared 4-slot log with one walker and one queued claim). The
+pipeline model's splice runs have one walker and chains on which every entry
+matches, so no claim there has a predecessor. The engine's ranking and
+takeover at the cycle level, the registered in-log flag's lag, the two
+rewrites per bank, the step back through recent claims and a second walker on
+the predecessor therefore rest on the argument under Splicer and on the
+testbench's inner splice checks (Protocol models chapter, Verification).
+
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The
 workload's sparse-chain part runs at 3.33 cycles an append (4.56 without the
