@@ -130,8 +130,9 @@ Open:
   copy) from being taken (doc/verification.rst, Failing checks).
 - Mutant survivors of the r10 draw: 7 (equivalent, by proof), 11 (caught by
   the wrap run only), 17 (timing only) and 109 (equivalent at the ports);
-  doc/verification.rst, Mutation results. The inner splice checks of the
-  `splice` run are outside the sign-off runs.
+  doc/verification.rst, Mutation results. The traffic, back-to-back,
+  queued and passed inner splice checks run only in the `splice` run,
+  outside the sign-off runs and their mutation check.
 - The check for counterexample M25 (no margin on the in-log test) and the
   first form of M27 cannot fail at the ports, and the link-merge sweep meets
   its case in a narrow window (doc/model.rst). The pipeline model does not
