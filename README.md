@@ -90,10 +90,11 @@ Closed:
 - The inner splice checks of the `splice` run: claimed entries behind a live
   entry are spliced while appends and searches run, and a later search takes
   only the hops of the live entries in its way (`inner-splice-walked`,
-  `-tag`, their traffic variants, `-back-to-back`, `-queued`,
-  `-queued-other`, `-passed`, `-unwalked`).
-- The protocol models hold the inner splice (message model run
-  `messages_inner_links`, `make model` within its limit), and its four
+  `-tag`, `-back-to-back`, `-queued`, `-queued-other`, `-passed` and
+  `-unwalked` pass at seeds 1 to 8, the two traffic variants 127 of 128
+  rounds each, see Open).
+- The message model holds the inner splice (run `messages_inner_links`,
+  `make model` within its limit), and its four
   counterexamples M24 to M27 have directed checks in the `compact` run
   (`inner-splice-in-log`, `inner-splice-link-merge`), added after r10.
 - Every append pattern of the sign-off runs stays at or under 4 cycles an
