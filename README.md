@@ -65,7 +65,10 @@ the frozen core against the 48% target, because the splicer and its inner
 splices added 9,320 cells after the outline was frozen. That miss stands in
 `signoff/pending`, and the outline and the locked die area are kept. No
 release run (`--release`) has been made of this netlist. Release 1.0 (tag
-`v1.0`, run rel1) is the earlier netlist without inner splices.
+`v1.0`, run rel1) is the earlier netlist without inner splices. `make test` on a
+fresh clone of 5336516, whose later commits change only documents, passed
+its four steps (function checks, flow through placement, equivalence, early
+sign-off).
 
 The base revision's netlist is frozen at commit beea2ab (RTL of 646bdf6),
 64,936 cells by the sign-off command's count. `make views` rebuilds its
