@@ -68,7 +68,9 @@ release run (`--release`) has been made of this netlist. Release 1.0 (tag
 `v1.0`, run rel1) is the earlier netlist without inner splices. `make test` on a
 fresh clone of 5336516, whose later commits change only documents, passed
 its four steps (function checks, flow through placement, equivalence, early
-sign-off).
+sign-off). The sign-off command's gate-level check with the testbench
+of a03abc9, which adds the `compact` run's inner splice checks, passed 24 of
+24 on the netlists of r10 (`signoff run --only gatesim` in the r10 build).
 
 The base revision's netlist is frozen at commit beea2ab (RTL of 646bdf6),
 64,936 cells by the sign-off command's count. `make views` rebuilds its
