@@ -233,6 +233,31 @@ module umq_append (
     end
   end
 
+  // Tail filter: sequence bits 10:6 (the block of 64) of each chain's last tail write. A live tail lies
+  // 0 to 1,022 entries above the oldest entry, so its block is 0 to 16 blocks above the oldest's. A
+  // recorded block 1 to 15 behind the oldest's therefore names a tail that is not live, and the tail
+  // read is skipped. Only appends write tail rows, and a tail written after the lookup is forwarded.
+  reg  [4:0] source_block [0:127];
+  reg  [4:0] tag_block [0:127];
+  wire [4:0] oldest_block = oldest_seq[10:6];
+  wire [4:0] source_lag = oldest_block - source_block[prepare_source_index];
+  wire [4:0] tag_lag = oldest_block - tag_block[prepare_tag_index];
+  wire       source_passed = (source_lag != 5'd0) && !source_lag[4];
+  wire       tag_passed = (tag_lag != 5'd0) && !tag_lag[4];
+  integer    b;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      for (b = 0; b < 128; b = b + 1) begin
+        source_block[b] <= 5'd0;
+        tag_block[b] <= 5'd0;
+      end
+    end else if (stage_to_link && !stage_claimed) begin
+      source_block[stage_source] <= stage_seq[10:6];
+      tag_block[stage_tag] <= stage_seq[10:6];
+    end
+  end
+
   // tail window check and the compactor retry rule
   wire [19:0] window = stage_seq - oldest_seq;
   wire [19:0] source_distance = source_tail[19:0] - oldest_seq;
@@ -243,8 +268,13 @@ module umq_append (
   wire        tag_on_oldest = tag_live && (tag_tail[19:0] == oldest_seq);
   wire        source_retry = compact_locked && (compact_source_index == stage_source) && source_on_oldest;
   wire        tag_retry = compact_locked && (compact_tag_index == stage_tag) && tag_on_oldest;
-  wire        source_ready = (source_state == TAIL_HAVE) && !source_retry;
-  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry;
+  // An append whose index the scrub holds waits for it: the scrub writes a word that it read as stale, and
+  // a head or tail write between its read and its write would be lost. A forwarded or filtered tail is
+  // not read, so the wait is here and not only at the read.
+  wire        source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
+  wire        tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
+  wire        source_ready = (source_state == TAIL_HAVE) && !source_retry && !source_scrubbed;
+  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry && !tag_scrubbed;
 
   // The write stage frees once its tail writes are done, and hands any head write still open to the
   // drain stage. Its last head write may be granted in the same cycle, so the move waits for no grant.
@@ -261,8 +291,6 @@ module umq_append (
   // bucket ports: tail reads, then drain head writes, then the write stage
   // The tail reads go first because a tail still being written is forwarded. The write stage writes a
   // head only while the drain stage is empty, so head writes stay in order and share one snoop sequence.
-  wire source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
-  wire tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
   wire source_read = stage_valid && !stage_claimed && (source_state == TAIL_NEED) && !source_scrubbed;
   wire tag_read = stage_valid && !stage_claimed && (tag_state == TAIL_NEED) && !tag_scrubbed;
   wire source_drain_write = drain_source_valid && !source_read;
@@ -382,10 +410,10 @@ module umq_append (
         stage_source <= prepare_source_index;
         stage_tag <= prepare_tag_index;
         stage_claimed <= prepare_claimed;
-        source_state <= forward_source_hit ? TAIL_HAVE : TAIL_NEED;
-        tag_state <= forward_tag_hit ? TAIL_HAVE : TAIL_NEED;
-        source_tail <= {1'b1, forward_source_seq};
-        tag_tail <= {1'b1, forward_tag_seq};
+        source_state <= (forward_source_hit || source_passed) ? TAIL_HAVE : TAIL_NEED;
+        tag_state <= (forward_tag_hit || tag_passed) ? TAIL_HAVE : TAIL_NEED;
+        source_tail <= {forward_source_hit, forward_source_seq};
+        tag_tail <= {forward_tag_hit, forward_tag_seq};
       end else if (stage_to_link) begin
         stage_valid <= 1'b0;
       end else begin
