@@ -115,9 +115,39 @@
     end
   end
 
+  // Tail filter: a tail that the append unit takes as not live without reading it must not be live
+  // in the bucket memory's tail row, against the oldest entry and the new sequence number.
+  longint tail_reads_skipped;
+
+  function automatic bit tail_word_live(bit [31:0] word, bit [19:0] oldest, bit [19:0] seq);
+    return word[20] && ((word[19:0] - oldest) < (seq - oldest));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen && dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed) begin
+      bit [31:0] source_word;
+      bit [31:0] tag_word;
+      source_word = dut.u_bucket.u_source_ram.u_macro.memory[128 + dut.u_append.prepare_source_index];
+      tag_word = dut.u_bucket.u_tag_ram.u_macro.memory[128 + dut.u_append.prepare_tag_index];
+      if (dut.u_append.source_passed && !dut.u_append.forward_source_hit) begin
+        tail_reads_skipped++;
+        if (tail_word_live(source_word, dut.u_append.oldest_seq, dut.u_append.prepare_seq))
+          fail($sformatf("tail filter: append %0d skips the read of source tail %0d, which is live",
+                         dut.u_append.prepare_seq, source_word[19:0]));
+      end
+      if (dut.u_append.tag_passed && !dut.u_append.forward_tag_hit) begin
+        tail_reads_skipped++;
+        if (tail_word_live(tag_word, dut.u_append.oldest_seq, dut.u_append.prepare_seq))
+          fail($sformatf("tail filter: append %0d skips the read of tag tail %0d, which is live",
+                         dut.u_append.prepare_seq, tag_word[19:0]));
+      end
+    end
+  end
+
   function automatic void watch_summary();
     $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
+    $display("watch: %0d tail reads skipped by the tail filter", tail_reads_skipped);
   endfunction
 
   // +force=position_behind moves walker 0's position two entries behind the oldest end in its
@@ -125,6 +155,21 @@
   initial begin
     if (!$value$plusargs("force=%s", force_case))
       force_case = "";
+    if (force_case == "tail_filter") begin
+      // the filter is forced to pass a live source tail once, so that its check is seen to fire
+      wait (reset_seen && core_rst_n);
+      forever begin
+        @(negedge core_clk);
+        if (dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed && !dut.u_append.forward_source_hit
+            && tail_word_live(dut.u_bucket.u_source_ram.u_macro.memory[128 + dut.u_append.prepare_source_index],
+                              dut.u_append.oldest_seq, dut.u_append.prepare_seq)) begin
+          force dut.u_append.source_passed = 1'b1;
+          @(negedge core_clk);
+          release dut.u_append.source_passed;
+          break;
+        end
+      end
+    end
     if (force_case == "position_behind") begin
       wait (reset_seen && core_rst_n);
       forever begin
