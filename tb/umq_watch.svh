@@ -144,10 +144,83 @@
     end
   end
 
+  // tail decision of each append by sequence number, for the tail filter and scrub checks
+  bit tail_looked[RING];
+  bit tail_skip_source[RING];
+  bit tail_skip_tag[RING];
+  bit tail_forward_source[RING];
+  bit tail_forward_tag[RING];
+  bit tail_read_source[RING];
+  bit tail_read_tag[RING];
+  bit tail_live_source[RING];
+  bit tail_live_tag[RING];
+  int scrub_hold_cycles[RING];
+  longint tail_lookup_cycle[RING];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      if (dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed) begin
+        int slot;
+        slot = dut.u_append.prepare_seq % RING;
+        tail_looked[slot] = 1;
+        tail_lookup_cycle[slot] = cycle;
+        tail_forward_source[slot] = dut.u_append.forward_source_hit;
+        tail_forward_tag[slot] = dut.u_append.forward_tag_hit;
+        tail_skip_source[slot] = dut.u_append.source_passed && !dut.u_append.forward_source_hit;
+        tail_skip_tag[slot] = dut.u_append.tag_passed && !dut.u_append.forward_tag_hit;
+        tail_read_source[slot] = 0;
+        tail_read_tag[slot] = 0;
+        scrub_hold_cycles[slot] = 0;
+      end
+      if (dut.u_append.stage_valid && !dut.u_append.stage_claimed) begin
+        int slot;
+        slot = dut.u_append.stage_seq % RING;
+        if (dut.u_append.source_read_issued)
+          tail_read_source[slot] = 1;
+        if (dut.u_append.tag_read_issued)
+          tail_read_tag[slot] = 1;
+        if (dut.u_append.source_scrubbed || dut.u_append.tag_scrubbed)
+          scrub_hold_cycles[slot]++;
+        if (dut.u_append.stage_to_link) begin
+          tail_live_source[slot] = dut.u_append.source_live;
+          tail_live_tag[slot] = dut.u_append.tag_live;
+        end
+      end
+    end
+  end
+
+  // Scrub race: between the scrub's read of a stale word and its zero write, no other write may reach
+  // that row, or the zero write erases it.
+  localparam int SCRUB_CHECK_STATE = 3;
+  localparam int SCRUB_WRITE_STATE = 4;
+  longint scrub_zero_writes;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen && dut.u_bucket.scrub_locked) begin
+      int state;
+      bit doomed;
+      bit [7:0] row;
+      state = dut.u_bucket.scrub_state;
+      row = dut.u_bucket.scrub_row;
+      doomed = state == SCRUB_WRITE_STATE || (state == SCRUB_CHECK_STATE && dut.u_bucket.scrub_stale);
+      if (state == SCRUB_WRITE_STATE && dut.u_bucket.scrub_served)
+        scrub_zero_writes++;
+      if (doomed && !dut.u_bucket.scrub_on_tag && dut.u_bucket.source_enable && dut.u_bucket.source_write
+          && !dut.u_bucket.source_scrub && dut.u_bucket.source_address == row)
+        fail($sformatf("scrub race: source row %0d written with %h between the scrub's read and its zero write",
+                       row, dut.u_bucket.source_write_data));
+      if (doomed && dut.u_bucket.scrub_on_tag && dut.u_bucket.tag_enable && dut.u_bucket.tag_write
+          && !dut.u_bucket.tag_scrub && dut.u_bucket.tag_address == row)
+        fail($sformatf("scrub race: tag row %0d written with %h between the scrub's read and its zero write",
+                       row, dut.u_bucket.tag_write_data));
+    end
+  end
+
   function automatic void watch_summary();
     $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
-    $display("watch: %0d tail reads skipped by the tail filter", tail_reads_skipped);
+    $display("watch: %0d tail reads skipped by the tail filter, %0d scrub zero writes", tail_reads_skipped,
+             scrub_zero_writes);
   endfunction
 
   // +force=position_behind moves walker 0's position two entries behind the oldest end in its
@@ -166,6 +239,21 @@
           force dut.u_append.source_passed = 1'b1;
           @(negedge core_clk);
           release dut.u_append.source_passed;
+          break;
+        end
+      end
+    end
+    if (force_case == "tail_filter_tag") begin
+      // the same for a live tag tail
+      wait (reset_seen && core_rst_n);
+      forever begin
+        @(negedge core_clk);
+        if (dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed && !dut.u_append.forward_tag_hit
+            && tail_word_live(dut.u_bucket.u_tag_ram.u_macro.memory[128 + dut.u_append.prepare_tag_index],
+                              dut.u_append.oldest_seq, dut.u_append.prepare_seq)) begin
+          force dut.u_append.tag_passed = 1'b1;
+          @(negedge core_clk);
+          release dut.u_append.tag_passed;
           break;
         end
       end
