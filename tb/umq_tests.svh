@@ -1627,6 +1627,7 @@
   // appends
 
   task automatic test_append();
+    string only;
     bit [15:0] append_context;
     bit [23:0] sources[4];
     bit [31:0] tags[8];
@@ -1635,6 +1636,19 @@
     real mean;
     bit flood;
     int errors_before;
+
+    // +check=NAME runs the tail filter or the scrub hold check alone
+    if ($value$plusargs("check=%s", only)) begin
+      autoclaim_lag = 20;
+      if (only == "append-tail-filter-blocks")
+        tail_filter_blocks();
+`ifdef UMQ_WATCH
+      if (only == "scrub-holds-append")
+        scrub_holds_append();
+`endif
+      settle("append");
+      return;
+    end
 
     append_context = 16'h0D1D;
     for (int i = 0; i < 4; i++)
@@ -1705,6 +1719,11 @@
     check(report.errors == errors_before, "S4",
           "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
 
+    tail_filter_blocks();
+`ifdef UMQ_WATCH
+    scrub_holds_append();
+`endif
+
     settle("append");
     check_counters_exact("append", model.headers);
   endtask
@@ -1755,6 +1774,452 @@
       fail($sformatf("a receive %0d cycles after a new header missed it", offset));
     claim_all();
   endtask
+
+  // tail filter and scrub hold
+
+  task automatic fill_to(longint position);
+    while (push_sequence < position)
+      void'(send_filler(1));
+  endtask
+
+  // waits until the oldest end stands at a sequence number, read from STATUS
+  task automatic wait_oldest(longint position, output bit placed);
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    longint start;
+    placed = 0;
+    start = cycle;
+    wait_accepted(push_sequence - 1);
+    while (cycle - start < 20000) begin
+      read_status(occupancy, fifo_level, busy, ready);
+      if (fifo_level == 0 && occupancy == model.next_sequence - position) begin
+        placed = 1;
+        break;
+      end
+    end
+  endtask
+
+  // each entry alone, by source and then by tag; keys are unique, so a hit must be the entry itself
+  task automatic probe_both(bit [127:0] header, inout int misses, inout int probes);
+    longint serial;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++) begin
+      serial = send_request(header, kind, OP_PROBE);
+      wait_done(serial);
+      probes++;
+      if (!result_found(serial) || done_header[serial] != header)
+        misses++;
+    end
+  endtask
+
+  typedef struct {
+    string label;
+    bit [127:0] fresh;
+    longint fresh_seq;
+    longint source_tail;
+    longint tag_tail;
+    bit source_live;
+    bit tag_live;
+  } filter_case_t;
+
+  function automatic bit filter_skips(longint oldest, longint tail);
+    bit [4:0] lag;
+    lag = oldest[10:6] - tail[10:6];
+    return lag != 0 && lag < 16;
+  endfunction
+
+  // the filter's decision for each new entry against the planned one; returns the count that differ
+  function automatic int filter_decisions(filter_case_t cases[$], longint oldest, inout int skipped, inout int read);
+    int wrong;
+    wrong = 0;
+`ifdef UMQ_WATCH
+    foreach (cases[i]) begin
+      int slot;
+      bit skip_source;
+      bit skip_tag;
+      slot = cases[i].fresh_seq % RING;
+      skip_source = filter_skips(oldest, cases[i].source_tail);
+      skip_tag = filter_skips(oldest, cases[i].tag_tail);
+      skipped += skip_source + skip_tag;
+      read += !skip_source + !skip_tag;
+      $display("tail filter, %s: source tail %0d behind the oldest's block, skip %0d read %0d live %0d; tag %0d, skip %0d read %0d live %0d",
+               cases[i].label, 5'(oldest[10:6] - cases[i].source_tail[10:6]), tail_skip_source[slot],
+               tail_read_source[slot], tail_live_source[slot], 5'(oldest[10:6] - cases[i].tag_tail[10:6]),
+               tail_skip_tag[slot], tail_read_tag[slot], tail_live_tag[slot]);
+      if (!tail_looked[slot] || tail_forward_source[slot] || tail_forward_tag[slot]
+          || tail_skip_source[slot] != skip_source || tail_read_source[slot] == skip_source
+          || tail_skip_tag[slot] != skip_tag || tail_read_tag[slot] == skip_tag
+          || tail_live_source[slot] != cases[i].source_live || tail_live_tag[slot] != cases[i].tag_live) begin
+        fail($sformatf("tail filter, %s: append %0d took skip %0d read %0d live %0d on source and skip %0d read %0d live %0d on tag, planned %0d %0d %0d and %0d %0d %0d",
+                       cases[i].label, cases[i].fresh_seq, tail_skip_source[slot], tail_read_source[slot],
+                       tail_live_source[slot], tail_skip_tag[slot], tail_read_tag[slot], tail_live_tag[slot],
+                       skip_source, !skip_source, cases[i].source_live, skip_tag, !skip_tag, cases[i].tag_live));
+        wrong++;
+      end
+    end
+`endif
+    return wrong;
+  endfunction
+
+  function automatic longint send_fresh(ref filter_case_t cases[$], input string label, bit [127:0] header,
+                                        longint source_tail, bit source_live, longint tag_tail, bit tag_live);
+    filter_case_t item;
+    item.label = label;
+    item.fresh = header;
+    item.fresh_seq = send_header(header);
+    item.source_tail = source_tail;
+    item.tag_tail = tag_tail;
+    item.source_live = source_live;
+    item.tag_live = tag_live;
+    cases.push_back(item);
+    return item.fresh_seq;
+  endfunction
+
+  // Chains 64 to 80 take the placed tails. Blocks are counted from base, a multiple of 64. In the first
+  // part a live anchor A1 holds the oldest end at base + 63, in the second a live anchor A2 holds it at
+  // base + 64 x 34. Fillers stay on chains 0 to 63. A part that loses an entry ends the check, because
+  // the lost entry is never reclaimed.
+  task automatic tail_filter_blocks();
+    bit [15:0] context_id;
+    longint base;
+    longint second;
+    longint seq_same;
+    longint seq_anchor;
+    longint seq_next;
+    longint seq_far;
+    longint seq_middle;
+    longint seq_dormant_skip;
+    longint seq_dormant_read;
+    longint seq_16;
+    longint seq_15;
+    longint seq_behind;
+    longint seq_mix_source;
+    longint seq_mix_tag;
+    longint seq_second;
+    bit [127:0] same_tail;
+    bit [127:0] anchor;
+    bit [127:0] next_tail;
+    bit [127:0] far_tail;
+    bit [127:0] middle_tail;
+    bit [127:0] dormant_skip;
+    bit [127:0] dormant_read;
+    bit [127:0] tail_16;
+    bit [127:0] tail_15;
+    bit [127:0] behind_tail;
+    bit [127:0] mix_source_tail;
+    bit [127:0] mix_tag_tail;
+    bit [127:0] anchor_second;
+    bit [127:0] header;
+    bit [127:0] live[$];
+    filter_case_t cases[$];
+    bit placed;
+    int misses;
+    int probes;
+    int wrong;
+    int skipped;
+    int read;
+    int lookups;
+    int errors_before;
+    bit good;
+    bit second_part;
+    string summary;
+
+    errors_before = report.errors;
+    context_id = 16'h0DF0;
+    feeder_source_base = 0;
+    feeder_tag_base = 0;
+    feeder_spread = 64;
+    misses = 0;
+    probes = 0;
+    wrong = 0;
+    skipped = 0;
+    read = 0;
+    lookups = 0;
+    second_part = 0;
+    settle("tail filter");
+    base = (push_sequence / 64 + 2) * 64;
+    second = base + 64 * 34;
+
+    // first part: tails at and ahead of the oldest end, and one just behind it in its block
+    fill_to(base + 61);
+    same_tail = header_on_chains(context_id, 65, 65);
+    seq_same = send_header(same_tail);
+    autoclaim[seq_same] = 1;
+    fill_to(base + 63);
+    anchor = header_on_chains(context_id, 64, 64);
+    seq_anchor = send_header(anchor);
+    next_tail = header_on_chains(context_id, 66, 66);
+    seq_next = send_header(next_tail);
+    fill_to(base + 66);
+    dormant_skip = header_on_chains(context_id, 68, 68);
+    seq_dormant_skip = send_header(dormant_skip);
+    autoclaim[seq_dormant_skip] = 1;
+    fill_to(base + 130);
+    dormant_read = header_on_chains(context_id, 69, 69);
+    seq_dormant_read = send_header(dormant_read);
+    autoclaim[seq_dormant_read] = 1;
+    fill_to(base + 663);
+    middle_tail = header_on_chains(context_id, 80, 80);
+    seq_middle = send_header(middle_tail);
+    fill_to(base + 1063);
+    far_tail = header_on_chains(context_id, 67, 67);
+    seq_far = send_header(far_tail);
+    fill_to(base + 1073);
+    wait_oldest(base + 63, placed);
+    if (!placed)
+      fail("tail filter: the oldest end did not stop at A1");
+
+    header = header_on_chains(context_id, 64, 64);
+    void'(send_fresh(cases, "tail on the oldest entry", header, seq_anchor, 1, seq_anchor, 1));
+    live.push_back(anchor);
+    live.push_back(header);
+    header = header_on_chains(context_id, 65, 65);
+    void'(send_fresh(cases, "tail one entry behind in the oldest's block", header, seq_same, 0, seq_same, 0));
+    live.push_back(header);
+    header = header_on_chains(context_id, 66, 66);
+    void'(send_fresh(cases, "tail one entry ahead across a block boundary", header, seq_next, 1, seq_next, 1));
+    live.push_back(next_tail);
+    live.push_back(header);
+    header = header_on_chains(context_id, 80, 80);
+    void'(send_fresh(cases, "tail 600 entries ahead", header, seq_middle, 1, seq_middle, 1));
+    live.push_back(middle_tail);
+    live.push_back(header);
+    header = header_on_chains(context_id, 67, 67);
+    void'(send_fresh(cases, "tail 1,000 entries ahead", header, seq_far, 1, seq_far, 1));
+    live.push_back(far_tail);
+    live.push_back(header);
+    wait_accepted(push_sequence - 1);
+    wait_cycles(40);
+    wrong += filter_decisions(cases, base + 63, skipped, read);
+    lookups += cases.size();
+    foreach (live[i])
+      probe_both(live[i], misses, probes);
+    if (misses == 0 && wrong == 0) begin
+      claim_all();
+      second_part = 1;
+    end
+
+    // second part: tails behind the oldest end, dormant tails whose block aliases, and mixed chains
+    if (second_part) begin
+      cases.delete();
+      live.delete();
+      fill_to(base + 64 * 18 + 4);
+      tail_16 = header_on_chains(context_id, 70, 70);
+      seq_16 = send_header(tail_16);
+      autoclaim[seq_16] = 1;
+      fill_to(base + 64 * 19 + 4);
+      tail_15 = header_on_chains(context_id, 71, 71);
+      seq_15 = send_header(tail_15);
+      autoclaim[seq_15] = 1;
+      fill_to(second - 3);
+      mix_source_tail = header_on_chains(context_id, 73, 76);
+      seq_mix_source = send_header(mix_source_tail);
+      autoclaim[seq_mix_source] = 1;
+      mix_tag_tail = header_on_chains(context_id, 77, 74);
+      seq_mix_tag = send_header(mix_tag_tail);
+      autoclaim[seq_mix_tag] = 1;
+      behind_tail = header_on_chains(context_id, 72, 72);
+      seq_behind = send_header(behind_tail);
+      autoclaim[seq_behind] = 1;
+      anchor_second = header_on_chains(context_id, 78, 79);
+      seq_second = send_header(anchor_second);
+      fill_to(second + 9);
+      wait_oldest(second, placed);
+      if (!placed)
+        fail("tail filter: the oldest end did not stop at A2");
+
+      live.push_back(anchor_second);
+      header = header_on_chains(context_id, 72, 72);
+      void'(send_fresh(cases, "tail one entry behind across a block boundary", header, seq_behind, 0, seq_behind, 0));
+      live.push_back(header);
+      header = header_on_chains(context_id, 71, 71);
+      void'(send_fresh(cases, "tail 15 blocks behind", header, seq_15, 0, seq_15, 0));
+      live.push_back(header);
+      header = header_on_chains(context_id, 70, 70);
+      void'(send_fresh(cases, "tail 16 blocks behind", header, seq_16, 0, seq_16, 0));
+      live.push_back(header);
+      header = header_on_chains(context_id, 68, 68);
+      void'(send_fresh(cases, "tail dormant 33 blocks", header, seq_dormant_skip, 0, seq_dormant_skip, 0));
+      live.push_back(header);
+      header = header_on_chains(context_id, 69, 69);
+      void'(send_fresh(cases, "tail dormant 32 blocks", header, seq_dormant_read, 0, seq_dormant_read, 0));
+      live.push_back(header);
+      header = header_on_chains(context_id, 73, 79);
+      void'(send_fresh(cases, "source tail behind, tag tail on the oldest", header, seq_mix_source, 0, seq_second, 1));
+      live.push_back(header);
+      header = header_on_chains(context_id, 78, 74);
+      void'(send_fresh(cases, "source tail on the oldest, tag tail behind", header, seq_second, 1, seq_mix_tag, 0));
+      live.push_back(header);
+      wait_accepted(push_sequence - 1);
+      wait_cycles(40);
+      wrong += filter_decisions(cases, second, skipped, read);
+      lookups += cases.size();
+      foreach (live[i])
+        probe_both(live[i], misses, probes);
+    end
+
+    feeder_spread = 128;
+    good = report.errors == errors_before && misses == 0 && wrong == 0 && second_part;
+`ifdef UMQ_WATCH
+    summary = $sformatf("%0d of %0d probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; %0d of %0d appends take the planned tail decision in both memories, %0d tail reads skipped and %0d made",
+                        probes - misses, probes, lookups - wrong, lookups, skipped, read);
+`else
+    summary = $sformatf("%0d of %0d probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks",
+                        probes - misses, probes);
+`endif
+    // printed here as well, since a failing copy of the RTL can pass the report's limit of printed errors
+    if (!good)
+      $display("CHECK append-tail-filter-blocks failed: %s", summary);
+    check(good, "append-tail-filter-blocks", summary);
+    if (good)
+      claim_all();
+  endtask
+
+`ifdef UMQ_WATCH
+  // Waits until the scrub has at least `least` cycles left before its next lock, and gives the edge after
+  // which it holds the lock and the word it will visit. The timer counts to 511 and the lock follows
+  // two edges later when nothing holds the index.
+  task automatic wait_scrub_timer(int least, output longint lock_cycle, output bit [8:0] word);
+    forever begin
+      @(negedge core_clk);
+      if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && 511 - int'(dut.u_bucket.scrub_timer) >= least) begin
+        lock_cycle = cycle + 513 - dut.u_bucket.scrub_timer;
+        word = dut.u_bucket.scrub_word;
+        return;
+      end
+    end
+  endtask
+
+  // One round on the chains of the word that the scrub visits next. The chain's last tail T is stale:
+  // claimed and reclaimed just before (forwarded, since no append comes between), or placed blocks
+  // behind the oldest end (filtered). The new entry N is accepted `offset` cycles from the lock, and a
+  // second entry M is linked behind it once the scrub has moved on. N and M must be found by source and
+  // by tag. They are then claimed by log walks on the round's own context, which reach them even when
+  // a chain lost them, so that a lost round does not hold the oldest end in the rounds after it.
+  task automatic scrub_round(bit filtered, int offset, bit [15:0] context_id, inout int misses, inout int probes,
+                             output bit placed, output bit held, output bit lost, output bit [8:0] word);
+    longint lock_cycle;
+    bit [6:0] index;
+    bit [127:0] tail;
+    bit [127:0] fresh;
+    bit [127:0] after;
+    longint arrival;
+    int misses_before;
+
+    wait_quiet();
+    wait_scrub_timer(200, lock_cycle, word);
+    index = word[6:0];
+    if (!filtered) begin
+      tail = header_on_chains(context_id, index, index);
+      void'(send_header(tail, lock_cycle - 150));
+      void'(send_request(tail, BY_KEY, OP_RECEIVE, lock_cycle - 148));
+    end
+    fresh = header_on_chains(context_id, index, index);
+    arrival = send_header(fresh, lock_cycle + offset);
+    wait_accepted(arrival);
+    placed = header_cycle[arrival % RING] == lock_cycle + offset;
+    while (dut.u_bucket.scrub_locked || dut.u_bucket.scrub_state != 0)
+      @(negedge core_clk);
+    wait_cycles(10);
+    held = scrub_hold_cycles[arrival % RING] > 0;
+
+    after = header_on_chains(context_id, index, index);
+    wait_accepted(send_header(after));
+    wait_cycles(30);
+    misses_before = misses;
+    probe_both(fresh, misses, probes);
+    probe_both(after, misses, probes);
+    lost = misses != misses_before;
+    if (lost)
+      $display("scrub hold, %s tail: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed",
+               filtered ? "filtered" : "forwarded", word, offset, tail_lookup_cycle[arrival % RING] - lock_cycle,
+               scrub_hold_cycles[arrival % RING], misses - misses_before);
+    for (int k = 0; k < 2; k++)
+      wait_done(send_request(fresh, BY_CONTEXT, OP_RECEIVE));
+    claim_all();
+  endtask
+
+  localparam int SCRUB_OFFSET_FIRST = -7;
+  localparam int SCRUB_OFFSET_LAST = 2;
+
+  task automatic scrub_holds_append();
+    bit [15:0] context_id;
+    int misses;
+    int probes;
+    int placed_count[2];
+    int held_count[2];
+    int lost_count[2];
+    string held_map[2];
+    int errors_before;
+    bit placed;
+    bit held;
+    bit lost;
+    bit [8:0] word;
+    bit [8:0] words[$];
+    int head_rows;
+    bit good;
+    string summary;
+
+    errors_before = report.errors;
+    context_id = 16'h0D60;
+    misses = 0;
+    probes = 0;
+    settle("scrub hold");
+    for (int filtered = 0; filtered < 2; filtered++) begin
+      placed_count[filtered] = 0;
+      held_count[filtered] = 0;
+      lost_count[filtered] = 0;
+      held_map[filtered] = "";
+      if (filtered) begin
+        // tails for the next words, claimed, then the oldest end moved into a later block
+        bit [8:0] first_word;
+        longint last_tail;
+        bit [127:0] header;
+        wait_quiet();
+        first_word = dut.u_bucket.scrub_word;
+        for (int k = 0; k < 3 * (SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1); k++) begin
+          bit [6:0] index;
+          index = 7'(first_word + k);
+          header = header_on_chains(16'h0D5E, index, index);
+          last_tail = send_header(header);
+          autoclaim[last_tail] = 1;
+        end
+        while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
+          int spacer;
+          spacer = random_below(32);
+          header = header_on_chains(16'h0D5F, first_word[6:0] + 7'd64 + spacer[6:0],
+                                    first_word[6:0] + 7'd64 + spacer[6:0]);
+          autoclaim[send_header(header)] = 1;
+        end
+        claim_all();
+        wait_compacted("scrub hold", 4000);
+      end
+      for (int offset = SCRUB_OFFSET_FIRST; offset <= SCRUB_OFFSET_LAST; offset++) begin
+        scrub_round(filtered, offset, context_id + 16'(offset - SCRUB_OFFSET_FIRST), misses, probes, placed, held,
+                    lost, word);
+        words.push_back(word);
+        placed_count[filtered] += placed;
+        held_count[filtered] += held;
+        lost_count[filtered] += lost;
+        held_map[filtered] = {held_map[filtered], $sformatf(" %0d", lost ? 2 : held)};
+      end
+      $display("scrub hold, %s tail: by offset %0d to %0d from the lock, 1 in the tail stage while the scrub held its index, 2 lost:%s",
+               filtered ? "filtered" : "forwarded", SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map[filtered]);
+    end
+    head_rows = 0;
+    foreach (words[i])
+      head_rows += !words[i][8] && !words[i][7];
+    good = report.errors == errors_before && misses == 0 && held_count[0] > 0 && held_count[1] > 0
+           && placed_count[0] + placed_count[1] == 2 * (SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1);
+    summary = $sformatf("%0d of %0d probes by source and by tag find an entry appended %0d to %0d cycles from the scrub's lock of its chain's word (scrub words %0d to %0d, %0d of %0d source head rows), and the entry after it; %0d of %0d appends with a forwarded stale tail and %0d of %0d with a filtered tail met the lock in the tail stage",
+                        probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, words[0], words[words.size() - 1],
+                        head_rows, words.size(), held_count[0], placed_count[0], held_count[1], placed_count[1]);
+    if (!good)
+      $display("CHECK scrub-holds-append failed: %s", summary);
+    check(good, "scrub-holds-append", summary);
+  endtask
+`endif
 
   // compactor
 
