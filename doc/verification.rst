@@ -114,6 +114,16 @@ its last lines.
    * - walker positions against ``oldest_seq``, ordering check hold-backs
      - the M5 check (below), and a count of the claims that the ordering
        check holds back on a position behind the oldest end
+   * - tail lookup of ``u_append`` (``prepare_to_stage``,
+       ``forward_source_hit``, ``source_passed``, tail reads issued,
+       ``source_scrubbed``, and the same for tags) and the bucket
+       memories' tail rows
+     - the tail filter check (below), a count of skipped tail reads, and a
+       record of each append's tail decision by sequence number for
+       ``append-tail-filter-blocks`` and ``scrub-holds-append``
+   * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_state``,
+       ``scrub_stale``, ``scrub_row``) and both memories' write ports
+     - the scrub race check (below), and a count of the scrub's zero writes
 
 The M5 check fails when a walker that is active holds a position behind the
 oldest end in any state but empty wait and the FIFO query or pending claim
@@ -125,14 +135,38 @@ position two entries behind the oldest end during its first walk, and the
 
    M5: walker 0 in state 2 holds position 4094, 2 behind the oldest end
 
+The tail filter check fails when an append takes its source or tag tail as
+not live without a read (``source_passed`` or ``tag_passed`` set and no
+forward hit) while the memory's tail row for that chain holds a live word.
+A word is live when its valid bit is set and its sequence number lies less
+than ``prepare_seq - oldest_seq`` above ``oldest_seq`` (modulo 2^20), which
+is the append unit's own test, taken at the lookup. A tail row is written
+only by appends, and a tail write still open at the lookup belongs to one
+of the last eight appends, whose tail is forwarded and is not checked. The
+check was seen to fire on two forced cases. ``+force=tail_filter`` sets
+``source_passed`` for one lookup whose source tail is live, and
+``+force=tail_filter_tag`` does the same with ``tag_passed``. The ``append``
+run then ends in ``BENCH FAIL`` with, at seed 1::
+
+   tail filter: append 619 skips the read of source tail 599, which is live
+   tail filter: append 615 skips the read of tag tail 604, which is live
+
+The scrub race check fails when a memory takes a write to the row that the
+scrub holds, other than the scrub's own, from the cycle in which the scrub
+checks a word that it has read as stale until its zero write is served. The
+zero write would erase that write. It fails on the append unit of 003ce7e
+(``scrub-holds-append``, below) and on no run of the RTL.
+
 Runs
 ----
 
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from the testbench of 6f68708 at seed 1, and that of ``splice``, which is from
-the testbench of 17e1482.
+from the testbench of 6f68708 at seed 1, that of ``splice``, which is from
+the testbench of 17e1482, and that of ``append``, which is from the
+testbench of 972fcc5 at seed 1. Without ``UMQ_WATCH`` the ``append`` run
+leaves out ``scrub-holds-append`` and is about 10,000 cycles shorter.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -166,11 +200,14 @@ Run               Cycles    Content
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
-``append``        8,700     300 appends with both tails in the new slot's bank, 300 with
+``append``        36,900    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
-                            of each of the three patterns in the simulator.
+                            of each of the three patterns in the simulator. Then the tail
+                            filter check ``append-tail-filter-blocks`` and, in the
+                            simulator, ``scrub-holds-append`` (below).
+                            ``+test=append +check=NAME`` runs either alone.
 ``compact``       59,900    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
@@ -651,6 +688,136 @@ the link still merges into it. The Protocol models chapter (Checks for the
 inner splice) gives the reasons in full and the offsets at which each
 failing copy loses N.
 
+The append unit skips the tail read of an append whose chain's last tail
+write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
+(sequence bits 10:6). ``append-tail-filter-blocks``
+places a chain's last tail at chosen distances from the oldest end and
+appends one entry N on the chain. Live anchors hold the oldest end at a
+known entry, every other header is a filler on chains 0 to 63 that a
+receive claims 20 cycles after acceptance, and the oldest end's position is
+read from STATUS before N is sent. At least eight appends lie between each
+tail and its N, so that no tail is forwarded.
+
+=======================================  ======================  ===========
+Last tail of N's chains                  Block lag (mod 32)      Tail read
+=======================================  ======================  ===========
+the oldest entry (anchor A1)             0                       made
+claimed, one entry behind, same block    0                       made
+live, one entry ahead, next block        31                      made
+live, 600 entries ahead                  22                      made
+live, 1,000 entries ahead (log nearly    16                      made
+full)
+claimed, one entry behind, across a      1                       skipped
+block boundary
+claimed, 15 blocks behind                15                      skipped
+claimed, 16 blocks behind                16                      made
+dormant for 2,122 appends                1 (33 blocks)           skipped
+dormant for 2,058 appends                0 (32 blocks)           made
+source tail one block behind, tag tail   1 and 0                 skipped and
+on the oldest entry (anchor A2)                                  made
+source tail on A2, tag tail one block    0 and 1                 made and
+behind                                                           skipped
+=======================================  ======================  ===========
+
+Every live entry of the placed chains (anchors, live tails and each N) is
+then probed alone by source and by tag, with keys of its own, and must be
+found. A skipped live tail would make N the chain's head and lose every
+entry before it, and a lost link would lose N. In the simulator the check
+also compares each N's recorded decision in both memories with the rule
+above: forwarded (never here), skipped or read, and linked behind a live
+tail or not. A part in which an entry is lost ends the check, because the
+lost entry is never reclaimed. The check runs in the sign-off build too,
+without the decision compare.
+
+``scrub-holds-append`` covers the hold of an append whose chain index the
+scrub holds. A round waits until the scrub has at least 200 cycles left on
+its timer, takes the word that it will visit next, and works on that word's
+chain index. The scrub locks the word two edges after its timer reaches 511,
+reads it, and writes it as zero when it is stale. The round's entry N is
+accepted -7 to 2 cycles from that lock. In the forwarded rounds the chain's
+last tail T is appended 150 cycles before the lock and claimed at once, so
+that T is reclaimed but still in the forward table when N looks up its tail.
+In the filtered rounds T was appended, with the tails of the next words,
+before a padding that moves the oldest end into a later block, so that the
+filter skips the read. Once the scrub has moved on, a second entry M is
+appended on the same chains. N and M must each be found by source and by
+tag, and they are then claimed by log walks on the round's own context,
+which reach them even when a chain has lost them. The check needs at least
+one round of each kind in which N stood in the tail stage while the scrub
+held its index, and every N accepted at its planned cycle. It runs only in
+the simulator, because it reads the scrub's timer. At seeds 1 to 3 the scrub
+visits words 48 to 69, all of them source head rows, and the rounds at
+offsets -3 to -1 meet the lock in both kinds.
+
+The two checks were run alone (``+test=append +seed=1 +check=NAME``) on
+copies of ``rtl/`` in the build folder, never committed, in the simulator as
+``make bench`` runs it (the ``bench_run`` command of ``tools/tools.mk``),
+held to one thread, from a copy of ``tb/bench.f`` whose library folder names
+the copy. The copy of 003ce7e takes ``umq_append.v`` from that commit, with
+two unused wires ``source_passed`` and ``tag_passed`` tied to 0 added so
+that the watch compiles. The append unit of 003ce7e has no filter, so 0 is
+its behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Copy
+     - Result on it
+   * - ``append-tail-filter-blocks``
+     - sign bit removed from the tag lag test (``tag_passed =
+       (tag_lag != 5'd0)``)
+     - fails in the first part: 15 of 18 probes, 2 of 5 decisions
+   * - ``append-tail-filter-blocks``
+     - blocks of 32 entries (sequence bits 9:5) in the block table and the
+       oldest block
+     - fails in the first part: 16 of 18 probes, 4 of 5 decisions (the
+       tail 600 entries ahead is skipped)
+   * - ``append-tail-filter-blocks``
+     - sign bit removed from both lag tests
+     - run fails before the check ends (below)
+   * - ``scrub-holds-append``
+     - ``umq_append.v`` of 003ce7e
+     - fails: forwarded rounds at offsets -3 and -2 lose N and M, 76 of 80
+       probes; filtered rounds read their tail and pass
+   * - ``scrub-holds-append``
+     - RTL with ``!source_scrubbed`` and ``!tag_scrubbed`` removed from
+       ``source_ready`` and ``tag_ready``
+     - fails: both kinds lose N and M at offsets -3 and -2, 72 of 80
+       probes
+
+On the copies the runs print, for example::
+
+   CHECK append-tail-filter-blocks failed: 16 of 18 probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; 4 of 5 appends take the planned tail decision in both memories, 0 tail reads skipped and 10 made
+   ERROR cycle 2875 time 3593125: scrub race: source row 4 written with 0010000d between the scrub's read and its zero write
+   ERROR cycle 2920 time 3649375: id 29 op 1: expected found 1 header 0d646f0c5448e61e0c1478211d7bc84e (sequence 13), got found 0 header 00000000000000000000000000000000
+   scrub hold, forwarded tail: word 4, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed
+   CHECK scrub-holds-append failed: 76 of 80 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word (scrub words 0 to 20, 20 of 20 source head rows), and the entry after it; 3 of 10 appends with a forwarded stale tail and 3 of 10 with a filtered tail met the lock in the tail stage
+
+So the race of the scrub hold is shown in simulation on the earlier RTL: an
+append whose stale tail is forwarded writes the chain's head between the
+scrub's read of the stale head word and its zero write, the zero write
+erases it, and the new entry and the one linked after it are lost to source
+searches. On the copy with both lag tests without the sign bit, the filter
+skips live tails of the check's own fillers first. Their receives miss, the
+lost fillers are never reclaimed, and the run ends at cycle 23,892 in
+``BENCH FAIL`` (2,216 errors, among them the tail filter check's and the
+scoreboard's) before ``append-tail-filter-blocks`` prints its line::
+
+   ERROR cycle 665 time 830625: tail filter: append 82 skips the read of source tail 69, which is live
+   ERROR cycle 739 time 923125: id 92 op 0: expected found 1 header 0f0f9f2690daccb7816c8b8172acd3c1 (sequence 92), got found 0 header 00000000000000000000000000000000
+
+On the RTL both checks pass at seeds 1 to 3 in the whole ``append`` run
+(``bench_run`` with ``+test=append +seed=N`` and the simulator's seed set to
+N, testbench of 972fcc5)::
+
+   CHECK append-tail-filter-blocks pass: 34 of 34 probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; 12 of 12 appends take the planned tail decision in both memories, 8 tail reads skipped and 16 made
+   CHECK scrub-holds-append pass: 80 of 80 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word (scrub words 49 to 69, 20 of 20 source head rows), and the entry after it; 3 of 10 appends with a forwarded stale tail and 3 of 10 with a filtered tail met the lock in the tail stage
+
+The first line is the same at each seed. The second reads scrub words 48 to
+68 at seed 3, with the same counts.
+
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
 eight chains idle from sequence numbers 0 to 7, revives each just after the
@@ -1022,6 +1189,25 @@ each receive, four accesses in four cycles. The sign-off bench runs it at
 seed 1 only, so this miss was not seen before. It stays open, and its cause,
 the cost of an append to an empty chain, is not fixed.
 
+With the tail filter of 037f301 the pattern passes at seeds 1 to 3 (3.753,
+3.717 and 3.796 cycles an append, ``append`` run with the testbench of
+972fcc5, one run each), and the other two patterns of the run give 3.896
+and 3.183 at each of them. Other seeds were not run.
+
+The ``splice`` run misses on the RTL of 037f301. Run as ``bench_run`` with
+``+test=splice +seed=N``, held to one thread, it ends in ``BENCH FAIL`` at
+seed 1 with ``splice-front-traffic`` at 7 of 8 rounds and at seed 2 with
+``splice-behind-claimed-live-traffic`` at 7 of 8, and passes at seed 3. The
+seed-1 miss is the same with the testbench of d6ba8f7, so the new checks do
+not cause it. On a copy of the RTL with ``umq_append.v`` of 003ce7e, and on a
+copy of the RTL with both ``source_passed`` and ``tag_passed`` tied to 0,
+that testbench passes ``splice`` at seed 1, so the filter's change of append
+timing brings the miss. The copy of 003ce7e misses
+``inner-splice-walked-traffic`` and ``inner-splice-walked-tag-traffic``
+(15 of 16 each) at seed 3. These traffic rounds miss when a claim is dropped
+at the full claim queue (above), and the missed rounds of 037f301 were not
+traced. They stay open.
+
 =======================================  ====================  ==============
 Check                                    Seed 1                Seeds 2 to 8
 =======================================  ====================  ==============
@@ -1218,6 +1404,27 @@ Not covered
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, which
   ``make signoff`` runs but the sign-off command does not. A scrub that skips
   a word changes no result before the wrap.
+* ``scrub-holds-append`` meets the scrub only on source head rows (words 48
+  to 69), because the scrub reaches the source tail rows after about 66,000
+  cycles and the tag memory after about 132,000. The scrub hold on the tag
+  memory (``!tag_scrubbed`` in ``tag_ready``) and a race on a tail row are
+  covered only by the scrub race check of the internal watch, which sees a
+  race only where some run happens to place one, and none was placed on
+  purpose.
+  The check places its case in three offsets of its sweep of ten, so a
+  change of the append pipeline's or the scrub's timing by a few cycles can
+  move the case out of the sweep.
+* ``scrub-holds-append``, the tail decisions of
+  ``append-tail-filter-blocks`` and the tail filter and scrub race checks of
+  the watch exist only in the simulator's runs. The sign-off build, its
+  coverage and its mutants see the filter only through the probes of
+  ``append-tail-filter-blocks``. These do not fail on a filter that skips
+  too few reads (for example with blocks of 128 entries), since a read is
+  never wrong, and they do not see the scrub hold at all.
+* With both lag tests lacking the sign bit, the ``append`` run fails on the
+  fillers before ``append-tail-filter-blocks`` reaches its own cases, so
+  that copy was caught by the watch and the scoreboard, not by the check's
+  line.
 * The append interval of each pattern, the tombstones stepped over and the
   M5 check are measured only in the simulator, because they read signals
   inside ``dut``.
