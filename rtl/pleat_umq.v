@@ -253,6 +253,7 @@ module pleat_umq #(
     .scrub_locked         (scrub_locked),
     .scrub_tag            (scrub_tag),
     .scrub_index          (scrub_index),
+    .sweep_done           (sweep_done),
     .stage_source_hold    (stage_source_hold),
     .stage_tag_hold       (stage_tag_hold),
     .stage_source_block   (stage_source_block),

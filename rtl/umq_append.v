@@ -13,6 +13,7 @@ module umq_append (
   input  wire         log_full,
   input  wire         freeze,
   input  wire [19:0]  oldest_seq,
+  input  wire         sweep_done,
 
   output wire         new_valid,
   output wire [9:0]   new_slot,
@@ -244,14 +245,22 @@ module umq_append (
   wire [4:0] tag_lag = oldest_block - tag_block[prepare_tag_index];
   wire       source_passed = (source_lag != 5'd0) && !source_lag[4];
   wire       tag_passed = (tag_lag != 5'd0) && !tag_lag[4];
-  integer    b;
+  reg  [6:0] clear_index;
 
+  // The block tables have no reset. They are cleared while the bucket sweep runs after a core reset,
+  // and no header is taken before the sweep ends.
   always @(posedge clk) begin
     if (reset) begin
-      for (b = 0; b < 128; b = b + 1) begin
-        source_block[b] <= 5'd0;
-        tag_block[b] <= 5'd0;
-      end
+      clear_index <= 7'd0;
+    end else if (!sweep_done) begin
+      clear_index <= clear_index + 7'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!sweep_done) begin
+      source_block[clear_index] <= 5'd0;
+      tag_block[clear_index] <= 5'd0;
     end else if (stage_to_link && !stage_claimed) begin
       source_block[stage_source] <= stage_seq[10:6];
       tag_block[stage_tag] <= stage_seq[10:6];
