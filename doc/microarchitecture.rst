@@ -239,7 +239,8 @@ prepare            takes a header from the FIFO, or from a spare register
                    pending claim is open; writes the new slot's log word and
                    pointer word
 tail               reads both tail words, or takes them from the last eight
-                   appends; decides which tails are live
+                   appends or from the tail filter; decides which tails are
+                   live
 write              writes both tail words and the head word of each chain
                    that was empty
 drain              finishes head writes that the write stage handed on
@@ -267,6 +268,21 @@ The tail of a chain that one of the last eight appends linked into is that
 append's sequence number, so it is taken without a bucket read. This also
 covers a tail whose write is still pending in the write stage. Tail reads
 therefore go ahead of the write stage's bucket writes.
+
+The tail filter holds, for each chain index of each memory, sequence bits
+10:6 of the last tail written there (its block of 64 entries), 1,280 flops in
+all. A live tail lies 0 to 1,022 entries above the oldest entry, so its block
+is 0 to 16 blocks above the oldest entry's, modulo 32. When an append enters
+the tail stage without a forwarded tail and the recorded block lies 1 to 15
+blocks behind the oldest entry's, the tail cannot be live, and the append
+takes the chain as empty without a read. The oldest end only moves forward,
+so the decision stays true until the append's own tail write, and only
+appends write tail rows. A tail written after the lookup is forwarded. An
+append to a chain that emptied a block or more earlier so costs its memory a
+tail write and a head write, against three accesses before. The tables take
+no reset. They are cleared while the bucket sweep runs after a core reset,
+before the first header is taken. A word that the scrub has cleared reads as
+not live whatever the table holds.
 
 Bucket controller
 -----------------
@@ -302,7 +318,13 @@ link meet the compactor's decision.
   the oldest entry rereads the tail after the compactor releases it.
 * The scrub's lock is granted only when no append in the tail, write or drain
   stage uses the index and the compactor neither holds nor requests it. An append
-  does not read a tail that the scrub holds.
+  does not read a tail that the scrub holds, and it stays in the tail stage
+  while the scrub holds its index, even when its tail came from the last
+  eight appends or from the tail filter. The scrub writes zero over a word
+  that it read as stale, so a head or tail write between that read and the
+  write would be lost. Up to commit 003ce7e a forwarded tail let the append
+  move on, and the check ``scrub-holds-append`` loses a new entry on that RTL
+  (Verification).
 
 The splicer takes no lock, for the reasons given under Splicer.
 
@@ -583,11 +605,13 @@ The following tombstones are not spliced.
 * On the walked chain, an entry whose walker has no predecessor and did not
   load it straight from the head word (it came through leading tombstones, or
   from a head that an append gave it) is spliced only when the splicer's last
-  head write named it. Splicing such entries from the head as well took
-  tombstones per search in the workload to 1.94, but faster claims left more
-  empty chains, and the ``append`` run's pattern beside source probes, bound
-  by the source bucket memory, rose from 3.93 to 4.02 cycles an append
-  (run record of the splice attempts).
+  head write named it. Splicing such entries from the head as well, with the
+  head writes handed to a post register so that the job does not wait for
+  them, took tombstones per search in the workload to 1.77. The extra head
+  writes took the idle bucket slots that other-chain head reads need, claims
+  dropped at the full queue in the ``splice`` run rose from about 10% to 26%,
+  and the traffic checks missed at every seed from 1 to 8 (run record of the
+  splice attempts).
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
   behind it later would take a pointer-bank read. With appends running, the
@@ -705,22 +729,30 @@ claims are still dropped when the claim queue is full (227 of 3,624 in the
 behind other-chain head reads, of which about three in four find another
 entry at the head. Their entries are then walked until the oldest end or a
 later splice passes them. The inner splice checks beside traffic each miss
-one round of 128 over ``+seed=1`` to 8 for that reason, and no check covers
+one round of 128 at ``+seed=3`` for that reason, and no check covers
 the other chain's case at the claim's transfer (Verification, Failing
-checks).
+checks). On 16bdf49 the traffic checks miss one round at five of the seeds
+1 to 8, as given below.
 
 Claimed entries behind a live entry of the chain that the claim's search did
 not walk are not spliced, and they are most of the tombstones that searches
-still step over: about 3.4 per chain search in the workload, against 3.7
-without inner splices. Finding their predecessor would take pointer-bank
-reads along the chain. A head splice for entries that the walker reached from
-the head through claimed entries only took the figure to 1.8 in a scratch
-copy, but the ``append`` run's pattern beside source probes then exceeded 4
-cycles an append. That pattern is bound by the source bucket memory (a tail
-read, a tail write and a head write for each header on a one-entry chain,
-and its receive's search start) and measures 4.032 cycles at ``+seed=3``
-even without the change, so better splicing waits on a cheaper append to an
-empty chain (run record of the splice attempts).
+still step over: 3.3 to 3.8 per chain search in the workload at ``+seed=1``
+to 8 on 16bdf49, against 3.7 without inner splices. Finding their
+predecessor would take pointer-bank reads along the chain. A head splice for
+entries that the walker reached from the head through claimed entries only
+takes the figure to 1.8 with the tail filter in place, but its head writes
+compete with the other chain's head reads for idle bucket slots, and more
+claims are then dropped (run record of the splice attempts). The splicer's
+throughput beside traffic, one job at a time on slots that appends and
+searches leave idle, is what limits both.
+
+The claim queue overflows in bursts beside traffic. In the ``splice`` run at
+``+seed=1`` a scratch counter finds about 2,100 of 20,900 claims dropped on
+037f301 (the filter with a reset, which runs cycle for cycle as 16bdf49), the
+same share as on 646bdf6. With the faster appends of the tail
+filter the feeder's claims come closer together, and one round of a traffic
+check misses at five of the seeds 1 to 8, against one seed before
+(Verification, Failing checks).
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
@@ -732,7 +764,10 @@ them.
 against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells
 without a splicer. The compactor grew from 7,465 to 10,017 cells and the
 walkers from 22,689 to 24,626. The design area is 53% of the frozen core at
-floorplan, against 50.5% before.
+floorplan, against 50.5% before. The tail filter of 16bdf49 adds 1,280 flops
+and their read multiplexers: ``make synth`` gives 69,104 cells, the append
+unit 9,401 against 4,181, and the design area is 17,564 um2, 55% of the
+frozen core.
 
 Both protocol models contain the splicer as built. The message model's
 splice runs have one walker, queue one claim and keep no recent claims. The
@@ -759,7 +794,12 @@ testbench's inner splice checks (Protocol models chapter, Verification).
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The
-workload's sparse-chain part runs at 3.33 cycles an append (4.56 without the
+tail filter drops the read where the chain emptied a block or more earlier.
+At ``+seed=1`` to 8 on 16bdf49 the workload's one-entry-chain part runs at
+2.42 to 2.63 cycles an append (3.64 at seed 1 before), its sparse-chain part
+at 3.15 to 3.23 (3.52) and the ``append`` run's pattern beside source probes
+at 3.62 to 3.85 (3.93 to 4.03). The figures below were taken before the
+filter, on the RTL that added the drain stage. The workload's sparse-chain part runs at 3.33 cycles an append (4.56 without the
 drain stage) and its dense-chain part at 2.78 (3.10). The whole workload
 measures 3.53 (3.42), because it is bound by the searches at 10 walkers and
 faster appends fill the log earlier. The colliding-key part slows from 2.37 to

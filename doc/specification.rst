@@ -128,24 +128,28 @@ the budget. The count below takes one search start per append, all on one
 bucket memory, which is the sustained receive workload (every receive names a
 source and claims the oldest entry of its chain).
 
-==========================================  =================  ==============
-Access on the busier bucket memory          Chains recur       Chains recur
-                                            after more than 8  within 8
-                                            appends            appends
-==========================================  =================  ==============
-tail read                                   1                  0 (forwarded)
-tail write                                  1                  1
-search start                                1                  1
-oldest end's head write (written unread)    1                  1
-total for appends and the oldest end        4                  3
-==========================================  =================  ==============
+==========================================  =================  ==============  ==============
+Access on the busier bucket memory          Chains recur       Chains recur    Chain empty
+                                            after more than 8  within 8        for a block of
+                                            appends            appends         64 entries
+==========================================  =================  ==============  ==============
+tail read                                   1                  0 (forwarded)   0 (filtered)
+tail write                                  1                  1               1
+search start                                1                  1               1
+head write, oldest end's or empty chain's   1                  1               1
+total for appends and the oldest end        4                  3               3
+==========================================  =================  ==============  ==============
 
 A head write for an empty chain replaces the oldest end's head write, because
 a one-entry chain's oldest entry is its tail and leaves no head to write. The
 oldest end never reads a head. Appends and the oldest end therefore fit in
-four accesses in four cycles in both cases, with no room left where chains do
-not recur. The splicer's head write (and, for the chain that the claim's
-walker did not walk, a head read) comes on top. Its accesses rank last and
+four accesses in four cycles in every case, with no room left where chains
+with live tails do not recur. A chain whose tail left the log a block of 64
+entries or more before the append needs no tail read, because the append unit
+keeps each chain's last tail block (Microarchitecture, Append).
+
+The splicer's head write (and, for the chain that the claim's walker did not
+walk, a head read) comes on top. Its accesses rank last and
 never hold ``req_ready`` low, so it takes only slots that the other users
 leave idle. Where none is left, splices wait, claims are dropped once the
 claim queue is full, and searches step over the tombstones that stay. That
