@@ -7,7 +7,8 @@ and with pending splices forwarded to search starts it also meets the
 latency target for a search that starts just after a claim at its chain's
 front, on the chain that the claim's search walked. The third adds inner
 splices behind the predecessor that the claim's search read, and is
-described at the end of this record. Figures come from ``make bench`` (the simulator), from the sign-off
+described near the end of this record. A head splice through leading
+tombstones, tried once the tail filter had cut the append cost, closes it. Figures come from ``make bench`` (the simulator), from the sign-off
 bench in Verilator (``signoff run signoff/pleat_umq.toml --only design,bench
 -j 4``), from ``make synth``, and from the ``splice`` and ``workload`` runs of
 the testbench branch (commit afdc313) built in the simulator against the
@@ -405,13 +406,13 @@ that the design targets. Their traffic rounds missed on the serial job and
 on one rewrite register per bank, and pass on 646bdf6 but for one round each.
 The f95868d column was run on f5d63ed, whose RTL is the same.
 
-==================================================  =========  =========  ==========
-``splice`` run, rounds passed over ``+seed=1`` to 8   f95868d    271c45a    646bdf6
-==================================================  =========  =========  ==========
-``inner-splice-walked-traffic``                     71 of 128  67 of 128  127 of 128
-``inner-splice-walked-tag-traffic``                 74 of 128  72 of 128  127 of 128
-``splice-behind-claimed-live-traffic``              61 of 64   63 of 64   64 of 64
-==================================================  =========  =========  ==========
+======================================================  =========  =========  ==========
+``splice`` run, rounds passed over ``+seed=1`` to 8      f95868d    271c45a    646bdf6
+======================================================  =========  =========  ==========
+``inner-splice-walked-traffic``                         71 of 128  67 of 128  127 of 128
+``inner-splice-walked-tag-traffic``                     74 of 128  72 of 128  127 of 128
+``splice-behind-claimed-live-traffic``                  61 of 64   63 of 64   64 of 64
+======================================================  =========  =========  ==========
 
 The round that each traffic check still misses at ``+seed=3`` lost a claim to
 a full claim queue in a burst of traffic claims that needed the other chain's
@@ -445,3 +446,41 @@ detailed routing ends with no violations.
 Not checked here: the protocol models (see the Protocol models chapter for
 what they hold), the sign-off runs (see the run record of the next
 sign-off), and seeds of ``splice`` above 8.
+
+Head splice through leading tombstones, not kept
+------------------------------------------------
+
+With the tail filter of 037f301 the ``append`` run's pattern beside source
+probes no longer sits at its limit, so the head splice for entries that a
+walker reached from the head word through tombstones only was built again in
+working copies of 037f301, whose filter differs from that of 16bdf49 only by
+its reset and runs cycle for cycle the same. The walker carries a flag from its head load that
+stays set while every entry it reads is a tombstone and reports it in the
+claim as the head flag. A finished head job hands its write to a post
+register for each memory, which a newer write of the same row replaces, and
+ends. The post is forwarded to search starts and counts as the head for a
+later claim, and it is dropped once the oldest end passes its claimed entry
+or comes to its row. Figures are from the simulator at ``+seed=1`` unless a
+row says otherwise, with scratch counters on the claim queue.
+
+===============================================  ==========  ==========  ==============  ==============
+Figure                                           037f301     Posts only  Posts and head  The same, post
+                                                                         splice          replaced by
+                                                                                         any newer write
+===============================================  ==========  ==========  ==============  ==============
+tombstones stepped per chain search (workload)   3.432       3.243       1.766           1.793
+claims dropped at a full queue (``splice``)      2,116       1,847       5,341           3,940
+of claims (``splice``)                           20,905      20,625      20,875          20,697
+``splice`` seeds 1 to 8 in ``BENCH PASS``        3           2           0               0 of 4 run
+===============================================  ==========  ==========  ==============  ==============
+
+The head splice's writes take the idle bucket slots that the other chain's
+head reads need, so jobs wait longer and the claim queue of 8 overflows more
+often. Every seed then misses two to four rounds of the traffic checks. A
+claim queue of 16 on 037f301 alone cut the drops to about 1,400 and left
+misses at three of the eight seeds (one of them a traffic round), at the cost
+of 496 flops and a 16-way compare on the search start's forward path. None of
+these was kept. Better splicing beside traffic needs a splicer that takes
+more than one job at a time, or that does not lose a claim when its queue is
+full.
+
