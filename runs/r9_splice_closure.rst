@@ -1,5 +1,5 @@
 Run r9: base revision with the splicer, netlist freeze
-=====================================================
+======================================================
 
 ``make signoff`` from a fresh clone of commit 9ef72a6, on the frozen outline.
 The target was started with ``SIGNOFF_FLAGS="--release --record"``, which the
@@ -113,16 +113,16 @@ Worst paths
 
 Setup at SS, functional mode (``timing/func/SS/setup.rpt``):
 
-=========  =====================================  =====================================  ==================================
-Slack      Start                                  End                                    Delay
-=========  =====================================  =====================================  ==================================
-+66.9 ps   ``walker[7]`` ``pointer_q[11]``        ``walker[7]`` ``hop_slot[0]``          275 ps of clock tree, then about
-                                                                                         40 cells of next-hop select
-+67.3 ps   ``walker[7]`` ``pointer_q[11]``        ``walker[7]`` ``position[18]``         the same cone, into the position
-+68.3 ps   ``walker[8]`` ``current_slot[0]``      ``walker[8]`` ``position[12]``         slot compare and position update
-+69.0 ps   ``walker[9]`` ``pointer_q[11]``        ``walker[9]`` ``hop_slot[7]``          as the first
-+69.1 ps   ``walker[9]`` ``pointer_q[11]``        ``walker[9]`` ``position[1]``          as the second
-=========  =====================================  =====================================  ==================================
+=========  ========================================  =====================================  ==================================
+Slack      Start                                     End                                    Delay
+=========  ========================================  =====================================  ==================================
++66.9 ps   ``walker[7]`` ``pointer_q[11]``           ``walker[7]`` ``hop_slot[0]``          275 ps of clock tree, then about
+                                                                                            40 cells of next-hop select
++67.3 ps   ``walker[7]`` ``pointer_q[11]``           ``walker[7]`` ``position[18]``         the same cone, into the position
++68.3 ps   ``walker[8]`` ``current_slot[0]``         ``walker[8]`` ``position[12]``         slot compare and position update
++69.0 ps   ``walker[9]`` ``pointer_q[11]``           ``walker[9]`` ``hop_slot[7]``          as the first
++69.1 ps   ``walker[9]`` ``pointer_q[11]``           ``walker[9]`` ``position[1]``          as the second
+=========  ========================================  =====================================  ==================================
 
 These are the walker's pointer-to-hop cycle that the specification names as
 a known risk, in the walkers farthest from the clock pin. The splicer's own
@@ -130,16 +130,16 @@ paths are not among the worst.
 
 Hold at FF, functional mode (``timing/func/FF/hold.rpt``):
 
-=========  =====================================  =====================================  ==================================
-Slack      Start                                  End                                    Delay
-=========  =====================================  =====================================  ==================================
-+4.5 ps    ``scan_in[0]`` (port)                  ``u_ingress.hdr_q[96]`` SI             port with 0 ps minimum input
-                                                                                         delay and one buffer
-+7.0 ps    ``u_result.u_spare.q[62]``             ``u_bank1.recent_word[181]`` SI        chain neighbours, one short wire
-+9.0 ps    ``u_compact.u_splice.last_tag_row[6]``  ``walker[1]`` ``u_key.q[6]`` SI        chain neighbours
-+9.0 ps    ``walker[4]`` ``u_key.q[1]``           ``walker[1]`` ``u_key.q[1]`` SI        chain neighbours
-+9.4 ps    ``u_result.u_spare.q[76]``             ``walker[7]`` ``u_data.q[68]`` SI      chain neighbours
-=========  =====================================  =====================================  ==================================
+=========  ========================================  =====================================  ==================================
+Slack      Start                                     End                                    Delay
+=========  ========================================  =====================================  ==================================
++4.5 ps    ``scan_in[0]`` (port)                     ``u_ingress.hdr_q[96]`` SI             port with 0 ps minimum input
+                                                                                            delay and one buffer
++7.0 ps    ``u_result.u_spare.q[62]``                ``u_bank1.recent_word[181]`` SI        chain neighbours, one short wire
++9.0 ps    ``u_compact.u_splice.last_tag_row[6]``    ``walker[1]`` ``u_key.q[6]`` SI        chain neighbours
++9.0 ps    ``walker[4]`` ``u_key.q[1]``              ``walker[1]`` ``u_key.q[1]`` SI        chain neighbours
++9.4 ps    ``u_result.u_spare.q[76]``                ``walker[7]`` ``u_data.q[68]`` SI      chain neighbours
+=========  ========================================  =====================================  ==================================
 
 Every one of them ends on a scan input, where the chain stitch joins flops
 that stand side by side.
