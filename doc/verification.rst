@@ -893,27 +893,32 @@ show one-entry chains alone. The one-entry rounds start from an empty log
 with 128 different indices in each memory, and the check also requires that
 every one of their appends starts a new chain in both memories.
 
-The figures below come from ``make bench`` on commit d17497a, in the
-simulator.
+The figures below come from the simulator: ``make bench`` on commit d17497a,
+and the ``workload`` and ``append`` runs on 16bdf49 (the tail filter) with
+its testbench at ``+seed=1``, with the range over ``+seed=1`` to 8. The
+intervals with room and the appends that start both chains are those of
+16bdf49 at ``+seed=1``.
 
-=====================================================  ========  =========  ==========  =============
-Figure                                                 Run       Cycles an  Intervals   Appends
-                                                                 append     with room   starting both
-                                                                                        chains
-=====================================================  ========  =========  ==========  =============
-``append_interval_sparse_chains_cycles``               workload  3.515      359 of 359  277 of 360
-``append_interval_dense_chains_cycles``                workload  2.950      359 of 359  0 of 360
-``append_interval_same_bank_tails_cycles``             workload  3.223      359 of 359  0 of 360
-``append_interval_equal_tails_cycles``                 workload  2.451      359 of 359  0 of 360
-``append_interval_colliding_keys_cycles``              workload  2.497      304 of 359  0 of 360
-``append_interval_one_entry_chains_cycles``            workload  3.465      333 of 333  336 of 336
-``append_run_interval_same_bank_tails_cycles``         append    3.896      279 of 279  0 of 280
-``append_run_interval_equal_tails_cycles``             append    3.183      279 of 279  0 of 280
-``append_run_interval_beside_source_probes_cycles``    append    3.932      279 of 279  44 of 280
-=====================================================  ========  =========  ==========  =============
+=====================================================  ========  =======  =======  ==============  ==========  =============
+Figure                                                 Run       d17497a  16bdf49  16bdf49,        Intervals   Appends
+                                                                                   seeds 1 to 8    with room   starting both
+                                                                                                               chains
+=====================================================  ========  =======  =======  ==============  ==========  =============
+``append_interval_sparse_chains_cycles``               workload  3.515    3.178    3.148 to 3.234  359 of 359  204 of 360
+``append_interval_dense_chains_cycles``                workload  2.950    2.930    2.897 to 3.181  359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  3.223    2.978    2.978 to 3.248  359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  2.451    2.379    2.379 to 2.451  359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.497    2.332    2.332 to 2.568  202 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  3.465    2.508    2.417 to 2.631  333 of 333  336 of 336
+``append_run_interval_same_bank_tails_cycles``         append    3.896    3.896    3.896           279 of 279  0 of 280
+``append_run_interval_equal_tails_cycles``             append    3.183    3.183    3.183           279 of 279  0 of 280
+``append_run_interval_beside_source_probes_cycles``    append    3.932    3.753    3.624 to 3.846  279 of 279  44 of 280
+=====================================================  ========  =======  =======  ==============  ==========  =============
 
-Every pattern passes. The colliding keys fill the log, and over all their
-intervals they measure 2.969 cycles. ``append_interval_cycles`` is 3.687,
+Every pattern passes on both. On d17497a the colliding keys fill the log,
+and over all their intervals they measure 2.969 cycles.
+``append_interval_cycles`` is 3.687 there and 3.688 on 16bdf49 at ``+seed=1``
+(3.588 to 3.699 over the eight seeds),
 and the one-entry rounds do not enter it, because they run after the headers
 that it covers.
 
@@ -945,11 +950,15 @@ f95868d with inner splices tied off          3.676 (9,304 over   15     ``worklo
 (scratch copy)                               2,531 searches)
 f95868d, inner splices                       3.306 (8,373 over   16     ``workload``, 4c61d6d
                                              2,533 searches)
+646bdf6, inner splices as built              3.372               16     ``workload``, 003ce7e
+16bdf49, tail filter                         3.432               14     ``workload``, 2f32459
 ===========================================  ==================  =====  ======================
 
 All are from the simulator. The two rows of 4c61d6d are single ``workload``
 runs at seed 1, on the first scratch copy described under Runs and on the
-RTL. The figure is not checked against a limit.
+RTL. The rows of 646bdf6 and 16bdf49 are ``workload`` at ``+seed=1``. Over
+``+seed=1`` to 8, 16bdf49 gives 3.296 to 3.778. The figure is not checked
+against a limit.
 
 The traffic rounds of the ``splice`` run give, at seed 1 with the testbench of
 4c61d6d:
@@ -1179,34 +1188,53 @@ that needed the other chain's head read (Microarchitecture, Open items). The
 other checks of the existing runs keep their results, and the new checks
 pass at every seed.
 
-``append`` at ``+seed=3`` fails ``append-run-beside-source-probes`` with
-4.032 cycles an append (limit 4) on 646bdf6 and on the released RTL of
-f2ad766 alike, and passes at ``+seed=1`` (3.932) and ``+seed=2`` (3.950).
-The pattern appends filler headers on one-entry source chains, each with a
-receive 20 cycles later, and the source bucket memory then serves a tail
-read, a tail write and a head write for each header and a search start for
-each receive, four accesses in four cycles. The sign-off bench runs it at
-seed 1 only, so this miss was not seen before. It stays open, and its cause,
-the cost of an append to an empty chain, is not fixed.
+On 646bdf6 and on the released RTL of f2ad766, ``append`` at ``+seed=3``
+fails ``append-run-beside-source-probes`` with 4.032 cycles an append (limit
+4), and passes at ``+seed=1`` (3.932) and ``+seed=2`` (3.950). The pattern
+appends filler headers on one-entry source chains, each with a receive 20
+cycles later, beside a source probe offered every cycle. The source bucket
+memory then serves a tail read, a tail write and a head write for each
+header and a search start for each receive. The tail filter of 037f301 takes
+the tail read away where the chain emptied a block or more earlier. On
+16bdf49 with its testbench (that of 2f32459) the pattern measures 3.753,
+3.717, 3.796, 3.624, 3.713, 3.774, 3.846 and 3.817 cycles an append at
+``+seed=1`` to 8, and ``append``, ``workload`` and ``compact`` end in
+``BENCH PASS`` at every one of these seeds.
 
-With the tail filter of 037f301 the pattern passes at seeds 1 to 3 (3.753,
-3.717 and 3.796 cycles an append, ``append`` run with the testbench of
-972fcc5, one run each), and the other two patterns of the run give 3.896
-and 3.183 at each of them. Other seeds were not run.
+The ``splice`` run misses more often on the RTL with the tail filter. Run as
+``bench_run`` with ``+test=splice +seed=N`` on 16bdf49, it ends in ``BENCH
+PASS`` at seeds 3, 5 and 8 and misses one round at each of the others.
 
-The ``splice`` run misses on the RTL of 037f301. Run as ``bench_run`` with
-``+test=splice +seed=N``, held to one thread, it ends in ``BENCH FAIL`` at
-seed 1 with ``splice-front-traffic`` at 7 of 8 rounds and at seed 2 with
-``splice-behind-claimed-live-traffic`` at 7 of 8, and passes at seed 3. The
-seed-1 miss is the same with the testbench of d6ba8f7, so the new checks do
-not cause it. On a copy of the RTL with ``umq_append.v`` of 003ce7e, and on a
-copy of the RTL with both ``source_passed`` and ``tag_passed`` tied to 0,
-that testbench passes ``splice`` at seed 1, so the filter's change of append
-timing brings the miss. The copy of 003ce7e misses
-``inner-splice-walked-traffic`` and ``inner-splice-walked-tag-traffic``
-(15 of 16 each) at seed 3. These traffic rounds miss when a claim is dropped
-at the full claim queue (above), and the missed rounds of 037f301 were not
-traced. They stay open.
+=====  ============================================  ======================================
+Seed   Check                                         Round
+=====  ============================================  ======================================
+1      ``splice-front-traffic``, 7 of 8              23, tag chain, 4 claimed, one
+                                                     tombstone left
+2      ``splice-behind-claimed-live-traffic``, 7     29, tag chain, 3 claimed, two left
+       of 8
+4      ``splice-front-traffic``, 7 of 8              20, tag chain, 1 claimed, one left
+6      ``inner-splice-walked-tag-traffic``, 15 of    94, tag chain, 4 claimed behind L,
+       16                                            one left
+7      ``splice-behind-claimed-live-traffic``, 7     31, tag chain, 5 claimed, four left
+       of 8
+7      ``inner-splice-back-to-back``, 111 of 112     107, tag chain, the first claim
+                                                     accepted 3 cycles late, so the round
+                                                     was not placed as planned (A after 10
+                                                     edges and B after 12, within limits)
+=====  ============================================  ======================================
+
+A scratch trace of the splicer on 037f301 (the same filter with a reset,
+which runs cycle for cycle as 16bdf49) shows the cause of the seed-1 miss:
+the round's first three claims are spliced, and its fourth is dropped at
+cycle 5,637 because the claim queue holds eight traffic claims. The other
+rounds were not traced. The scratch counter gives about 2,100 of 20,900
+claims dropped in the run at seed 1, the share of 646bdf6, and on 646bdf6
+the same run ends in ``BENCH PASS`` at every seed but 3. The filter makes
+the feeder's appends, and so their claims, come closer together, and the
+rounds of these checks meet a full queue more often. These misses stay
+open, with the splicer's throughput beside traffic as their cause
+(Microarchitecture, Open items). The late first claim of seed 7 was not
+traced.
 
 =======================================  ====================  ==============
 Check                                    Seed 1                Seeds 2 to 8
