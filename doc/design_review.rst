@@ -388,3 +388,70 @@ The figures of ``inner-splice-back-to-back``, ``inner-splice-queued`` and
      - The run record of the splice attempts gives cells by module and the
        slack after placement.
      - ``make synth``, ``make place``
+
+Tail filter review
+------------------
+
+These cases were raised against the RTL of 16bdf49, the append unit's tail
+filter and the scrub hold, by working cases through ``umq_append``,
+``umq_bucket`` and the compactor's lock. None was found to lose a live entry
+or a head or tail: an entry of the block table always equals the block of
+its chain's tail row, or the row is zero, or the tail is in the write stage
+and forwarded, and a live tail's block lies 0 or 16 to 31 blocks from the
+oldest entry's modulo 32, which the filter never skips. The cases worked
+include the oldest end passing a tail between lookup and use, claimed
+appends, a tail on the oldest entry under the compactor's lock, appends one
+after another on a chain, the wrap of the sequence numbers and of the block,
+a core reset in traffic, a chain dormant for over 2,048 appends, and the
+splicer's head write beside a filtered append. A scratch testbench check
+that compares every lookup with the bucket's tail row found no mismatch in
+the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
+``workload``, ``splice``, ``pending``, ``order``, ``latency`` and
+``backpressure`` runs at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The ``splice`` run ends in ``BENCH FAIL`` at five of the seeds 1 to
+       8 (one traffic round each), against one seed before, because the
+       faster appends bring the feeder's claims closer together and the
+       claim queue overflows in the checked rounds.
+     - moderate
+     - Not fixed. The splicer's throughput beside traffic is listed open
+       (Microarchitecture, Open items).
+     - ``splice`` at seeds 1 to 8 (Verification, Failing checks)
+   * - T2
+     - ``scrub-holds-append`` reaches only source head rows, and on source
+       tail rows a pending link can hide a lost tail from its probes. With
+       the scrub hold taken out, a scratch run from scrub words 140, 300
+       and 400 showed the race on source tail, tag head and tag tail rows
+       too.
+     - minor
+     - Not yet covered by a committed check: the rounds should be repeated
+       on tail rows and on the tag memory, and fail on the watch's scrub
+       race check as well as on probes.
+     - the watch's scrub race check, in every simulator run
+   * - T3
+     - ``stage_to_link`` now also drives the write enables of 1,280 table
+       flops, at the end of the tail window compare.
+     - low
+     - Left as is: the routed base build of 16bdf49 closes with about
+       40 ps of setup slack before sign-off. Writing the table a cycle
+       later from the write stage's registers would take the load off.
+     - sign-off timing
+   * - T4
+     - The chapters said that the filter drops the read where a chain
+       emptied a block or more earlier. A tail one entry behind the oldest
+       across a block boundary is filtered, and one 63 entries behind in
+       the same block is read.
+     - minor
+     - The specification and the microarchitecture chapter state the rule
+       as 1 to 15 blocks behind the oldest entry's block.
+     - ``append-tail-filter-blocks``

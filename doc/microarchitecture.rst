@@ -278,8 +278,11 @@ blocks behind the oldest entry's, the tail cannot be live, and the append
 takes the chain as empty without a read. The oldest end only moves forward,
 so the decision stays true until the append's own tail write, and only
 appends write tail rows. A tail written after the lookup is forwarded. An
-append to a chain that emptied a block or more earlier so costs its memory a
-tail write and a head write, against three accesses before. The tables take
+append to a chain whose last tail lies 1 to 15 blocks behind the oldest
+entry's block so costs its memory a tail write and a head write, against
+three accesses before. A tail in the oldest entry's own block, or 16 to 31
+blocks behind it, is read as before, so a chain that emptied only a few
+entries earlier still costs the read. The tables take
 no reset. They are cleared while the bucket sweep runs after a core reset,
 before the first header is taken. A word that the scrub has cleared reads as
 not live whatever the table holds.
@@ -794,7 +797,8 @@ testbench's inner splice checks (Protocol models chapter, Verification).
 
 With one-entry chains an append costs each bucket memory a tail read, a tail
 write and a head write, and the drain stage lets these run back to back. The
-tail filter drops the read where the chain emptied a block or more earlier.
+tail filter drops the read where the chain's last tail lies 1 to 15 blocks
+behind the oldest entry's.
 At ``+seed=1`` to 8 on 16bdf49 the workload's one-entry-chain part runs at
 2.42 to 2.63 cycles an append (3.64 at seed 1 before), its sparse-chain part
 at 3.15 to 3.23 (3.52) and the ``append`` run's pattern beside source probes

@@ -129,9 +129,9 @@ bucket memory, which is the sustained receive workload (every receive names a
 source and claims the oldest entry of its chain).
 
 ==========================================  =================  ==============  ==============
-Access on the busier bucket memory          Chains recur       Chains recur    Chain empty
-                                            after more than 8  within 8        for a block of
-                                            appends            appends         64 entries
+Access on the busier bucket memory          Chains recur       Chains recur    Last tail 1 to
+                                            after more than 8  within 8        15 blocks of
+                                            appends            appends         64 behind
 ==========================================  =================  ==============  ==============
 tail read                                   1                  0 (forwarded)   0 (filtered)
 tail write                                  1                  1               1
@@ -144,9 +144,11 @@ A head write for an empty chain replaces the oldest end's head write, because
 a one-entry chain's oldest entry is its tail and leaves no head to write. The
 oldest end never reads a head. Appends and the oldest end therefore fit in
 four accesses in four cycles in every case, with no room left where chains
-with live tails do not recur. A chain whose tail left the log a block of 64
-entries or more before the append needs no tail read, because the append unit
-keeps each chain's last tail block (Microarchitecture, Append).
+with live tails do not recur. A chain whose last tail lies in a 64-entry
+block 1 to 15 blocks behind the oldest entry's needs no tail read, because
+the append unit keeps each chain's last tail block (Microarchitecture,
+Append). A tail in the oldest entry's own block, or 16 blocks or more
+behind it, is read as before.
 
 The splicer's head write (and, for the chain that the claim's walker did not
 walk, a head read) comes on top. Its accesses rank last and

@@ -1195,7 +1195,8 @@ appends filler headers on one-entry source chains, each with a receive 20
 cycles later, beside a source probe offered every cycle. The source bucket
 memory then serves a tail read, a tail write and a head write for each
 header and a search start for each receive. The tail filter of 037f301 takes
-the tail read away where the chain emptied a block or more earlier. On
+the tail read away where the chain's last tail lies 1 to 15 blocks of 64
+behind the oldest entry's block. On
 16bdf49 with its testbench (that of 2f32459) the pattern measures 3.753,
 3.717, 3.796, 3.624, 3.713, 3.774, 3.846 and 3.817 cycles an append at
 ``+seed=1`` to 8, and ``append``, ``workload`` and ``compact`` end in
