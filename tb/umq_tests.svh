@@ -2091,15 +2091,32 @@
     end
   endtask
 
-  // One round on the chains of the word that the scrub visits next. The chain's last tail T is stale:
-  // claimed and reclaimed just before (forwarded, since no append comes between), or placed blocks
-  // behind the oldest end (filtered). The new entry N is accepted `offset` cycles from the lock, and a
-  // second entry M is linked behind it once the scrub has moved on. N and M must be found by source and
-  // by tag. They are then claimed by log walks on the round's own context, which reach them even when
-  // a chain lost them, so that a lost round does not hold the oldest end in the rounds after it.
-  task automatic scrub_round(bit filtered, int offset, bit [15:0] context_id, inout int misses, inout int probes,
-                             output bit placed, output bit held, output bit lost, output bit [8:0] word);
+  // Moves the scrub, while it waits, to another word with `lead` cycles left on its timer. The bucket
+  // controller changes scrub_word and scrub_timer only at its own edges, so a value deposited between
+  // two edges stands until the scrub's next visit.
+  task automatic move_scrub(bit [8:0] word, int lead);
+    forever begin
+      @(negedge core_clk);
+      if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && !dut.u_bucket.scrub_locked)
+        break;
+    end
+    dut.u_bucket.scrub_word = word;
+    dut.u_bucket.scrub_timer = 9'(511 - lead);
+  endtask
+
+  // One round on the chains of the word that the scrub visits next, or of `target` when the scrub is
+  // moved there. The chain's last tail T is stale: claimed and reclaimed just before (forwarded, since
+  // no append comes between), or placed blocks behind the oldest end (filtered). The new entry N is
+  // accepted `offset` cycles from the lock. Once the scrub has moved on, ten appends on other chains
+  // take N out of the forward table, and a second entry M is appended on N's chains. M then reads N's
+  // tail rows, so a tail that the scrub erased makes M a new head and loses N. N and M must be found by
+  // source and by tag. They are then claimed by log walks on the round's own context, which reach them
+  // even when a chain lost them, so that a lost round does not hold the oldest end in the rounds after it.
+  task automatic scrub_round(bit move, bit [8:0] target, bit filtered, int offset, bit [15:0] context_id,
+                             inout int misses, inout int probes, output bit placed, output bit held, output bit lost,
+                             output int races, output bit [8:0] word);
     longint lock_cycle;
+    longint races_before;
     bit [6:0] index;
     bit [127:0] tail;
     bit [127:0] fresh;
@@ -2108,6 +2125,9 @@
     int misses_before;
 
     wait_quiet();
+    races_before = scrub_races;
+    if (move)
+      move_scrub(target, SCRUB_LEAD);
     wait_scrub_timer(200, lock_cycle, word);
     index = word[6:0];
     if (!filtered) begin
@@ -2124,97 +2144,143 @@
     wait_cycles(10);
     held = scrub_hold_cycles[arrival % RING] > 0;
 
+    for (int k = 0; k < 10; k++)
+      autoclaim[send_header(header_on_chains(16'h0D5D, index + 7'd64 + 7'(k), index + 7'd64 + 7'(k)))] = 1;
     after = header_on_chains(context_id, index, index);
     wait_accepted(send_header(after));
-    wait_cycles(30);
+    // the appends lag their acceptance, and a probe ahead of M's append would still find N
+    wait_cycles(2);
+    while (!dut.u_append.idle)
+      @(negedge core_clk);
+    wait_cycles(10);
     misses_before = misses;
     probe_both(fresh, misses, probes);
     probe_both(after, misses, probes);
-    lost = misses != misses_before;
-    if (lost)
-      $display("scrub hold, %s tail: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed",
-               filtered ? "filtered" : "forwarded", word, offset, tail_lookup_cycle[arrival % RING] - lock_cycle,
-               scrub_hold_cycles[arrival % RING], misses - misses_before);
     for (int k = 0; k < 2; k++)
       wait_done(send_request(fresh, BY_CONTEXT, OP_RECEIVE));
     claim_all();
+    races = int'(scrub_races - races_before);
+    lost = misses != misses_before || races != 0;
+    if (lost)
+      $display("scrub hold, %s tail: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
+               filtered ? "filtered" : "forwarded", word, offset, tail_lookup_cycle[arrival % RING] - lock_cycle,
+               scrub_hold_cycles[arrival % RING], misses - misses_before, races);
   endtask
 
   localparam int SCRUB_OFFSET_FIRST = -7;
   localparam int SCRUB_OFFSET_LAST = 2;
+  localparam int SCRUB_ROUNDS = SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1;
+  localparam int SCRUB_LEAD = 205;
 
+  // Row kinds by scrub word bits 8:7: source head, source tail, tag head, tag tail. The source head
+  // rounds take the words that the scrub reaches on its own. The scrub reaches the source tail rows
+  // only after about 66,000 cycles and the tag memory after about 132,000, so the other rounds move it
+  // to chain indices 30, 60 and 90 on, with SCRUB_LEAD cycles left on its timer.
   task automatic scrub_holds_append();
     bit [15:0] context_id;
     int misses;
     int probes;
-    int placed_count[2];
-    int held_count[2];
-    int lost_count[2];
-    string held_map[2];
+    int races;
+    int placed_total;
+    int held_count[4][2];
+    int round_count[4];
+    bit [8:0] first_word[4];
+    bit [8:0] last_word[4];
+    string held_map;
+    string row_name[4];
     int errors_before;
     bit placed;
     bit held;
     bit lost;
+    int round_races;
     bit [8:0] word;
-    bit [8:0] words[$];
-    int head_rows;
+    bit [8:0] target;
+    bit each_held;
     bit good;
+    string rows;
+    string holds;
     string summary;
 
+    row_name = '{"source head", "source tail", "tag head", "tag tail"};
     errors_before = report.errors;
     context_id = 16'h0D60;
     misses = 0;
     probes = 0;
-    settle("scrub hold");
-    for (int filtered = 0; filtered < 2; filtered++) begin
-      placed_count[filtered] = 0;
-      held_count[filtered] = 0;
-      lost_count[filtered] = 0;
-      held_map[filtered] = "";
-      if (filtered) begin
-        // tails for the next words, claimed, then the oldest end moved into a later block
-        bit [8:0] first_word;
-        longint last_tail;
-        bit [127:0] header;
-        wait_quiet();
-        first_word = dut.u_bucket.scrub_word;
-        for (int k = 0; k < 3 * (SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1); k++) begin
-          bit [6:0] index;
-          index = 7'(first_word + k);
-          header = header_on_chains(16'h0D5E, index, index);
-          last_tail = send_header(header);
-          autoclaim[last_tail] = 1;
-        end
-        while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
-          int spacer;
-          spacer = random_below(32);
-          header = header_on_chains(16'h0D5F, first_word[6:0] + 7'd64 + spacer[6:0],
-                                    first_word[6:0] + 7'd64 + spacer[6:0]);
-          autoclaim[send_header(header)] = 1;
-        end
-        claim_all();
-        wait_compacted("scrub hold", 4000);
-      end
-      for (int offset = SCRUB_OFFSET_FIRST; offset <= SCRUB_OFFSET_LAST; offset++) begin
-        scrub_round(filtered, offset, context_id + 16'(offset - SCRUB_OFFSET_FIRST), misses, probes, placed, held,
-                    lost, word);
-        words.push_back(word);
-        placed_count[filtered] += placed;
-        held_count[filtered] += held;
-        lost_count[filtered] += lost;
-        held_map[filtered] = {held_map[filtered], $sformatf(" %0d", lost ? 2 : held)};
-      end
-      $display("scrub hold, %s tail: by offset %0d to %0d from the lock, 1 in the tail stage while the scrub held its index, 2 lost:%s",
-               filtered ? "filtered" : "forwarded", SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map[filtered]);
+    races = 0;
+    placed_total = 0;
+    foreach (round_count[i]) begin
+      round_count[i] = 0;
+      held_count[i] = '{0, 0};
     end
-    head_rows = 0;
-    foreach (words[i])
-      head_rows += !words[i][8] && !words[i][7];
-    good = report.errors == errors_before && misses == 0 && held_count[0] > 0 && held_count[1] > 0
-           && placed_count[0] + placed_count[1] == 2 * (SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1);
-    summary = $sformatf("%0d of %0d probes by source and by tag find an entry appended %0d to %0d cycles from the scrub's lock of its chain's word (scrub words %0d to %0d, %0d of %0d source head rows), and the entry after it; %0d of %0d appends with a forwarded stale tail and %0d of %0d with a filtered tail met the lock in the tail stage",
-                        probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, words[0], words[words.size() - 1],
-                        head_rows, words.size(), held_count[0], placed_count[0], held_count[1], placed_count[1]);
+    settle("scrub hold");
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int filtered = 0; filtered < 2; filtered++) begin
+        bit [6:0] base;
+        base = kind == 0 ? dut.u_bucket.scrub_word[6:0] : 7'(30 * kind);
+        held_map = "";
+        if (filtered) begin
+          // tails for the next words, claimed, then the oldest end moved into a later block
+          longint last_tail;
+          bit [127:0] header;
+          wait_quiet();
+          if (kind == 0)
+            base = dut.u_bucket.scrub_word[6:0];
+          for (int k = 0; k < (kind == 0 ? 3 * SCRUB_ROUNDS : SCRUB_ROUNDS); k++) begin
+            bit [6:0] index;
+            index = base + 7'(k);
+            header = header_on_chains(16'h0D5E, index, index);
+            last_tail = send_header(header);
+            autoclaim[last_tail] = 1;
+          end
+          while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
+            int spacer;
+            spacer = random_below(32);
+            header = header_on_chains(16'h0D5F, base + 7'd64 + spacer[6:0], base + 7'd64 + spacer[6:0]);
+            autoclaim[send_header(header)] = 1;
+          end
+          claim_all();
+          wait_compacted("scrub hold", 4000);
+        end
+        for (int round = 0; round < SCRUB_ROUNDS; round++) begin
+          int offset;
+          offset = SCRUB_OFFSET_FIRST + round;
+          target = {kind[1], kind[0], base + 7'(round)};
+          scrub_round(kind != 0, target, filtered, offset, context_id + 16'(round), misses, probes, placed, held, lost,
+                      round_races, word);
+          races += round_races;
+          placed_total += placed;
+          round_count[word[8:7]]++;
+          held_count[word[8:7]][filtered] += held;
+          if (round_count[word[8:7]] == 1)
+            first_word[word[8:7]] = word;
+          last_word[word[8:7]] = word;
+          held_map = {held_map, $sformatf(" %0d", lost ? 2 : held)};
+        end
+        $display("scrub hold, %s rows, %s tail: by offset %0d to %0d from the lock, 1 in the tail stage while the scrub held its index, 2 lost:%s",
+                 row_name[kind], filtered ? "filtered" : "forwarded", SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
+      end
+      context_id += 16'h10;
+    end
+
+    // every row kind needs a held append of each tail kind
+    each_held = 1;
+    rows = "";
+    holds = "";
+    for (int kind = 0; kind < 4; kind++) begin
+      each_held &= held_count[kind][0] > 0 && held_count[kind][1] > 0;
+      if (round_count[kind] > 0)
+        rows = {rows, $sformatf("%s%0d %s rows (words %0d to %0d)", kind == 0 ? "" : ", ", round_count[kind],
+                                row_name[kind], first_word[kind], last_word[kind])};
+      else
+        rows = {rows, $sformatf("%s0 %s rows", kind == 0 ? "" : ", ", row_name[kind])};
+      holds = {holds, $sformatf("%s%0d/%0d on %s rows", kind == 0 ? "" : ", ", held_count[kind][0],
+                                held_count[kind][1], row_name[kind])};
+    end
+    good = report.errors == errors_before && misses == 0 && races == 0 && each_held
+           && placed_total == 8 * SCRUB_ROUNDS;
+    summary = $sformatf("%0d of %0d probes by source and by tag find an entry appended %0d to %0d cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on %s; %0d of %0d entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: %s; %0d scrub races",
+                        probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, rows, placed_total,
+                        8 * SCRUB_ROUNDS, holds, races);
     if (!good)
       $display("CHECK scrub-holds-append failed: %s", summary);
     check(good, "scrub-holds-append", summary);

@@ -194,6 +194,7 @@
   localparam int SCRUB_CHECK_STATE = 3;
   localparam int SCRUB_WRITE_STATE = 4;
   longint scrub_zero_writes;
+  longint scrub_races;
 
   always @(posedge core_clk) begin
     if (core_rst_n && reset_seen && dut.u_bucket.scrub_locked) begin
@@ -206,13 +207,17 @@
       if (state == SCRUB_WRITE_STATE && dut.u_bucket.scrub_served)
         scrub_zero_writes++;
       if (doomed && !dut.u_bucket.scrub_on_tag && dut.u_bucket.source_enable && dut.u_bucket.source_write
-          && !dut.u_bucket.source_scrub && dut.u_bucket.source_address == row)
+          && !dut.u_bucket.source_scrub && dut.u_bucket.source_address == row) begin
+        scrub_races++;
         fail($sformatf("scrub race: source row %0d written with %h between the scrub's read and its zero write",
                        row, dut.u_bucket.source_write_data));
+      end
       if (doomed && dut.u_bucket.scrub_on_tag && dut.u_bucket.tag_enable && dut.u_bucket.tag_write
-          && !dut.u_bucket.tag_scrub && dut.u_bucket.tag_address == row)
+          && !dut.u_bucket.tag_scrub && dut.u_bucket.tag_address == row) begin
+        scrub_races++;
         fail($sformatf("scrub race: tag row %0d written with %h between the scrub's read and its zero write",
                        row, dut.u_bucket.tag_write_data));
+      end
     end
   end
 
