@@ -4267,7 +4267,8 @@
   localparam int BACK_GAPS = 13;
 
   task automatic back_to_back_round(int round, int kind, int claimed, int gap, output bit good, output bit placed,
-                                    output bit lost, output longint latency_first, output longint latency_second);
+                                    output bit lost, output longint latency_first, output longint latency_second,
+                                    output int first_late);
     bit [15:0] round_context;
     bit [127:0] anchor;
     bit [127:0] entry[$];
@@ -4305,18 +4306,30 @@
     wait_accepted(push_sequence - 1);
     wait_cycles(20);
 
+    // The later claims are planned from the first claim's acceptance, because req_ready may be low at the
+    // planned first edge (a scrub access that has waited 16 cycles behind the round's appends, say).
+    // Without idle cycles they are queued at once and follow the first directly.
     start = cycle + 4;
     for (int k = 1; k <= claimed; k++) begin
       if (gap < 0) begin
         claims.push_back(send_request(entry[k], kind, OP_RECEIVE));
         wait_done(claims[k - 1]);
-      end else begin
+      end else if (k == 1 || gap == 0) begin
         claims.push_back(send_request(entry[k], kind, OP_RECEIVE, start + (k - 1) * (gap + 1)));
+      end else begin
+        while (!accept_cycle_of.exists(claims[0]))
+          @(negedge core_clk);
+        claims.push_back(send_request(entry[k], kind, OP_RECEIVE, accept_cycle_of[claims[0]] + (k - 1) * (gap + 1)));
       end
     end
-    // req_ready may fall for an append that waits, so the spacing is taken from the first acceptance
     foreach (claims[k]) begin
       wait_done(claims[k]);
+      if (k == 0) begin
+        first_late = gap < 0 ? 0 : int'(accept_cycle_of[claims[0]] - start);
+        if (first_late != 0)
+          $display("claims back to back, round %0d: first claim accepted %0d cycles late, the later ones planned from it",
+                   round, first_late);
+      end
       if (gap >= 0 && accept_cycle_of[claims[k]] - accept_cycle_of[claims[0]] != k * (gap + 1)) begin
         placed = 0;
         $display("claims back to back, round %0d: claim %0d accepted %0d cycles after the first, wanted %0d", round,
@@ -4361,9 +4374,12 @@
     bit lost;
     longint latency_first;
     longint latency_second;
+    int first_late;
+    int late_rounds;
     string line;
 
     errors_before = report.errors;
+    late_rounds = 0;
     round = 0;
     rounds = 0;
     passed = 0;
@@ -4372,7 +4388,8 @@
       for (int claimed = 1; claimed <= 4 && !lost; claimed++) begin
         line = "";
         for (int gap = -1; gap < BACK_GAPS && !lost; gap++) begin
-          back_to_back_round(round, kind, claimed, gap, good, placed, lost, latency_first, latency_second);
+          back_to_back_round(round, kind, claimed, gap, good, placed, lost, latency_first, latency_second, first_late);
+          late_rounds += first_late != 0;
           round++;
           rounds++;
           passed += good;
@@ -4382,8 +4399,9 @@
                  kind == BY_SOURCE ? "source" : "tag", claimed, BACK_GAPS - 1, line);
       end
     check(report.errors == errors_before && passed == rounds, "inner-splice-back-to-back",
-          $sformatf("%0d of %0d rounds on source and tag chains%s, 1 to 4 entries behind a live front entry L claimed by receives walking the chain 0 to %0d idle cycles apart or each after the last result, %0d cycles after the requests drain: the next live entry within 10 edges and the one after within 12",
-                    passed, rounds, lost ? " (a header was lost, the sweep stopped)" : "", BACK_GAPS - 1, INNER_WAIT));
+          $sformatf("%0d of %0d rounds on source and tag chains%s, 1 to 4 entries behind a live front entry L claimed by receives walking the chain 0 to %0d idle cycles apart or each after the last result, %0d cycles after the requests drain: the next live entry within 10 edges and the one after within 12; rounds with the first claim accepted late: %0d",
+                    passed, rounds, lost ? " (a header was lost, the sweep stopped)" : "", BACK_GAPS - 1, INNER_WAIT,
+                    late_rounds));
   endtask
 
   // head splice queued behind inner claims
