@@ -434,10 +434,12 @@ the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
        and 400 showed the race on source tail, tag head and tag tail rows
        too.
      - minor
-     - Not yet covered by a committed check: the rounds should be repeated
-       on tail rows and on the tag memory, and fail on the watch's scrub
-       race check as well as on probes.
-     - the watch's scrub race check, in every simulator run
+     - The check's rounds are repeated on source tail, tag head and tag
+       tail rows, with the scrub moved there by the testbench. M is
+       appended after N has left the forward table, and a scrub race in a
+       round fails the check as well as a missed probe.
+     - ``scrub-holds-append`` (testbench of 27764c0), and the watch's scrub
+       race check in every simulator run
    * - T3
      - ``stage_to_link`` now also drives the write enables of 1,280 table
        flops, at the end of the tail window compare.

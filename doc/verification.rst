@@ -123,7 +123,8 @@ its last lines.
        ``append-tail-filter-blocks`` and ``scrub-holds-append``
    * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_state``,
        ``scrub_stale``, ``scrub_row``) and both memories' write ports
-     - the scrub race check (below), and a count of the scrub's zero writes
+     - the scrub race check (below), a count of the scrub's zero writes,
+       and a count of the races, which ``scrub-holds-append`` reads
 
 The M5 check fails when a walker that is active holds a position behind the
 oldest end in any state but empty wait and the FIFO query or pending claim
@@ -155,7 +156,8 @@ The scrub race check fails when a memory takes a write to the row that the
 scrub holds, other than the scrub's own, from the cycle in which the scrub
 checks a word that it has read as stale until its zero write is served. The
 zero write would erase that write. It fails on the append unit of 003ce7e
-(``scrub-holds-append``, below) and on no run of the RTL.
+and on a copy without the scrub hold (``scrub-holds-append``, below), and on
+no run of the RTL.
 
 Runs
 ----
@@ -165,8 +167,10 @@ Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
 from the testbench of 6f68708 at seed 1, that of ``splice``, which is from
 the testbench of 17e1482, and that of ``append``, which is from the
-testbench of 972fcc5 at seed 1. Without ``UMQ_WATCH`` the ``append`` run
-leaves out ``scrub-holds-append`` and is about 10,000 cycles shorter.
+testbench of c01fe82 at seed 1. Without ``UMQ_WATCH`` the ``append`` run
+leaves out ``scrub-holds-append`` and takes 25,750 cycles. The check's
+rounds on tail rows and on the tag memory (testbench of 27764c0) made the
+run about 23,100 cycles longer, from 36,918 to 60,054 at seed 1.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -200,7 +204,7 @@ Run               Cycles    Content
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
-``append``        36,900    300 appends with both tails in the new slot's bank, 300 with
+``append``        60,100    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
@@ -730,24 +734,49 @@ lost entry is never reclaimed. The check runs in the sign-off build too,
 without the decision compare.
 
 ``scrub-holds-append`` covers the hold of an append whose chain index the
-scrub holds. A round waits until the scrub has at least 200 cycles left on
-its timer, takes the word that it will visit next, and works on that word's
-chain index. The scrub locks the word two edges after its timer reaches 511,
+scrub holds, on each of the four row kinds of the bucket memories. A round
+waits until the scrub has at least 200 cycles left on its timer, takes the
+word that it will visit next, and works on that word's chain index in both
+memories. The scrub locks the word two edges after its timer reaches 511,
 reads it, and writes it as zero when it is stale. The round's entry N is
 accepted -7 to 2 cycles from that lock. In the forwarded rounds the chain's
 last tail T is appended 150 cycles before the lock and claimed at once, so
 that T is reclaimed but still in the forward table when N looks up its tail.
-In the filtered rounds T was appended, with the tails of the next words,
-before a padding that moves the oldest end into a later block, so that the
-filter skips the read. Once the scrub has moved on, a second entry M is
-appended on the same chains. N and M must each be found by source and by
-tag, and they are then claimed by log walks on the round's own context,
-which reach them even when a chain has lost them. The check needs at least
-one round of each kind in which N stood in the tail stage while the scrub
-held its index, and every N accepted at its planned cycle. It runs only in
-the simulator, because it reads the scrub's timer. At seeds 1 to 3 the scrub
-visits words 48 to 69, all of them source head rows, and the rounds at
-offsets -3 to -1 meet the lock in both kinds.
+In the filtered rounds T was appended, with the tails of the round's other
+words, before a padding that moves the oldest end into a later block, so
+that the filter skips the read. Once the scrub has moved on, ten appends on
+other chains take N out of the forward table, and a second entry M is
+appended on N's chains. M so reads N's tail rows, and a tail row that the
+scrub erased makes M a new head and loses N. The probes start once the
+append unit is idle. N and M must each be found by source and by tag, and
+they are then claimed by log walks on the round's own context, which reach
+them even when a chain has lost them.
+
+The scrub reaches the source tail rows only after about 66,000 cycles and
+the tag memory after about 132,000, so only the source head rounds take the
+words that the scrub visits on its own. For the other three row kinds the
+testbench deposits the word (``scrub_word``) and the timer
+(``scrub_timer``) of ``u_bucket`` while the scrub waits, so that it visits
+the chosen word 205 cycles later. The bucket controller changes both only
+at its own edges, so the deposit stands until that visit.
+
+==============  =================  ==============  ======================
+Row kind        Scrub words        Chain indices   Scrub moved
+==============  =================  ==============  ======================
+source head     next 20 visited    as visited      no
+source tail     158 to 167         30 to 39        yes
+tag head        316 to 325         60 to 69        yes
+tag tail        474 to 483         90 to 99        yes
+==============  =================  ==============  ======================
+
+Each row kind has ten forwarded and ten filtered rounds, 80 in all. The
+check fails when a probe misses, when the watch's scrub race check fires
+during a round, when an N is not accepted at its planned cycle, or when a
+row kind lacks a forwarded or a filtered round in which N stood in the tail
+stage while the scrub held its index. It runs only in the simulator,
+because it reads and moves the scrub. At seeds 1 to 3 the natural rounds
+visit words 48 to 69, and in every row kind the rounds at offsets -3 to -1
+meet the lock with both tail kinds.
 
 The two checks were run alone (``+test=append +seed=1 +check=NAME``) on
 copies of ``rtl/`` in the build folder, never committed, in the simulator as
@@ -777,15 +806,23 @@ its behaviour.
    * - ``append-tail-filter-blocks``
      - sign bit removed from both lag tests
      - run fails before the check ends (below)
-   * - ``scrub-holds-append``
+   * - ``scrub-holds-append``, source head rows only (testbench of
+       972fcc5)
      - ``umq_append.v`` of 003ce7e
      - fails: forwarded rounds at offsets -3 and -2 lose N and M, 76 of 80
        probes; filtered rounds read their tail and pass
-   * - ``scrub-holds-append``
+   * - ``scrub-holds-append``, source head rows only (testbench of
+       972fcc5)
      - RTL with ``!source_scrubbed`` and ``!tag_scrubbed`` removed from
        ``source_ready`` and ``tag_ready``
      - fails: both kinds lose N and M at offsets -3 and -2, 72 of 80
        probes
+   * - ``scrub-holds-append``, four row kinds (testbench of 27764c0)
+     - RTL with ``!source_scrubbed`` and ``!tag_scrubbed`` removed from
+       ``source_ready`` and ``tag_ready``
+     - fails on every row kind: with both tail kinds the rounds at offsets
+       -3 and -2 race, 16 races in all, and lose probes, 296 of 320 (N
+       and M by source or tag on head rows, N on tail rows)
 
 On the copies the runs print, for example::
 
@@ -799,7 +836,35 @@ So the race of the scrub hold is shown in simulation on the earlier RTL: an
 append whose stale tail is forwarded writes the chain's head between the
 scrub's read of the stale head word and its zero write, the zero write
 erases it, and the new entry and the one linked after it are lost to source
-searches. On the copy with both lag tests without the sign bit, the filter
+searches.
+
+The copy without the scrub hold was run in the same way with the check of
+27764c0, alone (``bench_run`` with ``+test=append +seed=1
++check=scrub-holds-append``, the simulator's seed 1, one thread, from a copy
+of ``tb/bench.f`` in the build folder whose library folder names the copy).
+It ends in ``BENCH FAIL`` with 41 errors. One round of each row kind prints,
+for example::
+
+   ERROR cycle 2875 time 3593125: scrub race: source row 4 written with 00100035 between the scrub's read and its zero write
+   scrub hold, forwarded tail: word 4, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed, 1 scrub races
+   ERROR cycle 13293 time 16615625: scrub race: source row 163 written with 00100182 between the scrub's read and its zero write
+   scrub hold, forwarded tail: word 163, N accepted -2 cycles from the lock, looked up at 1, held 1 cycles: 1 probes missed, 1 scrub races
+   ERROR cycle 24660 time 30824375: scrub race: tag row 64 written with 00100378 between the scrub's read and its zero write
+   scrub hold, filtered tail: word 320, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed, 1 scrub races
+   ERROR cycle 32690 time 40861875: scrub race: tag row 223 written with 001004c4 between the scrub's read and its zero write
+   scrub hold, filtered tail: word 479, N accepted -2 cycles from the lock, looked up at 1, held 1 cycles: 1 probes missed, 1 scrub races
+   scrub hold, tag tail rows, filtered tail: by offset -7 to 2 from the lock, 1 in the tail stage while the scrub held its index, 2 lost: 0 0 0 0 2 2 1 0 0 0
+   CHECK scrub-holds-append failed: 296 of 320 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on 20 source head rows (words 0 to 20), 20 source tail rows (words 158 to 167), 20 tag head rows (words 316 to 325), 20 tag tail rows (words 474 to 483); 80 of 80 entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: 3/3 on source head rows, 3/3 on source tail rows, 3/3 on tag head rows, 3/3 on tag tail rows; 16 scrub races
+
+On a head row the erased head write loses N and M to searches of that
+memory. On a tail row the erased tail write is found by M, which reads the
+row as empty and becomes the chain's new head, so N is lost. A draft of the
+round with eight appends between N and M left N in the forward table at M's
+lookup: M was linked behind N, the tail rows raced without a missed probe,
+and only the race count failed those rounds. The probes also have to wait
+for M's append, since acceptance runs ahead of the append unit by the FIFO.
+
+On the copy with both lag tests without the sign bit, the filter
 skips live tails of the check's own fillers first. Their receives miss, the
 lost fillers are never reclaimed, and the run ends at cycle 23,892 in
 ``BENCH FAIL`` (2,216 errors, among them the tail filter check's and the
@@ -810,13 +875,14 @@ scoreboard's) before ``append-tail-filter-blocks`` prints its line::
 
 On the RTL both checks pass at seeds 1 to 3 in the whole ``append`` run
 (``bench_run`` with ``+test=append +seed=N`` and the simulator's seed set to
-N, testbench of 972fcc5)::
+N, one thread, testbench of c01fe82), and the run ends in ``BENCH PASS``
+after 60,054, 59,982 and 59,494 cycles::
 
    CHECK append-tail-filter-blocks pass: 34 of 34 probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; 12 of 12 appends take the planned tail decision in both memories, 8 tail reads skipped and 16 made
-   CHECK scrub-holds-append pass: 80 of 80 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word (scrub words 49 to 69, 20 of 20 source head rows), and the entry after it; 3 of 10 appends with a forwarded stale tail and 3 of 10 with a filtered tail met the lock in the tail stage
+   CHECK scrub-holds-append pass: 320 of 320 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on 20 source head rows (words 49 to 69), 20 source tail rows (words 158 to 167), 20 tag head rows (words 316 to 325), 20 tag tail rows (words 474 to 483); 80 of 80 entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: 3/3 on source head rows, 3/3 on source tail rows, 3/3 on tag head rows, 3/3 on tag tail rows; 0 scrub races
 
-The first line is the same at each seed. The second reads scrub words 48 to
-68 at seed 3, with the same counts.
+The first line is the same at each seed. The second is the same at seed 2
+and reads source head words 48 to 68 at seed 3, with the same counts.
 
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
@@ -1221,7 +1287,8 @@ Seed   Check                                         Round
 7      ``inner-splice-back-to-back``, 111 of 112     107, tag chain, the first claim
                                                      accepted 3 cycles late, so the round
                                                      was not placed as planned (A after 10
-                                                     edges and B after 12, within limits)
+                                                     edges and B after 12, within limits);
+                                                     a stimulus fault, passes from c01fe82
 =====  ============================================  ======================================
 
 A scratch trace of the splicer on 037f301 (the same filter with a reset,
@@ -1234,8 +1301,55 @@ the same run ends in ``BENCH PASS`` at every seed but 3. The filter makes
 the feeder's appends, and so their claims, come closer together, and the
 rounds of these checks meet a full queue more often. These misses stay
 open, with the splicer's throughput beside traffic as their cause
-(Microarchitecture, Open items). The late first claim of seed 7 was not
-traced.
+(Microarchitecture, Open items).
+
+The late first claim of round 107 at seed 7 was traced on a scratch copy of
+the testbench with ``req_ready``, the bucket controller's waits and
+``starving``, the bank and compactor waits, the scrub state and the append
+unit's bucket accesses. The round sends its eleven headers back to back and
+waits 20 cycles after the last is accepted, but the appends lag the
+acceptance by up to the FIFO's depth, so the append unit took the source
+bucket memory on every cycle from 82,044 to 82,063. The scrub locked word
+157 (source tail row 29) at cycle 82,046 and waited for that memory.
+``scrub_wait`` reached 16 at cycle 82,062, ``starving`` rose, and
+``req_ready`` was low on the edges 82,063 to 82,065, so the first claim,
+planned for 82,063, was accepted at 82,066. The scrub's read was served at
+82,064, and the word was stale and written as zero at 82,066. No bank or
+compactor wait was set, and every walker was idle.
+
+=======  =================  =================  ===========  ===========
+Cycle    source memory      ``scrub_wait``     bucket       ``req_ready``
+                                               starving
+=======  =================  =================  ===========  ===========
+82,046   append             0 (lock taken)     0            1
+82,061   append             15                 0            1
+82,062   append             16                 1            1
+82,063   append             17                 1            0
+82,064   scrub read         18                 1            0
+82,065   idle               0                  0            0
+82,066   scrub zero write   0                  0            1
+=======  =================  =================  ===========  ===========
+
+This is the behaviour that the Interface chapter asks for: ``req_ready`` is
+low while a scrub access has waited 16 cycles for a bucket memory. The
+stimulus was at fault, because it placed the later claims from the planned
+first edge. From c01fe82 a round with idle cycles between its claims queues
+the later claims once the first is accepted, at the planned spacing from
+that acceptance, and a round without idle cycles queues them at once behind
+the first as before. The check still needs every claim at its planned
+spacing, the same limits and no lost entry, and its line now counts the
+rounds whose first claim came late. With the testbench of c01fe82
+(``bench_run`` with ``+test=splice +seed=N``, the simulator's seed N, one
+thread) the check passes at seeds 1, 2, 3 and 7::
+
+   claims back to back, round 107: first claim accepted 3 cycles late, the later ones planned from it
+   CHECK inner-splice-back-to-back pass: 112 of 112 rounds on source and tag chains, 1 to 4 entries behind a live front entry L claimed by receives walking the chain 0 to 12 idle cycles apart or each after the last result, 40 cycles after the requests drain: the next live entry within 10 edges and the one after within 12; rounds with the first claim accepted late: 1
+
+The first line and the count of 1 are those of seed 7. At seeds 1, 2 and 3
+no first claim came late. The other misses of the table keep their results
+at seeds 1, 2 and 7 (``splice-front-traffic`` 7 of 8 at seed 1,
+``splice-behind-claimed-live-traffic`` 7 of 8 at seeds 2 and 7), and seed 3
+ends in ``BENCH PASS``. Seeds 4 to 6 and 8 were not run on c01fe82.
 
 =======================================  ====================  ==============
 Check                                    Seed 1                Seeds 2 to 8
@@ -1433,16 +1547,14 @@ Not covered
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, which
   ``make signoff`` runs but the sign-off command does not. A scrub that skips
   a word changes no result before the wrap.
-* ``scrub-holds-append`` meets the scrub only on source head rows (words 48
-  to 69), because the scrub reaches the source tail rows after about 66,000
-  cycles and the tag memory after about 132,000. The scrub hold on the tag
-  memory (``!tag_scrubbed`` in ``tag_ready``) and a race on a tail row are
-  covered only by the scrub race check of the internal watch, which sees a
-  race only where some run happens to place one, and none was placed on
-  purpose.
-  The check places its case in three offsets of its sweep of ten, so a
-  change of the append pipeline's or the scrub's timing by a few cycles can
-  move the case out of the sweep.
+* ``scrub-holds-append`` meets the scrub on source tail rows and in the tag
+  memory only because the testbench deposits the scrub's word and timer.
+  The scrub's own way from word 127 to 128 and from 255 to 256, and its
+  timing after 66,000 or 132,000 cycles of traffic, are not reached, and
+  the moved rounds use the fixed chain indices 30 to 39, 60 to 69 and 90 to
+  99 only. The check places its case in three offsets of its sweep of ten
+  in every row kind, so a change of the append pipeline's or the scrub's
+  timing by a few cycles can move the case out of the sweep.
 * ``scrub-holds-append``, the tail decisions of
   ``append-tail-filter-blocks`` and the tail filter and scrub race checks of
   the watch exist only in the simulator's runs. The sign-off build, its
