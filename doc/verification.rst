@@ -1270,7 +1270,9 @@ behind the oldest entry's block. On
 
 The ``splice`` run misses more often on the RTL with the tail filter. Run as
 ``bench_run`` with ``+test=splice +seed=N`` on 16bdf49, it ends in ``BENCH
-PASS`` at seeds 3, 5 and 8 and misses one round at each of the others.
+PASS`` at seeds 3, 5 and 8 and misses one round at each of the others. With
+the testbench of bc90315, seeds 1 to 8 give the same traffic misses and
+``inner-splice-back-to-back`` passes 112 of 112 at seed 7.
 
 =====  ============================================  ======================================
 Seed   Check                                         Round
