@@ -119,7 +119,18 @@ set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]
 set index 0
 foreach chain $chains {
-    set previous [port_net "scan_in\[$index\]"]
+    # Each scan input enters through a buffer of its own next to its pin, so
+    # no port drives a flop's shift input directly. Repair must keep it.
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    lassign [$scan_in getFirstPinLocation] found pin_x pin_y
+    set pin_y [expr {max($pin_y, [$core yMin])}]
+    set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+    $in_buffer setLocation $pin_x $pin_y
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+    set previous [odb::dbNet_create $block "scan_in_net_$index"]
+    [$in_buffer findITerm Y] connect $previous
+    set_dont_touch [get_cells "scan_in_buffer_$index"]
     foreach inst $chain {
         set shift_in [$inst findITerm SI]
         $shift_in disconnect
