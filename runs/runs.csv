@@ -16,3 +16,6 @@ rel1,72e1711,10 walkers 59893 cells (netlist of the freeze at 9ef72a6),make sign
 rel1_eco,72e1711,ECO revision of rel1 (byte-identical to eco3),the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,37.6,0.0,4.4,,0,18139,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
 r10,beea2ab,10 walkers 64936 cells with inner splices (RTL of 646bdf6),make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,40.1,0.0,3.3,2492 tracks on 2371 edges,0,19032,sign-off: setup func SS and hold func FF extracted
 r10_eco,beea2ab,ECO revision of r10: 130 cells added 111 resized 160 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,19.8,0.0,3.0,,0,19045,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+r11,7f4519b,10 walkers 69106 cells with the append tail filter (RTL of 16bdf49),make signoff with --record from a clean clone: both configurations FAIL electrical port_buffers on scan_in[7] (unbuffered scan input from the stitching script),49.4,0.0,6.5,,0,,sign-off: setup func SS and hold func FF extracted (not used)
+r12,23dec6c,10 walkers 69106 cells with the append tail filter (RTL of 16bdf49),make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,66.3,0.0,9.4,2424 tracks on 2282 edges,0,,sign-off: setup func SS and hold func FF extracted
+r12_eco,23dec6c,ECO revision of r12: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,29.1,0.0,8.7,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
