@@ -1165,9 +1165,16 @@ that is back in the log. A probe whose head read comes before the reviving
 header's head write then follows the stale head into the chain of the header
 that now holds that slot, and misses. With the revival probes (commit
 d24bc54), all eight probes of ``wrap`` missed on the mutant and all found
-their header on the RTL of that commit. That trial has not been repeated on
-the RTL with the splicer. The sign-off bench does not run ``wrap`` (``make
-signoff`` does), so the mutation check counts the mutant as a survivor.
+their header on the RTL of that commit. The trial was repeated on commit
+7185213 (the RTL of 16bdf49, with the splicer and the tail filter), the bit
+held at 1 in a scratch copy of ``umq_bucket`` and the word's increment taken
+from the held value. ``wrap`` then ends in ``BENCH FAIL``, because
+``R8-wrap-revival`` fails with all eight revival probes missing their header,
+and on the unchanged RTL it ends in ``BENCH PASS`` (about a minute each in the
+simulator). ``make signoff`` runs ``wrap`` and fails when it fails, so the
+mutant is killed there. The sign-off bench does not run ``wrap``, which is far
+beyond its time budget, so the mutation check counts the mutant as a
+survivor.
 
 Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is the
 only requester above the arbiter's mask the grant is empty. The query port
