@@ -1032,6 +1032,7 @@
     guard_log_sweep();
     query_reread_sweep();
     frozen_query_sweep();
+    empty_log_query_sweep();
   endtask
 
   // every walker in turn
@@ -1622,6 +1623,111 @@
     claim_live_now();
     settle("query-frozen");
     check_counters_exact("query-frozen", model.headers);
+  endtask
+
+  // The log fills behind anchor A with M in its middle, and eight headers with contexts of their own
+  // wait in the FIFO. A stream of tag misses keeps a search waiting on the FIFO at every edge, so the
+  // FIFO stays frozen while A and everything behind it are reclaimed. The misses walk M's tag chain
+  // until A has gone and then A's, whose slot is the FIFO head's, so that no hop holds up the oldest
+  // end. Once the log is empty the stream turns to log searches, every third a probe of a FIFO header
+  // by context. Each asks the FIFO in the cycle after it loads, with every walker busy.
+  task automatic empty_log_query_sweep();
+    localparam int STREAM_CYCLES = 2000;
+    bit [127:0] anchor;
+    bit [127:0] middle;
+    bit [127:0] queued[FIFO_ENTRIES];
+    bit [127:0] miss[3];
+    longint probe_serial[$];
+    int probe_entry[$];
+    int phase;
+    bit streaming;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+    int drained_fifo;
+    int wrong;
+    int errors_before;
+
+    anchor = header_on_chains(16'h0D40, 20, 100);
+    middle = header_on_chains(16'h0D41, 21, 101);
+    for (int i = 0; i < FIFO_ENTRIES; i++)
+      queued[i] = header_on_chains(16'h0D50 + i, 40 + i, 40 + i);
+    miss[0] = new_header(16'h0D42, random32(), random_tag_on_chain(16'h0D42, 101));
+    miss[1] = new_header(16'h0D42, random32(), random_tag_on_chain(16'h0D42, 100));
+    miss[2] = random_header(16'h0D43);
+
+    wait_quiet();
+    void'(send_header(anchor));
+    for (int s = 1; s < LOG_ENTRIES; s++)
+      if (s == LOG_ENTRIES / 2)
+        void'(send_header(middle));
+      else
+        void'(send_filler(1));
+    for (int i = 0; i < FIFO_ENTRIES; i++)
+      void'(send_header(queued[i]));
+    wait_full("query-empty-log", FIFO_ENTRIES);
+    wait_quiet();
+    wait_done(send_request(middle, BY_KEY, OP_RECEIVE));
+
+    errors_before = report.errors;
+    phase = 0;
+    streaming = 1;
+    drained_fifo = -1;
+    fork
+      begin
+        int sent;
+        sent = 0;
+        while (streaming) begin
+          if (request_queue.size() == 0) begin
+            if (phase < 2) begin
+              void'(send_request(miss[phase], BY_TAG, OP_PROBE));
+            end else if (sent % 3 == 0) begin
+              probe_entry.push_back((sent / 3) % FIFO_ENTRIES);
+              probe_serial.push_back(send_request(queued[(sent / 3) % FIFO_ENTRIES], BY_CONTEXT, OP_PROBE));
+            end else begin
+              void'(send_request(miss[2], BY_CONTEXT, OP_PROBE));
+            end
+            if (phase == 2)
+              sent++;
+          end
+          @(negedge core_clk);
+        end
+      end
+      begin
+        longint start;
+        wait_cycles(20);
+        void'(send_request(anchor, BY_KEY, OP_RECEIVE));
+        start = cycle;
+        forever begin
+          read_status(occupancy, fifo_level, busy, ready);
+          if (phase == 0 && occupancy <= LOG_ENTRIES - 32)
+            phase = 1;
+          if (occupancy == 0 || cycle - start > 20000)
+            break;
+        end
+        drained_fifo = occupancy == 0 ? fifo_level : -1;
+        phase = 2;
+        wait_cycles(STREAM_CYCLES);
+        read_status(occupancy, fifo_level, busy, ready);
+        streaming = 0;
+      end
+    join
+    wait_quiet();
+
+    wrong = 0;
+    foreach (probe_serial[i])
+      if (!result_found(probe_serial[i]) || done_header[probe_serial[i]] != queued[probe_entry[i]])
+        wrong++;
+    check(report.errors == errors_before && drained_fifo == FIFO_ENTRIES && occupancy == 0
+          && fifo_level == FIFO_ENTRIES && wrong == 0, "query-empty-log",
+          $sformatf("log searches every cycle with the log empty and %0d headers frozen in the FIFO (STATUS fifo %0d when the log emptied, occupancy %0d fifo %0d after %0d cycles): %0d of %0d probes return their FIFO header",
+                    FIFO_ENTRIES, drained_fifo, occupancy, fifo_level, STREAM_CYCLES, probe_serial.size() - wrong,
+                    probe_serial.size()));
+
+    claim_live_now();
+    settle("query-empty-log");
+    check_counters_exact("query-empty-log", model.headers);
   endtask
 
   // appends
