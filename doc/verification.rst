@@ -166,8 +166,9 @@ Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
 from the testbench of 6f68708 at seed 1, that of ``splice``, which is from
-the testbench of 17e1482, and that of ``append``, which is from the
-testbench of c01fe82 at seed 1. Without ``UMQ_WATCH`` the ``append`` run
+the testbench of 17e1482, that of ``append``, which is from the
+testbench of c01fe82 at seed 1, and that of ``full``, which is from the
+testbench of 84cd5ef at seed 1. Without ``UMQ_WATCH`` the ``append`` run
 leaves out ``scrub-holds-append`` and takes 25,750 cycles. The check's
 rounds on tail rows and on the tag memory (testbench of 27764c0) made the
 run about 23,100 cycles longer, from 36,918 to 60,054 at seed 1.
@@ -232,7 +233,7 @@ Run               Cycles    Content
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
-``full``          139,300   The log filled behind a live oldest header: 1,032 headers
+``full``          150,800   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
@@ -249,7 +250,8 @@ Run               Cycles    Content
                             at every offset from 0 to 31 cycles, on walkers 4 and 5 and then
                             5 and 6, claiming one anchor after each race so that exactly one
                             header leaves the FIFO. Then four sweeps, each on a log filled
-                            again behind live anchors (below).
+                            again behind live anchors, and the empty-log query stream
+                            (below).
 ``reset_core``    15,200    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -321,6 +323,22 @@ Check                  Round
                        cycles after a claim that frees one slot, meet on the FIFO
                        head, and the older must claim it
 =====================  =============================================================
+
+The empty-log query stream (``query-empty-log``) fills the log once more
+behind a live anchor A, with a claimed entry M in its middle and eight
+headers with contexts of their own in the FIFO. Tag probes of an absent key
+are offered every cycle. Each ends on the FIFO, and while one waits there
+the FIFO is frozen, so it still holds its eight headers after A is claimed
+and the oldest end has reclaimed the whole log. A hop to the oldest slot
+holds the oldest end, so the tag probes walk M's chain until the oldest end
+has passed 32 entries, and from then on A's chain, whose stale head names
+the slot of the FIFO head. Once STATUS shows an empty log, log searches are
+offered every cycle for 2,000 cycles, every third a probe of a FIFO header
+by context and the others misses. With the log empty, a log search asks the
+FIFO in the cycle after it loads, and every walker is busy. The check fails
+unless STATUS shows 8 FIFO headers when the log empties and still shows an
+empty log and 8 FIFO headers at the end, and every probe returns its header
+(227 probes at seed 1). It adds about 13,200 cycles to the run.
 
 The claimed-append sweep of the ``pending`` run fills the log behind 25 live
 anchors, each with seven claimed entries behind it. In each of 24 rounds the
@@ -1130,8 +1148,9 @@ Mutant  Change                                        Outcome
 11      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``,
                                                       ``R8-wrap-revival``, outside the sign-off
                                                       list
-17      query arbiter, bit 9 of the first-masked      changes timing only, which no interface
-        term stuck at 0                               limit covers
+17      query arbiter, bit 9 of the first-masked      caught by ``full``, ``query-empty-log``
+        term stuck at 0                               (testbench of 84cd5ef, scratch copy),
+                                                      not yet by the mutation check
 109     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
@@ -1169,21 +1188,65 @@ their header on the RTL of that commit. That trial has not been repeated on
 the RTL with the splicer. The sign-off bench does not run ``wrap`` (``make
 signoff`` does), so the mutation check counts the mutant as a survivor.
 
-Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is the
-only requester above the arbiter's mask the grant is empty. The query port
-still runs a round with index 0, so walker 0 gets the answer for its own key
-and snapshot if it is waiting in the query state, and ignores it otherwise.
-The mask then clears, and walker 9 is served once it is the lowest
-requester, which can take as long as lower walkers keep asking. Only the
-cycle in which walker 9's query is answered moves. The interface gives no
-latency limit for a search answered from the FIFO (its limits cover matches
-on chain entries) and no order of results, so no port check taken from it
-can reject the delay. A wrong result would need walker 0 to be loaded in the
-cycle of the empty grant and to wait in the query state two cycles later,
-when the answer for the previous search's key arrives. Only a log search gets
-there that fast, and only while a pending claim freezes the FIFO with every
-logged header already reclaimed, which no run reaches. The twelve sign-off
-runs pass on the mutant in ``m_func``.
+Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is
+the lowest requester above the arbiter's mask the grant is empty. The query
+port still runs a round with index 0. It takes walker 0's key and snapshot
+in the cycle of the empty grant and answers walker 0 two cycles later. The
+mask then clears, and walker 9 is served only once it is the lowest
+requester. While lower walkers keep asking it can wait for many rounds, and
+the younger pending claims on FIFO headers that it holds back in the
+ordering check wait with it. A walker 0 that is waiting in the query state
+gets a correct answer for its own key. The answer is wrong when walker 0 is
+loaded in the cycle of the empty grant and asks the FIFO in the next cycle,
+because it then belongs to the key and snapshot of walker 0's previous
+search. Only a log search gets to the query state that fast, and only while
+the log is empty and the FIFO is frozen by a search that waits on it.
+
+``query-empty-log`` in the ``full`` run (above) holds that state for 2,000
+cycles with log searches offered every cycle. On the mutant, walker 9
+starves, the probes behind it wait in pending claims, and walker 0 is
+mostly the only walker that frees and loads again. A few of its loads fall
+on an empty grant, and a probe of a FIFO header loaded there returns the
+miss of the log search before it. The interface requires the probe to
+return the oldest live matching header (Interface, Matching and order), so
+the scoreboard and the check fail. The run was made with the ``bench_run``
+command of ``tools/tools.mk`` with ``+test=full +seed=N`` and the
+simulator's seed N, on the testbench of 84cd5ef, once on the RTL and once on
+a scratch copy outside the repository in which only the instance
+``u_query_arbiter`` has the bit cleared.
+
+====  =====================  ==================================================
+Seed  RTL                    Scratch copy with the mutant
+====  =====================  ==================================================
+1     227 of 227 probes      205 of 207, ``query-empty-log`` fails
+2     227 of 227             203 of 209, fails
+3     227 of 227             206 of 210, fails
+4     227 of 227             203 of 209, fails
+5     227 of 227             206 of 208, fails
+6     227 of 227             203 of 209, fails
+7     227 of 227             205 of 207, fails
+8     227 of 227             203 of 209, fails
+====  =====================  ==================================================
+
+At seed 1 the scratch copy reports::
+
+   id 152 op 1: expected found 1 header 0d56ed125d2cda4aff71c67d055e9e7d (sequence 9432), got found 0 header 00000000000000000000000000000000
+
+The sign-off bench, built by the sign-off command in Verilator without the
+watch (``signoff run signoff/pleat_umq.toml --only design,bench``), was run
+on a clone of 84cd5ef with the same change in its ``rtl/``. Its ``full`` run
+ends in ``BENCH FAIL`` with 205 of 207 probes returned, and the other eleven
+runs pass. On the RTL no grant is empty, so the check
+shows there only that the empty log and the frozen FIFO were held. That the
+stream meets the mutant's case was seen on the scratch copy alone, and a
+change to the stream's timing can move it off the case.
+
+On the RTL ``query-empty-log`` passes at every seed, but the ``full`` run
+ends in ``BENCH FAIL`` at seeds 2, 3, 5 and 8 on ``walker-ladder`` (Failing
+checks). The sign-off bench runs ``full`` at seed 1, where both checks
+pass, and took 150,670 cycles for it in Verilator. The mutation check has
+not been run since, so the counts of fn6 above still list the mutant as a
+survivor.
 
 Mutant 104 of rel1 (the draw of the RTL before inner splices). The compactor
 keeps the splicer off the head rows that the oldest
@@ -1253,6 +1316,17 @@ of these rounds dropped at the full claim queue, in a burst of traffic claims
 that needed the other chain's head read (Microarchitecture, Open items). The
 other checks of the existing runs keep their results, and the new checks
 pass at every seed.
+
+The ``full`` run fails ``walker-ladder`` at ``+seed=2``, 3, 5 and 8, on
+commit 7185213 and with the testbench of 84cd5ef alike, and passes it at
+seeds 1, 4, 6 and 7. In each failing seed the log walk that hits on walker
+0, past 24 older headers with two results held ahead of it, takes 61 edges
+(seeds 2 and 3) or 62 (seeds 5 and 8) against the bench's bound of
+8 + 2 x 24 + 2 x 2 = 60::
+
+   ladder: walk of 24 entries on walker 0 took 61 cycles, limit 60 with 2 results ahead
+
+The cause has not been traced. The run had been recorded at seed 1 only.
 
 On 646bdf6 and on the released RTL of f2ad766, ``append`` at ``+seed=3``
 fails ``append-run-beside-source-probes`` with 4.032 cycles an append (limit

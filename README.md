@@ -110,8 +110,12 @@ Open:
 - The pipeline model does not hold the inner splice, and the M25 check and
   the first form of M27 cannot fail at the ports (doc/model.rst).
 - Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run
-  only), 17 (timing only) and 109 (equivalent at the ports);
-  doc/verification.rst, Mutation results.
+  only), 17 and 109 (equivalent at the ports); doc/verification.rst,
+  Mutation results. Mutant 17 fails the `full` run's `query-empty-log` on a
+  scratch copy at seeds 1 to 8, which the mutation check has not yet
+  confirmed.
+- The `full` run fails `walker-ladder` at seeds 2, 3, 5 and 8 by one or two
+  edges, with the cause untraced (doc/verification.rst, Failing checks).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
