@@ -1109,23 +1109,26 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was last run in the sign-off runs of run r10
+The sign-off mutation check was run in the sign-off runs of run r10
 (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of beea2ab, the
 RTL of 646bdf6 with inner splices), in both configurations with the same
 result, and again on commit 260634c, whose ``compact`` run adds the
 ``inner-splice-walked`` sweeps and the checks ``inner-splice-in-log`` and
 ``inner-splice-link-merge`` (``signoff run signoff/pleat_umq.toml --only
 lock,design,bench,coverage,mutants -j 4`` on a fresh clone, run ``fn6``).
-Coverage is 99.8% of lines and 99.0% of branches in both. The inner splice
-changed the RTL, so the mutants drawn differ from those of rel1, and the
-numbers below are the check's own.
+Coverage is 99.8% of lines and 99.0% of branches in both. The release runs
+rel2 on commit 7185213 (the RTL of 16bdf49) drew the same mutants. Run
+``fn9`` is the same command as fn6 on a fresh clone of commit 6eb6c05, whose
+``full`` run adds ``query-empty-log``, and gives 100.0% of lines and 99.3%
+of branches. The inner splice changed the RTL, so the mutants drawn differ
+from those of rel1, and the numbers below are the check's own.
 
-===================  ===========  ===========  ===========  ====
-Draw                 rel1         r10          fn6          Bar
-===================  ===========  ===========  ===========  ====
-all modules          27 of 30     27 of 30     27 of 30     26
-control logic        19 of 20     17 of 20     19 of 20     14
-===================  ===========  ===========  ===========  ====
+===================  ========  ========  ========  ========  ========  ====
+Draw                 rel1      r10       fn6       rel2      fn9       Bar
+===================  ========  ========  ========  ========  ========  ====
+all modules          27 of 30  27 of 30  27 of 30  27 of 30  28 of 30  26
+control logic        19 of 20  17 of 20  19 of 20  19 of 20  19 of 20  14
+===================  ========  ========  ========  ========  ========  ====
 
 Over all modules, mutant 21 (the register reset synchronizer's second stage
 inverted) hung ``reset_csr`` and counts as caught, mutant 15 (the pointer
@@ -1138,7 +1141,8 @@ condition inverted, so every rewrite is dropped at once) survived r10,
 because only the ``splice`` run, which the sign-off bench does not run, saw
 the inner splice. Both fail the ``compact`` run's ``inner-splice-walked``
 sweeps (0 of 16 rounds on each chain type on scratch copies of the RTL), and
-fn6 counts them caught. Four mutants survive.
+fn6 counts them caught. Four mutants survived fn6 and rel2. In fn9 mutant 17
+fails the ``full`` run, and three survive.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
@@ -1149,8 +1153,7 @@ Mutant  Change                                        Outcome
                                                       ``R8-wrap-revival``, outside the sign-off
                                                       list
 17      query arbiter, bit 9 of the first-masked      caught by ``full``, ``query-empty-log``
-        term stuck at 0                               (testbench of 84cd5ef, scratch copy),
-                                                      not yet by the mutation check
+        term stuck at 0                               (fn9)
 109     walker 7's query capture, query-found term    equivalent at the ports
         stuck at 1
 ======  ============================================  ==========================================
@@ -1251,9 +1254,8 @@ change to the stream's timing can move it off the case.
 On the RTL ``query-empty-log`` passes at every seed, but the ``full`` run
 ends in ``BENCH FAIL`` at seeds 2, 3, 5 and 8 on ``walker-ladder`` (Failing
 checks). The sign-off bench runs ``full`` at seed 1, where both checks
-pass, and took 150,670 cycles for it in Verilator. The mutation check has
-not been run since, so the counts of fn6 above still list the mutant as a
-survivor.
+pass, and took 150,670 cycles for it in Verilator. The mutation check of
+run fn9 counts the mutant caught by ``full``.
 
 Mutant 104 of rel1 (the draw of the RTL before inner splices). The compactor
 keeps the splicer off the head rows that the oldest
