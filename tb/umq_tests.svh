@@ -1060,22 +1060,31 @@
     int busy;
     bit ready;
     int errors_before;
+    longint transfers;
+    longint reopen;
+    longint limit;
     errors_before = report.errors;
     hold_walkers(position, blocker);
     serial = send_request(header, kind, op);
     wait_cycles(12);
     read_status(occupancy, fifo_level, busy, ready);
     res_ready_hold_low = 0;
+    transfers = result_count;
+    while (result_count == transfers)
+      @(negedge core_clk);
+    reopen = cycle - accept_cycle_of[serial];
     wait_done(serial);
     if (busy != position + 1)
       fail($sformatf("%s: STATUS shows %0d busy walkers with %0d held and one searching", name, busy, position));
     if (done_found[serial] != found)
       fail($sformatf("%s: search on walker %0d returned found %0d, expected %0d", name, position,
                      done_found[serial], found));
-    if (walk_limit >= 0 && done_latency[serial] > 8 + 2 * walk_limit + 2 * (position + 2))
-      fail($sformatf("%s: walk of %0d entries on walker %0d took %0d cycles, limit %0d with %0d results ahead",
-                     name, walk_limit, position, done_latency[serial], 8 + 2 * walk_limit + 2 * (position + 2),
-                     position + 2));
+    // The STATUS read ends 51 to 58 edges after acceptance, so res_ready can return after the walk's own
+    // limit. Latency is counted with res_ready high, so the limit then runs from the first transfer.
+    limit = (8 + 2 * walk_limit > reopen ? 8 + 2 * walk_limit : reopen) + 2 * (position + 2);
+    if (walk_limit >= 0 && done_latency[serial] > limit)
+      fail($sformatf("%s: walk of %0d entries on walker %0d took %0d cycles, limit %0d with %0d results ahead from edge %0d",
+                     name, walk_limit, position, done_latency[serial], limit, position + 2, reopen));
     if (report.errors != errors_before)
       $display("%s: walker %0d kind %0d op %0d failed", name, position, kind, op);
   endtask
