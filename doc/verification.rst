@@ -288,7 +288,9 @@ must show ``p + 1`` busy walkers before ``res_ready`` returns. At each
 position it runs a log walk past 24 to 42 older headers to a receive hit, a
 log walk that misses, a key probe, a tag receive and a source receive. The
 log walk that hits is held to ``8 + 2k`` edges with ``k`` entries walked,
-plus two edges for each result held ahead of it.
+plus two edges for each result held ahead of it. Where the first result
+transfer after ``res_ready`` returns comes later than edge ``8 + 2k``, the
+limit is counted from that transfer instead (Failing checks).
 
 The frontier ladder holds the walkers below ``p`` in the same way and sends
 eight headers back to back into an empty log, the last with a context of its
@@ -1248,12 +1250,13 @@ shows there only that the empty log and the frozen FIFO were held. That the
 stream meets the mutant's case was seen on the scratch copy alone, and a
 change to the stream's timing can move it off the case.
 
-On the RTL ``query-empty-log`` passes at every seed, but the ``full`` run
-ends in ``BENCH FAIL`` at seeds 2, 3, 5 and 8 on ``walker-ladder`` (Failing
-checks). The sign-off bench runs ``full`` at seed 1, where both checks
-pass, and took 150,670 cycles for it in Verilator. The mutation check has
-not been run since, so the counts of fn6 above still list the mutant as a
-survivor.
+On the RTL ``query-empty-log`` passes at every seed. With that testbench
+the ``full`` run ended in ``BENCH FAIL`` at seeds 2, 3, 5 and 8 on
+``walker-ladder``, a fault of the check's bound that ea8926c corrects
+(Failing checks). The sign-off bench runs ``full`` at seed 1, where both
+checks pass, and took 150,670 cycles for it in Verilator. The mutation
+check has not been run since, so the counts of fn6 above still list the
+mutant as a survivor.
 
 Mutant 104 of rel1 (the draw of the RTL before inner splices). The compactor
 keeps the splicer off the head rows that the oldest
@@ -1324,16 +1327,99 @@ that needed the other chain's head read (Microarchitecture, Open items). The
 other checks of the existing runs keep their results, and the new checks
 pass at every seed.
 
-The ``full`` run fails ``walker-ladder`` at ``+seed=2``, 3, 5 and 8, on
-commit 7185213 and with the testbench of 84cd5ef alike, and passes it at
+The ``full`` run failed ``walker-ladder`` at ``+seed=2``, 3, 5 and 8, on
+commit 7185213 and with the testbench of 84cd5ef alike, and passed it at
 seeds 1, 4, 6 and 7. In each failing seed the log walk that hits on walker
-0, past 24 older headers with two results held ahead of it, takes 61 edges
+0, past 24 older headers with two results held ahead of it, took 61 edges
 (seeds 2 and 3) or 62 (seeds 5 and 8) against the bench's bound of
 8 + 2 x 24 + 2 x 2 = 60::
 
    ladder: walk of 24 entries on walker 0 took 61 cycles, limit 60 with 2 results ahead
 
-The cause has not been traced. The run had been recorded at seed 1 only.
+The run had been recorded at seed 1 only. A trace of walker 0, the four
+banks, the ordering check and the result port on a scratch copy of the
+testbench shows the walk on the pipeline's schedule at every seed. It reads
+the oldest entry in cycle 3 and the next entry every other cycle, and
+evaluates the matching entry in cycle 53. The claim is granted in cycle 54
+and broadcast in cycle 55. No other walker is busy, and no bank serves an
+append, a tombstone, a compactor read or a splice before the search's own
+tombstone write in cycle 57. The extra edges are spent at the result port,
+while the testbench still holds ``res_ready`` low. The testbench releases
+``res_ready`` when its STATUS read ends, and that read, on ``csr_clk``, ends
+51 to 58 edges after the acceptance, as the phase of the two clocks falls.
+The first held result leaves 2 edges after the release. Where that is by
+edge 54, the held results have left when the grant is broadcast, and the
+result is transferred at edge 56. Otherwise the granted walker waits in the
+done state behind the full spare entry, and its result leaves after the two
+held results, at one transfer an edge.
+
+=====  =====================================  =====================================
+Edge   Seed 1                                 Seed 2
+=====  =====================================  =====================================
+3      first hop, oldest entry, bank 0        the same
+53     25th entry evaluated, live             the same
+54     claim granted; first held result       claim granted
+       leaves
+55     grant broadcast; second held result    grant broadcast; output register and
+       leaves and the walker's is loaded      spare full, the walker waits
+56     result transferred
+59                                            first held result leaves
+60                                            second held result leaves and the
+                                              walker's is loaded
+61                                            result transferred
+=====  =====================================  =====================================
+
+Latency is counted with ``res_ready`` high (Interface, Performance), and
+``res_ready`` may be held low for any time while finished searches wait
+(Interface, Capacity and flow control). The search met no other search on
+its bank pairs or at the ordering check, and the design spent no edge
+beyond the limits while ``res_ready`` was high. The fault lay in the check,
+whose bound took the held results as gone by the end of the walk. From
+ea8926c the check notes the edge ``r`` of the first transfer after the
+release, and the limit is ``max(8 + 2k, r) + 2(p + 2)`` for a walk of ``k``
+entries on walker ``p``. At walkers 1 to 9 the first transfer comes 53 to
+60 edges after the acceptance, the same at every seed and before the walk's
+own limit, so their limits are as before. The ``full`` run with ea8926c
+ends in ``BENCH PASS`` at seeds 1 to 16, and so does the sign-off bench
+(``signoff run --only design,bench``, ``full`` at seed 1). The table gives
+the log walk on walker 0, with the check before ea8926c run at the same
+seeds.
+
+=====  ===========  =======  ==================  =====================
+Seed   First        Latency  Limit before,       Limit from ea8926c
+       transfer r            result
+=====  ===========  =======  ==================  =====================
+1      54           56       60, pass            60
+2      59           61       60, fail            63
+3      59           61       60, fail            63
+4      53           56       60, pass            60
+5      60           62       60, fail            64
+6      55           57       60, pass            60
+7      58           60       60, pass            62
+8      60           62       60, fail            64
+9      58           60       60, pass            62
+10     59           61       60, fail            63
+11     53           56       60, pass            60
+12     59           61       60, fail            63
+13     59           61       60, fail            63
+14     60           62       60, fail            64
+15     53           56       60, pass            60
+16     60           62       60, fail            64
+=====  ===========  =======  ==================  =====================
+
+The latency is ``max(56, r + 2)`` at every seed. The check stays weak on
+walker 0. Where the held results leave during the walk, their four edges are
+slack, so a walk up to 4 edges slow passes. Where ``r`` comes after edge 56,
+at 9 of the 16 seeds, the walk is seen only through the result port. On
+scratch copies of the walker, a log walk that passes through log wait after
+every slot ending in 15 (4 edges more) returned in 60 edges at seed 1 (limit
+60) and in 61 at seed 2 (limit 63), and passed. One that does so after every
+slot of bank 3 (12 edges more) failed at seeds 1, 2, 5 and 6 with 68 edges.
+A STATUS read that ends before the walk does, or an allowance of one edge a
+held result, would close part of this. The output register and its spare
+(Microarchitecture, Results) pass one result an edge, but the Interface
+chapter states no rate for held results, so the allowance is left at two
+edges.
 
 On 646bdf6 and on the released RTL of f2ad766, ``append`` at ``+seed=3``
 fails ``append-run-beside-source-probes`` with 4.032 cycles an append (limit
@@ -1694,6 +1780,9 @@ Not covered
   sweep without any check failing.
 * A search on the claimed entry's other chain just after a front claim is
   not checked (Failing checks).
+* The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
+  at seeds where ``res_ready`` returns after edge 56 it is seen only
+  through the result port (Failing checks).
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because

@@ -114,8 +114,11 @@ Open:
   Mutation results. Mutant 17 fails the `full` run's `query-empty-log` on a
   scratch copy at seeds 1 to 8, which the mutation check has not yet
   confirmed.
-- The `full` run fails `walker-ladder` at seeds 2, 3, 5 and 8 by one or two
-  edges, with the cause untraced (doc/verification.rst, Failing checks).
+- The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
+  where the testbench returns `res_ready` after edge 56 (9 of seeds 1 to 16)
+  it is seen only through the result port. Its misses at seeds 2, 3, 5 and 8
+  were edges spent while `res_ready` was low, and the bound counts from the
+  first transfer since ea8926c (doc/verification.rst, Failing checks).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
