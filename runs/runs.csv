@@ -19,3 +19,5 @@ r10_eco,beea2ab,ECO revision of r10: 130 cells added 111 resized 160 moved,the s
 r11,7f4519b,10 walkers 69106 cells with the append tail filter (RTL of 16bdf49),make signoff with --record from a clean clone: both configurations FAIL electrical port_buffers on scan_in[7] (unbuffered scan input from the stitching script),49.4,0.0,6.5,,0,,sign-off: setup func SS and hold func FF extracted (not used)
 r12,23dec6c,10 walkers 69106 cells with the append tail filter (RTL of 16bdf49),make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,66.3,0.0,9.4,2424 tracks on 2282 edges,0,,sign-off: setup func SS and hold func FF extracted
 r12_eco,23dec6c,ECO revision of r12: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,29.1,0.0,8.7,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+rel2,7185213,10 walkers 69106 cells (netlist of the freeze at 23dec6c),make signoff with --release from a clean clone: SIGNOFF PASS at release; views and pictures byte-identical to r12,66.3,0.0,9.4,2424 tracks on 2282 edges,0,,sign-off release run: setup func SS and hold func FF extracted
+rel2_eco,7185213,ECO revision of rel2: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,29.1,0.0,8.7,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
