@@ -19,8 +19,11 @@ tighter request and result budgets and the result pins on the north edge.
 
 The figures come from run r12, one `make signoff SIGNOFF_FLAGS=--record` on
 a fresh clone of commit 23dec6c, whose sign-off runs of both configurations
-ended in `SIGNOFF PASS` (`runs/r12_tail_filter.rst`). Later commits change
-only documents and run records. Paths through the SRAMs rest on their
+ended in `SIGNOFF PASS` (`runs/r12_tail_filter.rst`). The release runs rel2,
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 7185213, gave the
+same figures and the clock tree figures of each revision
+(`runs/rel2_release.rst`). Later commits change only the testbench,
+documents and run records. Paths through the SRAMs rest on their
 typical-only views with a 10% derate, so their slack is an estimate.
 
 | Target (specification) | Limit | Base revision (r12) | ECO revision (r12) |
@@ -28,8 +31,8 @@ typical-only views with a 10% derate, so their slack is an estimate.
 | core clock, setup at SS, func | 1.25 ns, no negative slack | +66.3 ps | +29.1 ps |
 | hold, func and shift, every corner | no negative slack | +9.4 ps at FF | +8.7 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 52.7 and 53.3 ps for the two revisions (own check, SS) | |
-| clock insertion delay | 350 ps | 305.6 and 306.4 ps for the two revisions (own check, SS) | |
+| clock skew, core clock | 80 ps | 52.7 ps (own check, SS, rel2) | 53.3 ps (own check, SS, rel2) |
+| clock insertion delay | 350 ps | 305.6 ps (own check, SS, rel2) | 306.4 ps (own check, SS, rel2) |
 | SLVT share of cells | 35% | 0% | 0% |
 | starting utilization | 48% | **54.61%, open** (listed in `signoff/pending`) | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
@@ -43,12 +46,11 @@ typical-only views with a 10% derate, so their slack is an estimate.
 | added cycles per further hop | 2 | 2 | 2 |
 | power on the workload | (reported) | 58.4 mW | 58.4 mW |
 
-The own checks' skew and insertion figures of the two revisions were not
-told apart in the r12 record. Coverage (99.77% of lines, 99.16% of branches,
-run fn7) and the mutation draws (27 of 30 over all modules, 19 of 20 in
-control logic, run fn8 on the testbench of bc90315) come from the sign-off
-command's function checks; r12's `mutants` check passed on both
-configurations.
+Coverage (100.0% of lines, 99.3% of branches) and the mutation draws (28 of
+30 over all modules, 19 of 20 in control logic) come from the sign-off
+command's function checks in run fn9, on a fresh clone of 6eb6c05 with the
+`full` run's `query-empty-log`. The `mutants` checks of r12 and rel2, on the
+earlier testbench, passed on both configurations with 27 of 30 and 19 of 20.
 
 ## Status
 
@@ -58,12 +60,16 @@ signoff` on a fresh clone of 23dec6c (29 checks passed in the base
 revision, 31 in the ECO revision), and the project's own checks passed but
 for one listed line. Run r11 on 7f4519b failed the `electrical` check on an
 unbuffered scan input, which the flow now buffers (`runs/r12_tail_filter.rst`).
-The block is nevertheless not signed off in full: the starting utilization
-is 54.61% of the frozen core against the 48% target. No release run
-(`--release`) has been made of this netlist. Release 1.0 (tag `v1.0`, run
-rel1) is the earlier netlist without inner splices or tail filter, and has
-the scrub race listed below as a known issue. `make test` on a fresh clone
-of 23dec6c passed its four steps.
+The release runs rel2 of this netlist, one `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of 7185213, ended in `SIGNOFF PASS`
+for both configurations at release (30 checks passed in the base revision,
+32 in the ECO revision), with views and pictures rebuilt byte for byte. This
+is release 2 of the block, at commit 7185213. The block is nevertheless not
+signed off in full: the starting utilization is 54.61% of the frozen core
+against the 48% target. Release 1 (commit 72e1711, run rel1) is the earlier
+netlist without inner splices or tail filter, and has the scrub race listed
+below as a known issue. `make test` on a fresh clone of 2cb141d passed its
+four steps.
 
 The base revision's netlist is frozen at commit 23dec6c (RTL of 16bdf49),
 69,106 cells by the sign-off command's count. `make views` rebuilds its
@@ -93,6 +99,14 @@ Closed:
   its derate tables and its planted fault for the base budgets.
 - Hand-off views of both revisions, compared by the sign-off command
   (`rebuilt`).
+- Mutant 17 (query arbiter) is caught by the `full` run's
+  `query-empty-log` in the sign-off mutation check (run fn9), and mutant 11
+  (scrub word) fails the wrap run's `R8-wrap-revival` on the RTL of 16bdf49
+  (doc/verification.rst, Mutation results).
+- The walker ladder's misses at `full` seeds 2, 3, 5 and 8 were traced to
+  edges spent while the testbench held `res_ready` low, not to the design;
+  its bound counts from the first transfer since ea8926c, and `full` passes
+  at seeds 1 to 16.
 
 Open:
 
@@ -109,16 +123,14 @@ Open:
   tombstones was tried and not kept (`runs/splice_attempts.rst`).
 - The pipeline model does not hold the inner splice, and the M25 check and
   the first form of M27 cannot fail at the ports (doc/model.rst).
-- Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run
-  only), 17 and 109 (equivalent at the ports); doc/verification.rst,
-  Mutation results. Mutant 17 fails the `full` run's `query-empty-log` on a
-  scratch copy at seeds 1 to 8, which the mutation check has not yet
-  confirmed.
+- Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run,
+  which the sign-off bench cannot hold) and 109 (equivalent at the ports);
+  doc/verification.rst, Mutation results. `query-empty-log` meets mutant
+  17's case by its timing, which a change to the stream can move.
 - The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
   where the testbench returns `res_ready` after edge 56 (9 of seeds 1 to 16)
-  it is seen only through the result port. Its misses at seeds 2, 3, 5 and 8
-  were edges spent while `res_ready` was low, and the bound counts from the
-  first transfer since ea8926c (doc/verification.rst, Failing checks).
+  it is seen only through the result port (doc/verification.rst, Failing
+  checks).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
