@@ -15,6 +15,9 @@ INNER := WALKERS=1,SOURCES=2,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1,SLOTS=4,SEQ
 INNER_LINKS := $(INNER),HEADER_BUDGET=1
 SPLICE_PIPELINE := PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false
 SPLICE_PIPELINE_THREE := $(THREE_SLOTS),WALKERS=1,PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,HEAD_WRITE_IF_NAMED=false
+INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false,SEEDED=true,READ_AHEAD=true,LINKS_EITHER_ORDER=true,CHECK_CHAINS=true
+INNER_PIPELINE := $(INNER_PIPELINE_BASE),SLOTS=4,SEQS=6,NIL=4,HEADER_BUDGET=1,REQUEST_BUDGET=3
+INNER_PIPELINE_LINKS := $(INNER_PIPELINE_BASE),SLOTS=5,SEQS=7,NIL=5,SOURCE_REQUESTS=false,HEADER_BUDGET=2,REQUEST_BUDGET=2
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
 SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
 CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
@@ -22,6 +25,8 @@ TWO_SLOT_SPLICE := splice steps over a recent claim|claim dropped by a full queu
 INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end
 INNER_UNREACHED := $(ONE_WALKER)|probe returns an entry|splice steps over a recent claim
 PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
+PIPELINE_INNER_COVERS := $(INNER_COVERS)|rewrite takes a recent word|rewrite replaces a waiting one
+PIPELINE_INNER_UNREACHED := $(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)
 
 model: | $(BUILD)
 	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
@@ -29,11 +34,13 @@ model: | $(BUILD)
 	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
 	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
 	UNREACHED='$(INNER_UNREACHED)|header waits behind a full log' sh check.sh messages_inner_links $(MESSAGES) $(INNER_LINKS)
-	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
-	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
-	UNREACHED='$(SPLICE_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE)
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE)
+	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner $(PIPELINE) $(INNER_PIPELINE)
+	UNREACHED='$(PIPELINE_INNER_UNREACHED)|rewrite of a claimed predecessor|reclaim uses a stale read-ahead' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS)
 
 # each rule relaxed alone must give its counterexample again
 counterexamples: | $(BUILD)
@@ -73,6 +80,11 @@ counterexamples: | $(BUILD)
 	sh check.sh messages_inner_zero_margin $(MESSAGES) $(INNER_LINKS),PRED_MARGIN=0 'freed or reused slot'
 	sh check.sh messages_inner_blind $(MESSAGES) $(INNER_LINKS),REWRITE_READS_WORD=false 'lost from a chain|lost its tombstone'
 	sh check.sh messages_inner_no_restart $(MESSAGES) $(INNER_LINKS),REWRITE_RESTARTS=false 'lost from a chain|lost its tombstone'
+	sh check.sh pipeline_inner_no_check $(PIPELINE) $(INNER_PIPELINE),PRED_IN_LOG_CHECK=false 'freed or reused slot'
+	sh check.sh pipeline_inner_zero_margin $(PIPELINE) $(INNER_PIPELINE),PRED_MARGIN=0 'freed or reused slot'
+	sh check.sh pipeline_inner_blind $(PIPELINE) $(INNER_PIPELINE),REWRITE_READS_WORD=false 'lost from a chain|lost its tombstone'
+	sh check.sh pipeline_inner_no_restart $(PIPELINE) $(INNER_PIPELINE),REWRITE_RESTARTS=false 'lost from a chain|lost its tombstone'
+	sh check.sh pipeline_inner_above_hops $(PIPELINE) $(INNER_PIPELINE),REWRITE_IDLE_CYCLES=false 'lone search lost a cycle'
 
 $(BUILD):
 	mkdir -p $@

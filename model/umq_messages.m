@@ -1655,7 +1655,7 @@ ruleset k: kind_t do
   end;
 end;
 
--- after 16 cycles without an idle bank cycle
+-- after 255 cycles without the write
 ruleset k: kind_t do
   rule "splice rewrite given up"
     rewriting(k)

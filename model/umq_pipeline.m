@@ -8,6 +8,7 @@ const
   NIL: 2;
   WALKERS: 2;
   SOURCES: 2;
+  TAGS: 1;
   FIFO_DEPTH: 1;
   START_INTERVAL: 4;
   APPEND_AGE: 2;
@@ -19,6 +20,14 @@ const
   EMPTY_CHAIN_REREAD: false;
   CHECK_LATENCY: true;
   CHECK_SETTLING: false;
+  CHECK_CHAINS: false;
+  SOURCE_REQUESTS: true;
+  LOG_REQUESTS: true;
+  HEADER_BUDGET: 0;
+  REQUEST_BUDGET: 0;
+  SEEDED: false;
+  READ_AHEAD: false;
+  LINKS_EITHER_ORDER: false;
 
   -- arbitration and protocol rules, each true as specified
   TOMB_BELOW_HOPS: true;
@@ -49,11 +58,23 @@ const
   SPLICE_REREAD_ON_CONFLICT: true;
   SPLICE_FORWARD_NEEDS_MATCH: true;
 
+  -- inner splice and its rules, each true as built
+  INNER_SPLICE: true;
+  REWRITES: 2;
+  PRED_IN_LOG_CHECK: true;
+  PRED_MARGIN: 1;
+  REWRITE_READS_WORD: true;
+  REWRITE_RESTARTS: true;
+  REWRITE_IDLE_CYCLES: true;
+  REWRITE_RECENT_WORDS: true;
+  REWRITE_GIVE_UP: true;
+
 type
   seq_t: 0..SEQS-1;
   slot_t: 0..SLOTS-1;
   next_t: 0..SLOTS;
   source_t: scalarset(SOURCES);
+  tag_t: scalarset(TAGS);
   request_t: enum { NO_REQUEST, RECEIVE, PROBE, LOG_RECEIVE, TAG_RECEIVE };
   kind_t: enum { SOURCE_CHAIN, TAG_CHAIN };
   walker_t: 0..WALKERS-1;
@@ -62,6 +83,7 @@ type
 
   entry_t: record
     source: source_t;
+    tag: tag_t;
     owner: seq_t;
     next: array [kind_t] of next_t;
     tomb: boolean;
@@ -77,7 +99,23 @@ type
 
   header_t: record
     source: source_t;
+    tag: tag_t;
     claimed: boolean;
+  end;
+
+  -- a predecessor keeps its slot after the oldest end passes it, for the relaxed check
+  pred_rec_t: record
+    set: boolean;
+    seq: seq_t;
+    passed: 0..2;
+    slot: slot_t;
+    word: array [kind_t] of next_t;
+  end;
+
+  pointer_word_t: record
+    next: array [kind_t] of next_t;
+    tomb: boolean;
+    unlinked: array [kind_t] of boolean;
   end;
 
   walk_t: enum { WALK_SOURCE, WALK_TAG, WALK_LOG };
@@ -90,6 +128,7 @@ type
     probe: boolean;
     walk: walk_t;
     source: source_t;
+    tag: tag_t;
     snap: seq_t;
     cur: seq_t;
     head: word_t;
@@ -105,6 +144,8 @@ type
     held_back: boolean;
     at_head: boolean;
     word: array [kind_t] of next_t;
+    passing: boolean;
+    pred: pred_rec_t;
     lone: boolean;
     hopped: boolean;
     late: 0..1;
@@ -112,7 +153,8 @@ type
     expect: seq_t;
   end;
 
-  engine_op_t: enum { E_IDLE, E_TOMB, E_LINK };
+  engine_op_t: enum { E_IDLE, E_TOMB, E_LINK, E_SPLICE };
+  phase_t: enum { P_READ, P_CAPTURE, P_WRITE };
 
   -- one read-modify-write at a time: read, merge in the next cycle, then write
   engine_rec_t: record
@@ -121,6 +163,22 @@ type
     slot: slot_t;
     kinds: array [kind_t] of boolean;
     target: slot_t;
+    phase: phase_t;
+    word: pointer_word_t;
+  end;
+
+  -- a rewrite waiting at the bank, with its registered in-log flag
+  rewrite_rec_t: record
+    valid: boolean;
+    kept: boolean;
+    waited: boolean;
+    kind: kind_t;
+    pred: pred_rec_t;
+    seq: seq_t;
+    gone: boolean;
+    target: slot_t;
+    saved: boolean;
+    word: pointer_word_t;
   end;
 
   append_state_t: enum { A_IDLE, A_PREPARE, A_TAIL, A_WRITE };
@@ -156,6 +214,9 @@ type
     head_due: array [kind_t] of boolean;
     age: age_t;
     wait: wait_t;
+    ahead_valid: boolean;
+    ahead_seq: 0..1;
+    ahead: entry_t;
   end;
 
   -- a claim as the splicer gets it, with the pointer word that its walker read
@@ -167,6 +228,7 @@ type
     next: array [kind_t] of seq_t;
     at_head: array [kind_t] of boolean;
     walked: array [kind_t] of boolean;
+    pred: pred_rec_t;
   end;
 
   chain_state_t: enum { J_NONE, J_LOOKUP, J_RETURN, J_CHECK, J_PENDING };
@@ -180,6 +242,8 @@ type
     found: array [kind_t] of boolean;
     target: array [kind_t] of seq_t;
     wait: wait_t;
+    inner: array [kind_t] of boolean;
+    pred: pred_rec_t;
   end;
 
   last_head_t: record
@@ -194,6 +258,7 @@ var
   log: array [slot_t] of entry_t;
   held: array [slot_t] of boolean;
   engine: engine_rec_t;
+  rewrite: array [0..REWRITES-1] of rewrite_rec_t;
   tomb_age: age_t;
   source_head: array [source_t] of word_t;
   source_tail: array [source_t] of word_t;
@@ -218,6 +283,8 @@ var
   last_head: array [kind_t] of last_head_t;
   granted: array [seq_t] of boolean;
   ref_live: array [seq_t] of boolean;
+  headers_left: 0..HEADER_BUDGET;
+  requests_left: 0..REQUEST_BUDGET;
 
 -- helpers
 
@@ -234,6 +301,11 @@ end;
 function header_source(e: seq_t): source_t;
 begin
   if written(e) then return log[e % SLOTS].source; else return header[e].source; end;
+end;
+
+function header_tag(e: seq_t): tag_t;
+begin
+  if written(e) then return log[e % SLOTS].tag; else return header[e].tag; end;
 end;
 
 function active(w: walker_t): boolean;
@@ -328,6 +400,81 @@ begin
   return section & same_row(k, compactor.source, job.source);
 end;
 
+function inner(): boolean;
+begin
+  return SPLICE & INNER_SPLICE;
+end;
+
+function inner_chain(k: kind_t): boolean;
+begin
+  return inner() & !isundefined(job.inner[k]) & job.inner[k];
+end;
+
+procedure no_pred(w: walker_t);
+begin
+  if inner() then
+    undefine walker[w].pred;
+    walker[w].pred.set := false;
+  end;
+end;
+
+procedure shift_pred(var p: pred_rec_t);
+begin
+  if !isundefined(p.set) then
+    if p.set then
+      if p.passed = 0 & p.seq > 0 then
+        p.seq := p.seq - 1;
+      else
+        undefine p.seq;
+        if p.passed < 2 then p.passed := p.passed + 1; end;
+      end;
+      p.slot := (p.slot + SLOTS - 1) % SLOTS;
+      for k: kind_t do
+        if !isundefined(p.word[k]) & p.word[k] != NIL then p.word[k] := (p.word[k] + SLOTS - 1) % SLOTS; end;
+      end;
+    end;
+  end;
+end;
+
+-- registered in-log flag, with one entry of margin above the oldest end
+function rewrite_in_log(r: rewrite_rec_t): boolean;
+begin
+  if !PRED_IN_LOG_CHECK then
+    return true;
+  elsif r.gone | r.pred.passed != 0 then
+    return false;
+  else
+    return PRED_MARGIN = 0 | r.pred.seq > 0;
+  end;
+end;
+
+function rewrite_due(s: slot_t): boolean;
+begin
+  return inner() & exists i: 0..REWRITES-1 do rewrite[i].valid & rewrite[i].pred.slot = s end;
+end;
+
+function splice_valid(): boolean;
+begin
+  return inner() & rewrite[0].valid & rewrite[0].kept;
+end;
+
+function link_waits(): boolean;
+begin
+  return append.state = A_WRITE & !append.link_busy & exists k: kind_t do append.link_due[k] end;
+end;
+
+-- the engine takes a rewrite in a cycle that starts idle with no tombstone or link waiting
+function rewrite_pick(): boolean;
+begin
+  return splice_valid() & engine.op = E_IDLE & !link_waits() & !exists s: slot_t do held[s] end;
+end;
+
+procedure rewrite_clear(i: 0..REWRITES-1);
+begin
+  undefine rewrite[i];
+  rewrite[i].valid := false;
+end;
+
 -- the head that a pending move of the chain will write, registered in the search start's cycle
 function forward_hit(k: kind_t; w: walker_t; section: boolean): boolean;
 var hit: boolean;
@@ -337,7 +484,7 @@ begin
     case J_RETURN:
       return !SPLICE_FORWARD_NEEDS_MATCH | job.found[k] & !splice_conflict(k, section);
     case J_CHECK, J_PENDING:
-      return true;
+      if !inner_chain(k) then return true; end;
     else
     end;
   end;
@@ -358,7 +505,7 @@ function forward_seq(k: kind_t; w: walker_t): seq_t;
 var e: seq_t;
 begin
   if job.busy & !job.gone & (k = TAG_CHAIN | job.source = walker[w].source)
-     & (job.state[k] = J_RETURN | job.state[k] = J_CHECK | job.state[k] = J_PENDING) then
+     & (job.state[k] = J_RETURN | job.state[k] = J_CHECK | job.state[k] = J_PENDING) & !inner_chain(k) then
     cover "search start takes the head of a pending job" true;
     return job.target[k];
   end;
@@ -401,9 +548,11 @@ begin
   if tag_lock = owner then tag_lock := FREE; end;
 end;
 
-function matches(w: walker_t; source: source_t): boolean;
+function matches(w: walker_t; source: source_t; tag: tag_t): boolean;
 begin
-  return walker[w].walk != WALK_SOURCE | walker[w].source = source;
+  return walker[w].walk = WALK_LOG
+       | walker[w].walk = WALK_SOURCE & walker[w].source = source
+       | walker[w].walk = WALK_TAG & walker[w].tag = tag;
 end;
 
 function pending_claim_open(): boolean;
@@ -517,6 +666,7 @@ begin
   walker[w].state := W_END;
   walker[w].pos := pos;
   walker[w].lone := false;
+  undefine walker[w].passing;
   undefine walker[w].data;
   undefine walker[w].live;
   undefine walker[w].next;
@@ -533,6 +683,7 @@ end;
 
 procedure hop_to(w: walker_t; e: seq_t; issued: boolean);
 begin
+  undefine walker[w].passing;
   walker[w].cur := e;
   if issued then
     assert written(e) "search read a freed slot";
@@ -597,10 +748,12 @@ begin
 end;
 
 procedure reclaim();
+var ahead_valid: boolean;
+    ahead: entry_t;
 begin
   assert granted[0] "live entry reclaimed";
   assert !held[0] "slot reclaimed before its tombstone was written";
-  assert engine.op = E_IDLE | engine.slot != 0 "slot reclaimed during a read-modify-write";
+  assert engine.op = E_IDLE | engine.op = E_SPLICE | engine.slot != 0 "slot reclaimed during a read-modify-write";
 
   for s := 0 to SLOTS - 2 do
     log[s] := log[s + 1];
@@ -613,7 +766,27 @@ begin
   end;
   if engine.op != E_IDLE then
     engine.slot := (engine.slot + SLOTS - 1) % SLOTS;
-    if engine.op = E_LINK then engine.target := (engine.target + SLOTS - 1) % SLOTS; end;
+    if engine.op = E_LINK | engine.op = E_SPLICE then engine.target := (engine.target + SLOTS - 1) % SLOTS; end;
+    if engine.op = E_SPLICE & !isundefined(engine.word.tomb) then
+      for k: kind_t do shift_slot(engine.word.next[k]); end;
+    end;
+  end;
+  if inner() then
+    for i := 0 to REWRITES - 1 do
+      if rewrite[i].valid then
+        if rewrite[i].gone | rewrite[i].seq = 0 then
+          undefine rewrite[i].seq;
+          rewrite[i].gone := true;
+        else
+          rewrite[i].seq := rewrite[i].seq - 1;
+        end;
+        shift_pred(rewrite[i].pred);
+        rewrite[i].target := (rewrite[i].target + SLOTS - 1) % SLOTS;
+        if rewrite[i].saved then
+          for k: kind_t do shift_slot(rewrite[i].word.next[k]); end;
+        end;
+      end;
+    end;
   end;
 
   for e := 0 to SEQS - 2 do
@@ -657,6 +830,7 @@ begin
       for k: kind_t do
         if job.state[k] != J_NONE then job.target[k] := job.target[k] - 1; end;
       end;
+      if inner() then shift_pred(job.pred); end;
     end;
   end;
   for i := 0 to CANDIDATES - 1 do
@@ -670,6 +844,7 @@ begin
         for k: kind_t do
           if queue[i].next_set[k] then queue[i].next[k] := queue[i].next[k] - 1; end;
         end;
+        if inner() then shift_pred(queue[i].pred); end;
       end;
     end;
   end;
@@ -714,14 +889,104 @@ begin
       shift_slot(walker[w].next);
       shift_slot(walker[w].word[SOURCE_CHAIN]);
       shift_slot(walker[w].word[TAG_CHAIN]);
+      if inner() then shift_pred(walker[w].pred); end;
     end;
   end;
 
+  -- the word read ahead of entry 1 is the new oldest entry's
+  ahead_valid := READ_AHEAD & !isundefined(compactor.ahead_valid) & compactor.ahead_valid & compactor.ahead_seq = 1;
+  if ahead_valid then
+    ahead := compactor.ahead;
+    shift_entry(ahead);
+  end;
   release(COMPACT_LOCK);
   undefine compactor;
   compactor.state := C_IDLE;
   compactor.age := 0;
   compactor.wait := 0;
+  if READ_AHEAD then
+    compactor.ahead_valid := ahead_valid;
+    if ahead_valid then
+      compactor.ahead_seq := 0;
+      compactor.ahead := ahead;
+    end;
+  end;
+end;
+
+-- inner splice rewrite in the bank's engine
+
+procedure rewrite_merge();
+var s: slot_t;
+begin
+  s := engine.slot;
+  undefine engine.word;
+  if !REWRITE_READS_WORD then
+    -- written blind from the walker's copy of the word
+    engine.word.next := rewrite[0].pred.word;
+    engine.word.tomb := false;
+    for k: kind_t do engine.word.unlinked[k] := false; end;
+  elsif !isundefined(log[s].owner) then
+    engine.word.next := log[s].next;
+    engine.word.tomb := log[s].tomb;
+    engine.word.unlinked := log[s].unlinked;
+  end;
+  if !isundefined(engine.word.tomb) then
+    for k: kind_t do
+      if engine.kinds[k] then engine.word.next[k] := engine.target; end;
+    end;
+  end;
+end;
+
+procedure rewrite_write();
+var s: slot_t;
+begin
+  s := engine.slot;
+  assert rewrite[0].pred.passed = 0 & written(rewrite[0].pred.seq) & slot_of(rewrite[0].pred.seq) = s
+    "rewrite written to a freed or reused slot";
+  cover "rewrite after the read-ahead of its predecessor" READ_AHEAD & compactor.ahead_valid & compactor.ahead_seq = rewrite[0].pred.seq;
+  cover "rewrite while its predecessor is the oldest entry" rewrite[0].pred.seq = 0;
+  cover "rewrite of a claimed predecessor" log[s].tomb | held[s];
+  log[s].next := engine.word.next;
+  log[s].tomb := engine.word.tomb;
+  log[s].unlinked := engine.word.unlinked;
+  cover "inner splice rewrites a next pointer" true;
+end;
+
+-- rewrite registers, where a newer rewrite of the same word and chain replaces the one waiting
+procedure rewrite_update(written_now: boolean; give_up: boolean; offered: boolean; offer: rewrite_rec_t);
+var leave, placed: boolean;
+begin
+  leave := rewrite[0].valid & (written_now | give_up | rewrite[0].waited & !rewrite[0].kept);
+  cover "rewrite withdrawn by the oldest end" rewrite[0].valid & rewrite[0].waited & !rewrite[0].kept & !written_now & !give_up;
+  if rewrite[0].valid then
+    rewrite[0].kept := rewrite_in_log(rewrite[0]);
+    rewrite[0].waited := true;
+  end;
+  if leave then
+    for i := 0 to REWRITES - 2 do
+      rewrite[i] := rewrite[i + 1];
+    end;
+    rewrite_clear(REWRITES - 1);
+    if rewrite[0].valid then
+      rewrite[0].kept := false;
+      rewrite[0].waited := false;
+    end;
+  end;
+  if offered then
+    placed := false;
+    for i := 0 to REWRITES - 1 do
+      if !placed then
+        if !rewrite[i].valid then
+          placed := true;
+          rewrite[i] := offer;
+        elsif rewrite[i].pred.slot = offer.pred.slot & rewrite[i].kind = offer.kind then
+          cover "rewrite replaces a waiting one" true;
+          placed := true;
+          rewrite[i] := offer;
+        end;
+      end;
+    end;
+  end;
 end;
 
 function chosen_source(): source_t;
@@ -731,9 +996,18 @@ begin
   return any;
 end;
 
+function chosen_tag(): tag_t;
+var any: tag_t;
+begin
+  for t: tag_t do any := t; end;
+  return any;
+end;
+
 -- one clock cycle
 
-procedure cycle(header_on: boolean; header_in: source_t; request: request_t; request_in: source_t);
+procedure cycle(header_on: boolean; header_in: source_t; header_tag_in: tag_t;
+                request: request_t; request_in: source_t; request_tag: tag_t;
+                recent: boolean; give_up: boolean; tag_first: boolean);
 var
   held_before: array [slot_t] of boolean;
   holds_oldest: boolean;
@@ -774,11 +1048,37 @@ var
   claim: claim_rec_t;
   c: claim_rec_t;
   known: boolean;
+  picked, splice_wants, bank_splice, splice_read, rewrite_written: boolean;
+  ahead_wants: boolean;
+  offered: boolean;
+  offer: rewrite_rec_t;
+  link_kind: kind_t;
+  link_kinds: array [0..1] of kind_t;
 begin
   advance := false;
   held_before := held;
   section := SPLICE & oldest_section();
   undefine claim;
+  offered := false;
+  rewrite_written := false;
+  splice_read := false;
+
+  -- a tombstone or link that waits takes the engine over from a rewrite, and a withdrawn rewrite leaves it
+  picked := rewrite_pick();
+  if engine.op = E_SPLICE then
+    if link_waits() | exists s: slot_t do held[s] end then
+      cover "rewrite restarted by a tombstone or link" engine.phase != P_READ;
+      if !REWRITE_RESTARTS & engine.phase = P_WRITE then
+        rewrite[0].saved := true;
+        rewrite[0].word := engine.word;
+      end;
+      undefine engine;
+      engine.op := E_IDLE;
+    elsif !splice_valid() then
+      undefine engine;
+      engine.op := E_IDLE;
+    end;
+  end;
 
   -- the guard and ordering stage 1 see the registers at the start of the cycle
   holds_oldest := written(0) & search_holds_oldest();
@@ -818,6 +1118,13 @@ begin
           end;
           claim.walked[k] := walked_kind(v, k);
           claim.at_head[k] := claim.walked[k] & !isundefined(walker[v].at_head);
+        end;
+        if inner() then
+          if walker[v].walk != WALK_LOG & walker[v].pred.set then
+            claim.pred := walker[v].pred;
+          else
+            claim.pred.set := false;
+          end;
         end;
       end;
     end;
@@ -860,13 +1167,16 @@ begin
     append_waiting := true;
     append_ready := true;
   end;
-  compact_ready := (compactor.state = C_READ | compactor.state = C_REREAD) & !compactor.fresh;
+  ahead_wants := READ_AHEAD & !compactor.ahead_valid & written(1) & 1 < frontier;
+  compact_ready := (compactor.state = C_READ | compactor.state = C_REREAD) & !compactor.fresh | ahead_wants;
+  splice_wants := engine.op = E_SPLICE & engine.phase != P_CAPTURE & splice_valid();
 
   -- bank pair arbiter
   bank_tomb := false;
   bank_append := false;
   bank_hop := false;
   bank_compact := false;
+  bank_splice := false;
   tomb_ready := engine.op = E_TOMB & engine.merged
                 | engine.op = E_IDLE & exists s: slot_t do held[s] end;
   if tomb_ready & (!TOMB_BELOW_HOPS | tomb_age >= APPEND_AGE) then
@@ -875,6 +1185,8 @@ begin
     bank_append := true;
   elsif compact_ready & compactor.age >= COMPACT_AGE then
     bank_compact := true;
+  elsif splice_wants & !REWRITE_IDLE_CYCLES then
+    bank_splice := true;
   elsif any_hop then
     bank_hop := true;
     hop_walker := WALKERS - 1;
@@ -893,6 +1205,9 @@ begin
     bank_append := true;
   elsif compact_ready then
     bank_compact := true;
+  elsif splice_wants then
+    -- a rewrite takes only cycles that nothing else asks for
+    bank_splice := true;
   end;
 
   engine_started := false;
@@ -921,14 +1236,23 @@ begin
         if engine.kinds[k] then log[engine.slot].next[k] := engine.target; end;
       end;
       cover "link into a claimed tail" log[engine.slot].tomb | held[engine.slot];
+      cover "link into a predecessor with a rewrite due" rewrite_due(engine.slot);
       append.link_busy := false;
       undefine engine;
       engine.op := E_IDLE;
     elsif exists k: kind_t do append.link_due[k] end then
-      for k: kind_t do
-        if engine.op = E_IDLE & append.link_due[k] then
-          link_slot := slot_of(append.tail_seq[k]);
-          assert written(append.tail_seq[k]) "link read from a freed slot";
+      if tag_first then
+        link_kinds[0] := TAG_CHAIN;
+        link_kinds[1] := SOURCE_CHAIN;
+      else
+        link_kinds[0] := SOURCE_CHAIN;
+        link_kinds[1] := TAG_CHAIN;
+      end;
+      for i := 0 to 1 do
+        link_kind := link_kinds[i];
+        if engine.op = E_IDLE & append.link_due[link_kind] then
+          link_slot := slot_of(append.tail_seq[link_kind]);
+          assert written(append.tail_seq[link_kind]) "link read from a freed slot";
           engine.op := E_LINK;
           engine.merged := false;
           engine.slot := link_slot;
@@ -945,6 +1269,7 @@ begin
       e := append.seq;
       assert isundefined(log[slot_of(e)].owner) "slot written while still in use";
       log[slot_of(e)].source := append.source;
+      log[slot_of(e)].tag := header[e].tag;
       log[slot_of(e)].owner := e;
       log[slot_of(e)].tomb := header[e].claimed;
       for k: kind_t do
@@ -956,12 +1281,49 @@ begin
     end;
   elsif bank_compact then
     compact_served := true;
-    assert written(0) "compactor read a freed slot";
-    compactor.word := log[0];
-    compactor.fresh := true;
+    if (compactor.state = C_READ | compactor.state = C_REREAD) & !compactor.fresh then
+      assert written(0) "compactor read a freed slot";
+      compactor.word := log[0];
+      compactor.fresh := true;
+    else
+      compactor.ahead_valid := true;
+      compactor.ahead_seq := 1;
+      compactor.ahead := log[1];
+    end;
+  elsif bank_splice & engine.phase = P_READ then
+    -- the predecessor's word is read and its walked chain's next pointer replaced
+    splice_read := true;
+    rewrite_merge();
+    engine.phase := P_CAPTURE;
+  elsif bank_splice then
+    rewrite_write();
+    rewrite_written := true;
+    undefine engine;
+    engine.op := E_IDLE;
   end;
-  if engine.op != E_IDLE & !engine_started then
+  if (engine.op = E_TOMB | engine.op = E_LINK) & !engine_started then
     engine.merged := true;
+  end;
+  if engine.op = E_SPLICE & engine.phase = P_CAPTURE & !splice_read then
+    engine.phase := P_WRITE;
+  end;
+
+  -- the engine registers the rewrite, from the memory or from its last eight writes
+  if picked & engine.op = E_IDLE then
+    engine.op := E_SPLICE;
+    engine.slot := rewrite[0].pred.slot;
+    engine.target := rewrite[0].target;
+    for j: kind_t do engine.kinds[j] := j = rewrite[0].kind; end;
+    if rewrite[0].saved then
+      engine.word := rewrite[0].word;
+      engine.phase := P_WRITE;
+    elsif recent then
+      cover "rewrite takes a recent word" true;
+      rewrite_merge();
+      engine.phase := P_WRITE;
+    else
+      engine.phase := P_READ;
+    end;
   end;
 
   -- ageing
@@ -1081,7 +1443,7 @@ begin
     for k: kind_t do
       conflict := splice_conflict(k, section);
       if k = TAG_CHAIN then bucket_free := tag_bucket_free; else bucket_free := source_bucket_free; end;
-      if conflict & SPLICE_REREAD_ON_CONFLICT
+      if conflict & SPLICE_REREAD_ON_CONFLICT & !inner_chain(k)
          & (job.state[k] = J_RETURN | job.state[k] = J_CHECK | job.state[k] = J_PENDING) then
         cover "splice rereads its head" true;
         job.state[k] := J_LOOKUP;
@@ -1114,6 +1476,21 @@ begin
           else
             cover "splice steps over a recent claim" true;
             job.target[k] := seq_after(e, recent_next[e][k]);
+          end;
+          if job.state[k] = J_PENDING & inner_chain(k) then
+            -- the job leaves its rewrite with the predecessor's bank and is done with the chain
+            offered := true;
+            offer.valid := true;
+            offer.kept := false;
+            offer.waited := false;
+            offer.kind := k;
+            offer.pred := job.pred;
+            offer.seq := job.seq;
+            offer.gone := false;
+            offer.target := slot_of(job.target[k]);
+            offer.saved := false;
+            job.state[k] := J_NONE;
+            undefine job.target[k];
           end;
         case J_PENDING:
           if !conflict & bucket_free then
@@ -1153,6 +1530,7 @@ begin
       job.source := c.source;
       job.wait := 0;
       for k: kind_t do
+        if inner() then job.inner[k] := false; end;
         known := c.at_head[k];
         if last_head[k].valid then
           if last_head[k].seq = c.seq & (k = TAG_CHAIN | last_head[k].source = c.source) then known := true; end;
@@ -1164,6 +1542,10 @@ begin
           job.state[k] := J_CHECK;
         elsif !c.walked[k] & exists j: kind_t do c.walked[j] end then
           job.state[k] := J_LOOKUP;
+        elsif inner() & c.walked[k] & c.pred.set then
+          job.state[k] := J_CHECK;
+          job.inner[k] := true;
+          job.pred := c.pred;
         else
           job.state[k] := J_NONE;
         end;
@@ -1235,10 +1617,12 @@ begin
     case W_HEAD:
       if walker[v].head.valid & walker[v].head.seq < written_end then
         hop_to(v, walker[v].head.seq, false);
+        no_pred(v);
         if SPLICE & walker[v].walk != WALK_LOG then walker[v].at_head := true; end;
       elsif SNOOP_HEAD_WRITES & WATCH_FROM_HEAD_LOAD & snooped(v, head_written, head_source)
             & head_seq < walker[v].snap then
         hop_to(v, head_seq, false);
+        no_pred(v);
       else
         e := walker[v].frontier;
         to_end(v, e);
@@ -1247,6 +1631,7 @@ begin
 
     case W_HOP:
       if bank_hop & hop_walker = v then
+        cover "search stands on a rewritten predecessor" rewrite_due(slot_of(walker[v].cur));
         found := !isundefined(walker[v].at_head);
         hop_to(v, walker[v].cur, true);
         if found then walker[v].at_head := true; end;
@@ -1258,7 +1643,7 @@ begin
       if !HOLD_UNTIL_WRITE_EDGE then held_before := held; end;
       walker[v].live := !walker[v].data.tomb
                         & !(HOLD_GRANTED_SLOT & held_before[slot_of(walker[v].cur)])
-                        & matches(v, walker[v].data.source)
+                        & matches(v, walker[v].data.source, walker[v].data.tag)
                         & walker[v].cur < walker[v].snap;
       if walker[v].walk = WALK_SOURCE then
         walker[v].next := walker[v].data.next[SOURCE_CHAIN];
@@ -1266,6 +1651,11 @@ begin
         walker[v].next := walker[v].data.next[TAG_CHAIN];
       end;
       if SPLICE then walker[v].word := walker[v].data.next; end;
+      -- an entry read neither claimed nor matching is passed as live
+      if inner() & walker[v].walk != WALK_LOG & !walker[v].data.tomb & !held_before[slot_of(walker[v].cur)]
+         & !matches(v, walker[v].data.source, walker[v].data.tag) & walker[v].cur < walker[v].snap then
+        walker[v].passing := true;
+      end;
       walker[v].frontier := frontier;
       walker[v].hopped := true;
       undefine walker[v].data;
@@ -1286,6 +1676,13 @@ begin
       elsif walker[v].cur >= walker[v].snap then
         finish(v, false, 0);
       elsif hop_wants[v] then
+        if !isundefined(walker[v].passing) & !walker[v].killed & !walker[v].gone then
+          walker[v].pred.seq := walker[v].cur;
+          walker[v].pred.passed := 0;
+          walker[v].pred.slot := slot_of(walker[v].cur);
+          if !REWRITE_READS_WORD then walker[v].pred.word := walker[v].word; end;
+          walker[v].pred.set := true;
+        end;
         hop_to(v, hop_slot[v], bank_hop & hop_walker = v);
         if walker[v].state = W_HOP then lose(v); end;
       elsif walker[v].walk = WALK_LOG then
@@ -1364,7 +1761,7 @@ begin
         found := false;
         for i := 0 to SEQS - 1 do
           if !found & i >= walker[v].pos & i >= written_end & i < walker[v].snap then
-            if !header[i].claimed & matches(v, header[i].source)
+            if !header[i].claimed & matches(v, header[i].source, header[i].tag)
                & !(QUERY_SEES_BROADCAST & broadcast & broadcast_receive & broadcast_seq = i) then
               found := true;
               e := i;
@@ -1479,6 +1876,13 @@ begin
       compactor.state := C_READ;
       compactor.locked := false;
       compactor.fresh := false;
+      if READ_AHEAD & compactor.ahead_valid & compactor.ahead_seq = 0 then
+        compactor.word := compactor.ahead;
+        compactor.fresh := true;
+        compactor.ahead_valid := false;
+        undefine compactor.ahead_seq;
+        undefine compactor.ahead;
+      end;
     end;
   case C_READ:
     if compactor.fresh then
@@ -1501,6 +1905,8 @@ begin
       if compactor.word.next[SOURCE_CHAIN] = NIL | compactor.word.next[TAG_CHAIN] = NIL then
         compactor.state := C_REREAD;
       else
+        -- a set next pointer is not read again, and a rewrite may since have moved it
+        cover "reclaim uses a stale read-ahead" exists k: kind_t do compactor.word.next[k] != log[0].next[k] end;
         compactor.state := C_HEADS;
         for k: kind_t do
           compactor.head_due[k] := !compactor.word.unlinked[k];
@@ -1564,7 +1970,9 @@ begin
   end;
 
   if header_on & hdr_ready then
+    if HEADER_BUDGET > 0 then headers_left := headers_left - 1; end;
     header[next_seq].source := header_in;
+    header[next_seq].tag := header_tag_in;
     header[next_seq].claimed := false;
     ref_live[next_seq] := true;
     granted[next_seq] := false;
@@ -1576,12 +1984,15 @@ begin
     for v: walker_t do
       if walker[WALKERS - 1 - v].state = W_IDLE then w := WALKERS - 1 - v; end;
     end;
+    if REQUEST_BUDGET > 0 then requests_left := requests_left - 1; end;
     walker[w].state := W_START;
     walker[w].probe := request = PROBE;
+    no_pred(w);
     if request = LOG_RECEIVE then
       walker[w].walk := WALK_LOG;
     elsif request = TAG_RECEIVE then
       walker[w].walk := WALK_TAG;
+      walker[w].tag := request_tag;
     else
       walker[w].walk := WALK_SOURCE;
       walker[w].source := request_in;
@@ -1595,7 +2006,7 @@ begin
     found := false;
     for i := 0 to SEQS - 1 do
       if !found & i < next_seq then
-        if ref_live[i] & matches(w, header_source(i)) then
+        if ref_live[i] & matches(w, header_source(i), header_tag(i)) then
           found := true;
           walker[w].expect := i;
         end;
@@ -1605,51 +2016,126 @@ begin
     if found & !walker[w].probe then ref_live[walker[w].expect] := false; end;
   end;
 
+  if inner() then rewrite_update(rewrite_written, give_up, offered, offer); end;
   if advance then reclaim(); end;
   close_ranks();
 end;
 
+-- free choices, each open only where it can matter: a rewrite taken from the recent words, a rewrite
+-- given up (the 255-cycle limit, taken at any cycle), and the order of an append's two links, which
+-- go to different banks in the design.
+function choices(recent: boolean; give_up: boolean; tag_first: boolean): boolean;
+begin
+  return (!recent | REWRITE_RECENT_WORDS & rewrite_pick() & !rewrite[0].saved)
+       & (!give_up | inner() & REWRITE_GIVE_UP & rewrite[0].valid & rewrite[0].waited)
+       & (!tag_first | LINKS_EITHER_ORDER & link_waits()
+                       & append.link_due[SOURCE_CHAIN] & append.link_due[TAG_CHAIN]
+                       & slot_of(append.tail_seq[SOURCE_CHAIN]) != slot_of(append.tail_seq[TAG_CHAIN]));
+end;
+
+function header_open(): boolean;
+begin
+  return HEADER_BUDGET = 0 | headers_left > 0;
+end;
+
+function request_open(request: request_t): boolean;
+begin
+  return (REQUEST_BUDGET = 0 | requests_left > 0)
+       & (SOURCE_REQUESTS & request = RECEIVE | SOURCE_REQUESTS & PROBES & request = PROBE
+          | TAG_SEARCHES & request = TAG_RECEIVE | LOG_REQUESTS & request = LOG_RECEIVE);
+end;
+
 -- inputs of the cycle: a header or none, and a request or none
-ruleset log_request: boolean do
+ruleset log_request: boolean; recent: boolean; give_up: boolean; tag_first: boolean do
   rule "cycle, no header"
+    (!log_request | request_open(LOG_RECEIVE)) & choices(recent, give_up, tag_first)
+  ==>
   var any: source_t;
+      any_tag: tag_t;
   begin
     any := chosen_source();
-    if log_request then cycle(false, any, LOG_RECEIVE, any); else cycle(false, any, NO_REQUEST, any); end;
+    any_tag := chosen_tag();
+    if log_request then
+      cycle(false, any, any_tag, LOG_RECEIVE, any, any_tag, recent, give_up, tag_first);
+    else
+      cycle(false, any, any_tag, NO_REQUEST, any, any_tag, recent, give_up, tag_first);
+    end;
   end;
 end;
 
-ruleset source: source_t; log_request: boolean do
+ruleset source: source_t; tag: tag_t; log_request: boolean; recent: boolean; give_up: boolean; tag_first: boolean do
   rule "cycle, header"
+    header_open() & (!log_request | request_open(LOG_RECEIVE)) & choices(recent, give_up, tag_first)
+  ==>
   begin
-    if log_request then cycle(true, source, LOG_RECEIVE, source); else cycle(true, source, NO_REQUEST, source); end;
+    if log_request then
+      cycle(true, source, tag, LOG_RECEIVE, source, tag, recent, give_up, tag_first);
+    else
+      cycle(true, source, tag, NO_REQUEST, source, tag, recent, give_up, tag_first);
+    end;
   end;
 end;
 
-ruleset request: request_t; target: source_t do
+ruleset request: request_t; target: source_t; tag: tag_t; recent: boolean; give_up: boolean; tag_first: boolean do
   rule "cycle, source request"
-    request = RECEIVE | PROBES & request = PROBE | TAG_SEARCHES & request = TAG_RECEIVE
+    request != LOG_RECEIVE & request_open(request) & choices(recent, give_up, tag_first)
   ==>
+  var any_tag: tag_t;
   begin
-    cycle(false, target, request, target);
+    any_tag := chosen_tag();
+    cycle(false, target, any_tag, request, target, tag, recent, give_up, tag_first);
   end;
 end;
 
-ruleset source: source_t; request: request_t; target: source_t do
+ruleset source: source_t; header_tag: tag_t; request: request_t; target: source_t; tag: tag_t;
+        recent: boolean; give_up: boolean; tag_first: boolean do
   rule "cycle, header and source request"
-    request = RECEIVE | PROBES & request = PROBE | TAG_SEARCHES & request = TAG_RECEIVE
+    header_open() & request != LOG_RECEIVE & request_open(request) & choices(recent, give_up, tag_first)
   ==>
   begin
-    cycle(true, source, request, target);
+    cycle(true, source, header_tag, request, target, tag, recent, give_up, tag_first);
   end;
 end;
 
-startstate "reset"
+-- a seeded run starts from a log that already holds three linked entries, each appended whole, the first
+-- claimed or live
+procedure seed(source: source_t; tag: tag_t; claimed: boolean);
+var e: seq_t;
+    word: word_t;
+begin
+  e := next_seq;
+  log[slot_of(e)].source := source;
+  log[slot_of(e)].tag := tag;
+  log[slot_of(e)].owner := e;
+  log[slot_of(e)].tomb := claimed;
+  for k: kind_t do
+    log[slot_of(e)].next[k] := NIL;
+    log[slot_of(e)].unlinked[k] := false;
+    word := chain_word(k, source, true);
+    if word.valid then
+      log[slot_of(word.seq)].next[k] := slot_of(e);
+    else
+      write_word(k, source, false, e);
+    end;
+    write_word(k, source, true, e);
+  end;
+  granted[e] := claimed;
+  ref_live[e] := !claimed;
+  next_seq := next_seq + 1;
+  written_end := written_end + 1;
+  frontier := frontier + 1;
+end;
+
+procedure reset();
 begin
   undefine log;
   for s: slot_t do held[s] := false; end;
   undefine engine;
   engine.op := E_IDLE;
+  undefine rewrite;
+  if inner() then
+    for i := 0 to REWRITES - 1 do rewrite_clear(i); end;
+  end;
   tomb_age := 0;
   for s: source_t do
     undefine source_head[s];
@@ -1681,6 +2167,7 @@ begin
   compactor.state := C_IDLE;
   compactor.age := 0;
   compactor.wait := 0;
+  if READ_AHEAD then compactor.ahead_valid := false; end;
   job_idle();
   undefine queue;
   queued := 0;
@@ -1692,12 +2179,60 @@ begin
   end;
   undefine granted;
   undefine ref_live;
+  headers_left := HEADER_BUDGET;
+  requests_left := REQUEST_BUDGET;
+end;
+
+ruleset first_source: source_t; first_tag: tag_t; first_claimed: boolean; second_source: source_t; second_tag: tag_t;
+        third_source: source_t; third_tag: tag_t do
+  startstate "reset"
+  begin
+    reset();
+    if SEEDED then
+      seed(first_source, first_tag, first_claimed);
+      seed(second_source, second_tag, false);
+      seed(third_source, third_tag, false);
+    end;
+  end;
 end;
 
 invariant "tombstones only on claimed entries"
   forall s: slot_t do
     isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
   end;
+
+-- every live linked entry is reached from the head of each chain that holds it
+function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: word_t;
+    at: seq_t;
+    s: slot_t;
+begin
+  if k = SOURCE_CHAIN then word := source_head[source]; else word := tag_head; end;
+  if !word.valid then return false; end;
+  at := word.seq;
+  for step: slot_t do
+    if at = e then return true; end;
+    if at > e | !written(at) then return false; end;
+    s := slot_of(at);
+    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
+    at := seq_after(at, log[s].next[k]);
+  end;
+  return at = e;
+end;
+
+invariant "live entry lost from a chain"
+  !CHECK_CHAINS
+  | forall e: seq_t do
+      e >= frontier | !written(e) | granted[e]
+      | on_chain(SOURCE_CHAIN, log[slot_of(e)].source, e) & on_chain(TAG_CHAIN, log[slot_of(e)].source, e)
+    end;
+
+invariant "claimed entry lost its tombstone"
+  !CHECK_CHAINS
+  | forall s: slot_t do
+      isundefined(log[s].owner) | !granted[log[s].owner] | held[s] | log[s].tomb
+      | exists w: walker_t do walker[w].state = W_GRANTED & walker[w].target = log[s].owner end
+    end;
 
 -- from every state the block can go idle with nothing left to append or reclaim
 liveness "block settles"
