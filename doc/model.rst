@@ -7,8 +7,8 @@ requests and replies in any order. The pipeline model follows the bank pair,
 the bucket memories and the units around them one ``core_clk`` cycle at a
 time, with the arbiters, the read-modify-write engine, the hold table and the
 two-stage ordering check. Both are explored exhaustively with rumur at the
-smallest size at which the requests collide, except the message model's inner
-splice run, which starts from a seeded log and takes a bounded number of
+smallest size at which the requests collide, except the inner splice runs of
+both models, which start from a seeded log and take a bounded number of
 headers and requests. Each rule below that the
 specification must state was either confirmed or found necessary by them, and
 each counterexample that led to a rule is reproduced by ``make -C model
@@ -78,7 +78,7 @@ the predecessor's pointer word, replaces the walked chain's next pointer with
 the target's slot, and writes the whole word back. A tombstone write or a link
 on the same bank while the merged word waits takes the engine over, and the
 rewrite starts again from its read. The rewrite may also be given up at any
-step (the 16-cycle limit), and it is withdrawn when the check below fails.
+step (the 255-cycle limit), and it is withdrawn when the check below fails.
 
 The check that the predecessor is in the log is a registered flag in the RTL,
 made a cycle before the write, and the oldest end advances at most one entry a
@@ -162,7 +162,8 @@ Cycle  Search step in the model
 The bank arbiter serves, in this order: an aged tombstone access, an aged
 append access, a compactor read that has waited 4 cycles, a hop (oldest walker
 first, hops onto the oldest slot ahead), a tombstone access, an append access,
-a compactor read. The read-modify-write engine handles one update at a time.
+a compactor read, and last an inner splice rewrite. The read-modify-write
+engine handles one update at a time.
 It reads, registers the merged word in the next cycle and writes when granted.
 The bucket memories serve a search start, then the append (tail reads ahead
 of writes), then the compactor, then the splicer. ``req_ready`` is held low
@@ -228,18 +229,55 @@ stays busy for 40 cycles is an error. A scratch copy of
 bound after 404,553 states. At 2 slots the same copy finds no error, because
 the oldest end reclaims every job's entry before the bound.
 
-The pipeline model has no inner splice. In its splice runs every entry of a
-chain matches every search on it, and ``pipeline_splice_three_slots`` has one
-walker, so a walker never moves on from an entry that it read as live and no
-claim ever has a predecessor. A predecessor needs either a second tag in the
-tag chain or a second walker that loses a claim, and the rewrite's margin needs
-a fourth entry ahead of the predecessor. The run with 2 walkers at 3 slots
-already stopped at the 300 s limit without the inner splice (What the models
-leave out), and the message model's inner splice run at 4 slots takes about
-100 s at its bounded inputs. The cycle-level parts of the inner splice (the
-engine kinds and their preemption, the idle-cycle rule, the 16-cycle limit, and
-the one-cycle lag of the in-log flag) are therefore checked at cycle level by
-no model.
+The inner splice follows the Splicer and Bank controller sections of the
+Microarchitecture chapter as built. A walker's predecessor is the last entry
+of its chain that it read as neither a tombstone nor held, that did not match
+its key, and whose grant broadcast did not reach the walker while it
+evaluated the entry. A head load and a head taken from the append's head
+write clear it, and a claim carries it. An entry whose claim the walker lost
+to an older search is dead, as in the RTL, and does not become the
+predecessor. A claim whose walked chain is not known to be at its head and
+that has a predecessor gives an inner job. The job is taken in one cycle,
+checked in the next and then handed to the bank as a rewrite, which frees
+the splicer.
+
+The bank keeps two rewrites in order, and a rewrite of the same word and
+chain replaces the one that waits. In every cycle the first rewrite registers
+its in-log flag, which is set while the claimed entry is in the log and the
+predecessor lies above the oldest entry. The engine sees the rewrite only
+while the flag from the cycle before is set, and a rewrite whose flag is
+clear after its first cycle is withdrawn. The engine takes a rewrite in a
+cycle that starts idle with no tombstone or link waiting. It reads the
+predecessor's pointer word, merges the new next pointer in the next cycle and
+writes the word back, and the read and the write each take only a bank cycle
+that nothing else asks for. A held slot or a waiting link takes the engine
+over at once, and the rewrite starts again from its read. The model leaves
+three choices free, because it does not hold the state that decides them:
+whether the engine finds the word among the bank's last 8 writes and skips
+the read, whether a waiting rewrite is given up (the 255-cycle limit), and
+in which order an append's two links go out (``LINKS_EITHER_ORDER``), which
+in the design go to different banks when their slots do.
+
+In the inner splice runs the compactor reads entry 1's pointer word ahead at
+its own rank (``READ_AHEAD``) and takes it as the oldest entry's word once the
+oldest end advances. As in the RTL, a set next pointer of that word is not
+read again, so a rewrite that lands after the read-ahead leaves the oldest
+end a stale value. The read of a new oldest entry before its claim, which the
+RTL also makes, is taken after the claim in the model. No rewrite can land on
+that entry in between, because its flag is clear from the cycle after the
+advance.
+
+The inner splice runs start from a log of three linked entries, each
+appended whole, of any sources and tags, the first of them claimed or live
+(``SEEDED``). They then accept a bounded number of headers and requests
+(``HEADER_BUDGET``, ``REQUEST_BUDGET``). The first entry may be live, because
+the oldest end reclaims a claimed first entry within about five cycles, long
+before a search claims an entry behind a predecessor, and the margin then
+withdraws every rewrite. A second tag shares the tag chain, so that a tag
+receive passes a live entry and names it as its predecessor. The runs are
+checked for the chain and tombstone invariants of the message model
+(``CHECK_CHAINS``). The constants that the inner splice adds leave the other
+pipeline runs as they were, since with one tag no walker has a predecessor.
 
 A walker whose head read found its chain empty waits as in the
 Microarchitecture chapter. It follows the first head write for its chain
@@ -269,10 +307,20 @@ splicer                 none, except in the splice runs. ``pipeline_splice``
                         has 3 slots without probes, 1 walker, 1 queued claim
                         and the recent claims.
 header FIFO             1 entry, appends one at a time, 4 cycles apart at least
-walkers                 2, or 1 in ``pipeline_splice_three_slots``
-keys                    2 sources, one tag chain holding every entry
+walkers                 2, or 1 in ``pipeline_splice_three_slots`` and the
+                        inner splice runs
+keys                    2 sources and one tag chain holding every entry, with
+                        1 tag, or 2 tags in the inner splice runs
 requests                receive or probe by source, receive with both
-                        wildcards, and in the splice runs receive by tag
+                        wildcards, and in the splice runs receive by tag. The
+                        inner splice runs take no probes and no wildcard
+                        receives.
+inner splice runs       ``pipeline_inner``: 4 slots, 1 header and 3 receives
+                        by source or by tag after the seeded log.
+                        ``pipeline_inner_links``: 5 slots, 2 headers and 2
+                        receives by tag. Both queue 1 claim, keep no recent
+                        claims and have 2 rewrite registers. The inputs stop
+                        once the budgets are spent.
 ``STARVE_LIMIT``        4 cycles (16 in the design)
 ======================  =========================================================
 
@@ -304,14 +352,14 @@ settling                        a settled state is reachable from     pipeline
 bounded waits                   no append or compactor access waits   pipeline
                                 40 cycles, and no splice job stays
                                 busy for 40 cycles
-live entries on their chains    every written and linked entry that   messages
+live entries on their chains    every written and linked entry that   both
                                 is not claimed is reached from the
                                 head of each of its chains by next
-                                pointers (inner splice run only)
-claimed entries stay            a claimed entry whose tombstone       messages
+                                pointers (inner splice runs only)
+claimed entries stay            a claimed entry whose tombstone       both
 tombstones                      write is done reads as a tombstone
-                                (inner splice run only)
-rewrite only to its             the inner splice's write finds the    messages
+                                (inner splice runs only)
+rewrite only to its             the inner splice's write finds the    both
 predecessor                     predecessor still the owner of its
                                 slot
 latency                         a search alone in the block loses     pipeline
@@ -339,8 +387,18 @@ the compactor's read-ahead of the predecessor, a reclaim that uses a stale
 read-ahead, a rewrite while the predecessor is the oldest entry and one of a
 claimed predecessor, a restart by a tombstone or link, a link into a
 predecessor with a rewrite due, a walker that reads the predecessor while its
-rewrite is due, and a rewrite withdrawn by the oldest end. An unreached cover
-point fails the run. ``check.sh`` takes the cover points
+rewrite is due, and a rewrite withdrawn by the oldest end. The pipeline
+model's inner splice runs have the same points, and also a rewrite whose
+word the engine takes from the bank's recent writes and one that replaces a
+waiting rewrite. There a rewrite meets its predecessor as the oldest entry
+only in the cycle after the oldest end advances onto it, on the flag
+registered before. ``pipeline_inner`` reaches every point but the link into
+a predecessor with a rewrite due and the replacement, which need the
+target's link and the predecessor's link from two headers.
+``pipeline_inner_links`` reaches those two and every other point but a
+rewrite of a claimed predecessor, which needs a receive by source, and a
+reclaim that uses a stale read-ahead, which needs a third receive. An
+unreached cover point fails the run. ``check.sh`` takes the cover points
 named in ``UNREACHED`` out of a run's copy of the model, and the Makefile names those
 that a run cannot reach. Runs without the splicer reach no splice point. The
 message model's single-walker splice runs cannot lose a claim to an older search or grant a
@@ -456,8 +514,9 @@ Rules the models settle
 These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
 model, M19 to M22 from the message model's splicer as built, M23 from the
-pipeline model's splicer as built, and M24 to M27 from the message model's
-inner splice. M17 and M18
+pipeline model's splicer as built, M24 to M27 from the message model's
+inner splice, and M28 from the pipeline model's. The pipeline model finds
+M24 to M27 again at cycle level. M17 and M18
 belonged to the first splice design, whose slot candidates and head reread
 the built splicer does not have. They are kept below for the record only.
 
@@ -583,6 +642,10 @@ M27. A tombstone write or a link that takes the engine over from a rewrite
 makes the rewrite start again from its read. A merged word registered before
 the other update would write the old field back over it.
 
+M28. An inner splice's rewrite ranks below hops. A rewrite can be due when a
+search is accepted alone, and a rewrite read that took the bank from the
+search's first hop would cost it a cycle of its latency.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -615,6 +678,8 @@ M24, M25            Microarchitecture, Splicer (the registered in-log check
 M26, M27            Microarchitecture, Bank controller (the update engine and
                     its preemption by tombstones and links) and Splicer
                     (the table of safety cases)
+M28                 Microarchitecture, Bank controller (the inner splice
+                    last in the port order, and never aged)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -676,13 +741,19 @@ Effect on the decisions
        start's cycle, with the job's return cycle gated by the compare.
    * - inner splice behind the walker's predecessor, through the bank's
        update engine, with a registered in-log check of one entry of margin
-     - holds in the message model's inner splice run, including a stale
+     - holds in the inner splice runs of both models, including a stale
        read-ahead at the oldest end, links into the predecessor's other
        chain and tombstones on the predecessor during the rewrite, and
        walkers on the predecessor. The check (M24), its margin (M25), the
-       read-modify-write (M26) and the restart (M27) are each needed. The
-       run does not need the predecessor to be live when read, nor the
-       rewrite's update of the recent-word list (Results).
+       read-modify-write (M26) and the restart (M27) are each needed, and
+       the pipeline model shows the margin against the flag's one-cycle lag.
+       The message model's run does not need the predecessor to be live when
+       read, nor the rewrite's update of the recent-word list (Results).
+   * - inner splice rewrite only in bank cycles that nothing else asks for,
+       never aged
+     - holds in the pipeline model. A rewrite ranked above hops breaks the
+       latency limit (M28). No run shows that it must also rank below
+       appends, tombstones and compactor reads.
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
@@ -914,6 +985,43 @@ numbers count from the acceptance of the search concerned.
        pointer takes the engine over and is written, and the rewrite then
        writes its merged word, with the source next pointer unset, without
        reading again.
+   * - ``pipeline_inner_no_check`` (M24) and ``pipeline_inner_zero_margin``
+       (M25, inner splice run)
+     - rewrite written to a freed or reused slot
+     - Entries 0 (tag T0), 1 and 2 (tag T1) are live. A T1 receive passes
+       entry 0 while it is the oldest entry and claims entry 1, whose tag
+       next pointer names entry 2, so entry 0's word is to be rewritten.
+       Without the check, or without its margin, the flag is set with entry
+       0 at the oldest end. A source receive claims entry 0, whose
+       tombstone takes the engine over in the rewrite's write phase. In the
+       cycle in which the oldest end advances past entry 0, the engine takes
+       the rewrite again from its recent words, and the write goes out in
+       the next cycle on the flag registered before the advance, to the
+       freed slot. Both runs find this trace.
+   * - ``pipeline_inner_blind`` (M26, inner splice run)
+     - live entry lost from a chain
+     - Entries 0 and 1 (tag T0) and 2 (tag T1) are live on source A, and
+       header 3 of source A is linked behind entry 2. A T1 receive passes
+       entries 0 and 1 and claims entry 2, so entry 1's tag next pointer is
+       to be rewritten to entry 3. The relaxed engine merges that pointer
+       into a zero word, as the RTL's relaxed copy of M26 does, and the
+       write clears entry 1's source next pointer. Entry 3 is lost from
+       source A.
+   * - ``pipeline_inner_no_restart`` (M27, inner splice run)
+     - claimed entry lost its tombstone
+     - Entries 0 and 1 (tag T0, entry 1 of source B) and 2 (tag T1) are
+       live, and header 3 (tag T0) is linked behind entry 2. A T1 receive
+       passes entries 0 and 1 and claims entry 2, so entry 1's tag next
+       pointer is to be rewritten to entry 3. A receive for source B claims
+       entry 1 while the merged word waits for its write. The tombstone
+       takes the engine over and is written, and the rewrite then writes its
+       saved word, whose tombstone bit is clear.
+   * - ``pipeline_inner_above_hops`` (M28, inner splice run)
+     - a lone search lost a cycle beyond its latency limit
+     - A T1 receive passes entries 0 and 1 (tag T0) and claims entry 2,
+       whose tag next pointer is set. A source receive is accepted alone
+       after its result, and the rewrite's read, ranked above hops, takes
+       the bank from the receive's first hop.
 
 The first design's counterexamples ``messages_splice_freed_candidate``,
 ``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
@@ -981,38 +1089,55 @@ What the models leave out
 * Resets, the register port and scan.
 * Tag searches in the pipeline runs without the splicer, and tag mismatches
   inside a source chain in the message model (the ``messages_tags`` run has
-  them in the tag chain). The pipeline model's tag chain holds every entry, so
-  its tag searches never pass a mismatch.
+  them in the tag chain). The pipeline model's tag chain holds every entry,
+  so its tag searches pass a mismatch only in the inner splice runs, which
+  have 2 tags.
 * Cycles of states that never settle in the message model, whose deadlock
   check finds only states without a move. The pipeline model checks settling
   at 2 slots without probes only.
 * Throughput. The models check bounded waits and the latency of a lone search,
   not the append interval or the hop rate, which the workload run measures.
 * More than one bank pair in the pipeline model, and ``WALKERS`` other than 2,
-  except the single walker of ``pipeline_splice_three_slots``.
-* The inner splice in the pipeline model (Pipeline model). Its cycle-level
-  rules, the engine's rank below every other bank access, the 16-cycle
-  limit and the one-cycle lag of the in-log flag, appear only as the message
-  model's asynchronous steps.
+  except the single walker of ``pipeline_splice_three_slots`` and of the
+  inner splice runs. Every rewrite there meets the one engine and the one
+  pair of rewrite registers, and an append's two links go out one after the
+  other, in either order.
+* The step back through the recent claims, in which an inner job whose
+  predecessor is itself a recent claim on the same chain type takes that
+  claim's predecessor. It is not in the pipeline model, whose inner splice
+  runs keep no recent claims. Without it the rewrite is made behind the
+  claimed predecessor, which leaves a tombstone in the chain but loses no
+  entry (cover point ``rewrite of a claimed predecessor``).
+* The cycle in which the engine picks a tombstone or link update. The
+  pipeline model starts those with their read, a cycle ahead of the RTL, and
+  has the pick cycle for rewrites only. The bank's last 8 writes and the
+  255-cycle limit are not counted, and each is a free choice instead.
+* A predecessor taken from a lost claim. The message model names an entry
+  whose claim its walker lost to an older search as the predecessor, where
+  the RTL marks the entry dead and keeps the predecessor before it, as the
+  pipeline model does. The message model's inner splice run has one walker,
+  so it never takes that step.
 * Slot reuse in a passing inner splice run. ``messages_inner_links`` accepts
   one header after its seeded log, which fills the 4 slots, so no slot is
-  written twice. With 2 headers (2 threads, at 912d73d) it had explored 12.4
+  written twice. The pipeline model's inner splice runs fill 4 and 5 slots
+  in the same way. With 2 headers (2 threads, at 912d73d) it had explored 12.4
   million states, with 1.7 million still queued, when the 300 s limit stopped
   it. A write into a freed slot is an error in the run all the same, which is
   how M24 and M25 show.
-* Inner splices from reset. ``messages_inner_links`` starts from its seeded
-  log, because runs from an empty log at 3 and 4 slots, with the header and
+* Inner splices from reset. The inner splice runs of both models start from
+  seeded logs. ``messages_inner_links`` does, because runs from an empty log at 3 and 4 slots, with the header and
   request budgets and without source requests, probes and wildcards, had
   explored 9 to 45 million states without an end within 240 to 300 s. At 3
   slots the predecessor is always the oldest entry, which M25 keeps from being
   rewritten, so no run at 3 slots splices inside a chain.
-* Source receives, probes and wildcard receives in the inner splice run, and
-  a second walker. The run's two tag receives walk the shared tag chain, claim
-  the predecessor or the claimed entry, and leave the source chains to the
-  chain invariant.
-* Inner splices that step over recent claims. The inner splice run keeps no
+* Source receives, probes and wildcard receives in the message model's inner
+  splice run, and a second walker in either model's. That run's two tag
+  receives walk the shared tag chain, claim the predecessor or the claimed
+  entry, and leave the source chains to the chain invariant.
+  ``pipeline_inner`` takes receives by source as well.
+* Inner splices that step over recent claims. The inner splice runs keep no
   recent claims, since a target with a set next pointer of its own needs a
-  fifth entry.
+  further entry.
 * The upper bound of the in-log check (the predecessor's distance below the
   claimed entry's), which guards against sequence-number wrap, not modelled.
 
@@ -1135,6 +1260,21 @@ each failed it as noted, while the RTL passes.
        waits (Checks for the inner splice). Relaxed copy without the in-log
        test: a probe of the header linked behind the reused slot misses.
        The copy without the margin passes, and no port sequence shows it.
+   * - ``pipeline_inner_no_check`` (M24), ``pipeline_inner_zero_margin``
+       (M25)
+     - ``compact``, ``inner-splice-in-log``
+     - the write on the flag registered before the advance, which no port
+       sequence shows (Checks for the inner splice)
+   * - ``pipeline_inner_blind`` (M26)
+     - ``compact``, ``inner-splice-link-merge``
+     - the zero word clears L's other next pointer, as in the relaxed copy
+       of the RTL that the check fails
+   * - ``pipeline_inner_no_restart`` (M27)
+     - none
+     - L claimed while its rewrite waits for the write
+   * - ``pipeline_inner_above_hops`` (M28)
+     - none
+     - a search accepted alone while a rewrite is due
    * - ``messages_inner_blind`` (M26), ``messages_inner_no_restart`` (M27)
      - ``compact``, ``inner-splice-link-merge``
      - N offered 2 to 8 edges after the receive that walks past L, beside
@@ -1403,3 +1543,17 @@ rewritten word and only the order of the two updates changes. The model's
 fault needs a merged word registered before the other update and written
 after it, which the second form builds with a saved word that the RTL does
 not have.
+
+The pipeline model's inner splice counterexamples give M24 to M27 again at
+cycle level, and M28. Both ``pipeline_inner_no_check`` and
+``pipeline_inner_zero_margin`` find the lag of M25, whose write into a freed
+slot the ports cannot show, so ``inner-splice-in-log`` stays the closest
+check. ``pipeline_inner_blind`` merges into a zero word, as the RTL's
+relaxed copy of M26 does, which ``inner-splice-link-merge`` fails. Two
+traces have no
+directed check. In ``pipeline_inner_no_restart`` a tombstone, not a link,
+takes the engine over while the merged word waits, which needs L claimed in
+the rewrite's write phase. In ``pipeline_inner_above_hops`` a rewrite is due
+when a search is accepted alone. The RTL has both rules (the takeover by a
+waiting hold in ``umq_bank`` and ``select_splice`` after every other access),
+and no relaxed copy of the RTL was run for either.

@@ -28,6 +28,7 @@ const
   SEEDED: false;
   READ_AHEAD: false;
   LINKS_EITHER_ORDER: false;
+  CHOICES: 0;
 
   -- arbitration and protocol rules, each true as specified
   TOMB_BELOW_HOPS: true;
@@ -78,6 +79,7 @@ type
   request_t: enum { NO_REQUEST, RECEIVE, PROBE, LOG_RECEIVE, TAG_RECEIVE };
   kind_t: enum { SOURCE_CHAIN, TAG_CHAIN };
   walker_t: 0..WALKERS-1;
+  choice_t: 0..CHOICES;
   age_t: 0..COMPACT_AGE;
   wait_t: 0..WAIT_BOUND;
 
@@ -109,7 +111,6 @@ type
     seq: seq_t;
     passed: 0..2;
     slot: slot_t;
-    word: array [kind_t] of next_t;
   end;
 
   pointer_word_t: record
@@ -429,9 +430,6 @@ begin
         if p.passed < 2 then p.passed := p.passed + 1; end;
       end;
       p.slot := (p.slot + SLOTS - 1) % SLOTS;
-      for k: kind_t do
-        if !isundefined(p.word[k]) & p.word[k] != NIL then p.word[k] := (p.word[k] + SLOTS - 1) % SLOTS; end;
-      end;
     end;
   end;
 end;
@@ -921,10 +919,12 @@ begin
   s := engine.slot;
   undefine engine.word;
   if !REWRITE_READS_WORD then
-    -- written blind from the walker's copy of the word
-    engine.word.next := rewrite[0].pred.word;
+    -- merged into a zero word, as in the RTL's relaxed copy of M26
+    for k: kind_t do
+      engine.word.next[k] := NIL;
+      engine.word.unlinked[k] := false;
+    end;
     engine.word.tomb := false;
-    for k: kind_t do engine.word.unlinked[k] := false; end;
   elsif !isundefined(log[s].owner) then
     engine.word.next := log[s].next;
     engine.word.tomb := log[s].tomb;
@@ -1003,11 +1003,28 @@ begin
   return any;
 end;
 
+-- free choices, one bit each, open only where they can matter: a rewrite taken from the recent words, a
+-- rewrite given up (the 255-cycle limit, taken at any cycle), and the order of an append's two links,
+-- which go to different banks in the design. Runs without rewrites keep CHOICES at 0.
+function recent_choice(choice: choice_t): boolean;
+begin
+  return choice % 2 = 1;
+end;
+
+function give_up_choice(choice: choice_t): boolean;
+begin
+  return choice / 2 % 2 = 1;
+end;
+
+function tag_first_choice(choice: choice_t): boolean;
+begin
+  return choice / 4 % 2 = 1;
+end;
+
 -- one clock cycle
 
 procedure cycle(header_on: boolean; header_in: source_t; header_tag_in: tag_t;
-                request: request_t; request_in: source_t; request_tag: tag_t;
-                recent: boolean; give_up: boolean; tag_first: boolean);
+                request: request_t; request_in: source_t; request_tag: tag_t; choice: choice_t);
 var
   held_before: array [slot_t] of boolean;
   holds_oldest: boolean;
@@ -1049,6 +1066,7 @@ var
   c: claim_rec_t;
   known: boolean;
   picked, splice_wants, bank_splice, splice_read, rewrite_written: boolean;
+  recent, give_up, tag_first: boolean;
   ahead_wants: boolean;
   offered: boolean;
   offer: rewrite_rec_t;
@@ -1059,6 +1077,9 @@ begin
   held_before := held;
   section := SPLICE & oldest_section();
   undefine claim;
+  recent := recent_choice(choice);
+  give_up := give_up_choice(choice);
+  tag_first := tag_first_choice(choice);
   offered := false;
   rewrite_written := false;
   splice_read := false;
@@ -1680,7 +1701,6 @@ begin
           walker[v].pred.seq := walker[v].cur;
           walker[v].pred.passed := 0;
           walker[v].pred.slot := slot_of(walker[v].cur);
-          if !REWRITE_READS_WORD then walker[v].pred.word := walker[v].word; end;
           walker[v].pred.set := true;
         end;
         hop_to(v, hop_slot[v], bank_hop & hop_walker = v);
@@ -2021,14 +2041,11 @@ begin
   close_ranks();
 end;
 
--- free choices, each open only where it can matter: a rewrite taken from the recent words, a rewrite
--- given up (the 255-cycle limit, taken at any cycle), and the order of an append's two links, which
--- go to different banks in the design.
-function choices(recent: boolean; give_up: boolean; tag_first: boolean): boolean;
+function choices(choice: choice_t): boolean;
 begin
-  return (!recent | REWRITE_RECENT_WORDS & rewrite_pick() & !rewrite[0].saved)
-       & (!give_up | inner() & REWRITE_GIVE_UP & rewrite[0].valid & rewrite[0].waited)
-       & (!tag_first | LINKS_EITHER_ORDER & link_waits()
+  return (!recent_choice(choice) | REWRITE_RECENT_WORDS & rewrite_pick() & !rewrite[0].saved)
+       & (!give_up_choice(choice) | inner() & REWRITE_GIVE_UP & rewrite[0].valid & rewrite[0].waited)
+       & (!tag_first_choice(choice) | LINKS_EITHER_ORDER & link_waits()
                        & append.link_due[SOURCE_CHAIN] & append.link_due[TAG_CHAIN]
                        & slot_of(append.tail_seq[SOURCE_CHAIN]) != slot_of(append.tail_seq[TAG_CHAIN]));
 end;
@@ -2046,9 +2063,9 @@ begin
 end;
 
 -- inputs of the cycle: a header or none, and a request or none
-ruleset log_request: boolean; recent: boolean; give_up: boolean; tag_first: boolean do
+ruleset log_request: boolean; choice: choice_t do
   rule "cycle, no header"
-    (!log_request | request_open(LOG_RECEIVE)) & choices(recent, give_up, tag_first)
+    (!log_request | request_open(LOG_RECEIVE)) & choices(choice)
   ==>
   var any: source_t;
       any_tag: tag_t;
@@ -2056,44 +2073,43 @@ ruleset log_request: boolean; recent: boolean; give_up: boolean; tag_first: bool
     any := chosen_source();
     any_tag := chosen_tag();
     if log_request then
-      cycle(false, any, any_tag, LOG_RECEIVE, any, any_tag, recent, give_up, tag_first);
+      cycle(false, any, any_tag, LOG_RECEIVE, any, any_tag, choice);
     else
-      cycle(false, any, any_tag, NO_REQUEST, any, any_tag, recent, give_up, tag_first);
+      cycle(false, any, any_tag, NO_REQUEST, any, any_tag, choice);
     end;
   end;
 end;
 
-ruleset source: source_t; tag: tag_t; log_request: boolean; recent: boolean; give_up: boolean; tag_first: boolean do
+ruleset source: source_t; tag: tag_t; log_request: boolean; choice: choice_t do
   rule "cycle, header"
-    header_open() & (!log_request | request_open(LOG_RECEIVE)) & choices(recent, give_up, tag_first)
+    header_open() & (!log_request | request_open(LOG_RECEIVE)) & choices(choice)
   ==>
   begin
     if log_request then
-      cycle(true, source, tag, LOG_RECEIVE, source, tag, recent, give_up, tag_first);
+      cycle(true, source, tag, LOG_RECEIVE, source, tag, choice);
     else
-      cycle(true, source, tag, NO_REQUEST, source, tag, recent, give_up, tag_first);
+      cycle(true, source, tag, NO_REQUEST, source, tag, choice);
     end;
   end;
 end;
 
-ruleset request: request_t; target: source_t; tag: tag_t; recent: boolean; give_up: boolean; tag_first: boolean do
+ruleset request: request_t; target: source_t; tag: tag_t; choice: choice_t do
   rule "cycle, source request"
-    request != LOG_RECEIVE & request_open(request) & choices(recent, give_up, tag_first)
+    request != LOG_RECEIVE & request_open(request) & choices(choice)
   ==>
   var any_tag: tag_t;
   begin
     any_tag := chosen_tag();
-    cycle(false, target, any_tag, request, target, tag, recent, give_up, tag_first);
+    cycle(false, target, any_tag, request, target, tag, choice);
   end;
 end;
 
-ruleset source: source_t; header_tag: tag_t; request: request_t; target: source_t; tag: tag_t;
-        recent: boolean; give_up: boolean; tag_first: boolean do
+ruleset source: source_t; header_tag: tag_t; request: request_t; target: source_t; tag: tag_t; choice: choice_t do
   rule "cycle, header and source request"
-    header_open() & request != LOG_RECEIVE & request_open(request) & choices(recent, give_up, tag_first)
+    header_open() & request != LOG_RECEIVE & request_open(request) & choices(choice)
   ==>
   begin
-    cycle(true, source, header_tag, request, target, tag, recent, give_up, tag_first);
+    cycle(true, source, header_tag, request, target, tag, choice);
   end;
 end;
 
