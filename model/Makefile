@@ -15,7 +15,7 @@ INNER := WALKERS=1,SOURCES=2,TAGS=2,RECENT_CLAIMS=false,CANDIDATES=1,SLOTS=4,SEQ
 INNER_LINKS := $(INNER),HEADER_BUDGET=1
 SPLICE_PIPELINE := PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false
 SPLICE_PIPELINE_THREE := $(THREE_SLOTS),WALKERS=1,PROBES=false,TAG_SEARCHES=true,CANDIDATES=1,HEAD_WRITE_IF_NAMED=false
-INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false,SEEDED=true,READ_AHEAD=true,LINKS_EITHER_ORDER=true,CHECK_CHAINS=true
+INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false,SEEDED=true,READ_AHEAD=true,LINKS_EITHER_ORDER=true,CHECK_CHAINS=true,CHOICES=7
 INNER_PIPELINE := $(INNER_PIPELINE_BASE),SLOTS=4,SEQS=6,NIL=4,HEADER_BUDGET=1,REQUEST_BUDGET=3
 INNER_PIPELINE_LINKS := $(INNER_PIPELINE_BASE),SLOTS=5,SEQS=7,NIL=5,SOURCE_REQUESTS=false,HEADER_BUDGET=2,REQUEST_BUDGET=2
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
