@@ -786,13 +786,13 @@ testbench places a splice job beside the oldest end's section on other rows
 row compare), but never on the row that the oldest end is working
 (Verification, Mutation results).
 
-Only the message model holds the inner splice (run ``messages_inner_links``,
-from a prepared 4-slot log with one walker and one queued claim). The
-pipeline model's splice runs have one walker and chains on which every entry
-matches, so no claim there has a predecessor. The engine's ranking and
-takeover at the cycle level, the registered in-log flag's lag, the two
-rewrites per bank, the step back through recent claims and a second walker on
-the predecessor therefore rest on the argument under Splicer and on the
+Both protocol models hold the inner splice, each from a prepared log with one
+walker and one queued claim (runs ``messages_inner_links``,
+``pipeline_inner`` and ``pipeline_inner_links``). The pipeline model checks
+the engine's ranking and takeover, the registered in-log flag's lag and the
+two rewrite registers at cycle level, with one bank pair. Rewrites waiting
+in several banks at once, the step back through recent claims and a second
+walker on the predecessor rest on the argument under Splicer and on the
 testbench's inner splice checks (Protocol models chapter, Verification).
 
 With one-entry chains an append costs each bucket memory a tail read, a tail

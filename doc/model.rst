@@ -264,8 +264,8 @@ oldest end advances. As in the RTL, a set next pointer of that word is not
 read again, so a rewrite that lands after the read-ahead leaves the oldest
 end a stale value. The read of a new oldest entry before its claim, which the
 RTL also makes, is taken after the claim in the model. No rewrite can land on
-that entry in between, because its flag is clear from the cycle after the
-advance.
+that entry in between, because the flag lets a write through at most in the
+cycle after the advance, and a read in that cycle takes the bank first.
 
 The inner splice runs start from a log of three linked entries, each
 appended whole, of any sources and tags, the first of them claimed or live
@@ -423,28 +423,61 @@ Results
 with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
 finds an error, misses a cover point or reaches the limit fails the target,
 and so does a run that cannot be built, including one on a machine without
-rumur. The figures below come from one ``make model THREADS=4`` at 685b5b7,
+rumur. The figures below come from one ``make model THREADS=4`` at 4d2225c,
 with the runs one after another on the project machine while other jobs were
-running, so the times are indicative. The four message model runs that have
-no inner splice explored the same states and fired the same rules as at
-82329f4, before the inner splice was added, and so did the unchanged pipeline
-model's runs. Every run without the splicer explored the same states as at
-3ad8350 and 997cbcc.
+running, so the times are indicative. Every run that was in the table before
+the pipeline model's inner splice explored the same states and fired the
+same rules as at 685b5b7, and the message model's runs as at 82329f4. Every
+run without the splicer explored the same states as at 3ad8350 and 997cbcc.
+The inner splice made each state of ``pipeline_three_slots`` 753 bits long,
+against 571, and that run is the closest to the limit.
 
 =================================  ============  ==============  =======  =========
 Run                                States        Rules fired     Time     Commit
 =================================  ============  ==============  =======  =========
-``messages_sources``               31,042,382    138,154,562     195 s    685b5b7
-``messages_tags``                  27,003,160    118,811,752     169 s    685b5b7
-``messages_splice_sources``        18,272,270    83,320,216      93 s     685b5b7
-``messages_splice_tags``           12,368,532    55,425,389      65 s     685b5b7
-``messages_inner_links``           9,290,407     39,311,212      97 s     685b5b7
-``pipeline_two_slots``             952,074       17,137,332      56 s     685b5b7
-``pipeline_three_slots``           4,429,135     53,149,620      180 s    685b5b7
-``pipeline_settling``              410,558       4,926,696       179 s    685b5b7
-``pipeline_splice``                874,016       15,732,288      55 s     685b5b7
-``pipeline_splice_three_slots``    443,105       7,975,890       24 s     685b5b7
+``messages_sources``               31,042,382    138,154,562     187 s    4d2225c
+``messages_tags``                  27,003,160    118,811,752     166 s    4d2225c
+``messages_splice_sources``        18,272,270    83,320,216      93 s     4d2225c
+``messages_splice_tags``           12,368,532    55,425,389      68 s     4d2225c
+``messages_inner_links``           9,290,407     39,311,212      102 s    4d2225c
+``pipeline_two_slots``             952,074       17,137,332      66 s     4d2225c
+``pipeline_three_slots``           4,429,135     53,149,620      192 s    4d2225c
+``pipeline_settling``              410,558       4,926,696       176 s    4d2225c
+``pipeline_splice``                874,016       15,732,288      64 s     4d2225c
+``pipeline_splice_three_slots``    443,105       7,975,890       23 s     4d2225c
+``pipeline_inner``                 952,545       4,682,117       52 s     4d2225c
+``pipeline_inner_links``           1,829,951     4,684,169       83 s     4d2225c
 =================================  ============  ==============  =======  =========
+
+The sizes of the pipeline model's inner splice runs were chosen from these
+trials at 7fa7529, whose states and rules fired are those of 4d2225c.
+
+==========================================  ==========  =====  ==================
+Inputs after the seeded log                 States      Time   Cover points missed
+==========================================  ==========  =====  ==================
+4 slots, 1 header, 2 tag receives, first    52,891      3 s    every rewrite
+entry claimed only
+4 slots, 1 header, 2 receives by source or  399,777     21 s   link, replacement,
+tag                                                            stale read-ahead
+4 slots, 1 header, 3 receives by source or  952,545     65 s   link, replacement
+tag (``pipeline_inner``)
+5 slots, 2 headers, 1 tag receive           332,532     20 s   claimed
+                                                               predecessor,
+                                                               oldest entry,
+                                                               search on the
+                                                               predecessor,
+                                                               replacement, stale
+                                                               read-ahead
+5 slots, 2 headers, 2 tag receives          1,829,951   104 s  claimed
+(``pipeline_inner_links``)                                     predecessor, stale
+                                                               read-ahead
+5 slots, 2 headers, 2 receives by source    4,839,265   297 s  stale read-ahead
+or tag
+==========================================  ==========  =====  ==================
+
+The last trial ended 3 s inside the limit and is not used. The last column
+names the inner splice points that a trial did not reach, head splice points
+aside.
 
 The pipeline model's counterexamples of ``make -C model counterexamples``,
 the two splice ones included, were run from their Makefile lines at 82329f4
@@ -461,6 +494,14 @@ message model's counterexamples are unchanged and were not run again. At
 (``messages_splice_passed`` 85 s, ``messages_splice_forward_passed`` 37 s,
 ``messages_splice_walked_no_flag`` 30 s and ``messages_splice_other_no_compare``
 13 s), and at 997cbcc the others in under 15 s each.
+
+The pipeline model's inner splice counterexamples were run from their
+Makefile lines at 4d2225c on 4 threads, one at a time, and each found its
+error: ``pipeline_inner_no_check`` after 736,149 states in 49 s,
+``pipeline_inner_zero_margin`` after 727,583 states in 47 s,
+``pipeline_inner_blind`` after 395,240 states in 27 s,
+``pipeline_inner_no_restart`` after 756,503 states in 49 s and
+``pipeline_inner_above_hops`` after 418,707 states in 29 s.
 
 Two relaxed settings of ``pipeline_splice_three_slots`` were also run at
 82329f4 (``sh check.sh`` with that run's settings and the constant changed, 2

@@ -107,8 +107,9 @@ Open:
   3.778 tombstones stepped per chain search in the workload at seeds 1 to 8
   (doc/microarchitecture.rst, Open items). A head splice through leading
   tombstones was tried and not kept (`runs/splice_attempts.rst`).
-- The pipeline model does not hold the inner splice, and the M25 check and
-  the first form of M27 cannot fail at the ports (doc/model.rst).
+- The M25 check and the first form of M27 cannot fail at the ports, and the
+  pipeline model's traces of M27 with a tombstone and of M28 have no
+  directed check (doc/model.rst, Testbench coverage).
 - Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run
   only), 17 (timing only) and 109 (equivalent at the ports);
   doc/verification.rst, Mutation results.
