@@ -503,10 +503,9 @@ error: ``pipeline_inner_no_check`` after 736,149 states in 49 s,
 ``pipeline_inner_no_restart`` after 756,503 states in 49 s and
 ``pipeline_inner_above_hops`` after 418,707 states in 29 s. The earlier
 pipeline counterexamples were run again from their Makefile lines at
-4d2225c in the same way. The thirteen from ``pipeline_plan_arbiter`` to
-``pipeline_query_misses_broadcast`` found their errors, in 63 s for
-``pipeline_retry_without_reread`` and in 11 s or less for the others. The
-last five were not run again at 4d2225c.
+4d2225c in the same way, and each of the 18 found its error, in 89 s for
+``pipeline_requests_not_held``, 63 s for ``pipeline_retry_without_reread``
+and 22 s or less for the others.
 
 Two relaxed settings of ``pipeline_splice_three_slots`` were also run at
 82329f4 (``sh check.sh`` with that run's settings and the constant changed, 2
