@@ -4018,6 +4018,10 @@
       in_log_sweep();
     if (only == "" || only == "inner-splice-link-merge")
       link_merge_sweep();
+    if (only == "" || only == "inner-splice-restart")
+      restart_sweep();
+    if (only == "" || only == "inner-splice-below-hops")
+      below_hops_sweep();
   endtask
 
   // inner splice
@@ -5004,6 +5008,211 @@
           $sformatf("%0d of %0d probes by source and tag in %0d rounds%s, where a header N on the other chain of a live predecessor L is offered %0d to %0d edges from a receive that walks past L to claim C, beside %0d probes of L and with L's word evicted from the bank's recent words at odd offsets: each returns its header, and the entry behind C is found through L within 10 edges in %0d of %0d rounds",
                     searches - misses, searches, rounds, stuck ? ", stopped at the first round that lost a header" : "",
                     MERGE_FIRST, MERGE_LAST, MERGE_PROBES, rounds - slow, rounds));
+  endtask
+
+  // tombstone on the predecessor during its rewrite
+
+  // As in the link-merge rounds, a receive walks past L to claim C, so the splicer rewrites L's walked
+  // next pointer to E, and key probes of L hold the rewrite's write back. A receive for L's key is
+  // accepted `offset` edges after the first, so that L's tombstone asks for the engine before, during
+  // or after the rewrite's read and write. With `evicted` set, 32 spacers push L's word out of the
+  // bank's recent words. L must stay claimed. A context probe walks the log past it, because the head
+  // splice may already have taken L off both chains.
+  localparam int RESTART_FIRST = 2;
+  localparam int RESTART_LAST = 10;
+
+  task automatic restart_round(int round, int kind, int offset, bit evicted, inout int searches,
+                               inout int misses, inout int returned, output bit stuck);
+    bit [15:0] base;
+    bit [127:0] anchor;
+    bit [127:0] front;
+    bit [127:0] claimed;
+    bit [127:0] after;
+    bit [127:0] live[$];
+    string names[$];
+    longint start;
+    longint walk;
+    longint take;
+    longint again[3];
+    int kinds[3];
+    int misses_before;
+    int returned_before;
+
+    stuck = 0;
+    misses_before = misses;
+    returned_before = returned;
+    base = 16'h6500 + round;
+    anchor = header_on_chains(16'h65FF, 100, 100);
+    front = header_walking(base, kind, 40, 41);
+    claimed = header_walking(base, kind, 40, 42);
+    after = header_walking(base, kind, 40, 43);
+
+    // anchor, L, spacers, C, E
+    wait_quiet();
+    void'(send_header(anchor));
+    void'(send_header(front));
+    if (evicted)
+      for (int k = 0; k < 32; k++)
+        void'(send_header(header_on_chains(16'h65FE, 104 + k % 8, 104 + k % 8)));
+    void'(send_header(claimed));
+    void'(send_header(after));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    // requests in the order of their edges
+    start = cycle + 4;
+    walk = send_request(claimed, kind, OP_RECEIVE, start);
+    for (int at = 0; at <= RESTART_LAST + MERGE_PROBE_AT + MERGE_PROBES; at++) begin
+      if (at == offset)
+        take = send_request(front, BY_KEY, OP_RECEIVE, start + at);
+      if (at >= MERGE_PROBE_AT && at < MERGE_PROBE_AT + MERGE_PROBES)
+        void'(send_request(front, BY_KEY, OP_PROBE, start + at));
+    end
+    wait_done(walk);
+    wait_done(take);
+    if (!result_found(walk) || done_header[walk] != claimed)
+      fail($sformatf("inner-splice-restart round %0d: the claim of C did not return it", round));
+    if (!result_found(take) || done_header[take] != front)
+      fail($sformatf("inner-splice-restart round %0d: the claim of L did not return it", round));
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    // L by key, by its context through the log, and by its other chain
+    kinds = '{BY_KEY, BY_CONTEXT, kind == BY_SOURCE ? BY_TAG : BY_SOURCE};
+    foreach (kinds[k])
+      again[k] = send_request(front, kinds[k], OP_PROBE);
+    foreach (again[k]) begin
+      wait_done(again[k]);
+      searches++;
+      if (result_found(again[k]) && done_header[again[k]] == front) begin
+        returned++;
+        $display("inner-splice-restart round %0d: claimed L returned again by the %s probe", round,
+                 kinds[k] == BY_KEY ? "key" : kinds[k] == BY_CONTEXT ? "context" : "other chain's");
+      end
+    end
+    live = '{anchor, after};
+    names = '{"anchor", "E"};
+    foreach (live[k]) begin
+      passed_search(names[k], live[k], BY_SOURCE, searches, misses, stuck, "inner-splice-restart");
+      passed_search(names[k], live[k], BY_TAG, searches, misses, stuck, "inner-splice-restart");
+    end
+    if (misses != misses_before || returned != returned_before) begin
+      $display("inner-splice-restart round %0d (%s chain walked, L claimed %0d edges after the receive of C%s) failed",
+               round, kind == BY_SOURCE ? "source" : "tag", offset, evicted ? ", L's word evicted" : "");
+      stuck = 1;
+      return;
+    end
+    settle($sformatf("inner-splice-restart round %0d", round));
+  endtask
+
+  task automatic restart_sweep();
+    int errors_before;
+    int searches;
+    int misses;
+    int returned;
+    int rounds;
+    bit stuck;
+
+    errors_before = report.errors;
+    searches = 0;
+    misses = 0;
+    returned = 0;
+    rounds = 0;
+    stuck = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG && !stuck; kind++)
+      for (int offset = RESTART_FIRST; offset <= RESTART_LAST && !stuck; offset++)
+        for (int evicted = 0; evicted <= 1 && !stuck; evicted++) begin
+          restart_round(rounds, kind, offset, evicted, searches, misses, returned, stuck);
+          rounds++;
+        end
+    check(report.errors == errors_before && misses == 0 && returned == 0, "inner-splice-restart",
+          $sformatf("%0d of %0d probes in %0d rounds%s, where a live predecessor L is claimed by key %0d to %0d edges after a receive that walks past it to claim C, beside %0d probes of L, with L's word in the bank's recent words and evicted: L is not returned again by key, context or its other chain, and the anchor and E are found by source and by tag",
+                    searches - misses - returned, searches, rounds, stuck ? ", stopped at the first round that failed" : "",
+                    RESTART_FIRST, RESTART_LAST, MERGE_PROBES));
+  endtask
+
+  // lone search while a rewrite is due
+
+  // A receive walks past L to claim C, so a rewrite of L's word is due in L's bank. One probe of L on
+  // its other chain, whose first hop is L's row, is accepted `offset` edges after that receive. From
+  // the edge of the receive's result on it is alone, and it must answer within 8 edges. The receive
+  // takes 10 edges, so the sweep starts at its result.
+  localparam int BELOW_HOPS_FIRST = 10;
+  localparam int BELOW_HOPS_LAST = 18;
+
+  task automatic below_hops_round(int round, int kind, int offset, bit evicted, inout int slow,
+                                  inout int early);
+    bit [15:0] base;
+    bit [127:0] anchor;
+    bit [127:0] front;
+    bit [127:0] claimed;
+    bit [127:0] after;
+    longint start;
+    longint walk;
+    longint probe;
+    longint latency;
+    longint after_result;
+
+    base = 16'h6600 + round;
+    anchor = header_on_chains(16'h66FF, 100, 100);
+    front = header_walking(base, kind, 44, 45);
+    claimed = header_walking(base, kind, 44, 46);
+    after = header_walking(base, kind, 44, 47);
+
+    wait_quiet();
+    void'(send_header(anchor));
+    void'(send_header(front));
+    if (evicted)
+      for (int k = 0; k < 32; k++)
+        void'(send_header(header_on_chains(16'h66FE, 104 + k % 8, 104 + k % 8)));
+    void'(send_header(claimed));
+    void'(send_header(after));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    start = cycle + 4;
+    walk = send_request(claimed, kind, OP_RECEIVE, start);
+    probe = send_request(front, kind == BY_SOURCE ? BY_TAG : BY_SOURCE, OP_PROBE, start + offset);
+    wait_done(walk);
+    wait_done(probe);
+    if (!result_found(walk) || done_header[walk] != claimed)
+      fail($sformatf("inner-splice-below-hops round %0d: the claim of C did not return it", round));
+    latency = done_latency[probe];
+    after_result = accept_cycle_of[probe] - (accept_cycle_of[walk] + done_latency[walk]);
+    if (!result_found(probe) || done_header[probe] != front) begin
+      fail($sformatf("inner-splice-below-hops round %0d: the probe of L did not return it", round));
+    end else if (after_result < 0) begin
+      early++;
+      $display("inner-splice-below-hops round %0d: probe accepted %0d edges before the receive's result",
+               round, -after_result);
+    end else if (latency > 8) begin
+      slow++;
+      $display("inner-splice-below-hops round %0d (%s chain walked, probe %0d edges after the receive, %0d after its result%s): L found after %0d edges (limit 8)",
+               round, kind == BY_SOURCE ? "source" : "tag", offset, after_result, evicted ? ", L's word evicted" : "",
+               latency);
+    end
+    settle($sformatf("inner-splice-below-hops round %0d", round));
+  endtask
+
+  task automatic below_hops_sweep();
+    int errors_before;
+    int slow;
+    int early;
+    int rounds;
+
+    errors_before = report.errors;
+    slow = 0;
+    early = 0;
+    rounds = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+      for (int offset = BELOW_HOPS_FIRST; offset <= BELOW_HOPS_LAST; offset++)
+        for (int evicted = 0; evicted <= 1; evicted++) begin
+          below_hops_round(rounds, kind, offset, evicted, slow, early);
+          rounds++;
+        end
+    check(report.errors == errors_before && slow == 0 && early == 0, "inner-splice-below-hops",
+          $sformatf("%0d of %0d rounds, where a lone probe of a live predecessor L on its other chain is accepted %0d to %0d edges after a receive that walks past L to claim C, no earlier than that receive's result, with L's word in the bank's recent words and evicted: the probe returns L within 8 edges (%0d accepted early)",
+                    rounds - slow - early, rounds, BELOW_HOPS_FIRST, BELOW_HOPS_LAST, early));
   endtask
 
   task automatic test_splice();
