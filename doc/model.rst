@@ -1315,11 +1315,16 @@ each failed it as noted, while the RTL passes.
      - the zero word clears L's other next pointer, as in the relaxed copy
        of the RTL that the check fails
    * - ``pipeline_inner_no_restart`` (M27)
-     - none
-     - L claimed while its rewrite waits for the write
+     - ``compact``, ``inner-splice-restart``
+     - L claimed by key 2 to 10 edges after the receive that walks past it,
+       with L's word recent and evicted (Checks for the inner splice).
+       Relaxed copy (merged word kept through a tombstone's takeover): L is
+       returned again at offset 6. The copy without the takeover passes.
    * - ``pipeline_inner_above_hops`` (M28)
-     - none
-     - a search accepted alone while a rewrite is due
+     - ``compact``, ``inner-splice-below-hops``
+     - a lone probe of L 0 to 8 edges after the receive's result (Checks
+       for the inner splice). Relaxed copy (rewrite above hops): 9 edges at
+       1 edge after the result.
    * - ``messages_inner_blind`` (M26), ``messages_inner_no_restart`` (M27)
      - ``compact``, ``inner-splice-link-merge``
      - N offered 2 to 8 edges after the receive that walks past L, beside
@@ -1594,11 +1599,103 @@ cycle level, and M28. Both ``pipeline_inner_no_check`` and
 ``pipeline_inner_zero_margin`` find the lag of M25, whose write into a freed
 slot the ports cannot show, so ``inner-splice-in-log`` stays the closest
 check. ``pipeline_inner_blind`` merges into a zero word, as the RTL's
-relaxed copy of M26 does, which ``inner-splice-link-merge`` fails. Two
-traces have no
-directed check. In ``pipeline_inner_no_restart`` a tombstone, not a link,
-takes the engine over while the merged word waits, which needs L claimed in
-the rewrite's write phase. In ``pipeline_inner_above_hops`` a rewrite is due
-when a search is accepted alone. The RTL has both rules (the takeover by a
-waiting hold in ``umq_bank`` and ``select_splice`` after every other access),
-and no relaxed copy of the RTL was run for either.
+relaxed copy of M26 does, which ``inner-splice-link-merge`` fails. In
+``pipeline_inner_no_restart`` a tombstone, not a link, takes the engine over
+while the merged word waits, which needs L claimed in the rewrite's write
+phase. In ``pipeline_inner_above_hops`` a rewrite is due when a search is
+accepted alone. The RTL has both rules (the takeover by a waiting hold in
+``umq_bank`` and ``select_splice`` after every other access). Each has a
+check of its own in the ``compact`` run, defined at the ports as below, on
+the chains of ``inner-splice-link-merge`` without N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Counterexample and check
+     - Sequence at the ports
+     - Expected outcome
+   * - ``pipeline_inner_no_restart`` (M27), check ``inner-splice-restart``
+       in run ``compact``
+     - A live anchor on chains of its own, then L, C and E on the walked
+       chain, each with a key of its own. A receive walks past L and claims
+       C, so the splicer rewrites L's walked next pointer to E, and four key
+       probes of L, accepted 6 to 9 edges after it, hold the rewrite's write
+       back. A receive for L's key is accepted 2 to 10 edges after the
+       first, one offset a round, so that L's tombstone asks for the engine
+       before, during and after the rewrite's read and write. Each offset
+       is run with L's word among the bank's recent words and with 32
+       spacers between L and C, which push it out. 18 rounds on source
+       chains and 18 on tag chains.
+     - Both receives return their entries. Probes of L by key, by context
+       (a walk of the log, since the head splice can take L off both
+       chains) and on L's other chain find nothing, and the anchor and E
+       are each found by source and by tag.
+   * - ``pipeline_inner_above_hops`` (M28), check
+       ``inner-splice-below-hops`` in run ``compact``
+     - The same chains, without probes. A receive walks past L and claims
+       C in 10 edges, so a rewrite of L's word is due in L's bank. A probe
+       of L on its other chain, whose first hop reads L's row, is accepted
+       10 to 18 edges after the receive, which is 0 to 8 edges after its
+       result, one offset a round. Each offset is run with L's word recent
+       and evicted, 18 rounds on each kind of chain.
+     - The probe is accepted no earlier than the receive's result and
+       returns L within 8 edges.
+
+Both checks were run alone (``+test=compact +check=NAME``) at seeds 1 to 4
+on copies of ``rtl/`` in the build folder, made from the RTL of 5356ff4
+(``umq_bank`` and ``umq_splice`` unchanged since 646bdf6) and never
+committed, with the testbench of 5356ff4, and on the RTL at seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Copy
+     - ``inner-splice-restart``
+     - ``inner-splice-below-hops``
+   * - M27, takeover kept: a rewrite taken over by a tombstone in its write
+       phase keeps its merged word and, when it starts again on the same
+       row, writes that word without a read
+     - fails in round 8 (source chains, offset 6, L's word recent): the
+       context probe and the probe on L's other chain return L
+     - not run
+   * - M27, no takeover: a waiting tombstone does not take the engine over
+       from a rewrite, and ``select_splice`` no longer waits for tombstones
+     - passes, 252 of 252
+     - not run
+   * - M28: the term ``!hop_wants`` removed from ``select_splice``, and
+       hops granted only when no rewrite is selected
+     - not run
+     - fails in 4 of 36 rounds, each at 1 edge after the receive's result
+       (both kinds of chain, L's word recent and evicted): L after 9 edges
+   * - RTL
+     - 252 of 252
+     - 36 of 36
+
+Each relaxed copy failed in the same round and cycle at every seed. The
+restart sweep stops at its first failing round, because the returned L keeps
+the log from emptying. A trial on the takeover-kept copy with the rounds of
+each kind of chain in a run of their own passed offsets 0 to 5 and failed
+first at 6 on both kinds, so the sweep has 4 offsets ahead of the window.
+Where the window ends was not measured.
+
+The M28 copy fails only where the probe is accepted one edge after the
+receive's result. In a trial on a copy of the RTL with printouts added, the
+rewrite of L was written in the first cycle in which nothing else asked for
+the bank, and at that offset the probe's first hop took the bank in the cycle
+before the write. Ranked above hops, the rewrite takes that cycle, and the
+probe loses one. A rewrite due later would move the meeting within the sweep,
+and one due earlier meets no lone search. In the same trial a probe accepted
+8 edges before the receive's result answered after 9 edges, because its
+result was due on the receive's edge at the result port, which the latency
+limit excludes. The sweep therefore starts at the result.
+
+The copy without the takeover passes, as the first form of M27 does in
+``inner-splice-link-merge``. Its rewrite writes the merged word before the
+waiting tombstone reads the word, so the tombstone is merged into the
+rewritten word, and the hold makes hops read L as claimed in between. The
+model's fault needs a merged word registered before the tombstone and written
+after it, which only the takeover-kept copy builds, so the check covers M27
+as the model relaxes it and cannot show that the takeover itself is
+needed.

@@ -165,7 +165,7 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from the testbench of 6f68708 at seed 1, that of ``splice``, which is from
+from the testbench of 5356ff4 at seed 1, that of ``splice``, which is from
 the testbench of 17e1482, that of ``append``, which is from the
 testbench of c01fe82 at seed 1, and that of ``full``, which is from the
 testbench of 84cd5ef at seed 1. Without ``UMQ_WATCH`` the ``append`` run
@@ -213,7 +213,7 @@ Run               Cycles    Content
                             filter check ``append-tail-filter-blocks`` and, in the
                             simulator, ``scrub-holds-append`` (below).
                             ``+test=append +check=NAME`` runs either alone.
-``compact``       59,900    A receive emptying a one-entry chain and a header extending it at
+``compact``       80,500    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
@@ -228,8 +228,9 @@ Run               Cycles    Content
                             (below), in check ``P4-front-claim-reclaim``, the inner
                             splice rounds without traffic (below), in checks
                             ``inner-splice-walked`` and ``inner-splice-walked-tag``,
-                            and the inner splice rule checks ``inner-splice-in-log``
-                            and ``inner-splice-link-merge`` (below).
+                            and the inner splice rule checks ``inner-splice-in-log``,
+                            ``inner-splice-link-merge``, ``inner-splice-restart``
+                            and ``inner-splice-below-hops`` (below).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -492,7 +493,7 @@ offered for L's slot, and FIFO header 1 in that slot already linked to FIFO
 header 2.
 
 The ``compact`` run repeats the inner splice rounds without traffic and adds
-two inner splice rule checks, so that the sign-off runs and their mutation
+four inner splice rule checks, so that the sign-off runs and their mutation
 check see the inner splice. ``inner-splice-in-log`` is one round of
 ``inner-splice-passed`` on source chains with X, L claimed 2 edges after C,
 and probes of FIFO headers 1 and 2, D and X by source and by tag and of D by
@@ -507,9 +508,16 @@ write back, and at odd offsets 32 spacers push L's word out of the bank's
 recent words, so that the rewrite reads the memory. The check covers 7
 rounds on source chains and 7 on tag chains. In each, a probe of E must
 answer within 10 edges, and the anchor, L, E and N must each be found by
-source and by tag. The Protocol models chapter (Checks for the inner
-splice) gives both sequences in full. ``+test=compact +check=NAME`` runs
-either alone.
+source and by tag. ``inner-splice-restart`` uses the same chains without N
+and claims L by key 2 to 10 edges after the receive, so that L's tombstone
+meets the rewrite's read and write. L must then be found by no key, context
+or other-chain probe, in 36 rounds. ``inner-splice-below-hops`` accepts a
+lone probe of L on its other chain 0 to 8 edges after the receive's result,
+while L's rewrite is due, and the probe must answer within 8 edges, in 36
+rounds. Both run each offset with L's word in the bank's recent words and
+evicted. The Protocol models chapter (Checks for the inner splice) gives the
+four sequences in full. ``+test=compact +check=NAME`` runs any of them
+alone.
 
 ``+check=NAME`` runs one sweep of the ``splice`` run alone
 (``inner-splice-walked``, ``inner-splice-walked-traffic``,
@@ -1663,6 +1671,25 @@ The two checks add 14,280 cycles to ``compact`` at seed 1, of which the
 full-log round of ``inner-splice-in-log`` takes about 9,200 and the 14
 rounds of ``inner-splice-link-merge`` about 5,100. The sign-off command,
 its coverage and its mutation check were not run on this testbench.
+
+Commit 5356ff4 adds ``inner-splice-restart`` and ``inner-splice-below-hops``
+to ``compact``. Run in the simulator as above, ``compact`` ends in ``BENCH
+PASS`` at seeds 1 to 4, and both checks pass at each seed (252 of 252 probes
+and 36 of 36 rounds). Run alone, they also pass at seeds 5 to 8. The two
+checks add about 20,600 cycles at seed 1 (80,502 against 59,678 on the
+testbench before them). The sign-off command with ``--only design,bench``
+passes on this commit, and its twelve runs take 9.0 s in Verilator together,
+``compact`` 2.0 s of them. Coverage and the mutation check were not run on
+this testbench.
+
+=========  ====================  ==============
+Seed       ``compact`` cycles    Result
+=========  ====================  ==============
+1          80,502                ``BENCH PASS``
+2          80,526                ``BENCH PASS``
+3          80,470                ``BENCH PASS``
+4          80,558                ``BENCH PASS``
+=========  ====================  ==============
 
 ``make test`` on a fresh clone of commit 55fb6df, the first with
 ``splice-forward-compare``, ran the sign-off command's function checks on

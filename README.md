@@ -121,9 +121,11 @@ Open:
   3.778 tombstones stepped per chain search in the workload at seeds 1 to 8
   (doc/microarchitecture.rst, Open items). A head splice through leading
   tombstones was tried and not kept (`runs/splice_attempts.rst`).
-- The M25 check and the first form of M27 cannot fail at the ports, and the
-  pipeline model's traces of M27 with a tombstone and of M28 have no
-  directed check (doc/model.rst, Testbench coverage).
+- The M25 check and the first form of M27 cannot fail at the ports. The
+  pipeline model's traces of M27 with a tombstone and of M28 have the checks
+  `inner-splice-restart` and `inner-splice-below-hops`, but a copy of the RTL
+  without the tombstone's takeover passes the first, and the second fails
+  its copy at one offset only (doc/model.rst, Checks for the inner splice).
 - Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run,
   which the sign-off bench cannot hold) and 109 (equivalent at the ports);
   doc/verification.rst, Mutation results. `query-empty-log` meets mutant
