@@ -22,8 +22,8 @@ a fresh clone of commit 23dec6c, whose sign-off runs of both configurations
 ended in `SIGNOFF PASS` (`runs/r12_tail_filter.rst`). The release runs rel2,
 `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 7185213, gave the
 same figures and the clock tree figures of each revision
-(`runs/rel2_release.rst`). Later commits change only the testbench,
-documents and run records. Paths through the SRAMs rest on their
+(`runs/rel2_release.rst`). Later commits change only the testbench, the
+protocol models, documents and run records. Paths through the SRAMs rest on their
 typical-only views with a 10% derate, so their slack is an estimate.
 
 | Target (specification) | Limit | Base revision (r12) | ECO revision (r12) |
@@ -84,7 +84,9 @@ Closed:
   integration and review tables (`doc/`), with the reviews of the splicer
   (P1 to P5), its inner splices (I1 to I10) and the tail filter (T1 to T4).
 - The compactor's splicer with head and inner splices (three designs in
-  `runs/splice_attempts.rst`), and the message model of the inner splice.
+  `runs/splice_attempts.rst`), and the inner splice in both protocol models
+  (runs `messages_inner_links`, `pipeline_inner` and `pipeline_inner_links`,
+  with relaxed runs for rules M24 to M28; doc/model.rst).
 - Every append pattern of the `append` run and each part of the sustained
   workload at or under 4 cycles an append at seeds 1 to 8, fixed at the cause
   by the append unit's tail filter (the pattern beside source probes was
@@ -92,7 +94,7 @@ Closed:
 - A scrub race in which an append could write a bucket row between the
   scrub's read and its zero write is closed by the scrub hold
   (`scrub-holds-append` in the `append` run failed on the RTL before it).
-  Release 1.0 has the race.
+  Release 1 has the race.
 - The sequence-number wrap run is part of `make signoff` and fails it when
   it fails; it passed in r12. Counterexample M5 is reached from the ports.
 - The ECO revision, rebuilt from the r12 netlist by the same scripts, with
