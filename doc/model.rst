@@ -430,7 +430,12 @@ the pipeline model's inner splice explored the same states and fired the
 same rules as at 685b5b7, and the message model's runs as at 82329f4. Every
 run without the splicer explored the same states as at 3ad8350 and 997cbcc.
 The inner splice made each state of ``pipeline_three_slots`` 753 bits long,
-against 571, and that run is the closest to the limit.
+against 571, and that run is the closest to the limit. On a fresh clone of
+2cf6ee3, whose model files are those of 4d2225c, ``make model`` passed with
+the same states and rules fired in every run (``pipeline_three_slots`` in
+209 s), and ``make -C model counterexamples`` found each of its
+counterexamples again, the five of the pipeline model's inner splice among
+them.
 
 =================================  ============  ==============  =======  =========
 Run                                States        Rules fired     Time     Commit

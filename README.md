@@ -68,8 +68,9 @@ is release 2 of the block, at commit 7185213. The block is nevertheless not
 signed off in full: the starting utilization is 54.61% of the frozen core
 against the 48% target. Release 1 (commit 72e1711, run rel1) is the earlier
 netlist without inner splices or tail filter, and has the scrub race listed
-below as a known issue. `make test` on a fresh clone of 2cb141d passed its
-four steps.
+below as a known issue. `make test` on a fresh clone of 3b4697e passed its
+four steps, and its function step gave the coverage and mutation figures of
+fn9 again.
 
 The base revision's netlist is frozen at commit 23dec6c (RTL of 16bdf49),
 69,106 cells by the sign-off command's count. `make views` rebuilds its
