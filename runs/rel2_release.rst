@@ -104,10 +104,27 @@ wrong key in the wrap run, the base layout given as the ECO revision, two
 swapped result pins, and constraints without derates (36 arcs off their
 derate).
 
+Testbench of 44c6fae on the same netlists
+-----------------------------------------
+
+The testbench gained ``query-empty-log`` in ``full``, the walker ladder's
+bound and the checks ``inner-splice-restart`` and ``inner-splice-below-hops``
+in ``compact`` after 7185213, while the RTL, flow, constraints and sign-off
+configuration stayed as they were. In the same build folder, with the
+checkout moved to 44c6fae, the gate-level runs of both configurations were
+made again::
+
+    signoff run signoff/pleat_umq.toml --only gatesim -j 6 --out build/signoff/gs_base
+    PASS  gatesim      24 of 24 items passed, 817 s
+    signoff run signoff/pleat_umq_eco.toml --only gatesim -j 6 --out build/signoff/gs_eco
+    PASS  gatesim      24 of 24 items passed, 806 s
+
+The function checks with that testbench passed in ``make test`` on 3b4697e
+(coverage and mutation figures of fn9, Verification, Mutation results).
+
 Not run
 -------
 
-``make model`` is outside the target. The testbench additions after 7185213
-(``query-empty-log`` and the walker ladder's bound) are not in this release;
-their mutation and coverage figures come from run fn9 (Verification,
-Mutation results).
+``make model`` is outside the target. No full sign-off run was made with the
+testbench of 44c6fae, so its layout checks rest on this release's netlists,
+which it did not change.

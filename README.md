@@ -70,7 +70,8 @@ against the 48% target. Release 1 (commit 72e1711, run rel1) is the earlier
 netlist without inner splices or tail filter, and has the scrub race listed
 below as a known issue. `make test` on a fresh clone of 3b4697e passed its
 four steps, and its function step gave the coverage and mutation figures of
-fn9 again.
+fn9 again. The gate-level runs of the sign-off command passed on both
+revisions' netlists with the testbench of 44c6fae (`runs/rel2_release.rst`).
 
 The base revision's netlist is frozen at commit 23dec6c (RTL of 16bdf49),
 69,106 cells by the sign-off command's count. `make views` rebuilds its
