@@ -13,7 +13,10 @@ SYNTH_LIBS := $(foreach vt,LVT RVT,\
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
     $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# The fractional-drive cells (*xp*) are free here: the compound AOI and OAI
+# forms exist only in them, and they take 12% off the cell area. The flow's
+# repairs still size with whole-drive cells only.
+SYNTH_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # $(call synthesize,OUT_DIR,SDC,SOURCES)
 synthesize = SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
