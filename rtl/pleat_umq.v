@@ -774,6 +774,7 @@ module pleat_umq #(
   umq_compact u_compact (
     .clk                (core_clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .frontier           (frontier),
     .oldest_seq         (oldest_seq),
     .oldest_append      (oldest_append),

@@ -1,6 +1,7 @@
 module umq_compact (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
 
   input  wire [19:0]  frontier,
   output reg  [19:0]  oldest_seq,
@@ -176,6 +177,7 @@ module umq_compact (
   umq_splice u_splice (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .oldest_seq         (oldest_own),
     .claim_valid        (claim_valid),
     .claim_seq          (claim_seq),

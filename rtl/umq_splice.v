@@ -1,6 +1,7 @@
 module umq_splice (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
 
   input  wire [19:0]  oldest_seq,
 
@@ -53,7 +54,7 @@ module umq_splice (
     .tag_index    (claim_tag_index)
   );
 
-  reg  [61:0] claim_entry [0:CLAIMS-1];
+  wire [61:0] claim_entry [0:CLAIMS-1];
   reg  [2:0]  claim_front;
   reg  [2:0]  claim_back;
   reg  [3:0]  claim_count;
@@ -69,12 +70,12 @@ module umq_splice (
 
   // the last eight claims and their next pointers, so that a run of claimed entries is passed unread
   reg  [RECENT-1:0]    recent_valid;
-  reg  [RECENT*11-1:0] recent_seq;
-  reg  [RECENT*11-1:0] recent_source_next;
-  reg  [RECENT*11-1:0] recent_tag_next;
+  wire [RECENT*11-1:0] recent_seq;
+  wire [RECENT*11-1:0] recent_source_next;
+  wire [RECENT*11-1:0] recent_tag_next;
   // each claim's predecessor on the chain its walker walked, and whether that was a tag chain
-  reg  [RECENT*11-1:0] recent_pred;
-  reg  [RECENT-1:0]    recent_pred_tag;
+  wire [RECENT*11-1:0] recent_pred;
+  wire [RECENT-1:0]    recent_pred_tag;
 
   // the head each chain type last had written, which names a claimed entry until the oldest end reaches it
   reg         last_source_valid;
@@ -389,19 +390,9 @@ module umq_splice (
       claim_front <= 3'd0;
       claim_back <= 3'd0;
       claim_count <= 4'd0;
-      for (q = 0; q < CLAIMS; q = q + 1) begin
-        claim_entry[q] <= 62'd0;
-      end
       recent_valid <= {RECENT{1'b0}};
-      recent_seq <= {(RECENT*11){1'b0}};
-      recent_source_next <= {(RECENT*11){1'b0}};
-      recent_tag_next <= {(RECENT*11){1'b0}};
-      recent_pred <= {(RECENT*11){1'b0}};
-      recent_pred_tag <= {RECENT{1'b0}};
     end else begin
       if (claim_push) begin
-        claim_entry[claim_back] <= {claim_pointer[36:26], claim_seq, claim_source_index, claim_tag_index,
-                                    claim_pointer[25:0]};
         claim_back <= claim_back + 3'd1;
       end
       if (claim_pop) begin
@@ -411,16 +402,41 @@ module umq_splice (
 
       if (claim_valid) begin
         recent_valid <= {recent_kept[RECENT-2:0], 1'b1};
-        recent_seq <= {recent_seq[(RECENT-1)*11-1:0], claim_seq};
-        recent_source_next <= {recent_source_next[(RECENT-1)*11-1:0], claim_pointer[10:0]};
-        recent_tag_next <= {recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11]};
-        recent_pred <= {recent_pred[(RECENT-1)*11-1:0], claim_pointer[36:26]};
-        recent_pred_tag <= {recent_pred_tag[RECENT-2:0], claim_pointer[25]};
       end else begin
         recent_valid <= recent_kept;
       end
     end
   end
+
+  // Claim entries and the recent table have no reset, because claim_count and recent_valid cover them.
+  wire [61:0] claim_word = {claim_pointer[36:26], claim_seq, claim_source_index, claim_tag_index, claim_pointer[25:0]};
+  genvar n;
+
+  generate
+    for (n = 0; n < CLAIMS; n = n + 1) begin : claim_slot
+      umq_gated_register #(.WIDTH(62)) u_entry (
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .enable  (claim_push && (claim_back == n)),
+        .d       (claim_word),
+        .q       (claim_entry[n])
+      );
+    end
+  endgenerate
+
+  umq_gated_register #(.WIDTH(RECENT*45)) u_recent (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (claim_valid),
+    .d       ({recent_seq[(RECENT-1)*11-1:0], claim_seq,
+               recent_source_next[(RECENT-1)*11-1:0], claim_pointer[10:0],
+               recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11],
+               recent_pred[(RECENT-1)*11-1:0], claim_pointer[36:26],
+               recent_pred_tag[RECENT-2:0], claim_pointer[25]}),
+    .q       ({recent_seq, recent_source_next, recent_tag_next, recent_pred, recent_pred_tag})
+  );
 
   always @(posedge clk) begin
     if (reset) begin
