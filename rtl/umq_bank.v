@@ -79,8 +79,8 @@ module umq_bank #(
 
   // the last pointer words written, newest first; every pointer write passes the port below
   reg  [RECENT_WORDS-1:0]    recent_valid;
-  reg  [RECENT_WORDS*8-1:0]  recent_row;
-  reg  [RECENT_WORDS*25-1:0] recent_word;
+  wire [RECENT_WORDS*8-1:0]  recent_row;
+  wire [RECENT_WORDS*25-1:0] recent_word;
 
   reg  [4:0]  tomb_wait;
   reg  [4:0]  append_wait;
@@ -310,7 +310,36 @@ module umq_bank #(
   // one grant can still be on its way from the ordering check
   assign hold_full = (hold_count >= 3'd3);
 
-  integer u;
+  // Recent rows and words have no reset, because recent_valid covers them. A splice rewrite updates a
+  // recent word in place and evicts none, so the tails stay.
+  wire recent_shift = pointer_write && !splice_written;
+  wire [RECENT_WORDS*25-1:0] recent_word_next = {recent_word[(RECENT_WORDS-1)*25-1:0], pointer_write_data[24:0]};
+
+  umq_gated_register #(.WIDTH(RECENT_WORDS*8)) u_recent_row (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (recent_shift),
+    .d       ({recent_row[(RECENT_WORDS-1)*8-1:0], address}),
+    .q       (recent_row)
+  );
+
+  genvar u;
+  generate
+    for (u = 0; u < RECENT_WORDS; u = u + 1) begin : recent_entry
+      wire rewrite = splice_written && recent_valid[u] && (recent_row[u*8 +: 8] == engine_row);
+
+      umq_gated_register #(.WIDTH(25)) u_word (
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .enable  (recent_shift || rewrite),
+        .d       (recent_shift ? recent_word_next[u*25 +: 25] : engine_data[24:0]),
+        .q       (recent_word[u*25 +: 25])
+      );
+    end
+  endgenerate
+
   wire tomb_written = select_tomb && engine_writing && (engine_kind == KIND_TOMB);
   integer e;
 
@@ -331,25 +360,14 @@ module umq_bank #(
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
       recent_valid <= {RECENT_WORDS{1'b0}};
-      recent_row <= {(RECENT_WORDS*8){1'b0}};
-      recent_word <= {(RECENT_WORDS*25){1'b0}};
       for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
         hold_row[e] <= 8'd0;
       end
     end else begin
       hold_hit_q <= (hold_hit_hop && select_hop) || (hold_hit_compact && select_compact);
 
-      // a splice rewrite updates a recent word in place and evicts none, so the tails stay
-      if (splice_written) begin
-        for (u = 0; u < RECENT_WORDS; u = u + 1) begin
-          if (recent_valid[u] && (recent_row[u*8 +: 8] == engine_row)) begin
-            recent_word[u*25 +: 25] <= engine_data[24:0];
-          end
-        end
-      end else if (pointer_write) begin
+      if (recent_shift) begin
         recent_valid <= {recent_valid[RECENT_WORDS-2:0], 1'b1};
-        recent_row <= {recent_row[(RECENT_WORDS-1)*8-1:0], address};
-        recent_word <= {recent_word[(RECENT_WORDS-1)*25-1:0], pointer_write_data[24:0]};
       end
 
       if (tomb_written) begin
