@@ -3,6 +3,8 @@ THREADS := 4
 ROUTE_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+# a Python with the klayout module, for the placement picture
+PYTHON_EXE ?= $(PYTHON)
 comma := ,
 space := $(eval) $(eval)
 
@@ -31,6 +33,7 @@ synth:
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),constraints/$(TOP)_func.sdc,$(RTL_FILES))
 	$(PYTHON) scripts/cell_count.py $(NETLIST) > $(SYNTH_DIR)/cells_by_module.txt
+	$(PYTHON) scripts/area_report.py $(NETLIST) $(SYNTH_LIBS) > $(SYNTH_DIR)/area.txt
 	$(FLOW) synth
 
 floorplan:
@@ -230,6 +233,8 @@ pictures:
 	    $(PICTURE) > $(PICTURES)/layout.log 2>&1
 	PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_FILE=$(abspath $(PICTURES))/congestion.png \
 	    PICTURE_MARKERS=$(REPORTS)/congestion.rpt $(PICTURE) > $(PICTURES)/congestion.log 2>&1
+	$(PYTHON_EXE) scripts/placement_picture.py --def $(RESULTS)/6_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	    --out $(PICTURES)/placement.png
 
 # both revisions from a clean build, then sign-off and the project's own
 # checks on each; any failure fails the target, after every step has run.
