@@ -91,21 +91,19 @@ module umq_walker (
   localparam TYPE_LOG = 2'd2;
 
   // search key, loaded once per request
-  wire [111:0] key;
+  wire [55:0] key;
 
-  umq_gated_register #(.WIDTH(112)) u_key (
+  umq_gated_register #(.WIDTH(56)) u_key (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
     .enable  (load),
-    .d       ({load_context, load_source, load_tag, load_any_source, load_any_tag, load_op == 2'd1,
+    .d       ({load_context, load_any_source, load_any_tag, load_op == 2'd1,
                load_id, load_snap, load_type, load_index}),
     .q       (key)
   );
 
-  wire [15:0] key_context = key[111:96];
-  wire [23:0] key_source = key[95:72];
-  wire [31:0] key_tag = key[71:40];
+  wire [15:0] key_context = key[55:40];
   wire        key_any_source = key[39];
   wire        key_any_tag = key[38];
   wire        key_probe = key[37];
@@ -149,6 +147,33 @@ module umq_walker (
   reg  [19:0] snoop_seq_q;
   reg         query_issued;
   reg         claim_settled;
+
+  // A wildcard field takes the source or tag of every header that is captured, so that the key
+  // also serves as the upper part of the result header.
+  wire         capture_return = flight;
+  wire         capture_query = (state == STATE_QUERY) && query_done && query_found;
+  wire         capture = capture_return || capture_query;
+  wire [127:0] header_in = capture_query ? query_header : return_log;
+  wire [23:0]  key_source;
+  wire [31:0]  key_tag;
+
+  umq_gated_register #(.WIDTH(24)) u_key_source (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (load || (capture && key_any_source)),
+    .d       (load ? load_source : header_in[111:88]),
+    .q       (key_source)
+  );
+
+  umq_gated_register #(.WIDTH(32)) u_key_tag (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (load || (capture && key_any_tag)),
+    .d       (load ? load_tag : header_in[87:56]),
+    .q       (key_tag)
+  );
 
   // sequence comparisons inside the live window fit in 12 bits
   function automatic earlier;
@@ -496,17 +521,15 @@ module umq_walker (
     end
   end
 
-  // header of the entry under evaluation, or of a pending match
-  wire         capture_return = flight;
-  wire         capture_query = (state == STATE_QUERY) && query_done && query_found;
-  wire [127:0] data;
+  // header of the entry under evaluation, or of a pending match, below the key fields that it matched
+  wire [55:0] data;
 
-  umq_gated_register #(.WIDTH(128)) u_data (
+  umq_gated_register #(.WIDTH(56)) u_data (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (capture_return || capture_query),
-    .d       (capture_query ? query_header : return_log),
+    .enable  (capture),
+    .d       (header_in[55:0]),
     .q       (data)
   );
 
@@ -535,7 +558,7 @@ module umq_walker (
 
   assign done = (state == STATE_DONE);
   assign result_id = key_id;
-  assign result_header = data;
+  assign result_header = {key_context, key_source, key_tag, data};
 
   assign busy = (state != STATE_FREE);
   assign pending = (state == STATE_QUERY) || in_pending_claim;
