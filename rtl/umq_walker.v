@@ -117,7 +117,7 @@ module umq_walker (
   // hop register: the next slot to read
   reg         hop_valid;
   reg  [9:0]  hop_slot;
-  reg  [19:0] hop_seq;
+  reg  [11:0] hop_seq;
   reg         hop_in_range;
   reg         hop_reread;
   reg         hop_head_check;
@@ -129,7 +129,7 @@ module umq_walker (
   reg         flight;
   reg         evaluate;
   reg  [9:0]  current_slot;
-  reg  [19:0] current_seq;
+  reg  [11:0] current_seq;
   reg         current_in_range;
   reg         current_reread;
   reg         current_head_check;
@@ -137,14 +137,14 @@ module umq_walker (
   reg         dead;
   reg         match_q;
   reg  [22:0] pointer_q;
-  reg  [19:0] frontier_read;
+  reg  [11:0] frontier_read;
   reg  [20:0] head_word_q;
   reg         head_ok;
 
-  reg  [19:0] position;
+  reg  [11:0] position;
   reg         position_none;
   reg         snoop_valid;
-  reg  [19:0] snoop_seq_q;
+  reg  [11:0] snoop_seq_q;
   reg         query_issued;
   reg         claim_settled;
 
@@ -190,7 +190,7 @@ module umq_walker (
   wire hit_current = log_claim && (broadcast_slot == current_slot);
   wire kill_log = hit_current && !broadcast_self;
   wire kill_pending = broadcast_valid && broadcast_claim && broadcast_pending && !broadcast_self
-                    && (broadcast_seq == current_seq);
+                    && (broadcast_seq[11:0] == current_seq);
   wire granted = broadcast_valid && broadcast_self;
 
   // key compare on the crossbar output
@@ -200,8 +200,8 @@ module umq_walker (
 
   wire        return_next_valid = (chain_type == TYPE_TAG) ? return_pointer[21] : return_pointer[10];
   wire [9:0]  return_next_slot = (chain_type == TYPE_TAG) ? return_pointer[20:11] : return_pointer[9:0];
-  wire [19:0] log_next_seq = current_seq + 20'd1;
-  wire        log_next_ready = earlier(log_next_seq[11:0], snap[11:0]) && earlier(log_next_seq[11:0], frontier[11:0]);
+  wire [11:0] log_next_seq = current_seq + 12'd1;
+  wire        log_next_ready = earlier(log_next_seq, snap[11:0]) && earlier(log_next_seq, frontier[11:0]);
 
   // evaluation of the returned entry
   wire        pointer_tomb = pointer_q[22];
@@ -209,8 +209,8 @@ module umq_walker (
   wire [9:0]  next_slot = (chain_type == TYPE_LOG) ? current_slot + 10'd1
                         : ((chain_type == TYPE_TAG) ? pointer_q[20:11] : pointer_q[9:0]);
   wire [9:0]  next_step = next_slot - current_slot;
-  wire [19:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {10'd0, next_step};
-  wire        next_in_snap = earlier(next_seq[11:0], snap[11:0]);
+  wire [11:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {2'd0, next_step};
+  wire        next_in_snap = earlier(next_seq, snap[11:0]);
   wire        entry_ok = current_in_range && (!current_head_check || head_ok);
   wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && match_q;
   wire        empty_chain = current_head_check && !head_ok;
@@ -218,16 +218,16 @@ module umq_walker (
   wire        step_tomb = pointer_tomb || dead || hit_current;
   wire [10:0] eval_pred = (chain_type == TYPE_LOG) ? 11'd0 : (step_tomb ? current_pred : {1'b1, current_slot});
   wire        return_tomb = return_pointer[22] || dead || hit_current;
-  wire        snapshot_linked = !earlier(frontier_read[11:0], snap[11:0]);
+  wire        snapshot_linked = !earlier(frontier_read, snap[11:0]);
   wire        snoop_hit = earlier(snoop_seq[11:0], snap[11:0])
                         && (((chain_type == TYPE_SOURCE) && snoop_source_valid && (snoop_source_index == chain_index))
                             || ((chain_type == TYPE_TAG) && snoop_tag_valid && (snoop_tag_index == chain_index)));
   wire        snoop_any = snoop_valid || snoop_hit;
-  wire [19:0] snoop_head = snoop_valid ? snoop_seq_q : snoop_seq;
+  wire [11:0] snoop_head = snoop_valid ? snoop_seq_q : snoop_seq[11:0];
 
   // everything linked before the read that found the chain's end has been seen
-  wire [19:0] after_current = current_seq + 20'd1;
-  wire [19:0] end_position = earlier(after_current[11:0], frontier_read[11:0]) ? frontier_read : after_current;
+  wire [11:0] after_current = current_seq + 12'd1;
+  wire [11:0] end_position = earlier(after_current, frontier_read) ? frontier_read : after_current;
 
   wire eval_log = evaluate && !empty_chain && !live && (chain_type == TYPE_LOG);
   wire eval_chain = evaluate && !empty_chain && !live && (chain_type != TYPE_LOG);
@@ -248,7 +248,7 @@ module umq_walker (
       state <= STATE_FREE;
       hop_valid <= 1'b0;
       hop_slot <= 10'd0;
-      hop_seq <= 20'd0;
+      hop_seq <= 12'd0;
       hop_in_range <= 1'b0;
       hop_reread <= 1'b0;
       hop_head_check <= 1'b0;
@@ -256,7 +256,7 @@ module umq_walker (
       flight <= 1'b0;
       evaluate <= 1'b0;
       current_slot <= 10'd0;
-      current_seq <= 20'd0;
+      current_seq <= 12'd0;
       current_in_range <= 1'b0;
       current_reread <= 1'b0;
       current_head_check <= 1'b0;
@@ -264,13 +264,13 @@ module umq_walker (
       dead <= 1'b0;
       match_q <= 1'b0;
       pointer_q <= 23'd0;
-      frontier_read <= 20'd0;
+      frontier_read <= 12'd0;
       head_word_q <= 21'd0;
       head_ok <= 1'b0;
-      position <= 20'd0;
+      position <= 12'd0;
       position_none <= 1'b0;
       snoop_valid <= 1'b0;
-      snoop_seq_q <= 20'd0;
+      snoop_seq_q <= 12'd0;
       query_issued <= 1'b0;
       claim_settled <= 1'b0;
       return_bank <= 2'd0;
@@ -284,8 +284,8 @@ module umq_walker (
       query_issued <= 1'b0;
       claim_settled <= 1'b0;
       found <= 1'b0;
-      frontier_read <= frontier;
-      position <= oldest_seq;
+      frontier_read <= frontier[11:0];
+      position <= oldest_seq[11:0];
       position_none <= (load_type != TYPE_LOG);
       if (load_op[1]) begin
         state <= STATE_DONE;
@@ -297,7 +297,7 @@ module umq_walker (
     end else begin
       if (!snoop_valid && snoop_hit) begin
         snoop_valid <= 1'b1;
-        snoop_seq_q <= snoop_seq;
+        snoop_seq_q <= snoop_seq[11:0];
       end
 
       head_ok <= head_word_q[20] && ((head_word_q[19:0] - oldest_seq) < (snap - oldest_seq));
@@ -313,7 +313,7 @@ module umq_walker (
         current_head_check <= evaluate ? 1'b0 : hop_head_check;
         current_pred <= evaluate ? eval_pred : hop_pred;
         dead <= hit_hop;
-        frontier_read <= frontier;
+        frontier_read <= frontier[11:0];
         return_bank <= hop_slot[1:0];
       end else if (flight || evaluate || in_claim) begin
         flight <= 1'b0;
@@ -347,7 +347,7 @@ module umq_walker (
           if (head_load) begin
             head_word_q <= head_word;
             hop_slot <= head_word[9:0];
-            hop_seq <= head_word[19:0];
+            hop_seq <= head_word[11:0];
             hop_in_range <= 1'b1;
             hop_reread <= 1'b0;
             hop_head_check <= 1'b1;
@@ -415,9 +415,9 @@ module umq_walker (
         end
 
         STATE_LOG_WAIT: begin
-          if (!earlier(position[11:0], snap[11:0])) begin
+          if (!earlier(position, snap[11:0])) begin
             state <= STATE_DONE;
-          end else if (earlier(position[11:0], frontier[11:0])) begin
+          end else if (earlier(position, frontier[11:0])) begin
             hop_valid <= 1'b1;
             hop_slot <= position[9:0];
             hop_seq <= position;
@@ -433,7 +433,7 @@ module umq_walker (
         end
 
         STATE_END_WAIT: begin
-          if (!earlier(frontier[11:0], snap[11:0]) || (stalled && (frontier != frontier_read))) begin
+          if (!earlier(frontier[11:0], snap[11:0]) || (stalled && (frontier[11:0] != frontier_read))) begin
             hop_valid <= 1'b1;
             hop_slot <= current_slot;
             hop_seq <= current_seq;
@@ -475,11 +475,11 @@ module umq_walker (
           if (query_done) begin
             if (!query_found) begin
               state <= STATE_DONE;
-            end else if (broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq == query_seq)) begin
+            end else if (broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq[11:0] == query_seq[11:0])) begin
               query_issued <= 1'b0;
             end else begin
-              current_seq <= query_seq;
-              position <= query_seq;
+              current_seq <= query_seq[11:0];
+              position <= query_seq[11:0];
               position_none <= 1'b0;
               claim_settled <= 1'b0;
               state <= STATE_PENDING_CLAIM;
@@ -533,18 +533,31 @@ module umq_walker (
     .q       (data)
   );
 
+  // The upper sequence bits matter only to the FIFO, which takes a pending claim by its full sequence
+  // number. Log claims leave them stale.
+  wire [7:0] pending_seq_high;
+
+  umq_gated_register #(.WIDTH(8), .RESETTABLE(1)) u_pending_seq (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (capture_query),
+    .d       (query_seq[19:12]),
+    .q       (pending_seq_high)
+  );
+
   assign active = (state != STATE_FREE) && (state != STATE_DONE);
-  assign position_out = position[11:0];
+  assign position_out = position;
   assign position_none_out = position_none;
   assign snapshot_out = snap[11:0];
-  assign target_out = current_seq[11:0];
+  assign target_out = current_seq;
   assign claim_request = !granted
                        && ((in_claim && claim_settled && !kill_log)
                            || (in_pending_claim && claim_settled && !kill_pending));
   assign claim_pending = in_pending_claim;
   assign claim_probe = key_probe;
   assign claim_slot = current_slot;
-  assign claim_seq = current_seq;
+  assign claim_seq = {pending_seq_high, current_seq};
   // A match loaded straight from the head word is still its chain's head when it is granted. Any other
   // chain match names the entry whose next pointer leads to it through tombstones only.
   assign claim_pointer = {current_pred,
