@@ -25,7 +25,7 @@ module umq_walker (
   output reg          hop_urgent,
   output wire [9:0]   hop_slot_out,
   input  wire         hop_grant,
-  output reg  [1:0]   return_bank,
+  output wire [1:0]   return_bank,
   input  wire [127:0] return_log,
   input  wire [22:0]  return_pointer,
 
@@ -135,16 +135,16 @@ module umq_walker (
   reg         current_head_check;
   reg  [10:0] current_pred;
   reg         dead;
-  reg         match_q;
-  reg  [22:0] pointer_q;
-  reg  [11:0] frontier_read;
-  reg  [20:0] head_word_q;
+  wire        match_q;
+  wire [22:0] pointer_q;
+  wire [11:0] frontier_read;
+  wire [20:0] head_word_q;
   reg         head_ok;
 
   reg  [11:0] position;
   reg         position_none;
   reg         snoop_valid;
-  reg  [11:0] snoop_seq_q;
+  wire [11:0] snoop_seq_q;
   reg         query_issued;
   reg         claim_settled;
 
@@ -243,6 +243,51 @@ module umq_walker (
   wire in_claim = (state == STATE_CLAIM);
   wire in_pending_claim = (state == STATE_PENDING_CLAIM);
 
+  // Registers below have no reset, because the valid bits and states that guard every read of them
+  // are reset. The head check is read only for an entry reached through a loaded head word.
+  umq_gated_register #(.WIDTH(24)) u_entry (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (flight),
+    .d       ({return_match, return_pointer}),
+    .q       ({match_q, pointer_q})
+  );
+
+  umq_gated_register #(.WIDTH(21)) u_head_word (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  ((state == STATE_HEAD) && head_load),
+    .d       (head_word),
+    .q       (head_word_q)
+  );
+
+  always @(posedge clk) begin
+    head_ok <= head_word_q[20] && ((head_word_q[19:0] - oldest_seq) < (snap - oldest_seq));
+  end
+
+  umq_gated_register #(.WIDTH(12)) u_snoop_seq (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (!snoop_valid && snoop_hit),
+    .d       (snoop_seq[11:0]),
+    .q       (snoop_seq_q)
+  );
+
+  umq_gated_register #(.WIDTH(12)) u_frontier_read (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (load || keep_grant),
+    .d       (frontier[11:0]),
+    .q       (frontier_read)
+  );
+
+  // the bank of the read in flight is the low bits of its slot
+  assign return_bank = current_slot[1:0];
+
   always @(posedge clk) begin
     if (reset) begin
       state <= STATE_FREE;
@@ -262,18 +307,11 @@ module umq_walker (
       current_head_check <= 1'b0;
       current_pred <= 11'd0;
       dead <= 1'b0;
-      match_q <= 1'b0;
-      pointer_q <= 23'd0;
-      frontier_read <= 12'd0;
-      head_word_q <= 21'd0;
-      head_ok <= 1'b0;
       position <= 12'd0;
       position_none <= 1'b0;
       snoop_valid <= 1'b0;
-      snoop_seq_q <= 12'd0;
       query_issued <= 1'b0;
       claim_settled <= 1'b0;
-      return_bank <= 2'd0;
       found <= 1'b0;
     end else if (load) begin
       hop_valid <= 1'b0;
@@ -284,7 +322,6 @@ module umq_walker (
       query_issued <= 1'b0;
       claim_settled <= 1'b0;
       found <= 1'b0;
-      frontier_read <= frontier[11:0];
       position <= oldest_seq[11:0];
       position_none <= (load_type != TYPE_LOG);
       if (load_op[1]) begin
@@ -297,10 +334,7 @@ module umq_walker (
     end else begin
       if (!snoop_valid && snoop_hit) begin
         snoop_valid <= 1'b1;
-        snoop_seq_q <= snoop_seq[11:0];
       end
-
-      head_ok <= head_word_q[20] && ((head_word_q[19:0] - oldest_seq) < (snap - oldest_seq));
 
       // issue
       if (keep_grant) begin
@@ -313,8 +347,6 @@ module umq_walker (
         current_head_check <= evaluate ? 1'b0 : hop_head_check;
         current_pred <= evaluate ? eval_pred : hop_pred;
         dead <= hit_hop;
-        frontier_read <= frontier[11:0];
-        return_bank <= hop_slot[1:0];
       end else if (flight || evaluate || in_claim) begin
         flight <= 1'b0;
         dead <= dead || hit_current;
@@ -323,8 +355,6 @@ module umq_walker (
       // return
       if (flight) begin
         evaluate <= 1'b1;
-        match_q <= return_match;
-        pointer_q <= return_pointer;
         if (chain_type == TYPE_LOG) begin
           hop_slot <= current_slot + 10'd1;
           hop_seq <= log_next_seq;
@@ -345,7 +375,6 @@ module umq_walker (
       case (state)
         STATE_HEAD: begin
           if (head_load) begin
-            head_word_q <= head_word;
             hop_slot <= head_word[9:0];
             hop_seq <= head_word[11:0];
             hop_in_range <= 1'b1;
