@@ -116,24 +116,22 @@ module umq_walker (
 
   // hop register: the next slot to read
   reg         hop_valid;
-  reg  [9:0]  hop_slot;
-  reg  [11:0] hop_seq;
-  reg         hop_in_range;
-  reg         hop_reread;
-  reg         hop_head_check;
+  wire [9:0]  hop_slot;
+  wire [11:0] hop_seq;
+  wire        hop_reread;
+  wire        hop_head_check;
   // the last entry before the hop target that was not a tombstone when it was read, whose next pointer
   // leads to the target through tombstones only (its predecessor for a splice)
-  reg  [10:0] hop_pred;
+  wire [10:0] hop_pred;
 
   // entry being returned or evaluated
   reg         flight;
   reg         evaluate;
-  reg  [9:0]  current_slot;
-  reg  [11:0] current_seq;
-  reg         current_in_range;
-  reg         current_reread;
-  reg         current_head_check;
-  reg  [10:0] current_pred;
+  wire [9:0]  current_slot;
+  wire [11:0] current_seq;
+  wire        current_reread;
+  wire        current_head_check;
+  wire [10:0] current_pred;
   reg         dead;
   wire        match_q;
   wire [22:0] pointer_q;
@@ -211,7 +209,7 @@ module umq_walker (
   wire [9:0]  next_step = next_slot - current_slot;
   wire [11:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {2'd0, next_step};
   wire        next_in_snap = earlier(next_seq, snap[11:0]);
-  wire        entry_ok = current_in_range && (!current_head_check || head_ok);
+  wire        entry_ok = !current_head_check || head_ok;
   wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && match_q;
   wire        empty_chain = current_head_check && !head_ok;
   // a claimed entry passes its own predecessor on; any other entry becomes the predecessor
@@ -288,26 +286,112 @@ module umq_walker (
   // the bank of the read in flight is the low bits of its slot
   assign return_bank = current_slot[1:0];
 
+  // hop loads
+  wire in_head = (state == STATE_HEAD);
+  wire in_walk = (state == STATE_WALK);
+  wire in_log_wait = (state == STATE_LOG_WAIT);
+  wire in_end_wait = (state == STATE_END_WAIT);
+  wire in_empty_wait = (state == STATE_EMPTY_WAIT);
+  wire head_hop = in_head && head_load;
+  wire snoop_hop = snoop_any && ((in_walk && evaluate && empty_chain) || in_empty_wait);
+  wire eval_hop = in_walk && eval_continue && !hop_grant;
+  wire log_wait_hop = in_log_wait && earlier(position, snap[11:0]) && earlier(position, frontier[11:0]);
+  wire reread = !earlier(frontier[11:0], snap[11:0]) || (stalled && (frontier[11:0] != frontier_read));
+  wire end_wait_hop = in_end_wait && reread;
+  wire hop_load = head_hop || snoop_hop || eval_hop || log_wait_hop || end_wait_hop;
+
+  // The hop, current and position registers have no reset, because hop_valid, flight, evaluate,
+  // position_none and the walker state guard their reads. A return loads only the hop slot, because
+  // the evaluation in the next cycle either takes the rest from the entry or reloads the whole hop.
+  wire from_entry = in_walk && !empty_chain;
+  wire [9:0] hop_slot_next = flight ? ((chain_type == TYPE_LOG) ? next_slot : return_next_slot)
+                           : in_head ? head_word[9:0]
+                           : in_log_wait ? position[9:0]
+                           : in_end_wait ? current_slot
+                           : from_entry ? next_slot
+                           : snoop_head[9:0];
+
+  umq_gated_register #(.WIDTH(10)) u_hop_slot (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (flight || hop_load),
+    .d       (hop_slot_next),
+    .q       (hop_slot)
+  );
+
+  wire [11:0] hop_seq_next = in_head ? head_word[11:0]
+                           : in_log_wait ? position
+                           : in_end_wait ? current_seq
+                           : from_entry ? next_seq
+                           : snoop_head;
+  wire [10:0] hop_pred_next = from_entry ? eval_pred : (in_end_wait ? current_pred : 11'd0);
+
+  umq_gated_register #(.WIDTH(25)) u_hop (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (hop_load),
+    .d       ({hop_seq_next, in_end_wait, in_head, hop_pred_next}),
+    .q       ({hop_seq, hop_reread, hop_head_check, hop_pred})
+  );
+
+  // entry in flight
+  umq_gated_register #(.WIDTH(23)) u_current (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (keep_grant),
+    .d       ({hop_slot, !evaluate && hop_reread, !evaluate && hop_head_check, evaluate ? eval_pred : hop_pred}),
+    .q       ({current_slot, current_reread, current_head_check, current_pred})
+  );
+
+  wire query_seized = broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq[11:0] == query_seq[11:0]);
+  wire query_match = (state == STATE_QUERY) && query_done && query_found && !query_seized;
+
+  umq_gated_register #(.WIDTH(12)) u_current_seq (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (keep_grant || query_match),
+    .d       (query_match ? query_seq[11:0] : (evaluate ? next_seq : hop_seq)),
+    .q       (current_seq)
+  );
+
+  // position loads
+  wire walk_done = empty_chain ? (!snoop_any && snapshot_linked)
+                 : (!live && !eval_continue && (chain_type != TYPE_LOG) && (next_valid || snapshot_linked));
+  wire position_load = load || (in_walk && evaluate && !walk_done) || query_match
+                     || (in_empty_wait && snoop_any);
+  wire [11:0] walk_position = empty_chain ? (snoop_any ? snoop_head : frontier_read)
+                            : live ? current_seq
+                            : (eval_continue || (chain_type == TYPE_LOG)) ? next_seq
+                            : end_position;
+  wire [11:0] position_next = load ? oldest_seq[11:0]
+                            : in_walk ? walk_position
+                            : (state == STATE_QUERY) ? query_seq[11:0]
+                            : snoop_head;
+  wire position_clk;
+
+  // position stays a variable of this module behind its own gate, because the testbench forces it
+  umq_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always @(posedge position_clk) begin
+    position <= position_next;
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       state <= STATE_FREE;
       hop_valid <= 1'b0;
-      hop_slot <= 10'd0;
-      hop_seq <= 12'd0;
-      hop_in_range <= 1'b0;
-      hop_reread <= 1'b0;
-      hop_head_check <= 1'b0;
-      hop_pred <= 11'd0;
       flight <= 1'b0;
       evaluate <= 1'b0;
-      current_slot <= 10'd0;
-      current_seq <= 12'd0;
-      current_in_range <= 1'b0;
-      current_reread <= 1'b0;
-      current_head_check <= 1'b0;
-      current_pred <= 11'd0;
       dead <= 1'b0;
-      position <= 12'd0;
       position_none <= 1'b0;
       snoop_valid <= 1'b0;
       query_issued <= 1'b0;
@@ -322,7 +406,6 @@ module umq_walker (
       query_issued <= 1'b0;
       claim_settled <= 1'b0;
       found <= 1'b0;
-      position <= oldest_seq[11:0];
       position_none <= (load_type != TYPE_LOG);
       if (load_op[1]) begin
         state <= STATE_DONE;
@@ -340,12 +423,6 @@ module umq_walker (
       if (keep_grant) begin
         flight <= 1'b1;
         hop_valid <= 1'b0;
-        current_slot <= hop_slot;
-        current_seq <= evaluate ? next_seq : hop_seq;
-        current_in_range <= evaluate ? 1'b1 : hop_in_range;
-        current_reread <= evaluate ? 1'b0 : hop_reread;
-        current_head_check <= evaluate ? 1'b0 : hop_head_check;
-        current_pred <= evaluate ? eval_pred : hop_pred;
         dead <= hit_hop;
       end else if (flight || evaluate || in_claim) begin
         flight <= 1'b0;
@@ -356,18 +433,10 @@ module umq_walker (
       if (flight) begin
         evaluate <= 1'b1;
         if (chain_type == TYPE_LOG) begin
-          hop_slot <= current_slot + 10'd1;
-          hop_seq <= log_next_seq;
-          hop_in_range <= 1'b1;
           hop_valid <= log_next_ready;
-          hop_pred <= 11'd0;
         end else begin
-          hop_slot <= return_next_slot;
           hop_valid <= return_next_valid && (!current_head_check || head_ok);
-          hop_pred <= return_tomb ? current_pred : {1'b1, current_slot};
         end
-        hop_reread <= 1'b0;
-        hop_head_check <= 1'b0;
       end else begin
         evaluate <= 1'b0;
       end
@@ -375,12 +444,6 @@ module umq_walker (
       case (state)
         STATE_HEAD: begin
           if (head_load) begin
-            hop_slot <= head_word[9:0];
-            hop_seq <= head_word[11:0];
-            hop_in_range <= 1'b1;
-            hop_reread <= 1'b0;
-            hop_head_check <= 1'b1;
-            hop_pred <= 11'd0;
             hop_valid <= 1'b1;
             state <= STATE_WALK;
           end
@@ -391,44 +454,27 @@ module umq_walker (
             if (empty_chain) begin
               if (snoop_any) begin
                 hop_valid <= 1'b1;
-                hop_slot <= snoop_head[9:0];
-                hop_seq <= snoop_head;
-                hop_in_range <= 1'b1;
-                hop_head_check <= 1'b0;
-                hop_pred <= 11'd0;
-                hop_reread <= 1'b0;
-                position <= snoop_head;
                 position_none <= 1'b0;
               end else if (snapshot_linked) begin
                 hop_valid <= 1'b0;
                 state <= STATE_DONE;
               end else begin
                 hop_valid <= 1'b0;
-                position <= frontier_read;
                 position_none <= 1'b0;
                 state <= STATE_EMPTY_WAIT;
               end
             end else if (live) begin
               hop_valid <= 1'b0;
-              position <= current_seq;
               position_none <= 1'b0;
               claim_settled <= 1'b1;
               state <= STATE_CLAIM;
             end else if (eval_continue) begin
-              position <= next_seq;
               position_none <= 1'b0;
               if (!hop_grant) begin
                 hop_valid <= 1'b1;
-                hop_slot <= next_slot;
-                hop_seq <= next_seq;
-                hop_in_range <= 1'b1;
-                hop_reread <= 1'b0;
-                hop_head_check <= 1'b0;
-                hop_pred <= eval_pred;
               end
             end else if (chain_type == TYPE_LOG) begin
               hop_valid <= 1'b0;
-              position <= next_seq;
               position_none <= 1'b0;
               state <= next_in_snap ? STATE_LOG_WAIT : STATE_DONE;
             end else if (next_valid || snapshot_linked) begin
@@ -436,7 +482,6 @@ module umq_walker (
               state <= STATE_DONE;
             end else begin
               hop_valid <= 1'b0;
-              position <= end_position;
               position_none <= 1'b0;
               state <= STATE_END_WAIT;
             end
@@ -446,14 +491,8 @@ module umq_walker (
         STATE_LOG_WAIT: begin
           if (!earlier(position, snap[11:0])) begin
             state <= STATE_DONE;
-          end else if (earlier(position, frontier[11:0])) begin
+          end else if (log_wait_hop) begin
             hop_valid <= 1'b1;
-            hop_slot <= position[9:0];
-            hop_seq <= position;
-            hop_in_range <= 1'b1;
-            hop_reread <= 1'b0;
-            hop_head_check <= 1'b0;
-            hop_pred <= 11'd0;
             state <= STATE_WALK;
           end else if (stalled) begin
             query_issued <= 1'b0;
@@ -462,14 +501,8 @@ module umq_walker (
         end
 
         STATE_END_WAIT: begin
-          if (!earlier(frontier[11:0], snap[11:0]) || (stalled && (frontier[11:0] != frontier_read))) begin
+          if (reread) begin
             hop_valid <= 1'b1;
-            hop_slot <= current_slot;
-            hop_seq <= current_seq;
-            hop_in_range <= 1'b1;
-            hop_reread <= 1'b1;
-            hop_head_check <= 1'b0;
-            hop_pred <= current_pred;
             state <= STATE_WALK;
           end else if (stalled) begin
             query_issued <= 1'b0;
@@ -480,13 +513,6 @@ module umq_walker (
         STATE_EMPTY_WAIT: begin
           if (snoop_any) begin
             hop_valid <= 1'b1;
-            hop_slot <= snoop_head[9:0];
-            hop_seq <= snoop_head;
-            hop_in_range <= 1'b1;
-            hop_reread <= 1'b0;
-            hop_head_check <= 1'b0;
-            hop_pred <= 11'd0;
-            position <= snoop_head;
             position_none <= 1'b0;
             state <= STATE_WALK;
           end else if (!earlier(frontier[11:0], snap[11:0])) begin
@@ -504,11 +530,9 @@ module umq_walker (
           if (query_done) begin
             if (!query_found) begin
               state <= STATE_DONE;
-            end else if (broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq[11:0] == query_seq[11:0])) begin
+            end else if (query_seized) begin
               query_issued <= 1'b0;
             end else begin
-              current_seq <= query_seq[11:0];
-              position <= query_seq[11:0];
               position_none <= 1'b0;
               claim_settled <= 1'b0;
               state <= STATE_PENDING_CLAIM;
