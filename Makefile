@@ -274,7 +274,7 @@ test:
 BENCH_RUNS := workload latency order append compact pending full reset_core reset_csr backpressure registers random splice
 BENCH_DIR := build/bench
 
-.PHONY: bench bench-wrap model
+.PHONY: bench bench-wrap splice-figures model
 bench:
 	mkdir -p $(BENCH_DIR)
 	status=0; \
@@ -284,6 +284,10 @@ bench:
 	    tail -n 1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' || status=1; \
 	done; \
 	exit $$status
+
+# the splicer under traffic: dropped claims and tombstones stepped, seeds 1 to 8
+splice-figures:
+	SIMULATE="$(SIM_EXE) sim" scripts/splice_figures.sh $(BENCH_DIR)/splice_figures
 
 bench-wrap:
 	mkdir -p $(BENCH_DIR)
