@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 
 # the flow's DONT_USE_CELLS
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,7 +9,9 @@ export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 # The platform sets this list after the design does, so override holds it.
 # Scan flops and clock gates stay free for sizing, DFFHQx4 has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+# The fractional-drive cells stay free as in synthesis, because several
+# compound cells have no other drive to be sized to.
+override export DONT_USE_CELLS = *x1p*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
