@@ -53,8 +53,15 @@ holds it as ``FLOORPLAN_CORE_SIZE``, and the floorplan step then uses it in
 place of the formula. The netlist of run r8 would have needed 32,175 um2
 at 48%, and started at 48.00% in the frozen core. The splicer added 4,287
 cells after the freeze, and the netlist of run r9 starts at 50.47% in the
-same core, outside the floorplan check's band of 47.5% to 48.5%. The outline
-and the band are kept, and the miss stands in ``signoff/pending``.
+same core, outside the floorplan check's band of 47.5% to 48.5%, and the
+append unit's tail filter took it to 54.61% (run r12). The outline and the
+band were kept, and the area was recovered instead: clock gates in place of
+the hold multiplexers of register groups, no reset on data registers that a
+valid bit covers, walker sequence numbers in 12 bits, the result header's
+upper part taken from the walker key, and synthesis with the fractional-drive
+cells. The netlist of run r13 (commit e5871d2, 61,253 cells) has 7,753 um2
+of cells by the floorplan check's count and starts at 48.13% in the frozen
+core (``runs/r13_area_recovery.rst``).
 
 Macro row
 ---------

@@ -5,6 +5,8 @@ This chapter describes the pipeline of ``pleat_umq`` as built in ``rtl/``. All
 logic runs on ``core_clk`` except the register port. Every flip-flop has a
 synchronous reset from the core reset synchronizer (``u_core_reset_sync``),
 except data registers whose contents are never read before they are written.
+Such registers load through a clock gate (``umq_gated_register``), and a
+valid bit, count or state that keeps its reset guards every read of them.
 Cycle numbers below count from the edge that accepts a request, which ends
 cycle 0.
 
@@ -121,6 +123,23 @@ the cycle after it is loaded and so also catches a head write in the cycle
 its head word is loaded. A query answered in the cycle in which a pending
 grant of the same header is broadcast is repeated, because the FIFO marks
 the header claimed only at the end of that cycle.
+
+Walker registers
+----------------
+
+A walker keeps the hop, current, position, snoop and frontier sequence
+numbers in 12 bits, since every such number lies within the live window. The
+upper 8 bits of a pending match's sequence number are kept in a register of
+their own, because only the FIFO takes a claim by its full sequence number.
+A log claim leaves those bits stale, and the FIFO reads them only for a
+pending claim. The snapshot keeps 20 bits for the head check against bucket
+words.
+
+The header register holds the low 56 bits of the entry under evaluation. A
+found entry matched the key, so the result header takes its context, source
+and tag from the key. Where the key has a wildcard source or tag, that field
+of the key register loads the field of every captured header, which the
+compare ignores.
 
 Walker position
 ---------------

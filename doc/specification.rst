@@ -257,7 +257,8 @@ delay within 350 ps and skew within 80 ps, SRAM clock pins included, are
 measured at SS by the project's own script and bind the tree. It is one tree
 with the SRAM clock pins on the register tree and an upper-layer trunk. Clock
 gates (the kit's ICG cell, test enable on ``scan_en``) gate the walker
-registers, the FIFO entries and the register groups.
+registers, the FIFO entries, the splicer's claim queue and recent table, the
+bank controllers' recent words and the register groups.
 
 The grid has rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and M9
 that carries no signal. Signals use M1 to M7. The macros' M4 supply pins join
