@@ -1319,6 +1319,63 @@ before the splicer (mutant 102 of mut4) was shown equivalent in the same way.
 The twelve sign-off runs pass on it in ``m_func``, and the mutation check
 counts it as a survivor because its own proof does not show it.
 
+Mutation results on the recovered RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The area recovery of run r13 changed the walker, splicer and bank RTL, so the
+check draws other mutants there. ``signoff run signoff/pleat_umq.toml --only
+lock,design,bench,coverage,mutants -j 4`` on a checkout of 9e3c6a0, whose RTL and
+testbench are those of e5871d2 (run fn13),
+gave 100.0% of lines and 99.4% of branches, 26 of 30 mutants caught over all
+modules (bar 85%) and 17 of 20 in control logic (bar 70%), with one mutant
+set aside by the check's rule and one shown equivalent by its proof. Each
+survivor was applied by hand to a scratch copy of the RTL and run through the
+thirteen runs at seeds 1 to 4 and ``wrap`` at seed 1, with the unchanged RTL
+beside it.
+
+======  ============================================  ==========================================
+Mutant  Change                                        Outcome
+======  ============================================  ==========================================
+7       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
+        in the tag lock block                         ``make proof-link-pending`` (above)
+10      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``, outside the
+                                                      sign-off list (mutant 11 above)
+27      walker 8's position, bit 5 of the walk load   reachable at the ports, not caught by
+        stuck at 0                                    the sign-off runs
+29      tag block table cleared to block 1 in the     caught only by ``splice``, outside the
+        sweep                                         sign-off list, on timing alone
+94      walker 9's target and position load, query-   equivalent at the ports
+        found term stuck at 1
+102     walker 9's walk-done term, ``!eval_continue`` equivalent at the ports
+        stuck at 0
+108     walker 7's query capture, query-found term    equivalent at the ports (mutant 109
+        stuck at 1                                    above)
+======  ============================================  ==========================================
+
+Mutant 27 is a miss of the sign-off bench. In the watch build every run fails
+on the position check M5 (``walker 8 in state 2 holds position 2, 30 behind
+the oldest end`` in ``order`` at seed 1), but the sign-off bench is built
+without the watch, and there only ``splice`` changes. At the ports the mutant
+can hold a search for ever: with a full log of live headers that do not match,
+the next sequence number having bit 5 set, walkers 0 to 7 busy and a log search
+on walker 8 whose match waits in the FIFO, the walker steps back 32 entries
+each time it reaches the log's end and never asks the FIFO. No run of the
+sign-off list sets up that case, which was reasoned and not simulated. The
+testbench is locked in this revision, so the check that would catch it (a
+search under a full log with the match in the FIFO and walker 8 as the only
+free walker) is not added, and the mutant is listed as a miss.
+
+Mutant 29 only changes which tail reads the tail filter skips for tag chains
+that have had no append since reset. Their tail word is zero either way, so
+no result changes, but the extra reads move the append and search timing, and
+``splice`` then fails ``inner-splice-walked-traffic`` at seeds 1 to 4 where the
+RTL passes it. Mutant 94 loads walker 9's target and position with the query's
+sequence number on a miss, in the edge that ends the search, and the ordering
+check reads neither for a walker that is not active. Mutant 102 loads walker
+9's position on the edge that ends a chain walk, which the ordering check
+also never sees. The logs of the thirteen runs at seeds 1 to 4 and of ``wrap``
+on mutants 7, 94, 102 and 108 equal those of the RTL line for line.
+
 Failing checks
 --------------
 
