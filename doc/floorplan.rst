@@ -59,7 +59,7 @@ band were kept, and the area was recovered instead: clock gates in place of
 the hold multiplexers of register groups, no reset on data registers that a
 valid bit covers, walker sequence numbers in 12 bits, the result header's
 upper part taken from the walker key, and synthesis with the fractional-drive
-cells. The netlist of run r13 (commit e5871d2, 61,253 cells) has 7,753 um2
+cells. The netlist of run r13 (commit e5871d2, 61,243 cells) has 7,753 um2
 of cells by the floorplan check's count and starts at 48.13% in the frozen
 core (``runs/r13_area_recovery.rst``).
 

@@ -21,3 +21,5 @@ r12,23dec6c,10 walkers 69106 cells with the append tail filter (RTL of 16bdf49),
 r12_eco,23dec6c,ECO revision of r12: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,29.1,0.0,8.7,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
 rel2,7185213,10 walkers 69106 cells (netlist of the freeze at 23dec6c),make signoff with --release from a clean clone: SIGNOFF PASS at release; views and pictures byte-identical to r12,66.3,0.0,9.4,2424 tracks on 2282 edges,0,,sign-off release run: setup func SS and hold func FF extracted
 rel2_eco,7185213,ECO revision of rel2: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,29.1,0.0,8.7,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
+r13_xp,5870690 + fractional-drive cells in synthesis,10 walkers 69531 cells (RTL of 16bdf49),detailed route (trial of the cell list),48.0,0.0,,,0,18764,flow repair estimate at global route (placement -27.8 ps)
+r13,e5871d2,10 walkers 61243 cells after the area recovery: 48.13% starting utilization,make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,111.9,0.0,4.2,2700 tracks on 2494 edges,0,,sign-off: setup func SS and hold func FF extracted

@@ -13,75 +13,73 @@ ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
 delivered in two revisions: the base revision, and an ECO revision with
 tighter request and result budgets and the result pins on the north edge.
 
-![Routed layout of run r12](runs/r12_layout.png)
+![Placement of run r13: standard cells coloured by unit, the macro row and the pins](runs/r13_placement.png)
 
 ## Targets and results
 
-The figures come from run r12, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 23dec6c, whose sign-off runs of both configurations
-ended in `SIGNOFF PASS` (`runs/r12_tail_filter.rst`). The release runs rel2,
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of 7185213, gave the
-same figures and the clock tree figures of each revision
-(`runs/rel2_release.rst`). Later commits change only the testbench, the
-protocol models, documents and run records. Paths through the SRAMs rest on their
-typical-only views with a 10% derate, so their slack is an estimate.
+The figures come from run r13, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit e5871d2, whose sign-off runs of both configurations
+ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). The release runs of
+this netlist, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+f95df5d (which holds the recorded `runs/signoff.csv`), had not ended when
+these figures were written, so release 3 is not made yet.
+Paths through the SRAMs rest on their typical-only views with a 10% derate,
+so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r12) | ECO revision (r12) |
+| Target (specification) | Limit | Base revision (r13) | ECO revision (r13) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +66.3 ps | +29.1 ps |
-| hold, func and shift, every corner | no negative slack | +9.4 ps at FF | +8.7 ps at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +111.9 ps | +16.7 ps |
+| hold, func and shift, every corner | no negative slack | +4.2 ps at FF | +4.9 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 52.7 ps (own check, SS, rel2) | 53.3 ps (own check, SS, rel2) |
-| clock insertion delay | 350 ps | 305.6 ps (own check, SS, rel2) | 306.4 ps (own check, SS, rel2) |
+| clock skew, core clock | 80 ps | 62.5 ps (own check, SS) | 62.7 ps (own check, SS) |
+| clock insertion delay | 350 ps | 320.9 ps (own check, SS) | 321.0 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization | 48% | **54.61%, open** (listed in `signoff/pending`) | the same netlist |
+| starting utilization | 48% (band 47.5% to 48.5%) | 48.13% | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
 | router violations, DRC | 0 | 0 and 0 | 0 and 0 |
-| cells | about 50,000 (ceiling 100,000) | 69,106 after synthesis, 80,452 placed | 69,106 after synthesis |
-| ECO disturbance | 2% of the frozen instances | | 0.45% (111 added, 93 resized, 159 moved) |
+| cells | about 50,000 (ceiling 100,000) | 61,243 after synthesis, 73,814 placed | 61,243 after synthesis |
+| ECO disturbance | 2% of the frozen instances | | 0.45% (94 added, 96 resized, 144 moved) |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
 | append interval, sustained | 4 cycles | 3.635 cycles | 3.635 cycles |
 | hops per pointer bank per cycle | at least 1 | 1.011 | 1.011 |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| power on the workload | (reported) | 58.4 mW | 58.4 mW |
+| power on the workload | (reported) | 53.1 mW | 53.1 mW |
 
-Coverage (100.0% of lines, 99.3% of branches) and the mutation draws (28 of
-30 over all modules, 19 of 20 in control logic) come from the sign-off
-command's function checks in run fn9, on a fresh clone of 6eb6c05 with the
-`full` run's `query-empty-log`. The `mutants` checks of r12 and rel2, on the
-earlier testbench, passed on both configurations with 27 of 30 and 19 of 20.
+Coverage (100.0% of lines, 99.4% of branches) and the mutation draws (26 of
+30 over all modules, 17 of 20 in control logic) come from the sign-off
+command's function checks on this RTL (runs fn13 and r13). The recovery
+took the cell area at the floorplan check's count from 9,837 to 7,753 um2
+(r12 to r13); the table in `runs/r13_area_recovery.rst` gives each change.
 
 ## Status
 
-The base revision with the append tail filter is signed off by run r12: both
-configurations passed the sign-off command with `--record` in one `make
-signoff` on a fresh clone of 23dec6c (29 checks passed in the base
-revision, 31 in the ECO revision), and the project's own checks passed but
-for one listed line. Run r11 on 7f4519b failed the `electrical` check on an
-unbuffered scan input, which the flow now buffers (`runs/r12_tail_filter.rst`).
-The release runs rel2 of this netlist, one `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of 7185213, ended in `SIGNOFF PASS`
-for both configurations at release (30 checks passed in the base revision,
-32 in the ECO revision), with views and pictures rebuilt byte for byte. This
-is release 2 of the block, at commit 7185213. The block is nevertheless not
-signed off in full: the starting utilization is 54.61% of the frozen core
-against the 48% target. Release 1 (commit 72e1711, run rel1) is the earlier
-netlist without inner splices or tail filter, and has the scrub race listed
-below as a known issue. `make test` on a fresh clone of 3b4697e passed its
-four steps, and its function step gave the coverage and mutation figures of
-fn9 again. The gate-level runs of the sign-off command passed on both
-revisions' netlists with the testbench of 44c6fae (`runs/rel2_release.rst`).
+The recovered netlist is signed off by run r13: both configurations passed
+the sign-off command with `--record` in one `make signoff` on a fresh clone
+of e5871d2 (29 checks passed in the base revision, 31 in the ECO revision),
+and every own check passed, the floorplan check's utilization line
+included. `make test` on a fresh clone of b17c241 (the same RTL, flow and
+configuration) passed its four steps. Release 3, the release runs on a fresh
+clone of f95df5d, was started and had not ended at this commit. Release 2
+(commit 7185213, run rel2) is the earlier netlist at 54.61% starting
+utilization, and release 1 (commit 72e1711, run rel1) the netlist without
+inner splices or tail filter, with the scrub race listed below.
 
-The base revision's netlist is frozen at commit 23dec6c (RTL of 16bdf49),
-69,106 cells by the sign-off command's count. `make views` rebuilds its
-routed database, `build/flow/results/asap7/pleat_umq/base/6_final.odb`, and
-`make eco-revision` builds the ECO revision from it into `build/eco`. The
+The base revision's netlist is frozen at commit e5871d2, 61,243 cells by
+the sign-off command's count. `make views` rebuilds its routed database,
+`build/flow/results/asap7/pleat_umq/base/6_final.odb`, and `make
+eco-revision` builds the ECO revision from it into `build/eco`. The
 committed hand-off views of both revisions, rebuilt from this netlist, are
 in `views/`.
 
 Closed:
 
+- Starting utilization: 48.13% of the frozen core after the area recovery
+  of run r13 (clock gates for register groups, no reset on data registers
+  that a valid bit covers, walker sequence numbers in 12 bits, the result
+  header's upper part from the walker key, the fractional-drive cells in
+  synthesis and repair). Every testbench figure is unchanged, cycle counts
+  included.
 - Specification, interface, register port, microarchitecture, floorplan,
   integration and review tables (`doc/`), with the reviews of the splicer
   (P1 to P5), its inner splices (I1 to I10) and the tail filter (T1 to T4).
@@ -90,59 +88,54 @@ Closed:
   (runs `messages_inner_links`, `pipeline_inner` and `pipeline_inner_links`,
   with relaxed runs for rules M24 to M28; doc/model.rst).
 - Every append pattern of the `append` run and each part of the sustained
-  workload at or under 4 cycles an append at seeds 1 to 8, fixed at the cause
-  by the append unit's tail filter (the pattern beside source probes was
-  4.032 at seed 3 before it, 3.624 to 3.846 after; doc/verification.rst).
+  workload at or under 4 cycles an append at seeds 1 to 8, with the same
+  figures before and after the recovery (doc/verification.rst).
 - A scrub race in which an append could write a bucket row between the
-  scrub's read and its zero write is closed by the scrub hold
-  (`scrub-holds-append` in the `append` run failed on the RTL before it).
-  Release 1 has the race.
+  scrub's read and its zero write is closed by the scrub hold. Release 1
+  (commit 72e1711) has the race.
 - The sequence-number wrap run is part of `make signoff` and fails it when
-  it fails; it passed in r12. Counterexample M5 is reached from the ports.
-- The ECO revision, rebuilt from the r12 netlist by the same scripts, with
+  it fails. Counterexample M5 is reached from the ports.
+- The ECO revision, rebuilt from the r13 netlist by the same scripts, with
   its derate tables and its planted fault for the base budgets.
 - Hand-off views of both revisions, compared by the sign-off command
   (`rebuilt`).
-- Mutant 17 (query arbiter) is caught by the `full` run's
-  `query-empty-log` in the sign-off mutation check (run fn9), and mutant 11
-  (scrub word) fails the wrap run's `R8-wrap-revival` on the RTL of 16bdf49
-  (doc/verification.rst, Mutation results).
 - The walker ladder's misses at `full` seeds 2, 3, 5 and 8 were traced to
-  edges spent while the testbench held `res_ready` low, not to the design;
-  its bound counts from the first transfer since ea8926c, and `full` passes
-  at seeds 1 to 16.
+  edges spent while the testbench held `res_ready` low, not to the design.
 
 Open:
 
-- Starting utilization of 54.61% in the frozen core (listed in
-  `signoff/pending`).
 - The `splice` run's traffic checks lose one round at seeds 1, 2, 4, 6 and
-  7 on this RTL, because a claim is dropped at a full claim queue in a burst
-  (design review finding T1; doc/verification.rst, Failing checks). The
-  `splice` run is outside the sign-off runs.
+  7, because claims are dropped at a full claim queue in bursts (design
+  review finding T1): 9.65% to 10.25% of the claims at seeds 1 to 8, the same
+  before and after the recovery (`make splice-figures`). The `splice` run is
+  outside the sign-off runs.
 - Tombstones that the splicer leaves, most of all claimed entries behind a
   live entry of the chain that the claim's search did not walk: 3.296 to
-  3.778 tombstones stepped per chain search in the workload at seeds 1 to 8
-  (doc/microarchitecture.rst, Open items). A head splice through leading
-  tombstones was tried and not kept (`runs/splice_attempts.rst`).
-- The M25 check and the first form of M27 cannot fail at the ports. The
-  pipeline model's traces of M27 with a tombstone and of M28 have the checks
-  `inner-splice-restart` and `inner-splice-below-hops`, but a copy of the RTL
-  without the tombstone's takeover passes the first, and the second fails
-  its copy at one offset only (doc/model.rst, Checks for the inner splice).
-- Mutant survivors 7 (equivalent, by proof), 11 (caught by the wrap run,
-  which the sign-off bench cannot hold) and 109 (equivalent at the ports);
-  doc/verification.rst, Mutation results. `query-empty-log` meets mutant
-  17's case by its timing, which a change to the stream can move.
+  3.778 tombstones stepped per chain search in the workload at seeds 1 to 8,
+  and 2.08 to 2.21 (head splices) and 2.82 to 2.94 (inner splices) in the
+  `splice` run, unchanged by the recovery (doc/microarchitecture.rst, Open
+  items).
+- Mutant 27 of the recovered RTL (a position bit of walker 8) is reachable
+  at the ports and not caught by the sign-off runs, only by the watch
+  build's position check. The testbench is locked in this revision, so no
+  check was added (doc/verification.rst, Mutation results on the recovered
+  RTL). Mutants 10 and 29 are caught only by the `wrap` and `splice` runs.
+- The M25 check and the first form of M27 cannot fail at the ports. A copy
+  of the RTL without the tombstone's takeover passes `inner-splice-restart`,
+  and `inner-splice-below-hops` fails its copy at one offset only
+  (doc/model.rst, Checks for the inner splice).
+- `query-empty-log` meets mutant 17's case by its timing, which a change to
+  the stream can move.
 - The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
-  where the testbench returns `res_ready` after edge 56 (9 of seeds 1 to 16)
-  it is seen only through the result port (doc/verification.rst, Failing
-  checks).
+  where the testbench returns `res_ready` after edge 56 it is seen only
+  through the result port (doc/verification.rst, Failing checks).
 - The latency limits are stated for a search that meets no other search. A
   third search hopping a bank pair in the cycle after two others can take
   one more edge (doc/interface.rst, Performance).
 - The scrub race checks reach their rows by forcing the scrub's word and
   timer in the watch build (doc/verification.rst).
+- Hold at FF is +4.2 ps in the base revision, on the log SRAMs' write data
+  from the append unit's header register, against +9.4 ps in r12.
 
 ## Running it
 
@@ -157,6 +150,7 @@ Open:
 | `make views-commit-base`, `make views-commit-eco` | the same, then a copy of the committed views into `views/base` or `views/eco` |
 | `make checks`, `make eco-checks` | the project's own checks of each revision (`checks-bad`, `eco-checks-bad` and `eco-derates-bad` give them bad inputs) |
 | `make bench` | the twelve sign-off testbench runs and the splice run in the simulator |
+| `make splice-figures` | the splice run at seeds 1 to 8 with a monitor of the splicer's dropped claims and the tombstones stepped per chain search |
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
 
@@ -175,7 +169,7 @@ needs Debian's `rumur` package.
 | Folder | Content |
 |---|---|
 | `rtl/` | the design, one module per file |
-| `sim/` | simulation models of the macros and the clock-gate cell |
+| `sim/` | simulation models of the macros and the clock-gate cell, and the splicer's claim monitor |
 | `tb/` | testbench and reference model |
 | `constraints/` | SDC by mode |
 | `eco/` | ECO revision: its SDC by mode and its scripts |
