@@ -789,7 +789,11 @@ walkers from 22,689 to 24,626. The design area is 53% of the frozen core at
 floorplan, against 50.5% before. The tail filter of 16bdf49 adds 1,280 flops
 and their read multiplexers: ``make synth`` gives 69,104 cells, the append
 unit 9,401 against 4,181, and the design area is 17,564 um2, 55% of the
-frozen core.
+frozen core. The area recovery of e5871d2 (clock gates, unreset data
+registers, 12-bit walker sequence numbers, the result header from the walker
+key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
+and 48.13% at floorplan, with the same cycle behaviour
+(``runs/r13_area_recovery.rst``).
 
 Both protocol models contain the splicer as built. The message model's
 splice runs have one walker, queue one claim and keep no recent claims. The
