@@ -295,6 +295,24 @@ committed ones.
 
 .. image:: r13_placement.png
 
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` was started on a fresh clone of
+f95df5d, which holds the ``runs/signoff.csv`` of this run. The base
+configuration ended::
+
+    PASS  mutants      2 of 2 items passed, 3878 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pleat_umq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ECO configuration had passed 30 checks (``antenna`` and ``levels`` not
+applicable) and was running its ``faults`` check, about 50 minutes in this
+record, when the session ended, so its ``faults`` and ``record`` verdicts at
+release and the project's own checks of that build are not known. Release 3
+stays open until that run is made in full.
+
 Not run
 -------
 

@@ -19,10 +19,12 @@ tighter request and result budgets and the result pins on the north edge.
 
 The figures come from run r13, one `make signoff SIGNOFF_FLAGS=--record` on
 a fresh clone of commit e5871d2, whose sign-off runs of both configurations
-ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). The release runs of
-this netlist, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-f95df5d (which holds the recorded `runs/signoff.csv`), had not ended when
-these figures were written, so release 3 is not made yet.
+ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). In the release runs
+of this netlist, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+f95df5d (which holds the recorded `runs/signoff.csv`), the base revision
+ended in `SIGNOFF PASS` at release, and the ECO revision had passed 30
+checks with its `faults` and `record` checks still running when this commit
+was made, so release 3 is not complete.
 Paths through the SRAMs rest on their typical-only views with a 10% derate,
 so their slack is an estimate.
 
@@ -59,8 +61,12 @@ the sign-off command with `--record` in one `make signoff` on a fresh clone
 of e5871d2 (29 checks passed in the base revision, 31 in the ECO revision),
 and every own check passed, the floorplan check's utilization line
 included. `make test` on a fresh clone of b17c241 (the same RTL, flow and
-configuration) passed its four steps. Release 3, the release runs on a fresh
-clone of f95df5d, was started and had not ended at this commit. Release 2
+configuration) passed its four steps. Release 3 is the release runs on a
+fresh clone of f95df5d: the base configuration passed the sign-off command
+at release (30 checks, `record` within the tolerance of r13), and the ECO
+configuration had passed 30 checks, every one but `faults` and `record`,
+when its run was stopped with the session. Release 3 is therefore open until
+the ECO configuration's release run is made in full. Release 2
 (commit 7185213, run rel2) is the earlier netlist at 54.61% starting
 utilization, and release 1 (commit 72e1711, run rel1) the netlist without
 inner splices or tail filter, with the scrub race listed below.
