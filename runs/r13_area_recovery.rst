@@ -309,7 +309,7 @@ configuration ended::
 
 The ECO configuration had passed 30 checks (``antenna`` and ``levels`` not
 applicable) and was running its ``faults`` check, about 50 minutes in this
-record, when the session ended, so its ``faults`` and ``record`` verdicts at
+record, when this commit was made, so its ``faults`` and ``record`` verdicts at
 release and the project's own checks of that build are not known. Release 3
 stays open until that run is made in full.
 

@@ -65,7 +65,7 @@ configuration) passed its four steps. Release 3 is the release runs on a
 fresh clone of f95df5d: the base configuration passed the sign-off command
 at release (30 checks, `record` within the tolerance of r13), and the ECO
 configuration had passed 30 checks, every one but `faults` and `record`,
-when its run was stopped with the session. Release 3 is therefore open until
+when this commit was made. Release 3 is therefore open until
 the ECO configuration's release run is made in full. Release 2
 (commit 7185213, run rel2) is the earlier netlist at 54.61% starting
 utilization, and release 1 (commit 72e1711, run rel1) the netlist without
