@@ -1376,6 +1376,10 @@ check reads neither for a walker that is not active. Mutant 102 loads walker
 also never sees. The logs of the thirteen runs at seeds 1 to 4 and of ``wrap``
 on mutants 7, 94, 102 and 108 equal those of the RTL line for line.
 
+The sign-off runs of r13 and of release 3 (run rel3 on d04176c, both
+configurations) drew the same mutants and left the same survivors: 7, 10,
+27 and 29 over all modules and 94, 102 and 108 in control logic.
+
 Failing checks
 --------------
 

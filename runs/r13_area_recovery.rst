@@ -310,8 +310,10 @@ configuration ended::
 The ECO configuration had passed 30 checks (``antenna`` and ``levels`` not
 applicable) and was running its ``faults`` check, about 50 minutes in this
 record, when this commit was made, so its ``faults`` and ``record`` verdicts at
-release and the project's own checks of that build are not known. Release 3
-stays open until that run is made in full.
+release and the project's own checks of that build are not known; that run
+was stopped there and is not counted. Release 3 is the complete release run
+of this netlist on a fresh clone of d04176c, which passed both
+configurations at release (run rel3, ``rel3_release.rst``).
 
 Not run
 -------

@@ -23,3 +23,6 @@ rel2,7185213,10 walkers 69106 cells (netlist of the freeze at 23dec6c),make sign
 rel2_eco,7185213,ECO revision of rel2: 111 cells added 93 resized 159 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,29.1,0.0,8.7,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
 r13_xp,5870690 + fractional-drive cells in synthesis,10 walkers 69531 cells (RTL of 16bdf49),detailed route (trial of the cell list),48.0,0.0,,,0,18764,flow repair estimate at global route (placement -27.8 ps)
 r13,e5871d2,10 walkers 61243 cells after the area recovery: 48.13% starting utilization,make signoff with --record from a clean clone: SIGNOFF PASS; netlist freeze,111.9,0.0,4.2,2700 tracks on 2494 edges,0,,sign-off: setup func SS and hold func FF extracted
+r13_eco,e5871d2,ECO revision of r13: 94 cells added 96 resized 144 moved,the same make signoff: ECO configuration in SIGNOFF PASS with its planted fault caught,16.7,0.0,4.9,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+rel3,d04176c,10 walkers 61243 cells (netlist of the freeze at e5871d2),make signoff with --release from a clean clone: SIGNOFF PASS at release; views and pictures byte-identical to r13,111.9,0.0,4.2,2700 tracks on 2494 edges,0,,sign-off release run: setup func SS and hold func FF extracted
+rel3_eco,d04176c,ECO revision of rel3: 94 cells added 96 resized 144 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,16.7,0.0,4.9,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets

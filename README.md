@@ -19,12 +19,11 @@ tighter request and result budgets and the result pins on the north edge.
 
 The figures come from run r13, one `make signoff SIGNOFF_FLAGS=--record` on
 a fresh clone of commit e5871d2, whose sign-off runs of both configurations
-ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). In the release runs
-of this netlist, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-f95df5d (which holds the recorded `runs/signoff.csv`), the base revision
-ended in `SIGNOFF PASS` at release, and the ECO revision had passed 30
-checks with its `faults` and `record` checks still running when this commit
-was made, so release 3 is not complete.
+ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). Release 3 is commit
+d04176c: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of it (run
+rel3, `runs/rel3_release.rst`) ended in `SIGNOFF PASS` at release for both
+configurations, with every figure equal to r13's to the digits given here
+and the hand-off views byte-identical to the committed ones.
 Paths through the SRAMs rest on their typical-only views with a 10% derate,
 so their slack is an estimate.
 
@@ -56,20 +55,20 @@ took the cell area at the floorplan check's count from 9,837 to 7,753 um2
 
 ## Status
 
-The recovered netlist is signed off by run r13: both configurations passed
-the sign-off command with `--record` in one `make signoff` on a fresh clone
-of e5871d2 (29 checks passed in the base revision, 31 in the ECO revision),
-and every own check passed, the floorplan check's utilization line
-included. `make test` on a fresh clone of b17c241 (the same RTL, flow and
-configuration) passed its four steps. Release 3 is the release runs on a
-fresh clone of f95df5d: the base configuration passed the sign-off command
-at release (30 checks, `record` within the tolerance of r13), and the ECO
-configuration had passed 30 checks, every one but `faults` and `record`,
-when this commit was made. Release 3 is therefore open until
-the ECO configuration's release run is made in full. Release 2
-(commit 7185213, run rel2) is the earlier netlist at 54.61% starting
-utilization, and release 1 (commit 72e1711, run rel1) the netlist without
-inner splices or tail filter, with the scrub race listed below.
+Release 3 is commit d04176c, the netlist frozen at e5871d2 with the
+`runs/signoff.csv` of run r13. In run rel3, `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of d04176c ended with exit status
+0: the base configuration passed the sign-off command at release (30
+checks), the ECO configuration passed it at release (32 checks, its planted
+fault for the base budgets caught), every `record` figure lay within the
+tolerance of r13, and every own check of both revisions passed, the
+floorplan check's utilization line (48.13%) included. Run r13 recorded the
+same netlist with `--record` (29 and 31 checks passed). `make test` on a
+fresh clone of b17c241 (the same RTL, flow and configuration) passed its four
+steps. Release 2 (commit 7185213, run rel2) is the earlier netlist at
+54.61% starting utilization, and release 1 (commit 72e1711, run rel1) the
+netlist without inner splices or tail filter, with the scrub race listed
+below.
 
 The base revision's netlist is frozen at commit e5871d2, 61,243 cells by
 the sign-off command's count. `make views` rebuilds its routed database,
@@ -80,6 +79,8 @@ in `views/`.
 
 Closed:
 
+- Release 3 (commit d04176c, run rel3): both revisions of the recovered
+  netlist pass the sign-off command at release.
 - Starting utilization: 48.13% of the frozen core after the area recovery
   of run r13 (clock gates for register groups, no reset on data registers
   that a valid bit covers, walker sequence numbers in 12 bits, the result
