@@ -64,8 +64,8 @@ fault for the base budgets caught), every `record` figure lay within the
 tolerance of r13, and every own check of both revisions passed, the
 floorplan check's utilization line (48.13%) included. Run r13 recorded the
 same netlist with `--record` (29 and 31 checks passed). `make test` on a
-fresh clone of b17c241 (the same RTL, flow and configuration) passed its four
-steps. Release 2 (commit 7185213, run rel2) is the earlier netlist at
+fresh clone of ec2b8a7 (the release's RTL, flow and configuration) passed its
+four steps in 23 minutes. Release 2 (commit 7185213, run rel2) is the earlier netlist at
 54.61% starting utilization, and release 1 (commit 72e1711, run rel1) the
 netlist without inner splices or tail filter, with the scrub race listed
 below.
