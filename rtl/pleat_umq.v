@@ -454,6 +454,7 @@ module pleat_umq #(
   wire [4*32-1:0]  bank_pointer;
   wire [4*WALKERS-1:0] bank_hop_grant;
   wire [3:0]       hold_full;
+  wire             splice_room;
   wire [3:0]       compact_done;
   wire [3:0]       guard_hit;
   wire             compact_read_valid;
@@ -817,6 +818,7 @@ module pleat_umq #(
     .guard_reading      (guard_reading),
     .dispatch_active    (dispatch_holds),
     .starving           (compact_starving),
+    .claim_room         (splice_room),
     .claim_valid        (claim_log),
     .claim_slot         (grant_slot),
     .claim_seq          (grant_seq[10:0]),
@@ -846,6 +848,7 @@ module pleat_umq #(
     .claim_slot    (claim_slot),
     .claim_seq     (claim_seq),
     .hold_full     (hold_full),
+    .splice_room   (splice_room),
     .older         (older),
     .grant_valid   (grant_valid),
     .grant_claim   (grant_claim),

@@ -49,6 +49,7 @@ module umq_compact (
   input  wire         guard_reading,
   input  wire         dispatch_active,
   output wire         starving,
+  output wire         claim_room,
 
   input  wire         claim_valid,
   input  wire [9:0]   claim_slot,
@@ -206,7 +207,8 @@ module umq_compact (
     .link_row           (splice_link_row),
     .link_tag           (splice_link_tag),
     .link_value         (splice_link_value),
-    .link_done          (splice_link_done)
+    .link_done          (splice_link_done),
+    .claim_room         (claim_room)
   );
 
   assign starving = (guard_wait >= 5'd16);

@@ -18,6 +18,7 @@ module umq_order #(
   input  wire [WALKERS*10-1:0]      claim_slot,
   input  wire [WALKERS*20-1:0]      claim_seq,
   input  wire [3:0]                 hold_full,
+  input  wire                       splice_room,
 
   output wire [WALKERS*WALKERS-1:0] older,
 
@@ -101,12 +102,13 @@ module umq_order #(
   end
 
   // second stage: one grant per cycle
+  // A log claim also waits for room in the splicer's claim queue, so that no claim is lost in a burst.
   reg [WALKERS-1:0] bank_free;
   integer k;
 
   always @(*) begin
     for (k = 0; k < WALKERS; k = k + 1) begin
-      bank_free[k] = claim_pending[k] || claim_probe[k] || !hold_full[claim_slot[k*10 +: 2]];
+      bank_free[k] = claim_pending[k] || claim_probe[k] || (!hold_full[claim_slot[k*10 +: 2]] && splice_room);
     end
   end
 

@@ -36,7 +36,9 @@ module umq_splice (
   output wire [31:0]  link_row,
   output wire [3:0]   link_tag,
   output wire [39:0]  link_value,
-  input  wire [3:0]   link_done
+  input  wire [3:0]   link_done,
+
+  output wire         claim_room
 );
 
   localparam CLAIMS = 8;
@@ -113,6 +115,8 @@ module umq_splice (
   wire        drop_claim = splice_idle && claim_waiting && claim_distance[10];
   wire        claim_push = claim_valid && (claim_count != 4'd8);
   wire        claim_pop = take_claim || drop_claim;
+  // The ordering check grants no log claim while the queue, with the claim granted last cycle, is full.
+  assign claim_room = ({3'd0, claim_valid} + claim_count) < 4'd8;
 
   // A claim is at its chain's head if its walker loaded it from the head word, or if the splicer's own
   // last write on that chain named it. The chain the walker did not walk is read and compared instead.
