@@ -146,10 +146,16 @@ module umq_splice (
   wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
   // A claim that the walker reached from another entry of the walked chain, not through the head, is
   // spliced out behind that predecessor by rewriting the predecessor's next pointer.
+  // A predecessor at or behind the oldest end would only be withdrawn from its bank's rewrite register,
+  // where it could push out a rewrite that will land, so such a claim starts no inner job.
+  wire [9:0]  claim_pred_distance = claim_head_pred[9:0] - oldest_seq[9:0];
+  wire [9:0]  claim_slot_distance = claim_head_low[9:0] - oldest_seq[9:0];
+  wire        claim_pred_live = claim_head_pred[10] && (claim_pred_distance != 10'd0)
+                              && (claim_pred_distance < claim_slot_distance);
   wire        claim_source_inner = claim_head_pointer[10] && !source_at_head && claim_head_pointer[24]
-                                 && claim_head_pred[10];
+                                 && claim_pred_live;
   wire        claim_tag_inner = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[25]
-                              && claim_head_pred[10];
+                              && claim_pred_live;
   wire        claim_source_check = claim_head_pointer[10] && (source_at_head || claim_source_inner);
   wire        claim_tag_check = claim_head_pointer[21] && (tag_at_head || claim_tag_inner);
 
@@ -210,15 +216,16 @@ module umq_splice (
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
 
-  // A finished inner job leaves its rewrite with the predecessor's bank and ends, so that a busy bank
-  // never holds up the claim queue. Each bank keeps two rewrites, and a newer rewrite of the same word
-  // and chain replaces the one waiting. A rewrite that finds both taken is dropped.
+  // A finished inner job leaves its rewrite with the predecessor's bank and ends. Each bank keeps two
+  // rewrites, and a newer rewrite of the same word and chain replaces the one waiting. A rewrite that
+  // finds both taken holds the job until one leaves, and the claim queue's room holds back the claims.
   // an inner job offers its rewrite from the check cycle in which nothing is left to step over
   wire        source_settled = source_check && source_inner && !source_hit && !pred_hit;
   wire        tag_settled = tag_check && tag_inner && !tag_hit && !pred_hit;
   wire [1:0]  inner_bank = job_pred[1:0];
   wire        inner_offered = busy && (source_settled || tag_settled);
   wire [9:0]  inner_value = tag_inner ? tag_target[9:0] : source_target[9:0];
+  wire [3:0]  inner_taken;
 
   genvar b;
   generate
@@ -255,6 +262,8 @@ module umq_splice (
       wire        into_head = offered && (!after_head_valid || after_head_same);
       wire        into_second = offered && !into_head
                               && (!after_second_valid || ((second_row == job_pred[9:2]) && (second_tag == tag_inner)));
+
+      assign inner_taken[b] = into_head || into_second;
 
       assign link_valid[b] = head_valid && head_kept;
       assign link_row[b*8 +: 8] = head_row;
@@ -524,9 +533,11 @@ module umq_splice (
           end
           if (source_hit) begin
             source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
-          end else if (!(source_inner && pred_hit)) begin
+          end else if (!source_inner) begin
             source_check <= 1'b0;
-            source_pending <= !source_inner;
+            source_pending <= 1'b1;
+          end else if (!pred_hit && (|inner_taken)) begin
+            source_check <= 1'b0;
           end
         end
         if (source_written) begin
@@ -554,9 +565,11 @@ module umq_splice (
           end
           if (tag_hit) begin
             tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
-          end else if (!(tag_inner && pred_hit)) begin
+          end else if (!tag_inner) begin
             tag_check <= 1'b0;
-            tag_pending <= !tag_inner;
+            tag_pending <= 1'b1;
+          end else if (!pred_hit && (|inner_taken)) begin
+            tag_check <= 1'b0;
           end
         end
         if (tag_written) begin
