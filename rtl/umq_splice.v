@@ -118,12 +118,13 @@ module umq_splice (
   // The ordering check grants no log claim while the queue, with the claim granted last cycle, is full.
   assign claim_room = ({3'd0, claim_valid} + claim_count) < 4'd8;
 
-  // A claim is at its chain's head if its walker loaded it from the head word, or if the splicer's own
-  // last write on that chain named it. The chain the walker did not walk is read and compared instead.
-  wire        source_at_head = claim_head_pointer[22]
+  // A claim is at its chain's head if its walker loaded it from the head word or reached it from there
+  // through claimed entries only (no predecessor), or if the splicer's own last write on that chain named
+  // it. The chain the walker did not walk is read and compared instead.
+  wire        source_at_head = claim_head_pointer[22] || (claim_head_pointer[24] && !claim_head_pred[10])
                              || (last_source_valid && (last_source_row == claim_head_source_index)
                                  && (last_source_seq == claim_head_low));
-  wire        tag_at_head = claim_head_pointer[23]
+  wire        tag_at_head = claim_head_pointer[23] || (claim_head_pointer[25] && !claim_head_pred[10])
                           || (last_tag_valid && (last_tag_row == claim_head_tag_index)
                               && (last_tag_seq == claim_head_low));
   // Sequence numbers of the claim and its two targets are selected from the oldest end's upper bits and
