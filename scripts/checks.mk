@@ -10,14 +10,14 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk -
 CLOCK_CHECK = CHECK_SDC=constraints/$(TOP)_func.sdc CHECK_PARASITICS=extract FLOW_HOME=$(FLOW_HOME) \
     $(call pnr_script,scripts/check_clock_tree.tcl)
 
-.PHONY: checks checks-bad check-layout check-clock check-vt check-scan check-reset check-wrap \
+.PHONY: checks checks-bad check-layout check-clock check-vt check-scan check-reset check-wrap check-splice check-splice-bad \
     check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad check-wrap-bad \
     eco-checks eco-checks-bad check-eco-layout check-eco-clock check-eco-pins-bad
 
-checks: check-layout check-clock check-vt check-scan check-reset check-wrap
+checks: check-layout check-clock check-vt check-scan check-reset check-wrap check-splice
 
 checks-bad: check-utilization-bad check-pins-bad check-layers-bad check-clock-bad check-vt-bad check-scan-bad check-reset-bad \
-    check-wrap-bad
+    check-wrap-bad check-splice-bad
 
 $(CHECKS):
 	mkdir -p $@
@@ -63,6 +63,11 @@ check-wrap: | $(CHECKS)
 	$(call bench_run,$(CHECKS)/wrap.log,+test=wrap $(WRAP_PLUSARGS)) || true
 	grep '^CHECK R8-wrap\|R8-wrap failed\|^BENCH' $(CHECKS)/wrap.log
 	tail -n 1 $(CHECKS)/wrap.log | grep -q '^BENCH PASS'
+
+# the splice and workload runs at seeds 1 to 8, with no claim dropped at the claim queue
+check-splice: | $(CHECKS)
+	SIMULATE="$(SIM_EXE) sim" scripts/splice_figures.sh $(CHECKS)/splice > $(CHECKS)/splice.log; \
+	    status=$$?; cat $(CHECKS)/splice.log; exit $$status
 
 # each check must reject a bad input
 check-utilization-bad: | $(CHECKS)
@@ -140,3 +145,7 @@ check-eco-pins-bad: | $(ECO_CHECKS)
 	awk -f tests/cases/result_pins_swapped.awk $(ECO_DEF) > $(ECO_CHECKS)/result_pins_swapped.def
 	! $(ECO_FLOORPLAN_CHECK) --placed $(ECO_CHECKS)/result_pins_swapped.def > $(ECO_CHECKS)/result_pins_swapped.log
 	grep '^FAIL result pin order: res_data\[1\] not east of res_data\[0\]' $(ECO_CHECKS)/result_pins_swapped.log
+
+check-splice-bad: | $(CHECKS)
+	! SIMULATE=false scripts/splice_figures.sh $(CHECKS)/splice_silent 1 > $(CHECKS)/splice_silent.log
+	grep -q 'figures missing' $(CHECKS)/splice_silent.log
