@@ -179,7 +179,12 @@ sees a broadcast of its own entry from another walker, and in the cycle of
 its own grant. Probes pass the check in the same way and claim nothing.
 
 A granted receive on a log entry is sent to the entry's bank, which holds the
-row until the tombstone is written. A granted receive on a FIFO entry marks
+row until the tombstone is written. It is granted only while the splicer's
+claim queue has room for it, counting the claim granted in the previous
+cycle, which the queue takes in the current one. A walker whose claim waits
+keeps its entry live and its result unsent, so a burst of claims beside
+traffic is slowed to the splicer's pace and no claim is lost. Probes and
+claims of FIFO entries do not wait for the splicer. A granted receive on a FIFO entry marks
 that entry claimed. It is then appended with the tombstone set and with
 both "not linked" bits set, and it is linked into no chain.
 
@@ -420,8 +425,8 @@ no predecessor. Each claim enters two structures.
 ==================  =======  =====================================================
 Structure           Entries  Use
 ==================  =======  =====================================================
-claim queue         8        claims waiting for the splicer, oldest first; a claim
-                             that finds it full is dropped
+claim queue         8        claims waiting for the splicer, oldest first; while it
+                             is full the ordering check grants no log claim
 recent claims       16       sequence number and both next pointers of the last
                              16 claims; an entry is invalidated when the oldest
                              end reaches it
@@ -436,6 +441,10 @@ next pointer, whether the entry is the chain's head.
 * The walker loaded the entry straight from that chain's head word. The entry
   stayed live from that read to its claim, so no splice or reclaim moved the
   head past it, and an append writes only the head of an empty chain.
+* The walker walked that chain and has no predecessor on it, because it
+  passed only claimed entries from the head word (or from a head that an
+  append or a forward gave it). Every entry ahead of the claimed one on the
+  chain is then claimed, which is all that an unread head write needs.
 * The splicer's own last head write on that chain type was to this chain and
   named this entry.
 * Otherwise, for the chain that the walker did not walk, the head word is read
@@ -446,8 +455,7 @@ next pointer, whether the entry is the chain's head.
   predecessor, the job is an inner splice behind that predecessor.
 
 A claim for which none of these applies, because no next pointer is set, or
-the walked chain's entry is not known to be at its head and has no
-predecessor and the other chain's next pointer is unset, leaves the queue in
+it comes from a log walk and no last head write names it, leaves the queue in
 one cycle and starts no job. A job's last cycle, in which both chains are idle, takes the next claim.
 
 The target is the entry's next entry. Its sequence number is the entry's plus
@@ -476,8 +484,11 @@ for two cycles, the take cycle and one check cycle, plus one for each step.
 The job then leaves the rewrite with the bank that holds the predecessor
 (slot bits 1 and 0) and ends, so a busy bank never holds up the claim queue.
 Each bank keeps two rewrites in order. A rewrite of the same word and chain
-as one that waits replaces it, and a rewrite that finds both taken is
-dropped. The first rewrite asks the bank to set the predecessor's next
+as one that waits replaces it. A job whose rewrite finds both taken stays in
+its check cycle until one leaves, and the claim queue's room holds the claims
+back meanwhile. A claim whose predecessor lies at or behind the oldest end
+starts no inner job, because the bank's register would only withdraw its
+rewrite, and it would hold a register that a rewrite that lands needs. The first rewrite asks the bank to set the predecessor's next
 pointer on that chain to the target's slot. The bank's engine reads the
 predecessor's pointer word, or takes it from its last eight writes, replaces
 that one field and writes the word back, so the other chain's next pointer,
@@ -624,16 +635,6 @@ The following tombstones are not spliced.
   spliced out only while it is among the last 16 claims. Its predecessor on
   that chain is not known, and finding it would take pointer-bank reads along
   the chain, which cost the append rate in the first design.
-* On the walked chain, an entry whose walker has no predecessor and did not
-  load it straight from the head word (it came through leading tombstones, or
-  from a head that an append gave it) is spliced only when the splicer's last
-  head write named it. Splicing such entries from the head as well, with the
-  head writes handed to a post register so that the job does not wait for
-  them, took tombstones per search in the workload to 1.77. The extra head
-  writes took the idle bucket slots that other-chain head reads need, claims
-  dropped at the full queue in the ``splice`` run rose from about 10% to 26%,
-  and the traffic checks missed at every seed from 1 to 8 (run record of the
-  splice attempts).
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
   behind it later would take a pointer-bank read. With appends running, the
@@ -642,12 +643,10 @@ The following tombstones are not spliced.
 * No inner splice is made behind the oldest entry, because the predecessor
   must lie above the oldest end by one entry of margin. Claimed entries
   directly behind a live oldest entry stay until it is claimed.
-* Claims that find the claim queue full are dropped, rewrites that find both
-  of their bank's registers taken are dropped, and rewrites that find no idle
-  bank cycle within 255 cycles are given up. All of these stay until the
-  oldest end passes them or a later splice runs through them. Claims come in
-  bursts beside traffic, and the queue of 8 then fills behind claims that
-  need the other chain's head read.
+* Rewrites that find no idle bank cycle within 255 cycles are given up, and
+  a run of claimed entries longer than the recent claims can follow stops at
+  the first entry that has left them. These stay until the oldest end passes
+  them or a later splice runs through them.
 
 The number of tombstones that a search steps over in the sustained workload
 is given in the run record of the splice attempts.
@@ -699,7 +698,7 @@ bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
-splice claim queue                  8         a dropped claim costs only hops
+splice claim queue                  8         a full queue holds log claims back
 recent claims in the splicer        16        runs of up to 16 claimed entries
 inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
@@ -745,36 +744,38 @@ the splicer's head read, and a scratch probe measured 10 edges for such a
 search accepted in the cycle of the claim's result transfer (8 edges from
 the next cycle). Taking a claim in its own cycle would close that case, but
 a claim reaches the splicer late in the cycle, and the tried bypass gave
--170 ps before repair (run record of the splice attempts). With traffic,
-claims are still dropped when the claim queue is full (227 of 3,624 in the
-``workload`` run with ``+seed=1`` on 646bdf6, from a scratch counter), mostly
-behind other-chain head reads, of which about three in four find another
-entry at the head. Their entries are then walked until the oldest end or a
-later splice passes them. The inner splice checks beside traffic each miss
-one round of 128 at ``+seed=3`` for that reason, and no check covers
+-170 ps before repair (run record of the splice attempts). No check covers
 the other chain's case at the claim's transfer (Verification, Failing
-checks). On 16bdf49 the traffic checks miss one round at five of the seeds
-1 to 8, as given below.
+checks).
+
+Claims come in bursts of one a cycle beside traffic, while a job with a head
+read or write holds the splicer for 3 to 6 cycles. The ordering check now
+holds log claims back while the claim queue is full, so none is lost, and
+the splice and workload runs at seeds 1 to 8 drop none (``make
+check-splice``; before, 9.65% to 10.25% of the claims in the ``splice`` run).
+The splicer is then the pace of claims in such bursts, and the queue is full
+in about 9% of the cycles of the ``splice`` run. A walker that waits keeps its
+result, and no latency figure of the testbench changed, because every one is
+taken on a search that meets no burst of claims (run record r14).
 
 Claimed entries behind a live entry of the chain that the claim's search did
-not walk are not spliced, and they are most of the tombstones that searches
-still step over: 3.3 to 3.8 per chain search in the workload at ``+seed=1``
-to 8 on 16bdf49, against 3.7 without inner splices. Finding their
-predecessor would take pointer-bank reads along the chain. A head splice for
-entries that the walker reached from the head through claimed entries only
-takes the figure to 1.8 with the tail filter in place, but its head writes
-compete with the other chain's head reads for idle bucket slots, and more
-claims are then dropped (run record of the splice attempts). The splicer's
-throughput beside traffic, one job at a time on slots that appends and
-searches leave idle, is what limits both.
+not walk are not spliced. Finding their predecessor would take pointer-bank
+reads along the chain. With the head splice for entries that the walker
+reached from the head through claimed entries only, searches step over 1.51
+to 1.88 tombstones per chain search in the workload at ``+seed=1`` to 8, and
+0.90 to 0.96 (head rounds) and 1.45 to 1.54 (inner rounds) in the ``splice``
+run, against 3.30 to 3.78, 2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
+head splice was tried before the claim queue held claims back, when its head
+writes took the idle bucket slots that other-chain head reads need and
+claims dropped at the full queue rose from about 10% to 26% (run record of
+the splice attempts).
 
-The claim queue overflows in bursts beside traffic. In the ``splice`` run at
-``+seed=1`` a scratch counter finds about 2,100 of 20,900 claims dropped on
-037f301 (the filter with a reset, which runs cycle for cycle as 16bdf49), the
-same share as on 646bdf6. With the faster appends of the tail
-filter the feeder's claims come closer together, and one round of a traffic
-check misses at five of the seeds 1 to 8, against one seed before
-(Verification, Failing checks).
+A run of claimed entries can still outlast the 16 recent claims while the
+claim of the live entry ahead of it waits in a full queue. At seeds 9 and 14
+the ``splice`` run's ``splice-behind-claimed-live-traffic`` check misses one
+round of 8 for that reason (a tag chain with 3 or 4 claimed entries behind
+the live one, whose claim waited about 40 cycles). Seeds above 8 are outside
+the targets.
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims. In the sustained receive workload the claims come in chain order,
