@@ -97,19 +97,23 @@ early:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# Both ECOs extract with sign-off's extractor and via resistances, whose
+# hold at the SRAM inputs reads about 4 ps under the router's own extraction.
+EXTRACT = openroad -no_splash -threads 1 -exit $(CURDIR)/flow/extract.tcl
+
 # hold buffers at the SRAM pins on the routed block, then the GDS again
 # The flow's finish step is kept as 6_final_pre_eco.* and the stage always
 # starts from it, so a second run adds no buffers on top of the first.
 LOGS := $(BUILD_DIR)/logs/asap7/$(TOP)/base
 ECO_LOG := $(BUILD_DIR)/eco.log
 ECO = ECO_DB=$(RESULTS)/6_final_pre_eco.odb ECO_RESULTS=$(RESULTS) ECO_REPORTS=$(REPORTS) \
-    ECO_SDC=constraints/$(TOP)_flow.sdc ECO_HOLD_MARGIN=8 ECO_ROUNDS=4 ECO_BUFFER=BUFx2_ASAP7_75t_R \
-    FLOW_HOME=$(FLOW_HOME)
+    ECO_SDC=constraints/$(TOP)_flow.sdc ECO_HOLD_MARGIN=11 ECO_ROUNDS=4 ECO_BUFFER=BUFx2_ASAP7_75t_R \
+    ECO_EXTRACT="$(EXTRACT)" FLOW_HOME=$(FLOW_HOME)
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_LOG)
 
-$(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl
+$(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl flow/extract.tcl
 	if [ ! $(RESULTS)/6_final_pre_eco.odb -nt $(LOGS)/6_report.log ]; then \
 	    for kind in odb def v gds; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/6_final_pre_eco.$$kind; done; \
 	fi
@@ -129,7 +133,7 @@ ECO_START := $(RESULTS)/6_final
 ECO_ROUNDS := 2
 ECO_RESULTS := $(BUILD_DIR)/results/asap7/$(TOP)/eco
 ECO_FINAL := $(ECO_DIR)/round$(ECO_ROUNDS)
-ECO_ROUND = ECO_OUT=$(abspath $(ECO_DIR)) ECO_SDC=eco/$(TOP)_eco_flow.sdc FLOW_HOME=$(FLOW_HOME)
+ECO_ROUND = ECO_OUT=$(abspath $(ECO_DIR)) ECO_SDC=eco/$(TOP)_eco_flow.sdc ECO_EXTRACT="$(EXTRACT)" FLOW_HOME=$(FLOW_HOME)
 ECO_TIMING = TIMING_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)
 ECO_DERATES = DERATE_DB=$(ECO_FINAL).odb DERATE_SPEF=$(ECO_FINAL).spef DERATE_SDC=eco/$(TOP)_eco_func.sdc \
     DERATE_REPORTS=$(ECO_DIR)/reports FLOW_HOME=$(FLOW_HOME)

@@ -281,10 +281,11 @@ if {$round > 1} {
     # The 10 ps setup margin is kept for the same reason.
     repair_timing -setup -sequence {size buffer} -skip_size_down -skip_vt_swap -skip_buffer_removal \
         -skip_pin_swap -skip_gate_cloning -skip_remap -setup_margin 10
-    # Only ends that miss 4 ps of hold are mended. The frozen layout already
-    # meets hold, and padding every narrow end would spend the budget.
+    # Only ends under the hold ECO stage's 11 ps are mended, and nothing is
+    # kept in hand at the rest. The frozen layout already meets that margin,
+    # so only ends that this ECO moved take buffers.
     repair_timing -hold -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
-        -hold_margin 4 -hold_missed_only
+        -hold_margin 11 -hold_missed_only
     legalize $start
     report_slack repaired
 }
@@ -339,9 +340,11 @@ check_placement
 set name $out/round$round
 write_db $name.odb
 write_def $name.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $name.spef
+
+# extraction by sign-off's extractor, as in the hold ECO stage
+set ::env(EXTRACT_DEF) $name.def
+set ::env(EXTRACT_SPEF) $name.spef
+exec {*}$::env(ECO_EXTRACT) > $name.extract.log 2>@1
 foreach corner {slow fast} { read_spef -corner $corner $name.spef }
 report_slack routed
 write_sdc -no_timestamp $name.sdc

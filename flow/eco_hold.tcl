@@ -24,10 +24,16 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# extraction by sign-off's extractor
+# The router's own extraction read the log SRAMs' clock branches lighter
+# than sign-off's, and so their input hold about 4 ps better. The block goes
+# to sign-off's extractor as DEF, and its SPEF comes back for both corners.
 proc extract_to {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $spef
+    write_def $spef.def
+    set ::env(EXTRACT_DEF) $spef.def
+    set ::env(EXTRACT_SPEF) $spef
+    exec {*}$::env(ECO_EXTRACT) > $spef.log 2>@1
+    file delete $spef.def $spef.log
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
