@@ -26,7 +26,7 @@ FLOW_KEEP := -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := all
 
-.PHONY: all views views-base views-eco views-commit-base views-commit-eco pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow equivalence early check-floorplan check-floorplan-bad clean
+.PHONY: all views views-base views-eco views-commit-base views-commit-eco pictures signoff synth floorplan place cts route finish eco export timing flow-check ci-flow equivalence early check-floorplan check-floorplan-bad macro-wires clean
 
 synth:
 	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
@@ -93,6 +93,17 @@ equivalence:
 
 early:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(RESULTS)/3_place.def --out build/signoff/$(TOP).early
+
+# wire length and delay from the driving units to the bank SRAM pins, placed and routed
+WIRES = WIRES_SDC=constraints/$(TOP)_func.sdc FLOW_HOME=$(FLOW_HOME)
+macro-wires:
+	WIRES_STAGE=placed WIRES_DB=$(RESULTS)/3_place.odb $(WIRES) \
+	    $(call pnr_script,$(CURDIR)/flow/macro_wires.tcl) > $(REPORTS)/macro_wires_placed.log 2>&1
+	WIRES_STAGE=routed WIRES_DB=$(RESULTS)/6_final.odb WIRES_SPEF=$(REPORTS)/macro_wires.spef $(WIRES) \
+	    $(call pnr_script,$(CURDIR)/flow/macro_wires.tcl) > $(REPORTS)/macro_wires_routed.log 2>&1
+	for stage in placed routed; do \
+	    echo "== $$stage"; grep -E '^(wires|cells|nets|block) ' $(REPORTS)/macro_wires_$$stage.log; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)
