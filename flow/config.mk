@@ -35,6 +35,11 @@ export MACRO_CHANNEL = 20
 export MACRO_STACK_GAP = 0.096
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Fences that hold each bank controller below its channel cost setup and left
+# router violations, so the controllers are left to the placer.
+export BANK_REGIONS ?= 0
+export BANK_REGION_HEIGHT = 24
+export BANK_REGION_WIDENING = 3
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export SCAN_CHAINS = core_clk 7 csr_clk 1
 

@@ -54,8 +54,9 @@ if {$free < 0} {
     error "macro row needs [format %.2f $row_width] um, core is [format %.2f [expr {$core_right - $core_left}]] um"
 }
 
-# The east strip holds dispatch, the ordering check and the result register,
-# so it takes two thirds of the width that the row leaves.
+# The append unit, the compactor and the bank controllers gather in the east
+# strip beside the bucket memories, so it takes two thirds of the width that
+# the row leaves.
 set west_strip [on_sites [expr {$free / 3}]]
 set x [expr {$core_left + $west_strip}]
 set log_bottom [expr {$core_top - [height_of $log(0)]}]
@@ -95,4 +96,31 @@ foreach inst [$block getInsts] {
 foreach span $channels {
     lassign $span left right
     create_blockage -region [list $left $log_bottom $right $core_top] -soft
+}
+
+# bank controller regions
+if {$::env(BANK_REGIONS)} {
+    set region_height $::env(BANK_REGION_HEIGHT)
+    set region_widening $::env(BANK_REGION_WIDENING)
+    for {set bank 0} {$bank < 4} {incr bank} {
+        lassign [lindex $channels $bank] left right
+        # the outer side of a channel faces a log bank, the inner side the pointer column
+        if {$bank % 2 == 0} {
+            set left [expr {$left - $region_widening}]
+        } else {
+            set right [expr {$right + $region_widening}]
+        }
+        set region [odb::dbRegion_create $block bank${bank}_region]
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($log_bottom - $region_height) * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($log_bottom * $dbu)}]
+        set group [odb::dbGroup_create $region bank${bank}_controller]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![regexp "^u_bank$bank\[./\]" [$inst getName]]} continue
+            $group addInst $inst
+            incr members
+        }
+        puts [format "bank %d controller: %d cells in %.2f to %.2f um by %.2f to %.2f um" $bank $members \
+            $left $right [expr {$log_bottom - $region_height}] $log_bottom]
+    }
 }
