@@ -2,9 +2,11 @@ Floorplan
 =========
 
 The block is a rectangle with its long side east-west. The ten SRAM macros
-stand in one row along the north edge, the walkers and the crossbar fill the
-band below them, and the ingress and the request and result logic sit in
-strips at the west and east ends, beside their pins. The floorplan is built by
+stand in one row along the north edge, and the walkers, the crossbar, the
+ordering check and the request and result registers fill the band below them.
+The ingress sits in a strip at the west end beside the header pins, and the
+append unit, the compactor and the four bank controllers sit in a strip at
+the east end beside the bucket memories. The floorplan is built by
 the flow's own scripts (``flow/floorplan.tcl``, ``flow/macros.tcl``,
 ``flow/pins.tcl`` and ``flow/pdn.tcl``), which find the macros and ports by
 their names, and ``make check-floorplan`` holds every placed database to the
@@ -87,8 +89,7 @@ Position         Macro                   Orientation  Faces
 ===============  ======================  ===========  ===========================
 
 Each log bank faces its own pointer bank across a routing channel, so one
-channel carries the pins of one bank pair and its bank controller sits at the
-channel's south mouth. Where two macros turn their backs to each other (log
+channel carries the pins of one bank pair. Where two macros turn their backs to each other (log
 banks 1 and 2, log bank 3 and the buckets) they stand 4.05 um apart, which is
 the two row halos of 2 um rounded up to the site, so no row sliver is left
 between them.
@@ -116,25 +117,125 @@ five hold buffers an input. The 180 inputs of a channel's two macros then
 need about 71 um2 of buffers, or about 1.7 um of channel width at half
 density. Routing and buffers together need about 10 um. The channel is 20 um
 (20.03 um on the site grid), which leaves the rest for the crossbar's fan-out
-into the walker band and for detours around the bank controller.
+into the walker band.
 
 The channels carry soft placement blockages over their full height. Global
 placement leaves them empty, and repair can still put its hold and slew
 buffers there, next to the pins.
+
+The bank controllers are placed in the east strip (Strips and band), so the
+address, enable and pointer wires of a bank leave its channel at the south
+mouth and run east along the top of the band. The log write data comes from
+the append unit's header register (``u_append.u_prepare_header``) at the west
+end, and each of its 128 nets runs the length of the row to all four log
+banks. The log write enables are made at the top level. The figures below are
+those of the routed base block of the release 3 netlist and flow, measured by
+``make macro-wires`` (``flow/macro_wires.tcl``) before the hold ECO stage.
+Distance is from the output pin of the driving cell to the SRAM pin, with the
+buffers of repair walked through. Wire is the routed length of those nets, and
+delay is the time from the driving cell's output to the SRAM pin at SS.
+
+=====================  =========  ====  ==============  =========  =======  =============  ============
+Driver                 SRAM       Pins  Distance (um)   Wire (um)  Delay    Setup at SS    Hold at FF
+                                        mean, max                  (ps)     (ps)           (ps)
+=====================  =========  ====  ==============  =========  =======  =============  ============
+bank controller 0      log 0      8     205, 213        1,667      156      +191           +54
+bank controller 0      pointer 0  41    138, 193        6,186      180      +192           +24
+bank controller 1      log 1      8     188, 190        1,726      197      +137           +61
+bank controller 1      pointer 1  41    117, 168        5,825      249      +153           +11
+bank controller 2      log 2      9     146, 149        1,360      162      +191           +56
+bank controller 2      pointer 2  42    75, 129         3,845      163      +192           +16
+bank controller 3      log 3      9     105, 107        1,134      156      +204           +41
+bank controller 3      pointer 3  42    72, 97          3,938      227      +187           +25
+header register        log 0      128   72, 120         19,677     316      +741           +20
+header register        log 1      128   121, 168        30,016     426      +625           +5.6
+header register        log 2      128   158, 206        29,977     436      +604           +9.2
+header register        log 3      128   207, 254        29,988     441      +583           +12
+=====================  =========  ====  ==============  =========  =======  =============  ============
+
+A net that feeds several SRAMs is counted in full under each of them. The
+write enables, and the few address pins whose last gate repair has rebuilt at
+the top level, are left out of the controller rows. Every SRAM input meets
+setup with at least 136 ps to spare, against +101.7 ps for the whole block in
+the same session, so the long wires cost no timing. The write data of log bank 1 holds the block's least
+hold slack at FF (+5.6 ps before the hold ECO stage), on the nets that run
+from the west strip past log bank 0.
 
 Strips and band
 ---------------
 
 With the row at its width of 4 x 16.72 + 3 x 8.36 + 4 x 20.03 + 2 x 4.05 =
 180.2 um, the rest of the core width is split one third to the west strip and
-two thirds to the east strip (about 24 um and 47 um on the first netlist). The west strip holds ingress, append and the
-compactor beside the header pins. The east strip holds the request register
-and dispatch near the request pins, the ordering check, which is the largest
-unit, and the result register in the northeast corner, so the result pins can
-later move round the corner to the north edge without a long path. The band
-below the macros (about 45 um at the planned size) holds the walkers under the
-bank pairs with the crossbar between them and the channels. Placement inside
-the strips and the band is left to the placer.
+two thirds to the east strip (20.0 um and 39.9 um in the frozen core).
+Placement inside the strips and the band is left to the placer, which places
+the units as the table gives. The places are the tenth and ninetieth
+percentiles of the cell positions on the placed database, from ``make
+macro-wires``. The core runs from 2.16 um to 242.3 um east-west and from
+2.16 um to 136.08 um south-north, and the macro row stands above 52.08 um.
+
+=======================  ======  ================  ================  ========================================
+Unit                     Cells   East-west (um)    South-north (um)  Beside
+=======================  ======  ================  ================  ========================================
+ingress                  6,169   6 to 61           11 to 56          header pins, west strip and band
+header register          262     11 to 33          23 to 126         ingress, west strip
+register port            977     6 to 23           4 to 16           register pins, southwest corner
+walkers                  17,662  16 to 154         7 to 57           band, under log bank 0 to pointer bank 3
+ordering check           3,836   89 to 135         14 to 34          middle of the band
+request register         84      48 to 173         3 to 31           walkers it loads, along the south edge
+result register          277     18 to 175         26 to 82          walkers it collects from
+result unit (the rest)   650     7 to 171          17 to 90          mostly at the west end
+bucket logic             653     173 to 207        24 to 46          below the bucket memories
+compactor and splicer    8,746   175 to 237        8 to 49           east strip, south part
+append unit (the rest)   8,111   205 to 236        35 to 123         east strip, north part, bucket memories
+bank controller 0        1,731   195 to 220        44 to 131         east strip beside the source buckets
+bank controller 1        1,744   163 to 219        31 to 51          band below log bank 3
+bank controller 2        1,758   187 to 220        46 to 108         east strip beside the tag buckets
+bank controller 3        1,756   194 to 237        36 to 76          east strip beside the result pins
+=======================  ======  ================  ================  ========================================
+
+The units go where most of their nets go. The header register is loaded from
+the ingress queue over 264 nets and drives the log banks over 128, so it
+stays with the ingress. The append unit and the compactor read and write the
+bucket memories, and the worst paths of the placed block run inside the
+append unit and the bucket's scrub logic, so both units stay at the bucket column. A bank controller shares
+only 26 to 60 nets with its own two SRAMs, against 166 to 271 with the append
+unit, 259 to 341 with the compactor and 95 to 205 with the walkers. The four
+controllers also take the same broadcast inputs, so each shares 274 to 395
+nets with each other controller. The placer therefore draws all four to the
+append unit and the compactor in the east strip, and gives the few SRAM wires
+their length. The request and result registers are spread along the band
+among the walkers that they serve, and their port paths cross the east strip
+within their budgets.
+
+Fencing each bank controller at its channel's south mouth, as an earlier plan
+of this floorplan had it, was tried once on the same netlist
+(``BANK_REGIONS = 1`` in ``flow/config.mk``: a region 23 um wide and 24 um
+tall below each channel, held by global and detailed placement). It shortened
+the SRAM wires of the controllers and lost elsewhere. The address and enable
+pins of a log bank stand at the north end of its edge, about 80 um above the
+channel's mouth, so even the fenced controllers were 46 to 113 um from their
+SRAM pins on average.
+
+========================================  ===========  ==================
+Figure                                    Placer only  Controllers fenced
+========================================  ===========  ==================
+setup at SS, placed, ideal clocks         -19.9 ps     -282.2 ps
+setup at SS, routed                       +101.7 ps    +48.3 ps
+hold at FF, routed                        +5.6 ps      +6.0 ps
+router violations                         0            3
+routed wire length (the router's total)   706,464 um   725,966 um
+instances after placement                 74,433       75,585
+bank controller 0 to pointer 0, wire      6,186 um     3,507 um
+bank controller 1 to log 1, delay at SS   197 ps       109 ps
+========================================  ===========  ==================
+
+With the controllers held in the band, the placer moved the append unit to
+the west strip and the walkers and the ordering check east, and the worst
+paths ran through the compactor's splicer in the northeast corner. The
+controllers are therefore left to the placer, and ``BANK_REGIONS`` is 0. The
+timing figures of both columns come from ``make macro-wires`` on each build,
+before the hold ECO stage, so they differ from the sign-off figures of a
+release.
 
 Standard-cell rows stop 2 um from every macro edge. Tap cells are inserted at
 the platform's distance of 25 um, which keeps every cell within the kit's
