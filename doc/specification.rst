@@ -233,9 +233,10 @@ placement blockages.
 
 Below the macro row a band of about 45 um holds the walkers under the bank
 pairs, with the crossbar between them and the channels. The west strip holds
-ingress, append and the compactor beside the header pins. The east strip
-holds the request register and dispatch beside the request pins, the
-ordering check, and the result register in the northeast corner.
+ingress and the append unit's header register beside the header pins. The
+east strip holds the rest of the append unit, the compactor and the bank
+controllers beside the bucket memories, and the ordering check lies in the
+middle of the band (Floorplan, Strips and band).
 
 ============================  ========================  =========================
 Interface                     Base revision             ECO revision
