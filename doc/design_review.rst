@@ -424,9 +424,14 @@ the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
        faster appends bring the feeder's claims closer together and the
        claim queue overflows in the checked rounds.
      - moderate
-     - Not fixed. The splicer's throughput beside traffic is listed open
-       (Microarchitecture, Open items).
-     - ``splice`` at seeds 1 to 8 (Verification, Failing checks)
+     - Fixed in 9c7b296 to 767cdbf. The ordering check holds log claims
+       back while the claim queue is full, an inner job waits for a free
+       rewrite register, and a claim whose walker passed only claimed
+       entries from the head is spliced at the front. No claim is dropped
+       in the ``splice`` and ``workload`` runs at seeds 1 to 8, and every
+       traffic round passes (Microarchitecture, Splicer; run record r14).
+       Seeds 9 and 14 each miss one round, listed under Open items.
+     - ``make check-splice``
    * - T2
      - ``scrub-holds-append`` reaches only source head rows, and on source
        tail rows a pending link can hide a lost tail from its probes. With

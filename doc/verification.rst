@@ -1383,6 +1383,17 @@ configurations) drew the same mutants and left the same survivors: 7, 10,
 Failing checks
 --------------
 
+On commit 767cdbf the thirteen runs end in ``BENCH PASS`` at seeds 1 to 8,
+``splice`` and ``workload`` with no claim dropped at the claim queue
+(``make check-splice``), and ``wrap`` at seed 1. At seeds 9 to 16,
+``random``, ``workload`` and ``splice`` pass except ``splice`` at seeds 9
+and 14, where ``splice-behind-claimed-live-traffic`` passes 7 of 8 rounds
+(round 30 or 31, a tag chain with 3 or 4 claimed entries behind the live
+one, the first live entry after 14 or 16 edges against 8). The live entry's
+claim waited about 40 cycles in a full claim queue, and the claimed entries
+behind it had left the 16 recent claims by then (Microarchitecture, Open
+items). The paragraphs below describe the failures of earlier commits.
+
 The thirteen runs of ``make bench`` were run on commit 17e1482 (the RTL of
 646bdf6) at seed 1, and ``splice`` at seeds 1 to 8, each as the
 ``bench_run`` command of ``tools/tools.mk`` runs it with ``+test=RUN`` and
