@@ -1033,6 +1033,76 @@
     query_reread_sweep();
     frozen_query_sweep();
     empty_log_query_sweep();
+    log_walk_fifo_ladder();
+  endtask
+
+  // A log probe on each walker walks a full log and finds its match in the FIFO. The log ends at a
+  // frontier with bits 0 to 9 set, so a walker that loses a bit of its position at the log's end
+  // hops back and never asks the FIFO. Each probe is held to a bound, because such a walker never ends.
+  task automatic log_walk_fifo_ladder();
+    localparam int WALK_BOUND = 6000;
+    bit [127:0] anchor;
+    bit [127:0] blocker;
+    bit [127:0] queued[FIFO_ENTRIES];
+    longint first;
+    int answered;
+    int errors_before;
+
+    anchor = random_header(16'h0BC0);
+    blocker = random_header(16'h0BC1);
+    for (int i = 0; i < FIFO_ENTRIES; i++)
+      queued[i] = random_header(16'h0BD0 + i);
+
+    wait_quiet();
+    while (push_sequence % LOG_ENTRIES != LOG_ENTRIES - 1)
+      void'(send_filler(1));
+    first = push_sequence;
+    void'(send_header(anchor));
+    for (int s = 1; s < LOG_ENTRIES; s++)
+      void'(send_filler(1));
+    for (int i = 0; i < FIFO_ENTRIES; i++)
+      void'(send_header(queued[i]));
+    wait_full("log-walk-fifo", FIFO_ENTRIES);
+
+    errors_before = report.errors;
+    answered = 0;
+    for (int p = 0; p < WALKERS; p++) begin
+      longint serial;
+      longint start;
+      int occupancy;
+      int fifo_level;
+      int busy;
+      bit ready;
+      hold_walkers(p, blocker);
+      serial = send_request(queued[p % FIFO_ENTRIES], BY_CONTEXT, OP_PROBE);
+      wait_cycles(12);
+      read_status(occupancy, fifo_level, busy, ready);
+      res_ready_hold_low = 0;
+      start = cycle;
+      while (!done_found.exists(serial) && cycle - start < WALK_BOUND)
+        @(negedge core_clk);
+      if (busy != p + 1)
+        fail($sformatf("log-walk-fifo: STATUS shows %0d busy walkers with %0d held and one searching", busy, p));
+      if (!done_found.exists(serial)) begin
+        fail($sformatf("log-walk-fifo: log probe on walker %0d unanswered %0d cycles after res_ready returned, log full from sequence %0d",
+                       p, WALK_BOUND, first));
+        break;
+      end
+      if (!done_found[serial] || done_header[serial] != queued[p % FIFO_ENTRIES])
+        fail($sformatf("log-walk-fifo: log probe on walker %0d returned found %0d, not FIFO header %0d", p,
+                       done_found[serial], p % FIFO_ENTRIES));
+      else
+        answered++;
+    end
+    check(report.errors == errors_before && answered == WALKERS, "log-walk-fifo",
+          $sformatf("%0d of %0d log probes, one on each walker with the walkers below held, walk a full log ending at sequence %0d and find their header in the FIFO",
+                    answered, WALKERS, first + LOG_ENTRIES));
+    if (answered < WALKERS)
+      finish_run();
+
+    claim_live_now();
+    settle("log-walk-fifo");
+    check_counters_exact("log-walk-fifo", model.headers);
   endtask
 
   // every walker in turn
