@@ -121,6 +121,12 @@ its last lines.
      - the tail filter check (below), a count of skipped tail reads, and a
        record of each append's tail decision by sequence number for
        ``append-tail-filter-blocks`` and ``scrub-holds-append``
+   * - walker sequence compares (``snap``, ``current_seq``, ``next_seq``,
+       ``frontier_read``, ``position``, and the compare results
+       ``log_next_ready``, ``next_in_snap``, ``snapshot_linked``,
+       ``end_position`` and ``log_wait_hop``), ``oldest_seq`` and
+       ``header_seq``
+     - the live window check (below)
    * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_state``,
        ``scrub_stale``, ``scrub_row``) and both memories' write ports
      - the scrub race check (below), a count of the scrub's zero writes,
@@ -135,6 +141,36 @@ position two entries behind the oldest end during its first walk, and the
 ``order`` run then ends in ``BENCH FAIL`` with::
 
    M5: walker 0 in state 2 holds position 4094, 2 behind the oldest end
+
+The live window check covers the walker's 12-bit sequence numbers. The live
+window runs from the oldest end (``oldest_seq``) to the next sequence number
+(``header_seq``), at most 1,033 numbers, so a 12-bit difference of two
+numbers inside it has the sign of their 20-bit difference. On every edge the
+check takes each pair that a busy walker compares and whose result it uses:
+the next log entry against the snapshot and the frontier when a log read is
+in flight, the next entry against the snapshot, the frontier seen at the read
+against the snapshot and the chain end against that frontier in an
+evaluation, the position against the snapshot and the frontier in log wait,
+and the frontier against the snapshot in end wait and empty wait. Numbers
+that the walker holds in 20 bits (snapshot, frontier) are taken whole, and a
+12-bit number is widened to the 20-bit number with those low bits nearest
+the oldest end, so a number outside the window by less than 2,048 shows. The
+check fails when an operand lies outside the window or when the walker's
+answer differs from the 20-bit one. A position that M5 lets fall behind the
+oldest end is not compared by the walker in those states, and the ordering
+check's compares are not covered. The watch prints the number of compares
+checked (7,270 in ``order`` at seed 1). The check was seen to fail on a copy of
+``rtl/`` in the build folder, never committed, whose ``earlier`` function in
+``umq_walker.v`` compares 10 bits instead of 12 (``$signed(a[9:0] -
+b[9:0])``). The ``full`` run at seed 1 ends in ``BENCH FAIL``, and the check
+fires two edges before the scoreboard's first error::
+
+   live window: walker 0 compares next entry 57 with 582 (answer 0), window 0 to 583
+
+It is part of the watch, because the sign-off command's bench may not reach
+inside ``dut`` and is also built against the netlists, which have no walker
+signals. It runs in every run in the simulator, ``wrap`` included. Verilator
+accepts it in a lint of ``tb/bench.f``.
 
 The tail filter check fails when an append takes its source or tag tail as
 not live without a read (``source_passed`` or ``tag_passed`` set and no

@@ -98,6 +98,97 @@
     end
   end
 
+  // Live window: every pair that a walker compares as 12-bit numbers lies between the oldest end and
+  // the next sequence number, so the 12-bit answer equals the 20-bit one. A 12-bit operand is taken to
+  // the 20-bit number nearest the oldest end, so one outside the window by less than 2,048 shows.
+  localparam int LOG_WAIT_STATE = 3;
+  localparam int END_WAIT_STATE = 4;
+  longint window_compares;
+  longint window_faults;
+
+  function automatic bit [19:0] widen(bit [11:0] value);
+    bit [11:0] offset;
+    offset = value - dut.oldest_seq[11:0];
+    return dut.oldest_seq + {{8{offset[11]}}, offset};
+  endfunction
+
+  function automatic bit precedes(bit [19:0] a, bit [19:0] b);
+    bit [19:0] difference;
+    difference = a - b;
+    return difference[19];
+  endfunction
+
+  function automatic void window_pair(int w, string what, bit [19:0] a, bit [19:0] b, bit answer, bit expected);
+    bit [19:0] span;
+    span = dut.header_seq - dut.oldest_seq;
+    window_compares++;
+    if ((a - dut.oldest_seq) > span || (b - dut.oldest_seq) > span || answer != expected) begin
+      window_faults++;
+      if (window_faults <= 10)
+        fail($sformatf("live window: walker %0d compares %s %0d with %0d (answer %0d), window %0d to %0d",
+                       w, what, a, b, answer, dut.oldest_seq, dut.header_seq));
+    end
+  endfunction
+
+  for (genvar w = 0; w < WALKERS; w++) begin : window_watch
+    always @(posedge core_clk) begin
+      if (core_rst_n && reset_seen && dut.walker[w].u_walker.busy) begin
+        int state;
+        bit [19:0] snap;
+        bit [19:0] current;
+        bit [19:0] frontier_read;
+        bit [19:0] position;
+        bit in_walk;
+        bit log_chain;
+        state = dut.walker[w].u_walker.state;
+        snap = dut.walker[w].u_walker.snap;
+        current = widen(dut.walker[w].u_walker.current_seq);
+        frontier_read = widen(dut.walker[w].u_walker.frontier_read);
+        position = widen(dut.walker[w].u_walker.position);
+        in_walk = state == WALK_STATE && dut.walker[w].u_walker.evaluate;
+        log_chain = dut.walker[w].u_walker.chain_type == LOG_CHAIN;
+
+        // log hop readiness
+        if (dut.walker[w].u_walker.flight && log_chain) begin
+          window_pair(w, "next log entry", current + 20'd1, snap, dut.walker[w].u_walker.log_next_ready,
+                      precedes(current + 20'd1, snap) && precedes(current + 20'd1, dut.frontier));
+          window_pair(w, "next log entry", current + 20'd1, dut.frontier, dut.walker[w].u_walker.log_next_ready,
+                      precedes(current + 20'd1, snap) && precedes(current + 20'd1, dut.frontier));
+        end
+
+        // evaluation
+        if (in_walk && !dut.walker[w].u_walker.empty_chain && !dut.walker[w].u_walker.live
+            && (log_chain || dut.walker[w].u_walker.next_valid)) begin
+          bit [19:0] next;
+          next = widen(dut.walker[w].u_walker.next_seq);
+          window_pair(w, "next entry", next, snap, dut.walker[w].u_walker.next_in_snap, precedes(next, snap));
+        end
+        if (in_walk && (dut.walker[w].u_walker.empty_chain ? !dut.walker[w].u_walker.snoop_any
+                        : (!dut.walker[w].u_walker.live && !log_chain && !dut.walker[w].u_walker.next_valid)))
+          window_pair(w, "frontier read", frontier_read, snap, dut.walker[w].u_walker.snapshot_linked,
+                      !precedes(frontier_read, snap));
+        if (in_walk && !dut.walker[w].u_walker.empty_chain && !dut.walker[w].u_walker.live && !log_chain
+            && !dut.walker[w].u_walker.eval_continue && !dut.walker[w].u_walker.walk_done)
+        begin
+          bit [19:0] end_expected;
+          end_expected = precedes(current + 20'd1, frontier_read) ? frontier_read : current + 20'd1;
+          window_pair(w, "chain end", current + 20'd1, frontier_read,
+                      dut.walker[w].u_walker.end_position == end_expected[11:0], 1'b1);
+        end
+
+        // waits
+        if (state == LOG_WAIT_STATE) begin
+          window_pair(w, "log wait position", position, snap, dut.walker[w].u_walker.log_wait_hop,
+                      precedes(position, snap) && precedes(position, dut.frontier));
+          window_pair(w, "log wait position", position, dut.frontier, dut.walker[w].u_walker.log_wait_hop,
+                      precedes(position, snap) && precedes(position, dut.frontier));
+        end
+        if (state == END_WAIT_STATE || state == EMPTY_WAIT_STATE)
+          window_pair(w, "frontier", dut.frontier, snap, 1'b0, 1'b0);
+      end
+    end
+  end
+
   // claims that the ordering check holds back on a walker whose position is behind the oldest end
   longint behind_hold_backs;
 
@@ -226,6 +317,8 @@
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
     $display("watch: %0d tail reads skipped by the tail filter, %0d scrub zero writes", tail_reads_skipped,
              scrub_zero_writes);
+    $display("watch: %0d walker compares checked against the live window, %0d outside it or answered wrong",
+             window_compares, window_faults);
   endfunction
 
   // +force=position_behind moves walker 0's position two entries behind the oldest end in its
