@@ -287,8 +287,10 @@ Run               Cycles    Content
                             at every offset from 0 to 31 cycles, on walkers 4 and 5 and then
                             5 and 6, claiming one anchor after each race so that exactly one
                             header leaves the FIFO. Then four sweeps, each on a log filled
-                            again behind live anchors, and the empty-log query stream
-                            (below).
+                            again behind live anchors, the empty-log query stream
+                            (below) and ``log-walk-fifo`` (below). The cycle count is
+                            from the testbench before ``log-walk-fifo``, which takes
+                            the run to 187,206 cycles at seed 1.
 ``reset_core``    15,200    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -378,6 +380,17 @@ FIFO in the cycle after it loads, and every walker is busy. The check fails
 unless STATUS shows 8 FIFO headers when the log empties and still shows an
 empty log and 8 FIFO headers at the end, and every probe returns its header
 (227 probes at seed 1). It adds about 13,200 cycles to the run.
+
+``log-walk-fifo`` fills the log once more behind a live anchor, so that it
+ends at sequence 11,263 (bits 0 to 9 set) with eight headers of contexts of
+their own in the FIFO. For each walker ``p`` from 0 to 9 the walkers below
+``p`` are held as in the walker ladder, and a log probe of a FIFO header runs
+on walker ``p``. It walks the 1,024 claimed and live entries, waits at the
+log's end, asks the FIFO and must return its header within 6,000 cycles of
+``res_ready`` returning. A walker that loses a set bit of its position when it
+reaches the log's end hops back and walks to the end again, without ever
+asking the FIFO. On an unanswered probe the check fails and ends the run,
+because the walker stays busy.
 
 The claimed-append sweep of the ``pending`` run fills the log behind 25 live
 anchors, each with seven claimed entries behind it. In each of 24 rounds the
@@ -1376,8 +1389,8 @@ Mutant  Change                                        Outcome
         in the tag lock block                         ``make proof-link-pending`` (above)
 10      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``, outside the
                                                       sign-off list (mutant 11 above)
-27      walker 8's position, bit 5 of the walk load   reachable at the ports, not caught by
-        stuck at 0                                    the sign-off runs
+27      walker 8's position, bit 5 of the walk load   caught by ``full``, ``log-walk-fifo``
+        stuck at 0                                    (added after the draw)
 29      tag block table cleared to block 1 in the     caught only by ``splice``, outside the
         sweep                                         sign-off list, on timing alone
 94      walker 9's target and position load, query-   equivalent at the ports
@@ -1396,16 +1409,39 @@ can hold a search for ever: with a full log of live headers that do not match,
 the next sequence number having bit 5 set, walkers 0 to 7 busy and a log search
 on walker 8 whose match waits in the FIFO, the walker steps back 32 entries
 each time it reaches the log's end and never asks the FIFO. No run of the
-sign-off list sets up that case, which was reasoned and not simulated. The
-testbench is locked in this revision, so the check that would catch it (a
-search under a full log with the match in the FIFO and walker 8 as the only
-free walker) is not added, and the mutant is listed as a miss.
+sign-off list set up that case in the draw. ``log-walk-fifo`` in the ``full``
+run (above) now does. The mutant was applied to a scratch copy of ``rtl/`` in
+the build folder, never committed, with a parameter of ``umq_walker`` set for
+instance 8 of the walker loop alone that clears bit 5 of the walk load mux's
+output. The ``full`` run at seed 1, built without the watch as the sign-off
+command builds it, ends in ``BENCH FAIL`` with that check as its only failure::
+
+   log-walk-fifo: log probe on walker 8 unanswered 6000 cycles after res_ready returned, log full from sequence 10239
+   CHECK log-walk-fifo failed: 8 of 10 log probes, one on each walker with the walkers below held, walk a full log ending at sequence 11263 and find their header in the FIFO
+
+On the RTL the ``full`` run passes the check, 10 of 10 probes, and ends in
+``BENCH PASS`` at seeds 1 to 8.
+
+Mutant 10 has no test in the sign-off list. Before the 20-bit wrap a stale
+head word is out of every search's window over all 20 bits, so the head rows
+that the mutant never scrubs change no result, and only the timing of the
+scrub's locks moves, which the interface does not bound. The first result
+that it can change needs 2^20 appends, about 6,000,000 cycles in ``wrap``
+(115 seconds in Verilator), against 40 seconds for all twelve sign-off runs
+together. The bucket sweep of a core reset zeroes every word, so no stale
+word outlives a reset.
 
 Mutant 29 only changes which tail reads the tail filter skips for tag chains
 that have had no append since reset. Their tail word is zero either way, so
 no result changes, but the extra reads move the append and search timing, and
 ``splice`` then fails ``inner-splice-walked-traffic`` at seeds 1 to 4 where the
-RTL passes it. Mutant 94 loads walker 9's target and position with the query's
+RTL passes it. No test at the ports was written for it. The tail word of such
+a chain is zero, so a read and a skip give the same decision, and the mutant
+only adds a tag tail read while the oldest entry is in block 1 and skips one
+while it is in block 16, for each of the 128 tag chains until its first
+append. No interface bound is near enough for that to break it: the append
+interval is held to 4 cycles and the one-entry rounds, where every append
+starts new chains, measure 2.417 to 2.631. Mutant 94 loads walker 9's target and position with the query's
 sequence number on a miss, in the edge that ends the search, and the ordering
 check reads neither for a walker that is not active. Mutant 102 loads walker
 9's position on the edge that ends a chain walk, which the ordering check

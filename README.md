@@ -122,11 +122,11 @@ Open:
   and 2.08 to 2.21 (head splices) and 2.82 to 2.94 (inner splices) in the
   `splice` run, unchanged by the recovery (doc/microarchitecture.rst, Open
   items).
-- Mutant 27 of the recovered RTL (a position bit of walker 8) is reachable
-  at the ports and not caught by the sign-off runs, only by the watch
-  build's position check. The testbench is locked in this revision, so no
-  check was added (doc/verification.rst, Mutation results on the recovered
-  RTL). Mutants 10 and 29 are caught only by the `wrap` and `splice` runs.
+- Mutants 10 and 29 of the recovered RTL are caught only by the `wrap` and
+  `splice` runs, outside the sign-off list, and no test of that list can
+  catch them (doc/verification.rst, Mutation results on the recovered RTL).
+  Mutant 27 is caught by the `full` run's `log-walk-fifo`, added after the
+  draw.
 - The M25 check and the first form of M27 cannot fail at the ports. A copy
   of the RTL without the tombstone's takeover passes `inner-splice-restart`,
   and `inner-splice-below-hops` fails its copy at one offset only
