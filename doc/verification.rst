@@ -159,7 +159,9 @@ check fails when an operand lies outside the window or when the walker's
 answer differs from the 20-bit one. A position that M5 lets fall behind the
 oldest end is not compared by the walker in those states, and the ordering
 check's compares are not covered. The watch prints the number of compares
-checked (7,270 in ``order`` at seed 1). The check was seen to fail on a copy of
+checked. On the RTL none fails in the thirteen runs at seeds 1 to 8 (752,983
+compares over the thirteen at seed 1) or in ``wrap`` at seed 1 (16,646,648
+compares across the 20-bit wrap). The check was seen to fail on a copy of
 ``rtl/`` in the build folder, never committed, whose ``earlier`` function in
 ``umq_walker.v`` compares 10 bits instead of 12 (``$signed(a[9:0] -
 b[9:0])``). The ``full`` run at seed 1 ends in ``BENCH FAIL``, and the check
