@@ -4327,14 +4327,21 @@
     tag_chain = 20 + (round * 7 + 5) % 80;
     anchor = header_on_chains(16'h5DFF, 102, 102);
 
-    // Ls, Lt, then the entries on both chains
+    // Ls, Lt, then the entries on both chains, each with a source and a tag of its own
     other = (tag_chain + 1 + random_below(10)) % 100;
     held.push_back(header_on_chains(round_context, source_chain, other));
     other = (source_chain + 1 + random_below(10)) % 100;
-    held.push_back(header_on_chains(round_context, other, tag_chain));
+    do
+      header = header_on_chains(round_context, other, tag_chain);
+    while (key_taken(header, held, BY_SOURCE) || key_taken(header, held, BY_TAG));
+    held.push_back(header);
     count = 3 + round % 4;
-    for (int k = 0; k < count; k++)
-      held.push_back(header_on_chains(round_context, source_chain, tag_chain));
+    for (int k = 0; k < count; k++) begin
+      do
+        header = header_on_chains(round_context, source_chain, tag_chain);
+      while (key_taken(header, held, BY_SOURCE) || key_taken(header, held, BY_TAG));
+      held.push_back(header);
+    end
     foreach (held[k])
       alive.push_back(1);
 
@@ -4622,6 +4629,7 @@
     bit [127:0] first;
     bit [127:0] next_on_walked;
     bit [127:0] next_on_other;
+    bit [127:0] first_only[$];
     longint claims[$];
     longint last;
     longint search;
@@ -4631,14 +4639,27 @@
     latency = 0;
     round_context = 16'h6100 + round;
     anchor = header_on_chains(16'h61FF, 100, 100);
+    // every header of a chain with a source or tag of its own, so that each receive names one entry
     for (int i = 0; i < QUEUED_INNER; i++) begin
+      bit [127:0] taken[$];
       front[i] = header_on_chains(round_context, 20 + i, 60 + i);
-      claimed[i] = header_on_chains(round_context, 20 + i, 40 + i);
-      behind[i] = header_on_chains(round_context, 20 + i, 60 + i);
+      taken = '{front[i]};
+      do
+        claimed[i] = header_on_chains(round_context, 20 + i, 40 + i);
+      while (key_taken(claimed[i], taken, BY_SOURCE));
+      taken.push_back(claimed[i]);
+      do
+        behind[i] = header_on_chains(round_context, 20 + i, 60 + i);
+      while (key_taken(behind[i], taken, BY_SOURCE) || key_taken(behind[i], taken, BY_TAG));
     end
     first = header_on_chains(round_context, 30, 50);
-    next_on_walked = header_on_chains(round_context, 30, 51);
-    next_on_other = header_on_chains(round_context, 31, 50);
+    first_only = '{first};
+    do
+      next_on_walked = header_on_chains(round_context, 30, 51);
+    while (key_taken(next_on_walked, first_only, BY_SOURCE));
+    do
+      next_on_other = header_on_chains(round_context, 31, 50);
+    while (key_taken(next_on_other, first_only, BY_TAG));
 
     // the anchor first, so that no L is the oldest entry
     wait_quiet();
