@@ -4081,6 +4081,8 @@
       splice_forward_passed_sweep();
     if (only == "" || only == "P4-front-claim-reclaim")
       front_claim_reclaim_sweep();
+    if (only == "" || only == "claim-queue-burst")
+      claim_burst_sweep();
     // in the sign-off runs too, so that the mutation check sees the inner splice
     if (only == "" || only == "inner-splice-walked")
       inner_splice_sweep(0);
@@ -4092,6 +4094,96 @@
       restart_sweep();
     if (only == "" || only == "inner-splice-below-hops")
       below_hops_sweep();
+  endtask
+
+  // claim bursts
+
+  // Each of `claims` entries E heads a source chain and a tag chain, with a live entry F behind it on the
+  // source chain and G on the tag chain. Receives for every E are offered back to back, walking one
+  // chain, so each claim also reads its other chain's head and holds the splicer for four cycles or more,
+  // while claims arrive about one a cycle. Once the results are in and SPLICE_CYCLES have passed for each
+  // claim, F and G are the first live entries of their chains and are held to 8 edges. A claim dropped
+  // at a full claim queue leaves E ahead of both.
+  localparam int BURST_SIZES = 4;
+
+  task automatic claim_burst_round(int round, int kind, int claims, inout int searches, inout int slow);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] first[$];
+    bit [127:0] on_walked[$];
+    bit [127:0] on_other[$];
+    longint serials[$];
+    longint serial;
+
+    round_context = 16'h6200 + round;
+    anchor = header_on_chains(16'h62FF, 100, 100);
+    for (int j = 0; j < claims; j++) begin
+      first.push_back(header_on_chains(round_context, j, 48 + j));
+      on_walked.push_back(kind == BY_SOURCE ? header_on_chains(round_context, j, 72 + j)
+                                            : header_on_chains(round_context, 24 + j, 48 + j));
+      on_other.push_back(kind == BY_SOURCE ? header_on_chains(round_context, 24 + j, 48 + j)
+                                           : header_on_chains(round_context, j, 72 + j));
+    end
+
+    wait_quiet();
+    void'(send_header(anchor));
+    foreach (first[j])
+      void'(send_header(first[j]));
+    foreach (first[j]) begin
+      void'(send_header(on_walked[j]));
+      void'(send_header(on_other[j]));
+    end
+    wait_accepted(push_sequence - 1);
+    wait_cycles(40);
+
+    foreach (first[j])
+      serials.push_back(send_request(first[j], kind, OP_RECEIVE));
+    foreach (serials[j]) begin
+      wait_done(serials[j]);
+      if (!result_found(serials[j]) || done_header[serials[j]] != first[j])
+        fail($sformatf("claim burst, round %0d: claim %0d did not return its entry", round, j));
+    end
+
+    wait_cycles(SPLICE_CYCLES * claims);
+
+    // each next entry alone, on the walked chain and on the other
+    foreach (first[j])
+      for (int chain = 0; chain < 2; chain++) begin
+        bit [127:0] header;
+        int search_kind;
+        header = chain == 0 ? on_walked[j] : on_other[j];
+        search_kind = (chain == 0) == (kind == BY_SOURCE) ? BY_SOURCE : BY_TAG;
+        serial = send_request(header, search_kind, OP_PROBE);
+        wait_done(serial);
+        searches++;
+        if (!result_found(serial) || done_header[serial] != header || done_latency[serial] > 8) begin
+          slow++;
+          $display("claim burst, round %0d (%0d claims): %s probe of the entry behind claim %0d found %0d after %0d edges (limit 8)",
+                   round, claims, search_kind == BY_SOURCE ? "source" : "tag", j, result_found(serial),
+                   done_latency[serial]);
+        end
+      end
+    settle($sformatf("claim burst, round %0d", round));
+  endtask
+
+  task automatic claim_burst_sweep();
+    int errors_before;
+    int round;
+    int searches;
+    int slow;
+
+    errors_before = report.errors;
+    round = 0;
+    searches = 0;
+    slow = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+      for (int size = 0; size < BURST_SIZES; size++) begin
+        claim_burst_round(round, kind, 12 + 4 * size, searches, slow);
+        round++;
+      end
+    check(report.errors == errors_before && slow == 0, "claim-queue-burst",
+          $sformatf("%0d of %0d probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back, each claim reading its other chain's head, answer within 8 edges on both chains",
+                    searches - slow, searches));
   endtask
 
   // inner splice
