@@ -4103,17 +4103,25 @@
   // chain, so each claim also reads its other chain's head and holds the splicer for four cycles or more,
   // while claims arrive about one a cycle. Once the results are in and SPLICE_CYCLES have passed for each
   // claim, F and G are the first live entries of their chains and are held to 8 edges. A claim dropped
-  // at a full claim queue leaves E ahead of both.
+  // at a full claim queue leaves E ahead of both. A lone receive of a fresh header H, accepted `lag`
+  // edges after the burst's last result, meets no other search, so the claims that still wait in the
+  // splicer must not hold it past 8 edges either. The bench sees a result at the falling edge after its
+  // transfer, so the lag is 2 at the least.
   localparam int BURST_SIZES = 4;
+  localparam int BURST_LAGS = 4;
 
-  task automatic claim_burst_round(int round, int kind, int claims, inout int searches, inout int slow);
+  task automatic claim_burst_round(int round, int kind, int claims, int lag, inout int searches, inout int slow,
+                                   inout int lone_slow, inout int lone_worst);
     bit [15:0] round_context;
     bit [127:0] anchor;
     bit [127:0] first[$];
     bit [127:0] on_walked[$];
     bit [127:0] on_other[$];
+    bit [127:0] lone;
     longint serials[$];
+    longint last_transfer;
     longint serial;
+    longint lone_serial;
 
     round_context = 16'h6200 + round;
     anchor = header_on_chains(16'h62FF, 100, 100);
@@ -4124,6 +4132,7 @@
       on_other.push_back(kind == BY_SOURCE ? header_on_chains(round_context, 24 + j, 48 + j)
                                            : header_on_chains(round_context, j, 72 + j));
     end
+    lone = header_on_chains(round_context, 98, 98);
 
     wait_quiet();
     void'(send_header(anchor));
@@ -4133,17 +4142,33 @@
       void'(send_header(on_walked[j]));
       void'(send_header(on_other[j]));
     end
+    void'(send_header(lone));
     wait_accepted(push_sequence - 1);
     wait_cycles(40);
 
     foreach (first[j])
       serials.push_back(send_request(first[j], kind, OP_RECEIVE));
+    last_transfer = 0;
     foreach (serials[j]) begin
       wait_done(serials[j]);
       if (!result_found(serials[j]) || done_header[serials[j]] != first[j])
         fail($sformatf("claim burst, round %0d: claim %0d did not return its entry", round, j));
+      if (accept_cycle_of[serials[j]] + done_latency[serials[j]] > last_transfer)
+        last_transfer = accept_cycle_of[serials[j]] + done_latency[serials[j]];
     end
 
+    lone_serial = send_request(lone, kind, OP_RECEIVE, last_transfer + lag);
+    wait_done(lone_serial);
+    if (!result_found(lone_serial) || accept_cycle_of[lone_serial] != last_transfer + lag)
+      fail($sformatf("claim burst, round %0d: the lone receive found %0d, accepted %0d edges after the last result, wanted %0d",
+                     round, result_found(lone_serial), accept_cycle_of[lone_serial] - last_transfer, lag));
+    if (done_latency[lone_serial] > lone_worst)
+      lone_worst = done_latency[lone_serial];
+    if (done_latency[lone_serial] > 8) begin
+      lone_slow++;
+      $display("claim burst, round %0d (%0d claims): lone receive %0d edges after the last result answered after %0d edges (limit 8)",
+               round, claims, lag, done_latency[lone_serial]);
+    end
     wait_cycles(SPLICE_CYCLES * claims);
 
     // each next entry alone, on the walked chain and on the other
@@ -4171,19 +4196,26 @@
     int round;
     int searches;
     int slow;
+    int lone_slow;
+    int lone_worst;
 
     errors_before = report.errors;
     round = 0;
     searches = 0;
     slow = 0;
+    lone_slow = 0;
+    lone_worst = 0;
     for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
       for (int size = 0; size < BURST_SIZES; size++) begin
-        claim_burst_round(round, kind, 12 + 4 * size, searches, slow);
+        claim_burst_round(round, kind, 12 + 4 * size, 2 + round % BURST_LAGS, searches, slow, lone_slow, lone_worst);
         round++;
       end
     check(report.errors == errors_before && slow == 0, "claim-queue-burst",
           $sformatf("%0d of %0d probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back, each claim reading its other chain's head, answer within 8 edges on both chains",
                     searches - slow, searches));
+    check(report.errors == errors_before && lone_slow == 0, "claim-queue-lone-receive",
+          $sformatf("%0d of %0d lone receives of a fresh header, 2 to %0d edges after the last result of such a burst, answer within 8 edges, worst %0d",
+                    round - lone_slow, round, BURST_LAGS + 1, lone_worst));
   endtask
 
   // inner splice
