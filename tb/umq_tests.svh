@@ -4083,6 +4083,8 @@
       front_claim_reclaim_sweep();
     if (only == "" || only == "claim-queue-burst")
       claim_burst_sweep();
+    if (only == "" || only == "splice-front-claimed-path")
+      front_path_sweep();
     // in the sign-off runs too, so that the mutation check sees the inner splice
     if (only == "" || only == "inner-splice-walked")
       inner_splice_sweep(0);
@@ -4216,6 +4218,94 @@
     check(report.errors == errors_before && lone_slow == 0, "claim-queue-lone-receive",
           $sformatf("%0d of %0d lone receives of a fresh header, 2 to %0d edges after the last result of such a burst, answer within 8 edges, worst %0d",
                     round - lone_slow, round, BURST_LAGS + 1, lone_worst));
+  endtask
+
+  // front reached through claimed entries
+
+  // Walked chain W holds E1, E2 and the live entry F, and chain V of the same type holds X and the live
+  // entry Y, each entry on a chain of the other type of its own. Receives walking W and V claim E1, then
+  // X `other_lag` edges later, then E2 `lag` edges after E1. At short lags E2's walker loads E1 from the
+  // head word before E1's head move and finds it claimed by the time its read returns, so E2 has no
+  // predecessor and was not loaded from the head, and X's head move has replaced the splicer's last head
+  // write on that chain type. E2 is still W's first entry, and once it is spliced there F is reached in
+  // 8 edges. Y is held to the same.
+  localparam int FRONT_PATH_LAGS = 6;
+  localparam int FRONT_PATH_OTHER_LAGS = 3;
+
+  task automatic front_path_round(int round, int kind, int lag, int other_lag, inout int slow, inout int worst);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] entry[3];
+    bit [127:0] other[2];
+    longint claims[3];
+    longint start;
+    longint serial;
+
+    round_context = 16'h6300 + round;
+    anchor = header_on_chains(16'h63FF, 100, 100);
+    for (int i = 0; i < 3; i++)
+      entry[i] = header_walking(round_context, kind, 30, 40 + i);
+    for (int i = 0; i < 2; i++)
+      other[i] = header_walking(round_context, kind, 31, 43 + i);
+
+    wait_quiet();
+    void'(send_header(anchor));
+    foreach (entry[i])
+      void'(send_header(entry[i]));
+    foreach (other[i])
+      void'(send_header(other[i]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    start = cycle + 4;
+    claims[0] = send_request(entry[0], kind, OP_RECEIVE, start);
+    claims[1] = send_request(other[0], kind, OP_RECEIVE, start + other_lag);
+    claims[2] = send_request(entry[1], kind, OP_RECEIVE, start + lag);
+    foreach (claims[i]) begin
+      wait_done(claims[i]);
+      if (!result_found(claims[i]) || done_header[claims[i]] != (i == 1 ? other[0] : entry[i == 2]))
+        fail($sformatf("front reached through claimed entries, round %0d: claim %0d did not return its entry",
+                       round, i));
+    end
+    wait_quiet();
+    wait_cycles(SPLICE_CYCLES * 3);
+
+    for (int i = 0; i < 2; i++) begin
+      bit [127:0] header;
+      header = i == 0 ? entry[2] : other[1];
+      serial = send_request(header, kind, OP_PROBE);
+      wait_done(serial);
+      if (done_latency[serial] > worst)
+        worst = done_latency[serial];
+      if (!result_found(serial) || done_header[serial] != header || done_latency[serial] > 8) begin
+        slow++;
+        $display("front reached through claimed entries, round %0d (%s chains, E2 %0d edges and X %0d after E1): %s found %0d after %0d edges (limit 8)",
+                 round, kind == BY_SOURCE ? "source" : "tag", lag, other_lag, i == 0 ? "F" : "Y",
+                 result_found(serial), done_latency[serial]);
+      end
+    end
+    settle($sformatf("front reached through claimed entries, round %0d", round));
+  endtask
+
+  task automatic front_path_sweep();
+    int errors_before;
+    int round;
+    int slow;
+    int worst;
+
+    errors_before = report.errors;
+    round = 0;
+    slow = 0;
+    worst = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+      for (int lag = 1; lag <= FRONT_PATH_LAGS; lag++)
+        for (int other_lag = 0; other_lag < FRONT_PATH_OTHER_LAGS; other_lag++) begin
+          front_path_round(round, kind, lag, other_lag, slow, worst);
+          round++;
+        end
+    check(report.errors == errors_before && slow == 0, "splice-front-claimed-path",
+          $sformatf("%0d of %0d probes of F and Y, the first live entries of source or tag chains W and V after receives claimed E1 on W, X on V 0 to %0d edges later and E2 on W 1 to %0d edges after E1, answer within 8 edges, worst %0d",
+                    2 * round - slow, 2 * round, FRONT_PATH_OTHER_LAGS - 1, FRONT_PATH_LAGS, worst));
   endtask
 
   // inner splice
