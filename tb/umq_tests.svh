@@ -4085,6 +4085,8 @@
       claim_burst_sweep();
     if (only == "" || only == "splice-front-claimed-path")
       front_path_sweep();
+    if (only == "" || only == "inner-splice-bank-rewrites")
+      bank_rewrite_sweep();
     // in the sign-off runs too, so that the mutation check sees the inner splice
     if (only == "" || only == "inner-splice-walked")
       inner_splice_sweep(0);
@@ -4306,6 +4308,99 @@
     check(report.errors == errors_before && slow == 0, "splice-front-claimed-path",
           $sformatf("%0d of %0d probes of F and Y, the first live entries of source or tag chains W and V after receives claimed E1 on W, X on V 0 to %0d edges later and E2 on W 1 to %0d edges after E1, answer within 8 edges, worst %0d",
                     2 * round - slow, 2 * round, FRONT_PATH_OTHER_LAGS - 1, FRONT_PATH_LAGS, worst));
+  endtask
+
+  // three rewrites on one bank
+
+  // Three chains each hold a live entry L, with every L in one bank, then a claimed entry C and a live
+  // entry A. Receives walking the chains past each L claim the three C on consecutive edges, so three
+  // rewrites go to one bank, which keeps two. Key probes of the L, one an edge, hop that bank and hold
+  // the rewrites' writes back for `hold` edges. The third job must wait for a register, so once the
+  // probes have drained and 40 cycles have passed, each A is reached past L alone, within 10 edges.
+  localparam int BANK_REWRITE_HOLDS = 4;
+
+  task automatic bank_rewrite_round(int round, int kind, int bank, int hold, inout int slow, inout int worst);
+    bit [15:0] round_context;
+    bit [127:0] anchor;
+    bit [127:0] front[3];
+    bit [127:0] claimed[3];
+    bit [127:0] next[3];
+    longint claims[3];
+    longint start;
+    longint serial;
+
+    round_context = 16'h6400 + round;
+    anchor = header_on_chains(16'h64FF, 100, 100);
+    for (int i = 0; i < 3; i++) begin
+      front[i] = header_walking(round_context, kind, 50 + i, 60 + i);
+      claimed[i] = header_walking(round_context, kind, 50 + i, 63 + i);
+      next[i] = header_walking(round_context, kind, 50 + i, 66 + i);
+    end
+
+    wait_quiet();
+    void'(send_header(anchor));
+    for (int i = 0; i < 3; i++) begin
+      pad_to_bank(bank, 0);
+      void'(send_header(front[i]));
+    end
+    foreach (claimed[i])
+      void'(send_header(claimed[i]));
+    foreach (next[i])
+      void'(send_header(next[i]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(40);
+
+    start = cycle + 4;
+    foreach (claimed[i])
+      claims[i] = send_request(claimed[i], kind, OP_RECEIVE, start + i);
+    for (int k = 0; k < hold; k++)
+      void'(send_request(front[k % 3], BY_KEY, OP_PROBE, start + 3 + k));
+    foreach (claims[i]) begin
+      wait_done(claims[i]);
+      if (!result_found(claims[i]) || done_header[claims[i]] != claimed[i])
+        fail($sformatf("three rewrites on one bank, round %0d: claim %0d did not return its entry", round, i));
+    end
+    wait_quiet();
+    wait_cycles(INNER_WAIT);
+
+    foreach (next[i]) begin
+      serial = send_request(next[i], kind, OP_PROBE);
+      wait_done(serial);
+      if (done_latency[serial] > worst)
+        worst = done_latency[serial];
+      if (!result_found(serial) || done_header[serial] != next[i] || done_latency[serial] > 10) begin
+        slow++;
+        $display("three rewrites on one bank, round %0d (%s chains, bank %0d, %0d probes): A of chain %0d found %0d after %0d edges (limit 10)",
+                 round, kind == BY_SOURCE ? "source" : "tag", bank, hold, i, result_found(serial),
+                 done_latency[serial]);
+      end
+    end
+    settle($sformatf("three rewrites on one bank, round %0d", round));
+  endtask
+
+  task automatic bank_rewrite_sweep();
+    int errors_before;
+    int round;
+    int slow;
+    int worst;
+
+    // fillers that place each L stay off the round's chains
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    errors_before = report.errors;
+    round = 0;
+    slow = 0;
+    worst = 0;
+    for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int hold = 0; hold < BANK_REWRITE_HOLDS; hold++) begin
+          bank_rewrite_round(round, kind, bank, 8 * hold, slow, worst);
+          round++;
+        end
+    check(report.errors == errors_before && slow == 0, "inner-splice-bank-rewrites",
+          $sformatf("%0d of %0d probes of A, behind a live L on source or tag chains after three receives on consecutive edges claimed the entry behind each L, every L in one bank, with 0 to %0d key probes of the L holding that bank, answer within 10 edges, worst %0d",
+                    3 * round - slow, 3 * round, 8 * (BANK_REWRITE_HOLDS - 1), worst));
   endtask
 
   // inner splice
