@@ -268,7 +268,11 @@ Run               Cycles    Content
                             ``inner-splice-walked`` and ``inner-splice-walked-tag``,
                             and the inner splice rule checks ``inner-splice-in-log``,
                             ``inner-splice-link-merge``, ``inner-splice-restart``
-                            and ``inner-splice-below-hops`` (below).
+                            and ``inner-splice-below-hops``, and the claim path
+                            checks ``claim-queue-burst``,
+                            ``claim-queue-lone-receive``,
+                            ``splice-front-claimed-path`` and
+                            ``inner-splice-bank-rewrites`` (below).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -770,6 +774,87 @@ first form of M27 the rewrite is written before the link reads the word, so
 the link still merges into it. The Protocol models chapter (Checks for the
 inner splice) gives the reasons in full and the offsets at which each
 failing copy loses N.
+
+Four checks in ``compact`` cover the splicer's claim path as changed by
+9c7b296, 89bd714 and 767cdbf. They read no signal inside ``dut``, so the
+sign-off bench runs them, and ``+test=compact +check=NAME`` runs each alone
+(``claim-queue-burst`` with ``claim-queue-lone-receive``).
+
+* ``claim-queue-burst`` (8 rounds) places 12 to 24 entries E, each at the
+  front of a source chain and a tag chain, with a live entry behind it on
+  each. Receives for every E are offered back to back, walking the source
+  chain in half of the rounds and the tag chain in the others. Each claim
+  reads its other chain's head, so the claims arrive faster than the
+  splicer takes them. Once every result is in and 8 cycles have passed for
+  each claim, the entry behind each E is probed alone on both chains and
+  must answer within 8 edges. A claim dropped at a full claim queue leaves
+  its E ahead of both.
+* ``claim-queue-lone-receive`` accepts a receive of a fresh header 2 to 5
+  edges after the last result of each burst. It meets no other search, so
+  the claims still waiting in the splicer must not hold it past 8 edges.
+* ``splice-front-claimed-path`` (36 rounds) places E1, E2 and a live F on
+  one chain and X and a live Y on another of the same type. Receives claim
+  E1, then X 0 to 2 edges later, and E2 1 to 6 edges after E1, on source
+  and on tag chains. E2's walker finds E1 claimed, so E2 has no predecessor
+  and was not loaded from the head, and X's head move has replaced the
+  splicer's last head write. After the claims, F and Y are each probed alone
+  and must answer within 8 edges.
+* ``inner-splice-bank-rewrites`` (32 rounds) places a live entry L, with
+  every L in one bank, then a claimed entry C and a live entry A on each of
+  three chains. Receives walking past each L claim the three C on
+  consecutive edges, so three rewrites go to a bank that keeps two, while 0,
+  8, 16 or 24 key probes of the L, one an edge, hold that bank's writes
+  back. Once the requests have drained and 40 cycles have passed, each A
+  must answer within 10 edges. The rounds cover source and tag chains and
+  every bank.
+
+Each check was run alone at seed 1 on a copy of ``rtl/`` in the build folder
+with one fault, made from the RTL of 767cdbf and never committed, in the
+simulator as ``make bench`` runs it, held to one thread. On the RTL all four
+pass in the whole ``compact`` run at seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - Copy
+     - Result on it
+   * - ``claim-queue-burst``
+     - ``claim_room`` tied to 1 in ``umq_splice.v``, so a claim that finds
+       the queue full is dropped again
+     - fails, 164 of 288 probes within 8 edges, the rest after 10
+   * - ``claim-queue-lone-receive``
+     - a queue that has been full grants no claim until it has drained to
+       four entries (a register that holds ``claim_room`` low)
+     - fails, 6 of 8 receives within 8 edges, two after 16
+   * - ``claim-queue-lone-receive``
+     - ``claim_room`` only while the queue is empty
+     - passes, because the burst itself is then held back and the queue
+       is short at its end
+   * - ``splice-front-claimed-path``
+     - the no-predecessor terms removed from ``source_at_head`` and
+       ``tag_at_head``
+     - fails, 36 of 72 probes within 8 edges, F after 10 in every round
+   * - ``inner-splice-bank-rewrites``
+     - the job hold of 89bd714 taken out of the source and tag check
+       states, so a rewrite that finds both registers taken is dropped
+     - fails, 80 of 96 probes within 10 edges, the rest after 12
+
+On the copies the runs print, for example::
+
+   claim burst, round 0 (12 claims): source probe of the entry behind claim 10 found 1 after 10 edges (limit 8)
+   CHECK claim-queue-burst failed: 164 of 288 probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back, each claim reading its other chain's head, answer within 8 edges on both chains
+   claim burst, round 3 (24 claims): lone receive 5 edges after the last result answered after 16 edges (limit 8)
+   CHECK splice-front-claimed-path failed: 36 of 72 probes of F and Y, the first live entries of source or tag chains W and V after receives claimed E1 on W, X on V 0 to 2 edges later and E2 on W 1 to 6 edges after E1, answer within 8 edges, worst 10
+   three rewrites on one bank, round 31 (tag chains, bank 3, 24 probes): A of chain 2 found 1 after 12 edges (limit 10)
+   CHECK inner-splice-bank-rewrites failed: 80 of 96 probes of A, behind a live L on source or tag chains after three receives on consecutive edges claimed the entry behind each L, every L in one bank, with 0 to 24 key probes of the L holding that bank, answer within 10 edges, worst 12
+
+A monitor of the splicer on a scratch build showed that the stimulus of
+``inner-splice-bank-rewrites`` reaches its case: at seed 1 a job waited with
+both of its bank's rewrite registers taken in 192 cycles on the RTL, and 16
+rewrites were dropped on the copy. The four checks add about 24,600 cycles
+to ``compact`` at seed 1 (103,710 against 79,134).
 
 The append unit skips the tail read of an append whose chain's last tail
 write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
