@@ -4082,7 +4082,7 @@
     if (only == "" || only == "P4-front-claim-reclaim")
       front_claim_reclaim_sweep();
     if (only == "" || only == "claim-queue-burst")
-      claim_burst_sweep();
+      claim_burst_sweep(0);
     if (only == "" || only == "splice-front-claimed-path")
       front_path_sweep();
     if (only == "" || only == "inner-splice-bank-rewrites")
@@ -4110,12 +4110,13 @@
   // at a full claim queue leaves E ahead of both. A lone receive of a fresh header H, accepted `lag`
   // edges after the burst's last result, meets no other search, so the claims that still wait in the
   // splicer must not hold it past 8 edges either. The bench sees a result at the falling edge after its
-  // transfer, so the lag is 2 at the least.
+  // transfer, so the lag is 2 at the least. With traffic, the traffic of the splice rounds runs until the
+  // burst's results are in, and the lone receive is left out.
   localparam int BURST_SIZES = 4;
   localparam int BURST_LAGS = 4;
 
-  task automatic claim_burst_round(int round, int kind, int claims, int lag, inout int searches, inout int slow,
-                                   inout int lone_slow, inout int lone_worst);
+  task automatic claim_burst_round(int round, int kind, int claims, int lag, bit traffic, inout int searches,
+                                   inout int slow, inout int lone_slow, inout int lone_worst);
     bit [15:0] round_context;
     bit [127:0] anchor;
     bit [127:0] first[$];
@@ -4148,6 +4149,12 @@
     end
     void'(send_header(lone));
     wait_accepted(push_sequence - 1);
+    if (traffic) begin
+      feeder_claims = 1;
+      feeder_on = 1;
+      wait_accepted(push_sequence + 8);
+      prober_on = 1;
+    end
     wait_cycles(40);
 
     foreach (first[j])
@@ -4161,17 +4168,25 @@
         last_transfer = accept_cycle_of[serials[j]] + done_latency[serials[j]];
     end
 
-    lone_serial = send_request(lone, kind, OP_RECEIVE, last_transfer + lag);
-    wait_done(lone_serial);
-    if (!result_found(lone_serial) || accept_cycle_of[lone_serial] != last_transfer + lag)
-      fail($sformatf("claim burst, round %0d: the lone receive found %0d, accepted %0d edges after the last result, wanted %0d",
-                     round, result_found(lone_serial), accept_cycle_of[lone_serial] - last_transfer, lag));
-    if (done_latency[lone_serial] > lone_worst)
-      lone_worst = done_latency[lone_serial];
-    if (done_latency[lone_serial] > 8) begin
-      lone_slow++;
-      $display("claim burst, round %0d (%0d claims): lone receive %0d edges after the last result answered after %0d edges (limit 8)",
-               round, claims, lag, done_latency[lone_serial]);
+    if (traffic) begin
+      prober_on = 0;
+      feeder_claims = 0;
+      while (request_queue.size() > 0 || req_valid || model.in_flight() > 0 || deferred_claims.size() > 0)
+        @(negedge core_clk);
+      wait_cycles(64);
+    end else begin
+      lone_serial = send_request(lone, kind, OP_RECEIVE, last_transfer + lag);
+      wait_done(lone_serial);
+      if (!result_found(lone_serial) || accept_cycle_of[lone_serial] != last_transfer + lag)
+        fail($sformatf("claim burst, round %0d: the lone receive found %0d, accepted %0d edges after the last result, wanted %0d",
+                       round, result_found(lone_serial), accept_cycle_of[lone_serial] - last_transfer, lag));
+      if (done_latency[lone_serial] > lone_worst)
+        lone_worst = done_latency[lone_serial];
+      if (done_latency[lone_serial] > 8) begin
+        lone_slow++;
+        $display("claim burst, round %0d (%0d claims): lone receive %0d edges after the last result answered after %0d edges (limit 8)",
+                 round, claims, lag, done_latency[lone_serial]);
+      end
     end
     wait_cycles(SPLICE_CYCLES * claims);
 
@@ -4192,10 +4207,11 @@
                    done_latency[serial]);
         end
       end
+    feeder_on = 0;
     settle($sformatf("claim burst, round %0d", round));
   endtask
 
-  task automatic claim_burst_sweep();
+  task automatic claim_burst_sweep(bit traffic);
     int errors_before;
     int round;
     int searches;
@@ -4203,6 +4219,14 @@
     int lone_slow;
     int lone_worst;
 
+    feeder_context = 16'h0F0F;
+    feeder_source_base = 112;
+    feeder_tag_base = 112;
+    feeder_spread = 16;
+    feeder_depth = 3;
+    autoclaim_lag = 12;
+    autoclaim_kind = BY_KEY;
+    prober_percent = 30;
     errors_before = report.errors;
     round = 0;
     searches = 0;
@@ -4211,12 +4235,15 @@
     lone_worst = 0;
     for (int kind = BY_SOURCE; kind <= BY_TAG; kind++)
       for (int size = 0; size < BURST_SIZES; size++) begin
-        claim_burst_round(round, kind, 12 + 4 * size, 2 + round % BURST_LAGS, searches, slow, lone_slow, lone_worst);
+        claim_burst_round(traffic ? 16 + round : round, kind, 12 + 4 * size, 2 + round % BURST_LAGS, traffic,
+                          searches, slow, lone_slow, lone_worst);
         round++;
       end
-    check(report.errors == errors_before && slow == 0, "claim-queue-burst",
-          $sformatf("%0d of %0d probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back, each claim reading its other chain's head, answer within 8 edges on both chains",
-                    searches - slow, searches));
+    check(report.errors == errors_before && slow == 0, traffic ? "claim-queue-burst-traffic" : "claim-queue-burst",
+          $sformatf("%0d of %0d probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back%s, each claim reading its other chain's head, answer within 8 edges on both chains",
+                    searches - slow, searches, traffic ? " beside traffic, once it has drained" : ""));
+    if (traffic)
+      return;
     check(report.errors == errors_before && lone_slow == 0, "claim-queue-lone-receive",
           $sformatf("%0d of %0d lone receives of a fresh header, 2 to %0d edges after the last result of such a burst, answer within 8 edges, worst %0d",
                     round - lone_slow, round, BURST_LAGS + 1, lone_worst));
@@ -5634,6 +5661,8 @@
         queued_sweep();
       else if (only == "inner-splice-passed")
         passed_sweep();
+      else if (only == "claim-queue-burst-traffic")
+        claim_burst_sweep(1);
       else
         fail($sformatf("unknown check %s", only));
       return;
@@ -5656,6 +5685,7 @@
     back_to_back_sweep();
     queued_sweep();
     passed_sweep();
+    claim_burst_sweep(1);
   endtask
 
   // ages across the oldest end
