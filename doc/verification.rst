@@ -319,9 +319,11 @@ Run               Cycles    Content
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
                             then the inner splice rounds (below) without and with traffic, the
                             unwalked-chain rounds, the back-to-back claims, the head claim
-                            queued behind inner claims and the claims queued past their
-                            predecessor (all below). Prints the tombstones stepped over in the
-                            traffic rounds. Not in the sign-off list. ``make bench`` runs it.
+                            queued behind inner claims, the claims queued past their
+                            predecessor and the claim bursts beside traffic, in check
+                            ``claim-queue-burst-traffic`` (all below). Prints the tombstones
+                            stepped over in the traffic rounds. Not in the sign-off list.
+                            ``make bench`` runs it.
 ================  ========  ===================================================================
 
 Walkers are allocated lowest free first, so most runs seldom reach the
@@ -577,7 +579,8 @@ alone.
 ``+check=NAME`` runs one sweep of the ``splice`` run alone
 (``inner-splice-walked``, ``inner-splice-walked-traffic``,
 ``inner-splice-unwalked``, ``inner-splice-back-to-back``,
-``inner-splice-queued`` or ``inner-splice-passed``), the first two with their
+``inner-splice-queued``, ``inner-splice-passed`` or
+``claim-queue-burst-traffic``), the first two with their
 source and tag checks and ``inner-splice-queued`` with
 ``inner-splice-queued-other``.
 
@@ -808,6 +811,13 @@ sign-off bench runs them, and ``+test=compact +check=NAME`` runs each alone
   must answer within 10 edges. The rounds cover source and tag chains and
   every bank.
 
+The ``splice`` run repeats the rounds of ``claim-queue-burst`` at its end in
+``claim-queue-burst-traffic``, with the traffic of the splice rounds from
+before the burst until its results are in. The traffic then drains, and
+after 64 cycles and 8 more for each claim the entries behind the heads are
+probed beside appends, with the same limit. The lone receive is left out,
+because it would meet the traffic.
+
 Each check was run alone at seed 1 on a copy of ``rtl/`` in the build folder
 with one fault, made from the RTL of 767cdbf and never committed, in the
 simulator as ``make bench`` runs it, held to one thread. On the RTL all four
@@ -824,6 +834,9 @@ pass in the whole ``compact`` run at seeds 1 to 8.
      - ``claim_room`` tied to 1 in ``umq_splice.v``, so a claim that finds
        the queue full is dropped again
      - fails, 164 of 288 probes within 8 edges, the rest after 10
+   * - ``claim-queue-burst-traffic``
+     - the same
+     - fails, 112 of 288 probes within 8 edges, the rest after 10
    * - ``claim-queue-lone-receive``
      - a queue that has been full grants no claim until it has drained to
        four entries (a register that holds ``claim_room`` low)
@@ -854,7 +867,33 @@ A monitor of the splicer on a scratch build showed that the stimulus of
 ``inner-splice-bank-rewrites`` reaches its case: at seed 1 a job waited with
 both of its bank's rewrite registers taken in 192 cycles on the RTL, and 16
 rewrites were dropped on the copy. The four checks add about 24,600 cycles
-to ``compact`` at seed 1 (103,710 against 79,134).
+to ``compact`` at seed 1 (103,710 against 79,134), and
+``claim-queue-burst-traffic`` about 20,700 to ``splice`` (281,070 against
+260,414).
+
+With the splicer's claim monitor (``sim/splice_monitor.sv``, as ``make
+splice-figures`` adds it), the ``splice`` and ``workload`` runs on the RTL of
+767cdbf drop no claim at the claim queue at seeds 1 to 8, of 23,818 to
+23,946 and 3,624 claims per run, and both end in ``BENCH PASS`` at every
+seed. The held claims cost no latency figure. The ``latency`` and
+``workload`` runs give the same figures at seeds 1 to 8 on the RTL of
+d04176c and of 767cdbf, with the testbench of d04176c, except the append
+interval and one case that the interface allows.
+
+==================================  ==================  ==================
+Figure, seeds 1 to 8                RTL of d04176c      RTL of 767cdbf
+==================================  ==================  ==================
+``first_hit_latency_cycles``        8                   8
+``extra_hop_cycles``                2.00                2.00
+``hop_rate_per_bank``               1.011               1.011
+``append_interval_cycles``          3.588 to 3.699      3.287 to 3.423
+``R4-claimed-bank``, third first    8                   8, and 9 at seeds
+hop in consecutive cycles                               1 to 3
+==================================  ==================  ==================
+
+The third first hop in consecutive cycles is the case in which the interface
+chapter (Performance) allows one more edge, and ``R4-claimed-bank`` holds it
+to 9.
 
 The append unit skips the tail read of an append whose chain's last tail
 write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
@@ -1942,11 +1981,12 @@ following cases stay open against it, and no check covers them:
   from a scratch probe (run record of the splice attempts).
 * A search that starts before the claim is broadcast steps over the claimed
   entry, at 2 more edges for each claimed entry.
-* With traffic, claims are still dropped when the claim queue is full, and
-  their entries are walked until the oldest end or a later splice passes
-  them. The traffic rounds pass at seeds 1 to 8, and other seeds of
-  ``splice`` were not run.
 * The ``splice`` run has not been run in Verilator.
+
+Claims dropped at a full claim queue were listed here until 9c7b296, which
+holds them at the ordering check instead. ``claim-queue-burst`` and
+``claim-queue-burst-traffic`` now cover that case. Only seeds 1 to 8 of
+``splice`` were run.
 
 ``R4-claimed-bank`` failed before two RTL changes. With
 tombstone accesses ranked above hops, the claimed head's tombstone read or
@@ -2019,7 +2059,8 @@ Not covered
   ``make bench`` (the ``splice`` run). The sign-off bench, its coverage and
   its mutants see the splice rounds without traffic, the front-claim sweep,
   ``inner-splice-walked``, ``inner-splice-walked-tag``,
-  ``inner-splice-in-log`` and ``inner-splice-link-merge`` only.
+  ``inner-splice-in-log``, ``inner-splice-link-merge`` and the four claim
+  path checks of ``compact`` only.
 * The one-entry margin of the in-log check (rule M25) has no check that can
   fail, because a write that it stops would land in a freed slot that the
   next append overwrites. A takeover that only delays the rewrite's write
