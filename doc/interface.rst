@@ -210,8 +210,12 @@ live entry in 8 edges, if it is accepted no earlier than one cycle before the
 claim's result transfer and walks the chain that the claim's search walked.
 On the claimed entry's other chain this holds from the cycle after the
 transfer. A search accepted earlier steps over the claimed entries at 2 edges
-each. With other traffic a splice can be dropped, and its claimed entries are
-then walked until the oldest end or a later splice passes them. A claimed
+each. With other traffic a splice can wait, or find its run of claimed
+entries longer than the splicer's 16 recent claims, and the entries it
+leaves are then walked until the oldest end or a later splice passes them.
+In a burst of claims that fills the splicer's claim queue, a receive's result
+waits for room in the queue, so the latency figures hold for a search that
+meets no such burst, as for one that meets no other search. A claimed
 entry at a chain's end is walked until the oldest end passes it.
 
 A claimed entry behind a live entry of the chain that its search walked is

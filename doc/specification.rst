@@ -153,9 +153,11 @@ behind it, is read as before.
 The splicer's head write (and, for the chain that the claim's walker did not
 walk, a head read) comes on top. Its accesses rank last and
 never hold ``req_ready`` low, so it takes only slots that the other users
-leave idle. Where none is left, splices wait, claims are dropped once the
-claim queue is full, and searches step over the tombstones that stay. That
-costs hops, never the append rate. The scrub adds under 1%. Appends keep the
+leave idle. Where none is left, splices wait, and once the claim queue is
+full the ordering check grants no further claim of a log entry until it has
+room, so a burst of claims is slowed to the splicer's pace and none is
+lost. Searches step over the tombstones that stay meanwhile. That costs hops
+and, in such a burst, result time, never the append rate. The scrub adds under 1%. Appends keep the
 head and tail in separate words so that every append update is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
