@@ -61,10 +61,61 @@ foreach inst [$block getInsts] {
 set fill_masters [lsort -unique $fill_masters]
 remove_fillers
 
+# slew at the slow corner
+# The flow's hold repair can leave a small hold buffer driving a long wire,
+# such as the header register's nets to the log banks, over the 320 ps slew
+# limit. Those drivers are repaired on the extracted wires first, with the
+# margin that the ECO revision uses, and only the cells that changed move.
+set dbu [$block getDbUnitsPerMicron]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 20
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+puts "eco slew: [llength $changed] cells added or resized"
+if {[llength $changed]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $changed $inst] >= 0} continue
+        dict set held $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst status} $held { $inst setPlacementStatus $status }
+    set touched_nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend touched_nets $net
+        }
+    }
+    foreach net [lsort -unique $touched_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_slew_route_drc.rpt -verbose 1
+    extract_to $reports/eco.spef
+} else {
+    global_route -end_incremental
+}
+puts "eco slew: [sta::max_slew_violation_count] pins over the slew limit"
+report_slack slew
+
 # hold misses at the fast corner, in rounds
 # Each round reroutes the nets that it touched, which moves the arrival at
 # their other loads too, so the misses are read again from a new extraction.
-set dbu [$block getDbUnitsPerMicron]
 set buffer_cell $::env(ECO_BUFFER)
 set added 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
