@@ -19,28 +19,36 @@ INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEAR
 INNER_PIPELINE := $(INNER_PIPELINE_BASE),SLOTS=4,SEQS=6,NIL=4,HEADER_BUDGET=1,REQUEST_BUDGET=3
 INNER_PIPELINE_LINKS := $(INNER_PIPELINE_BASE),SLOTS=5,SEQS=7,NIL=5,SOURCE_REQUESTS=false,HEADER_BUDGET=2,REQUEST_BUDGET=2
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
-SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
-CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim dropped by a full queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
-TWO_SLOT_SPLICE := splice steps over a recent claim|claim dropped by a full queue
-INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end
+SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
+CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
+TWO_SLOT_SPLICE := splice steps over a recent claim|claim waits for room in the claim queue
+INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end|claim behind a passed predecessor starts no rewrite
 INNER_UNREACHED := $(ONE_WALKER)|probe returns an entry|splice steps over a recent claim
 PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
-PIPELINE_INNER_COVERS := $(INNER_COVERS)|rewrite takes a recent word|rewrite replaces a waiting one
-PIPELINE_INNER_UNREACHED := $(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)
+PIPELINE_INNER_COVERS := $(INNER_COVERS)|rewrite takes a recent word|rewrite replaces a waiting one|inner job waits for a rewrite register
+PIPELINE_INNER_UNREACHED := $(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|inner job waits for a rewrite register
 
 model: | $(BUILD)
-	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE)
-	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE)
-	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES)
-	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS)
-	UNREACHED='$(INNER_UNREACHED)|header waits behind a full log' sh check.sh messages_inner_links $(MESSAGES) $(INNER_LINKS)
-	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE)
-	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE)
-	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE)
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|$(TWO_SLOT_SPLICE)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE)
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE)
-	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner $(PIPELINE) $(INNER_PIPELINE)
-	UNREACHED='$(PIPELINE_INNER_UNREACHED)|rewrite of a claimed predecessor|reclaim uses a stale read-ahead' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS)
+	status=0; \
+	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_sources $(MESSAGES) $(NO_SPLICE) || status=1; \
+	UNREACHED='$(CLAIM_COVERS)|$(INNER_COVERS)' sh check.sh messages_tags $(MESSAGES) SOURCES=1,TAGS=2,$(NO_SPLICE) || status=1; \
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_sources $(MESSAGES) $(SPLICE_SOURCES) || status=1; \
+	UNREACHED='$(ONE_WALKER)|$(TWO_SLOT_SPLICE)|$(INNER_COVERS)' sh check.sh messages_splice_tags $(MESSAGES) $(SPLICE_TAGS) || status=1; \
+	UNREACHED='$(INNER_UNREACHED)|header waits behind a full log' sh check.sh messages_inner_links $(MESSAGES) $(INNER_LINKS) || status=1; \
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE) || status=1; \
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE) || status=1; \
+	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) || status=1; \
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE) || status=1; \
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE) || status=1; \
+	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner $(PIPELINE) $(INNER_PIPELINE) || status=1; \
+	UNREACHED='$(PIPELINE_INNER_UNREACHED)|claim waits for room in the claim queue|rewrite of a claimed predecessor|reclaim uses a stale read-ahead|search stands on a rewritten predecessor' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS) || status=1; \
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots_no_latency $(PIPELINE) $(SPLICE_PIPELINE_THREE),CHECK_LATENCY=false || status=1; \
+	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner_no_latency $(PIPELINE) $(INNER_PIPELINE),CHECK_LATENCY=false || status=1; \
+	sh check.sh messages_queue_no_hold $(MESSAGES) $(INNER_LINKS),HOLD_CLAIMS_AT_FULL_QUEUE=false 'claim dropped by a full queue' || status=1; \
+	sh check.sh messages_splice_head_past_oldest_pred $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),NO_PRED_ONLY_WHEN_UNSET=false 'head write passes a live entry' || status=1; \
+	sh check.sh pipeline_splice_no_hold $(PIPELINE) $(SPLICE_PIPELINE_THREE),HOLD_CLAIMS_AT_FULL_QUEUE=false 'claim dropped by a full queue' || status=1; \
+	sh check.sh pipeline_inner_head_past_oldest_pred $(PIPELINE) $(INNER_PIPELINE),CHECK_LATENCY=false,NO_PRED_ONLY_WHEN_UNSET=false 'head write passes a live entry' || status=1; \
+	exit $$status
 
 # each rule relaxed alone must give its counterexample again
 counterexamples: | $(BUILD)
@@ -70,11 +78,11 @@ counterexamples: | $(BUILD)
 	sh check.sh pipeline_query_only_when_full $(PIPELINE) QUERY_WHEN_FROZEN=false,PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) 'block settles|compactor waited without bound'
 	sh check.sh pipeline_empty_wait_unwatched $(PIPELINE) WATCH_FROM_HEAD_LOAD=false,$(NO_SPLICE) 'oldest live match'
 	sh check.sh pipeline_requests_not_held $(PIPELINE) STARVE_HOLDS_REQUESTS=false,$(NO_SPLICE) 'compactor waited without bound'
-	sh check.sh messages_splice_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_PASSED=false 'oldest live match|freed slot'
+	sh check.sh messages_splice_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_DROP_PASSED=false 'oldest live match|freed slot|head write passes a live entry'
 	sh check.sh messages_splice_forward_passed $(MESSAGES) $(SPLICE_SOURCES),SPLICE_FORWARD_KEPT=false 'oldest live match|freed slot'
-	sh check.sh messages_splice_walked_no_flag $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),SPLICE_WALKED_NEEDS_FLAG=false 'oldest live match|freed slot'
-	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot'
-	sh check.sh pipeline_splice_other_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_COMPARE_OTHER=false 'oldest live match'
+	sh check.sh messages_splice_walked_no_flag $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),SPLICE_WALKED_NEEDS_FLAG=false 'oldest live match|freed slot|head write passes a live entry'
+	sh check.sh messages_splice_other_no_compare $(MESSAGES) $(SPLICE_SOURCES),$(MESSAGE_THREE_SLOTS),SPLICE_COMPARE_OTHER=false 'oldest live match|freed slot|head write passes a live entry'
+	sh check.sh pipeline_splice_other_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_COMPARE_OTHER=false 'oldest live match|head write passes a live entry'
 	sh check.sh pipeline_splice_forward_no_compare $(PIPELINE) $(SPLICE_PIPELINE_THREE),SPLICE_FORWARD_NEEDS_MATCH=false 'oldest live match'
 	sh check.sh messages_inner_no_check $(MESSAGES) $(INNER_LINKS),PRED_IN_LOG_CHECK=false 'freed or reused slot'
 	sh check.sh messages_inner_zero_margin $(MESSAGES) $(INNER_LINKS),PRED_MARGIN=0 'freed or reused slot'

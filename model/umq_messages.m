@@ -37,6 +37,8 @@ const
   SPLICE_DROP_PASSED: true;
   SPLICE_FORWARD_KEPT: true;
   SPLICE_REREAD_ON_CONFLICT: true;
+  HOLD_CLAIMS_AT_FULL_QUEUE: true;
+  NO_PRED_ONLY_WHEN_UNSET: true;
 
   -- inner splice and its rules, each true as built
   INNER_SPLICE: true;
@@ -46,6 +48,7 @@ const
   REWRITE_READS_WORD: true;
   REWRITE_RESTARTS: true;
   REWRITE_UPDATES_RECENT_WORDS: true;
+  INNER_PRED_ABOVE_OLDEST: true;
 
   -- pending claims: 0 taken by the ingress at once, 1 granted and held by slot, 2 granted by sequence number
   PENDING_CLAIM_RULE: 2;
@@ -357,7 +360,7 @@ end;
 
 procedure no_pred(w: walker_t);
 begin
-  if inner() then
+  if SPLICE then
     undefine walker[w].pred;
     walker[w].pred.set := false;
   end;
@@ -366,7 +369,7 @@ end;
 -- the last entry that the walker read and moved on from, live as read unless relaxed
 procedure take_pred(w: walker_t);
 begin
-  if inner() & walker[w].walk != WALK_LOG & (!walker[w].in_tomb | !PRED_SKIPS_TOMBS) then
+  if SPLICE & walker[w].walk != WALK_LOG & (!walker[w].in_tomb | !PRED_SKIPS_TOMBS) then
     undefine walker[w].pred;
     walker[w].pred.set := true;
     walker[w].pred.seq := walker[w].cur;
@@ -402,18 +405,16 @@ begin
       c.at_head[k] := walker[w].at_head & walk_kind(w) = k & walker[w].walk != WALK_LOG;
       c.walked[k] := walk_kind(w) = k & walker[w].walk != WALK_LOG;
     end;
-    if inner() then
-      if walker[w].walk != WALK_LOG & walker[w].pred.set then
-        c.pred := walker[w].pred;
-      else
-        c.pred.set := false;
-      end;
+    if walker[w].walk != WALK_LOG & walker[w].pred.set then
+      c.pred := walker[w].pred;
+    else
+      c.pred.set := false;
     end;
     if queued < CANDIDATES then
       queue[queued] := c;
       queued := queued + 1;
     else
-      cover "claim dropped by a full queue" true;
+      error "claim dropped by a full queue";
     end;
   end;
 end;
@@ -521,7 +522,7 @@ begin
     if v != winner & walker[v].state = W_CLAIM & walker[v].asked & walker[v].target = e then
       cover "claim lost to an older search" true;
       if walker[v].from_chain then
-        if inner() then walker[v].in_tomb := false; end;
+        if SPLICE then walker[v].in_tomb := false; end;
         walker[v].cur := walker[v].target;
         take_pred(v);
         undefine walker[v].in_tomb;
@@ -806,8 +807,10 @@ ruleset w: walker_t do
     walker[w].in_found := !log[s].tomb & !(HOLD_GRANTED_SLOT & tomb_due[s])
                           & matches(w, log[s].source, log[s].tag);
     cover "search reads a held slot" tomb_due[s] & !log[s].tomb;
-    if inner() then
+    if SPLICE then
       walker[w].in_tomb := log[s].tomb | (HOLD_GRANTED_SLOT & tomb_due[s]);
+    end;
+    if inner() then
       cover "search stands on a rewritten predecessor" rewrite_due(walker[w].cur % SLOTS);
     end;
     if walker[w].walk != WALK_LOG then
@@ -862,9 +865,23 @@ end;
 
 -- ordering check
 
+-- a log claim waits while the splicer's claim queue is full
+function queue_room(w: walker_t): boolean;
+begin
+  return !SPLICE | !HOLD_CLAIMS_AT_FULL_QUEUE | walker[w].probe | !walker[w].from_chain
+       | queued < CANDIDATES;
+end;
+
+function claim_held(): boolean;
+begin
+  return exists w: walker_t do
+    walker[w].state = W_CLAIM & walker[w].asked & walker[w].inbox = NO_MESSAGE & !queue_room(w)
+  end;
+end;
+
 ruleset w: walker_t do
   rule "claim granted"
-    walker[w].state = W_CLAIM & walker[w].asked & walker[w].inbox = NO_MESSAGE
+    walker[w].state = W_CLAIM & walker[w].asked & walker[w].inbox = NO_MESSAGE & queue_room(w)
     & forall v: walker_t do
         v >= w
         | walker[v].snap <= walker[w].target
@@ -1065,6 +1082,34 @@ begin
     end;
   end;
   append_done();
+end;
+
+-- every live entry is reached from the head of each chain that holds it
+function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: bucket_word_t;
+    at: seq_t;
+    s: slot_t;
+begin
+  if k = SOURCE_CHAIN then word := source_chain[source].head; else word := tag_chain.head; end;
+  if !word.valid then return false; end;
+  at := word.seq;
+  for step: slot_t do
+    if at = e then return true; end;
+    if at > e | !written(at) then return false; end;
+    s := at % SLOTS;
+    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
+    at := seq_after(at, log[s].next[k]);
+  end;
+  return at = e;
+end;
+
+-- a head write may pass claimed entries only
+function head_passes_live(k: kind_t; source: source_t; e: seq_t; to_end: boolean): boolean;
+begin
+  return exists d: seq_t do
+    (to_end | d < e) & written(d) & !granted[d]
+    & (k = TAG_CHAIN | log[d % SLOTS].source = source) & on_chain(k, source, d)
+  end;
 end;
 
 -- splicer helpers
@@ -1396,6 +1441,7 @@ begin
       cover "reclaim finds its head spliced" head_names(k, compactor.source, compactor.head_seq[k]);
     end;
     if compactor.head_due[k] & (!HEAD_WRITE_IF_NAMED | head_names(k, compactor.source, 0)) then
+      assert !head_passes_live(k, compactor.source, compactor.head_seq[k], false) "head write passes a live entry";
       write_word(k, compactor.source, true, compactor.head_seq[k]);
     end;
   end;
@@ -1444,7 +1490,9 @@ rule "splice take"
 ==>
 var c: claim_rec_t;
     known: boolean;
+    pred_above: boolean;
 begin
+  cover "claim waits for room in the claim queue" claim_held();
   c := queue[0];
   for i := 0 to CANDIDATES - 1 do
     if i + 1 < queued then queue[i] := queue[i + 1]; end;
@@ -1459,6 +1507,8 @@ begin
     if !c.gone then job.seq := c.seq; end;
     job.gone := c.gone;
     job.source := c.source;
+    -- a predecessor at or behind the oldest end gets no rewrite
+    pred_above := c.pred.set & c.pred.passed = 0 & c.pred.seq > 0;
     for k: kind_t do
       known := c.at_head[k];
       if !c.gone & last_head[k].valid then
@@ -1466,17 +1516,22 @@ begin
           known := true;
         end;
       end;
+      -- a walker that passed no live entry of its chain left only claimed entries ahead of the claim
+      if c.walked[k] & (!c.pred.set | !NO_PRED_ONLY_WHEN_UNSET & !pred_above) then
+        known := true;
+      end;
       if !c.next_set[k] then
         job.state[k] := J_NONE;
       elsif known | !SPLICE_WALKED_NEEDS_FLAG & c.walked[k] | !SPLICE_COMPARE_OTHER & !c.walked[k] then
         job.state[k] := J_WRITE;
       elsif !c.walked[k] then
         job.state[k] := J_READ;
-      elsif inner() & c.pred.set then
+      elsif inner() & c.pred.set & (pred_above | !INNER_PRED_ABOVE_OLDEST) then
         job.state[k] := J_INNER_READ;
         job.pred := c.pred;
         job.advanced := false;
       else
+        cover "claim behind a passed predecessor starts no rewrite" inner() & c.pred.set;
         job.state[k] := J_NONE;
       end;
       if job.state[k] = J_NONE then
@@ -1532,6 +1587,11 @@ ruleset k: kind_t do
   begin
     step_target(k);
     cover "splice moves a head" true;
+    if job.target_gone[k] then
+      assert !head_passes_live(k, job.source, 0, true) "head write passes a live entry";
+    else
+      assert !head_passes_live(k, job.source, job.target[k], false) "head write passes a live entry";
+    end;
     if job.target_gone[k] then
       -- a head behind the oldest end reads as empty
       if k = SOURCE_CHAIN then
@@ -1775,25 +1835,6 @@ invariant "tombstones only on claimed entries"
   forall s: slot_t do
     isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
   end;
-
--- every live entry is reached from the head of each chain that holds it
-function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
-var word: bucket_word_t;
-    at: seq_t;
-    s: slot_t;
-begin
-  if k = SOURCE_CHAIN then word := source_chain[source].head; else word := tag_chain.head; end;
-  if !word.valid then return false; end;
-  at := word.seq;
-  for step: slot_t do
-    if at = e then return true; end;
-    if at > e | !written(at) then return false; end;
-    s := at % SLOTS;
-    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
-    at := seq_after(at, log[s].next[k]);
-  end;
-  return at = e;
-end;
 
 invariant "live entry lost from a chain"
   !inner()

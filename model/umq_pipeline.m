@@ -58,6 +58,9 @@ const
   SPLICE_COMPARE_OTHER: true;
   SPLICE_REREAD_ON_CONFLICT: true;
   SPLICE_FORWARD_NEEDS_MATCH: true;
+  HOLD_CLAIMS_AT_FULL_QUEUE: true;
+  ROOM_COUNTS_BROADCAST: true;
+  NO_PRED_ONLY_WHEN_UNSET: true;
 
   -- inner splice and its rules, each true as built
   INNER_SPLICE: true;
@@ -69,6 +72,8 @@ const
   REWRITE_IDLE_CYCLES: true;
   REWRITE_RECENT_WORDS: true;
   REWRITE_GIVE_UP: true;
+  REWRITE_WAITS_FOR_REGISTER: true;
+  INNER_PRED_ABOVE_OLDEST: true;
 
 type
   seq_t: 0..SEQS-1;
@@ -362,7 +367,7 @@ begin
   return k = TAG_CHAIN | a = b;
 end;
 
--- every claim of a written entry is recorded, and queued while the queue has room
+-- every claim of a written entry is recorded and queued
 procedure enqueue(c: claim_rec_t);
 begin
   if RECENT_CLAIMS & c.seq != 0 then
@@ -379,7 +384,7 @@ begin
     queue[queued] := c;
     queued := queued + 1;
   else
-    cover "claim dropped by a full queue" true;
+    error "claim dropped by a full queue";
   end;
 end;
 
@@ -413,7 +418,7 @@ end;
 
 procedure no_pred(w: walker_t);
 begin
-  if inner() then
+  if SPLICE then
     undefine walker[w].pred;
     walker[w].pred.set := false;
   end;
@@ -828,7 +833,7 @@ begin
       for k: kind_t do
         if job.state[k] != J_NONE then job.target[k] := job.target[k] - 1; end;
       end;
-      if inner() then shift_pred(job.pred); end;
+      if SPLICE then shift_pred(job.pred); end;
     end;
   end;
   for i := 0 to CANDIDATES - 1 do
@@ -842,7 +847,7 @@ begin
         for k: kind_t do
           if queue[i].next_set[k] then queue[i].next[k] := queue[i].next[k] - 1; end;
         end;
-        if inner() then shift_pred(queue[i].pred); end;
+        if SPLICE then shift_pred(queue[i].pred); end;
       end;
     end;
   end;
@@ -887,7 +892,7 @@ begin
       shift_slot(walker[w].next);
       shift_slot(walker[w].word[SOURCE_CHAIN]);
       shift_slot(walker[w].word[TAG_CHAIN]);
-      if inner() then shift_pred(walker[w].pred); end;
+      if SPLICE then shift_pred(walker[w].pred); end;
     end;
   end;
 
@@ -953,18 +958,32 @@ begin
 end;
 
 -- rewrite registers, where a newer rewrite of the same word and chain replaces the one waiting
+function rewrite_leaves(written_now: boolean; give_up: boolean): boolean;
+begin
+  return rewrite[0].valid & (written_now | give_up | rewrite[0].waited & !rewrite[0].kept);
+end;
+
+-- a register is free for the offer, or holds the same word and chain, once the first has left
+function rewrite_room(written_now: boolean; give_up: boolean; s: slot_t; k: kind_t): boolean;
+begin
+  return rewrite_leaves(written_now, give_up)
+       | exists i: 0..REWRITES-1 do
+           !rewrite[i].valid | rewrite[i].pred.slot = s & rewrite[i].kind = k
+         end;
+end;
+
 procedure rewrite_update(written_now: boolean; give_up: boolean; offered: boolean; offer: rewrite_rec_t);
 var leave, placed: boolean;
 begin
-  leave := rewrite[0].valid & (written_now | give_up | rewrite[0].waited & !rewrite[0].kept);
+  leave := rewrite_leaves(written_now, give_up);
   cover "rewrite withdrawn by the oldest end" rewrite[0].valid & rewrite[0].waited & !rewrite[0].kept & !written_now & !give_up;
   if rewrite[0].valid then
     rewrite[0].kept := rewrite_in_log(rewrite[0]);
     rewrite[0].waited := true;
   end;
   if leave then
-    for i := 0 to REWRITES - 2 do
-      rewrite[i] := rewrite[i + 1];
+    for i: 0..REWRITES-1 do
+      if i + 1 < REWRITES then rewrite[i] := rewrite[i + 1]; end;
     end;
     rewrite_clear(REWRITES - 1);
     if rewrite[0].valid then
@@ -986,6 +1005,7 @@ begin
         end;
       end;
     end;
+    if !placed then error "rewrite dropped with its bank's registers taken"; end;
   end;
 end;
 
@@ -1019,6 +1039,34 @@ end;
 function tag_first_choice(choice: choice_t): boolean;
 begin
   return choice / 4 % 2 = 1;
+end;
+
+-- every live linked entry is reached from the head of each chain that holds it
+function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
+var word: word_t;
+    at: seq_t;
+    s: slot_t;
+begin
+  if k = SOURCE_CHAIN then word := source_head[source]; else word := tag_head; end;
+  if !word.valid then return false; end;
+  at := word.seq;
+  for step: slot_t do
+    if at = e then return true; end;
+    if at > e | !written(at) then return false; end;
+    s := slot_of(at);
+    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
+    at := seq_after(at, log[s].next[k]);
+  end;
+  return at = e;
+end;
+
+-- a head write may pass claimed entries only
+function head_passes_live(k: kind_t; source: source_t; e: seq_t): boolean;
+begin
+  return exists d: seq_t do
+    d < e & written(d) & !granted[d]
+    & (k = TAG_CHAIN | log[slot_of(d)].source = source) & on_chain(k, source, d)
+  end;
 end;
 
 -- one clock cycle
@@ -1065,6 +1113,8 @@ var
   claim: claim_rec_t;
   c: claim_rec_t;
   known: boolean;
+  pred_above: boolean;
+  room: boolean;
   picked, splice_wants, bank_splice, splice_read, rewrite_written: boolean;
   recent, give_up, tag_first: boolean;
   ahead_wants: boolean;
@@ -1077,6 +1127,9 @@ begin
   held_before := held;
   section := SPLICE & oldest_section();
   undefine claim;
+
+  -- the claim queue's room as registered, with the claim granted in the last cycle
+  room := !SPLICE | !HOLD_CLAIMS_AT_FULL_QUEUE | queued < CANDIDATES;
   recent := recent_choice(choice);
   give_up := give_up_choice(choice);
   tag_first := tag_first_choice(choice);
@@ -1126,6 +1179,7 @@ begin
       broadcast_seq := walker[v].target;
       broadcast_receive := !walker[v].probe;
       if SPLICE & !walker[v].probe & !walker[v].pending then
+        if HOLD_CLAIMS_AT_FULL_QUEUE & ROOM_COUNTS_BROADCAST & queued + 1 >= CANDIDATES then room := false; end;
         -- the claim carries the pointer word that the walker read and how it reached the entry
         claim.seq := walker[v].target;
         claim.gone := false;
@@ -1140,12 +1194,10 @@ begin
           claim.walked[k] := walked_kind(v, k);
           claim.at_head[k] := claim.walked[k] & !isundefined(walker[v].at_head);
         end;
-        if inner() then
-          if walker[v].walk != WALK_LOG & walker[v].pred.set then
-            claim.pred := walker[v].pred;
-          else
-            claim.pred.set := false;
-          end;
+        if walker[v].walk != WALK_LOG & walker[v].pred.set then
+          claim.pred := walker[v].pred;
+        else
+          claim.pred.set := false;
         end;
       end;
     end;
@@ -1447,6 +1499,7 @@ begin
       elsif compactor.head_due[k] & !compactor.head_read[k] & !compactor.head_loaded[k]
             & (k = TAG_CHAIN & tag_bucket_free | k = SOURCE_CHAIN & source_bucket_free) then
         cover "reclaim writes over a moved head" !HEAD_WRITE_IF_NAMED & !head_names(k, compactor.source, 0);
+        assert !head_passes_live(k, compactor.source, compactor.word.next[k]) "head write passes a live entry";
         write_word(k, compactor.source, false, compactor.word.next[k]);
         compactor.head_due[k] := false;
         compact_served := true;
@@ -1498,7 +1551,11 @@ begin
             cover "splice steps over a recent claim" true;
             job.target[k] := seq_after(e, recent_next[e][k]);
           end;
-          if job.state[k] = J_PENDING & inner_chain(k) then
+          if job.state[k] = J_PENDING & inner_chain(k) & REWRITE_WAITS_FOR_REGISTER
+             & !rewrite_room(rewrite_written, give_up, job.pred.slot, k) then
+            cover "inner job waits for a rewrite register" true;
+            job.state[k] := J_CHECK;
+          elsif job.state[k] = J_PENDING & inner_chain(k) then
             -- the job leaves its rewrite with the predecessor's bank and is done with the chain
             offered := true;
             offer.valid := true;
@@ -1516,6 +1573,7 @@ begin
         case J_PENDING:
           if !conflict & bucket_free then
             cover "splice moves a head" true;
+            assert !head_passes_live(k, job.source, job.target[k]) "head write passes a live entry";
             write_word(k, job.source, false, job.target[k]);
             last_head[k].valid := true;
             if k = SOURCE_CHAIN then last_head[k].source := job.source; end;
@@ -1550,12 +1608,16 @@ begin
       job.seq := c.seq;
       job.source := c.source;
       job.wait := 0;
+      -- a predecessor at or behind the oldest end gets no rewrite
+      pred_above := c.pred.set & c.pred.passed = 0 & c.pred.seq > 0;
       for k: kind_t do
         if inner() then job.inner[k] := false; end;
         known := c.at_head[k];
         if last_head[k].valid then
           if last_head[k].seq = c.seq & (k = TAG_CHAIN | last_head[k].source = c.source) then known := true; end;
         end;
+        -- a walker that passed no live entry of its chain left only claimed entries ahead of the claim
+        if c.walked[k] & (!c.pred.set | !NO_PRED_ONLY_WHEN_UNSET & !pred_above) then known := true; end;
         if !c.next_set[k] then
           job.state[k] := J_NONE;
         elsif known | !SPLICE_WALKED_NEEDS_FLAG & c.walked[k]
@@ -1563,11 +1625,12 @@ begin
           job.state[k] := J_CHECK;
         elsif !c.walked[k] & exists j: kind_t do c.walked[j] end then
           job.state[k] := J_LOOKUP;
-        elsif inner() & c.walked[k] & c.pred.set then
+        elsif inner() & c.walked[k] & c.pred.set & (pred_above | !INNER_PRED_ABOVE_OLDEST) then
           job.state[k] := J_CHECK;
           job.inner[k] := true;
           job.pred := c.pred;
         else
+          cover "claim behind a passed predecessor starts no rewrite" inner() & c.walked[k] & c.pred.set;
           job.state[k] := J_NONE;
         end;
         if job.state[k] = J_NONE then
@@ -1588,9 +1651,12 @@ begin
   for i: walker_t do
     w := (round_robin + i) % WALKERS;
     if !grant & walker[w].state = W_CLAIM & !walker[w].held_back then
-      if !(broadcast & broadcast_receive & broadcast_seq = walker[w].target) then
+      if broadcast & broadcast_receive & broadcast_seq = walker[w].target then
+      elsif room | walker[w].probe | walker[w].pending then
         grant := true;
         grant_walker := w;
+      else
+        cover "claim waits for room in the claim queue" true;
       end;
     end;
   end;
@@ -1673,7 +1739,7 @@ begin
       end;
       if SPLICE then walker[v].word := walker[v].data.next; end;
       -- an entry read neither claimed nor matching is passed as live
-      if inner() & walker[v].walk != WALK_LOG & !walker[v].data.tomb & !held_before[slot_of(walker[v].cur)]
+      if SPLICE & walker[v].walk != WALK_LOG & !walker[v].data.tomb & !held_before[slot_of(walker[v].cur)]
          & !matches(v, walker[v].data.source, walker[v].data.tag) & walker[v].cur < walker[v].snap then
         walker[v].passing := true;
       end;
@@ -2216,25 +2282,6 @@ invariant "tombstones only on claimed entries"
   forall s: slot_t do
     isundefined(log[s].owner) | !log[s].tomb | granted[log[s].owner]
   end;
-
--- every live linked entry is reached from the head of each chain that holds it
-function on_chain(k: kind_t; source: source_t; e: seq_t): boolean;
-var word: word_t;
-    at: seq_t;
-    s: slot_t;
-begin
-  if k = SOURCE_CHAIN then word := source_head[source]; else word := tag_head; end;
-  if !word.valid then return false; end;
-  at := word.seq;
-  for step: slot_t do
-    if at = e then return true; end;
-    if at > e | !written(at) then return false; end;
-    s := slot_of(at);
-    if log[s].unlinked[k] | log[s].next[k] = NIL then return false; end;
-    at := seq_after(at, log[s].next[k]);
-  end;
-  return at = e;
-end;
 
 invariant "live entry lost from a chain"
   !CHECK_CHAINS
