@@ -59,11 +59,14 @@ The splicer follows the Splicer section of the Microarchitecture chapter as
 built. It reads no pointer word. Every claim of a written entry whose walker
 read its pointer word brings that word's two next pointers, which chain the
 walker walked, and whether the walker loaded the entry from that chain's head
-word or from a forwarded head. A claim enters the recent claims, and the
-claim queue if it has room (a full queue drops the claim). For each chain with
+word or from a forwarded head, and the walker's predecessor. A claim enters
+the recent claims and the claim queue. The ordering check grants no claim of
+a written entry while the queue is full, so the search waits in its claim
+state, and a claim that finds the queue full is an error. For each chain with
 a set next pointer the splicer takes the entry as the head when the walker's
-flag says so or its own last head write on that chain named the entry, and
-then writes the head unread. It reads the head of a chain that the walker did
+flag says so, when the walker walked that chain and has no predecessor, or
+when its own last head write on that chain named the entry, and then writes
+the head unread. It reads the head of a chain that the walker did
 not walk and writes only if the head names the entry. A claim that moves no
 head leaves the queue in the step that takes it. Before the write the target
 steps over claimed entries through the recent claims. A claim or job whose
@@ -72,8 +75,13 @@ entry the oldest end has reclaimed is dropped, and no write is made for it.
 The inner splice follows the same section. A walker's predecessor is the last
 entry that it read as live (neither a tombstone nor held) and moved on from on
 its chain. A head read, a head reread and a log walk clear it, and a claim
-carries it. For the walked chain, a claim that is not known to be at the head
-and has a predecessor becomes an inner splice. The bank's update engine reads
+carries it. Predecessors are kept in every splice run, since the head test
+above needs them. For the walked chain, a claim that is not known to be at
+the head and whose predecessor lies above the oldest entry when the claim is
+taken becomes an inner splice. A predecessor at or behind the oldest end
+starts none, and the chain is left alone. The job holds the splicer until its
+rewrite is written, withdrawn or given up, which is the RTL's wait for a free
+rewrite register with a single register. The bank's update engine reads
 the predecessor's pointer word, replaces the walked chain's next pointer with
 the target's slot, and writes the whole word back. A tombstone write or a link
 on the same bank while the merged word waits takes the engine over, and the
@@ -172,8 +180,12 @@ while an append or compactor access has waited ``STARVE_LIMIT`` cycles.
 The splicer follows the Splicer section of the Microarchitecture chapter as
 built, cycle by cycle. The grant broadcast of a receive on a written entry
 brings the walker's pointer word, the chain it walked and whether it loaded
-the entry from that chain's head word or a forwarded head. The claim enters
-the recent claims, and the claim queue if it has room. In a cycle in which no
+the entry from that chain's head word or a forwarded head, and the walker's
+predecessor. The claim enters the recent claims and the claim queue. The
+ordering check's second stage grants no receive on a written entry while the
+queue, counted as registered at the start of the cycle and with the claim
+broadcast in the cycle, is full, and a claim that finds the queue full is an
+error. In a cycle in which no
 job is busy, the claim at the queue front is taken, or dropped if the oldest
 end has passed it. Each chain with a set next pointer then works as follows,
 and a claim that gives no chain any work leaves the queue in the cycle it is
@@ -193,9 +205,9 @@ pending    the head word is written unread with the target, on the same
            terms as the read
 =========  ==================================================================
 
-The walked chain starts in check when the walker's head flag is set or the
-splicer's last head write on that chain named the entry, and is left alone
-otherwise. A log search walks no chain, so its claim moves no head. The
+The walked chain starts in check when the walker's head flag is set, when
+the walker has no predecessor, or when the splicer's last head write on that
+chain named the entry, and is left alone otherwise. A log search walks no chain, so its claim moves no head. The
 splicer's bucket accesses rank after search starts, the append and the
 oldest end's head writes. From its lock request until its head writes are
 done, the oldest end owns the head rows of the oldest entry (the tag row, and
@@ -237,9 +249,12 @@ evaluated the entry. A head load and a head taken from the append's head
 write clear it, and a claim carries it. An entry whose claim the walker lost
 to an older search is dead, as in the RTL, and does not become the
 predecessor. A claim whose walked chain is not known to be at its head and
-that has a predecessor gives an inner job. The job is taken in one cycle,
-checked in the next and then handed to the bank as a rewrite, which frees
-the splicer.
+whose predecessor lies above the oldest entry when the claim is taken gives
+an inner job. The job is taken in one cycle, checked in the next and then
+handed to the bank as a rewrite, which frees the splicer. While neither
+rewrite register is free for it, after the first one leaves in that cycle,
+nor holds the same word and chain, the job stays in check, and a rewrite
+that finds no register is an error.
 
 The bank keeps two rewrites in order, and a rewrite of the same word and
 chain replaces the one that waits. In every cycle the first rewrite registers
@@ -366,6 +381,14 @@ latency                         a search alone in the block loses     pipeline
                                 no cycle to arbitration, so a first
                                 entry takes 8 edges and each further
                                 entry 2
+no claim or rewrite dropped     a claim never finds the claim queue   both
+                                full, and a rewrite never finds its
+                                bank's registers taken (the second in
+                                the pipeline model only)
+head writes pass claimed        every entry that a splice or the      both
+entries only                    oldest end takes off a chain by a
+                                head write, reached from the head
+                                before the write, is claimed
 ==============================  ====================================  =========
 
 The message model also has cover points for each collision it is meant to
@@ -378,7 +401,7 @@ head already moved (by a splice, or by its own first pass before a retry).
 The message model's splice runs cover a splice that moves a head, a claim
 that moves no head, a compare that finds another head, a reread when the
 oldest end comes to the row, a claim dropped because the oldest end passed
-it, and search starts that take the head of a pending job and of a queued
+it, a claim that waits for room in the claim queue, and search starts that take the head of a pending job and of a queued
 claim. The pipeline model's splice runs have the same cover points, and also
 a job dropped because the oldest end passed its entry and a reclaim whose
 unread write replaces a head that a splice or its own first pass had moved.
@@ -390,26 +413,34 @@ predecessor with a rewrite due, a walker that reads the predecessor while its
 rewrite is due, and a rewrite withdrawn by the oldest end. The pipeline
 model's inner splice runs have the same points, and also a rewrite whose
 word the engine takes from the bank's recent writes and one that replaces a
-waiting rewrite. There a rewrite meets its predecessor as the oldest entry
+waiting rewrite. Both cover a claim whose predecessor has reached the
+oldest end and so starts no rewrite, and the pipeline model an inner job
+that waits for a rewrite register, which no run reaches (What the models
+leave out). There a rewrite meets its predecessor as the oldest entry
 only in the cycle after the oldest end advances onto it, on the flag
 registered before. ``pipeline_inner`` reaches every point but the link into
 a predecessor with a rewrite due and the replacement, which need the
 target's link and the predecessor's link from two headers.
 ``pipeline_inner_links`` reaches those two and every other point but a
-rewrite of a claimed predecessor, which needs a receive by source, and a
-reclaim that uses a stale read-ahead, which needs a third receive. An
+rewrite of a claimed predecessor, which needs a receive by source, a reclaim
+that uses a stale read-ahead, which needs a third receive, a claim held for
+room, and a walker on a rewritten predecessor. The only rewrites that its
+second receive could stand on were those of a predecessor at the oldest end,
+which no longer start (a scratch copy that starts them again,
+``INNER_PRED_ABOVE_OLDEST`` false, reaches the point). An
 unreached cover point fails the run. ``check.sh`` takes the cover points
 named in ``UNREACHED`` out of a run's copy of the model, and the Makefile names those
 that a run cannot reach. Runs without the splicer reach no splice point. The
 message model's single-walker splice runs cannot lose a claim to an older search or grant a
 younger search first, and at 2 slots with 1 queued claim they cannot step
-over a recent claim or drop a claim at a full queue.
+over a recent claim or fill the queue.
 
 Neither pipeline splice run drops a queued claim that the oldest end has
 passed, because a claimed oldest entry is reclaimed within a few cycles and a
 queued claim waits behind one job only. ``pipeline_splice`` keeps no recent
-claims and cannot fill its queue. ``pipeline_splice_three_slots`` fills its
-queue but does not step over a recent claim. At 3 slots the claimed entry
+claims, and its two walkers meet a full queue at the grant.
+``pipeline_splice_three_slots`` fills its queue but does not step over a
+recent claim. At 3 slots the claimed entry
 ahead of such a target is the oldest entry, whose rows the oldest end takes
 before the job reaches its check, so the job reads the head again and finds
 it moved. Only the variant without that reread reaches the step
@@ -423,36 +454,93 @@ Results
 with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
 finds an error, misses a cover point or reaches the limit fails the target,
 and so does a run that cannot be built, including one on a machine without
-rumur. The figures below come from one ``make model THREADS=4`` at 4d2225c,
-with the runs one after another on the project machine while other jobs were
-running, so the times are indicative. Every run that was in the table before
-the pipeline model's inner splice explored the same states and fired the
-same rules as at 685b5b7, and the message model's runs as at 82329f4. Every
-run without the splicer explored the same states as at 3ad8350 and 997cbcc.
-The inner splice made each state of ``pipeline_three_slots`` 753 bits long,
-against 571, and that run is the closest to the limit. On a fresh clone of
-2cf6ee3, whose model files are those of 4d2225c, ``make model`` passed with
-the same states and rules fired in every run (``pipeline_three_slots`` in
-209 s), and ``make -C model counterexamples`` found each of its
-counterexamples again, the five of the pipeline model's inner splice among
-them.
+rumur. Every run is made, and the target fails at the end if any failed. It
+also makes the four relaxed runs of M29 and M31, each of which must find its
+error. The figures below come from one ``make model THREADS=4`` with the
+model files of the claim path change, with the runs one after another on the
+project machine while eight threads of other runs were busy, so the times are
+indicative. The figures of 4d2225c are given where a run changed.
 
-=================================  ============  ==============  =======  =========
-Run                                States        Rules fired     Time     Commit
-=================================  ============  ==============  =======  =========
-``messages_sources``               31,042,382    138,154,562     187 s    4d2225c
-``messages_tags``                  27,003,160    118,811,752     166 s    4d2225c
-``messages_splice_sources``        18,272,270    83,320,216      93 s     4d2225c
-``messages_splice_tags``           12,368,532    55,425,389      68 s     4d2225c
-``messages_inner_links``           9,290,407     39,311,212      102 s    4d2225c
-``pipeline_two_slots``             952,074       17,137,332      66 s     4d2225c
-``pipeline_three_slots``           4,429,135     53,149,620      192 s    4d2225c
-``pipeline_settling``              410,558       4,926,696       176 s    4d2225c
-``pipeline_splice``                874,016       15,732,288      64 s     4d2225c
-``pipeline_splice_three_slots``    443,105       7,975,890       23 s     4d2225c
-``pipeline_inner``                 952,545       4,682,117       52 s     4d2225c
-``pipeline_inner_links``           1,829,951     4,684,169       83 s     4d2225c
-=================================  ============  ==============  =======  =========
+=============================================  ============  ==============  =======  ==================
+Run                                            States        Rules fired     Time     4d2225c
+=============================================  ============  ==============  =======  ==================
+``messages_sources``                           31,042,382    138,154,562     182 s    same states
+``messages_tags``                              27,003,160    118,811,752     156 s    same states
+``messages_splice_sources``                    18,285,062    83,006,304      92 s     18,272,270
+``messages_splice_tags``                       12,402,616    55,286,481      64 s     12,368,532
+``messages_inner_links``                       15,141,534    64,898,224      178 s    9,290,407
+``pipeline_two_slots``                         952,074       17,137,332      60 s     same states
+``pipeline_three_slots``                       4,429,135     53,149,620      228 s    same states
+``pipeline_settling``                          410,558       4,926,696       194 s    same states
+``pipeline_splice``                            861,117       15,500,106      55 s     874,016
+``pipeline_splice_three_slots``                fails after   3,495,690       10 s     443,105, passed
+                                               206,984
+``pipeline_inner``                             fails after   3,781,911       41 s     952,545, passed
+                                               630,821
+``pipeline_inner_links``                       1,765,934     4,469,994       82 s     1,829,951
+``pipeline_splice_three_slots_no_latency``     426,929       7,684,722       24 s     new
+``pipeline_inner_no_latency``                  895,607       4,292,715       53 s     new
+``messages_queue_no_hold``                     error after   426,543         2 s      new
+                                               165,434
+``messages_splice_head_past_oldest_pred``      error after   5,407,158       6 s      new
+                                               1,605,517
+``pipeline_splice_no_hold``                    error after   6,210,990       20 s     new
+                                               355,178
+``pipeline_inner_head_past_oldest_pred``       error after   1,377,521       12 s     new
+                                               181,224
+=============================================  ============  ==============  =======  ==================
+
+The runs without the splicer explore the states of 4d2225c. The splice runs
+change because a claim waits at the grant where it was dropped, because
+every splice run now keeps predecessors, and because a predecessor at the
+oldest end starts no rewrite. ``messages_inner_links`` grew most, since its
+walker waits in its claim state while the splicer and the oldest end move.
+
+``pipeline_splice_three_slots`` and ``pipeline_inner`` fail the latency check
+(a lone search lost a cycle beyond its latency limit). In both traces the job
+of one receive's claim waits for the head read of the chain that its walker
+did not walk, the claim of the next receive waits in the 1-entry queue, and a
+third receive, accepted alone once the second has its result, reaches its
+grant in the cycle in which the job ends. The queue as registered is still
+full, so the grant waits a cycle and the result comes one edge late.
+The Interface chapter states the limits for a search that meets no other
+search at the ordering check, and the claims of finished searches are not
+named there. In the design the same wait needs eight queued claims behind a
+busy job, which a burst of claims beside traffic makes. Either the latency
+statement or M29 has to give way, and the models do not settle which. Both
+runs keep the latency check and fail the target, and the runs with the
+suffix ``_no_latency`` check every other property in the same settings.
+``pipeline_splice`` and ``pipeline_inner_links`` pass with the check,
+although the first holds claims at its grant.
+
+Four relaxed settings of the claim path found no error (``sh check.sh`` with
+a run's settings and the constant changed, 4 threads, three runs at a time).
+
+* With the room counted without the claim broadcast in the cycle
+  (``ROOM_COUNTS_BROADCAST`` false), ``pipeline_splice`` explored 878,903
+  states in 62 s and dropped no claim. At 2 slots two grants three cycles
+  apart meet an idle job, and ``pipeline_splice_three_slots`` has one walker,
+  which claims at most every 8 cycles.
+* With the old drop of a rewrite that finds no register
+  (``REWRITE_WAITS_FOR_REGISTER`` false), the settings of ``pipeline_inner``
+  and ``pipeline_inner_links`` with 1 register explored 895,607 and 1,765,934
+  states and dropped none (What the models leave out).
+* With inner jobs started for a predecessor at or behind the oldest end
+  (``INNER_PRED_ABOVE_OLDEST`` false), ``pipeline_inner_links`` explored
+  1,794,600 states in 97 s and ``messages_inner_links`` 15,152,086 states
+  in 147 s. Such a rewrite is only withdrawn, and with the wait of M30 it can
+  only delay another one.
+
+``make -C model counterexamples`` was run again with these model files, two
+runs at a time on 4 threads each. The four splice counterexamples of M19,
+M20 and M21 (``messages_splice_passed``, ``messages_splice_walked_no_flag``,
+``messages_splice_other_no_compare`` and ``pipeline_splice_other_no_compare``)
+now stop first at the head write invariant, which their Makefile lines
+accept beside their former errors, and found it again when run alone.
+``pipeline_lock_after_read`` once ended on the order check instead of its
+link error, a trace of the same relaxed rule that the threads found first,
+and found its link error when run again alone. Every other counterexample
+was found as before.
 
 The sizes of the pipeline model's inner splice runs were chosen from these
 trials at 7fa7529, whose states and rules fired are those of 4d2225c.
@@ -565,7 +653,8 @@ These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
 model, M19 to M22 from the message model's splicer as built, M23 from the
 pipeline model's splicer as built, M24 to M27 from the message model's
-inner splice, and M28 from the pipeline model's. The pipeline model finds
+inner splice, M28 from the pipeline model's, and M29 to M31 from the claim
+path of both models. The pipeline model finds
 M24 to M27 again at cycle level. M17 and M18
 belonged to the first splice design, whose slot candidates and head reread
 the built splicer does not have. They are kept below for the record only.
@@ -696,6 +785,24 @@ M28. An inner splice's rewrite ranks below hops. A rewrite can be due when a
 search is accepted alone, and a rewrite read that took the bank from the
 search's first hop would cost it a cycle of its latency.
 
+M29. The ordering check grants no claim of a written entry while the
+splicer's claim queue, with the claim broadcast in the cycle, is full. The
+queue then drops no claim, and neither model deadlocks or exceeds a wait
+bound through the hold. The hold breaks the latency limit of a lone search
+(Results), and the count of the claim in flight is not shown to be needed.
+
+M30. An inner job whose bank has no free rewrite register waits in its check
+cycle, and a claim whose predecessor is at or behind the oldest end starts no
+inner job. Neither part is shown to be needed. No run reaches the wait, and a
+rewrite started for such a predecessor is only withdrawn.
+
+M31. A claim whose walker walked a chain and has no predecessor on it is at
+that chain's head, and the head is written past it unread. The walker passed
+only claimed entries since its head load, so the write passes only claimed
+entries. The test is on the predecessor's valid bit. A predecessor at the
+oldest end is still in the log and may be live, and a claim that takes such
+a predecessor as none writes the head past it.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -730,6 +837,10 @@ M26, M27            Microarchitecture, Bank controller (the update engine and
                     (the table of safety cases)
 M28                 Microarchitecture, Bank controller (the inner splice
                     last in the port order, and never aged)
+M29, M30, M31       not yet stated. The Splicer section of the
+                    Microarchitecture chapter gives the claim path of
+                    d04176c, which dropped claims and rewrites and took a
+                    claim as the head only by its flag or the last write.
 ==================  ==========================================================
 
 Effect on the decisions
@@ -804,6 +915,17 @@ Effect on the decisions
      - holds in the pipeline model. A rewrite ranked above hops breaks the
        latency limit (M28). No run shows that it must also rank below
        appends, tombstones and compactor reads.
+   * - no claim dropped: log claims held at the ordering check while the
+       claim queue is full (M29)
+     - holds for the claim queue, without deadlock in the message model and
+       within the wait bounds of the pipeline model, but a lone search can
+       lose a cycle at the grant, against the latency limit (Results)
+   * - no rewrite dropped: an inner job waits for a rewrite register, and a
+       predecessor at or behind the oldest end starts no rewrite (M30)
+     - holds, but the wait is reached by no run
+   * - a walked chain with no predecessor taken as at its head (M31)
+     - holds in both models, checked by the head write invariant. The test
+       must be on the predecessor's valid bit (``NO_PRED_ONLY_WHEN_UNSET``).
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
@@ -1072,6 +1194,29 @@ numbers count from the acceptance of the search concerned.
        whose tag next pointer is set. A source receive is accepted alone
        after its result, and the rewrite's read, ranked above hops, takes
        the bank from the receive's first hop.
+   * - ``messages_queue_no_hold`` (M29, inner splice run)
+     - claim dropped by a full queue
+     - The claim queue holds the claim of one receive while the job of an
+       earlier claim works, and the next receive is granted without the
+       hold, so its claim finds the queue full.
+   * - ``pipeline_splice_no_hold`` (M29, 3 slots, 1 walker)
+     - claim dropped by a full queue
+     - The same at cycle level. The oldest end comes to the rows of a job's
+       two chains, which go back to their head reads, while the next claim
+       waits in the queue, and the following receive's grant is broadcast
+       into the full queue.
+   * - ``messages_splice_head_past_oldest_pred`` (M31, 3 slots)
+     - head write passes a live entry
+     - Entries 0 (tag T0), 1 (T1) and 2 (T0) share one tag chain. A T1
+       receive reads entry 0 from the head as live, so entry 0 is its
+       predecessor, and claims entry 1. The splicer takes a predecessor at
+       the oldest end as none, takes the claim as the chain's head and
+       writes the tag head with entry 2, past the live entry 0.
+   * - ``pipeline_inner_head_past_oldest_pred`` (M31, inner splice run)
+     - head write passes a live entry
+     - The seeded log holds entries 0 (T0, live), 1 (T1) and 2 (T0). A T1
+       receive passes entry 0 and claims entry 1, and the tag head is
+       written with entry 2 as above.
 
 The first design's counterexamples ``messages_splice_freed_candidate``,
 ``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
@@ -1103,9 +1248,18 @@ What the models leave out
   error, with 177,660 still queued, when the 300 s limit stopped it.
 * The claim queue of 8. The splice runs queue 1 claim (``CANDIDATES``),
   because with 2 the message model's runs passed 46 million states without an
-  end within the 300 s limit. ``pipeline_splice_three_slots`` drops claims at
-  a full queue, which costs hops only. No run drops a queued claim that the
-  oldest end has passed (Properties).
+  end within the 300 s limit. With 1 queued claim a search is held at the
+  grant behind one earlier claim, where the design holds it behind eight. No
+  run drops a queued claim that the oldest end has passed (Properties).
+* The wait of an inner job for a rewrite register (M30). It needs two
+  rewrites of different words at one bank at once, and no run reaches it.
+  Trials with the settings of ``pipeline_inner`` and of
+  ``pipeline_inner_links`` with 1 rewrite register (895,607 and 1,765,934
+  states), and of ``pipeline_inner`` with 2 walkers, 2 tag receives and 1
+  register (517,034 states), missed the cover point, and their copies with
+  the old drop found no dropped rewrite. A single walker claims at most
+  every 8 cycles or so, and a rewrite lands in the bank's first idle cycles
+  well before the next one.
 * Stepping over a run of claimed entries. The message model keeps no recent
   claims, and ``pipeline_splice_three_slots`` keeps them but never steps
   (Properties), so the step is checked in no passing run. Only the variant
@@ -1336,6 +1490,11 @@ each failed it as noted, while the RTL passes.
        probes of L (Checks for the inner splice). Relaxed copies (blind
        word, merged word written after a takeover): N is lost from L's
        other chain.
+
+The relaxed runs of M29 and M31 (``messages_queue_no_hold``,
+``pipeline_splice_no_hold``, ``messages_splice_head_past_oldest_pred`` and
+``pipeline_inner_head_past_oldest_pred``) have no directed check yet, and
+neither has the latency trace of M29 (Results).
 
 The trace of ``messages_ages_wrap`` needs a walker in empty wait whose
 sampled frontier the oldest end has passed, and a younger search that asks
