@@ -359,14 +359,14 @@ def check_chains(placed, directions, settings, result):
         return None
 
     def shift_loads(net):
-        # scan inputs behind the buffers that repair put on a net
+        # scan inputs behind the buffers and inverters that repair put on a net, clock-class ones included
         found, nets = [], [net]
         while nets:
             current = nets.pop()
             for inst, pin in loads.get(current, []):
                 if pin == "SI":
                     found.append(inst)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", masters.get(inst, "")):
                     if (inst, "Y") in pin_net:
                         nets.append(pin_net[(inst, "Y")])
         return found
@@ -401,7 +401,7 @@ def check_chains(placed, directions, settings, result):
             continue
         # the port sits behind its scan enable gate and any buffers
         end = pin_net.get(("PIN", f"scan_out[{index}]"))
-        while end != net and end in drivers and re.match(r"(BUF|INV|HB|AND2)", masters.get(drivers[end][0], "")):
+        while end != net and end in drivers and re.match(r"(CK)?(BUF|INV)|HB|AND2", masters.get(drivers[end][0], "")):
             end = pin_net.get((drivers[end][0], "A"))
         if end != net:
             faults.append(f"chain {index} does not end at scan_out[{index}]")
