@@ -13,136 +13,127 @@ ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
 delivered in two revisions: the base revision, and an ECO revision with
 tighter request and result budgets and the result pins on the north edge.
 
-![Placement of run r13: standard cells coloured by unit, the macro row and the pins](runs/r13_placement.png)
+![Placement of run r14: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r14_placement.png)
 
 ## Targets and results
 
-The figures come from run r13, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit e5871d2, whose sign-off runs of both configurations
-ended in `SIGNOFF PASS` (`runs/r13_area_recovery.rst`). Release 3 is commit
-d04176c: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of it (run
-rel3, `runs/rel3_release.rst`) ended in `SIGNOFF PASS` at release for both
-configurations, with every figure equal to r13's to the digits given here
-and the hand-off views byte-identical to the committed ones.
-Paths through the SRAMs rest on their typical-only views with a 10% derate,
-so their slack is an estimate.
+The figures come from run r14, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 633d971 (`runs/r14_splice_claims.rst`). Every
+sign-off check of both configurations passed there except `rebuilt`,
+because the committed hand-off views were still those of the previous
+netlist. The views of that run's build are committed since, and the release
+run of the new netlist, which checks them, has not been made yet. Paths
+through the SRAMs rest on their typical-only views with a 10% derate, so
+their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r13) | ECO revision (r13) |
+| Target (specification) | Limit | Base revision (r14) | ECO revision (r14) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +111.9 ps | +16.7 ps |
-| hold, func and shift, every corner | no negative slack | +4.2 ps at FF | +4.9 ps at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +71.5 ps | +28.1 ps |
+| hold, func and shift, every corner | no negative slack | +11.1 ps at FF (SRAM inputs +11.3 ps) | +11.0 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 62.5 ps (own check, SS) | 62.7 ps (own check, SS) |
-| clock insertion delay | 350 ps | 320.9 ps (own check, SS) | 321.0 ps (own check, SS) |
+| clock skew, core clock | 80 ps | 65.9 ps (own check, SS) | 65.5 ps (own check, SS) |
+| clock insertion delay | 350 ps | 326.0 ps (own check, SS) | 325.9 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization | 48% (band 47.5% to 48.5%) | 48.13% | the same netlist |
+| starting utilization | 48% (band 47.5% to 48.5%) | 48.19% | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
 | router violations, DRC | 0 | 0 and 0 | 0 and 0 |
-| cells | about 50,000 (ceiling 100,000) | 61,243 after synthesis, 73,814 placed | 61,243 after synthesis |
-| ECO disturbance | 2% of the frozen instances | | 0.45% (94 added, 96 resized, 144 moved) |
+| cells | about 50,000 (ceiling 100,000) | 61,790 after synthesis | 61,790 after synthesis |
+| ECO disturbance | 2% of the frozen instances | | 0.43% (64 added, 107 resized, 151 moved) |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
-| append interval, sustained | 4 cycles | 3.635 cycles | 3.635 cycles |
+| append interval, sustained | 4 cycles | 3.386 cycles | 3.386 |
 | hops per pointer bank per cycle | at least 1 | 1.011 | 1.011 |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| power on the workload | (reported) | 53.1 mW | 53.1 mW |
+| claims dropped at the splicer's claim queue | (design review T1) | none in `splice` and `workload` at seeds 1 to 8 | the same RTL |
+| power on the workload | (reported) | 52.8 mW | 52.9 mW |
 
-Coverage (100.0% of lines, 99.4% of branches) and the mutation draws (26 of
-30 over all modules, 17 of 20 in control logic) come from the sign-off
-command's function checks on this RTL (runs fn13 and r13). The recovery
-took the cell area at the floorplan check's count from 9,837 to 7,753 um2
-(r12 to r13); the table in `runs/r13_area_recovery.rst` gives each change.
+Coverage (99.8% of lines, 99.2% of branches) and the mutation draws (27 of
+30 over all modules, 15 of 20 in control logic) come from the sign-off
+command's function checks in run r14.
 
 ## Status
 
-Release 3 is commit d04176c, the netlist frozen at e5871d2 with the
-`runs/signoff.csv` of run r13. In run rel3, `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of d04176c ended with exit status
-0: the base configuration passed the sign-off command at release (30
-checks), the ECO configuration passed it at release (32 checks, its planted
-fault for the base budgets caught), every `record` figure lay within the
-tolerance of r13, and every own check of both revisions passed, the
-floorplan check's utilization line (48.13%) included. Run r13 recorded the
-same netlist with `--record` (29 and 31 checks passed). `make test` on a
-fresh clone of ec2b8a7 (the release's RTL, flow and configuration) passed its
-four steps in 23 minutes. Release 2 (commit 7185213, run rel2) is the earlier netlist at
-54.61% starting utilization, and release 1 (commit 72e1711, run rel1) the
-netlist without inner splices or tail filter, with the scrub race listed
-below.
-
-The base revision's netlist is frozen at commit e5871d2, 61,243 cells by
-the sign-off command's count. `make views` rebuilds its routed database,
-`build/flow/results/asap7/pleat_umq/base/6_final.odb`, and `make
-eco-revision` builds the ECO revision from it into `build/eco`. The
-committed hand-off views of both revisions, rebuilt from this netlist, are
-in `views/`.
+Release 3 is commit d04176c (run rel3), the netlist frozen at e5871d2. A new
+netlist is frozen at commit 767cdbf (61,790 cells, 48.19% starting
+utilization) with the splicer changes below, and run r14 recorded both
+revisions of it with `--record` at commit 633d971. Release 4 of this
+netlist is not made yet: it needs `make signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of the commit that holds r14's `runs/signoff.csv` and the
+renewed views. The project's own checks in r14 first failed on the scan
+chains, because the floorplan check's trace stopped at a clock-class
+inverter that the hold ECO stage's slew repair had put on a scan net; with
+the trace fixed (8f44b51) both revisions' own checks pass on the same build,
+utilization, `check-splice` and every bad-input trial included. `make test`
+was last run on a fresh clone of ec2b8a7 (4 passed) and not on this
+netlist.
 
 Closed:
 
-- Release 3 (commit d04176c, run rel3): both revisions of the recovered
-  netlist pass the sign-off command at release.
-- Starting utilization: 48.13% of the frozen core after the area recovery
-  of run r13 (clock gates for register groups, no reset on data registers
-  that a valid bit covers, walker sequence numbers in 12 bits, the result
-  header's upper part from the walker key, the fractional-drive cells in
-  synthesis and repair). Every testbench figure is unchanged, cycle counts
-  included.
+- Design review finding T1: the splicer keeps up with its claims beside
+  traffic. A log claim now waits at the ordering check while the claim queue
+  is full, an inner splice waits for a free rewrite register, and a claim
+  whose walker passed only claimed entries from the head is spliced at its
+  chain's front. No claim is dropped in the `splice` and `workload` runs at
+  seeds 1 to 8 (9.65% to 10.25% of the claims before), every `splice`
+  traffic check passes at those seeds, and tombstones per chain search fell
+  from 3.296 to 3.778 to 1.505 to 1.877 in the workload
+  (`runs/r14_splice_claims.rst`). `make check-splice` runs both runs at the
+  eight seeds and `make signoff` runs it.
+- Hold correlation: the hold ECO stage and the ECO rounds extract with the
+  sign-off command's extractor settings and repair to 11 ps, so every SRAM
+  input meets at least the flow's 10 ps margin at sign-off (+11.3 ps at FF
+  in r14, +4.2 ps in r13). The hold ECO stage also repairs slew on the
+  extracted wires before its hold rounds, after the flow's hold repair left
+  26 buffers over the slew limit on the new netlist.
+- Floorplan against placement: the floorplan chapter (Strips and band,
+  Channels) now describes what the placer does and why, with the wire
+  lengths and delays from each bank controller and the header register to
+  their SRAM pins (`make macro-wires`), and the placement picture draws each
+  bank controller in its own colour. Fencing the controllers at their
+  channels was measured and not kept.
+- The walkers' 12-bit sequence compares are checked against the live window
+  in every simulator run (watch build), and the check fails on a copy with a
+  10-bit compare.
+- Mutant 27 of r13's draw is caught by the `full` run's `log-walk-fifo` in
+  the sign-off runs.
 - Specification, interface, register port, microarchitecture, floorplan,
-  integration and review tables (`doc/`), with the reviews of the splicer
-  (P1 to P5), its inner splices (I1 to I10) and the tail filter (T1 to T4).
-- The compactor's splicer with head and inner splices (three designs in
-  `runs/splice_attempts.rst`), and the inner splice in both protocol models
-  (runs `messages_inner_links`, `pipeline_inner` and `pipeline_inner_links`,
-  with relaxed runs for rules M24 to M28; doc/model.rst).
-- Every append pattern of the `append` run and each part of the sustained
-  workload at or under 4 cycles an append at seeds 1 to 8, with the same
-  figures before and after the recovery (doc/verification.rst).
-- A scrub race in which an append could write a bucket row between the
-  scrub's read and its zero write is closed by the scrub hold. Release 1
-  (commit 72e1711) has the race.
-- The sequence-number wrap run is part of `make signoff` and fails it when
-  it fails. Counterexample M5 is reached from the ports.
-- The ECO revision, rebuilt from the r13 netlist by the same scripts, with
-  its derate tables and its planted fault for the base budgets.
-- Hand-off views of both revisions, compared by the sign-off command
-  (`rebuilt`).
-- The walker ladder's misses at `full` seeds 2, 3, 5 and 8 were traced to
-  edges spent while the testbench held `res_ready` low, not to the design.
+  integration and review tables (`doc/`), and every append pattern and
+  workload part at or under 4 cycles an append at seeds 1 to 8.
+- The sequence-number wrap run and the splice and workload runs are part of
+  `make signoff` and fail it when they fail.
 
 Open:
 
-- The `splice` run's traffic checks lose one round at seeds 1, 2, 4, 6 and
-  7, because claims are dropped at a full claim queue in bursts (design
-  review finding T1): 9.65% to 10.25% of the claims at seeds 1 to 8, the same
-  before and after the recovery (`make splice-figures`). The `splice` run is
-  outside the sign-off runs.
-- Tombstones that the splicer leaves, most of all claimed entries behind a
-  live entry of the chain that the claim's search did not walk: 3.296 to
-  3.778 tombstones stepped per chain search in the workload at seeds 1 to 8,
-  and 2.08 to 2.21 (head splices) and 2.82 to 2.94 (inner splices) in the
-  `splice` run, unchanged by the recovery (doc/microarchitecture.rst, Open
-  items).
-- Mutants 10 and 29 of the recovered RTL are caught only by the `wrap` and
-  `splice` runs, outside the sign-off list, and no test of that list can
-  catch them (doc/verification.rst, Mutation results on the recovered RTL).
-  Mutant 27 is caught by the `full` run's `log-walk-fifo`, added after the
-  draw.
-- The M25 check and the first form of M27 cannot fail at the ports. A copy
-  of the RTL without the tombstone's takeover passes `inner-splice-restart`,
-  and `inner-splice-below-hops` fails its copy at one offset only
-  (doc/model.rst, Checks for the inner splice).
-- `query-empty-log` meets mutant 17's case by its timing, which a change to
-  the stream can move.
-- The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
-  where the testbench returns `res_ready` after edge 56 it is seen only
-  through the result port (doc/verification.rst, Failing checks).
-- The latency limits are stated for a search that meets no other search. A
-  third search hopping a bank pair in the cycle after two others can take
-  one more edge (doc/interface.rst, Performance).
-- The scrub race checks reach their rows by forcing the scrub's word and
-  timer in the watch build (doc/verification.rst).
-- Hold at FF is +4.2 ps in the base revision, on the log SRAMs' write data
-  from the append unit's header register, against +9.4 ps in r12.
+- Release 4 (above), and the `rebuilt` check of the renewed views, which
+  only a run on the commit that holds them can make.
+- The draw of r14 leaves survivors 7, 10 and 29 over all modules and 94, 98,
+  100, 102 and 108 in control logic. 98 (a recent-word valid bit of bank 1)
+  and 100 (the compactor's relock term) are new to this draw and not yet
+  analysed. 10 and 29 are caught only by `wrap` and `splice`, and no test of
+  the sign-off list can catch them (doc/verification.rst).
+- `make model` fails: with a claim queue of one entry, `pipeline_splice_three_slots`
+  and `pipeline_inner` find a lone search whose claim waits a cycle for
+  room and answers one edge late. The interface chapter now states the
+  latency limits for a search that meets no burst that fills the claim
+  queue; the models hold their latency check on, and no relaxed run shows the
+  rewrite-register wait to be needed (doc/model.rst).
+- `splice` at seeds 9 and 14 misses one round of
+  `splice-behind-claimed-live-traffic`, where a run of claimed entries left
+  the 16 recent claims while the live entry's claim waited in a full queue.
+- Claimed entries behind a live entry of the chain that the claim's search
+  did not walk are not spliced (1.5 to 1.9 tombstones per chain search
+  remain in the workload).
+- The hand-off SPEF is still written from the router's own extraction, which
+  reads SRAM input hold about 4 ps better than the sign-off command's.
+- The live-window check runs in the watch build only, and does not cover the
+  ordering check's 12-bit compares.
+- The M25 check and the first form of M27 cannot fail at the ports
+  (doc/model.rst, Checks for the inner splice). `query-empty-log` meets
+  mutant 17's case by its timing. The walker ladder's log walk on walker 0
+  passes up to 4 edges slow. A third search hopping a bank pair in the cycle
+  after two others can take one more edge. The scrub race checks reach their
+  rows by forcing the scrub's word and timer in the watch build
+  (doc/verification.rst).
 
 ## Running it
 
@@ -157,7 +148,8 @@ Open:
 | `make views-commit-base`, `make views-commit-eco` | the same, then a copy of the committed views into `views/base` or `views/eco` |
 | `make checks`, `make eco-checks` | the project's own checks of each revision (`checks-bad`, `eco-checks-bad` and `eco-derates-bad` give them bad inputs) |
 | `make bench` | the twelve sign-off testbench runs and the splice run in the simulator |
-| `make splice-figures` | the splice run at seeds 1 to 8 with a monitor of the splicer's dropped claims and the tombstones stepped per chain search |
+| `make splice-figures` | the splice and workload runs at seeds 1 to 8 with a monitor of the splicer's dropped claims, its rewrites and the tombstones stepped per chain search (`make check-splice` runs the same as a check) |
+| `make macro-wires` | wire length, delay and slack from each bank controller and the header register to their SRAM pins, placed and routed |
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
 | `make model` | the protocol models in Murphi (outside CI) |
 
