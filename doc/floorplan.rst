@@ -172,6 +172,10 @@ the units as the table gives. The places are the tenth and ninetieth
 percentiles of the cell positions on the placed database, from ``make
 macro-wires``. The core runs from 2.16 um to 242.3 um east-west and from
 2.16 um to 136.08 um south-north, and the macro row stands above 52.08 um.
+The figures of this section and the next were taken on the netlist of
+e5871d2 (run r13). The netlist frozen at 767cdbf places every unit in the
+same strip (``runs/r14_placement.png``). Its figures were not taken again
+for this chapter.
 
 =======================  ======  ================  ================  ========================================
 Unit                     Cells   East-west (um)    South-north (um)  Beside
