@@ -280,7 +280,7 @@ Run               Cycles    Content
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
-                            (STATUS shows every walker busy); a probe stream while the oldest
+                            (STATUS shows exactly ``WALKERS`` busy); a probe stream while the oldest
                             is reclaimed; a tag receive of a younger header on the tag chain
                             of a header claimed in the FIFO, once the oldest end has passed
                             it. Then the walker ladder (below) on a log of 44 headers, the
@@ -307,7 +307,8 @@ Run               Cycles    Content
                             (waiting, in the acknowledge cycle, just after), with core traffic
                             running.
 ``backpressure``  5,600     ``res_valid`` rising with ``res_ready`` low, requests stopping
-                            while results are held, then random and long stalls in traffic.
+                            while results are held (at most ``WALKERS`` + 2 accepted), then
+                            random and long stalls in traffic.
 ``registers``     10,500    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.

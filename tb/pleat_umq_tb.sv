@@ -8,6 +8,8 @@ module pleat_umq_tb;
   localparam int READY_AFTER_RESET_LIMIT = 400;
   localparam int CSR_TIMEOUT = 2000;
   localparam int WALKERS = 10;
+  // long probes that the full run sends to occupy every walker
+  localparam int FLOOD = WALKERS + 8 > 18 ? WALKERS + 8 : 18;
 
   // inputs change this long after the clock edge, clear of the gated clocks inside the block
   localparam realtime DRIVE = 0.1;

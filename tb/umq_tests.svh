@@ -948,14 +948,15 @@
     errors_before = report.errors;
     start = cycle + 4;
     serial_h = send_request(oldest, BY_KEY, OP_RECEIVE, start);
-    for (int i = 0; i < 18; i++)
+    for (int i = 0; i < FLOOD; i++)
       void'(send_request(absent, BY_SOURCE, OP_PROBE, start + 1 + i));
-    serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + 20);
+    serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + FLOOD + 2);
     wait_cycles(40);
     read_status(occupancy, fifo_level, busy, ready);
-    // every walker is busy here, and the specification allows 8 to 24 of them
-    if (busy < 8 || busy > 24)
-      fail($sformatf("STATUS shows %0d busy walkers with 19 long searches in flight", busy));
+    // more long searches than walkers are in flight, so every walker is busy
+    if (busy != WALKERS)
+      fail($sformatf("STATUS shows %0d busy walkers with %0d long searches in flight and %0d walkers",
+                     busy, FLOOD + 1, WALKERS));
     $display("full: %0d walkers busy during the flood", busy);
     wait_done(serial_r);
     check(report.errors == errors_before && done_header[serial_h] == oldest && done_header[serial_r] == second, "R5",
@@ -3075,8 +3076,10 @@
       accepted_stalled = model.requests - accepted_before;
       if (req_ready === 1'b1)
         fail("req_ready still high after 300 cycles with res_ready low");
-      if (accepted_stalled > 32)
-        fail($sformatf("%0d requests accepted with res_ready held low", accepted_stalled));
+      // each walker, then the result register and its spare entry, takes one
+      if (accepted_stalled > WALKERS + 2)
+        fail($sformatf("%0d requests accepted with res_ready held low, at most %0d allowed",
+                       accepted_stalled, WALKERS + 2));
       res_ready_hold_low = 0;
       wait_quiet();
       check(report.errors == errors_before, "res-stall",
