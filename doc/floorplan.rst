@@ -62,8 +62,14 @@ the hold multiplexers of register groups, no reset on data registers that a
 valid bit covers, walker sequence numbers in 12 bits, the result header's
 upper part taken from the walker key, and synthesis with the fractional-drive
 cells. The netlist of run r13 (commit e5871d2, 61,243 cells) has 7,753 um2
-of cells by the floorplan check's count and starts at 48.13% in the frozen
-core (``runs/r13_area_recovery.rst``).
+of cells and starts at 48.13% in the frozen core before the scan swap
+(``runs/r13_area_recovery.rst``).
+
+The floorplan check counts the cells that placement receives, after every
+DFFHQNx* flop is swapped for an SDFHx* scan flop, which is 0.27 um wider in
+a 0.27 um row. The netlist of commit 767cdbf (61,790 cells, 11,908 chained
+flops) starts at 48.19% before the swap and at 50.89% after it, outside the
+band. The miss is listed in ``signoff/pending``.
 
 Macro row
 ---------
@@ -360,7 +366,7 @@ key without a colon.
 Check                  Target                  Rule                                   Bad input
 =====================  ======================  =====================================  ==========================
 ``check-layout``       utilization             48% within 0.5 points at the           ``wide_rows.awk``
-                                               floorplan
+                                               floorplan, scan flops swapped in
 ``check-layout``       pin sides and order     edges as in Pins, scan pins west to    ``header_pin_east.awk``,
                                                east in chain order                    ``scan_pins_swapped.awk``
 ``check-layout``       routing layers          signal wires on M1 to M7 only          ``wire_on_m8.awk``

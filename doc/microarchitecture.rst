@@ -793,7 +793,7 @@ unit 9,401 against 4,181, and the design area is 17,564 um2, 55% of the
 frozen core. The area recovery of e5871d2 (clock gates, unreset data
 registers, 12-bit walker sequence numbers, the result header from the walker
 key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
-and 48.13% at floorplan, with the same cycle behaviour
+and 48.13% at floorplan before the scan swap, with the same cycle behaviour
 (``runs/r13_area_recovery.rst``).
 
 Both protocol models contain the splicer as built. The message model's

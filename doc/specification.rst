@@ -220,7 +220,7 @@ Floorplan
 
 The outline is a rectangle of about 1.8 to 1, long side east-west, sized for
 48% starting utilization (cell and macro area over core area at the
-floorplan). It is fixed at RTL freeze. The Floorplan chapter derives its size from
+floorplan, with the scan flops swapped in). It is fixed at RTL freeze. The Floorplan chapter derives its size from
 the synthesized netlist.
 
 The ten macros stand in one row flush with the north edge, because the 84 um

@@ -34,7 +34,7 @@ their slack is an estimate.
 | clock skew, core clock | 80 ps | 65.9 ps (own check, SS) | 65.5 ps (own check, SS) |
 | clock insertion delay | 350 ps | 326.0 ps (own check, SS) | 325.9 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization | 48% (band 47.5% to 48.5%) | 48.19% | the same netlist |
+| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 50.89% (48.19% before the swap), not met | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
 | router violations, DRC | 0 | 0 and 0 | 0 and 0 |
 | cells | about 50,000 (ceiling 100,000) | 61,790 after synthesis | 61,790 after synthesis |
@@ -106,6 +106,12 @@ Open:
 
 - Release 4 (above), and the `rebuilt` check of the renewed views, which
   only a run on the commit that holds them can make.
+- Starting utilization: the floorplan check now counts the cells that
+  placement receives, after every DFFHQNx* flop is swapped for the 0.27 um
+  wider SDFHx* scan flop. The 11,908 chained flops add 868 um2, and the
+  netlist of 767cdbf starts at 50.89% of the frozen core, outside the band
+  (listed in `signoff/pending`). Run r14's 48.19% was counted before the
+  swap.
 - The draw of r14 leaves survivors 7, 10 and 29 over all modules and 94, 98,
   100, 102 and 108 in control logic. 98 (a recent-word valid bit of bank 1)
   and 100 (the compactor's relock term) are new to this draw and not yet
