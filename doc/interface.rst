@@ -87,7 +87,8 @@ op    Name         Action
 ====  ===========  ==========================================================
 0     receive      returns the oldest live matching header and claims it
 1     probe        returns the oldest live matching header and leaves it live
-2, 3  reserved     answered as a miss, without a search
+2, 3  reserved     answered as a miss without a search, 3 edges after
+                   acceptance if it meets no other result at the result port
 ====  ===========  ==========================================================
 
 The block never interprets ``id``. The host keeps the IDs of requests in
@@ -165,8 +166,11 @@ These rules keep a stream of searches from starving appends and reclamation.
 Searches already accepted go on normally. Splices of claimed entries never
 hold ``req_ready`` low.
 
-``res_ready`` may be held low for any time. Finished searches then wait, and
-``req_ready`` falls once every walker waits.
+``res_ready`` may be held low for any time. The result register and its
+spare entry each hold a finished result and free its walker, so up to
+``WALKERS`` + 2 requests (12) are accepted before ``req_ready`` falls.
+Further finished searches then wait in their walkers, and ``req_ready``
+falls once every walker waits.
 
 Performance
 -----------
@@ -174,26 +178,30 @@ Performance
 Latency is counted in ``core_clk`` edges from the edge that accepts a request
 to the edge that transfers its result, with ``res_ready`` high.
 
-============================================================  ===========
+============================================================  ==========================================
 Figure                                                        Limit
-============================================================  ===========
+============================================================  ==========================================
 latency, match on the first entry of its chain                8 edges
 added latency for each further chain entry walked             2 edges
+latency, miss                                                 8 edges plus 2 for each chain entry walked
 append interval, headers offered back to back, sustained      4 cycles
 hops per pointer bank per cycle, at least 2 walkers waiting   1
-============================================================  ===========
+============================================================  ==========================================
 
-These hold with appends, tombstone writes and reclaims running at full rate,
-for a search that meets no other search on its bank pairs, at the ordering
-check or at the result port. A receive behind an older search on the same
-entry is granted in the cycle after the older one, so it meets the limits when
-the older search does. Searches that hop one bank pair in consecutive cycles
-share it with the append unit. An append access that two such hops have
-delayed ranks above the next hop, so a third search that hops the bank pair in
-the cycle after two others can take one more edge. A search with a source
-walks the source chain, a search with only a tag walks the tag chain, and a
-search with both wildcards walks the log from its oldest entry, so for it the
-first entry is the log's oldest entry.
+The hop figure holds while appends, tombstone writes and reclaims leave the
+bank idle, and the miss figure while no header is in flight, because a miss
+waits until every header accepted before it has been linked. The other
+figures hold with appends, tombstone writes and reclaims running at full
+rate. The latency figures hold for a search that meets no other search on
+its bank pairs, at the ordering check or at the result port. A receive behind
+an older search on the same entry is granted in the cycle after the older
+one, so it meets the limits when the older search does. Searches that hop one
+bank pair in consecutive cycles share it with the append unit, and each can
+lose cycles on any hop to an append, tombstone or compactor access that their
+hops have delayed. A search with a source walks the source chain, a search
+with only a tag walks the tag chain, and a search with both wildcards walks
+the log from its oldest entry, so for it the first entry is the log's oldest
+entry.
 
 Claimed entries at the front of a chain are spliced out in the background,
 and a spliced entry no longer counts as an entry walked, so the first live
@@ -203,7 +211,7 @@ claimed entries ahead of a chain's first live entry are spliced out within
 8 cycles for each of them after the result of the last is transferred. Each
 earlier claim that still waits delays this by the cycles it holds the
 splicer, at least one, two when it needs an inner splice and four when it
-reads the other chain's head. This includes up to 16 claimed entries that stood behind a
+reads the other chain's head. This includes up to 15 claimed entries that stood behind a
 live entry until that entry was claimed. A search that starts while the
 splice is still pending is given the spliced head, and so reaches the first
 live entry in 8 edges, if it is accepted no earlier than one cycle before the
@@ -244,7 +252,8 @@ Resets
 ------
 
 Each reset passes a two-flop synchronizer in its own domain. It asserts at
-once and releases on the second edge of its clock.
+once and releases on the second edge of its clock. A reset of any width, even
+one with no clock edge in it, acts as described below.
 
 ``core_rst_n`` alone:
 
@@ -254,7 +263,9 @@ once and releases on the second edge of its clock.
   given for a discarded search.
 * The counters and SCRATCH clear, and the sequence number restarts at 0.
 * After release the bucket memories are swept (256 cycles), then
-  ``hdr_ready`` and ``req_ready`` rise. STATUS bit 20 reads 1 from then on.
+  ``hdr_ready`` and ``req_ready`` rise together, so that the first transfer
+  can take place on the 260th rising edge of ``core_clk`` after
+  ``core_rst_n`` rises. STATUS bit 20 reads 1 from then on.
   A transfer offered before that waits and is accepted when ready rises.
 * What a core reset does to a register access in flight is given in the
   Register port chapter.
