@@ -44,6 +44,9 @@ offered, one at a time. With ``core_clk`` at 800 MHz, ``csr_ack`` rises on the
 third ``csr_clk`` edge after the edge that takes the offer, and back-to-back
 accesses complete once every six ``csr_clk`` cycles.
 
+``csr_clk`` may be stopped between accesses, and the core side is not
+affected.
+
 Every access completes, whatever its address. Reads of an unused address
 return 0, and writes to a read-only or unused address are ignored.
 
@@ -96,6 +99,8 @@ and released on the second rising edge of its clock.
 While ``csr_rst_n`` is low:
 
 * ``csr_ack`` is low, from the moment ``csr_rst_n`` falls.
+* ``csr_rdata`` keeps a read value that was on it when the reset fell until
+  the next rising edge of ``csr_clk``.
 * An access in flight is abandoned and gets no acknowledge. Its write may or
   may not take effect. An abandoned access never writes another register.
 * Core traffic and the registers are not disturbed.
