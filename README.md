@@ -136,10 +136,11 @@ Open:
 - The M25 check and the first form of M27 cannot fail at the ports
   (doc/model.rst, Checks for the inner splice). `query-empty-log` meets
   mutant 17's case by its timing. The walker ladder's log walk on walker 0
-  passes up to 4 edges slow. A third search hopping a bank pair in the cycle
-  after two others can take one more edge. The scrub race checks reach their
-  rows by forcing the scrub's word and timer in the watch build
-  (doc/verification.rst).
+  passes up to 4 edges slow. Searches hopping one bank pair in consecutive
+  cycles can each lose cycles on any hop, the first one too, to an append,
+  tombstone or compactor access that their hops have delayed. The scrub race
+  checks reach their rows by forcing the scrub's word and timer in the watch
+  build (doc/verification.rst).
 
 ## Running it
 
