@@ -892,9 +892,9 @@ Figure, seeds 1 to 8                RTL of d04176c      RTL of 767cdbf
 hop in consecutive cycles                               1 to 3
 ==================================  ==================  ==================
 
-The third first hop in consecutive cycles is the case in which the interface
-chapter (Performance) allows one more edge, and ``R4-claimed-bank`` holds it
-to 9.
+The third first hop in consecutive cycles can lose a cycle to an append
+access that the first two delayed, which the interface chapter (Performance)
+allows, and ``R4-claimed-bank`` holds it to 9.
 
 The append unit skips the tail read of an append whose chain's last tail
 write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
