@@ -898,7 +898,6 @@ module pleat_umq #(
   umq_csr #(.WALKERS(WALKERS)) u_csr (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .core_reset_n_sync (core_reset_n_sync),
     .csr_clk           (csr_clk),
     .csr_reset         (csr_reset),
     .csr_reset_n_sync  (csr_reset_n_sync),

@@ -6,7 +6,6 @@ module umq_csr #(
 ) (
   input  wire        core_clk,
   input  wire        core_reset,
-  input  wire        core_reset_n_sync,
   input  wire        csr_clk,
   input  wire        csr_reset,
   input  wire        csr_reset_n_sync,
@@ -52,7 +51,6 @@ module umq_csr #(
   wire         acknowledge_sync;
   wire         request_sync;
   reg          acknowledge;
-  wire         acknowledge_level;
   reg  [31:0]  read_value;
   reg  [31:0]  read_hold;
   wire         read_clock;
@@ -61,10 +59,7 @@ module umq_csr #(
   wire [159:0] counter_values;
 
   // csr side handshake
-
-  // a core reset can drop the acknowledge level early, so ack_pulse also
-  // blocks a start while the completing access is still offered
-  wire start = csr_req & ~request_level & ~acknowledge_sync & ~ack_pulse;
+  wire start = csr_req & ~request_level & ~acknowledge_sync;
   wire finish = request_level & acknowledge_sync;
 
   always @(posedge csr_clk) begin
@@ -101,28 +96,27 @@ module umq_csr #(
   umq_sync u_acknowledge_sync (
     .clk      (csr_clk),
     .reset    (csr_reset),
-    .data_in  (acknowledge_level),
+    .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
   // core side handshake
+  // the core reset leaves this synchronizer and the acknowledge running, so an
+  // access carried out before the reset keeps its acknowledge and is not carried
+  // out again, and one not yet carried out waits for the release
   umq_sync u_request_sync (
     .clk      (core_clk),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .data_in  (request_level),
     .data_out (request_sync)
   );
 
   always @(posedge core_clk) begin
-    if (core_reset)
-      acknowledge <= 1'b0;
-    else
-      acknowledge <= request_sync;
+    acknowledge <= request_sync & (acknowledge | ~core_reset);
   end
 
-  // drops at once when the core reset is asserted
-  assign acknowledge_level = acknowledge & core_reset_n_sync;
-
+  // read_hold and the write enables ignore the core reset, so the edge that
+  // raises the acknowledge loads read_hold even where the reset asserts at it
   wire access = request_sync & ~acknowledge;
   wire write_access = access & hold_write;
   wire scratch_write = write_access & (hold_address == ADDRESS_SCRATCH);

@@ -139,25 +139,24 @@ from = ["core_rst_n", "csr_rst_n"]
 reason = "each reset asserts at once through a two-flop synchronizer of its own domain and releases on its clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.second_stage"]
-reason = "the core's synchronized reset enters the register port's clock only through the acknowledge synchronizer, where it drops the acknowledge level so that a core reset ends the access"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request_level"]
-reason = "four-phase handshake: the request crosses as a level through a two-flop synchronizer"
+reason = "four-phase handshake: the request crosses as a level through a two-flop synchronizer, which the core reset leaves running"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.acknowledge"]
-gated_by = ["u_core_reset_sync.second_stage"]
-reason = "four-phase handshake: the acknowledge crosses as a level through a two-flop synchronizer, and the core's synchronized reset drops that level so that a core reset ends the access"
+reason = "four-phase handshake: the acknowledge crosses from its own flop as a level through a two-flop synchronizer, and the core reset neither clears nor gates it, so it rises once for each request and falls only after the request falls"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.hold_write", "u_csr.hold_address", "u_csr.hold_data", "u_csr.read_hold"]
-reason = "address, data and read value stay still from before the request level rises until the acknowledge falls"
+from = ["u_csr.hold_write", "u_csr.hold_address", "u_csr.hold_data"]
+reason = "address and data load on the edge that raises the request level and stay still until the port side sees the acknowledge fall or a port reset ends the access, and the core side uses them only two core edges after its synchronizer takes the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.read_hold"]
+reason = "the read value last loads on the core edge that raises the acknowledge, is taken two csr_clk edges after the acknowledge synchronizer's first stage sees it, and changes again only after the core side has seen the request fall and a new one rise"
 
 # hand-off views, committed by make views-commit-eco from build/handoff/eco
 [[rebuilt]]
