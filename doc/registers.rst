@@ -110,13 +110,16 @@ While ``csr_rst_n`` is low:
 While ``core_rst_n`` is low:
 
 * The counters and SCRATCH are cleared.
-* The port side waits. An access whose ``csr_ack`` has not been given is
-  carried out after the core reset is released, so a write then takes effect
-  after the reset and a read returns the value after the reset.
+* The core carries out no access. An access that it had not carried out when
+  ``core_rst_n`` fell waits, and is carried out after the core reset is
+  released, so a write then takes effect after the reset and a read returns
+  the value after the reset.
 * An access that the core had already carried out when ``core_rst_n`` fell
-  can still be acknowledged with its old read value, within three rising
-  edges of ``csr_clk`` after the fall. Its write has been undone by the
-  reset. No other access is acknowledged while ``core_rst_n`` is low.
+  is acknowledged with its old read value and is not carried out again. Its
+  acknowledge can reach the port side just after the fall, so ``csr_ack``
+  comes within four rising edges of ``csr_clk`` after the fall. Its write
+  has been undone by the reset. No other access is acknowledged while
+  ``core_rst_n`` is low.
 
 Crossing
 --------
@@ -130,23 +133,41 @@ takes the read data, gives ``csr_ack`` and lowers the request. The core side
 then lowers the acknowledge, and the port side starts the next access only
 once it sees the acknowledge low.
 
-=====================  ============  ======================================
-Signal                 Domain        Qualified by
-=====================  ============  ======================================
-``hold_write``         ``csr_clk``   request level, seen on ``core_clk``
-``hold_address``       ``csr_clk``   request level, seen on ``core_clk``
-``hold_data``          ``csr_clk``   request level, seen on ``core_clk``
-``read_hold``          ``core_clk``  acknowledge level, seen on ``csr_clk``
-``request_level``      ``csr_clk``   synchronized by ``u_request_sync``
-``acknowledge_level``  ``core_clk``  synchronized by ``u_acknowledge_sync``
-=====================  ============  ======================================
+=================  ============  ======================================
+Signal             Domain        Qualified by
+=================  ============  ======================================
+``hold_write``     ``csr_clk``   request level, seen on ``core_clk``
+``hold_address``   ``csr_clk``   request level, seen on ``core_clk``
+``hold_data``      ``csr_clk``   request level, seen on ``core_clk``
+``read_hold``      ``core_clk``  acknowledge level, seen on ``csr_clk``
+``request_level``  ``csr_clk``   synchronized by ``u_request_sync``
+``acknowledge``    ``core_clk``  synchronized by ``u_acknowledge_sync``
+=================  ============  ======================================
 
-The holding registers do not change while the level that qualifies them is
-high. The acknowledge level is gated by the core reset synchronizer's output,
-so it falls at once when ``core_rst_n`` falls. A core reset can therefore
-shorten the acknowledge, and the port side does not start a new access in
-the cycle where ``csr_ack`` is high, to avoid taking the completing offer a
-second time.
+The holding registers load only on the edge that raises the request level,
+and the core side first uses them on the second ``core_clk`` edge after its
+synchronizer's first stage takes that level. ``read_hold`` loads on every
+core edge where the request is seen and the acknowledge is low, last on the
+edge that raises the acknowledge. The port side takes it into ``read_data``
+two ``csr_clk`` edges after its synchronizer's first stage sees the
+acknowledge, so ``read_hold`` has then been still for at least two
+``csr_clk`` periods. It next changes only after the request has fallen, on
+that same edge, and a new request has been seen, at least two ``csr_clk``
+periods later. Each word is therefore launched at least two ``core_clk``
+periods before the edge that captures it and does not change for at least
+two ``core_clk`` periods after that edge.
+
+The core reset leaves ``u_request_sync`` and the acknowledge running and
+only keeps the acknowledge from rising. An access whose acknowledge is high
+when ``core_rst_n`` falls completes on that acknowledge. One that the core
+sees during the reset waits, reloading ``read_hold`` on every cycle with its
+write overridden by the reset's clear, and is carried out on the first core
+edge after the core reset synchronizer releases. Clearing the handshake on a
+core reset would carry out again an access that the port side may already
+be completing, reload ``read_hold`` close to the edge that takes it, and
+raise a second acknowledge that the next access could take. The load of
+``read_hold`` does not depend on the core reset, so the edge that raises the
+acknowledge loads ``read_hold`` even where the reset asserts at that edge.
 
 A port reset acts on at least two ``csr_clk`` edges. The request falls on the
 first of them, and the first access after the release can start two edges

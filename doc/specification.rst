@@ -272,12 +272,15 @@ macro power in all).
 Each reset passes a synchronizer of two asynchronous-clear flops in its own
 domain. Its output gates ``hdr_ready``, ``req_ready``, ``res_valid`` and
 ``csr_ack``, so no port completes a transfer once its reset is asserted, and
-it drives the synchronous reset of every other flop. Full scan uses the kit's
-scan flops, which have no asynchronous reset. The reset synchronizers are the
-only flops off the chains. Seven chains run on ``core_clk`` and one on
-``csr_clk``. Flops are swapped to scan flops after the floorplan and stitched
-by location after global placement, and no chain ends on a synchronizer's
-first stage. Cells are LVT and RVT, with SLVT at most 35% of cells.
+it drives the synchronous reset of every other flop in its domain but the
+register port's request synchronizer and acknowledge, which the core reset
+leaves running so that no access is carried out twice (Register port,
+Crossing). Full scan uses the kit's scan flops, which have no asynchronous
+reset. The reset synchronizers are the only flops off the chains. Seven
+chains run on ``core_clk`` and one on ``csr_clk``. Flops are swapped to scan
+flops after the floorplan and stitched by location after global placement,
+and no chain ends on a synchronizer's first stage. Cells are LVT and RVT,
+with SLVT at most 35% of cells.
 
 Revisions
 ---------
