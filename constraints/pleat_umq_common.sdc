@@ -108,12 +108,18 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}] $co
 set_false_path -hold -from [get_ports {core_rst_n csr_rst_n}]
 
 # register port crossing
-# Request and acknowledge cross as levels through two-flop synchronizers and
-# the address and data words stay still until the far side has seen the level,
-# so these paths only need to settle within one core period.
+# Request and acknowledge cross as levels through two-flop synchronizers. The
+# holding registers load on the edge that raises the request and are first
+# used two core edges after the request synchronizer's first stage takes it,
+# and read_hold last loads on the edge that raises the acknowledge and is taken
+# two csr_clk edges after the acknowledge synchronizer's first stage sees it.
+# Every word is thus launched at least two core periods before its capture, so
+# one core period bounds its settling.
 set_max_delay -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks core_clk] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks csr_clk] $core_period
-# The same four-phase handshake makes hold across the crossing meaningless.
+# The holding registers change again only once the port side has seen the
+# acknowledge fall, or two edges after a port reset, by when the core side is
+# idle, and read_hold only after the core side has seen the request fall and a
+# new one rise. Neither changes near the edge that captures it.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks core_clk]
-# The acknowledge direction, for the same reason.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]
