@@ -85,7 +85,20 @@ Cycle  Action
 A first-entry match therefore takes 8 cycles from acceptance to transfer.
 Each further chain entry adds exactly 2 cycles when the bank grants at once,
 because the hop of entry k+1 is issued speculatively while entry k is
-evaluated. The speculative read is discarded when entry k matches.
+evaluated.
+
+When entry k matches, the speculative read is kept as a read ahead. Its words
+return in the first cycle of the claim state, while the registers still hold
+entry k for the claim, and the crossbar takes the bank from the hop register.
+They are captured only if an older search's claim of entry k is broadcast in
+that cycle, and the walker then evaluates entry k+1 in the next cycle with
+entry k's predecessor. A receive accepted one cycle behind an older receive
+of the same first entry is so granted three cycles after it and answers in
+10 edges, and each further receive of such a pile 2 edges later. A log walk
+whose entry k+1 does not match takes its next hop from the log wait state.
+A broadcast that comes later finds the words dropped, and the walker
+evaluates entry k again as dead and hops to entry k+1 from there, so entry
+k+1 is evaluated three cycles later than with the read ahead.
 
 An entry is live when it lies inside the search's snapshot, its tombstone bit
 is clear, it is not held by its bank as claimed, and no claim of it has been

@@ -127,6 +127,7 @@ module umq_walker (
   // entry being returned or evaluated
   reg         flight;
   reg         evaluate;
+  reg         ahead;
   wire [9:0]  current_slot;
   wire [11:0] current_seq;
   wire        current_reread;
@@ -146,9 +147,13 @@ module umq_walker (
   reg         query_issued;
   reg         claim_settled;
 
+  // A read of the next entry that was granted as the walker entered the claim state returns in the
+  // next cycle. It is taken only when an older claim of the entry kills the claim in that cycle.
+  wire         ahead_kill;
+
   // A wildcard field takes the source or tag of every header that is captured, so that the key
   // also serves as the upper part of the result header.
-  wire         capture_return = flight;
+  wire         capture_return = flight || ahead_kill;
   wire         capture_query = (state == STATE_QUERY) && query_done && query_found;
   wire         capture = capture_return || capture_query;
   wire [127:0] header_in = capture_query ? query_header : return_log;
@@ -190,6 +195,7 @@ module umq_walker (
   wire kill_pending = broadcast_valid && broadcast_claim && broadcast_pending && !broadcast_self
                     && (broadcast_seq[11:0] == current_seq);
   wire granted = broadcast_valid && broadcast_self;
+  assign ahead_kill = ahead && kill_log;
 
   // key compare on the crossbar output
   wire return_match = (return_log[127:112] == key_context)
@@ -232,8 +238,10 @@ module umq_walker (
   wire eval_continue = (eval_log && next_in_snap && (hop_valid || hop_grant))
                      || (eval_chain && next_valid && next_in_snap);
 
-  // a hop granted in the evaluation cycle is kept only if the walk goes on
+  // a hop granted in the evaluation cycle is kept if the walk goes on, or as the read ahead of a claim
   wire keep_grant = hop_grant && (!evaluate || eval_continue);
+  wire ahead_issue = hop_grant && evaluate && live;
+  wire from_eval = evaluate || ahead;
 
   assign hop_request = hop_valid && (state == STATE_WALK);
   assign hop_slot_out = hop_slot;
@@ -247,7 +255,7 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (flight),
+    .enable  (capture_return),
     .d       ({return_match, return_pointer}),
     .q       ({match_q, pointer_q})
   );
@@ -278,13 +286,14 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (load || keep_grant),
+    .enable  (load || keep_grant || ahead_issue),
     .d       (frontier[11:0]),
     .q       (frontier_read)
   );
 
-  // the bank of the read in flight is the low bits of its slot
-  assign return_bank = current_slot[1:0];
+  // The bank of the read in flight is the low bits of the hop slot, which loads again only at the end of
+  // the cycle in which the read returns. That also holds for a read ahead.
+  assign return_bank = hop_slot[1:0];
 
   // hop loads
   wire in_head = (state == STATE_HEAD);
@@ -304,7 +313,7 @@ module umq_walker (
   // position_none and the walker state guard their reads. A return loads only the hop slot, because
   // the evaluation in the next cycle either takes the rest from the entry or reloads the whole hop.
   wire from_entry = in_walk && !empty_chain;
-  wire [9:0] hop_slot_next = flight ? ((chain_type == TYPE_LOG) ? next_slot : return_next_slot)
+  wire [9:0] hop_slot_next = (flight || ahead) ? ((chain_type == TYPE_LOG) ? next_slot : return_next_slot)
                            : in_head ? head_word[9:0]
                            : in_log_wait ? position[9:0]
                            : in_end_wait ? current_slot
@@ -315,7 +324,7 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (flight || hop_load),
+    .enable  (flight || hop_load || ahead_kill),
     .d       (hop_slot_next),
     .q       (hop_slot)
   );
@@ -337,12 +346,14 @@ module umq_walker (
   );
 
   // entry in flight
+  // A read ahead is taken from the claimed entry's words, whose broadcast makes eval_pred pass its
+  // predecessor on.
   umq_gated_register #(.WIDTH(23)) u_current (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (keep_grant),
-    .d       ({hop_slot, !evaluate && hop_reread, !evaluate && hop_head_check, evaluate ? eval_pred : hop_pred}),
+    .enable  (keep_grant || ahead_kill),
+    .d       ({hop_slot, !from_eval && hop_reread, !from_eval && hop_head_check, from_eval ? eval_pred : hop_pred}),
     .q       ({current_slot, current_reread, current_head_check, current_pred})
   );
 
@@ -353,8 +364,8 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (keep_grant || query_match),
-    .d       (query_match ? query_seq[11:0] : (evaluate ? next_seq : hop_seq)),
+    .enable  (keep_grant || query_match || ahead_kill),
+    .d       (query_match ? query_seq[11:0] : (from_eval ? next_seq : hop_seq)),
     .q       (current_seq)
   );
 
@@ -391,6 +402,7 @@ module umq_walker (
       hop_valid <= 1'b0;
       flight <= 1'b0;
       evaluate <= 1'b0;
+      ahead <= 1'b0;
       dead <= 1'b0;
       position_none <= 1'b0;
       snoop_valid <= 1'b0;
@@ -401,6 +413,7 @@ module umq_walker (
       hop_valid <= 1'b0;
       flight <= 1'b0;
       evaluate <= 1'b0;
+      ahead <= 1'b0;
       dead <= 1'b0;
       snoop_valid <= 1'b0;
       query_issued <= 1'b0;
@@ -420,8 +433,9 @@ module umq_walker (
       end
 
       // issue
-      if (keep_grant) begin
-        flight <= 1'b1;
+      ahead <= ahead_issue;
+      if (keep_grant || ahead_issue) begin
+        flight <= keep_grant;
         hop_valid <= 1'b0;
         dead <= hit_hop;
       end else if (flight || evaluate || in_claim) begin
@@ -545,8 +559,12 @@ module umq_walker (
             found <= 1'b1;
             state <= taken ? STATE_FREE : STATE_DONE;
           end else if (kill_log) begin
+            // with a read ahead the next entry is evaluated, else the claimed entry again as dead
             evaluate <= 1'b1;
-            dead <= 1'b1;
+            dead <= !ahead || dead;
+            if (ahead) begin
+              hop_valid <= (chain_type != TYPE_LOG) && return_next_valid;
+            end
             state <= STATE_WALK;
           end
         end
