@@ -143,8 +143,12 @@ module umq_splice (
   wire [19:0] claim_source_target = {claim_source_carry ? claim_upper_next : claim_upper, claim_head_pointer[9:0]};
   wire [19:0] claim_tag_target = {claim_tag_carry ? claim_upper_next : claim_upper, claim_head_pointer[20:11]};
 
-  wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && claim_head_pointer[25];
-  wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[24];
+  // A log walk walked neither chain, so both are read, as the chain a chain walker did not walk is. The
+  // oldest entry is left to the oldest end, whose lock would only hold such reads until it reclaims it.
+  wire        claim_log = !claim_head_pointer[24] && !claim_head_pointer[25];
+  wire        claim_read = !claim_log || (claim_distance != 11'd0);
+  wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && !claim_head_pointer[24] && claim_read;
+  wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && !claim_head_pointer[25] && claim_read;
   // A claim that the walker reached from another entry of the walked chain, not through the head, is
   // spliced out behind that predecessor by rewriting the predecessor's next pointer.
   // A predecessor at or behind the oldest end would only be withdrawn from its bank's rewrite register,
