@@ -211,15 +211,17 @@ claimed entries ahead of a chain's first live entry are spliced out within
 8 cycles for each of them after the result of the last is transferred. Each
 earlier claim that still waits delays this by the cycles it holds the
 splicer, at least one, two when it needs an inner splice and four when it
-reads the other chain's head. This includes up to 15 claimed entries that stood behind a
-live entry until that entry was claimed. A search that starts while the
-splice is still pending is given the spliced head, and so reaches the first
-live entry in 8 edges, if it is accepted no earlier than one cycle before the
-claim's result transfer and walks the chain that the claim's search walked.
-On the claimed entry's other chain this holds from the cycle after the
-transfer. A search accepted earlier steps over the claimed entries at 2 edges
-each. With other traffic a splice can wait, or find its run of claimed
-entries longer than the splicer's 16 recent claims, and the entries it
+reads a chain's head. This includes up to 15 claimed entries that stood
+behind a live entry until that entry was claimed. A search that starts while
+the splice is still pending is given the spliced head, and so reaches the
+first live entry in 8 edges, if it is accepted no earlier than one cycle
+before the claim's result transfer and walks the chain that the claim's
+search walked. On the claimed entry's other chain this holds from the cycle
+after the transfer. A search with both wildcards walks neither chain, so for
+an entry that it claimed this holds on both the source and the tag chain from
+the cycle after the transfer. A search accepted earlier steps over the
+claimed entries at 2 edges each. With other traffic a splice can wait, or
+find its run of claimed entries longer than those 15, and the entries it
 leaves are then walked until the oldest end or a later splice passes them.
 In a burst of claims that fills the splicer's claim queue, a receive's result
 waits for room in the queue, so the latency figures hold for a search that
@@ -231,7 +233,8 @@ spliced out behind the last entry before it that the search did not find
 claimed, in bank cycles that nothing else asks for. With no other request or
 header in flight, a search that starts 40 cycles after the claim's result
 transfer no longer walks it. On the claimed entry's other chain it is walked
-until the live entries ahead of it are claimed.
+until the live entries ahead of it are claimed, and so it is on both chains
+for an entry claimed by a search with both wildcards.
 
 Chain placement
 ---------------

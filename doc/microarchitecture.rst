@@ -460,16 +460,22 @@ next pointer, whether the entry is the chain's head.
   chain is then claimed, which is all that an unread head write needs.
 * The splicer's own last head write on that chain type was to this chain and
   named this entry.
-* Otherwise, for the chain that the walker did not walk, the head word is read
-  and compared with the entry. The chain that the walker walked is not read,
-  because such reads took bucket slots from the busy source memory and slowed
-  the ``append`` run's R2 pattern to 4.35 cycles an append.
+* Otherwise, for a chain that the walker did not walk, the head word is read
+  and compared with the entry. A log walk walks neither chain, so both head
+  words of its claim are read, each when its bucket memory is free. The chain
+  that a chain walker walked is not read, because such reads took bucket
+  slots from the busy source memory and slowed the ``append`` run's R2
+  pattern to 4.35 cycles an append.
 * Otherwise, for the chain that the walker walked, if the walker has a
   predecessor, the job is an inner splice behind that predecessor.
 
-A claim for which none of these applies, because no next pointer is set, or
-it comes from a log walk and no last head write names it, leaves the queue in
-one cycle and starts no job. A job's last cycle, in which both chains are idle, takes the next claim.
+A log walk's claim of the oldest entry reads no head, because the oldest end
+owns those head rows and rewrites both heads when it reclaims the entry. Log
+walks claim the oldest live entry of a context, which in the workload is the
+oldest entry about half the time, and the reads would only hold the splicer
+meanwhile. A claim for which none of these applies, for example because no
+next pointer is set, leaves the queue in one cycle and starts no job. A job's
+last cycle, in which both chains are idle, takes the next claim.
 
 The target is the entry's next entry. Its sequence number is the entry's plus
 the slot distance, modulo 1,024. Both numbers are selected from the oldest
@@ -572,13 +578,13 @@ Formed a cycle later, after the oldest end had passed the claim, it would
 name an entry 2,048 ahead, which the walker would take as an empty chain
 (run record of the splice attempts).
 
-The chain that a claim's walker did not walk is forwarded only from the
-cycle in which the job's head read returns, because nothing before it says
-that the entry is that chain's head. In that cycle the job's state alone
-selects the forwarded head, and the compare of the returned word gates only
-the forward flag. The memory's read data so reaches one flip-flop and no
-multiplexer select, and a job whose read finds another head gives no
-forward in that cycle, not even a queued claim's.
+A chain that a claim's walker did not walk, which is either chain for a log
+walk's claim, is forwarded only from the cycle in which the job's head read
+returns, because nothing before it says that the entry is that chain's head.
+In that cycle the job's state alone selects the forwarded head, and the
+compare of the returned word gates only the forward flag. The memory's read
+data so reaches one flip-flop and no multiplexer select, and a job whose read
+finds another head gives no forward in that cycle, not even a queued claim's.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
 search starts and appends, and the oldest end's own head accesses go first.
@@ -643,11 +649,14 @@ ordering check                      positions skip only tombstones, which no
 
 The following tombstones are not spliced.
 
-* On the chain that the claim's walker did not walk, a tombstone behind a
-  live entry stays until every live entry ahead of it is claimed. It is then
-  spliced out only while it is among the last 16 claims. Its predecessor on
-  that chain is not known, and finding it would take pointer-bank reads along
-  the chain, which cost the append rate in the first design.
+* On a chain that the claim's walker did not walk, which is either chain for
+  a claim from a log walk, a tombstone behind a live entry stays until every
+  live entry ahead of it is claimed. It is then spliced out only while it is
+  among the last 16 claims. Its predecessor on that chain is not known, and
+  finding it would take pointer-bank reads along the chain, which cost the
+  append rate in the first design.
+* A log walk's claim of the oldest entry is left to the oldest end, which
+  reclaims it next unless a search holds its slot.
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
   whose walker read an unset next pointer, because finding the entry linked
   behind it later would take a pointer-bank read. With appends running, the
@@ -751,15 +760,15 @@ Open items
 
 A search whose start reads a head in or before the cycle in which a claim at
 the front of its chain is broadcast steps over the claimed entry, because the
-claim is not yet known to the splicer. For a search on the chain that the
-claim's walker did not walk, the move is forwarded only from the return of
-the splicer's head read, and a scratch probe measured 10 edges for such a
-search accepted in the cycle of the claim's result transfer (8 edges from
-the next cycle). Taking a claim in its own cycle would close that case, but
-a claim reaches the splicer late in the cycle, and the tried bypass gave
--170 ps before repair (run record of the splice attempts). No check covers
-the other chain's case at the claim's transfer (Verification, Failing
-checks).
+claim is not yet known to the splicer. For a search on a chain that the
+claim's walker did not walk (either chain after a log walk's claim), the move
+is forwarded only from the return of the splicer's head read, and a scratch
+probe measured 10 edges for such a search accepted in the cycle of the claim's
+result transfer (8 edges from the next cycle). Taking a claim in its own cycle
+would close that case, but a claim reaches the splicer late in the cycle, and
+the tried bypass gave -170 ps before repair (run record of the splice
+attempts). No check covers the other chain's case at the claim's transfer
+(Verification, Failing checks).
 
 Claims come in bursts of one a cycle beside traffic, while a job with a head
 read or write holds the splicer for 3 to 6 cycles. The ordering check now
@@ -771,13 +780,14 @@ in about 9% of the cycles of the ``splice`` run. A walker that waits keeps its
 result, and no latency figure of the testbench changed, because every one is
 taken on a search that meets no burst of claims (run record r14).
 
-Claimed entries behind a live entry of the chain that the claim's search did
-not walk are not spliced. Finding their predecessor would take pointer-bank
-reads along the chain. With the head splice for entries that the walker
-reached from the head through claimed entries only, searches step over 1.51
-to 1.88 tombstones per chain search in the workload at ``+seed=1`` to 8, and
-0.90 to 0.96 (head rounds) and 1.45 to 1.54 (inner rounds) in the ``splice``
-run, against 3.30 to 3.78, 2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
+Claimed entries behind a live entry of a chain that the claim's search did
+not walk (either chain for a search with both wildcards) are not spliced.
+Finding their predecessor would take pointer-bank reads along the chain. With
+the head splice for entries that the walker reached from the head through
+claimed entries only, searches step over 1.54 to 1.87 tombstones per chain
+search in the workload at ``+seed=1`` to 8, and 0.90 to 0.96 (head rounds)
+and 1.45 to 1.54 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
+2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
 head splice was tried before the claim queue held claims back, when its head
 writes took the idle bucket slots that other-chain head reads need and
 claims dropped at the full queue rose from about 10% to 26% (run record of
@@ -809,7 +819,9 @@ key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
 and 48.13% at floorplan before the scan swap, with the same cycle behaviour
 (``runs/r13_area_recovery.rst``).
 
-Both protocol models contain the splicer as built. The message model's
+Both protocol models contain the splicer as built, with two differences in
+log claims. The pipeline model's read no head and move none, and the message
+model's read the heads also for the oldest entry. The message model's
 splice runs have one walker, queue one claim and keep no recent claims. The
 pipeline model's splice runs queue one claim, with 2 walkers at 2 slots or
 one walker and the recent claims at 3 slots, and no passing run steps over a

@@ -40,10 +40,11 @@ chain is rewritten to name the claimed entry's next entry. The rewrite is a read
 predecessor's pointer word in its bank, in a cycle that no hop, append,
 tombstone or compactor read asks for, and only while the predecessor is in
 the log. A set next pointer therefore moves, but only forward along its chain
-past claimed entries, and a splice frees no slot. On the chain that the
-receive did not walk, a tombstone behind a live entry stays linked until the
-live entries ahead of it are claimed, and is then spliced out with them if it
-is still among the recent claims. The Microarchitecture chapter lists the
+past claimed entries, and a splice frees no slot. On a chain that the
+receive did not walk (both chains for a receive with both wildcards), a
+tombstone behind a live entry stays linked until the live entries ahead of it
+are claimed, and is then spliced out with them if it is still among the
+recent claims. The Microarchitecture chapter lists the
 tombstones that are not spliced and the reasons.
 
 Units
@@ -150,7 +151,7 @@ the append unit keeps each chain's last tail block (Microarchitecture,
 Append). A tail in the oldest entry's own block, or 16 blocks or more
 behind it, is read as before.
 
-The splicer's head write (and, for the chain that the claim's walker did not
+The splicer's head write (and, for each chain that the claim's walker did not
 walk, a head read) comes on top. Its accesses rank last and
 never hold ``req_ready`` low, so it takes only slots that the other users
 leave idle. Where none is left, splices wait, and once the claim queue is
