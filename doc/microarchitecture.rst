@@ -721,7 +721,8 @@ recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
 recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a full queue holds log claims back
-recent claims in the splicer        16        runs of up to 16 claimed entries
+recent claims in the splicer        16        a live entry's claim and up to 15
+                                              claimed entries behind it
 inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
 inner splice wait                   255       cycles before a rewrite is given up

@@ -70,7 +70,7 @@ module umq_splice (
   wire [10:0] claim_distance = claim_head_low - oldest_seq[10:0];
   wire        claim_waiting = (claim_count != 4'd0);
 
-  // the last eight claims and their next pointers, so that a run of claimed entries is passed unread
+  // the last sixteen claims and their next pointers, so that a run of claimed entries is passed unread
   reg  [RECENT-1:0]    recent_valid;
   wire [RECENT*11-1:0] recent_seq;
   wire [RECENT*11-1:0] recent_source_next;
