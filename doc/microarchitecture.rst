@@ -376,17 +376,30 @@ below the frontier.
 
 1. The log word and pointer word of the next entry to reclaim are read ahead
    while the current entry is worked on. The log word gives the chain
-   indices. A claim broadcast for that slot marks it claimed.
+   indices. A claim broadcast for that slot marks it claimed. An entry taken
+   while the compactor is idle has the read ahead of the entry after it
+   issued in the same cycle, on registered state only, so that the next
+   words are back by the time the entry advances. A claim broadcast in that
+   cycle is taken from the broadcast, because the bank holds its row only
+   from the next cycle.
 2. The compactor locks both chain indices.
 3. If either next pointer of a chain that still holds the entry was unset at
-   the read ahead, the pointer word is read again under the lock. A set next
+   the read ahead, and a pointer write of a bank engine has reached the
+   entry's row since, the pointer word is read again under the lock. The
+   banks report every engine write, and the compactor compares its row with
+   the read-ahead entry and the oldest entry. An unset pointer that no write
+   has reached is still current, because a link into the entry must finish
+   before the lock is granted and none starts while it is held. A set next
    pointer changes only by an inner splice, which moves it forward past
    claimed entries, so the value read ahead still names an entry in the log
    with only claimed entries before it, and a settled word needs no second
    read.
 4. For each chain that still holds the entry and has a next entry, the head
-   word is written with the next entry's sequence number, unread. A chain
-   whose next pointer is unset empties when the oldest end advances.
+   word is written with the next entry's sequence number, unread, unless the
+   last head write on that chain type (see Splicer) was to the same chain and
+   names another entry. That head then already names a later entry of the
+   chain, and it is left as it is. A chain whose next pointer is unset
+   empties when the oldest end advances.
 5. The oldest end advances and the locks are released in the same edge.
 
 The oldest end advances only when no search can stand on the slot. The guard
@@ -398,17 +411,18 @@ the entry's pointer word was not settled, because only such a walker can
 return to the slot at its chain end. If a search holds the slot, the
 compactor releases its locks and retries once the guard clears. It then
 advances without rewriting heads that it has already written. This holds
-only for a settled pointer word. An unsettled one is read again under the
-lock after the retry, because an append may have linked a new entry behind
-the oldest while the locks were free. A pending tombstone write is waited out
-with the locks kept.
+only for a settled pointer word. An unsettled one is decided again after the
+retry, and read again if a write has reached it, because an append may have
+linked a new entry behind the oldest while the locks were free. A pending
+tombstone write is waited out with the locks kept.
 
-Where a splice has already moved a head past the entry, the oldest end's
-write moves it back to the entry's next entry. That entry is still in the log,
-and every entry between it and the spliced head is a tombstone, so no entry is
-lost. It only costs hops until the oldest end passes the run. Reading the head
-first, or keeping a flag per chain to decide when to read it, cost the append
-rate more than the hops it saved (see the run record of the splice attempts).
+Where a splice has moved a head past the entry and a head write of another
+chain of that type came after it, the oldest end's write moves the head back
+to the entry's next entry. That entry is still in the log, and every entry
+between it and the spliced head is a tombstone, so no entry is lost. It only
+costs hops until the oldest end passes the run. Reading the head first, or
+keeping a flag per chain to decide when to read it, cost the append rate more
+than the hops it saved (see the run record of the splice attempts).
 
 Splicer
 -------
@@ -443,9 +457,10 @@ claim queue         8        claims waiting for the splicer, oldest first; while
 recent claims       16       sequence number and both next pointers of the last
                              16 claims; an entry is invalidated when the oldest
                              end reaches it
-last head written   2        chain index and sequence number of the splicer's
-                             last head write, one for source and one for tag
-                             chains
+last head written   2        chain index and sequence number of the last head
+                             write of the splicer or the oldest end, one for
+                             source and one for tag chains; the row holds that
+                             value until the oldest end reaches the entry
 ==================  =======  =====================================================
 
 For each claim taken from the queue the splicer decides, per chain with a set
@@ -458,8 +473,8 @@ next pointer, whether the entry is the chain's head.
   passed only claimed entries from the head word (or from a head that an
   append or a forward gave it). Every entry ahead of the claimed one on the
   chain is then claimed, which is all that an unread head write needs.
-* The splicer's own last head write on that chain type was to this chain and
-  named this entry.
+* The last head write on that chain type, by the splicer or the oldest end,
+  was to this chain and named this entry.
 * Otherwise, for a chain that the walker did not walk, the head word is read
   and compared with the entry. A log walk walks neither chain, so both head
   words of its claim are read, each when its bucket memory is free. The chain
@@ -469,13 +484,16 @@ next pointer, whether the entry is the chain's head.
 * Otherwise, for the chain that the walker walked, if the walker has a
   predecessor, the job is an inner splice behind that predecessor.
 
+A chain whose last head write names an entry after the claimed one needs no
+work, because its head is already past the entry. In a run of claims at one
+chain's front each job would otherwise step again over the claims behind it.
 A log walk's claim of the oldest entry reads no head, because the oldest end
-owns those head rows and rewrites both heads when it reclaims the entry. Log
-walks claim the oldest live entry of a context, which in the workload is the
-oldest entry about half the time, and the reads would only hold the splicer
-meanwhile. A claim for which none of these applies, for example because no
-next pointer is set, leaves the queue in one cycle and starts no job. A job's
-last cycle, in which both chains are idle, takes the next claim.
+rewrites both heads when it reclaims the entry. Log walks claim the oldest
+live entry of a context, which in the workload is the oldest entry about half
+the time, and the reads would only hold the splicer meanwhile. A claim for
+which none of these applies, for example because no next pointer is set,
+leaves the queue in one cycle and starts no job. A job's last cycle, in which
+both chains are idle, takes the next claim.
 
 The target is the entry's next entry. Its sequence number is the entry's plus
 the slot distance, modulo 1,024. Both numbers are selected from the oldest
@@ -487,8 +505,12 @@ next entry, one step per cycle. The head is then written with the target,
 unread. A run of claimed entries at the front of a chain is so spliced out
 with one write, including entries that were claimed while a live entry still
 stood ahead of them, once that live entry is claimed and while they are among
-the last 16 claims. A claim that the oldest end has passed is dropped, and
-no write is made once the oldest end passes the claim.
+the last 16 claims. A claim that the oldest end has passed is dropped when it
+is taken. A head is written only while its target lies above the oldest
+entry, so the oldest end, which decides on an entry's heads from the cycle in
+which it reaches it, sees every head write to the entry's rows in the last
+head written. Head reads and inner splices end once the oldest end passes the
+claim.
 
 An inner splice finds its target in the same way, from the claimed entry's
 next pointer on the walked chain and the recent claims. In the same check
@@ -561,9 +583,9 @@ in the next cycle. Two moves are forwarded.
   with that chain's next pointer set, which the oldest end has not passed.
   The forwarded head is the claim's next entry on that chain.
 * The current job, once it knows that its entry is the chain's head (from
-  the walker's flag, its own last write, or its head read from the cycle in
-  which the read returns a word naming the entry) and while the oldest end
-  has not passed the entry. The forwarded head is the job's target.
+  the walker's flag, the last head write, or its head read from the cycle in
+  which the read returns a word naming the entry) and while its target lies
+  above the oldest entry. The forwarded head is the job's target.
 
 Either head differs from the bucket word only by claimed entries, the same
 ones that the unread write passes, so a search that takes it skips only
@@ -592,16 +614,19 @@ None of the splicer's waits counts toward the 16-cycle rule or the 768-entry
 rule of ``req_ready``, so it uses only slots that appends and searches leave
 idle.
 
-No chain-index lock is needed. Only the oldest end and the splicer write a
-head word that names a live entry with a set next pointer. The scrub writes
-only a word whose sequence number has left the log. The oldest end and the
-splicer are kept apart by head row. From its lock request until its head
-writes are done, the oldest end owns the head rows of the oldest entry, and
-the splicer issues no access to them. If the oldest end comes to a row while
-the splicer holds a read, a target or a pending write for it, the splicer reads
-the head again and compares it with the claimed entry. Holding the bucket lock
-instead would make appends on the locked indices reread their tails, and
-could hold them while the splicer waits for a bucket slot.
+No chain-index lock is needed, and the splicer and the oldest end may work on
+one head row in any order. Only the oldest end and the splicer write a head
+word that names a live entry with a set next pointer. The scrub writes only a
+word whose sequence number has left the log. Every head write moves the head
+over claimed entries only. A splice write names an entry above the oldest
+end, after claimed entries only, and an oldest-end write names the next entry
+of the reclaimed one, so either order of two writes leaves a head in the log
+with only tombstones ahead of its chain's first live entry. Both update the
+last head written, so a row that it names holds its value. The oldest end
+leaves a head alone only on that register, and a splice write that lands
+after the oldest end reached an entry names an entry above it. Holding the
+bucket lock instead would make appends on the locked indices reread their
+tails, and could hold them while the splicer waits for a bucket slot.
 
 ==================================  ==============================================
 Case                                Rule that keeps it safe
@@ -630,8 +655,10 @@ chain                               of the one engine, so neither loses the
                                     other's field
 tombstone write on the predecessor  the same engine; a tombstone takes the engine
                                     over and the splice reads the word again
-oldest end reaching a spliced       writes the head unread; a move back is to an
-entry                               entry still in the log (Compactor)
+oldest end reaching a spliced       leaves the head alone if the last head written
+entry                               names a later entry of its chain, else writes
+                                    it unread; a move back is to an entry still in
+                                    the log (Compactor)
 oldest end reaching the             the rewrite is withdrawn once the predecessor
 predecessor                         is the oldest entry, a cycle ahead; a
                                     read-ahead value taken before the rewrite
@@ -785,9 +812,9 @@ Claimed entries behind a live entry of a chain that the claim's search did
 not walk (either chain for a search with both wildcards) are not spliced.
 Finding their predecessor would take pointer-bank reads along the chain. With
 the head splice for entries that the walker reached from the head through
-claimed entries only, searches step over 1.54 to 1.87 tombstones per chain
-search in the workload at ``+seed=1`` to 8, and 0.90 to 0.96 (head rounds)
-and 1.45 to 1.54 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
+claimed entries only, searches step over 1.20 to 1.35 tombstones per chain
+search in the workload at ``+seed=1`` to 8, and 0.84 to 0.93 (head rounds)
+and 1.44 to 1.54 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
 2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
 head splice was tried before the claim queue held claims back, when its head
 writes took the idle bucket slots that other-chain head reads need and
@@ -795,17 +822,29 @@ claims dropped at the full queue rose from about 10% to 26% (run record of
 the splice attempts).
 
 A run of claimed entries can still outlast the 16 recent claims while the
-claim of the live entry ahead of it waits in a full queue. At seeds 9 and 14
-the ``splice`` run's ``splice-behind-claimed-live-traffic`` check misses one
-round of 8 for that reason (a tag chain with 3 or 4 claimed entries behind
-the live one, whose claim waited about 40 cycles). Seeds above 8 are outside
-the targets.
+claim of the live entry ahead of it waits in a full queue. At seed 8 the
+``splice`` run's ``splice-behind-claimed-live-traffic`` check misses one
+round of 8 for that reason, so ``make check-splice`` fails on it. The seeds
+that meet the case move with the claim and reclaim timing.
 
 The oldest end moves a spliced head back to the next entry of the entry that
-it reclaims. In the sustained receive workload the claims come in chain order,
-so the move back is to the entry that the splice already named, but a run of
-claims ahead of the oldest end is walked again once it passes the first of
-them.
+it reclaims where the last head write of that chain type went to another
+chain since the splice, so a run of claims ahead of the oldest end can be
+walked again when several chains are claimed in turn. On one chain the last
+head write names that chain and the oldest end leaves the head alone.
+
+In the workload run's sustained receive workload on one chain (headers of one
+key back to back from an idle block, a receive of the oldest header not yet
+named every 4 cycles), appends run at 3.95 cycles an append over appends 500
+to 4,000 at ``+seed=1``. The receives take 43 edges on average and 57 at
+worst, so they do not keep pace. Every walker is then busy at the chain's
+front, where each one walks past the entries that the older ones claim while
+it walks, the banks are busy with those hops, and younger claims wait for
+older searches that have not passed their entry. With a random key for every
+header and a receive for the header accepted 8 before it, appends run at 4.38
+cycles, over the limit of 4. The log then holds a few hundred claimed
+entries, so most appends still read a tail, and the oldest end's head writes
+wait behind search starts and appends at the source bucket memory.
 
 ``make synth`` on commit 646bdf6 gives 64,946 cells and 11,705 registers,
 against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells
@@ -820,21 +859,24 @@ key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
 and 48.13% at floorplan before the scan swap, with the same cycle behaviour
 (``runs/r13_area_recovery.rst``).
 
-Both protocol models contain the splicer as built, with two differences in
-log claims. The pipeline model's read no head and move none, and the message
-model's read the heads also for the oldest entry. The message model's
-splice runs have one walker, queue one claim and keep no recent claims. The
-pipeline model's splice runs queue one claim, with 2 walkers at 2 slots or
-one walker and the recent claims at 3 slots, and no passing run steps over a
-recent claim or drops a queued claim that the oldest end has passed. With
-the reread on the oldest end's head rows left out, the 3-slot run finds no
-error (Protocol models chapter). A full claim queue of 8, the steps over
-recent claims and the splicer's exclusion from the oldest end's head rows
-therefore rest on the argument under Splicer and on the testbench. The
-testbench places a splice job beside the oldest end's section on other rows
-(check ``P4-front-claim-reclaim``, which catches the mutant that inverts the
-row compare), but never on the row that the oldest end is working
-(Verification, Mutation results).
+Both protocol models contain the splicer with its exclusion from the oldest
+end's head rows and the reread that went with it, which the RTL no longer
+has, and with two differences in log claims. The pipeline model's read no
+head and move none, and the message model's read the heads also for the
+oldest entry. The message model's splice runs have one walker, queue one
+claim and keep no recent claims. The pipeline model's splice runs queue one
+claim, with 2 walkers at 2 slots or one walker and the recent claims at 3
+slots, and no passing run steps over a recent claim or drops a queued claim
+that the oldest end has passed. With the reread on the oldest end's head rows
+left out, the 3-slot run finds no error (Protocol models chapter). Neither
+model holds the last head written as the oldest end uses it, the target rule
+for head writes, the passed-claim rule, the compactor's write watch or its
+early read ahead, nor the walkers' read ahead. These, a full claim queue of 8
+and the steps over recent claims rest on the arguments under Search pipeline,
+Compactor and Splicer and on the testbench. The check
+``P4-front-claim-reclaim`` of the testbench places a splice job beside the
+oldest end's section on other rows, and the row compare that its mutant
+inverted is gone (Verification, Mutation results).
 
 Both protocol models hold the inner splice, each from a prepared log with one
 walker and one queued claim (runs ``messages_inner_links``,

@@ -457,10 +457,13 @@ module pleat_umq #(
   wire             splice_room;
   wire [3:0]       compact_done;
   wire [3:0]       guard_hit;
+  wire [3:0]       bank_update;
+  wire [31:0]      bank_update_row;
   wire             compact_read_valid;
   wire [9:0]       compact_read_slot;
   wire             compact_fetch_valid;
   wire [9:0]       compact_fetch_slot;
+  wire [9:0]       compact_entry_slot;
   wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
   wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;
@@ -510,6 +513,8 @@ module pleat_umq #(
       .guard_valid         (oldest_seq[1:0] == 2'd0),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[0]),
+      .update_valid        (bank_update[0]),
+      .update_row          (bank_update_row[0*8 +: 8]),
       .read_log            (bank_log[0*128 +: 128]),
       .read_pointer        (bank_pointer[0*32 +: 32]),
       .starving            (bank_starving[0])
@@ -549,6 +554,8 @@ module pleat_umq #(
       .guard_valid         (oldest_seq[1:0] == 2'd1),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[1]),
+      .update_valid        (bank_update[1]),
+      .update_row          (bank_update_row[1*8 +: 8]),
       .read_log            (bank_log[1*128 +: 128]),
       .read_pointer        (bank_pointer[1*32 +: 32]),
       .starving            (bank_starving[1])
@@ -588,6 +595,8 @@ module pleat_umq #(
       .guard_valid         (oldest_seq[1:0] == 2'd2),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[2]),
+      .update_valid        (bank_update[2]),
+      .update_row          (bank_update_row[2*8 +: 8]),
       .read_log            (bank_log[2*128 +: 128]),
       .read_pointer        (bank_pointer[2*32 +: 32]),
       .starving            (bank_starving[2])
@@ -627,6 +636,8 @@ module pleat_umq #(
       .guard_valid         (oldest_seq[1:0] == 2'd3),
       .guard_row           (oldest_seq[9:2]),
       .guard_hit           (guard_hit[3]),
+      .update_valid        (bank_update[3]),
+      .update_row          (bank_update_row[3*8 +: 8]),
       .read_log            (bank_log[3*128 +: 128]),
       .read_pointer        (bank_pointer[3*32 +: 32]),
       .starving            (bank_starving[3])
@@ -772,6 +783,22 @@ module pleat_umq #(
     end
   end
 
+  // pointer writes to the compactor's read-ahead entry and to the oldest entry
+  reg         fetch_updated;
+  reg         oldest_updated;
+  integer     u;
+
+  always @(*) begin
+    fetch_updated = 1'b0;
+    oldest_updated = 1'b0;
+    for (u = 0; u < 4; u = u + 1) begin
+      fetch_updated = fetch_updated || (bank_update[u] && (compact_entry_slot[1:0] == u[1:0])
+                                        && (bank_update_row[u*8 +: 8] == compact_entry_slot[9:2]));
+      oldest_updated = oldest_updated || (bank_update[u] && (oldest_seq[1:0] == u[1:0])
+                                          && (bank_update_row[u*8 +: 8] == oldest_seq[9:2]));
+    end
+  end
+
   umq_compact u_compact (
     .clk                (core_clk),
     .reset              (core_reset),
@@ -786,6 +813,7 @@ module pleat_umq #(
     .read_pointer       (bank_pointer[compact_bank*32 +: 22]),
     .prefetch_valid     (compact_fetch_valid),
     .prefetch_slot      (compact_fetch_slot),
+    .fetch_slot         (compact_entry_slot),
     .prefetch_done      (|(compact_done & compact_fetch_bank)),
     .prefetch_key       (bank_log[fetch_bank*128 + 56 +: 72]),
     .prefetch_pointer   (bank_pointer[fetch_bank*32 +: 25]),
@@ -816,6 +844,8 @@ module pleat_umq #(
     .guard_busy         (guard_busy),
     .guard_tomb         (|guard_hit),
     .guard_reading      (guard_reading),
+    .fetch_updated      (fetch_updated),
+    .oldest_updated     (oldest_updated),
     .dispatch_active    (dispatch_holds),
     .starving           (compact_starving),
     .claim_room         (splice_room),

@@ -44,6 +44,8 @@ module umq_bank #(
 
   output wire [127:0]               read_log,
   output wire [31:0]                read_pointer,
+  output wire                       update_valid,
+  output wire [7:0]                 update_row,
   output wire                       starving
 );
 
@@ -227,6 +229,9 @@ module umq_bank #(
   assign compact_done = select_compact;
   assign link_done = ((select_tomb || append_link) && engine_writing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0;
   assign splice_done = splice_written;
+  // every write of the engine, which the compactor watches for its read-ahead entry
+  assign update_valid = engine_granted && engine_writing;
+  assign update_row = engine_row;
 
   reg [7:0] address;
 

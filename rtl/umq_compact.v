@@ -14,6 +14,7 @@ module umq_compact (
   input  wire [21:0]  read_pointer,
   output wire         prefetch_valid,
   output wire [9:0]   prefetch_slot,
+  output wire [9:0]   fetch_slot,
   input  wire         prefetch_done,
   input  wire [71:0]  prefetch_key,
   input  wire [24:0]  prefetch_pointer,
@@ -47,6 +48,8 @@ module umq_compact (
   input  wire         guard_busy,
   input  wire         guard_tomb,
   input  wire         guard_reading,
+  input  wire         fetch_updated,
+  input  wire         oldest_updated,
   input  wire         dispatch_active,
   output wire         starving,
   output wire         claim_room,
@@ -95,6 +98,9 @@ module umq_compact (
   reg [6:0]  fetch_tag_index;
   reg [24:0] fetch_pointer;
   reg        fetch_claimed;
+  // a pointer write to the entry since its read ahead, after which an unset next pointer is read again
+  reg        fetch_stale;
+  reg        entry_stale;
 
   wire [9:0] oldest_slot = oldest_own[9:0];
   wire       claim_on_oldest = claim_valid && (claim_slot == oldest_slot);
@@ -111,8 +117,16 @@ module umq_compact (
     .tag_index    (key_tag_index)
   );
 
-  assign prefetch_valid = !fetched && !fetch_returning && (fetch_seq != frontier);
-  assign prefetch_slot = fetch_seq[9:0];
+  // An entry taken from the idle state, on registered state alone, has the next one read in the same
+  // cycle, so that the next read ahead is back when the entry advances.
+  wire [19:0] fetch_seq_next = fetch_seq + 20'd1;
+  wire        take_idle = fetched && (state == STATE_IDLE);
+  wire        prefetch_early = take_idle && (fetch_seq_next != frontier);
+  assign prefetch_valid = prefetch_early || (!fetched && !fetch_returning && (fetch_seq != frontier));
+  assign prefetch_slot = take_idle ? fetch_seq_next[9:0] : fetch_seq[9:0];
+  assign fetch_slot = fetch_seq[9:0];
+  // the row hold of a claim broadcast in this cycle is not yet seen by a read ahead issued in it
+  wire       claim_on_next = claim_valid && (claim_slot == fetch_seq_next[9:0]);
 
   // A set next pointer changes only when a splice moves it past claimed entries, so a read-ahead value
   // still names an entry in the log with only tombstones before it. Only an unset one needs the locked read.
@@ -152,16 +166,11 @@ module umq_compact (
   wire [6:0]  splice_tag_row;
   wire [19:0] splice_tag_seq;
 
-  // The splicer keeps off a head row that the oldest end may read and write, and rereads its own head
-  // if the oldest end comes to that row between its read and its write.
-  // the oldest end's own head accesses run from its lock request until its head writes are done
-  wire        oldest_section = ((state == STATE_LOCK) && !heads_written) || (state == STATE_READ_POINTER)
-                             || (state == STATE_CAPTURE_POINTER)
-                             || ((state == STATE_HEADS) && (source_pending || tag_pending));
-  wire        splice_source_conflict = oldest_section && (splice_source_row == source_index);
-  wire        splice_tag_conflict = oldest_section && (splice_tag_row == tag_index);
-  wire        splice_source_port = splice_source_valid && !splice_source_conflict && !oldest_source_valid;
-  wire        splice_tag_port = splice_tag_valid && !splice_tag_conflict && !oldest_tag_valid;
+  // A head that the last write on that chain type already moved past the entry is left as it is.
+  wire        source_head_past;
+  wire        tag_head_past;
+  wire        splice_source_port = splice_source_valid && !oldest_source_valid;
+  wire        splice_tag_port = splice_tag_valid && !oldest_tag_valid;
 
   assign head_source_valid = oldest_source_valid || splice_source_port;
   assign head_source_read = !oldest_source_valid && splice_source_read;
@@ -184,8 +193,6 @@ module umq_compact (
     .claim_seq          (claim_seq),
     .claim_key          (claim_key),
     .claim_pointer      (claim_pointer),
-    .source_conflict    (splice_source_conflict),
-    .tag_conflict       (splice_tag_conflict),
     .head_source_valid  (splice_source_valid),
     .head_source_read   (splice_source_read),
     .head_source_row    (splice_source_row),
@@ -203,6 +210,14 @@ module umq_compact (
     .search_index       (search_index),
     .forward_valid      (forward_valid),
     .forward_seq        (forward_seq),
+    .oldest_source_index (source_index),
+    .oldest_tag_index   (tag_index),
+    .oldest_source_written (oldest_source_accept),
+    .oldest_tag_written (oldest_tag_accept),
+    .oldest_source_next (source_next_seq[10:0]),
+    .oldest_tag_next    (tag_next_seq[10:0]),
+    .source_head_past   (source_head_past),
+    .tag_head_past      (tag_head_past),
     .link_valid         (splice_link_valid),
     .link_row           (splice_link_row),
     .link_tag           (splice_link_tag),
@@ -222,8 +237,14 @@ module umq_compact (
       fetch_tag_index <= 7'd0;
       fetch_pointer <= 25'd0;
       fetch_claimed <= 1'b0;
+      fetch_stale <= 1'b0;
     end else begin
       fetch_returning <= prefetch_valid && prefetch_done;
+      if (prefetch_valid && prefetch_done) begin
+        fetch_stale <= 1'b0;
+      end else if ((fetch_returning || fetched) && fetch_updated) begin
+        fetch_stale <= 1'b1;
+      end
 
 
       if (fetch_returning) begin
@@ -237,8 +258,8 @@ module umq_compact (
       end
       if (take_next) begin
         fetched <= 1'b0;
-        fetch_claimed <= 1'b0;
-        fetch_seq <= fetch_seq + 20'd1;
+        fetch_claimed <= take_idle && claim_on_next;
+        fetch_seq <= fetch_seq_next;
       end
     end
   end
@@ -263,8 +284,17 @@ module umq_compact (
       tag_next_seq <= 20'd0;
       guard_wait <= 5'd0;
       heads_written <= 1'b0;
+      entry_stale <= 1'b0;
     end else begin
       count_reclaim <= 1'b0;
+      if (take_next) begin
+        entry_stale <= fetch_stale || fetch_updated;
+      end else if ((state == STATE_READ_POINTER) && read_done) begin
+        entry_stale <= 1'b0;
+      end else if (oldest_updated) begin
+        entry_stale <= 1'b1;
+      end
+
       if (claim_on_oldest) begin
         oldest_claimed <= 1'b1;
       end
@@ -291,9 +321,10 @@ module umq_compact (
               state <= free_to_advance ? STATE_IDLE : STATE_RETRY;
             end else if (lock_grant) begin
               locked <= 1'b1;
-              if (pointer_settled) begin
-                source_pending <= !unlinked[0];
-                tag_pending <= !unlinked[1];
+              // an unset next pointer that no write has reached since its read is still current
+              if (pointer_settled || !(entry_stale || oldest_updated)) begin
+                source_pending <= !unlinked[0] && pointer[10] && !source_head_past;
+                tag_pending <= !unlinked[1] && pointer[21] && !tag_head_past;
                 source_next_seq <= oldest_own + {10'd0, source_step};
                 tag_next_seq <= oldest_own + {10'd0, tag_step};
                 state <= STATE_HEADS;
@@ -311,8 +342,8 @@ module umq_compact (
 
           STATE_CAPTURE_POINTER: begin
             pointer <= read_pointer[21:0];
-            source_pending <= !unlinked[0] && read_pointer[10];
-            tag_pending <= !unlinked[1] && read_pointer[21];
+            source_pending <= !unlinked[0] && read_pointer[10] && !source_head_past;
+            tag_pending <= !unlinked[1] && read_pointer[21] && !tag_head_past;
             source_next_seq <= oldest_own + {10'd0, read_pointer[9:0] - oldest_slot};
             tag_next_seq <= oldest_own + {10'd0, read_pointer[20:11] - oldest_slot};
             state <= STATE_HEADS;

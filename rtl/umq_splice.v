@@ -10,8 +10,6 @@ module umq_splice (
   input  wire [71:0]  claim_key,
   input  wire [36:0]  claim_pointer,
 
-  input  wire         source_conflict,
-  input  wire         tag_conflict,
   output wire         head_source_valid,
   output wire         head_source_read,
   output reg  [6:0]   head_source_row,
@@ -30,6 +28,16 @@ module umq_splice (
   input  wire [6:0]   search_index,
   output wire         forward_valid,
   output wire [19:0]  forward_seq,
+
+  // the oldest end's head writes, and whether its entry's heads already name later entries
+  input  wire [6:0]   oldest_source_index,
+  input  wire [6:0]   oldest_tag_index,
+  input  wire         oldest_source_written,
+  input  wire         oldest_tag_written,
+  input  wire [10:0]  oldest_source_next,
+  input  wire [10:0]  oldest_tag_next,
+  output wire         source_head_past,
+  output wire         tag_head_past,
 
   // next pointers of claimed entries' predecessors, rewritten through each bank's update engine
   output wire [3:0]   link_valid,
@@ -79,13 +87,20 @@ module umq_splice (
   wire [RECENT*11-1:0] recent_pred;
   wire [RECENT-1:0]    recent_pred_tag;
 
-  // the head each chain type last had written, which names a claimed entry until the oldest end reaches it
+  // the head each chain type last had written, by the splicer or the oldest end, whose row holds that
+  // value until the oldest end reaches it
   reg         last_source_valid;
   reg  [6:0]  last_source_row;
   reg  [10:0] last_source_seq;
   reg         last_tag_valid;
   reg  [6:0]  last_tag_row;
   reg  [10:0] last_tag_seq;
+
+  // The head of the oldest entry's chain already names a later entry when the last write on that chain
+  // type was to that chain and names another entry, because only splices and the oldest end move it.
+  assign source_head_past = last_source_valid && (last_source_row == oldest_source_index)
+                          && (last_source_seq != oldest_seq[10:0]);
+  assign tag_head_past = last_tag_valid && (last_tag_row == oldest_tag_index) && (last_tag_seq != oldest_seq[10:0]);
 
   reg         busy;
   reg  [19:0] job_seq;
@@ -143,12 +158,22 @@ module umq_splice (
   wire [19:0] claim_source_target = {claim_source_carry ? claim_upper_next : claim_upper, claim_head_pointer[9:0]};
   wire [19:0] claim_tag_target = {claim_tag_carry ? claim_upper_next : claim_upper, claim_head_pointer[20:11]};
 
+  // A chain whose head the last write on that chain type already moved past the claim needs no work.
+  // In a run of claims at one chain's front each job would step again over the ones behind it.
+  wire [10:0] last_source_distance = last_source_seq - oldest_seq[10:0];
+  wire [10:0] last_tag_distance = last_tag_seq - oldest_seq[10:0];
+  wire        source_passed = last_source_valid && (last_source_row == claim_head_source_index)
+                            && (last_source_distance > claim_distance);
+  wire        tag_passed = last_tag_valid && (last_tag_row == claim_head_tag_index) && (last_tag_distance > claim_distance);
+
   // A log walk walked neither chain, so both are read, as the chain a chain walker did not walk is. The
   // oldest entry is left to the oldest end, whose lock would only hold such reads until it reclaims it.
   wire        claim_log = !claim_head_pointer[24] && !claim_head_pointer[25];
   wire        claim_read = !claim_log || (claim_distance != 11'd0);
-  wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && !claim_head_pointer[24] && claim_read;
-  wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && !claim_head_pointer[25] && claim_read;
+  wire        claim_source_lookup = claim_head_pointer[10] && !source_at_head && !claim_head_pointer[24] && claim_read
+                                  && !source_passed;
+  wire        claim_tag_lookup = claim_head_pointer[21] && !tag_at_head && !claim_head_pointer[25] && claim_read
+                               && !tag_passed;
   // A claim that the walker reached from another entry of the walked chain, not through the head, is
   // spliced out behind that predecessor by rewriting the predecessor's next pointer.
   // A predecessor at or behind the oldest end would only be withdrawn from its bank's rewrite register,
@@ -161,8 +186,8 @@ module umq_splice (
                                  && claim_pred_live;
   wire        claim_tag_inner = claim_head_pointer[21] && !tag_at_head && claim_head_pointer[25]
                               && claim_pred_live;
-  wire        claim_source_check = claim_head_pointer[10] && (source_at_head || claim_source_inner);
-  wire        claim_tag_check = claim_head_pointer[21] && (tag_at_head || claim_tag_inner);
+  wire        claim_source_check = claim_head_pointer[10] && (source_at_head || claim_source_inner) && !source_passed;
+  wire        claim_tag_check = claim_head_pointer[21] && (tag_at_head || claim_tag_inner) && !tag_passed;
 
   // targets that are claimed entries themselves are stepped over through their recorded next pointers
   reg         source_hit;
@@ -207,17 +232,25 @@ module umq_splice (
   end
 
   wire [10:0] job_distance = job_seq[10:0] - oldest_seq[10:0];
-  // nothing is written once the oldest end has passed the claimed entry
+  // reads and inner splices end once the oldest end has passed the claimed entry
   wire        job_kept = (job_distance < 11'd1024);
+  // A head is written only with a target above the oldest entry, so that the oldest end, which decides
+  // on an entry's heads from the cycle in which it reaches it, always sees the write.
+  wire [10:0] source_target_distance = source_target[10:0] - oldest_seq[10:0];
+  wire [10:0] tag_target_distance = tag_target[10:0] - oldest_seq[10:0];
+  wire        source_target_kept = (source_target_distance < 11'd1024) && (source_target_distance != 11'd0);
+  wire        tag_target_kept = (tag_target_distance < 11'd1024) && (tag_target_distance != 11'd0);
+  wire        source_kept = (source_inner || source_lookup || source_returning) ? job_kept : source_target_kept;
+  wire        tag_kept = (tag_inner || tag_lookup || tag_returning) ? job_kept : tag_target_kept;
   wire        source_match = (source_read_data == {1'b1, job_seq});
   wire        tag_match = (tag_read_data == {1'b1, job_seq});
   wire        source_written = source_pending && !source_inner && head_source_accept;
   wire        tag_written = tag_pending && !tag_inner && head_tag_accept;
 
-  assign head_source_valid = busy && (source_lookup || (source_pending && !source_inner && job_kept));
+  assign head_source_valid = busy && (source_lookup || (source_pending && !source_inner && source_target_kept));
   assign head_source_read = source_lookup;
   assign head_source_seq = source_target;
-  assign head_tag_valid = busy && (tag_lookup || (tag_pending && !tag_inner && job_kept));
+  assign head_tag_valid = busy && (tag_lookup || (tag_pending && !tag_inner && tag_target_kept));
   assign head_tag_read = tag_lookup;
   assign head_tag_seq = tag_target;
 
@@ -365,13 +398,12 @@ module umq_splice (
   // A job whose head read returns in the search cycle is forwarded when that word names its entry. The
   // compare only gates the forward flag, and the head is chosen from the job's state alone, so a job that
   // finds another head drops the forward rather than pass a queued one.
-  wire job_select = busy && job_kept
-                  && (search_tag ? ((tag_returning || tag_check || tag_pending) && !tag_inner && (head_tag_row == search_index))
-                                 : ((source_returning || source_check || source_pending) && !source_inner
+  wire job_select = busy
+                  && (search_tag ? ((tag_returning || tag_check || tag_pending) && !tag_inner && tag_kept
+                                    && (head_tag_row == search_index))
+                                 : ((source_returning || source_check || source_pending) && !source_inner && source_kept
                                     && (head_source_row == search_index)));
-  wire job_hit = job_select
-               && (search_tag ? (!tag_returning || (tag_match && !tag_conflict))
-                              : (!source_returning || (source_match && !source_conflict)));
+  wire job_hit = job_select && (search_tag ? (!tag_returning || tag_match) : (!source_returning || source_match));
 
   reg         forward_hit;
   reg  [19:0] forward_head;
@@ -475,11 +507,19 @@ module umq_splice (
         last_source_valid <= 1'b1;
         last_source_row <= head_source_row;
         last_source_seq <= source_target[10:0];
+      end else if (oldest_source_written) begin
+        last_source_valid <= 1'b1;
+        last_source_row <= oldest_source_index;
+        last_source_seq <= oldest_source_next;
       end
       if (tag_written) begin
         last_tag_valid <= 1'b1;
         last_tag_row <= head_tag_row;
         last_tag_seq <= tag_target[10:0];
+      end else if (oldest_tag_written) begin
+        last_tag_valid <= 1'b1;
+        last_tag_row <= oldest_tag_index;
+        last_tag_seq <= oldest_tag_next;
       end
     end
   end
@@ -519,74 +559,62 @@ module umq_splice (
       tag_check <= claim_tag_check;
     end else if (busy) begin
       // source chain: read and compare, step over claimed targets, then write
-      if (source_conflict && !source_inner && (source_returning || source_check || source_pending)) begin
-        source_lookup <= 1'b1;
-        source_returning <= 1'b0;
-        source_check <= 1'b0;
+      if (source_lookup && head_source_accept) begin
+        source_lookup <= 1'b0;
+      end
+      source_returning <= source_lookup && head_source_accept;
+      if (source_returning) begin
+        source_check <= source_match;
+      end
+      if (source_check) begin
+        if (source_inner && pred_hit) begin
+          job_pred <= pred_hit_slot;
+        end
+        if (source_hit) begin
+          source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
+        end else if (!source_inner) begin
+          source_check <= 1'b0;
+          source_pending <= 1'b1;
+        end else if (!pred_hit && (|inner_taken)) begin
+          source_check <= 1'b0;
+        end
+      end
+      if (source_written) begin
         source_pending <= 1'b0;
-      end else begin
-        if (source_lookup && head_source_accept) begin
-          source_lookup <= 1'b0;
-        end
-        source_returning <= source_lookup && head_source_accept;
-        if (source_returning) begin
-          source_check <= source_match;
-        end
-        if (source_check) begin
-          if (source_inner && pred_hit) begin
-            job_pred <= pred_hit_slot;
-          end
-          if (source_hit) begin
-            source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
-          end else if (!source_inner) begin
-            source_check <= 1'b0;
-            source_pending <= 1'b1;
-          end else if (!pred_hit && (|inner_taken)) begin
-            source_check <= 1'b0;
-          end
-        end
-        if (source_written) begin
-          source_pending <= 1'b0;
-        end
       end
 
       // tag chain
-      if (tag_conflict && !tag_inner && (tag_returning || tag_check || tag_pending)) begin
-        tag_lookup <= 1'b1;
-        tag_returning <= 1'b0;
-        tag_check <= 1'b0;
-        tag_pending <= 1'b0;
-      end else begin
-        if (tag_lookup && head_tag_accept) begin
-          tag_lookup <= 1'b0;
+      if (tag_lookup && head_tag_accept) begin
+        tag_lookup <= 1'b0;
+      end
+      tag_returning <= tag_lookup && head_tag_accept;
+      if (tag_returning) begin
+        tag_check <= tag_match;
+      end
+      if (tag_check) begin
+        if (tag_inner && pred_hit) begin
+          job_pred <= pred_hit_slot;
         end
-        tag_returning <= tag_lookup && head_tag_accept;
-        if (tag_returning) begin
-          tag_check <= tag_match;
-        end
-        if (tag_check) begin
-          if (tag_inner && pred_hit) begin
-            job_pred <= pred_hit_slot;
-          end
-          if (tag_hit) begin
-            tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
-          end else if (!tag_inner) begin
-            tag_check <= 1'b0;
-            tag_pending <= 1'b1;
-          end else if (!pred_hit && (|inner_taken)) begin
-            tag_check <= 1'b0;
-          end
-        end
-        if (tag_written) begin
-          tag_pending <= 1'b0;
+        if (tag_hit) begin
+          tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
+        end else if (!tag_inner) begin
+          tag_check <= 1'b0;
+          tag_pending <= 1'b1;
+        end else if (!pred_hit && (|inner_taken)) begin
+          tag_check <= 1'b0;
         end
       end
+      if (tag_written) begin
+        tag_pending <= 1'b0;
+      end
 
-      if (!job_kept) begin
+      if (!source_kept) begin
         source_lookup <= 1'b0;
         source_returning <= 1'b0;
         source_check <= 1'b0;
         source_pending <= 1'b0;
+      end
+      if (!tag_kept) begin
         tag_lookup <= 1'b0;
         tag_returning <= 1'b0;
         tag_check <= 1'b0;
