@@ -333,6 +333,19 @@ reset it writes every row of both memories to zero (256 cycles), and
 Each memory then takes one access per cycle in this order: search start,
 append (tail read, then a drain head write, then the write stage's writes),
 compactor head read or write (the oldest end's, else the splicer's), scrub.
+Two rules change the order.
+
+* While the log held more than 16 entries in the previous cycle, a head write
+  of the oldest end ranks above appends. With appends at full rate the
+  oldest end otherwise got only the slots that they left, the log grew to a
+  few hundred claimed entries, and appends then read more tails and left
+  more heads for the oldest end to write, so the rate fell to about 4.4
+  cycles an append with random keys.
+* A scrub access that has waited 8 cycles ranks above appends and the
+  compactor, so that it does not reach the 16-cycle rule of ``req_ready``
+  on a memory that appends and the oldest end keep busy. A ``req_ready``
+  that falls for that reason bunches the receives of a sustained workload,
+  which then pile up behind each other for good.
 
 The scrub visits one bucket word every 512 cycles, alternating over the 256
 rows of both memories, so each word is visited every 2^18 cycles. It rewrites
@@ -460,7 +473,7 @@ recent claims       16       sequence number and both next pointers of the last
 last head written   2        chain index and sequence number of the last head
                              write of the splicer or the oldest end, one for
                              source and one for tag chains; the row holds that
-                             value until the oldest end reaches the entry
+                             value while the entry is in the log
 ==================  =======  =====================================================
 
 For each claim taken from the queue the splicer decides, per chain with a set
@@ -510,7 +523,13 @@ is taken. A head is written only while its target lies above the oldest
 entry, so the oldest end, which decides on an entry's heads from the cycle in
 which it reaches it, sees every head write to the entry's rows in the last
 head written. Head reads and inner splices end once the oldest end passes the
-claim.
+claim. A head write that waits for its bucket slot goes on stepping over
+claims that arrive meanwhile, so one write covers a run of claims that come
+faster than the memory has slots, and their own jobs then find the head past
+them. A splice write that waits on the row of a head write of the oldest end
+goes with that write, which then carries the splice target. The target is a
+later entry of the same chain with only claimed entries before it, so one
+slot serves both.
 
 An inner splice finds its target in the same way, from the claimed entry's
 next pointer on the walked chain and the recent claims. In the same check
@@ -570,8 +589,12 @@ that holds an entry forward, and it passes only claimed entries. An append
 writes only the head of an empty chain, which a chain holding the claimed
 entry is not. The oldest end moves a head back at most to an entry that is
 still in the log, with only tombstones between it and the spliced position.
-The last-head registers and the recent claims are cleared when the oldest end
-reaches their entry, so no 11-bit sequence number can alias after a wrap.
+The recent claims are cleared when the oldest end reaches their entry, and
+the last-head registers in the cycle after the oldest end passes it, so no
+11-bit sequence number can alias after a wrap. A last-head register keeps
+naming the oldest entry, because that is the usual head where claims keep
+pace with reclaim. A claim of it is then known to be at its chain's head
+without a read.
 
 A splice waits for an idle bucket slot, so a search can start on a chain
 whose head move is still pending. In the search start's cycle the splicer
@@ -580,9 +603,15 @@ registers the head that the move will write, which replaces the bucket word
 in the next cycle. Two moves are forwarded.
 
 * A queued claim whose walker loaded the entry from that chain's head word,
-  with that chain's next pointer set, which the oldest end has not passed.
-  The forwarded head is the claim's next entry on that chain.
-* The current job, once it knows that its entry is the chain's head (from
+  or walked that chain to it from the head through claimed entries only
+  (no predecessor), with that chain's next pointer set, which the oldest end
+  has not passed. The forwarded head is the claim's next entry on that chain.
+  Of several such claims the newest is taken, because it names the furthest
+  head, and it is taken ahead of the current job. On one chain with a
+  receive every 4 cycles every receive walks past the entry that the older
+  one is claiming, and without this forward the searches read a head that
+  lagged the claims by the queue's depth.
+* Otherwise the current job, once it knows that its entry is the chain's head (from
   the walker's flag, the last head write, or its head read from the cycle in
   which the read returns a word naming the entry) and while its target lies
   above the oldest entry. The forwarded head is the job's target.
@@ -606,7 +635,8 @@ returns, because nothing before it says that the entry is that chain's head.
 In that cycle the job's state alone selects the forwarded head, and the
 compare of the returned word gates only the forward flag. The memory's read
 data so reaches one flip-flop and no multiplexer select, and a job whose read
-finds another head gives no forward in that cycle, not even a queued claim's.
+finds another head gives no forward in that cycle unless a queued claim
+does.
 
 The splicer's head accesses take the bucket memories' compactor rank, below
 search starts and appends, and the oldest end's own head accesses go first.
@@ -812,9 +842,9 @@ Claimed entries behind a live entry of a chain that the claim's search did
 not walk (either chain for a search with both wildcards) are not spliced.
 Finding their predecessor would take pointer-bank reads along the chain. With
 the head splice for entries that the walker reached from the head through
-claimed entries only, searches step over 1.20 to 1.35 tombstones per chain
-search in the workload at ``+seed=1`` to 8, and 0.84 to 0.93 (head rounds)
-and 1.44 to 1.54 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
+claimed entries only, searches step over 0.75 to 0.98 tombstones per chain
+search in the workload at ``+seed=1`` to 8, and 0.60 to 0.73 (head rounds)
+and 1.17 to 1.23 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
 2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
 head splice was tried before the claim queue held claims back, when its head
 writes took the idle bucket slots that other-chain head reads need and
@@ -822,9 +852,10 @@ claims dropped at the full queue rose from about 10% to 26% (run record of
 the splice attempts).
 
 A run of claimed entries can still outlast the 16 recent claims while the
-claim of the live entry ahead of it waits in a full queue. At seed 8 the
-``splice`` run's ``splice-behind-claimed-live-traffic`` check misses one
-round of 8 for that reason, so ``make check-splice`` fails on it. The seeds
+claim of the live entry ahead of it waits. At seeds 4 and 7 the ``splice``
+run's ``splice-behind-claimed-live-traffic`` check misses one round of 8 for
+that reason (round 31, a tag chain with 5 claimed entries, 16 edges to the
+first live entry), so ``make check-splice`` fails on them. The seeds
 that meet the case move with the claim and reclaim timing.
 
 The oldest end moves a spliced head back to the next entry of the entry that
@@ -833,18 +864,18 @@ chain since the splice, so a run of claims ahead of the oldest end can be
 walked again when several chains are claimed in turn. On one chain the last
 head write names that chain and the oldest end leaves the head alone.
 
-In the workload run's sustained receive workload on one chain (headers of one
-key back to back from an idle block, a receive of the oldest header not yet
-named every 4 cycles), appends run at 3.95 cycles an append over appends 500
-to 4,000 at ``+seed=1``. The receives take 43 edges on average and 57 at
-worst, so they do not keep pace. Every walker is then busy at the chain's
-front, where each one walks past the entries that the older ones claim while
-it walks, the banks are busy with those hops, and younger claims wait for
-older searches that have not passed their entry. With a random key for every
-header and a receive for the header accepted 8 before it, appends run at 4.38
-cycles, over the limit of 4. The log then holds a few hundred claimed
-entries, so most appends still read a tail, and the oldest end's head writes
-wait behind search starts and appends at the source bucket memory.
+In the sustained receive workload on one chain (headers of one key back to
+back from an idle block, a receive of the oldest header not yet named every 4
+cycles), appends run at 3.06 cycles an append over appends 500 to 4,000 at
+``+seed=1``, and at 3.93 once the log has filled. Every receive takes 12
+edges or fewer, because each one walks past the entry that the one before it
+is claiming. With a random key for every header and a receive for the header
+accepted 8 before it, appends run at 3.98 cycles at ``+seed=1`` and at 4.07
+to 4.10 at seeds 2 to 4, so that rate is met at the first seed only. It rests
+on the backlog rule of the bucket controller. Without it the same RTL ran at 4.40,
+and the splice write that goes with an oldest-end write then slowed the
+``append`` run's pattern with both tails in the new slot's bank to 4.45
+cycles, against 3.09 with the rule.
 
 ``make synth`` on commit 646bdf6 gives 64,946 cells and 11,705 registers,
 against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells

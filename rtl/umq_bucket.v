@@ -1,4 +1,6 @@
-module umq_bucket (
+module umq_bucket #(
+  parameter BACKLOG = 16
+) (
   input  wire        clk,
   input  wire        reset,
   input  wire        scan_en,
@@ -92,20 +94,38 @@ module umq_bucket (
   assign scrub_tag = scrub_on_tag;
   assign scrub_index = scrub_row[6:0];
 
+  // While the log holds more than BACKLOG entries, the oldest end's head writes rank above appends.
+  // Appends at full rate otherwise take the slots that reclaim needs, the log grows, and appends then
+  // read more tails and leave more heads for the oldest end to write.
+  reg  backlog;
+  wire source_oldest_first = backlog && compact_source_valid && !compact_source_spare;
+  wire tag_oldest_first = backlog && compact_tag_valid && !compact_tag_spare;
+
+  // A scrub access that has waited 8 cycles ranks above appends and the compactor, so that a busy
+  // memory never lets it reach the 16-cycle rule of req_ready.
+  wire scrub_first = (scrub_wait >= 5'd8);
+  wire source_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && !scrub_on_tag;
+  wire tag_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && scrub_on_tag;
+  wire source_scrub_first = scrub_first && source_scrub_wants;
+  wire tag_scrub_first = scrub_first && tag_scrub_wants;
+
   // source memory: sweep, search start, append, compactor, scrub
   wire source_sweep = !sweep_done;
   wire source_search = sweep_done && search_valid && !search_tag;
-  wire source_append = sweep_done && !source_search && append_source_valid;
-  wire source_compact = sweep_done && !source_search && !append_source_valid && compact_source_valid;
-  wire source_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && !scrub_on_tag;
-  wire source_scrub = sweep_done && !source_search && !append_source_valid && !compact_source_valid && source_scrub_wants;
+  wire source_append = sweep_done && !source_search && !source_scrub_first && append_source_valid
+                     && !source_oldest_first;
+  wire source_compact = sweep_done && !source_search && !source_scrub_first && compact_source_valid
+                      && (!append_source_valid || source_oldest_first);
+  wire source_scrub = sweep_done && !source_search && source_scrub_wants
+                    && (source_scrub_first || (!append_source_valid && !compact_source_valid));
 
   wire tag_sweep = !sweep_done;
   wire tag_search = sweep_done && search_valid && search_tag;
-  wire tag_append = sweep_done && !tag_search && append_tag_valid;
-  wire tag_compact = sweep_done && !tag_search && !append_tag_valid && compact_tag_valid;
-  wire tag_scrub_wants = ((scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE)) && scrub_on_tag;
-  wire tag_scrub = sweep_done && !tag_search && !append_tag_valid && !compact_tag_valid && tag_scrub_wants;
+  wire tag_append = sweep_done && !tag_search && !tag_scrub_first && append_tag_valid && !tag_oldest_first;
+  wire tag_compact = sweep_done && !tag_search && !tag_scrub_first && compact_tag_valid
+                   && (!append_tag_valid || tag_oldest_first);
+  wire tag_scrub = sweep_done && !tag_search && tag_scrub_wants
+                 && (tag_scrub_first || (!append_tag_valid && !compact_tag_valid));
 
   assign append_source_accept = source_append;
   assign append_tag_accept = tag_append;
@@ -226,6 +246,14 @@ module umq_bucket (
   wire [19:0] scrub_window = append_seq - oldest_seq;
   wire        scrub_stale = scrub_read_data[20] && (scrub_distance >= scrub_window);
   wire        scrub_served = source_scrub || tag_scrub;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      backlog <= 1'b0;
+    end else begin
+      backlog <= (scrub_window[10:0] > BACKLOG);
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin

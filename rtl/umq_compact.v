@@ -172,15 +172,21 @@ module umq_compact (
   wire        splice_source_port = splice_source_valid && !oldest_source_valid;
   wire        splice_tag_port = splice_tag_valid && !oldest_tag_valid;
 
+  // A splice write that waits on the row of the oldest end's head write goes with it. Its target is a
+  // later entry of the same chain with only claimed entries before it, so it serves both.
+  wire        source_merge = oldest_source_valid && splice_source_valid && !splice_source_read
+                           && (splice_source_row == source_index);
+  wire        tag_merge = oldest_tag_valid && splice_tag_valid && !splice_tag_read && (splice_tag_row == tag_index);
+
   assign head_source_valid = oldest_source_valid || splice_source_port;
   assign head_source_read = !oldest_source_valid && splice_source_read;
   assign head_source_row = oldest_source_valid ? source_index : splice_source_row;
-  assign head_source_data = {11'd0, 1'b1, oldest_source_valid ? source_next_seq : splice_source_seq};
+  assign head_source_data = {11'd0, 1'b1, (oldest_source_valid && !source_merge) ? source_next_seq : splice_source_seq};
   assign head_source_spare = !oldest_source_valid;
   assign head_tag_valid = oldest_tag_valid || splice_tag_port;
   assign head_tag_read = !oldest_tag_valid && splice_tag_read;
   assign head_tag_row = oldest_tag_valid ? tag_index : splice_tag_row;
-  assign head_tag_data = {11'd0, 1'b1, oldest_tag_valid ? tag_next_seq : splice_tag_seq};
+  assign head_tag_data = {11'd0, 1'b1, (oldest_tag_valid && !tag_merge) ? tag_next_seq : splice_tag_seq};
   assign head_tag_spare = !oldest_tag_valid;
 
 
@@ -197,12 +203,12 @@ module umq_compact (
     .head_source_read   (splice_source_read),
     .head_source_row    (splice_source_row),
     .head_source_seq    (splice_source_seq),
-    .head_source_accept (splice_source_port && head_source_accept),
+    .head_source_accept ((splice_source_port || source_merge) && head_source_accept),
     .head_tag_valid     (splice_tag_valid),
     .head_tag_read      (splice_tag_read),
     .head_tag_row       (splice_tag_row),
     .head_tag_seq       (splice_tag_seq),
-    .head_tag_accept    (splice_tag_port && head_tag_accept),
+    .head_tag_accept    ((splice_tag_port || tag_merge) && head_tag_accept),
     .source_read_data   (source_read_data),
     .tag_read_data      (tag_read_data),
     .search_valid       (search_valid),

@@ -87,20 +87,25 @@ module umq_splice (
   wire [RECENT*11-1:0] recent_pred;
   wire [RECENT-1:0]    recent_pred_tag;
 
-  // the head each chain type last had written, by the splicer or the oldest end, whose row holds that
-  // value until the oldest end reaches it
+  // The head each chain type last had written, by the splicer or the oldest end, whose row holds that
+  // value while the entry is in the log. It still names the oldest entry, which is the usual head where
+  // claims keep pace with reclaim, and it is dropped in the cycle after the oldest end passes the entry.
   reg         last_source_valid;
   reg  [6:0]  last_source_row;
   reg  [10:0] last_source_seq;
   reg         last_tag_valid;
   reg  [6:0]  last_tag_row;
   reg  [10:0] last_tag_seq;
+  wire [10:0] last_source_distance = last_source_seq - oldest_seq[10:0];
+  wire [10:0] last_tag_distance = last_tag_seq - oldest_seq[10:0];
+  wire        last_source_live = last_source_valid && !last_source_distance[10];
+  wire        last_tag_live = last_tag_valid && !last_tag_distance[10];
 
   // The head of the oldest entry's chain already names a later entry when the last write on that chain
   // type was to that chain and names another entry, because only splices and the oldest end move it.
-  assign source_head_past = last_source_valid && (last_source_row == oldest_source_index)
-                          && (last_source_seq != oldest_seq[10:0]);
-  assign tag_head_past = last_tag_valid && (last_tag_row == oldest_tag_index) && (last_tag_seq != oldest_seq[10:0]);
+  assign source_head_past = last_source_live && (last_source_row == oldest_source_index)
+                          && (last_source_distance != 11'd0);
+  assign tag_head_past = last_tag_live && (last_tag_row == oldest_tag_index) && (last_tag_distance != 11'd0);
 
   reg         busy;
   reg  [19:0] job_seq;
@@ -137,10 +142,10 @@ module umq_splice (
   // through claimed entries only (no predecessor), or if the splicer's own last write on that chain named
   // it. The chain the walker did not walk is read and compared instead.
   wire        source_at_head = claim_head_pointer[22] || (claim_head_pointer[24] && !claim_head_pred[10])
-                             || (last_source_valid && (last_source_row == claim_head_source_index)
+                             || (last_source_live && (last_source_row == claim_head_source_index)
                                  && (last_source_seq == claim_head_low));
   wire        tag_at_head = claim_head_pointer[23] || (claim_head_pointer[25] && !claim_head_pred[10])
-                          || (last_tag_valid && (last_tag_row == claim_head_tag_index)
+                          || (last_tag_live && (last_tag_row == claim_head_tag_index)
                               && (last_tag_seq == claim_head_low));
   // Sequence numbers of the claim and its two targets are selected from the oldest end's upper bits and
   // their increments by 11-bit and 10-bit compares, to keep three chained adds off the take path.
@@ -160,11 +165,9 @@ module umq_splice (
 
   // A chain whose head the last write on that chain type already moved past the claim needs no work.
   // In a run of claims at one chain's front each job would step again over the ones behind it.
-  wire [10:0] last_source_distance = last_source_seq - oldest_seq[10:0];
-  wire [10:0] last_tag_distance = last_tag_seq - oldest_seq[10:0];
-  wire        source_passed = last_source_valid && (last_source_row == claim_head_source_index)
+  wire        source_passed = last_source_live && (last_source_row == claim_head_source_index)
                             && (last_source_distance > claim_distance);
-  wire        tag_passed = last_tag_valid && (last_tag_row == claim_head_tag_index) && (last_tag_distance > claim_distance);
+  wire        tag_passed = last_tag_live && (last_tag_row == claim_head_tag_index) && (last_tag_distance > claim_distance);
 
   // A log walk walked neither chain, so both are read, as the chain a chain walker did not walk is. The
   // oldest entry is left to the oldest end, whose lock would only hold such reads until it reclaims it.
@@ -359,9 +362,11 @@ module umq_splice (
   endgenerate
 
   // pending splices forwarded to search starts
-  reg         queue_hit;
-  reg  [10:0] queue_hit_low;
-  reg  [9:0]  queue_hit_slot;
+  // A queued claim is forwarded when its walker came to it from that chain's head through claimed entries
+  // only, as the splicer decides when it takes the claim. The newest such claim, the last in queue order,
+  // names the furthest head: entries below the front slot were pushed after those at or above it.
+  reg  [CLAIMS-1:0] queue_match;
+  reg  [CLAIMS-1:0] queue_wrapped;
   reg  [2:0]  queue_offset;
   // verilator lint_off UNUSEDSIGNAL
   reg  [61:0] queue_word;
@@ -369,20 +374,34 @@ module umq_splice (
   integer f;
 
   always @(*) begin
-    queue_hit = 1'b0;
-    queue_hit_low = 11'd0;
-    queue_hit_slot = 10'd0;
     queue_offset = 3'd0;
     queue_word = 62'd0;
     for (f = 0; f < CLAIMS; f = f + 1) begin
       queue_offset = f[2:0] - claim_front;
       queue_word = claim_entry[f];
-      if (({1'b0, queue_offset} < claim_count) && ((queue_word[50:40] - oldest_seq[10:0]) < 11'd1024)
-          && (search_tag ? (queue_word[23] && queue_word[21] && (queue_word[32:26] == search_index))
-                         : (queue_word[22] && queue_word[10] && (queue_word[39:33] == search_index)))) begin
-        queue_hit = 1'b1;
-        queue_hit_low = queue_word[50:40];
-        queue_hit_slot = search_tag ? queue_word[20:11] : queue_word[9:0];
+      queue_match[f] = ({1'b0, queue_offset} < claim_count) && ((queue_word[50:40] - oldest_seq[10:0]) < 11'd1024)
+                     && (search_tag ? (queue_word[21] && (queue_word[32:26] == search_index)
+                                       && (queue_word[23] || (queue_word[25] && !queue_word[61])))
+                                    : (queue_word[10] && (queue_word[39:33] == search_index)
+                                       && (queue_word[22] || (queue_word[24] && !queue_word[61]))));
+      queue_wrapped[f] = (f[2:0] < claim_front);
+    end
+  end
+
+  wire [CLAIMS-1:0] queue_newer = queue_match & queue_wrapped;
+  wire [CLAIMS-1:0] queue_pick = (|queue_newer) ? queue_newer : queue_match;
+  wire        queue_hit = |queue_match;
+  reg  [10:0] queue_hit_low;
+  reg  [9:0]  queue_hit_slot;
+  integer g;
+
+  always @(*) begin
+    queue_hit_low = 11'd0;
+    queue_hit_slot = 10'd0;
+    for (g = 0; g < CLAIMS; g = g + 1) begin
+      if (queue_pick[g]) begin
+        queue_hit_low = claim_entry[g][50:40];
+        queue_hit_slot = search_tag ? claim_entry[g][20:11] : claim_entry[g][9:0];
       end
     end
   end
@@ -413,11 +432,11 @@ module umq_splice (
       forward_hit <= 1'b0;
       forward_head <= 20'd0;
     end else begin
-      forward_hit <= search_valid && (job_hit || (queue_hit && !job_select));
-      if (job_select) begin
-        forward_head <= search_tag ? tag_target : source_target;
-      end else begin
+      forward_hit <= search_valid && (queue_hit || job_hit);
+      if (queue_hit) begin
         forward_head <= queue_hit_seq;
+      end else begin
+        forward_head <= search_tag ? tag_target : source_target;
       end
     end
   end
@@ -497,10 +516,10 @@ module umq_splice (
       last_tag_row <= 7'd0;
       last_tag_seq <= 11'd0;
     end else begin
-      if (last_source_seq == oldest_seq[10:0]) begin
+      if (last_source_distance[10]) begin
         last_source_valid <= 1'b0;
       end
-      if (last_tag_seq == oldest_seq[10:0]) begin
+      if (last_tag_distance[10]) begin
         last_tag_valid <= 1'b0;
       end
       if (source_written) begin
@@ -579,8 +598,11 @@ module umq_splice (
           source_check <= 1'b0;
         end
       end
+      // a head write that waits for its slot goes on stepping over claims that arrive meanwhile
       if (source_written) begin
         source_pending <= 1'b0;
+      end else if (source_pending && !source_inner && source_hit) begin
+        source_target <= source_target + {10'd0, source_hit_slot - source_target[9:0]};
       end
 
       // tag chain
@@ -606,6 +628,8 @@ module umq_splice (
       end
       if (tag_written) begin
         tag_pending <= 1'b0;
+      end else if (tag_pending && !tag_inner && tag_hit) begin
+        tag_target <= tag_target + {10'd0, tag_hit_slot - tag_target[9:0]};
       end
 
       if (!source_kept) begin
