@@ -61,8 +61,9 @@ through the SRAMs rests on the macros' typical-only views with a 10% derate,
 so those arcs are estimates.
 
 The committed views of both revisions were written from the routed builds
-of commit 633d971 (the netlist frozen at 767cdbf) in run r14. No sign-off
-run has yet compared them with its own build (``rebuilt``).
+of commit 633d971 (the netlist frozen at 767cdbf) in run r14, and the
+release runs of rel4 (commit 07fda04) found their own build byte-identical
+to them (``rebuilt``).
 
 Placement
 ---------

@@ -28,3 +28,5 @@ rel3,d04176c,10 walkers 61243 cells (netlist of the freeze at e5871d2),make sign
 rel3_eco,d04176c,ECO revision of rel3: 94 cells added 96 resized 144 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,16.7,0.0,4.9,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets
 r14,633d971,10 walkers 61790 cells (splicer claim back-pressure; netlist frozen at 767cdbf): 48.19% starting utilization,make signoff with --record from a clean clone: every check but rebuilt passed (views of r13 still committed); own checks pass after 8f44b51,71.5,0.0,11.1,2015 tracks on 1799 edges,0,,sign-off: setup func SS and hold func FF extracted
 r14_eco,633d971,ECO revision of r14: 64 cells added 107 resized 151 moved,the same make signoff: ECO configuration passed every check but rebuilt with its planted fault caught,28.1,0.0,11.0,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+rel4,07fda04,10 walkers 61790 cells (netlist of the freeze at 767cdbf): 50.89% starting utilization counted after the scan swap,make signoff with --release from a clean clone: SIGNOFF PASS at release; views and pictures byte-identical to r14,71.5,0.0,11.1,2015 tracks on 1799 edges,0,,sign-off release run: setup func SS and hold func FF extracted
+rel4_eco,07fda04,ECO revision of rel4: 64 cells added 107 resized 151 moved,the same make signoff: ECO configuration in SIGNOFF PASS at release with its planted fault caught,28.1,0.0,11.0,,0,,sign-off release run: setup func SS and hold func FF extracted with the ECO budgets

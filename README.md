@@ -17,16 +17,15 @@ tighter request and result budgets and the result pins on the north edge.
 
 ## Targets and results
 
-The figures come from run r14, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 633d971 (`runs/r14_splice_claims.rst`). Every
-sign-off check of both configurations passed there except `rebuilt`,
-because the committed hand-off views were still those of the previous
-netlist. The views of that run's build are committed since, and the release
-run of the new netlist, which checks them, has not been made yet. Paths
-through the SRAMs rest on their typical-only views with a 10% derate, so
-their slack is an estimate.
+The figures come from release 4 (run rel4), `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit 07fda04
+(`runs/rel4_release.rst`), in which both configurations ended in SIGNOFF
+PASS and every own check passed. Its layout, views and figures equal those
+of run r14 (`runs/r14_splice_claims.rst`). The RTL on `main` has changed
+since and is not laid out yet (Status). Paths through the SRAMs rest on
+their typical-only views with a 10% derate, so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r14) | ECO revision (r14) |
+| Target (specification) | Limit | Base revision (rel4) | ECO revision (rel4) |
 |---|---|---|---|
 | core clock, setup at SS, func | 1.25 ns, no negative slack | +71.5 ps | +28.1 ps |
 | hold, func and shift, every corner | no negative slack | +11.1 ps at FF (SRAM inputs +11.3 ps) | +11.0 ps at FF |
@@ -53,22 +52,23 @@ command's function checks in run r14.
 
 ## Status
 
-Release 3 is commit d04176c (run rel3), the netlist frozen at e5871d2. A new
-netlist is frozen at commit 767cdbf (61,790 cells, 48.19% starting
-utilization) with the splicer changes below, and run r14 recorded both
-revisions of it with `--record` at commit 633d971. Release 4 of this
-netlist is not made yet: it needs `make signoff SIGNOFF_FLAGS=--release` on a
-fresh clone of the commit that holds r14's `runs/signoff.csv` and the
-renewed views. The project's own checks in r14 first failed on the scan
-chains, because the floorplan check's trace stopped at a clock-class
-inverter that the hold ECO stage's slew repair had put on a scan net; with
-the trace fixed (8f44b51) both revisions' own checks pass on the same build,
-utilization, `check-splice` and every bad-input trial included. `make test`
-was last run on a fresh clone of ec2b8a7 (4 passed) and not on this
-netlist.
+Release 4 is commit 07fda04 (run rel4): the netlist frozen at 767cdbf,
+laid out and recorded in run r14, with r14's views. Release 3 is commit
+d04176c (run rel3).
+
+Since release 4, `main` holds RTL mends that are not yet frozen or laid
+out: receives behind an older receive of the same entry keep their next
+read, claims of searches with both wildcards are spliced from both chains'
+fronts, the register port's core side no longer carries out an access twice
+across a core reset, and the compactor, splicer and bucket arbitration keep
+reclaim at the pace of sustained receives. The testbench checks each of
+these, and the figures in the table above do not yet include them. `make
+test` was last run on a fresh clone of ec2b8a7 (4 passed).
 
 Closed:
 
+- Release 4 of the netlist frozen at 767cdbf, with the `rebuilt` check of
+  the views renewed from r14 (run rel4).
 - Design review finding T1: the splicer keeps up with its claims beside
   traffic. A log claim now waits at the ordering check while the claim queue
   is full, an inner splice waits for a free rewrite register, and a claim
@@ -104,8 +104,6 @@ Closed:
 
 Open:
 
-- Release 4 (above), and the `rebuilt` check of the renewed views, which
-  only a run on the commit that holds them can make.
 - Starting utilization: the floorplan check now counts the cells that
   placement receives, after every DFFHQNx* flop is swapped for the 0.27 um
   wider SDFHx* scan flop. The 11,908 chained flops add 868 um2, and the
