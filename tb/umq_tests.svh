@@ -160,9 +160,11 @@
     check_counters_exact("workload steady state", total);
 
     steady = mean_interval(100, total - 1);
+    append_interval_part("steady state", steady);
     for (int p = 0; p < 5; p++) begin
       pattern_mean[p] = mean_interval(p * 400 + 40, p * 400 + 399);
       $display("append interval, %s: %0.3f cycles", pattern_name[p], pattern_mean[p]);
+      append_interval_part(pattern_name[p], pattern_mean[p]);
     end
     check(pattern_mean[2] <= 4.02, "R2",
           $sformatf("append interval %0.3f cycles with both tails in the new slot's bank (at most 4)", pattern_mean[2]));
@@ -185,7 +187,9 @@
     reclaimed = model.headers;
     settle("workload hop phase");
     check_counters_exact("workload end", reclaimed);
-    $display("FIGURE append_interval_cycles %0.3f", steady);
+    sustained_append_rate();
+    $display("FIGURE append_interval_steady_cycles %0.3f", steady);
+    append_interval_figure();
   endtask
 
   // Rounds of 128 headers into an empty log, each on a source chain and a tag chain of its own, so
@@ -219,6 +223,7 @@
       wait_compacted("one-entry chains", 20000);
       $display("append interval, one-entry chains, round %0d: %0.3f cycles", round,
                mean_interval(first + 16, first + COUNT - 1));
+      append_interval_part($sformatf("one-entry chains, round %0d", round), mean_interval(first + 16, first + COUNT - 1));
       firsts.push_back(first + 16);
       lasts.push_back(first + COUNT - 1);
     end
@@ -453,6 +458,7 @@
 
     lone_walker_bank0();
     claimed_bank_sweep();
+    claim_behind_older_sweep();
 
     feeder_on = 0;
     wait_quiet();
