@@ -205,16 +205,18 @@ Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
 d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
 from the testbench of 5356ff4 at seed 1, that of ``splice``, which is from
 the testbench of 17e1482, that of ``append``, which is from the
-testbench of c01fe82 at seed 1, and that of ``full``, which is from the
-testbench of 84cd5ef at seed 1. Without ``UMQ_WATCH`` the ``append`` run
-leaves out ``scrub-holds-append`` and takes 25,750 cycles. The check's
+testbench of c01fe82 at seed 1, that of ``full``, which is from the
+testbench of 84cd5ef at seed 1, and those of ``workload`` and ``latency``,
+which are from the present testbench on the RTL of 03f1a94 at seed 1.
+Without ``UMQ_WATCH`` the ``append`` run leaves out ``scrub-holds-append``
+and takes 25,750 cycles. The check's
 rounds on tail rows and on the tag memory (testbench of 27764c0) made the
 run about 23,100 cycles longer, from 36,918 to 60,054 at seed 1.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      24,400    2,600 headers offered back to back in five patterns of 400
+``workload``      64,100    2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -222,11 +224,15 @@ Run               Cycles    Content
                             reserved ops. Counter reads during traffic, exact counters and an
                             empty log at rest. Then three rounds of 128 headers into an empty
                             log with the same searches, each header on a source chain and a
-                            tag chain of its own (one-entry chains), and the hop phase
-                            (below). Prints ``append_interval_cycles``,
+                            tag chain of its own (one-entry chains), the hop phase (below),
+                            and the sustained receive workload on one chain and on random
+                            keys (below), in checks ``append-one-chain``,
+                            ``append-one-chain-receives`` and ``append-random-keys``.
+                            Prints ``append_interval_cycles``, its parts,
                             ``hop_rate_per_bank`` and, in the simulator, the append interval
-                            of each pattern and the tombstones stepped over.
-``latency``       10,900    Appends at full rate on chains 112 to 127 while single searches
+                            of each pattern with room in the log and the tombstones stepped
+                            over.
+``latency``       16,300    Appends at full rate on chains 112 to 127 while single searches
                             run on other chains: 54 first-entry matches on fresh source and
                             tag chains and on the log's oldest entry, then probes at depths 0
                             to 7 of six chains, then a lone walker on a chain held in bank 0.
@@ -237,8 +243,10 @@ Run               Cycles    Content
                             of the claimed head. The probe, the claiming receive and the
                             other search are each held to 8 edges, except the search
                             accepted one cycle after a claim behind a probe, which is held
-                            to 9. Prints ``first_hit_latency_cycles`` and
-                            ``extra_hop_cycles``.
+                            to 9. Then the receives behind an older receive of the same
+                            entry (below), in checks ``claim-behind-older`` and
+                            ``claim-behind-older-pile``. Prints
+                            ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
 ``order``         7,200     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
@@ -1124,9 +1132,26 @@ run also prints ``FIGURE cycles``, its length in ``core_clk`` cycles.
 Figures
 -------
 
-``append_interval_cycles`` is the mean interval between header acceptances
-over headers 100 to 2,599 of the workload, with headers offered back to back
-and every header matched and reclaimed. ``hop_rate_per_bank`` comes from the
+``append_interval_cycles`` is the worst of the workload run's append interval
+parts. Each part is the mean interval between header acceptances over all of
+its intervals, with headers offered back to back and every header matched and
+reclaimed. The run prints each part on a line of its own.
+
+=====================================  ==================================  ==========================================
+Part                                   Headers                             Also printed as
+=====================================  ==================================  ==========================================
+steady state                           100 to 2,599 of the workload        ``append_interval_steady_cycles``
+each of the five patterns              40 to 399 of its block of 400
+each of the three one-entry rounds     16 to 127 of the round
+one chain                              appends 500 to 4,000                ``append_interval_one_chain_cycles``
+random keys                            appends 300 to 2,300                ``append_interval_random_keys_cycles``
+=====================================  ==================================  ==========================================
+
+Intervals in which the log was full count too, so the figure is the same in
+the sign-off build and in the simulator. The pattern figures with room in the
+log (below) leave those intervals out and do not enter it.
+
+``hop_rate_per_bank`` comes from the
 workload's hop phase, where no header is appended: sixteen chains, four in
 each bank and each held in one bank, are probed at once for their last entry,
 first with 16 entries and then with 40. The rate is the extra hops per bank
@@ -1143,6 +1168,23 @@ the claimed-bank sweep this is the search accepted one cycle after a claim
 that is itself accepted one cycle after a probe. It is held to 9 edges and is
 left out of ``first_hit_latency_cycles``. The workload run prints no latency
 figure.
+
+The latency run ends with receives behind an older receive of the same entry
+(Interface, Performance), in an idle block. Each round logs entries of one
+key, with a context of its own, and offers equal receives by key, by source
+or by tag, so that they walk the source chain or, by tag, the tag chain.
+``claim-behind-older`` (36 rounds) logs three entries and accepts the second
+receive 1 to 6 edges after the first, twice for each kind and spacing, so
+that the first entry lies in every bank at each spacing. The first receive is
+held to 8 edges and the second, which matches the second entry, to 10.
+``claim-behind-older-pile`` (12 rounds) logs seven entries and accepts six
+receives on consecutive edges, the k-th held to ``8 + 2(k - 1)`` edges, with
+the first entry in every bank for each kind. Latency is counted from each
+receive's own acceptance, as in the latency figures. A round whose receives
+are not accepted at the planned edges fails. The run prints the second
+receive's worst latency at each spacing and the latencies of the first pile
+of each kind and of every failing one. Neither check enters ``first_hit_latency_cycles`` or
+``extra_hop_cycles``.
 
 Append interval by pattern
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1186,16 +1228,57 @@ Figure                                                 Run       d17497a  16bdf4
 =====================================================  ========  =======  =======  ==============  ==========  =============
 
 Every pattern passes on both. On d17497a the colliding keys fill the log,
-and over all their intervals they measure 2.969 cycles.
-``append_interval_cycles`` is 3.687 there and 3.688 on 16bdf49 at ``+seed=1``
-(3.588 to 3.699 over the eight seeds),
-and the one-entry rounds do not enter it, because they run after the headers
-that it covers.
+and over all their intervals they measure 2.969 cycles. The steady-state
+part, which was then the whole of ``append_interval_cycles``, is 3.687 there
+and 3.688 on 16bdf49 at ``+seed=1`` (3.588 to 3.699 over the eight seeds).
 
-The sign-off command's build in Verilator has no watch, so it gives only
-``append_interval_cycles``: 3.685 on the RTL of 1fd0f0a (run record of the
+The sign-off command's build in Verilator has no watch, so it gives
+``append_interval_cycles`` and its parts but none of the figures with room.
+The steady-state part was 3.685 on the RTL of 1fd0f0a (run record of the
 splice attempts). The per-pattern figures were last compared with Verilator
 on commit 566db48, before the splicer, and every pattern passed there too.
+
+Sustained receive workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sustained receive workload of the Specification (Budgets, Append rate)
+has one search start per append, and every receive names a source and claims
+the oldest entry of its chain. The workload run ends with two inputs of that
+kind, each from an idle block with headers offered back to back.
+
+* One chain: 4,000 headers of one key (context, source and tag equal, length
+  and handle random). Every 4 cycles a receive of the key, with source and
+  tag given so that it walks the source chain, is queued for the oldest
+  header that no earlier receive named, once that header was accepted more
+  than 12 cycles before, unless 4 receives already wait to be offered.
+* Random keys: 2,300 headers, each with a random context, source and tag.
+  When a header is accepted, an exact-key receive is queued for the header
+  accepted 8 before it.
+
+``append-one-chain`` holds the interval over appends 500 to 4,000 of the
+first input to 4 cycles, and ``append-random-keys`` the interval over
+appends 300 to 2,300 of the second. Receives every 4 cycles claim at most one
+header every 4 cycles, so on one chain the log fills once appends outrun
+them, and the oldest end then paces appends at the receives' rate.
+
+``append-one-chain-receives`` requires that the receives keep pace. No
+receive may be held back because 4 already wait, and each must return the
+header that it was queued for within a bound taken from the Interface chapter
+(Performance). Its match is the first live entry of the chain once the
+entries claimed by older receives are passed. An older receive whose result
+was transferred by the edge after this one's acceptance costs nothing,
+because its entry is spliced or its pending move is given to the search
+start. Every other older receive claims an entry ahead, which this receive
+either steps over or shares, and behind the older claim of a shared entry it
+is granted in the next cycle. Each such receive therefore costs 2 edges. With
+``j`` of them the bound is ``8 + 2j`` edges, and one edge more where ``j`` is
+2 or more, because their hops then take the receive's bank pairs in the
+cycles before its own beside appends at full rate, where the interface
+allows a third search one more edge.
+
+The run prints the range of the one-chain receives' latencies, the number
+held back, the mean interval before and after the append at which 1,000
+headers are unclaimed, and for random keys the most headers unclaimed.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1250,7 +1333,10 @@ Review coverage
 ======  ==============================================  ========================
 ID      Test                                            Run and check
 ======  ==============================================  ========================
-R1      equal-key receives 1 to 6 cycles apart          ``order``, ``R1``
+R1      equal-key receives 1 to 6 cycles apart, and     ``order``, ``R1``;
+        the younger's latency behind the older one,     ``latency``,
+        alone and in a pile one cycle apart             ``claim-behind-older``,
+                                                        ``claim-behind-older-pile``
 R2      both tails in the new slot's bank, and equal    ``append`` and
         tails, at one append every 4 cycles             ``workload``, ``R2``,
                                                         ``R2-equal-tails``
@@ -1269,8 +1355,12 @@ R7      resets at every phase of each port, first       ``reset_core``,
         access after release                            ``R7-core``;
                                                         ``reset_csr``, ``R7-csr``
 R8      over twice the log at one append every 4        ``workload``, ``R8``;
-        cycles, all matched and reclaimed; idle chain   ``compact``,
-        across the slot wrap and the sequence wrap      ``R8-dormant-slots``;
+        cycles, all matched and reclaimed; the          ``workload``,
+        sustained receive workload on one chain and     ``append-one-chain``,
+        on random keys; idle chain across the slot      ``append-one-chain-receives``,
+        wrap and the sequence wrap                      ``append-random-keys``;
+                                                        ``compact``,
+                                                        ``R8-dormant-slots``;
                                                         ``wrap``, ``R8-wrap``,
                                                         ``R8-wrap-revival``
 S1      chain extended while its only entry is          ``compact``, ``S1``
@@ -1582,11 +1672,56 @@ configurations) drew the same mutants and left the same survivors: 7, 10,
 Failing checks
 --------------
 
-On commit 767cdbf the thirteen runs end in ``BENCH PASS`` at seeds 1 to 8,
-``splice`` and ``workload`` with no claim dropped at the claim queue
-(``make check-splice``), and ``wrap`` at seed 1. At seeds 9 to 16,
-``random``, ``workload`` and ``splice`` pass except ``splice`` at seeds 9
-and 14, where ``splice-behind-claimed-live-traffic`` passes 7 of 8 rounds
+The checks of the sustained receive workload fail on the RTL of 03f1a94 at
+every seed from 1 to 8, in the simulator, and the ``workload`` run ends in
+``BENCH FAIL`` from them alone. The checks of receives behind an older
+receive pass there and failed on the RTL of 767cdbf, before the walker kept
+the next entry's read on entering the claim state (81ac03d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 30 16
+
+   * - Check
+     - RTL of 03f1a94, seeds 1 to 8
+     - RTL of 767cdbf, seeds 1 to 8
+     - Limit
+   * - ``append-one-chain``
+     - 5.980 to 5.988 cycles an append
+     - 5.911 to 5.976
+     - 4
+   * - ``append-one-chain-receives``
+     - 7 of 4,000 receives within the bound, 60 to 83 edges each, and
+       3,394 to 3,457 held back
+     - 6 of 4,000, 64 to 84 edges each, 3,311 to 3,381 held back
+     - every receive, none held back
+   * - ``append-random-keys``
+     - 4.484 to 4.600 cycles an append
+     - 4.510 to 4.588
+     - 4
+   * - ``claim-behind-older``
+     - 36 of 36 rounds, the second receive after 10 edges at every spacing
+     - 30 of 36, the second receive after 13 edges one edge behind the
+       first
+     - 10 edges
+   * - ``claim-behind-older-pile``
+     - 12 of 12 rounds, 8, 10, 12, 14, 16 and 18 edges
+     - 0 of 12, 8, 13, 18, 23, 28 and 33 edges
+     - 8 to 18 edges
+
+On one chain, on the RTL of 03f1a94, appends run at 2.74 to 2.75 cycles
+until 1,000 headers are unclaimed, at append 1,508 to 1,511, and at 7.30
+cycles after it. With random keys at most 26 to 29 headers are unclaimed.
+``append_interval_cycles`` reads 5.980 to 5.988, from the one-chain part,
+against the goal of 4. The earlier checks of both runs keep their results,
+and ``first_hit_latency_cycles`` and ``extra_hop_cycles`` stay 8 and 2.00 on
+both RTL commits.
+
+On commit 767cdbf, with the testbench of 07fda04, the thirteen runs end in
+``BENCH PASS`` at seeds 1 to 8, ``splice`` and ``workload`` with no claim
+dropped at the claim queue (``make check-splice``), and ``wrap`` at seed 1.
+At seeds 9 to 16, ``random``, ``workload`` and ``splice`` pass except
+``splice`` at seeds 9 and 14, where ``splice-behind-claimed-live-traffic`` passes 7 of 8 rounds
 (round 30 or 31, a tag chain with 3 or 4 claimed entries behind the live
 one, the first live entry after 14 or 16 edges against 8). The live entry's
 claim waited about 40 cycles in a full claim queue, and the claimed entries
@@ -2036,9 +2171,17 @@ Not covered
   fillers before ``append-tail-filter-blocks`` reaches its own cases, so
   that copy was caught by the watch and the scoreboard, not by the check's
   line.
-* The append interval of each pattern, the tombstones stepped over and the
-  M5 check are measured only in the simulator, because they read signals
-  inside ``dut``.
+* The append interval of each pattern with room in the log, the tombstones
+  stepped over and the M5 check are measured only in the simulator, because
+  they read signals inside ``dut``.
+* The sustained receive workload runs on one chain and on random keys only.
+  Keys taken in turn with a receive some hundreds of headers back, and two
+  chains with a receive of the oldest entry every 4 cycles, are not run.
+* ``append-one-chain-receives`` counts the older receives by their result
+  transfers, which the ports show. It does not see the splicer's claim
+  queue, so a receive that meets a claim queue filled by the input itself,
+  where the Interface chapter does not hold the latency limits, is held to
+  the same bound.
 * No inner splice check places the predecessor at the oldest end. The
   rewrite is then withheld, so a tombstone behind the oldest live entry of a
   chain stays until the oldest end passes it, and no check measures it.
