@@ -1717,6 +1717,15 @@ against the goal of 4. The earlier checks of both runs keep their results,
 and ``first_hit_latency_cycles`` and ``extra_hop_cycles`` stay 8 and 2.00 on
 both RTL commits.
 
+The sign-off build in Verilator, without the watch, was run on the RTL of
+767cdbf with the twelve sign-off runs. ``workload`` and ``latency`` end in
+``BENCH FAIL`` from the same five checks and the other ten pass. The
+workload's parts read 3.386 for the steady state, 6.180 for one chain and
+4.570 for random keys, so ``append_interval_cycles`` reads 6.180. The second
+receive answers after 13 edges one edge behind the first, and the piles as
+in the simulator. The twelve runs took 9.8 s together, ``workload`` 1.5 s
+of them (64,766 cycles) and ``latency`` 0.3 s.
+
 On commit 767cdbf, with the testbench of 07fda04, the thirteen runs end in
 ``BENCH PASS`` at seeds 1 to 8, ``splice`` and ``workload`` with no claim
 dropped at the claim queue (``make check-splice``), and ``wrap`` at seed 1.
