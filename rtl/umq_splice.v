@@ -51,6 +51,7 @@ module umq_splice (
 
   localparam CLAIMS = 8;
   localparam RECENT = 16;
+  localparam WAITING = 4;
 
   // claims, with the chain indices and next pointers that the granted walker read
   wire [6:0]  claim_source_index;
@@ -192,6 +193,18 @@ module umq_splice (
   wire        claim_source_check = claim_head_pointer[10] && (source_at_head || claim_source_inner) && !source_passed;
   wire        claim_tag_check = claim_head_pointer[21] && (tag_at_head || claim_tag_inner) && !tag_passed;
 
+  // Claims whose head read found an older entry at the front of the chain, with the next pointer on
+  // that chain. Claims can reach the splicer out of chain order, and once the front entry's own claim is
+  // spliced its target is stepped over these even after traffic claims have pushed them out of the
+  // recent claims.
+  reg  [WAITING-1:0]    waiting_source;
+  reg  [WAITING-1:0]    waiting_tag;
+  reg  [WAITING*11-1:0] waiting_seq;
+  reg  [WAITING*10-1:0] waiting_source_next;
+  reg  [WAITING*10-1:0] waiting_tag_next;
+  reg  [1:0]  waiting_back;
+  reg         job_waiting;
+
   // targets that are claimed entries themselves are stepped over through their recorded next pointers
   reg         source_hit;
   reg  [9:0]  source_hit_slot;
@@ -212,6 +225,16 @@ module umq_splice (
       if (recent_valid[r] && (recent_seq[r*11 +: 11] == tag_target[10:0]) && recent_tag_next[r*11 + 10]) begin
         tag_hit = 1'b1;
         tag_hit_slot = recent_tag_next[r*11 +: 10];
+      end
+    end
+    for (r = 0; r < WAITING; r = r + 1) begin
+      if (waiting_source[r] && (waiting_seq[r*11 +: 11] == source_target[10:0])) begin
+        source_hit = 1'b1;
+        source_hit_slot = waiting_source_next[r*10 +: 10];
+      end
+      if (waiting_tag[r] && (waiting_seq[r*11 +: 11] == tag_target[10:0])) begin
+        tag_hit = 1'b1;
+        tag_hit_slot = waiting_tag_next[r*10 +: 10];
       end
     end
   end
@@ -443,6 +466,58 @@ module umq_splice (
 
   assign forward_valid = forward_hit;
   assign forward_seq = forward_head;
+
+  // a head read that names a live entry ahead of the claim records the claim as waiting
+  wire [10:0] source_read_distance = source_read_data[10:0] - oldest_seq[10:0];
+  wire [10:0] tag_read_distance = tag_read_data[10:0] - oldest_seq[10:0];
+  wire        source_behind = busy && source_returning && !source_match && source_read_data[20]
+                            && (source_read_distance < job_distance);
+  wire        tag_behind = busy && tag_returning && !tag_match && tag_read_data[20]
+                         && (tag_read_distance < job_distance);
+  wire [1:0]  waiting_slot = job_waiting ? waiting_back - 2'd1 : waiting_back;
+  integer w;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      waiting_source <= {WAITING{1'b0}};
+      waiting_tag <= {WAITING{1'b0}};
+      waiting_back <= 2'd0;
+      job_waiting <= 1'b0;
+    end else begin
+      for (w = 0; w < WAITING; w = w + 1) begin
+        if (waiting_seq[w*11 +: 11] == oldest_seq[10:0]) begin
+          waiting_source[w] <= 1'b0;
+          waiting_tag[w] <= 1'b0;
+        end
+      end
+      if (take_claim) begin
+        job_waiting <= 1'b0;
+      end else if (source_behind || tag_behind) begin
+        job_waiting <= 1'b1;
+        if (!job_waiting) begin
+          waiting_back <= waiting_back + 2'd1;
+          waiting_source[waiting_slot] <= source_behind;
+          waiting_tag[waiting_slot] <= tag_behind;
+        end else begin
+          if (source_behind)
+            waiting_source[waiting_slot] <= 1'b1;
+          if (tag_behind)
+            waiting_tag[waiting_slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // waiting claims' data has no reset, because the chain flags cover it
+  always @(posedge clk) begin
+    if (source_behind || tag_behind) begin
+      waiting_seq[waiting_slot*11 +: 11] <= job_seq[10:0];
+      if (source_behind)
+        waiting_source_next[waiting_slot*10 +: 10] <= source_target[9:0];
+      if (tag_behind)
+        waiting_tag_next[waiting_slot*10 +: 10] <= tag_target[9:0];
+    end
+  end
 
   // an entry leaves the table when the oldest end reaches it
   reg [RECENT-1:0] recent_kept;
