@@ -199,9 +199,9 @@ module umq_splice (
   // recent claims.
   reg  [WAITING-1:0]    waiting_source;
   reg  [WAITING-1:0]    waiting_tag;
-  reg  [WAITING*11-1:0] waiting_seq;
-  reg  [WAITING*10-1:0] waiting_source_next;
-  reg  [WAITING*10-1:0] waiting_tag_next;
+  wire [WAITING*11-1:0] waiting_seq;
+  wire [WAITING*10-1:0] waiting_source_next;
+  wire [WAITING*10-1:0] waiting_tag_next;
   reg  [1:0]  waiting_back;
   reg         job_waiting;
 
@@ -508,16 +508,22 @@ module umq_splice (
     end
   end
 
-  // waiting claims' data has no reset, because the chain flags cover it
-  always @(posedge clk) begin
-    if (source_behind || tag_behind) begin
-      waiting_seq[waiting_slot*11 +: 11] <= job_seq[10:0];
-      if (source_behind)
-        waiting_source_next[waiting_slot*10 +: 10] <= source_target[9:0];
-      if (tag_behind)
-        waiting_tag_next[waiting_slot*10 +: 10] <= tag_target[9:0];
+  // Waiting claims' data has no reset, because the chain flags cover it. Both next pointers are written
+  // each time, since a chain whose head read found no match keeps its target unchanged.
+  genvar m;
+
+  generate
+    for (m = 0; m < WAITING; m = m + 1) begin : waiting_slot_data
+      umq_gated_register #(.WIDTH(31)) u_data (
+        .clk     (clk),
+        .reset   (reset),
+        .scan_en (scan_en),
+        .enable  ((source_behind || tag_behind) && (waiting_slot == m)),
+        .d       ({job_seq[10:0], source_target[9:0], tag_target[9:0]}),
+        .q       ({waiting_seq[m*11 +: 11], waiting_source_next[m*10 +: 10], waiting_tag_next[m*10 +: 10]})
+      );
     end
-  end
+  endgenerate
 
   // an entry leaves the table when the oldest end reaches it
   reg [RECENT-1:0] recent_kept;
