@@ -460,7 +460,7 @@ claim broadcast seen while the read was in flight. Its next pointer led to
 the claimed entry through claimed entries only. A walker that
 loaded the entry from the head word, or reached it through tombstones only
 from there, or restarted at a head given by an append, or walks the log, has
-no predecessor. Each claim enters two structures.
+no predecessor. Each claim enters the claim queue and the recent claims.
 
 ==================  =======  =====================================================
 Structure           Entries  Use
@@ -470,6 +470,9 @@ claim queue         8        claims waiting for the splicer, oldest first; while
 recent claims       16       sequence number and both next pointers of the last
                              16 claims; an entry is invalidated when the oldest
                              end reaches it
+waiting claims      4        sequence number and next pointer, per chain type, of
+                             the last 4 claims whose head read named a live entry
+                             ahead of them; invalidated as the recent claims are
 last head written   2        chain index and sequence number of the last head
                              write of the splicer or the oldest end, one for
                              source and one for tag chains; the row holds that
@@ -513,12 +516,22 @@ the slot distance, modulo 1,024. Both numbers are selected from the oldest
 end's upper bits and their increments by comparing the claim's 11 bits with
 the oldest end's and the next slot with the entry's, so no add lies between
 the claim queue and the targets. While the target is itself in the recent
-claims with a set next pointer on that chain, the target moves on to that
-next entry, one step per cycle. The head is then written with the target,
-unread. A run of claimed entries at the front of a chain is so spliced out
-with one write, including entries that were claimed while a live entry still
-stood ahead of them, once that live entry is claimed and while they are among
-the last 16 claims. A claim that the oldest end has passed is dropped when it
+claims or the waiting claims with a set next pointer on that chain, the
+target moves on to that next entry, one step per cycle. The head is then
+written with the target, unread. A run of claimed entries at the front of a
+chain is so spliced out with one write, including entries that were claimed
+while a live entry still stood ahead of them, once that live entry is claimed.
+
+Claims can reach the splicer out of chain order, because a search that
+starts later can claim an entry behind the one that an earlier search is
+still reading. The job of a claim behind a live entry then reads a head that
+names that entry and writes nothing. Such a claim becomes a waiting claim
+when its head read returns a live entry ahead of it, with the next pointer of
+the chain that was read. Beside traffic, claims of other chains can push it
+out of the recent claims before the claim of the front entry is taken, and
+the waiting claims still carry the step. A waiting claim needs no further
+check, because a claimed entry stays claimed and its next pointer only moves
+forward. A claim that the oldest end has passed is dropped when it
 is taken. A head is written only while its target lies above the oldest
 entry, so the oldest end, which decides on an entry's heads from the cycle in
 which it reaches it, sees every head write to the entry's rows in the last
@@ -723,8 +736,8 @@ The following tombstones are not spliced.
   must lie above the oldest end by one entry of margin. Claimed entries
   directly behind a live oldest entry stay until it is claimed.
 * Rewrites that find no idle bank cycle within 255 cycles are given up, and
-  a run of claimed entries longer than the recent claims can follow stops at
-  the first entry that has left them. These stay until the oldest end passes
+  a run of claimed entries longer than the recent and waiting claims can
+  follow stops at the first entry that has left them. These stay until the oldest end passes
   them or a later splice runs through them.
 
 The number of tombstones that a search steps over in the sustained workload
@@ -780,6 +793,8 @@ recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a full queue holds log claims back
 recent claims in the splicer        16        a live entry's claim and up to 15
                                               claimed entries behind it
+waiting claims in the splicer       4         claims behind a front entry whose
+                                              claim comes later
 inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
 inner splice wait                   255       cycles before a rewrite is given up
@@ -851,12 +866,13 @@ writes took the idle bucket slots that other-chain head reads need and
 claims dropped at the full queue rose from about 10% to 26% (run record of
 the splice attempts).
 
-A run of claimed entries can still outlast the 16 recent claims while the
-claim of the live entry ahead of it waits. At seeds 4 and 7 the ``splice``
-run's ``splice-behind-claimed-live-traffic`` check misses one round of 8 for
-that reason (round 31, a tag chain with 5 claimed entries, 16 edges to the
-first live entry), so ``make check-splice`` fails on them. The seeds
-that meet the case move with the claim and reclaim timing.
+A run of claimed entries behind a live front entry is stepped over only
+while its claims are among the recent or the waiting claims. More than four
+claims that find the front entry live, with more than 16 claims of other
+chains before the front entry's own claim, still leave tombstones. ``make
+check-splice`` passes at seeds 1 to 8, where round 31 of the ``splice`` run
+(a tag chain with 5 claimed entries, whose front entry's claim reaches the
+splicer last) meets four such claims.
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims where the last head write of that chain type went to another
