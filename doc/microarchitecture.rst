@@ -886,9 +886,15 @@ cycles), appends run at 3.06 cycles an append over appends 500 to 4,000 at
 ``+seed=1``, and at 3.93 once the log has filled. Every receive takes 12
 edges or fewer, because each one walks past the entry that the one before it
 is claiming. With a random key for every header and a receive for the header
-accepted 8 before it, appends run at 3.98 cycles at ``+seed=1`` and at 4.07
-to 4.10 at seeds 2 to 4, so that rate is met at the first seed only. It rests
-on the backlog rule of the bucket controller. Without it the same RTL ran at 4.40,
+accepted 8 before it, appends run at 3.98 cycles at ``+seed=1`` and at 4.02
+to 4.10 at seeds 2 to 8, so that rate is met at the first seed only. At the
+slower seeds reclaim falls behind the appends, and at ``+seed=2`` the log
+grows from about 50 to 140 entries over the measured appends. In each 1,000
+cycles of that part the compactor spends 50 to 130 cycles waiting for its
+read-ahead of the next entry, 90 to 240 in its retry state behind searches
+that stand on the oldest slot and 50 to 110 waiting for head writes, while
+the source bucket memory is busy in 870 to 890. The rate rests on the
+backlog rule of the bucket controller. Without it the same RTL ran at 4.40,
 and the splice write that goes with an oldest-end write then slowed the
 ``append`` run's pattern with both tails in the new slot's bank to 4.45
 cycles, against 3.09 with the rule.
@@ -904,7 +910,9 @@ frozen core. The area recovery of e5871d2 (clock gates, unreset data
 registers, 12-bit walker sequence numbers, the result header from the walker
 key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
 and 48.13% at floorplan before the scan swap, with the same cycle behaviour
-(``runs/r13_area_recovery.rst``).
+(``runs/r13_area_recovery.rst``). The splicer's waiting claims add 643 cells
+and 83 um2 to the compactor, so ``make synth`` gives 63,796 cells and 12,058
+registers, and the placed design area is 17,284 um2 (54%).
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL no longer
