@@ -467,12 +467,15 @@ module umq_splice (
   assign forward_valid = forward_hit;
   assign forward_seq = forward_head;
 
-  // a head read that names a live entry ahead of the claim records the claim as waiting
+  // A head read that names a live entry ahead of the claim records the claim as waiting. The claimed
+  // entry must lie above the oldest end, so that the oldest end still reaches it and clears the record,
+  // which an 11-bit sequence number would otherwise alias 2,048 entries later.
   wire [10:0] source_read_distance = source_read_data[10:0] - oldest_seq[10:0];
   wire [10:0] tag_read_distance = tag_read_data[10:0] - oldest_seq[10:0];
-  wire        source_behind = busy && source_returning && !source_match && source_read_data[20]
+  wire        job_above = (job_distance != 11'd0) && !job_distance[10];
+  wire        source_behind = busy && source_returning && !source_match && source_read_data[20] && job_above
                             && (source_read_distance < job_distance);
-  wire        tag_behind = busy && tag_returning && !tag_match && tag_read_data[20]
+  wire        tag_behind = busy && tag_returning && !tag_match && tag_read_data[20] && job_above
                          && (tag_read_distance < job_distance);
   wire [1:0]  waiting_slot = job_waiting ? waiting_back - 2'd1 : waiting_back;
   integer w;
