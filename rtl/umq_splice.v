@@ -51,7 +51,7 @@ module umq_splice (
 
   localparam CLAIMS = 8;
   localparam RECENT = 16;
-  localparam WAITING = 4;
+  localparam WAITING = 8;
 
   // claims, with the chain indices and next pointers that the granted walker read
   wire [6:0]  claim_source_index;
@@ -87,6 +87,8 @@ module umq_splice (
   // each claim's predecessor on the chain its walker walked, and whether that was a tag chain
   wire [RECENT*11-1:0] recent_pred;
   wire [RECENT-1:0]    recent_pred_tag;
+  // whether the claim's walker walked a chain, which with no predecessor puts the claim at that chain's head
+  wire [RECENT-1:0]    recent_walked;
 
   // The head each chain type last had written, by the splicer or the oldest end, whose row holds that
   // value while the entry is in the log. It still names the oldest entry, which is the usual head where
@@ -139,13 +141,28 @@ module umq_splice (
   // The ordering check grants no log claim while the queue, with the claim granted last cycle, is full.
   assign claim_room = ({3'd0, claim_valid} + claim_count) < 4'd8;
 
+  // A predecessor that is itself a recent claim at the head of the same chain puts the claim there too,
+  // because every entry before the predecessor and between the two is claimed.
+  reg         pred_at_head;
+  integer h;
+
+  always @(*) begin
+    pred_at_head = 1'b0;
+    for (h = 0; h < RECENT; h = h + 1) begin
+      if (recent_valid[h] && (recent_seq[h*11 +: 10] == claim_head_pred[9:0]) && recent_walked[h]
+          && !recent_pred[h*11 + 10] && (recent_pred_tag[h] == claim_head_pointer[25])) begin
+        pred_at_head = 1'b1;
+      end
+    end
+  end
+
   // A claim is at its chain's head if its walker loaded it from the head word or reached it from there
   // through claimed entries only (no predecessor), or if the splicer's own last write on that chain named
   // it. The chain the walker did not walk is read and compared instead.
-  wire        source_at_head = claim_head_pointer[22] || (claim_head_pointer[24] && !claim_head_pred[10])
+  wire        source_at_head = claim_head_pointer[22] || (claim_head_pointer[24] && (!claim_head_pred[10] || pred_at_head))
                              || (last_source_live && (last_source_row == claim_head_source_index)
                                  && (last_source_seq == claim_head_low));
-  wire        tag_at_head = claim_head_pointer[23] || (claim_head_pointer[25] && !claim_head_pred[10])
+  wire        tag_at_head = claim_head_pointer[23] || (claim_head_pointer[25] && (!claim_head_pred[10] || pred_at_head))
                           || (last_tag_live && (last_tag_row == claim_head_tag_index)
                               && (last_tag_seq == claim_head_low));
   // Sequence numbers of the claim and its two targets are selected from the oldest end's upper bits and
@@ -202,7 +219,7 @@ module umq_splice (
   wire [WAITING*11-1:0] waiting_seq;
   wire [WAITING*10-1:0] waiting_source_next;
   wire [WAITING*10-1:0] waiting_tag_next;
-  reg  [1:0]  waiting_back;
+  reg  [2:0]  waiting_back;
   reg         job_waiting;
 
   // targets that are claimed entries themselves are stepped over through their recorded next pointers
@@ -477,14 +494,14 @@ module umq_splice (
                             && (source_read_distance < job_distance);
   wire        tag_behind = busy && tag_returning && !tag_match && tag_read_data[20] && job_above
                          && (tag_read_distance < job_distance);
-  wire [1:0]  waiting_slot = job_waiting ? waiting_back - 2'd1 : waiting_back;
+  wire [2:0]  waiting_slot = job_waiting ? waiting_back - 3'd1 : waiting_back;
   integer w;
 
   always @(posedge clk) begin
     if (reset) begin
       waiting_source <= {WAITING{1'b0}};
       waiting_tag <= {WAITING{1'b0}};
-      waiting_back <= 2'd0;
+      waiting_back <= 3'd0;
       job_waiting <= 1'b0;
     end else begin
       for (w = 0; w < WAITING; w = w + 1) begin
@@ -498,7 +515,7 @@ module umq_splice (
       end else if (source_behind || tag_behind) begin
         job_waiting <= 1'b1;
         if (!job_waiting) begin
-          waiting_back <= waiting_back + 2'd1;
+          waiting_back <= waiting_back + 3'd1;
           waiting_source[waiting_slot] <= source_behind;
           waiting_tag[waiting_slot] <= tag_behind;
         end else begin
@@ -578,7 +595,7 @@ module umq_splice (
     end
   endgenerate
 
-  umq_gated_register #(.WIDTH(RECENT*45)) u_recent (
+  umq_gated_register #(.WIDTH(RECENT*46)) u_recent (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
@@ -587,8 +604,9 @@ module umq_splice (
                recent_source_next[(RECENT-1)*11-1:0], claim_pointer[10:0],
                recent_tag_next[(RECENT-1)*11-1:0], claim_pointer[21:11],
                recent_pred[(RECENT-1)*11-1:0], claim_pointer[36:26],
-               recent_pred_tag[RECENT-2:0], claim_pointer[25]}),
-    .q       ({recent_seq, recent_source_next, recent_tag_next, recent_pred, recent_pred_tag})
+               recent_pred_tag[RECENT-2:0], claim_pointer[25],
+               recent_walked[RECENT-2:0], claim_pointer[24] || claim_pointer[25]}),
+    .q       ({recent_seq, recent_source_next, recent_tag_next, recent_pred, recent_pred_tag, recent_walked})
   );
 
   always @(posedge clk) begin
