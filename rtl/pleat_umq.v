@@ -57,6 +57,7 @@ module pleat_umq #(
 
   // shared state
   wire [19:0] oldest_seq;
+  wire [19:0] oldest_walk;
   wire [19:0] oldest_append;
   wire [19:0] frontier;
   wire [19:0] header_seq;
@@ -394,7 +395,7 @@ module pleat_umq #(
         .load_index         (load_index),
         .head_load          (head_load[i]),
         .head_word          (head_word),
-        .oldest_seq         (oldest_seq),
+        .oldest_seq         (oldest_walk),
         .frontier           (frontier),
         .stalled            (stalled),
         .hop_request        (hop_request[i]),
@@ -464,6 +465,7 @@ module pleat_umq #(
   wire             compact_fetch_valid;
   wire [9:0]       compact_fetch_slot;
   wire [9:0]       compact_entry_slot;
+  wire [9:0]       compact_ahead_slot;
   wire [3:0]       compact_read_bank = compact_read_valid ? (4'd1 << compact_read_slot[1:0]) : 4'd0;
   wire [3:0]       compact_fetch_bank = compact_fetch_valid ? (4'd1 << compact_fetch_slot[1:0]) : 4'd0;
   wire             claim_log = grant_valid && grant_claim && !grant_pending;
@@ -785,15 +787,19 @@ module pleat_umq #(
 
   // pointer writes to the compactor's read-ahead entry and to the oldest entry
   reg         fetch_updated;
+  reg         ahead_updated;
   reg         oldest_updated;
   integer     u;
 
   always @(*) begin
     fetch_updated = 1'b0;
+    ahead_updated = 1'b0;
     oldest_updated = 1'b0;
     for (u = 0; u < 4; u = u + 1) begin
       fetch_updated = fetch_updated || (bank_update[u] && (compact_entry_slot[1:0] == u[1:0])
                                         && (bank_update_row[u*8 +: 8] == compact_entry_slot[9:2]));
+      ahead_updated = ahead_updated || (bank_update[u] && (compact_ahead_slot[1:0] == u[1:0])
+                                        && (bank_update_row[u*8 +: 8] == compact_ahead_slot[9:2]));
       oldest_updated = oldest_updated || (bank_update[u] && (oldest_seq[1:0] == u[1:0])
                                           && (bank_update_row[u*8 +: 8] == oldest_seq[9:2]));
     end
@@ -806,6 +812,7 @@ module pleat_umq #(
     .frontier           (frontier),
     .oldest_seq         (oldest_seq),
     .oldest_append      (oldest_append),
+    .oldest_walk        (oldest_walk),
     .count_reclaim      (count_reclaim),
     .read_valid         (compact_read_valid),
     .read_slot          (compact_read_slot),
@@ -814,6 +821,7 @@ module pleat_umq #(
     .prefetch_valid     (compact_fetch_valid),
     .prefetch_slot      (compact_fetch_slot),
     .fetch_slot         (compact_entry_slot),
+    .ahead_slot         (compact_ahead_slot),
     .prefetch_done      (|(compact_done & compact_fetch_bank)),
     .prefetch_key       (bank_log[fetch_bank*128 + 56 +: 72]),
     .prefetch_pointer   (bank_pointer[fetch_bank*32 +: 25]),
@@ -845,6 +853,7 @@ module pleat_umq #(
     .guard_tomb         (|guard_hit),
     .guard_reading      (guard_reading),
     .fetch_updated      (fetch_updated),
+    .ahead_updated      (ahead_updated),
     .oldest_updated     (oldest_updated),
     .dispatch_active    (dispatch_holds),
     .starving           (compact_starving),

@@ -6,6 +6,7 @@ module umq_compact (
   input  wire [19:0]  frontier,
   output reg  [19:0]  oldest_seq,
   output reg  [19:0]  oldest_append,
+  output reg  [19:0]  oldest_walk,
   output reg          count_reclaim,
 
   output wire         read_valid,
@@ -15,6 +16,7 @@ module umq_compact (
   output wire         prefetch_valid,
   output wire [9:0]   prefetch_slot,
   output wire [9:0]   fetch_slot,
+  output wire [9:0]   ahead_slot,
   input  wire         prefetch_done,
   input  wire [71:0]  prefetch_key,
   input  wire [24:0]  prefetch_pointer,
@@ -49,6 +51,7 @@ module umq_compact (
   input  wire         guard_tomb,
   input  wire         guard_reading,
   input  wire         fetch_updated,
+  input  wire         ahead_updated,
   input  wire         oldest_updated,
   input  wire         dispatch_active,
   output wire         starving,
@@ -75,7 +78,7 @@ module umq_compact (
   localparam STATE_HEADS = 3'd5;
   localparam STATE_RETRY = 3'd6;
 
-  // the oldest end is kept three times, so that the increment and the append unit each see a light load
+  // the oldest end is kept four times, so that the increment, the append unit and the walkers each see a light load
   reg [19:0] oldest_own;
   reg [19:0] oldest_next;
 
@@ -101,6 +104,13 @@ module umq_compact (
   // a pointer write to the entry since its read ahead, after which an unset next pointer is read again
   reg        fetch_stale;
   reg        entry_stale;
+  // the entry after the read-ahead one, read while the read-ahead entry waits
+  reg        ahead_fetched;
+  reg [6:0]  ahead_source_index;
+  reg [6:0]  ahead_tag_index;
+  reg [24:0] ahead_pointer;
+  reg        ahead_claimed;
+  reg        ahead_stale;
 
   wire [9:0] oldest_slot = oldest_own[9:0];
   wire       claim_on_oldest = claim_valid && (claim_slot == oldest_slot);
@@ -121,10 +131,14 @@ module umq_compact (
   // cycle, so that the next read ahead is back when the entry advances.
   wire [19:0] fetch_seq_next = fetch_seq + 20'd1;
   wire        take_idle = fetched && (state == STATE_IDLE);
-  wire        prefetch_early = take_idle && (fetch_seq_next != frontier);
-  assign prefetch_valid = prefetch_early || (!fetched && !fetch_returning && (fetch_seq != frontier));
-  assign prefetch_slot = take_idle ? fetch_seq_next[9:0] : fetch_seq[9:0];
+  wire        prefetch_early = take_idle && !ahead_fetched && !fetch_returning && (fetch_seq_next != frontier);
+  // A held read-ahead entry has the one after it read too, so that an advance finds its successor.
+  wire        prefetch_ahead = fetched && !take_idle && !ahead_fetched && !fetch_returning
+                             && (fetch_seq_next != frontier);
+  assign prefetch_valid = prefetch_early || prefetch_ahead || (!fetched && !fetch_returning && (fetch_seq != frontier));
+  assign prefetch_slot = (take_idle || prefetch_ahead) ? fetch_seq_next[9:0] : fetch_seq[9:0];
   assign fetch_slot = fetch_seq[9:0];
+  assign ahead_slot = fetch_seq_next[9:0];
   // the row hold of a claim broadcast in this cycle is not yet seen by a read ahead issued in it
   wire       claim_on_next = claim_valid && (claim_slot == fetch_seq_next[9:0]);
 
@@ -244,28 +258,56 @@ module umq_compact (
       fetch_pointer <= 25'd0;
       fetch_claimed <= 1'b0;
       fetch_stale <= 1'b0;
+      ahead_fetched <= 1'b0;
+      ahead_claimed <= 1'b0;
+      ahead_stale <= 1'b0;
     end else begin
       fetch_returning <= prefetch_valid && prefetch_done;
-      if (prefetch_valid && prefetch_done) begin
-        fetch_stale <= 1'b0;
-      end else if ((fetch_returning || fetched) && fetch_updated) begin
-        fetch_stale <= 1'b1;
-      end
 
-
-      if (fetch_returning) begin
-        fetched <= 1'b1;
-        fetch_source_index <= key_source_index;
-        fetch_tag_index <= key_tag_index;
-        fetch_pointer <= prefetch_pointer;
-      end
-      if (claim_on_fetch) begin
-        fetch_claimed <= 1'b1;
-      end
+      // A returning word fills the read-ahead entry, or the one after it while the read-ahead entry is
+      // held. Updates are watched from the return, because a read and an update never share a bank cycle.
       if (take_next) begin
-        fetched <= 1'b0;
-        fetch_claimed <= take_idle && claim_on_next;
+        fetched <= ahead_fetched || fetch_returning;
+        fetch_claimed <= ahead_claimed || claim_on_next;
+        fetch_stale <= ahead_fetched ? (ahead_stale || ahead_updated) : (fetch_returning && ahead_updated);
         fetch_seq <= fetch_seq_next;
+        ahead_fetched <= 1'b0;
+        ahead_claimed <= 1'b0;
+        if (ahead_fetched) begin
+          fetch_source_index <= ahead_source_index;
+          fetch_tag_index <= ahead_tag_index;
+          fetch_pointer <= ahead_pointer;
+        end else if (fetch_returning) begin
+          fetch_source_index <= key_source_index;
+          fetch_tag_index <= key_tag_index;
+          fetch_pointer <= prefetch_pointer;
+        end
+      end else begin
+        if (fetch_returning && !fetched) begin
+          fetched <= 1'b1;
+          fetch_stale <= fetch_updated;
+          fetch_source_index <= key_source_index;
+          fetch_tag_index <= key_tag_index;
+          fetch_pointer <= prefetch_pointer;
+        end else if (fetched && fetch_updated) begin
+          fetch_stale <= 1'b1;
+        end
+        if (claim_on_fetch) begin
+          fetch_claimed <= 1'b1;
+        end
+
+        if (fetch_returning && fetched) begin
+          ahead_fetched <= 1'b1;
+          ahead_stale <= ahead_updated;
+          ahead_source_index <= key_source_index;
+          ahead_tag_index <= key_tag_index;
+          ahead_pointer <= prefetch_pointer;
+        end else if (ahead_fetched && ahead_updated) begin
+          ahead_stale <= 1'b1;
+        end
+        if (claim_on_next) begin
+          ahead_claimed <= 1'b1;
+        end
       end
     end
   end
@@ -275,6 +317,7 @@ module umq_compact (
       state <= STATE_IDLE;
       oldest_seq <= 20'd0;
       oldest_append <= 20'd0;
+      oldest_walk <= 20'd0;
       oldest_own <= 20'd0;
       oldest_next <= 20'd1;
       count_reclaim <= 1'b0;
@@ -384,6 +427,7 @@ module umq_compact (
       if (advance) begin
         oldest_seq <= oldest_next;
         oldest_append <= oldest_next;
+        oldest_walk <= oldest_next;
         oldest_own <= oldest_next;
         oldest_next <= oldest_next + 20'd1;
         count_reclaim <= 1'b1;
