@@ -269,8 +269,15 @@ module umq_walker (
     .q       (head_word_q)
   );
 
+  // The head must lie in [oldest_seq, snap) modulo 2^20. Three compares side by side replace two
+  // subtracts and a compare in series, which left this register short of the clock.
+  wire head_above_oldest = (head_word_q[19:0] >= oldest_seq);
+  wire head_below_snap = (head_word_q[19:0] < snap);
+  wire window_unwrapped = (snap >= oldest_seq);
+
   always @(posedge clk) begin
-    head_ok <= head_word_q[20] && ((head_word_q[19:0] - oldest_seq) < (snap - oldest_seq));
+    head_ok <= head_word_q[20] && (window_unwrapped ? (head_above_oldest && head_below_snap)
+                                                    : (head_above_oldest || head_below_snap));
   end
 
   umq_gated_register #(.WIDTH(12)) u_snoop_seq (
