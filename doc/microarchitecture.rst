@@ -392,15 +392,19 @@ below the frontier.
    indices. A claim broadcast for that slot marks it claimed. An entry taken
    while the compactor is idle has the read ahead of the entry after it
    issued in the same cycle, on registered state only, so that the next
-   words are back by the time the entry advances. A claim broadcast in that
-   cycle is taken from the broadcast, because the bank holds its row only
+   words are back by the time the entry advances. While the read-ahead
+   entry waits, the entry after it is read too, so that an advance usually
+   finds its successor already read and takes it in the same edge. Each of
+   the two entries keeps its own claim flag and write watch, and the second
+   moves up when the first is taken. A claim broadcast in the cycle of a
+   read is taken from the broadcast, because the bank holds its row only
    from the next cycle.
 2. The compactor locks both chain indices.
 3. If either next pointer of a chain that still holds the entry was unset at
    the read ahead, and a pointer write of a bank engine has reached the
    entry's row since, the pointer word is read again under the lock. The
    banks report every engine write, and the compactor compares its row with
-   the read-ahead entry and the oldest entry. An unset pointer that no write
+   the two read-ahead entries and the oldest entry. An unset pointer that no write
    has reached is still current, because a link into the entry must finish
    before the lock is granted and none starts while it is held. A set next
    pointer changes only by an inner splice, which moves it forward past
@@ -467,11 +471,11 @@ Structure           Entries  Use
 ==================  =======  =====================================================
 claim queue         8        claims waiting for the splicer, oldest first; while it
                              is full the ordering check grants no log claim
-recent claims       16       sequence number and both next pointers of the last
-                             16 claims; an entry is invalidated when the oldest
-                             end reaches it
-waiting claims      4        sequence number and next pointer, per chain type, of
-                             the last 4 claims whose head read named a live entry
+recent claims       16       sequence number, both next pointers, predecessor and
+                             walked chain of the last 16 claims; an entry is
+                             invalidated when the oldest end reaches it
+waiting claims      8        sequence number and next pointer, per chain type, of
+                             the last 8 claims whose head read named a live entry
                              ahead of them; invalidated as the recent claims are
 last head written   2        chain index and sequence number of the last head
                              write of the splicer or the oldest end, one for
@@ -489,6 +493,11 @@ next pointer, whether the entry is the chain's head.
   passed only claimed entries from the head word (or from a head that an
   append or a forward gave it). Every entry ahead of the claimed one on the
   chain is then claimed, which is all that an unread head write needs.
+* The walker walked that chain, and its predecessor is among the recent
+  claims, walked on the same chain type with no predecessor of its own. Every
+  entry before that predecessor and between the two is then claimed. The
+  predecessor's own job may already have moved the head onto this entry,
+  where an inner splice behind the predecessor would leave it at the head.
 * The last head write on that chain type, by the splicer or the oldest end,
   was to this chain and named this entry.
 * Otherwise, for a chain that the walker did not walk, the head word is read
@@ -793,8 +802,9 @@ recent appends for tail forwarding  8         chains that recur within 8 appends
 splice claim queue                  8         a full queue holds log claims back
 recent claims in the splicer        16        a live entry's claim and up to 15
                                               claimed entries behind it
-waiting claims in the splicer       4         claims behind a front entry whose
-                                              claim comes later
+waiting claims in the splicer       8         claims behind a front entry whose
+                                              claim comes later, beside traffic
+                                              claims that also wait
 inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
 inner splice wait                   255       cycles before a rewrite is given up
@@ -818,9 +828,9 @@ hop and compactor addresses only. The snapshot is formed from the registered
 header transfer (the count of earlier transfers plus the one in the pin
 register).
 
-The compactor keeps the oldest end in three equal registers, one for the
-walkers, dispatch, banks and buckets, one for the append unit and one for its
-own use, and the next value in a fourth. Its increment therefore starts from
+The compactor keeps the oldest end in four equal registers, one for the
+walkers, one for dispatch, banks and buckets, one for the append unit and one
+for its own use, and the next value in a fifth. Its increment therefore starts from
 a lightly loaded register and never passes the walkers' fanout.
 
 ``hdr_data`` and ``req_data`` go straight into registers. ``hdr_valid`` and
@@ -867,12 +877,13 @@ claims dropped at the full queue rose from about 10% to 26% (run record of
 the splice attempts).
 
 A run of claimed entries behind a live front entry is stepped over only
-while its claims are among the recent or the waiting claims. More than four
-claims that find the front entry live, with more than 16 claims of other
-chains before the front entry's own claim, still leave tombstones. ``make
-check-splice`` passes at seeds 1 to 8, where round 31 of the ``splice`` run
-(a tag chain with 5 claimed entries, whose front entry's claim reaches the
-splicer last) meets four such claims.
+while its claims are among the recent or the waiting claims. More than eight
+claims of any chains that find a live entry ahead of them, with more than 16
+other claims, between such a claim and the front entry's own claim still
+leave tombstones. ``make check-splice`` passes at seeds 1 to 8, where round
+31 of the ``splice`` run (a tag chain with 5 claimed entries, whose front
+entry's claim reaches the splicer last) meets four such claims of its own
+chain beside traffic.
 
 The oldest end moves a spliced head back to the next entry of the entry that
 it reclaims where the last head write of that chain type went to another
@@ -882,22 +893,22 @@ head write names that chain and the oldest end leaves the head alone.
 
 In the sustained receive workload on one chain (headers of one key back to
 back from an idle block, a receive of the oldest header not yet named every 4
-cycles), appends run at 3.06 cycles an append over appends 500 to 4,000 at
-``+seed=1``, and at 3.93 once the log has filled. Every receive takes 12
-edges or fewer, because each one walks past the entry that the one before it
-is claiming. With a random key for every header and a receive for the header
-accepted 8 before it, appends run at 3.98 cycles at ``+seed=1`` and at 4.02
-to 4.10 at seeds 2 to 8, so that rate is met at the first seed only. At the
-slower seeds reclaim falls behind the appends, and at ``+seed=2`` the log
-grows from about 50 to 140 entries over the measured appends. In each 1,000
-cycles of that part the compactor spends 50 to 130 cycles waiting for its
-read-ahead of the next entry, 90 to 240 in its retry state behind searches
-that stand on the oldest slot and 50 to 110 waiting for head writes, while
-the source bucket memory is busy in 870 to 890. The rate rests on the
-backlog rule of the bucket controller. Without it the same RTL ran at 4.40,
-and the splice write that goes with an oldest-end write then slowed the
-``append`` run's pattern with both tails in the new slot's bank to 4.45
-cycles, against 3.09 with the rule.
+cycles), appends run at 3.11 to 3.12 cycles an append over appends 500 to
+4,000 at ``+seed=1`` to 8, and at 3.94 at ``+seed=1`` once the log has
+filled. Every receive
+takes 12 edges or fewer, because each one walks past the entry that the one
+before it is claiming. With a random key for every header and a receive for
+the header accepted 8 before it, appends run at 3.60 to 3.84 cycles at
+``+seed=1`` to 8. That rate rests on the compactor's second read-ahead
+entry. With one, reclaim fell behind the appends at seeds 2 to 8 (4.02 to
+4.10 cycles), and the compactor spent 50 to 130 of every 1,000 cycles
+waiting for its read-ahead and about 150 more taking the entry from idle. It
+also rests on the backlog rule of the bucket controller. Without that rule
+the random-key part ran at 4.40 cycles with one read-ahead entry, and the
+splice write that goes with an oldest-end write slowed the ``append`` run's
+pattern with both tails in the new slot's bank to 4.45 cycles. With both,
+that pattern runs at 3.59 cycles, the pattern with equal tails at 3.14 and
+the one beside source probes at 3.79 at ``+seed=1``.
 
 ``make synth`` on commit 646bdf6 gives 64,946 cells and 11,705 registers,
 against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells
@@ -925,8 +936,8 @@ slots, and no passing run steps over a recent claim or drops a queued claim
 that the oldest end has passed. With the reread on the oldest end's head rows
 left out, the 3-slot run finds no error (Protocol models chapter). Neither
 model holds the last head written as the oldest end uses it, the target rule
-for head writes, the passed-claim rule, the compactor's write watch or its
-early read ahead, nor the walkers' read ahead. These, a full claim queue of 8
+for head writes, the passed-claim rule, the compactor's write watch, its
+early read ahead or its second read-ahead entry, nor the walkers' read ahead. These, a full claim queue of 8
 and the steps over recent claims rest on the arguments under Search pipeline,
 Compactor and Splicer and on the testbench. The check
 ``P4-front-claim-reclaim`` of the testbench places a splice job beside the
