@@ -241,10 +241,15 @@ module umq_bucket #(
                               || ((compact_locked || compact_lock_request)
                                   && (compact_tag_index == scrub_row[6:0])));
 
-  // a word is stale once its sequence number has left the log
-  wire [19:0] scrub_distance = scrub_read_data[19:0] - oldest_seq;
+  // A word is stale once its sequence number has left [oldest_seq, append_seq) modulo 2^20. The
+  // memory's read data meets three compares side by side rather than a subtract and a compare.
   wire [19:0] scrub_window = append_seq - oldest_seq;
-  wire        scrub_stale = scrub_read_data[20] && (scrub_distance >= scrub_window);
+  wire        scrub_above_oldest = (scrub_read_data[19:0] >= oldest_seq);
+  wire        scrub_below_append = (scrub_read_data[19:0] < append_seq);
+  wire        scrub_unwrapped = (append_seq >= oldest_seq);
+  wire        scrub_live = scrub_unwrapped ? (scrub_above_oldest && scrub_below_append)
+                                           : (scrub_above_oldest || scrub_below_append);
+  wire        scrub_stale = scrub_read_data[20] && !scrub_live;
   wire        scrub_served = source_scrub || tag_scrub;
 
   always @(posedge clk) begin
