@@ -923,10 +923,11 @@ key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
 and 48.13% at floorplan before the scan swap, with the same cycle behaviour
 (``runs/r13_area_recovery.rst``). The splicer's waiting claims, the
 second read-ahead entry and the walkers' copy of the oldest end bring the
-compactor to 10,279 cells and 1,350 um2 (8,760 and 1,151 before). With the
-walkers' head-window compare of three parallel compares ``make synth`` gives
-62,702 cells, 12,269 registers and 7,886 um2 of cells, and the placed design
-area is 17,261 um2 (54%).
+compactor to 10,315 cells and 1,352 um2 (8,760 and 1,151 before). With the
+head-window compare of the walkers and the stale-word compare of the scrub
+each made of three parallel compares, ``make synth`` gives 62,430 cells,
+12,269 registers and 7,875 um2 of cells, and the placed design area is
+17,253 um2 (54%).
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL no longer
