@@ -796,6 +796,7 @@ module pleat_umq_tb;
   `include "umq_tests.svh"
   `include "umq_pending_checks.svh"
   `include "umq_rate_tests.svh"
+  `include "umq_crossing_tests.svh"
 
   initial begin
     core_period = 0.0;

@@ -4094,6 +4094,8 @@
       claim_burst_sweep(0);
     if (only == "" || only == "splice-front-claimed-path")
       front_path_sweep();
+    if (only == "" || only == "splice-log-walk-front")
+      log_claim_sweep();
     if (only == "" || only == "inner-splice-bank-rewrites")
       bank_rewrite_sweep();
     // in the sign-off runs too, so that the mutation check sees the inner splice
