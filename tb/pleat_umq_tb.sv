@@ -140,11 +140,21 @@ module pleat_umq_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // a run can change csr_period, and csr_stretch lengthens the next low phase once to move csr_clk
+  // against core_clk
+  realtime csr_stretch = 0.0;
+
   initial begin
     csr_clk = 0;
     wait (csr_period > 0.0);
     #(csr_period / 3.0);
-    forever #(csr_period / 2.0) csr_clk = ~csr_clk;
+    forever begin
+      #(csr_period / 2.0) csr_clk = ~csr_clk;
+      if (!csr_clk && csr_stretch > 0.0) begin
+        #(csr_stretch);
+        csr_stretch = 0.0;
+      end
+    end
   end
 
   // outputs change only on their own clock's rising edge, or when their reset asserts

@@ -2889,6 +2889,8 @@
       end
     check(report.errors == errors_before, "reset-core-register-sweep",
           "core reset placed at each cycle of a register read and write: old value inside the window, new value after");
+    read_reload_sweep();
+    stale_ack_sweep();
     settle("reset_core end");
   endtask
 

@@ -319,6 +319,7 @@
              scrub_zero_writes);
     $display("watch: %0d walker compares checked against the live window, %0d outside it or answered wrong",
              window_compares, window_faults);
+    crossing_watch_summary();
   endfunction
 
   // +force=position_behind moves walker 0's position two entries behind the oldest end in its
