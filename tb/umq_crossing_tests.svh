@@ -255,10 +255,14 @@
   // the acknowledge back through the port's own, so csr_ack never rises before the third csr_clk edge
   // after the first edge at which the access is offered, and the access completes four edges after it
   // at the earliest (Register port, Crossing).
+  // Neither grid is a multiple of 10 ps, so no csr_clk edge of a trial meets a core_clk edge and no
+  // reset edge meets either, and the outcome does not hang on the simulator's order within a time step.
   localparam real STALE_CSR_PERIOD = 2.63;
+  localparam int STALE_PHASE_FIRST_PS = 3;
   localparam int STALE_PHASE_STEP_PS = 125;
+  localparam int STALE_DELAY_FIRST_PS = 40;
   localparam int STALE_DELAY_STEP_PS = 100;
-  localparam int STALE_DELAY_LAST_PS = 13100;
+  localparam int STALE_DELAY_LAST_PS = 13140;
   localparam int FULL_HANDSHAKE_EDGES = 4;
 
   task automatic stale_ack_trial(int phase, int delay, output bit good, inout bit shown);
@@ -330,6 +334,7 @@
     int errors_before;
     int trials;
     int misses;
+    int last_phase;
     real csr_period_before;
 
     errors_before = report.errors;
@@ -339,7 +344,7 @@
     @(negedge csr_clk);
     csr_period = STALE_CSR_PERIOD;
     repeat (4) @(csr_sampled);
-    for (int phase = 0; phase < longint'(core_period * 1000.0); phase += STALE_PHASE_STEP_PS) begin
+    for (int phase = STALE_PHASE_FIRST_PS; phase < longint'(core_period * 1000.0); phase += STALE_PHASE_STEP_PS) begin
       int phase_misses;
       int run_first;
       bit shown;
@@ -348,7 +353,8 @@
       run_first = -1;
       shown = 0;
       delays = "";
-      for (int delay = 0; delay <= STALE_DELAY_LAST_PS + STALE_DELAY_STEP_PS; delay += STALE_DELAY_STEP_PS) begin
+      for (int delay = STALE_DELAY_FIRST_PS; delay <= STALE_DELAY_LAST_PS + STALE_DELAY_STEP_PS;
+           delay += STALE_DELAY_STEP_PS) begin
         bit good;
         good = 1;
         if (delay <= STALE_DELAY_LAST_PS) begin
@@ -365,6 +371,7 @@
           run_first = -1;
         end
       end
+      last_phase = phase;
       if (phase_misses > 0)
         $display("stale acknowledge, ID offer %0d ps after a core_clk edge: %0d trials missed, core reset (ps after the offer)%s", phase,
                  phase_misses, delays);
@@ -374,7 +381,8 @@
     repeat (4) @(csr_sampled);
     wait_core_ready("stale acknowledge");
     check(report.errors == errors_before && misses == 0, "reset-core-stale-acknowledge",
-          $sformatf("%0d of %0d pairs of an ID read and a HEADERS read right behind it, at csr_clk %0d ps and core_clk %0d ps, with the edge that takes the ID offer 0 to %0d ps after a core_clk edge and core_rst_n low for one core period from 0 to %0d ps after that edge, return their own register's value at least %0d csr_clk edges after their offer",
+          $sformatf("%0d of %0d pairs of an ID read and a HEADERS read right behind it, at csr_clk %0d ps and core_clk %0d ps, with the edge that takes the ID offer %0d to %0d ps after a core_clk edge and core_rst_n low for one core period from %0d to %0d ps after that edge, return their own register's value at least %0d csr_clk edges after their offer",
                     trials - misses, trials, longint'(STALE_CSR_PERIOD * 1000.0), longint'(core_period * 1000.0),
-                    longint'(core_period * 1000.0) - STALE_PHASE_STEP_PS, STALE_DELAY_LAST_PS, FULL_HANDSHAKE_EDGES));
+                    STALE_PHASE_FIRST_PS, last_phase, STALE_DELAY_FIRST_PS, STALE_DELAY_LAST_PS,
+                    FULL_HANDSHAKE_EDGES));
   endtask
