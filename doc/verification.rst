@@ -20,6 +20,9 @@ File                            Content
 ``tb/umq_tests.svh``            the runs, included into the testbench module
 ``tb/umq_pending_checks.svh``   the claimed-append sweep of ``pending`` and the
                                 revival probes of ``wrap``, included after it
+``tb/umq_crossing_tests.svh``   the log-walk splice rounds of ``compact``, the
+                                register reads across a core reset of ``reset_core``
+                                and the read hold check of the watch, included last
 ``tb/umq_watch.svh``            internal watch, included with ``UMQ_WATCH``
 ``tb/bench.f``                  file list for running the testbench by hand, with
                                 ``UMQ_WATCH`` defined
@@ -131,6 +134,10 @@ its last lines.
        ``scrub_stale``, ``scrub_row``) and both memories' write ports
      - the scrub race check (below), a count of the scrub's zero writes,
        and a count of the races, which ``scrub-holds-append`` reads
+   * - ``read_hold``, ``finish``, ``hold_write`` and ``csr_reset`` of
+       ``u_csr``, and ``u_acknowledge_sync``
+     - the read hold check (below), and the placement of the core reset in
+       ``reset-core-read-reload``
 
 The M5 check fails when a walker that is active holds a position behind the
 oldest end in any state but empty wait and the FIFO query or pending claim
@@ -197,6 +204,18 @@ zero write would erase that write. It fails on the append unit of 003ce7e
 and on a copy without the scrub hold (``scrub-holds-append``, below), and on
 no run of the RTL.
 
+The read hold check fails when ``read_hold`` changes less than one
+``core_clk`` period before a ``csr_clk`` edge that loads ``read_data`` from
+it (``finish`` high for a read, outside a port reset), or in that edge's own
+time step, which the simulator may order after the edge. The path from
+``read_hold`` to ``read_data`` is held to one core period with hold cut,
+which is safe only for a word launched more than a period before the
+capture. The watch prints the loading edges checked. On the RTL of 767cdbf
+the check fires in the ``reset_core`` run alone, 31 times at seed 1, in
+``reset-core-read-reload`` and ``reset-core-stale-acknowledge`` (below)::
+
+   read hold: read_hold changed 208 ps before the csr_clk edge that loads read_data, within a core_clk period (1250 ps)
+
 Runs
 ----
 
@@ -206,7 +225,8 @@ d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
 from the testbench of 5356ff4 at seed 1, that of ``splice``, which is from
 the testbench of 17e1482, that of ``append``, which is from the
 testbench of c01fe82 at seed 1, that of ``full``, which is from the
-testbench of 84cd5ef at seed 1, and those of ``workload`` and ``latency``,
+testbench of 84cd5ef at seed 1, that of ``reset_core``, which is from the
+testbench of b467aee at seed 1, and those of ``workload`` and ``latency``,
 which are from the present testbench on the RTL of 03f1a94 at seed 1.
 Without ``UMQ_WATCH`` the ``append`` run leaves out ``scrub-holds-append``
 and takes 25,750 cycles. The check's
@@ -280,7 +300,8 @@ Run               Cycles    Content
                             checks ``claim-queue-burst``,
                             ``claim-queue-lone-receive``,
                             ``splice-front-claimed-path`` and
-                            ``inner-splice-bank-rewrites`` (below).
+                            ``inner-splice-bank-rewrites`` (below), and
+                            ``splice-log-walk-front`` (below).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -305,11 +326,15 @@ Run               Cycles    Content
                             (below) and ``log-walk-fifo`` (below). The cycle count is
                             from the testbench before ``log-walk-fifo``, which takes
                             the run to 187,206 cycles at seed 1.
-``reset_core``    15,200    A core reset alone, with STATUS read during the bucket sweep
+``reset_core``    95,100    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
                             release; register accesses across a core reset at six points.
+                            Then a SCRATCH read across a core reset of 13 to 16 ns, in
+                            check ``reset-core-read-reload``, and an ID read with a HEADERS
+                            read behind it at ``csr_clk`` 2,630 ps across a one-cycle core
+                            reset, in check ``reset-core-stale-acknowledge`` (both below).
 ``reset_csr``     2,400     A register reset alone with an access in the first cycle after
                             release and one offered during the reset, then during an access
                             (waiting, in the acknowledge cycle, just after), with core traffic
@@ -880,6 +905,27 @@ to ``compact`` at seed 1 (103,710 against 79,134), and
 ``claim-queue-burst-traffic`` about 20,700 to ``splice`` (281,070 against
 260,414).
 
+``splice-log-walk-front`` (6 rounds, in ``compact``) covers claims by
+searches with both wildcards at a chain's front. A live header X of a key of
+its own holds the oldest end, and 1 to 3 entries E of a key K stand ahead of
+a fourth entry L of K, so that every E leads L on its source chain and on
+its tag chain. Receives with both wildcards on K's context claim the E one
+at a time, each after the result of the one before, and each walks the log
+from X. After 500 idle cycles L is probed alone by source and then by tag,
+and each probe must answer within 8 edges (Interface, Performance). Half of
+the rounds put a header of another key after each E, so that the entries of
+K fall in other banks. ``+test=compact +check=splice-log-walk-front`` runs
+the check alone. The RTL of 767cdbf starts no splice job for a claim from a
+log walk (Microarchitecture, Splicer), and there the check fails at seed 1
+with L after 10, 12 and 14 edges for 1, 2 and 3 claims, on both chains,
+with and without spacers::
+
+   log-walk claims with 0 spacers: edges by source and by tag for each count of claims: 1: 10 10 2: 12 12 3: 14 14
+   CHECK splice-log-walk-front failed: 0 of 12 probes of L by source and by tag, behind 1 to 3 entries of its key claimed one at a time by receives with both wildcards while a live header of another key holds the oldest end, 500 idle cycles after the last claim, answer within 8 edges, worst 14
+
+The check adds about 3,900 cycles to ``compact`` at seed 1 (107,630 against
+103,710).
+
 With the splicer's claim monitor (``sim/splice_monitor.sv``, as ``make
 splice-figures`` adds it), the ``splice`` and ``workload`` runs on the RTL of
 767cdbf drop no claim at the claim queue at seeds 1 to 8, of 23,818 to
@@ -1111,6 +1157,62 @@ the header's head write. Every probe must find the header
 ``+wrap_wrong_key``, which searches the revived chains for a source and a tag
 that were never sent, and passes only when the run ends in ``BENCH FAIL``
 with ``R8-wrap`` failed.
+
+The ``reset_core`` run ends with two sweeps of register reads across a core
+reset alone. The testbench's clock generator takes ``csr_period`` on every
+half cycle, so a run can change the register port clock, and
+``csr_stretch`` lengthens one low phase of ``csr_clk`` to move it against
+``core_clk``.
+
+``reset-core-read-reload`` writes 0xA5A5A5A5 to SCRATCH and reads it at
+800 MHz and 100 MHz. ``core_rst_n`` falls 200 ps after the edge that follows
+the one that takes the offer, which at these clocks is the edge at which the
+port side's first acknowledge flop captures the core's acknowledge
+(Register port, Protocol), and it stays low for 13 to 16 ns in steps of
+50 ps, 61 reads in all. The core has carried the read out when the reset
+falls, so the Register port chapter (Resets) lets it complete within three
+``csr_clk`` edges of the fall with the old value, or after the release with
+the value after the reset, which is 0 for SCRATCH. Any other word, a mix of
+the two among them, fails the check. In the watch build the check also fails
+when the first acknowledge flop has not just captured the acknowledge at the
+fall, or when the read hold check fires during a read. A simulation without
+delays cannot show a mix at the ports when ``read_hold`` loads in one edge,
+so on the RTL the port compare passes and the watch shows the reload inside
+the capture window. A copy of ``rtl/`` in the build folder, never committed,
+whose ``read_hold`` loads its upper half one core cycle after its lower
+half, fails the port compare in 36 of 61 reads with 0xA5A50000.
+
+``reset-core-stale-acknowledge`` runs ``csr_clk`` at 2,630 ps against
+``core_clk`` at 1,250 ps, a ratio above the two that the Crossing section
+relies on. A read of ID is offered with a read of HEADERS behind it,
+``csr_req`` held high, and ``core_rst_n`` is low for one core period,
+falling 40 to 13,140 ps after the edge that takes the ID offer in steps of
+100 ps. That edge lies 3 to 1,128 ps after a ``core_clk`` edge in steps of
+125 ps, so the sweep has 1,320 trials. Neither grid is a multiple of 10 ps, so no edge of one clock
+or of the reset meets another in a trial. Each access must return its own
+register's value (ID, and HEADERS as the reference model counts it, 0 after
+the reset) and complete at least four ``csr_clk`` edges after the first
+edge at which it is offered. A full handshake takes that at the least,
+because the request level rises on the first of these edges and the
+acknowledge passes the port side's two-flop synchronizer before ``csr_ack``
+is driven (Register port, Crossing). The run prints the missed reset delays
+of each phase.
+
+On the RTL of 767cdbf both checks fail at seed 1. A SCRATCH read returns 0
+at reset lengths up to 14.55 ns and the old value from 14.6 ns, and from
+13.35 to 14.55 ns the core's second execution of the read reloads
+``read_hold`` 208 ps before the edge that loads ``read_data``. In 89 of the
+1,320 pairs, in 8 of the 10 phases, HEADERS completes two edges after its
+offer on the acknowledge of the core's second execution of the ID read,
+mostly with 0x504C0001::
+
+   read across a core reset: read_hold changed within a core_clk period before the edge that loads read_data at lengths (ps) 13350 13400 13450 13500 13550 13600 13650 13700 13750 13800 13850 13900 13950 14000 14050 14100 14150 14200 14250 14300 14350 14400 14450 14500 14550
+   stale acknowledge, ID offer 753 ps after a core_clk edge, core reset 5340 ps after it: ID 504c0001 after 5 edges, HEADERS 504c0001 after 2 edges (expected 00000000, at least 4 edges each)
+   stale acknowledge, ID offer 753 ps after a core_clk edge: 15 trials missed, core reset (ps after the offer) 5340 to 6740
+   CHECK reset-core-stale-acknowledge failed: 1231 of 1320 pairs of an ID read and a HEADERS read right behind it, at csr_clk 2630 ps and core_clk 1250 ps, with the edge that takes the ID offer 3 to 1128 ps after a core_clk edge and core_rst_n low for one core period from 40 to 13140 ps after that edge, return their own register's value at least 4 csr_clk edges after their offer
+
+The two sweeps take the ``reset_core`` run from 15,158 to 95,071 cycles at
+seed 1.
 
 Running
 -------
@@ -1352,7 +1454,9 @@ R6      header and receive in the same and adjacent     ``pending``,
         log too                                         ``R6-fifo``; ``full``,
                                                         ``R6-full``
 R7      resets at every phase of each port, first       ``reset_core``,
-        access after release                            ``R7-core``;
+        access after release; register reads across a   ``R7-core``,
+        core reset of 13 to 16 ns and of one cycle,     ``reset-core-read-reload``,
+        at two ``csr_clk`` periods                      ``reset-core-stale-acknowledge``;
                                                         ``reset_csr``, ``R7-csr``
 R8      over twice the log at one append every 4        ``workload``, ``R8``;
         cycles, all matched and reclaimed; the          ``workload``,
@@ -1373,8 +1477,9 @@ S4      search reaching a new slot through its link     ``append``, ``S4``
 S5      lone walker in bank 0 beside appends with       ``latency``, ``S5``
         both tails in bank 0
 P4      search for a chain's next live entry 0 to 9     ``compact``,
-        edges after a claim of its first entry          ``P4-front-claim``,
-                                                        ``P4-front-claim-tag``
+        edges after a claim of its first entry; the     ``P4-front-claim``,
+        first live entry after claims by log walks      ``P4-front-claim-tag``,
+                                                        ``splice-log-walk-front``
 ======  ==============================================  ========================
 
 The checks that reproduce the counterexamples of the protocol models
@@ -1735,7 +1840,17 @@ At seeds 9 to 16, ``random``, ``workload`` and ``splice`` pass except
 one, the first live entry after 14 or 16 edges against 8). The live entry's
 claim waited about 40 cycles in a full claim queue, and the claimed entries
 behind it had left the 16 recent claims by then (Microarchitecture, Open
-items). The paragraphs below describe the failures of earlier commits.
+items).
+
+With the testbench of 7d0c47f the RTL of 767cdbf fails three checks at
+seed 1, ``splice-log-walk-front`` in ``compact`` and
+``reset-core-read-reload`` and ``reset-core-stale-acknowledge`` in
+``reset_core``, so these two runs end in ``BENCH FAIL`` in the simulator.
+The figures are given with the checks (Runs and Internal watch). The other
+eleven runs end in ``BENCH PASS`` with their cycle counts unchanged, and the
+read hold check fires in none of them. Without the watch, as the sign-off
+command builds the testbench, ``reset-core-read-reload`` passes and the other
+two fail in the same way. The paragraphs below describe the failures of earlier commits.
 
 The thirteen runs of ``make bench`` were run on commit 17e1482 (the RTL of
 646bdf6) at seed 1, and ``splice`` at seeds 1 to 8, each as the
@@ -2239,6 +2354,17 @@ Not covered
   through the result port (Failing checks).
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
+* The read hold check exists only in the watch build. The sign-off bench,
+  its gate-level runs and its mutants see ``reset-core-read-reload``'s port
+  compare alone, which no RTL that loads ``read_hold`` in one edge can fail,
+  since the simulation has no delays.
+* ``reset-core-stale-acknowledge`` runs one ``csr_clk`` period besides
+  100 MHz, and its grid of 125 ps phases and 100 ps reset delays meets the
+  miss of the RTL of 767cdbf in 5 to 15 delays of 8 phases. A window
+  narrower than a step of either grid can fall between them.
+* ``splice-log-walk-front`` claims with log walks only, one claim at a time,
+  without traffic. Log-walk claims mixed with claims of other search kinds,
+  or beside appends and searches, are not held to a latency.
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
   the chains exist only in the netlist.
 * Counters are not run to their 2^32 wrap.
