@@ -280,7 +280,7 @@
     @(csr_sampled);
     core_ps = longint'(core_period * 1000.0);
     lead_ps = longint'(($realtime + csr_period - core_edge_time) * 1000.0) % core_ps;
-    csr_stretch = (((phase - lead_ps) % core_ps + core_ps) % core_ps) / 1000.0;
+    csr_stretch = ((phase + core_ps - lead_ps) % core_ps) / 1000.0;
     @(negedge csr_clk);
     csr_write = 1'b0;
     csr_addr = REG_ID;
