@@ -1212,7 +1212,8 @@ mostly with 0x504C0001::
    CHECK reset-core-stale-acknowledge failed: 1231 of 1320 pairs of an ID read and a HEADERS read right behind it, at csr_clk 2630 ps and core_clk 1250 ps, with the edge that takes the ID offer 3 to 1128 ps after a core_clk edge and core_rst_n low for one core period from 40 to 13140 ps after that edge, return their own register's value at least 4 csr_clk edges after their offer
 
 The two sweeps take the ``reset_core`` run from 15,158 to 95,071 cycles at
-seed 1.
+seed 1 in the simulator, and from 0.3 s to about 1.8 s in Verilator, where
+the twelve sign-off runs then take about 10 s together.
 
 Running
 -------
