@@ -1843,7 +1843,7 @@ claim waited about 40 cycles in a full claim queue, and the claimed entries
 behind it had left the 16 recent claims by then (Microarchitecture, Open
 items).
 
-With the testbench of 9fd099d the RTL of 767cdbf fails three checks at
+With the testbench of 36027b5 the RTL of 767cdbf fails three checks at
 seed 1, ``splice-log-walk-front`` in ``compact`` and
 ``reset-core-read-reload`` and ``reset-core-stale-acknowledge`` in
 ``reset_core``, so these two runs end in ``BENCH FAIL`` in the simulator.
