@@ -87,7 +87,11 @@ Each further chain entry adds exactly 2 cycles when the bank grants at once,
 because the hop of entry k+1 is issued speculatively while entry k is
 evaluated.
 
-When entry k matches, the speculative read is kept as a read ahead. Its words
+When entry k matches and entry k+1 lies inside the search's snapshot, the
+speculative read is kept as a read ahead. The snapshot test cannot be left to
+the evaluation of entry k+1, which tests only that the entry is live, so a
+read ahead of a header accepted after the search would let the search claim
+it. Its words
 return in the first cycle of the claim state, while the registers still hold
 entry k for the claim, and the crossbar takes the bank from the hop register.
 They are captured only if an older search's claim of entry k is broadcast in

@@ -265,7 +265,7 @@ Run               Cycles    Content
                             accepted one cycle after a claim behind a probe, which is held
                             to 9. Then the receives behind an older receive of the same
                             entry (below), in checks ``claim-behind-older`` and
-                            ``claim-behind-older-pile``. Prints
+                            ``claim-behind-older-pile``, then ``snapshot-behind-older``. Prints
                             ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
 ``order``         7,200     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
@@ -1286,8 +1286,16 @@ the first entry in every bank for each kind. Latency is counted from each
 receive's own acceptance, as in the latency figures. A round whose receives
 are not accepted at the planned edges fails. The run prints the second
 receive's worst latency at each spacing and the latencies of the first pile
-of each kind and of every failing one. Neither check enters ``first_hit_latency_cycles`` or
-``extra_hop_cycles``.
+of each kind and of every failing one. ``snapshot-behind-older`` (12 rounds)
+logs a live entry, two or three tombstones (claimed by tag receives) and a
+target on one source chain, then accepts a key receive of the target and, one
+edge later, a key probe or receive of it, with a header of the same key
+accepted 0 to 2 cycles after the younger search. The younger search must
+answer from its own snapshot (the scoreboard's answer), so it must not claim
+the later header from the read ahead that it keeps while the older claim is
+broadcast. It fails on the RTL of 7ed1489 (16 scoreboard errors at seed 1), where the read
+ahead ignored the snapshot. None of the three checks enters
+``first_hit_latency_cycles`` or ``extra_hop_cycles``.
 
 Append interval by pattern
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -240,7 +240,7 @@ module umq_walker (
 
   // a hop granted in the evaluation cycle is kept if the walk goes on, or as the read ahead of a claim
   wire keep_grant = hop_grant && (!evaluate || eval_continue);
-  wire ahead_issue = hop_grant && evaluate && live;
+  wire ahead_issue = hop_grant && evaluate && live && next_in_snap;
   wire from_eval = evaluate || ahead;
 
   assign hop_request = hop_valid && (state == STATE_WALK);

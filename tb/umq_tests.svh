@@ -459,6 +459,7 @@
     lone_walker_bank0();
     claimed_bank_sweep();
     claim_behind_older_sweep();
+    snapshot_behind_older_sweep();
 
     feeder_on = 0;
     wait_quiet();
