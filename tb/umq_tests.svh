@@ -1916,6 +1916,7 @@
 `ifdef UMQ_WATCH
     scrub_holds_append();
 `endif
+    dense_chain_rate();
 
     settle("append");
     check_counters_exact("append", model.headers);
