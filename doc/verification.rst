@@ -22,7 +22,9 @@ File                            Content
                                 revival probes of ``wrap``, included after it
 ``tb/umq_crossing_tests.svh``   the log-walk splice rounds of ``compact``, the
                                 register reads across a core reset of ``reset_core``
-                                and the read hold check of the watch, included last
+                                and the read hold check of the watch, included after it
+``tb/umq_append_checks.svh``    the dense-chain append rate check of ``append``,
+                                included last
 ``tb/umq_watch.svh``            internal watch, included with ``UMQ_WATCH``
 ``tb/bench.f``                  file list for running the testbench by hand, with
                                 ``UMQ_WATCH`` defined
@@ -277,7 +279,9 @@ Run               Cycles    Content
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator. Then the tail
                             filter check ``append-tail-filter-blocks`` and, in the
-                            simulator, ``scrub-holds-append`` (below).
+                            simulator, ``scrub-holds-append`` (below). Then 400 appends on
+                            dense random chains beside searches, ``R2-dense-chains``
+                            (Bank and compactor mutants on 514853c).
                             ``+test=append +check=NAME`` runs either alone.
 ``compact``       80,500    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
@@ -1782,6 +1786,85 @@ on mutants 7, 94, 102 and 108 equal those of the RTL line for line.
 The sign-off runs of r13 and of release 3 (run rel3 on d04176c, both
 configurations) drew the same mutants and left the same survivors: 7, 10,
 27 and 29 over all modules and 94, 102 and 108 in control logic.
+
+Bank and compactor mutants on 514853c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutation check on commit 514853c also left mutants 98 and 101
+in control logic. Each was applied by hand to a scratch copy of ``rtl/``
+outside the repository, mutant 98 through a parameter of ``umq_bank`` set
+for instance ``u_bank1`` alone.
+
+======  ============================================  ==========================================
+Mutant  Change                                        Outcome
+======  ============================================  ==========================================
+98      bank 1, bit 1 of ``recent_valid`` stuck at 0  caught by ``append``, ``R2-dense-chains``
+                                                      (added after the draw)
+101     compactor, ``state == STATE_LOCK`` stuck at   not shown at the ports, timing of a
+        0 in ``relock_done``                          retried reclaim only
+======  ============================================  ==========================================
+
+Mutant 98. The valid bits of the recent pointer words shift up from bit 0,
+so with bit 1 held at 0 bits 2 to 7 are filled from it and only the newest
+word of bank 1 is ever valid. A link or tombstone on any other row of the
+list then reads its pointer word and merges the update in the cycle after
+the read, as for a row outside the list. The macro holds the same word as
+the list (Bank controller in the Microarchitecture chapter) and bits 25 to
+31 of every pointer word are zero, so every write carries the same data and
+no result changes. Each such update costs one more port cycle and two more
+engine cycles, which moves the append rate. The sign-off runs hold the
+same-bank pattern and the steady state of ``workload`` to 4 cycles, and
+these stay below it on the mutant (3.791 and 3.557 at seed 1). The
+dense-chain figure exceeds it (4.053), but the check on it,
+``append-dense-chains``, needs the watch. The dense part of ``workload``
+measured without the watch was 4.053, 4.042, 3.969 and 4.042 cycles at
+seeds 1 to 4 on the mutant and 3.437 to 3.649 on the RTL, too close to the
+target for a check.
+
+``R2-dense-chains`` at the end of the ``append`` run appends 400 headers
+on 4 source and 8 tag chains picked at random, with a receive for every
+header 4 to 39 cycles after it and a probe of one of the last six headers
+for 30% of them, and holds the mean interval over headers 20 to 399 to 4
+cycles. It reads only the ports. In the simulator without ``UMQ_WATCH``:
+
+======  ======================  ==========================================
+Seed    RTL                     Scratch copy with the mutant
+======  ======================  ==========================================
+1       3.646, ``BENCH PASS``   4.201, ``BENCH FAIL``
+2       3.623, passes           4.261, fails
+3       3.755, passes           4.216, fails
+4       3.580, passes           4.177, fails
+5       3.652, passes           not run
+6       3.683, passes           not run
+7       3.786, passes           not run
+8       3.612, passes           not run
+======  ======================  ==========================================
+
+The check is the only failure on the mutant. With the watch at seed 1 the
+RTL gives 3.668 and the mutant 4.127. The phase adds about 1,800 cycles to
+the ``append`` run.
+
+Mutant 101. ``relock_done`` lets an entry whose heads were written before a
+guard retry advance as soon as the lock is granted again. With it held at
+0, the lock grant after the retry takes the path of a first lock. The entry
+is settled, because only a settled entry records its heads as written, so
+the pointer word is not read again and the heads are decided from the same
+pointer and the same oldest sequence number as before the retry. The head
+writes then repeat the values already written, or are skipped where the
+splicer's last write on that chain type already moved the head past the
+entry. Where a head write of another chain of that type came between, the
+repeated write moves the head back to the entry's next entry, which is still
+in the log with only tombstones before the spliced head (Compactor in the
+Microarchitecture chapter), so it costs hops and loses no entry. The
+mutant adds the head-write cycle, more while the bucket memories are busy,
+to a reclaim that has already waited out the guard. No interface bound
+covers that reclaim, because the append rate count takes no retry. On the
+scratch copy the twelve sign-off runs, built with the watch, end in ``BENCH
+PASS`` at seed 1, and their logs differ from the RTL's only in figures that
+follow the timing: cycle counts, append intervals, rest times, the number of
+requests that the streams which wait on results sent, and the watch's counts
+(213 against 224 tombstones stepped over in ``latency``). No proof of
+equivalence at the ports was made.
 
 Failing checks
 --------------
