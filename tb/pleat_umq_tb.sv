@@ -809,6 +809,7 @@ module pleat_umq_tb;
   `include "umq_crossing_tests.svh"
   `include "umq_snapshot_checks.svh"
   `include "umq_append_checks.svh"
+  `include "umq_waiting_checks.svh"
 
   initial begin
     core_period = 0.0;

@@ -2611,6 +2611,7 @@
     splice_sweep(0);
     front_claim_sweep();
     splice_rule_checks("");
+    waiting_tail_sweep();
 
     settle("compact");
     check_counters_exact("compact", model.headers);
