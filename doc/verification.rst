@@ -24,7 +24,8 @@ File                            Content
                                 register reads across a core reset of ``reset_core``
                                 and the read hold check of the watch, included after it
 ``tb/umq_append_checks.svh``    the dense-chain append rate check of ``append``,
-                                included last
+                                included after it
+``tb/umq_waiting_checks.svh``   the waiting-tail sweep of ``compact``, included last
 ``tb/umq_watch.svh``            internal watch, included with ``UMQ_WATCH``
 ``tb/bench.f``                  file list for running the testbench by hand, with
                                 ``UMQ_WATCH`` defined
@@ -304,8 +305,9 @@ Run               Cycles    Content
                             checks ``claim-queue-burst``,
                             ``claim-queue-lone-receive``,
                             ``splice-front-claimed-path`` and
-                            ``inner-splice-bank-rewrites`` (below), and
-                            ``splice-log-walk-front`` (below).
+                            ``inner-splice-bank-rewrites`` (below),
+                            ``splice-log-walk-front`` (below), and
+                            ``waiting-tail`` (Mutation results on 514853c).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -1787,22 +1789,81 @@ The sign-off runs of r13 and of release 3 (run rel3 on d04176c, both
 configurations) drew the same mutants and left the same survivors: 7, 10,
 27 and 29 over all modules and 94, 102 and 108 in control logic.
 
-Bank and compactor mutants on 514853c
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutation results on 514853c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutation check on commit 514853c also left mutants 98 and 101
-in control logic. Each was applied by hand to a scratch copy of ``rtl/``
-outside the repository, mutant 98 through a parameter of ``umq_bank`` set
-for instance ``u_bank1`` alone.
+The sign-off mutation check on commit 514853c left mutant 5 over all
+modules and mutants 98, 99 and 101 in control logic among its survivors, with
+the survivors 7, 10, 30 (29 of the earlier draws), 94 and 108 of the earlier
+draws. Each of the four was applied by hand to a scratch copy of ``rtl/``
+outside the repository, mutant 98 through a parameter of ``umq_bank`` set for
+instance ``u_bank1`` alone.
 
 ======  ============================================  ==========================================
 Mutant  Change                                        Outcome
 ======  ============================================  ==========================================
+5       compactor, ``!unlinked[1]`` stuck at 1 in     equivalent at the ports
+        the tag head decision under the lock
+99      splicer, ``tag_returning`` inverted in the    caught by ``compact``, ``waiting-tail``
+        waiting claim's tag term                      (added after the draw)
 98      bank 1, bit 1 of ``recent_valid`` stuck at 0  caught by ``append``, ``R2-dense-chains``
                                                       (added after the draw)
 101     compactor, ``state == STATE_LOCK`` stuck at   not shown at the ports, timing of a
         0 in ``relock_done``                          retried reclaim only
 ======  ============================================  ==========================================
+
+Mutant 5. Bits 23 and 24 of a pointer word are set only by the append of a
+header that was claimed in the FIFO, together with its tombstone bit, and
+the append writes both next pointers unset. Such an entry is linked into no
+chain, so no tail word names it and no link reaches its row. An inner
+splice rewrites only a predecessor that its walker read and did not find
+claimed, which an entry with its tombstone set from the start never is. The
+bank engine keeps bits 23 and 24 through every read-modify-write. Both next
+pointers of an entry with its unlinked bits set therefore stay unset until
+the slot is appended again, and ``pointer[21]`` is 0 whenever
+``unlinked[1]`` is 1. Such an entry is settled, so it never takes the locked
+read. With the term stuck at 1 the tag head decision under the lock is
+still ``pointer[21] && !tag_head_past``, which is 0 in every reachable case.
+A scratch probe on the RTL counted, at each lock grant that decides the
+heads, the grants with the tag chain unlinked and those where the mutant's
+decision differs. Over the thirteen runs at seeds 1 and 2, 262 grants had
+the tag chain unlinked (all in ``pending`` and ``full``), none differed, and
+no unlinked entry held a set next pointer or unequal unlinked bits. The
+check's own proof does not show the mutant equivalent, so the check counts
+it as a survivor.
+
+Mutant 99. The waiting claims record a claim whose tag head read found an
+older entry at the front of its chain, with the claim's tag next pointer.
+With the term inverted, the record is made in every other busy cycle of a
+job in which the tag memory's output names an entry between the oldest end
+and the claim, whatever that output was read for, and the head read's own
+cycle records nothing. A claim at its tag chain's tail whose job works only
+on its source chain then records its unset tag next pointer, which reads as
+slot 0 of the next block of 1,024. When the claim of the entry ahead of it
+on that tag chain is spliced, its target is stepped over the tail to that
+slot, and the tag head is written with a sequence number ahead of the
+frontier. The chain then reads as empty, and a header appended behind the
+claimed tail is lost to tag searches. ``waiting-tail`` in the ``compact``
+run places that case in 6 rounds: A, B and D share a tag chain behind a
+live anchor, B is the tail and has C behind it on its source chain, a tag
+probe of A is accepted a cycle before a source receive of B, A is then
+received by tag, and a tag probe of D, appended behind B, must find it. On
+the scratch copy a probe in the splicer showed the tail's job (sequence
+6386 at seed 1) recording tag next 7168 and A's job writing that value to
+the tag head. The run ends in ``BENCH FAIL``::
+
+   ERROR cycle 103872 time 129840000: waiting-tail 0: tag probe of the header behind the claimed tail found 0
+   CHECK waiting-tail failed: 0 of 6 tag probes find the header appended behind a tag tail that was claimed at its source head while the tag memory showed an older entry of its chain
+
+====  ===============================  =================================
+Seed  RTL                              Scratch copy with the mutant
+====  ===============================  =================================
+1     6 of 6, ``BENCH PASS``           0 of 6, ``BENCH FAIL``
+2     6 of 6, ``BENCH PASS``           0 of 6, ``BENCH FAIL``
+====  ===============================  =================================
+
+The sweep adds about 1,600 cycles to ``compact`` (103,974 to 105,558 at
+seed 1 in the simulator).
 
 Mutant 98. The valid bits of the recent pointer words shift up from bit 0,
 so with bit 1 held at 0 bits 2 to 7 are filled from it and only the newest
@@ -1864,8 +1925,7 @@ PASS`` at seed 1, and their logs differ from the RTL's only in figures that
 follow the timing: cycle counts, append intervals, rest times, the number of
 requests that the streams which wait on results sent, and the watch's counts
 (213 against 224 tombstones stepped over in ``latency``). No proof of
-equivalence at the ports was made.
-
+equivalence at the ports wa
 Failing checks
 --------------
 
