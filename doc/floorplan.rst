@@ -67,8 +67,8 @@ of cells and starts at 48.13% in the frozen core before the scan swap
 
 The floorplan check counts the cells that placement receives, after every
 DFFHQNx* flop is swapped for an SDFHx* scan flop, which is 0.27 um wider in
-a 0.27 um row. The netlist of commit 7ed1489 (62,430 cells, 12,267 scan
-flops) starts at 48.52% before the swap and at 51.30% after it, outside the
+a 0.27 um row. The netlist of commit 24be1dc (62,276 cells, 12,267 scan
+flops) starts at 48.49% before the swap and at 51.27% after it, outside the
 band. The miss is listed in ``signoff/pending``.
 
 Macro row
