@@ -930,8 +930,8 @@ second read-ahead entry and the walkers' copy of the oldest end bring the
 compactor to 10,315 cells and 1,352 um2 (8,760 and 1,151 before). With the
 head-window compare of the walkers and the stale-word compare of the scrub
 each made of three parallel compares, ``make synth`` gives 62,430 cells,
-12,269 registers and 7,875 um2 of cells, and the placed design area is
-17,253 um2 (54%).
+12,269 registers and 7,875 um2 of cells at 7ed1489, and 62,276 cells and
+7,866 um2 with the walker's snapshot test of 24be1dc.
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL no longer

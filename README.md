@@ -13,132 +13,126 @@ ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
 delivered in two revisions: the base revision, and an ECO revision with
 tighter request and result budgets and the result pins on the north edge.
 
-![Placement of run r14: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r14_placement.png)
+![Placement of run r16: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r16_placement.png)
 
 ## Targets and results
 
-The figures come from release 4 (run rel4), `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit 07fda04
-(`runs/rel4_release.rst`), in which both configurations ended in SIGNOFF
-PASS and every own check passed. Its layout, views and figures equal those
-of run r14 (`runs/r14_splice_claims.rst`). The RTL on `main` has changed
-since and is not laid out yet (Status). Paths through the SRAMs rest on
-their typical-only views with a 10% derate, so their slack is an estimate.
+The figures come from run r16, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 68b946c, which holds the netlist frozen at 24be1dc
+and the views of its layout (`runs/r16_snapshot_mend.rst`). The base configuration ended in SIGNOFF PASS. The ECO configuration passed every check up to `goals`, and its `faults` check had not ended when these figures were committed. The project's own checks of both revisions passed.
+Paths through the SRAMs rest on their typical-only views with a 10% derate,
+so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (rel4) | ECO revision (rel4) |
+| Target (specification) | Limit | Base revision (r16) | ECO revision (r16) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +71.5 ps | +28.1 ps |
-| hold, func and shift, every corner | no negative slack | +11.1 ps at FF (SRAM inputs +11.3 ps) | +11.0 ps at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +105.5 ps | +29.9 ps (timing report) |
+| hold, func and shift, every corner | no negative slack | +9.6 ps at FF | +10.6 ps (timing report) at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 65.9 ps (own check, SS) | 65.5 ps (own check, SS) |
-| clock insertion delay | 350 ps | 326.0 ps (own check, SS) | 325.9 ps (own check, SS) |
+| clock skew, core clock | 80 ps | 57.5 ps (own check, SS) | 57.8 ps (own check, SS) |
+| clock insertion delay | 350 ps | 339.0 ps (own check, SS) | 339.2 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 50.89% (48.19% before the swap), not met | the same netlist |
+| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 51.27% (48.49% before the swap), not met | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
 | router violations, DRC | 0 | 0 and 0 | 0 and 0 |
-| cells | about 50,000 (ceiling 100,000) | 61,790 after synthesis | 61,790 after synthesis |
-| ECO disturbance | 2% of the frozen instances | | 0.43% (64 added, 107 resized, 151 moved) |
+| cells | about 50,000 (ceiling 100,000) | 62,278 after synthesis | the same netlist |
+| ECO disturbance | 2% of the frozen instances | | 82 cells added and 126 resized in its rounds (figure not written) |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
-| append interval, sustained | 4 cycles | 3.386 cycles | 3.386 |
-| hops per pointer bank per cycle | at least 1 | 1.011 | 1.011 |
+| append interval, sustained (worst of eleven workload parts, inputs A and B included) | 4 cycles | 3.617 cycles | the same RTL |
+| hops per pointer bank per cycle | at least 1 | 1.011 | the same RTL |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| claims dropped at the splicer's claim queue | (design review T1) | none in `splice` and `workload` at seeds 1 to 8 | the same RTL |
-| power on the workload | (reported) | 52.8 mW | 52.9 mW |
+| power on the workload | (reported) | 53.5 mW | not written |
 
-Coverage (99.8% of lines, 99.2% of branches) and the mutation draws (27 of
-30 over all modules, 15 of 20 in control logic) come from the sign-off
-command's function checks in run r14.
+Coverage (99.8% of lines, 99.0% of branches) and the mutation draws (26 of 30 over all modules, 17 of 20 in control logic) come from the sign-off
+command's function checks of the base configuration in run r16.
 
 ## Status
 
-Release 4 is commit 07fda04 (run rel4): the netlist frozen at 767cdbf,
-laid out and recorded in run r14, with r14's views. Release 3 is commit
-d04176c (run rel3).
-
-Since release 4, `main` holds RTL mends that are not yet frozen or laid
-out: receives behind an older receive of the same entry keep their next
-read, claims of searches with both wildcards are spliced from both chains'
-fronts, the register port's core side no longer carries out an access twice
-across a core reset, and the compactor, splicer and bucket arbitration keep
-reclaim at the pace of sustained receives. The testbench checks each of
-these, and the figures in the table above do not yet include them. `make
-test` was last run on a fresh clone of ec2b8a7 (4 passed).
+The netlist is frozen at commit 24be1dc (62,276 cells after synthesis) and
+laid out in both revisions, and run r16 signed off the base revision (SIGNOFF PASS) and the ECO revision up to `goals`. Release 4 is commit
+07fda04 (run rel4, the netlist frozen at 767cdbf, `runs/rel4_release.rst`),
+in which both configurations ended in SIGNOFF PASS at release. No release of
+the netlist of 24be1dc is made yet. r16's `runs/signoff.csv` is not
+committed, because its ECO configuration had not ended, so a release needs a
+new `make signoff SIGNOFF_FLAGS=--record` whose `runs/signoff.csv` is
+committed, then `make signoff SIGNOFF_FLAGS=--release` on a fresh clone. `make test` passed on a fresh clone of 514853c (4
+passed), the RTL before the walker's snapshot mend, and was not run on
+24be1dc.
 
 Closed:
 
-- Release 4 of the netlist frozen at 767cdbf, with the `rebuilt` check of
-  the views renewed from r14 (run rel4).
-- Design review finding T1: the splicer keeps up with its claims beside
-  traffic. A log claim now waits at the ordering check while the claim queue
-  is full, an inner splice waits for a free rewrite register, and a claim
-  whose walker passed only claimed entries from the head is spliced at its
-  chain's front. No claim is dropped in the `splice` and `workload` runs at
-  seeds 1 to 8 (9.65% to 10.25% of the claims before), every `splice`
-  traffic check passes at those seeds, and tombstones per chain search fell
-  from 3.296 to 3.778 to 1.505 to 1.877 in the workload
-  (`runs/r14_splice_claims.rst`). `make check-splice` runs both runs at the
-  eight seeds and `make signoff` runs it.
-- Hold correlation: the hold ECO stage and the ECO rounds extract with the
-  sign-off command's extractor settings and repair to 11 ps, so every SRAM
-  input meets at least the flow's 10 ps margin at sign-off (+11.3 ps at FF
-  in r14, +4.2 ps in r13). The hold ECO stage also repairs slew on the
-  extracted wires before its hold rounds, after the flow's hold repair left
-  26 buffers over the slew limit on the new netlist.
-- Floorplan against placement: the floorplan chapter (Strips and band,
-  Channels) now describes what the placer does and why, with the wire
-  lengths and delays from each bank controller and the header register to
-  their SRAM pins (`make macro-wires`), and the placement picture draws each
-  bank controller in its own colour. Fencing the controllers at their
-  channels was measured and not kept.
-- The walkers' 12-bit sequence compares are checked against the live window
-  in every simulator run (watch build), and the check fails on a copy with a
-  10-bit compare.
-- Mutant 27 of r13's draw is caught by the `full` run's `log-walk-fifo` in
-  the sign-off runs.
-- Specification, interface, register port, microarchitecture, floorplan,
-  integration and review tables (`doc/`), and every append pattern and
-  workload part at or under 4 cycles an append at seeds 1 to 8.
-- The sequence-number wrap run and the splice and workload runs are part of
-  `make signoff` and fail it when they fail.
+- Sustained append rate (Interface, Performance): with one receive of the
+  oldest header every 4 cycles on one key (input A) appends run at 3.115
+  cycles and every receive within its bound (5.98 and 6 of 4,000 before),
+  and with random keys and a receive of the header 8 before (input B) at
+  3.60 to 3.84 cycles at seeds 1 to 8 (4.51 to 4.59 before). The figure that
+  sign-off reads is the worst of eleven parts of the `workload` run, these
+  two included (`runs/r15_sustained_receives.rst`).
+- A receive one edge behind an older receive of the same entry keeps the
+  next entry's read and answers in 10 edges, and a pile of six one edge
+  apart in 8 to 18 edges (13 and up to 33 before). The read ahead is kept
+  only for a next entry inside the search's snapshot, which a fault found
+  in r15's draw showed to be needed (`snapshot-behind-older`).
+- Claims by searches with both wildcards are spliced from both chains'
+  fronts: the first live entry behind three of them is reached in 8 edges
+  (14 before), and the Interface's splice paragraph states the offset on
+  each chain.
+- The register port across a core reset: the core side carries out each
+  access once, so `read_hold` is still around the edge that loads
+  `read_data` and no stale acknowledge completes a later access. The
+  crossing table, the sign-off crossing entries and the constraints'
+  reasons say so, and `reset_core` checks both inputs at the ports.
+- `make check-splice` passes at seeds 1 to 8, with eight waiting claims in
+  the splicer for runs of claimed entries behind a live front entry.
+- Exact walker counts in the `full` and `backpressure` runs, the
+  Interface, Register port and Integration chapters' corrections, and
+  release 4.
+- Mutants 98 and 99 of r15's draw are caught by new checks
+  (`R2-dense-chains`, `waiting-tail`); 5 and 101 are argued in the
+  Verification chapter. No earlier ECO or metal-change script is left out
+  of the present flow: every script in `eco/` builds the ECO revision.
 
 Open:
 
-- Starting utilization: the floorplan check now counts the cells that
+- Starting utilization: the floorplan check counts the cells that
   placement receives, after every DFFHQNx* flop is swapped for the 0.27 um
-  wider SDFHx* scan flop. The 11,908 chained flops add 868 um2, and the
-  netlist of 767cdbf starts at 50.89% of the frozen core, outside the band
-  (listed in `signoff/pending`). Run r14's 48.19% was counted before the
-  swap.
-- The draw of r14 leaves survivors 7, 10 and 29 over all modules and 94, 98,
-  100, 102 and 108 in control logic. 98 (a recent-word valid bit of bank 1)
-  and 100 (the compactor's relock term) are new to this draw and not yet
-  analysed. 10 and 29 are caught only by `wrap` and `splice`, and no test of
-  the sign-off list can catch them (doc/verification.rst).
-- `make model` fails: with a claim queue of one entry, `pipeline_splice_three_slots`
-  and `pipeline_inner` find a lone search whose claim waits a cycle for
-  room and answers one edge late. The interface chapter now states the
-  latency limits for a search that meets no burst that fills the claim
-  queue; the models hold their latency check on, and no relaxed run shows the
-  rewrite-register wait to be needed (doc/model.rst).
-- `splice` at seeds 9 and 14 misses one round of
-  `splice-behind-claimed-live-traffic`, where a run of claimed entries left
-  the 16 recent claims while the live entry's claim waited in a full queue.
+  wider SDFHx* scan flop. The 12,267 scan flops add 894 um2, and the
+  netlist of 24be1dc starts at 51.27% of the frozen core (48.49% before the
+  swap), outside the band of 47.5% to 48.5%. No area was recovered, and the
+  miss is listed in `signoff/pending`.
+- The ECO configuration's `faults` check of run r16 had not ended when this state was committed, so r16 signs off the ECO revision only up to `goals`.
+- The append run's same-bank and equal-tails patterns run at 3.591 and
+  3.136 cycles an append (2.333 and 2.323 at release 4), under the limit of
+  4, because the backlog rule and the compactor's second read-ahead take
+  more of the bucket and bank slots that those patterns use.
+- Neither protocol model holds the splicer's waiting claims, the
+  compactor's second read-ahead entry, the walkers' read ahead or the log
+  claims' head reads, and `make model` was not run on this RTL. It failed
+  before on the lone-search latency case (doc/model.rst).
+- Mutation survivors: 7, 10 and 30 over all modules and 94, 103 and 108 in
+  control logic remain as in earlier draws (doc/verification.rst); 10 and
+  30 are caught only by `wrap` and `splice`.
+- The register port chapter allows `csr_ack` within four `csr_clk` edges
+  of a core reset, while `reset-core-read-reload` and the older
+  `reset-core-register-sweep` hold it to three, which the RTL meets at the
+  ratios they run.
+- The read-hold check of a core reset runs in the watch build only, so the
+  sign-off bench, gate-level runs and mutants do not see a mixed
+  `read_hold` load.
+- The hand-off SPEF is still written from the router's own extraction,
+  which reads SRAM input hold about 4 ps better than the sign-off command's.
 - Claimed entries behind a live entry of the chain that the claim's search
-  did not walk are not spliced (1.5 to 1.9 tombstones per chain search
-  remain in the workload).
-- The hand-off SPEF is still written from the router's own extraction, which
-  reads SRAM input hold about 4 ps better than the sign-off command's.
+  did not walk are not spliced, and more than eight claims behind live
+  entries plus more than 16 other claims before a front entry's own claim
+  still leave tombstones.
 - The live-window check runs in the watch build only, and does not cover the
-  ordering check's 12-bit compares.
-- The M25 check and the first form of M27 cannot fail at the ports
-  (doc/model.rst, Checks for the inner splice). `query-empty-log` meets
-  mutant 17's case by its timing. The walker ladder's log walk on walker 0
-  passes up to 4 edges slow. Searches hopping one bank pair in consecutive
-  cycles can each lose cycles on any hop, the first one too, to an append,
-  tombstone or compactor access that their hops have delayed. The scrub race
-  checks reach their rows by forcing the scrub's word and timer in the watch
-  build (doc/verification.rst).
+  ordering check's 12-bit compares. The M25 check and the first form of M27
+  cannot fail at the ports (doc/model.rst). The walker ladder's log walk on
+  walker 0 passes up to 4 edges slow. Searches hopping one bank pair in
+  consecutive cycles can each lose cycles on any hop to an append, tombstone
+  or compactor access that their hops have delayed. The scrub race checks
+  reach their rows by forcing the scrub's word and timer in the watch build
+  (doc/verification.rst).
 
 ## Running it
 
