@@ -109,9 +109,10 @@ Open:
   compactor's second read-ahead entry, the walkers' read ahead or the log
   claims' head reads, and `make model` was not run on this RTL. It failed
   before on the lone-search latency case (doc/model.rst).
-- Mutation survivors: 7, 10 and 30 over all modules and 94, 103 and 108 in
-  control logic remain as in earlier draws (doc/verification.rst); 10 and
-  30 are caught only by `wrap` and `splice`.
+- Mutation survivors of r16's draw: 5, 7, 10 and 30 over all modules and
+  94, 101 and 108 in control logic (5 and 101 argued in the Verification
+  chapter, the rest as in earlier draws); 10 and 30 are caught only by
+  `wrap` and `splice`, and 103 was set aside by rule in this draw.
 - The register port chapter allows `csr_ack` within four `csr_clk` edges
   of a core reset, while `reset-core-read-reload` and the older
   `reset-core-register-sweep` hold it to three, which the RTL meets at the
