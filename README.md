@@ -63,20 +63,18 @@ Closed:
 
 - Sustained append rate (Interface, Performance): with one receive of the
   oldest header every 4 cycles on one key (input A) appends run at 3.115
-  cycles and every receive within its bound (5.98 and 6 of 4,000 before),
-  and with random keys and a receive of the header 8 before (input B) at
-  3.60 to 3.84 cycles at seeds 1 to 8 (4.51 to 4.59 before). The figure that
+  cycles and every receive within its bound, and with random keys and a
+  receive of the header 8 before (input B) at 3.60 to 3.84 cycles at seeds
+  1 to 8. The figure that
   sign-off reads is the worst of eleven parts of the `workload` run, these
   two included (`runs/r15_sustained_receives.rst`).
 - A receive one edge behind an older receive of the same entry keeps the
   next entry's read and answers in 10 edges, and a pile of six one edge
-  apart in 8 to 18 edges (13 and up to 33 before). The read ahead is kept
-  only for a next entry inside the search's snapshot, which a fault found
-  in r15's draw showed to be needed (`snapshot-behind-older`).
+  apart in 8 to 18 edges. The read ahead is kept only for a next entry
+  inside the search's snapshot (`snapshot-behind-older`).
 - Claims by searches with both wildcards are spliced from both chains'
-  fronts: the first live entry behind three of them is reached in 8 edges
-  (14 before), and the Interface's splice paragraph states the offset on
-  each chain.
+  fronts: the first live entry behind three of them is reached in 8 edges,
+  and the Interface's splice paragraph states the offset on each chain.
 - The register port across a core reset: the core side carries out each
   access once, so `read_hold` is still around the edge that loads
   `read_data` and no stale acknowledge completes a later access. The
