@@ -62,7 +62,8 @@ so those arcs are estimates.
 
 The committed views of both revisions were written from the routed builds
 of the netlist frozen at 24be1dc, and the sign-off runs of r16 (commit
-68b946c) found their own build byte-identical to them (``rebuilt``).
+68b946c) and r17 (commit 777952e) found their own builds byte-identical to
+them (``rebuilt``).
 
 Placement
 ---------
@@ -133,7 +134,7 @@ In the ECO revision the match-result pins stand on the east half of the
 north edge, over the strip east of the macro row, in this order from west to
 east: ``res_valid``, ``res_ready``, ``res_data[0]``, ``res_data[1]`` and so
 on up to ``res_data[136]``. They are on M5, one every 0.24 um, from
-x = 204.876 um to x = 240.684 um in run r16, with the M5 supply straps
+x = 204.876 um to x = 240.684 um in run r17, with the M5 supply straps
 left clear. Every other pin keeps its layer, place and order from the base
 revision. ``build/eco/checks/pleat_umq.pins`` gives the pin order of the ECO
 revision by edge.
@@ -145,11 +146,11 @@ Supply
 and 21.6 um apart over the whole outline. The level above must join every
 strap. The specification's static drop limit of 3% holds per rail for the
 block as fed by the chip's grid, so the two levels share it. The block's own
-drop on ``VDD`` was 1.10% (7.7 mV) in the base revision in run r16, fed at
+drop on ``VDD`` was 1.10% (7.7 mV) in both revisions in run r17, fed at
 its M9 pins, with 3 mW for each log bank and 1 mW for each other SRAM, which
 leaves at most 1.90% (13.3 mV) for the grid above the block.
 
-The block used 53.5 mW in the base revision in run r16. This is
+The block used 53.5 mW in each revision in run r17. This is
 the sign-off power figure at the typical corner in the functional mode,
 with the activity of the testbench's ``workload`` run on the routed netlist
 and ``core_clk`` at 800 MHz.
@@ -159,7 +160,7 @@ Clocks and resets
 
 ``core_clk`` runs at 800 MHz and enters at the southwest corner, where the
 clock spine of the NIC ends. The spine must balance the block's insertion
-delay, which ``make check-clock`` measured at 339.0 ps in run r16, as the
+delay, which ``make check-clock`` measured at 339.0 ps in run r17, as the
 latest arrival at a register or SRAM clock pin at the slow corner with the
 5% late derate and extracted wires. The skew across those pins was 57.5 ps.
 The ECO revision keeps the tree, and its check read 339.2 ps and 57.8 ps in
@@ -195,7 +196,7 @@ register port, both directions            5 ns                    5 ns
                                           chain's clock           chain's clock
 ========================================  ======================  ======================
 
-Hold margins at the fast corner are small. In run r16 the worst hold slack
+Hold margins at the fast corner are small. In run r17 the worst hold slack
 was 9.6 ps in the base revision and 10.6 ps in the ECO revision. Flat timing at the level above can read hold inside a macro a few
 picoseconds worse than the block's own analysis, so the scan inputs must not
 arrive earlier than the clock's mean arrival at the block, and the level
@@ -218,7 +219,7 @@ The block has eight scan chains. Chains 0 to 6 are clocked by ``core_clk``
 and chain 7 by ``csr_clk``, and ``scan_in[n]`` and ``scan_out[n]`` are the
 ends of chain ``n``. ``scan_en`` is 0 in functional operation and 1 while
 the chains shift at 100 MHz. The ``core_clk`` chains are balanced to within
-one flop. In run r16 the eight chains hold 12,267 flops in all, which
+one flop. In run r17 the eight chains hold 12,267 flops in all, which
 ``make check-scan`` shifted through.
 ``make check-scan`` prints the length of each chain of a build. Flip-flops on
 the chains hold their data inverted between neighbours, because the kit's
@@ -249,6 +250,6 @@ views                  LEF (result pins), SDC (budgets) and pin order differ, an
 =====================  ==========================================================
 
 The ECO revision's insertion delay and skew are within 0.5 ps of the base
-revision's (run r16), and the rules
+revision's (run r17), and the rules
 above (budgets, pin edges, the 3% drop shared with the level above and the
 350 ps insertion limit) apply to it as to the base revision.

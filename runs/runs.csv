@@ -33,3 +33,5 @@ rel4_eco,07fda04,ECO revision of rel4: 64 cells added 107 resized 151 moved,the 
 r15,514853c,10 walkers 62430 cells (netlist frozen at 7ed1489): 51.30% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF PASS; ECO passed every check up to goals; ECO faults and own checks stopped after a walker fault was found (mended in 24be1dc),69.9,0.0,10.3,2014 tracks on 1907 edges,0,,sign-off: setup func SS and hold func FF extracted
 r16,68b946c,10 walkers 62278 cells (netlist frozen at 24be1dc: walker snapshot mend): 51.27% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF PASS; own checks of both revisions pass,105.5,0.0,9.6,1616 tracks on 1562 edges,0,,sign-off: setup func SS and hold func FF extracted
 r16_eco,68b946c,ECO revision of r16: 82 cells added 126 resized in its rounds,the same make signoff: ECO configuration passed every check up to goals,29.9,0.0,10.6,,0,,worst slack of the sign-off timing reports at SS and FF with the ECO budgets
+r17,777952e,10 walkers 62278 cells (netlist frozen at 24be1dc; layout byte-identical to r16): 51.27% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF PASS; own checks of both revisions pass; figures recorded in runs/signoff.csv,105.5,0.0,9.6,1616 tracks on 1562 edges,0,,sign-off: setup func SS and hold func FF extracted
+r17_eco,777952e,ECO revision of r17: 82 cells added 126 resized in its rounds; changed share 0.47%,the same make signoff: ECO configuration SIGNOFF PASS with its faults check,29.9,0.0,10.6,,0,,worst slack of the sign-off timing reports at SS and FF with the ECO budgets

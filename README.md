@@ -17,16 +17,19 @@ tighter request and result budgets and the result pins on the north edge.
 
 ## Targets and results
 
-The figures come from run r16, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 68b946c, which holds the netlist frozen at 24be1dc
-and the views of its layout (`runs/r16_snapshot_mend.rst`). The base configuration ended in SIGNOFF PASS. The ECO configuration passed every check up to `goals`, and its `faults` check had not ended when these figures were committed. The project's own checks of both revisions passed.
+The figures come from run r17, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 777952e, which holds the netlist frozen at 24be1dc
+and the views of its layout (`runs/r17_record.rst`). Both configurations
+ended in SIGNOFF PASS, and the project's own checks of both revisions
+passed. Its routed layouts are byte-identical to those of run r16
+(`runs/r16_snapshot_mend.rst`), whose pictures are shown.
 Paths through the SRAMs rest on their typical-only views with a 10% derate,
 so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r16) | ECO revision (r16) |
+| Target (specification) | Limit | Base revision (r17) | ECO revision (r17) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +105.5 ps | +29.9 ps (timing report) |
-| hold, func and shift, every corner | no negative slack | +9.6 ps at FF | +10.6 ps (timing report) at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +105.5 ps | +29.9 ps |
+| hold, func and shift, every corner | no negative slack | +9.6 ps at FF | +10.6 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
 | clock skew, core clock | 80 ps | 57.5 ps (own check, SS) | 57.8 ps (own check, SS) |
 | clock insertion delay | 350 ps | 339.0 ps (own check, SS) | 339.2 ps (own check, SS) |
@@ -35,29 +38,26 @@ so their slack is an estimate.
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
 | router violations, DRC | 0 | 0 and 0 | 0 and 0 |
 | cells | about 50,000 (ceiling 100,000) | 62,278 after synthesis | the same netlist |
-| ECO disturbance | 2% of the frozen instances | | 82 cells added and 126 resized in its rounds (figure not written) |
+| ECO disturbance | 2% of the frozen instances | | 0.47% (sign-off `goals`), 82 cells added and 126 resized in its rounds |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
 | append interval, sustained (worst of eleven workload parts, inputs A and B included) | 4 cycles | 3.617 cycles | the same RTL |
 | hops per pointer bank per cycle | at least 1 | 1.011 | the same RTL |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| power on the workload | (reported) | 53.5 mW | not written |
+| power on the workload | (reported) | 53.5 mW | 53.5 mW |
 
-Coverage (99.8% of lines, 99.0% of branches) and the mutation draws (26 of 30 over all modules, 17 of 20 in control logic) come from the sign-off
-command's function checks of the base configuration in run r16.
+Coverage (99.8% of lines, 99.0% of branches) and the mutation draws (26 of
+30 over all modules, 17 of 20 in control logic) come from the sign-off
+command's function checks in run r17, the same in both configurations.
 
 ## Status
 
 The netlist is frozen at commit 24be1dc (62,276 cells after synthesis) and
-laid out in both revisions, and run r16 signed off the base revision (SIGNOFF PASS) and the ECO revision up to `goals`. Release 4 is commit
-07fda04 (run rel4, the netlist frozen at 767cdbf, `runs/rel4_release.rst`),
-in which both configurations ended in SIGNOFF PASS at release. No release of
-the netlist of 24be1dc is made yet. r16's `runs/signoff.csv` is not
-committed, because its ECO configuration had not ended, so a release needs a
-new `make signoff SIGNOFF_FLAGS=--record` whose `runs/signoff.csv` is
-committed, then `make signoff SIGNOFF_FLAGS=--release` on a fresh clone. `make test` passed on a fresh clone of 514853c (4
-passed), the RTL before the walker's snapshot mend, and was not run on
-24be1dc.
+laid out in both revisions, and run r17 signed off both (SIGNOFF PASS),
+with its figures in `runs/signoff.csv` (commit e5830c6). Release 4 is
+commit 07fda04 (run rel4, the netlist frozen at 767cdbf,
+`runs/rel4_release.rst`). No release of the netlist of 24be1dc is made
+yet. `make test` passed on a fresh clone of 777952e (4 passed).
 
 Closed:
 
@@ -98,7 +98,6 @@ Open:
   netlist of 24be1dc starts at 51.27% of the frozen core (48.49% before the
   swap), outside the band of 47.5% to 48.5%. No area was recovered, and the
   miss is listed in `signoff/pending`.
-- The ECO configuration's `faults` check of run r16 had not ended when this state was committed, so r16 signs off the ECO revision only up to `goals`.
 - The append run's same-bank and equal-tails patterns run at 3.591 and
   3.136 cycles an append (2.333 and 2.323 at release 4), under the limit of
   4, because the backlog rule and the compactor's second read-ahead take
@@ -107,7 +106,7 @@ Open:
   compactor's second read-ahead entry, the walkers' read ahead or the log
   claims' head reads, and `make model` was not run on this RTL. It failed
   before on the lone-search latency case (doc/model.rst).
-- Mutation survivors of r16's draw: 5, 7, 10 and 30 over all modules and
+- Mutation survivors of r17's draw: 5, 7, 10 and 30 over all modules and
   94, 101 and 108 in control logic (5 and 101 argued in the Verification
   chapter, the rest as in earlier draws); 10 and 30 are caught only by
   `wrap` and `splice`, and 103 was set aside by rule in this draw.
