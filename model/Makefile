@@ -25,8 +25,9 @@ TWO_SLOT_SPLICE := splice steps over a recent claim|claim waits for room in the 
 INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end|claim behind a passed predecessor starts no rewrite
 INNER_UNREACHED := $(ONE_WALKER)|probe returns an entry|splice steps over a recent claim
 PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
+PIPELINE_ONE_WALKER := claim lost with a read ahead
 PIPELINE_INNER_COVERS := $(INNER_COVERS)|rewrite takes a recent word|rewrite replaces a waiting one|inner job waits for a rewrite register
-PIPELINE_INNER_UNREACHED := $(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|inner job waits for a rewrite register
+PIPELINE_INNER_UNREACHED := $(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|inner job waits for a rewrite register
 
 model: | $(BUILD)
 	status=0; \
@@ -39,10 +40,10 @@ model: | $(BUILD)
 	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE) || status=1; \
 	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) || status=1; \
 	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE) || status=1; \
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE) || status=1; \
+	UNREACHED='$(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE) || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner $(PIPELINE) $(INNER_PIPELINE) || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|claim waits for room in the claim queue|rewrite of a claimed predecessor|reclaim uses a stale read-ahead|search stands on a rewritten predecessor' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS) || status=1; \
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots_no_latency $(PIPELINE) $(SPLICE_PIPELINE_THREE),CHECK_LATENCY=false || status=1; \
+	UNREACHED='$(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots_no_latency $(PIPELINE) $(SPLICE_PIPELINE_THREE),CHECK_LATENCY=false || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner_no_latency $(PIPELINE) $(INNER_PIPELINE),CHECK_LATENCY=false || status=1; \
 	sh check.sh messages_queue_no_hold $(MESSAGES) $(INNER_LINKS),HOLD_CLAIMS_AT_FULL_QUEUE=false 'claim dropped by a full queue' || status=1; \
 	sh check.sh messages_splice_head_past_oldest_pred $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),NO_PRED_ONLY_WHEN_UNSET=false 'head write passes a live entry' || status=1; \

@@ -41,6 +41,8 @@ const
   QUERY_WHEN_FROZEN: true;
   QUERY_SEES_BROADCAST: true;
   KILL_ON_BROADCAST: true;
+  KEEP_READ_AHEAD: true;
+  READ_AHEAD_IN_SNAPSHOT: true;
   SLOT_WORDS_BEFORE_LINKS: true;
   LOCK_BEFORE_POINTER_READ: true;
   GUARD_HEAD_READS: true;
@@ -145,6 +147,8 @@ type
     killed: boolean;
     gone: boolean;
     target: seq_t;
+    ahead_seq: seq_t;
+    ahead_data: entry_t;
     pending: boolean;
     pos: seq_t;
     held_back: boolean;
@@ -707,6 +711,33 @@ begin
   undefine walker[w].word;
 end;
 
+-- a read that returns in this cycle is evaluated in the next; the walker tests the snapshot only
+-- before a hop, so an entry from a read ahead is taken as inside it
+procedure take_return(v: walker_t; hold: boolean; snapshot_test: boolean);
+var inside: boolean;
+begin
+  inside := !snapshot_test | walker[v].cur < walker[v].snap;
+  walker[v].live := !walker[v].data.tomb
+                    & !(HOLD_GRANTED_SLOT & hold)
+                    & matches(v, walker[v].data.source, walker[v].data.tag)
+                    & inside;
+  if walker[v].walk = WALK_SOURCE then
+    walker[v].next := walker[v].data.next[SOURCE_CHAIN];
+  elsif walker[v].walk = WALK_TAG then
+    walker[v].next := walker[v].data.next[TAG_CHAIN];
+  end;
+  if SPLICE then walker[v].word := walker[v].data.next; end;
+  -- an entry read neither claimed nor matching is passed as live
+  if SPLICE & walker[v].walk != WALK_LOG & !walker[v].data.tomb & !hold
+     & !matches(v, walker[v].data.source, walker[v].data.tag) & inside then
+    walker[v].passing := true;
+  end;
+  walker[v].frontier := frontier;
+  walker[v].hopped := true;
+  undefine walker[v].data;
+  walker[v].state := W_EVAL;
+end;
+
 -- reclaiming the oldest entry renumbers everything
 
 function down(e: seq_t): seq_t;
@@ -886,6 +917,8 @@ begin
         shift_seq(walker[w].cur);
       end;
       shift_seq(walker[w].target);
+      shift_seq(walker[w].ahead_seq);
+      shift_entry(walker[w].ahead_data);
       shift_seq(walker[w].expect);
       shift_word(walker[w].head);
       shift_entry(walker[w].data);
@@ -1728,30 +1761,19 @@ begin
 
     case W_DATA:
       if !HOLD_UNTIL_WRITE_EDGE then held_before := held; end;
-      walker[v].live := !walker[v].data.tomb
-                        & !(HOLD_GRANTED_SLOT & held_before[slot_of(walker[v].cur)])
-                        & matches(v, walker[v].data.source, walker[v].data.tag)
-                        & walker[v].cur < walker[v].snap;
-      if walker[v].walk = WALK_SOURCE then
-        walker[v].next := walker[v].data.next[SOURCE_CHAIN];
-      elsif walker[v].walk = WALK_TAG then
-        walker[v].next := walker[v].data.next[TAG_CHAIN];
-      end;
-      if SPLICE then walker[v].word := walker[v].data.next; end;
-      -- an entry read neither claimed nor matching is passed as live
-      if SPLICE & walker[v].walk != WALK_LOG & !walker[v].data.tomb & !held_before[slot_of(walker[v].cur)]
-         & !matches(v, walker[v].data.source, walker[v].data.tag) & walker[v].cur < walker[v].snap then
-        walker[v].passing := true;
-      end;
-      walker[v].frontier := frontier;
-      walker[v].hopped := true;
-      undefine walker[v].data;
-      walker[v].state := W_EVAL;
+      take_return(v, held_before[slot_of(walker[v].cur)], true);
 
     case W_EVAL:
       assert !(walker[v].gone & walker[v].live & !walker[v].killed)
         "search claimed a reclaimed entry";
       if walker[v].live & !walker[v].killed then
+        -- the next entry's hop granted in this cycle is kept as a read ahead
+        if KEEP_READ_AHEAD & bank_hop & hop_walker = v
+           & (!READ_AHEAD_IN_SNAPSHOT | hop_slot[v] < walker[v].snap) then
+          assert written(hop_slot[v]) "search read a freed slot";
+          walker[v].ahead_seq := hop_slot[v];
+          walker[v].ahead_data := log[slot_of(hop_slot[v])];
+        end;
         walker[v].state := W_CLAIM;
         walker[v].target := walker[v].cur;
         walker[v].pending := false;
@@ -1789,6 +1811,13 @@ begin
           e := walker[v].target + 1;
           to_end(v, e);
           undefine walker[v].cur;
+        elsif !isundefined(walker[v].ahead_seq) then
+          -- the read ahead returns in this cycle, so the walk goes on from the next entry
+          cover "claim lost with a read ahead" true;
+          hop_to(v, walker[v].ahead_seq, true);
+          walker[v].data := walker[v].ahead_data;
+          if !HOLD_UNTIL_WRITE_EDGE then held_before := held; end;
+          take_return(v, held_before[slot_of(walker[v].cur)], false);
         else
           hop_to(v, walker[v].target, false);
         end;
@@ -1804,6 +1833,9 @@ begin
       elsif !walker[v].pending then
         lose(v);
       end;
+      -- a read ahead is used only in its return cycle
+      undefine walker[v].ahead_seq;
+      undefine walker[v].ahead_data;
 
     case W_GRANTED:
       finish(v, true, broadcast_seq);
