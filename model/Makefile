@@ -18,7 +18,7 @@ SPLICE_PIPELINE_THREE := $(THREE_SLOTS),WALKERS=1,PROBES=false,TAG_SEARCHES=true
 INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEARCHES=true,CANDIDATES=1,RECENT_CLAIMS=false,HEAD_WRITE_IF_NAMED=false,SEEDED=true,READ_AHEAD=true,LINKS_EITHER_ORDER=true,CHECK_CHAINS=true,CHOICES=7
 INNER_PIPELINE := $(INNER_PIPELINE_BASE),SLOTS=4,SEQS=6,NIL=4,HEADER_BUDGET=1,REQUEST_BUDGET=3
 INNER_PIPELINE_LINKS := $(INNER_PIPELINE_BASE),SLOTS=5,SEQS=7,NIL=5,SOURCE_REQUESTS=false,HEADER_BUDGET=2,REQUEST_BUDGET=2
-ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one
+ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one|claim lost with a read ahead
 SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
 CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
 TWO_SLOT_SPLICE := splice steps over a recent claim|claim waits for room in the claim queue
@@ -45,6 +45,7 @@ model: | $(BUILD)
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|claim waits for room in the claim queue|rewrite of a claimed predecessor|reclaim uses a stale read-ahead|search stands on a rewritten predecessor' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS) || status=1; \
 	UNREACHED='$(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots_no_latency $(PIPELINE) $(SPLICE_PIPELINE_THREE),CHECK_LATENCY=false || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner_no_latency $(PIPELINE) $(INNER_PIPELINE),CHECK_LATENCY=false || status=1; \
+	sh check.sh messages_read_ahead_outside_snapshot $(MESSAGES) READ_AHEAD_IN_SNAPSHOT=false,$(NO_SPLICE) 'oldest live match' || status=1; \
 	sh check.sh messages_queue_no_hold $(MESSAGES) $(INNER_LINKS),HOLD_CLAIMS_AT_FULL_QUEUE=false 'claim dropped by a full queue' || status=1; \
 	sh check.sh messages_splice_head_past_oldest_pred $(MESSAGES) $(SPLICE_TAGS),$(MESSAGE_THREE_SLOTS),NO_PRED_ONLY_WHEN_UNSET=false 'head write passes a live entry' || status=1; \
 	sh check.sh pipeline_splice_no_hold $(PIPELINE) $(SPLICE_PIPELINE_THREE),HOLD_CLAIMS_AT_FULL_QUEUE=false 'claim dropped by a full queue' || status=1; \

@@ -26,6 +26,8 @@ const
   GUARD_AFTER_HEAD_WRITES: true;
   CLAMP_AGES: true;
   PENDING_MATCH_AT_END: true;
+  KEEP_READ_AHEAD: true;
+  READ_AHEAD_IN_SNAPSHOT: true;
 
   -- splicer: claim queue size, and its rules, each true as built
   SPLICE: true;
@@ -135,6 +137,12 @@ type
     in_word: array [kind_t] of next_t;
     in_lend: seq_t;
     in_tomb: boolean;
+    ahead: seq_t;
+    ahead_found: boolean;
+    ahead_next: next_t;
+    ahead_word: array [kind_t] of next_t;
+    ahead_tomb: boolean;
+    ahead_lend: seq_t;
     pred: pred_rec_t;
     expect_found: boolean;
     expect: seq_t;
@@ -517,7 +525,22 @@ begin
 end;
 
 procedure broadcast(e: seq_t; winner: walker_t);
+var ahead: boolean;
 begin
+  -- the broadcast retires every read of the entry that a walker holds
+  for v: walker_t do
+    if v != winner & walker[v].state = W_HOP & walker[v].inbox = HOP_DATA & walker[v].cur = e then
+      walker[v].in_found := false;
+      if SPLICE then walker[v].in_tomb := true; end;
+    end;
+    if v != winner & walker[v].state = W_CLAIM & !isundefined(walker[v].ahead) then
+      if walker[v].ahead = e then
+        walker[v].ahead_found := false;
+        if SPLICE then walker[v].ahead_tomb := true; end;
+      end;
+    end;
+  end;
+
   for v: walker_t do
     if v != winner & walker[v].state = W_CLAIM & walker[v].asked & walker[v].target = e then
       cover "claim lost to an older search" true;
@@ -526,7 +549,30 @@ begin
         walker[v].cur := walker[v].target;
         take_pred(v);
         undefine walker[v].in_tomb;
-        advance(v, walker[v].next);
+        ahead := !isundefined(walker[v].ahead);
+        if ahead then
+          -- the walk goes on from the read ahead, whose reply is then delivered
+          cover "claim lost with a read ahead" true;
+          if SPLICE then walker[v].at_head := false; end;
+          walker[v].cur := walker[v].ahead;
+          hop(v);
+          walker[v].asked := false;
+          walker[v].inbox := HOP_DATA;
+          walker[v].in_found := walker[v].ahead_found;
+          if walker[v].walk != WALK_LOG then walker[v].in_next := walker[v].ahead_next; end;
+          if SPLICE then
+            walker[v].in_word := walker[v].ahead_word;
+            walker[v].in_tomb := walker[v].ahead_tomb;
+          end;
+          walker[v].in_lend := walker[v].ahead_lend;
+          undefine walker[v].ahead_found;
+          undefine walker[v].ahead_next;
+          undefine walker[v].ahead_word;
+          undefine walker[v].ahead_tomb;
+          undefine walker[v].ahead_lend;
+        else
+          advance(v, walker[v].next);
+        end;
       else
         walker[v].pos := e + 1;
         walker[v].state := W_PENDING;
@@ -581,7 +627,8 @@ begin
 
   elsif walker[w].state = W_HOP & message = HOP_DATA then
     walker[w].lend := walker[w].in_lend;
-    if walker[w].cur >= walker[w].snap then
+    -- the walker tests the snapshot before a hop, so a read ahead is taken as inside it
+    if walker[w].cur >= walker[w].snap & isundefined(walker[w].ahead) then
       finish(w, false, 0);
     elsif walker[w].in_found then
       walker[w].state := W_CLAIM;
@@ -628,6 +675,7 @@ begin
     undefine walker[w].in_word;
     undefine walker[w].in_lend;
     undefine walker[w].in_tomb;
+    undefine walker[w].ahead;
   end;
 end;
 
@@ -827,6 +875,50 @@ ruleset w: walker_t do
     walker[w].in_lend := linked_end;
     deliver(w);
     close_ranks();
+  end;
+end;
+
+-- a walker that enters its claim keeps the read of the next entry that its hop issued
+function ahead_open(w: walker_t): boolean;
+begin
+  if !KEEP_READ_AHEAD | walker[w].state != W_CLAIM | !walker[w].asked | walker[w].inbox != NO_MESSAGE
+     | !walker[w].from_chain | !isundefined(walker[w].ahead) then
+    return false;
+  elsif walker[w].walk = WALK_LOG then
+    return walker[w].cur + 1 < walker[w].lend & (!READ_AHEAD_IN_SNAPSHOT | walker[w].cur + 1 < walker[w].snap);
+  else
+    return walker[w].next != NIL & (!READ_AHEAD_IN_SNAPSHOT | walker[w].next < walker[w].snap);
+  end;
+end;
+
+ruleset w: walker_t do
+  rule "read ahead"
+    ahead_open(w)
+  ==>
+  var e: seq_t;
+      s: slot_t;
+  begin
+    if walker[w].walk = WALK_LOG then e := walker[w].cur + 1; else e := walker[w].next; end;
+    s := e % SLOTS;
+    assert written(e) "search read a freed slot";
+    walker[w].ahead := e;
+    walker[w].ahead_found := !log[s].tomb & !(HOLD_GRANTED_SLOT & tomb_due[s])
+                             & matches(w, log[s].source, log[s].tag);
+    if SPLICE then
+      walker[w].ahead_tomb := log[s].tomb | (HOLD_GRANTED_SLOT & tomb_due[s]);
+    end;
+    if walker[w].walk != WALK_LOG then
+      walker[w].ahead_next := log[s].next[walk_kind(w)];
+    end;
+    for k: kind_t do
+      if !SPLICE then
+      elsif log[s].unlinked[k] then
+        walker[w].ahead_word[k] := NIL;
+      else
+        walker[w].ahead_word[k] := log[s].next[k];
+      end;
+    end;
+    walker[w].ahead_lend := linked_end;
   end;
 end;
 
@@ -1351,6 +1443,9 @@ begin
       shift_seq(walker[w].cur);
       shift_seq(walker[w].target);
       shift_seq(walker[w].in_seq);
+      shift_seq(walker[w].ahead);
+      shift_age(walker[w].ahead_lend);
+      shift_slot(walker[w].ahead_next);
       shift_seq(walker[w].expect);
       shift_pred(walker[w].pred);
       shift_slot(walker[w].next);
@@ -1358,6 +1453,7 @@ begin
       for k: kind_t do
         if !isundefined(walker[w].word[k]) then shift_slot(walker[w].word[k]); end;
         if !isundefined(walker[w].in_word[k]) then shift_slot(walker[w].in_word[k]); end;
+        if !isundefined(walker[w].ahead_word[k]) then shift_slot(walker[w].ahead_word[k]); end;
       end;
     end;
   end;
