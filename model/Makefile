@@ -19,15 +19,15 @@ INNER_PIPELINE_BASE := WALKERS=1,TAGS=2,PROBES=false,LOG_REQUESTS=false,TAG_SEAR
 INNER_PIPELINE := $(INNER_PIPELINE_BASE),SLOTS=4,SEQS=6,NIL=4,HEADER_BUDGET=1,REQUEST_BUDGET=3
 INNER_PIPELINE_LINKS := $(INNER_PIPELINE_BASE),SLOTS=5,SEQS=7,NIL=5,SOURCE_REQUESTS=false,HEADER_BUDGET=2,REQUEST_BUDGET=2
 ONE_WALKER := claim lost to an older search|younger search granted ahead of an older one|claim lost with a read ahead
-SPLICE_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
-CLAIM_COVERS := splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
+SPLICE_COVERS := log claim reads a head|splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|job passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim|reclaim writes over a moved head
+CLAIM_COVERS := log claim of the oldest entry reads no head|splice moves a head|splice rereads its head|splice finds another head|splice steps over a recent claim|claim moves no head|claim waits for room in the claim queue|claim passed by the oldest end dropped|search start takes the head of a pending job|search start takes the head of a queued claim
 TWO_SLOT_SPLICE := splice steps over a recent claim|claim waits for room in the claim queue
 INNER_COVERS := search stands on a rewritten predecessor|rewrite restarted by a tombstone or link|link into a predecessor with a rewrite due|reclaim uses a stale read-ahead|rewrite after the read-ahead of its predecessor|rewrite while its predecessor is the oldest entry|rewrite of a claimed predecessor|inner splice rewrites a next pointer|rewrite withdrawn by the oldest end|claim behind a passed predecessor starts no rewrite
-INNER_UNREACHED := $(ONE_WALKER)|probe returns an entry|splice steps over a recent claim
+INNER_UNREACHED := $(ONE_WALKER)|log claim of the oldest entry reads no head|probe returns an entry|splice steps over a recent claim
 PIPELINE_SPLICE_UNREACHED := claim passed by the oldest end dropped|reclaim finds its head spliced
 PIPELINE_ONE_WALKER := claim lost with a read ahead
 PIPELINE_INNER_COVERS := $(INNER_COVERS)|rewrite takes a recent word|rewrite replaces a waiting one|inner job waits for a rewrite register
-PIPELINE_INNER_UNREACHED := $(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|inner job waits for a rewrite register
+PIPELINE_INNER_UNREACHED := $(PIPELINE_ONE_WALKER)|log claim reads a head|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|inner job waits for a rewrite register
 
 model: | $(BUILD)
 	status=0; \
@@ -39,7 +39,7 @@ model: | $(BUILD)
 	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_two_slots $(PIPELINE) $(NO_SPLICE) || status=1; \
 	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_three_slots $(PIPELINE) $(THREE_SLOTS),PROBES=false,$(NO_SPLICE) || status=1; \
 	UNREACHED='$(SPLICE_COVERS)|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_settling $(PIPELINE) PROBES=false,CHECK_SETTLING=true,$(NO_SPLICE) || status=1; \
-	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE) || status=1; \
+	UNREACHED='$(PIPELINE_SPLICE_UNREACHED)|log claim reads a head|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice $(PIPELINE) $(SPLICE_PIPELINE) || status=1; \
 	UNREACHED='$(PIPELINE_ONE_WALKER)|$(PIPELINE_SPLICE_UNREACHED)|splice steps over a recent claim|$(PIPELINE_INNER_COVERS)' sh check.sh pipeline_splice_three_slots $(PIPELINE) $(SPLICE_PIPELINE_THREE) || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|link into a predecessor with a rewrite due|rewrite replaces a waiting one' sh check.sh pipeline_inner $(PIPELINE) $(INNER_PIPELINE) || status=1; \
 	UNREACHED='$(PIPELINE_INNER_UNREACHED)|claim waits for room in the claim queue|rewrite of a claimed predecessor|reclaim uses a stale read-ahead|search stands on a rewritten predecessor' sh check.sh pipeline_inner_links $(PIPELINE) $(INNER_PIPELINE_LINKS) || status=1; \

@@ -1620,8 +1620,12 @@ begin
         job.state[k] := J_NONE;
       elsif known | !SPLICE_WALKED_NEEDS_FLAG & c.walked[k] | !SPLICE_COMPARE_OTHER & !c.walked[k] then
         job.state[k] := J_WRITE;
-      elsif !c.walked[k] then
+      elsif !c.walked[k] & (exists j: kind_t do c.walked[j] end | c.gone | c.seq != 0) then
         job.state[k] := J_READ;
+      elsif !c.walked[k] then
+        -- a log claim of the oldest entry leaves both heads to the oldest end
+        cover "log claim of the oldest entry reads no head" true;
+        job.state[k] := J_NONE;
       elsif inner() & c.pred.set & (pred_above | !INNER_PRED_ABOVE_OLDEST) then
         job.state[k] := J_INNER_READ;
         job.pred := c.pred;

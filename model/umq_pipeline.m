@@ -63,6 +63,7 @@ const
   HOLD_CLAIMS_AT_FULL_QUEUE: true;
   ROOM_COUNTS_BROADCAST: true;
   NO_PRED_ONLY_WHEN_UNSET: true;
+  LOG_CLAIMS_READ_HEADS: true;
 
   -- inner splice and its rules, each true as built
   INNER_SPLICE: true;
@@ -1657,6 +1658,10 @@ begin
               | !SPLICE_COMPARE_OTHER & !c.walked[k] & exists j: kind_t do c.walked[j] end then
           job.state[k] := J_CHECK;
         elsif !c.walked[k] & exists j: kind_t do c.walked[j] end then
+          job.state[k] := J_LOOKUP;
+        elsif LOG_CLAIMS_READ_HEADS & !exists j: kind_t do c.walked[j] end & c.seq != 0 then
+          -- a log claim reads both heads, except that of the oldest entry, whose heads the oldest end writes
+          cover "log claim reads a head" true;
           job.state[k] := J_LOOKUP;
         elsif inner() & c.walked[k] & c.pred.set & (pred_above | !INNER_PRED_ABOVE_OLDEST) then
           job.state[k] := J_CHECK;
