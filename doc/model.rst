@@ -35,8 +35,9 @@ header port         accepts a header into the FIFO and gives it the next
                     sequence number
 request port        accepts a receive or probe into a free walker with the
                     header sequence number as its snapshot
-search              head read, hops, claim request, pending-header query,
-                    reread when the link frontier moved
+search              head read, hops, claim request, read ahead of the next
+                    entry while it claims, pending-header query, reread
+                    when the link frontier moved
 bucket controller   head reads, tail reads, head and tail writes, chain locks
                     (a source index and the tag index taken together)
 bank controllers    hop reads, slot writes, link and tombstone
@@ -48,12 +49,24 @@ compactor           key read, lock, pointer read, head reads and writes, guard
                     and advance
 ordering check      grants a claim once every older search has passed the
                     entry, and broadcasts it
-splicer             claim take, head read of the chain the walker did not
+splicer             claim take, head read of each chain the walker did not
                     walk, head write, reread when the oldest end comes to
                     the row, inner splice request to the predecessor's bank
 update engine       the inner splice's read of the predecessor's pointer
                     word and its write, taken over by tombstones and links
 ==================  ===========================================================
+
+A search in its claim state may read the next entry ahead once, if that
+entry lies inside its snapshot (``READ_AHEAD_IN_SNAPSHOT``), which is the
+read that the RTL's walker keeps from the hop it issued while it evaluated
+the claimed entry. A claim lost to an older search goes on from that read,
+and without one it hops to the next entry as before. The reply of a read
+ahead is evaluated without the snapshot compare that every other hop reply
+gets, because the RTL tests the snapshot only before it issues a hop. A claim
+broadcast retires a read ahead of the claimed entry and a reply still in
+flight, as the hold and the walker's broadcast compare do in the RTL. The
+read may be taken at any step before the claim is decided, where the RTL
+keeps it for one cycle only.
 
 The splicer follows the Splicer section of the Microarchitecture chapter as
 built. It reads no pointer word. Every claim of a written entry whose walker
@@ -67,7 +80,9 @@ a set next pointer the splicer takes the entry as the head when the walker's
 flag says so, when the walker walked that chain and has no predecessor, or
 when its own last head write on that chain named the entry, and then writes
 the head unread. It reads the head of a chain that the walker did
-not walk and writes only if the head names the entry. A claim that moves no
+not walk and writes only if the head names the entry. A log walk walks
+neither chain, so both heads of its claim are read, except for a claim of the
+oldest entry, whose heads the oldest end writes. A claim that moves no
 head leaves the queue in the step that takes it. Before the write the target
 steps over claimed entries through the recent claims. A claim or job whose
 entry the oldest end has reclaimed is dropped, and no write is made for it.
@@ -167,6 +182,20 @@ Cycle  Search step in the model
 7      grant broadcast, result loaded, hold and FIFO mark take effect
 =====  ==========================================================================
 
+A walker that enters its claim state in cycle 5 keeps the hop of the next
+entry as a read ahead when the bank grants it in that cycle and the next
+entry lies inside the snapshot (``KEEP_READ_AHEAD``,
+``READ_AHEAD_IN_SNAPSHOT``). The read returns in cycle 6. If an older
+search's claim of the entry is broadcast in that cycle, the walker takes the
+read as its return and evaluates the next entry in cycle 7, keeping the
+claimed entry's predecessor. Otherwise the read is dropped, and a later
+broadcast sends the walker back to the claimed entry, which it reads again as
+a tombstone. The RTL evaluates it again without a read, so that path costs
+the model a hop that the RTL does not make. The model tests the snapshot when
+it evaluates an entry, except for an entry from a read ahead, which it takes
+as inside the snapshot as the RTL does. The RTL's walker tests the snapshot
+only before it issues a hop.
+
 The bank arbiter serves, in this order: an aged tombstone access, an aged
 append access, a compactor read that has waited 4 cycles, a hop (oldest walker
 first, hops onto the oldest slot ahead), a tombstone access, an append access,
@@ -207,8 +236,10 @@ pending    the head word is written unread with the target, on the same
 
 The walked chain starts in check when the walker's head flag is set, when
 the walker has no predecessor, or when the splicer's last head write on that
-chain named the entry, and is left alone otherwise. A log search walks no chain, so its claim moves no head. The
-splicer's bucket accesses rank after search starts, the append and the
+chain named the entry, and is left alone otherwise. A log search walks no
+chain, so both chains of its claim start in lookup, except for a claim of the
+oldest entry, whose heads the oldest end writes (``LOG_CLAIMS_READ_HEADS``).
+The splicer's bucket accesses rank after search starts, the append and the
 oldest end's head writes. From its lock request until its head writes are
 done, the oldest end owns the head rows of the oldest entry (the tag row, and
 the source row of its source). A chain in return, check or pending on such a
@@ -398,6 +429,11 @@ a claimed header appended as a tombstone, reclaims with and without a head
 write, a reclaim waiting for a search, and a header waiting behind a full log.
 Both models cover a link into a claimed tail and a reclaim that finds its
 head already moved (by a splice, or by its own first pass before a retry).
+Both cover a claim lost to an older search with a read ahead, which only the
+runs with two walkers can reach. The message model's splice runs cover a log
+claim of the oldest entry that reads no head, and the pipeline model's a log
+claim that reads a head, which ``pipeline_splice`` cannot reach because at 2
+slots an entry above the oldest has no next entry.
 The message model's splice runs cover a splice that moves a head, a claim
 that moves no head, a compare that finds another head, a reread when the
 oldest end comes to the row, a claim dropped because the oldest end passed
@@ -451,50 +487,66 @@ Results
 -------
 
 ``make -C model model`` builds each run with rumur 2025.02.02, compiles it
-with ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A run that
-finds an error, misses a cover point or reaches the limit fails the target,
-and so does a run that cannot be built, including one on a machine without
-rumur. Every run is made, and the target fails at the end if any failed. It
-also makes the four relaxed runs of M29 and M31, each of which must find its
-error. The figures below come from one ``make model THREADS=4`` with the
-model files of the claim path change, with the runs one after another on the
-project machine while eight threads of other runs were busy, so the times are
-indicative. The figures of 4d2225c are given where a run changed.
+with ``cc -O2 -mcx16`` and runs it with a 300 s limit. A run that finds an
+error, misses a cover point or reaches the limit fails the target, and so
+does a run that cannot be built, including one on a machine without rumur.
+Every run is made, and the target fails at the end if any failed. It also
+makes the five relaxed runs of M29, M31 and M32, each of which must find its
+error. The figures below come from one ``make model THREADS=3`` with the
+model files of 6745329, and the last column from one on the same terms at
+777952e, before the read ahead and the log claims' head reads. The runs went
+one after another on the project machine beside other jobs, so the times are
+indicative.
 
-=============================================  ============  ==============  =======  ==================
-Run                                            States        Rules fired     Time     4d2225c
-=============================================  ============  ==============  =======  ==================
-``messages_sources``                           31,042,382    138,154,562     182 s    same states
-``messages_tags``                              27,003,160    118,811,752     156 s    same states
-``messages_splice_sources``                    18,285,062    83,006,304      92 s     18,272,270
-``messages_splice_tags``                       12,402,616    55,286,481      64 s     12,368,532
-``messages_inner_links``                       15,141,534    64,898,224      178 s    9,290,407
-``pipeline_two_slots``                         952,074       17,137,332      60 s     same states
-``pipeline_three_slots``                       4,429,135     53,149,620      228 s    same states
-``pipeline_settling``                          410,558       4,926,696       194 s    same states
-``pipeline_splice``                            861,117       15,500,106      55 s     874,016
-``pipeline_splice_three_slots``                fails after   3,495,690       10 s     443,105, passed
-                                               206,984
-``pipeline_inner``                             fails after   3,781,911       41 s     952,545, passed
-                                               630,821
-``pipeline_inner_links``                       1,765,934     4,469,994       82 s     1,829,951
-``pipeline_splice_three_slots_no_latency``     426,929       7,684,722       24 s     new
-``pipeline_inner_no_latency``                  895,607       4,292,715       53 s     new
-``messages_queue_no_hold``                     error after   426,543         2 s      new
-                                               165,434
-``messages_splice_head_past_oldest_pred``      error after   5,407,158       6 s      new
-                                               1,605,517
-``pipeline_splice_no_hold``                    error after   6,210,990       20 s     new
-                                               355,178
-``pipeline_inner_head_past_oldest_pred``       error after   1,377,521       12 s     new
-                                               181,224
-=============================================  ============  ==============  =======  ==================
+=============================================  ============  ==============  =======  ======================
+Run                                            States        Rules fired     Time     777952e
+=============================================  ============  ==============  =======  ======================
+``messages_sources``                           32,076,274    142,485,002     198 s    31,042,382, 203 s
+``messages_tags``                              29,011,496    127,353,587     181 s    27,003,160, 183 s
+``messages_splice_sources``                    18,317,190    83,079,226      98 s     18,285,062, 101 s
+``messages_splice_tags``                       12,434,080    55,332,809      70 s     12,402,616, 63 s
+``messages_inner_links``                       16,166,152    69,496,396      205 s    15,141,534, 187 s
+``pipeline_two_slots``                         953,132       17,156,376      67 s     952,074, 66 s
+``pipeline_three_slots``                       4,472,169     53,666,028      228 s    4,429,135, 216 s
+``pipeline_settling``                          411,018       4,932,216       170 s    410,558, 159 s
+``pipeline_splice``                            862,049       15,516,882      65 s     861,117, 69 s
+``pipeline_splice_three_slots``                fails after   4,721,724       17 s     fails after 286,379
+                                               276,015
+``pipeline_inner``                             fails after   3,852,276       40 s     fails after 664,456
+                                               655,929
+``pipeline_inner_links``                       1,765,934     4,469,994       84 s     same states, 90 s
+``pipeline_splice_three_slots_no_latency``     440,625       7,931,250       27 s     426,929, 28 s
+``pipeline_inner_no_latency``                  895,615       4,292,723       51 s     895,607, 59 s
+``messages_read_ahead_outside_snapshot``       error after   21,927,698      26 s     new
+                                               6,118,101
+``messages_queue_no_hold``                     error after   447,037         1 s      169,458, 2 s
+                                               172,621
+``messages_splice_head_past_oldest_pred``      error after   3,456,467       4 s      4,238,447, 21 s
+                                               1,048,848
+``pipeline_splice_no_hold``                    error after   7,040,574       24 s     389,345, 25 s
+                                               399,089
+``pipeline_inner_head_past_oldest_pred``       error after   1,541,410       13 s     194,881, 14 s
+                                               197,142
+=============================================  ============  ==============  =======  ======================
 
-The runs without the splicer explore the states of 4d2225c. The splice runs
-change because a claim waits at the grant where it was dropped, because
-every splice run now keeps predecessors, and because a predecessor at the
-oldest end starts no rewrite. ``messages_inner_links`` grew most, since its
-walker waits in its claim state while the splicer and the oldest end move.
+The runs with two walkers grow by the read ahead, and the splice runs with
+log requests by the log claims' head reads. The one-walker runs grow a
+little, because a walker keeps its read ahead for its first claim cycle
+even though no older claim can kill its claim. The states at which a failing
+run stops depend on the threads. At 777952e the target failed on the same
+two runs, for the same reason, and every other run passed.
+
+With ``READ_AHEAD_IN_SNAPSHOT`` false the pipeline model found no error
+(``sh check.sh``, 3 threads): in the settings of ``pipeline_two_slots``
+953,132 states in 68 s, of ``pipeline_three_slots`` 4,472,169 states in
+223 s, and from a seeded log of three entries at 4 slots with two walkers,
+two tags, one header and two receives 1,302,760 states in 17 s. Each reached
+a claim lost with a read ahead. The fault needs a header accepted after the
+younger search to be linked behind the claimed entry before that search
+reads it. The model's single append takes 6 cycles or more from the header
+port to the link, and two walkers one cycle apart hold the bank pair in every
+cycle, so at these sizes no walk is long enough. M32 therefore rests on the
+message model, whose steps have no timing.
 
 ``pipeline_splice_three_slots`` and ``pipeline_inner`` fail the latency check
 (a lone search lost a cycle beyond its latency limit). In both traces the job
@@ -653,8 +705,8 @@ These rules are needed for the properties above and must hold in the design.
 Rules M1 to M8 come from the message model, M9 to M16 from the pipeline
 model, M19 to M22 from the message model's splicer as built, M23 from the
 pipeline model's splicer as built, M24 to M27 from the message model's
-inner splice, M28 from the pipeline model's, and M29 to M31 from the claim
-path of both models. The pipeline model finds
+inner splice, M28 from the pipeline model's, M29 to M31 from the claim
+path of both models, and M32 from the message model's read ahead. The pipeline model finds
 M24 to M27 again at cycle level. M17 and M18
 belonged to the first splice design, whose slot candidates and head reread
 the built splicer does not have. They are kept below for the record only.
@@ -803,6 +855,12 @@ entries. The test is on the predecessor's valid bit. A predecessor at the
 oldest end is still in the log and may be live, and a claim that takes such
 a predecessor as none writes the head past it.
 
+M32. A walker keeps the read of the next entry that its hop issued while it
+evaluated a claimed entry only if that entry lies inside the search's
+snapshot. The kept read is evaluated after an older claim of the entry kills
+the walker's claim, and that evaluation tests only that the entry is live, so
+a read ahead of a header accepted after the search lets the search claim it.
+
 ==================  ==========================================================
 Rule                Stated in
 ==================  ==========================================================
@@ -837,10 +895,12 @@ M26, M27            Microarchitecture, Bank controller (the update engine and
                     (the table of safety cases)
 M28                 Microarchitecture, Bank controller (the inner splice
                     last in the port order, and never aged)
-M29, M30, M31       not yet stated. The Splicer section of the
-                    Microarchitecture chapter gives the claim path of
-                    d04176c, which dropped claims and rewrites and took a
-                    claim as the head only by its flag or the last write.
+M29, M30, M31       Microarchitecture, Splicer (no log claim granted while
+                    the claim queue is full, an inner job that waits for a
+                    rewrite register and none for a predecessor at or
+                    behind the oldest end, and a walked chain without a
+                    predecessor taken as at its head)
+M32                 Microarchitecture, Search pipeline (the read ahead)
 ==================  ==========================================================
 
 Effect on the decisions
@@ -886,6 +946,8 @@ Effect on the decisions
        entry itself, whose job M21 then drops. The pipeline model without
        the reread (``SPLICE_REREAD_ON_CONFLICT`` false) found no error in the
        settings of ``pipeline_splice_three_slots`` (684,891 states, Results).
+       The RTL has since given up the exclusion and the reread, which the
+       models do not follow (What the models leave out).
    * - walked chain's head written unread on the walker's head flag (M19),
        other chain's head compared (M20)
      - needed, and holds in both models. In the pipeline model every entry
@@ -926,6 +988,12 @@ Effect on the decisions
    * - a walked chain with no predecessor taken as at its head (M31)
      - holds in both models, checked by the head write invariant. The test
        must be on the predecessor's valid bit (``NO_PRED_ONLY_WHEN_UNSET``).
+   * - the next entry's read kept across a claim killed by an older claim
+     - holds in both models, with the claim order, the oldest live match and
+       the snapshot checked by the order property. The read must be kept
+       only for a next entry inside the snapshot (M32).
+   * - log claims read both heads, except for the oldest entry
+     - holds in both models. No run shows the exception to be needed.
 
 With ``EMPTY_CHAIN_REREAD`` set, an empty-chain walker rereads its head word
 before it asks the FIFO or finishes. That variant passed with 932,518 states
@@ -1217,6 +1285,16 @@ numbers count from the acceptance of the search concerned.
      - The seeded log holds entries 0 (T0, live), 1 (T1) and 2 (T0). A T1
        receive passes entry 0 and claims entry 1, and the tag head is
        written with entry 2 as above.
+   * - ``messages_read_ahead_outside_snapshot`` (M32)
+     - search result is not the oldest live match in acceptance order
+     - A receive with both wildcards holds a pending claim of header 0 (source
+       S) in the FIFO. A receive for S is accepted with header 0 in its
+       snapshot, and header 1 of S follows. Header 0 is appended and header
+       1 linked behind it on S. The receive for S reads entry 0 live, with
+       its next pointer set, enters its claim and reads entry 1 ahead,
+       outside its snapshot. The wildcard receive's claim of entry 0 is
+       granted and kills that claim, and the receive takes the read ahead of
+       entry 1 as live and claims it.
 
 The first design's counterexamples ``messages_splice_freed_candidate``,
 ``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
@@ -1246,6 +1324,25 @@ What the models leave out
   ``pipeline_splice_three_slots`` has 1 walker, because the same run with 2
   walkers (4 threads, at 9a09bc0) had explored 5,240,000 states without an
   error, with 177,660 still queued, when the 300 s limit stopped it.
+* The splicer's claim path since the oldest end shares its head rows. The RTL
+  has no exclusion of the splicer from the oldest end's head rows and no
+  reread when the oldest end comes to a row. It writes a head only with a
+  target above the oldest entry, and its last head written also records the
+  oldest end's head writes, whose rule leaves a head alone when that record
+  names the entry's chain and another entry. It keeps up to eight waiting
+  claims, whose head read found a live entry ahead of them, and steps
+  targets over them as over the recent claims. It takes a claim as at its
+  head when its predecessor is a recent claim at the head of the same chain,
+  leaves a chain alone whose last head write is already past the claim,
+  forwards a queued claim whose walker reached it through claimed entries
+  only, lets a splice write that waits on the row of an oldest end's head
+  write go with that write, and ranks the oldest end's head writes above
+  appends while the log holds more than 16 entries. The compactor reads a
+  second entry ahead and reads an unset next pointer again only if an engine
+  write has reached its row. Neither model has any of these. Both keep the
+  exclusion, the reread, one read-ahead entry and the head tests of the
+  claim path before them, so their splice results say nothing about these
+  rules.
 * The claim queue of 8. The splice runs queue 1 claim (``CANDIDATES``),
   because with 2 the message model's runs passed 46 million states without an
   end within the 300 s limit. With 1 queued claim a search is held at the
@@ -1490,6 +1587,18 @@ each failed it as noted, while the RTL passes.
        probes of L (Checks for the inner splice). Relaxed copies (blind
        word, merged word written after a takeover): N is lost from L's
        other chain.
+   * - ``messages_read_ahead_outside_snapshot`` (M32)
+     - ``latency``, ``snapshot-behind-older``
+     - 12 rounds, each with a header of the target's key 0 to 2 cycles
+       after the younger search (below)
+
+The trace of ``messages_read_ahead_outside_snapshot`` (M32) is the fault that
+the check ``snapshot-behind-older`` sets up (Verification chapter): a key
+probe or receive one edge behind a key receive of the same target, behind two
+or three tombstones, with a header of the same key accepted 0 to 2 cycles
+after the younger search. The RTL of 7ed1489, which
+kept the read ahead without the snapshot test, fails that check with 16
+scoreboard errors at seed 1.
 
 The relaxed runs of M29 and M31 (``messages_queue_no_hold``,
 ``pipeline_splice_no_hold``, ``messages_splice_head_past_oldest_pred`` and
