@@ -493,7 +493,7 @@ does a run that cannot be built, including one on a machine without rumur.
 Every run is made, and the target fails at the end if any failed. It also
 makes the five relaxed runs of M29, M31 and M32, each of which must find its
 error. The figures below come from one ``make model THREADS=3`` with the
-model files of 6745329, and the last column from one on the same terms at
+model files of 1340a93, and the last column from one on the same terms at
 777952e, before the read ahead and the log claims' head reads. The runs went
 one after another on the project machine beside other jobs, so the times are
 indicative.

@@ -102,10 +102,16 @@ Open:
   3.136 cycles an append (2.333 and 2.323 at release 4), under the limit of
   4, because the backlog rule and the compactor's second read-ahead take
   more of the bucket and bank slots that those patterns use.
-- Neither protocol model holds the splicer's waiting claims, the
-  compactor's second read-ahead entry, the walkers' read ahead or the log
-  claims' head reads, and `make model` was not run on this RTL. It failed
-  before on the lone-search latency case (doc/model.rst).
+- Both protocol models hold the walkers' read ahead and the log claims' head
+  reads, and the message model fails, as it must, with the read ahead's
+  snapshot test taken out. The pipeline model finds no error without that
+  test at the sizes it runs, so the rule rests on the message model there.
+  Neither model holds the splicer's waiting claims, the compactor's second
+  read-ahead entry or the backlog rule at the shared head rows. `make model`
+  on the model files of 1340a93 fails, as before, on
+  `pipeline_splice_three_slots` and `pipeline_inner`, where a lone search
+  loses a cycle beyond its latency limit (doc/model.rst), and passes every
+  other run.
 - Mutation survivors of r17's draw: 5, 7, 10 and 30 over all modules and
   94, 101 and 108 in control logic (5 and 101 argued in the Verification
   chapter, the rest as in earlier draws); 10 and 30 are caught only by
