@@ -282,7 +282,7 @@ Run               Cycles    Content
                             filter check ``append-tail-filter-blocks`` and, in the
                             simulator, ``scrub-holds-append`` (below). Then 400 appends on
                             dense random chains beside searches, ``R2-dense-chains``
-                            (Bank and compactor mutants on 514853c).
+                            (below).
                             ``+test=append +check=NAME`` runs either alone.
 ``compact``       80,500    A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
@@ -307,7 +307,7 @@ Run               Cycles    Content
                             ``splice-front-claimed-path`` and
                             ``inner-splice-bank-rewrites`` (below),
                             ``splice-log-walk-front`` (below), and
-                            ``waiting-tail`` (Mutation results on 514853c).
+                            ``waiting-tail`` (below).
 ``pending``       18,700    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
@@ -377,7 +377,8 @@ log walk that misses, a key probe, a tag receive and a source receive. The
 log walk that hits is held to ``8 + 2k`` edges with ``k`` entries walked,
 plus two edges for each result held ahead of it. Where the first result
 transfer after ``res_ready`` returns comes later than edge ``8 + 2k``, the
-limit is counted from that transfer instead (Failing checks).
+limit is counted from that transfer instead (Verification record, Walker
+ladder).
 
 The frontier ladder holds the walkers below ``p`` in the same way and sends
 eight headers back to back into an empty log, the last with a context of its
@@ -1148,6 +1149,23 @@ after 60,054, 59,982 and 59,494 cycles::
 The first line is the same at each seed. The second is the same at seed 2
 and reads source head words 48 to 68 at seed 3, with the same counts.
 
+``R2-dense-chains`` at the end of the ``append`` run appends 400 headers on
+4 source and 8 tag chains picked at random, with a receive for every header
+4 to 39 cycles after it and a probe of one of the last six headers for 30%
+of them, and holds the mean interval over headers 20 to 399 to 4 cycles. It
+reads only the ports, so the sign-off bench also sees a bank whose links
+and tombstones read their pointer word from the macro instead of its recent
+words, which changes no result but costs port and engine cycles.
+
+``waiting-tail`` (6 rounds, in ``compact``) covers the splicer's waiting
+claims on a claimed tag tail. A, B and D share a tag chain behind a live
+anchor, B is the tail and has C behind it on its source chain, a tag probe
+of A is accepted a cycle before a source receive of B, A is then received
+by tag, and a tag probe of D, appended behind B, must find it. A waiting
+claim that records the tail's unset tag next pointer moves the tag head
+ahead of the frontier, so the chain reads as empty and D is lost to tag
+searches.
+
 The ``wrap`` run is not in the signoff list, because it needs 2^20 appends
 (5,997,830 cycles, 115 seconds in Verilator on commit 014404f). It leaves
 eight chains idle from sequence numbers 0 to 7, revives each just after the
@@ -1299,8 +1317,7 @@ edge later, a key probe or receive of it, with a header of the same key
 accepted 0 to 2 cycles after the younger search. The younger search must
 answer from its own snapshot (the scoreboard's answer), so it must not claim
 the later header from the read ahead that it keeps while the older claim is
-broadcast. It fails on the RTL of 7ed1489 (16 scoreboard errors at seed 1), where the read
-ahead ignored the snapshot. None of the three checks enters
+broadcast. None of the three checks enters
 ``first_hit_latency_cycles`` or ``extra_hop_cycles``.
 
 Append interval by pattern
@@ -1505,922 +1522,115 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check was run in the sign-off runs of run r10
-(``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of beea2ab, the
-RTL of 646bdf6 with inner splices), in both configurations with the same
-result, and again on commit 260634c, whose ``compact`` run adds the
-``inner-splice-walked`` sweeps and the checks ``inner-splice-in-log`` and
-``inner-splice-link-merge`` (``signoff run signoff/pleat_umq.toml --only
-lock,design,bench,coverage,mutants -j 4`` on a fresh clone, run ``fn6``).
-Coverage is 99.8% of lines and 99.0% of branches in both. The release runs
-rel2 on commit 7185213 (the RTL of 16bdf49) drew the same mutants. Run
-``fn9`` is the same command as fn6 on a fresh clone of commit 6eb6c05, whose
-``full`` run adds ``query-empty-log``, and gives 100.0% of lines and 99.3%
-of branches. The inner splice changed the RTL, so the mutants drawn differ
-from those of rel1, and the numbers below are the check's own.
+The sign-off mutation check of run r17 (commit 777952e, the RTL of 24be1dc)
+gives the same result in both configurations.
 
-===================  ========  ========  ========  ========  ========  ====
-Draw                 rel1      r10       fn6       rel2      fn9       Bar
-===================  ========  ========  ========  ========  ========  ====
-all modules          27 of 30  27 of 30  27 of 30  27 of 30  28 of 30  26
-control logic        19 of 20  17 of 20  19 of 20  19 of 20  19 of 20  14
-===================  ========  ========  ========  ========  ========  ====
+================  ========  ====
+Mutants           Caught    Bar
+================  ========  ====
+all modules       26 of 30  85%
+control logic     17 of 20  70%
+================  ========  ====
 
-Over all modules, mutant 21 (the register reset synchronizer's second stage
-inverted) hung ``reset_csr`` and counts as caught, mutant 15 (the pointer
-memory's chip enable stuck at 1 at the macro pin) was set aside by the check,
-and mutant 23 (a bit of walker 9's predecessor on a snoop restart) was proved
-equivalent by the check. In control logic the check's own proof showed
-mutants 104 and 110 equivalent. Mutants 90 (the bank's ``splice_wants`` term
-inverted, so a rewrite never gets the port) and 105 (a rewrite's leave
-condition inverted, so every rewrite is dropped at once) survived r10,
-because only the ``splice`` run, which the sign-off bench does not run, saw
-the inner splice. Both fail the ``compact`` run's ``inner-splice-walked``
-sweeps (0 of 16 rounds on each chain type on scratch copies of the RTL), and
-fn6 counts them caught. Four mutants survived fn6 and rel2. In fn9 mutant 17
-fails the ``full`` run, and three survive.
+In control logic mutant 103 is set aside by the check's rule and one other
+is proved equivalent by the check's own proof. Seven mutants survive, and
+none of them changes a result that the sign-off runs can see.
 
-======  ============================================  ==========================================
-Mutant  Change                                        Outcome
-======  ============================================  ==========================================
-7       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
-        in the tag lock block                         ``make proof-link-pending``
-11      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``,
-                                                      ``R8-wrap-revival``, outside the sign-off
-                                                      list
-17      query arbiter, bit 9 of the first-masked      caught by ``full``, ``query-empty-log``
-        term stuck at 0                               (fn9)
-109     walker 7's query capture, query-found term    equivalent at the ports
-        stuck at 1
-======  ============================================  ==========================================
+======  =======  ==============================================  ====================================
+Mutant  Set      Change                                          Outcome
+======  =======  ==============================================  ====================================
+5       all      ``!unlinked[1]`` stuck at 1 in ``tag_pending``  equivalent at the ports, argued
+                 of ``u_compact`` (``umq_compact.v``, line 376)
+7       all      ``entry_valid[5]`` stuck at 1 in the lock       equivalent, proved by
+                 block ``link_tag_block`` of ``u_append``        ``make proof-link-pending``
+                 (``umq_append.v``, line 582)
+10      all      bit 7 of ``u_bucket.scrub_word`` stuck at 1     caught only by ``wrap``, outside
+                 at the netlist's flop (``umq_bucket.v``, line   the sign-off list
+                 263)
+30      all      bit 0 of the constant written into the tag      caught only by ``splice``, on
+                 block table ``u_append.tag_block`` inverted     timing alone
+94      control  walker 9's ``query_found`` stuck at 1 in        equivalent at the ports
+                 ``query_match`` (``umq_walker.v``, line 368)
+101     control  ``state == STATE_LOCK`` stuck at 0 in           not shown at the ports, timing of a
+                 ``relock_done`` of ``u_compact``                retried reclaim only
+                 (``umq_compact.v``, line 163)
+108     control  walker 7's ``query_found`` stuck at 1 in        equivalent at the ports
+                 ``capture_query`` (``umq_walker.v``, line 157)
+======  =======  ==============================================  ====================================
 
-Mutant 7. The lock block of link entry ``e`` is the entry's valid bit ANDed
-with terms that each contain one of the entry's pending bits. A pending bit is
-set only in the edge that writes the entry valid. The entry is retired only
-when each pending bit is clear or its link completes in that same edge, which
-clears the bit. A pending bit therefore implies a valid entry, and the valid
-term changes nothing in any reachable state. A retired entry keeps its slot
-fields, but with both pending bits clear it blocks no lock, so a stale slot
-equal to the oldest slot never holds up the compactor. ``make
-proof-link-pending`` proves the invariant by induction over the append unit
-with free inputs (SymbiYosys, inductive at step 1). The same set-up with a
-false assertion fails at step 6, so the proof is not vacuous. The append unit
-has not changed since the proof was added. The mutation check's own proof
-does not show the mutant equivalent, so the check counts it as a survivor.
+Mutant 5. Bits 23 and 24 of a pointer word (``unlinked``) are set only by
+the append of a header that was claimed in the FIFO, together with its
+tombstone bit, and that append writes both next pointers unset. Such an
+entry is linked into no chain. An inner splice rewrites only a predecessor
+that its walker read unclaimed, and the bank engine keeps both bits through
+every read-modify-write. ``pointer[21]`` is therefore 0 whenever
+``unlinked[1]`` is 1, and the tag head decision under the lock,
+``pointer[21] && !tag_head_past``, is the same with the term stuck at 1. The
+argument was made on the RTL of 514853c, whose compactor, append unit and
+banks are those of 24be1dc, with a probe that found no lock grant at which
+the two decisions differ.
 
-Mutant 11. With bit 7 of the scrub word held at 1 the scrub visits only tail
-rows, each twice in a pass, and never a head row. Before the sequence wrap
-this changes no result. A search compares its head word with the log's
-window over all 20 bits, so a stale head reads as an empty chain just as a
-zero word does, and the splicer's compare of a head word with a claimed entry
-cannot match a number that has left the log. The append unit reads only tail
-words, which are still scrubbed. What changes is only when the scrub holds
-its lock and writes, because a tail that it has already cleared is not
-written again. That can delay a tail read or a compactor lock by a cycle, and
-the interface bounds neither, so no run of the sign-off list can catch the
-mutant. After the wrap, a dormant chain's head word names a sequence number
-that is back in the log. A probe whose head read comes before the reviving
-header's head write then follows the stale head into the chain of the header
-that now holds that slot, and misses. With the revival probes (commit
-d24bc54), all eight probes of ``wrap`` missed on the mutant and all found
-their header on the RTL of that commit. The trial was repeated on commit
-7185213 (the RTL of 16bdf49, with the splicer and the tail filter), the bit
-held at 1 in a scratch copy of ``umq_bucket`` and the word's increment taken
-from the held value. ``wrap`` then ends in ``BENCH FAIL``, because
-``R8-wrap-revival`` fails with all eight revival probes missing their header,
-and on the unchanged RTL it ends in ``BENCH PASS`` (about a minute each in the
-simulator). ``make signoff`` runs ``wrap`` and fails when it fails, so the
-mutant is killed there. The sign-off bench does not run ``wrap``, which is far
-beyond its time budget, so the mutation check counts the mutant as a
-survivor.
+Mutant 7. A pending bit of a link entry is set only in the edge that writes
+the entry valid, and the entry is retired only when each pending bit is
+clear or clears in that edge. A pending bit therefore implies a valid entry,
+and the valid term of the lock block changes nothing in any reachable state.
+``make proof-link-pending`` proves that invariant by k-induction over the
+append unit with free inputs, and it passes on the RTL of 24be1dc. The
+check's own proof does not show the mutant equivalent.
 
-Mutant 17. Bit 9 of the first-masked term is cleared, so when walker 9 is
-the lowest requester above the arbiter's mask the grant is empty. The query
-port still runs a round with index 0. It takes walker 0's key and snapshot
-in the cycle of the empty grant and answers walker 0 two cycles later. The
-mask then clears, and walker 9 is served only once it is the lowest
-requester. While lower walkers keep asking it can wait for many rounds, and
-the younger pending claims on FIFO headers that it holds back in the
-ordering check wait with it. A walker 0 that is waiting in the query state
-gets a correct answer for its own key. The answer is wrong when walker 0 is
-loaded in the cycle of the empty grant and asks the FIFO in the next cycle,
-because it then belongs to the key and snapshot of walker 0's previous
-search. Only a log search gets to the query state that fast, and only while
-the log is empty and the FIFO is frozen by a search that waits on it.
+Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits tail rows
+only. Before the 20-bit sequence wrap a stale head word lies outside every
+search's window, so it reads as an empty chain just as a zero word does, and
+only the timing of the scrub's locks moves, which the interface does not
+bound. After the wrap a dormant chain's stale head names a sequence number
+that is back in the log, and on the mutant ``R8-wrap-revival`` fails with
+all eight revival probes missing their header. ``make signoff`` runs ``wrap`` and fails
+when it fails. The sign-off bench does not run it, because it needs 2^20
+appends (about 6,000,000 cycles). The faulty copy was run on the RTL of
+16bdf49 (commit 7185213).
 
-``query-empty-log`` in the ``full`` run (above) holds that state for 2,000
-cycles with log searches offered every cycle. On the mutant, walker 9
-starves, the probes behind it wait in pending claims, and walker 0 is
-mostly the only walker that frees and loads again. A few of its loads fall
-on an empty grant, and a probe of a FIFO header loaded there returns the
-miss of the log search before it. The interface requires the probe to
-return the oldest live matching header (Interface, Matching and order), so
-the scoreboard and the check fail. The run was made with the ``bench_run``
-command of ``tools/tools.mk`` with ``+test=full +seed=N`` and the
-simulator's seed N, on the testbench of 84cd5ef, once on the RTL and once on
-a scratch copy outside the repository in which only the instance
-``u_query_arbiter`` has the bit cleared.
+Mutant 30 is the tag block table mutant that the draws of fn13, r13 and
+rel3 numbered 29. It changes only which tail reads the tail filter skips
+for tag chains that have had no append since reset. The tail word of such a chain is
+zero, so a read and a skip give the same decision, but the extra read while
+the oldest entry is in block 1 and the missing one while it is in block 16
+move the append and search timing. On the RTL of e5871d2 ``splice`` then
+failed ``inner-splice-walked-traffic`` at seeds 1 to 4. No interface bound
+is near enough for a test at the ports, since the append interval is held
+to 4 cycles and the one-entry rounds measure 2.417 to 2.631.
 
-====  =====================  ==================================================
-Seed  RTL                    Scratch copy with the mutant
-====  =====================  ==================================================
-1     227 of 227 probes      205 of 207, ``query-empty-log`` fails
-2     227 of 227             203 of 209, fails
-3     227 of 227             206 of 210, fails
-4     227 of 227             203 of 209, fails
-5     227 of 227             206 of 208, fails
-6     227 of 227             203 of 209, fails
-7     227 of 227             205 of 207, fails
-8     227 of 227             203 of 209, fails
-====  =====================  ==================================================
-
-At seed 1 the scratch copy reports::
-
-   id 152 op 1: expected found 1 header 0d56ed125d2cda4aff71c67d055e9e7d (sequence 9432), got found 0 header 00000000000000000000000000000000
-
-The sign-off bench, built by the sign-off command in Verilator without the
-watch (``signoff run signoff/pleat_umq.toml --only design,bench``), was run
-on a clone of 84cd5ef with the same change in its ``rtl/``. Its ``full`` run
-ends in ``BENCH FAIL`` with 205 of 207 probes returned, and the other eleven
-runs pass. On the RTL no grant is empty, so the check
-shows there only that the empty log and the frozen FIFO were held. That the
-stream meets the mutant's case was seen on the scratch copy alone, and a
-change to the stream's timing can move it off the case.
-
-On the RTL ``query-empty-log`` passes at every seed. With that testbench
-the ``full`` run ended in ``BENCH FAIL`` at seeds 2, 3, 5 and 8 on
-``walker-ladder``, a fault of the check's bound that ea8926c corrects
-(Failing checks). The sign-off bench runs ``full`` at seed 1, where both
-checks pass, and took 150,670 cycles for it in Verilator. The mutation check
-of run fn9 counts the mutant caught by ``full``.
-
-Mutant 104 of rel1 (the draw of the RTL before inner splices). The compactor
-keeps the splicer off the head rows that the oldest
-end works, from the oldest end's lock request until its head writes are done,
-and tells the splicer of a conflict so that it reads the head again
-(Microarchitecture, Splicer). With the compare inverted, a splice job on the
-source head row that the oldest end is working is neither held off the port
-nor made to reread, while jobs on every other source row are restarted and
-held off. In ``m_func`` no run placed a splice job beside the oldest end's
-section at all, because the splice rounds and the front-claim sweep keep the
-oldest end at a live anchor, so the mutant survived.
-
-The mutant is caught through the other rows. A job whose walker loaded its
-entry from the head writes that head unread and forwards the target to a
-search start on the chain from the cycle after it takes the claim. On the
-mutant, a section of the oldest end on another row turns that job back into
-a head read, held off the port until the section ends, and nothing is
-forwarded until the read returns. A search for the next live entry that
-starts in that gap reads the old head, steps over the claimed entry and
-answers after 10 edges. ``P4-front-claim-reclaim`` in the ``compact`` run
-(above) places that case and holds the search to 8 edges, which the
-Pleat-UMQ block implementation specification (Targets) requires for a
-first live entry. On a copy of the RTL with the mutant the ``compact`` run
-ends in ``BENCH FAIL`` with 6 of 35 searches at 10 edges, and on the RTL all
-35 take 8. The other checks of the run pass on the mutant.
-
-The same-row case, for which the draw describes the mutant, was not made
-to fail. There the splicer's job on the oldest end's row reads or writes the
-head during the section. A head read before the oldest end's unread write can
-miss a compare that a reread would have matched, and a splicer write before
-it is replaced by the oldest end's next entry. In both cases the head is left
-on the oldest entry's next entry, which is still in the log, with only
-claimed entries between it and the splice's target, so the cost is hops
-until the oldest end passes them and no result changes. Whether such a
-sequence also breaks the 8-edge limit was not tried, because the other-row
-check already fails the mutant. The mutation check of ``rel1`` counts the
-mutant as caught by ``compact``.
-
-Mutant 109 (105 in rel1). Walker 7 with the query-found term stuck at 1 also loads its
-header register after a query that finds nothing, with the FIFO head. The
-walker then finishes as a miss, and the result unit sends a zero header for a
-miss (found clear and no grant), so the loaded value never reaches
-``res_data``. The claim key that the result unit passes to the splicer is
-taken from the same zeroed word and is used only for a granted claim. Every
-path to a match loads the register again first. The claim state follows the
-evaluation of an entry whose return loaded it, and the pending-claim state
-follows a query that found its header, which loads it in the RTL as well.
-The mutant is therefore equivalent at the ports. The same change on the RTL
-before the splicer (mutant 102 of mut4) was shown equivalent in the same way.
-The twelve sign-off runs pass on it in ``m_func``, and the mutation check
-counts it as a survivor because its own proof does not show it.
-
-Mutation results on the recovered RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The area recovery of run r13 changed the walker, splicer and bank RTL, so the
-check draws other mutants there. ``signoff run signoff/pleat_umq.toml --only
-lock,design,bench,coverage,mutants -j 4`` on a checkout of 9e3c6a0, whose RTL and
-testbench are those of e5871d2 (run fn13),
-gave 100.0% of lines and 99.4% of branches, 26 of 30 mutants caught over all
-modules (bar 85%) and 17 of 20 in control logic (bar 70%), with one mutant
-set aside by the check's rule and one shown equivalent by its proof. Each
-survivor was applied by hand to a scratch copy of the RTL and run through the
-thirteen runs at seeds 1 to 4 and ``wrap`` at seed 1, with the unchanged RTL
-beside it.
-
-======  ============================================  ==========================================
-Mutant  Change                                        Outcome
-======  ============================================  ==========================================
-7       ``umq_append`` link entry 5 valid stuck at 1  equivalent, proved by
-        in the tag lock block                         ``make proof-link-pending`` (above)
-10      ``umq_bucket`` scrub word bit 7 stuck at 1    caught only by ``wrap``, outside the
-                                                      sign-off list (mutant 11 above)
-27      walker 8's position, bit 5 of the walk load   caught by ``full``, ``log-walk-fifo``
-        stuck at 0                                    (added after the draw)
-29      tag block table cleared to block 1 in the     caught only by ``splice``, outside the
-        sweep                                         sign-off list, on timing alone
-94      walker 9's target and position load, query-   equivalent at the ports
-        found term stuck at 1
-102     walker 9's walk-done term, ``!eval_continue`` equivalent at the ports
-        stuck at 0
-108     walker 7's query capture, query-found term    equivalent at the ports (mutant 109
-        stuck at 1                                    above)
-======  ============================================  ==========================================
-
-Mutant 27 is a miss of the sign-off bench. In the watch build every run fails
-on the position check M5 (``walker 8 in state 2 holds position 2, 30 behind
-the oldest end`` in ``order`` at seed 1), but the sign-off bench is built
-without the watch, and there only ``splice`` changes. At the ports the mutant
-can hold a search for ever: with a full log of live headers that do not match,
-the next sequence number having bit 5 set, walkers 0 to 7 busy and a log search
-on walker 8 whose match waits in the FIFO, the walker steps back 32 entries
-each time it reaches the log's end and never asks the FIFO. No run of the
-sign-off list set up that case in the draw. ``log-walk-fifo`` in the ``full``
-run (above) now does. The mutant was applied to a scratch copy of ``rtl/`` in
-the build folder, never committed, with a parameter of ``umq_walker`` set for
-instance 8 of the walker loop alone that clears bit 5 of the walk load mux's
-output. The ``full`` run at seed 1, built without the watch as the sign-off
-command builds it, ends in ``BENCH FAIL`` with that check as its only failure::
-
-   log-walk-fifo: log probe on walker 8 unanswered 6000 cycles after res_ready returned, log full from sequence 10239
-   CHECK log-walk-fifo failed: 8 of 10 log probes, one on each walker with the walkers below held, walk a full log ending at sequence 11263 and find their header in the FIFO
-
-On the RTL the ``full`` run passes the check, 10 of 10 probes, and ends in
-``BENCH PASS`` at seeds 1 to 8.
-
-Mutant 10 has no test in the sign-off list. Before the 20-bit wrap a stale
-head word is out of every search's window over all 20 bits, so the head rows
-that the mutant never scrubs change no result, and only the timing of the
-scrub's locks moves, which the interface does not bound. The first result
-that it can change needs 2^20 appends, about 6,000,000 cycles in ``wrap``
-(115 seconds in Verilator), against 40 seconds for all twelve sign-off runs
-together. The bucket sweep of a core reset zeroes every word, so no stale
-word outlives a reset.
-
-Mutant 29 only changes which tail reads the tail filter skips for tag chains
-that have had no append since reset. Their tail word is zero either way, so
-no result changes, but the extra reads move the append and search timing, and
-``splice`` then fails ``inner-splice-walked-traffic`` at seeds 1 to 4 where the
-RTL passes it. No test at the ports was written for it. The tail word of such
-a chain is zero, so a read and a skip give the same decision, and the mutant
-only adds a tag tail read while the oldest entry is in block 1 and skips one
-while it is in block 16, for each of the 128 tag chains until its first
-append. No interface bound is near enough for that to break it: the append
-interval is held to 4 cycles and the one-entry rounds, where every append
-starts new chains, measure 2.417 to 2.631. Mutant 94 loads walker 9's target and position with the query's
-sequence number on a miss, in the edge that ends the search, and the ordering
-check reads neither for a walker that is not active. Mutant 102 loads walker
-9's position on the edge that ends a chain walk, which the ordering check
-also never sees. The logs of the thirteen runs at seeds 1 to 4 and of ``wrap``
-on mutants 7, 94, 102 and 108 equal those of the RTL line for line.
-
-The sign-off runs of r13 and of release 3 (run rel3 on d04176c, both
-configurations) drew the same mutants and left the same survivors: 7, 10,
-27 and 29 over all modules and 94, 102 and 108 in control logic.
-
-Mutation results on 514853c
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off mutation check on commit 514853c left mutant 5 over all
-modules and mutants 98, 99 and 101 in control logic among its survivors, with
-the survivors 7, 10, 30 (29 of the earlier draws), 94 and 108 of the earlier
-draws. Each of the four was applied by hand to a scratch copy of ``rtl/``
-outside the repository, mutant 98 through a parameter of ``umq_bank`` set for
-instance ``u_bank1`` alone.
-
-======  ============================================  ==========================================
-Mutant  Change                                        Outcome
-======  ============================================  ==========================================
-5       compactor, ``!unlinked[1]`` stuck at 1 in     equivalent at the ports
-        the tag head decision under the lock
-99      splicer, ``tag_returning`` inverted in the    caught by ``compact``, ``waiting-tail``
-        waiting claim's tag term                      (added after the draw)
-98      bank 1, bit 1 of ``recent_valid`` stuck at 0  caught by ``append``, ``R2-dense-chains``
-                                                      (added after the draw)
-101     compactor, ``state == STATE_LOCK`` stuck at   not shown at the ports, timing of a
-        0 in ``relock_done``                          retried reclaim only
-======  ============================================  ==========================================
-
-Mutant 5. Bits 23 and 24 of a pointer word are set only by the append of a
-header that was claimed in the FIFO, together with its tombstone bit, and
-the append writes both next pointers unset. Such an entry is linked into no
-chain, so no tail word names it and no link reaches its row. An inner
-splice rewrites only a predecessor that its walker read and did not find
-claimed, which an entry with its tombstone set from the start never is. The
-bank engine keeps bits 23 and 24 through every read-modify-write. Both next
-pointers of an entry with its unlinked bits set therefore stay unset until
-the slot is appended again, and ``pointer[21]`` is 0 whenever
-``unlinked[1]`` is 1. Such an entry is settled, so it never takes the locked
-read. With the term stuck at 1 the tag head decision under the lock is
-still ``pointer[21] && !tag_head_past``, which is 0 in every reachable case.
-A scratch probe on the RTL counted, at each lock grant that decides the
-heads, the grants with the tag chain unlinked and those where the mutant's
-decision differs. Over the thirteen runs at seeds 1 and 2, 262 grants had
-the tag chain unlinked (all in ``pending`` and ``full``), none differed, and
-no unlinked entry held a set next pointer or unequal unlinked bits. The
-check's own proof does not show the mutant equivalent, so the check counts
-it as a survivor.
-
-Mutant 99. The waiting claims record a claim whose tag head read found an
-older entry at the front of its chain, with the claim's tag next pointer.
-With the term inverted, the record is made in every other busy cycle of a
-job in which the tag memory's output names an entry between the oldest end
-and the claim, whatever that output was read for, and the head read's own
-cycle records nothing. A claim at its tag chain's tail whose job works only
-on its source chain then records its unset tag next pointer, which reads as
-slot 0 of the next block of 1,024. When the claim of the entry ahead of it
-on that tag chain is spliced, its target is stepped over the tail to that
-slot, and the tag head is written with a sequence number ahead of the
-frontier. The chain then reads as empty, and a header appended behind the
-claimed tail is lost to tag searches. ``waiting-tail`` in the ``compact``
-run places that case in 6 rounds: A, B and D share a tag chain behind a
-live anchor, B is the tail and has C behind it on its source chain, a tag
-probe of A is accepted a cycle before a source receive of B, A is then
-received by tag, and a tag probe of D, appended behind B, must find it. On
-the scratch copy a probe in the splicer showed the tail's job (sequence
-6386 at seed 1) recording tag next 7168 and A's job writing that value to
-the tag head. The run ends in ``BENCH FAIL``::
-
-   ERROR cycle 103872 time 129840000: waiting-tail 0: tag probe of the header behind the claimed tail found 0
-   CHECK waiting-tail failed: 0 of 6 tag probes find the header appended behind a tag tail that was claimed at its source head while the tag memory showed an older entry of its chain
-
-====  ===============================  =================================
-Seed  RTL                              Scratch copy with the mutant
-====  ===============================  =================================
-1     6 of 6, ``BENCH PASS``           0 of 6, ``BENCH FAIL``
-2     6 of 6, ``BENCH PASS``           0 of 6, ``BENCH FAIL``
-====  ===============================  =================================
-
-The sweep adds about 1,600 cycles to ``compact`` (103,974 to 105,558 at
-seed 1 in the simulator).
-
-Mutant 98. The valid bits of the recent pointer words shift up from bit 0,
-so with bit 1 held at 0 bits 2 to 7 are filled from it and only the newest
-word of bank 1 is ever valid. A link or tombstone on any other row of the
-list then reads its pointer word and merges the update in the cycle after
-the read, as for a row outside the list. The macro holds the same word as
-the list (Bank controller in the Microarchitecture chapter) and bits 25 to
-31 of every pointer word are zero, so every write carries the same data and
-no result changes. Each such update costs one more port cycle and two more
-engine cycles, which moves the append rate. The sign-off runs hold the
-same-bank pattern and the steady state of ``workload`` to 4 cycles, and
-these stay below it on the mutant (3.791 and 3.557 at seed 1). The
-dense-chain figure exceeds it (4.053), but the check on it,
-``append-dense-chains``, needs the watch. The dense part of ``workload``
-measured without the watch was 4.053, 4.042, 3.969 and 4.042 cycles at
-seeds 1 to 4 on the mutant and 3.437 to 3.649 on the RTL, too close to the
-target for a check.
-
-``R2-dense-chains`` at the end of the ``append`` run appends 400 headers
-on 4 source and 8 tag chains picked at random, with a receive for every
-header 4 to 39 cycles after it and a probe of one of the last six headers
-for 30% of them, and holds the mean interval over headers 20 to 399 to 4
-cycles. It reads only the ports. In the simulator without ``UMQ_WATCH``:
-
-======  ======================  ==========================================
-Seed    RTL                     Scratch copy with the mutant
-======  ======================  ==========================================
-1       3.646, ``BENCH PASS``   4.201, ``BENCH FAIL``
-2       3.623, passes           4.261, fails
-3       3.755, passes           4.216, fails
-4       3.580, passes           4.177, fails
-5       3.652, passes           not run
-6       3.683, passes           not run
-7       3.786, passes           not run
-8       3.612, passes           not run
-======  ======================  ==========================================
-
-The check is the only failure on the mutant. With the watch at seed 1 the
-RTL gives 3.668 and the mutant 4.127. The phase adds about 1,800 cycles to
-the ``append`` run.
+Mutants 94 and 108. Mutant 94 loads walker 9's target and position with the
+query's sequence number on a miss, in the edge that ends the search, and the
+ordering check reads neither for a walker that is not active. Mutant 108
+loads walker 7's header register after a query that finds nothing. The
+walker then finishes as a miss, the result unit sends a zero header for a
+miss, and every path to a match loads the register again first. Both
+arguments were made on the RTL of e5871d2, where the logs of the thirteen
+runs at seeds 1 to 4 and of ``wrap`` equal those of the RTL line for line.
+The walker's later changes (81ac03d, c83b473 and 24be1dc) touch neither
+term.
 
 Mutant 101. ``relock_done`` lets an entry whose heads were written before a
 guard retry advance as soon as the lock is granted again. With it held at
-0, the lock grant after the retry takes the path of a first lock. The entry
-is settled, because only a settled entry records its heads as written, so
-the pointer word is not read again and the heads are decided from the same
-pointer and the same oldest sequence number as before the retry. The head
-writes then repeat the values already written, or are skipped where the
-splicer's last write on that chain type already moved the head past the
-entry. Where a head write of another chain of that type came between, the
-repeated write moves the head back to the entry's next entry, which is still
-in the log with only tombstones before the spliced head (Compactor in the
-Microarchitecture chapter), so it costs hops and loses no entry. The
-mutant adds the head-write cycle, more while the bucket memories are busy,
-to a reclaim that has already waited out the guard. No interface bound
-covers that reclaim, because the append rate count takes no retry. On the
-scratch copy the twelve sign-off runs, built with the watch, end in ``BENCH
-PASS`` at seed 1, and their logs differ from the RTL's only in figures that
-follow the timing: cycle counts, append intervals, rest times, the number of
-requests that the streams which wait on results sent, and the watch's counts
-(213 against 224 tombstones stepped over in ``latency``). No proof of
-equivalence at the ports wa
-Failing checks
---------------
+0, the grant after the retry takes the path of a first lock. The entry is
+settled, so its heads are decided again from the same pointer and the same
+oldest sequence number, and the head writes repeat the values already
+written or move a head back to the entry's next entry, which is still in
+the log with only tombstones before the spliced head. That costs a
+head-write cycle, and hops, in a reclaim that has already waited out the
+guard, which no interface bound covers. The argument was made on the RTL of 514853c, whose
+compactor is that of 24be1dc, where the twelve sign-off runs passed on the
+mutant at seed 1. No proof of equivalence at the ports was made.
 
-The checks of the sustained receive workload fail on the RTL of 03f1a94 at
-every seed from 1 to 8, in the simulator, and the ``workload`` run ends in
-``BENCH FAIL`` from them alone. The checks of receives behind an older
-receive pass there and failed on the RTL of 767cdbf, before the walker kept
-the next entry's read on entering the claim state (81ac03d).
+The earlier draws and the faulty copies behind these arguments are given in
+the Verification record (``runs/verification_record.rst``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 30 30 16
+Checks seen failing
+-------------------
 
-   * - Check
-     - RTL of 03f1a94, seeds 1 to 8
-     - RTL of 767cdbf, seeds 1 to 8
-     - Limit
-   * - ``append-one-chain``
-     - 5.980 to 5.988 cycles an append
-     - 5.911 to 5.976
-     - 4
-   * - ``append-one-chain-receives``
-     - 7 of 4,000 receives within the bound, 60 to 83 edges each, and
-       3,394 to 3,457 held back
-     - 6 of 4,000, 64 to 84 edges each, 3,311 to 3,381 held back
-     - every receive, none held back
-   * - ``append-random-keys``
-     - 4.484 to 4.600 cycles an append
-     - 4.510 to 4.588
-     - 4
-   * - ``claim-behind-older``
-     - 36 of 36 rounds, the second receive after 10 edges at every spacing
-     - 30 of 36, the second receive after 13 edges one edge behind the
-       first
-     - 10 edges
-   * - ``claim-behind-older-pile``
-     - 12 of 12 rounds, 8, 10, 12, 14, 16 and 18 edges
-     - 0 of 12, 8, 13, 18, 23, 28 and 33 edges
-     - 8 to 18 edges
-
-On one chain, on the RTL of 03f1a94, appends run at 2.74 to 2.75 cycles
-until 1,000 headers are unclaimed, at append 1,508 to 1,511, and at 7.30
-cycles after it. With random keys at most 26 to 29 headers are unclaimed.
-``append_interval_cycles`` reads 5.980 to 5.988, from the one-chain part,
-against the goal of 4. The earlier checks of both runs keep their results,
-and ``first_hit_latency_cycles`` and ``extra_hop_cycles`` stay 8 and 2.00 on
-both RTL commits.
-
-The sign-off build in Verilator, without the watch, was run on the RTL of
-767cdbf with the twelve sign-off runs. ``workload`` and ``latency`` end in
-``BENCH FAIL`` from the same five checks and the other ten pass. The
-workload's parts read 3.386 for the steady state, 6.180 for one chain and
-4.570 for random keys, so ``append_interval_cycles`` reads 6.180. The second
-receive answers after 13 edges one edge behind the first, and the piles as
-in the simulator. The twelve runs took 9.8 s together, ``workload`` 1.5 s
-of them (64,766 cycles) and ``latency`` 0.3 s.
-
-On commit 767cdbf, with the testbench of 07fda04, the thirteen runs end in
-``BENCH PASS`` at seeds 1 to 8, ``splice`` and ``workload`` with no claim
-dropped at the claim queue (``make check-splice``), and ``wrap`` at seed 1.
-At seeds 9 to 16, ``random``, ``workload`` and ``splice`` pass except
-``splice`` at seeds 9 and 14, where ``splice-behind-claimed-live-traffic`` passes 7 of 8 rounds
-(round 30 or 31, a tag chain with 3 or 4 claimed entries behind the live
-one, the first live entry after 14 or 16 edges against 8). The live entry's
-claim waited about 40 cycles in a full claim queue, and the claimed entries
-behind it had left the 16 recent claims by then (Microarchitecture, Open
-items).
-
-With the testbench of 36027b5 the RTL of 767cdbf fails three checks at
-seed 1, ``splice-log-walk-front`` in ``compact`` and
-``reset-core-read-reload`` and ``reset-core-stale-acknowledge`` in
-``reset_core``, so these two runs end in ``BENCH FAIL`` in the simulator.
-The figures are given with the checks (Runs and Internal watch). The other
-eleven runs end in ``BENCH PASS`` with their cycle counts unchanged, and the
-read hold check fires in none of them. Without the watch, as the sign-off
-command builds the testbench, ``reset-core-read-reload`` passes and the other
-two fail in the same way. The paragraphs below describe the failures of earlier commits.
-
-The thirteen runs of ``make bench`` were run on commit 17e1482 (the RTL of
-646bdf6) at seed 1, and ``splice`` at seeds 1 to 8, each as the
-``bench_run`` command of ``tools/tools.mk`` runs it with ``+test=RUN`` and
-``+seed=N`` added, the simulator's own seed set to the same N and held to
-one thread, four runs at a time. Every run ends in
-``BENCH PASS`` except ``splice`` at seed 3, where
-``inner-splice-walked-traffic`` and ``inner-splice-walked-tag-traffic`` pass
-15 of 16 rounds each (round 65, source chain with one claim, and round 91,
-tag chain with three, each with one tombstone left: A after 12 edges and B
-after 14). A trace of the splicer's claims on 646bdf6 found a claim of each
-of these rounds dropped at the full claim queue, in a burst of traffic claims
-that needed the other chain's head read (Microarchitecture, Open items). The
-other checks of the existing runs keep their results, and the new checks
-pass at every seed.
-
-The ``full`` run failed ``walker-ladder`` at ``+seed=2``, 3, 5 and 8, on
-commit 7185213 and with the testbench of 84cd5ef alike, and passed it at
-seeds 1, 4, 6 and 7. In each failing seed the log walk that hits on walker
-0, past 24 older headers with two results held ahead of it, took 61 edges
-(seeds 2 and 3) or 62 (seeds 5 and 8) against the bench's bound of
-8 + 2 x 24 + 2 x 2 = 60::
-
-   ladder: walk of 24 entries on walker 0 took 61 cycles, limit 60 with 2 results ahead
-
-The run had been recorded at seed 1 only. A trace of walker 0, the four
-banks, the ordering check and the result port on a scratch copy of the
-testbench shows the walk on the pipeline's schedule at every seed. It reads
-the oldest entry in cycle 3 and the next entry every other cycle, and
-evaluates the matching entry in cycle 53. The claim is granted in cycle 54
-and broadcast in cycle 55. No other walker is busy, and no bank serves an
-append, a tombstone, a compactor read or a splice before the search's own
-tombstone write in cycle 57. The extra edges are spent at the result port,
-while the testbench still holds ``res_ready`` low. The testbench releases
-``res_ready`` when its STATUS read ends, and that read, on ``csr_clk``, ends
-51 to 58 edges after the acceptance, as the phase of the two clocks falls.
-The first held result leaves 2 edges after the release. Where that is by
-edge 54, the held results have left when the grant is broadcast, and the
-result is transferred at edge 56. Otherwise the granted walker waits in the
-done state behind the full spare entry, and its result leaves after the two
-held results, at one transfer an edge.
-
-=====  =====================================  =====================================
-Edge   Seed 1                                 Seed 2
-=====  =====================================  =====================================
-3      first hop, oldest entry, bank 0        the same
-53     25th entry evaluated, live             the same
-54     claim granted; first held result       claim granted
-       leaves
-55     grant broadcast; second held result    grant broadcast; output register and
-       leaves and the walker's is loaded      spare full, the walker waits
-56     result transferred
-59                                            first held result leaves
-60                                            second held result leaves and the
-                                              walker's is loaded
-61                                            result transferred
-=====  =====================================  =====================================
-
-Latency is counted with ``res_ready`` high (Interface, Performance), and
-``res_ready`` may be held low for any time while finished searches wait
-(Interface, Capacity and flow control). The search met no other search on
-its bank pairs or at the ordering check, and the design spent no edge
-beyond the limits while ``res_ready`` was high. The fault lay in the check,
-whose bound took the held results as gone by the end of the walk. From
-ea8926c the check notes the edge ``r`` of the first transfer after the
-release, and the limit is ``max(8 + 2k, r) + 2(p + 2)`` for a walk of ``k``
-entries on walker ``p``. At walkers 1 to 9 the first transfer comes 53 to
-60 edges after the acceptance, the same at every seed and before the walk's
-own limit, so their limits are as before. The ``full`` run with ea8926c
-ends in ``BENCH PASS`` at seeds 1 to 16, and so does the sign-off bench
-(``signoff run --only design,bench``, ``full`` at seed 1). The table gives
-the log walk on walker 0, with the check before ea8926c run at the same
-seeds.
-
-=====  ===========  =======  ==================  =====================
-Seed   First        Latency  Limit before,       Limit from ea8926c
-       transfer r            result
-=====  ===========  =======  ==================  =====================
-1      54           56       60, pass            60
-2      59           61       60, fail            63
-3      59           61       60, fail            63
-4      53           56       60, pass            60
-5      60           62       60, fail            64
-6      55           57       60, pass            60
-7      58           60       60, pass            62
-8      60           62       60, fail            64
-9      58           60       60, pass            62
-10     59           61       60, fail            63
-11     53           56       60, pass            60
-12     59           61       60, fail            63
-13     59           61       60, fail            63
-14     60           62       60, fail            64
-15     53           56       60, pass            60
-16     60           62       60, fail            64
-=====  ===========  =======  ==================  =====================
-
-The latency is ``max(56, r + 2)`` at every seed. The check stays weak on
-walker 0. Where the held results leave during the walk, their four edges are
-slack, so a walk up to 4 edges slow passes. Where ``r`` comes after edge 56,
-at 9 of the 16 seeds, the walk is seen only through the result port. On
-scratch copies of the walker, a log walk that passes through log wait after
-every slot ending in 15 (4 edges more) returned in 60 edges at seed 1 (limit
-60) and in 61 at seed 2 (limit 63), and passed. One that does so after every
-slot of bank 3 (12 edges more) failed at seeds 1, 2, 5 and 6 with 68 edges.
-A STATUS read that ends before the walk does, or an allowance of one edge a
-held result, would close part of this. The output register and its spare
-(Microarchitecture, Results) pass one result an edge, but the Interface
-chapter states no rate for held results, so the allowance is left at two
-edges.
-
-On 646bdf6 and on the released RTL of f2ad766, ``append`` at ``+seed=3``
-fails ``append-run-beside-source-probes`` with 4.032 cycles an append (limit
-4), and passes at ``+seed=1`` (3.932) and ``+seed=2`` (3.950). The pattern
-appends filler headers on one-entry source chains, each with a receive 20
-cycles later, beside a source probe offered every cycle. The source bucket
-memory then serves a tail read, a tail write and a head write for each
-header and a search start for each receive. The tail filter of 037f301 takes
-the tail read away where the chain's last tail lies 1 to 15 blocks of 64
-behind the oldest entry's block. On
-16bdf49 with its testbench (that of 2f32459) the pattern measures 3.753,
-3.717, 3.796, 3.624, 3.713, 3.774, 3.846 and 3.817 cycles an append at
-``+seed=1`` to 8, and ``append``, ``workload`` and ``compact`` end in
-``BENCH PASS`` at every one of these seeds.
-
-The ``splice`` run misses more often on the RTL with the tail filter. Run as
-``bench_run`` with ``+test=splice +seed=N`` on 16bdf49, it ends in ``BENCH
-PASS`` at seeds 3, 5 and 8 and misses one round at each of the others. With
-the testbench of bc90315, seeds 1 to 8 give the same traffic misses and
-``inner-splice-back-to-back`` passes 112 of 112 at seed 7.
-
-=====  ============================================  ======================================
-Seed   Check                                         Round
-=====  ============================================  ======================================
-1      ``splice-front-traffic``, 7 of 8              23, tag chain, 4 claimed, one
-                                                     tombstone left
-2      ``splice-behind-claimed-live-traffic``, 7     29, tag chain, 3 claimed, two left
-       of 8
-4      ``splice-front-traffic``, 7 of 8              20, tag chain, 1 claimed, one left
-6      ``inner-splice-walked-tag-traffic``, 15 of    94, tag chain, 4 claimed behind L,
-       16                                            one left
-7      ``splice-behind-claimed-live-traffic``, 7     31, tag chain, 5 claimed, four left
-       of 8
-7      ``inner-splice-back-to-back``, 111 of 112     107, tag chain, the first claim
-                                                     accepted 3 cycles late, so the round
-                                                     was not placed as planned (A after 10
-                                                     edges and B after 12, within limits);
-                                                     a stimulus fault, passes from c01fe82
-=====  ============================================  ======================================
-
-A scratch trace of the splicer on 037f301 (the same filter with a reset,
-which runs cycle for cycle as 16bdf49) shows the cause of the seed-1 miss:
-the round's first three claims are spliced, and its fourth is dropped at
-cycle 5,637 because the claim queue holds eight traffic claims. The other
-rounds were not traced. The scratch counter gives about 2,100 of 20,900
-claims dropped in the run at seed 1, the share of 646bdf6, and on 646bdf6
-the same run ends in ``BENCH PASS`` at every seed but 3. The filter makes
-the feeder's appends, and so their claims, come closer together, and the
-rounds of these checks meet a full queue more often. These misses stay
-open, with the splicer's throughput beside traffic as their cause
-(Microarchitecture, Open items).
-
-The late first claim of round 107 at seed 7 was traced on a scratch copy of
-the testbench with ``req_ready``, the bucket controller's waits and
-``starving``, the bank and compactor waits, the scrub state and the append
-unit's bucket accesses. The round sends its eleven headers back to back and
-waits 20 cycles after the last is accepted, but the appends lag the
-acceptance by up to the FIFO's depth, so the append unit took the source
-bucket memory on every cycle from 82,044 to 82,063. The scrub locked word
-157 (source tail row 29) at cycle 82,046 and waited for that memory.
-``scrub_wait`` reached 16 at cycle 82,062, ``starving`` rose, and
-``req_ready`` was low on the edges 82,063 to 82,065, so the first claim,
-planned for 82,063, was accepted at 82,066. The scrub's read was served at
-82,064, and the word was stale and written as zero at 82,066. No bank or
-compactor wait was set, and every walker was idle.
-
-=======  =================  =================  ===========  ===========
-Cycle    source memory      ``scrub_wait``     bucket       ``req_ready``
-                                               starving
-=======  =================  =================  ===========  ===========
-82,046   append             0 (lock taken)     0            1
-82,061   append             15                 0            1
-82,062   append             16                 1            1
-82,063   append             17                 1            0
-82,064   scrub read         18                 1            0
-82,065   idle               0                  0            0
-82,066   scrub zero write   0                  0            1
-=======  =================  =================  ===========  ===========
-
-This is the behaviour that the Interface chapter asks for: ``req_ready`` is
-low while a scrub access has waited 16 cycles for a bucket memory. The
-stimulus was at fault, because it placed the later claims from the planned
-first edge. From c01fe82 a round with idle cycles between its claims queues
-the later claims once the first is accepted, at the planned spacing from
-that acceptance, and a round without idle cycles queues them at once behind
-the first as before. The check still needs every claim at its planned
-spacing, the same limits and no lost entry, and its line now counts the
-rounds whose first claim came late. With the testbench of c01fe82
-(``bench_run`` with ``+test=splice +seed=N``, the simulator's seed N, one
-thread) the check passes at seeds 1, 2, 3 and 7::
-
-   claims back to back, round 107: first claim accepted 3 cycles late, the later ones planned from it
-   CHECK inner-splice-back-to-back pass: 112 of 112 rounds on source and tag chains, 1 to 4 entries behind a live front entry L claimed by receives walking the chain 0 to 12 idle cycles apart or each after the last result, 40 cycles after the requests drain: the next live entry within 10 edges and the one after within 12; rounds with the first claim accepted late: 1
-
-The first line and the count of 1 are those of seed 7. At seeds 1, 2 and 3
-no first claim came late. The other misses of the table keep their results
-at seeds 1, 2 and 7 (``splice-front-traffic`` 7 of 8 at seed 1,
-``splice-behind-claimed-live-traffic`` 7 of 8 at seeds 2 and 7), and seed 3
-ends in ``BENCH PASS``. Seeds 4 to 6 and 8 were not run on c01fe82.
-
-=======================================  ====================  ==============
-Check                                    Seed 1                Seeds 2 to 8
-=======================================  ====================  ==============
-``inner-splice-back-to-back``            112 of 112            112 of 112
-``inner-splice-queued``                  8 edges from 0        the same
-``inner-splice-queued-other``            8 edges from 8        the same
-``inner-splice-passed``                  456 of 456 probes     456 of 456
-=======================================  ====================  ==============
-
-The misses below were found on the serial inner splice job and are fixed
-on 646bdf6, which passes these checks at ``+seed=1`` to ``8`` but for the
-two rounds above (run record of the splice attempts).
-
-On the RTL of f95868d, the first with inner splices, ``make bench``'s
-thirteen runs at seed 1 with the testbench of 4c61d6d end the twelve sign-off
-runs in ``BENCH PASS`` and ``splice`` in ``BENCH FAIL``. They were run as
-``make bench`` runs them, four at a time with the simulator held to one
-thread, and ``splice`` again with ``+seed=2`` to ``+seed=8``. The seed is given
-to the testbench as ``+seed=N``, which seeds its own generator. The
-simulator's own seed option leaves the stimulus at seed 1, and eight runs of
-``splice`` that differed only in it gave identical logs.
-
-=====  ================  ================  ================  ================
-Seed   ``splice-front-   ``splice-behind-  ``inner-splice-   ``inner-splice-
-       traffic``         claimed-live-     walked-traffic``  walked-tag-
-                         traffic``                           traffic``
-=====  ================  ================  ================  ================
-1      8 of 8            8 of 8            9 of 16           8 of 16
-2      8 of 8            8 of 8            8 of 16           9 of 16
-3      8 of 8            8 of 8            10 of 16          10 of 16
-4      8 of 8            8 of 8            9 of 16           9 of 16
-5      8 of 8            8 of 8            8 of 16           13 of 16
-6      8 of 8            7 of 8            8 of 16           5 of 16
-7      8 of 8            6 of 8            7 of 16           12 of 16
-8      7 of 8            8 of 8            12 of 16          8 of 16
-=====  ================  ================  ================  ================
-
-``inner-splice-walked``, ``inner-splice-walked-tag`` and
-``inner-splice-unwalked`` pass at every seed, with 16, 16 and 360 of 360.
-No run has a scoreboard error, so no result is wrong. Every miss is a
-search that answers 2 to 8 edges late, 2 for each tombstone left in its
-chain.
-
-The inner splice checks with traffic fail at every seed. The rewrite of the
-predecessor's next pointer waits for a cycle that nothing else asks for in
-the predecessor's pointer bank, and beside appends at full rate, their links
-and tombstone writes and the probes' hops, such a cycle often does not come
-within 16 cycles. The rewrite is then given up (Microarchitecture, Splicer).
-A trace of the splicer's signals in the seed-1 run found a rewrite of the
-round given up after 16 cycles in each of the 15 missed rounds, and none in
-the rounds that passed. In two of the missed rounds a claim of the round was
-also dropped at the full claim queue. The Microarchitecture chapter lists
-both cases among the tombstones not spliced, but the requirement that
-tombstones between a chain's head and its next live entry are spliced while
-appends and searches run is not met in about half of these rounds.
-
-``splice-front-traffic`` and ``splice-behind-claimed-live-traffic`` passed at
-seeds 1 to 8 on the RTL of 1fd0f0a, and pass at seeds 6 to 8 with the
-testbench of 4c61d6d on a scratch copy of the RTL of f2ad766, the commit
-before the inner splice. On the RTL of f95868d they miss one round at seeds
-6 and 8 and two at seed 7. The stimulus of these rounds is the one of the
-older testbench, since the new sweeps run after them. In each missed round
-traced (all four) a claim of the round was dropped at the full claim queue.
-At seed 8, in round 17 (source chain, two claimed entries at the front), a
-traffic claim of sequence number 94, whose walker had passed a live entry
-(92), was taken as an inner splice at cycle 1,043 and held the splicer until
-its rewrite was written at cycle 1,048. Meanwhile eight traffic claims (95 to
-102) filled the queue, and the round's claims of 85 and 86, broadcast at
-cycles 1,047 and 1,049, were dropped. The source head stayed on 85, so the
-probe for the first live entry answered after 12 edges (limit 8) and the one
-for the second after 14 (limit 10). Before the inner splice, a claim like
-that of 94 left the queue in one cycle. An inner splice job so holds the
-claim queue for up to 16 cycles and lets head splices behind it be dropped.
-
-No check fails on the RTL of 1fd0f0a. ``make bench`` on commit d17497a, in
-the simulator, ends all thirteen runs (the twelve sign-off runs and
-``splice``) in ``BENCH PASS`` at seed 1, and the ``splice`` run passes with
-``+seed=2`` to ``+seed=8`` as well. The sign-off bench of run ``m_func``
-passes 16 of 16 items. ``make bench`` on commit 21f6e01, which adds the
-splice rule checks and ``P4-front-claim-reclaim`` to ``compact``, again ends
-all thirteen runs in ``BENCH PASS``. Run one after the other on the project
-machine, the twelve sign-off runs took 22.6 s in the simulator with that
-testbench and 23.5 s with the testbench of 11f82ea, compile included, so the
-longer ``compact`` run (21,366 to 37,038 cycles) is lost in the spread of the
-other runs' times. ``make test`` on commit 65680dd, whose testbench is that
-of 21f6e01, was stopped during the mutation check of its first step, and
-the sign-off command had then passed its lock, design, bench (16 of 16
-items, in Verilator) and coverage groups. The release runs of ``rel1``, on
-the testbench of 21f6e01, passed the bench (16 of 16), gate-level (24 of 24)
-and mutation checks in both configurations. The front-claim sweep of the ``compact`` run gives::
-
-   front claim on the source chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
-   FIGURE front_claim_source_latency_cycles 8
-   front claim on the tag chain: edges by offset 0 to 9: 8 8 8 8 8 8 8 8 8 8
-   FIGURE front_claim_tag_latency_cycles 8
-
-On the RTL of d124516 the same sweep answered after 10 edges at offsets 0 and
-1, and the traffic rounds failed at some seeds because claims were dropped at
-a full claim queue. Forwarding pending splices to search starts (b9d675f)
-brought the sweep to 8 edges, and the queue changes of 1fd0f0a stopped the
-traffic rounds from missing (run record of the splice attempts).
-
-``make bench`` on commit 09eaf8d, which adds ``splice-forward-compare`` to
-``compact``, ends all thirteen runs in ``BENCH PASS`` (28.4 s for the
-thirteen). The check adds 1,040 cycles to ``compact``. The ``compact`` run
-was timed alone three times with each testbench, alternately, with its
-compile and beside other jobs on the project machine, and the difference
-lies within the spread.
-
-=========================  ==============  ====================
-Testbench                  ``compact``     ``compact`` time
-                           cycles
-=========================  ==============  ====================
-129d46f                    37,038          2.20 to 2.69 s
-09eaf8d                    38,078          2.28 to 2.69 s
-=========================  ==============  ====================
-
-The thirteen runs were run again on commit 6f68708, which adds
-``inner-splice-in-log`` and ``inner-splice-link-merge`` to ``compact``, at
-seed 1, and ``compact`` also at seeds 2 to 4, each as the ``bench_run``
-command of ``tools/tools.mk`` runs it with ``+test=RUN`` and ``+seed=N``
-added and the simulator's own seed set to the same N, held to one thread,
-four runs at a time. Every run ends in
-``BENCH PASS``, and every check of the earlier testbench keeps its result.
-The two checks pass at each seed (9 of 9 and 112 of 112 probes, E within 10
-edges in 14 of 14 rounds). The ``splice`` run at seed 3 and the ``append``
-run at seed 3, whose misses are described above, were not run again.
-
-=========  ============================  ==============
-Seed       ``compact`` cycles            Result
-=========  ============================  ==============
-1          59,926 (45,646 on 97a2538)    ``BENCH PASS``
-2          59,878                        ``BENCH PASS``
-3          59,974                        ``BENCH PASS``
-4          59,998                        ``BENCH PASS``
-=========  ============================  ==============
-
-The two checks add 14,280 cycles to ``compact`` at seed 1, of which the
-full-log round of ``inner-splice-in-log`` takes about 9,200 and the 14
-rounds of ``inner-splice-link-merge`` about 5,100. The sign-off command,
-its coverage and its mutation check were not run on this testbench.
-
-Commit 5356ff4 adds ``inner-splice-restart`` and ``inner-splice-below-hops``
-to ``compact``. Run in the simulator as above, ``compact`` ends in ``BENCH
-PASS`` at seeds 1 to 4, and both checks pass at each seed (252 of 252 probes
-and 36 of 36 rounds). Run alone, they also pass at seeds 5 to 8. The two
-checks add about 20,600 cycles at seed 1 (80,502 against 59,678 on the
-testbench before them). The sign-off command with ``--only design,bench``
-passes on this commit, and its twelve runs take 9.0 s in Verilator together,
-``compact`` 2.0 s of them. Coverage and the mutation check were not run on
-this testbench.
-
-=========  ====================  ==============
-Seed       ``compact`` cycles    Result
-=========  ====================  ==============
-1          80,502                ``BENCH PASS``
-2          80,526                ``BENCH PASS``
-3          80,470                ``BENCH PASS``
-4          80,558                ``BENCH PASS``
-=========  ====================  ==============
-
-``make test`` on a fresh clone of commit 55fb6df, the first with
-``splice-forward-compare``, ran the sign-off command's function checks on
-that testbench. They passed the bench (16 of 16, in Verilator), coverage
-(99.7% of lines, 99.1% of branches) and mutation checks (27 of 30 and 19 of
-20, the same mutants as ``rel1``). The sign-off command's gate-level check (``signoff
-run signoff/pleat_umq.toml --only gatesim -j 8`` on commit a8d3327, with the
-netlists of ``rel1``) passed all 24 items with it. The check is not part of
-the release runs of ``rel1``.
-
-The Pleat-UMQ block implementation specification (Targets) holds every
-request whose match is the first live entry of its chain to 8 cycles. The
-following cases stay open against it, and no check covers them:
-
-* A search on the claimed entry's other chain accepted in the cycle of the
-  claim's result transfer takes 10 edges, because the splicer's head read
-  for that chain has not yet returned. From the next cycle it takes 8. The
-  front-claim sweep searches the walked chain only, so these figures come
-  from a scratch probe (run record of the splice attempts).
-* A search that starts before the claim is broadcast steps over the claimed
-  entry, at 2 more edges for each claimed entry.
-* The ``splice`` run has not been run in Verilator.
-
-Claims dropped at a full claim queue were listed here until 9c7b296, which
-holds them at the ordering check instead. ``claim-queue-burst`` and
-``claim-queue-burst-traffic`` now cover that case. Only seeds 1 to 8 of
-``splice`` were run.
-
-``R4-claimed-bank`` failed before two RTL changes. With
-tombstone accesses ranked above hops, the claimed head's tombstone read or
-write took the first hop of a search accepted 6 to 8 cycles after the
-receive, which then answered after 9 edges. Tombstone accesses now rank below
-hops (Microarchitecture, Bank controller). Behind a probe of the claimed
-head, the receive waited two cycles in the ordering check and answered after
-10 edges, and a search accepted 2 cycles after it lost the single claim grant
-to it and answered after 9. The ordering check now ignores a walker whose
-grant is being or was just broadcast, so the receive is granted in the cycle
-after the probe (Microarchitecture, Ordering check).
-
-In signoff run ``h_al1``, and again in ``make bench`` on commit d17497a, the
-``latency`` run ends with ``BENCH PASS``:
-
-.. code-block:: text
-
-   CHECK R4-claimed-bank pass: 48 claims of a head in bank 2 with a first-entry search of another head 1 to 8 cycles behind, worst 8 cycles, 9 for a third first hop in consecutive cycles
-   FIGURE first_hit_latency_cycles 8
-
-The 9 edges are those of the receive accepted one cycle after a claim behind
-a probe, the case that the interface allows one more edge.
+Every check of the testbench was seen failing on a bad input, an earlier
+RTL or a faulty copy of ``rtl/`` outside the repository. The runs are given
+in the Verification record (``runs/verification_record.rst``).
 
 Not covered
 -----------
@@ -2500,10 +1710,11 @@ Not covered
   the splicer's or the compactor's timing can move the case out of the
   sweep without any check failing.
 * A search on the claimed entry's other chain just after a front claim is
-  not checked (Failing checks).
+  not checked (Verification record, Cases left open against the first-entry
+  limit).
 * The walker ladder's log walk on walker 0 passes up to 4 edges slow, and
   at seeds where ``res_ready`` returns after edge 56 it is seen only
-  through the result port (Failing checks).
+  through the result port (Verification record, Walker ladder).
 * Timing-dependent interleavings are reached by offset sweeps, not
   exhaustively. The message and pipeline models cover the protocol itself.
 * The read hold check exists only in the watch build. The sign-off bench,
