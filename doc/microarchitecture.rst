@@ -855,7 +855,7 @@ result transfer (8 edges from the next cycle). Taking a claim in its own cycle
 would close that case, but a claim reaches the splicer late in the cycle, and
 the tried bypass gave -170 ps before repair (run record of the splice
 attempts). No check covers the other chain's case at the claim's transfer
-(Verification, Failing checks).
+(Verification, Not covered).
 
 Claims come in bursts of one a cycle beside traffic, while a job with a head
 read or write holds the splicer for 3 to 6 cycles. The ordering check now
@@ -949,8 +949,9 @@ early read ahead or its second read-ahead entry, nor the walkers' read ahead. Th
 and the steps over recent claims rest on the arguments under Search pipeline,
 Compactor and Splicer and on the testbench. The check
 ``P4-front-claim-reclaim`` of the testbench places a splice job beside the
-oldest end's section on other rows, and the row compare that its mutant
-inverted is gone (Verification, Mutation results).
+oldest end's section on other rows and fails when the compactor's row
+compare is inverted (Verification record, Draws rel1, r10, fn6, rel2 and
+fn9).
 
 Both protocol models hold the inner splice, each from a prepared log with one
 walker and one queued claim (runs ``messages_inner_links``,

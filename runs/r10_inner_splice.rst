@@ -228,7 +228,7 @@ line is the listed miss. The target exited with status 0.
 Not run: ``signoff run --release`` on either configuration. Antenna rules
 are not checked, because the kit has none. The testbench commits after
 beea2ab (the ``compact`` run's inner splice checks) were run in the sign-off
-command's function checks (run fn6, Verification, Mutation results) and in
+command's function checks (run fn6, Verification record, Draws rel1, r10, fn6, rel2 and fn9) and in
 its gate-level check on the netlists of this build, which passed 24 of 24
 with the testbench of a03abc9 (``signoff run signoff/pleat_umq.toml --only
 gatesim -j 6``).

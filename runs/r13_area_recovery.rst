@@ -321,4 +321,4 @@ Not run
 ``make model`` was not run, since the protocol models did not change. The
 gate-level runs are those of the sign-off command on this netlist. The
 testbench is locked, so the survivors of the new mutation draw got no new
-test (doc/verification.rst, Mutation results on the recovered RTL).
+test (runs/verification_record.rst, Draws fn13, r13 and rel3 on the recovered RTL).

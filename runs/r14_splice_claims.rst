@@ -236,4 +236,5 @@ cycles in a ``splice`` run and 103 in a ``workload`` run.
 
 ``random``, ``workload`` and ``splice`` at seeds 9 to 16 pass, except
 ``splice`` at seeds 9 and 14, which miss one round of
-``splice-behind-claimed-live-traffic`` each (Verification, Failing checks).
+``splice-behind-claimed-live-traffic`` each (Verification record, Runs on
+the RTL of 767cdbf).

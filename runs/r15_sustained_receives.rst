@@ -162,7 +162,7 @@ The draw left 5, 7, 10 and 30 over all modules and 94, 98, 99, 101, 103 and
 caught by ``waiting-tail`` in ``compact`` and mutant 98 (a recent-word
 valid bit of bank 1) by ``R2-dense-chains`` in ``append``. Mutant 5 is
 argued equivalent at the ports and mutant 101 to change only the timing of
-a retried reclaim (Verification, Mutation results on 514853c). The new
+a retried reclaim (Verification record, Draw of run r15 on 514853c). The new
 dense-chain phase, run in a scratch copy with receives 4 to 11 cycles
 behind their headers, returned to a probe at seed 3 a header accepted 7
 cycles after it. The read ahead that 81ac03d keeps was evaluated without a

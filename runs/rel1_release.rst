@@ -77,7 +77,7 @@ die area                        33,794 um2          33,794 um2
 Mutant 104 (the splicer's source-row compare with the oldest end) is now
 caught by ``P4-front-claim-reclaim`` in ``compact``, so the control draw
 went from 18 to 19 of 20 caught against r9. The survivors are 7, 11, 17 and
-105, as before (Verification, Mutation results).
+105, as before (Verification record, Draws rel1, r10, fn6, rel2 and fn9).
 
 Own checks
 ----------

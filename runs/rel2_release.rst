@@ -72,7 +72,7 @@ router and DRC violations       0 and 0             0 and 0
 ==============================  ==================  ==================
 
 The mutants and coverage are those of the testbench of 7185213. The
-survivors are 7, 11, 17 and 109 (Verification, Mutation results).
+survivors are 7, 11, 17 and 109 (Verification record, Draws rel1, r10, fn6, rel2 and fn9).
 
 Own checks
 ----------

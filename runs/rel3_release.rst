@@ -90,8 +90,8 @@ added cycles per further hop    2                   2
 ==============================  ==================  ==================
 
 The survivors are those of r13: 7, 10, 27 and 29 over all modules, and 94,
-102 and 108 in control logic (Verification, Mutation results on the
-recovered RTL). Mutant 27 is the listed miss.
+102 and 108 in control logic (Verification record, Draws fn13, r13 and
+rel3 on the recovered RTL). Mutant 27 is the listed miss.
 
 ECO revision
 ------------
