@@ -255,9 +255,7 @@ reclaimed while a link into it is pending, so no other write can make the
 engine's word stale. A tail's word was written a few appends earlier by its
 own new-slot write or by an earlier link or tombstone. With chains that recur
 within a few appends, each link and most tombstones therefore cost one bank
-cycle instead of two. The append interval with both tails in the new slot's
-bank at different slots fell from 4.50 to 3.30 cycles in the ``append`` run,
-before the drain stage was added.
+cycle instead of two.
 
 The hold table has 4 entries. A claim grant reaches the bank 2 cycles after
 stage 2 saw the table, so the table reports itself full at 3 entries. A hop
@@ -379,9 +377,8 @@ link meet the compactor's decision.
   while the scrub holds its index, even when its tail came from the last
   eight appends or from the tail filter. The scrub writes zero over a word
   that it read as stale, so a head or tail write between that read and the
-  write would be lost. Up to commit 003ce7e a forwarded tail let the append
-  move on, and the check ``scrub-holds-append`` loses a new entry on that RTL
-  (Verification).
+  write would be lost. ``scrub-holds-append`` checks this hold
+  (Verification, Runs).
 
 The splicer takes no lock, for the reasons given under Splicer.
 
@@ -858,13 +855,13 @@ attempts). No check covers the other chain's case at the claim's transfer
 (Verification, Not covered).
 
 Claims come in bursts of one a cycle beside traffic, while a job with a head
-read or write holds the splicer for 3 to 6 cycles. The ordering check now
+read or write holds the splicer for 3 to 6 cycles. The ordering check
 holds log claims back while the claim queue is full, so none is lost, and
 the splice and workload runs at seeds 1 to 8 drop none (``make
-check-splice``; before, 9.65% to 10.25% of the claims in the ``splice`` run).
+check-splice``).
 The splicer is then the pace of claims in such bursts, and the queue is full
 in about 9% of the cycles of the ``splice`` run. A walker that waits keeps its
-result, and no latency figure of the testbench changed, because every one is
+result, and no latency figure of the testbench is affected, because every one is
 taken on a search that meets no burst of claims (run record r14).
 
 Claimed entries behind a live entry of a chain that the claim's search did
@@ -874,11 +871,7 @@ the head splice for entries that the walker reached from the head through
 claimed entries only, searches step over 0.75 to 0.98 tombstones per chain
 search in the workload at ``+seed=1`` to 8, and 0.60 to 0.73 (head rounds)
 and 1.17 to 1.23 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
-2.08 to 2.21 and 2.82 to 2.94 on d04176c. That
-head splice was tried before the claim queue held claims back, when its head
-writes took the idle bucket slots that other-chain head reads need and
-claims dropped at the full queue rose from about 10% to 26% (run record of
-the splice attempts).
+2.08 to 2.21 and 2.82 to 2.94 without it (RTL of d04176c).
 
 A run of claimed entries behind a live front entry is stepped over only
 while its claims are among the recent or the waiting claims. More than eight
@@ -914,28 +907,15 @@ pattern with both tails in the new slot's bank to 4.45 cycles. With both,
 that pattern runs at 3.59 cycles, the pattern with equal tails at 3.14 and
 the one beside source probes at 3.79 at ``+seed=1``.
 
-``make synth`` on commit 646bdf6 gives 64,946 cells and 11,705 registers,
-against 59,903 and 10,905 on 1fd0f0a without inner splices, and 55,626 cells
-without a splicer. The compactor grew from 7,465 to 10,017 cells and the
-walkers from 22,689 to 24,626. The design area is 53% of the frozen core at
-floorplan, against 50.5% before. The tail filter of 16bdf49 adds 1,280 flops
-and their read multiplexers: ``make synth`` gives 69,104 cells, the append
-unit 9,401 against 4,181, and the design area is 17,564 um2, 55% of the
-frozen core. The area recovery of e5871d2 (clock gates, unreset data
-registers, 12-bit walker sequence numbers, the result header from the walker
-key, the fractional-drive cells) brings it to 61,243 cells, 11,912 registers
-and 48.13% at floorplan before the scan swap, with the same cycle behaviour
-(``runs/r13_area_recovery.rst``). The splicer's waiting claims, the
-second read-ahead entry and the walkers' copy of the oldest end bring the
-compactor to 10,315 cells and 1,352 um2 (8,760 and 1,151 before). With the
-head-window compare of the walkers and the stale-word compare of the scrub
-each made of three parallel compares, ``make synth`` gives 62,430 cells,
-12,269 registers and 7,875 um2 of cells at 7ed1489, and 62,276 cells and
-7,866 um2 with the walker's snapshot test of 24be1dc.
+``make synth`` on the RTL of 24be1dc gives 62,276 cells and 7,866 um2 of
+cells. The compactor, with the splicer's waiting claims, the second
+read-ahead entry and the walkers' copy of the oldest end, has 10,315 cells
+and 1,352 um2. The area of each earlier RTL is given in the Verification
+record (Figures of earlier RTL).
 
 Both protocol models contain the splicer with its exclusion from the oldest
-end's head rows and the reread that went with it, which the RTL no longer
-has, and with two differences in log claims. The pipeline model's read no
+end's head rows and the reread that went with it, which the RTL does not
+have, and with two differences in log claims. The pipeline model's read no
 head and move none, and the message model's read the heads also for the
 oldest entry. The message model's splice runs have one walker, queue one
 claim and keep no recent claims. The pipeline model's splice runs queue one
