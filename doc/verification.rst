@@ -85,8 +85,7 @@ is random. Random choices come from the testbench's own generator, seeded by
 ``+seed``. Every draw is made in a statement of its own and never as one of
 several arguments of a call, because simulators evaluate arguments in
 different orders. A seed therefore gives the same run in Verilator and in the
-simulator. This changed the stimulus of every run, so figures measured
-before it are not comparable draw for draw.
+simulator.
 
 A run prints ``CHECK name pass`` or an error for each directed check, and
 ends with ``BENCH PASS`` only when no error was counted.
@@ -171,13 +170,7 @@ oldest end is not compared by the walker in those states, and the ordering
 check's compares are not covered. The watch prints the number of compares
 checked. On the RTL none fails in the thirteen runs at seeds 1 to 8 (752,983
 compares over the thirteen at seed 1) or in ``wrap`` at seed 1 (16,646,648
-compares across the 20-bit wrap). The check was seen to fail on a copy of
-``rtl/`` in the build folder, never committed, whose ``earlier`` function in
-``umq_walker.v`` compares 10 bits instead of 12 (``$signed(a[9:0] -
-b[9:0])``). The ``full`` run at seed 1 ends in ``BENCH FAIL``, and the check
-fires two edges before the scoreboard's first error::
-
-   live window: walker 0 compares next entry 57 with 582 (answer 0), window 0 to 583
+compares across the 20-bit wrap).
 
 It is part of the watch, because the sign-off command's bench may not reach
 inside ``dut`` and is also built against the netlists, which have no walker
@@ -203,9 +196,7 @@ run then ends in ``BENCH FAIL`` with, at seed 1::
 The scrub race check fails when a memory takes a write to the row that the
 scrub holds, other than the scrub's own, from the cycle in which the scrub
 checks a word that it has read as stale until its zero write is served. The
-zero write would erase that write. It fails on the append unit of 003ce7e
-and on a copy without the scrub hold (``scrub-holds-append``, below), and on
-no run of the RTL.
+zero write would erase that write. It fires on no run of the RTL.
 
 The read hold check fails when ``read_hold`` changes less than one
 ``core_clk`` period before a ``csr_clk`` edge that loads ``read_data`` from
@@ -213,11 +204,7 @@ it (``finish`` high for a read, outside a port reset), or in that edge's own
 time step, which the simulator may order after the edge. The path from
 ``read_hold`` to ``read_data`` is held to one core period with hold cut,
 which is safe only for a word launched more than a period before the
-capture. The watch prints the loading edges checked. On the RTL of 767cdbf
-the check fires in the ``reset_core`` run alone, 31 times at seed 1, in
-``reset-core-read-reload`` and ``reset-core-stale-acknowledge`` (below)::
-
-   read hold: read_hold changed 208 ps before the csr_clk edge that loads read_data, within a core_clk period (1250 ps)
+capture. The watch prints the loading edges checked.
 
 Runs
 ----
@@ -232,9 +219,7 @@ testbench of 84cd5ef at seed 1, that of ``reset_core``, which is from the
 testbench of b467aee at seed 1, and those of ``workload`` and ``latency``,
 which are from the present testbench on the RTL of 03f1a94 at seed 1.
 Without ``UMQ_WATCH`` the ``append`` run leaves out ``scrub-holds-append``
-and takes 25,750 cycles. The check's
-rounds on tail rows and on the tag memory (testbench of 27764c0) made the
-run about 23,100 cycles longer, from 36,918 to 60,054 at seed 1.
+and takes 25,750 cycles.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
@@ -584,11 +569,7 @@ the queue. With X the claim's job starts after the reuse and hands its
 rewrite to the bank, which must withdraw it. The rounds cover source and tag
 chains. Every live header of the round is then probed by source and by tag,
 and FIFO headers 1 and 2 and D by context. Each probe must return exactly
-its header within 4,000 cycles. A trace of the splicer on a scratch copy of
-the RTL (signals printed from ``umq_splice.v``, not committed) showed, in
-round 3 at seed 1, C's job taken with the oldest end on X, its rewrite
-offered for L's slot, and FIFO header 1 in that slot already linked to FIFO
-header 2.
+its header within 4,000 cycles.
 
 The ``compact`` run repeats the inner splice rounds without traffic and adds
 four inner splice rule checks, so that the sign-off runs and their mutation
@@ -625,202 +606,8 @@ alone.
 source and tag checks and ``inner-splice-queued`` with
 ``inner-splice-queued-other``.
 
-The inner splice checks were seen to fail on two copies of ``rtl/`` in the
-build folder, made from the RTL of f95868d and never committed. On the first
-the splicer makes no inner splice (``claim_source_inner`` and
-``claim_tag_inner`` tied low in ``umq_splice.v``). On the second the bank
-writes a spliced next pointer one slot too far (``splice_value`` plus 1 where
-the update engine takes it in ``umq_bank.v``). The whole ``splice`` run was
-run on the first copy, and each sweep alone on the second, in the simulator
-as ``make bench`` runs it (the ``bench_run`` command of ``tools/tools.mk``) with
-``+test=splice`` at seed 1, from a copy of ``tb/bench.f`` whose library folder
-names the copy.
-
-=====================================  ======================  =====================  ===========
-Check                                  No inner splice         Pointer one slot on    RTL
-=====================================  ======================  =====================  ===========
-``inner-splice-walked``                0 of 16                 round 0 lost a header  16 of 16
-``inner-splice-walked-tag``            0 of 16                 not reached            16 of 16
-``inner-splice-walked-traffic``        0 of 16                 round 0 lost a header  9 of 16
-``inner-splice-walked-tag-traffic``    0 of 16                 not reached            8 of 16
-``inner-splice-unwalked``              360 of 360 (passes)     37 of 39 searches,     360 of 360
-                                                               round 1 missed
-=====================================  ======================  =====================  ===========
-
-On the first copy A and B answer 2 edges late for each claimed entry, for
-example::
-
-   CHECK inner-splice-walked failed: 0 of 16 rounds on source chains, 1 to 4 entries claimed by receives that walked past a live front entry L, 0 to 3 spacers, 40 cycles after the last claim: the next live entry within 10 edges and the one after within 12
-
-``inner-splice-unwalked`` passes on the first copy, as it must, since without
-inner splices every next pointer is the one written by its append. On the
-second copy source and tag searches behind a rewritten pointer miss::
-
-   inner splice, unwalked chain: probe source search 23 returned found 0, expected entry 6
-   CHECK inner-splice-unwalked failed: 37 of 39 searches by source, tag, key and context in 2 of 16 rounds, on a source and a tag chain whose entries were claimed behind a live front entry through either chain while headers were appended behind both, return the oldest live match
-
-The three checks added with the testbench of 17e1482 were each run alone
-(``+test=splice +seed=1 +check=NAME``) on copies of ``rtl/`` in the build
-folder, made from the RTL of d63c309 (that of 646bdf6) and never committed,
-and on the RTL of the parent of 646bdf6. The simulator ran as ``make bench``
-runs it, held to one thread, from a copy of ``tb/bench.f`` whose library
-folder names the copy.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Check
-     - Copy
-     - Result on it
-   * - ``inner-splice-back-to-back``
-     - no predecessor step-back (``pred_hit`` held at 0 in ``umq_splice.v``)
-     - 106 of 112: A 12 and B 14 edges with 2 to 4 claims on consecutive
-       edges, on source and tag chains
-   * - ``inner-splice-queued-other``
-     - RTL of the parent of 646bdf6 (an inner job held the splicer until
-       its rewrite was written)
-     - passes, 8 edges from offset 16 on
-   * - ``inner-splice-queued-other``
-     - each take followed by 3 cycles in which no claim is taken
-     - passes, 8 edges from offset 24 on
-   * - ``inner-splice-queued-other``
-     - each take followed by 4 cycles in which no claim is taken
-     - fails, 10 edges at every offset from 0 to 28
-   * - ``inner-splice-queued``
-     - the same, with no queued claim forwarded (``queue_hit`` held at 0)
-     - fails, 10 edges at every offset from 0 to 28
-   * - ``inner-splice-passed``
-     - the rewrite register's log test removed (``head_in_log`` set to
-       ``head_valid``)
-     - fails in round 3 (source chains, with X): the source probe and a
-       later receive of FIFO header 2 return no match, the log never
-       empties, and the watchdog ends the run
-
-On the RTL ``inner-splice-queued`` answers in 8 edges at every offset and
-``inner-splice-queued-other`` from offset 8 on. The walked chain is held at
-every offset because a search that starts while a queued claim's head move
-is pending is given the moved head (Microarchitecture, Splicer), so a slower
-splicer alone cannot make ``inner-splice-queued`` fail. The parent of 646bdf6
-and the copy with 3 idle cycles after each take also meet the bound of 24,
-so the check shows the documented bound and not the RTL's margin under it,
-which the two figures give. On the copy without the log test the corrupted
-round prints::
-
-   claim queued past its predecessor: FIFO header 2 source probe found 0, not the header
-   ERROR cycle 55437 time 69295625: id 176 op 0: expected found 1 header 623b6514f593a94d797c31a5c132dcc0 (sequence 4122), got found 0 header 00000000000000000000000000000000
-
-The splice rule checks and ``P4-front-claim-reclaim`` were each run alone
-(``+check=NAME``) on a copy of ``rtl/`` in the build folder with one rule
-relaxed in ``umq_splice.v``, or with mutant 104 in ``umq_compact.v``. Every
-one ends in ``BENCH FAIL`` on its copy, and ``make bench`` on commit 21f6e01
-passes on the RTL. The copies were made from the RTL of that commit and were
-not committed. ``splice-forward-compare`` was run in the same way on a copy
-of the RTL of 09eaf8d, and ``make bench`` on that commit passes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Check
-     - Relaxed copy
-     - Result on it
-   * - ``splice-walked-flag``
-     - ``source_at_head`` and ``tag_at_head`` also true for the chain that
-       the walker walked (head written for a claim loaded by a hop)
-     - round 0 missed: the T1 receive returns nothing
-   * - ``splice-other-compare``
-     - ``source_check`` and ``tag_check`` set when the head read returns,
-       without the compare
-     - round 2 missed: the tag receive returns header 2
-   * - ``splice-forward-compare``
-     - ``job_hit`` without ``tag_match`` and ``source_match``, so
-       ``forward_hit`` is set from a returning head read without the
-       compare
-     - offset 1 missed: the tag receive returns header 2
-   * - ``splice-passed``
-     - ``job_kept`` held at 1 and no claim dropped (``drop_claim`` 0)
-     - round 5 (5 claims ahead) missed: the receive for T returns nothing
-   * - ``splice-forward-passed``
-     - queued claims forwarded without the distance check against the
-       oldest end
-     - round 16 missed: the receive for T returns nothing
-   * - ``P4-front-claim-reclaim``
-     - mutant 104 (``splice_source_row != source_index``)
-     - 29 of 35 within 8 edges, worst 10, also in the whole ``compact`` run
-
-On the copies the runs print, for example::
-
-   CHECK splice-walked-flag failed: round 0 missed, 0 passed before it, of the receives for tag T1, 0 to 20 edges after a receive for T0 claimed the entry behind T1's on their shared tag chain, return the T1 header
-   CHECK splice-other-compare failed: round 2 missed, 2 passed before it, of the tag receives, 0 to 20 edges after a source receive claimed the second entry of their tag chain, return the first
-   CHECK splice-forward-compare failed: offset 1 missed, 3 passed before it, of the tag receives, -2 to 6 edges from the transfer of a source receive's claim of the second entry of their tag chain, return the first
-   CHECK splice-passed failed: round 5 missed, 5 passed before it, of the rounds with 0 to 7 claims queued ahead of a claim that the oldest end passes: a later receive for its tag returns the header appended behind it
-   CHECK splice-forward-passed failed: round 16 missed, 15 passed before it, of the receives for the tag of a claim queued behind 7 others, 1 to 24 edges after the next claim, return the header appended behind both
-   front claim beside a reclaim, claim -1 edges after the oldest's: edges by offset 0 to 4: 8 8 10 10 10
-   front claim beside a reclaim, claim 1 edges after the oldest's: edges by offset 0 to 4: 8 10 10 8 8
-   front claim beside a reclaim, claim 2 edges after the oldest's: edges by offset 0 to 4: 8 10 8 8 8
-   CHECK P4-front-claim-reclaim failed: 29 of 35 receives for the next live entry of a source chain, 0 to 4 edges after the transfer of a claim of its first entry made -3 to 4 edges from a claim of the oldest entry on other rows, answer within 8 edges, worst 10
-
-Each was run in the simulator as one run of ``make bench`` is (the
-``bench_run`` command of ``tools/tools.mk``) with ``+test=compact
-+check=NAME``, from a copy of ``tb/bench.f`` whose library folder names the
-relaxed copy. On the RTL all six
-checks pass at every offset, and ``P4-front-claim-reclaim`` answers after 8
-edges in all 35 rounds.
-
-``splice-other-compare`` and ``splice-forward-compare`` also fail each
-other's copy, made from the RTL of 09eaf8d. ``splice-other-compare`` misses
-at offset 1 on the copy whose ``job_hit`` has no compare, and
-``splice-forward-compare`` misses at offset 2 on the copy that sets
-``source_check`` and ``tag_check`` without the compare.
-
-The two inner splice rule checks were run alone in the same way
-(``+test=compact +seed=1 +check=NAME``) on copies of ``rtl/`` in the build
-folder made from the RTL of 646bdf6, which 6f68708 still has, and never
-committed. Each copy relaxes one rule of the Protocol models chapter.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Check
-     - Relaxed copy
-     - Result on it
-   * - ``inner-splice-in-log``
-     - ``head_in_log`` tied to 1 in ``umq_splice.v`` (M24)
-     - fails: FIFO header 2's source probe finds nothing, and the log
-       never empties
-   * - ``inner-splice-in-log``
-     - ``pred_distance != 10'd0`` removed from ``head_in_log`` (M25)
-     - passes
-   * - ``inner-splice-link-merge``
-     - a splice rewrite in ``umq_bank.v`` merged into a zero word instead
-       of the recent or read word (M26)
-     - fails in round 0: N is not found by tag
-   * - ``inner-splice-link-merge``
-     - no takeover of a rewrite in its write phase, and ``select_splice``
-       not held back by waiting tombstones and links (M27, first form)
-     - passes
-   * - ``inner-splice-link-merge``
-     - a rewrite taken over in its write phase writes its old merged word
-       when it starts again on the same row (M27, second form)
-     - fails in round 1: N is not found by tag
-
-On the M26 copy the run prints::
-
-   inner-splice-link-merge: N tag probe found 0, not the header
-   inner-splice-link-merge round 0 (source chain walked, N 2 edges from the claim, 4 probes) lost a header
-
-Neither passing copy has a fault that the ports can show. Without the margin
-the stale write lands in a slot that the oldest end has just freed, and the
-append that reuses the slot writes the whole pointer word after it. In the
-first form of M27 the rewrite is written before the link reads the word, so
-the link still merges into it. The Protocol models chapter (Checks for the
-inner splice) gives the reasons in full and the offsets at which each
-failing copy loses N.
-
-Four checks in ``compact`` cover the splicer's claim path as changed by
-9c7b296, 89bd714 and 767cdbf. They read no signal inside ``dut``, so the
+Four checks in ``compact`` cover the splicer's claim path (Microarchitecture,
+Splicer). They read no signal inside ``dut``, so the
 sign-off bench runs them, and ``+test=compact +check=NAME`` runs each alone
 (``claim-queue-burst`` with ``claim-queue-lone-receive``).
 
@@ -859,59 +646,6 @@ after 64 cycles and 8 more for each claim the entries behind the heads are
 probed beside appends, with the same limit. The lone receive is left out,
 because it would meet the traffic.
 
-Each check was run alone at seed 1 on a copy of ``rtl/`` in the build folder
-with one fault, made from the RTL of 767cdbf and never committed, in the
-simulator as ``make bench`` runs it, held to one thread. On the RTL all four
-pass in the whole ``compact`` run at seeds 1 to 8.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Check
-     - Copy
-     - Result on it
-   * - ``claim-queue-burst``
-     - ``claim_room`` tied to 1 in ``umq_splice.v``, so a claim that finds
-       the queue full is dropped again
-     - fails, 164 of 288 probes within 8 edges, the rest after 10
-   * - ``claim-queue-burst-traffic``
-     - the same
-     - fails, 112 of 288 probes within 8 edges, the rest after 10
-   * - ``claim-queue-lone-receive``
-     - a queue that has been full grants no claim until it has drained to
-       four entries (a register that holds ``claim_room`` low)
-     - fails, 6 of 8 receives within 8 edges, two after 16
-   * - ``claim-queue-lone-receive``
-     - ``claim_room`` only while the queue is empty
-     - passes, because the burst itself is then held back and the queue
-       is short at its end
-   * - ``splice-front-claimed-path``
-     - the no-predecessor terms removed from ``source_at_head`` and
-       ``tag_at_head``
-     - fails, 36 of 72 probes within 8 edges, F after 10 in every round
-   * - ``inner-splice-bank-rewrites``
-     - the job hold of 89bd714 taken out of the source and tag check
-       states, so a rewrite that finds both registers taken is dropped
-     - fails, 80 of 96 probes within 10 edges, the rest after 12
-
-On the copies the runs print, for example::
-
-   claim burst, round 0 (12 claims): source probe of the entry behind claim 10 found 1 after 10 edges (limit 8)
-   CHECK claim-queue-burst failed: 164 of 288 probes of the entry behind each of 12 to 24 heads claimed by receives offered back to back, each claim reading its other chain's head, answer within 8 edges on both chains
-   claim burst, round 3 (24 claims): lone receive 5 edges after the last result answered after 16 edges (limit 8)
-   CHECK splice-front-claimed-path failed: 36 of 72 probes of F and Y, the first live entries of source or tag chains W and V after receives claimed E1 on W, X on V 0 to 2 edges later and E2 on W 1 to 6 edges after E1, answer within 8 edges, worst 10
-   three rewrites on one bank, round 31 (tag chains, bank 3, 24 probes): A of chain 2 found 1 after 12 edges (limit 10)
-   CHECK inner-splice-bank-rewrites failed: 80 of 96 probes of A, behind a live L on source or tag chains after three receives on consecutive edges claimed the entry behind each L, every L in one bank, with 0 to 24 key probes of the L holding that bank, answer within 10 edges, worst 12
-
-A monitor of the splicer on a scratch build showed that the stimulus of
-``inner-splice-bank-rewrites`` reaches its case: at seed 1 a job waited with
-both of its bank's rewrite registers taken in 192 cycles on the RTL, and 16
-rewrites were dropped on the copy. The four checks add about 24,600 cycles
-to ``compact`` at seed 1 (103,710 against 79,134), and
-``claim-queue-burst-traffic`` about 20,700 to ``splice`` (281,070 against
-260,414).
-
 ``splice-log-walk-front`` (6 rounds, in ``compact``) covers claims by
 searches with both wildcards at a chain's front. A live header X of a key of
 its own holds the oldest end, and 1 to 3 entries E of a key K stand ahead of
@@ -922,40 +656,7 @@ from X. After 500 idle cycles L is probed alone by source and then by tag,
 and each probe must answer within 8 edges (Interface, Performance). Half of
 the rounds put a header of another key after each E, so that the entries of
 K fall in other banks. ``+test=compact +check=splice-log-walk-front`` runs
-the check alone. The RTL of 767cdbf starts no splice job for a claim from a
-log walk (Microarchitecture, Splicer), and there the check fails at seed 1
-with L after 10, 12 and 14 edges for 1, 2 and 3 claims, on both chains,
-with and without spacers::
-
-   log-walk claims with 0 spacers: edges by source and by tag for each count of claims: 1: 10 10 2: 12 12 3: 14 14
-   CHECK splice-log-walk-front failed: 0 of 12 probes of L by source and by tag, behind 1 to 3 entries of its key claimed one at a time by receives with both wildcards while a live header of another key holds the oldest end, 500 idle cycles after the last claim, answer within 8 edges, worst 14
-
-The check adds about 3,900 cycles to ``compact`` at seed 1 (107,630 against
-103,710).
-
-With the splicer's claim monitor (``sim/splice_monitor.sv``, as ``make
-splice-figures`` adds it), the ``splice`` and ``workload`` runs on the RTL of
-767cdbf drop no claim at the claim queue at seeds 1 to 8, of 23,818 to
-23,946 and 3,624 claims per run, and both end in ``BENCH PASS`` at every
-seed. The held claims cost no latency figure. The ``latency`` and
-``workload`` runs give the same figures at seeds 1 to 8 on the RTL of
-d04176c and of 767cdbf, with the testbench of d04176c, except the append
-interval and one case that the interface allows.
-
-==================================  ==================  ==================
-Figure, seeds 1 to 8                RTL of d04176c      RTL of 767cdbf
-==================================  ==================  ==================
-``first_hit_latency_cycles``        8                   8
-``extra_hop_cycles``                2.00                2.00
-``hop_rate_per_bank``               1.011               1.011
-``append_interval_cycles``          3.588 to 3.699      3.287 to 3.423
-``R4-claimed-bank``, third first    8                   8, and 9 at seeds
-hop in consecutive cycles                               1 to 3
-==================================  ==================  ==================
-
-The third first hop in consecutive cycles can lose a cycle to an append
-access that the first two delayed, which the interface chapter (Performance)
-allows, and ``R4-claimed-bank`` holds it to 9.
+the check alone.
 
 The append unit skips the tail read of an append whose chain's last tail
 write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
@@ -1043,112 +744,6 @@ because it reads and moves the scrub. At seeds 1 to 3 the natural rounds
 visit words 48 to 69, and in every row kind the rounds at offsets -3 to -1
 meet the lock with both tail kinds.
 
-The two checks were run alone (``+test=append +seed=1 +check=NAME``) on
-copies of ``rtl/`` in the build folder, never committed, in the simulator as
-``make bench`` runs it (the ``bench_run`` command of ``tools/tools.mk``),
-held to one thread, from a copy of ``tb/bench.f`` whose library folder names
-the copy. The copy of 003ce7e takes ``umq_append.v`` from that commit, with
-two unused wires ``source_passed`` and ``tag_passed`` tied to 0 added so
-that the watch compiles. The append unit of 003ce7e has no filter, so 0 is
-its behaviour.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Check
-     - Copy
-     - Result on it
-   * - ``append-tail-filter-blocks``
-     - sign bit removed from the tag lag test (``tag_passed =
-       (tag_lag != 5'd0)``)
-     - fails in the first part: 15 of 18 probes, 2 of 5 decisions
-   * - ``append-tail-filter-blocks``
-     - blocks of 32 entries (sequence bits 9:5) in the block table and the
-       oldest block
-     - fails in the first part: 16 of 18 probes, 4 of 5 decisions (the
-       tail 600 entries ahead is skipped)
-   * - ``append-tail-filter-blocks``
-     - sign bit removed from both lag tests
-     - run fails before the check ends (below)
-   * - ``scrub-holds-append``, source head rows only (testbench of
-       972fcc5)
-     - ``umq_append.v`` of 003ce7e
-     - fails: forwarded rounds at offsets -3 and -2 lose N and M, 76 of 80
-       probes; filtered rounds read their tail and pass
-   * - ``scrub-holds-append``, source head rows only (testbench of
-       972fcc5)
-     - RTL with ``!source_scrubbed`` and ``!tag_scrubbed`` removed from
-       ``source_ready`` and ``tag_ready``
-     - fails: both kinds lose N and M at offsets -3 and -2, 72 of 80
-       probes
-   * - ``scrub-holds-append``, four row kinds (testbench of 27764c0)
-     - RTL with ``!source_scrubbed`` and ``!tag_scrubbed`` removed from
-       ``source_ready`` and ``tag_ready``
-     - fails on every row kind: with both tail kinds the rounds at offsets
-       -3 and -2 race, 16 races in all, and lose probes, 296 of 320 (N
-       and M by source or tag on head rows, N on tail rows)
-
-On the copies the runs print, for example::
-
-   CHECK append-tail-filter-blocks failed: 16 of 18 probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; 4 of 5 appends take the planned tail decision in both memories, 0 tail reads skipped and 10 made
-   ERROR cycle 2875 time 3593125: scrub race: source row 4 written with 0010000d between the scrub's read and its zero write
-   ERROR cycle 2920 time 3649375: id 29 op 1: expected found 1 header 0d646f0c5448e61e0c1478211d7bc84e (sequence 13), got found 0 header 00000000000000000000000000000000
-   scrub hold, forwarded tail: word 4, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed
-   CHECK scrub-holds-append failed: 76 of 80 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word (scrub words 0 to 20, 20 of 20 source head rows), and the entry after it; 3 of 10 appends with a forwarded stale tail and 3 of 10 with a filtered tail met the lock in the tail stage
-
-So the race of the scrub hold is shown in simulation on the earlier RTL: an
-append whose stale tail is forwarded writes the chain's head between the
-scrub's read of the stale head word and its zero write, the zero write
-erases it, and the new entry and the one linked after it are lost to source
-searches.
-
-The copy without the scrub hold was run in the same way with the check of
-27764c0, alone (``bench_run`` with ``+test=append +seed=1
-+check=scrub-holds-append``, the simulator's seed 1, one thread, from a copy
-of ``tb/bench.f`` in the build folder whose library folder names the copy).
-It ends in ``BENCH FAIL`` with 41 errors. One round of each row kind prints,
-for example::
-
-   ERROR cycle 2875 time 3593125: scrub race: source row 4 written with 00100035 between the scrub's read and its zero write
-   scrub hold, forwarded tail: word 4, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed, 1 scrub races
-   ERROR cycle 13293 time 16615625: scrub race: source row 163 written with 00100182 between the scrub's read and its zero write
-   scrub hold, forwarded tail: word 163, N accepted -2 cycles from the lock, looked up at 1, held 1 cycles: 1 probes missed, 1 scrub races
-   ERROR cycle 24660 time 30824375: scrub race: tag row 64 written with 00100378 between the scrub's read and its zero write
-   scrub hold, filtered tail: word 320, N accepted -3 cycles from the lock, looked up at 0, held 1 cycles: 2 probes missed, 1 scrub races
-   ERROR cycle 32690 time 40861875: scrub race: tag row 223 written with 001004c4 between the scrub's read and its zero write
-   scrub hold, filtered tail: word 479, N accepted -2 cycles from the lock, looked up at 1, held 1 cycles: 1 probes missed, 1 scrub races
-   scrub hold, tag tail rows, filtered tail: by offset -7 to 2 from the lock, 1 in the tail stage while the scrub held its index, 2 lost: 0 0 0 0 2 2 1 0 0 0
-   CHECK scrub-holds-append failed: 296 of 320 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on 20 source head rows (words 0 to 20), 20 source tail rows (words 158 to 167), 20 tag head rows (words 316 to 325), 20 tag tail rows (words 474 to 483); 80 of 80 entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: 3/3 on source head rows, 3/3 on source tail rows, 3/3 on tag head rows, 3/3 on tag tail rows; 16 scrub races
-
-On a head row the erased head write loses N and M to searches of that
-memory. On a tail row the erased tail write is found by M, which reads the
-row as empty and becomes the chain's new head, so N is lost. A draft of the
-round with eight appends between N and M left N in the forward table at M's
-lookup: M was linked behind N, the tail rows raced without a missed probe,
-and only the race count failed those rounds. The probes also have to wait
-for M's append, since acceptance runs ahead of the append unit by the FIFO.
-
-On the copy with both lag tests without the sign bit, the filter
-skips live tails of the check's own fillers first. Their receives miss, the
-lost fillers are never reclaimed, and the run ends at cycle 23,892 in
-``BENCH FAIL`` (2,216 errors, among them the tail filter check's and the
-scoreboard's) before ``append-tail-filter-blocks`` prints its line::
-
-   ERROR cycle 665 time 830625: tail filter: append 82 skips the read of source tail 69, which is live
-   ERROR cycle 739 time 923125: id 92 op 0: expected found 1 header 0f0f9f2690daccb7816c8b8172acd3c1 (sequence 92), got found 0 header 00000000000000000000000000000000
-
-On the RTL both checks pass at seeds 1 to 3 in the whole ``append`` run
-(``bench_run`` with ``+test=append +seed=N`` and the simulator's seed set to
-N, one thread, testbench of c01fe82), and the run ends in ``BENCH PASS``
-after 60,054, 59,982 and 59,494 cycles::
-
-   CHECK append-tail-filter-blocks pass: 34 of 34 probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; 12 of 12 appends take the planned tail decision in both memories, 8 tail reads skipped and 16 made
-   CHECK scrub-holds-append pass: 320 of 320 probes by source and by tag find an entry appended -7 to 2 cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on 20 source head rows (words 49 to 69), 20 source tail rows (words 158 to 167), 20 tag head rows (words 316 to 325), 20 tag tail rows (words 474 to 483); 80 of 80 entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: 3/3 on source head rows, 3/3 on source tail rows, 3/3 on tag head rows, 3/3 on tag tail rows; 0 scrub races
-
-The first line is the same at each seed. The second is the same at seed 2
-and reads source head words 48 to 68 at seed 3, with the same counts.
-
 ``R2-dense-chains`` at the end of the ``append`` run appends 400 headers on
 4 source and 8 tag chains picked at random, with a receive for every header
 4 to 39 cycles after it and a probe of one of the last six headers for 30%
@@ -1202,9 +797,7 @@ when the first acknowledge flop has not just captured the acknowledge at the
 fall, or when the read hold check fires during a read. A simulation without
 delays cannot show a mix at the ports when ``read_hold`` loads in one edge,
 so on the RTL the port compare passes and the watch shows the reload inside
-the capture window. A copy of ``rtl/`` in the build folder, never committed,
-whose ``read_hold`` loads its upper half one core cycle after its lower
-half, fails the port compare in 36 of 61 reads with 0xA5A50000.
+the capture window.
 
 ``reset-core-stale-acknowledge`` runs ``csr_clk`` at 2,630 ps against
 ``core_clk`` at 1,250 ps, a ratio above the two that the Crossing section
@@ -1221,23 +814,6 @@ because the request level rises on the first of these edges and the
 acknowledge passes the port side's two-flop synchronizer before ``csr_ack``
 is driven (Register port, Crossing). The run prints the missed reset delays
 of each phase.
-
-On the RTL of 767cdbf both checks fail at seed 1. A SCRATCH read returns 0
-at reset lengths up to 14.55 ns and the old value from 14.6 ns, and from
-13.35 to 14.55 ns the core's second execution of the read reloads
-``read_hold`` 208 ps before the edge that loads ``read_data``. In 89 of the
-1,320 pairs, in 8 of the 10 phases, HEADERS completes two edges after its
-offer on the acknowledge of the core's second execution of the ID read,
-mostly with 0x504C0001::
-
-   read across a core reset: read_hold changed within a core_clk period before the edge that loads read_data at lengths (ps) 13350 13400 13450 13500 13550 13600 13650 13700 13750 13800 13850 13900 13950 14000 14050 14100 14150 14200 14250 14300 14350 14400 14450 14500 14550
-   stale acknowledge, ID offer 753 ps after a core_clk edge, core reset 5340 ps after it: ID 504c0001 after 5 edges, HEADERS 504c0001 after 2 edges (expected 00000000, at least 4 edges each)
-   stale acknowledge, ID offer 753 ps after a core_clk edge: 15 trials missed, core reset (ps after the offer) 5340 to 6740
-   CHECK reset-core-stale-acknowledge failed: 1231 of 1320 pairs of an ID read and a HEADERS read right behind it, at csr_clk 2630 ps and core_clk 1250 ps, with the edge that takes the ID offer 3 to 1128 ps after a core_clk edge and core_rst_n low for one core period from 40 to 13140 ps after that edge, return their own register's value at least 4 csr_clk edges after their offer
-
-The two sweeps take the ``reset_core`` run from 15,158 to 95,071 cycles at
-seed 1 in the simulator, and from 0.3 s to about 1.8 s in Verilator, where
-the twelve sign-off runs then take about 10 s together.
 
 Running
 -------
@@ -1656,7 +1232,7 @@ Not covered
 * With both lag tests lacking the sign bit, the ``append`` run fails on the
   fillers before ``append-tail-filter-blocks`` reaches its own cases, so
   that copy was caught by the watch and the scoreboard, not by the check's
-  line.
+  line (Verification record, Append checks).
 * The append interval of each pattern with room in the log, the tombstones
   stepped over and the M5 check are measured only in the simulator, because
   they read signals inside ``dut``.
@@ -1682,7 +1258,8 @@ Not covered
   claim queue, as the claim in progress counts or not) is not checked.
 * ``inner-splice-passed`` reaches the reused predecessor slot only in its
   rounds with X, and only the trace on a scratch copy shows that the
-  claim's job came after the reuse. A change of the splicer's or the
+  claim's job came after the reuse (Verification record, Inner splice
+  checks). A change of the splicer's or the
   compactor's timing can move the job before the reuse without any check
   failing.
 * The splice rounds beside traffic and most inner splice checks run only in
@@ -1706,7 +1283,8 @@ Not covered
   end on other rows only, which is how it catches mutant 104.
 * The splice rule checks each meet their case in a narrow window of their
   sweep on the relaxed copies (``splice-forward-passed`` at offsets 16 to
-  20 only, ``splice-forward-compare`` at offset 1 only), so a change of
+  20 only, ``splice-forward-compare`` at offset 1 only, Verification record,
+  Inner splice checks), so a change of
   the splicer's or the compactor's timing can move the case out of the
   sweep without any check failing.
 * A search on the claimed entry's other chain just after a front claim is
