@@ -52,18 +52,12 @@ The outline is fixed at RTL freeze from the frozen netlist of commit
 e111272 (55,903 cells): a core of 240.138 x 133.92 um
 (32,159 um2, 1.79 to 1) and a die of 244.458 x 138.24 um. ``flow/config.mk``
 holds it as ``FLOORPLAN_CORE_SIZE``, and the floorplan step then uses it in
-place of the formula. The netlist of run r8 would have needed 32,175 um2
-at 48%, and started at 48.00% in the frozen core. The splicer added 4,287
-cells after the freeze, and the netlist of run r9 starts at 50.47% in the
-same core, outside the floorplan check's band of 47.5% to 48.5%, and the
-append unit's tail filter took it to 54.61% (run r12). The outline and the
-band were kept, and the area was recovered instead: clock gates in place of
-the hold multiplexers of register groups, no reset on data registers that a
-valid bit covers, walker sequence numbers in 12 bits, the result header's
-upper part taken from the walker key, and synthesis with the fractional-drive
-cells. The netlist of run r13 (commit e5871d2, 61,243 cells) has 7,753 um2
-of cells and starts at 48.13% in the frozen core before the scan swap
-(``runs/r13_area_recovery.rst``).
+place of the formula. The design fits that core through clock gates in
+place of the hold multiplexers of register groups, no reset on data
+registers that a valid bit covers, walker sequence numbers in 12 bits, the
+result header's upper part taken from the walker key, and synthesis with the
+fractional-drive cells (``runs/r13_area_recovery.rst``). The records of
+runs r8, r9, r12 and r13 give the starting utilization of each netlist.
 
 The floorplan check counts the cells that placement receives, after every
 DFFHQNx* flop is swapped for an SDFHx* scan flop, which is 0.27 um wider in
