@@ -462,7 +462,7 @@ rewrite of a claimed predecessor, which needs a receive by source, a reclaim
 that uses a stale read-ahead, which needs a third receive, a claim held for
 room, and a walker on a rewritten predecessor. The only rewrites that its
 second receive could stand on were those of a predecessor at the oldest end,
-which no longer start (a scratch copy that starts them again,
+which do not start (a scratch copy that starts them again,
 ``INNER_PRED_ABOVE_OLDEST`` false, reaches the point). An
 unreached cover point fails the run. ``check.sh`` takes the cover points
 named in ``UNREACHED`` out of a run's copy of the model, and the Makefile names those
@@ -786,7 +786,7 @@ so no candidate waits and the rule does not apply.
 
 M18 (first design only). The splicer read the head again when the oldest end
 had moved between its head read and its write. The built splicer writes the
-walked chain's head unread, and the trace of M18 is now stopped by M21.
+walked chain's head unread, and the trace of M18 is stopped by M21.
 
 M19. The splicer writes the head of the chain that the claim's walker walked
 without reading it only if the walker loaded the entry from that chain's head
@@ -1296,13 +1296,10 @@ numbers count from the acceptance of the search concerned.
        granted and kills that claim, and the receive takes the read ahead of
        entry 1 as live and claims it.
 
-The first design's counterexamples ``messages_splice_freed_candidate``,
-``pipeline_splice_freed_candidate`` (M17) and ``messages_splice_no_reread``
-(M18) were removed with their rules. The message model no longer has slot
-candidates or the head reread, and the trace of M18 (a late head write after
-the oldest end has reclaimed the entry and its next) is the trace of
-``messages_splice_passed``. The pipeline model no longer has slot candidates
-either.
+Neither model has the first design's slot candidates, and the message
+model has no head reread, so M17 and M18 have no counterexample run. The
+trace of M18 (a late head write after the oldest end has reclaimed the entry
+and its next) is the trace of ``messages_splice_passed``.
 
 The pipeline model's relaxed runs of M19 and of the reread when the oldest end
 comes to a row find no error at their sizes (Effect on the decisions), and
@@ -1733,7 +1730,7 @@ chains named share a bucket row with no other chain in the sequence.
 
 On the RTL of 09eaf8d the check passes all 9 rounds. On the relaxed copy of
 that RTL it ends the run in ``BENCH FAIL`` at offset 1 (Verification
-chapter), which is the model's trace at the same offset. Printouts added to
+record, Inner splice checks), which is the model's trace at the same offset. Printouts added to
 the splicer of a second scratch copy showed T's head read returning header 0
 in the cycle in which that receive starts its search, and the forward of
 header 2. The sweep stops at its first miss, so offsets 2 to 6 were not run
@@ -1747,7 +1744,7 @@ The check overlaps with ``splice-other-compare``, whose sequence differs only
 in the source of header 2. Run alone on the relaxed copy above,
 ``splice-other-compare`` also fails, at its offset 1, and
 ``splice-forward-compare`` fails the relaxed copy of M20 (Verification
-chapter) at offset 2. Both copies were made from the RTL of 09eaf8d.
+record, Inner splice checks) at offset 2. Both copies were made from the RTL of 09eaf8d.
 
 Checks for the inner splice
 ---------------------------
