@@ -939,14 +939,11 @@ Figure                                                 Run       d17497a  16bdf4
 
 Every pattern passes on both. On d17497a the colliding keys fill the log,
 and over all their intervals they measure 2.969 cycles. The steady-state
-part, which was then the whole of ``append_interval_cycles``, is 3.687 there
+part is 3.687 there
 and 3.688 on 16bdf49 at ``+seed=1`` (3.588 to 3.699 over the eight seeds).
 
 The sign-off command's build in Verilator has no watch, so it gives
 ``append_interval_cycles`` and its parts but none of the figures with room.
-The steady-state part was 3.685 on the RTL of 1fd0f0a (run record of the
-splice attempts). The per-pattern figures were last compared with Verilator
-on commit 566db48, before the splicer, and every pattern passed there too.
 
 Sustained receive workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,40 +999,9 @@ log whether or not chains are spliced. A held row reads as a tombstone and
 counts. ``tombstones_stepped_worst`` is the most that one search stepped
 over.
 
-===========================================  ==================  =====  ======================
-RTL                                          Per chain search    Worst  Run
-===========================================  ==================  =====  ======================
-without a splicer                            3.995 (10,172 over  15     ``make bench``, 566db48
-                                             2,546 searches)
-splicer of 1fd0f0a                           3.676 (9,304 over   15     ``make bench``, d17497a
-                                             2,531 searches)
-f95868d with inner splices tied off          3.676 (9,304 over   15     ``workload``, 4c61d6d
-(scratch copy)                               2,531 searches)
-f95868d, inner splices                       3.306 (8,373 over   16     ``workload``, 4c61d6d
-                                             2,533 searches)
-646bdf6, inner splices as built              3.372               16     ``workload``, 003ce7e
-16bdf49, tail filter                         3.432               14     ``workload``, 2f32459
-===========================================  ==================  =====  ======================
-
-All are from the simulator. The two rows of 4c61d6d are single ``workload``
-runs at seed 1, on the first scratch copy described under Runs and on the
-RTL. The rows of 646bdf6 and 16bdf49 are ``workload`` at ``+seed=1``. Over
-``+seed=1`` to 8, 16bdf49 gives 3.296 to 3.778. The figure is not checked
-against a limit.
-
-The traffic rounds of the ``splice`` run give, at seed 1 with the testbench of
-4c61d6d:
-
-==============================================  ====================  ===========
-Figure                                          Inner splices tied    RTL of
-                                                off (scratch copy)    f95868d
-==============================================  ====================  ===========
-``splice_traffic_tombstones_per_search``        2.191                 2.164
-``inner_splice_traffic_tombstones_per_search``  3.130                 2.843
-==============================================  ====================  ===========
-
-Over seeds 2 to 8 on the RTL they range from 2.056 to 2.195 and from 2.805
-to 2.947.
+The figure is not checked against a limit. The present RTL's figures are
+given in the Microarchitecture chapter (Open items), and those of earlier
+RTL in the Verification record (Figures of earlier RTL).
 
 Review coverage
 ---------------
