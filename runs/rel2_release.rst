@@ -120,7 +120,8 @@ made again::
     PASS  gatesim      24 of 24 items passed, 806 s
 
 The function checks with that testbench passed in ``make test`` on 3b4697e
-(coverage and mutation figures of fn9, Verification, Mutation results).
+(coverage and mutation figures of fn9, Verification record, Draws rel1,
+r10, fn6, rel2 and fn9).
 
 Not run
 -------
