@@ -1246,7 +1246,8 @@ Not covered
   bank's timing by two edges can move the case out of the sweep.
 * No check places a splice job's head access on the row that the oldest
   end is working. ``P4-front-claim-reclaim`` covers a section of the oldest
-  end on other rows only, which is how it catches mutant 104.
+  end on other rows only, which is how it catches mutant 104 of the draw of
+  rel1 (Verification record).
 * The splice rule checks each meet their case in a narrow window of their
   sweep on the relaxed copies (``splice-forward-passed`` at offsets 16 to
   20 only, ``splice-forward-compare`` at offset 1 only, Verification record,
