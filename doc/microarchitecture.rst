@@ -338,11 +338,11 @@ compactor head read or write (the oldest end's, else the splicer's), scrub.
 Two rules change the order.
 
 * While the log held more than 16 entries in the previous cycle, a head write
-  of the oldest end ranks above appends. With appends at full rate the
-  oldest end otherwise got only the slots that they left, the log grew to a
-  few hundred claimed entries, and appends then read more tails and left
-  more heads for the oldest end to write, so the rate fell to about 4.4
-  cycles an append with random keys.
+  of the oldest end ranks above appends. Without the rule, appends at full
+  rate leave the oldest end only the slots that they do not use, the log
+  grows to a few hundred claimed entries, and appends then read more tails
+  and leave more heads for the oldest end to write, so the rate falls to
+  about 4.4 cycles an append with random keys.
 * A scrub access that has waited 8 cycles ranks above appends and the
   compactor, so that it does not reach the 16-cycle rule of ``req_ready``
   on a memory that appends and the oldest end keep busy. A ``req_ready``
@@ -733,8 +733,8 @@ The following tombstones are not spliced.
   a claim from a log walk, a tombstone behind a live entry stays until every
   live entry ahead of it is claimed. It is then spliced out only while it is
   among the last 16 claims. Its predecessor on that chain is not known, and
-  finding it would take pointer-bank reads along the chain, which cost the
-  append rate in the first design.
+  finding it would take pointer-bank reads along the chain, at a cost to
+  the append rate.
 * A log walk's claim of the oldest entry is left to the oldest end, which
   reclaims it next unless a search holds its slot.
 * A chain's tail stays while it is a tombstone, and so does a claimed entry
