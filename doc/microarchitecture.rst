@@ -915,9 +915,8 @@ record (Figures of earlier RTL).
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not
-have, and with two differences in log claims. The pipeline model's read no
-head and move none, and the message model's read the heads also for the
-oldest entry. The message model's splice runs have one walker, queue one
+have. Both hold the walkers' read ahead inside the snapshot and the head
+reads of log claims. The message model's splice runs have one walker, queue one
 claim and keep no recent claims. The pipeline model's splice runs queue one
 claim, with 2 walkers at 2 slots or one walker and the recent claims at 3
 slots, and no passing run steps over a recent claim or drops a queued claim
@@ -925,7 +924,8 @@ that the oldest end has passed. With the reread on the oldest end's head rows
 left out, the 3-slot run finds no error (Protocol models chapter). Neither
 model holds the last head written as the oldest end uses it, the target rule
 for head writes, the passed-claim rule, the compactor's write watch, its
-early read ahead or its second read-ahead entry, nor the walkers' read ahead. These, a full claim queue of 8
+early read ahead or its second read-ahead entry, the splicer's waiting
+claims, nor the backlog rule at the shared head rows. These, a full claim queue of 8
 and the steps over recent claims rest on the arguments under Search pipeline,
 Compactor and Splicer and on the testbench. The check
 ``P4-front-claim-reclaim`` of the testbench places a splice job beside the
