@@ -1170,9 +1170,9 @@ the Verification record (``runs/verification_record.rst``).
 Checks seen failing
 -------------------
 
-Every check of the testbench was seen failing on a bad input, an earlier
-RTL or a faulty copy of ``rtl/`` outside the repository. The runs are given
-in the Verification record (``runs/verification_record.rst``).
+The bad inputs on which the testbench's checks were seen failing, earlier
+RTL or faulty copies of ``rtl/`` outside the repository, are given check by
+check in the Verification record (``runs/verification_record.rst``).
 
 Not covered
 -----------
