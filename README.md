@@ -54,10 +54,13 @@ command's function checks in run r17, the same in both configurations.
 
 The netlist is frozen at commit 24be1dc (62,276 cells after synthesis) and
 laid out in both revisions, and run r17 signed off both (SIGNOFF PASS),
-with its figures in `runs/signoff.csv` (commit e5830c6). Release 4 is
-commit 07fda04 (run rel4, the netlist frozen at 767cdbf,
-`runs/rel4_release.rst`). No release of the netlist of 24be1dc is made
-yet. `make test` passed on a fresh clone of 777952e (4 passed).
+with its figures in `runs/signoff.csv` (commit e5830c6). Release 5 is
+commit d0fe085 (run rel5, `runs/rel5_release.rst`): `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone ended in SIGNOFF PASS in both
+configurations, and the project's own checks passed with the starting
+utilization listed as not met. The commits after d0fe085 change documents,
+run records and the protocol models only. `make test` passed on a fresh
+clone of 777952e (4 passed).
 
 Closed:
 
