@@ -85,12 +85,14 @@ Closed:
   reasons say so, and `reset_core` checks both inputs at the ports.
 - `make check-splice` passes at seeds 1 to 8, with eight waiting claims in
   the splicer for runs of claimed entries behind a live front entry.
-- Exact walker counts in the `full` and `backpressure` runs, the
-  Interface, Register port and Integration chapters' corrections, and
-  release 4.
-- Mutants 98 and 99 of r15's draw are caught by new checks
-  (`R2-dense-chains`, `waiting-tail`); 5 and 101 are argued in the
-  Verification chapter. No earlier ECO or metal-change script is left out
+- Both revisions of the netlist of 24be1dc signed off and recorded (run
+  r17) and released (release 5, run rel5), the ECO revision with 0.47% of
+  its instances changed, its clock tree frozen, equivalence and derate
+  evidence on its worst paths.
+- Exact walker counts in the `full` and `backpressure` runs, and the
+  Interface, Register port and Integration chapters' corrections.
+- The checks `R2-dense-chains` and `waiting-tail` catch mutants that an
+  earlier draw left. No earlier ECO or metal-change script is left out
   of the present flow: every script in `eco/` builds the ECO revision.
 
 Open:
@@ -116,9 +118,9 @@ Open:
   loses a cycle beyond its latency limit (doc/model.rst), and passes every
   other run.
 - Mutation survivors of r17's draw: 5, 7, 10 and 30 over all modules and
-  94, 101 and 108 in control logic (5 and 101 argued in the Verification
-  chapter, the rest as in earlier draws); 10 and 30 are caught only by
-  `wrap` and `splice`, and 103 was set aside by rule in this draw.
+  94, 101 and 108 in control logic, each argued in the Verification
+  chapter (Mutation results); 10 and 30 are caught only by `wrap` and
+  `splice`, outside the sign-off list, and 103 was set aside by rule.
 - The register port chapter allows `csr_ack` within four `csr_clk` edges
   of a core reset, while `reset-core-read-reload` and the older
   `reset-core-register-sweep` hold it to three, which the RTL meets at the
