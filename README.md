@@ -60,7 +60,7 @@ SIGNOFF_FLAGS=--release` on a fresh clone ended in SIGNOFF PASS in both
 configurations, and the project's own checks passed with the starting
 utilization listed as not met. The commits after d0fe085 change documents,
 run records and the protocol models only. `make test` passed on a fresh
-clone of 777952e (4 passed).
+clone of a949d40 (4 passed).
 
 Closed:
 
