@@ -167,13 +167,11 @@ module pleat_umq #(
   endgenerate
 
   wire         append_source_valid;
-  wire         append_source_write;
-  wire [7:0]   append_source_row;
+  wire [6:0]   append_source_row;
   wire [31:0]  append_source_data;
   wire         append_source_accept;
   wire         append_tag_valid;
-  wire         append_tag_write;
-  wire [7:0]   append_tag_row;
+  wire [6:0]   append_tag_row;
   wire [31:0]  append_tag_data;
   wire         append_tag_accept;
   wire [20:0]  source_read_data;
@@ -237,17 +235,13 @@ module pleat_umq #(
     .link_value           (link_value),
     .link_done            (link_done[15:0] | link_done[31:16] | link_done[47:32] | link_done[63:48]),
     .source_valid         (append_source_valid),
-    .source_write         (append_source_write),
     .source_row           (append_source_row),
     .source_data          (append_source_data),
     .source_accept        (append_source_accept),
-    .source_read_data     (source_read_data),
     .tag_valid            (append_tag_valid),
-    .tag_write            (append_tag_write),
     .tag_row              (append_tag_row),
     .tag_data             (append_tag_data),
     .tag_accept           (append_tag_accept),
-    .tag_read_data        (tag_read_data),
     .compact_locked       (compact_locked),
     .compact_source_index (compact_source_index),
     .compact_tag_index    (compact_tag_index),
@@ -689,12 +683,10 @@ module pleat_umq #(
     .source_read_data      (source_read_data),
     .tag_read_data         (tag_read_data),
     .append_source_valid   (append_source_valid),
-    .append_source_write   (append_source_write),
     .append_source_row     (append_source_row),
     .append_source_data    (append_source_data),
     .append_source_accept  (append_source_accept),
     .append_tag_valid      (append_tag_valid),
-    .append_tag_write      (append_tag_write),
     .append_tag_row        (append_tag_row),
     .append_tag_data       (append_tag_data),
     .append_tag_accept     (append_tag_accept),

@@ -29,17 +29,13 @@ module umq_append (
   input  wire [15:0]  link_done,
 
   output wire         source_valid,
-  output wire         source_write,
-  output wire [7:0]   source_row,
+  output wire [6:0]   source_row,
   output wire [31:0]  source_data,
   input  wire         source_accept,
-  input  wire [20:0]  source_read_data,
   output wire         tag_valid,
-  output wire         tag_write,
-  output wire [7:0]   tag_row,
+  output wire [6:0]   tag_row,
   output wire [31:0]  tag_data,
   input  wire         tag_accept,
-  input  wire [20:0]  tag_read_data,
 
   input  wire         compact_locked,
   input  wire [6:0]   compact_source_index,
@@ -77,10 +73,6 @@ module umq_append (
   output wire         idle
 );
 
-  localparam TAIL_NEED = 2'd0;
-  localparam TAIL_WAIT = 2'd1;
-  localparam TAIL_HAVE = 2'd2;
-
   // prepare stage: the new slot's log and pointer words
   reg         prepare_valid;
   reg         prepare_written;
@@ -98,25 +90,21 @@ module umq_append (
   reg         spare_claimed;
   wire [127:0] spare_header;
 
-  // tail stage: tail reads and the link decision
+  // tail stage: the link decision
   reg         stage_valid;
   reg  [19:0] stage_seq;
   reg  [6:0]  stage_source;
   reg  [6:0]  stage_tag;
   reg         stage_claimed;
-  reg  [1:0]  source_state;
-  reg  [1:0]  tag_state;
-  reg  [20:0] source_tail;
-  reg  [20:0] tag_tail;
+  reg  [12:0] source_tail;
+  reg  [12:0] tag_tail;
 
-  // write stage: the bucket writes of one append
+  // write stage: the head writes of one append that starts a chain
   reg  [2:0]  write_entry;
   reg  [19:0] link_seq;
   reg  [6:0]  link_source;
   reg  [6:0]  link_tag;
-  reg         source_tail_pending;
   reg         source_head_pending;
-  reg         tag_tail_pending;
   reg         tag_head_pending;
 
   // drain stage: head writes left over when the write stage moves on
@@ -181,74 +169,29 @@ module umq_append (
   // the new slot's words are written at the edge that ends a granted write, before any later link or bucket write
   assign prepare_to_stage = prepare_valid && (prepare_written || new_done) && (!stage_valid || stage_to_link);
 
-  // the last eight linked appends; a chain's newest among them is its tail, so no read is needed
-  localparam RECENT = 8;
+  // Tail table: the sequence bits 11:0 of each chain's last linked entry. An entry linked in an epoch
+  // of 1,024 appends stays valid through the next epoch and is dropped at the start of the one after,
+  // when it has left the log. A valid tail is therefore less than 2,048 appends old, and 12 bits place
+  // it against the oldest entry. The tail linked in the same cycle as the lookup is forwarded.
+  reg  [11:0] source_tail_seq [0:127];
+  reg  [11:0] tag_tail_seq [0:127];
+  reg  [127:0] source_tail_valid;
+  reg  [127:0] tag_tail_valid;
+  reg  [6:0]  clear_index;
 
-  reg [RECENT-1:0]    recent_valid;
-  reg [RECENT*20-1:0] recent_seq;
-  reg [RECENT*7-1:0]  recent_source;
-  reg [RECENT*7-1:0]  recent_tag;
+  wire forward_source_hit = stage_to_link && !stage_claimed && (stage_source == prepare_source_index);
+  wire forward_tag_hit = stage_to_link && !stage_claimed && (stage_tag == prepare_tag_index);
+  wire [12:0] source_lookup = forward_source_hit ? {1'b1, stage_seq[11:0]}
+                            : {source_tail_valid[prepare_source_index], source_tail_seq[prepare_source_index]};
+  wire [12:0] tag_lookup = forward_tag_hit ? {1'b1, stage_seq[11:0]}
+                         : {tag_tail_valid[prepare_tag_index], tag_tail_seq[prepare_tag_index]};
 
-  reg        forward_source_hit;
-  reg        forward_tag_hit;
-  reg [19:0] forward_source_seq;
-  reg [19:0] forward_tag_seq;
-  integer r;
+  wire        tail_write = stage_to_link && !stage_claimed;
+  wire        epoch_start = stage_to_link && (stage_seq[9:0] == 10'd0);
+  wire [1:0]  epoch_dropped = stage_seq[11:10] - 2'd2;
 
-  always @(*) begin
-    forward_source_hit = 1'b0;
-    forward_tag_hit = 1'b0;
-    forward_source_seq = 20'd0;
-    forward_tag_seq = 20'd0;
-    for (r = RECENT - 1; r >= 0; r = r - 1) begin
-      if (recent_valid[r] && (recent_source[r*7 +: 7] == prepare_source_index)) begin
-        forward_source_hit = 1'b1;
-        forward_source_seq = recent_seq[r*20 +: 20];
-      end
-      if (recent_valid[r] && (recent_tag[r*7 +: 7] == prepare_tag_index)) begin
-        forward_tag_hit = 1'b1;
-        forward_tag_seq = recent_seq[r*20 +: 20];
-      end
-    end
-    if (stage_to_link && !stage_claimed && (stage_source == prepare_source_index)) begin
-      forward_source_hit = 1'b1;
-      forward_source_seq = stage_seq;
-    end
-    if (stage_to_link && !stage_claimed && (stage_tag == prepare_tag_index)) begin
-      forward_tag_hit = 1'b1;
-      forward_tag_seq = stage_seq;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (reset) begin
-      recent_valid <= {RECENT{1'b0}};
-      recent_seq <= {(RECENT*20){1'b0}};
-      recent_source <= {(RECENT*7){1'b0}};
-      recent_tag <= {(RECENT*7){1'b0}};
-    end else if (stage_to_link) begin
-      recent_valid <= {recent_valid[RECENT-2:0], !stage_claimed};
-      recent_seq <= {recent_seq[(RECENT-1)*20-1:0], stage_seq};
-      recent_source <= {recent_source[(RECENT-1)*7-1:0], stage_source};
-      recent_tag <= {recent_tag[(RECENT-1)*7-1:0], stage_tag};
-    end
-  end
-
-  // Tail filter: sequence bits 10:6 (the block of 64) of each chain's last tail write. A live tail lies
-  // 0 to 1,022 entries above the oldest entry, so its block is 0 to 16 blocks above the oldest's. A
-  // recorded block 1 to 15 behind the oldest's therefore names a tail that is not live, and the tail
-  // read is skipped. Only appends write tail rows, and a tail written after the lookup is forwarded.
-  reg  [4:0] source_block [0:127];
-  reg  [4:0] tag_block [0:127];
-  wire [4:0] oldest_block = oldest_seq[10:6];
-  wire [4:0] source_lag = oldest_block - source_block[prepare_source_index];
-  wire [4:0] tag_lag = oldest_block - tag_block[prepare_tag_index];
-  wire       source_passed = (source_lag != 5'd0) && !source_lag[4];
-  wire       tag_passed = (tag_lag != 5'd0) && !tag_lag[4];
-  reg  [6:0] clear_index;
-
-  // The block tables have no reset. They are cleared while the bucket sweep runs after a core reset,
-  // and no header is taken before the sweep ends.
+  // The tables have no reset. They are cleared while the bucket sweep runs after a core reset, and no
+  // header is taken before the sweep ends.
   always @(posedge clk) begin
     if (reset) begin
       clear_index <= 7'd0;
@@ -258,74 +201,83 @@ module umq_append (
   end
 
   always @(posedge clk) begin
-    if (!sweep_done) begin
-      source_block[clear_index] <= 5'd0;
-      tag_block[clear_index] <= 5'd0;
-    end else if (stage_to_link && !stage_claimed) begin
-      source_block[stage_source] <= stage_seq[10:6];
-      tag_block[stage_tag] <= stage_seq[10:6];
+    if (tail_write) begin
+      source_tail_seq[stage_source] <= stage_seq[11:0];
+      tag_tail_seq[stage_tag] <= stage_seq[11:0];
     end
   end
 
+  genvar t;
+  generate
+    for (t = 0; t < 128; t = t + 1) begin : tail_row
+      always @(posedge clk) begin
+        if (!sweep_done) begin
+          if (clear_index == t) begin
+            source_tail_valid[t] <= 1'b0;
+            tag_tail_valid[t] <= 1'b0;
+          end
+        end else begin
+          if (tail_write && (stage_source == t)) begin
+            source_tail_valid[t] <= 1'b1;
+          end else if (epoch_start && (source_tail_seq[t][11:10] == epoch_dropped)) begin
+            source_tail_valid[t] <= 1'b0;
+          end
+          if (tail_write && (stage_tag == t)) begin
+            tag_tail_valid[t] <= 1'b1;
+          end else if (epoch_start && (tag_tail_seq[t][11:10] == epoch_dropped)) begin
+            tag_tail_valid[t] <= 1'b0;
+          end
+        end
+      end
+    end
+  endgenerate
+
   // tail window check and the compactor retry rule
-  wire [19:0] window = stage_seq - oldest_seq;
-  wire [19:0] source_distance = source_tail[19:0] - oldest_seq;
-  wire [19:0] tag_distance = tag_tail[19:0] - oldest_seq;
-  wire        source_live = source_tail[20] && (source_distance < window);
-  wire        tag_live = tag_tail[20] && (tag_distance < window);
-  wire        source_on_oldest = source_live && (source_tail[19:0] == oldest_seq);
-  wire        tag_on_oldest = tag_live && (tag_tail[19:0] == oldest_seq);
+  wire [11:0] source_distance = source_tail[11:0] - oldest_seq[11:0];
+  wire [11:0] tag_distance = tag_tail[11:0] - oldest_seq[11:0];
+  wire        source_live = source_tail[12] && !source_distance[11];
+  wire        tag_live = tag_tail[12] && !tag_distance[11];
+  wire        source_on_oldest = source_live && (source_distance == 12'd0);
+  wire        tag_on_oldest = tag_live && (tag_distance == 12'd0);
   wire        source_retry = compact_locked && (compact_source_index == stage_source) && source_on_oldest;
   wire        tag_retry = compact_locked && (compact_tag_index == stage_tag) && tag_on_oldest;
   // An append whose index the scrub holds waits for it: the scrub writes a word that it read as stale, and
-  // a head or tail write between its read and its write would be lost. A forwarded or filtered tail is
-  // not read, so the wait is here and not only at the read.
+  // a head write between its read and its write would be lost.
   wire        source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire        tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
-  wire        source_ready = (source_state == TAIL_HAVE) && !source_retry && !source_scrubbed;
-  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry && !tag_scrubbed;
+  wire        source_ready = !source_retry && !source_scrubbed;
+  wire        tag_ready = !tag_retry && !tag_scrubbed;
 
-  // The write stage frees once its tail writes are done, and hands any head write still open to the
-  // drain stage. Its last head write may be granted in the same cycle, so the move waits for no grant.
-  wire write_tails = source_tail_pending || tag_tail_pending;
+  // The write stage hands any head write still open to the drain stage. Its last head write may be
+  // granted in the same cycle, so the move waits for no grant.
   wire write_heads = source_head_pending || tag_head_pending;
   wire drain_empty = !drain_source_valid && !drain_tag_valid;
 
-  assign write_free = !write_tails && (!write_heads || drain_empty);
+  assign write_free = !write_heads || drain_empty;
 
   assign stage_to_link = stage_valid && (stage_claimed || (source_ready && tag_ready)) && write_free && !table_full;
 
   wire drain_load = stage_to_link && write_heads;
 
-  // bucket ports: tail reads, then drain head writes, then the write stage
-  // The tail reads go first because a tail still being written is forwarded. The write stage writes a
-  // head only while the drain stage is empty, so head writes stay in order and share one snoop sequence.
-  wire source_read = stage_valid && !stage_claimed && (source_state == TAIL_NEED) && !source_scrubbed;
-  wire tag_read = stage_valid && !stage_claimed && (tag_state == TAIL_NEED) && !tag_scrubbed;
-  wire source_drain_write = drain_source_valid && !source_read;
-  wire tag_drain_write = drain_tag_valid && !tag_read;
-  wire source_link_write = (source_tail_pending || (source_head_pending && drain_empty)) && !source_read
-                         && !drain_source_valid;
-  wire tag_link_write = (tag_tail_pending || (tag_head_pending && drain_empty)) && !tag_read && !drain_tag_valid;
+  // bucket ports: drain head writes, then the write stage
+  // The write stage writes a head only while the drain stage is empty, so head writes stay in order and
+  // share one snoop sequence.
+  wire source_drain_write = drain_source_valid;
+  wire tag_drain_write = drain_tag_valid;
+  wire source_link_write = source_head_pending && drain_empty;
+  wire tag_link_write = tag_head_pending && drain_empty;
 
-  assign source_valid = source_read || source_drain_write || source_link_write;
-  assign source_write = source_drain_write || source_link_write;
-  assign source_row = source_drain_write ? {1'b0, drain_source}
-                    : (source_link_write ? {source_tail_pending, link_source} : {1'b1, stage_source});
+  assign source_valid = source_drain_write || source_link_write;
+  assign source_row = source_drain_write ? drain_source : link_source;
   assign source_data = {11'd0, 1'b1, drain_source_valid ? drain_seq : link_seq};
-  assign tag_valid = tag_read || tag_drain_write || tag_link_write;
-  assign tag_write = tag_drain_write || tag_link_write;
-  assign tag_row = tag_drain_write ? {1'b0, drain_tag} : (tag_link_write ? {tag_tail_pending, link_tag} : {1'b1, stage_tag});
+  assign tag_valid = tag_drain_write || tag_link_write;
+  assign tag_row = tag_drain_write ? drain_tag : link_tag;
   assign tag_data = {11'd0, 1'b1, drain_tag_valid ? drain_seq : link_seq};
 
-  wire source_tail_done = source_accept && source_link_write && source_tail_pending;
-  wire source_head_done = source_accept && source_link_write && !source_tail_pending;
+  wire source_head_done = source_accept && source_link_write;
   wire source_drain_done = source_accept && source_drain_write;
-  wire tag_tail_done = tag_accept && tag_link_write && tag_tail_pending;
-  wire tag_head_done = tag_accept && tag_link_write && !tag_tail_pending;
+  wire tag_head_done = tag_accept && tag_link_write;
   wire tag_drain_done = tag_accept && tag_drain_write;
-  wire source_read_issued = source_accept && source_read;
-  wire tag_read_issued = tag_accept && tag_read;
 
   // walkers on an empty chain watch the head writes
   assign snoop_source_valid = source_head_done || source_drain_done;
@@ -352,7 +304,7 @@ module umq_append (
   endgenerate
 
   // the oldest entry retires once its bucket writes and links are done
-  wire first_writing = ((write_tails || write_heads) && (write_entry == entry_first))
+  wire first_writing = (write_heads && (write_entry == entry_first))
                      || (!drain_empty && (drain_entry == entry_first));
 
   assign first_complete = entry_valid[entry_first]
@@ -408,10 +360,8 @@ module umq_append (
       stage_source <= 7'd0;
       stage_tag <= 7'd0;
       stage_claimed <= 1'b0;
-      source_state <= TAIL_NEED;
-      tag_state <= TAIL_NEED;
-      source_tail <= 21'd0;
-      tag_tail <= 21'd0;
+      source_tail <= 13'd0;
+      tag_tail <= 13'd0;
     end else begin
       if (prepare_to_stage) begin
         stage_valid <= 1'b1;
@@ -419,29 +369,10 @@ module umq_append (
         stage_source <= prepare_source_index;
         stage_tag <= prepare_tag_index;
         stage_claimed <= prepare_claimed;
-        source_state <= (forward_source_hit || source_passed) ? TAIL_HAVE : TAIL_NEED;
-        tag_state <= (forward_tag_hit || tag_passed) ? TAIL_HAVE : TAIL_NEED;
-        source_tail <= {forward_source_hit, forward_source_seq};
-        tag_tail <= {forward_tag_hit, forward_tag_seq};
+        source_tail <= source_lookup;
+        tag_tail <= tag_lookup;
       end else if (stage_to_link) begin
         stage_valid <= 1'b0;
-      end else begin
-        if (source_read_issued) begin
-          source_state <= TAIL_WAIT;
-        end else if (source_state == TAIL_WAIT) begin
-          source_state <= TAIL_HAVE;
-          source_tail <= source_read_data;
-        end else if (source_retry) begin
-          source_state <= TAIL_NEED;
-        end
-        if (tag_read_issued) begin
-          tag_state <= TAIL_WAIT;
-        end else if (tag_state == TAIL_WAIT) begin
-          tag_state <= TAIL_HAVE;
-          tag_tail <= tag_read_data;
-        end else if (tag_retry) begin
-          tag_state <= TAIL_NEED;
-        end
       end
     end
   end
@@ -452,28 +383,18 @@ module umq_append (
       link_seq <= 20'd0;
       link_source <= 7'd0;
       link_tag <= 7'd0;
-      source_tail_pending <= 1'b0;
       source_head_pending <= 1'b0;
-      tag_tail_pending <= 1'b0;
       tag_head_pending <= 1'b0;
     end else if (stage_to_link) begin
       write_entry <= entry_next;
       link_seq <= stage_seq;
       link_source <= stage_source;
       link_tag <= stage_tag;
-      source_tail_pending <= !stage_claimed;
       source_head_pending <= !stage_claimed && !source_live;
-      tag_tail_pending <= !stage_claimed;
       tag_head_pending <= !stage_claimed && !tag_live;
     end else begin
-      if (source_tail_done) begin
-        source_tail_pending <= 1'b0;
-      end
       if (source_head_done) begin
         source_head_pending <= 1'b0;
-      end
-      if (tag_tail_done) begin
-        tag_tail_pending <= 1'b0;
       end
       if (tag_head_done) begin
         tag_head_pending <= 1'b0;
@@ -559,12 +480,12 @@ module umq_append (
   // lock state seen by the compactor and the scrub
   assign stage_source_hold = stage_valid && !stage_claimed;
   assign stage_tag_hold = stage_valid && !stage_claimed;
-  assign stage_source_block = stage_source_hold && ((source_state != TAIL_HAVE) || source_on_oldest);
-  assign stage_tag_block = stage_tag_hold && ((tag_state != TAIL_HAVE) || tag_on_oldest);
+  assign stage_source_block = stage_source_hold && source_on_oldest;
+  assign stage_tag_block = stage_tag_hold && tag_on_oldest;
   assign stage_source_index = stage_source;
   assign stage_tag_index = stage_tag;
-  assign write_source_hold = source_tail_pending || source_head_pending;
-  assign write_tag_hold = tag_tail_pending || tag_head_pending;
+  assign write_source_hold = source_head_pending;
+  assign write_tag_hold = tag_head_pending;
   assign write_source_index = link_source;
   assign write_tag_index = link_tag;
   assign drain_source_hold = drain_source_valid;
@@ -586,7 +507,7 @@ module umq_append (
   assign link_source_index = entry_source;
   assign link_tag_index = entry_tag;
 
-  assign idle = !prepare_valid && !spare_valid && !stage_valid && !write_tails && !write_heads && drain_empty
+  assign idle = !prepare_valid && !spare_valid && !stage_valid && !write_heads && drain_empty
               && !(|entry_valid);
 
 endmodule

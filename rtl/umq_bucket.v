@@ -12,13 +12,11 @@ module umq_bucket #(
   output wire [20:0] tag_read_data,
 
   input  wire        append_source_valid,
-  input  wire        append_source_write,
-  input  wire [7:0]  append_source_row,
+  input  wire [6:0]  append_source_row,
   input  wire [31:0] append_source_data,
   output wire        append_source_accept,
   input  wire        append_tag_valid,
-  input  wire        append_tag_write,
-  input  wire [7:0]  append_tag_row,
+  input  wire [6:0]  append_tag_row,
   input  wire [31:0] append_tag_data,
   output wire        append_tag_accept,
 
@@ -79,7 +77,7 @@ module umq_bucket #(
 
   reg  [7:0]  sweep_row;
   reg  [8:0]  scrub_timer;
-  reg  [8:0]  scrub_word;
+  reg  [7:0]  scrub_word;
   reg  [2:0]  scrub_state;
   reg  [4:0]  append_source_wait;
   reg  [4:0]  append_tag_wait;
@@ -87,8 +85,9 @@ module umq_bucket #(
   reg  [4:0]  compact_tag_wait;
   reg  [4:0]  scrub_wait;
 
-  wire        scrub_on_tag = scrub_word[8];
-  wire [7:0]  scrub_row = scrub_word[7:0];
+  // tail rows are not used, so the scrub visits the head rows alone
+  wire        scrub_on_tag = scrub_word[7];
+  wire [7:0]  scrub_row = {1'b0, scrub_word[6:0]};
   wire [20:0] scrub_read_data = scrub_on_tag ? tag_read_data : source_read_data;
 
   assign scrub_tag = scrub_on_tag;
@@ -154,14 +153,14 @@ module umq_bucket #(
 
   always @(*) begin
     source_enable = source_sweep || source_search || source_append || source_compact || source_scrub;
-    source_write = source_sweep || (source_append && append_source_write) || (source_compact && !compact_source_read)
+    source_write = source_sweep || source_append || (source_compact && !compact_source_read)
                  || (source_scrub && scrub_write);
     source_write_data = 32'd0;
     source_address = sweep_row;
     if (source_search) begin
       source_address = {1'b0, search_index};
     end else if (source_append) begin
-      source_address = append_source_row;
+      source_address = {1'b0, append_source_row};
       source_write_data = append_source_data;
     end else if (source_compact) begin
       source_address = {1'b0, compact_source_row};
@@ -170,14 +169,14 @@ module umq_bucket #(
       source_address = scrub_row;
     end
     tag_enable = tag_sweep || tag_search || tag_append || tag_compact || tag_scrub;
-    tag_write = tag_sweep || (tag_append && append_tag_write) || (tag_compact && !compact_tag_read)
+    tag_write = tag_sweep || tag_append || (tag_compact && !compact_tag_read)
               || (tag_scrub && scrub_write);
     tag_write_data = 32'd0;
     tag_address = sweep_row;
     if (tag_search) begin
       tag_address = {1'b0, search_index};
     end else if (tag_append) begin
-      tag_address = append_tag_row;
+      tag_address = {1'b0, append_tag_row};
       tag_write_data = append_tag_data;
     end else if (tag_compact) begin
       tag_address = {1'b0, compact_tag_row};
@@ -265,7 +264,7 @@ module umq_bucket #(
       sweep_row <= 8'd0;
       sweep_done <= 1'b0;
       scrub_timer <= 9'd0;
-      scrub_word <= 9'd0;
+      scrub_word <= 8'd0;
       scrub_state <= SCRUB_WAIT;
       scrub_locked <= 1'b0;
     end else begin
@@ -300,14 +299,14 @@ module umq_bucket #(
             scrub_state <= SCRUB_WRITE;
           end else begin
             scrub_locked <= 1'b0;
-            scrub_word <= scrub_word + 9'd1;
+            scrub_word <= scrub_word + 8'd1;
             scrub_state <= SCRUB_WAIT;
           end
         end
         default: begin
           if (scrub_served) begin
             scrub_locked <= 1'b0;
-            scrub_word <= scrub_word + 9'd1;
+            scrub_word <= scrub_word + 8'd1;
             scrub_state <= SCRUB_WAIT;
           end
         end

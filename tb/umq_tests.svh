@@ -6,6 +6,8 @@
   int feeder_tag_base;
   int feeder_spread;
   int feeder_depth;
+  int feeder_gap;
+  longint feeder_last;
 
   bit prober_on;
   int prober_percent;
@@ -18,6 +20,8 @@
     feeder_tag_base = 0;
     feeder_spread = 128;
     feeder_depth = 3;
+    feeder_gap = 0;
+    feeder_last = 0;
     prober_on = 0;
     prober_percent = 30;
     forever begin
@@ -28,8 +32,11 @@
         void'(queue_request(request_for(claim.data, autoclaim_kind, OP_RECEIVE), claim.not_before));
       end
       // hold headers back while claims queue up behind stalled results
-      if (feeder_on && header_queue.size() < feeder_depth && request_queue.size() < 32)
+      if (feeder_on && header_queue.size() < feeder_depth && request_queue.size() < 32
+          && cycle - feeder_last >= feeder_gap) begin
         void'(send_filler(feeder_claims));
+        feeder_last = cycle;
+      end
       if (prober_on && request_queue.size() < 2 && random_below(100) < prober_percent)
         random_request();
     end
@@ -378,12 +385,14 @@
     first_context = 16'h0A1A;
     chain_context = 16'h0C1C;
 
-    // fillers keep appends at full rate on chains 112 to 127 only
+    // Fillers keep appends at the sustained rate of one every 4 cycles on chains 112 to 127 only. They
+    // are never claimed, so offered back to back they would fill the log before the samples end.
     feeder_context = 16'h0F0F;
     feeder_source_base = 112;
     feeder_tag_base = 112;
     feeder_spread = 16;
     feeder_claims = 0;
+    feeder_gap = 4;
 
     oldest = header_on_random_chains(first_context, 112, 112, 16);
     void'(send_header(oldest));
@@ -470,7 +479,7 @@
   // a lone walker in bank 0 while appends read two bank-0 tails each
   task automatic lone_walker_bank0();
     localparam int WALK = 8;
-    localparam int SEEDS = 21;
+    localparam int SEEDS = 41;
     bit [15:0] walk_context;
     bit [23:0] walk_source;
     bit [127:0] walk_entry[WALK];
@@ -489,6 +498,7 @@
       seed_entry[j] = header_on_chains(walk_context, 64 + j, 64 + j);
 
     feeder_on = 0;
+    feeder_gap = 0;
     wait_quiet();
     pad_to_bank(0, 0);
     walk_used = 0;
@@ -2017,10 +2027,9 @@
     bit tag_live;
   } filter_case_t;
 
+  // every tail that is not forwarded comes from the tail table, and no tail row is read
   function automatic bit filter_skips(longint oldest, longint tail);
-    bit [4:0] lag;
-    lag = oldest[10:6] - tail[10:6];
-    return lag != 0 && lag < 16;
+    return 1;
   endfunction
 
   // the filter's decision for each new entry against the planned one; returns the count that differ

@@ -206,31 +206,55 @@
     end
   end
 
-  // Tail filter: a tail that the append unit takes as not live without reading it must not be live
-  // in the bucket memory's tail row, against the oldest entry and the new sequence number.
-  longint tail_reads_skipped;
+  // Tail table: each append's link decision against the last linked entry of its chains, kept here
+  // with full sequence numbers. The tail rows of the bucket memories are never accessed after the sweep.
+  longint tail_decisions;
+  bit [19:0] shadow_source_seq[128];
+  bit [19:0] shadow_tag_seq[128];
+  bit shadow_source_valid[128];
+  bit shadow_tag_valid[128];
 
-  function automatic bit tail_word_live(bit [31:0] word, bit [19:0] oldest, bit [19:0] seq);
-    return word[20] && ((word[19:0] - oldest) < (seq - oldest));
+  function automatic bit shadow_live(bit valid, bit [19:0] tail, bit [19:0] oldest, bit [19:0] seq);
+    return valid && ((tail - oldest) < (seq - oldest));
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n && reset_seen && dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed) begin
-      bit [31:0] source_word;
-      bit [31:0] tag_word;
-      source_word = dut.u_bucket.u_source_ram.u_macro.memory[128 + dut.u_append.prepare_source_index];
-      tag_word = dut.u_bucket.u_tag_ram.u_macro.memory[128 + dut.u_append.prepare_tag_index];
-      if (dut.u_append.source_passed && !dut.u_append.forward_source_hit) begin
-        tail_reads_skipped++;
-        if (tail_word_live(source_word, dut.u_append.oldest_seq, dut.u_append.prepare_seq))
-          fail($sformatf("tail filter: append %0d skips the read of source tail %0d, which is live",
-                         dut.u_append.prepare_seq, source_word[19:0]));
+    if (!core_rst_n || !dut.u_bucket.sweep_done) begin
+      for (int c = 0; c < 128; c++) begin
+        shadow_source_valid[c] = 0;
+        shadow_tag_valid[c] = 0;
       end
-      if (dut.u_append.tag_passed && !dut.u_append.forward_tag_hit) begin
-        tail_reads_skipped++;
-        if (tail_word_live(tag_word, dut.u_append.oldest_seq, dut.u_append.prepare_seq))
-          fail($sformatf("tail filter: append %0d skips the read of tag tail %0d, which is live",
-                         dut.u_append.prepare_seq, tag_word[19:0]));
+    end else if (reset_seen) begin
+      if (dut.u_bucket.source_enable && dut.u_bucket.source_address[7])
+        fail($sformatf("tail table: source bucket row %0d accessed", dut.u_bucket.source_address));
+      if (dut.u_bucket.tag_enable && dut.u_bucket.tag_address[7])
+        fail($sformatf("tail table: tag bucket row %0d accessed", dut.u_bucket.tag_address));
+      if (dut.u_append.stage_to_link && !dut.u_append.stage_claimed) begin
+        int source_chain;
+        int tag_chain;
+        bit source_expected;
+        bit tag_expected;
+        source_chain = dut.u_append.stage_source;
+        tag_chain = dut.u_append.stage_tag;
+        source_expected = shadow_live(shadow_source_valid[source_chain], shadow_source_seq[source_chain],
+                                      dut.u_append.oldest_seq, dut.u_append.stage_seq);
+        tag_expected = shadow_live(shadow_tag_valid[tag_chain], shadow_tag_seq[tag_chain],
+                                   dut.u_append.oldest_seq, dut.u_append.stage_seq);
+        tail_decisions++;
+        if (dut.u_append.source_live != source_expected
+            || (source_expected && dut.u_append.source_tail[9:0] != shadow_source_seq[source_chain][9:0]))
+          fail($sformatf("tail table: append %0d takes source tail %0d as live %0d, last linked entry %0d live %0d",
+                         dut.u_append.stage_seq, dut.u_append.source_tail[11:0], dut.u_append.source_live,
+                         shadow_source_seq[source_chain], source_expected));
+        if (dut.u_append.tag_live != tag_expected
+            || (tag_expected && dut.u_append.tag_tail[9:0] != shadow_tag_seq[tag_chain][9:0]))
+          fail($sformatf("tail table: append %0d takes tag tail %0d as live %0d, last linked entry %0d live %0d",
+                         dut.u_append.stage_seq, dut.u_append.tag_tail[11:0], dut.u_append.tag_live,
+                         shadow_tag_seq[tag_chain], tag_expected));
+        shadow_source_seq[source_chain] = dut.u_append.stage_seq;
+        shadow_source_valid[source_chain] = 1;
+        shadow_tag_seq[tag_chain] = dut.u_append.stage_seq;
+        shadow_tag_valid[tag_chain] = 1;
       end
     end
   end
@@ -257,8 +281,8 @@
         tail_lookup_cycle[slot] = cycle;
         tail_forward_source[slot] = dut.u_append.forward_source_hit;
         tail_forward_tag[slot] = dut.u_append.forward_tag_hit;
-        tail_skip_source[slot] = dut.u_append.source_passed && !dut.u_append.forward_source_hit;
-        tail_skip_tag[slot] = dut.u_append.tag_passed && !dut.u_append.forward_tag_hit;
+        tail_skip_source[slot] = !dut.u_append.forward_source_hit;
+        tail_skip_tag[slot] = !dut.u_append.forward_tag_hit;
         tail_read_source[slot] = 0;
         tail_read_tag[slot] = 0;
         scrub_hold_cycles[slot] = 0;
@@ -266,10 +290,6 @@
       if (dut.u_append.stage_valid && !dut.u_append.stage_claimed) begin
         int slot;
         slot = dut.u_append.stage_seq % RING;
-        if (dut.u_append.source_read_issued)
-          tail_read_source[slot] = 1;
-        if (dut.u_append.tag_read_issued)
-          tail_read_tag[slot] = 1;
         if (dut.u_append.source_scrubbed || dut.u_append.tag_scrubbed)
           scrub_hold_cycles[slot]++;
         if (dut.u_append.stage_to_link) begin
@@ -315,7 +335,7 @@
   function automatic void watch_summary();
     $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
-    $display("watch: %0d tail reads skipped by the tail filter, %0d scrub zero writes", tail_reads_skipped,
+    $display("watch: %0d tail table decisions checked, %0d scrub zero writes", tail_decisions,
              scrub_zero_writes);
     $display("watch: %0d walker compares checked against the live window, %0d outside it or answered wrong",
              window_compares, window_faults);
@@ -327,32 +347,28 @@
   initial begin
     if (!$value$plusargs("force=%s", force_case))
       force_case = "";
-    if (force_case == "tail_filter") begin
-      // the filter is forced to pass a live source tail once, so that its check is seen to fire
+    if (force_case == "tail_table") begin
+      // one live source tail is taken as not live, so that the tail table check is seen to fire
       wait (reset_seen && core_rst_n);
       forever begin
         @(negedge core_clk);
-        if (dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed && !dut.u_append.forward_source_hit
-            && tail_word_live(dut.u_bucket.u_source_ram.u_macro.memory[128 + dut.u_append.prepare_source_index],
-                              dut.u_append.oldest_seq, dut.u_append.prepare_seq)) begin
-          force dut.u_append.source_passed = 1'b1;
+        if (dut.u_append.stage_to_link && !dut.u_append.stage_claimed && dut.u_append.source_live) begin
+          force dut.u_append.source_live = 1'b0;
           @(negedge core_clk);
-          release dut.u_append.source_passed;
+          release dut.u_append.source_live;
           break;
         end
       end
     end
-    if (force_case == "tail_filter_tag") begin
+    if (force_case == "tail_table_tag") begin
       // the same for a live tag tail
       wait (reset_seen && core_rst_n);
       forever begin
         @(negedge core_clk);
-        if (dut.u_append.prepare_to_stage && !dut.u_append.prepare_claimed && !dut.u_append.forward_tag_hit
-            && tail_word_live(dut.u_bucket.u_tag_ram.u_macro.memory[128 + dut.u_append.prepare_tag_index],
-                              dut.u_append.oldest_seq, dut.u_append.prepare_seq)) begin
-          force dut.u_append.tag_passed = 1'b1;
+        if (dut.u_append.stage_to_link && !dut.u_append.stage_claimed && dut.u_append.tag_live) begin
+          force dut.u_append.tag_live = 1'b0;
           @(negedge core_clk);
-          release dut.u_append.tag_passed;
+          release dut.u_append.tag_live;
           break;
         end
       end
