@@ -55,6 +55,10 @@ module umq_bank #(
   // a compactor read that has waited this long ranks above hops; a lone walker never lets it wait so long
   localparam [4:0] COMPACT_AGE = 5'd4;
 
+  // A splice rewrite that has waited this long ranks above append accesses. Back-to-back appends
+  // otherwise leave it no cycle, and searches keep stepping over the entries it would take out.
+  localparam [4:0] SPLICE_AGE = 5'd8;
+
   localparam ENGINE_IDLE = 2'd0;
   localparam ENGINE_READ = 2'd1;
   localparam ENGINE_CAPTURE = 2'd2;
@@ -87,10 +91,19 @@ module umq_bank #(
   reg  [4:0]  tomb_wait;
   reg  [4:0]  append_wait;
   reg  [4:0]  compact_wait;
+  reg  [4:0]  splice_wait;
   reg         hold_hit_q;
 
   wire [127:0] log_read_data;
   wire [31:0]  pointer_read_data;
+
+  // The engine picks its next update in the cycle in which its write is granted, so that updates follow
+  // each other without an idle cycle. The update being written is left out of that pick.
+  wire       finishing;
+  wire [HOLD_DEPTH-1:0] hold_open = hold_valid
+                                  & ~((finishing && (engine_kind == KIND_TOMB)) ? (4'd1 << engine_hold) : 4'd0);
+  wire [15:0] link_open = link_valid & ~((finishing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0);
+  wire       splice_open = splice_valid && !(finishing && (engine_kind == KIND_SPLICE));
 
   // next update for the engine: tombstones first
   reg        pick_hold_valid;
@@ -101,7 +114,7 @@ module umq_bank #(
     pick_hold_valid = 1'b0;
     pick_hold = 2'd0;
     for (h = HOLD_DEPTH - 1; h >= 0; h = h - 1) begin
-      if (hold_valid[h]) begin
+      if (hold_open[h]) begin
         pick_hold_valid = 1'b1;
         pick_hold = h[1:0];
       end
@@ -116,22 +129,25 @@ module umq_bank #(
     pick_link_valid = 1'b0;
     pick_link = 4'd0;
     for (l = 15; l >= 0; l = l - 1) begin
-      if (link_valid[l]) begin
+      if (link_open[l]) begin
         pick_link_valid = 1'b1;
         pick_link = l[3:0];
       end
     end
   end
 
-  // A splice rewrite starts only when no tombstone or link waits, and gives the engine up to either.
-  wire       pick_splice = !pick_hold_valid && !pick_link_valid && splice_valid;
+  // A splice rewrite starts only when no tombstone or link waits, and gives the engine up to either,
+  // unless it has aged, when only a tombstone takes the engine first.
+  wire       splice_aged = (splice_wait >= SPLICE_AGE);
+  wire       pick_splice = !pick_hold_valid && (!pick_link_valid || splice_aged) && splice_open;
   wire       engine_preempt = (engine_phase != ENGINE_IDLE) && (engine_kind == KIND_SPLICE)
-                            && (pick_hold_valid || pick_link_valid);
+                            && (pick_hold_valid || (pick_link_valid && !splice_aged));
   wire       engine_start = ((engine_phase == ENGINE_IDLE) && (pick_hold_valid || pick_link_valid || splice_valid))
                           || engine_preempt;
-  wire [1:0] start_kind = pick_hold_valid ? KIND_TOMB : (pick_link_valid ? KIND_LINK : KIND_SPLICE);
+  wire       engine_chain = finishing && (pick_hold_valid || pick_link_valid || splice_open);
+  wire [1:0] start_kind = pick_hold_valid ? KIND_TOMB : (pick_splice ? KIND_SPLICE : KIND_LINK);
   wire [7:0] start_row = pick_hold_valid ? hold_row[pick_hold]
-                       : (pick_link_valid ? link_row[pick_link*8 +: 8] : splice_row);
+                       : (pick_splice ? splice_row : link_row[pick_link*8 +: 8]);
   wire       start_set_source = pick_splice ? !splice_tag : (!pick_hold_valid && link_set_source[pick_link]);
   wire       start_set_tag = pick_splice ? splice_tag : (!pick_hold_valid && link_set_tag[pick_link]);
   wire [9:0] start_value = pick_splice ? splice_value : link_value[pick_link*10 +: 10];
@@ -141,6 +157,7 @@ module umq_bank #(
   reg [24:0] start_word;
   integer k;
 
+  // the word being written is not yet among the recent words, so it is taken from the engine
   always @(*) begin
     start_hit = 1'b0;
     start_word = 25'd0;
@@ -149,6 +166,10 @@ module umq_bank #(
         start_hit = 1'b1;
         start_word = recent_word[k*25 +: 25];
       end
+    end
+    if (finishing && (engine_row == start_row)) begin
+      start_hit = 1'b1;
+      start_word = engine_data[24:0];
     end
   end
 
@@ -212,17 +233,21 @@ module umq_bank #(
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
   wire compact_aged = (compact_wait >= COMPACT_AGE);
+  wire splice_first = splice_aged && splice_wants && splice_valid && !(|hold_valid) && !compact_valid && !hop_wants;
   wire select_tomb = tomb_wants && (tomb_aged || !hop_wants);
-  wire select_append = !select_tomb && append_wants && (append_aged || !hop_wants);
+  wire select_append = !select_tomb && !splice_first && append_wants && (append_aged || !hop_wants);
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
   wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
-  // a splice rewrite takes only cycles that nothing else asks for, and never ages
-  wire select_splice = splice_wants && splice_valid && !pick_hold_valid && !pick_link_valid && !new_valid
-                     && !compact_valid && !hop_wants;
+  // a splice rewrite takes cycles that nothing else asks for, or once aged those of appends
+  wire select_splice = splice_first
+                     || (splice_wants && splice_valid && !(|hold_valid) && !(|link_valid) && !new_valid
+                         && !compact_valid && !hop_wants);
   wire splice_written = select_splice && engine_writing;
   wire append_new = select_append && new_valid;
   wire append_link = select_append && !new_valid;
   wire engine_granted = select_tomb || append_link || select_splice;
+
+  assign finishing = (engine_phase == ENGINE_WRITE) && engine_granted;
 
   assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
   assign new_done = append_new;
@@ -364,6 +389,7 @@ module umq_bank #(
       tomb_wait <= 5'd0;
       append_wait <= 5'd0;
       compact_wait <= 5'd0;
+      splice_wait <= 5'd0;
       recent_valid <= {RECENT_WORDS{1'b0}};
       for (e = 0; e < HOLD_DEPTH; e = e + 1) begin
         hold_row[e] <= 8'd0;
@@ -428,7 +454,17 @@ module umq_bank #(
           engine_phase <= ENGINE_WRITE;
         end
         default: begin
-          if (engine_granted) begin
+          if (engine_chain) begin
+            engine_kind <= start_kind;
+            engine_row <= start_row;
+            engine_hold <= pick_hold;
+            engine_link <= pick_link;
+            engine_set_source <= start_set_source;
+            engine_set_tag <= start_set_tag;
+            engine_value <= start_value;
+            engine_data <= start_merged;
+            engine_phase <= start_hit ? ENGINE_WRITE : ENGINE_READ;
+          end else if (engine_granted) begin
             engine_phase <= ENGINE_IDLE;
           end
         end
@@ -448,6 +484,11 @@ module umq_bank #(
         compact_wait <= 5'd0;
       end else if (select_hop && (compact_wait != 5'd31)) begin
         compact_wait <= compact_wait + 5'd1;
+      end
+      if (splice_written || !splice_valid) begin
+        splice_wait <= 5'd0;
+      end else if (splice_wait != 5'd31) begin
+        splice_wait <= splice_wait + 5'd1;
       end
     end
   end
