@@ -292,6 +292,8 @@ module pleat_umq #(
   wire [19:0]            load_snap;
   wire [1:0]             load_type;
   wire [6:0]             load_index;
+  wire [WALKERS-1:0]     claim_active;
+  wire [WALKERS-1:0]     doomed;
   wire                   search_valid;
   wire                   search_tag;
   wire [6:0]             search_index;
@@ -410,6 +412,8 @@ module pleat_umq #(
         .snapshot_out       (snapshot[i*12 +: 12]),
         .target_out         (target[i*12 +: 12]),
         .claim_request      (claim_request[i]),
+        .claim_active       (claim_active[i]),
+        .doomed             (doomed[i]),
         .claim_pending      (claim_pending[i]),
         .claim_probe        (claim_probe[i]),
         .claim_slot         (claim_slot[i*10 +: 10]),
@@ -877,6 +881,8 @@ module pleat_umq #(
     .claim_pending (claim_pending),
     .claim_probe   (claim_probe),
     .claim_slot    (claim_slot),
+    .claim_active  (claim_active),
+    .doomed        (doomed),
     .claim_seq     (claim_seq),
     .hold_full     (hold_full),
     .splice_room   (splice_room),

@@ -249,7 +249,18 @@ module umq_bank #(
 
   assign finishing = (engine_phase == ENGINE_WRITE) && engine_granted;
 
-  assign hop_grant = select_hop ? hop_win : {WALKERS{1'b0}};
+  // Every walker that asks for the row being read shares the read, because the crossbar returns the
+  // bank's words to each walker. Equal receives that step together over claimed entries then cost one
+  // hop where they meet, not one each.
+  wire [WALKERS-1:0] hop_same;
+
+  generate
+    for (w = 0; w < WALKERS; w = w + 1) begin : hop_share
+      assign hop_same[w] = hop_request[w] && (hop_row[w*8 +: 8] == hop_address);
+    end
+  endgenerate
+
+  assign hop_grant = select_hop ? (hop_win | hop_same) : {WALKERS{1'b0}};
   assign new_done = append_new;
   assign compact_done = select_compact;
   assign link_done = ((select_tomb || append_link) && engine_writing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0;

@@ -16,6 +16,8 @@ module umq_order #(
   input  wire [WALKERS-1:0]         claim_pending,
   input  wire [WALKERS-1:0]         claim_probe,
   input  wire [WALKERS*10-1:0]      claim_slot,
+  input  wire [WALKERS-1:0]         claim_active,
+  output wire [WALKERS-1:0]         doomed,
   input  wire [WALKERS*20-1:0]      claim_seq,
   input  wire [3:0]                 hold_full,
   input  wire                       splice_room,
@@ -51,6 +53,22 @@ module umq_order #(
   end
 
   assign older = age;
+
+  // An entry that an older search is claiming is claimed in the end, by that search or by an older one,
+  // so a younger search on the same slot gives it up at once and moves on. Equal receives then take
+  // successive entries instead of all waiting on the first.
+  genvar c;
+  genvar d;
+  generate
+    for (c = 0; c < WALKERS; c = c + 1) begin : doom
+      wire [WALKERS-1:0] ahead_on_slot;
+      for (d = 0; d < WALKERS; d = d + 1) begin : by
+        assign ahead_on_slot[d] = age[d*WALKERS + c] && claim_active[d]
+                                && (claim_slot[d*10 +: 10] == claim_slot[c*10 +: 10]);
+      end
+      assign doomed[c] = |ahead_on_slot;
+    end
+  endgenerate
 
   // first stage: which older searches are short of each walker's target
   reg  [WALKERS*WALKERS-1:0] blocked_by;

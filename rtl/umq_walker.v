@@ -41,6 +41,8 @@ module umq_walker (
   output wire [11:0]  snapshot_out,
   output wire [11:0]  target_out,
   output wire         claim_request,
+  output wire         claim_active,
+  input  wire         doomed,
   output wire         claim_pending,
   output wire         claim_probe,
   output wire [9:0]   claim_slot,
@@ -148,15 +150,26 @@ module umq_walker (
   reg         claim_settled;
 
   // A read of the next entry that was granted as the walker entered the claim state returns in the
-  // next cycle. It is taken only when an older claim of the entry kills the claim in that cycle.
+  // next cycle. It is taken at once when an older claim of the entry kills the claim in that cycle,
+  // and is otherwise held for a later kill, so that a search pushed on along a chain by older searches
+  // steps one entry a cycle.
   wire         ahead_kill;
+  wire         held_kill;
+  reg          held_valid;
+  reg          held_dead;
+  wire         held_match;
+  wire [22:0]  held_pointer;
+  wire [55:0]  held_data;
+  wire [31:0]  held_field;
 
   // A wildcard field takes the source or tag of every header that is captured, so that the key
   // also serves as the upper part of the result header.
-  wire         capture_return = flight || ahead_kill;
+  wire         capture_return = flight || ahead_kill || held_kill;
   wire         capture_query = (state == STATE_QUERY) && query_done && query_found;
   wire         capture = capture_return || capture_query;
-  wire [127:0] header_in = capture_query ? query_header : return_log;
+  wire [127:0] header_in = capture_query ? query_header
+                         : held_kill ? {16'd0, held_field[23:0], held_field, held_data}
+                         : return_log;
   wire [23:0]  key_source;
   wire [31:0]  key_tag;
 
@@ -191,19 +204,21 @@ module umq_walker (
   wire log_claim = broadcast_valid && broadcast_claim && !broadcast_pending;
   wire hit_hop = log_claim && (broadcast_slot == hop_slot);
   wire hit_current = log_claim && (broadcast_slot == current_slot);
-  wire kill_log = hit_current && !broadcast_self;
+  wire kill_log = (hit_current && !broadcast_self) || (doomed && (state == STATE_CLAIM));
   wire kill_pending = broadcast_valid && broadcast_claim && broadcast_pending && !broadcast_self
                     && (broadcast_seq[11:0] == current_seq);
   wire granted = broadcast_valid && broadcast_self;
   assign ahead_kill = ahead && kill_log;
+  assign held_kill = held_valid && kill_log;
 
   // key compare on the crossbar output
   wire return_match = (return_log[127:112] == key_context)
                     && (key_any_source || (return_log[111:88] == key_source))
                     && (key_any_tag || (return_log[87:56] == key_tag));
 
-  wire        return_next_valid = (chain_type == TYPE_TAG) ? return_pointer[21] : return_pointer[10];
-  wire [9:0]  return_next_slot = (chain_type == TYPE_TAG) ? return_pointer[20:11] : return_pointer[9:0];
+  wire [22:0] pointer_in = held_kill ? held_pointer : return_pointer;
+  wire        return_next_valid = (chain_type == TYPE_TAG) ? pointer_in[21] : pointer_in[10];
+  wire [9:0]  return_next_slot = (chain_type == TYPE_TAG) ? pointer_in[20:11] : pointer_in[9:0];
   wire [11:0] log_next_seq = current_seq + 12'd1;
   wire        log_next_ready = earlier(log_next_seq, snap[11:0]) && earlier(log_next_seq, frontier[11:0]);
 
@@ -216,10 +231,10 @@ module umq_walker (
   wire [11:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {2'd0, next_step};
   wire        next_in_snap = earlier(next_seq, snap[11:0]);
   wire        entry_ok = !current_head_check || head_ok;
-  wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && match_q;
+  wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && !doomed && match_q;
   wire        empty_chain = current_head_check && !head_ok;
   // a claimed entry passes its own predecessor on; any other entry becomes the predecessor
-  wire        step_tomb = pointer_tomb || dead || hit_current;
+  wire        step_tomb = pointer_tomb || dead || hit_current || doomed;
   wire [10:0] eval_pred = (chain_type == TYPE_LOG) ? 11'd0 : (step_tomb ? current_pred : {1'b1, current_slot});
   wire        return_tomb = return_pointer[22] || dead || hit_current;
   wire        snapshot_linked = !earlier(frontier_read, snap[11:0]);
@@ -241,7 +256,7 @@ module umq_walker (
   // a hop granted in the evaluation cycle is kept if the walk goes on, or as the read ahead of a claim
   wire keep_grant = hop_grant && (!evaluate || eval_continue);
   wire ahead_issue = hop_grant && evaluate && live && next_in_snap;
-  wire from_eval = evaluate || ahead;
+  wire from_eval = evaluate || ahead || held_valid;
 
   assign hop_request = hop_valid && (state == STATE_WALK);
   assign hop_slot_out = hop_slot;
@@ -256,9 +271,37 @@ module umq_walker (
     .reset   (reset),
     .scan_en (scan_en),
     .enable  (capture_return),
-    .d       ({return_match, return_pointer}),
+    .d       (held_kill ? {held_match, held_pointer} : {return_match, return_pointer}),
     .q       ({match_q, pointer_q})
   );
+
+  // held read ahead of a claim, for a kill after its first cycle
+  wire held_load = ahead && in_claim && !kill_log && !granted && (chain_type != TYPE_LOG);
+
+  umq_gated_register #(.WIDTH(112)) u_held (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .enable  (held_load),
+    .d       ({return_match, return_pointer, return_log[55:0], key_any_source ? {8'd0, return_log[111:88]} : return_log[87:56]}),
+    .q       ({held_match, held_pointer, held_data, held_field})
+  );
+
+  always @(posedge clk) begin
+    if (reset || load || !in_claim || kill_log || granted) begin
+      held_valid <= 1'b0;
+    end else if (held_load) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (held_load) begin
+      held_dead <= dead || hit_hop;
+    end else begin
+      held_dead <= held_dead || hit_hop;
+    end
+  end
 
   umq_gated_register #(.WIDTH(21)) u_head_word (
     .clk     (clk),
@@ -320,7 +363,7 @@ module umq_walker (
   // position_none and the walker state guard their reads. A return loads only the hop slot, because
   // the evaluation in the next cycle either takes the rest from the entry or reloads the whole hop.
   wire from_entry = in_walk && !empty_chain;
-  wire [9:0] hop_slot_next = (flight || ahead) ? ((chain_type == TYPE_LOG) ? next_slot : return_next_slot)
+  wire [9:0] hop_slot_next = (flight || ahead || held_kill) ? ((chain_type == TYPE_LOG) ? next_slot : return_next_slot)
                            : in_head ? head_word[9:0]
                            : in_log_wait ? position[9:0]
                            : in_end_wait ? current_slot
@@ -331,7 +374,7 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (flight || hop_load || ahead_kill),
+    .enable  (flight || hop_load || ahead_kill || held_kill),
     .d       (hop_slot_next),
     .q       (hop_slot)
   );
@@ -359,7 +402,7 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (keep_grant || ahead_kill),
+    .enable  (keep_grant || ahead_kill || held_kill),
     .d       ({hop_slot, !from_eval && hop_reread, !from_eval && hop_head_check, from_eval ? eval_pred : hop_pred}),
     .q       ({current_slot, current_reread, current_head_check, current_pred})
   );
@@ -371,7 +414,7 @@ module umq_walker (
     .clk     (clk),
     .reset   (reset),
     .scan_en (scan_en),
-    .enable  (keep_grant || query_match || ahead_kill),
+    .enable  (keep_grant || query_match || ahead_kill || held_kill),
     .d       (query_match ? query_seq[11:0] : (from_eval ? next_seq : hop_seq)),
     .q       (current_seq)
   );
@@ -568,8 +611,8 @@ module umq_walker (
           end else if (kill_log) begin
             // with a read ahead the next entry is evaluated, else the claimed entry again as dead
             evaluate <= 1'b1;
-            dead <= !ahead || dead;
-            if (ahead) begin
+            dead <= held_valid ? held_dead : (!ahead || dead);
+            if (ahead || held_valid) begin
               hop_valid <= (chain_type != TYPE_LOG) && return_next_valid;
             end
             state <= STATE_WALK;
@@ -633,6 +676,7 @@ module umq_walker (
                        && ((in_claim && claim_settled && !kill_log)
                            || (in_pending_claim && claim_settled && !kill_pending));
   assign claim_pending = in_pending_claim;
+  assign claim_active = in_claim && !key_probe;
   assign claim_probe = key_probe;
   assign claim_slot = current_slot;
   assign claim_seq = {pending_seq_high, current_seq};

@@ -2770,7 +2770,9 @@
       errors_before = report.errors;
       csr_write_register(REG_SCRATCH, 32'h5A5A_0000 + phase);
       res_ready_percent = phase == 8 ? 20 : 60;
-      feeder_claims = 1;
+      // Appends outrun the feeder, so a header waits at a low hdr_ready only once the log is full of
+      // unclaimed fillers.
+      feeder_claims = phase != 2;
       feeder_depth = phase == 2 ? 12 : 3;
       feeder_on = 1;
       prober_on = 1;
