@@ -289,7 +289,7 @@ test:
 BENCH_RUNS := workload latency order append compact pending full reset_core reset_csr backpressure registers random splice
 BENCH_DIR := build/bench
 
-.PHONY: bench bench-wrap splice-figures model
+.PHONY: bench bench-wrap bench-walkers splice-figures model
 bench:
 	mkdir -p $(BENCH_DIR)
 	status=0; \
@@ -308,6 +308,19 @@ bench-wrap:
 	mkdir -p $(BENCH_DIR)
 	$(call bench_run,$(BENCH_DIR)/wrap.log,+test=wrap)
 	tail -n 1 $(BENCH_DIR)/wrap.log | grep -q '^BENCH PASS'
+
+# the workload run at other walker counts
+BENCH_WALKERS := 8 16 24
+bench-walkers:
+	mkdir -p $(BENCH_DIR)
+	status=0; \
+	for walkers in $(BENCH_WALKERS); do \
+	    log=$(BENCH_DIR)/workload_walkers$$walkers.log; \
+	    $(call bench_run,$$log,+define+UMQ_WALKERS=$$walkers +test=workload) || status=1; \
+	    echo "workload, $$walkers walkers: $$(tail -n 1 $$log)"; \
+	    tail -n 1 $$log | grep -q '^BENCH PASS' || status=1; \
+	done; \
+	exit $$status
 
 model:
 	$(MAKE) -C model model

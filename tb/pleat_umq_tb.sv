@@ -7,7 +7,11 @@ module pleat_umq_tb;
   localparam int RING = 4096;
   localparam int READY_AFTER_RESET_LIMIT = 400;
   localparam int CSR_TIMEOUT = 2000;
+`ifdef UMQ_WALKERS
+  localparam int WALKERS = `UMQ_WALKERS;
+`else
   localparam int WALKERS = 10;
+`endif
   // long probes that the full run sends to occupy every walker
   localparam int FLOOD = WALKERS + 8 > 18 ? WALKERS + 8 : 18;
 
@@ -55,7 +59,7 @@ module pleat_umq_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  pleat_umq dut (
+  pleat_umq #(.WALKERS(WALKERS)) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .hdr_valid(hdr_valid),

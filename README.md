@@ -159,6 +159,7 @@ Open:
 | `make splice-figures` | the splice and workload runs at seeds 1 to 8 with a monitor of the splicer's dropped claims, its rewrites and the tombstones stepped per chain search (`make check-splice` runs the same as a check) |
 | `make macro-wires` | wire length, delay and slack from each bank controller and the header register to their SRAM pins, placed and routed |
 | `make bench-wrap` | the long sequence-number wrap run, which `make signoff` also runs |
+| `make bench-walkers` | the workload run with 8, 16 and 24 walkers (outside CI) |
 | `make model` | the protocol models in Murphi (outside CI) |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` on a fresh clone, after
