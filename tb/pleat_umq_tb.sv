@@ -727,6 +727,8 @@ module pleat_umq_tb;
   endtask
 
   // releases on a falling edge and waits for both ready signals
+  longint core_ready_cycle;
+
   task automatic release_core_reset(string name);
     longint released;
     @(negedge core_clk);
@@ -735,6 +737,7 @@ module pleat_umq_tb;
     released = cycle;
     while (!(hdr_ready === 1'b1 && req_ready === 1'b1) && cycle - released < 4 * READY_AFTER_RESET_LIMIT)
       @(negedge core_clk);
+    core_ready_cycle = cycle;
     if (cycle - released > READY_AFTER_RESET_LIMIT)
       fail($sformatf("%s: ready %0d cycles after core reset release, expected within %0d", name,
                      cycle - released, READY_AFTER_RESET_LIMIT));

@@ -22,13 +22,33 @@
   task automatic sustained_append_rate();
     real one_chain;
     real random_keys;
+    real one_key;
+    real keys_by_key;
+    real keys_by_tag;
+    real keys_random;
+    real first_context;
+    real second_context;
     one_chain_rate(one_chain);
     append_interval_part("one chain, receives of its oldest entry every 4 cycles", one_chain);
     random_keys_rate(random_keys);
     append_interval_part("random keys, each claimed 8 headers later", random_keys);
+    second_context_rate(first_context, second_context);
+    one_key_rate(one_key);
+    keys_in_turn_rate(BY_KEY, 0, "append-33-keys", "33 keys in turn, receives by key 900 headers behind",
+                      keys_by_key);
+    keys_in_turn_rate(BY_TAG, 0, "append-33-keys-tag", "33 keys in turn, receives by tag 900 headers behind",
+                      keys_by_tag);
+    keys_in_turn_rate(BY_KEY, 1, "append-random-keys-900", "random keys, receives by key 900 headers behind",
+                      keys_random);
     check_counters_exact("sustained receive workload", model.headers);
     $display("FIGURE append_interval_one_chain_cycles %0.3f", one_chain);
     $display("FIGURE append_interval_random_keys_cycles %0.3f", random_keys);
+    $display("FIGURE append_interval_one_key_queued_cycles %0.3f", one_key);
+    $display("FIGURE append_interval_33_keys_cycles %0.3f", keys_by_key);
+    $display("FIGURE append_interval_33_keys_tag_cycles %0.3f", keys_by_tag);
+    $display("FIGURE append_interval_random_keys_900_cycles %0.3f", keys_random);
+    $display("FIGURE append_interval_16_keys_cycles %0.3f", first_context);
+    $display("FIGURE append_interval_16_keys_second_context_cycles %0.3f", second_context);
   endtask
 
   // Headers of one key back to back from an idle block. Every 4 cycles a receive of the key is
@@ -207,6 +227,214 @@
           $sformatf("%0.3f cycles an append over appends %0d to %0d with random keys, each claimed when the header %0d later is accepted (at most 4)",
                     mean, FIRST + 1, APPENDS, LAG));
     settle("random keys");
+  endtask
+
+  // Headers back to back from an idle block. Each accepted header from lag on owes a receive of the
+  // header lag places before it, and owed receives are offered as fast as req_ready takes them. The
+  // request ids limit only those queued at the port, so the receives still owed are counted when the
+  // last measured header is accepted.
+  task automatic lagged_receives(bit [127:0] headers[$], int kind, int lag, int first, output real mean,
+                                 output int owed_at_end, output int right);
+    longint base;
+    longint serials[$];
+    int named[$];
+    int owed[$];
+    bit producer_done;
+
+    wait_quiet();
+    base = push_sequence;
+    foreach (headers[k])
+      void'(send_header(headers[k]));
+
+    producer_done = 0;
+    owed_at_end = -1;
+    fork
+      begin
+        for (int k = lag; k < headers.size(); k++) begin
+          wait_accepted(base + k);
+          owed.push_back(k - lag);
+        end
+        owed_at_end = owed.size() + request_queue.size();
+        producer_done = 1;
+      end
+      begin
+        while (!producer_done || owed.size() > 0) begin
+          while (owed.size() > 0 && request_queue.size() < 2 && ids_in_use < 240) begin
+            int n;
+            n = owed.pop_front();
+            named.push_back(n);
+            serials.push_back(send_request(headers[n], kind, OP_RECEIVE));
+          end
+          @(negedge core_clk);
+        end
+      end
+    join
+
+    foreach (serials[n])
+      wait_done(serials[n]);
+    mean = mean_interval(base + first, base + headers.size() - 1);
+
+    // each receive claims its chain's oldest live entry, which is the header it names
+    right = 0;
+    foreach (serials[n])
+      if (done_found[serials[n]] && done_header[serials[n]] == headers[named[n]])
+        right++;
+  endtask
+
+  // One key from an idle block, a receive of it owed by every header from the 21st on.
+  task automatic one_key_rate(output real mean);
+    localparam int APPENDS = 4200;
+    localparam int LAG = 20;
+    localparam int FIRST = 3000;
+    bit [15:0] key_context;
+    bit [23:0] key_source;
+    bit [31:0] key_tag;
+    bit [127:0] headers[$];
+    int owed_at_end;
+    int right;
+
+    key_context = 16'h0E50;
+    key_source = random32();
+    key_tag = random32();
+    for (int k = 0; k < APPENDS; k++)
+      headers.push_back(new_header(key_context, key_source, key_tag));
+    lagged_receives(headers, BY_KEY, LAG, FIRST, mean, owed_at_end, right);
+
+    append_interval_part("one key, receives of it from the 21st header on", mean);
+    check(mean <= 4.0, "append-one-key",
+          $sformatf("%0.3f cycles an append over appends %0d to %0d of one key from an idle block, a receive by key owed by every header from the %0dst on (at most 4)",
+                    mean, FIRST + 1, APPENDS, LAG + 1));
+    check(owed_at_end < 64 && right == APPENDS - LAG, "append-one-key-receives",
+          $sformatf("%0d receives still to be offered when append %0d is accepted (fewer than 64), %0d of %0d return the oldest unclaimed header",
+                    owed_at_end, APPENDS, right, APPENDS - LAG));
+    settle("one key");
+  endtask
+
+  // Headers of one context, on 33 keys in turn (each with a source and a tag of its own) or on a key
+  // drawn at random for each, and every receive names the header accepted 900 before, the oldest
+  // live entry of the log.
+  task automatic keys_in_turn_rate(int kind, bit random_order, string name, string label, output real mean);
+    localparam int KEYS = 33;
+    localparam int APPENDS = 2200;
+    localparam int LAG = 900;
+    localparam int FIRST = 1000;
+    bit [15:0] keys_context;
+    bit [23:0] sources[KEYS];
+    bit [31:0] tags[KEYS];
+    bit [127:0] headers[$];
+    int owed_at_end;
+    int right;
+
+    keys_context = 16'h0E60 + kind + 4 * random_order;
+    for (int i = 0; i < KEYS; i++) begin
+      sources[i] = random32();
+      tags[i] = random32();
+    end
+    for (int k = 0; k < APPENDS; k++)
+      if (random_order)
+        headers.push_back(random_header(keys_context));
+      else
+        headers.push_back(new_header(keys_context, sources[k % KEYS], tags[k % KEYS]));
+    lagged_receives(headers, kind, LAG, FIRST, mean, owed_at_end, right);
+
+    append_interval_part(label, mean);
+    check(mean <= 4.0, name,
+          $sformatf("%0.3f cycles an append over appends %0d to %0d, %s from an idle block, each header from the %0dst on owing a receive by %s of the header %0d before it (at most 4)",
+                    mean, FIRST + 1, APPENDS, random_order ? "a random key each" : $sformatf("%0d keys in turn", KEYS),
+                    LAG + 1, kind_name(kind), LAG));
+    check(owed_at_end < 64 && right == APPENDS - LAG, {name, "-receives"},
+          $sformatf("%0d receives still to be offered when append %0d is accepted (fewer than 64), %0d of %0d return the header they name",
+                    owed_at_end, APPENDS, right, APPENDS - LAG));
+    settle(label);
+  endtask
+
+  // The input of one_chain_rate with 16 keys in turn, key i on source chain source_base + i and tag
+  // chain source_base + 64 + i, each receive by the source of the oldest header not yet named.
+  task automatic keys_chain_rate(bit [15:0] keys_context, int source_base, int appends, output real mean,
+                                 output int right, output int held);
+    localparam int KEYS = 16;
+    localparam int FIRST = 499;
+    localparam int AGE = 12;
+    localparam int WAITING = 4;
+    bit [23:0] sources[KEYS];
+    bit [31:0] tags[KEYS];
+    bit [127:0] headers[$];
+    longint base;
+    longint serials[$];
+    int named;
+
+    for (int i = 0; i < KEYS; i++) begin
+      sources[i] = random_source_on_chain(keys_context, (source_base + i) % 128);
+      tags[i] = random_tag_on_chain(keys_context, (source_base + 64 + i) % 128);
+    end
+    for (int k = 0; k < appends; k++)
+      headers.push_back(new_header(keys_context, sources[k % KEYS], tags[k % KEYS]));
+    base = push_sequence;
+    foreach (headers[k])
+      void'(send_header(headers[k]));
+
+    named = 0;
+    held = 0;
+    while (named < appends) begin
+      longint next;
+      next = base + named;
+      if (request_queue.size() >= WAITING) begin
+        held++;
+      end else if (model.next_sequence > next && cycle - header_cycle[next % RING] > AGE) begin
+        serials.push_back(send_request(headers[named], BY_SOURCE, OP_RECEIVE));
+        named++;
+      end
+      wait_cycles(4);
+    end
+
+    foreach (serials[n])
+      wait_done(serials[n]);
+    mean = mean_interval(base + FIRST, base + appends - 1);
+    right = 0;
+    foreach (serials[n])
+      if (done_found[serials[n]] && done_header[serials[n]] == headers[n])
+        right++;
+  endtask
+
+  // The 16 keys on a first context from an idle block, then on a second one on the same chain indices
+  // once every header of the first is claimed. The scrub visits one bucket word about every 516 cycles
+  // from the end of the sweep, source heads first. The keys take the source chains whose head words it
+  // should reach in the second half of the first run, so the second run follows scrub visits of its
+  // chains' heads under traffic. A first run that starts with the scrub past the source heads gets
+  // chains that it does not reach.
+  task automatic second_context_rate(output real first_mean, output real second_mean);
+    localparam int SCRUB_INTERVAL = 516;
+    localparam int APPENDS[2] = '{4000, 2500};
+    int right[2];
+    int held[2];
+    real mean[2];
+    int scrub_word;
+    int source_base;
+
+    wait_quiet();
+    scrub_word = ((cycle - core_ready_cycle) / SCRUB_INTERVAL) % 512;
+    source_base = (scrub_word + 15) % 128;
+    $display("16 keys: scrub near bucket word %0d, keys on source chains %0d to %0d", scrub_word, source_base,
+             (source_base + 15) % 128);
+    keys_chain_rate(16'h0E70, source_base, APPENDS[0], mean[0], right[0], held[0]);
+    keys_chain_rate(16'h0E71, source_base, APPENDS[1], mean[1], right[1], held[1]);
+    first_mean = mean[0];
+    second_mean = mean[1];
+
+    append_interval_part("16 keys in turn, receives of the oldest by source every 4 cycles", first_mean);
+    append_interval_part("16 keys in turn on a second context, receives of the oldest by source every 4 cycles",
+                         second_mean);
+    for (int run = 0; run < 2; run++) begin
+      string name;
+      name = run == 0 ? "append-16-keys" : "append-16-keys-second-context";
+      check(mean[run] <= 4.0, name,
+            $sformatf("%0.3f cycles an append over appends 500 to %0d of 16 keys in turn %s, a receive by source of the oldest unnamed header every 4 cycles (at most 4)",
+                      mean[run], APPENDS[run], run == 0 ? "from an idle block" : "on a second context once the first is claimed"));
+      check(right[run] == APPENDS[run] && held[run] == 0, {name, "-receives"},
+            $sformatf("%0d of %0d receives return the header they name, %0d held back with 4 waiting", right[run],
+                      APPENDS[run], held[run]));
+    end
+    settle("16 keys");
   endtask
 
   // receives behind an older receive of the same first entry
