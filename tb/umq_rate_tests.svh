@@ -232,9 +232,10 @@
   // Headers back to back from an idle block. Each accepted header from lag on owes a receive of the
   // header lag places before it, and owed receives are offered as fast as req_ready takes them. The
   // request ids limit only those queued at the port, so the receives still owed are counted when the
-  // last measured header is accepted.
+  // last measured header is accepted. The receives keep pace when their results come at least one every
+  // 4 cycles while the measured headers are accepted, the rate the appends need.
   task automatic lagged_receives(bit [127:0] headers[$], int kind, int lag, int first, output real mean,
-                                 output int owed_at_end, output int right);
+                                 output int owed_at_end, output int right, output real result_interval);
     longint base;
     longint serials[$];
     int named[$];
@@ -279,6 +280,22 @@
     foreach (serials[n])
       if (done_found[serials[n]] && done_header[serials[n]] == headers[named[n]])
         right++;
+
+    begin
+      longint window_start;
+      longint window_end;
+      int results;
+      window_start = header_cycle[(base + first) % RING];
+      window_end = header_cycle[(base + headers.size() - 1) % RING];
+      results = 0;
+      foreach (serials[n]) begin
+        longint done_cycle;
+        done_cycle = accept_cycle_of[serials[n]] + done_latency[serials[n]];
+        if (done_cycle >= window_start && done_cycle <= window_end)
+          results++;
+      end
+      result_interval = results > 0 ? real'(window_end - window_start) / real'(results) : 1.0e9;
+    end
   endtask
 
   // One key from an idle block, a receive of it owed by every header from the 21st on.
@@ -292,21 +309,22 @@
     bit [127:0] headers[$];
     int owed_at_end;
     int right;
+    real result_interval;
 
     key_context = 16'h0E50;
     key_source = random32();
     key_tag = random32();
     for (int k = 0; k < APPENDS; k++)
       headers.push_back(new_header(key_context, key_source, key_tag));
-    lagged_receives(headers, BY_KEY, LAG, FIRST, mean, owed_at_end, right);
+    lagged_receives(headers, BY_KEY, LAG, FIRST, mean, owed_at_end, right, result_interval);
 
     append_interval_part("one key, receives of it from the 21st header on", mean);
     check(mean <= 4.0, "append-one-key",
           $sformatf("%0.3f cycles an append over appends %0d to %0d of one key from an idle block, a receive by key owed by every header from the %0dst on (at most 4)",
                     mean, FIRST + 1, APPENDS, LAG + 1));
-    check(owed_at_end < 64 && right == APPENDS - LAG, "append-one-key-receives",
-          $sformatf("%0d receives still to be offered when append %0d is accepted (fewer than 64), %0d of %0d return the oldest unclaimed header",
-                    owed_at_end, APPENDS, right, APPENDS - LAG));
+    check(result_interval <= 4.0 && right == APPENDS - LAG, "append-one-key-receives",
+          $sformatf("%0.3f cycles a result while appends %0d to %0d are accepted (at most 4), %0d receives still to be offered when append %0d is accepted, %0d of %0d return the oldest unclaimed header",
+                    result_interval, FIRST + 1, APPENDS, owed_at_end, APPENDS, right, APPENDS - LAG));
     settle("one key");
   endtask
 
@@ -324,6 +342,7 @@
     bit [127:0] headers[$];
     int owed_at_end;
     int right;
+    real result_interval;
 
     keys_context = 16'h0E60 + kind + 4 * random_order;
     for (int i = 0; i < KEYS; i++) begin
@@ -335,16 +354,16 @@
         headers.push_back(random_header(keys_context));
       else
         headers.push_back(new_header(keys_context, sources[k % KEYS], tags[k % KEYS]));
-    lagged_receives(headers, kind, LAG, FIRST, mean, owed_at_end, right);
+    lagged_receives(headers, kind, LAG, FIRST, mean, owed_at_end, right, result_interval);
 
     append_interval_part(label, mean);
     check(mean <= 4.0, name,
           $sformatf("%0.3f cycles an append over appends %0d to %0d, %s from an idle block, each header from the %0dst on owing a receive by %s of the header %0d before it (at most 4)",
                     mean, FIRST + 1, APPENDS, random_order ? "a random key each" : $sformatf("%0d keys in turn", KEYS),
                     LAG + 1, kind_name(kind), LAG));
-    check(owed_at_end < 64 && right == APPENDS - LAG, {name, "-receives"},
-          $sformatf("%0d receives still to be offered when append %0d is accepted (fewer than 64), %0d of %0d return the header they name",
-                    owed_at_end, APPENDS, right, APPENDS - LAG));
+    check(result_interval <= 4.0 && right == APPENDS - LAG, {name, "-receives"},
+          $sformatf("%0.3f cycles a result while appends %0d to %0d are accepted (at most 4), %0d receives still to be offered when append %0d is accepted, %0d of %0d return the header they name",
+                    result_interval, FIRST + 1, APPENDS, owed_at_end, APPENDS, right, APPENDS - LAG));
     settle(label);
   endtask
 
