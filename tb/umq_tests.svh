@@ -1840,11 +1840,11 @@
     bit flood;
     int errors_before;
 
-    // +check=NAME runs the tail filter or the scrub hold check alone
+    // +check=NAME runs the tail table or the scrub hold check alone
     if ($value$plusargs("check=%s", only)) begin
       autoclaim_lag = 20;
-      if (only == "append-tail-filter-blocks")
-        tail_filter_blocks();
+      if (only == "append-tail-table-blocks")
+        tail_table_blocks();
 `ifdef UMQ_WATCH
       if (only == "scrub-holds-append")
         scrub_holds_append();
@@ -1922,7 +1922,7 @@
     check(report.errors == errors_before, "S4",
           "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
 
-    tail_filter_blocks();
+    tail_table_blocks();
 `ifdef UMQ_WATCH
     scrub_holds_append();
 `endif
@@ -1979,7 +1979,7 @@
     claim_all();
   endtask
 
-  // tail filter and scrub hold
+  // tail table and scrub hold
 
   task automatic fill_to(longint position);
     while (push_sequence < position)
@@ -2025,39 +2025,26 @@
     longint tag_tail;
     bit source_live;
     bit tag_live;
-  } filter_case_t;
+  } tail_case_t;
 
-  // every tail that is not forwarded comes from the tail table, and no tail row is read
-  function automatic bit filter_skips(longint oldest, longint tail);
-    return 1;
-  endfunction
-
-  // the filter's decision for each new entry against the planned one; returns the count that differ
-  function automatic int filter_decisions(filter_case_t cases[$], longint oldest, inout int skipped, inout int read);
+  // the liveness that each new entry takes from the tail table against the planned one; returns the
+  // count that differ
+  function automatic int table_decisions(tail_case_t cases[$], longint oldest);
     int wrong;
     wrong = 0;
 `ifdef UMQ_WATCH
     foreach (cases[i]) begin
       int slot;
-      bit skip_source;
-      bit skip_tag;
       slot = cases[i].fresh_seq % RING;
-      skip_source = filter_skips(oldest, cases[i].source_tail);
-      skip_tag = filter_skips(oldest, cases[i].tag_tail);
-      skipped += skip_source + skip_tag;
-      read += !skip_source + !skip_tag;
-      $display("tail filter, %s: source tail %0d behind the oldest's block, skip %0d read %0d live %0d; tag %0d, skip %0d read %0d live %0d",
-               cases[i].label, 5'(oldest[10:6] - cases[i].source_tail[10:6]), tail_skip_source[slot],
-               tail_read_source[slot], tail_live_source[slot], 5'(oldest[10:6] - cases[i].tag_tail[10:6]),
-               tail_skip_tag[slot], tail_read_tag[slot], tail_live_tag[slot]);
+      $display("tail table, %s: source tail %0d from the oldest entry, row valid %0d, live %0d; tag tail %0d, row valid %0d, live %0d",
+               cases[i].label, cases[i].source_tail - oldest, tail_valid_source[slot], tail_live_source[slot],
+               cases[i].tag_tail - oldest, tail_valid_tag[slot], tail_live_tag[slot]);
       if (!tail_looked[slot] || tail_forward_source[slot] || tail_forward_tag[slot]
-          || tail_skip_source[slot] != skip_source || tail_read_source[slot] == skip_source
-          || tail_skip_tag[slot] != skip_tag || tail_read_tag[slot] == skip_tag
           || tail_live_source[slot] != cases[i].source_live || tail_live_tag[slot] != cases[i].tag_live) begin
-        fail($sformatf("tail filter, %s: append %0d took skip %0d read %0d live %0d on source and skip %0d read %0d live %0d on tag, planned %0d %0d %0d and %0d %0d %0d",
-                       cases[i].label, cases[i].fresh_seq, tail_skip_source[slot], tail_read_source[slot],
-                       tail_live_source[slot], tail_skip_tag[slot], tail_read_tag[slot], tail_live_tag[slot],
-                       skip_source, !skip_source, cases[i].source_live, skip_tag, !skip_tag, cases[i].tag_live));
+        fail($sformatf("tail table, %s: append %0d took live %0d on source and %0d on tag (looked up %0d, forwarded %0d and %0d), planned %0d and %0d from the table",
+                       cases[i].label, cases[i].fresh_seq, tail_live_source[slot], tail_live_tag[slot],
+                       tail_looked[slot], tail_forward_source[slot], tail_forward_tag[slot],
+                       cases[i].source_live, cases[i].tag_live));
         wrong++;
       end
     end
@@ -2065,9 +2052,9 @@
     return wrong;
   endfunction
 
-  function automatic longint send_fresh(ref filter_case_t cases[$], input string label, bit [127:0] header,
+  function automatic longint send_fresh(ref tail_case_t cases[$], input string label, bit [127:0] header,
                                         longint source_tail, bit source_live, longint tag_tail, bit tag_live);
-    filter_case_t item;
+    tail_case_t item;
     item.label = label;
     item.fresh = header;
     item.fresh_seq = send_header(header);
@@ -2083,7 +2070,7 @@
   // part a live anchor A1 holds the oldest end at base + 63, in the second a live anchor A2 holds it at
   // base + 64 x 34. Fillers stay on chains 0 to 63. A part that loses an entry ends the check, because
   // the lost entry is never reclaimed.
-  task automatic tail_filter_blocks();
+  task automatic tail_table_blocks();
     bit [15:0] context_id;
     longint base;
     longint second;
@@ -2092,8 +2079,8 @@
     longint seq_next;
     longint seq_far;
     longint seq_middle;
-    longint seq_dormant_skip;
-    longint seq_dormant_read;
+    longint seq_dormant_far;
+    longint seq_dormant_near;
     longint seq_16;
     longint seq_15;
     longint seq_behind;
@@ -2105,8 +2092,8 @@
     bit [127:0] next_tail;
     bit [127:0] far_tail;
     bit [127:0] middle_tail;
-    bit [127:0] dormant_skip;
-    bit [127:0] dormant_read;
+    bit [127:0] dormant_far;
+    bit [127:0] dormant_near;
     bit [127:0] tail_16;
     bit [127:0] tail_15;
     bit [127:0] behind_tail;
@@ -2115,13 +2102,11 @@
     bit [127:0] anchor_second;
     bit [127:0] header;
     bit [127:0] live[$];
-    filter_case_t cases[$];
+    tail_case_t cases[$];
     bit placed;
     int misses;
     int probes;
     int wrong;
-    int skipped;
-    int read;
     int lookups;
     int errors_before;
     bit good;
@@ -2136,11 +2121,9 @@
     misses = 0;
     probes = 0;
     wrong = 0;
-    skipped = 0;
-    read = 0;
     lookups = 0;
     second_part = 0;
-    settle("tail filter");
+    settle("tail table");
     base = (push_sequence / 64 + 2) * 64;
     second = base + 64 * 34;
 
@@ -2155,13 +2138,13 @@
     next_tail = header_on_chains(context_id, 66, 66);
     seq_next = send_header(next_tail);
     fill_to(base + 66);
-    dormant_skip = header_on_chains(context_id, 68, 68);
-    seq_dormant_skip = send_header(dormant_skip);
-    autoclaim[seq_dormant_skip] = 1;
+    dormant_far = header_on_chains(context_id, 68, 68);
+    seq_dormant_far = send_header(dormant_far);
+    autoclaim[seq_dormant_far] = 1;
     fill_to(base + 130);
-    dormant_read = header_on_chains(context_id, 69, 69);
-    seq_dormant_read = send_header(dormant_read);
-    autoclaim[seq_dormant_read] = 1;
+    dormant_near = header_on_chains(context_id, 69, 69);
+    seq_dormant_near = send_header(dormant_near);
+    autoclaim[seq_dormant_near] = 1;
     fill_to(base + 663);
     middle_tail = header_on_chains(context_id, 80, 80);
     seq_middle = send_header(middle_tail);
@@ -2171,7 +2154,7 @@
     fill_to(base + 1073);
     wait_oldest(base + 63, placed);
     if (!placed)
-      fail("tail filter: the oldest end did not stop at A1");
+      fail("tail table: the oldest end did not stop at A1");
 
     header = header_on_chains(context_id, 64, 64);
     void'(send_fresh(cases, "tail on the oldest entry", header, seq_anchor, 1, seq_anchor, 1));
@@ -2194,7 +2177,7 @@
     live.push_back(header);
     wait_accepted(push_sequence - 1);
     wait_cycles(40);
-    wrong += filter_decisions(cases, base + 63, skipped, read);
+    wrong += table_decisions(cases, base + 63);
     lookups += cases.size();
     foreach (live[i])
       probe_both(live[i], misses, probes);
@@ -2203,7 +2186,9 @@
       second_part = 1;
     end
 
-    // second part: tails behind the oldest end, dormant tails whose block aliases, and mixed chains
+    // Second part: tails behind the oldest end, dormant tails and mixed chains. The dormant tails are
+    // 2,110 and 2,046 entries behind, so the first one's 12-bit distance falls in the live range unless
+    // its row has been dropped.
     if (second_part) begin
       cases.delete();
       live.delete();
@@ -2230,7 +2215,7 @@
       fill_to(second + 9);
       wait_oldest(second, placed);
       if (!placed)
-        fail("tail filter: the oldest end did not stop at A2");
+        fail("tail table: the oldest end did not stop at A2");
 
       live.push_back(anchor_second);
       header = header_on_chains(context_id, 72, 72);
@@ -2243,10 +2228,10 @@
       void'(send_fresh(cases, "tail 16 blocks behind", header, seq_16, 0, seq_16, 0));
       live.push_back(header);
       header = header_on_chains(context_id, 68, 68);
-      void'(send_fresh(cases, "tail dormant 33 blocks", header, seq_dormant_skip, 0, seq_dormant_skip, 0));
+      void'(send_fresh(cases, "tail dormant 33 blocks", header, seq_dormant_far, 0, seq_dormant_far, 0));
       live.push_back(header);
       header = header_on_chains(context_id, 69, 69);
-      void'(send_fresh(cases, "tail dormant 32 blocks", header, seq_dormant_read, 0, seq_dormant_read, 0));
+      void'(send_fresh(cases, "tail dormant 32 blocks", header, seq_dormant_near, 0, seq_dormant_near, 0));
       live.push_back(header);
       header = header_on_chains(context_id, 73, 79);
       void'(send_fresh(cases, "source tail behind, tag tail on the oldest", header, seq_mix_source, 0, seq_second, 1));
@@ -2256,7 +2241,7 @@
       live.push_back(header);
       wait_accepted(push_sequence - 1);
       wait_cycles(40);
-      wrong += filter_decisions(cases, second, skipped, read);
+      wrong += table_decisions(cases, second);
       lookups += cases.size();
       foreach (live[i])
         probe_both(live[i], misses, probes);
@@ -2265,16 +2250,16 @@
     feeder_spread = 128;
     good = report.errors == errors_before && misses == 0 && wrong == 0 && second_part;
 `ifdef UMQ_WATCH
-    summary = $sformatf("%0d of %0d probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; %0d of %0d appends take the planned tail decision in both memories, %0d tail reads skipped and %0d made",
-                        probes - misses, probes, lookups - wrong, lookups, skipped, read);
+    summary = $sformatf("%0d of %0d probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks; %0d of %0d appends take the planned liveness from the tail table in both memories",
+                        probes - misses, probes, lookups - wrong, lookups);
 `else
     summary = $sformatf("%0d of %0d probes by source and by tag find their entry on chains whose last tail lies at, 1 behind, 1, 10 and 16 blocks ahead of, and 1, 15 and 16 blocks behind the oldest entry, or dormant 32 and 33 blocks",
                         probes - misses, probes);
 `endif
     // printed here as well, since a failing copy of the RTL can pass the report's limit of printed errors
     if (!good)
-      $display("CHECK append-tail-filter-blocks failed: %s", summary);
-    check(good, "append-tail-filter-blocks", summary);
+      $display("CHECK append-tail-table-blocks failed: %s", summary);
+    check(good, "append-tail-table-blocks", summary);
     if (good)
       claim_all();
   endtask

@@ -259,14 +259,12 @@
     end
   end
 
-  // tail decision of each append by sequence number, for the tail filter and scrub checks
+  // tail decision of each append by sequence number, for the tail table and scrub checks
   bit tail_looked[RING];
-  bit tail_skip_source[RING];
-  bit tail_skip_tag[RING];
   bit tail_forward_source[RING];
   bit tail_forward_tag[RING];
-  bit tail_read_source[RING];
-  bit tail_read_tag[RING];
+  bit tail_valid_source[RING];
+  bit tail_valid_tag[RING];
   bit tail_live_source[RING];
   bit tail_live_tag[RING];
   int scrub_hold_cycles[RING];
@@ -281,10 +279,8 @@
         tail_lookup_cycle[slot] = cycle;
         tail_forward_source[slot] = dut.u_append.forward_source_hit;
         tail_forward_tag[slot] = dut.u_append.forward_tag_hit;
-        tail_skip_source[slot] = !dut.u_append.forward_source_hit;
-        tail_skip_tag[slot] = !dut.u_append.forward_tag_hit;
-        tail_read_source[slot] = 0;
-        tail_read_tag[slot] = 0;
+        tail_valid_source[slot] = dut.u_append.source_tail_valid[dut.u_append.prepare_source_index];
+        tail_valid_tag[slot] = dut.u_append.tag_tail_valid[dut.u_append.prepare_tag_index];
         scrub_hold_cycles[slot] = 0;
       end
       if (dut.u_append.stage_valid && !dut.u_append.stage_claimed) begin
