@@ -2268,7 +2268,7 @@
   // Waits until the scrub has at least `least` cycles left before its next lock, and gives the edge after
   // which it holds the lock and the word it will visit. The timer counts to 511 and the lock follows
   // two edges later when nothing holds the index.
-  task automatic wait_scrub_timer(int least, output longint lock_cycle, output bit [8:0] word);
+  task automatic wait_scrub_timer(int least, output longint lock_cycle, output bit [7:0] word);
     forever begin
       @(negedge core_clk);
       if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && 511 - int'(dut.u_bucket.scrub_timer) >= least) begin
@@ -2282,7 +2282,7 @@
   // Moves the scrub, while it waits, to another word with `lead` cycles left on its timer. The bucket
   // controller changes scrub_word and scrub_timer only at its own edges, so a value deposited between
   // two edges stands until the scrub's next visit.
-  task automatic move_scrub(bit [8:0] word, int lead);
+  task automatic move_scrub(bit [7:0] word, int lead);
     forever begin
       @(negedge core_clk);
       if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && !dut.u_bucket.scrub_locked)
@@ -2293,23 +2293,31 @@
   endtask
 
   // One round on the chains of the word that the scrub visits next, or of `target` when the scrub is
-  // moved there. The chain's last tail T is stale: claimed and reclaimed just before (forwarded, since
-  // no append comes between), or placed blocks behind the oldest end (filtered). The new entry N is
-  // accepted `offset` cycles from the lock. Once the scrub has moved on, ten appends on other chains
-  // take N out of the forward table, and a second entry M is appended on N's chains. M then reads N's
-  // tail rows, so a tail that the scrub erased makes M a new head and loses N. N and M must be found by
-  // source and by tag. They are then claimed by log walks on the round's own context, which reach them
-  // even when a chain lost them, so that a lost round does not hold the oldest end in the rounds after it.
-  task automatic scrub_round(bit move, bit [8:0] target, bit filtered, int offset, bit [15:0] context_id,
+  // moved there. The chain's last tail T is stale, so the new entry N, accepted `offset` cycles from the
+  // lock, takes a tail that is not live from the tail table and writes the head word that the scrub
+  // reads. In a table round T was placed before the round and the oldest end has since moved a block or
+  // more past it. In a forwarded round T is claimed and reclaimed just before N, and a second entry F
+  // follows N at once, so that N's tail is forwarded to F when the scrub has held N in the tail stage.
+  // Once the scrub has moved on, an entry M is appended on the same chains and links behind them, so a
+  // head that the scrub erased loses the round's entries. Each must be found by source and by tag. They
+  // are then claimed by log walks on the round's own context, which reach them even when a chain lost
+  // them, so that a lost round does not hold the oldest end in the rounds after it.
+  task automatic scrub_round(bit move, bit [7:0] target, bit forwarded, int offset, bit [15:0] context_id,
                              inout int misses, inout int probes, output bit placed, output bit held, output bit lost,
-                             output int races, output bit [8:0] word);
+                             output int races, output bit [7:0] word);
     longint lock_cycle;
     longint races_before;
     bit [6:0] index;
+    bit on_tag;
     bit [127:0] tail;
     bit [127:0] fresh;
+    bit [127:0] follower;
     bit [127:0] after;
     longint arrival;
+    longint next;
+    int slot;
+    bit stale;
+    bit passed_on;
     int misses_before;
 
     wait_quiet();
@@ -2318,22 +2326,31 @@
       move_scrub(target, SCRUB_LEAD);
     wait_scrub_timer(200, lock_cycle, word);
     index = word[6:0];
-    if (!filtered) begin
+    on_tag = word[7];
+    if (forwarded) begin
       tail = header_on_chains(context_id, index, index);
       void'(send_header(tail, lock_cycle - 150));
       void'(send_request(tail, BY_KEY, OP_RECEIVE, lock_cycle - 148));
     end
     fresh = header_on_chains(context_id, index, index);
     arrival = send_header(fresh, lock_cycle + offset);
-    wait_accepted(arrival);
+    if (forwarded) begin
+      follower = header_on_chains(context_id, index, index);
+      next = send_header(follower, lock_cycle + offset);
+    end
+    wait_accepted(forwarded ? next : arrival);
     placed = header_cycle[arrival % RING] == lock_cycle + offset;
     while (dut.u_bucket.scrub_locked || dut.u_bucket.scrub_state != 0)
       @(negedge core_clk);
     wait_cycles(10);
-    held = scrub_hold_cycles[arrival % RING] > 0;
 
-    for (int k = 0; k < 10; k++)
-      autoclaim[send_header(header_on_chains(16'h0D5D, index + 7'd64 + 7'(k), index + 7'd64 + 7'(k)))] = 1;
+    // held in the tail stage with a tail that is not live on the scrubbed memory
+    slot = arrival % RING;
+    stale = on_tag ? !tail_live_tag[slot] && !tail_forward_tag[slot]
+                   : !tail_live_source[slot] && !tail_forward_source[slot];
+    passed_on = !forwarded || (on_tag ? tail_forward_tag[next % RING] : tail_forward_source[next % RING]);
+    held = scrub_hold_cycles[slot] > 0 && stale && passed_on;
+
     after = header_on_chains(context_id, index, index);
     wait_accepted(send_header(after));
     // the appends lag their acceptance, and a probe ahead of M's append would still find N
@@ -2343,16 +2360,18 @@
     wait_cycles(10);
     misses_before = misses;
     probe_both(fresh, misses, probes);
+    if (forwarded)
+      probe_both(follower, misses, probes);
     probe_both(after, misses, probes);
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < (forwarded ? 3 : 2); k++)
       wait_done(send_request(fresh, BY_CONTEXT, OP_RECEIVE));
     claim_all();
     races = int'(scrub_races - races_before);
     lost = misses != misses_before || races != 0;
     if (lost)
       $display("scrub hold, %s tail: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
-               filtered ? "filtered" : "forwarded", word, offset, tail_lookup_cycle[arrival % RING] - lock_cycle,
-               scrub_hold_cycles[arrival % RING], misses - misses_before, races);
+               forwarded ? "forwarded" : "table", word, offset, tail_lookup_cycle[slot] - lock_cycle,
+               scrub_hold_cycles[slot], misses - misses_before, races);
   endtask
 
   localparam int SCRUB_OFFSET_FIRST = -7;
@@ -2360,62 +2379,65 @@
   localparam int SCRUB_ROUNDS = SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1;
   localparam int SCRUB_LEAD = 205;
 
-  // Row kinds by scrub word bits 8:7: source head, source tail, tag head, tag tail. The source head
-  // rounds take the words that the scrub reaches on its own. The scrub reaches the source tail rows
-  // only after about 66,000 cycles and the tag memory after about 132,000, so the other rounds move it
-  // to chain indices 30, 60 and 90 on, with SCRUB_LEAD cycles left on its timer.
+  // Four sets of rounds by scrub word: the source words that the scrub reaches on its own, then source
+  // indices 96 on, tag indices 30 on and tag indices 90 on. The scrub takes 513 cycles a word and
+  // reaches the tag memory on its own only after about 66,000 cycles, so the last three sets move it to
+  // their words with SCRUB_LEAD cycles left on its timer. Each memory is met in both halves of its index
+  // range.
   task automatic scrub_holds_append();
     bit [15:0] context_id;
     int misses;
     int probes;
     int races;
     int placed_total;
-    int held_count[4][2];
-    int round_count[4];
-    bit [8:0] first_word[4];
-    bit [8:0] last_word[4];
+    int held_count[2][2];
+    int set_rounds[4];
+    bit [7:0] first_word[4];
+    bit [7:0] last_word[4];
+    bit [7:0] set_start[4];
     string held_map;
-    string row_name[4];
+    string memory_name[2];
+    string tail_name[2];
     int errors_before;
     bit placed;
     bit held;
     bit lost;
     int round_races;
-    bit [8:0] word;
-    bit [8:0] target;
+    bit [7:0] word;
+    bit [7:0] target;
     bit each_held;
     bit good;
     string rows;
     string holds;
     string summary;
 
-    row_name = '{"source head", "source tail", "tag head", "tag tail"};
+    memory_name = '{"source", "tag"};
+    tail_name = '{"table", "forwarded"};
+    set_start = '{8'd0, 8'd96, 8'd158, 8'd218};
     errors_before = report.errors;
     context_id = 16'h0D60;
     misses = 0;
     probes = 0;
     races = 0;
     placed_total = 0;
-    foreach (round_count[i]) begin
-      round_count[i] = 0;
-      held_count[i] = '{0, 0};
-    end
+    held_count = '{'{0, 0}, '{0, 0}};
+    set_rounds = '{0, 0, 0, 0};
     settle("scrub hold");
-    for (int kind = 0; kind < 4; kind++) begin
-      for (int filtered = 0; filtered < 2; filtered++) begin
-        bit [6:0] base;
-        base = kind == 0 ? dut.u_bucket.scrub_word[6:0] : 7'(30 * kind);
+    for (int set = 0; set < 4; set++) begin
+      for (int forwarded = 0; forwarded < 2; forwarded++) begin
+        bit [7:0] base;
+        base = set == 0 ? dut.u_bucket.scrub_word : set_start[set];
         held_map = "";
-        if (filtered) begin
+        if (!forwarded) begin
           // tails for the next words, claimed, then the oldest end moved into a later block
           longint last_tail;
           bit [127:0] header;
           wait_quiet();
-          if (kind == 0)
-            base = dut.u_bucket.scrub_word[6:0];
-          for (int k = 0; k < (kind == 0 ? 3 * SCRUB_ROUNDS : SCRUB_ROUNDS); k++) begin
+          if (set == 0)
+            base = dut.u_bucket.scrub_word;
+          for (int k = 0; k < (set == 0 ? 3 * SCRUB_ROUNDS : SCRUB_ROUNDS); k++) begin
             bit [6:0] index;
-            index = base + 7'(k);
+            index = base[6:0] + 7'(k);
             header = header_on_chains(16'h0D5E, index, index);
             last_tail = send_header(header);
             autoclaim[last_tail] = 1;
@@ -2423,7 +2445,7 @@
           while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
             int spacer;
             spacer = random_below(32);
-            header = header_on_chains(16'h0D5F, base + 7'd64 + spacer[6:0], base + 7'd64 + spacer[6:0]);
+            header = header_on_chains(16'h0D5F, base[6:0] + 7'd64 + spacer[6:0], base[6:0] + 7'd64 + spacer[6:0]);
             autoclaim[send_header(header)] = 1;
           end
           claim_all();
@@ -2432,41 +2454,39 @@
         for (int round = 0; round < SCRUB_ROUNDS; round++) begin
           int offset;
           offset = SCRUB_OFFSET_FIRST + round;
-          target = {kind[1], kind[0], base + 7'(round)};
-          scrub_round(kind != 0, target, filtered, offset, context_id + 16'(round), misses, probes, placed, held, lost,
-                      round_races, word);
+          target = base + 8'(round);
+          scrub_round(set != 0, target, forwarded, offset, context_id + 16'(round), misses, probes, placed, held,
+                      lost, round_races, word);
           races += round_races;
           placed_total += placed;
-          round_count[word[8:7]]++;
-          held_count[word[8:7]][filtered] += held;
-          if (round_count[word[8:7]] == 1)
-            first_word[word[8:7]] = word;
-          last_word[word[8:7]] = word;
+          if (set_rounds[set] == 0)
+            first_word[set] = word;
+          last_word[set] = word;
+          set_rounds[set]++;
+          held_count[word[7]][forwarded] += held;
           held_map = {held_map, $sformatf(" %0d", lost ? 2 : held)};
         end
-        $display("scrub hold, %s rows, %s tail: by offset %0d to %0d from the lock, 1 in the tail stage while the scrub held its index, 2 lost:%s",
-                 row_name[kind], filtered ? "filtered" : "forwarded", SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
+        $display("scrub hold, words %0d on, %s tail: by offset %0d to %0d from the lock, 1 held in the tail stage with a stale tail, 2 lost:%s",
+                 first_word[set], tail_name[forwarded], SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
       end
       context_id += 16'h10;
     end
 
-    // every row kind needs a held append of each tail kind
+    // each memory needs a held append of each tail kind
     each_held = 1;
     rows = "";
     holds = "";
-    for (int kind = 0; kind < 4; kind++) begin
-      each_held &= held_count[kind][0] > 0 && held_count[kind][1] > 0;
-      if (round_count[kind] > 0)
-        rows = {rows, $sformatf("%s%0d %s rows (words %0d to %0d)", kind == 0 ? "" : ", ", round_count[kind],
-                                row_name[kind], first_word[kind], last_word[kind])};
-      else
-        rows = {rows, $sformatf("%s0 %s rows", kind == 0 ? "" : ", ", row_name[kind])};
-      holds = {holds, $sformatf("%s%0d/%0d on %s rows", kind == 0 ? "" : ", ", held_count[kind][0],
-                                held_count[kind][1], row_name[kind])};
+    for (int set = 0; set < 4; set++)
+      rows = {rows, $sformatf("%s%0d%s on words %0d to %0d", set == 0 ? "" : ", ", set_rounds[set],
+                              set == 0 ? " rounds" : "", first_word[set], last_word[set])};
+    for (int memory = 0; memory < 2; memory++) begin
+      each_held &= held_count[memory][0] > 0 && held_count[memory][1] > 0;
+      holds = {holds, $sformatf("%s%0d/%0d on %s words", memory == 0 ? "" : ", ", held_count[memory][0],
+                                held_count[memory][1], memory_name[memory])};
     end
     good = report.errors == errors_before && misses == 0 && races == 0 && each_held
            && placed_total == 8 * SCRUB_ROUNDS;
-    summary = $sformatf("%0d of %0d probes by source and by tag find an entry appended %0d to %0d cycles from the scrub's lock of its chain's word, and the entry after it, in rounds on %s; %0d of %0d entries accepted as planned; appends with a forwarded/filtered stale tail that met the lock in the tail stage: %s; %0d scrub races",
+    summary = $sformatf("%0d of %0d probes by source and by tag find the entries appended %0d to %0d cycles from the scrub's lock of their chain's head word, and the entry after them, in %s (words 0 to 127 source, 128 to 255 tag); %0d of %0d entries accepted as planned; appends held in the tail stage with a stale tail from the table/one forwarded to the next append: %s; %0d scrub races",
                         probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, rows, placed_total,
                         8 * SCRUB_ROUNDS, holds, races);
     if (!good)
