@@ -2298,15 +2298,19 @@
   // reads. In a table round T was placed before the round and the oldest end has since moved a block or
   // more past it. In a forwarded round T is claimed and reclaimed just before N, and a second entry F
   // follows N at once, so that N's tail is forwarded to F when the scrub has held N in the tail stage.
+  // With `first` set, the scrub's wait count is raised to 8 as it starts its read, as after 8 cycles on
+  // a busy memory, so that the read ranks above a head write and only the scrub's lock keeps them apart.
   // Once the scrub has moved on, an entry M is appended on the same chains and links behind them, so a
   // head that the scrub erased loses the round's entries. Each must be found by source and by tag. They
   // are then claimed by log walks on the round's own context, which reach them even when a chain lost
   // them, so that a lost round does not hold the oldest end in the rounds after it.
-  task automatic scrub_round(bit move, bit [7:0] target, bit forwarded, int offset, bit [15:0] context_id,
-                             inout int misses, inout int probes, output bit placed, output bit held, output bit lost,
-                             output int races, output bit [7:0] word);
+  task automatic scrub_round(bit move, bit [7:0] target, bit forwarded, bit first, int offset,
+                             bit [15:0] context_id, inout int misses, inout int probes, output bit placed,
+                             output bit held, output bit lost, output int races, output bit [7:0] word);
     longint lock_cycle;
     longint races_before;
+    longint waits_before;
+    longint firsts_before;
     bit [6:0] index;
     bit on_tag;
     bit [127:0] tail;
@@ -2322,6 +2326,8 @@
 
     wait_quiet();
     races_before = scrub_races;
+    waits_before = scrub_lock_waits;
+    firsts_before = scrub_first_reads;
     if (move)
       move_scrub(target, SCRUB_LEAD);
     wait_scrub_timer(200, lock_cycle, word);
@@ -2338,18 +2344,27 @@
       follower = header_on_chains(context_id, index, index);
       next = send_header(follower, lock_cycle + offset);
     end
+    if (first) begin
+      while (dut.u_bucket.scrub_state != SCRUB_READ_STATE)
+        @(negedge core_clk);
+      dut.u_bucket.scrub_wait = 5'd8;
+    end
     wait_accepted(forwarded ? next : arrival);
     placed = header_cycle[arrival % RING] == lock_cycle + offset;
     while (dut.u_bucket.scrub_locked || dut.u_bucket.scrub_state != 0)
       @(negedge core_clk);
     wait_cycles(10);
 
-    // held in the tail stage with a tail that is not live on the scrubbed memory
+    // held in the tail stage, or with `first` the lock held back, by an append whose tail on the
+    // scrubbed memory is not live
     slot = arrival % RING;
     stale = on_tag ? !tail_live_tag[slot] && !tail_forward_tag[slot]
                    : !tail_live_source[slot] && !tail_forward_source[slot];
     passed_on = !forwarded || (on_tag ? tail_forward_tag[next % RING] : tail_forward_source[next % RING]);
-    held = scrub_hold_cycles[slot] > 0 && stale && passed_on;
+    if (first)
+      held = scrub_lock_waits > waits_before && scrub_first_reads > firsts_before && stale;
+    else
+      held = scrub_hold_cycles[slot] > 0 && stale && passed_on;
 
     after = header_on_chains(context_id, index, index);
     wait_accepted(send_header(after));
@@ -2369,9 +2384,9 @@
     races = int'(scrub_races - races_before);
     lost = misses != misses_before || races != 0;
     if (lost)
-      $display("scrub hold, %s tail: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
-               forwarded ? "forwarded" : "table", word, offset, tail_lookup_cycle[slot] - lock_cycle,
-               scrub_hold_cycles[slot], misses - misses_before, races);
+      $display("scrub hold, %s tail%s: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
+               forwarded ? "forwarded" : "table", first ? ", scrub first" : "", word, offset,
+               tail_lookup_cycle[slot] - lock_cycle, scrub_hold_cycles[slot], misses - misses_before, races);
   endtask
 
   localparam int SCRUB_OFFSET_FIRST = -7;
@@ -2383,21 +2398,21 @@
   // indices 96 on, tag indices 30 on and tag indices 90 on. The scrub takes 513 cycles a word and
   // reaches the tag memory on its own only after about 66,000 cycles, so the last three sets move it to
   // their words with SCRUB_LEAD cycles left on its timer. Each memory is met in both halves of its index
-  // range.
+  // range. The kinds of round are table, forwarded, and table with the scrub's read first.
   task automatic scrub_holds_append();
     bit [15:0] context_id;
     int misses;
     int probes;
     int races;
     int placed_total;
-    int held_count[2][2];
+    int held_count[2][3];
     int set_rounds[4];
     bit [7:0] first_word[4];
     bit [7:0] last_word[4];
     bit [7:0] set_start[4];
     string held_map;
     string memory_name[2];
-    string tail_name[2];
+    string kind_name[3];
     int errors_before;
     bit placed;
     bit held;
@@ -2412,7 +2427,7 @@
     string summary;
 
     memory_name = '{"source", "tag"};
-    tail_name = '{"table", "forwarded"};
+    kind_name = '{"table tail", "forwarded tail", "table tail, scrub first"};
     set_start = '{8'd0, 8'd96, 8'd158, 8'd218};
     errors_before = report.errors;
     context_id = 16'h0D60;
@@ -2420,12 +2435,14 @@
     probes = 0;
     races = 0;
     placed_total = 0;
-    held_count = '{'{0, 0}, '{0, 0}};
+    held_count = '{'{0, 0, 0}, '{0, 0, 0}};
     set_rounds = '{0, 0, 0, 0};
     settle("scrub hold");
     for (int set = 0; set < 4; set++) begin
-      for (int forwarded = 0; forwarded < 2; forwarded++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        bit forwarded;
         bit [7:0] base;
+        forwarded = kind == 1;
         base = set == 0 ? dut.u_bucket.scrub_word : set_start[set];
         held_map = "";
         if (!forwarded) begin
@@ -2455,19 +2472,19 @@
           int offset;
           offset = SCRUB_OFFSET_FIRST + round;
           target = base + 8'(round);
-          scrub_round(set != 0, target, forwarded, offset, context_id + 16'(round), misses, probes, placed, held,
-                      lost, round_races, word);
+          scrub_round(set != 0, target, forwarded, kind == 2, offset, context_id + 16'(round), misses, probes,
+                      placed, held, lost, round_races, word);
           races += round_races;
           placed_total += placed;
           if (set_rounds[set] == 0)
             first_word[set] = word;
           last_word[set] = word;
           set_rounds[set]++;
-          held_count[word[7]][forwarded] += held;
+          held_count[word[7]][kind] += held;
           held_map = {held_map, $sformatf(" %0d", lost ? 2 : held)};
         end
-        $display("scrub hold, words %0d on, %s tail: by offset %0d to %0d from the lock, 1 held in the tail stage with a stale tail, 2 lost:%s",
-                 first_word[set], tail_name[forwarded], SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
+        $display("scrub hold, words %0d on, %s: by offset %0d to %0d from the lock, 1 held by the scrub or holding it with a stale tail, 2 lost:%s",
+                 first_word[set], kind_name[kind], SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
       end
       context_id += 16'h10;
     end
@@ -2480,15 +2497,15 @@
       rows = {rows, $sformatf("%s%0d%s on words %0d to %0d", set == 0 ? "" : ", ", set_rounds[set],
                               set == 0 ? " rounds" : "", first_word[set], last_word[set])};
     for (int memory = 0; memory < 2; memory++) begin
-      each_held &= held_count[memory][0] > 0 && held_count[memory][1] > 0;
-      holds = {holds, $sformatf("%s%0d/%0d on %s words", memory == 0 ? "" : ", ", held_count[memory][0],
-                                held_count[memory][1], memory_name[memory])};
+      each_held &= held_count[memory][0] > 0 && held_count[memory][1] > 0 && held_count[memory][2] > 0;
+      holds = {holds, $sformatf("%s%0d/%0d/%0d on %s words", memory == 0 ? "" : ", ", held_count[memory][0],
+                                held_count[memory][1], held_count[memory][2], memory_name[memory])};
     end
     good = report.errors == errors_before && misses == 0 && races == 0 && each_held
-           && placed_total == 8 * SCRUB_ROUNDS;
-    summary = $sformatf("%0d of %0d probes by source and by tag find the entries appended %0d to %0d cycles from the scrub's lock of their chain's head word, and the entry after them, in %s (words 0 to 127 source, 128 to 255 tag); %0d of %0d entries accepted as planned; appends held in the tail stage with a stale tail from the table/one forwarded to the next append: %s; %0d scrub races",
+           && placed_total == 12 * SCRUB_ROUNDS;
+    summary = $sformatf("%0d of %0d probes by source and by tag find the entries appended %0d to %0d cycles from the scrub's lock of their chain's head word, and the entry after them, in %s (words 0 to 127 source, 128 to 255 tag); %0d of %0d entries accepted as planned; appends with a stale tail held in the tail stage (tail from the table/forwarded to the next append) or holding the lock of a scrub whose read ranks first: %s; %0d scrub races",
                         probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, rows, placed_total,
-                        8 * SCRUB_ROUNDS, holds, races);
+                        12 * SCRUB_ROUNDS, holds, races);
     if (!good)
       $display("CHECK scrub-holds-append failed: %s", summary);
     check(good, "scrub-holds-append", summary);

@@ -328,6 +328,34 @@
     end
   end
 
+  // cycles that the scrub spends in its lock state while an append holds its index in the tail, write or
+  // drain stage, and scrub reads that rank above appends after 8 cycles of waiting
+  localparam int SCRUB_LOCK_STATE = 1;
+  localparam int SCRUB_READ_STATE = 2;
+  longint scrub_lock_waits;
+  longint scrub_first_reads;
+
+  function automatic bit append_holds_scrub_index();
+    bit [6:0] index;
+    index = dut.u_bucket.scrub_row[6:0];
+    if (dut.u_bucket.scrub_on_tag)
+      return (dut.u_bucket.stage_tag_hold && dut.u_bucket.stage_tag_index == index)
+             || (dut.u_bucket.write_tag_hold && dut.u_bucket.write_tag_index == index)
+             || (dut.u_bucket.drain_tag_hold && dut.u_bucket.drain_tag_index == index);
+    return (dut.u_bucket.stage_source_hold && dut.u_bucket.stage_source_index == index)
+           || (dut.u_bucket.write_source_hold && dut.u_bucket.write_source_index == index)
+           || (dut.u_bucket.drain_source_hold && dut.u_bucket.drain_source_index == index);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      if (dut.u_bucket.scrub_state == SCRUB_LOCK_STATE && append_holds_scrub_index())
+        scrub_lock_waits++;
+      if (dut.u_bucket.scrub_state == SCRUB_READ_STATE && dut.u_bucket.scrub_served && dut.u_bucket.scrub_first)
+        scrub_first_reads++;
+    end
+  end
+
   function automatic void watch_summary();
     $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
