@@ -2383,10 +2383,17 @@
     claim_all();
     races = int'(scrub_races - races_before);
     lost = misses != misses_before || races != 0;
-    if (lost)
-      $display("scrub hold, %s tail%s: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
-               forwarded ? "forwarded" : "table", first ? ", scrub first" : "", word, offset,
-               tail_lookup_cycle[slot] - lock_cycle, scrub_hold_cycles[slot], misses - misses_before, races);
+    if (lost) begin
+      string kind_name;
+      kind_name = "table tail";
+      if (forwarded)
+        kind_name = "forwarded tail";
+      if (first)
+        kind_name = "table tail, scrub first";
+      $display("scrub hold, %s: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
+               kind_name, word, offset, tail_lookup_cycle[slot] - lock_cycle, scrub_hold_cycles[slot],
+               misses - misses_before, races);
+    end
   endtask
 
   localparam int SCRUB_OFFSET_FIRST = -7;
@@ -2491,15 +2498,16 @@
 
     // each memory needs a held append of each tail kind
     each_held = 1;
-    rows = "";
     holds = "";
-    for (int set = 0; set < 4; set++)
-      rows = {rows, $sformatf("%s%0d%s on words %0d to %0d", set == 0 ? "" : ", ", set_rounds[set],
-                              set == 0 ? " rounds" : "", first_word[set], last_word[set])};
+    rows = $sformatf("%0d rounds on words %0d to %0d", set_rounds[0], first_word[0], last_word[0]);
+    for (int set = 1; set < 4; set++)
+      rows = {rows, $sformatf(", %0d on words %0d to %0d", set_rounds[set], first_word[set], last_word[set])};
     for (int memory = 0; memory < 2; memory++) begin
       each_held &= held_count[memory][0] > 0 && held_count[memory][1] > 0 && held_count[memory][2] > 0;
-      holds = {holds, $sformatf("%s%0d/%0d/%0d on %s words", memory == 0 ? "" : ", ", held_count[memory][0],
-                                held_count[memory][1], held_count[memory][2], memory_name[memory])};
+      if (memory > 0)
+        holds = {holds, ", "};
+      holds = {holds, $sformatf("%0d/%0d/%0d on %s words", held_count[memory][0], held_count[memory][1],
+                                held_count[memory][2], memory_name[memory])};
     end
     good = report.errors == errors_before && misses == 0 && races == 0 && each_held
            && placed_total == 12 * SCRUB_ROUNDS;
