@@ -55,8 +55,10 @@ module umq_order #(
   assign older = age;
 
   // An entry that an older search is claiming is claimed in the end, by that search or by an older one,
-  // so a younger search on the same slot gives it up at once and moves on. Equal receives then take
-  // successive entries instead of all waiting on the first.
+  // so a younger search on the same slot gives it up and moves on. Equal receives then take successive
+  // entries instead of all waiting on the first. The finding is registered to keep the compare off the
+  // walkers' evaluation paths, so it names the slot that each walker held in the cycle before.
+  reg  [WALKERS-1:0] doomed_q;
   genvar c;
   genvar d;
   generate
@@ -66,9 +68,17 @@ module umq_order #(
         assign ahead_on_slot[d] = age[d*WALKERS + c] && claim_active[d]
                                 && (claim_slot[d*10 +: 10] == claim_slot[c*10 +: 10]);
       end
-      assign doomed[c] = |ahead_on_slot;
+      always @(posedge clk) begin
+        if (reset) begin
+          doomed_q[c] <= 1'b0;
+        end else begin
+          doomed_q[c] <= |ahead_on_slot;
+        end
+      end
     end
   endgenerate
+
+  assign doomed = doomed_q;
 
   // first stage: which older searches are short of each walker's target
   reg  [WALKERS*WALKERS-1:0] blocked_by;

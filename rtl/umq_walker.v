@@ -204,7 +204,11 @@ module umq_walker (
   wire log_claim = broadcast_valid && broadcast_claim && !broadcast_pending;
   wire hit_hop = log_claim && (broadcast_slot == hop_slot);
   wire hit_current = log_claim && (broadcast_slot == current_slot);
-  wire kill_log = (hit_current && !broadcast_self) || (doomed && (state == STATE_CLAIM));
+  // The ordering check's finding on an older claim of this slot is a cycle old, so it is ignored in the
+  // cycle after the current entry changes.
+  reg  current_fresh;
+  wire taken_ahead = doomed && !current_fresh;
+  wire kill_log = (hit_current && !broadcast_self) || (taken_ahead && (state == STATE_CLAIM));
   wire kill_pending = broadcast_valid && broadcast_claim && broadcast_pending && !broadcast_self
                     && (broadcast_seq[11:0] == current_seq);
   wire granted = broadcast_valid && broadcast_self;
@@ -231,10 +235,10 @@ module umq_walker (
   wire [11:0] next_seq = (chain_type == TYPE_LOG) ? log_next_seq : current_seq + {2'd0, next_step};
   wire        next_in_snap = earlier(next_seq, snap[11:0]);
   wire        entry_ok = !current_head_check || head_ok;
-  wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && !doomed && match_q;
+  wire        live = entry_ok && !current_reread && !pointer_tomb && !dead && !hit_current && !taken_ahead && match_q;
   wire        empty_chain = current_head_check && !head_ok;
   // a claimed entry passes its own predecessor on; any other entry becomes the predecessor
-  wire        step_tomb = pointer_tomb || dead || hit_current || doomed;
+  wire        step_tomb = pointer_tomb || dead || hit_current || taken_ahead;
   wire [10:0] eval_pred = (chain_type == TYPE_LOG) ? 11'd0 : (step_tomb ? current_pred : {1'b1, current_slot});
   wire        return_tomb = return_pointer[22] || dead || hit_current;
   wire        snapshot_linked = !earlier(frontier_read, snap[11:0]);
@@ -409,6 +413,10 @@ module umq_walker (
 
   wire query_seized = broadcast_valid && broadcast_claim && broadcast_pending && (broadcast_seq[11:0] == query_seq[11:0]);
   wire query_match = (state == STATE_QUERY) && query_done && query_found && !query_seized;
+
+  always @(posedge clk) begin
+    current_fresh <= keep_grant || ahead_kill || held_kill || query_match;
+  end
 
   umq_gated_register #(.WIDTH(12)) u_current_seq (
     .clk     (clk),
