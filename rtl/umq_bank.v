@@ -98,12 +98,14 @@ module umq_bank #(
   wire [31:0]  pointer_read_data;
 
   // The engine picks its next update in the cycle in which its write is granted, so that updates follow
-  // each other without an idle cycle. The update being written is left out of that pick.
+  // each other without an idle cycle. The update waiting to be written is left out of the pick in every
+  // write cycle, so that the pick does not wait for the port grant.
   wire       finishing;
+  wire       writing_now = (engine_phase == ENGINE_WRITE);
   wire [HOLD_DEPTH-1:0] hold_open = hold_valid
-                                  & ~((finishing && (engine_kind == KIND_TOMB)) ? (4'd1 << engine_hold) : 4'd0);
-  wire [15:0] link_open = link_valid & ~((finishing && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0);
-  wire       splice_open = splice_valid && !(finishing && (engine_kind == KIND_SPLICE));
+                                  & ~((writing_now && (engine_kind == KIND_TOMB)) ? (4'd1 << engine_hold) : 4'd0);
+  wire [15:0] link_open = link_valid & ~((writing_now && (engine_kind == KIND_LINK)) ? (16'd1 << engine_link) : 16'd0);
+  wire       splice_open = splice_valid && !(writing_now && (engine_kind == KIND_SPLICE));
 
   // next update for the engine: tombstones first
   reg        pick_hold_valid;
@@ -167,7 +169,7 @@ module umq_bank #(
         start_word = recent_word[k*25 +: 25];
       end
     end
-    if (finishing && (engine_row == start_row)) begin
+    if (writing_now && (engine_row == start_row)) begin
       start_hit = 1'b1;
       start_word = engine_data[24:0];
     end
