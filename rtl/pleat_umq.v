@@ -1,5 +1,10 @@
+// the walker count, 8 to 24, may be given at build time
+`ifndef UMQ_WALKERS
+`define UMQ_WALKERS 10
+`endif
+
 module pleat_umq #(
-  parameter WALKERS = 10
+  parameter WALKERS = `UMQ_WALKERS
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,

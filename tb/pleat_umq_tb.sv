@@ -59,7 +59,7 @@ module pleat_umq_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
-  pleat_umq #(.WALKERS(WALKERS)) dut (
+  pleat_umq dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .hdr_valid(hdr_valid),
