@@ -15,9 +15,7 @@ module link_pending_check (
   (* anyseq *) wire         new_done;
   (* anyseq *) wire [15:0]  link_done;
   (* anyseq *) wire         source_accept;
-  (* anyseq *) wire [20:0]  source_read_data;
   (* anyseq *) wire         tag_accept;
-  (* anyseq *) wire [20:0]  tag_read_data;
   (* anyseq *) wire         compact_locked;
   (* anyseq *) wire [6:0]   compact_source_index;
   (* anyseq *) wire [6:0]   compact_tag_index;
@@ -36,10 +34,8 @@ module link_pending_check (
     .new_valid (), .new_slot (), .new_log (), .new_pointer (), .new_done (new_done),
     .link_request (link_request), .link_slot (), .link_set_source (), .link_set_tag (), .link_value (),
     .link_done (link_done),
-    .source_valid (), .source_write (), .source_row (), .source_data (), .source_accept (source_accept),
-    .source_read_data (source_read_data),
-    .tag_valid (), .tag_write (), .tag_row (), .tag_data (), .tag_accept (tag_accept),
-    .tag_read_data (tag_read_data),
+    .source_valid (), .source_row (), .source_data (), .source_accept (source_accept),
+    .tag_valid (), .tag_row (), .tag_data (), .tag_accept (tag_accept),
     .compact_locked (compact_locked), .compact_source_index (compact_source_index),
     .compact_tag_index (compact_tag_index),
     .scrub_locked (scrub_locked), .scrub_tag (scrub_tag), .scrub_index (scrub_index),
