@@ -209,13 +209,16 @@
   // Tail table: each append's link decision against the last linked entry of its chains, kept here
   // with full sequence numbers. The tail rows of the bucket memories are never accessed after the sweep.
   longint tail_decisions;
-  bit [19:0] shadow_source_seq[128];
-  bit [19:0] shadow_tag_seq[128];
+  longint shadow_source_seq[128];
+  longint shadow_tag_seq[128];
   bit shadow_source_valid[128];
   bit shadow_tag_valid[128];
+  longint link_full;
+  bit [19:0] link_last;
 
-  function automatic bit shadow_live(bit valid, bit [19:0] tail, bit [19:0] oldest, bit [19:0] seq);
-    return valid && ((tail - oldest) < (seq - oldest));
+  // the 20-bit sequence numbers of the block extended past their wrap
+  function automatic bit shadow_live(bit valid, longint tail, longint oldest, longint seq);
+    return valid && tail >= oldest && tail < seq;
   endfunction
 
   always @(posedge core_clk) begin
@@ -224,7 +227,17 @@
         shadow_source_valid[c] = 0;
         shadow_tag_valid[c] = 0;
       end
+      link_full = 0;
+      link_last = 0;
     end else if (reset_seen) begin
+      longint stage_full;
+      longint oldest_full;
+      stage_full = link_full + longint'(20'(dut.u_append.stage_seq - link_last));
+      oldest_full = stage_full - longint'(20'(dut.u_append.stage_seq - dut.u_append.oldest_seq));
+      if (dut.u_append.stage_to_link) begin
+        link_full = stage_full;
+        link_last = dut.u_append.stage_seq;
+      end
       if (dut.u_bucket.source_enable && dut.u_bucket.source_address[7])
         fail($sformatf("tail table: source bucket row %0d accessed", dut.u_bucket.source_address));
       if (dut.u_bucket.tag_enable && dut.u_bucket.tag_address[7])
@@ -237,23 +250,22 @@
         source_chain = dut.u_append.stage_source;
         tag_chain = dut.u_append.stage_tag;
         source_expected = shadow_live(shadow_source_valid[source_chain], shadow_source_seq[source_chain],
-                                      dut.u_append.oldest_seq, dut.u_append.stage_seq);
-        tag_expected = shadow_live(shadow_tag_valid[tag_chain], shadow_tag_seq[tag_chain],
-                                   dut.u_append.oldest_seq, dut.u_append.stage_seq);
+                                      oldest_full, stage_full);
+        tag_expected = shadow_live(shadow_tag_valid[tag_chain], shadow_tag_seq[tag_chain], oldest_full, stage_full);
         tail_decisions++;
         if (dut.u_append.source_live != source_expected
-            || (source_expected && dut.u_append.source_tail[9:0] != shadow_source_seq[source_chain][9:0]))
+            || (source_expected && dut.u_append.source_tail[9:0] != 10'(shadow_source_seq[source_chain])))
           fail($sformatf("tail table: append %0d takes source tail %0d as live %0d, last linked entry %0d live %0d",
                          dut.u_append.stage_seq, dut.u_append.source_tail[11:0], dut.u_append.source_live,
                          shadow_source_seq[source_chain], source_expected));
         if (dut.u_append.tag_live != tag_expected
-            || (tag_expected && dut.u_append.tag_tail[9:0] != shadow_tag_seq[tag_chain][9:0]))
+            || (tag_expected && dut.u_append.tag_tail[9:0] != 10'(shadow_tag_seq[tag_chain])))
           fail($sformatf("tail table: append %0d takes tag tail %0d as live %0d, last linked entry %0d live %0d",
                          dut.u_append.stage_seq, dut.u_append.tag_tail[11:0], dut.u_append.tag_live,
                          shadow_tag_seq[tag_chain], tag_expected));
-        shadow_source_seq[source_chain] = dut.u_append.stage_seq;
+        shadow_source_seq[source_chain] = stage_full;
         shadow_source_valid[source_chain] = 1;
-        shadow_tag_seq[tag_chain] = dut.u_append.stage_seq;
+        shadow_tag_seq[tag_chain] = stage_full;
         shadow_tag_valid[tag_chain] = 1;
       end
     end
