@@ -181,14 +181,18 @@ module umq_append (
 
   wire forward_source_hit = stage_to_link && !stage_claimed && (stage_source == prepare_source_index);
   wire forward_tag_hit = stage_to_link && !stage_claimed && (stage_tag == prepare_tag_index);
-  wire [12:0] source_lookup = forward_source_hit ? {1'b1, stage_seq[11:0]}
-                            : {source_tail_valid[prepare_source_index], source_tail_seq[prepare_source_index]};
-  wire [12:0] tag_lookup = forward_tag_hit ? {1'b1, stage_seq[11:0]}
-                         : {tag_tail_valid[prepare_tag_index], tag_tail_seq[prepare_tag_index]};
-
   wire        tail_write = stage_to_link && !stage_claimed;
   wire        epoch_start = stage_to_link && (stage_seq[9:0] == 10'd0);
   wire [1:0]  epoch_dropped = stage_seq[11:10] - 2'd2;
+
+  // a row dropped in the cycle of its lookup is taken as dropped
+  wire [11:0] source_row_seq = source_tail_seq[prepare_source_index];
+  wire [11:0] tag_row_seq = tag_tail_seq[prepare_tag_index];
+  wire        source_row_valid = source_tail_valid[prepare_source_index]
+                               && !(epoch_start && (source_row_seq[11:10] == epoch_dropped));
+  wire        tag_row_valid = tag_tail_valid[prepare_tag_index] && !(epoch_start && (tag_row_seq[11:10] == epoch_dropped));
+  wire [12:0] source_lookup = forward_source_hit ? {1'b1, stage_seq[11:0]} : {source_row_valid, source_row_seq};
+  wire [12:0] tag_lookup = forward_tag_hit ? {1'b1, stage_seq[11:0]} : {tag_row_valid, tag_row_seq};
 
   // The tables have no reset. They are cleared while the bucket sweep runs after a core reset, and no
   // header is taken before the sweep ends.

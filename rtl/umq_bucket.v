@@ -94,11 +94,15 @@ module umq_bucket #(
   assign scrub_index = scrub_row[6:0];
 
   // While the log holds more than BACKLOG entries, the oldest end's head writes rank above appends.
-  // Appends at full rate otherwise take the slots that reclaim needs, the log grows, and appends then
-  // read more tails and leave more heads for the oldest end to write.
+  // Appends at full rate otherwise take the slots that reclaim needs and the log grows. A splice access
+  // that has waited 8 cycles ranks above appends too, because appends faster than one in four cycles,
+  // each starting a chain, can otherwise fill the splicer's claim queue and hold claims back.
   reg  backlog;
-  wire source_oldest_first = backlog && compact_source_valid && !compact_source_spare;
-  wire tag_oldest_first = backlog && compact_tag_valid && !compact_tag_spare;
+  reg  [3:0] splice_source_wait;
+  reg  [3:0] splice_tag_wait;
+  wire source_compact_first = compact_source_valid
+                           && (compact_source_spare ? splice_source_wait[3] : backlog);
+  wire tag_compact_first = compact_tag_valid && (compact_tag_spare ? splice_tag_wait[3] : backlog);
 
   // A scrub access that has waited 8 cycles ranks above appends and the compactor, so that a busy
   // memory never lets it reach the 16-cycle rule of req_ready.
@@ -112,17 +116,17 @@ module umq_bucket #(
   wire source_sweep = !sweep_done;
   wire source_search = sweep_done && search_valid && !search_tag;
   wire source_append = sweep_done && !source_search && !source_scrub_first && append_source_valid
-                     && !source_oldest_first;
+                     && !source_compact_first;
   wire source_compact = sweep_done && !source_search && !source_scrub_first && compact_source_valid
-                      && (!append_source_valid || source_oldest_first);
+                      && (!append_source_valid || source_compact_first);
   wire source_scrub = sweep_done && !source_search && source_scrub_wants
                     && (source_scrub_first || (!append_source_valid && !compact_source_valid));
 
   wire tag_sweep = !sweep_done;
   wire tag_search = sweep_done && search_valid && search_tag;
-  wire tag_append = sweep_done && !tag_search && !tag_scrub_first && append_tag_valid && !tag_oldest_first;
+  wire tag_append = sweep_done && !tag_search && !tag_scrub_first && append_tag_valid && !tag_compact_first;
   wire tag_compact = sweep_done && !tag_search && !tag_scrub_first && compact_tag_valid
-                   && (!append_tag_valid || tag_oldest_first);
+                   && (!append_tag_valid || tag_compact_first);
   wire tag_scrub = sweep_done && !tag_search && tag_scrub_wants
                  && (tag_scrub_first || (!append_tag_valid && !compact_tag_valid));
 
@@ -254,8 +258,20 @@ module umq_bucket #(
   always @(posedge clk) begin
     if (reset) begin
       backlog <= 1'b0;
+      splice_source_wait <= 4'd0;
+      splice_tag_wait <= 4'd0;
     end else begin
       backlog <= (scrub_window[10:0] > BACKLOG);
+      if (!(compact_source_valid && compact_source_spare) || source_compact) begin
+        splice_source_wait <= 4'd0;
+      end else if (!splice_source_wait[3]) begin
+        splice_source_wait <= splice_source_wait + 4'd1;
+      end
+      if (!(compact_tag_valid && compact_tag_spare) || tag_compact) begin
+        splice_tag_wait <= 4'd0;
+      end else if (!splice_tag_wait[3]) begin
+        splice_tag_wait <= splice_tag_wait + 4'd1;
+      end
     end
   end
 
