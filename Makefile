@@ -141,7 +141,7 @@ $(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl flow/extract.tcl
 # base one is.
 ECO_DIR := build/eco
 ECO_START := $(RESULTS)/6_final
-ECO_ROUNDS := 2
+ECO_ROUNDS := 3
 ECO_RESULTS := $(BUILD_DIR)/results/asap7/$(TOP)/eco
 ECO_FINAL := $(ECO_DIR)/round$(ECO_ROUNDS)
 ECO_ROUND = ECO_OUT=$(abspath $(ECO_DIR)) ECO_SDC=eco/$(TOP)_eco_flow.sdc ECO_EXTRACT="$(EXTRACT)" FLOW_HOME=$(FLOW_HOME)
