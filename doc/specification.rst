@@ -56,7 +56,7 @@ Unit               Module                  Function
 ingress            ``umq_ingress``         8-entry header FIFO, sequence numbers, chain hashes,
                                            match against headers not yet linked
 append             ``umq_append``          slot allocation at the tail, log and pointer writes,
-                                           chain linking
+                                           tail table, chain linking
 bank controller    ``umq_bank`` (4)        arbitration of one log bank and its pointer bank,
                                            read-modify-write sequencing, held tombstones
 bucket controller  ``umq_bucket``          both bucket memories, chain-index locks, initial sweep,
@@ -65,7 +65,8 @@ dispatch           ``umq_dispatch``        request register, hash, head read, wa
 walker             ``umq_walker``          key, snapshot, current slot, hop register, compare
                    (``WALKERS``)
 crossbar           ``umq_crossbar``        read return from the four bank pairs to every walker
-ordering check     ``umq_order``           age comparison, claim grant, claim broadcast
+ordering check     ``umq_order``           age comparison, claim grant, claim broadcast, entries
+                                           given up to an older claim
 compactor          ``umq_compact``         tombstone reclaim and oldest-end advance
 splicer            ``umq_splice``          claim queue, recent-claim table, head splices and
                                            inner splices, within the compactor
@@ -93,26 +94,33 @@ chain pointers and slot state    ``fakeram7_256x32``   4      source next, tag n
                                                               each), tombstone, unlinked from source, unlinked
                                                               from tag
 source buckets                   ``fakeram7_256x32``   1      rows 0 to 127 hold chain heads, rows 128 to 255
-                                                              their tails
+                                                              are unused
 tag buckets                      ``fakeram7_256x32``   1      the same for tag chains
 ===============================  ====================  =====  ===================================================
 
 Slot ``i`` lives in log bank and pointer bank ``i[1:0]`` at row ``i[9:2]``, so
 consecutive appends rotate over the four banks, and a log bank and its
 pointer bank are always addressed together. A sequence number is 20 bits and
-the slot is its low 10 bits. Head and tail words hold a valid bit and the
-entry's sequence number. A chain is empty when its tail's sequence number is
-outside the live window, which runs from the oldest end to the last linked
-entry, so emptying a chain costs no bucket write. A scrub rewrites every
-bucket word whose sequence number has left the window as invalid, and visits
-each word within 2^18 appends, so a dormant word cannot alias into the window
-after the 20-bit sequence number wraps.
+the slot is its low 10 bits. A head word holds a valid bit and the sequence
+number of its chain's first entry.
+
+Chain tails are not kept in the bucket memories. The append unit holds a tail
+table in registers, with one row for each of the 128 source and 128 tag chain
+indexes: sequence bits 11:0 of the chain's last linked entry and a valid bit.
+A row is dropped between 1,024 and 2,048 appends after its entry was linked,
+when that entry has left the log, so 12 bits place a valid tail against the
+oldest entry. A chain is empty when its tail is not valid or lies behind the
+oldest end, so emptying a chain costs no write. A scrub rewrites every head
+word whose sequence number has left the live window as invalid, and visits
+each head word about every 132,000 cycles, so a dormant word cannot alias
+into the window after the 20-bit sequence number wraps.
 
 Each macro has one port and no write mask. Only its own controller writes it,
 and a controller runs one read-modify-write on an address at a time. SRAM
 content at power-up is random, so after a core reset both bucket memories are
-swept to invalid (256 cycles) before the ports become ready. Log and pointer
-words need no sweep because no search reaches a slot outside the live window.
+swept to invalid (256 cycles, all rows) before the ports become ready, and the
+tail table is cleared during the same sweep. Log and pointer words need no
+sweep because no search reaches a slot outside the live window.
 Each macro sits behind a wrapper that holds chip enable low in scan shift,
 and logic uses the read data only in the cycle after an enabled read.
 
@@ -122,54 +130,60 @@ Budgets
 Append rate
 ~~~~~~~~~~~
 
-The specification asks for one append every four cycles. In steady state the
-oldest end must reclaim one entry for each append, or the log fills and
-``hdr_ready`` paces appends at the reclaim rate, so its head writes count in
-the budget. The count below takes one search start per append, all on one
-bucket memory, which is the sustained receive workload (every receive names a
-source and claims the oldest entry of its chain).
+The specification asks for one append every four cycles, sustained, with
+tombstone writes and reclaims at full rate and ``WALKERS`` anywhere from 8 to
+24. In steady state the oldest end must reclaim one entry for each append, or
+the log fills and ``hdr_ready`` paces appends at the reclaim rate, so its head
+writes count in the budget. The count below takes one search start per
+append, all on one bucket memory, which is the sustained receive workload
+(every receive names a source and claims the oldest entry of its chain).
 
-==========================================  =================  ==============  ==============
-Access on the busier bucket memory          Chains recur       Chains recur    Last tail 1 to
-                                            after more than 8  within 8        15 blocks of
-                                            appends            appends         64 behind
-==========================================  =================  ==============  ==============
-tail read                                   1                  0 (forwarded)   0 (filtered)
-tail write                                  1                  1               1
-search start                                1                  1               1
-head write, oldest end's or empty chain's   1                  1               1
-total for appends and the oldest end        4                  3               3
-==========================================  =================  ==============  ==============
+==========================================  ==========
+Access on the busier bucket memory          Per append
+==========================================  ==========
+search start                                1
+head write, oldest end's or empty chain's   1
+total for appends and the oldest end        2
+==========================================  ==========
 
-A head write for an empty chain replaces the oldest end's head write, because
-a one-entry chain's oldest entry is its tail and leaves no head to write. The
-oldest end never reads a head. Appends and the oldest end therefore fit in
-four accesses in four cycles in every case, with no room left where chains
-with live tails do not recur. A chain whose last tail lies in a 64-entry
-block 1 to 15 blocks behind the oldest entry's needs no tail read, because
-the append unit keeps each chain's last tail block (Microarchitecture,
-Append). A tail in the oldest entry's own block, or 16 blocks or more
-behind it, is read as before.
+An append takes both tails from the tail table and writes only the head of a
+chain that it starts. A head write for an empty chain replaces the oldest
+end's head write, because a one-entry chain's oldest entry is its tail and
+leaves no head to write. The oldest end never reads a head. Appends and the
+oldest end therefore use two of every four cycles of the busier memory, which
+leaves two for the splicer and the scrub.
 
 The splicer's head write (and, for each chain that the claim's walker did not
-walk, a head read) comes on top. Its accesses rank last and
-never hold ``req_ready`` low, so it takes only slots that the other users
-leave idle. Where none is left, splices wait, and once the claim queue is
-full the ordering check grants no further claim of a log entry until it has
-room, so a burst of claims is slowed to the splicer's pace and none is
-lost. Searches step over the tombstones that stay meanwhile. That costs hops
-and, in such a burst, result time, never the append rate. The scrub adds under 1%. Appends keep the
-head and tail in separate words so that every append update is a blind write.
+walk, a head read) comes on top of the count. Its accesses rank last and never hold
+``req_ready`` low, so it takes only slots that the other users leave idle.
+Where none is left, splices wait, and once the claim queue is full the
+ordering check grants no further claim of a log entry until it has room, so
+a burst of claims is slowed to the splicer's pace and none is lost. Searches
+step over the tombstones that stay meanwhile. That costs hops and, in such a
+burst, result time, never the append rate. The scrub adds under 1%. Every
+bucket write of an append is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
-compactor's read. The splicer's inner splices use only pointer-bank cycles
-that nothing else asks for. A link or tombstone needs no read when its row is among
-the bank's last eight pointer writes, which is the usual case for a tail. That is about eight of the sixteen bank cycles in four cycles, so with
-appends at full rate about half of the pointer-bank cycles remain for hops.
-Append accesses queue at the bank controllers and may run into the next
-append's four cycles, and a tail still being written is forwarded to the next
-append.
+compactor's read. A link or tombstone needs no read when its row is among the
+bank's last eight pointer writes, which is the usual case for a tail. That is
+about eight of the sixteen bank cycles in four cycles, so with appends at full
+rate about half of the pointer-bank cycles remain for hops. Append accesses
+queue at the bank controllers and may run into the next append's four cycles.
+A bank's update engine picks its next update in the cycle in which its write
+is granted, so back-to-back updates take it 3 cycles each when the word is
+read and 1 cycle when it comes from the bank's recent words, with the port
+granted at once. An inner splice that has waited 8 cycles ranks above append
+accesses, because back-to-back appends would otherwise leave it no cycle.
+
+Hops are the other half of the pointer-bank budget. Each receive in flight
+walks past the entries that older receives are claiming. A younger search
+gives up an entry that an older search is claiming as soon as it reaches it,
+and a hop read serves every walker that asks for the same row in that cycle,
+because the crossbar returns the bank's words to every walker. Equal receives
+that step together over claimed entries therefore cost one read where they
+meet. The workload keeps the append rate with these rules at 8, 10, 16 and
+24 walkers (Verification, Sustained receive workload).
 
 Latency
 ~~~~~~~
