@@ -230,9 +230,9 @@ entry at a chain's end is walked until the oldest end passes it.
 
 A claimed entry behind a live entry of the chain that its search walked is
 spliced out behind the last entry before it that the search did not find
-claimed, in bank cycles that nothing else asks for. With no other request or
-header in flight, a search that starts 40 cycles after the claim's result
-transfer no longer walks it. On the claimed entry's other chain it is walked
+claimed, in bank cycles that searches, tombstones and reclaims leave idle.
+With no other request or header in flight, a search that starts 40 cycles
+after the claim's result transfer no longer walks it. On the claimed entry's other chain it is walked
 until the live entries ahead of it are claimed, and so it is on both chains
 for an entry claimed by a search with both wildcards.
 

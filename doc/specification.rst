@@ -37,9 +37,9 @@ inner splice takes a claimed entry out of the chain that its receive walked,
 behind its predecessor, the last entry before it that the walker read and
 did not find claimed. The predecessor's next pointer on that
 chain is rewritten to name the claimed entry's next entry. The rewrite is a read-modify-write of the
-predecessor's pointer word in its bank, in a cycle that no hop, append,
-tombstone or compactor read asks for, and only while the predecessor is in
-the log. A set next pointer therefore moves, but only forward along its chain
+predecessor's pointer word in its bank, in a cycle that no hop, tombstone or
+compactor read asks for, ahead of appends once it has waited 8 cycles, and
+only while the predecessor is in the log. A set next pointer therefore moves, but only forward along its chain
 past claimed entries, and a splice frees no slot. On a chain that the
 receive did not walk (both chains for a receive with both wildcards), a
 tombstone behind a live entry stays linked until the live entries ahead of it
