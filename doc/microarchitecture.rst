@@ -33,21 +33,23 @@ pointer       22         tombstone
 pointer       23         not linked into the source chain
 pointer       24         not linked into the tag chain
 pointer       31:25      zero
-bucket        19:0       sequence number of the chain's head or tail
+bucket        19:0       sequence number of the chain's head
 bucket        20         valid
 bucket        31:21      zero
 ============  =========  ===============================================
 
-Bucket rows 0 to 127 hold chain heads and rows 128 to 255 hold chain tails, so
-the head of chain ``i`` is row ``i`` and its tail is row ``128 + i``. A bucket
-word names a live entry only if its sequence number lies in
-``[oldest_seq, append tail)``, so a chain empties without a bucket write when
-its tail is reclaimed.
+Bucket rows 0 to 127 hold chain heads, the head of chain ``i`` in row ``i``.
+Rows 128 to 255 are written only by the sweep after reset. A head word names
+a live entry only if its sequence number lies in ``[oldest_seq, append
+tail)``, so a chain empties without a bucket write when its tail is
+reclaimed. Tails are kept in the append unit's tail table (Append).
 
 Sequence numbers that the ordering check and the walkers compare all lie
 within the log, the FIFO and the pin register, at most 1,033 apart, so they
 are compared as 12-bit differences. Bucket words can be arbitrarily stale and
-are compared over all 20 bits.
+are compared over all 20 bits. A tail table row is dropped at most 2,048
+appends after its entry's link, so its 12 bits are compared with the oldest
+end as a 12-bit difference too (Append).
 
 Search pipeline
 ---------------
@@ -94,19 +96,28 @@ read ahead of a header accepted after the search would let the search claim
 it. Its words
 return in the first cycle of the claim state, while the registers still hold
 entry k for the claim, and the crossbar takes the bank from the hop register.
-They are captured only if an older search's claim of entry k is broadcast in
-that cycle, and the walker then evaluates entry k+1 in the next cycle with
-entry k's predecessor. A receive accepted one cycle behind an older receive
-of the same first entry is so granted three cycles after it and answers in
-10 edges, and each further receive of such a pile 2 edges later. A log walk
-whose entry k+1 does not match takes its next hop from the log wait state.
-A broadcast that comes later finds the words dropped, and the walker
-evaluates entry k again as dead and hops to entry k+1 from there, so entry
-k+1 is evaluated three cycles later than with the read ahead.
+They are captured at once if the claim is killed in that cycle, and the
+walker then evaluates entry k+1 in the next cycle with entry k's predecessor.
+Otherwise a chain walker holds them while the claim waits (the held read
+ahead), and a kill in any later cycle of the claim state evaluates entry k+1
+from the held words in the next cycle. A claim of entry k+1 broadcast while
+its words are held makes the walker step over it as claimed. A log walk does
+not hold its read ahead. A later kill finds the words dropped, and the
+walker evaluates entry k again as dead and hops to entry k+1 from there, so
+entry k+1 is evaluated three cycles later. A log walk whose entry k+1 does
+not match takes its next hop from the log wait state.
+
+A claim is killed by the broadcast of an older search's claim of the entry,
+and also as soon as an older receive (not a probe) is in the claim state on
+the same slot (Ordering check). A receive accepted one cycle behind an older
+receive of the same first entry finds the older one in the claim state when
+it evaluates the entry, steps over it and answers in 10 edges, and each
+further receive of such a pile 2 edges later.
 
 An entry is live when it lies inside the search's snapshot, its tombstone bit
-is clear, it is not held by its bank as claimed, and no claim of it has been
-broadcast since the walker's read was issued.
+is clear, it is not held by its bank as claimed, no claim of it has been
+broadcast since the walker's read was issued, and no older receive is in the
+claim state on it.
 
 Walker states
 -------------
@@ -158,6 +169,14 @@ and tag from the key. Where the key has a wildcard source or tag, that field
 of the key register loads the field of every captured header, which the
 compare ignores.
 
+The held read ahead is a 112-bit register loaded in the first cycle of the
+claim state of a chain walk: the registered key match, the 23 pointer bits,
+header bits 55:0 and the 32-bit field that a wildcard would take (the source,
+widened, or the tag). A kill loads the walker's match, pointer, header and
+key registers from it as from a crossbar return. Its valid bit clears when
+the claim ends, and a second bit collects claims of the held entry broadcast
+meanwhile.
+
 Walker position
 ---------------
 
@@ -195,6 +214,16 @@ has always seen the same target. A walker drops its request in the cycle it
 sees a broadcast of its own entry from another walker, and in the cycle of
 its own grant. Probes pass the check in the same way and claim nothing.
 
+A walker whose current slot is the slot of an older walker in the claim
+state, other than a probe, gives the entry up at once (``doomed``). At
+evaluation the entry is stepped over as claimed and its predecessor is passed
+on, and in the claim state the claim is killed. An entry that an older search
+is claiming is claimed in the end, by that search or by an older one, so no
+match is lost. Equal receives then take successive entries of their chain
+instead of each waiting on the first and walking on behind it. The test is a
+10-bit slot compare per ordered pair of walkers on registered state, and its
+result reaches the younger walker's evaluation in the same cycle.
+
 A granted receive on a log entry is sent to the entry's bank, which holds the
 row until the tombstone is written. It is granted only while the splicer's
 claim queue has room for it, counting the claim granted in the previous
@@ -217,18 +246,30 @@ together. One access per cycle is chosen in this order:
    bank's append queue
 3. a compactor read that has lost the bank to a hop 4 times
 4. a walker hop, oldest walker first, with hops onto the oldest log slot
-   ahead of other hops
+   ahead of other hops, shared by every walker that asks for the same row
 5. a read or write of the engine for a tombstone
-6. an append access (a new-slot write ahead of a link read-modify-write)
-7. a compactor read
-8. a read or write of the engine for an inner splice, only in a cycle in
-   which no hop, append access, tombstone or compactor read asks for the
-   bank; it never ages
+6. a read or write of the engine for an inner splice that has waited 8
+   cycles (``SPLICE_AGE``), while no tombstone is held and no compactor read
+   waits
+7. an append access (a new-slot write ahead of a link read-modify-write)
+8. a compactor read
+9. a read or write of the engine for any other inner splice, only in a cycle
+   in which no hop, append access, link, tombstone or compactor read asks
+   for the bank
 
-An access ages only in a cycle in which a hop takes its bank. A lone walker
-uses a bank at most every other cycle, so no access that it delays can age
-above its next hop, and the 8-cycle and 2-cycle bounds hold with appends,
-tombstones and reclaims at any rate. Tombstone accesses rank below hops
+An access ages only in a cycle in which a hop takes its bank, except an inner
+splice, which ages in every cycle until its write. A lone walker uses a bank
+at most every other cycle, so no access that it delays can age above its
+next hop, and the 8-cycle and 2-cycle bounds hold with appends, tombstones
+and reclaims at any rate. An aged splice still ranks below hops. Without the
+age, back-to-back appends leave a busy bank no idle cycle, and the searches
+keep stepping over the entries that the rewrite would take out.
+
+A hop grant goes to the winning walker and to every other walker whose hop
+names the row being read, because the crossbar returns the bank's words to
+every walker. Each walker compares its row with the winner's address. Equal
+receives that step together over claimed entries then cost one read where
+they meet, not one each. Tombstone accesses rank below hops
 because the hold already makes a granted slot read as a tombstone. With
 tombstones first, the tombstone write of a claim took the first hop of a
 search accepted just after it, and that search returned its first entry after
@@ -238,14 +279,21 @@ The read-modify-write engine handles one pointer update at a time: a
 tombstone from the hold table first, then links in request order, then the
 splicer's inner splice (see Splicer). An inner splice gives the engine up in
 the cycle in which a tombstone or a link asks for it, and the engine starts
-that update at once; the splice starts again from its read later. It also
-ends when the splicer withdraws it. It picks
-the update in one cycle and asks for the port from the next. The bank keeps
-the row and word of its last 8 pointer writes. When the update's row is among
-them, the engine merges the update into the newest such word as it picks it
-and goes straight to the write. Otherwise it reads the pointer word,
-registers the merged word in the cycle after the read, and writes it when
-granted.
+that update at once. The splice starts again from its read later. Once it has
+waited 8 cycles, only a tombstone takes the engine from it, and it starts
+ahead of waiting links. It also ends when the splicer withdraws it.
+
+From idle the engine picks the update in one cycle and asks for the port from
+the next. In the cycle in which its write is granted it picks the next
+update, leaving out the one being written, so updates follow each other
+without an idle cycle. An update takes the engine 3 cycles with a read and 1
+without, when the port is granted at once. The bank keeps the row and word of
+its last 8 pointer writes. When the update's row is among them, the engine
+merges the update into the newest such word as it picks it and goes straight
+to the write. The word being written is not yet in that list, so an update
+picked for the same row as it takes that word as its base. Otherwise the
+engine reads the pointer word, registers the merged word in the cycle after
+the read, and writes it when granted.
 
 Only the engine and the new-slot write write pointer words, and both pass
 through the recent-word list, so the list always agrees with the macro for
@@ -268,7 +316,7 @@ apart from the arbitration, which then picks one of the two results.
 Append
 ------
 
-``umq_append`` has four stages and a link table.
+``umq_append`` has four stages, a tail table and a link table.
 
 =================  ==========================================================
 Stage              Work
@@ -276,55 +324,57 @@ Stage              Work
 prepare            takes a header from the FIFO, or from a spare register
                    that the FIFO fills behind it, when a slot is free and no
                    pending claim is open; writes the new slot's log word and
-                   pointer word
-tail               reads both tail words, or takes them from the last eight
-                   appends or from the tail filter; decides which tails are
-                   live
-write              writes both tail words and the head word of each chain
-                   that was empty
+                   pointer word; looks up both tails in the tail table as the
+                   header moves on
+tail               decides which tails are live
+write              writes the head word of each chain that was empty
 drain              finishes head writes that the write stage handed on
 link table         up to 8 appends whose tail pointer links are being written
                    by the bank engines
 =================  ==========================================================
 
 The tail stage starts only after the new slot's log and pointer words are in
-the SRAMs, so a link, head or tail write can never expose an unwritten slot.
-An append moves from the tail stage to the write stage once the write stage's
-tail writes are done. Any head write still open then passes to the drain
-stage, which must be empty at that point. The move depends on registered
-state only, and a head write granted in the same cycle is not passed
-on, so each append costs its bucket memory no idle cycle. The write stage
-writes a head only while the drain stage is empty, and drain writes rank
-ahead of it, so head writes reach each memory in sequence order and the
-walkers' head snoop carries one sequence number.
-A tail is live if it is valid and lies in ``[oldest_seq, new sequence
-number)``. When both tails are the same slot the two links are merged into
-one read-modify-write. Entries leave the link table in sequence order, and
-the frontier moves past an append when its bucket writes and links are done,
-including a head write in the drain stage.
+the SRAMs, so a link or head write can never expose an unwritten slot. An
+append moves from the tail stage to the write stage once the write stage is
+free, and any head write still open then passes to the drain stage, which
+must be empty at that point. The move depends on registered state only, and
+a head write granted in the same cycle is not passed on, so each append costs
+its bucket memory no idle cycle. The write stage writes a head only while the
+drain stage is empty, and drain writes rank ahead of it, so head writes reach
+each memory in sequence order and the walkers' head snoop carries one
+sequence number. A tail is live if it is valid and lies in ``[oldest_seq,
+new sequence number)``. When both tails are the same slot the two links are
+merged into one read-modify-write. Entries leave the link table in sequence
+order, and the frontier moves past an append when its head writes and links
+are done, including a head write in the drain stage.
 
-The tail of a chain that one of the last eight appends linked into is that
-append's sequence number, so it is taken without a bucket read. This also
-covers a tail whose write is still pending in the write stage. Tail reads
-therefore go ahead of the write stage's bucket writes.
+The tail table holds, for each of the 128 source and 128 tag chain indexes,
+sequence bits 11:0 of the chain's last linked entry and a valid bit, 3,328
+flops in all. A row is written, and set valid, as an unclaimed append moves
+from the tail stage to the write stage. Rows are dropped by epoch. The
+sequence numbers fall into epochs of 1,024, and at the move of an append
+whose sequence bits 9:0 are zero, every row whose bits 11:10 equal the new
+epoch's minus 2 is cleared, unless the same move writes it. A row therefore
+stays valid through the epoch after its entry's and is dropped at the start
+of the one after that, between 1,025 and 2,048 appends after the link, when
+the entry has left the log. A row that is valid at the lookup names an entry
+at most 2,049 sequence numbers below the new one. While the oldest end lies
+below the new entry, such a tail lies at most 2,048 behind the oldest entry or
+at most 1,032 ahead of it, so it is live exactly when its 12-bit distance
+above the oldest entry (``tail - oldest_seq``, modulo 4,096) has bit 11
+clear. The tail stage decides against the oldest end of the cycle in which
+the append moves on. A tail found not live stays so, because the oldest end
+only moves forward, and a link to a live tail that is the oldest entry is
+kept from the compactor by the chain-index locks.
 
-The tail filter holds, for each chain index of each memory, sequence bits
-10:6 of the last tail written there (its block of 64 entries), 1,280 flops in
-all. A live tail lies 0 to 1,022 entries above the oldest entry, so its block
-is 0 to 16 blocks above the oldest entry's, modulo 32. When an append enters
-the tail stage without a forwarded tail and the recorded block lies 1 to 15
-blocks behind the oldest entry's, the tail cannot be live, and the append
-takes the chain as empty without a read. The oldest end only moves forward,
-so the decision stays true until the append's own tail write, and only
-appends write tail rows. A tail written after the lookup is forwarded. An
-append to a chain whose last tail lies 1 to 15 blocks behind the oldest
-entry's block so costs its memory a tail write and a head write, against
-three accesses before. A tail in the oldest entry's own block, or 16 to 31
-blocks behind it, is read as before, so a chain that emptied only a few
-entries earlier still costs the read. The tables take
-no reset. They are cleared while the bucket sweep runs after a core reset,
-before the first header is taken. A word that the scrub has cleared reads as
-not live whatever the table holds.
+The lookup is made in the cycle in which the header enters the tail stage.
+The append that leaves the tail stage in that cycle writes its row only at
+the edge, so its sequence number is forwarded when it has the same chain
+index and is not claimed. The table takes no reset. Its valid bits are
+cleared while the bucket sweep runs after a core reset, before the first
+header is taken. A head word that the scrub has cleared belongs to a chain
+whose entries have all left the log, so its tail reads as not live whatever
+the table holds.
 
 Bucket controller
 -----------------
@@ -333,26 +383,27 @@ Bucket controller
 reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
-append (tail read, then a drain head write, then the write stage's writes),
-compactor head read or write (the oldest end's, else the splicer's), scrub.
-Two rules change the order.
+append (a drain head write, then the write stage's head write), compactor
+head read or write (the oldest end's, else the splicer's), scrub. Rows 128
+to 255 are written by the sweep and never accessed after it. Two rules change
+the order.
 
 * While the log held more than 16 entries in the previous cycle, a head write
   of the oldest end ranks above appends. Without the rule, appends at full
-  rate leave the oldest end only the slots that they do not use, the log
-  grows to a few hundred claimed entries, and appends then read more tails
-  and leave more heads for the oldest end to write, so the rate falls to
-  about 4.4 cycles an append with random keys.
+  rate leave the oldest end only the slots that they do not use, and the log
+  grows to a few hundred claimed entries, each of which costs the searches
+  hops.
 * A scrub access that has waited 8 cycles ranks above appends and the
   compactor, so that it does not reach the 16-cycle rule of ``req_ready``
   on a memory that appends and the oldest end keep busy. A ``req_ready``
   that falls for that reason bunches the receives of a sustained workload,
   which then pile up behind each other for good.
 
-The scrub visits one bucket word every 512 cycles, alternating over the 256
-rows of both memories, so each word is visited every 2^18 cycles. It rewrites
-a valid word whose sequence number lies outside ``[oldest_seq, append
-tail)`` as zero. Sequence numbers advance at most once per cycle and wrap
+The scrub visits one head word every 512 cycles or a few more, the 128 head
+rows of the source memory and then those of the tag memory (scrub word bit 7
+selects the memory), so each head word is visited about every 132,000
+cycles. It rewrites a valid word whose sequence number lies outside
+``[oldest_seq, append tail)`` as zero. Sequence numbers advance at most once per cycle and wrap
 after 2^20, so a dormant word is cleared long before it could alias into the
 log.
 
@@ -362,23 +413,23 @@ Chain-index locks
 The compactor and the scrub lock a source index and a tag index in the
 bucket controller. An append holds its two indices from its tail stage until
 its links are written. Against the compactor, the hold counts only while the
-append's tail is unread or is the oldest entry, because only then can its
-link meet the compactor's decision.
+append's tail is the oldest entry, because only then can its link meet the
+compactor's decision.
 
 * The compactor's lock on an index is granted only when no append in the tail
-  stage with that index has an unread tail or a tail equal to the oldest
-  entry, no link in the link table for that index points at the oldest slot,
-  and the scrub does not hold the index.
+  stage with that index has a tail equal to the oldest entry, no link in the
+  link table for that index points at the oldest slot, and the scrub does not
+  hold the index.
 * While the compactor holds an index, an append whose tail for that index is
-  the oldest entry rereads the tail after the compactor releases it.
+  the oldest entry waits in the tail stage. Once the compactor releases the
+  index its tail is decided again against the oldest end, which has passed it
+  if the compactor advanced.
 * The scrub's lock is granted only when no append in the tail, write or drain
-  stage uses the index and the compactor neither holds nor requests it. An append
-  does not read a tail that the scrub holds, and it stays in the tail stage
-  while the scrub holds its index, even when its tail came from the last
-  eight appends or from the tail filter. The scrub writes zero over a word
-  that it read as stale, so a head or tail write between that read and the
-  write would be lost. ``scrub-holds-append`` checks this hold
-  (Verification, Runs).
+  stage uses the index and the compactor neither holds nor requests it. An
+  append stays in the tail stage while the scrub holds its index, whatever
+  its tail. The scrub writes zero over a head word that it read as stale, so
+  a head write between that read and the write would be lost.
+  ``scrub-holds-append`` checks this hold (Verification, Runs).
 
 The splicer takes no lock, for the reasons given under Splicer.
 
@@ -452,7 +503,8 @@ that the claim's walker walked, behind the entry that the walker came from, by
 rewriting that entry's next pointer on that chain. The splicer reads no
 pointer bank. An inner splice's rewrite is a read-modify-write that the
 predecessor's bank controller makes in its update engine, in bank cycles that
-nothing else asks for.
+hops, tombstones and compactor reads leave idle, and appends too until it has
+waited 8 cycles (Bank controller).
 
 Every claim broadcast for a log entry (not a probe) brings the entry's
 sequence number, its two chain indices (hashed from the header that the
@@ -576,9 +628,10 @@ pointer on that chain to the target's slot. The bank's engine reads the
 predecessor's pointer word, or takes it from its last eight writes, replaces
 that one field and writes the word back, so the other chain's next pointer,
 the tombstone bit and the link flags are kept. The engine never grants the
-rewrite a port cycle in which a tombstone or a link waits for it. It takes
-that update over instead, so a held tombstone is always written by its own
-update, and the rewrite starts again from its read.
+rewrite a port cycle in which a tombstone waits for it, nor one in which a
+link waits before the rewrite has aged. It takes that update over instead, so
+a held tombstone is always written by its own update, and the rewrite starts
+again from its read.
 
 The request is withdrawn, and the rewrite dropped, when the predecessor
 leaves the log or after 255 cycles without the write. The bank's rewrite
@@ -745,7 +798,7 @@ The following tombstones are not spliced.
 * No inner splice is made behind the oldest entry, because the predecessor
   must lie above the oldest end by one entry of margin. Claimed entries
   directly behind a live oldest entry stay until it is claimed.
-* Rewrites that find no idle bank cycle within 255 cycles are given up, and
+* Rewrites that are not written within 255 cycles are given up, and
   a run of claimed entries longer than the recent and waiting claims can
   follow stops at the first entry that has left them. These stay until the oldest end passes
   them or a later splice runs through them.
@@ -799,7 +852,14 @@ prepare stage and spare             2         a pop every cycle from registers
 bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
-recent appends for tail forwarding  8         chains that recur within 8 appends
+tail table                          2 x 128   one row of 13 bits per chain
+                                              index, 3,328 flops
+tail table epoch                    1,024     two epochs of valid rows fit
+                                              12 sequence bits
+held read ahead per walker          112 bits  a kill after the claim's first
+                                              cycle
+splice age                          8         back-to-back appends leave a
+                                              busy bank no idle cycle
 splice claim queue                  8         a full queue holds log claims back
 recent claims in the splicer        16        a live entry's claim and up to 15
                                               claimed entries behind it
@@ -810,7 +870,8 @@ inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
 inner splice wait                   255       cycles before a rewrite is given up
 sequence comparison width           12 bits   live span at most 1,033
-scrub interval                      512       every word within 2^18 cycles
+scrub interval                      512       every head word in about 132,000
+                                              cycles
 ==================================  ========  ===================================
 
 Timing loops
@@ -819,7 +880,14 @@ Timing loops
 Two single-cycle loops set the walker's hop rate. The hop register drives the
 bank arbiter, whose winner selects the SRAM address. The SRAM output passes
 the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
-compare registers. The ordering check's inputs and outputs are registers.
+compare registers. The ordering check's inputs and outputs are registers,
+except the give-up test (``doomed``), which compares registered walker state
+and feeds the younger walker's evaluation in the same cycle. A shared hop
+grant adds a row compare per walker after the bank arbiter's winner. After
+placement at SS with ideal clocks (``make place`` and ``make timing`` on
+commit 0562175, whose RTL is that of 4fcdc19), the worst setup path runs
+from walker 5's state register through logic of the top level to walker 8's
+``dead`` flag, with 7.9 ps of slack.
 
 Bank and bucket grants stay off the paths into the FIFO. The append unit pops
 the FIFO into its spare register on registered state only and moves a header
@@ -888,30 +956,31 @@ chain since the splice, so a run of claims ahead of the oldest end can be
 walked again when several chains are claimed in turn. On one chain the last
 head write names that chain and the oldest end leaves the head alone.
 
-In the sustained receive workload on one chain (headers of one key back to
-back from an idle block, a receive of the oldest header not yet named every 4
-cycles), appends run at 3.11 to 3.12 cycles an append over appends 500 to
-4,000 at ``+seed=1`` to 8, and at 3.94 at ``+seed=1`` once the log has
-filled. Every receive
-takes 12 edges or fewer, because each one walks past the entry that the one
-before it is claiming. With a random key for every header and a receive for
-the header accepted 8 before it, appends run at 3.60 to 3.84 cycles at
-``+seed=1`` to 8. That rate rests on the compactor's second read-ahead
-entry. With one, reclaim fell behind the appends at seeds 2 to 8 (4.02 to
-4.10 cycles), and the compactor spent 50 to 130 of every 1,000 cycles
-waiting for its read-ahead and about 150 more taking the entry from idle. It
-also rests on the backlog rule of the bucket controller. Without that rule
-the random-key part ran at 4.40 cycles with one read-ahead entry, and the
-splice write that goes with an oldest-end write slowed the ``append`` run's
-pattern with both tails in the new slot's bank to 4.45 cycles. With both,
-that pattern runs at 3.59 cycles, the pattern with equal tails at 3.14 and
-the one beside source probes at 3.79 at ``+seed=1``.
+In the sustained receive workload (Verification, Sustained receive workload)
+at ``+seed=1`` to 8 on commit 0562175, whose RTL is that of 4fcdc19, the
+worst of the workload's 17 append interval parts is 3.620 to 3.627 cycles an
+append at seven seeds. At ``+seed=6`` the 16 keys on a second context measure
+4.000 cycles, the pace of their receives and the limit itself, against 2.623
+to 2.624 at the other seeds. The cause has not been examined. On one
+chain the appends run at 1.72 cycles until the log holds 1,000 unclaimed
+headers and at 3.95 after it, at ``+seed=1``, and every receive takes 12
+edges. With a random key for every header and a receive for the header
+accepted 8 before it, appends run at 3.58 to 3.63 cycles. That rate rests on
+the compactor's second read-ahead entry and on the backlog rule of the bucket
+controller.
 
-``make synth`` on the RTL of 24be1dc gives 62,276 cells and 7,866 um2 of
-cells. The compactor, with the splicer's waiting claims, the second
-read-ahead entry and the walkers' copy of the oldest end, has 10,315 cells
-and 1,352 um2. The area of each earlier RTL is given in the Verification
-record (Figures of earlier RTL).
+The append unit keeps the chains' tails in 3,328 flops of its tail table,
+while rows 128 to 255 of both bucket macros, which held the tails in bucket
+words, stay unused. The macros remain 256 x 32, and the sweep still writes
+every row. ``make synth`` on commit 0562175 gives 72,966 cells and 9,392 um2
+of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit has
+14,278 cells and 2,081 um2 (8,392 and 1,222), and the walkers, with their
+held read ahead, 21,531 cells and 2,878 um2 (18,050 and 2,328). The
+floorplan check then counts 56.67% starting utilization in the frozen core,
+against 51.27% for the RTL of 15a01b8 and the 48% of the plan
+(``floorplan_utilization`` in ``signoff/pending``). The compactor, with the
+splicer's waiting claims, the second read-ahead entry and the walkers' copy
+of the oldest end, has 10,262 cells and 1,348 um2.
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not
@@ -942,21 +1011,10 @@ in several banks at once, the step back through recent claims and a second
 walker on the predecessor rest on the argument under Splicer and on the
 testbench's inner splice checks (Protocol models chapter, Verification).
 
-With one-entry chains an append costs each bucket memory a tail read, a tail
-write and a head write, and the drain stage lets these run back to back. The
-tail filter drops the read where the chain's last tail lies 1 to 15 blocks
-behind the oldest entry's.
-At ``+seed=1`` to 8 on 16bdf49 the workload's one-entry-chain part runs at
-2.42 to 2.63 cycles an append (3.64 at seed 1 before), its sparse-chain part
-at 3.15 to 3.23 (3.52) and the ``append`` run's pattern beside source probes
-at 3.62 to 3.85 (3.93 to 4.03). The figures below were taken before the
-filter, on the RTL that added the drain stage. The workload's sparse-chain part runs at 3.33 cycles an append (4.56 without the
-drain stage) and its dense-chain part at 2.78 (3.10). The whole workload
-measures 3.53 (3.42), because it is bound by the searches at 10 walkers and
-faster appends fill the log earlier. The colliding-key part slows from 2.37 to
-3.39 for the same reason. In the ``append`` run the same-bank pattern slows
-from 3.30 to 3.65 cycles, because new-slot writes rank ahead of links at a
-bank that is busy with hops. Links then wait longer, more of them miss the
-recent pointer words and need a read, and the link table fills. With a link
-table of 5 entries that pattern measured 3.16, but the workload did not
-improve, so the table was left at 8.
+Neither protocol model holds the tail table, the shared hop reads, the
+give-up to an older claim, the held read ahead, the engine's pick in the
+cycle of its write or the splice age (Protocol models chapter, What the
+models leave out). These rest on the arguments under Append, Bank
+controller, Ordering check and Search pipeline and on the testbench, whose
+internal watch checks every append's tail decision against full sequence
+numbers (Verification, Internal watch).
