@@ -66,7 +66,8 @@ gets, because the RTL tests the snapshot only before it issues a hop. A claim
 broadcast retires a read ahead of the claimed entry and a reply still in
 flight, as the hold and the walker's broadcast compare do in the RTL. The
 read may be taken at any step before the claim is decided, where the RTL
-keeps it for one cycle only.
+keeps a log walk's read for one cycle only and holds a chain walk's while
+the claim waits.
 
 The splicer follows the Splicer section of the Microarchitecture chapter as
 built. It reads no pointer word. Every claim of a written entry whose walker
@@ -1309,11 +1310,29 @@ fail only through M20 and M23.
 What the models leave out
 -------------------------
 
-* More than one append in flight, tail forwarding from recent appends, the
-  link table, and the Microarchitecture chapter's finer lock grant to the
-  compactor. Appends in the models hold their locks from the tail read until
-  their links and tail writes are done, and a unit's two chain locks are
-  granted together.
+* More than one append in flight, the link table, and the Microarchitecture
+  chapter's finer lock grant to the compactor. Appends in the models hold
+  their locks from the tail read until their links and tail writes are done,
+  and a unit's two chain locks are granted together.
+* The tail table. The models read and write tails in the bucket memories
+  with full sequence numbers, where the RTL keeps 12 bits and a valid bit per
+  chain index in registers, drops a row by epoch and forwards the tail linked
+  in the cycle of the lookup. The 12-bit liveness test, the epoch drop and
+  the forward rest on the argument under Append in the Microarchitecture
+  chapter and on the internal watch's tail table check (Verification).
+* Shared hop reads. A bank in the pipeline model grants one hop a cycle,
+  where the RTL grants every walker whose hop names the row being read.
+* Giving an entry up to an older claim. A walker in the models keeps an
+  entry that an older search is claiming until that claim is broadcast,
+  where the RTL steps over it, or kills its own claim, as soon as an older
+  receive is in the claim state on the same slot.
+* The held read ahead. The pipeline model takes its read ahead only when the
+  kill comes in the first cycle of the claim state, and a later kill sends
+  the walker back to the claimed entry, where the RTL holds a chain walk's
+  read ahead while the claim waits and evaluates the next entry from it.
+  The message model lets the read be taken at any step before the claim is
+  decided, but neither model has the held register's own rule for a claim of
+  the held entry broadcast meanwhile.
 * Splicing with two walkers beyond 2 slots. The message model's splice runs
   have 1 walker, and ``pipeline_splice`` has 2 walkers at 2 slots only, where
   a target never has a next pointer of its own and a write without the
@@ -1408,8 +1427,14 @@ What the models leave out
   entry (cover point ``rewrite of a claimed predecessor``).
 * The cycle in which the engine picks a tombstone or link update. The
   pipeline model starts those with their read, a cycle ahead of the RTL, and
-  has the pick cycle for rewrites only. The bank's last 8 writes and the
-  255-cycle limit are not counted, and each is a free choice instead.
+  has the pick cycle for rewrites only. The RTL picks its next update in the
+  cycle in which its write is granted, with the word being written as the
+  merge base when the rows are equal, which the model does not have. The
+  bank's last 8 writes and the 255-cycle limit are not counted, and each is a
+  free choice instead.
+* The splice age. In the models a rewrite takes only bank cycles that
+  nothing else asks for. The RTL ranks a rewrite that has waited 8 cycles
+  above append accesses and lets only a tombstone take the engine from it.
 * A predecessor taken from a lost claim. The message model names an entry
   whose claim its walker lost to an older search as the predecessor, where
   the RTL marks the entry dead and keeps the predecessor before it, as the
