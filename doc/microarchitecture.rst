@@ -936,10 +936,11 @@ Claimed entries behind a live entry of a chain that the claim's search did
 not walk (either chain for a search with both wildcards) are not spliced.
 Finding their predecessor would take pointer-bank reads along the chain. With
 the head splice for entries that the walker reached from the head through
-claimed entries only, searches step over 0.75 to 0.98 tombstones per chain
-search in the workload at ``+seed=1`` to 8, and 0.60 to 0.73 (head rounds)
-and 1.17 to 1.23 (inner rounds) in the ``splice`` run, against 3.30 to 3.78,
-2.08 to 2.21 and 2.82 to 2.94 without it (RTL of d04176c).
+claimed entries only, searches step over 0.56 to 0.65 tombstones per chain
+search in the workload's five patterns at ``+seed=1`` to 8, and 0.61 to 0.69
+(head rounds) and 1.24 to 1.31 (inner rounds) in the ``splice`` run (commit
+0562175). On the RTL of d04176c, which had no such head splice, the figures
+were 3.30 to 3.78, 2.08 to 2.21 and 2.82 to 2.94.
 
 A run of claimed entries behind a live front entry is stepped over only
 while its claims are among the recent or the waiting claims. More than eight

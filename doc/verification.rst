@@ -5,9 +5,9 @@ The block is verified at its top level by one self-checking testbench,
 ``pleat_umq_tb``. It drives the four interfaces as a host and a receive
 pipeline would, and it checks every result, every port rule and every
 register read against a transaction-level reference model. Both are written
-from the Interface and Register port chapters alone. The testbench overrides
-no parameter (it runs with the RTL's own ``WALKERS``), uses no DPI and writes
-no file. As the sign-off command builds it, it reads no signal inside
+from the Interface and Register port chapters alone. The testbench sets the
+block's ``WALKERS`` from the define ``UMQ_WALKERS``, 10 unless it is given,
+which is the RTL's own value. It uses no DPI and writes no file. As the sign-off command builds it, it reads no signal inside
 ``dut``. The simulator's runs add the internal watch described below.
 
 ==============================  ====================================================
@@ -20,9 +20,14 @@ File                            Content
 ``tb/umq_tests.svh``            the runs, included into the testbench module
 ``tb/umq_pending_checks.svh``   the claimed-append sweep of ``pending`` and the
                                 revival probes of ``wrap``, included after it
+``tb/umq_rate_tests.svh``       the append interval parts and the sustained receive
+                                workload of ``workload``, and the receives behind an
+                                older receive of ``latency``, included after it
 ``tb/umq_crossing_tests.svh``   the log-walk splice rounds of ``compact``, the
                                 register reads across a core reset of ``reset_core``
                                 and the read hold check of the watch, included after it
+``tb/umq_snapshot_checks.svh``  ``snapshot-behind-older`` of ``latency``, included
+                                after it
 ``tb/umq_append_checks.svh``    the dense-chain append rate check of ``append``,
                                 included after it
 ``tb/umq_waiting_checks.svh``   the waiting-tail sweep of ``compact``, included last
@@ -119,13 +124,13 @@ its last lines.
    * - walker positions against ``oldest_seq``, ordering check hold-backs
      - the M5 check (below), and a count of the claims that the ordering
        check holds back on a position behind the oldest end
-   * - tail lookup of ``u_append`` (``prepare_to_stage``,
-       ``forward_source_hit``, ``source_passed``, tail reads issued,
-       ``source_scrubbed``, and the same for tags) and the bucket
-       memories' tail rows
-     - the tail filter check (below), a count of skipped tail reads, and a
+   * - tail lookup and link decision of ``u_append`` (``prepare_to_stage``,
+       ``forward_source_hit``, ``source_tail_valid``, ``stage_to_link``,
+       ``source_live``, ``source_tail``, ``source_scrubbed``, and the same
+       for tags) and the addresses of both bucket memories
+     - the tail table check (below), a count of the decisions checked, and a
        record of each append's tail decision by sequence number for
-       ``append-tail-filter-blocks`` and ``scrub-holds-append``
+       ``append-tail-table-blocks`` and ``scrub-holds-append``
    * - walker sequence compares (``snap``, ``current_seq``, ``next_seq``,
        ``frontier_read``, ``position``, and the compare results
        ``log_next_ready``, ``next_in_snap``, ``snapshot_linked``,
@@ -133,9 +138,12 @@ its last lines.
        ``header_seq``
      - the live window check (below)
    * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_state``,
-       ``scrub_stale``, ``scrub_row``) and both memories' write ports
-     - the scrub race check (below), a count of the scrub's zero writes,
-       and a count of the races, which ``scrub-holds-append`` reads
+       ``scrub_stale``, ``scrub_row``, ``scrub_served``, ``scrub_first``),
+       the append holds that it checks, and both memories' write ports
+     - the scrub race check (below), a count of the scrub's zero writes, a
+       count of the races, and counts of the cycles that the scrub waits in
+       its lock state on an append and of its reads that rank first, which
+       ``scrub-holds-append`` reads
    * - ``read_hold``, ``finish``, ``hold_write`` and ``csr_reset`` of
        ``u_csr``, and ``u_acknowledge_sync``
      - the read hold check (below), and the placement of the core reset in
@@ -177,21 +185,23 @@ inside ``dut`` and is also built against the netlists, which have no walker
 signals. It runs in every run in the simulator, ``wrap`` included. Verilator
 accepts it in a lint of ``tb/bench.f``.
 
-The tail filter check fails when an append takes its source or tag tail as
-not live without a read (``source_passed`` or ``tag_passed`` set and no
-forward hit) while the memory's tail row for that chain holds a live word.
-A word is live when its valid bit is set and its sequence number lies less
-than ``prepare_seq - oldest_seq`` above ``oldest_seq`` (modulo 2^20), which
-is the append unit's own test, taken at the lookup. A tail row is written
-only by appends, and a tail write still open at the lookup belongs to one
-of the last eight appends, whose tail is forwarded and is not checked. The
-check was seen to fire on two forced cases. ``+force=tail_filter`` sets
-``source_passed`` for one lookup whose source tail is live, and
-``+force=tail_filter_tag`` does the same with ``tag_passed``. The ``append``
-run then ends in ``BENCH FAIL`` with, at seed 1::
+The tail table check keeps its own copy of the tail table, with the full
+sequence number of each chain's last linked entry, from the append unit's
+moves of unclaimed appends out of the tail stage. At every such move it
+computes the liveness of both tails from that copy: a tail is live when it is
+valid and lies less than ``stage_seq - oldest_seq`` above ``oldest_seq``
+(modulo 2^20). The check fails when the append takes a tail as live or not
+live against that answer, when a live tail's slot differs from the copy's,
+or when either bucket memory is accessed at a row of 128 to 255 after the
+sweep. The copy is cleared while the core reset and the sweep last. The check
+was seen to fire on two forced cases. ``+force=tail_table`` forces
+``source_live`` low at one move whose source tail is live, and
+``+force=tail_table_tag`` does the same with ``tag_live``. The ``append`` run
+with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1
+with::
 
-   tail filter: append 619 skips the read of source tail 599, which is live
-   tail filter: append 615 skips the read of tag tail 604, which is live
+   tail table: append 16 takes source tail 7 as live 0, last linked entry 7 live 1
+   tail table: append 2 takes tag tail 1 as live 0, last linked entry 1 live 1
 
 The scrub race check fails when a memory takes a write to the row that the
 scrub holds, other than the scrub's own, from the cycle in which the scrub
@@ -210,21 +220,17 @@ Runs
 ----
 
 Each run starts with both resets and is selected by ``+test=NAME``.
-Cycle counts are for ``core_clk``, rounded, from ``make bench`` on commit
-d17497a at seed 1 (``FIGURE cycles``), except that of ``compact``, which is
-from the testbench of 5356ff4 at seed 1, that of ``splice``, which is from
-the testbench of 17e1482, that of ``append``, which is from the
-testbench of c01fe82 at seed 1, that of ``full``, which is from the
-testbench of 84cd5ef at seed 1, that of ``reset_core``, which is from the
-testbench of b467aee at seed 1, and those of ``workload`` and ``latency``,
-which are from the present testbench on the RTL of 03f1a94 at seed 1.
-Without ``UMQ_WATCH`` the ``append`` run leaves out ``scrub-holds-append``
-and takes 25,750 cycles.
+Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
+Those of ``workload``, ``latency``, ``append``, ``reset_core`` and
+``splice`` are from commit 0562175, that of ``compact`` from the testbench
+of 5356ff4, that of ``full`` from the testbench of 84cd5ef, and the others
+from ``make bench`` on commit d17497a. Without ``UMQ_WATCH`` the ``append``
+run leaves out ``scrub-holds-append`` and takes 20,100 cycles.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      64,100    2,600 headers offered back to back in five patterns of 400
+``workload``      109,700   2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -233,17 +239,22 @@ Run               Cycles    Content
                             empty log at rest. Then three rounds of 128 headers into an empty
                             log with the same searches, each header on a source chain and a
                             tag chain of its own (one-entry chains), the hop phase (below),
-                            and the sustained receive workload on one chain and on random
-                            keys (below), in checks ``append-one-chain``,
-                            ``append-one-chain-receives`` and ``append-random-keys``.
-                            Prints ``append_interval_cycles``, its parts,
-                            ``hop_rate_per_bank`` and, in the simulator, the append interval
-                            of each pattern with room in the log and the tombstones stepped
-                            over.
-``latency``       16,300    Appends at full rate on chains 112 to 127 while single searches
-                            run on other chains: 54 first-entry matches on fresh source and
-                            tag chains and on the log's oldest entry, then probes at depths 0
-                            to 7 of six chains, then a lone walker on a chain held in bank 0.
+                            and the eight parts of the sustained receive workload (below),
+                            in checks ``append-one-chain``, ``append-random-keys``,
+                            ``append-16-keys``, ``append-16-keys-second-context``,
+                            ``append-one-key``, ``append-33-keys``, ``append-33-keys-tag``
+                            and ``append-random-keys-900``, each but ``append-random-keys``
+                            with a ``-receives`` check. Prints ``append_interval_cycles``,
+                            its parts, ``hop_rate_per_bank`` and, in the simulator, the
+                            append interval of each pattern with room in the log and the
+                            tombstones stepped over. ``make bench-walkers`` runs it at 8, 16
+                            and 24 walkers.
+``latency``       16,000    Appends at one every 4 cycles on chains 112 to 127, of fillers
+                            that are never claimed, while single searches run on other
+                            chains: 54 first-entry matches on fresh source and tag chains and
+                            on the log's oldest entry, then probes at depths 0 to 7 of six
+                            chains, then a lone walker on a chain held in bank 0 beside 40
+                            appends with both tails in bank 0.
                             Then the log is emptied and refilled behind a live anchor with 48
                             pairs of chain heads in bank 2. A receive claims one head, and a
                             receive or probe of the other is accepted 1 to 8 cycles later,
@@ -259,12 +270,12 @@ Run               Cycles    Content
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
-``append``        60,100    300 appends with both tails in the new slot's bank, 300 with
+``append``        66,400    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
                             of each of the three patterns in the simulator. Then the tail
-                            filter check ``append-tail-filter-blocks`` and, in the
+                            table check ``append-tail-table-blocks`` and, in the
                             simulator, ``scrub-holds-append`` (below). Then 400 appends on
                             dense random chains beside searches, ``R2-dense-chains``
                             (below).
@@ -317,11 +328,12 @@ Run               Cycles    Content
                             (below) and ``log-walk-fifo`` (below). The cycle count is
                             from the testbench before ``log-walk-fifo``, which takes
                             the run to 187,206 cycles at seed 1.
-``reset_core``    95,100    A core reset alone, with STATUS read during the bucket sweep
+``reset_core``    96,800    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
-                            release; register accesses across a core reset at six points.
+                            release. For a header offered but not ready, the log is first
+                            filled with fillers that are never claimed; register accesses across a core reset at six points.
                             Then a SCRATCH read across a core reset of 13 to 16 ns, in
                             check ``reset-core-read-reload``, and an ID read with a HEADERS
                             read behind it at ``csr_clk`` 2,630 ps across a one-cycle core
@@ -340,7 +352,7 @@ Run               Cycles    Content
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        277,900   The 16 splice rounds beside traffic, in checks
+``splice``        262,800   The 16 splice rounds beside traffic, in checks
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
                             then the inner splice rounds (below) without and with traffic, the
                             unwalked-chain rounds, the back-to-back claims, the head claim
@@ -658,91 +670,111 @@ the rounds put a header of another key after each E, so that the entries of
 K fall in other banks. ``+test=compact +check=splice-log-walk-front`` runs
 the check alone.
 
-The append unit skips the tail read of an append whose chain's last tail
-write lies in a 64-entry block 1 to 15 blocks behind the oldest entry's
-(sequence bits 10:6). ``append-tail-filter-blocks``
-places a chain's last tail at chosen distances from the oldest end and
-appends one entry N on the chain. Live anchors hold the oldest end at a
-known entry, every other header is a filler on chains 0 to 63 that a
-receive claims 20 cycles after acceptance, and the oldest end's position is
-read from STATUS before N is sent. At least eight appends lie between each
-tail and its N, so that no tail is forwarded.
+The append unit takes every tail that is not forwarded from its tail table
+and decides liveness from 12 sequence bits (Microarchitecture, Append).
+``append-tail-table-blocks`` places a chain's last tail at chosen distances
+from the oldest end and appends one entry N on the chain. Live anchors hold
+the oldest end at a known entry, every other header is a filler on chains 0
+to 63 that a receive claims 20 cycles after acceptance, and the oldest end's
+position is read from STATUS before N is sent. At least eight appends lie
+between each tail and its N, so that no tail is forwarded. The distances and
+valid bits below are those that the run prints at seed 1.
 
-=======================================  ======================  ===========
-Last tail of N's chains                  Block lag (mod 32)      Tail read
-=======================================  ======================  ===========
-the oldest entry (anchor A1)             0                       made
-claimed, one entry behind, same block    0                       made
-live, one entry ahead, next block        31                      made
-live, 600 entries ahead                  22                      made
-live, 1,000 entries ahead (log nearly    16                      made
+=======================================  ===============  =========  ========
+Last tail of N's chains                  From the oldest  Row valid  Live
+=======================================  ===============  =========  ========
+the oldest entry (anchor A1)             0                1          yes
+claimed, behind in the oldest's block    -2               1          no
+live, one entry ahead, next block        1                1          yes
+live, 600 entries ahead                  600              1          yes
+live, 1,000 entries ahead (log nearly    1,000            1          yes
 full)
-claimed, one entry behind, across a      1                       skipped
+claimed, one entry behind, across a      -1               1          no
 block boundary
-claimed, 15 blocks behind                15                      skipped
-claimed, 16 blocks behind                16                      made
-dormant for 2,122 appends                1 (33 blocks)           skipped
-dormant for 2,058 appends                0 (32 blocks)           made
-source tail one block behind, tag tail   1 and 0                 skipped and
-on the oldest entry (anchor A2)                                  made
-source tail on A2, tag tail one block    0 and 1                 made and
-behind                                                           skipped
-=======================================  ======================  ===========
+claimed, 15 blocks behind                -956             1          no
+claimed, 16 blocks behind                -1,020           1          no
+dormant for 33 blocks                    -2,110           0          no
+dormant for 32 blocks                    -2,046           0          no
+source tail behind, tag tail on the      -3 and 0         1 and 1    no and
+oldest entry (anchor A2)                                             yes
+source tail on A2, tag tail behind       0 and -2         1 and 1    yes and
+                                                                     no
+=======================================  ===============  =========  ========
 
-Every live entry of the placed chains (anchors, live tails and each N) is
-then probed alone by source and by tag, with keys of its own, and must be
-found. A skipped live tail would make N the chain's head and lose every
-entry before it, and a lost link would lose N. In the simulator the check
-also compares each N's recorded decision in both memories with the rule
-above: forwarded (never here), skipped or read, and linked behind a live
-tail or not. A part in which an entry is lost ends the check, because the
-lost entry is never reclaimed. The check runs in the sign-off build too,
-without the decision compare.
+The tail dormant for 33 blocks lies 2,110 entries behind, where its 12-bit
+distance falls in the live range, so only the epoch drop of its row keeps it
+from being taken as live. Every live entry of the placed chains (anchors,
+live tails and each N) is then probed alone by source and by tag, with keys
+of its own, and must be found. A tail taken as live in error would link N
+behind an entry that has left the log and lose it, and one taken as not live
+in error would make N the chain's head and lose every entry before it. In the
+simulator the check also compares the liveness that each N takes in both
+memories, and that its tail was not forwarded, with the table above. A part
+in which an entry is lost ends the check, because the lost entry is never
+reclaimed. The check runs in the sign-off build too, without the decision
+compare.
 
 ``scrub-holds-append`` covers the hold of an append whose chain index the
-scrub holds, on each of the four row kinds of the bucket memories. A round
-waits until the scrub has at least 200 cycles left on its timer, takes the
-word that it will visit next, and works on that word's chain index in both
-memories. The scrub locks the word two edges after its timer reaches 511,
-reads it, and writes it as zero when it is stale. The round's entry N is
-accepted -7 to 2 cycles from that lock. In the forwarded rounds the chain's
-last tail T is appended 150 cycles before the lock and claimed at once, so
-that T is reclaimed but still in the forward table when N looks up its tail.
-In the filtered rounds T was appended, with the tails of the round's other
-words, before a padding that moves the oldest end into a later block, so
-that the filter skips the read. Once the scrub has moved on, ten appends on
-other chains take N out of the forward table, and a second entry M is
-appended on N's chains. M so reads N's tail rows, and a tail row that the
-scrub erased makes M a new head and loses N. The probes start once the
-append unit is idle. N and M must each be found by source and by tag, and
-they are then claimed by log walks on the round's own context, which reach
-them even when a chain has lost them.
+scrub holds, on the head words of both memories. A round waits until the
+scrub has at least 200 cycles left on its timer, takes the word that it will
+visit next, and works on that word's chain index in both memories. The scrub
+locks the word two edges after its timer reaches 511, reads it, and writes it
+as zero when it is stale. The round's entry N is accepted -7 to 2 cycles from
+that lock, and it takes a tail that is not live, so that it writes the head
+word that the scrub reads. There are three kinds of round.
 
-The scrub reaches the source tail rows only after about 66,000 cycles and
-the tag memory after about 132,000, so only the source head rounds take the
-words that the scrub visits on its own. For the other three row kinds the
-testbench deposits the word (``scrub_word``) and the timer
-(``scrub_timer``) of ``u_bucket`` while the scrub waits, so that it visits
-the chosen word 205 cycles later. The bucket controller changes both only
-at its own edges, so the deposit stands until that visit.
+* Table rounds. The chain's last tail T was appended and claimed before the
+  round's set, with the tails of the set's other words, and fillers then
+  moved the oldest end a block or more past them, so N takes from the tail
+  table a valid tail that is not live.
+* Forwarded rounds. T is appended 150 cycles before the lock and claimed at
+  once, so that it has been reclaimed when N looks it up, and a second entry
+  F is accepted in N's cycle. When the scrub holds N in the tail stage, N's
+  tail is forwarded to F.
+* Scrub-first rounds. These are table rounds in which the testbench raises
+  the scrub's wait count to 8 as the scrub starts its read, as after 8 cycles
+  on a busy memory, so that the read ranks above a head write (Bucket
+  controller in the Microarchitecture chapter) and only the scrub's lock
+  keeps the two apart.
 
-==============  =================  ==============  ======================
-Row kind        Scrub words        Chain indices   Scrub moved
-==============  =================  ==============  ======================
-source head     next 20 visited    as visited      no
-source tail     158 to 167         30 to 39        yes
-tag head        316 to 325         60 to 69        yes
-tag tail        474 to 483         90 to 99        yes
-==============  =================  ==============  ======================
+Once the scrub has moved on, an entry M is appended on N's chains and links
+behind N, so a head word that the scrub erased makes the chain lose N. The
+probes start once the append unit is idle. N, F and M must each be found by
+source and by tag, and they are then claimed by log walks on the round's own
+context, which reach them even when a chain has lost them.
 
-Each row kind has ten forwarded and ten filtered rounds, 80 in all. The
-check fails when a probe misses, when the watch's scrub race check fires
-during a round, when an N is not accepted at its planned cycle, or when a
-row kind lacks a forwarded or a filtered round in which N stood in the tail
-stage while the scrub held its index. It runs only in the simulator,
-because it reads and moves the scrub. At seeds 1 to 3 the natural rounds
-visit words 48 to 69, and in every row kind the rounds at offsets -3 to -1
-meet the lock with both tail kinds.
+The scrub takes at least 513 cycles a word and reaches the tag memory on its own
+only after about 66,000 cycles, so only the first set takes the words that
+the scrub visits on its own. For the other three sets the testbench deposits
+the word (``scrub_word``) and the timer (``scrub_timer``) of ``u_bucket``
+while the scrub waits, so that it visits the chosen word 205 cycles later.
+The bucket controller changes both only at its own edges, so the deposit
+stands until that visit.
+
+=================  ==================  ===============  ==========
+Set                Scrub words         Chain indices    Scrub moved
+=================  ==================  ===============  ==========
+source, natural    next 30 visited     as visited       no
+source             96 to 105           96 to 105        yes
+tag                158 to 167          30 to 39         yes
+tag                218 to 227          90 to 99         yes
+=================  ==================  ===============  ==========
+
+Each set has ten rounds of each kind, 120 in all, and the first set takes a
+new word for each round. A table or forwarded round counts as held when N
+waited in the tail stage on the scrub's lock with a tail on the scrubbed
+memory that was neither live nor forwarded, and in a forwarded round when F
+then took N's tail forwarded on that memory. A scrub-first round counts as
+held when the scrub waited in its lock state on an append that held the
+index, its read then ranked first, and N's tail was stale. The check fails
+when a probe misses, when the watch's scrub race check fires during a round,
+when an N is not accepted at its planned cycle, or when either memory lacks a
+held round of each kind. It runs only in the simulator, because it reads and
+moves the scrub. At seeds 1 to 8 on commit 0562175 the natural set visits
+words 35 to 65 (36 to 66 at seed 5), 560 of 560 probes find their entry, and
+each memory has 6, 6 and 4 held rounds of the three kinds, at offsets -3 to
+-1 in the table and forwarded rounds and -5 and -4 in the scrub-first
+rounds.
 
 ``R2-dense-chains`` at the end of the ``append`` run appends 400 headers on
 4 source and 8 tag chains picked at random, with a receive for every header
@@ -848,6 +880,12 @@ each of the five patterns              40 to 399 of its block of 400
 each of the three one-entry rounds     16 to 127 of the round
 one chain                              appends 500 to 4,000                ``append_interval_one_chain_cycles``
 random keys                            appends 300 to 2,300                ``append_interval_random_keys_cycles``
+16 keys                                appends 500 to 4,000                ``append_interval_16_keys_cycles``
+16 keys on a second context            appends 500 to 2,500                ``append_interval_16_keys_second_context_cycles``
+one key, receives 20 behind            appends 3,001 to 4,200              ``append_interval_one_key_queued_cycles``
+33 keys, receives by key 900 behind    appends 1,001 to 2,200              ``append_interval_33_keys_cycles``
+33 keys, receives by tag 900 behind    appends 1,001 to 2,200              ``append_interval_33_keys_tag_cycles``
+random keys, receives 900 behind       appends 1,001 to 2,200              ``append_interval_random_keys_900_cycles``
 =====================================  ==================================  ==========================================
 
 Intervals in which the log was full count too, so the figure is the same in
@@ -915,32 +953,29 @@ show one-entry chains alone. The one-entry rounds start from an empty log
 with 128 different indices in each memory, and the check also requires that
 every one of their appends starts a new chain in both memories.
 
-The figures below come from the simulator: ``make bench`` on commit d17497a,
-and the ``workload`` and ``append`` runs on 16bdf49 (the tail filter) with
-its testbench at ``+seed=1``, with the range over ``+seed=1`` to 8. The
-intervals with room and the appends that start both chains are those of
-16bdf49 at ``+seed=1``.
+The figures below come from the simulator, the ``workload`` and ``append``
+runs on commit 0562175 at ``+seed=1``, with the range over ``+seed=1`` to 8.
+The intervals with room and the appends that start both chains are those of
+``+seed=1``.
 
-=====================================================  ========  =======  =======  ==============  ==========  =============
-Figure                                                 Run       d17497a  16bdf49  16bdf49,        Intervals   Appends
-                                                                                   seeds 1 to 8    with room   starting both
-                                                                                                               chains
-=====================================================  ========  =======  =======  ==============  ==========  =============
-``append_interval_sparse_chains_cycles``               workload  3.515    3.178    3.148 to 3.234  359 of 359  204 of 360
-``append_interval_dense_chains_cycles``                workload  2.950    2.930    2.897 to 3.181  359 of 359  0 of 360
-``append_interval_same_bank_tails_cycles``             workload  3.223    2.978    2.978 to 3.248  359 of 359  0 of 360
-``append_interval_equal_tails_cycles``                 workload  2.451    2.379    2.379 to 2.451  359 of 359  0 of 360
-``append_interval_colliding_keys_cycles``              workload  2.497    2.332    2.332 to 2.568  202 of 359  0 of 360
-``append_interval_one_entry_chains_cycles``            workload  3.465    2.508    2.417 to 2.631  333 of 333  336 of 336
-``append_run_interval_same_bank_tails_cycles``         append    3.896    3.896    3.896           279 of 279  0 of 280
-``append_run_interval_equal_tails_cycles``             append    3.183    3.183    3.183           279 of 279  0 of 280
-``append_run_interval_beside_source_probes_cycles``    append    3.932    3.753    3.624 to 3.846  279 of 279  44 of 280
-=====================================================  ========  =======  =======  ==============  ==========  =============
+=====================================================  ========  =======  ==============  ==========  =============
+Figure                                                 Run       Seed 1   Seeds 1 to 8    Intervals   Appends
+                                                                                          with room   starting both
+                                                                                                      chains
+=====================================================  ========  =======  ==============  ==========  =============
+``append_interval_sparse_chains_cycles``               workload  1.989    1.939 to 2.064  359 of 359  273 of 360
+``append_interval_dense_chains_cycles``                workload  2.184    1.975 to 2.348  359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  2.081    1.805 to 2.125  359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  2.111    1.908 to 2.111  359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.233    1.973 to 2.289  288 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  1.787    1.685 to 1.829  333 of 333  336 of 336
+``append_run_interval_same_bank_tails_cycles``         append    1.473    1.473           279 of 279  0 of 280
+``append_run_interval_equal_tails_cycles``             append    1.706    1.706           279 of 279  0 of 280
+``append_run_interval_beside_source_probes_cycles``    append    2.215    2.215 to 2.452  279 of 279  88 of 280
+=====================================================  ========  =======  ==============  ==========  =============
 
-Every pattern passes on both. On d17497a the colliding keys fill the log,
-and over all their intervals they measure 2.969 cycles. The steady-state
-part is 3.687 there
-and 3.688 on 16bdf49 at ``+seed=1`` (3.588 to 3.699 over the eight seeds).
+Every pattern passes at every seed. The steady-state part is 2.627 cycles at
+``+seed=1`` (2.542 to 2.642 over the eight seeds).
 
 The sign-off command's build in Verilator has no watch, so it gives
 ``append_interval_cycles`` and its parts but none of the figures with room.
@@ -950,7 +985,7 @@ Sustained receive workload
 
 The sustained receive workload of the Specification (Budgets, Append rate)
 has one search start per append, and every receive names a source and claims
-the oldest entry of its chain. The workload run ends with two inputs of that
+the oldest entry of its chain. The workload run ends with eight parts of that
 kind, each from an idle block with headers offered back to back.
 
 * One chain: 4,000 headers of one key (context, source and tag equal, length
@@ -961,31 +996,91 @@ kind, each from an idle block with headers offered back to back.
 * Random keys: 2,300 headers, each with a random context, source and tag.
   When a header is accepted, an exact-key receive is queued for the header
   accepted 8 before it.
+* 16 keys: the input of one chain with 16 keys in turn, key ``i`` on source
+  chain ``b + i`` and tag chain ``b + 64 + i``, each receive by the source of
+  the oldest header not yet named, 4,000 headers. Then 2,500 headers on a
+  second context with the same chain indices, once every header of the first
+  is claimed. The testbench picks ``b`` from the scrub's position so that the
+  scrub visits the head words of these source chains while the first context
+  runs, and the second context follows those visits under traffic.
+* One key: 4,200 headers of one key, and every header from the 21st on owes a
+  receive by key of the header accepted 20 before it, so that receives of one
+  chain are always queued.
+* 33 keys: 2,200 headers of one context on 33 keys in turn, each with a
+  source and a tag of its own, and every header from the 901st on owes a
+  receive of the header accepted 900 before it, which is then the oldest
+  live entry of the log. The receives go by key in one part and by tag in
+  another, and a third part draws a random key for each header and receives
+  by key.
 
-``append-one-chain`` holds the interval over appends 500 to 4,000 of the
-first input to 4 cycles, and ``append-random-keys`` the interval over
-appends 300 to 2,300 of the second. Receives every 4 cycles claim at most one
-header every 4 cycles, so on one chain the log fills once appends outrun
-them, and the oldest end then paces appends at the receives' rate.
+In the last four parts the owed receives are offered as fast as
+``req_ready`` takes them, with at most two waiting to be offered and 240
+request IDs in use.
 
-``append-one-chain-receives`` requires that the receives keep pace. No
-receive may be held back because 4 already wait, and each must return the
-header that it was queued for within a bound taken from the Interface chapter
-(Performance). Its match is the first live entry of the chain once the
-entries claimed by older receives are passed. An older receive whose result
-was transferred by the edge after this one's acceptance costs nothing,
-because its entry is spliced or its pending move is given to the search
-start. Every other older receive claims an entry ahead, which this receive
-either steps over or shares, and behind the older claim of a shared entry it
-is granted in the next cycle. Each such receive therefore costs 2 edges. With
-``j`` of them the bound is ``8 + 2j`` edges, and one edge more where ``j`` is
-2 or more, because their hops then take the receive's bank pairs in the
-cycles before its own beside appends at full rate, where the interface
-allows a third search one more edge.
+Each part's interval check holds the mean interval over the appends given
+under Figures to 4 cycles: ``append-one-chain``, ``append-random-keys``,
+``append-16-keys``, ``append-16-keys-second-context``, ``append-one-key``,
+``append-33-keys``, ``append-33-keys-tag`` and ``append-random-keys-900``.
+Receives every 4 cycles claim at most one header every 4 cycles, so in the
+parts with such receives the log fills once appends outrun them, and the
+oldest end then paces appends at the receives' rate.
+
+The ``-receives`` checks require that the receives keep pace.
+
+* ``append-16-keys-receives`` and ``append-16-keys-second-context-receives``
+  require that every receive returns the header that it names and that no
+  receive is held back because 4 already wait.
+* ``append-one-key-receives``, ``append-33-keys-receives``,
+  ``append-33-keys-tag-receives`` and ``append-random-keys-900-receives``
+  require that every receive returns the header that it names, and that the
+  results come at least one every 4 cycles from the acceptance of the first
+  measured header to that of the last, the rate that the appends need. The
+  run prints the receives still to be offered when the last header is
+  accepted.
+* ``append-one-chain-receives`` requires that no receive is held back and
+  that each returns its header within a bound taken from the Interface
+  chapter (Performance). Its match is the first live entry of the chain once
+  the entries claimed by older receives are passed. An older receive whose
+  result was transferred by the edge after this one's acceptance costs
+  nothing, because its entry is spliced or its pending move is given to the
+  search start. Every other older receive claims an entry ahead, which this
+  receive either steps over or shares, and behind the older claim of a
+  shared entry it is granted in the next cycle. Each such receive therefore
+  costs 2 edges. With ``j`` of them the bound is ``8 + 2j`` edges, and one
+  edge more where ``j`` is 2 or more, because their hops then take the
+  receive's bank pairs in the cycles before its own beside appends at full
+  rate, where the interface allows a third search one more edge.
 
 The run prints the range of the one-chain receives' latencies, the number
 held back, the mean interval before and after the append at which 1,000
 headers are unclaimed, and for random keys the most headers unclaimed.
+
+``make bench-walkers`` runs the whole ``workload`` run in the simulator at
+8, 16 and 24 walkers (``+define+UMQ_WALKERS=N``), which sets the testbench's
+walker count and the block's parameter together, and passes only when each
+run ends in ``BENCH PASS``. It is in neither ``make test`` nor ``make
+bench``. At ``+seed=1`` on commit 0562175 the parts measure as follows.
+
+=====================================  =======  =======  =======  =======
+Part (``append_interval_..._cycles``)  8        10       16       24
+=====================================  =======  =======  =======  =======
+``one_chain``                          3.163    3.163    3.163    3.163
+``random_keys``                        3.591    3.620    3.614    3.880
+``16_keys``                            3.213    3.213    3.213    3.213
+``16_keys_second_context``             2.624    2.624    2.624    2.624
+``one_key_queued``                     3.050    3.620    3.628    3.272
+``33_keys``                            3.018    2.900    3.209    2.897
+``33_keys_tag``                        2.965    2.863    3.037    2.983
+``random_keys_900``                    3.327    3.239    3.295    3.379
+worst of the 17 parts                  3.710    3.620    3.628    3.880
+=====================================  =======  =======  =======  =======
+
+At 8 walkers the worst part is the colliding-key pattern over all its
+intervals, at 10 and 24 the random keys claimed 8 headers later, and at 16
+the one key. Over ``+seed=1`` to 8 at 10 walkers the worst part is 3.620 to
+3.627 cycles at seven seeds. At ``+seed=6`` it is the 16 keys on a second
+context, at exactly 4.000 cycles, the receives' own pace, where the other
+seeds measure 2.623 or 2.624. The check passes at that limit.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1034,9 +1129,16 @@ R7      resets at every phase of each port, first       ``reset_core``,
                                                         ``reset_csr``, ``R7-csr``
 R8      over twice the log at one append every 4        ``workload``, ``R8``;
         cycles, all matched and reclaimed; the          ``workload``,
-        sustained receive workload on one chain and     ``append-one-chain``,
-        on random keys; idle chain across the slot      ``append-one-chain-receives``,
-        wrap and the sequence wrap                      ``append-random-keys``;
+        sustained receive workload's eight parts, at    ``append-one-chain``,
+        10 walkers and in ``make bench-walkers`` at     ``append-random-keys``,
+        8, 16 and 24; idle chain across the slot        ``append-16-keys``,
+        wrap and the sequence wrap                      ``append-16-keys-second-context``,
+                                                        ``append-one-key``,
+                                                        ``append-33-keys``,
+                                                        ``append-33-keys-tag``,
+                                                        ``append-random-keys-900``
+                                                        and their ``-receives``
+                                                        checks;
                                                         ``compact``,
                                                         ``R8-dormant-slots``;
                                                         ``wrap``, ``R8-wrap``,
@@ -1180,31 +1282,37 @@ Not covered
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, which
   ``make signoff`` runs but the sign-off command does not. A scrub that skips
   a word changes no result before the wrap.
-* ``scrub-holds-append`` meets the scrub on source tail rows and in the tag
-  memory only because the testbench deposits the scrub's word and timer.
-  The scrub's own way from word 127 to 128 and from 255 to 256, and its
-  timing after 66,000 or 132,000 cycles of traffic, are not reached, and
-  the moved rounds use the fixed chain indices 30 to 39, 60 to 69 and 90 to
-  99 only. The check places its case in three offsets of its sweep of ten
-  in every row kind, so a change of the append pipeline's or the scrub's
-  timing by a few cycles can move the case out of the sweep.
-* ``scrub-holds-append``, the tail decisions of
-  ``append-tail-filter-blocks`` and the tail filter and scrub race checks of
+* ``scrub-holds-append`` meets the scrub on source indices 96 to 105 and in
+  the tag memory only because the testbench deposits the scrub's word and
+  timer. The scrub's own way from word 127 to 128 and from 255 to 0, and its
+  timing after 66,000 or 132,000 cycles of traffic, are not reached, and the
+  moved sets use the fixed chain indices 96 to 105, 30 to 39 and 90 to 99
+  only. The check places its case in two or three offsets of its sweep of
+  ten in each kind of round, so a change of the append pipeline's or the
+  scrub's timing by a few cycles can move the case out of the sweep.
+* ``scrub-holds-append``, the liveness compare of
+  ``append-tail-table-blocks`` and the tail table and scrub race checks of
   the watch exist only in the simulator's runs. The sign-off build, its
-  coverage and its mutants see the filter only through the probes of
-  ``append-tail-filter-blocks``. These do not fail on a filter that skips
-  too few reads (for example with blocks of 128 entries), since a read is
-  never wrong, and they do not see the scrub hold at all.
-* With both lag tests lacking the sign bit, the ``append`` run fails on the
-  fillers before ``append-tail-filter-blocks`` reaches its own cases, so
-  that copy was caught by the watch and the scoreboard, not by the check's
-  line (Verification record, Append checks).
+  coverage and its mutants see the tail table only through the probes of
+  ``append-tail-table-blocks`` and the results of the other runs, and they do
+  not see the scrub hold at all.
+* The forced cases of the tail table check fall on fillers ahead of the own
+  cases of ``append-tail-table-blocks``. With ``+force=tail_table`` the lost
+  filler stops reclaim and the watchdog ends the run before the check prints
+  its line. With ``+force=tail_table_tag`` the check fails only on the
+  watch's error count, and its 34 probes all find their entry.
+* ``append-tail-table-blocks`` places dormant tails 2,046 and 2,110 entries
+  behind. No check places a chain's last tail at the first sequence number
+  of an epoch with the chain's next append 2,049 sequence numbers later,
+  whose lookup meets the row in the cycle in which it is dropped, and none
+  holds such an append in the tail stage while the oldest end reaches it.
 * The append interval of each pattern with room in the log, the tombstones
   stepped over and the M5 check are measured only in the simulator, because
   they read signals inside ``dut``.
-* The sustained receive workload runs on one chain and on random keys only.
-  Keys taken in turn with a receive some hundreds of headers back, and two
-  chains with a receive of the oldest entry every 4 cycles, are not run.
+* Each part of the sustained receive workload starts from an idle block. At
+  ``+seed=6`` the 16 keys on a second context measure exactly 4.000 cycles
+  an append, so ``append-16-keys-second-context`` passes there with no
+  margin.
 * ``append-one-chain-receives`` counts the older receives by their result
   transfers, which the ports show. It does not see the splicer's claim
   queue, so a receive that meets a claim queue filled by the input itself,
@@ -1276,7 +1384,8 @@ Not covered
 * Scan shift is not simulated here, and ``scan_out`` is not checked, because
   the chains exist only in the netlist.
 * Counters are not run to their 2^32 wrap.
-* Only the RTL's own ``WALKERS`` is simulated.
+* Walker counts other than 10 are simulated only in the ``workload`` run of
+  ``make bench-walkers``, at 8, 16 and 24, and not in the sign-off build.
 * Register reads during traffic are held to bounds, not exact values, and
   RECLAIMED only to at most the headers accepted, since the compactor's
   timing is not specified.
