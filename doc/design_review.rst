@@ -407,7 +407,8 @@ splicer's head write beside a filtered append. A scratch testbench check
 that compares every lookup with the bucket's tail row found no mismatch in
 the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
 ``workload``, ``splice``, ``pending``, ``order``, ``latency`` and
-``backpressure`` runs at seed 1.
+``backpressure`` runs at seed 1. The RTL of 4fcdc19 has no tail filter and
+no tail rows in use. Its tail table is reviewed below (Append rate review).
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +463,99 @@ the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
      - The specification and the microarchitecture chapter state the rule
        as 1 to 15 blocks behind the oldest entry's block.
      - ``append-tail-filter-blocks``
+
+Append rate review
+------------------
+
+These cases are inputs of the sustained receive workload on which the RTL of
+15a01b8 missed one append every four cycles. Each is now a part of the
+``workload`` run (Verification, Sustained receive workload), and the table
+gives the cycles an append over the part's measured appends. The figures of
+15a01b8 are from the testbench of 0562175 without the internal watch, whose
+signals that RTL does not have, and those of the fix from commit 0562175,
+whose RTL is that of 4fcdc19, both at ``+seed=1`` and 10 walkers unless a
+row says otherwise. Two causes were found in the RTL. Every receive in flight
+walked each entry that older receives were claiming, about one hop per older
+receive, so the pointer banks saturated at 24 walkers. And an append whose
+chain did not recur within 8 appends cost the busier bucket memory four
+accesses (tail read, tail write, search start and the oldest end's head
+write), which left no room in four cycles for the splicer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - One key from an idle block, with a receive by key owed by every
+       header from the 21st on: 4.955 cycles an append and a result every
+       4.955 cycles, 643 receives still owed at the last header; 7.501 at
+       24 walkers. Each receive walks past every entry that the older ones
+       are claiming.
+     - serious
+     - A younger search gives up an entry that an older receive is claiming
+       (Microarchitecture, Ordering check), a hop read is granted to every
+       walker on the same row (Bank controller), and a chain walk holds its
+       read ahead while its claim waits (Search pipeline).
+     - ``append-one-key`` and ``append-one-key-receives``: 3.620 cycles and
+       a result every 3.251 cycles; 3.272 and 3.272 at 24 walkers
+   * - A2
+     - 33 keys in turn, each receive by key naming the header 900 before it,
+       the oldest live entry of the log: 4.383 cycles.
+     - serious
+     - The tail table (Microarchitecture, Append) takes the tail reads and
+       tail writes off the bucket memories, which leaves two accesses per
+       append (Specification, Append rate). The bank engine picks its next
+       update in the cycle of its write, and an inner splice that has waited
+       8 cycles ranks above appends.
+     - ``append-33-keys`` and ``append-33-keys-receives``: 2.900 cycles,
+       a result every 3.113 cycles
+   * - A3
+     - The same by tag: 4.334 cycles.
+     - serious
+     - As A2.
+     - ``append-33-keys-tag`` and ``append-33-keys-tag-receives``: 2.863
+       and 3.090 cycles
+   * - A4
+     - A random key per header, each receive by key naming the header 900
+       before it: 4.505 cycles.
+     - serious
+     - As A2.
+     - ``append-random-keys-900`` and ``append-random-keys-900-receives``:
+       3.239 and 3.546 cycles
+   * - A5
+     - 16 keys in turn, a receive by source of the oldest header not yet
+       named every 4 cycles: 4.087 cycles with 65 receives held back, and on
+       a second context once the first is claimed 4.727 with 415 held back.
+     - serious
+     - As A2.
+     - ``append-16-keys``, ``append-16-keys-second-context`` and their
+       ``-receives`` checks: 3.213 and 2.624 cycles, none held back
+   * - A6
+     - The second-context part of A5 measures exactly 4.000 cycles at
+       ``+seed=6``, the pace of its receives, against 2.623 and 2.624 at
+       the other seeds 1 to 8.
+     - moderate
+     - Open. The check passes at its limit, and the cause has not been
+       examined (Microarchitecture, Open items).
+     - ``append-16-keys-second-context`` at ``+seed=1`` to 8
+   * - A7
+     - The tail table and the held read ahead raise the cells from 62,276
+       and 7,866 um2 to 72,966 and 9,392 um2, and the floorplan check counts
+       56.67% starting utilization in the frozen core, against 51.27% on
+       15a01b8.
+     - moderate
+     - Open, listed as ``floorplan_utilization`` in ``signoff/pending``.
+     - ``make synth``, ``make place`` and ``make check-floorplan`` on
+       0562175 and on 15a01b8
+   * - A8
+     - After placement the worst setup slack at SS with ideal clocks is
+       7.9 ps, from walker 5's state register to walker 8's ``dead`` flag,
+       against 63.1 ps on 15a01b8.
+     - moderate
+     - Open. The figure is from placement only.
+     - ``make place`` and ``make timing`` on 0562175 and on 15a01b8
