@@ -559,3 +559,14 @@ write), which left no room in four cycles for the splicer.
      - moderate
      - Open. The figure is from placement only.
      - ``make place`` and ``make timing`` on 0562175 and on 15a01b8
+   * - A9
+     - The tail table's 12-bit test takes a tail 2,049 sequence numbers below
+       the new entry as live if the oldest end reaches the new entry while it
+       waits in the tail stage. Such a tail is the first entry of an epoch,
+       found valid in the cycle in which its row is dropped.
+     - serious if reached
+     - Open. A scratch sweep of 88 rounds held such an append up to 21
+       cycles without reaching the case (Microarchitecture, Open items).
+       Testing the tail against the new sequence number as well would close
+       it.
+     - none; the internal watch's tail table check would fail on it

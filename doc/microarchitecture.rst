@@ -970,6 +970,25 @@ accepted 8 before it, appends run at 3.58 to 3.63 cycles. That rate rests on
 the compactor's second read-ahead entry and on the backlog rule of the bucket
 controller.
 
+The tail table's 12-bit test is exact only while the oldest end lies below
+the new entry. A row is dropped at the move of the first append of an epoch,
+and the append behind it looks the row up in that same cycle, so it can still
+find valid a tail 2,049 sequence numbers below it, the first entry of the
+epoch two before. If the oldest end then reaches the new entry itself while
+it waits in the tail stage, the distance of -2,049 has bit 11 clear, and the
+tail would be taken as live. Besides the scrub's hold of its index, an
+append with such a tail waits in the tail stage only for the write stage or a
+full link table, which also keep the append before it from completing. The
+append before it, the epoch's first, would therefore have to be claimed and
+reclaimed while the scrub holds the index. A scratch sweep of 88 rounds in
+four runs on commit 0562175, at 10 and 24 walkers, held such an append up to
+21 cycles with the row valid at its lookup, and the oldest end stayed at
+least one entry behind it in every round. The case is not reached by any
+check (Verification, Not covered), and the internal watch's tail table check
+would fail on it. Comparing the tail also with the new entry's sequence
+number, as the test against ``[oldest_seq, new sequence number)`` does,
+would close it.
+
 The append unit keeps the chains' tails in 3,328 flops of its tail table,
 while rows 128 to 255 of both bucket macros, which held the tails in bucket
 words, stay unused. The macros remain 256 x 32, and the sweep still writes
