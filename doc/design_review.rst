@@ -509,9 +509,9 @@ write), which left no room in four cycles for the splicer.
      - serious
      - The tail table (Microarchitecture, Append) takes the tail reads and
        tail writes off the bucket memories, which leaves two accesses per
-       append (Specification, Append rate). The bank engine picks its next
-       update in the cycle of its write, and an inner splice that has waited
-       8 cycles ranks above appends.
+       append (Specification, Append rate). The bank engine starts its next
+       update in the cycle in which its write is granted, and an inner
+       splice that has waited 8 cycles ranks above appends.
      - ``append-33-keys`` and ``append-33-keys-receives``: 2.900 cycles,
        a result every 3.113 cycles
    * - A3

@@ -108,16 +108,13 @@ entry k+1 is evaluated three cycles later. A log walk whose entry k+1 does
 not match takes its next hop from the log wait state.
 
 A claim is killed by the broadcast of an older search's claim of the entry,
-and also as soon as an older receive (not a probe) is in the claim state on
-the same slot (Ordering check). A receive accepted one cycle behind an older
-receive of the same first entry finds the older one in the claim state when
-it evaluates the entry, steps over it and answers in 10 edges, and each
-further receive of such a pile 2 edges later.
+and also once the ordering check has found an older receive (not a probe) in
+the claim state on the same slot (Ordering check).
 
 An entry is live when it lies inside the search's snapshot, its tombstone bit
 is clear, it is not held by its bank as claimed, no claim of it has been
-broadcast since the walker's read was issued, and no older receive is in the
-claim state on it.
+broadcast since the walker's read was issued, and the ordering check has not
+found an older receive in the claim state on it.
 
 Walker states
 -------------
@@ -215,14 +212,16 @@ sees a broadcast of its own entry from another walker, and in the cycle of
 its own grant. Probes pass the check in the same way and claim nothing.
 
 A walker whose current slot is the slot of an older walker in the claim
-state, other than a probe, gives the entry up at once (``doomed``). At
-evaluation the entry is stepped over as claimed and its predecessor is passed
-on, and in the claim state the claim is killed. An entry that an older search
-is claiming is claimed in the end, by that search or by an older one, so no
-match is lost. Equal receives then take successive entries of their chain
-instead of each waiting on the first and walking on behind it. The test is a
-10-bit slot compare per ordered pair of walkers on registered state, and its
-result reaches the younger walker's evaluation in the same cycle.
+state, other than a probe, gives the entry up (``doomed``). At evaluation the
+entry is stepped over as claimed and its predecessor is passed on, and in the
+claim state the claim is killed. An entry that an older search is claiming is
+claimed in the end, by that search or by an older one, so no match is lost,
+even when the older walker has left the claim state since. Equal receives
+then take successive entries of their chain instead of each waiting on the
+first and walking on behind it. The test is a 10-bit slot compare per ordered
+pair of walkers, and its result is registered to keep the compare off the
+walkers' evaluation paths. It therefore names the slots of the cycle before,
+and a walker ignores it in the cycle after its current entry changes.
 
 A granted receive on a log entry is sent to the entry's bank, which holds the
 row until the tombstone is written. It is granted only while the splicer's
@@ -284,14 +283,16 @@ waited 8 cycles, only a tombstone takes the engine from it, and it starts
 ahead of waiting links. It also ends when the splicer withdraws it.
 
 From idle the engine picks the update in one cycle and asks for the port from
-the next. In the cycle in which its write is granted it picks the next
-update, leaving out the one being written, so updates follow each other
-without an idle cycle. An update takes the engine 3 cycles with a read and 1
-without, when the port is granted at once. The bank keeps the row and word of
-its last 8 pointer writes. When the update's row is among them, the engine
-merges the update into the newest such word as it picks it and goes straight
-to the write. The word being written is not yet in that list, so an update
-picked for the same row as it takes that word as its base. Otherwise the
+the next. In every cycle of a write it picks the next update, leaving out the
+one waiting to be written, so that the pick does not wait for the port grant,
+and it starts that update in the cycle in which the write is granted. Updates
+so follow each other without an idle cycle. An update takes the engine 3
+cycles with a read and 1 without, when the port is granted at once. The bank
+keeps the row and word of its last 8 pointer writes. When the update's row is
+among them, the engine merges the update into the newest such word as it
+picks it and goes straight to the write. The word waiting to be written is
+not yet in that list, so an update picked for the same row as it takes that
+word as its base. Otherwise the
 engine reads the pointer word, registers the merged word in the cycle after
 the read, and writes it when granted.
 
@@ -880,10 +881,9 @@ Timing loops
 Two single-cycle loops set the walker's hop rate. The hop register drives the
 bank arbiter, whose winner selects the SRAM address. The SRAM output passes
 the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
-compare registers. The ordering check's inputs and outputs are registers,
-except the give-up test (``doomed``), which compares registered walker state
-and feeds the younger walker's evaluation in the same cycle. A shared hop
-grant adds a row compare per walker after the bank arbiter's winner. After
+compare registers. The ordering check's inputs and outputs are registers. A
+shared hop grant adds a row compare per walker after the bank arbiter's
+winner. After
 placement at SS with ideal clocks (``make place`` and ``make timing`` on
 commit 0562175, whose RTL is that of 4fcdc19), the worst setup path runs
 from walker 5's state register through logic of the top level to walker 8's

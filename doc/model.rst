@@ -1324,8 +1324,9 @@ What the models leave out
   where the RTL grants every walker whose hop names the row being read.
 * Giving an entry up to an older claim. A walker in the models keeps an
   entry that an older search is claiming until that claim is broadcast,
-  where the RTL steps over it, or kills its own claim, as soon as an older
-  receive is in the claim state on the same slot.
+  where the RTL steps over it, or kills its own claim, a cycle after the
+  ordering check has found an older receive in the claim state on the same
+  slot.
 * The held read ahead. The pipeline model takes its read ahead only when the
   kill comes in the first cycle of the claim state, and a later kill sends
   the walker back to the claimed entry, where the RTL holds a chain walk's
@@ -1427,9 +1428,10 @@ What the models leave out
   entry (cover point ``rewrite of a claimed predecessor``).
 * The cycle in which the engine picks a tombstone or link update. The
   pipeline model starts those with their read, a cycle ahead of the RTL, and
-  has the pick cycle for rewrites only. The RTL picks its next update in the
-  cycle in which its write is granted, with the word being written as the
-  merge base when the rows are equal, which the model does not have. The
+  has the pick cycle for rewrites only. The RTL picks its next update in
+  every cycle of a write and starts it in the cycle in which the write is
+  granted, with the word being written as the merge base when the rows are
+  equal, which the model does not have. The
   bank's last 8 writes and the 255-cycle limit are not counted, and each is a
   free choice instead.
 * The splice age. In the models a rewrite takes only bank cycles that

@@ -79,7 +79,8 @@ wrappers           ``umq_sram_log``,       macros, clock gate cell, synchronizer
                    ``umq_sync_reset``
 =================  ======================  ===========================================================
 
-``WALKERS`` is 10, chosen from the cell count, and may be set from 8 to 24.
+``WALKERS`` is 10, chosen from the cell count, and may be set from 8 to 24
+with the define ``UMQ_WALKERS``.
 Search concurrency scales with it, and the ordering check grows with its
 square.
 
@@ -170,7 +171,7 @@ bank's last eight pointer writes, which is the usual case for a tail. That is
 about eight of the sixteen bank cycles in four cycles, so with appends at full
 rate about half of the pointer-bank cycles remain for hops. Append accesses
 queue at the bank controllers and may run into the next append's four cycles.
-A bank's update engine picks its next update in the cycle in which its write
+A bank's update engine starts its next update in the cycle in which its write
 is granted, so back-to-back updates take it 3 cycles each when the word is
 read and 1 cycle when it comes from the bank's recent words, with the port
 granted at once. An inner splice that has waited 8 cycles ranks above append

@@ -5,9 +5,10 @@ The block is verified at its top level by one self-checking testbench,
 ``pleat_umq_tb``. It drives the four interfaces as a host and a receive
 pipeline would, and it checks every result, every port rule and every
 register read against a transaction-level reference model. Both are written
-from the Interface and Register port chapters alone. The testbench sets the
-block's ``WALKERS`` from the define ``UMQ_WALKERS``, 10 unless it is given,
-which is the RTL's own value. It uses no DPI and writes no file. As the sign-off command builds it, it reads no signal inside
+from the Interface and Register port chapters alone. The testbench overrides
+no parameter, uses no DPI and writes no file. The block takes ``WALKERS``
+from the define ``UMQ_WALKERS``, 10 unless it is given, and the testbench
+reads the same define for its own walker count. As the sign-off command builds it, it reads no signal inside
 ``dut``. The simulator's runs add the internal watch described below.
 
 ==============================  ====================================================
@@ -1057,7 +1058,7 @@ headers are unclaimed, and for random keys the most headers unclaimed.
 
 ``make bench-walkers`` runs the whole ``workload`` run in the simulator at
 8, 16 and 24 walkers (``+define+UMQ_WALKERS=N``), which sets the testbench's
-walker count and the block's parameter together, and passes only when each
+walker count and the block's together, and passes only when each
 run ends in ``BENCH PASS``. It is in neither ``make test`` nor ``make
 bench``. At ``+seed=1`` on commit 0562175 the parts measure as follows.
 
