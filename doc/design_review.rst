@@ -545,20 +545,21 @@ write), which left no room in four cycles for the splicer.
      - ``append-16-keys-second-context`` at ``+seed=1`` to 8
    * - A7
      - The tail table and the held read ahead raise the cells from 62,276
-       and 7,866 um2 to 72,966 and 9,392 um2, and the floorplan check counts
-       56.67% starting utilization in the frozen core, against 51.27% on
-       15a01b8.
+       and 7,866 um2 to 73,942 and 9,419 um2 (RTL of 479f2c1), and the
+       floorplan check counts 56.76% starting utilization in the frozen
+       core, against 51.27% on 15a01b8.
      - moderate
      - Open, listed as ``floorplan_utilization`` in ``signoff/pending``.
      - ``make synth``, ``make place`` and ``make check-floorplan`` on
-       0562175 and on 15a01b8
+       479f2c1 and on 15a01b8
    * - A8
      - After placement the worst setup slack at SS with ideal clocks is
-       7.9 ps, from walker 5's state register to walker 8's ``dead`` flag,
-       against 63.1 ps on 15a01b8.
+       14.3 ps on the RTL of 479f2c1, within bank 0's engine, and was 7.9 ps
+       on 0562175 from walker 5's state register to walker 8's ``dead``
+       flag, against 63.1 ps on 15a01b8.
      - moderate
-     - Open. The figure is from placement only.
-     - ``make place`` and ``make timing`` on 0562175 and on 15a01b8
+     - Open. The figures are from placement only.
+     - ``make place`` and ``make timing`` on 479f2c1, 0562175 and 15a01b8
    * - A9
      - The tail table's 12-bit test takes a tail 2,049 sequence numbers below
        the new entry as live if the oldest end reaches the new entry while it
@@ -570,3 +571,12 @@ write), which left no room in four cycles for the splicer.
        Testing the tail against the new sequence number as well would close
        it.
      - none; the internal watch's tail table check would fail on it
+   * - A10
+     - With the give-up finding registered (RTL of d77d49c and of 479f2c1)
+       the ``workload`` run fails at ``+seed=8``: outstanding receives take
+       all 256 request IDs in the random-key part and the testbench runs out
+       of them. At 8 walkers it also fails, with the colliding-key
+       pattern short of room in the log (159 of 359 intervals).
+     - serious
+     - Open. The cause has not been examined.
+     - ``workload`` at ``+seed=8``, ``make bench-walkers``

@@ -884,10 +884,9 @@ the bank's hold bit and a 4-to-1 crossbar to the walker's hop, data and
 compare registers. The ordering check's inputs and outputs are registers. A
 shared hop grant adds a row compare per walker after the bank arbiter's
 winner. After
-placement at SS with ideal clocks (``make place`` and ``make timing`` on
-commit 0562175, whose RTL is that of 4fcdc19), the worst setup path runs
-from walker 5's state register through logic of the top level to walker 8's
-``dead`` flag, with 7.9 ps of slack.
+placement at SS with ideal clocks (``make place`` and ``make timing`` on the
+RTL of 479f2c1), the worst setup path runs within bank 0 from the engine's
+kind register to its phase register, with 14.3 ps of slack.
 
 Bank and bucket grants stay off the paths into the FIFO. The append unit pops
 the FIFO into its spare register on registered state only and moves a header
@@ -970,6 +969,15 @@ accepted 8 before it, appends run at 3.58 to 3.63 cycles. That rate rests on
 the compactor's second read-ahead entry and on the backlog rule of the bucket
 controller.
 
+On the RTL of 479f2c1, with the registered finding, the ``workload`` run
+ends in ``BENCH FAIL`` at ``+seed=8``, where outstanding receives take all
+256 request IDs in the random-key part and the testbench runs out of them. The RTL of d77d49c, which only registers the finding, fails in
+the same way. Seeds 1 to 7 pass, with the worst part at 3.570 to 3.683
+cycles. At 8 walkers (``make bench-walkers``) the run fails too: the
+colliding-key pattern has room in the log in 159 of its 359 intervals, short
+of the half that ``append-colliding-keys`` needs, and the request IDs run
+out in the random-key part. The cause has not been examined.
+
 The tail table's 12-bit test is exact only while the oldest end lies below
 the new entry. A row is dropped at the move of the first append of an epoch,
 and the append behind it looks the row up in that same cycle, so it can still
@@ -992,15 +1000,15 @@ would close it.
 The append unit keeps the chains' tails in 3,328 flops of its tail table,
 while rows 128 to 255 of both bucket macros, which held the tails in bucket
 words, stay unused. The macros remain 256 x 32, and the sweep still writes
-every row. ``make synth`` on commit 0562175 gives 72,966 cells and 9,392 um2
-of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit has
-14,278 cells and 2,081 um2 (8,392 and 1,222), and the walkers, with their
-held read ahead, 21,531 cells and 2,878 um2 (18,050 and 2,328). The
-floorplan check then counts 56.67% starting utilization in the frozen core,
+every row. ``make synth`` on the RTL of 479f2c1 gives 73,942 cells and
+9,419 um2 of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit
+has 14,223 cells and 2,087 um2 (8,392 and 1,222), and the walkers, with their
+held read ahead, 22,002 cells and 2,876 um2 (18,050 and 2,328). The
+floorplan check then counts 56.76% starting utilization in the frozen core,
 against 51.27% for the RTL of 15a01b8 and the 48% of the plan
 (``floorplan_utilization`` in ``signoff/pending``). The compactor, with the
 splicer's waiting claims, the second read-ahead entry and the walkers' copy
-of the oldest end, has 10,262 cells and 1,348 um2.
+of the oldest end, has 10,339 cells and 1,351 um2.
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not

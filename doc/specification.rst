@@ -183,8 +183,8 @@ gives up an entry that an older search is claiming as soon as it reaches it,
 and a hop read serves every walker that asks for the same row in that cycle,
 because the crossbar returns the bank's words to every walker. Equal receives
 that step together over claimed entries therefore cost one read where they
-meet. The workload keeps the append rate with these rules at 8, 10, 16 and
-24 walkers (Verification, Sustained receive workload).
+meet. The workload run checks the append rate with these rules at 8, 10, 16
+and 24 walkers (Verification, Sustained receive workload).
 
 Latency
 ~~~~~~~

@@ -1078,8 +1078,12 @@ worst of the 17 parts                  3.710    3.620    3.628    3.880
 
 At 8 walkers the worst part is the colliding-key pattern over all its
 intervals, at 10 and 24 the random keys claimed 8 headers later, and at 16
-the one key. Over ``+seed=1`` to 8 at 10 walkers the worst part is 3.620 to
-3.627 cycles at seven seeds. At ``+seed=6`` it is the 16 keys on a second
+the one key. On the RTL of 479f2c1 the run at 8 walkers ends in ``BENCH
+FAIL``, because the colliding-key pattern has room in 159 of its 359
+intervals and the testbench runs out of request IDs in the random-key part,
+and at 10 walkers the run fails in the same part at ``+seed=8``
+(Microarchitecture, Open items). On commit 0562175, over ``+seed=1`` to 8 at
+10 walkers, the worst part is 3.620 to 3.627 cycles at seven seeds. At ``+seed=6`` it is the 16 keys on a second
 context, at exactly 4.000 cycles, the receives' own pace, where the other
 seeds measure 2.623 or 2.624. The check passes at that limit.
 
