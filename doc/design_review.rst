@@ -195,9 +195,10 @@ unless a row names another run.
      - The oldest end writes heads unread and keeps no chain flags. The
        splicer reads only the head of the chain that the claim's walker did
        not walk, and its accesses take only idle slots. With one search start
-       per append on one memory, appends and the oldest end need four
-       accesses where chains do not recur within 8 appends and three where
-       they do (Specification, Append rate).
+       per append on one memory, appends and the oldest end needed four
+       accesses on that RTL where chains do not recur within 8 appends and
+       three where they do. The present count is in the Specification
+       (Append rate).
      - ``append`` (R2 3.896 cycles), ``workload`` (append interval 3.687),
        sign-off bench of run ``m_func`` (16 of 16)
    * - P2
