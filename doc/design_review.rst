@@ -494,8 +494,8 @@ write), which left no room in four cycles for the splicer.
    * - A1
      - One key from an idle block, with a receive by key owed by every
        header from the 21st on: 4.955 cycles an append and a result every
-       4.955 cycles, 643 receives still owed at the last header; 7.501 at
-       24 walkers. Each receive walks past every entry that the older ones
+       4.955 cycles, with 643 receives still owed at the last header, and
+       7.501 at 24 walkers. Each receive walks past every entry that the older ones
        are claiming.
      - serious
      - A younger search gives up an entry that an older receive is claiming
@@ -503,7 +503,7 @@ write), which left no room in four cycles for the splicer.
        walker on the same row (Bank controller), and a chain walk holds its
        read ahead while its claim waits (Search pipeline).
      - ``append-one-key`` and ``append-one-key-receives``: 3.620 cycles and
-       a result every 3.251 cycles; 3.272 and 3.272 at 24 walkers
+       a result every 3.251 cycles, and 3.272 and 3.272 at 24 walkers
    * - A2
      - 33 keys in turn, each receive by key naming the header 900 before it,
        the oldest live entry of the log: 4.383 cycles.
@@ -571,7 +571,7 @@ write), which left no room in four cycles for the splicer.
        cycles without reaching the case (Microarchitecture, Open items).
        Testing the tail against the new sequence number as well would close
        it.
-     - none; the internal watch's tail table check would fail on it
+     - No check. The internal watch's tail table check would fail on it.
    * - A10
      - With the give-up finding registered (RTL of d77d49c and of 479f2c1)
        the ``workload`` run fails at ``+seed=8``: outstanding receives take

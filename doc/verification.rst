@@ -334,7 +334,8 @@ Run               Cycles    Content
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
                             release. For a header offered but not ready, the log is first
-                            filled with fillers that are never claimed; register accesses across a core reset at six points.
+                            filled with fillers that are never claimed. Register accesses
+                            across a core reset at six points.
                             Then a SCRATCH read across a core reset of 13 to 16 ns, in
                             check ``reset-core-read-reload``, and an ID read with a HEADERS
                             read behind it at ``csr_clk`` 2,630 ps across a one-cycle core
