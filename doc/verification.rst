@@ -987,8 +987,8 @@ Sustained receive workload
 
 The sustained receive workload of the Specification (Budgets, Append rate)
 has one search start per append, and every receive names a source and claims
-the oldest entry of its chain. The workload run ends with eight parts of that
-kind, each from an idle block with headers offered back to back.
+the oldest entry of its chain. The workload run ends with eight parts built
+on that input, each from an idle block with headers offered back to back.
 
 * One chain: 4,000 headers of one key (context, source and tag equal, length
   and handle random). Every 4 cycles a receive of the key, with source and
@@ -1016,8 +1016,8 @@ kind, each from an idle block with headers offered back to back.
   by key.
 
 In the last four parts the owed receives are offered as fast as
-``req_ready`` takes them, with at most two waiting to be offered and 240
-request IDs in use.
+``req_ready`` takes them, a new one whenever fewer than two wait to be
+offered and fewer than 240 request IDs are in use.
 
 Each part's interval check holds the mean interval over the appends given
 under Figures to 4 cycles: ``append-one-chain``, ``append-random-keys``,
