@@ -198,8 +198,8 @@ sweep. The copy is cleared while the core reset and the sweep last. The check
 was seen to fire on two forced cases. ``+force=tail_table`` forces
 ``source_live`` low at one move whose source tail is live, and
 ``+force=tail_table_tag`` does the same with ``tag_live``. The ``append`` run
-with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1
-with::
+with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1,
+on commit 0562175 and on the RTL of 479f2c1, with::
 
    tail table: append 16 takes source tail 7 as live 0, last linked entry 7 live 1
    tail table: append 2 takes tag tail 1 as live 0, last linked entry 1 live 1
@@ -772,9 +772,10 @@ index, its read then ranked first, and N's tail was stale. The check fails
 when a probe misses, when the watch's scrub race check fires during a round,
 when an N is not accepted at its planned cycle, or when either memory lacks a
 held round of each kind. It runs only in the simulator, because it reads and
-moves the scrub. At seeds 1 to 8 on commit 0562175 the natural set visits
-words 35 to 65 (36 to 66 at seed 5), 560 of 560 probes find their entry, and
-each memory has 6, 6 and 4 held rounds of the three kinds, at offsets -3 to
+moves the scrub. At seeds 1 to 8, on commit 0562175 and on the RTL of
+479f2c1, the natural set visits words 35 to 65 or 36 to 66, 560 of 560
+probes find their entry, and each memory has 6, 6 and 4 held rounds of the
+three kinds, at offsets -3 to
 -1 in the table and forwarded rounds and -5 and -4 in the scrub-first
 rounds.
 
