@@ -562,22 +562,23 @@ write), which left no room in four cycles for the splicer.
      - Open. The figures are from placement only.
      - ``make place`` and ``make timing`` on 479f2c1, 0562175 and 15a01b8
    * - A9
-     - The tail table's 12-bit test takes a tail 2,049 sequence numbers below
-       the new entry as live if the oldest end reaches the new entry while it
-       waits in the tail stage. Such a tail is the first entry of an epoch,
-       found valid in the cycle in which its row is dropped.
+     - The tail table's 12-bit test would take a tail 2,049 sequence numbers
+       below the new entry as live if the oldest end reached the new entry
+       while it waited in the tail stage. Such a tail is the first entry of
+       an epoch, found valid in the cycle in which its row is dropped.
      - serious if reached
-     - Open. A scratch sweep of 88 rounds held such an append up to 21
-       cycles without reaching the case (Microarchitecture, Open items).
-       Testing the tail against the new sequence number as well would close
-       it.
-     - No check. The internal watch's tail table check would fail on it.
+     - A lookup in the cycle of a drop takes the dropped rows as dropped, so
+       a valid tail lies at most 2,048 below the new entry.
+     - No check reaches the case. The internal watch's tail table check
+       would fail on it.
    * - A10
-     - With the give-up finding registered (RTL of d77d49c and of 479f2c1)
-       the ``workload`` run fails at ``+seed=8``: outstanding receives take
-       all 256 request IDs in the random-key part and the testbench runs out
-       of them. At 8 walkers it also fails, with the colliding-key
-       pattern short of room in the log (159 of 359 intervals).
+     - With the give-up finding registered the ``workload`` run failed at
+       ``+seed=8``: appends of one-entry chains, faster than one in four
+       cycles, took every bucket slot, the splicer's claim queue filled,
+       claims were held back and the receives ran out of request IDs.
      - serious
-     - Open. The cause has not been examined.
-     - ``workload`` at ``+seed=8``, ``make bench-walkers``
+     - A splicer head access that has waited 8 cycles ranks above appends
+       at the bucket memories. At 8 walkers ``append-colliding-keys`` still
+       fails, because the log fills on that pattern and has room in 159 of
+       its 359 intervals (open, Microarchitecture, Open items).
+     - ``workload`` at ``+seed=1`` to 8, ``make bench-walkers``

@@ -358,10 +358,11 @@ whose sequence bits 9:0 are zero, every row whose bits 11:10 equal the new
 epoch's minus 2 is cleared, unless the same move writes it. A row therefore
 stays valid through the epoch after its entry's and is dropped at the start
 of the one after that, between 1,025 and 2,048 appends after the link, when
-the entry has left the log. A row that is valid at the lookup names an entry
-at most 2,049 sequence numbers below the new one. While the oldest end lies
-below the new entry, such a tail lies at most 2,048 behind the oldest entry or
-at most 1,032 ahead of it, so it is live exactly when its 12-bit distance
+the entry has left the log. A lookup in the cycle of that move takes the rows
+that the move drops as dropped. A row that is valid at the lookup therefore
+names an entry at most 2,048 sequence numbers below the new one, which lies
+at most 2,048 behind the oldest entry or at most 1,032 ahead of it, so it is
+live exactly when its 12-bit distance
 above the oldest entry (``tail - oldest_seq``, modulo 4,096) has bit 11
 clear. The tail stage decides against the oldest end of the cycle in which
 the append moves on. A tail found not live stays so, because the oldest end
@@ -386,7 +387,7 @@ reset it writes every row of both memories to zero (256 cycles), and
 Each memory then takes one access per cycle in this order: search start,
 append (a drain head write, then the write stage's head write), compactor
 head read or write (the oldest end's, else the splicer's), scrub. Rows 128
-to 255 are written by the sweep and never accessed after it. Two rules change
+to 255 are written by the sweep and never accessed after it. Three rules change
 the order.
 
 * While the log held more than 16 entries in the previous cycle, a head write
@@ -394,6 +395,12 @@ the order.
   rate leave the oldest end only the slots that they do not use, and the log
   grows to a few hundred claimed entries, each of which costs the searches
   hops.
+* A splicer head access that has waited 8 cycles ranks above appends.
+  Appends no longer need the bucket memory for tails and can run faster than
+  one in four cycles. Where each of them starts a chain (random keys on a
+  short log) their head writes otherwise take every slot, the splicer's
+  claim queue fills, and the ordering check holds claims back until the
+  receives run out of request IDs.
 * A scrub access that has waited 8 cycles ranks above appends and the
   compactor, so that it does not reach the 16-cycle rule of ``req_ready``
   on a memory that appends and the oldest end keep busy. A ``req_ready``
@@ -969,33 +976,12 @@ accepted 8 before it, appends run at 3.58 to 3.63 cycles. That rate rests on
 the compactor's second read-ahead entry and on the backlog rule of the bucket
 controller.
 
-On the RTL of 479f2c1, with the registered finding, the ``workload`` run
-ends in ``BENCH FAIL`` at ``+seed=8``, where outstanding receives take all
-256 request IDs in the random-key part and the testbench runs out of them. The RTL of d77d49c, which only registers the finding, fails in
-the same way. Seeds 1 to 7 pass, with the worst part at 3.570 to 3.683
-cycles. At 8 walkers (``make bench-walkers``) the run fails too: the
-colliding-key pattern has room in the log in 159 of its 359 intervals, short
-of the half that ``append-colliding-keys`` needs, and the request IDs run
-out in the random-key part. The cause has not been examined.
-
-The tail table's 12-bit test is exact only while the oldest end lies below
-the new entry. A row is dropped at the move of the first append of an epoch,
-and the append behind it looks the row up in that same cycle, so it can still
-find valid a tail 2,049 sequence numbers below it, the first entry of the
-epoch two before. If the oldest end then reaches the new entry itself while
-it waits in the tail stage, the distance of -2,049 has bit 11 clear, and the
-tail would be taken as live. Besides the scrub's hold of its index, an
-append with such a tail waits in the tail stage only for the write stage or a
-full link table, which also keep the append before it from completing. The
-append before it, the epoch's first, would therefore have to be claimed and
-reclaimed while the scrub holds the index. A scratch sweep of 88 rounds in
-four runs on commit 0562175, at 10 and 24 walkers, held such an append up to
-21 cycles with the row valid at its lookup, and the oldest end stayed at
-least one entry behind it in every round. The case is not reached by any
-check (Verification, Not covered), and the internal watch's tail table check
-would fail on it. Comparing the tail also with the new entry's sequence
-number, as the test against ``[oldest_seq, new sequence number)`` does,
-would close it.
+At 8 walkers (``make bench-walkers``) the ``workload`` run fails on
+``append-colliding-keys``: appends on the colliding-key pattern outrun the
+receives that eight walkers serve, the log fills, and it has room in only
+159 of the pattern's 359 intervals, short of the half that the check needs.
+Over all its intervals the pattern runs at 2.96 cycles an append. The
+other runs at 8 walkers pass.
 
 The append unit keeps the chains' tails in 3,328 flops of its tail table,
 while rows 128 to 255 of both bucket macros, which held the tails in bucket
