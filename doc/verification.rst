@@ -177,8 +177,8 @@ check fails when an operand lies outside the window or when the walker's
 answer differs from the 20-bit one. A position that M5 lets fall behind the
 oldest end is not compared by the walker in those states, and the ordering
 check's compares are not covered. The watch prints the number of compares
-checked. On the RTL none fails in the thirteen runs at seeds 1 to 8 (752,983
-compares over the thirteen at seed 1) or in ``wrap`` at seed 1 (16,646,648
+checked. On the RTL of 03d0a3e none fails in the thirteen runs at seeds 1 to
+8 (432,042 compares over the thirteen at seed 1) or in ``wrap`` at seed 1 (16,646,648
 compares across the 20-bit wrap).
 
 It is part of the watch, because the sign-off command's bench may not reach
@@ -198,8 +198,8 @@ sweep. The copy is cleared while the core reset and the sweep last. The check
 was seen to fire on two forced cases. ``+force=tail_table`` forces
 ``source_live`` low at one move whose source tail is live, and
 ``+force=tail_table_tag`` does the same with ``tag_live``. The ``append`` run
-with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1,
-on commit 0562175 and on the RTL of 479f2c1, with::
+with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1
+on commit 03d0a3e with::
 
    tail table: append 16 takes source tail 7 as live 0, last linked entry 7 live 1
    tail table: append 2 takes tag tail 1 as live 0, last linked entry 1 live 1
@@ -222,16 +222,13 @@ Runs
 
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
-Those of ``workload``, ``latency``, ``append``, ``reset_core`` and
-``splice`` are from commit 0562175, that of ``compact`` from the testbench
-of 5356ff4, that of ``full`` from the testbench of 84cd5ef, and the others
-from ``make bench`` on commit d17497a. Without ``UMQ_WATCH`` the ``append``
+They are from the thirteen runs on commit 03d0a3e. Without ``UMQ_WATCH`` the ``append``
 run leaves out ``scrub-holds-append`` and takes 20,100 cycles.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      109,700   2,600 headers offered back to back in five patterns of 400
+``workload``      107,500   2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -267,7 +264,7 @@ Run               Cycles    Content
                             entry (below), in checks ``claim-behind-older`` and
                             ``claim-behind-older-pile``, then ``snapshot-behind-older``. Prints
                             ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
-``order``         7,200     Two receives on one key 1 to 6 cycles apart on a busy bank, in
+``order``         6,000     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
@@ -281,7 +278,7 @@ Run               Cycles    Content
                             dense random chains beside searches, ``R2-dense-chains``
                             (below).
                             ``+test=append +check=NAME`` runs either alone.
-``compact``       80,500    A receive emptying a one-entry chain and a header extending it at
+``compact``       102,100   A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
@@ -305,10 +302,10 @@ Run               Cycles    Content
                             ``inner-splice-bank-rewrites`` (below),
                             ``splice-log-walk-front`` (below), and
                             ``waiting-tail`` (below).
-``pending``       18,700    A header and its receive a cycle apart either way and in the same
+``pending``       14,000    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
-``full``          150,800   The log filled behind a live oldest header: 1,032 headers
+``full``          147,800   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
@@ -326,9 +323,7 @@ Run               Cycles    Content
                             5 and 6, claiming one anchor after each race so that exactly one
                             header leaves the FIFO. Then four sweeps, each on a log filled
                             again behind live anchors, the empty-log query stream
-                            (below) and ``log-walk-fifo`` (below). The cycle count is
-                            from the testbench before ``log-walk-fifo``, which takes
-                            the run to 187,206 cycles at seed 1.
+                            (below) and ``log-walk-fifo`` (below).
 ``reset_core``    96,800    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
@@ -340,21 +335,21 @@ Run               Cycles    Content
                             check ``reset-core-read-reload``, and an ID read with a HEADERS
                             read behind it at ``csr_clk`` 2,630 ps across a one-cycle core
                             reset, in check ``reset-core-stale-acknowledge`` (both below).
-``reset_csr``     2,400     A register reset alone with an access in the first cycle after
+``reset_csr``     2,300     A register reset alone with an access in the first cycle after
                             release and one offered during the reset, then during an access
                             (waiting, in the acknowledge cycle, just after), with core traffic
                             running.
-``backpressure``  5,600     ``res_valid`` rising with ``res_ready`` low, requests stopping
+``backpressure``  5,400     ``res_valid`` rising with ``res_ready`` low, requests stopping
                             while results are held (at most ``WALKERS`` + 2 accepted), then
                             random and long stalls in traffic.
-``registers``     10,500    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
+``registers``     10,000    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.
-``random``        18,000    Random headers and requests on a small key pool, up to four
+``random``        16,000    Random headers and requests on a small key pool, up to four
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        262,800   The 16 splice rounds beside traffic, in checks
+``splice``        262,200   The 16 splice rounds beside traffic, in checks
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
                             then the inner splice rounds (below) without and with traffic, the
                             unwalked-chain rounds, the back-to-back claims, the head claim
@@ -772,8 +767,7 @@ index, its read then ranked first, and N's tail was stale. The check fails
 when a probe misses, when the watch's scrub race check fires during a round,
 when an N is not accepted at its planned cycle, or when either memory lacks a
 held round of each kind. It runs only in the simulator, because it reads and
-moves the scrub. At seeds 1 to 8, on commit 0562175 and on the RTL of
-479f2c1, the natural set visits words 35 to 65 or 36 to 66, 560 of 560
+moves the scrub. At seeds 1 to 8 on commit 03d0a3e the natural set visits words 35 to 65 or 36 to 66, 560 of 560
 probes find their entry, and each memory has 6, 6 and 4 held rounds of the
 three kinds, at offsets -3 to
 -1 in the table and forwarded rounds and -5 and -4 in the scrub-first
@@ -957,7 +951,7 @@ with 128 different indices in each memory, and the check also requires that
 every one of their appends starts a new chain in both memories.
 
 The figures below come from the simulator, the ``workload`` and ``append``
-runs on commit 0562175 at ``+seed=1``, with the range over ``+seed=1`` to 8.
+runs on commit 03d0a3e at ``+seed=1``, with the range over ``+seed=1`` to 8.
 The intervals with room and the appends that start both chains are those of
 ``+seed=1``.
 
@@ -966,19 +960,19 @@ Figure                                                 Run       Seed 1   Seeds 
                                                                                           with room   starting both
                                                                                                       chains
 =====================================================  ========  =======  ==============  ==========  =============
-``append_interval_sparse_chains_cycles``               workload  1.989    1.939 to 2.064  359 of 359  273 of 360
-``append_interval_dense_chains_cycles``                workload  2.184    1.975 to 2.348  359 of 359  0 of 360
-``append_interval_same_bank_tails_cycles``             workload  2.081    1.805 to 2.125  359 of 359  0 of 360
-``append_interval_equal_tails_cycles``                 workload  2.111    1.908 to 2.111  359 of 359  0 of 360
-``append_interval_colliding_keys_cycles``              workload  2.233    1.973 to 2.289  288 of 359  0 of 360
-``append_interval_one_entry_chains_cycles``            workload  1.787    1.685 to 1.829  333 of 333  336 of 336
+``append_interval_sparse_chains_cycles``               workload  2.019    1.875 to 2.064  359 of 359  257 of 360
+``append_interval_dense_chains_cycles``                workload  2.290    1.925 to 2.331  359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  2.156    1.850 to 2.156  359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  1.872    1.786 to 2.000  359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.217    1.806 to 2.217  290 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  1.820    1.688 to 1.871  333 of 333  336 of 336
 ``append_run_interval_same_bank_tails_cycles``         append    1.473    1.473           279 of 279  0 of 280
-``append_run_interval_equal_tails_cycles``             append    1.706    1.706           279 of 279  0 of 280
-``append_run_interval_beside_source_probes_cycles``    append    2.215    2.215 to 2.452  279 of 279  88 of 280
+``append_run_interval_equal_tails_cycles``             append    1.724    1.724           279 of 279  0 of 280
+``append_run_interval_beside_source_probes_cycles``    append    2.323    2.201 to 2.452  279 of 279  87 of 280
 =====================================================  ========  =======  ==============  ==========  =============
 
-Every pattern passes at every seed. The steady-state part is 2.627 cycles at
-``+seed=1`` (2.542 to 2.642 over the eight seeds).
+Every pattern passes at every seed. The steady-state part is 2.623 cycles at
+``+seed=1`` (2.527 to 2.623 over the eight seeds).
 
 The sign-off command's build in Verilator has no watch, so it gives
 ``append_interval_cycles`` and its parts but none of the figures with room.
@@ -1062,32 +1056,30 @@ headers are unclaimed, and for random keys the most headers unclaimed.
 8, 16 and 24 walkers (``+define+UMQ_WALKERS=N``), which sets the testbench's
 walker count and the block's together, and passes only when each
 run ends in ``BENCH PASS``. It is in neither ``make test`` nor ``make
-bench``. At ``+seed=1`` on commit 0562175 the parts measure as follows.
+bench``. At ``+seed=1`` on commit 03d0a3e the parts measure as follows.
 
 =====================================  =======  =======  =======  =======
 Part (``append_interval_..._cycles``)  8        10       16       24
 =====================================  =======  =======  =======  =======
 ``one_chain``                          3.163    3.163    3.163    3.163
-``random_keys``                        3.591    3.620    3.614    3.880
+``random_keys``                        3.533    3.726    3.726    3.890
 ``16_keys``                            3.213    3.213    3.213    3.213
 ``16_keys_second_context``             2.624    2.624    2.624    2.624
-``one_key_queued``                     3.050    3.620    3.628    3.272
-``33_keys``                            3.018    2.900    3.209    2.897
-``33_keys_tag``                        2.965    2.863    3.037    2.983
-``random_keys_900``                    3.327    3.239    3.295    3.379
-worst of the 17 parts                  3.710    3.620    3.628    3.880
+``one_key_queued``                     3.000    3.000    3.540    3.001
+``33_keys``                            2.842    2.812    3.012    2.711
+``33_keys_tag``                        2.925    2.931    3.213    3.173
+``random_keys_900``                    3.279    3.253    3.311    3.330
+worst of the 17 parts                  3.533    3.726    3.726    3.890
 =====================================  =======  =======  =======  =======
 
-At 8 walkers the worst part is the colliding-key pattern over all its
-intervals, at 10 and 24 the random keys claimed 8 headers later, and at 16
-the one key. On the RTL of 479f2c1 the run at 8 walkers ends in ``BENCH
-FAIL``, because the colliding-key pattern has room in 159 of its 359
-intervals and the testbench runs out of request IDs in the random-key part,
-and at 10 walkers the run fails in the same part at ``+seed=8``
-(Microarchitecture, Open items). On commit 0562175, over ``+seed=1`` to 8 at
-10 walkers, the worst part is 3.620 to 3.627 cycles at seven seeds. At ``+seed=6`` it is the 16 keys on a second
-context, at exactly 4.000 cycles, the receives' own pace, where the other
-seeds measure 2.623 or 2.624. The check passes at that limit.
+At every walker count the worst part is the random keys claimed 8 headers
+later. The run at 8 walkers ends in ``BENCH FAIL`` on
+``append-colliding-keys``, because that pattern has room in the log in 159 of
+its 359 intervals, short of the half that the check needs. Over all its
+intervals it runs at 2.961 cycles an append (Microarchitecture, Open items).
+Over ``+seed=1`` to 8 at 10 walkers the worst part is 3.547 to 3.726 cycles,
+the random keys claimed 8 headers later at every seed, and the 16 keys on a
+second context measure 2.623 or 2.624 cycles.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1311,15 +1303,12 @@ Not covered
 * ``append-tail-table-blocks`` places dormant tails 2,046 and 2,110 entries
   behind. No check places a chain's last tail at the first sequence number
   of an epoch with the chain's next append 2,049 sequence numbers later,
-  whose lookup meets the row in the cycle in which it is dropped, and none
-  holds such an append in the tail stage while the oldest end reaches it.
+  whose lookup meets the row in the cycle in which it is dropped, so the
+  lookup's rule for a row dropped in its own cycle is not exercised.
 * The append interval of each pattern with room in the log, the tombstones
   stepped over and the M5 check are measured only in the simulator, because
   they read signals inside ``dut``.
-* Each part of the sustained receive workload starts from an idle block. At
-  ``+seed=6`` the 16 keys on a second context measure exactly 4.000 cycles
-  an append, so ``append-16-keys-second-context`` passes there with no
-  margin.
+* Each part of the sustained receive workload starts from an idle block.
 * ``append-one-chain-receives`` counts the older receives by their result
   transfers, which the ports show. It does not see the splicer's claim
   queue, so a receive that meets a claim queue filled by the input itself,
