@@ -892,8 +892,8 @@ compare registers. The ordering check's inputs and outputs are registers. A
 shared hop grant adds a row compare per walker after the bank arbiter's
 winner. After
 placement at SS with ideal clocks (``make place`` and ``make timing`` on the
-RTL of 479f2c1), the worst setup path runs within bank 0 from the engine's
-kind register to its phase register, with 14.3 ps of slack.
+RTL of 03d0a3e), the worst setup path runs within walker 1 from its entry
+register to its state register, with 16.4 ps of slack.
 
 Bank and bucket grants stay off the paths into the FIFO. The append unit pops
 the FIFO into its spare register on registered state only and moves a header
@@ -942,10 +942,10 @@ Claimed entries behind a live entry of a chain that the claim's search did
 not walk (either chain for a search with both wildcards) are not spliced.
 Finding their predecessor would take pointer-bank reads along the chain. With
 the head splice for entries that the walker reached from the head through
-claimed entries only, searches step over 0.56 to 0.65 tombstones per chain
+claimed entries only, searches step over 0.55 to 0.68 tombstones per chain
 search in the workload's five patterns at ``+seed=1`` to 8, and 0.61 to 0.69
 (head rounds) and 1.24 to 1.31 (inner rounds) in the ``splice`` run (commit
-0562175). On the RTL of d04176c, which had no such head splice, the figures
+03d0a3e). On the RTL of d04176c, which had no such head splice, the figures
 were 3.30 to 3.78, 2.08 to 2.21 and 2.82 to 2.94.
 
 A run of claimed entries behind a live front entry is stepped over only
@@ -964,37 +964,34 @@ walked again when several chains are claimed in turn. On one chain the last
 head write names that chain and the oldest end leaves the head alone.
 
 In the sustained receive workload (Verification, Sustained receive workload)
-at ``+seed=1`` to 8 on commit 0562175, whose RTL is that of 4fcdc19, the
-worst of the workload's 17 append interval parts is 3.620 to 3.627 cycles an
-append at seven seeds. At ``+seed=6`` the 16 keys on a second context measure
-4.000 cycles, the pace of their receives and the limit itself, against 2.623
-to 2.624 at the other seeds. The cause has not been examined. On one
-chain the appends run at 1.72 cycles until the log holds 1,000 unclaimed
-headers and at 3.95 after it, at ``+seed=1``, and every receive takes 12
-edges. With a random key for every header and a receive for the header
-accepted 8 before it, appends run at 3.58 to 3.63 cycles. That rate rests on
-the compactor's second read-ahead entry and on the backlog rule of the bucket
-controller.
+at ``+seed=1`` to 8 on commit 03d0a3e, the worst of the workload's 17 append
+interval parts is 3.547 to 3.726 cycles an append, at every seed the part
+with a random key for every header and a receive for the header accepted 8
+before it. That rate rests on the compactor's second read-ahead entry, on the
+backlog rule of the bucket controller and on the splicer's rank above appends
+after 8 cycles. On one chain the appends run at 1.72 cycles until the log
+holds 1,000 unclaimed headers and at 3.95 after it, at ``+seed=1``, and every
+receive takes 12 edges.
 
 At 8 walkers (``make bench-walkers``) the ``workload`` run fails on
 ``append-colliding-keys``: appends on the colliding-key pattern outrun the
 receives that eight walkers serve, the log fills, and it has room in only
 159 of the pattern's 359 intervals, short of the half that the check needs.
 Over all its intervals the pattern runs at 2.96 cycles an append. The
-other runs at 8 walkers pass.
+runs at 16 and 24 walkers pass.
 
 The append unit keeps the chains' tails in 3,328 flops of its tail table,
 while rows 128 to 255 of both bucket macros, which held the tails in bucket
 words, stay unused. The macros remain 256 x 32, and the sweep still writes
-every row. ``make synth`` on the RTL of 479f2c1 gives 73,942 cells and
-9,419 um2 of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit
-has 14,223 cells and 2,087 um2 (8,392 and 1,222), and the walkers, with their
-held read ahead, 22,002 cells and 2,876 um2 (18,050 and 2,328). The
-floorplan check then counts 56.76% starting utilization in the frozen core,
+every row. ``make synth`` on the RTL of 03d0a3e gives 72,219 cells and
+9,350 um2 of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit
+has 13,810 cells and 2,067 um2 (8,392 and 1,222), and the walkers, with their
+held read ahead, 21,613 cells and 2,871 um2 (18,050 and 2,328). The
+floorplan check then counts 56.55% starting utilization in the frozen core,
 against 51.27% for the RTL of 15a01b8 and the 48% of the plan
 (``floorplan_utilization`` in ``signoff/pending``). The compactor, with the
 splicer's waiting claims, the second read-ahead entry and the walkers' copy
-of the oldest end, has 10,339 cells and 1,351 um2.
+of the oldest end, has 10,298 cells and 1,349 um2.
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not
