@@ -473,9 +473,8 @@ These cases are inputs of the sustained receive workload on which the RTL of
 ``workload`` run (Verification, Sustained receive workload), and the table
 gives the cycles an append over the part's measured appends. The figures of
 15a01b8 are from the testbench of 0562175 without the internal watch, whose
-signals that RTL does not have, and those of the fix from commit 0562175,
-whose RTL is that of 4fcdc19, both at ``+seed=1`` and 10 walkers unless a
-row says otherwise. Two causes were found in the RTL. Every receive in flight
+signals that RTL does not have, and those of the fix from commit 03d0a3e,
+both at ``+seed=1`` and 10 walkers unless a row says otherwise. Two causes were found in the RTL. Every receive in flight
 walked each entry that older receives were claiming, about one hop per older
 receive, so the pointer banks saturated at 24 walkers. And an append whose
 chain did not recur within 8 appends cost the busier bucket memory four
@@ -502,8 +501,8 @@ write), which left no room in four cycles for the splicer.
        (Microarchitecture, Ordering check), a hop read is granted to every
        walker on the same row (Bank controller), and a chain walk holds its
        read ahead while its claim waits (Search pipeline).
-     - ``append-one-key`` and ``append-one-key-receives``: 3.620 cycles and
-       a result every 3.251 cycles, and 3.272 and 3.272 at 24 walkers
+     - ``append-one-key`` and ``append-one-key-receives``: 3.000 cycles and
+       a result every 2.998 cycles, and 3.001 and 2.998 at 24 walkers
    * - A2
      - 33 keys in turn, each receive by key naming the header 900 before it,
        the oldest live entry of the log: 4.383 cycles.
@@ -513,21 +512,21 @@ write), which left no room in four cycles for the splicer.
        append (Specification, Append rate). The bank engine starts its next
        update in the cycle in which its write is granted, and an inner
        splice that has waited 8 cycles ranks above appends.
-     - ``append-33-keys`` and ``append-33-keys-receives``: 2.900 cycles,
-       a result every 3.113 cycles
+     - ``append-33-keys`` and ``append-33-keys-receives``: 2.812 cycles,
+       a result every 3.003 cycles
    * - A3
      - The same by tag: 4.334 cycles.
      - serious
      - As A2.
-     - ``append-33-keys-tag`` and ``append-33-keys-tag-receives``: 2.863
-       and 3.090 cycles
+     - ``append-33-keys-tag`` and ``append-33-keys-tag-receives``: 2.931
+       and 3.118 cycles
    * - A4
      - A random key per header, each receive by key naming the header 900
        before it: 4.505 cycles.
      - serious
      - As A2.
      - ``append-random-keys-900`` and ``append-random-keys-900-receives``:
-       3.239 and 3.546 cycles
+       3.253 and 3.608 cycles
    * - A5
      - 16 keys in turn, a receive by source of the oldest header not yet
        named every 4 cycles: 4.087 cycles with 65 receives held back, and on
@@ -538,21 +537,24 @@ write), which left no room in four cycles for the splicer.
        ``-receives`` checks: 3.213 and 2.624 cycles, none held back
    * - A6
      - The second-context part of A5 measures exactly 4.000 cycles at
-       ``+seed=6``, the pace of its receives, against 2.623 and 2.624 at
-       the other seeds 1 to 8.
+       ``+seed=6`` on commit 0562175, the pace of its receives, against
+       2.623 and 2.624 at the other seeds 1 to 8.
      - moderate
-     - Open. The check passes at its limit, and the cause has not been
-       examined (Microarchitecture, Open items).
+     - The ordering check's finding on an older claim of a slot is
+       registered (RTL of d77d49c). From that RTL on the part measures
+       2.624 cycles at ``+seed=6``, and on commit 03d0a3e 2.623 to 2.624 at
+       seeds 1 to 8. How the earlier finding held the part at the receives'
+       pace was not examined.
      - ``append-16-keys-second-context`` at ``+seed=1`` to 8
    * - A7
      - The tail table and the held read ahead raise the cells from 62,276
-       and 7,866 um2 to 73,942 and 9,419 um2 (RTL of 479f2c1), and the
-       floorplan check counts 56.76% starting utilization in the frozen
+       and 7,866 um2 to 72,219 and 9,350 um2 (RTL of 03d0a3e), and the
+       floorplan check counts 56.55% starting utilization in the frozen
        core, against 51.27% on 15a01b8.
      - moderate
      - Open, listed as ``floorplan_utilization`` in ``signoff/pending``.
      - ``make synth``, ``make place`` and ``make check-floorplan`` on
-       479f2c1 and on 15a01b8
+       03d0a3e and on 15a01b8
    * - A8
      - After placement the worst setup slack at SS with ideal clocks is
        14.3 ps on the RTL of 479f2c1, within bank 0's engine, and was 7.9 ps
@@ -567,8 +569,9 @@ write), which left no room in four cycles for the splicer.
        while it waited in the tail stage. Such a tail is the first entry of
        an epoch, found valid in the cycle in which its row is dropped.
      - serious if reached
-     - A lookup in the cycle of a drop takes the dropped rows as dropped, so
-       a valid tail lies at most 2,048 below the new entry.
+     - A lookup in the cycle of a drop takes the dropped rows as dropped
+       (RTL of 03d0a3e), so a valid tail lies at most 2,048 below the new
+       entry.
      - No check reaches the case. The internal watch's tail table check
        would fail on it.
    * - A10
@@ -578,7 +581,9 @@ write), which left no room in four cycles for the splicer.
        claims were held back and the receives ran out of request IDs.
      - serious
      - A splicer head access that has waited 8 cycles ranks above appends
-       at the bucket memories. At 8 walkers ``append-colliding-keys`` still
+       at the bucket memories. On commit 03d0a3e the run passes at
+       ``+seed=1`` to 8, and the random-key part measures 3.581 cycles at
+       ``+seed=8``. At 8 walkers ``append-colliding-keys`` still
        fails, because the log fills on that pattern and has room in 159 of
        its 359 intervals (open, Microarchitecture, Open items).
      - ``workload`` at ``+seed=1`` to 8, ``make bench-walkers``
