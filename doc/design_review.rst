@@ -408,7 +408,7 @@ splicer's head write beside a filtered append. A scratch testbench check
 that compares every lookup with the bucket's tail row found no mismatch in
 the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
 ``workload``, ``splice``, ``pending``, ``order``, ``latency`` and
-``backpressure`` runs at seed 1. The RTL of 4fcdc19 has no tail filter and
+``backpressure`` runs at seed 1. The RTL of 03d0a3e has no tail filter and
 no tail rows in use. Its tail table is reviewed below (Append rate review).
 
 .. list-table::
