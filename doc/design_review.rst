@@ -473,13 +473,14 @@ These cases are inputs of the sustained receive workload on which the RTL of
 ``workload`` run (Verification, Sustained receive workload), and the table
 gives the cycles an append over the part's measured appends. The figures of
 15a01b8 are from the testbench of 0562175 without the internal watch, whose
-signals that RTL does not have, and those of the fix from commit 03d0a3e,
-both at ``+seed=1`` and 10 walkers unless a row says otherwise. Two causes were found in the RTL. Every receive in flight
-walked each entry that older receives were claiming, about one hop per older
-receive, so the pointer banks saturated at 24 walkers. And an append whose
-chain did not recur within 8 appends cost the busier bucket memory four
-accesses (tail read, tail write, search start and the oldest end's head
-write), which left no room in four cycles for the splicer.
+signals that RTL does not have, and those of the fix from commit 03d0a3e, both
+at ``+seed=1`` and 10 walkers unless a row says otherwise. Two causes were
+found in the RTL. Every receive in flight walked each entry that older
+receives were claiming, about one hop per older receive, so the pointer banks
+saturated at 24 walkers. And an append whose chain did not recur within 8
+appends cost the busier bucket memory four accesses (tail read, tail write,
+search start and the oldest end's head write), which left no room in four
+cycles for the splicer.
 
 .. list-table::
    :header-rows: 1
