@@ -223,7 +223,7 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
 They are from the thirteen runs on commit 03d0a3e. Without ``UMQ_WATCH`` the ``append``
-run leaves out ``scrub-holds-append`` and takes 20,100 cycles.
+run leaves out ``scrub-holds-append`` and takes 20,300 cycles.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
