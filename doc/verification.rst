@@ -1165,19 +1165,19 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check of run r17 (commit 777952e, the RTL of 24be1dc)
+The sign-off mutation check of run r18 (commit 7db6867, the RTL of 03d0a3e)
 gives the same result in both configurations.
 
 ================  ========  ====
 Mutants           Caught    Bar
 ================  ========  ====
 all modules       26 of 30  85%
-control logic     17 of 20  70%
+control logic     15 of 20  70%
 ================  ========  ====
 
-In control logic mutant 103 is set aside by the check's rule and one other
-is proved equivalent by the check's own proof. Seven mutants survive, and
-none of them changes a result that the sign-off runs can see.
+Nine mutants survive. None of them changes a result that the sign-off runs
+can see, and mutant 10 is caught by the ``wrap`` run outside the sign-off
+list.
 
 ======  =======  ==============================================  ====================================
 Mutant  Set      Change                                          Outcome
@@ -1186,19 +1186,24 @@ Mutant  Set      Change                                          Outcome
                  of ``u_compact`` (``umq_compact.v``, line 376)
 7       all      ``entry_valid[5]`` stuck at 1 in the lock       equivalent, proved by
                  block ``link_tag_block`` of ``u_append``        ``make proof-link-pending``
-                 (``umq_append.v``, line 582)
+                 (``umq_append.v``, line 507)
 10      all      bit 7 of ``u_bucket.scrub_word`` stuck at 1     caught only by ``wrap``, outside
                  at the netlist's flop (``umq_bucket.v``, line   the sign-off list
-                 263)
-30      all      bit 0 of the constant written into the tag      caught only by ``splice``, on
-                 block table ``u_append.tag_block`` inverted     timing alone
+                 278)
+17      all      bit 9 of ``~masked + 1`` stuck at 0 in the      not shown at the ports, one cycle
+                 FIFO query arbiter of ``u_ingress``             of a query's grant only
+                 (``umq_round_robin.v``, line 14)
 94      control  walker 9's ``query_found`` stuck at 1 in        equivalent at the ports
-                 ``query_match`` (``umq_walker.v``, line 368)
+                 ``query_match`` (``umq_walker.v``, line 415)
+98      control  ``u_bank1.recent_valid[1]`` stuck at 0 at the   not shown at the ports, reads that a
+                 netlist's flop (``umq_bank.v``, line 389)       recent word would have saved
 101     control  ``state == STATE_LOCK`` stuck at 0 in           not shown at the ports, timing of a
                  ``relock_done`` of ``u_compact``                retried reclaim only
                  (``umq_compact.v``, line 163)
+103     control  ``!eval_continue`` stuck at 0 in walker 9's     equivalent at the ports, argued
+                 ``walk_done`` (``umq_walker.v``, line 432)
 108     control  walker 7's ``query_found`` stuck at 1 in        equivalent at the ports
-                 ``capture_query`` (``umq_walker.v``, line 157)
+                 ``capture_query`` (``umq_walker.v``, line 168)
 ======  =======  ==============================================  ====================================
 
 Mutant 5. Bits 23 and 24 of a pointer word (``unlinked``) are set only by
@@ -1218,29 +1223,44 @@ the entry valid, and the entry is retired only when each pending bit is
 clear or clears in that edge. A pending bit therefore implies a valid entry,
 and the valid term of the lock block changes nothing in any reachable state.
 ``make proof-link-pending`` proves that invariant by k-induction over the
-append unit with free inputs, and it passes on the RTL of 24be1dc. The
+append unit with free inputs, and it passes on the RTL of 03d0a3e. The
 check's own proof does not show the mutant equivalent.
 
-Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits tail rows
-only. Before the 20-bit sequence wrap a stale head word lies outside every
-search's window, so it reads as an empty chain just as a zero word does, and
-only the timing of the scrub's locks moves, which the interface does not
-bound. After the wrap a dormant chain's stale head names a sequence number
-that is back in the log, and on the mutant ``R8-wrap-revival`` fails with
-all eight revival probes missing their header. ``make signoff`` runs ``wrap`` and fails
-when it fails. The sign-off bench does not run it, because it needs 2^20
-appends (about 6,000,000 cycles). The faulty copy was run on the RTL of
-16bdf49 (commit 7185213).
+Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits the tag
+memory's head words only. Before the 20-bit sequence wrap a stale source
+head word lies outside every search's window, so it reads as an empty chain
+just as a zero word does, and only the timing of the scrub's locks moves,
+which the interface does not bound. After the wrap a dormant chain's stale
+head names a sequence number that is back in the log, and a copy of the RTL
+of 03d0a3e with the scrub held on the tag memory fails ``wrap`` at seed 1
+with 9 errors, the revival probes missing their headers, while the RTL
+passes it. ``make signoff`` runs ``wrap`` and fails when it fails. The
+sign-off bench does not run it, because it needs 2^20 appends (about
+5,300,000 cycles).
 
-Mutant 30 is the tag block table mutant that the draws of fn13, r13 and
-rel3 numbered 29. It changes only which tail reads the tail filter skips
-for tag chains that have had no append since reset. The tail word of such a chain is
-zero, so a read and a skip give the same decision, but the extra read while
-the oldest entry is in block 1 and the missing one while it is in block 16
-move the append and search timing. On the RTL of e5871d2 ``splice`` then
-failed ``inner-splice-walked-traffic`` at seeds 1 to 4. No interface bound
-is near enough for a test at the ports, since the append interval is held
-to 4 cycles and the one-entry rounds measure 2.417 to 2.631.
+Mutant 17. Bit 9 of the two's complement picks walker 9 when it is the
+lowest masked request of the FIFO query arbiter. Held at 0, a cycle in which
+walker 9 is the only query request above the last winner grants nothing and
+clears the mask, and the next cycle grants the lowest request, walker 9 if it
+is still the only one. A query of walker 9 can therefore wait one cycle
+more. Queries run only while appends are stalled, and no interface bound
+covers their timing. No run was made on the mutant outside the sign-off
+check.
+
+Mutant 98. With bit 1 of bank 1's recent-word valid flags held at 0, every
+word but the newest one shifts in invalid, so a tombstone, link or splice
+update in bank 1 reads its row where a recent word would have served it.
+The merge then takes the word from the SRAM, which holds the same value,
+so only bank 1's port use grows. No run was made on the mutant outside the
+sign-off check.
+
+Mutant 103. ``walk_done`` stops the position load in the evaluation that
+ends a chain walk. Held to load, the position takes the end position as the
+walker moves to its last state. A walker that ends a chain walk goes to the
+done state, where it is not active, and the ordering check reads positions
+of active walkers only, so the loaded value is never used before the next
+load of the walker. The argument is from the RTL, without a run on the
+mutant.
 
 Mutants 94 and 108. Mutant 94 loads walker 9's target and position with the
 query's sequence number on a miss, in the edge that ends the search, and the

@@ -37,3 +37,5 @@ r17,777952e,10 walkers 62278 cells (netlist frozen at 24be1dc; layout byte-ident
 r17_eco,777952e,ECO revision of r17: 82 cells added 126 resized in its rounds; changed share 0.47%,the same make signoff: ECO configuration SIGNOFF PASS with its faults check,29.9,0.0,10.6,,0,,worst slack of the sign-off timing reports at SS and FF with the ECO budgets
 rel5,d0fe085,10 walkers 62278 cells (netlist frozen at 24be1dc; layout byte-identical to r16 and r17): 51.27% starting utilization after the scan swap,make signoff with --release from a clean clone: base SIGNOFF PASS; own checks pass with the utilization listed,105.5,0.0,9.6,1616 tracks on 1562 edges,0,,sign-off: setup func SS and hold func FF extracted
 rel5_eco,d0fe085,ECO revision of rel5: changed share 0.47%,the same make signoff: ECO configuration SIGNOFF PASS at release with its faults check,29.9,0.0,10.6,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+r18,7db6867,10 walkers 72221 cells (RTL of 03d0a3e with the tail table and held read ahead): 56.55% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF FAIL on routing (4 M2 markers left by the hold ECO's route); own checks pass; figures recorded in runs/signoff.csv,98.8,0.0,10.2,,4,,sign-off: setup func SS and hold func FF extracted
+r18_eco,7db6867,ECO revision of r18 in three rounds: 401 instances changed; changed share 0.45%,the same make signoff: ECO configuration SIGNOFF FAIL on the same routing markers; faults check passed,43.0,0.0,11.1,,4,,sign-off: setup func SS and hold func FF extracted with the ECO budgets

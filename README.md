@@ -13,100 +13,103 @@ ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
 delivered in two revisions: the base revision, and an ECO revision with
 tighter request and result budgets and the result pins on the north edge.
 
-![Placement of run r16: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r16_placement.png)
+![Placement of run r18: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r18_placement.png)
 
 ## Targets and results
 
-The figures come from run r17, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 777952e, which holds the netlist frozen at 24be1dc
-and the views of its layout (`runs/r17_record.rst`). Both configurations
-ended in SIGNOFF PASS, and the project's own checks of both revisions
-passed. Its routed layouts are byte-identical to those of run r16
-(`runs/r16_snapshot_mend.rst`), whose pictures are shown.
+The figures come from run r18, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 7db6867, which holds the RTL of 03d0a3e and the
+views of its layout (`runs/r18_record.rst`). Both configurations ended in
+SIGNOFF FAIL on one check, `routing`, with 4 markers on M2 that the hold
+ECO's route leaves; every other check of the command passed, and the
+project's own checks of both revisions passed. The block is not signed off.
 Paths through the SRAMs rest on their typical-only views with a 10% derate,
 so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r17) | ECO revision (r17) |
+| Target (specification) | Limit | Base revision (r18) | ECO revision (r18) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +105.5 ps | +29.9 ps |
-| hold, func and shift, every corner | no negative slack | +9.6 ps at FF | +10.6 ps at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +98.8 ps | +43.0 ps |
+| hold, func and shift, every corner | no negative slack | +10.2 ps at FF | +11.1 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 57.5 ps (own check, SS) | 57.8 ps (own check, SS) |
-| clock insertion delay | 350 ps | 339.0 ps (own check, SS) | 339.2 ps (own check, SS) |
+| clock skew, core clock | 80 ps | 53.8 ps (own check, SS) | 54.1 ps (own check, SS) |
+| clock insertion delay | 350 ps | 322.3 ps (own check, SS) | 322.6 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 51.27% (48.49% before the swap), not met | the same netlist |
+| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 56.55% (53.11% before the swap), not met | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
-| router violations, DRC | 0 | 0 and 0 | 0 and 0 |
-| cells | about 50,000 (ceiling 100,000) | 62,278 after synthesis | the same netlist |
-| ECO disturbance | 2% of the frozen instances | | 0.47% (sign-off `goals`), 82 cells added and 126 resized in its rounds |
+| router violations, DRC | 0 | 4 (sign-off `routing` fails), DRC 0 | 4, DRC 0 |
+| cells | about 50,000 (ceiling 100,000) | 72,221 after synthesis | the same netlist |
+| ECO disturbance | 2% of the frozen instances | | 0.45% (sign-off `goals`), 401 instances in three rounds |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
-| append interval, sustained (worst of eleven workload parts, inputs A and B included) | 4 cycles | 3.617 cycles | the same RTL |
+| append interval, sustained (worst of 17 workload parts) | 4 cycles | 3.646 cycles (sign-off bench); 3.547 to 3.726 at seeds 1 to 8 | the same RTL |
+| append interval at 8, 16 and 24 walkers | 4 cycles | 3.533, 3.726, 3.890 (`make bench-walkers`; 8 walkers fails one room check, see Open) | the same RTL |
 | hops per pointer bank per cycle | at least 1 | 1.011 | the same RTL |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| power on the workload | (reported) | 53.5 mW | 53.5 mW |
+| power on the workload | (reported) | 56.6 mW | 56.6 mW |
 
-Coverage (99.8% of lines, 99.0% of branches) and the mutation draws (26 of
-30 over all modules, 17 of 20 in control logic) come from the sign-off
-command's function checks in run r17, the same in both configurations.
+Coverage (99.8% of lines, 98.8% of branches) and the mutation draws (26 of
+30 over all modules, 15 of 20 in control logic) come from the sign-off
+command's function checks in run r18, the same in both configurations.
 
 ## Status
 
-The netlist is frozen at commit 24be1dc (62,276 cells after synthesis) and
-laid out in both revisions, and run r17 signed off both (SIGNOFF PASS),
-with its figures in `runs/signoff.csv` (commit e5830c6). Release 5 is
-commit d0fe085 (run rel5, `runs/rel5_release.rst`): `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone ended in SIGNOFF PASS in both
-configurations, and the project's own checks passed with the starting
-utilization listed as not met. The commits after d0fe085 change documents,
-run records and the protocol models only. `make test` passed on a fresh
-clone of a949d40 (4 passed).
+The RTL of 03d0a3e (72,221 cells after synthesis) is laid out in both
+revisions, and run r18 failed only the sign-off `routing` check in each,
+with its figures in `runs/signoff.csv`. That miss and the starting
+utilization stand in `signoff/pending`. The last release is release 5
+(commit d0fe085, `runs/rel5_release.rst`), of the earlier netlist of
+24be1dc, whose sustained append rate missed the inputs below; no release was
+made of 03d0a3e. `make test` passed on a fresh clone of 18500f6 (4 passed),
+whose RTL, flow and views are those of 7db6867; the commits after it change
+documents, run records and `signoff/pending` only.
 
 Closed:
 
-- Sustained append rate (Interface, Performance): with one receive of the
-  oldest header every 4 cycles on one key (input A) appends run at 3.115
-  cycles and every receive within its bound, and with random keys and a
-  receive of the header 8 before (input B) at 3.60 to 3.84 cycles at seeds
-  1 to 8. The figure that
-  sign-off reads is the worst of eleven parts of the `workload` run, these
-  two included (`runs/r15_sustained_receives.rst`).
-- A receive one edge behind an older receive of the same entry keeps the
-  next entry's read and answers in 10 edges, and a pile of six one edge
-  apart in 8 to 18 edges. The read ahead is kept only for a next entry
-  inside the search's snapshot (`snapshot-behind-older`).
-- Claims by searches with both wildcards are spliced from both chains'
-  fronts: the first live entry behind three of them is reached in 8 edges,
-  and the Interface's splice paragraph states the offset on each chain.
-- The register port across a core reset: the core side carries out each
-  access once, so `read_hold` is still around the edge that loads
-  `read_data` and no stale acknowledge completes a later access. The
-  crossing table, the sign-off crossing entries and the constraints'
-  reasons say so, and `reset_core` checks both inputs at the ports.
-- `make check-splice` passes at seeds 1 to 8, with eight waiting claims in
-  the splicer for runs of claimed entries behind a live front entry.
-- Both revisions of the netlist of 24be1dc signed off and recorded (run
-  r17) and released (release 5, run rel5), the ECO revision with 0.47% of
-  its instances changed, its clock tree frozen, equivalence and derate
-  evidence on its worst paths.
-- Exact walker counts in the `full` and `backpressure` runs, and the
-  Interface, Register port and Integration chapters' corrections.
-- The checks `R2-dense-chains` and `waiting-tail` catch mutants that an
-  earlier draw left. No earlier ECO or metal-change script is left out
-  of the present flow: every script in `eco/` builds the ECO revision.
+- Sustained append rate (Interface, Performance) on the inputs that missed
+  it: one key with a receive queued by every header from the 21st on runs
+  at 3.000 cycles an append (4.955 before) at 10 walkers and at 24, 33 keys
+  with each receive naming the header 900 before at 2.812 by key and 2.931
+  by tag (4.383 and 4.334), a random key at 3.253 (4.505), and 16 keys on a
+  second context at 2.624 (4.727), each with its receives returning a
+  result at least every 4 cycles. Each is a part of the `workload` run with
+  a check that fails on the RTL of 15a01b8, and the figure that sign-off
+  reads is the worst of the 17 parts. The fix: a tail table in the append
+  unit in place of the bucket tail rows, shared hop reads, claims given up
+  to an older claim of the same slot, a held read ahead, the bank engine's
+  chained updates, and splicer accesses ranked above appends once they have
+  waited 8 cycles (`runs/r18_record.rst`, Specification, Budgets).
+- No latency, hop-rate or ordering figure got worse: first hit 8, further
+  hops 2, hops per bank 1.011, piles of six equal receives in 8 to 18 edges.
+- Both revisions of the netlist of 03d0a3e laid out, with the ECO revision
+  at 0.45% of its instances changed in three rounds, its clock tree frozen,
+  equivalence and derate evidence on its worst paths. Every script in
+  `eco/` builds the ECO revision; none is left out of the flow.
 
 Open:
 
+- Routing: 4 markers on M2 (Lef58EolKeepOut and Lef58SpacingEndOfLine)
+  between a wire of `u_ingress._03091_` and a flop's pin, left by the hold
+  ECO stage's incremental route in both revisions, so sign-off fails on
+  `routing` and the block is not signed off. Ripping up the named nets and
+  routing them again three times left them (`runs/r18_record.rst`).
+- At 8 walkers `make bench-walkers` fails on `append-colliding-keys`: the
+  log fills on that pattern and has room in 159 of its 359 intervals, under
+  the half that the check needs, while the pattern runs at 2.961 cycles an
+  append over all of them.
+- The bucket memories' rows 128 to 255 are unused, and the append unit
+  holds the chains' tails in 3,328 flops. The tail table's case at an
+  epoch's first entry is closed in the RTL but reached by no check.
+- The random-key part with a receive 8 headers behind runs at 3.726 cycles
+  (3.609 on 15a01b8), under its limit.
+- Neither protocol model holds the tail table, the shared hops, the give-up
+  to an older claim, the held read ahead or the splice ages (Protocol
+  models chapter).
 - Starting utilization: the floorplan check counts the cells that
   placement receives, after every DFFHQNx* flop is swapped for the 0.27 um
-  wider SDFHx* scan flop. The 12,267 scan flops add 894 um2, and the
-  netlist of 24be1dc starts at 51.27% of the frozen core (48.49% before the
-  swap), outside the band of 47.5% to 48.5%. No area was recovered, and the
-  miss is listed in `signoff/pending`.
-- The append run's same-bank and equal-tails patterns run at 3.591 and
-  3.136 cycles an append (2.333 and 2.323 at release 4), under the limit of
-  4, because the backlog rule and the compactor's second read-ahead take
-  more of the bucket and bank slots that those patterns use.
+  wider SDFHx* scan flop. The netlist of 03d0a3e starts at 56.55% of the
+  frozen core (53.11% before the swap), outside the band of 47.5% to 48.5%,
+  with the tail table and the held read-ahead words. No area was recovered,
+  and the miss is listed in `signoff/pending`.
 - Both protocol models hold the walkers' read ahead and the log claims' head
   reads, and the message model fails, as it must, with the read ahead's
   snapshot test taken out. The pipeline model finds no error without that
@@ -117,10 +120,11 @@ Open:
   `pipeline_splice_three_slots` and `pipeline_inner`, where a lone search
   loses a cycle beyond its latency limit (doc/model.rst), and passes every
   other run.
-- Mutation survivors of r17's draw: 5, 7, 10 and 30 over all modules and
-  94, 101 and 108 in control logic, each argued in the Verification
-  chapter (Mutation results); 10 and 30 are caught only by `wrap` and
-  `splice`, outside the sign-off list, and 103 was set aside by rule.
+- Mutation survivors of r18's draw: 5, 7, 10 and 17 over all modules and
+  94, 98, 101, 103 and 108 in control logic, each argued in the
+  Verification chapter (Mutation results); 10 is caught only by `wrap`,
+  outside the sign-off list, and 17, 98 and 103 were argued without a run
+  on the mutant.
 - The register port chapter allows `csr_ack` within four `csr_clk` edges
   of a core reset, while `reset-core-read-reload` and the older
   `reset-core-register-sweep` hold it to three, which the RTL meets at the
