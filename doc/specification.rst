@@ -155,13 +155,14 @@ oldest end therefore use two of every four cycles of the busier memory, which
 leaves two for the splicer and the scrub.
 
 The splicer's head write (and, for each chain that the claim's walker did not
-walk, a head read) comes on top of the count. Its accesses rank last and never hold
-``req_ready`` low, so it takes only slots that the other users leave idle.
+walk, a head read) comes on top of the count. Its accesses rank below appends
+until they have waited 8 cycles and never hold ``req_ready`` low, so they take
+the slots that the other users leave idle and, once aged, an append's slot.
 Where none is left, splices wait, and once the claim queue is full the
 ordering check grants no further claim of a log entry until it has room, so
 a burst of claims is slowed to the splicer's pace and none is lost. Searches
 step over the tombstones that stay meanwhile. That costs hops and, in such a
-burst, result time, never the append rate. The scrub adds under 1%. Every
+burst, result time. The scrub adds under 1%. Every
 bucket write of an append is a blind write.
 
 For each entry the pointer banks serve at most five append accesses (three
