@@ -617,9 +617,11 @@ module umq_walker (
             found <= 1'b1;
             state <= taken ? STATE_FREE : STATE_DONE;
           end else if (kill_log) begin
-            // with a read ahead the next entry is evaluated, else the claimed entry again as dead
+            // With a read ahead the next entry is evaluated, else the claimed entry again as dead. A
+            // kill by an older claim can come in the cycle that broadcasts a claim of the next entry,
+            // which its words do not show yet.
             evaluate <= 1'b1;
-            dead <= held_valid ? held_dead : (!ahead || dead);
+            dead <= held_valid ? (held_dead || hit_hop) : (!ahead || dead || hit_hop);
             if (ahead || held_valid) begin
               hop_valid <= (chain_type != TYPE_LOG) && return_next_valid;
             end
