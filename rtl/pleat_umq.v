@@ -172,11 +172,11 @@ module pleat_umq #(
   endgenerate
 
   wire         append_source_valid;
-  wire [6:0]   append_source_row;
+  wire [7:0]   append_source_row;
   wire [31:0]  append_source_data;
   wire         append_source_accept;
   wire         append_tag_valid;
-  wire [6:0]   append_tag_row;
+  wire [7:0]   append_tag_row;
   wire [31:0]  append_tag_data;
   wire         append_tag_accept;
   wire [20:0]  source_read_data;
@@ -243,17 +243,18 @@ module pleat_umq #(
     .source_row           (append_source_row),
     .source_data          (append_source_data),
     .source_accept        (append_source_accept),
+    .source_read_data     (source_read_data),
     .tag_valid            (append_tag_valid),
     .tag_row              (append_tag_row),
     .tag_data             (append_tag_data),
     .tag_accept           (append_tag_accept),
+    .tag_read_data        (tag_read_data),
     .compact_locked       (compact_locked),
     .compact_source_index (compact_source_index),
     .compact_tag_index    (compact_tag_index),
     .scrub_locked         (scrub_locked),
     .scrub_tag            (scrub_tag),
     .scrub_index          (scrub_index),
-    .sweep_done           (sweep_done),
     .stage_source_hold    (stage_source_hold),
     .stage_tag_hold       (stage_tag_hold),
     .stage_source_block   (stage_source_block),

@@ -13,7 +13,6 @@ module umq_append (
   input  wire         log_full,
   input  wire         freeze,
   input  wire [19:0]  oldest_seq,
-  input  wire         sweep_done,
 
   output wire         new_valid,
   output wire [9:0]   new_slot,
@@ -29,13 +28,15 @@ module umq_append (
   input  wire [15:0]  link_done,
 
   output wire         source_valid,
-  output wire [6:0]   source_row,
+  output wire [7:0]   source_row,
   output wire [31:0]  source_data,
   input  wire         source_accept,
+  input  wire [20:0]  source_read_data,
   output wire         tag_valid,
-  output wire [6:0]   tag_row,
+  output wire [7:0]   tag_row,
   output wire [31:0]  tag_data,
   input  wire         tag_accept,
+  input  wire [20:0]  tag_read_data,
 
   input  wire         compact_locked,
   input  wire [6:0]   compact_source_index,
@@ -80,6 +81,10 @@ module umq_append (
   reg  [6:0]  prepare_source_index;
   reg  [6:0]  prepare_tag_index;
   reg         prepare_claimed;
+  reg  [1:0]  prepare_source_state;
+  reg  [1:0]  prepare_tag_state;
+  reg  [20:0] prepare_source_tail;
+  reg  [20:0] prepare_tag_tail;
   wire [127:0] prepare_header;
 
   // a second header waits behind the prepare stage, so that the fifo pops on registered state alone
@@ -96,8 +101,10 @@ module umq_append (
   reg  [6:0]  stage_source;
   reg  [6:0]  stage_tag;
   reg         stage_claimed;
-  reg  [12:0] source_tail;
-  reg  [12:0] tag_tail;
+  reg  [1:0]  source_state;
+  reg  [1:0]  tag_state;
+  reg  [20:0] source_tail;
+  reg  [20:0] tag_tail;
 
   // write stage: the head writes of one append that starts a chain
   reg  [2:0]  write_entry;
@@ -166,91 +173,52 @@ module umq_append (
   assign new_log = prepare_header;
   assign new_pointer = {7'd0, prepare_claimed, prepare_claimed, prepare_claimed, 22'd0};
 
+  // Tail swap: the prepare stage writes its own sequence number into each chain's tail row and gets the
+  // row's old word back in the same access (the memories read first). Swaps of successive appends are
+  // therefore in append order, and a chain's old tail needs neither a read of its own nor a forward.
+  localparam TAIL_NEED = 2'd0;
+  localparam TAIL_WAIT = 2'd1;
+  localparam TAIL_HAVE = 2'd2;
+
+  // An append whose index the scrub holds waits for it: the scrub writes a word that it read as stale, and
+  // a head or tail write between its read and its write would be lost.
+  wire prepare_source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == prepare_source_index);
+  wire prepare_tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == prepare_tag_index);
+  wire source_swap = prepare_valid && !prepare_claimed && (prepare_source_state == TAIL_NEED) && !prepare_source_scrubbed;
+  wire tag_swap = prepare_valid && !prepare_claimed && (prepare_tag_state == TAIL_NEED) && !prepare_tag_scrubbed;
+  wire source_swapped = source_accept && source_swap;
+  wire tag_swapped = tag_accept && tag_swap;
+  wire prepare_source_sent = prepare_claimed || (prepare_source_state != TAIL_NEED) || source_swapped;
+  wire prepare_tag_sent = prepare_claimed || (prepare_tag_state != TAIL_NEED) || tag_swapped;
+
   // the new slot's words are written at the edge that ends a granted write, before any later link or bucket write
-  assign prepare_to_stage = prepare_valid && (prepare_written || new_done) && (!stage_valid || stage_to_link);
+  assign prepare_to_stage = prepare_valid && (prepare_written || new_done) && prepare_source_sent && prepare_tag_sent
+                          && (!stage_valid || stage_to_link);
 
-  // Tail table: the sequence bits 11:0 of each chain's last linked entry. An entry linked in an epoch
-  // of 1,024 appends stays valid through the next epoch and is dropped at the start of the one after,
-  // when it has left the log. A valid tail is therefore less than 2,048 appends old, and 12 bits place
-  // it against the oldest entry. The tail linked in the same cycle as the lookup is forwarded.
-  reg  [11:0] source_tail_seq [0:127];
-  reg  [11:0] tag_tail_seq [0:127];
-  reg  [127:0] source_tail_valid;
-  reg  [127:0] tag_tail_valid;
-  reg  [6:0]  clear_index;
-
-  wire forward_source_hit = stage_to_link && !stage_claimed && (stage_source == prepare_source_index);
-  wire forward_tag_hit = stage_to_link && !stage_claimed && (stage_tag == prepare_tag_index);
-  wire        tail_write = stage_to_link && !stage_claimed;
-  wire        epoch_start = stage_to_link && (stage_seq[9:0] == 10'd0);
-  wire [1:0]  epoch_dropped = stage_seq[11:10] - 2'd2;
-
-  // a row dropped in the cycle of its lookup is taken as dropped
-  wire [11:0] source_row_seq = source_tail_seq[prepare_source_index];
-  wire [11:0] tag_row_seq = tag_tail_seq[prepare_tag_index];
-  wire        source_row_valid = source_tail_valid[prepare_source_index]
-                               && !(epoch_start && (source_row_seq[11:10] == epoch_dropped));
-  wire        tag_row_valid = tag_tail_valid[prepare_tag_index] && !(epoch_start && (tag_row_seq[11:10] == epoch_dropped));
-  wire [12:0] source_lookup = forward_source_hit ? {1'b1, stage_seq[11:0]} : {source_row_valid, source_row_seq};
-  wire [12:0] tag_lookup = forward_tag_hit ? {1'b1, stage_seq[11:0]} : {tag_row_valid, tag_row_seq};
-
-  // The tables have no reset. They are cleared while the bucket sweep runs after a core reset, and no
-  // header is taken before the sweep ends.
-  always @(posedge clk) begin
-    if (reset) begin
-      clear_index <= 7'd0;
-    end else if (!sweep_done) begin
-      clear_index <= clear_index + 7'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (tail_write) begin
-      source_tail_seq[stage_source] <= stage_seq[11:0];
-      tag_tail_seq[stage_tag] <= stage_seq[11:0];
-    end
-  end
-
-  genvar t;
-  generate
-    for (t = 0; t < 128; t = t + 1) begin : tail_row
-      always @(posedge clk) begin
-        if (!sweep_done) begin
-          if (clear_index == t) begin
-            source_tail_valid[t] <= 1'b0;
-            tag_tail_valid[t] <= 1'b0;
-          end
-        end else begin
-          if (tail_write && (stage_source == t)) begin
-            source_tail_valid[t] <= 1'b1;
-          end else if (epoch_start && (source_tail_seq[t][11:10] == epoch_dropped)) begin
-            source_tail_valid[t] <= 1'b0;
-          end
-          if (tail_write && (stage_tag == t)) begin
-            tag_tail_valid[t] <= 1'b1;
-          end else if (epoch_start && (tag_tail_seq[t][11:10] == epoch_dropped)) begin
-            tag_tail_valid[t] <= 1'b0;
-          end
-        end
-      end
-    end
-  endgenerate
+  // tail state and word as they enter the stage
+  wire [1:0]  enter_source_state = (prepare_source_state == TAIL_WAIT) ? TAIL_HAVE
+                                 : ((prepare_source_state == TAIL_NEED) && !prepare_claimed) ? TAIL_WAIT
+                                 : TAIL_HAVE;
+  wire [1:0]  enter_tag_state = (prepare_tag_state == TAIL_WAIT) ? TAIL_HAVE
+                              : ((prepare_tag_state == TAIL_NEED) && !prepare_claimed) ? TAIL_WAIT
+                              : TAIL_HAVE;
+  wire [20:0] enter_source_tail = (prepare_source_state == TAIL_WAIT) ? source_read_data : prepare_source_tail;
+  wire [20:0] enter_tag_tail = (prepare_tag_state == TAIL_WAIT) ? tag_read_data : prepare_tag_tail;
 
   // tail window check and the compactor retry rule
-  wire [11:0] source_distance = source_tail[11:0] - oldest_seq[11:0];
-  wire [11:0] tag_distance = tag_tail[11:0] - oldest_seq[11:0];
-  wire        source_live = source_tail[12] && !source_distance[11];
-  wire        tag_live = tag_tail[12] && !tag_distance[11];
-  wire        source_on_oldest = source_live && (source_distance == 12'd0);
-  wire        tag_on_oldest = tag_live && (tag_distance == 12'd0);
+  wire [19:0] window = stage_seq - oldest_seq;
+  wire [19:0] source_distance = source_tail[19:0] - oldest_seq;
+  wire [19:0] tag_distance = tag_tail[19:0] - oldest_seq;
+  wire        source_live = source_tail[20] && (source_distance < window);
+  wire        tag_live = tag_tail[20] && (tag_distance < window);
+  wire        source_on_oldest = source_live && (source_distance == 20'd0);
+  wire        tag_on_oldest = tag_live && (tag_distance == 20'd0);
   wire        source_retry = compact_locked && (compact_source_index == stage_source) && source_on_oldest;
   wire        tag_retry = compact_locked && (compact_tag_index == stage_tag) && tag_on_oldest;
-  // An append whose index the scrub holds waits for it: the scrub writes a word that it read as stale, and
-  // a head write between its read and its write would be lost.
   wire        source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire        tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
-  wire        source_ready = !source_retry && !source_scrubbed;
-  wire        tag_ready = !tag_retry && !tag_scrubbed;
+  wire        source_ready = (source_state == TAIL_HAVE) && !source_retry && !source_scrubbed;
+  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry && !tag_scrubbed;
 
   // The write stage hands any head write still open to the drain stage. Its last head write may be
   // granted in the same cycle, so the move waits for no grant.
@@ -263,20 +231,20 @@ module umq_append (
 
   wire drain_load = stage_to_link && write_heads;
 
-  // bucket ports: drain head writes, then the write stage
+  // bucket ports: tail swaps, then drain head writes, then the write stage
   // The write stage writes a head only while the drain stage is empty, so head writes stay in order and
   // share one snoop sequence.
-  wire source_drain_write = drain_source_valid;
-  wire tag_drain_write = drain_tag_valid;
-  wire source_link_write = source_head_pending && drain_empty;
-  wire tag_link_write = tag_head_pending && drain_empty;
+  wire source_drain_write = drain_source_valid && !source_swap;
+  wire tag_drain_write = drain_tag_valid && !tag_swap;
+  wire source_link_write = source_head_pending && drain_empty && !source_swap;
+  wire tag_link_write = tag_head_pending && drain_empty && !tag_swap;
 
-  assign source_valid = source_drain_write || source_link_write;
-  assign source_row = source_drain_write ? drain_source : link_source;
-  assign source_data = {11'd0, 1'b1, drain_source_valid ? drain_seq : link_seq};
-  assign tag_valid = tag_drain_write || tag_link_write;
-  assign tag_row = tag_drain_write ? drain_tag : link_tag;
-  assign tag_data = {11'd0, 1'b1, drain_tag_valid ? drain_seq : link_seq};
+  assign source_valid = source_swap || source_drain_write || source_link_write;
+  assign source_row = source_swap ? {1'b1, prepare_source_index} : {1'b0, source_drain_write ? drain_source : link_source};
+  assign source_data = {11'd0, 1'b1, source_swap ? prepare_seq : (drain_source_valid ? drain_seq : link_seq)};
+  assign tag_valid = tag_swap || tag_drain_write || tag_link_write;
+  assign tag_row = tag_swap ? {1'b1, prepare_tag_index} : {1'b0, tag_drain_write ? drain_tag : link_tag};
+  assign tag_data = {11'd0, 1'b1, tag_swap ? prepare_seq : (drain_tag_valid ? drain_seq : link_seq)};
 
   wire source_head_done = source_accept && source_link_write;
   wire source_drain_done = source_accept && source_drain_write;
@@ -327,6 +295,10 @@ module umq_append (
       prepare_source_index <= 7'd0;
       prepare_tag_index <= 7'd0;
       prepare_claimed <= 1'b0;
+      prepare_source_state <= TAIL_NEED;
+      prepare_tag_state <= TAIL_NEED;
+      prepare_source_tail <= 21'd0;
+      prepare_tag_tail <= 21'd0;
       spare_valid <= 1'b0;
       spare_seq <= 20'd0;
       spare_source_index <= 7'd0;
@@ -340,10 +312,26 @@ module umq_append (
         prepare_source_index <= prepare_from_spare ? spare_source_index : head_source_index;
         prepare_tag_index <= prepare_from_spare ? spare_tag_index : head_tag_index;
         prepare_claimed <= prepare_from_spare ? spare_claimed : head_claimed;
+        prepare_source_state <= TAIL_NEED;
+        prepare_tag_state <= TAIL_NEED;
       end else if (prepare_to_stage) begin
         prepare_valid <= 1'b0;
-      end else if (new_done) begin
-        prepare_written <= 1'b1;
+      end else begin
+        if (new_done) begin
+          prepare_written <= 1'b1;
+        end
+        if (source_swapped) begin
+          prepare_source_state <= TAIL_WAIT;
+        end else if (prepare_source_state == TAIL_WAIT) begin
+          prepare_source_state <= TAIL_HAVE;
+          prepare_source_tail <= source_read_data;
+        end
+        if (tag_swapped) begin
+          prepare_tag_state <= TAIL_WAIT;
+        end else if (prepare_tag_state == TAIL_WAIT) begin
+          prepare_tag_state <= TAIL_HAVE;
+          prepare_tag_tail <= tag_read_data;
+        end
       end
       if (spare_load) begin
         spare_valid <= 1'b1;
@@ -364,8 +352,10 @@ module umq_append (
       stage_source <= 7'd0;
       stage_tag <= 7'd0;
       stage_claimed <= 1'b0;
-      source_tail <= 13'd0;
-      tag_tail <= 13'd0;
+      source_state <= TAIL_HAVE;
+      tag_state <= TAIL_HAVE;
+      source_tail <= 21'd0;
+      tag_tail <= 21'd0;
     end else begin
       if (prepare_to_stage) begin
         stage_valid <= 1'b1;
@@ -373,10 +363,22 @@ module umq_append (
         stage_source <= prepare_source_index;
         stage_tag <= prepare_tag_index;
         stage_claimed <= prepare_claimed;
-        source_tail <= source_lookup;
-        tag_tail <= tag_lookup;
-      end else if (stage_to_link) begin
-        stage_valid <= 1'b0;
+        source_state <= enter_source_state;
+        tag_state <= enter_tag_state;
+        source_tail <= enter_source_tail;
+        tag_tail <= enter_tag_tail;
+      end else begin
+        if (stage_to_link) begin
+          stage_valid <= 1'b0;
+        end
+        if (source_state == TAIL_WAIT) begin
+          source_state <= TAIL_HAVE;
+          source_tail <= source_read_data;
+        end
+        if (tag_state == TAIL_WAIT) begin
+          tag_state <= TAIL_HAVE;
+          tag_tail <= tag_read_data;
+        end
       end
     end
   end

@@ -12,11 +12,11 @@ module umq_bucket #(
   output wire [20:0] tag_read_data,
 
   input  wire        append_source_valid,
-  input  wire [6:0]  append_source_row,
+  input  wire [7:0]  append_source_row,
   input  wire [31:0] append_source_data,
   output wire        append_source_accept,
   input  wire        append_tag_valid,
-  input  wire [6:0]  append_tag_row,
+  input  wire [7:0]  append_tag_row,
   input  wire [31:0] append_tag_data,
   output wire        append_tag_accept,
 
@@ -77,7 +77,7 @@ module umq_bucket #(
 
   reg  [7:0]  sweep_row;
   reg  [8:0]  scrub_timer;
-  reg  [7:0]  scrub_word;
+  reg  [8:0]  scrub_word;
   reg  [2:0]  scrub_state;
   reg  [4:0]  append_source_wait;
   reg  [4:0]  append_tag_wait;
@@ -85,9 +85,9 @@ module umq_bucket #(
   reg  [4:0]  compact_tag_wait;
   reg  [4:0]  scrub_wait;
 
-  // tail rows are not used, so the scrub visits the head rows alone
-  wire        scrub_on_tag = scrub_word[7];
-  wire [7:0]  scrub_row = {1'b0, scrub_word[6:0]};
+  // the scrub visits head and tail rows, and holds the chain of either
+  wire        scrub_on_tag = scrub_word[8];
+  wire [7:0]  scrub_row = scrub_word[7:0];
   wire [20:0] scrub_read_data = scrub_on_tag ? tag_read_data : source_read_data;
 
   assign scrub_tag = scrub_on_tag;
@@ -164,7 +164,7 @@ module umq_bucket #(
     if (source_search) begin
       source_address = {1'b0, search_index};
     end else if (source_append) begin
-      source_address = {1'b0, append_source_row};
+      source_address = append_source_row;
       source_write_data = append_source_data;
     end else if (source_compact) begin
       source_address = {1'b0, compact_source_row};
@@ -180,7 +180,7 @@ module umq_bucket #(
     if (tag_search) begin
       tag_address = {1'b0, search_index};
     end else if (tag_append) begin
-      tag_address = {1'b0, append_tag_row};
+      tag_address = append_tag_row;
       tag_write_data = append_tag_data;
     end else if (tag_compact) begin
       tag_address = {1'b0, compact_tag_row};
@@ -280,7 +280,7 @@ module umq_bucket #(
       sweep_row <= 8'd0;
       sweep_done <= 1'b0;
       scrub_timer <= 9'd0;
-      scrub_word <= 8'd0;
+      scrub_word <= 9'd0;
       scrub_state <= SCRUB_WAIT;
       scrub_locked <= 1'b0;
     end else begin
@@ -315,14 +315,14 @@ module umq_bucket #(
             scrub_state <= SCRUB_WRITE;
           end else begin
             scrub_locked <= 1'b0;
-            scrub_word <= scrub_word + 8'd1;
+            scrub_word <= scrub_word + 9'd1;
             scrub_state <= SCRUB_WAIT;
           end
         end
         default: begin
           if (scrub_served) begin
             scrub_locked <= 1'b0;
-            scrub_word <= scrub_word + 8'd1;
+            scrub_word <= scrub_word + 9'd1;
             scrub_state <= SCRUB_WAIT;
           end
         end

@@ -206,8 +206,8 @@
     end
   end
 
-  // Tail table: each append's link decision against the last linked entry of its chains, kept here
-  // with full sequence numbers. The tail rows of the bucket memories are never accessed after the sweep.
+  // Tail rows: each append's link decision against the last linked entry of its chains, kept here
+  // with full sequence numbers. After the sweep a tail row takes only an append's swap or the scrub.
   longint tail_decisions;
   longint shadow_source_seq[128];
   longint shadow_tag_seq[128];
@@ -238,10 +238,16 @@
         link_full = stage_full;
         link_last = dut.u_append.stage_seq;
       end
-      if (dut.u_bucket.source_enable && dut.u_bucket.source_address[7])
-        fail($sformatf("tail table: source bucket row %0d accessed", dut.u_bucket.source_address));
-      if (dut.u_bucket.tag_enable && dut.u_bucket.tag_address[7])
-        fail($sformatf("tail table: tag bucket row %0d accessed", dut.u_bucket.tag_address));
+      if (dut.u_bucket.source_enable && dut.u_bucket.source_address[7] && !dut.u_bucket.source_scrub
+          && !(dut.u_bucket.source_append && dut.u_append.source_swap
+               && dut.u_bucket.source_write_data == {12'd1, dut.u_append.prepare_seq}))
+        fail($sformatf("tail rows: source bucket row %0d accessed other than by a swap or the scrub",
+                       dut.u_bucket.source_address));
+      if (dut.u_bucket.tag_enable && dut.u_bucket.tag_address[7] && !dut.u_bucket.tag_scrub
+          && !(dut.u_bucket.tag_append && dut.u_append.tag_swap
+               && dut.u_bucket.tag_write_data == {12'd1, dut.u_append.prepare_seq}))
+        fail($sformatf("tail rows: tag bucket row %0d accessed other than by a swap or the scrub",
+                       dut.u_bucket.tag_address));
       if (dut.u_append.stage_to_link && !dut.u_append.stage_claimed) begin
         int source_chain;
         int tag_chain;
@@ -255,12 +261,12 @@
         tail_decisions++;
         if (dut.u_append.source_live != source_expected
             || (source_expected && dut.u_append.source_tail[9:0] != 10'(shadow_source_seq[source_chain])))
-          fail($sformatf("tail table: append %0d takes source tail %0d as live %0d, last linked entry %0d live %0d",
+          fail($sformatf("tail rows: append %0d takes source tail %0d as live %0d, last linked entry %0d live %0d",
                          dut.u_append.stage_seq, dut.u_append.source_tail[11:0], dut.u_append.source_live,
                          shadow_source_seq[source_chain], source_expected));
         if (dut.u_append.tag_live != tag_expected
             || (tag_expected && dut.u_append.tag_tail[9:0] != 10'(shadow_tag_seq[tag_chain])))
-          fail($sformatf("tail table: append %0d takes tag tail %0d as live %0d, last linked entry %0d live %0d",
+          fail($sformatf("tail rows: append %0d takes tag tail %0d as live %0d, last linked entry %0d live %0d",
                          dut.u_append.stage_seq, dut.u_append.tag_tail[11:0], dut.u_append.tag_live,
                          shadow_tag_seq[tag_chain], tag_expected));
         shadow_source_seq[source_chain] = stage_full;
@@ -289,10 +295,8 @@
         slot = dut.u_append.prepare_seq % RING;
         tail_looked[slot] = 1;
         tail_lookup_cycle[slot] = cycle;
-        tail_forward_source[slot] = dut.u_append.forward_source_hit;
-        tail_forward_tag[slot] = dut.u_append.forward_tag_hit;
-        tail_valid_source[slot] = dut.u_append.source_tail_valid[dut.u_append.prepare_source_index];
-        tail_valid_tag[slot] = dut.u_append.tag_tail_valid[dut.u_append.prepare_tag_index];
+        tail_forward_source[slot] = 0;
+        tail_forward_tag[slot] = 0;
         scrub_hold_cycles[slot] = 0;
       end
       if (dut.u_append.stage_valid && !dut.u_append.stage_claimed) begin
@@ -301,6 +305,8 @@
         if (dut.u_append.source_scrubbed || dut.u_append.tag_scrubbed)
           scrub_hold_cycles[slot]++;
         if (dut.u_append.stage_to_link) begin
+          tail_valid_source[slot] = dut.u_append.source_tail[20];
+          tail_valid_tag[slot] = dut.u_append.tag_tail[20];
           tail_live_source[slot] = dut.u_append.source_live;
           tail_live_tag[slot] = dut.u_append.tag_live;
         end
