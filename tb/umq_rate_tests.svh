@@ -28,18 +28,39 @@
     real keys_random;
     real first_context;
     real second_context;
+    real new_keys;
+    real keys_128;
+    real new_keys_after;
+    real two_keys_tag;
+    real two_keys_source;
     one_chain_rate(one_chain);
     append_interval_part("one chain, receives of its oldest entry every 4 cycles", one_chain);
     random_keys_rate(random_keys);
     append_interval_part("random keys, each claimed 8 headers later", random_keys);
     second_context_rate(first_context, second_context);
     one_key_rate(one_key);
-    keys_in_turn_rate(BY_KEY, 0, "append-33-keys", "33 keys in turn, receives by key 900 headers behind",
-                      keys_by_key);
-    keys_in_turn_rate(BY_TAG, 0, "append-33-keys-tag", "33 keys in turn, receives by tag 900 headers behind",
-                      keys_by_tag);
-    keys_in_turn_rate(BY_KEY, 1, "append-random-keys-900", "random keys, receives by key 900 headers behind",
-                      keys_random);
+    keys_in_turn_rate(16'h0E60, 33, BY_KEY, 900, 1000, 1, "append-33-keys",
+                      "33 keys in turn, receives by key 900 headers behind", keys_by_key);
+    keys_in_turn_rate(16'h0E62, 33, BY_TAG, 900, 1000, 1, "append-33-keys-tag",
+                      "33 keys in turn, receives by tag 900 headers behind", keys_by_tag);
+    keys_in_turn_rate(16'h0E64, 0, BY_KEY, 900, 1000, 1, "append-random-keys-900",
+                      "random keys, receives by key 900 headers behind", keys_random);
+
+    // The 128 keys start on the tombstones that the new keys leave, and the new keys run again on
+    // those of the 128 keys. From an idle block the 128 keys keep the log almost empty, so their chains
+    // hold one entry each. Once the log fills, every chain holds about eight entries, and the searches
+    // that step over them hold the oldest end back.
+    keys_in_turn_rate(16'h0E82, 0, BY_TAG, 8, 3000, 0, "append-new-keys-tag",
+                      "a new key for every header, receives by tag 8 headers behind", new_keys);
+    keys_in_turn_rate(16'h0E80, 128, BY_KEY, 60, 3000, 0, "append-128-keys",
+                      "128 keys in turn, receives by key 60 headers behind", keys_128);
+    keys_in_turn_rate(16'h0E83, 0, BY_TAG, 8, 3000, 1, "append-new-keys-tag-after-128-keys",
+                      "a new key for every header after the 128 keys, receives by tag 8 headers behind",
+                      new_keys_after);
+    keys_in_turn_rate(16'h0E84, 2, BY_TAG, 20, 3000, 1, "append-2-keys-tag",
+                      "2 keys in turn, receives by tag 20 headers behind", two_keys_tag);
+    keys_in_turn_rate(16'h0E85, 2, BY_SOURCE, 8, 3000, 1, "append-2-keys-source",
+                      "2 keys in turn, receives by source 8 headers behind", two_keys_source);
     check_counters_exact("sustained receive workload", model.headers);
     $display("FIGURE append_interval_one_chain_cycles %0.3f", one_chain);
     $display("FIGURE append_interval_random_keys_cycles %0.3f", random_keys);
@@ -49,6 +70,11 @@
     $display("FIGURE append_interval_random_keys_900_cycles %0.3f", keys_random);
     $display("FIGURE append_interval_16_keys_cycles %0.3f", first_context);
     $display("FIGURE append_interval_16_keys_second_context_cycles %0.3f", second_context);
+    $display("FIGURE append_interval_new_keys_tag_cycles %0.3f", new_keys);
+    $display("FIGURE append_interval_128_keys_cycles %0.3f", keys_128);
+    $display("FIGURE append_interval_new_keys_tag_after_128_keys_cycles %0.3f", new_keys_after);
+    $display("FIGURE append_interval_2_keys_tag_cycles %0.3f", two_keys_tag);
+    $display("FIGURE append_interval_2_keys_source_cycles %0.3f", two_keys_source);
   endtask
 
   // Headers of one key back to back from an idle block. Every 4 cycles a receive of the key is
@@ -229,7 +255,7 @@
     settle("random keys");
   endtask
 
-  // Headers back to back from an idle block. Each accepted header from lag on owes a receive of the
+  // Headers back to back from a quiet block. Each accepted header from lag on owes a receive of the
   // header lag places before it, and owed receives are offered as fast as req_ready takes them. The
   // request ids limit only those queued at the port, so the receives still owed are counted when the
   // last measured header is accepted. The receives keep pace when their results come at least one every
@@ -328,43 +354,62 @@
     settle("one key");
   endtask
 
-  // Headers of one context, on 33 keys in turn (each with a source and a tag of its own) or on a key
-  // drawn at random for each, and every receive names the header accepted 900 before, the oldest
-  // live entry of the log.
-  task automatic keys_in_turn_rate(int kind, bit random_order, string name, string label, output real mean);
-    localparam int KEYS = 33;
-    localparam int APPENDS = 2200;
-    localparam int LAG = 900;
-    localparam int FIRST = 1000;
-    bit [15:0] keys_context;
-    bit [23:0] sources[KEYS];
-    bit [31:0] tags[KEYS];
+  // Headers of one context on keys in turn, each with a source and a tag of its own, or with no keys on a
+  // new key for every header, whose tag no other header of the context has. As many keys as chains take
+  // source chain i and tag chain i, so that each chain recurs only after 128 headers. Every receive names the header
+  // accepted lag before it, the oldest live entry of its chain. The part ends with every header claimed,
+  // and with idle clear it leaves the tombstones in the log for the next part.
+  task automatic keys_in_turn_rate(bit [15:0] keys_context, int keys, int kind, int lag, int first, bit idle,
+                                   string name, string label, output real mean);
+    localparam int MEASURED = 1200;
+    localparam int CHAINS = 128;
+    bit [23:0] sources[$];
+    bit [31:0] tags[$];
+    bit tag_used[bit [31:0]];
     bit [127:0] headers[$];
+    int appends;
     int owed_at_end;
     int right;
     real result_interval;
+    string input_text;
 
-    keys_context = 16'h0E60 + kind + 4 * random_order;
-    for (int i = 0; i < KEYS; i++) begin
-      sources[i] = random32();
-      tags[i] = random32();
+    appends = first + MEASURED;
+    for (int i = 0; i < keys; i++) begin
+      if (keys == CHAINS) begin
+        sources.push_back(random_source_on_chain(keys_context, i));
+        tags.push_back(random_tag_on_chain(keys_context, i));
+      end else begin
+        sources.push_back(random32());
+        tags.push_back(random32());
+      end
     end
-    for (int k = 0; k < APPENDS; k++)
-      if (random_order)
-        headers.push_back(random_header(keys_context));
-      else
-        headers.push_back(new_header(keys_context, sources[k % KEYS], tags[k % KEYS]));
-    lagged_receives(headers, kind, LAG, FIRST, mean, owed_at_end, right, result_interval);
+    for (int k = 0; k < appends; k++)
+      if (keys > 0) begin
+        headers.push_back(new_header(keys_context, sources[k % keys], tags[k % keys]));
+      end else begin
+        bit [23:0] source;
+        bit [31:0] tag;
+        do begin
+          source = random32();
+          tag = random32();
+        end while (tag_used.exists(tag));
+        tag_used[tag] = 1;
+        headers.push_back(new_header(keys_context, source, tag));
+      end
+    lagged_receives(headers, kind, lag, first, mean, owed_at_end, right, result_interval);
 
+    input_text = keys > 0 ? $sformatf("%0d keys in turn", keys) : "a new key each";
     append_interval_part(label, mean);
     check(mean <= 4.0, name,
-          $sformatf("%0.3f cycles an append over appends %0d to %0d, %s from an idle block, each header from the %0dst on owing a receive by %s of the header %0d before it (at most 4)",
-                    mean, FIRST + 1, APPENDS, random_order ? "a random key each" : $sformatf("%0d keys in turn", KEYS),
-                    LAG + 1, kind_name(kind), LAG));
-    check(result_interval <= 4.0 && right == APPENDS - LAG, {name, "-receives"},
+          $sformatf("%0.3f cycles an append over appends %0d to %0d, %s, headers %0d on each owing a receive by %s of the header %0d before it (at most 4)",
+                    mean, first + 1, appends, input_text, lag + 1, kind_name(kind), lag));
+    check(result_interval <= 4.0 && right == appends - lag, {name, "-receives"},
           $sformatf("%0.3f cycles a result while appends %0d to %0d are accepted (at most 4), %0d receives still to be offered when append %0d is accepted, %0d of %0d return the header they name",
-                    result_interval, FIRST + 1, APPENDS, owed_at_end, APPENDS, right, APPENDS - LAG));
-    settle(label);
+                    result_interval, first + 1, appends, owed_at_end, appends, right, appends - lag));
+    if (idle)
+      settle(label);
+    else
+      claim_all();
   endtask
 
   // The input of one_chain_rate with 16 keys in turn, key i on source chain source_base + i and tag
