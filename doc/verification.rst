@@ -222,13 +222,14 @@ Runs
 
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
-They are from the thirteen runs on commit 03d0a3e. Without ``UMQ_WATCH`` the ``append``
+They are from the thirteen runs on commit 03d0a3e, but for ``workload``, which
+is from commit a0287cb. Without ``UMQ_WATCH`` the ``append``
 run leaves out ``scrub-holds-append`` and takes 20,300 cycles.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      107,500   2,600 headers offered back to back in five patterns of 400
+``workload``      197,300   2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -237,13 +238,15 @@ Run               Cycles    Content
                             empty log at rest. Then three rounds of 128 headers into an empty
                             log with the same searches, each header on a source chain and a
                             tag chain of its own (one-entry chains), the hop phase (below),
-                            and the eight parts of the sustained receive workload (below),
-                            in checks ``append-one-chain``, ``append-random-keys``,
+                            and the thirteen parts of the sustained receive workload
+                            (below), in checks ``append-one-chain``, ``append-random-keys``,
                             ``append-16-keys``, ``append-16-keys-second-context``,
-                            ``append-one-key``, ``append-33-keys``, ``append-33-keys-tag``
-                            and ``append-random-keys-900``, each but ``append-random-keys``
-                            with a ``-receives`` check. Prints ``append_interval_cycles``,
-                            its parts, ``hop_rate_per_bank`` and, in the simulator, the
+                            ``append-one-key``, ``append-33-keys``, ``append-33-keys-tag``,
+                            ``append-random-keys-900``, ``append-new-keys-tag``,
+                            ``append-128-keys``, ``append-new-keys-tag-after-128-keys``,
+                            ``append-2-keys-tag`` and ``append-2-keys-source``, each but
+                            ``append-random-keys`` with a ``-receives`` check. Prints
+                            ``append_interval_cycles``, its parts, ``hop_rate_per_bank`` and, in the simulator, the
                             append interval of each pattern with room in the log and the
                             tombstones stepped over. ``make bench-walkers`` runs it at 8, 16
                             and 24 walkers.
@@ -869,9 +872,9 @@ parts. Each part is the mean interval between header acceptances over all of
 its intervals, with headers offered back to back and every header matched and
 reclaimed. The run prints each part on a line of its own.
 
-=====================================  ==================================  ==========================================
+=====================================  ==================================  ======================================================
 Part                                   Headers                             Also printed as
-=====================================  ==================================  ==========================================
+=====================================  ==================================  ======================================================
 steady state                           100 to 2,599 of the workload        ``append_interval_steady_cycles``
 each of the five patterns              40 to 399 of its block of 400
 each of the three one-entry rounds     16 to 127 of the round
@@ -883,7 +886,12 @@ one key, receives 20 behind            appends 3,001 to 4,200              ``app
 33 keys, receives by key 900 behind    appends 1,001 to 2,200              ``append_interval_33_keys_cycles``
 33 keys, receives by tag 900 behind    appends 1,001 to 2,200              ``append_interval_33_keys_tag_cycles``
 random keys, receives 900 behind       appends 1,001 to 2,200              ``append_interval_random_keys_900_cycles``
-=====================================  ==================================  ==========================================
+new keys, receives by tag 8 behind     appends 3,001 to 4,200              ``append_interval_new_keys_tag_cycles``
+128 keys, receives by key 60 behind    appends 3,001 to 4,200              ``append_interval_128_keys_cycles``
+new keys after the 128 keys            appends 3,001 to 4,200              ``append_interval_new_keys_tag_after_128_keys_cycles``
+2 keys, receives by tag 20 behind      appends 3,001 to 4,200              ``append_interval_2_keys_tag_cycles``
+2 keys, receives by source 8 behind    appends 3,001 to 4,200              ``append_interval_2_keys_source_cycles``
+=====================================  ==================================  ======================================================
 
 Intervals in which the log was full count too, so the figure is the same in
 the sign-off build and in the simulator. The pattern figures with room in the
@@ -982,8 +990,9 @@ Sustained receive workload
 
 The sustained receive workload of the Specification (Budgets, Append rate)
 has one search start per append, and every receive names a source and claims
-the oldest entry of its chain. The workload run ends with eight parts built
-on that input, each from an idle block with headers offered back to back.
+the oldest entry of its chain. The workload run ends with thirteen parts
+built on that input, with headers offered back to back. Each part starts
+from an idle block, but for the two that follow another part (below).
 
 * One chain: 4,000 headers of one key (context, source and tag equal, length
   and handle random). Every 4 cycles a receive of the key, with source and
@@ -1009,15 +1018,38 @@ on that input, each from an idle block with headers offered back to back.
   live entry of the log. The receives go by key in one part and by tag in
   another, and a third part draws a random key for each header and receives
   by key.
+* New keys: 4,200 headers of one context, each with a tag that no other
+  header of the context has, and every header from the 9th on owes a
+  receive by tag of the header accepted 8 before it.
+* 128 keys: 4,200 headers of one context on 128 keys in turn, key ``i`` on
+  source chain ``i`` and tag chain ``i``, and every header from the 61st on
+  owes a receive by key of the header accepted 60 before it.
+* New keys after the 128 keys: the input of new keys again, on a context of
+  its own.
+* 2 keys: 4,200 headers of one context on 2 keys in turn, with receives by
+  tag 20 headers behind in one part and by source 8 headers behind in
+  another.
 
-In the last four parts the owed receives are offered as fast as
+New keys, 128 keys and new keys after the 128 keys run in that order. Each of
+the first two ends once every header is claimed and quiet, without waiting
+for the compactor, so the next starts on its tombstones. From an idle block
+the 128 keys keep the log almost empty, every chain holds one entry and
+appends run at about 2 cycles. On a log that fills, every chain holds about
+eight entries, which the searches step over, and the oldest end then paces
+the appends. Each receive of the 128 keys names its chain's newest entry,
+which is not spliced (Microarchitecture, tombstones that are not spliced).
+
+In the last nine parts the owed receives are offered as fast as
 ``req_ready`` takes them, a new one whenever fewer than two wait to be
 offered and fewer than 240 request IDs are in use.
 
 Each part's interval check holds the mean interval over the appends given
 under Figures to 4 cycles: ``append-one-chain``, ``append-random-keys``,
 ``append-16-keys``, ``append-16-keys-second-context``, ``append-one-key``,
-``append-33-keys``, ``append-33-keys-tag`` and ``append-random-keys-900``.
+``append-33-keys``, ``append-33-keys-tag``, ``append-random-keys-900``,
+``append-new-keys-tag``, ``append-128-keys``,
+``append-new-keys-tag-after-128-keys``, ``append-2-keys-tag`` and
+``append-2-keys-source``.
 Receives every 4 cycles claim at most one header every 4 cycles, so in the
 parts with such receives the log fills once appends outrun them, and the
 oldest end then paces appends at the receives' rate.
@@ -1027,9 +1059,9 @@ The ``-receives`` checks require that the receives keep pace.
 * ``append-16-keys-receives`` and ``append-16-keys-second-context-receives``
   require that every receive returns the header that it names and that no
   receive is held back because 4 already wait.
-* ``append-one-key-receives``, ``append-33-keys-receives``,
-  ``append-33-keys-tag-receives`` and ``append-random-keys-900-receives``
-  require that every receive returns the header that it names, and that the
+* ``append-one-key-receives`` and the ``-receives`` checks of the 33-key,
+  random-900, new-key, 128-key and 2-key parts require that every receive
+  returns the header that it names, and that the
   results come at least one every 4 cycles from the acceptance of the first
   measured header to that of the last, the rate that the appends need. The
   run prints the receives still to be offered when the last header is
@@ -1056,30 +1088,39 @@ headers are unclaimed, and for random keys the most headers unclaimed.
 8, 16 and 24 walkers (``+define+UMQ_WALKERS=N``), which sets the testbench's
 walker count and the block's together, and passes only when each
 run ends in ``BENCH PASS``. It is in neither ``make test`` nor ``make
-bench``. At ``+seed=1`` on commit 03d0a3e the parts measure as follows.
+bench``. At ``+seed=1`` on commit a0287cb the parts measure as follows.
 
-=====================================  =======  =======  =======  =======
-Part (``append_interval_..._cycles``)  8        10       16       24
-=====================================  =======  =======  =======  =======
-``one_chain``                          3.163    3.163    3.163    3.163
-``random_keys``                        3.533    3.726    3.726    3.890
-``16_keys``                            3.213    3.213    3.213    3.213
-``16_keys_second_context``             2.624    2.624    2.624    2.624
-``one_key_queued``                     3.000    3.000    3.540    3.001
-``33_keys``                            2.842    2.812    3.012    2.711
-``33_keys_tag``                        2.925    2.931    3.213    3.173
-``random_keys_900``                    3.279    3.253    3.311    3.330
-worst of the 17 parts                  3.533    3.726    3.726    3.890
-=====================================  =======  =======  =======  =======
+=======================================  =======  =======  =======  =======
+Part (``append_interval_..._cycles``)    8        10       16       24
+=======================================  =======  =======  =======  =======
+``one_chain``                            3.163    3.163    3.163    3.163
+``random_keys``                          3.533    3.726    3.726    3.890
+``16_keys``                              3.213    3.213    3.213    3.213
+``16_keys_second_context``               2.624    2.624    2.624    2.624
+``one_key_queued``                       3.000    3.000    3.540    3.001
+``33_keys``                              2.842    2.812    3.012    2.711
+``33_keys_tag``                          2.925    2.931    3.213    3.173
+``random_keys_900``                      3.289    3.313    3.307    3.359
+``new_keys_tag``                         4.193    4.331    4.456    4.539
+``128_keys``                             3.900    4.499    4.500    4.499
+``new_keys_tag_after_128_keys``          4.835    4.883    4.992    5.018
+``2_keys_tag``                           3.857    3.856    3.999    4.623
+``2_keys_source``                        3.859    4.002    4.002    4.619
+worst of the 22 parts                    4.835    4.883    4.992    5.018
+=======================================  =======  =======  =======  =======
 
-At every walker count the worst part is the random keys claimed 8 headers
-later. The run at 8 walkers ends in ``BENCH FAIL`` on
-``append-colliding-keys``, because that pattern has room in the log in 159 of
-its 359 intervals, short of the half that the check needs. Over all its
-intervals it runs at 2.961 cycles an append (Microarchitecture, Open items).
-Over ``+seed=1`` to 8 at 10 walkers the worst part is 3.547 to 3.726 cycles,
-the random keys claimed 8 headers later at every seed, and the 16 keys on a
-second context measure 2.623 or 2.624 cycles.
+At every walker count the worst part is the new keys after the 128 keys, and
+the run ends in ``BENCH FAIL``. The rate checks of the new-key parts fail at
+every walker count, those of the 128 keys and of the 2 keys by source at 10,
+16 and 24 walkers, and that of the 2 keys by tag at 24. Each part that fails
+its rate check also fails its ``-receives`` check on the result rate, but the
+2 keys by source at 10 walkers (3.998 cycles a result). At 8 walkers the run
+also fails ``append-colliding-keys``, because that pattern has room in the
+log in 159 of its 359 intervals, short of the half that the check needs.
+Over all its intervals it runs at 2.961 cycles an append (Microarchitecture,
+Open items). At ``+seed=2`` and 10 walkers the new parts measure 4.144,
+4.502, 4.857, 3.998 and 3.860 cycles in the order above, and the 2-key parts
+pass.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1128,14 +1169,19 @@ R7      resets at every phase of each port, first       ``reset_core``,
                                                         ``reset_csr``, ``R7-csr``
 R8      over twice the log at one append every 4        ``workload``, ``R8``;
         cycles, all matched and reclaimed; the          ``workload``,
-        sustained receive workload's eight parts, at    ``append-one-chain``,
-        10 walkers and in ``make bench-walkers`` at     ``append-random-keys``,
-        8, 16 and 24; idle chain across the slot        ``append-16-keys``,
-        wrap and the sequence wrap                      ``append-16-keys-second-context``,
+        sustained receive workload's thirteen parts,    ``append-one-chain``,
+        at 10 walkers and in ``make bench-walkers`` at  ``append-random-keys``,
+        8, 16 and 24; idle chain across the slot wrap   ``append-16-keys``,
+        and the sequence wrap                           ``append-16-keys-second-context``,
                                                         ``append-one-key``,
                                                         ``append-33-keys``,
                                                         ``append-33-keys-tag``,
-                                                        ``append-random-keys-900``
+                                                        ``append-random-keys-900``,
+                                                        ``append-new-keys-tag``,
+                                                        ``append-128-keys``,
+                                                        ``append-new-keys-tag-after-128-keys``,
+                                                        ``append-2-keys-tag``,
+                                                        ``append-2-keys-source``
                                                         and their ``-receives``
                                                         checks;
                                                         ``compact``,
@@ -1328,7 +1374,9 @@ Not covered
 * The append interval of each pattern with room in the log, the tombstones
   stepped over and the M5 check are measured only in the simulator, because
   they read signals inside ``dut``.
-* Each part of the sustained receive workload starts from an idle block.
+* The parts of the sustained receive workload start from an idle block or,
+  for the 128 keys and the new keys after them, on the tombstones of the part
+  before. No part starts with live headers of another part in the log.
 * ``append-one-chain-receives`` counts the older receives by their result
   transfers, which the ports show. It does not see the splicer's claim
   queue, so a receive that meets a claim queue filled by the input itself,
