@@ -56,7 +56,7 @@ Unit               Module                  Function
 ingress            ``umq_ingress``         8-entry header FIFO, sequence numbers, chain hashes,
                                            match against headers not yet linked
 append             ``umq_append``          slot allocation at the tail, log and pointer writes,
-                                           tail table, chain linking
+                                           tail swaps, chain linking
 bank controller    ``umq_bank`` (4)        arbitration of one log bank and its pointer bank,
                                            read-modify-write sequencing, held tombstones
 bucket controller  ``umq_bucket``          both bucket memories, chain-index locks, initial sweep,
@@ -95,35 +95,35 @@ chain pointers and slot state    ``fakeram7_256x32``   4      source next, tag n
                                                               each), tombstone, unlinked from source, unlinked
                                                               from tag
 source buckets                   ``fakeram7_256x32``   1      rows 0 to 127 hold chain heads, rows 128 to 255
-                                                              are unused
+                                                              their tails
 tag buckets                      ``fakeram7_256x32``   1      the same for tag chains
 ===============================  ====================  =====  ===================================================
 
 Slot ``i`` lives in log bank and pointer bank ``i[1:0]`` at row ``i[9:2]``, so
 consecutive appends rotate over the four banks, and a log bank and its
 pointer bank are always addressed together. A sequence number is 20 bits and
-the slot is its low 10 bits. A head word holds a valid bit and the sequence
-number of its chain's first entry.
+the slot is its low 10 bits. The head of chain ``i`` is bucket row ``i`` and
+its tail is row ``128 + i``. Head and tail words hold a valid bit and the
+sequence number of the chain's first or last entry.
 
-Chain tails are not kept in the bucket memories. The append unit holds a tail
-table in registers, with one row for each of the 128 source and 128 tag chain
-indexes: sequence bits 11:0 of the chain's last linked entry and a valid bit.
-A row is dropped between 1,024 and 2,048 appends after its entry was linked,
-when that entry has left the log, so 12 bits place a valid tail against the
-oldest entry. A chain is empty when its tail is not valid or lies behind the
-oldest end, so emptying a chain costs no write. A scrub rewrites every head
-word whose sequence number has left the live window as invalid, and visits
-each head word about every 132,000 cycles, so a dormant word cannot alias
-into the window after the 20-bit sequence number wraps.
+An append takes each tail by a swap, one access on each bucket memory. It
+writes its own sequence number and the valid bit to the tail row, and the
+macro returns the row's old word in the next cycle, because a write is
+read-first (Simulation models). A chain is empty when its tail word is not
+valid or its sequence number lies outside the live window, which runs from
+the oldest end to the append, so emptying a chain costs no write. A scrub
+rewrites every bucket word whose sequence number has left the live window as
+invalid, and visits each word about every 264,000 cycles, so a dormant word
+cannot alias into the window after the 20-bit sequence number wraps.
 
 Each macro has one port and no write mask. Only its own controller writes it,
 and a controller runs one read-modify-write on an address at a time. SRAM
 content at power-up is random, so after a core reset both bucket memories are
-swept to invalid (256 cycles, all rows) before the ports become ready, and the
-tail table is cleared during the same sweep. Log and pointer words need no
-sweep because no search reaches a slot outside the live window.
-Each macro sits behind a wrapper that holds chip enable low in scan shift,
-and logic uses the read data only in the cycle after an enabled read.
+swept to invalid (256 cycles, all rows) before the ports become ready. Log
+and pointer words need no sweep because no search reaches a slot outside the
+live window. Each macro sits behind a wrapper that holds chip enable low in
+scan shift, and logic uses the read data only in the cycle after an enabled
+read or, for a tail swap, an enabled write.
 
 Budgets
 -------
@@ -143,16 +143,17 @@ append, all on one bucket memory, which is the sustained receive workload
 Access on the busier bucket memory          Per append
 ==========================================  ==========
 search start                                1
+tail swap                                   1
 head write, oldest end's or empty chain's   1
-total for appends and the oldest end        2
+total for appends and the oldest end        3
 ==========================================  ==========
 
-An append takes both tails from the tail table and writes only the head of a
-chain that it starts. A head write for an empty chain replaces the oldest
-end's head write, because a one-entry chain's oldest entry is its tail and
-leaves no head to write. The oldest end never reads a head. Appends and the
-oldest end therefore use two of every four cycles of the busier memory, which
-leaves two for the splicer and the scrub.
+An append swaps one tail on each memory and writes only the head of a chain
+that it starts. A head write for an empty chain replaces the oldest end's
+head write, because a one-entry chain's oldest entry is its tail and leaves
+no head to write. The oldest end never reads a head. Appends and the oldest
+end therefore use three of every four cycles of the busier memory, which
+leaves one for the splicer and the scrub.
 
 The splicer's head write (and, for each chain that the claim's walker did not
 walk, a head read) comes on top of the count. Its accesses rank below appends
@@ -162,8 +163,9 @@ Where none is left, splices wait, and once the claim queue is full the
 ordering check grants no further claim of a log entry until it has room, so
 a burst of claims is slowed to the splicer's pace and none is lost. Searches
 step over the tombstones that stay meanwhile. That costs hops and, in such a
-burst, result time. The scrub adds under 1%. Every
-bucket write of an append is a blind write.
+burst, result time. The scrub adds under 1%. No bucket access of an append
+waits for a read, because the swap returns the old tail in the same access
+and head writes are unread.
 
 For each entry the pointer banks serve at most five append accesses (three
 when both tails are the same slot), the claim's read-modify-write and the
