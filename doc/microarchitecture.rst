@@ -33,23 +33,21 @@ pointer       22         tombstone
 pointer       23         not linked into the source chain
 pointer       24         not linked into the tag chain
 pointer       31:25      zero
-bucket        19:0       sequence number of the chain's head
+bucket        19:0       sequence number of the chain's head or tail
 bucket        20         valid
 bucket        31:21      zero
 ============  =========  ===============================================
 
-Bucket rows 0 to 127 hold chain heads, the head of chain ``i`` in row ``i``.
-Rows 128 to 255 are written only by the sweep after reset. A head word names
-a live entry only if its sequence number lies in ``[oldest_seq, append
-tail)``, so a chain empties without a bucket write when its tail is
-reclaimed. Tails are kept in the append unit's tail table (Append).
+Bucket rows 0 to 127 hold chain heads and rows 128 to 255 hold chain tails,
+so the head of chain ``i`` is row ``i`` and its tail is row ``128 + i``. A
+bucket word names a live entry only if its sequence number lies in
+``[oldest_seq, append tail)``, so a chain empties without a bucket write when
+its tail is reclaimed.
 
 Sequence numbers that the ordering check and the walkers compare all lie
 within the log, the FIFO and the pin register, at most 1,033 apart, so they
 are compared as 12-bit differences. Bucket words can be arbitrarily stale and
-are compared over all 20 bits. A tail table row is dropped at most 2,048
-appends after its entry's link, so its 12 bits are compared with the oldest
-end as a 12-bit difference too (Append).
+are compared over all 20 bits.
 
 Search pipeline
 ---------------
@@ -109,7 +107,10 @@ not match takes its next hop from the log wait state.
 
 A claim is killed by the broadcast of an older search's claim of the entry,
 and also once the ordering check has found an older receive (not a probe) in
-the claim state on the same slot (Ordering check).
+the claim state on the same slot (Ordering check). A kill of the second kind
+can come in the cycle that broadcasts a claim of entry k+1, which neither the
+words captured in that cycle nor the held words show yet. The walker then
+sets entry k+1's dead bit from that broadcast and steps over it as claimed.
 
 An entry is live when it lies inside the search's snapshot, its tombstone bit
 is clear, it is not held by its bank as claimed, no claim of it has been
@@ -317,7 +318,7 @@ apart from the arbitration, which then picks one of the two results.
 Append
 ------
 
-``umq_append`` has four stages, a tail table and a link table.
+``umq_append`` has four stages and a link table.
 
 =================  ==========================================================
 Stage              Work
@@ -325,9 +326,8 @@ Stage              Work
 prepare            takes a header from the FIFO, or from a spare register
                    that the FIFO fills behind it, when a slot is free and no
                    pending claim is open; writes the new slot's log word and
-                   pointer word; looks up both tails in the tail table as the
-                   header moves on
-tail               decides which tails are live
+                   pointer word; swaps both tail rows
+tail               takes the old tail words and decides which tails are live
 write              writes the head word of each chain that was empty
 drain              finishes head writes that the write stage handed on
 link table         up to 8 appends whose tail pointer links are being written
@@ -336,47 +336,43 @@ link table         up to 8 appends whose tail pointer links are being written
 
 The tail stage starts only after the new slot's log and pointer words are in
 the SRAMs, so a link or head write can never expose an unwritten slot. An
-append moves from the tail stage to the write stage once the write stage is
-free, and any head write still open then passes to the drain stage, which
-must be empty at that point. The move depends on registered state only, and
-a head write granted in the same cycle is not passed on, so each append costs
-its bucket memory no idle cycle. The write stage writes a head only while the
-drain stage is empty, and drain writes rank ahead of it, so head writes reach
-each memory in sequence order and the walkers' head snoop carries one
-sequence number. A tail is live if it is valid and lies in ``[oldest_seq,
-new sequence number)``. When both tails are the same slot the two links are
-merged into one read-modify-write. Entries leave the link table in sequence
-order, and the frontier moves past an append when its head writes and links
-are done, including a head write in the drain stage.
+append moves from the tail stage to the write stage once it holds both tail
+words and the write stage is free, and any head write still open then passes
+to the drain stage, which must be empty at that point. The move depends on
+registered state only, and a head write granted in the same cycle is not
+passed on, so each append costs its bucket memory no idle cycle. The write
+stage writes a head only while the drain stage is empty, and drain writes rank
+ahead of it, so head writes reach each memory in sequence order and the
+walkers' head snoop carries one sequence number. When both tails are the same
+slot the two links are merged into one read-modify-write. Entries leave the
+link table in sequence order, and the frontier moves past an append when its
+head writes and links are done, including a head write in the drain stage.
 
-The tail table holds, for each of the 128 source and 128 tag chain indexes,
-sequence bits 11:0 of the chain's last linked entry and a valid bit, 3,328
-flops in all. A row is written, and set valid, as an unclaimed append moves
-from the tail stage to the write stage. Rows are dropped by epoch. The
-sequence numbers fall into epochs of 1,024, and at the move of an append
-whose sequence bits 9:0 are zero, every row whose bits 11:10 equal the new
-epoch's minus 2 is cleared, unless the same move writes it. A row therefore
-stays valid through the epoch after its entry's and is dropped at the start
-of the one after that, between 1,025 and 2,048 appends after the link, when
-the entry has left the log. A lookup in the cycle of that move takes the rows
-that the move drops as dropped. A row that is valid at the lookup therefore
-names an entry at most 2,048 sequence numbers below the new one, which lies
-at most 2,048 behind the oldest entry or at most 1,032 ahead of it, so it is
-live exactly when its 12-bit distance
-above the oldest entry (``tail - oldest_seq``, modulo 4,096) has bit 11
-clear. The tail stage decides against the oldest end of the cycle in which
-the append moves on. A tail found not live stays so, because the oldest end
-only moves forward, and a link to a live tail that is the oldest entry is
-kept from the compactor by the chain-index locks.
+An unclaimed append swaps row ``128 + i`` of each bucket memory, where ``i``
+is its chain index on that memory. The swap is one write of the append's
+sequence number and the valid bit, and the macro returns the row's old word in
+the next cycle, because a write is read-first (Simulation models). A header
+enters the prepare stage only after the one before it has left, so the swaps
+reach each memory in append order, and the old word names the chain's last
+unclaimed append before this one, unless the sweep or the scrub has cleared
+it. The tail so needs no read of its own and no forward. A claimed append
+makes no swap and links into no chain. A swap can be granted before the new
+slot's words are written, because only the next append on the chain reads the
+row, and that append enters the prepare stage after this one has left it with
+its slot written.
 
-The lookup is made in the cycle in which the header enters the tail stage.
-The append that leaves the tail stage in that cycle writes its row only at
-the edge, so its sequence number is forwarded when it has the same chain
-index and is not claimed. The table takes no reset. Its valid bits are
-cleared while the bucket sweep runs after a core reset, before the first
-header is taken. A head word that the scrub has cleared belongs to a chain
-whose entries have all left the log, so its tail reads as not live whatever
-the table holds.
+An append leaves the prepare stage once its slot's words are written and both
+swaps are granted, which can be in the cycle of the last grant. The tail
+stage then takes that swap's old word from the memory's read data in the
+next cycle. A swap waits while the scrub holds its chain index on that memory
+(Chain-index locks).
+
+A tail is live if it is valid and lies in ``[oldest_seq, new sequence
+number)``, compared over all 20 bits. The tail stage decides against the
+oldest end of the cycle in which the append moves on. A tail found not live
+stays so, because the oldest end only moves forward, and a link to a live
+tail that is the oldest entry is kept from the compactor by the chain-index
+locks.
 
 Bucket controller
 -----------------
@@ -385,44 +381,47 @@ Bucket controller
 reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
-append (a drain head write, then the write stage's head write), compactor
-head read or write (the oldest end's, else the splicer's), scrub. Rows 128
-to 255 are written by the sweep and never accessed after it. Three rules change
-the order.
+append (the prepare stage's tail swap, then a drain head write, then the
+write stage's head write), compactor head read or write (the oldest end's,
+else the splicer's), scrub. After the sweep, rows 128 to 255 take only tail
+swaps and the scrub. Three rules change the order.
 
 * While the log held more than 16 entries in the previous cycle, a head write
   of the oldest end ranks above appends. Without the rule, appends at full
   rate leave the oldest end only the slots that they do not use, and the log
   grows to a few hundred claimed entries, each of which costs the searches
   hops.
-* A splicer head access that has waited 8 cycles ranks above appends.
-  Appends no longer need the bucket memory for tails and can run faster than
-  one in four cycles. Where each of them starts a chain (random keys on a
-  short log) their head writes otherwise take every slot, the splicer's
-  claim queue fills, and the ordering check holds claims back until the
-  receives run out of request IDs.
+* A splicer head access that has waited 8 cycles ranks above appends. Appends
+  can run faster than one in four cycles. Where each of them starts a chain
+  (random keys on a short log) their swaps and head writes otherwise take
+  every slot, the splicer's claim queue fills, and the ordering check holds
+  claims back until the receives run out of request IDs.
 * A scrub access that has waited 8 cycles ranks above appends and the
   compactor, so that it does not reach the 16-cycle rule of ``req_ready``
   on a memory that appends and the oldest end keep busy. A ``req_ready``
   that falls for that reason bunches the receives of a sustained workload,
   which then pile up behind each other for good.
 
-The scrub visits one head word every 512 cycles or a few more, the 128 head
-rows of the source memory and then those of the tag memory (scrub word bit 7
-selects the memory), so each head word is visited about every 132,000
-cycles. It rewrites a valid word whose sequence number lies outside
-``[oldest_seq, append tail)`` as zero. Sequence numbers advance at most once per cycle and wrap
-after 2^20, so a dormant word is cleared long before it could alias into the
-log.
+The scrub visits one word every 512 cycles or a few more, the 256 rows of the
+source memory and then those of the tag memory (scrub word bit 8 selects the
+memory and bits 7:0 the row), so each head and tail word is visited about
+every 264,000 cycles. It rewrites a valid word whose sequence number lies
+outside ``[oldest_seq, head_seq)`` as zero, where ``head_seq`` is the
+sequence number of the next header that the append unit takes from the FIFO.
+A tail that a swap has written in the prepare stage therefore lies inside
+that window. While the scrub works on a row it holds the row's chain index
+(row bits 6:0) on that memory, for a tail row as for a head row. Sequence
+numbers advance at most once per cycle and wrap after 2^20, so a dormant word
+is cleared long before it could alias into the log.
 
 Chain-index locks
 -----------------
 
-The compactor and the scrub lock a source index and a tag index in the
-bucket controller. An append holds its two indices from its tail stage until
-its links are written. Against the compactor, the hold counts only while the
-append's tail is the oldest entry, because only then can its link meet the
-compactor's decision.
+The compactor and the scrub lock a source index and a tag index in the bucket
+controller. An append holds its two indices from its tail stage until its
+links are written. Its swaps in the prepare stage take no lock. Against the
+compactor, the hold counts only while the append's tail is the oldest entry,
+because only then can its link meet the compactor's decision.
 
 * The compactor's lock on an index is granted only when no append in the tail
   stage with that index has a tail equal to the oldest entry, no link in the
@@ -433,11 +432,13 @@ compactor's decision.
   index its tail is decided again against the oldest end, which has passed it
   if the compactor advanced.
 * The scrub's lock is granted only when no append in the tail, write or drain
-  stage uses the index and the compactor neither holds nor requests it. An
-  append stays in the tail stage while the scrub holds its index, whatever
-  its tail. The scrub writes zero over a head word that it read as stale, so
-  a head write between that read and the write would be lost.
-  ``scrub-holds-append`` checks this hold (Verification, Runs).
+  stage uses the index and the compactor neither holds nor requests it.
+  While the scrub holds an index on a memory, an append with that index
+  makes no swap on that memory and stays in the tail stage, whatever its
+  tail. The scrub writes zero over a word that it read as stale, so a swap
+  or a head write between that read and the write would be lost.
+  ``scrub-holds-append`` covers the hold in the tail stage on the head words
+  of both memories (Verification, Runs).
 
 The splicer takes no lock, for the reasons given under Splicer.
 
@@ -739,8 +740,8 @@ with only tombstones ahead of its chain's first live entry. Both update the
 last head written, so a row that it names holds its value. The oldest end
 leaves a head alone only on that register, and a splice write that lands
 after the oldest end reached an entry names an entry above it. Holding the
-bucket lock instead would make appends on the locked indices reread their
-tails, and could hold them while the splicer waits for a bucket slot.
+bucket lock instead would hold appends on the locked indices in the tail
+stage, also while the splicer waits for a bucket slot.
 
 ==================================  ==============================================
 Case                                Rule that keeps it safe
@@ -860,10 +861,6 @@ prepare stage and spare             2         a pop every cycle from registers
 bank hold table                     4         2-cycle grant pipeline plus one
 recent pointer words per bank       8         tails written within a few appends
 link table                          8         two appends' links in each bank
-tail table                          2 x 128   one row of 13 bits per chain
-                                              index, 3,328 flops
-tail table epoch                    1,024     two epochs of valid rows fit
-                                              12 sequence bits
 held read ahead per walker          112 bits  a kill after the claim's first
                                               cycle
 splice age                          8         back-to-back appends leave a
@@ -878,8 +875,8 @@ inner splice rewrite registers      8         two per bank, so a busy bank holds
                                               only its own rewrites
 inner splice wait                   255       cycles before a rewrite is given up
 sequence comparison width           12 bits   live span at most 1,033
-scrub interval                      512       every head word in about 132,000
-                                              cycles
+scrub interval                      512       every head and tail word in
+                                              about 264,000 cycles
 ==================================  ========  ===================================
 
 Timing loops
@@ -980,18 +977,13 @@ receives that eight walkers serve, the log fills, and it has room in only
 Over all its intervals the pattern runs at 2.96 cycles an append. The
 runs at 16 and 24 walkers pass.
 
-The append unit keeps the chains' tails in 3,328 flops of its tail table,
-while rows 128 to 255 of both bucket macros, which held the tails in bucket
-words, stay unused. The macros remain 256 x 32, and the sweep still writes
-every row. ``make synth`` on the RTL of 03d0a3e gives 72,219 cells and
-9,350 um2 of cells (62,276 and 7,866 on the RTL of 15a01b8). The append unit
-has 13,810 cells and 2,067 um2 (8,392 and 1,222), and the walkers, with their
-held read ahead, 21,613 cells and 2,871 um2 (18,050 and 2,328). The
-floorplan check then counts 56.55% starting utilization in the frozen core,
-against 51.27% for the RTL of 15a01b8 and the 48% of the plan
-(``floorplan_utilization`` in ``signoff/pending``). The compactor, with the
-splicer's waiting claims, the second read-ahead entry and the walkers' copy
-of the oldest end, has 10,298 cells and 1,349 um2.
+The chains' tails take rows 128 to 255 of both bucket macros, so the append
+unit holds only the old tail words of the appends in its prepare and tail
+stages. ``make synth`` on the RTL of b956922 gives 62,948 cells and 7,849 um2
+of cells (72,219 and 9,350 on the RTL of 03d0a3e). The floorplan check
+counted 56.55% starting utilization in the frozen core on the RTL of
+03d0a3e, against 51.27% for the RTL of 15a01b8 and the 48% of the plan
+(``floorplan_utilization`` in ``signoff/pending``).
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not
@@ -1022,10 +1014,11 @@ in several banks at once, the step back through recent claims and a second
 walker on the predecessor rest on the argument under Splicer and on the
 testbench's inner splice checks (Protocol models chapter, Verification).
 
-Neither protocol model holds the tail table, the shared hop reads, the
-give-up to an older claim, the held read ahead, the engine's pick in the
-cycle of its write or the splice age (Protocol models chapter, What the
-models leave out). These rest on the arguments under Append, Bank
-controller, Ordering check and Search pipeline and on the testbench, whose
-internal watch checks every append's tail decision against full sequence
-numbers (Verification, Internal watch).
+Neither protocol model holds the tail swap, the shared hop reads, the
+give-up to an older claim with its kill in the cycle of a claim of the next
+entry, the held read ahead, the engine's pick in the cycle of its write or
+the splice age (Protocol models chapter, What the models leave out). These
+rest on the arguments under Append, Bank controller, Ordering check and
+Search pipeline and on the testbench, whose internal watch checks every
+append's tail decision against full sequence numbers and fails on any access
+to a tail row other than a swap or the scrub (Verification, Internal watch).
