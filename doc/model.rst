@@ -1314,12 +1314,16 @@ What the models leave out
   chapter's finer lock grant to the compactor. Appends in the models hold
   their locks from the tail read until their links and tail writes are done,
   and a unit's two chain locks are granted together.
-* The tail table. The models read and write tails in the bucket memories
-  with full sequence numbers, where the RTL keeps 12 bits and a valid bit per
-  chain index in registers, drops a row by epoch and forwards the tail linked
-  in the cycle of the lookup. The 12-bit liveness test, the epoch drop and
-  the forward rest on the argument under Append in the Microarchitecture
-  chapter and on the internal watch's tail table check (Verification).
+* The tail swap. The models read a tail in the bucket memory under the
+  append's locks and write it back with the release, where the RTL's
+  prepare stage takes each tail by one read-first swap of its row, with no
+  lock and ahead of the tail stage, so a later append can take the new tail
+  before the earlier one has linked. The swap may also precede the new
+  slot's words, which M7 places before every tail write. The swap order, the
+  swap's wait on the scrub's lock and the slot words written before the next
+  append's swap rest on the argument under Append in the Microarchitecture
+  chapter and on the internal watch's checks of the tail decisions and of
+  the tail rows (Verification).
 * Shared hop reads. A bank in the pipeline model grants one hop a cycle,
   where the RTL grants every walker whose hop names the row being read.
 * Giving an entry up to an older claim. A walker in the models keeps an
