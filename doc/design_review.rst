@@ -84,7 +84,8 @@ First review
        bucket memories cannot sustain one append every four cycles.
      - serious
      - Head and tail in separate words, emptiness from the live window,
-       blind writes only, a scrub against sequence-number aliasing, and
+       no read-modify-write (each tail is swapped in one access and heads
+       are written unread), a scrub against sequence-number aliasing, and
        compactor head writes ahead of search starts when the log is three
        quarters full.
      - ``workload`` append interval over more than twice the log,
@@ -94,8 +95,9 @@ First review
      - The kit's SRAM models OR writes into the word and return X when
        disabled, which breaks the sweep and the first cycle after shift.
      - minor
-     - The project's own macro models replace the word on a write. Logic
-       uses read data only after an enabled read.
+     - The project's own macro models replace the word on a write and
+       return the old word (read-first). Logic uses read data only after an
+       enabled read or a tail swap's write.
      - every testbench run and the four-state simulation
    * - R10
      - The plan's SRAM timing left out the 10% derate on typical-only views
@@ -152,7 +154,9 @@ Second review
        written and reads the previous occupant.
      - serious
      - An append writes the new slot's log and pointer words before any
-       link, head or tail write.
+       link or head write. Its tail swap may come first, because only the
+       next append on the chain reads the tail row, and that append enters
+       the prepare stage after the slot is written.
      - ``append``, pipeline model
    * - S5
      - The append ageing rule lets a second queued append access jump ahead
@@ -408,8 +412,9 @@ splicer's head write beside a filtered append. A scratch testbench check
 that compares every lookup with the bucket's tail row found no mismatch in
 the ``append``, ``wrap``, ``full``, ``compact``, ``reset_core``,
 ``workload``, ``splice``, ``pending``, ``order``, ``latency`` and
-``backpressure`` runs at seed 1. The RTL of 03d0a3e has no tail filter and
-no tail rows in use. Its tail table is reviewed below (Append rate review).
+``backpressure`` runs at seed 1. The present RTL has no tail filter. It
+takes each tail from its tail row by one swap in the prepare stage
+(Microarchitecture, Append).
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +513,13 @@ cycles for the splicer.
      - 33 keys in turn, each receive by key naming the header 900 before it,
        the oldest live entry of the log: 4.383 cycles.
      - serious
-     - The tail table (Microarchitecture, Append) takes the tail reads and
-       tail writes off the bucket memories, which leaves two accesses per
-       append (Specification, Append rate). The bank engine starts its next
-       update in the cycle in which its write is granted, and an inner
-       splice that has waited 8 cycles ranks above appends.
+     - Each tail is taken by one read-first swap in the prepare stage in
+       place of a tail read and a tail write, which leaves three accesses
+       per append (Microarchitecture, Append, and Specification, Append
+       rate). The figures beside are from 03d0a3e, whose tail table in the
+       append unit left two. The bank engine starts its next update in the
+       cycle in which its write is granted, and an inner splice that has
+       waited 8 cycles ranks above appends.
      - ``append-33-keys`` and ``append-33-keys-receives``: 2.812 cycles,
        a result every 3.003 cycles
    * - A3
@@ -548,14 +555,16 @@ cycles for the splicer.
        pace was not examined.
      - ``append-16-keys-second-context`` at ``+seed=1`` to 8
    * - A7
-     - The tail table and the held read ahead raise the cells from 62,276
+     - The tail table and the held read ahead raised the cells from 62,276
        and 7,866 um2 to 72,219 and 9,350 um2 (RTL of 03d0a3e), and the
        floorplan check counts 56.55% starting utilization in the frozen
-       core, against 51.27% on 15a01b8.
+       core on that RTL, against 51.27% on 15a01b8.
      - moderate
      - Open, listed as ``floorplan_utilization`` in ``signoff/pending``.
+       The tails are kept in the bucket memories, and the RTL of b956922
+       has 62,948 cells and 7,849 um2.
      - ``make synth``, ``make place`` and ``make check-floorplan`` on
-       03d0a3e and on 15a01b8
+       03d0a3e and on 15a01b8, ``make synth`` on b956922
    * - A8
      - After placement the worst setup slack at SS with ideal clocks is
        14.3 ps on the RTL of 479f2c1, within bank 0's engine, and was 7.9 ps
@@ -565,16 +574,18 @@ cycles for the splicer.
      - Open. The figures are from placement only.
      - ``make place`` and ``make timing`` on 479f2c1, 0562175 and 15a01b8
    * - A9
-     - The tail table's 12-bit test would take a tail 2,049 sequence numbers
-       below the new entry as live if the oldest end reached the new entry
-       while it waited in the tail stage. Such a tail is the first entry of
-       an epoch, found valid in the cycle in which its row is dropped.
+     - The append unit's tail table kept 12 sequence bits per chain, and
+       its test would take a tail 2,049 sequence numbers below the new entry
+       as live if the oldest end reached the new entry while it waited in
+       the tail stage. Such a tail was the first entry of an epoch, found
+       valid in the cycle in which its row was dropped.
      - serious if reached
-     - A lookup in the cycle of a drop takes the dropped rows as dropped
-       (RTL of 03d0a3e), so a valid tail lies at most 2,048 below the new
-       entry.
-     - No check reaches the case. The internal watch's tail table check
-       would fail on it.
+     - A lookup in the cycle of a drop took the dropped rows as dropped
+       (RTL of 03d0a3e). The present RTL has no tail table. It compares
+       each swapped tail with the oldest end over all 20 bits
+       (Microarchitecture, Append), so the case cannot arise.
+     - No check reached the case. The internal watch's check of every tail
+       decision against full sequence numbers would fail on it.
    * - A10
      - With the give-up finding registered the ``workload`` run failed at
        ``+seed=8``: appends of one-entry chains, faster than one in four
