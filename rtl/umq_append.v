@@ -186,8 +186,8 @@ module umq_append (
   wire prepare_tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == prepare_tag_index);
   wire source_swap = prepare_valid && !prepare_claimed && (prepare_source_state == TAIL_NEED) && !prepare_source_scrubbed;
   wire tag_swap = prepare_valid && !prepare_claimed && (prepare_tag_state == TAIL_NEED) && !prepare_tag_scrubbed;
-  wire source_swapped = source_accept && source_swap;
-  wire tag_swapped = tag_accept && tag_swap;
+  wire source_swapped;
+  wire tag_swapped;
   wire prepare_source_sent = prepare_claimed || (prepare_source_state != TAIL_NEED) || source_swapped;
   wire prepare_tag_sent = prepare_claimed || (prepare_tag_state != TAIL_NEED) || tag_swapped;
 
@@ -231,20 +231,26 @@ module umq_append (
 
   wire drain_load = stage_to_link && write_heads;
 
-  // bucket ports: tail swaps, then drain head writes, then the write stage
-  // The write stage writes a head only while the drain stage is empty, so head writes stay in order and
-  // share one snoop sequence.
-  wire source_drain_write = drain_source_valid && !source_swap;
-  wire tag_drain_write = drain_tag_valid && !tag_swap;
-  wire source_link_write = source_head_pending && drain_empty && !source_swap;
-  wire tag_link_write = tag_head_pending && drain_empty && !tag_swap;
+  // bucket ports: drain head writes, then the write stage, then tail swaps
+  // Head writes of older appends go first, because searches wait on a chain that an append starts. The
+  // write stage writes a head only while the drain stage is empty, so head writes stay in order and share
+  // one snoop sequence.
+  wire source_drain_write = drain_source_valid;
+  wire tag_drain_write = drain_tag_valid;
+  wire source_link_write = source_head_pending && drain_empty;
+  wire tag_link_write = tag_head_pending && drain_empty;
+  wire source_swap_port = source_swap && !source_drain_write && !source_link_write;
+  wire tag_swap_port = tag_swap && !tag_drain_write && !tag_link_write;
+
+  assign source_swapped = source_accept && source_swap_port;
+  assign tag_swapped = tag_accept && tag_swap_port;
 
   assign source_valid = source_swap || source_drain_write || source_link_write;
-  assign source_row = source_swap ? {1'b1, prepare_source_index} : {1'b0, source_drain_write ? drain_source : link_source};
-  assign source_data = {11'd0, 1'b1, source_swap ? prepare_seq : (drain_source_valid ? drain_seq : link_seq)};
+  assign source_row = source_swap_port ? {1'b1, prepare_source_index} : {1'b0, source_drain_write ? drain_source : link_source};
+  assign source_data = {11'd0, 1'b1, source_swap_port ? prepare_seq : (drain_source_valid ? drain_seq : link_seq)};
   assign tag_valid = tag_swap || tag_drain_write || tag_link_write;
-  assign tag_row = tag_swap ? {1'b1, prepare_tag_index} : {1'b0, tag_drain_write ? drain_tag : link_tag};
-  assign tag_data = {11'd0, 1'b1, tag_swap ? prepare_seq : (drain_tag_valid ? drain_seq : link_seq)};
+  assign tag_row = tag_swap_port ? {1'b1, prepare_tag_index} : {1'b0, tag_drain_write ? drain_tag : link_tag};
+  assign tag_data = {11'd0, 1'b1, tag_swap_port ? prepare_seq : (drain_tag_valid ? drain_seq : link_seq)};
 
   wire source_head_done = source_accept && source_link_write;
   wire source_drain_done = source_accept && source_drain_write;
