@@ -2265,10 +2265,15 @@
   endtask
 
 `ifdef UMQ_WATCH
+  localparam int SCRUB_OFFSET_FIRST = -7;
+  localparam int SCRUB_OFFSET_LAST = 2;
+  localparam int SCRUB_ROUNDS = SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1;
+  localparam int SCRUB_LEAD = 205;
+
   // Waits until the scrub has at least `least` cycles left before its next lock, and gives the edge after
   // which it holds the lock and the word it will visit. The timer counts to 511 and the lock follows
   // two edges later when nothing holds the index.
-  task automatic wait_scrub_timer(int least, output longint lock_cycle, output bit [7:0] word);
+  task automatic wait_scrub_timer(int least, output longint lock_cycle, output bit [8:0] word);
     forever begin
       @(negedge core_clk);
       if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && 511 - int'(dut.u_bucket.scrub_timer) >= least) begin
@@ -2282,7 +2287,7 @@
   // Moves the scrub, while it waits, to another word with `lead` cycles left on its timer. The bucket
   // controller changes scrub_word and scrub_timer only at its own edges, so a value deposited between
   // two edges stands until the scrub's next visit.
-  task automatic move_scrub(bit [7:0] word, int lead);
+  task automatic move_scrub(bit [8:0] word, int lead);
     forever begin
       @(negedge core_clk);
       if (dut.u_bucket.sweep_done && dut.u_bucket.scrub_state == 0 && !dut.u_bucket.scrub_locked)
@@ -2292,79 +2297,69 @@
     dut.u_bucket.scrub_timer = 9'(511 - lead);
   endtask
 
-  // One round on the chains of the word that the scrub visits next, or of `target` when the scrub is
-  // moved there. The chain's last tail T is stale, so the new entry N, accepted `offset` cycles from the
-  // lock, takes a tail that is not live from the tail table and writes the head word that the scrub
-  // reads. In a table round T was placed before the round and the oldest end has since moved a block or
-  // more past it. In a forwarded round T is claimed and reclaimed just before N, and a second entry F
-  // follows N at once, so that N's tail is forwarded to F when the scrub has held N in the tail stage.
-  // With `first` set, the scrub's wait count is raised to 8 as it starts its read, as after 8 cycles on
-  // a busy memory, so that the read ranks above a head write and only the scrub's lock keeps them apart.
-  // Once the scrub has moved on, an entry M is appended on the same chains and links behind them, so a
-  // head that the scrub erased loses the round's entries. Each must be found by source and by tag. They
-  // are then claimed by log walks on the round's own context, which reach them even when a chain lost
-  // them, so that a lost round does not hold the oldest end in the rounds after it.
-  task automatic scrub_round(bit move, bit [7:0] target, bit forwarded, bit first, int offset,
-                             bit [15:0] context_id, inout int misses, inout int probes, output bit placed,
-                             output bit held, output bit lost, output int races, output bit [7:0] word);
+  // One round on the word that the scrub visits next, or on `target` when the scrub is moved there. The
+  // head word and the tail row of the word's chain index name a stale entry T in both memories, so the
+  // entry N, accepted `offset` cycles from the scrub's lock, starts a chain. On a head word, N waits in
+  // the tail stage when it swapped its tail before the lock and would write the head word during it. On
+  // a tail row, N's swap of that row waits in the prepare stage. With `first` set, the scrub's wait count
+  // is raised to 8 as it starts its read, as after 8 cycles on a busy memory, so that the read ranks
+  // above N's write and only the lock keeps them apart. Once the scrub has moved on, an entry M is
+  // appended on the same chains and links behind N, so a head word or tail that the scrub erased loses
+  // N. Each must be found by source and by tag. They are then claimed by log walks on the round's own
+  // context, which reach them even when a chain lost them, so that a lost round does not hold the
+  // oldest end in the rounds after it.
+  task automatic scrub_round(bit move, bit [8:0] target, bit first, int offset, bit [15:0] context_id,
+                             inout int misses, inout int probes, output bit placed, output bit held,
+                             output bit waited, output bit lost, output int races, output bit [8:0] word);
     longint lock_cycle;
     longint races_before;
+    longint zeros_before;
     longint waits_before;
     longint firsts_before;
     bit [6:0] index;
     bit on_tag;
-    bit [127:0] tail;
+    bit on_tail;
     bit [127:0] fresh;
-    bit [127:0] follower;
     bit [127:0] after;
     longint arrival;
-    longint next;
     int slot;
-    bit stale;
-    bit passed_on;
+    bit zeroed;
     int misses_before;
 
     wait_quiet();
     races_before = scrub_races;
+    zeros_before = scrub_zero_writes;
     waits_before = scrub_lock_waits;
     firsts_before = scrub_first_reads;
     if (move)
       move_scrub(target, SCRUB_LEAD);
     wait_scrub_timer(200, lock_cycle, word);
     index = word[6:0];
-    on_tag = word[7];
-    if (forwarded) begin
-      tail = header_on_chains(context_id, index, index);
-      void'(send_header(tail, lock_cycle - 150));
-      void'(send_request(tail, BY_KEY, OP_RECEIVE, lock_cycle - 148));
-    end
+    on_tail = word[7];
+    on_tag = word[8];
     fresh = header_on_chains(context_id, index, index);
     arrival = send_header(fresh, lock_cycle + offset);
-    if (forwarded) begin
-      follower = header_on_chains(context_id, index, index);
-      next = send_header(follower, lock_cycle + offset);
-    end
     if (first) begin
       while (dut.u_bucket.scrub_state != SCRUB_READ_STATE)
         @(negedge core_clk);
       dut.u_bucket.scrub_wait = 5'd8;
     end
-    wait_accepted(forwarded ? next : arrival);
+    wait_accepted(arrival);
     placed = header_cycle[arrival % RING] == lock_cycle + offset;
     while (dut.u_bucket.scrub_locked || dut.u_bucket.scrub_state != 0)
       @(negedge core_clk);
     wait_cycles(10);
 
-    // held in the tail stage, or with `first` the lock held back, by an append whose tail on the
-    // scrubbed memory is not live
+    // N held while the scrub erased the word, after which N took a tail that was not live (head word)
+    // or not valid (tail row) on the scrubbed memory
     slot = arrival % RING;
-    stale = on_tag ? !tail_live_tag[slot] && !tail_forward_tag[slot]
-                   : !tail_live_source[slot] && !tail_forward_source[slot];
-    passed_on = !forwarded || (on_tag ? tail_forward_tag[next % RING] : tail_forward_source[next % RING]);
-    if (first)
-      held = scrub_lock_waits > waits_before && scrub_first_reads > firsts_before && stale;
+    zeroed = scrub_zero_writes > zeros_before && scrub_zero_word == word;
+    if (on_tail)
+      held = swap_hold_cycles[slot] > 0 && !(on_tag ? tail_valid_tag[slot] : tail_valid_source[slot]);
     else
-      held = scrub_hold_cycles[slot] > 0 && stale && passed_on;
+      held = scrub_hold_cycles[slot] > 0 && !(on_tag ? tail_live_tag[slot] : tail_live_source[slot]);
+    held &= zeroed && (!first || scrub_first_reads > firsts_before);
+    waited = scrub_lock_waits > waits_before;
 
     after = header_on_chains(context_id, index, index);
     wait_accepted(send_header(after));
@@ -2375,145 +2370,137 @@
     wait_cycles(10);
     misses_before = misses;
     probe_both(fresh, misses, probes);
-    if (forwarded)
-      probe_both(follower, misses, probes);
     probe_both(after, misses, probes);
-    for (int k = 0; k < (forwarded ? 3 : 2); k++)
+    for (int k = 0; k < 2; k++)
       wait_done(send_request(fresh, BY_CONTEXT, OP_RECEIVE));
     claim_all();
     races = int'(scrub_races - races_before);
     lost = misses != misses_before || races != 0;
-    if (lost) begin
-      string kind_name;
-      kind_name = "table tail";
-      if (forwarded)
-        kind_name = "forwarded tail";
-      if (first)
-        kind_name = "table tail, scrub first";
-      $display("scrub hold, %s: word %0d, N accepted %0d cycles from the lock, looked up at %0d, held %0d cycles: %0d probes missed, %0d scrub races",
-               kind_name, word, offset, tail_lookup_cycle[slot] - lock_cycle, scrub_hold_cycles[slot],
-               misses - misses_before, races);
-    end
+    if (lost)
+      $display("scrub hold, %s %s word %0d%s: N accepted %0d cycles from the lock, swap held %0d cycles, tail stage held %0d cycles, word erased %0d: %0d probes missed, %0d scrub races",
+               on_tag ? "tag" : "source", on_tail ? "tail" : "head", word, first ? ", scrub first" : "", offset,
+               swap_hold_cycles[slot], scrub_hold_cycles[slot], zeroed, misses - misses_before, races);
   endtask
 
-  localparam int SCRUB_OFFSET_FIRST = -7;
-  localparam int SCRUB_OFFSET_LAST = 2;
-  localparam int SCRUB_ROUNDS = SCRUB_OFFSET_LAST - SCRUB_OFFSET_FIRST + 1;
-  localparam int SCRUB_LEAD = 205;
-
-  // Four sets of rounds by scrub word: the source words that the scrub reaches on its own, then source
-  // indices 96 on, tag indices 30 on and tag indices 90 on. The scrub takes 513 cycles a word and
-  // reaches the tag memory on its own only after about 66,000 cycles, so the last three sets move it to
-  // their words with SCRUB_LEAD cycles left on its timer. Each memory is met in both halves of its index
-  // range. The kinds of round are table, forwarded, and table with the scrub's read first.
+  // Four sets of rounds by scrub word, one for each row kind of each memory: the source head words that
+  // the scrub reaches on its own, then the source tail rows of indices 96 on, the tag head words of
+  // indices 30 on and the tag tail rows of indices 90 on. The scrub takes 513 cycles a word and reaches
+  // the tail rows on its own only after about 66,000 cycles, so the last three sets move it to their
+  // words with SCRUB_LEAD cycles left on its timer. Each memory is met in both halves of its index range.
+  // Each set runs its rounds with the scrub's read in its usual rank, then again with the read first.
   task automatic scrub_holds_append();
     bit [15:0] context_id;
     int misses;
     int probes;
     int races;
     int placed_total;
-    int held_count[2][3];
+    int waited_total;
+    int held_count[2][2][2];
     int set_rounds[4];
-    bit [7:0] first_word[4];
-    bit [7:0] last_word[4];
-    bit [7:0] set_start[4];
+    bit [8:0] first_word[4];
+    bit [8:0] last_word[4];
+    bit [8:0] set_start[4];
+    string set_name[4];
+    string variant_name[2];
     string held_map;
-    string memory_name[2];
-    string kind_name[3];
     int errors_before;
     bit placed;
     bit held;
+    bit waited;
     bit lost;
     int round_races;
-    bit [7:0] word;
-    bit [7:0] target;
+    bit [8:0] word;
+    bit [8:0] target;
     bit each_held;
     bit good;
     string rows;
     string holds;
     string summary;
 
-    memory_name = '{"source", "tag"};
-    kind_name = '{"table tail", "forwarded tail", "table tail, scrub first"};
-    set_start = '{8'd0, 8'd96, 8'd158, 8'd218};
+    set_name = '{"source heads", "source tails", "tag heads", "tag tails"};
+    variant_name = '{"scrub read in rank", "scrub read first"};
+    set_start = '{9'd0, 9'd224, 9'd286, 9'd474};
     errors_before = report.errors;
     context_id = 16'h0D60;
     misses = 0;
     probes = 0;
     races = 0;
     placed_total = 0;
-    held_count = '{'{0, 0, 0}, '{0, 0, 0}};
+    waited_total = 0;
+    held_count = '{'{'{0, 0}, '{0, 0}}, '{'{0, 0}, '{0, 0}}};
     set_rounds = '{0, 0, 0, 0};
     settle("scrub hold");
     for (int set = 0; set < 4; set++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        bit forwarded;
-        bit [7:0] base;
-        forwarded = kind == 1;
+      for (int variant = 0; variant < 2; variant++) begin
+        bit [8:0] base;
+        bit [8:0] start_word;
+        longint last_tail;
+        bit [127:0] header;
+
+        // stale tails on the set's chains: appended, claimed, then the oldest end moved into a later block
+        wait_quiet();
         base = set == 0 ? dut.u_bucket.scrub_word : set_start[set];
-        held_map = "";
-        if (!forwarded) begin
-          // tails for the next words, claimed, then the oldest end moved into a later block
-          longint last_tail;
-          bit [127:0] header;
-          wait_quiet();
-          if (set == 0)
-            base = dut.u_bucket.scrub_word;
-          for (int k = 0; k < (set == 0 ? 3 * SCRUB_ROUNDS : SCRUB_ROUNDS); k++) begin
-            bit [6:0] index;
-            index = base[6:0] + 7'(k);
-            header = header_on_chains(16'h0D5E, index, index);
-            last_tail = send_header(header);
-            autoclaim[last_tail] = 1;
-          end
-          while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
-            int spacer;
-            spacer = random_below(32);
-            header = header_on_chains(16'h0D5F, base[6:0] + 7'd64 + spacer[6:0], base[6:0] + 7'd64 + spacer[6:0]);
-            autoclaim[send_header(header)] = 1;
-          end
-          claim_all();
-          wait_compacted("scrub hold", 4000);
+        for (int k = 0; k < (set == 0 ? 2 * SCRUB_ROUNDS : SCRUB_ROUNDS); k++) begin
+          bit [6:0] index;
+          index = base[6:0] + 7'(k);
+          header = header_on_chains(16'h0D5E, index, index);
+          last_tail = send_header(header);
+          autoclaim[last_tail] = 1;
         end
+        while (push_sequence / 64 == last_tail / 64 || push_sequence % 64 < 8) begin
+          int spacer;
+          spacer = random_below(32);
+          header = header_on_chains(16'h0D5F, base[6:0] + 7'd64 + spacer[6:0], base[6:0] + 7'd64 + spacer[6:0]);
+          autoclaim[send_header(header)] = 1;
+        end
+        claim_all();
+        wait_compacted("scrub hold", 4000);
+
+        held_map = "";
+        start_word = base;
         for (int round = 0; round < SCRUB_ROUNDS; round++) begin
           int offset;
           offset = SCRUB_OFFSET_FIRST + round;
-          target = base + 8'(round);
-          scrub_round(set != 0, target, forwarded, kind == 2, offset, context_id + 16'(round), misses, probes,
-                      placed, held, lost, round_races, word);
+          target = base + 9'(round);
+          scrub_round(set != 0, target, variant == 1, offset, context_id + 16'(round), misses, probes, placed, held,
+                      waited, lost, round_races, word);
           races += round_races;
           placed_total += placed;
+          waited_total += waited;
           if (set_rounds[set] == 0)
             first_word[set] = word;
+          if (round == 0)
+            start_word = word;
           last_word[set] = word;
           set_rounds[set]++;
-          held_count[word[7]][kind] += held;
+          held_count[word[8]][word[7]][variant] += held;
           held_map = {held_map, $sformatf(" %0d", lost ? 2 : held)};
         end
-        $display("scrub hold, words %0d on, %s: by offset %0d to %0d from the lock, 1 held by the scrub or holding it with a stale tail, 2 lost:%s",
-                 first_word[set], kind_name[kind], SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
+        $display("scrub hold, %s, words %0d on, %s: by offset %0d to %0d from the lock, 1 held, 2 lost:%s",
+                 set_name[set], start_word, variant_name[variant], SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, held_map);
       end
       context_id += 16'h10;
     end
 
-    // each memory needs a held append of each tail kind
+    // each row kind of each memory needs a held round with the scrub's read in rank and first
     each_held = 1;
+    rows = "";
     holds = "";
-    rows = $sformatf("%0d rounds on words %0d to %0d", set_rounds[0], first_word[0], last_word[0]);
-    for (int set = 1; set < 4; set++)
-      rows = {rows, $sformatf(", %0d on words %0d to %0d", set_rounds[set], first_word[set], last_word[set])};
-    for (int memory = 0; memory < 2; memory++) begin
-      each_held &= held_count[memory][0] > 0 && held_count[memory][1] > 0 && held_count[memory][2] > 0;
-      if (memory > 0)
+    for (int set = 0; set < 4; set++) begin
+      if (set > 0) begin
+        rows = {rows, ", "};
         holds = {holds, ", "};
-      holds = {holds, $sformatf("%0d/%0d/%0d on %s words", held_count[memory][0], held_count[memory][1],
-                                held_count[memory][2], memory_name[memory])};
+      end
+      rows = {rows, $sformatf("%0d rounds on words %0d to %0d", set_rounds[set], first_word[set], last_word[set])};
+      each_held &= held_count[set / 2][set % 2][0] > 0 && held_count[set / 2][set % 2][1] > 0;
+      holds = {holds, $sformatf("%0d/%0d on %s", held_count[set / 2][set % 2][0], held_count[set / 2][set % 2][1],
+                                set_name[set])};
     end
     good = report.errors == errors_before && misses == 0 && races == 0 && each_held
-           && placed_total == 12 * SCRUB_ROUNDS;
-    summary = $sformatf("%0d of %0d probes by source and by tag find the entries appended %0d to %0d cycles from the scrub's lock of their chain's head word, and the entry after them, in %s (words 0 to 127 source, 128 to 255 tag); %0d of %0d entries accepted as planned; appends with a stale tail held in the tail stage (tail from the table/forwarded to the next append) or holding the lock of a scrub whose read ranks first: %s; %0d scrub races",
+           && placed_total == 8 * SCRUB_ROUNDS;
+    summary = $sformatf("%0d of %0d probes by source and by tag find the entries appended %0d to %0d cycles from the scrub's lock of their chain's index, and the entry after them, in %s (words 0 to 127 source heads, 128 to 255 source tails, 256 to 383 tag heads, 384 to 511 tag tails); %0d of %0d entries accepted as planned; rounds in which the entry waited while the scrub erased the word, in the tail stage on a head word or with its swap in the prepare stage on a tail row (scrub read in rank/first): %s; %0d rounds in which the scrub's lock waited on the entry; %0d scrub races",
                         probes - misses, probes, SCRUB_OFFSET_FIRST, SCRUB_OFFSET_LAST, rows, placed_total,
-                        12 * SCRUB_ROUNDS, holds, races);
+                        8 * SCRUB_ROUNDS, holds, waited_total, races);
     if (!good)
       $display("CHECK scrub-holds-append failed: %s", summary);
     check(good, "scrub-holds-append", summary);

@@ -286,7 +286,15 @@
   bit tail_live_source[RING];
   bit tail_live_tag[RING];
   int scrub_hold_cycles[RING];
+  int swap_hold_cycles[RING];
+  bit [19:0] swap_seq;
   longint tail_lookup_cycle[RING];
+  localparam int TAIL_NEED = 0;
+  localparam int TAIL_HAVE = 2;
+
+  function automatic bit scrub_holds(bit on_tag, bit [6:0] index);
+    return dut.u_bucket.scrub_locked && dut.u_bucket.scrub_tag == on_tag && dut.u_bucket.scrub_index == index;
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_rst_n && reset_seen) begin
@@ -299,10 +307,28 @@
         tail_forward_tag[slot] = 0;
         scrub_hold_cycles[slot] = 0;
       end
+
+      // swaps not offered while the scrub holds their index
+      if (dut.u_append.prepare_valid && !dut.u_append.prepare_claimed) begin
+        int slot;
+        slot = dut.u_append.prepare_seq % RING;
+        if (dut.u_append.prepare_seq != swap_seq) begin
+          swap_seq = dut.u_append.prepare_seq;
+          swap_hold_cycles[slot] = 0;
+        end
+        if ((dut.u_append.prepare_source_state == TAIL_NEED && !dut.u_append.source_swap
+             && scrub_holds(0, dut.u_append.prepare_source_index))
+            || (dut.u_append.prepare_tag_state == TAIL_NEED && !dut.u_append.tag_swap
+                && scrub_holds(1, dut.u_append.prepare_tag_index)))
+          swap_hold_cycles[slot]++;
+      end
+
+      // tail stage waits with both tails in hand while the scrub holds an index
       if (dut.u_append.stage_valid && !dut.u_append.stage_claimed) begin
         int slot;
         slot = dut.u_append.stage_seq % RING;
-        if (dut.u_append.source_scrubbed || dut.u_append.tag_scrubbed)
+        if (dut.u_append.source_state == TAIL_HAVE && dut.u_append.tag_state == TAIL_HAVE
+            && !dut.u_append.stage_to_link && (scrub_holds(0, dut.u_append.stage_source) || scrub_holds(1, dut.u_append.stage_tag)))
           scrub_hold_cycles[slot]++;
         if (dut.u_append.stage_to_link) begin
           tail_valid_source[slot] = dut.u_append.source_tail[20];
@@ -319,6 +345,7 @@
   localparam int SCRUB_CHECK_STATE = 3;
   localparam int SCRUB_WRITE_STATE = 4;
   longint scrub_zero_writes;
+  bit [8:0] scrub_zero_word;
   longint scrub_races;
 
   always @(posedge core_clk) begin
@@ -329,8 +356,10 @@
       state = dut.u_bucket.scrub_state;
       row = dut.u_bucket.scrub_row;
       doomed = state == SCRUB_WRITE_STATE || (state == SCRUB_CHECK_STATE && dut.u_bucket.scrub_stale);
-      if (state == SCRUB_WRITE_STATE && dut.u_bucket.scrub_served)
+      if (state == SCRUB_WRITE_STATE && dut.u_bucket.scrub_served) begin
         scrub_zero_writes++;
+        scrub_zero_word = dut.u_bucket.scrub_word;
+      end
       if (doomed && !dut.u_bucket.scrub_on_tag && dut.u_bucket.source_enable && dut.u_bucket.source_write
           && !dut.u_bucket.source_scrub && dut.u_bucket.source_address == row) begin
         scrub_races++;
