@@ -138,13 +138,19 @@ its last lines.
        ``end_position`` and ``log_wait_hop``), ``oldest_seq`` and
        ``header_seq``
      - the live window check (below)
-   * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_state``,
-       ``scrub_stale``, ``scrub_row``, ``scrub_served``, ``scrub_first``),
-       the append holds that it checks, and both memories' write ports
-     - the scrub race check (below), a count of the scrub's zero writes, a
-       count of the races, and counts of the cycles that the scrub waits in
-       its lock state on an append and of its reads that rank first, which
-       ``scrub-holds-append`` reads
+   * - scrub state of ``u_bucket`` (``scrub_locked``, ``scrub_tag``,
+       ``scrub_index``, ``scrub_state``, ``scrub_stale``, ``scrub_word``,
+       ``scrub_row``, ``scrub_served``, ``scrub_first``), the append holds
+       that it checks, the tail swaps of ``u_append`` (``prepare_source_state``,
+       ``source_swap``, and the same for tags), its tail stage
+       (``source_state``, ``tag_state``, ``stage_to_link``), and both
+       memories' write ports
+     - the scrub race check (below), a count of the scrub's zero writes and
+       the word of the last one, a count of the races, counts of the cycles
+       that the scrub waits in its lock state on an append and of its reads
+       that rank first, and for each append the cycles in which the scrub
+       holds its index while its swap is not offered or while it stays in the
+       tail stage with both tails, which ``scrub-holds-append`` reads
    * - ``read_hold``, ``finish``, ``hold_write`` and ``csr_reset`` of
        ``u_csr``, and ``u_acknowledge_sync``
      - the read hold check (below), and the placement of the core reset in
@@ -714,67 +720,79 @@ in which an entry is lost ends the check, because the lost entry is never
 reclaimed. The check runs in the sign-off build too, without the decision
 compare.
 
-``scrub-holds-append`` covers the hold of an append whose chain index the
-scrub holds, on the head words of both memories. A round waits until the
-scrub has at least 200 cycles left on its timer, takes the word that it will
-visit next, and works on that word's chain index in both memories. The scrub
-locks the word two edges after its timer reaches 511, reads it, and writes it
-as zero when it is stale. The round's entry N is accepted -7 to 2 cycles from
-that lock, and it takes a tail that is not live, so that it writes the head
-word that the scrub reads. There are three kinds of round.
+``scrub-holds-append`` covers the holds that keep an append's write off a
+word that the scrub holds, on both row kinds of both memories. The scrub
+visits the 512 words of the two bucket memories in turn (bit 8 of the scrub
+word selects the tag memory, bits 7 to 0 are the row), and its lock covers
+the chain index (row bits 6 to 0) on that memory. It locks a word two edges
+after its timer reaches 511, reads it, and writes it as zero when it is
+stale. A write to that row between the read and the zero write would be
+erased.
 
-* Table rounds. The chain's last tail T was appended and claimed before the
-  round's set, with the tails of the set's other words, and fillers then
-  moved the oldest end a block or more past them, so N takes from the tail
-  table a valid tail that is not live.
-* Forwarded rounds. T is appended 150 cycles before the lock and claimed at
-  once, so that it has been reclaimed when N looks it up, and a second entry
-  F is accepted in N's cycle. When the scrub holds N in the tail stage, N's
-  tail is forwarded to F.
-* Scrub-first rounds. These are table rounds in which the testbench raises
-  the scrub's wait count to 8 as the scrub starts its read, as after 8 cycles
-  on a busy memory, so that the read ranks above a head write (Bucket
-  controller in the Microarchitecture chapter) and only the scrub's lock
-  keeps the two apart.
+A round waits until the scrub has at least 200 cycles left on its timer,
+takes the word that it will visit next, and works on that word's chain index
+in both memories. Before each set of rounds an entry T is appended on each of
+the set's chain indices and claimed, and fillers then move the oldest end a
+block or more past it, so the head word and the tail row of each index name
+a stale entry in both memories. The round's entry N is accepted -7 to 2
+cycles from the lock. It swaps a tail that is not live and starts a chain, so
+it writes the tail row and then the head word of its index.
+
+* On a head word, N waits in the tail stage when it swapped its tails before
+  the lock and reaches the tail stage while the scrub holds its index. It
+  writes the head word after the scrub's zero write.
+* On a tail row, N's swap of that row waits in the prepare stage while the
+  scrub holds the index, and then returns the zero word as N's tail.
+
+Each set runs its rounds twice, with the scrub's read in its usual rank and
+then with the read first. For the second pass the testbench raises the
+scrub's wait count to 8 as the scrub starts its read, as after 8 cycles on a
+busy memory, so that the read ranks above N's write (Bucket controller in the
+Microarchitecture chapter) and only the lock keeps the two apart.
 
 Once the scrub has moved on, an entry M is appended on N's chains and links
-behind N, so a head word that the scrub erased makes the chain lose N. The
-probes start once the append unit is idle. N, F and M must each be found by
-source and by tag, and they are then claimed by log walks on the round's own
-context, which reach them even when a chain has lost them.
+behind N. An erased tail row makes M start the chain again without N, and an
+erased head word loses both. The probes start once the append unit is idle.
+N and M must each be found by source and by tag, and they are then claimed by
+log walks on the round's own context, which reach them even when a chain has
+lost them.
 
-The scrub takes at least 513 cycles a word and reaches the tag memory on its own
-only after about 66,000 cycles, so only the first set takes the words that
-the scrub visits on its own. For the other three sets the testbench deposits
-the word (``scrub_word``) and the timer (``scrub_timer``) of ``u_bucket``
-while the scrub waits, so that it visits the chosen word 205 cycles later.
-The bucket controller changes both only at its own edges, so the deposit
-stands until that visit.
+The scrub takes at least 513 cycles a word and reaches the source tail rows
+on its own only after about 66,000 cycles, so only the first set takes the
+words that the scrub visits on its own. For the other three sets the
+testbench deposits the word (``scrub_word``) and the timer (``scrub_timer``)
+of ``u_bucket`` while the scrub waits, so that it visits the chosen word 205
+cycles later. The bucket controller changes both only at its own edges, so
+the deposit stands until that visit. Each memory is met in both halves of
+its index range.
 
-=================  ==================  ===============  ==========
-Set                Scrub words         Chain indices    Scrub moved
-=================  ==================  ===============  ==========
-source, natural    next 30 visited     as visited       no
-source             96 to 105           96 to 105        yes
-tag                158 to 167          30 to 39         yes
-tag                218 to 227          90 to 99         yes
-=================  ==================  ===============  ==========
+=============  ===============  =================  =============  ===========
+Set            Scrub words      Rows               Chain indices  Scrub moved
+=============  ===============  =================  =============  ===========
+source heads   next 20 visited  source head words  as visited     no
+source tails   224 to 233       source tail rows   96 to 105      yes
+tag heads      286 to 295       tag head words     30 to 39       yes
+tag tails      474 to 483       tag tail rows      90 to 99       yes
+=============  ===============  =================  =============  ===========
 
-Each set has ten rounds of each kind, 120 in all, and the first set takes a
-new word for each round. A table or forwarded round counts as held when N
-waited in the tail stage on the scrub's lock with a tail on the scrubbed
-memory that was neither live nor forwarded, and in a forwarded round when F
-then took N's tail forwarded on that memory. A scrub-first round counts as
-held when the scrub waited in its lock state on an append that held the
-index, its read then ranked first, and N's tail was stale. The check fails
-when a probe misses, when the watch's scrub race check fires during a round,
-when an N is not accepted at its planned cycle, or when either memory lacks a
-held round of each kind. It runs only in the simulator, because it reads and
-moves the scrub. At seeds 1 to 8 on commit 03d0a3e the natural set visits words 35 to 65 or 36 to 66, 560 of 560
-probes find their entry, and each memory has 6, 6 and 4 held rounds of the
-three kinds, at offsets -3 to
--1 in the table and forwarded rounds and -5 and -4 in the scrub-first
-rounds.
+Each set has ten rounds in each pass, 80 in all, and the first set takes a
+new word for each round. A head-word round counts as held when N stayed in
+the tail stage with both tails while the scrub held its index, and took a
+tail that was not live on the scrubbed memory. A tail-row round counts as
+held when N's swap on the scrubbed memory was not offered while the scrub
+held the index, and N then took a tail that was not valid. Both also need
+the scrub's zero write of the round's word, and in the second pass a scrub
+read that ranked first. The watch counts these holds from what the append
+unit does, not from its hold terms, so a hold that the RTL lacks is not
+counted. The check fails when a probe misses, when the watch's scrub race
+check fires during a round, when an N is not accepted at its planned cycle,
+or when a row kind of either memory lacks a held round in either pass. It
+runs only in the simulator, because it reads and moves the scrub. At seeds 1
+and 2 on commit b956922 the natural set visits words 37 to 57 or 36 to 56,
+320 of 320 probes find their entry, each head-word set has one held round in
+each pass, at offset -3, and each tail-row set has three, at offsets -2, -1
+and 0. In 24 rounds the scrub's lock waited on N in the tail, write or drain
+stage.
 
 ``R2-dense-chains`` at the end of the ``append`` run appends 400 headers on
 4 source and 8 tag chains picked at random, with a receive for every header
