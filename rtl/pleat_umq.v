@@ -287,6 +287,8 @@ module pleat_umq #(
   wire                   dispatch_log_start;
   wire                   count_request;
   wire [WALKERS-1:0]     walker_busy;
+  wire [WALKERS-1:0]     walker_active;
+  wire [WALKERS*9-1:0]   walker_chain;
   wire [WALKERS-1:0]     load;
   wire [15:0]            load_context;
   wire [23:0]            load_source;
@@ -315,6 +317,8 @@ module pleat_umq #(
     .accept_enable   (sweep_done && !bucket_starving && !(|bank_starving) && !compact_starving),
     .header_seq      (header_seq),
     .walker_busy     (walker_busy),
+    .walker_active   (walker_active),
+    .walker_chain    (walker_chain),
     .load            (load),
     .load_context    (load_context),
     .load_source     (load_source),
@@ -346,7 +350,6 @@ module pleat_umq #(
   wire [WALKERS*2-1:0]        return_bank;
   wire [WALKERS*128-1:0]      return_log;
   wire [WALKERS*23-1:0]       return_pointer;
-  wire [WALKERS-1:0]          walker_active;
   wire [WALKERS*12-1:0]       position;
   wire [WALKERS-1:0]          position_none;
   wire [WALKERS*12-1:0]       snapshot;
@@ -413,6 +416,7 @@ module pleat_umq #(
         .snoop_tag_index    (snoop_tag_index),
         .snoop_seq          (snoop_seq),
         .active             (walker_active[i]),
+        .chain_out          (walker_chain[i*9 +: 9]),
         .position_out       (position[i*12 +: 12]),
         .position_none_out  (position_none[i]),
         .snapshot_out       (snapshot[i*12 +: 12]),

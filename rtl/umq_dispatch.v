@@ -1,5 +1,6 @@
 module umq_dispatch #(
-  parameter WALKERS = 16
+  parameter WALKERS = 16,
+  parameter CHAIN_WALKERS = 6
 ) (
   input  wire               clk,
   input  wire               reset,
@@ -10,6 +11,8 @@ module umq_dispatch #(
   input  wire               accept_enable,
   input  wire [19:0]        header_seq,
   input  wire [WALKERS-1:0] walker_busy,
+  input  wire [WALKERS-1:0] walker_active,
+  input  wire [WALKERS*9-1:0] walker_chain,
 
   output wire [WALKERS-1:0] load,
   output wire [15:0]        load_context,
@@ -38,15 +41,18 @@ module umq_dispatch #(
   localparam TYPE_LOG = 2'd2;
   localparam TYPE_RESERVED = 2'd3;
 
-  // pin register: data and snapshot are captured every cycle
+  // pin register: data and snapshot are captured every cycle, except while a request waits in it
   reg  [83:0] req_q;
   reg  [19:0] snap_q;
   reg         req_valid_q;
   wire        accept = req_valid & req_ready_q;
+  wire        hold;
 
   always @(posedge clk) begin
-    req_q <= req_data;
-    snap_q <= header_seq;
+    if (!hold) begin
+      req_q <= req_data;
+      snap_q <= header_seq;
+    end
   end
 
   assign load_id = req_q[83:76];
@@ -73,13 +79,53 @@ module umq_dispatch #(
                    : (!load_any_source ? TYPE_SOURCE : (!load_any_tag ? TYPE_TAG : TYPE_LOG));
   assign load_index = (load_type == TYPE_TAG) ? tag_index : source_index;
 
+  // Chain limit: a search waits in the pin register while CHAIN_WALKERS walkers search its chain.
+  // More walkers on one chain only step over the entries that the older ones are claiming, and take
+  // the pointer banks from the rest. A request accepted now is checked against the walkers as it
+  // arrives, so that req_ready falls before a second request can follow it into a waiting register.
+  wire [1:0] port_type = req_data[1] ? TYPE_RESERVED
+                       : (!req_data[3] ? TYPE_SOURCE : (!req_data[2] ? TYPE_TAG : TYPE_LOG));
+  wire [6:0] port_source_index;
+  wire [6:0] port_tag_index;
+
+  umq_hash u_port_hash (
+    .context_id   (req_data[75:60]),
+    .source       (req_data[59:36]),
+    .tag          (req_data[35:4]),
+    .source_index (port_source_index),
+    .tag_index    (port_tag_index)
+  );
+
+  wire [8:0] port_chain = {port_type, (port_type == TYPE_TAG) ? port_tag_index : port_source_index};
+  wire [8:0] load_chain = {load_type, load_index};
+  wire       chained = (load_type == TYPE_SOURCE) || (load_type == TYPE_TAG);
+  wire       port_chained = (port_type == TYPE_SOURCE) || (port_type == TYPE_TAG);
+
+  reg [5:0] load_chain_count;
+  reg [5:0] port_chain_count;
+  integer w;
+
+  always @(*) begin
+    load_chain_count = 6'd0;
+    port_chain_count = 6'd0;
+    for (w = 0; w < WALKERS; w = w + 1) begin
+      load_chain_count = load_chain_count + {5'd0, walker_active[w] && (walker_chain[9*w +: 9] == load_chain)};
+      port_chain_count = port_chain_count + {5'd0, walker_active[w] && (walker_chain[9*w +: 9] == port_chain)};
+    end
+  end
+
+  assign hold = req_valid_q && chained && (load_chain_count >= CHAIN_WALKERS);
+  wire go = req_valid_q && !hold;
+  wire port_loading = go && (load_chain == port_chain);
+  wire port_full = port_chained && ((port_chain_count + {5'd0, port_loading}) >= CHAIN_WALKERS);
+
   // lowest free walker
   wire [WALKERS-1:0] free = ~walker_busy;
   wire [WALKERS-1:0] first_free = free & (~free + {{(WALKERS-1){1'b0}}, 1'b1});
 
-  assign load = req_valid_q ? first_free : {WALKERS{1'b0}};
+  assign load = go ? first_free : {WALKERS{1'b0}};
 
-  assign search_valid = req_valid_q && ((load_type == TYPE_SOURCE) || (load_type == TYPE_TAG));
+  assign search_valid = go && chained;
   assign search_tag = (load_type == TYPE_TAG);
   assign search_index = load_index;
 
@@ -88,8 +134,8 @@ module umq_dispatch #(
 
   assign head_load = head_valid_q ? head_walker : {WALKERS{1'b0}};
   // a log search takes the oldest slot as it loads
-  assign log_start = req_valid_q && (load_type == TYPE_LOG);
-  assign count_request = req_valid_q;
+  assign log_start = go && (load_type == TYPE_LOG);
+  assign count_request = go;
 
   // a request accepted now loads a walker two cycles later, after the one in the pin register
   reg  [5:0] free_count;
@@ -112,8 +158,8 @@ module umq_dispatch #(
       head_walker <= {WALKERS{1'b0}};
       head_from_tag <= 1'b0;
     end else begin
-      req_valid_q <= accept;
-      req_ready_q <= accept_enable && (free_count >= needed);
+      req_valid_q <= accept || hold;
+      req_ready_q <= accept_enable && (free_count >= needed) && !hold && !(accept && port_full);
       head_valid_q <= search_valid;
       head_walker <= first_free;
       head_from_tag <= search_tag;

@@ -36,6 +36,7 @@ module umq_walker (
   input  wire [19:0]  snoop_seq,
 
   output wire         active,
+  output wire [8:0]   chain_out,
   output wire [11:0]  position_out,
   output wire         position_none_out,
   output wire [11:0]  snapshot_out,
@@ -678,6 +679,7 @@ module umq_walker (
   );
 
   assign active = (state != STATE_FREE) && (state != STATE_DONE);
+  assign chain_out = {chain_type, chain_index};
   assign position_out = position;
   assign position_none_out = position_none;
   assign snapshot_out = snap[11:0];
