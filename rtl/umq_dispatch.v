@@ -41,28 +41,29 @@ module umq_dispatch #(
   localparam TYPE_LOG = 2'd2;
   localparam TYPE_RESERVED = 2'd3;
 
-  // pin register: data and snapshot are captured every cycle, except while a request waits in it
+  // pin register: data and snapshot are captured every cycle, except while a request waits behind
+  // the one in the wait register
   reg  [83:0] req_q;
   reg  [19:0] snap_q;
   reg         req_valid_q;
   wire        accept = req_valid & req_ready_q;
-  wire        hold;
 
-  always @(posedge clk) begin
-    if (!hold) begin
-      req_q <= req_data;
-      snap_q <= header_seq;
-    end
-  end
+  // wait register: the oldest request, while its chain is at its limit
+  reg  [83:0] wait_q;
+  reg  [19:0] wait_snap;
+  reg         wait_valid;
 
-  assign load_id = req_q[83:76];
-  assign load_context = req_q[75:60];
-  assign load_source = req_q[59:36];
-  assign load_tag = req_q[35:4];
-  assign load_any_source = req_q[3];
-  assign load_any_tag = req_q[2];
-  assign load_op = req_q[1:0];
-  assign load_snap = snap_q;
+  wire [83:0] next_q = wait_valid ? wait_q : req_q;
+  wire        next_valid = wait_valid || req_valid_q;
+
+  assign load_id = next_q[83:76];
+  assign load_context = next_q[75:60];
+  assign load_source = next_q[59:36];
+  assign load_tag = next_q[35:4];
+  assign load_any_source = next_q[3];
+  assign load_any_tag = next_q[2];
+  assign load_op = next_q[1:0];
+  assign load_snap = wait_valid ? wait_snap : snap_q;
 
   wire [6:0] source_index;
   wire [6:0] tag_index;
@@ -79,45 +80,34 @@ module umq_dispatch #(
                    : (!load_any_source ? TYPE_SOURCE : (!load_any_tag ? TYPE_TAG : TYPE_LOG));
   assign load_index = (load_type == TYPE_TAG) ? tag_index : source_index;
 
-  // Chain limit: a search waits in the pin register while CHAIN_WALKERS walkers search its chain.
-  // More walkers on one chain only step over the entries that the older ones are claiming, and take
-  // the pointer banks from the rest. A request accepted now is checked against the walkers as it
-  // arrives, so that req_ready falls before a second request can follow it into a waiting register.
-  wire [1:0] port_type = req_data[1] ? TYPE_RESERVED
-                       : (!req_data[3] ? TYPE_SOURCE : (!req_data[2] ? TYPE_TAG : TYPE_LOG));
-  wire [6:0] port_source_index;
-  wire [6:0] port_tag_index;
-
-  umq_hash u_port_hash (
-    .context_id   (req_data[75:60]),
-    .source       (req_data[59:36]),
-    .tag          (req_data[35:4]),
-    .source_index (port_source_index),
-    .tag_index    (port_tag_index)
-  );
-
-  wire [8:0] port_chain = {port_type, (port_type == TYPE_TAG) ? port_tag_index : port_source_index};
+  // Chain limit: a search waits while CHAIN_WALKERS walkers search its chain. More walkers on one chain
+  // only step over the entries that the older ones are claiming, and take the pointer banks from the
+  // rest. Requests load in acceptance order, so one that waits holds those behind it.
   wire [8:0] load_chain = {load_type, load_index};
   wire       chained = (load_type == TYPE_SOURCE) || (load_type == TYPE_TAG);
-  wire       port_chained = (port_type == TYPE_SOURCE) || (port_type == TYPE_TAG);
-
-  reg [5:0] load_chain_count;
-  reg [5:0] port_chain_count;
+  reg  [5:0] chain_count;
   integer w;
 
   always @(*) begin
-    load_chain_count = 6'd0;
-    port_chain_count = 6'd0;
+    chain_count = 6'd0;
     for (w = 0; w < WALKERS; w = w + 1) begin
-      load_chain_count = load_chain_count + {5'd0, walker_active[w] && (walker_chain[9*w +: 9] == load_chain)};
-      port_chain_count = port_chain_count + {5'd0, walker_active[w] && (walker_chain[9*w +: 9] == port_chain)};
+      chain_count = chain_count + {5'd0, walker_active[w] && (walker_chain[9*w +: 9] == load_chain)};
     end
   end
 
-  assign hold = req_valid_q && chained && (load_chain_count >= CHAIN_WALKERS);
-  wire go = req_valid_q && !hold;
-  wire port_loading = go && (load_chain == port_chain);
-  wire port_full = port_chained && ((port_chain_count + {5'd0, port_loading}) >= CHAIN_WALKERS);
+  wire go = next_valid && !(chained && (chain_count >= CHAIN_WALKERS));
+  wire pin_waits = wait_valid && !go && req_valid_q;
+
+  always @(posedge clk) begin
+    if (!pin_waits) begin
+      req_q <= req_data;
+      snap_q <= header_seq;
+    end
+    if (!(wait_valid && !go)) begin
+      wait_q <= req_q;
+      wait_snap <= snap_q;
+    end
+  end
 
   // lowest free walker
   wire [WALKERS-1:0] free = ~walker_busy;
@@ -137,7 +127,7 @@ module umq_dispatch #(
   assign log_start = go && (load_type == TYPE_LOG);
   assign count_request = go;
 
-  // a request accepted now loads a walker two cycles later, after the one in the pin register
+  // a request accepted now loads a walker two cycles later, after those in the pin and wait registers
   reg  [5:0] free_count;
   integer i;
 
@@ -148,18 +138,24 @@ module umq_dispatch #(
     end
   end
 
-  wire [5:0] needed = 6'd1 + {5'd0, req_valid_q} + {5'd0, accept};
+  wire [5:0] needed = 6'd1 + {5'd0, req_valid_q} + {5'd0, wait_valid} + {5'd0, accept};
+
+  // at most one request is held, so req_ready stays high only while one register will be free
+  wire wait_next = wait_valid ? (!go || req_valid_q) : (req_valid_q && !go);
+  wire pin_next = accept || pin_waits;
 
   always @(posedge clk) begin
     if (reset) begin
       req_valid_q <= 1'b0;
+      wait_valid <= 1'b0;
       req_ready_q <= 1'b0;
       head_valid_q <= 1'b0;
       head_walker <= {WALKERS{1'b0}};
       head_from_tag <= 1'b0;
     end else begin
-      req_valid_q <= accept || hold;
-      req_ready_q <= accept_enable && (free_count >= needed) && !hold && !(accept && port_full);
+      req_valid_q <= pin_next;
+      wait_valid <= wait_next;
+      req_ready_q <= accept_enable && (free_count >= needed) && !(wait_next && pin_next);
       head_valid_q <= search_valid;
       head_walker <= first_free;
       head_from_tag <= search_tag;
