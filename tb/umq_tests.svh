@@ -964,9 +964,12 @@
     // claim the oldest while every walker is busy, then search its chain
     errors_before = report.errors;
     start = cycle + 4;
+    // Six searches at most walk one chain, so the flood beyond five walks the log of a context with no
+    // entry.
     serial_h = send_request(oldest, BY_KEY, OP_RECEIVE, start);
     for (int i = 0; i < FLOOD; i++)
-      void'(send_request(absent, BY_SOURCE, OP_PROBE, start + 1 + i));
+      void'(send_request(i < 5 ? absent : new_header(16'h0AFF, absent_source, random32()),
+                         i < 5 ? BY_SOURCE : BY_CONTEXT, OP_PROBE, start + 1 + i));
     serial_r = send_request(oldest, BY_KEY, OP_RECEIVE, start + FLOOD + 2);
     wait_cycles(40);
     read_status(occupancy, fifo_level, busy, ready);
