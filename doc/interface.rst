@@ -158,7 +158,9 @@ waits in the FIFO.
 
 The block has 10 search walkers (parameter ``WALKERS``), so at most 10
 searches are in flight, and the busy walker count in STATUS reaches 10 when
-every walker is busy. ``req_ready`` is low while every walker is busy or held, and while an append,
+every walker is busy. At most 6 searches walk one source or tag chain at a
+time. A search beyond that waits in the block, and ``req_ready`` is low while
+it and one more request wait. ``req_ready`` is also low while every walker is busy or held, and while an append,
 compactor or scrub access has waited 16 cycles for a bank or bucket memory.
 It is also low in the cycle after one in which the log holds more than 768
 entries and a head write of the oldest end waits for its bucket memory.

@@ -381,10 +381,12 @@ Bucket controller
 reset it writes every row of both memories to zero (256 cycles), and
 ``hdr_ready``, ``req_ready`` and STATUS ready stay low until that sweep ends.
 Each memory then takes one access per cycle in this order: search start,
-append (the prepare stage's tail swap, then a drain head write, then the
-write stage's head write), compactor head read or write (the oldest end's,
+append (a drain head write, then the write stage's head write, then the
+prepare stage's tail swap), compactor head read or write (the oldest end's,
 else the splicer's), scrub. After the sweep, rows 128 to 255 take only tail
-swaps and the scrub. Three rules change the order.
+swaps and the scrub. An append's head writes go ahead of the next append's
+swap, because a search can be waiting for the chain that such a write
+starts. Three rules change the order.
 
 * While the log held more than 16 entries in the previous cycle, a head write
   of the oldest end ranks above appends. Without the rule, appends at full
@@ -826,7 +828,8 @@ the pin register always moves into the FIFO in the next cycle.
 
 * the bucket sweep has finished;
 * the number of free walkers is at least 1 plus the requests already in the
-  pin register and being accepted in this cycle;
+  pin and wait registers and being accepted in this cycle;
+* the pin and wait registers will not both hold a request after the edge;
 * no append access at a bank or bucket memory, no compactor access, and no
   scrub access has waited 16 cycles (splicer accesses do not count);
 * the compactor has not waited 16 cycles for a search to leave the oldest
@@ -836,6 +839,16 @@ the pin register always moves into the FIFO in the next cycle.
 
 Searches already accepted go on in every case. Both ready outputs and
 ``res_valid`` are ANDed with the reset synchronizer's output.
+
+A source or tag search loads a walker only while fewer than 6 walkers
+(``CHAIN_WALKERS``) outside the free and done states search the same chain.
+Walkers beyond that on one chain would only step over the entries that the
+older searches are claiming, at a hop each, and take the pointer banks from
+the links and the compactor. A search that must wait moves from the pin
+register into the wait register, and the requests behind it wait in the pin
+register, so requests still load in acceptance order. The limit is checked
+against registered state only, because the ECO revision's request budget
+leaves no room for a compare of ``req_data`` with the walkers' chains.
 
 Results
 -------
