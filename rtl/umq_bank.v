@@ -55,6 +55,11 @@ module umq_bank #(
   // a compactor read that has waited this long ranks above hops; a lone walker never lets it wait so long
   localparam [4:0] COMPACT_AGE = 5'd4;
 
+  // A compactor read that has waited one cycle ranks above tombstone and append accesses. Behind them
+  // and the hops, the oldest end falls behind the appends, the log fills with claimed entries, and
+  // every search steps over more of them.
+  localparam [4:0] COMPACT_FIRST = 5'd1;
+
   // A splice rewrite that has waited this long ranks above append accesses. Back-to-back appends
   // otherwise leave it no cycle, and searches keep stepping over the entries it would take out.
   localparam [4:0] SPLICE_AGE = 5'd8;
@@ -227,17 +232,20 @@ module umq_bank #(
   end
 
   // port arbitration
-  // Tombstone accesses rank below hops like append accesses, and every access
-  // ages only in cycles that it loses to a hop. A lone walker hops at most
-  // every other cycle, so nothing it leaves behind can age above it.
+  // Tombstone accesses rank below hops like append accesses, and they age only
+  // in cycles that they lose to a hop. A compactor read ages in every cycle
+  // that it waits. A lone walker hops at most every other cycle, so nothing it
+  // leaves behind can age above it.
   wire append_wants = new_valid || link_wants;
   wire tomb_aged = (tomb_wait >= 5'd2);
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
   wire compact_aged = (compact_wait >= COMPACT_AGE);
+  wire compact_first = compact_valid && (compact_wait >= COMPACT_FIRST);
   wire splice_first = splice_aged && splice_wants && splice_valid && !(|hold_valid) && !compact_valid && !hop_wants;
-  wire select_tomb = tomb_wants && (tomb_aged || !hop_wants);
-  wire select_append = !select_tomb && !splice_first && append_wants && (append_aged || !hop_wants);
+  wire select_tomb = tomb_wants && (tomb_aged || (!hop_wants && !compact_first));
+  wire select_append = !select_tomb && !splice_first && append_wants
+                     && (append_aged || (!hop_wants && !compact_first));
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
   wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
   // a splice rewrite takes cycles that nothing else asks for, or once aged those of appends
@@ -495,7 +503,7 @@ module umq_bank #(
       end
       if (select_compact || !compact_valid) begin
         compact_wait <= 5'd0;
-      end else if (select_hop && (compact_wait != 5'd31)) begin
+      end else if (compact_wait != 5'd31) begin
         compact_wait <= compact_wait + 5'd1;
       end
       if (splice_written || !splice_valid) begin
