@@ -467,9 +467,10 @@ below the frontier.
    indices. A claim broadcast for that slot marks it claimed. An entry taken
    while the compactor is idle has the read ahead of the entry after it
    issued in the same cycle, on registered state only, so that the next
-   words are back by the time the entry advances. While the read-ahead
-   entry waits, the entry after it is read too, so that an advance usually
-   finds its successor already read and takes it in the same edge. Each of
+   words are back by the time the entry advances. The entry after the
+   read-ahead one is read too, from the cycle in which the read-ahead words
+   return, so that an advance usually finds its successor already read and
+   takes it in the same edge. Each of
    the two entries keeps its own claim flag and write watch, and the second
    moves up when the first is taken. A claim broadcast in the cycle of a
    read is taken from the broadcast, because the bank holds its row only

@@ -135,8 +135,11 @@ module umq_compact (
   // A held read-ahead entry has the one after it read too, so that an advance finds its successor.
   wire        prefetch_ahead = fetched && !take_idle && !ahead_fetched && !fetch_returning
                              && (fetch_seq_next != frontier);
-  assign prefetch_valid = prefetch_early || prefetch_ahead || (!fetched && !fetch_returning && (fetch_seq != frontier));
-  assign prefetch_slot = (take_idle || prefetch_ahead) ? fetch_seq_next[9:0] : fetch_seq[9:0];
+  // the entry after the read-ahead one is read in the cycle in which the read-ahead words return
+  wire        prefetch_behind = !fetched && fetch_returning && (fetch_seq_next != frontier);
+  assign prefetch_valid = prefetch_early || prefetch_ahead || prefetch_behind
+                        || (!fetched && !fetch_returning && (fetch_seq != frontier));
+  assign prefetch_slot = (take_idle || prefetch_ahead || prefetch_behind) ? fetch_seq_next[9:0] : fetch_seq[9:0];
   assign fetch_slot = fetch_seq[9:0];
   assign ahead_slot = fetch_seq_next[9:0];
   // the row hold of a claim broadcast in this cycle is not yet seen by a read ahead issued in it
