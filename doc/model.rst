@@ -1359,8 +1359,10 @@ What the models leave out
   only, lets a splice write that waits on the row of an oldest end's head
   write go with that write, and ranks the oldest end's head writes above
   appends while the log holds more than 16 entries. The compactor reads a
-  second entry ahead and reads an unset next pointer again only if an engine
-  write has reached its row. Neither model has any of these. Both keep the
+  second entry ahead, from the cycle in which the first one's words return,
+  and reads an unset next pointer again only if an engine write has reached
+  its row. Its reads age in every cycle that they wait and go ahead of
+  tombstone and append accesses after one. Neither model has any of these. Both keep the
   exclusion, the reread, one read-ahead entry and the head tests of the
   claim path before them, so their splice results say nothing about these
   rules.
