@@ -1362,7 +1362,8 @@ What the models leave out
   second entry ahead, from the cycle in which the first one's words return,
   and reads an unset next pointer again only if an engine write has reached
   its row. Its reads age in every cycle that they wait and go ahead of
-  tombstone and append accesses after one. Neither model has any of these. Both keep the
+  tombstone accesses after one and of append accesses after two. Neither
+  model has any of these. Both keep the
   exclusion, the reread, one read-ahead entry and the head tests of the
   claim path before them, so their splice results say nothing about these
   rules.
