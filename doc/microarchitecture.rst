@@ -247,35 +247,38 @@ together. One access per cycle is chosen in this order:
 3. a compactor read that has waited 4 cycles (``COMPACT_AGE``)
 4. a walker hop, oldest walker first, with hops onto the oldest log slot
    ahead of other hops, shared by every walker that asks for the same row
-5. a compactor read that has waited one cycle (``COMPACT_FIRST``)
-6. a read or write of the engine for a tombstone
+5. a compactor read that has waited 2 cycles (``COMPACT_BEFORE_APPEND``)
+6. a read or write of the engine for a tombstone, while no compactor read
+   has waited a cycle (``COMPACT_BEFORE_TOMB``)
 7. a read or write of the engine for an inner splice that has waited 8
    cycles (``SPLICE_AGE``), while no tombstone is held and no compactor read
    waits
 8. an append access (a new-slot write ahead of a link read-modify-write)
 9. a compactor read
-10. a read or write of the engine for any other inner splice, only in a cycle
+10. any other read or write of the engine for a tombstone
+11. a read or write of the engine for any other inner splice, only in a cycle
     in which no hop, append access, link, tombstone or compactor read asks
     for the bank
 
 A tombstone or append access ages only in a cycle in which a hop takes its
 bank. A compactor read and an inner splice age in every cycle until they are
 served. A lone walker uses a bank at most every other cycle, so no tombstone
-or append access that it delays can age above its next hop, a compactor read
-waits for it at most one cycle, and the 8-cycle and 2-cycle bounds hold with
-appends, tombstones and reclaims at any rate. An aged splice still ranks
+or append access that it delays can age above its next hop, and the 8-cycle
+and 2-cycle bounds hold with appends, tombstones and reclaims at any rate. An aged splice still ranks
 below hops. Without the age, back-to-back appends leave a busy bank no idle
 cycle, and the searches keep stepping over the entries that the rewrite
 would take out.
 
 The oldest end advances at most once per compactor read, and the compactor
 has one read in flight at a time. A compactor read goes ahead of tombstones
-and appends after one cycle, because where receives claim the oldest entries
-of chains that recur only every 128 appends, hops, tombstones and links would
-otherwise hold each read for several cycles. The oldest end would then pace
-the appends, and the log would fill with claimed entries that every search
-steps over. Appends that have room in the log give up a few bank cycles to
-the compactor in exchange.
+after one cycle and ahead of appends after two, because where receives claim
+the oldest entries of chains that recur only every 128 appends, hops,
+tombstones and links would otherwise hold each read for several cycles. The
+oldest end would then pace the appends, and the log would fill with claimed
+entries that every search steps over. Appends that have room in the log give
+up a few bank cycles to the compactor in exchange. Ranked behind the
+compactor from its first waiting cycle, the appends of the workload's
+dense-chain pattern would take 4.2 cycles each at 24 walkers.
 
 A hop grant goes to the winning walker and to every other walker whose hop
 names the row being read, because the crossbar returns the bank's words to

@@ -55,10 +55,11 @@ module umq_bank #(
   // a compactor read that has waited this long ranks above hops; a lone walker never lets it wait so long
   localparam [4:0] COMPACT_AGE = 5'd4;
 
-  // A compactor read that has waited one cycle ranks above tombstone and append accesses. Behind them
-  // and the hops, the oldest end falls behind the appends, the log fills with claimed entries, and
-  // every search steps over more of them.
-  localparam [4:0] COMPACT_FIRST = 5'd1;
+  // A compactor read that has waited this long ranks above tombstone accesses, and then above append
+  // accesses. Behind them and the hops the oldest end falls behind the appends, the log fills with
+  // claimed entries, and every search steps over more of them.
+  localparam [4:0] COMPACT_BEFORE_TOMB = 5'd1;
+  localparam [4:0] COMPACT_BEFORE_APPEND = 5'd2;
 
   // A splice rewrite that has waited this long ranks above append accesses. Back-to-back appends
   // otherwise leave it no cycle, and searches keep stepping over the entries it would take out.
@@ -241,11 +242,12 @@ module umq_bank #(
   wire append_aged = (append_wait >= 5'd2);
   wire hop_wants = |hop_request;
   wire compact_aged = (compact_wait >= COMPACT_AGE);
-  wire compact_first = compact_valid && (compact_wait >= COMPACT_FIRST);
+  wire compact_before_tomb = compact_valid && (compact_wait >= COMPACT_BEFORE_TOMB);
+  wire compact_before_append = compact_valid && (compact_wait >= COMPACT_BEFORE_APPEND);
   wire splice_first = splice_aged && splice_wants && splice_valid && !(|hold_valid) && !compact_valid && !hop_wants;
-  wire select_tomb = tomb_wants && (tomb_aged || (!hop_wants && !compact_first));
+  wire select_tomb = tomb_wants && (tomb_aged || (!hop_wants && !compact_before_tomb));
   wire select_append = !select_tomb && !splice_first && append_wants
-                     && (append_aged || (!hop_wants && !compact_first));
+                     && (append_aged || (!hop_wants && !compact_before_append));
   wire select_compact = !select_tomb && !select_append && compact_valid && (compact_aged || !hop_wants);
   wire select_hop = !select_tomb && !select_append && !select_compact && hop_wants;
   // a splice rewrite takes cycles that nothing else asks for, or once aged those of appends
