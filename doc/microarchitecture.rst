@@ -999,12 +999,15 @@ after 8 cycles. On one chain the appends run at 1.72 cycles until the log
 holds 1,000 unclaimed headers and at 3.95 after it, at ``+seed=1``, and every
 receive takes 12 edges.
 
-At 8 walkers (``make bench-walkers``) the ``workload`` run fails on
-``append-colliding-keys``: appends on the colliding-key pattern outrun the
-receives that eight walkers serve, the log fills, and it has room in only
-159 of the pattern's 359 intervals, short of the half that the check needs.
-Over all its intervals the pattern runs at 2.96 cycles an append. The
-runs at 16 and 24 walkers pass.
+The ``workload`` run passes at 8, 16 and 24 walkers (``make bench-walkers``)
+at ``+seed=1`` to 8. An append whose tail is the oldest entry waits in the
+tail stage while the compactor holds its chain index, and then finds its
+tail dead and writes a new head. On a log of about one entry per chain, with
+every header claimed soon after its append, the appends can so fall into
+step with the claims. At 8 walkers and ``+seed=3`` the 16-key part on a
+second context runs that way from its start, at 4.000 cycles an append,
+against 2.62 at the other seeds. The appends pass the check only because the
+receives come every 4 cycles.
 
 The chains' tails take rows 128 to 255 of both bucket macros, so the append
 unit holds only the old tail words of the appends in its prepare and tail
