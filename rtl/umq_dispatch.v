@@ -125,7 +125,18 @@ module umq_dispatch #(
   assign head_load = head_valid_q ? head_walker : {WALKERS{1'b0}};
   // a log search takes the oldest slot as it loads
   assign log_start = go && (load_type == TYPE_LOG);
-  assign count_request = go;
+  // a request is counted in the cycle after its acceptance, whether it loads then or waits
+  reg accepted_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= accept;
+    end
+  end
+
+  assign count_request = accepted_q;
 
   // a request accepted now loads a walker two cycles later, after those in the pin and wait registers
   reg  [5:0] free_count;
