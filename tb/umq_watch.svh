@@ -403,13 +403,45 @@
     end
   end
 
+  // chain limit: at most 6 walkers outside the free and done states search one source or tag chain
+  localparam int CHAIN_LIMIT = 6;
+  longint chain_limit_cycles;
+  int chain_limit_worst;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && reset_seen) begin
+      int worst;
+      worst = 0;
+      for (int a = 0; a < WALKERS; a++) begin
+        int same;
+        same = 0;
+        if (dut.walker_active[a] && dut.walker_chain[9*a + 7 +: 2] < 2) begin
+          for (int b = 0; b < WALKERS; b++)
+            if (dut.walker_active[b] && dut.walker_chain[9*b +: 9] == dut.walker_chain[9*a +: 9])
+              same++;
+        end
+        if (same > worst)
+          worst = same;
+      end
+      if (worst > chain_limit_worst)
+        chain_limit_worst = worst;
+      if (worst > CHAIN_LIMIT) begin
+        chain_limit_cycles++;
+        if (chain_limit_cycles == 1)
+          fail($sformatf("chain limit: %0d walkers search one chain at cycle %0d", worst, cycle));
+      end
+    end
+  end
+
   function automatic void watch_summary();
     $display("watch: %0d walker cycles with a position behind the oldest end, %0d claims held back by such a walker, %0d tombstones stepped over on %0d chain searches",
              positions_behind, behind_hold_backs, tombstone_steps, chain_searches);
-    $display("watch: %0d tail table decisions checked, %0d scrub zero writes", tail_decisions,
+    $display("watch: %0d tail decisions checked, %0d scrub zero writes", tail_decisions,
              scrub_zero_writes);
     $display("watch: %0d walker compares checked against the live window, %0d outside it or answered wrong",
              window_compares, window_faults);
+    $display("watch: at most %0d walkers searched one chain, %0d cycles over the limit of %0d",
+             chain_limit_worst, chain_limit_cycles, CHAIN_LIMIT);
     crossing_watch_summary();
   endfunction
 
@@ -443,6 +475,11 @@
           break;
         end
       end
+    end
+    if (force_case == "chain_limit") begin
+      // the dispatch sees no walker on any chain, so that the chain limit check is seen to fire
+      wait (reset_seen && core_rst_n);
+      force dut.u_dispatch.chain_count = 6'd0;
     end
     if (force_case == "position_behind") begin
       wait (reset_seen && core_rst_n);
