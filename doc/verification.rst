@@ -125,13 +125,15 @@ its last lines.
    * - walker positions against ``oldest_seq``, ordering check hold-backs
      - the M5 check (below), and a count of the claims that the ordering
        check holds back on a position behind the oldest end
-   * - tail lookup and link decision of ``u_append`` (``prepare_to_stage``,
-       ``forward_source_hit``, ``source_tail_valid``, ``stage_to_link``,
-       ``source_live``, ``source_tail``, ``source_scrubbed``, and the same
-       for tags) and the addresses of both bucket memories
-     - the tail table check (below), a count of the decisions checked, and a
+   * - tail swap and link decision of ``u_append`` (``prepare_to_stage``,
+       ``source_swap``, ``prepare_seq``, ``stage_to_link``, ``source_live``,
+       ``source_tail``, ``source_scrubbed``, and the same for tags) and the
+       addresses, write data and grants of both bucket memories
+     - the tail check (below), a count of the decisions checked, and a
        record of each append's tail decision by sequence number for
        ``append-tail-table-blocks`` and ``scrub-holds-append``
+   * - ``walker_active`` and ``walker_chain`` of every walker
+     - the chain limit check (below) and the most walkers seen on one chain
    * - walker sequence compares (``snap``, ``current_seq``, ``next_seq``,
        ``frontier_read``, ``position``, and the compare results
        ``log_next_ready``, ``next_in_snap``, ``snapshot_linked``,
@@ -192,23 +194,31 @@ inside ``dut`` and is also built against the netlists, which have no walker
 signals. It runs in every run in the simulator, ``wrap`` included. Verilator
 accepts it in a lint of ``tb/bench.f``.
 
-The tail table check keeps its own copy of the tail table, with the full
-sequence number of each chain's last linked entry, from the append unit's
-moves of unclaimed appends out of the tail stage. At every such move it
-computes the liveness of both tails from that copy: a tail is live when it is
-valid and lies less than ``stage_seq - oldest_seq`` above ``oldest_seq``
-(modulo 2^20). The check fails when the append takes a tail as live or not
-live against that answer, when a live tail's slot differs from the copy's,
-or when either bucket memory is accessed at a row of 128 to 255 after the
-sweep. The copy is cleared while the core reset and the sweep last. The check
-was seen to fire on two forced cases. ``+force=tail_table`` forces
-``source_live`` low at one move whose source tail is live, and
-``+force=tail_table_tag`` does the same with ``tag_live``. The ``append`` run
-with ``+check=append-tail-table-blocks`` then ends in ``BENCH FAIL`` at seed 1
-on commit 03d0a3e with::
+The tail check keeps its own copy of every chain's tail, the full sequence
+number of its last linked entry, from the append unit's moves of unclaimed
+appends out of the tail stage. At every such move it computes the liveness
+of both tails from that copy: a tail is live when it is valid and lies less
+than ``stage_seq - oldest_seq`` above ``oldest_seq`` (modulo 2^20). The check
+fails when the append takes a tail as live or not live against that answer,
+when a live tail's slot differs from the copy's, or when a bucket memory row
+of 128 to 255 takes an access after the sweep other than the scrub's or a
+swap that writes the prepare stage's own sequence number. The copy is cleared
+while the core reset and the sweep last. The check was seen to fire on two
+forced cases. ``+force=tail_table`` forces ``source_live`` low at one move
+whose source tail is live, and ``+force=tail_table_tag`` does the same with
+``tag_live``. The ``append`` run with ``+check=append-tail-table-blocks``
+then ends in ``BENCH FAIL`` at seed 1 with::
 
-   tail table: append 16 takes source tail 7 as live 0, last linked entry 7 live 1
-   tail table: append 2 takes tag tail 1 as live 0, last linked entry 1 live 1
+   tail rows: append 16 takes source tail 7 as live 0, last linked entry 7 live 1
+   tail rows: append 2 takes tag tail 1 as live 0, last linked entry 1 live 1
+
+The chain limit check counts, on every edge, the walkers outside the free and
+done states that search each source or tag chain, and fails when one chain
+has more than 6. ``+force=chain_limit`` holds the dispatch's count of walkers
+on the chain of the next request at zero, so the limit never applies. The
+``full`` run then ends in ``BENCH FAIL`` at seed 1 with::
+
+   chain limit: 7 walkers search one chain at cycle 8911
 
 The scrub race check fails when a memory takes a write to the row that the
 scrub holds, other than the scrub's own, from the cycle in which the scrub
