@@ -124,7 +124,7 @@ ECO = ECO_DB=$(RESULTS)/6_final_pre_eco.odb ECO_RESULTS=$(RESULTS) ECO_REPORTS=$
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_LOG)
 
-$(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl flow/extract.tcl
+$(ECO_LOG): $(LOGS)/6_report.log flow/eco_hold.tcl flow/route_markers.tcl flow/extract.tcl
 	if [ ! $(RESULTS)/6_final_pre_eco.odb -nt $(LOGS)/6_report.log ]; then \
 	    for kind in odb def v gds; do cp $(RESULTS)/6_final.$$kind $(RESULTS)/6_final_pre_eco.$$kind; done; \
 	fi

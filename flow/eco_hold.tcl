@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(ECO_RESULTS)
 set reports $::env(ECO_REPORTS)
 set margin $::env(ECO_HOLD_MARGIN)
+source [file join [file dirname [info script]] route_markers.tcl]
 
 # slow and fast corners
 # The kit also holds a later SIMPLE release, whose delays would override
@@ -118,6 +119,12 @@ report_slack slew
 # their other loads too, so the misses are read again from a new extraction.
 set buffer_cell $::env(ECO_BUFFER)
 set added 0
+set routed 0
+set route {
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set misses {}
     foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
@@ -165,13 +172,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    set_routing_layers -signal M2-M7 -clock M5-M7
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_route_drc.rpt -verbose 1
+    eval $route
+    set routed 1
 
     extract_to $reports/eco.spef
     report_slack round_$round
 }
+
+# router markers
+# The markers of the last route are repaired by moving the cells at them.
+# Without a route in this stage the block is routed once to list them.
+if {!$routed} {
+    global_route -start_incremental
+    eval $route
+}
+repair_route_markers $reports/eco_route_drc.rpt 3 $route \
+    {apply {{pass} { extract_to $::reports/eco.spef; report_slack drc_$pass }}}
 
 # fill and supplies
 filler_placement $fill_masters
