@@ -3,6 +3,7 @@ set out $::env(ECO_OUT)
 set round $::env(ECO_ROUND)
 set reports $out/reports
 file mkdir $reports
+source [file join [file dirname [info script]] .. flow route_markers.tcl]
 
 # slow and fast corners
 # The kit also holds a later SIMPLE release, whose delays would override
@@ -290,6 +291,20 @@ if {$round > 1} {
     report_slack repaired
 }
 
+# reroute every net on a cell that this round changed, and on a moved pin
+set nets [lsort -unique [concat $rerouted [nets_of [concat {*}[changes $start]]]]]
+destroy_wires $nets
+puts "eco round $round: [llength $nets] nets to reroute"
+set route {
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/round${round}_route_drc.rpt -verbose 1
+}
+eval $route
+
+# router markers, repaired by moving the cells at them
+repair_route_markers $reports/round${round}_route_drc.rpt 3 $route
+
 # the disturbance against the frozen layout
 lassign [changes $frozen] added resized moved
 set added [llength $added]
@@ -320,14 +335,6 @@ close $channel
 if {$added + $resized + $moved > $limit} {
     error "the ECO changes more than 2% of the frozen cells"
 }
-
-# reroute every net on a cell that this round changed, and on a moved pin
-set nets [lsort -unique [concat $rerouted [nets_of [concat {*}[changes $start]]]]]
-destroy_wires $nets
-puts "eco round $round: [llength $nets] nets to reroute"
-set_routing_layers -signal M2-M7 -clock M5-M7
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/round${round}_route_drc.rpt -verbose 1
 
 # fill and supplies
 filler_placement $fill_masters
