@@ -204,11 +204,15 @@ above should time hold with the fast view rather than rely on these margins.
 
 Hold inside the routed block is closed by the hold ECO stage (``make eco``),
 which buffers every endpoint under 11 ps at the fast corner. The rounds of
-the ECO revision mend the ends that they move to the same 11 ps. Both time
-on parasitics from sign-off's extractor, with the same via resistances, because
-the router's own extraction reads the clock branches of the log SRAMs
-lighter than sign-off does. In run r13 that left the SRAMs' write data at
-+8.5 ps in the stage and +4.2 ps at sign-off. On the same parasitics the
+the ECO revision mend the ends that they move to the same 11 ps. Where the
+router leaves a marker, the stage and each round move the cells at it a
+site away, with the cells that abut them on that side, and route their nets
+again, for up to three passes of one more site each. Cells on clock nets
+are never moved. The stage and the rounds time on parasitics from sign-off's
+extractor, with the same via resistances, because the router's own
+extraction reads the clock branches of the log SRAMs lighter than sign-off
+does. In run r13 that left the SRAMs' write data at +8.5 ps in the stage and
++4.2 ps at sign-off. On the same parasitics the
 router's timer still reads the SRAM clock buffer about 0.7 ps faster than
 sign-off, so the stage repairs to 1 ps over the flow's margin of 10 ps.
 
