@@ -1046,7 +1046,7 @@ in several banks at once, the step back through recent claims and a second
 walker on the predecessor rest on the argument under Splicer and on the
 testbench's inner splice checks (Protocol models chapter, Verification).
 
-Neither protocol model holds the tail swap, the shared hop reads, the
+Neither protocol model holds the tail swap, the chain limit, the shared hop reads, the
 give-up to an older claim with its kill in the cycle of a claim of the next
 entry, the held read ahead, the engine's pick in the cycle of its write or
 the splice age (Protocol models chapter, What the models leave out). These

@@ -1324,6 +1324,11 @@ What the models leave out
   append's swap rest on the argument under Append in the Microarchitecture
   chapter and on the internal watch's checks of the tail decisions and of
   the tail rows (Verification).
+* The chain limit. The models load a walker for every request as soon as
+  one is free, where the RTL's dispatch holds a source or tag search while 6
+  walkers search its chain, and the requests behind it with it. Requests
+  still load in acceptance order, so the models' orders of loading include
+  the RTL's. The limit rests on the internal watch's chain limit check.
 * Shared hop reads. A bank in the pipeline model grants one hop a cycle,
   where the RTL grants every walker whose hop names the row being read.
 * Giving an entry up to an older claim. A walker in the models keeps an
