@@ -286,7 +286,8 @@ Run               Cycles    Content
 ``order``         6,000     Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
-                            the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter).
+                            the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter);
+                            the ``give-up-next-claimed`` sweep of 512 rounds (below).
 ``append``        66,400    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
@@ -378,6 +379,19 @@ Run               Cycles    Content
                             stepped over in the traffic rounds. Not in the sign-off list.
                             ``make bench`` runs it.
 ================  ========  ===================================================================
+
+``give-up-next-claimed`` (in ``order``) has four searches meet on one source
+chain. Each round starts from an empty log and appends 0 to 3 entries of
+another context on the chain of source S, then headers h0, h1 and h2 of S with
+three tags. No other entry of the context has h1's tag T1, and h1 is the first
+entry of T1's tag chain. A key probe D of h1, a receive C of T1 with any source,
+a receive A of S with any tag and a search B like A are offered in that order,
+1 to 4 edges apart in all 64 combinations, with B a receive in half the rounds
+and a probe in the other half. D must return h1, C must claim h1, A must claim
+h0 and B must return h2. A source probe after them must then miss, or find h2
+when B is a probe. Every result is also compared with the reference model. The
+sweep stops at its first failing round, because after such a fault the block
+holds a live header that the model has claimed, so the log never empties.
 
 Walkers are allocated lowest free first, so most runs seldom reach the
 upper walkers. The walker ladder places one search on walker ``p`` for each

@@ -686,6 +686,7 @@
           "a younger tag search waits for an older source search on the same entry");
 
     ages_wrap_sweep();
+    give_up_sweep();
   endtask
 
   // entries: noise chain in bank 0, two colliding keys, then three equal keys
@@ -791,6 +792,104 @@
     wait_done(serial_a);
     wait_done(serial_b);
     claim_all();
+  endtask
+
+  // a claim given up beside a claim of the next entry
+
+  function automatic string result_name(longint serial, bit [127:0] headers[3]);
+    if (!result_found(serial))
+      return "a miss";
+    for (int i = 0; i < 3; i++)
+      if (done_header[serial] == headers[i])
+        return $sformatf("h%0d", i);
+    return $sformatf("header %h", done_header[serial]);
+  endfunction
+
+  // Headers h0, h1 and h2 of source S with tags T0, T1 and T2 follow `ahead` entries of another
+  // context on S's source chain, and h1 is the only entry of T1's tag chain. A key probe D of h1 walks
+  // the source chain, a receive C of T1 with any source walks the tag chain, and receives A and B of S
+  // with any tag walk the source chain, B also as a probe. They are offered in that order, each
+  // gaps[i] + 1 edges after the one before. C claims h1 while A claims h0, so B gives up its claim
+  // of h0 to A around the cycle that C's claim of h1 is broadcast, and must step over h1 to h2.
+  task automatic give_up_round(bit [15:0] context_id, int ahead, int gaps[3], bit [1:0] op_b);
+    bit [15:0] other_context;
+    bit [23:0] source;
+    bit [127:0] headers[3];
+    longint offer[4];
+    longint serial[4];
+    longint serial_after;
+    string got;
+    string wanted;
+
+    other_context = context_id ^ 16'h8000;
+    source = random_source_on_chain(context_id, 20);
+    for (int i = 0; i < 3; i++)
+      headers[i] = new_header(context_id, source, random_tag_on_chain(context_id, 30 + i));
+
+    // empty log, first entry in bank 0
+    pad_to_bank(0, 1);
+    settle("give-up");
+    for (int i = 0; i < ahead; i++) begin
+      bit [23:0] ahead_source;
+      bit [31:0] ahead_tag;
+      ahead_source = random_source_on_chain(other_context, 20);
+      ahead_tag = random_tag_on_chain(other_context, 40 + i);
+      void'(send_header(new_header(other_context, ahead_source, ahead_tag)));
+    end
+    for (int i = 0; i < 3; i++)
+      void'(send_header(headers[i]));
+    wait_accepted(push_sequence - 1);
+    wait_cycles(20);
+
+    offer[0] = cycle + 4;
+    for (int i = 1; i < 4; i++)
+      offer[i] = offer[i - 1] + gaps[i - 1] + 1;
+    serial[0] = send_request(headers[1], BY_KEY, OP_PROBE, offer[0]);
+    serial[1] = send_request(headers[1], BY_TAG, OP_RECEIVE, offer[1]);
+    serial[2] = send_request(headers[0], BY_SOURCE, OP_RECEIVE, offer[2]);
+    serial[3] = send_request(headers[0], BY_SOURCE, op_b, offer[3]);
+    for (int i = 0; i < 4; i++)
+      wait_done(serial[i]);
+    for (int i = 1; i < 4; i++)
+      if (accept_cycle_of[serial[i]] - accept_cycle_of[serial[0]] != offer[i] - offer[0])
+        fail($sformatf("give-up: request %0d accepted %0d edges after D, wanted %0d", i,
+                       accept_cycle_of[serial[i]] - accept_cycle_of[serial[0]], offer[i] - offer[0]));
+
+    // what the source chain holds afterwards
+    serial_after = send_request(headers[0], BY_SOURCE, OP_PROBE);
+    wait_done(serial_after);
+
+    got = $sformatf("D %s, C %s, A %s, B %s, then %s", result_name(serial[0], headers),
+                    result_name(serial[1], headers), result_name(serial[2], headers),
+                    result_name(serial[3], headers), result_name(serial_after, headers));
+    wanted = op_b == OP_RECEIVE ? "D h1, C h1, A h0, B h2, then a miss" : "D h1, C h1, A h0, B h2, then h2";
+    if (got != wanted)
+      fail($sformatf("give-up: %0d entries ahead, offers at 0, %0d, %0d, %0d, B a %s: %s, wanted %s", ahead,
+                     offer[1] - offer[0], offer[2] - offer[0], offer[3] - offer[0],
+                     op_b == OP_RECEIVE ? "receive" : "probe", got, wanted));
+  endtask
+
+  // Gaps of 0 to 3 edges between offers, which include the offsets 0, 1, 3 and 4. The sweep ends at
+  // the first round that fails, because the block then holds a live header that the model has claimed
+  // and the log never empties.
+  task automatic give_up_sweep();
+    int errors_before;
+    int rounds;
+    int gaps[3];
+
+    errors_before = report.errors;
+    rounds = 0;
+    while (rounds < 512 && report.errors == errors_before) begin
+      for (int i = 0; i < 3; i++)
+        gaps[i] = (rounds >> (2 * i)) % 4;
+      give_up_round(16'h6000 + rounds, rounds / 128, gaps, (rounds / 64) % 2 == 1 ? OP_PROBE : OP_RECEIVE);
+      rounds++;
+    end
+    if (report.errors == errors_before)
+      settle("give-up");
+    check(report.errors == errors_before, "give-up-next-claimed",
+          $sformatf("%0d rounds: a probe of h1 and receives of h1 by tag and of h0 and h2 by source, 0 to 3 edges apart behind 0 to 3 entries, each return the oldest live match once",
+                    rounds));
   endtask
 
   // pending headers
