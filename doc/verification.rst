@@ -239,7 +239,8 @@ Runs
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
 They are from the thirteen runs on commit 03d0a3e, but for ``workload``, which
-is from commit a0287cb. Without ``UMQ_WATCH`` the ``append``
+is from commit a0287cb, and ``order``, which is from commit fcab387. Without
+``UMQ_WATCH`` the ``append``
 run leaves out ``scrub-holds-append`` and takes 20,300 cycles.
 
 ================  ========  ===================================================================
@@ -283,7 +284,7 @@ Run               Cycles    Content
                             entry (below), in checks ``claim-behind-older`` and
                             ``claim-behind-older-pile``, then ``snapshot-behind-older``. Prints
                             ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
-``order``         6,000     Two receives on one key 1 to 6 cycles apart on a busy bank, in
+``order``         83,000    Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter);
