@@ -213,16 +213,12 @@ module umq_append (
   wire        tag_live = tag_tail[20] && (tag_distance < window);
   wire        source_on_oldest = source_live && (source_distance == 20'd0);
   wire        tag_on_oldest = tag_live && (tag_distance == 20'd0);
-  // The compactor takes its lock on the oldest entry's chains only once that entry is claimed. A tail on
-  // it is then dropped, and the append starts a new chain rather than wait for the reclaim.
-  wire        source_dropped = compact_locked && (compact_source_index == stage_source) && source_on_oldest;
-  wire        tag_dropped = compact_locked && (compact_tag_index == stage_tag) && tag_on_oldest;
-  wire        source_link = source_live && !source_dropped;
-  wire        tag_link = tag_live && !tag_dropped;
+  wire        source_retry = compact_locked && (compact_source_index == stage_source) && source_on_oldest;
+  wire        tag_retry = compact_locked && (compact_tag_index == stage_tag) && tag_on_oldest;
   wire        source_scrubbed = scrub_locked && !scrub_tag && (scrub_index == stage_source);
   wire        tag_scrubbed = scrub_locked && scrub_tag && (scrub_index == stage_tag);
-  wire        source_ready = (source_state == TAIL_HAVE) && !source_scrubbed;
-  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_scrubbed;
+  wire        source_ready = (source_state == TAIL_HAVE) && !source_retry && !source_scrubbed;
+  wire        tag_ready = (tag_state == TAIL_HAVE) && !tag_retry && !tag_scrubbed;
 
   // The write stage hands any head write still open to the drain stage. Its last head write may be
   // granted in the same cycle, so the move waits for no grant.
@@ -295,7 +291,7 @@ module umq_append (
                       && !(entry_tag_pending[entry_first] && !link_done[2*entry_first + 1]);
   assign table_full = &entry_valid;
 
-  wire merged = source_link && tag_link && (source_tail[9:0] == tag_tail[9:0]);
+  wire merged = source_live && tag_live && (source_tail[9:0] == tag_tail[9:0]);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -406,8 +402,8 @@ module umq_append (
       link_seq <= stage_seq;
       link_source <= stage_source;
       link_tag <= stage_tag;
-      source_head_pending <= !stage_claimed && !source_link;
-      tag_head_pending <= !stage_claimed && !tag_link;
+      source_head_pending <= !stage_claimed && !source_live;
+      tag_head_pending <= !stage_claimed && !tag_live;
     end else begin
       if (source_head_done) begin
         source_head_pending <= 1'b0;
@@ -480,10 +476,10 @@ module umq_append (
           entry_seq[q*20 +: 20] <= stage_seq;
           entry_source[q*7 +: 7] <= stage_source;
           entry_tag[q*7 +: 7] <= stage_tag;
-          entry_source_pending[q] <= !stage_claimed && source_link;
+          entry_source_pending[q] <= !stage_claimed && source_live;
           entry_source_slot[q*10 +: 10] <= source_tail[9:0];
           entry_merged[q] <= merged;
-          entry_tag_pending[q] <= !stage_claimed && tag_link && !merged;
+          entry_tag_pending[q] <= !stage_claimed && tag_live && !merged;
           entry_tag_slot[q*10 +: 10] <= tag_tail[9:0];
         end
       end
