@@ -193,6 +193,10 @@ module pleat_umq #(
   wire         stage_tag_hold;
   wire         stage_source_block;
   wire         stage_tag_block;
+  wire         prepare_source_block;
+  wire         prepare_tag_block;
+  wire [6:0]   prepare_source_index;
+  wire [6:0]   prepare_tag_index;
   wire [6:0]   stage_source_index;
   wire [6:0]   stage_tag_index;
   wire         write_source_hold;
@@ -259,6 +263,10 @@ module pleat_umq #(
     .stage_tag_hold       (stage_tag_hold),
     .stage_source_block   (stage_source_block),
     .stage_tag_block      (stage_tag_block),
+    .prepare_source_block (prepare_source_block),
+    .prepare_tag_block    (prepare_tag_block),
+    .prepare_source_index_out (prepare_source_index),
+    .prepare_tag_index_out (prepare_tag_index),
     .stage_source_index   (stage_source_index),
     .stage_tag_index      (stage_tag_index),
     .write_source_hold    (write_source_hold),
@@ -725,6 +733,10 @@ module pleat_umq #(
     .stage_tag_hold        (stage_tag_hold),
     .stage_source_block    (stage_source_block),
     .stage_tag_block       (stage_tag_block),
+    .prepare_source_block  (prepare_source_block),
+    .prepare_tag_block     (prepare_tag_block),
+    .prepare_source_index  (prepare_source_index),
+    .prepare_tag_index     (prepare_tag_index),
     .stage_source_index    (stage_source_index),
     .stage_tag_index       (stage_tag_index),
     .write_source_hold     (write_source_hold),

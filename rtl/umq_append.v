@@ -49,6 +49,10 @@ module umq_append (
   output wire         stage_tag_hold,
   output wire         stage_source_block,
   output wire         stage_tag_block,
+  output wire         prepare_source_block,
+  output wire         prepare_tag_block,
+  output wire [6:0]   prepare_source_index_out,
+  output wire [6:0]   prepare_tag_index_out,
   output wire [6:0]   stage_source_index,
   output wire [6:0]   stage_tag_index,
   output wire         write_source_hold,
@@ -492,8 +496,24 @@ module umq_append (
   // lock state seen by the compactor and the scrub
   assign stage_source_hold = stage_valid && !stage_claimed;
   assign stage_tag_hold = stage_valid && !stage_claimed;
-  assign stage_source_block = stage_source_hold && source_on_oldest;
-  assign stage_tag_block = stage_tag_hold && tag_on_oldest;
+  // A tail still on its way from the memory, in the tail stage or in the prepare stage, may be the
+  // oldest entry too. Its append then links ahead of the compactor's decision, which otherwise holds
+  // the append until the reclaim and can keep appends in step with the claims on a short log.
+  assign stage_source_block = stage_source_hold && ((source_state == TAIL_WAIT) || source_on_oldest);
+  assign stage_tag_block = stage_tag_hold && ((tag_state == TAIL_WAIT) || tag_on_oldest);
+
+  wire prepare_swapped = prepare_valid && !prepare_claimed;
+
+  assign prepare_source_block = prepare_swapped
+                              && ((prepare_source_state == TAIL_WAIT)
+                                  || ((prepare_source_state == TAIL_HAVE) && prepare_source_tail[20]
+                                      && (prepare_source_tail[19:0] == oldest_seq)));
+  assign prepare_tag_block = prepare_swapped
+                           && ((prepare_tag_state == TAIL_WAIT)
+                               || ((prepare_tag_state == TAIL_HAVE) && prepare_tag_tail[20]
+                                   && (prepare_tag_tail[19:0] == oldest_seq)));
+  assign prepare_source_index_out = prepare_source_index;
+  assign prepare_tag_index_out = prepare_tag_index;
   assign stage_source_index = stage_source;
   assign stage_tag_index = stage_tag;
   assign write_source_hold = source_head_pending;

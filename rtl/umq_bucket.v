@@ -43,6 +43,10 @@ module umq_bucket #(
   input  wire        stage_tag_hold,
   input  wire        stage_source_block,
   input  wire        stage_tag_block,
+  input  wire        prepare_source_block,
+  input  wire        prepare_tag_block,
+  input  wire [6:0]  prepare_source_index,
+  input  wire [6:0]  prepare_tag_index,
   input  wire [6:0]  stage_source_index,
   input  wire [6:0]  stage_tag_index,
   input  wire        write_source_hold,
@@ -223,9 +227,11 @@ module umq_bucket #(
   endgenerate
 
   wire compact_source_conflict = (stage_source_block && (stage_source_index == compact_source_index))
+                               || (prepare_source_block && (prepare_source_index == compact_source_index))
                                || (|link_source_conflict)
                                || (scrub_locked && !scrub_on_tag && (scrub_row[6:0] == compact_source_index));
   wire compact_tag_conflict = (stage_tag_block && (stage_tag_index == compact_tag_index))
+                            || (prepare_tag_block && (prepare_tag_index == compact_tag_index))
                             || (|link_tag_conflict)
                             || (scrub_locked && scrub_on_tag && (scrub_row[6:0] == compact_tag_index));
 
