@@ -437,13 +437,17 @@ Chain-index locks
 The compactor and the scrub lock a source index and a tag index in the bucket
 controller. An append holds its two indices from its tail stage until its
 links are written. Its swaps in the prepare stage take no lock. Against the
-compactor, the hold counts only while the append's tail is the oldest entry,
-because only then can its link meet the compactor's decision.
+compactor, the hold counts only while the append's tail may be the oldest
+entry, because only then can its link meet the compactor's decision.
 
-* The compactor's lock on an index is granted only when no append in the tail
-  stage with that index has a tail equal to the oldest entry, no link in the
-  link table for that index points at the oldest slot, and the scrub does not
-  hold the index.
+* The compactor's lock on an index is granted only when no append in the
+  prepare or tail stage with that index has a tail equal to the oldest entry
+  or a swap whose old word has not yet returned, no link in the link table
+  for that index points at the oldest slot, and the scrub does not hold the
+  index. The append then links ahead of the compactor's decision. Were the
+  compactor to lock first, the append would wait for the reclaim, and on a
+  short log, where every tail is the oldest entry, appends would fall into
+  step with the claims that free it.
 * While the compactor holds an index, an append whose tail for that index is
   the oldest entry waits in the tail stage. Once the compactor releases the
   index its tail is decided again against the oldest end, which has passed it
