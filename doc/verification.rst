@@ -701,15 +701,15 @@ the rounds put a header of another key after each E, so that the entries of
 K fall in other banks. ``+test=compact +check=splice-log-walk-front`` runs
 the check alone.
 
-The append unit takes every tail that is not forwarded from its tail table
-and decides liveness from 12 sequence bits (Microarchitecture, Append).
-``append-tail-table-blocks`` places a chain's last tail at chosen distances
-from the oldest end and appends one entry N on the chain. Live anchors hold
-the oldest end at a known entry, every other header is a filler on chains 0
-to 63 that a receive claims 20 cycles after acceptance, and the oldest end's
-position is read from STATUS before N is sent. At least eight appends lie
-between each tail and its N, so that no tail is forwarded. The distances and
-valid bits below are those that the run prints at seed 1.
+The append unit takes every tail by a swap of its chain's tail row and
+decides liveness from the word's valid bit and 20 sequence bits
+(Microarchitecture, Append). ``append-tail-table-blocks`` places a chain's
+last tail at chosen distances from the oldest end and appends one entry N on
+the chain. Live anchors hold the oldest end at a known entry, every other
+header is a filler on chains 0 to 63 that a receive claims 20 cycles after
+acceptance, and the oldest end's position is read from STATUS before N is
+sent. At least eight appends lie between each tail and its N. The distances
+and valid bits below are those that the run prints at seed 1.
 
 =======================================  ===============  =========  ========
 Last tail of N's chains                  From the oldest  Row valid  Live
@@ -724,23 +724,23 @@ claimed, one entry behind, across a      -1               1          no
 block boundary
 claimed, 15 blocks behind                -956             1          no
 claimed, 16 blocks behind                -1,020           1          no
-dormant for 33 blocks                    -2,110           0          no
-dormant for 32 blocks                    -2,046           0          no
+dormant for 33 blocks                    -2,110           1          no
+dormant for 32 blocks                    -2,046           1          no
 source tail behind, tag tail on the      -3 and 0         1 and 1    no and
 oldest entry (anchor A2)                                             yes
 source tail on A2, tag tail behind       0 and -2         1 and 1    yes and
                                                                      no
 =======================================  ===============  =========  ========
 
-The tail dormant for 33 blocks lies 2,110 entries behind, where its 12-bit
-distance falls in the live range, so only the epoch drop of its row keeps it
-from being taken as live. Every live entry of the placed chains (anchors,
+The dormant tails keep their valid bit, because the scrub reaches their
+rows only after about 264,000 cycles, and the 20-bit compare alone takes
+them as not live. Every live entry of the placed chains (anchors,
 live tails and each N) is then probed alone by source and by tag, with keys
 of its own, and must be found. A tail taken as live in error would link N
 behind an entry that has left the log and lose it, and one taken as not live
 in error would make N the chain's head and lose every entry before it. In the
 simulator the check also compares the liveness that each N takes in both
-memories, and that its tail was not forwarded, with the table above. A part
+memories with the table above. A part
 in which an entry is lost ends the check, because the lost entry is never
 reclaimed. The check runs in the sign-off build too, without the decision
 compare.
@@ -1399,21 +1399,17 @@ Not covered
   ten in each kind of round, so a change of the append pipeline's or the
   scrub's timing by a few cycles can move the case out of the sweep.
 * ``scrub-holds-append``, the liveness compare of
-  ``append-tail-table-blocks`` and the tail table and scrub race checks of
-  the watch exist only in the simulator's runs. The sign-off build, its
-  coverage and its mutants see the tail table only through the probes of
-  ``append-tail-table-blocks`` and the results of the other runs, and they do
-  not see the scrub hold at all.
-* The forced cases of the tail table check fall on fillers ahead of the own
-  cases of ``append-tail-table-blocks``. With ``+force=tail_table`` the lost
-  filler stops reclaim and the watchdog ends the run before the check prints
-  its line. With ``+force=tail_table_tag`` the check fails only on the
-  watch's error count, and its 34 probes all find their entry.
-* ``append-tail-table-blocks`` places dormant tails 2,046 and 2,110 entries
-  behind. No check places a chain's last tail at the first sequence number
-  of an epoch with the chain's next append 2,049 sequence numbers later,
-  whose lookup meets the row in the cycle in which it is dropped, so the
-  lookup's rule for a row dropped in its own cycle is not exercised.
+  ``append-tail-table-blocks``, and the tail, chain limit and scrub race
+  checks of the watch exist only in the simulator's runs. The sign-off
+  build, its coverage and its mutants see the tail rows only through the
+  probes of ``append-tail-table-blocks`` and the results of the other runs,
+  and they do not see the scrub hold or the chain limit at all.
+* The forced cases of the tail check fall on fillers ahead of the own
+  cases of ``append-tail-table-blocks``, so they show the watch firing, not
+  that check.
+* No check reaches a tail word that a 20-bit sequence number wrap brings
+  back into the live window, which the scrub's zero write of stale words
+  rules out long before (Microarchitecture, Bucket controller).
 * The append interval of each pattern with room in the log, the tombstones
   stepped over and the M5 check are measured only in the simulator, because
   they read signals inside ``dut``.
