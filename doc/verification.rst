@@ -238,15 +238,13 @@ Runs
 
 Each run starts with both resets and is selected by ``+test=NAME``.
 Cycle counts are for ``core_clk``, rounded, at seed 1 (``FIGURE cycles``).
-They are from the thirteen runs on commit 03d0a3e, but for ``workload``, which
-is from commit a0287cb, and ``order``, which is from commit fcab387. Without
-``UMQ_WATCH`` the ``append``
-run leaves out ``scrub-holds-append`` and takes 20,300 cycles.
+They are from the thirteen runs on the RTL of a17571c. Without
+``UMQ_WATCH`` the ``append`` run leaves out ``scrub-holds-append``.
 
 ================  ========  ===================================================================
 Run               Cycles    Content
 ================  ========  ===================================================================
-``workload``      197,300   2,600 headers offered back to back in five patterns of 400
+``workload``      179,000   2,600 headers offered back to back in five patterns of 400
                             (sparse chains, dense chains, both old tails in the new slot's
                             bank with different slots, equal source and tag tails, colliding
                             keys), each claimed by a receive 4 to 40 cycles after acceptance
@@ -267,7 +265,7 @@ Run               Cycles    Content
                             append interval of each pattern with room in the log and the
                             tombstones stepped over. ``make bench-walkers`` runs it at 8, 16
                             and 24 walkers.
-``latency``       16,000    Appends at one every 4 cycles on chains 112 to 127, of fillers
+``latency``       15,800    Appends at one every 4 cycles on chains 112 to 127, of fillers
                             that are never claimed, while single searches run on other
                             chains: 54 first-entry matches on fresh source and tag chains and
                             on the log's oldest entry, then probes at depths 0 to 7 of six
@@ -284,12 +282,12 @@ Run               Cycles    Content
                             entry (below), in checks ``claim-behind-older`` and
                             ``claim-behind-older-pile``, then ``snapshot-behind-older``. Prints
                             ``first_hit_latency_cycles`` and ``extra_hop_cycles``.
-``order``         83,000    Two receives on one key 1 to 6 cycles apart on a busy bank, in
+``order``         81,000    Two receives on one key 1 to 6 cycles apart on a busy bank, in
                             three pairings of search kinds, then a probe; a probe ahead of
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter);
                             the ``give-up-next-claimed`` sweep of 512 rounds (below).
-``append``        66,400    300 appends with both tails in the new slot's bank, 300 with
+``append``        51,000    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
@@ -299,7 +297,7 @@ Run               Cycles    Content
                             dense random chains beside searches, ``R2-dense-chains``
                             (below).
                             ``+test=append +check=NAME`` runs either alone.
-``compact``       102,100   A receive emptying a one-entry chain and a header extending it at
+``compact``       103,100   A receive emptying a one-entry chain and a header extending it at
                             offsets -3 to 12 cycles, and again at 0 to 15 with a probe of the
                             header 1 or 2 cycles behind it that waits on the claimed entry
                             (``retry-reread``); interior claims in a chain of ten; a chain
@@ -323,10 +321,10 @@ Run               Cycles    Content
                             ``inner-splice-bank-rewrites`` (below),
                             ``splice-log-walk-front`` (below), and
                             ``waiting-tail`` (below).
-``pending``       14,000    A header and its receive a cycle apart either way and in the same
+``pending``       14,300    A header and its receive a cycle apart either way and in the same
                             cycle, for three search kinds; receives of headers waiting behind
                             a FIFO backlog. Then the claimed-append sweep (below).
-``full``          147,800   The log filled behind a live oldest header: 1,032 headers
+``full``          155,400   The log filled behind a live oldest header: 1,032 headers
                             accepted and STATUS at 1,024 and 8; requests served from the FIFO;
                             an older source search and a younger tag search meeting on a
                             pending header; the oldest claimed while every walker is busy
@@ -345,7 +343,7 @@ Run               Cycles    Content
                             header leaves the FIFO. Then four sweeps, each on a log filled
                             again behind live anchors, the empty-log query stream
                             (below) and ``log-walk-fifo`` (below).
-``reset_core``    96,800    A core reset alone, with STATUS read during the bucket sweep
+``reset_core``    97,000    A core reset alone, with STATUS read during the bucket sweep
                             (ready bit clear), then in traffic at nine phases (each port
                             offered and ready, just transferred, and offered but not ready),
                             with a header and its receive offered from the first cycle after
@@ -356,21 +354,21 @@ Run               Cycles    Content
                             check ``reset-core-read-reload``, and an ID read with a HEADERS
                             read behind it at ``csr_clk`` 2,630 ps across a one-cycle core
                             reset, in check ``reset-core-stale-acknowledge`` (both below).
-``reset_csr``     2,300     A register reset alone with an access in the first cycle after
+``reset_csr``     2,000     A register reset alone with an access in the first cycle after
                             release and one offered during the reset, then during an access
                             (waiting, in the acknowledge cycle, just after), with core traffic
                             running.
 ``backpressure``  5,400     ``res_valid`` rising with ``res_ready`` low, requests stopping
                             while results are held (at most ``WALKERS`` + 2 accepted), then
                             random and long stalls in traffic.
-``registers``     10,000    ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
+``registers``     9,200     ID, STATUS, CONTROL, SCRATCH, unmapped addresses, writes to
                             read-only registers, five accesses back to back, counter bounds
                             during traffic, exact counters at rest and the counter clear.
-``random``        16,000    Random headers and requests on a small key pool, up to four
+``random``        16,300    Random headers and requests on a small key pool, up to four
                             requests queued, ``res_ready`` random and held low for long
                             stretches (so that every walker fills up), one core reset at a
                             random phase; ``+seed=N``.
-``splice``        262,200   The 16 splice rounds beside traffic, in checks
+``splice``        254,900   The 16 splice rounds beside traffic, in checks
                             ``splice-front-traffic`` and ``splice-behind-claimed-live-traffic``,
                             then the inner splice rounds (below) without and with traffic, the
                             unwalked-chain rounds, the back-to-back claims, the head claim
@@ -1002,28 +1000,32 @@ with 128 different indices in each memory, and the check also requires that
 every one of their appends starts a new chain in both memories.
 
 The figures below come from the simulator, the ``workload`` and ``append``
-runs on commit 03d0a3e at ``+seed=1``, with the range over ``+seed=1`` to 8.
-The intervals with room and the appends that start both chains are those of
-``+seed=1``.
+runs on the RTL of a17571c at ``+seed=1``, with the range of the ``workload``
+figures over ``+seed=1`` to 4. The intervals with room and the appends that
+start both chains are those of ``+seed=1``.
 
 =====================================================  ========  =======  ==============  ==========  =============
-Figure                                                 Run       Seed 1   Seeds 1 to 8    Intervals   Appends
+Figure                                                 Run       Seed 1   Seeds 1 to 4    Intervals   Appends
                                                                                           with room   starting both
                                                                                                       chains
 =====================================================  ========  =======  ==============  ==========  =============
-``append_interval_sparse_chains_cycles``               workload  2.019    1.875 to 2.064  359 of 359  257 of 360
-``append_interval_dense_chains_cycles``                workload  2.290    1.925 to 2.331  359 of 359  0 of 360
-``append_interval_same_bank_tails_cycles``             workload  2.156    1.850 to 2.156  359 of 359  0 of 360
-``append_interval_equal_tails_cycles``                 workload  1.872    1.786 to 2.000  359 of 359  0 of 360
-``append_interval_colliding_keys_cycles``              workload  2.217    1.806 to 2.217  290 of 359  0 of 360
-``append_interval_one_entry_chains_cycles``            workload  1.820    1.688 to 1.871  333 of 333  336 of 336
-``append_run_interval_same_bank_tails_cycles``         append    1.473    1.473           279 of 279  0 of 280
-``append_run_interval_equal_tails_cycles``             append    1.724    1.724           279 of 279  0 of 280
-``append_run_interval_beside_source_probes_cycles``    append    2.323    2.201 to 2.452  279 of 279  87 of 280
+``append_interval_sparse_chains_cycles``               workload  3.022    2.936 to 3.084  359 of 359  360 of 360
+``append_interval_dense_chains_cycles``                workload  2.916    2.696 to 2.925  359 of 359  0 of 360
+``append_interval_same_bank_tails_cycles``             workload  2.961    2.760 to 2.961  359 of 359  0 of 360
+``append_interval_equal_tails_cycles``                 workload  2.682    2.579 to 2.710  359 of 359  0 of 360
+``append_interval_colliding_keys_cycles``              workload  2.682    2.655 to 2.763  359 of 359  0 of 360
+``append_interval_one_entry_chains_cycles``            workload  3.051    3.036 to 3.087  333 of 333  336 of 336
+``append_run_interval_same_bank_tails_cycles``         append    2.591                    279 of 279  0 of 280
+``append_run_interval_equal_tails_cycles``             append    2.649                    279 of 279  0 of 280
+``append_run_interval_beside_source_probes_cycles``    append    3.341                    279 of 279  158 of 280
 =====================================================  ========  =======  ==============  ==========  =============
 
-Every pattern passes at every seed. The steady-state part is 2.623 cycles at
-``+seed=1`` (2.527 to 2.623 over the eight seeds).
+Every pattern passes at every seed. The steady-state part is 3.026 cycles at
+``+seed=1`` (2.945 to 3.026 over the four seeds). Each append now takes a
+swap on both bucket memories, and the compactor's reads rank above appends
+at the banks once they have waited, so these intervals are longer than the
+2 cycles or so that the patterns ran at with the tail table, and stay under
+the limit of 4.
 
 The sign-off command's build in Verilator has no watch, so it gives
 ``append_interval_cycles`` and its parts but none of the figures with room.
