@@ -1021,11 +1021,9 @@ Figure                                                 Run       Seed 1   Seeds 
 =====================================================  ========  =======  ==============  ==========  =============
 
 Every pattern passes at every seed. The steady-state part is 3.026 cycles at
-``+seed=1`` (2.945 to 3.026 over the four seeds). Each append now takes a
-swap on both bucket memories, and the compactor's reads rank above appends
-at the banks once they have waited, so these intervals are longer than the
-2 cycles or so that the patterns ran at with the tail table, and stay under
-the limit of 4.
+``+seed=1`` (2.945 to 3.026 over the four seeds). Each append takes a swap
+on both bucket memories, and the compactor's reads rank above appends at the
+banks once they have waited, which sets these intervals.
 
 The sign-off command's build in Verilator has no watch, so it gives
 ``append_interval_cycles`` and its parts but none of the figures with room.
