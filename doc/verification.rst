@@ -1077,10 +1077,11 @@ New keys, 128 keys and new keys after the 128 keys run in that order. Each of
 the first two ends once every header is claimed and quiet, without waiting
 for the compactor, so the next starts on its tombstones. From an idle block
 the 128 keys keep the log almost empty, every chain holds one entry and
-appends run at about 2 cycles. On a log that fills, every chain holds about
-eight entries, which the searches step over, and the oldest end then paces
-the appends. Each receive of the 128 keys names its chain's newest entry,
-which is not spliced (Microarchitecture, tombstones that are not spliced).
+appends run at about 2 cycles. Started on the tombstones of the new keys,
+every chain holds several entries, which the searches step over, and the
+compactor's reads compete with those hops at the banks. Each receive of the
+128 keys names its chain's newest entry, which is not spliced
+(Microarchitecture, tombstones that are not spliced).
 
 In the last nine parts the owed receives are offered as fast as
 ``req_ready`` takes them, a new one whenever fewer than two wait to be
@@ -1131,39 +1132,32 @@ headers are unclaimed, and for random keys the most headers unclaimed.
 8, 16 and 24 walkers (``+define+UMQ_WALKERS=N``), which sets the testbench's
 walker count and the block's together, and passes only when each
 run ends in ``BENCH PASS``. It is in neither ``make test`` nor ``make
-bench``. At ``+seed=1`` on commit a0287cb the parts measure as follows.
+bench``. At ``+seed=1`` on the RTL of a17571c the parts measure as follows.
 
 =======================================  =======  =======  =======  =======
 Part (``append_interval_..._cycles``)    8        10       16       24
 =======================================  =======  =======  =======  =======
-``one_chain``                            3.163    3.163    3.163    3.163
-``random_keys``                          3.533    3.726    3.726    3.890
-``16_keys``                              3.213    3.213    3.213    3.213
-``16_keys_second_context``               2.624    2.624    2.624    2.624
-``one_key_queued``                       3.000    3.000    3.540    3.001
-``33_keys``                              2.842    2.812    3.012    2.711
-``33_keys_tag``                          2.925    2.931    3.213    3.173
-``random_keys_900``                      3.289    3.313    3.307    3.359
-``new_keys_tag``                         4.193    4.331    4.456    4.539
-``128_keys``                             3.900    4.499    4.500    4.499
-``new_keys_tag_after_128_keys``          4.835    4.883    4.992    5.018
-``2_keys_tag``                           3.857    3.856    3.999    4.623
-``2_keys_source``                        3.859    4.002    4.002    4.619
-worst of the 22 parts                    4.835    4.883    4.992    5.018
+``one_chain``                            3.116    3.107    3.099    3.115
+``random_keys``                          3.307    3.300    3.313    3.246
+``16_keys``                              3.080    3.080    3.080    3.080
+``16_keys_second_context``               2.393    2.394    2.393    2.393
+``one_key_queued``                       3.076    3.058    3.058    3.058
+``33_keys``                              3.124    3.082    3.118    3.089
+``33_keys_tag``                          3.130    3.018    3.067    3.127
+``random_keys_900``                      3.527    3.485    3.520    3.556
+``new_keys_tag``                         3.221    3.335    3.407    3.618
+``128_keys``                             3.202    3.206    3.175    3.174
+``new_keys_tag_after_128_keys``          3.284    3.299    3.515    3.519
+``2_keys_tag``                           3.670    3.591    3.093    3.334
+``2_keys_source``                        3.649    3.649    3.334    3.334
+``steady``                               2.951    3.026    3.172    3.343
+worst of the 22 parts                    3.670    3.649    3.520    3.708
 =======================================  =======  =======  =======  =======
 
-At every walker count the worst part is the new keys after the 128 keys, and
-the run ends in ``BENCH FAIL``. The rate checks of the new-key parts fail at
-every walker count, those of the 128 keys and of the 2 keys by source at 10,
-16 and 24 walkers, and that of the 2 keys by tag at 24. Each part that fails
-its rate check also fails its ``-receives`` check on the result rate, but the
-2 keys by source at 10 walkers (3.998 cycles a result). At 8 walkers the run
-also fails ``append-colliding-keys``, because that pattern has room in the
-log in 159 of its 359 intervals, short of the half that the check needs.
-Over all its intervals it runs at 2.961 cycles an append (Microarchitecture,
-Open items). At ``+seed=2`` and 10 walkers the new parts measure 4.144,
-4.502, 4.857, 3.998 and 3.860 cycles in the order above, and the 2-key parts
-pass.
+Every part passes at every walker count. The worst part at 24 walkers is the
+dense chains pattern. Over ``+seed=1`` to 4 at 10 and 24 walkers, and
+``+seed=2`` at 16 and ``+seed=3`` at 8, the worst part lies between 3.488 and
+3.708 cycles.
 
 Tombstones stepped over
 ~~~~~~~~~~~~~~~~~~~~~~~
