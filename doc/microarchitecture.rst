@@ -922,8 +922,12 @@ compare registers. The ordering check's inputs and outputs are registers. A
 shared hop grant adds a row compare per walker after the bank arbiter's
 winner. After
 placement at SS with ideal clocks (``make place`` and ``make timing`` on the
-RTL of 03d0a3e), the worst setup path runs within walker 1 from its entry
-register to its state register, with 16.4 ps of slack.
+RTL of a17571c), the worst setup path runs from the dispatch's wait register
+through the chain limit, the search start's grant at the bucket memory and
+the append unit's swap grant to the load enable of its prepare header
+register, with 1.7 ps of slack. After routing and the hold ECO stage the
+ten worst setup ends of the core clock are the splicer's claim entries, at
+54.8 ps and more on sign-off's extraction.
 
 Bank and bucket grants stay off the paths into the FIFO. The append unit pops
 the FIFO into its spare register on registered state only and moves a header
@@ -994,32 +998,21 @@ walked again when several chains are claimed in turn. On one chain the last
 head write names that chain and the oldest end leaves the head alone.
 
 In the sustained receive workload (Verification, Sustained receive workload)
-at ``+seed=1`` to 8 on commit 03d0a3e, the worst of the workload's 17 append
-interval parts is 3.547 to 3.726 cycles an append, at every seed the part
-with a random key for every header and a receive for the header accepted 8
-before it. That rate rests on the compactor's second read-ahead entry, on the
-backlog rule of the bucket controller and on the splicer's rank above appends
-after 8 cycles. On one chain the appends run at 1.72 cycles until the log
-holds 1,000 unclaimed headers and at 3.95 after it, at ``+seed=1``, and every
-receive takes 12 edges.
-
-The ``workload`` run passes at 8, 16 and 24 walkers (``make bench-walkers``)
-at ``+seed=1`` to 8. An append whose tail is the oldest entry waits in the
-tail stage while the compactor holds its chain index, and then finds its
-tail dead and writes a new head. On a log of about one entry per chain, with
-every header claimed soon after its append, the appends can so fall into
-step with the claims. At 8 walkers and ``+seed=3`` the 16-key part on a
-second context runs that way from its start, at 4.000 cycles an append,
-against 2.62 at the other seeds. The appends pass the check only because the
-receives come every 4 cycles.
+on the RTL of a17571c, the worst of the workload's 22 append interval parts
+is 3.488 to 3.708 cycles an append over ``+seed=1`` to 4 at 10 and 24 walkers
+and the seeds run at 8 and 16. That rate rests on the tail swap, on the
+compactor's ranks at the banks and its second read-ahead entry, on the chain
+limit, on the backlog rule of the bucket controller and on the splicer's rank
+above appends after 8 cycles. The patterns with room in the log run at 2.6 to
+3.1 cycles an append, because each append takes a swap on both bucket
+memories and the compactor's reads rank above appends once they have waited.
 
 The chains' tails take rows 128 to 255 of both bucket macros, so the append
 unit holds only the old tail words of the appends in its prepare and tail
-stages. ``make synth`` on the RTL of b956922 gives 62,948 cells and 7,849 um2
-of cells (72,219 and 9,350 on the RTL of 03d0a3e). The floorplan check
-counted 56.55% starting utilization in the frozen core on the RTL of
-03d0a3e, against 51.27% for the RTL of 15a01b8 and the 48% of the plan
-(``floorplan_utilization`` in ``signoff/pending``).
+stages. ``make synth`` on the RTL of a17571c gives 62,612 cells and 7,864 um2
+of cells. The floorplan check counts 51.21% starting utilization in the
+frozen core, against the 48% of the plan (``floorplan_utilization`` in
+``signoff/pending``).
 
 Both protocol models contain the splicer with its exclusion from the oldest
 end's head rows and the reread that went with it, which the RTL does not
