@@ -287,11 +287,12 @@ Run               Cycles    Content
                             a receive; a source search and a younger tag search on one entry;
                             the ``ages-wrap`` sweep of 64 rounds (Protocol models chapter);
                             the ``give-up-next-claimed`` sweep of 512 rounds (below).
-``append``        51,000    300 appends with both tails in the new slot's bank, 300 with
+``append``        52,500    300 appends with both tails in the new slot's bank, 300 with
                             equal tails, 300 beside a source probe every cycle, and a
                             search through a bank-0 tail to a new slot in bank 1 while bank 2
                             takes tombstone writes, at 10 offsets. Prints the append interval
-                            of each of the three patterns in the simulator. Then the tail
+                            of each of the three patterns in the simulator. Then
+                            ``empty-chain-head-write`` (below). Then the tail
                             table check ``append-tail-table-blocks`` and, in the
                             simulator, ``scrub-holds-append`` (below). Then 400 appends on
                             dense random chains beside searches, ``R2-dense-chains``
@@ -816,6 +817,15 @@ and 2 on commit b956922 the natural set visits words 37 to 57 or 36 to 56,
 each pass, at offset -3, and each tail-row set has three, at offsets -2, -1
 and 0. In 24 rounds the scrub's lock waited on N in the tail, write or drain
 stage.
+
+``empty-chain-head-write`` (8 rounds, in ``append``) covers a search that
+waits for the head write of an empty chain. In each round a header G on a
+source chain is received and reclaimed, so that the chain is empty and G is
+still the last append. With the walkers below held by unread results, a
+source receive on walker 8 (walker 7 at 8 walkers) is accepted 2 to 7 edges
+after the next header F on that chain and must find F. The receive reads the
+empty head before F's head write, so it must wait for that write and must not
+take G, whose words lead nowhere, as the chain's start.
 
 ``R2-dense-chains`` at the end of the ``append`` run appends 400 headers on
 4 source and 8 tag chains picked at random, with a receive for every header

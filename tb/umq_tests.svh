@@ -2024,6 +2024,12 @@
     check(report.errors == errors_before, "S4",
           "a search hopping to a new slot in bank 1 through a bank-0 tail, with bank 2 busy, finds it");
 
+    errors_before = report.errors;
+    for (int offset = 0; offset < 8; offset++)
+      empty_chain_head_write(16'h0D60 + offset, offset);
+    check(report.errors == errors_before, "empty-chain-head-write",
+          "a source receive on the highest held walker finds a header whose head write it waits for, on a chain whose last append was reclaimed");
+
     tail_table_blocks();
 `ifdef UMQ_WATCH
     scrub_holds_append();
@@ -2078,6 +2084,52 @@
     wait_done(serial);
     if (!result_found(serial))
       fail($sformatf("a receive %0d cycles after a new header missed it", offset));
+    claim_all();
+  endtask
+
+  // The chain's last append was claimed and reclaimed, so the append unit's link registers still name
+  // the chain while the next header on it is on its way to the head write. The receive must wait for
+  // that head write and not follow the reclaimed entry.
+  task automatic empty_chain_head_write(bit [15:0] context_id, int offset);
+    bit [127:0] blocker;
+    bit [127:0] gone;
+    bit [127:0] fresh;
+    longint arrival;
+    longint serial;
+    int position;
+    int occupancy;
+    int fifo_level;
+    int busy;
+    bit ready;
+
+    position = WALKERS > 8 ? 8 : WALKERS - 1;
+    blocker = header_on_random_chains(context_id, 50, 0, 128, 1);
+    gone = header_on_random_chains(context_id, 51, 0, 128, 1);
+    fresh = new_header(context_id, header_source(gone), random32());
+
+    wait_quiet();
+    arrival = send_header(gone);
+    wait_accepted(arrival);
+    serial = send_request(gone, BY_KEY, OP_RECEIVE);
+    wait_done(serial);
+    if (!result_found(serial))
+      fail($sformatf("empty-chain-head-write %0d: receive of the chain's first header missed it", offset));
+    wait_compacted($sformatf("empty-chain-head-write %0d", offset), 2000);
+
+    hold_walkers(position, blocker);
+    arrival = send_header(fresh, cycle + 2);
+    wait_accepted(arrival);
+    serial = send_request(fresh, BY_SOURCE, OP_RECEIVE, header_cycle[arrival % RING] + offset);
+    wait_cycles(offset + 12);
+    read_status(occupancy, fifo_level, busy, ready);
+    res_ready_hold_low = 0;
+    wait_done(serial);
+    if (busy != position + 1)
+      fail($sformatf("empty-chain-head-write %0d: STATUS shows %0d busy walkers with %0d held and one searching",
+                     offset, busy, position));
+    if (!result_found(serial) || done_header[serial] != fresh)
+      fail($sformatf("empty-chain-head-write %0d: source receive on walker %0d, %0d cycles after the header, found %0d",
+                     offset, position, accept_cycle_of[serial] - header_cycle[arrival % RING], result_found(serial)));
     claim_all();
   endtask
 
