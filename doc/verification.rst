@@ -831,9 +831,7 @@ take G, whose words lead nowhere, as the chain's start.
 4 source and 8 tag chains picked at random, with a receive for every header
 4 to 39 cycles after it and a probe of one of the last six headers for 30%
 of them, and holds the mean interval over headers 20 to 399 to 4 cycles. It
-reads only the ports, so the sign-off bench also sees a bank whose links
-and tombstones read their pointer word from the macro instead of its recent
-words, which changes no result but costs port and engine cycles.
+reads only the ports.
 
 ``waiting-tail`` (6 rounds, in ``compact``) covers the splicer's waiting
 claims on a claimed tag tail. A, B and D share a tag chain behind a live
@@ -1258,125 +1256,158 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check of run r18 (commit 7db6867, the RTL of 03d0a3e)
-gives the same result in both configurations.
+The sign-off mutation check on the RTL of 9b2d298 (commit 7399722) drew 30
+mutants over all modules and 20 in control logic.
 
 ================  ========  ====
 Mutants           Caught    Bar
 ================  ========  ====
-all modules       26 of 30  85%
+all modules       27 of 30  85%
 control logic     15 of 20  70%
 ================  ========  ====
 
-Nine mutants survive. None of them changes a result that the sign-off runs
-can see, and mutant 10 is caught by the ``wrap`` run outside the sign-off
-list.
+Eight mutants survived the draw. Mutant 91 is caught by
+``empty-chain-head-write`` in the ``append`` run, which was added after the
+draw. None of the other seven changes a result that the sign-off runs can
+see.
 
 ======  =======  ==============================================  ====================================
 Mutant  Set      Change                                          Outcome
 ======  =======  ==============================================  ====================================
-5       all      ``!unlinked[1]`` stuck at 1 in ``tag_pending``  equivalent at the ports, argued
-                 of ``u_compact`` (``umq_compact.v``, line 376)
-7       all      ``entry_valid[5]`` stuck at 1 in the lock       equivalent, proved by
+5       all      ``tag_live`` stuck at 1 in ``tag_on_oldest``    not shown at the ports, timing of an
+                 of ``u_append`` (``umq_append.v``, line 215)    append at oldest sequence 0 only
+6       all      ``!unlinked[1]`` stuck at 1 in ``tag_pending``  equivalent at the ports, argued
+                 of ``u_compact`` (``umq_compact.v``, line 379)
+29      all      ``entry_valid[5]`` stuck at 1 in the lock       equivalent, proved by
                  block ``link_tag_block`` of ``u_append``        ``make proof-link-pending``
-                 (``umq_append.v``, line 507)
-10      all      bit 7 of ``u_bucket.scrub_word`` stuck at 1     caught only by ``wrap``, outside
-                 at the netlist's flop (``umq_bucket.v``, line   the sign-off list
-                 278)
-17      all      bit 9 of ``~masked + 1`` stuck at 0 in the      not shown at the ports, one cycle
-                 FIFO query arbiter of ``u_ingress``             of a query's grant only
-                 (``umq_round_robin.v``, line 14)
-94      control  walker 9's ``query_found`` stuck at 1 in        equivalent at the ports
-                 ``query_match`` (``umq_walker.v``, line 415)
+                 (``umq_append.v``, line 515)
+91      control  ``snoop_source_valid`` stuck at 1 in walker     caught by ``append``,
+                 8's ``snoop_hit`` (``umq_walker.v``, line 247)  ``empty-chain-head-write``
+94      control  walker 9's ``query_found`` stuck at 1 in        equivalent at the ports, argued
+                 ``query_match`` (``umq_walker.v``, line 416)
 98      control  ``u_bank1.recent_valid[1]`` stuck at 0 at the   not shown at the ports, reads that a
-                 netlist's flop (``umq_bank.v``, line 389)       recent word would have saved
-101     control  ``state == STATE_LOCK`` stuck at 0 in           not shown at the ports, timing of a
-                 ``relock_done`` of ``u_compact``                retried reclaim only
-                 (``umq_compact.v``, line 163)
-103     control  ``!eval_continue`` stuck at 0 in walker 9's     equivalent at the ports, argued
-                 ``walk_done`` (``umq_walker.v``, line 432)
-108     control  walker 7's ``query_found`` stuck at 1 in        equivalent at the ports
-                 ``capture_query`` (``umq_walker.v``, line 168)
+                 netlist's flop (``umq_bank.v``, line 399)       recent word would have saved
+104     control  ``!eval_continue`` stuck at 0 in walker 9's     equivalent at the ports, argued
+                 ``walk_done`` (``umq_walker.v``, line 433)
+109     control  walker 7's ``query_found`` stuck at 1 in        equivalent at the ports, argued
+                 ``capture_query`` (``umq_walker.v``, line 169)
 ======  =======  ==============================================  ====================================
 
-Mutant 5. Bits 23 and 24 of a pointer word (``unlinked``) are set only by
+Each survivor was applied to a copy of ``rtl/`` outside the repository. The
+walker mutants take a walker index parameter, so that only the named walker
+changes, and mutant 98 takes a parameter of ``umq_bank`` set for ``u_bank1``
+alone. A probe in each copy printed the cycles in which the mutated term
+differs from the RTL's. The thirteen sign-off runs were run on each copy in
+the simulator without ``UMQ_WATCH``, at seeds 1 to 3, with the testbench
+that adds ``empty-chain-head-write``. A log equal to the RTL's is equal line
+for line, cycle counts and rest times included.
+
+======  ========================================  ========================================
+Mutant  Term differs from the RTL's               Thirteen runs at seeds 1 to 3
+======  ========================================  ========================================
+5       in every run, in the first appends after  39 logs equal to the RTL's
+        reset, but never where it changes a
+        retry or a lock grant
+6       never                                     39 logs equal to the RTL's
+29      never                                     39 logs equal to the RTL's
+91      in every run                              ``append`` fails at each seed,
+                                                  ``pending`` at seeds 2 and 3
+94      in ``full`` at each seed                  39 logs equal to the RTL's
+98      in every run                              all pass, figures and rest times differ
+104     in ``workload``, ``append``, ``compact``  39 logs equal to the RTL's
+        and ``random``
+109     in ``full`` at each seed                  39 logs equal to the RTL's
+======  ========================================  ========================================
+
+Mutant 5. ``tag_on_oldest`` tells that the staged append's tag tail is the
+log's oldest entry. It feeds only the compactor retry rule (``tag_retry``) and
+the block on the compactor's lock (``stage_tag_block``), and the link decision
+takes ``tag_live`` itself. With ``tag_live`` held at 1 the term is also true
+for a tail word whose valid bit is clear and whose sequence bits equal the
+oldest sequence number. Such a word is zero, because the sweep after reset
+and the scrub write zero and every other tail write sets the valid bit, so
+the case arises only while the oldest sequence number is 0, after a reset
+and after each 2^20 wrap. A valid tail word that names the oldest entry
+while the window is empty would be 2^20 appends old, and the scrub clears
+such a word long before. Where the term differs, the staged append waits
+while the compactor holds its tag index, or keeps the compactor's lock off
+that index while it is staged. Neither waits for the other while it holds the index,
+so the wait ends when the lock or the stage moves on, and the append then
+writes the same head as on the RTL. With the oldest sequence number at 0 the
+compactor locks only the chains of entry 0, whose tag tail is valid unless
+it was claimed in the FIFO, and then the lock writes no head. Only the
+timing of one append or one reclaim can move, which no interface bound
+covers.
+
+Mutant 6. Bits 23 and 24 of a pointer word (``unlinked``) are set only by
 the append of a header that was claimed in the FIFO, together with its
 tombstone bit, and that append writes both next pointers unset. Such an
 entry is linked into no chain. An inner splice rewrites only a predecessor
 that its walker read unclaimed, and the bank engine keeps both bits through
 every read-modify-write. ``pointer[21]`` is therefore 0 whenever
 ``unlinked[1]`` is 1, and the tag head decision under the lock,
-``pointer[21] && !tag_head_past``, is the same with the term stuck at 1. The
-argument was made on the RTL of 514853c, whose compactor, append unit and
-banks are those of 24be1dc, with a probe that found no lock grant at which
-the two decisions differ.
+``pointer[21] && !tag_head_past``, is the same with the term stuck at 1.
+The decision after the locked read (line 398) keeps the term.
 
-Mutant 7. A pending bit of a link entry is set only in the edge that writes
+Mutant 29. A pending bit of a link entry is set only in the edge that writes
 the entry valid, and the entry is retired only when each pending bit is
 clear or clears in that edge. A pending bit therefore implies a valid entry,
-and the valid term of the lock block changes nothing in any reachable state.
-``make proof-link-pending`` proves that invariant by k-induction over the
-append unit with free inputs, and it passes on the RTL of 03d0a3e. The
-check's own proof does not show the mutant equivalent.
+and both terms of the lock block take a pending bit, so the valid term
+changes nothing in any reachable state. ``make proof-link-pending`` proves
+that invariant by k-induction over the append unit with free inputs, and it
+passes on the RTL of 9b2d298. The check's own proof does not show the mutant
+equivalent.
 
-Mutant 10. With bit 7 of the scrub word held at 1 the scrub visits the tag
-memory's head words only. Before the 20-bit sequence wrap a stale source
-head word lies outside every search's window, so it reads as an empty chain
-just as a zero word does, and only the timing of the scrub's locks moves,
-which the interface does not bound. After the wrap a dormant chain's stale
-head names a sequence number that is back in the log, and a copy of the RTL
-of 03d0a3e with the scrub held on the tag memory fails ``wrap`` at seed 1
-with 9 errors, the revival probes missing their headers, while the RTL
-passes it. ``make signoff`` runs ``wrap`` and fails when it fails. The
-sign-off bench does not run it, because it needs 2^20 appends (about
-5,300,000 cycles).
+Mutant 91. ``snoop_hit`` takes the append unit's head write of the walker's
+chain, ahead of its snapshot, as the chain's new start. Held to valid in
+walker 8, it takes the append unit's last link registers in every cycle, so
+after the chain's last header G was claimed and reclaimed walker 8 reads G's
+sequence number as a head write. On an empty head it then hops to G, finds
+its next pointer unset and ends as a miss, while the header F that the
+search waits for is still on its way to its head write.
+``empty-chain-head-write`` (Runs) places that case in 8 rounds, and the
+receive of F misses in those accepted 2 or 3 edges after F. The ``append``
+run ends in ``BENCH FAIL`` at seeds 1 to 3, and ``claimed-append`` of
+``pending`` also fails at seeds 2 and 3.
 
-Mutant 17. Bit 9 of the two's complement picks walker 9 when it is the
-lowest masked request of the FIFO query arbiter. Held at 0, a cycle in which
-walker 9 is the only query request above the last winner grants nothing and
-clears the mask, and the next cycle grants the lowest request, walker 9 if it
-is still the only one. A query of walker 9 can therefore wait one cycle
-more. Queries run only while appends are stalled, and no interface bound
-covers their timing. No run was made on the mutant outside the sign-off
-check.
+Mutant 94. On a query that finds nothing, walker 9 loads its target and
+position with the query's sequence number and marks its current entry fresh,
+in the edge that moves it to the done state. The ordering check reads the
+position of active walkers only, and a walker's target only for its own claim
+request, which follows a reload of the target. The fresh mark lasts one
+cycle and is read only in the claim state and in an evaluation. The probe
+found walker 9 ending such queries in ``full`` at each seed.
 
-Mutant 98. With bit 1 of bank 1's recent-word valid flags held at 0, every
-word but the newest one shifts in invalid, so a tombstone, link or splice
-update in bank 1 reads its row where a recent word would have served it.
-The merge then takes the word from the SRAM, which holds the same value,
-so only bank 1's port use grows. No run was made on the mutant outside the
-sign-off check.
+Mutant 98. The valid bits of the recent pointer words shift up from bit 0,
+so with bit 1 held at 0 bits 2 to 7 are filled from it and only the newest
+word of bank 1 is ever valid. A link or tombstone on any other row of the
+list then reads its pointer word and merges the update in the cycle after
+the read, as for a row outside the list. The macro holds the same word as
+the list (Microarchitecture, Bank controller), so every write carries the
+same data and no result changes. Each such update costs one more port cycle
+and two more engine cycles. Links and tombstones give at most three such updates
+in bank 1 for every four appends, because a bank-1 entry takes at most one
+source link, one tag link and one tombstone. That is six more engine cycles
+of the sixteen that four appends have at the rate limit, and inner splice
+rewrites add one update for each claim behind a live entry. The append rate checks stay within 4 cycles
+on the mutant. At seeds 1 to 3 ``R2-dense-chains`` gives 3.385, 3.623 and
+3.470 cycles against 2.900, 2.807 and 2.995 on the RTL, and ``R2`` in
+``workload`` gives 3.471 against 2.919 at seed 1. No check was written that
+takes the mutant beyond the limit while the RTL stays well within it.
 
-Mutant 103. ``walk_done`` stops the position load in the evaluation that
+Mutant 104. ``walk_done`` stops the position load in the evaluation that
 ends a chain walk. Held to load, the position takes the end position as the
-walker moves to its last state. A walker that ends a chain walk goes to the
-done state, where it is not active, and the ordering check reads positions
-of active walkers only, so the loaded value is never used before the next
-load of the walker. The argument is from the RTL, without a run on the
-mutant.
+walker moves to the done state, where it is not active. The ordering check
+reads positions of active walkers only, and the next load of the walker
+loads the position again, so the value is never used. The probe found the
+term differing in ``workload``, ``append``, ``compact`` and ``random``.
 
-Mutants 94 and 108. Mutant 94 loads walker 9's target and position with the
-query's sequence number on a miss, in the edge that ends the search, and the
-ordering check reads neither for a walker that is not active. Mutant 108
-loads walker 7's header register after a query that finds nothing. The
-walker then finishes as a miss, the result unit sends a zero header for a
-miss, and every path to a match loads the register again first. Both
-arguments were made on the RTL of e5871d2, where the logs of the thirteen
-runs at seeds 1 to 4 and of ``wrap`` equal those of the RTL line for line.
-The walker's later changes (81ac03d, c83b473 and 24be1dc) touch neither
-term.
-
-Mutant 101. ``relock_done`` lets an entry whose heads were written before a
-guard retry advance as soon as the lock is granted again. With it held at
-0, the grant after the retry takes the path of a first lock. The entry is
-settled, so its heads are decided again from the same pointer and the same
-oldest sequence number, and the head writes repeat the values already
-written or move a head back to the entry's next entry, which is still in
-the log with only tombstones before the spliced head. That costs a
-head-write cycle, and hops, in a reclaim that has already waited out the
-guard, which no interface bound covers. The argument was made on the RTL of 514853c, whose
-compactor is that of 24be1dc, where the twelve sign-off runs passed on the
-mutant at seed 1. No proof of equivalence at the ports was made.
+Mutant 109. On a query that finds nothing, walker 7 also loads its header
+register, and its wildcard key fields, from the query's output. The walker
+then finishes as a miss, and the result unit sends a zero header for a miss.
+Every path to a match loads the header register again first, and the next
+load of the walker loads the key fields. The upper sequence bits that the
+same edge loads are read only for a pending claim, which loads them again.
 
 The earlier draws and the faulty copies behind these arguments are given in
 the Verification record (``runs/verification_record.rst``).
