@@ -474,18 +474,20 @@ Append rate review
 ------------------
 
 These cases are inputs of the sustained receive workload on which the RTL of
-15a01b8 missed one append every four cycles. Each is now a part of the
-``workload`` run (Verification, Sustained receive workload), and the table
-gives the cycles an append over the part's measured appends. The figures of
-15a01b8 are from the testbench of 0562175 without the internal watch, whose
-signals that RTL does not have, and those of the fix from commit 03d0a3e, both
-at ``+seed=1`` and 10 walkers unless a row says otherwise. Two causes were
-found in the RTL. Every receive in flight walked each entry that older
-receives were claiming, about one hop per older receive, so the pointer banks
-saturated at 24 walkers. And an append whose chain did not recur within 8
-appends cost the busier bucket memory four accesses (tail read, tail write,
-search start and the oldest end's head write), which left no room in four
-cycles for the splicer.
+15a01b8 (A1 to A5) or of b33951c (A11 to A15) missed one append every four
+cycles, and the faults and costs that their fixes brought. Each input is now
+a part of the ``workload`` run (Verification, Sustained receive workload),
+and the table gives the cycles an append over the part's measured appends.
+The figures of 15a01b8 are from the testbench of 0562175 without the
+internal watch, those of b33951c from the testbench of a0287cb, and those of
+the present fix from the RTL of a17571c, all at ``+seed=1`` and 10 walkers
+unless a row says otherwise. The causes found in the RTL: every receive in
+flight walked each entry that older receives were claiming, about one hop per
+older receive; an append whose chain did not recur within 8 appends cost the
+busier bucket memory four accesses; the compactor's reads waited behind hops
+and appends while the oldest end paced the appends; and an append whose tail
+was the oldest entry waited for the compactor's reclaim, which on a short log
+put the appends in step with the claims.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +509,8 @@ cycles for the splicer.
        (Microarchitecture, Ordering check), a hop read is granted to every
        walker on the same row (Bank controller), and a chain walk holds its
        read ahead while its claim waits (Search pipeline).
-     - ``append-one-key`` and ``append-one-key-receives``: 3.000 cycles and
-       a result every 2.998 cycles, and 3.001 and 2.998 at 24 walkers
+     - ``append-one-key`` and ``append-one-key-receives``: 3.058 cycles and
+       a result every 3.253 cycles, and 3.058 at 24 walkers
    * - A2
      - 33 keys in turn, each receive by key naming the header 900 before it,
        the oldest live entry of the log: 4.383 cycles.
@@ -516,25 +518,24 @@ cycles for the splicer.
      - Each tail is taken by one read-first swap in the prepare stage in
        place of a tail read and a tail write, which leaves three accesses
        per append (Microarchitecture, Append, and Specification, Append
-       rate). The figures beside are from 03d0a3e, whose tail table in the
-       append unit left two. The bank engine starts its next update in the
+       rate). The bank engine starts its next update in the
        cycle in which its write is granted, and an inner splice that has
        waited 8 cycles ranks above appends.
-     - ``append-33-keys`` and ``append-33-keys-receives``: 2.812 cycles,
-       a result every 3.003 cycles
+     - ``append-33-keys`` and ``append-33-keys-receives``: 3.082 cycles,
+       a result every 3.362 cycles
    * - A3
      - The same by tag: 4.334 cycles.
      - serious
      - As A2.
-     - ``append-33-keys-tag`` and ``append-33-keys-tag-receives``: 2.931
-       and 3.118 cycles
+     - ``append-33-keys-tag`` and ``append-33-keys-tag-receives``: 3.018
+       and 3.304 cycles
    * - A4
      - A random key per header, each receive by key naming the header 900
        before it: 4.505 cycles.
      - serious
      - As A2.
      - ``append-random-keys-900`` and ``append-random-keys-900-receives``:
-       3.253 and 3.608 cycles
+       3.485 and 3.485 cycles
    * - A5
      - 16 keys in turn, a receive by source of the oldest header not yet
        named every 4 cycles: 4.087 cycles with 65 receives held back, and on
@@ -542,17 +543,17 @@ cycles for the splicer.
      - serious
      - As A2.
      - ``append-16-keys``, ``append-16-keys-second-context`` and their
-       ``-receives`` checks: 3.213 and 2.624 cycles, none held back
+       ``-receives`` checks: 3.080 and 2.394 cycles, none held back
    * - A6
      - The second-context part of A5 measures exactly 4.000 cycles at
        ``+seed=6`` on commit 0562175, the pace of its receives, against
        2.623 and 2.624 at the other seeds 1 to 8.
      - moderate
      - The ordering check's finding on an older claim of a slot is
-       registered (RTL of d77d49c). From that RTL on the part measures
-       2.624 cycles at ``+seed=6``, and on commit 03d0a3e 2.623 to 2.624 at
-       seeds 1 to 8. How the earlier finding held the part at the receives'
-       pace was not examined.
+       registered (RTL of d77d49c). From that RTL on the part measured
+       2.624 cycles at ``+seed=6``. How the earlier finding held the part
+       at the receives' pace was not examined. See A15 for the same pace
+       from another cause.
      - ``append-16-keys-second-context`` at ``+seed=1`` to 8
    * - A7
      - The tail table and the held read ahead raised the cells from 62,276
@@ -560,19 +561,24 @@ cycles for the splicer.
        floorplan check counts 56.55% starting utilization in the frozen
        core on that RTL, against 51.27% on 15a01b8.
      - moderate
-     - Open, listed as ``floorplan_utilization`` in ``signoff/pending``.
-       The tails are kept in the bucket memories, and the RTL of b956922
-       has 62,948 cells and 7,849 um2.
+     - The tails are kept in the bucket memories again, taken by a swap.
+       The RTL of a17571c has 62,612 cells and 7,864 um2 and starts at
+       51.21%. The miss of the plan's 48% stays open, listed as
+       ``floorplan_utilization`` in ``signoff/pending``.
      - ``make synth``, ``make place`` and ``make check-floorplan`` on
-       03d0a3e and on 15a01b8, ``make synth`` on b956922
+       03d0a3e, 15a01b8 and a17571c
    * - A8
      - After placement the worst setup slack at SS with ideal clocks is
        14.3 ps on the RTL of 479f2c1, within bank 0's engine, and was 7.9 ps
        on 0562175 from walker 5's state register to walker 8's ``dead``
        flag, against 63.1 ps on 15a01b8.
      - moderate
-     - Open. The figures are from placement only.
-     - ``make place`` and ``make timing`` on 479f2c1, 0562175 and 15a01b8
+     - On the RTL of a17571c the placed worst is 1.7 ps, from the
+       dispatch's wait register to the append unit's prepare header, and
+       routing leaves the core clock's worst ends at the splicer's claim
+       entries with 54.8 ps after the hold ECO stage. Open at placement.
+     - ``make place`` and ``make timing`` on 479f2c1, 0562175, 15a01b8 and
+       a17571c
    * - A9
      - The append unit's tail table kept 12 sequence bits per chain, and
        its test would take a tail 2,049 sequence numbers below the new entry
@@ -595,7 +601,65 @@ cycles for the splicer.
      - A splicer head access that has waited 8 cycles ranks above appends
        at the bucket memories. On commit 03d0a3e the run passes at
        ``+seed=1`` to 8, and the random-key part measures 3.581 cycles at
-       ``+seed=8``. At 8 walkers ``append-colliding-keys`` still
-       fails, because the log fills on that pattern and has room in 159 of
-       its 359 intervals (open, Microarchitecture, Open items).
+       ``+seed=8``. On the RTL of a17571c ``append-colliding-keys`` passes
+       at 8 walkers, with room in 359 of 359 intervals.
      - ``workload`` at ``+seed=1`` to 8, ``make bench-walkers``
+   * - A11
+     - 128 keys in turn, each receive by key naming the header 60 before it,
+       started on the tombstones of the new-key part: 4.499 cycles, the log
+       full in most cycles with at most 61 headers unclaimed. The
+       compactor's reads waited behind hops and appends, and every search
+       stepped over about seven claimed entries of its chain.
+     - serious
+     - A compactor read ranks above tombstones after one waiting cycle and
+       above appends after two, and reads the entry after its read-ahead
+       one in the cycle in which the read-ahead words return
+       (Microarchitecture, Bank controller and Compactor).
+     - ``append-128-keys`` and its ``-receives`` check: 3.206 cycles, a
+       result every 3.203 cycles
+   * - A12
+     - A new key for every header, each receive by tag naming the header 8
+       before it: 4.331 cycles, and 4.883 run after the 128 keys; 4.539 and
+       5.018 at 24 walkers. The link table was full in most cycles.
+     - serious
+     - As A11, with the tail swap (A2), which keeps the append unit's head
+       writes ahead of the next swap.
+     - ``append-new-keys-tag``, ``append-new-keys-tag-after-128-keys`` and
+       their ``-receives`` checks: 3.335 and 3.299 cycles, 3.618 and 3.519
+       at 24 walkers
+   * - A13
+     - 2 keys in turn, receives by tag 20 behind or by source 8 behind:
+       4.623 and 4.619 cycles at 24 walkers. Twelve receives in flight on
+       each chain stepped over the entries that the older ones claimed, at
+       12.6 hop grants a claim.
+     - serious
+     - At most 6 searches walk one chain; a search beyond that waits in the
+       dispatch's wait register and holds the requests behind it
+       (Microarchitecture, Request and header flow control).
+     - ``append-2-keys-tag`` and ``append-2-keys-source``: 3.334 and 3.334
+       cycles at 24 walkers, 3.591 and 3.649 at 10; the watch's chain limit
+       check
+   * - A14
+     - A claim given up to an older claim of its entry, killed in the cycle
+       that broadcasts a claim of the next entry, took that next entry as
+       live from its read ahead, so one header was returned to two receives
+       (a probe of h1, a receive of h1 by tag, then receives of h0 and h2
+       by source 1 to 4 edges apart).
+     - serious
+     - The kill folds that broadcast into the next entry's dead bit (RTL of
+       b33951c, Microarchitecture, Search pipeline).
+     - ``give-up-next-claimed`` in the ``order`` run, which fails on the
+       walker of 970fb8b at 8, 10 and 24 walkers
+   * - A15
+     - With tails taken by a swap, 16 keys in turn ran at exactly 4.000
+       cycles, and 4.001 at 16 walkers: on a short log every tail was the
+       oldest entry, the compactor locked its chain first, and each append
+       waited for the reclaim that the next receive allowed.
+     - serious
+     - The compactor's lock waits for appends in the prepare and tail
+       stages whose tail is the oldest entry or has not yet returned
+       (Microarchitecture, Chain-index locks). Dropping such a tail instead
+       was tried and lost entries, because a search standing at the claimed
+       tail never saw the new head.
+     - ``append-16-keys`` and ``append-16-keys-second-context``: 3.080 and
+       2.394 cycles at every walker count
