@@ -658,8 +658,6 @@ put the appends in step with the claims.
      - serious
      - The compactor's lock waits for appends in the prepare and tail
        stages whose tail is the oldest entry or has not yet returned
-       (Microarchitecture, Chain-index locks). Dropping such a tail instead
-       was tried and lost entries, because a search standing at the claimed
-       tail never saw the new head.
+       (Microarchitecture, Chain-index locks).
      - ``append-16-keys`` and ``append-16-keys-second-context``: 3.080 and
        2.394 cycles at every walker count

@@ -13,7 +13,7 @@ ASAP7 at 800 MHz with ten fakeram macros in a row along its north edge. It is
 delivered in two revisions: the base revision, and an ECO revision with
 tighter request and result budgets and the result pins on the north edge.
 
-![Placement of run r18: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r18_placement.png)
+![Placement of run r19: standard cells coloured by unit, each bank controller in its own colour, the macro row and the pins](runs/r19_placement.png)
 
 ## Targets and results
 
@@ -53,63 +53,68 @@ command's function checks in run r18, the same in both configurations.
 
 ## Status
 
-The RTL of 03d0a3e (72,221 cells after synthesis) is laid out in both
-revisions, and run r18 failed only the sign-off `routing` check in each,
-with its figures in `runs/signoff.csv`. That miss and the starting
-utilization stand in `signoff/pending`. The last release is release 5
+The RTL of a17571c (62,612 cells after synthesis) is laid out in both
+revisions, and run r19 @R19RESULT@, with its figures in
+`runs/signoff.csv` and `runs/r19_record.rst`. The starting utilization
+stands in `signoff/pending`@PENDINGMORE@. The last release is release 5
 (commit d0fe085, `runs/rel5_release.rst`), of the earlier netlist of
-24be1dc, whose sustained append rate missed the inputs below; no release was
-made of 03d0a3e. `make test` passed on a fresh clone of 18500f6 (4 passed),
-whose RTL, flow and views are those of 7db6867; the commits after it change
-documents, run records and `signoff/pending` only.
+24be1dc; no release was made of the present RTL. @MAKETEST@
 
 Closed:
 
-- Sustained append rate (Interface, Performance) on the inputs that missed
-  it: one key with a receive queued by every header from the 21st on runs
-  at 3.000 cycles an append (4.955 before) at 10 walkers and at 24, 33 keys
-  with each receive naming the header 900 before at 2.812 by key and 2.931
-  by tag (4.383 and 4.334), a random key at 3.253 (4.505), and 16 keys on a
-  second context at 2.624 (4.727), each with its receives returning a
-  result at least every 4 cycles. Each is a part of the `workload` run with
-  a check that fails on the RTL of 15a01b8, and the figure that sign-off
-  reads is the worst of the 17 parts. The fix: a tail table in the append
-  unit in place of the bucket tail rows, shared hop reads, claims given up
-  to an older claim of the same slot, a held read ahead, the bank engine's
-  chained updates, and splicer accesses ranked above appends once they have
-  waited 8 cycles (`runs/r18_record.rst`, Specification, Budgets).
+- A header returned to two receives. A claim given up to an older claim of
+  the same entry could be killed in the cycle that broadcasts a claim of the
+  next entry, and the walker then took that entry as live from its read
+  ahead. The walker now folds that broadcast into the next entry's dead bit.
+  `give-up-next-claimed` in the `order` run offers a probe and three
+  receives that meet on one source chain, 1 to 4 edges apart, behind 0 to 3
+  entries, in 512 rounds, and fails on the walker of 970fb8b at 8, 10 and 24
+  walkers.
+- Sustained append rate (Interface, Performance) on the workload's 22 parts,
+  the five new ones among them (128 keys 60 behind, a new key for every
+  header by tag 8 behind before and after the 128 keys, 2 keys by tag 20
+  behind and by source 8 behind). At seed 1 the worst part runs at 3.649
+  cycles an append at 10 walkers, 3.670 at 8, 3.520 at 16 and 3.708 at 24, and
+  3.488 to 3.708 at seeds 1 to 4 over those counts, each part with its
+  receives returning a result at least every 4 cycles. Each new part fails on
+  the RTL of b33951c. The fixes: tails back in the bucket memories' upper
+  rows, taken by one read-first swap a memory; the append unit's head writes
+  ahead of the next swap; the compactor's reads ranked above tombstones and
+  appends once they have waited and its second read issued as the first
+  returns; at most 6 searches on one chain, with a wait register in the
+  dispatch; and appends in the prepare stage blocking the compactor's lock
+  like those in the tail stage.
 - No latency, hop-rate or ordering figure got worse: first hit 8, further
-  hops 2, hops per bank 1.011, piles of six equal receives in 8 to 18 edges.
-- Both revisions of the netlist of 03d0a3e laid out, with the ECO revision
-  at 0.45% of its instances changed in three rounds, its clock tree frozen,
-  equivalence and derate evidence on its worst paths. Every script in
-  `eco/` builds the ECO revision; none is left out of the flow.
+  hops 2, hops per bank 1.011.
+- Starting utilization back to 51.21% (56.55% on 03d0a3e, 51.27% before it):
+  the tail table's 3,328 flops are gone.
+- Routing markers: the hold ECO stage and each ECO round move the cells at a
+  router marker a site away and route their nets again
+  (`flow/route_markers.tcl`). @ROUTING@
+- Specification, Budgets: the splicer's bucket accesses rank below appends
+  until they have waited 8 cycles.
 
 Open:
 
-- Routing: 4 markers on M2 (Lef58EolKeepOut and Lef58SpacingEndOfLine)
-  between a wire of `u_ingress._03091_` and a flop's pin, left by the hold
-  ECO stage's incremental route in both revisions, so sign-off fails on
-  `routing` and the block is not signed off. Ripping up the named nets and
-  routing them again three times left them (`runs/r18_record.rst`).
-- At 8 walkers `make bench-walkers` fails on `append-colliding-keys`: the
-  log fills on that pattern and has room in 159 of its 359 intervals, under
-  the half that the check needs, while the pattern runs at 2.961 cycles an
-  append over all of them.
-- The bucket memories' rows 128 to 255 are unused, and the append unit
-  holds the chains' tails in 3,328 flops. The tail table's case at an
-  epoch's first entry is closed in the RTL but reached by no check.
-- The random-key part with a receive 8 headers behind runs at 3.726 cycles
-  (3.609 on 15a01b8), under its limit.
-- Neither protocol model holds the tail table, the shared hops, the give-up
-  to an older claim, the held read ahead or the splice ages (Protocol
-  models chapter).
 - Starting utilization: the floorplan check counts the cells that
   placement receives, after every DFFHQNx* flop is swapped for the 0.27 um
-  wider SDFHx* scan flop. The netlist of 03d0a3e starts at 56.55% of the
-  frozen core (53.11% before the swap), outside the band of 47.5% to 48.5%,
-  with the tail table and the held read-ahead words. No area was recovered,
-  and the miss is listed in `signoff/pending`.
+  wider SDFHx* scan flop. The netlist of a17571c starts at 51.21% of the
+  frozen core, outside the band of 47.5% to 48.5%, and the miss is listed
+  in `signoff/pending`.
+- The append intervals of the patterns with room in the log are 2.6 to 3.1
+  cycles at seeds 1 to 4 (about 2 on the RTL with the tail table), within
+  the limit of 4: every append takes a swap on both bucket memories and the
+  compactor's reads rank above appends once they have waited.
+- The `order` run fails at 8 walkers (`probe-then-receive` wants two
+  receives accepted in consecutive cycles, and `ages-wrap` finds no round
+  that held a claim back), as it does on the RTL before these changes; the
+  run's checks assume 10 walkers.
+- `give-up-next-claimed` catches the fault in 2 of its 64 offer patterns, so
+  a timing change of a cycle or two could move the case out of its grid.
+- Neither protocol model holds the tail swap, the chain limit, the shared
+  hops, the give-up to an older claim, the held read ahead or the splice
+  ages (Protocol models chapter).
+@MUTANTS@
 - Both protocol models hold the walkers' read ahead and the log claims' head
   reads, and the message model fails, as it must, with the read ahead's
   snapshot test taken out. The pipeline model finds no error without that
@@ -120,32 +125,31 @@ Open:
   `pipeline_splice_three_slots` and `pipeline_inner`, where a lone search
   loses a cycle beyond its latency limit (doc/model.rst), and passes every
   other run.
-- Mutation survivors of r18's draw: 5, 7, 10 and 17 over all modules and
-  94, 98, 101, 103 and 108 in control logic, each argued in the
-  Verification chapter (Mutation results); 10 is caught only by `wrap`,
-  outside the sign-off list, and 17, 98 and 103 were argued without a run
-  on the mutant.
 - The register port chapter allows `csr_ack` within four `csr_clk` edges
   of a core reset, while `reset-core-read-reload` and the older
   `reset-core-register-sweep` hold it to three, which the RTL meets at the
   ratios they run.
-- The read-hold check of a core reset runs in the watch build only, so the
-  sign-off bench, gate-level runs and mutants do not see a mixed
-  `read_hold` load.
+- The read-hold, tail, chain limit and live-window checks run in the watch
+  build only, so the sign-off bench, gate-level runs and mutants do not see
+  them. The live-window check does not cover the ordering check's 12-bit
+  compares. The M25 check and the first form of M27 cannot fail at the
+  ports (doc/model.rst). The walker ladder's log walk on walker 0 passes up
+  to 4 edges slow. Searches hopping one bank pair in consecutive cycles can
+  each lose cycles on any hop to an append, tombstone or compactor access
+  that their hops have delayed. The scrub race checks reach their rows by
+  forcing the scrub's word and timer in the watch build
+  (doc/verification.rst).
 - The hand-off SPEF is still written from the router's own extraction,
   which reads SRAM input hold about 4 ps better than the sign-off command's.
 - Claimed entries behind a live entry of the chain that the claim's search
   did not walk are not spliced, and more than eight claims behind live
   entries plus more than 16 other claims before a front entry's own claim
   still leave tombstones.
-- The live-window check runs in the watch build only, and does not cover the
-  ordering check's 12-bit compares. The M25 check and the first form of M27
-  cannot fail at the ports (doc/model.rst). The walker ladder's log walk on
-  walker 0 passes up to 4 edges slow. Searches hopping one bank pair in
-  consecutive cycles can each lose cycles on any hop to an append, tombstone
-  or compactor access that their hops have delayed. The scrub race checks
-  reach their rows by forcing the scrub's word and timer in the watch build
-  (doc/verification.rst).
+
+No script or patch of an earlier ECO or metal change is left unused: the
+hold ECO stage (`flow/eco_hold.tcl`) and every script in `eco/` build the
+present layout, and the marker repair (`flow/route_markers.tcl`) runs in
+both, where it found no marker to move in run r19.
 
 ## Running it
 
