@@ -186,8 +186,11 @@ gives up an entry that an older search is claiming as soon as it reaches it,
 and a hop read serves every walker that asks for the same row in that cycle,
 because the crossbar returns the bank's words to every walker. Equal receives
 that step together over claimed entries therefore cost one read where they
-meet. The workload run checks the append rate with these rules at 8, 10, 16
-and 24 walkers (Verification, Sustained receive workload).
+meet. At most 6 searches walk one source or tag chain at a time, so the
+claims of one chain cost no more hops at 24 walkers than at 10, and a
+compactor read that has waited ranks above tombstones, appends and, after 4
+cycles, hops. The workload run checks the append rate with these rules at
+8, 10, 16 and 24 walkers (Verification, Sustained receive workload).
 
 Latency
 ~~~~~~~
