@@ -185,9 +185,9 @@ check fails when an operand lies outside the window or when the walker's
 answer differs from the 20-bit one. A position that M5 lets fall behind the
 oldest end is not compared by the walker in those states, and the ordering
 check's compares are not covered. The watch prints the number of compares
-checked. On the RTL of 03d0a3e none fails in the thirteen runs at seeds 1 to
-8 (432,042 compares over the thirteen at seed 1) or in ``wrap`` at seed 1
-(13,384,380 compares across the 20-bit wrap).
+checked. On the RTL of a17571c none fails in the thirteen runs at seeds 1 to
+4 (559,320 compares over the thirteen at seed 1) or in ``wrap`` at seed 1
+(13,229,920 compares across the 20-bit wrap).
 
 It is part of the watch, because the sign-off command's bench may not reach
 inside ``dut`` and is also built against the netlists, which have no walker
