@@ -1256,68 +1256,66 @@ counterexample in the Protocol models chapter.
 Mutation results
 ----------------
 
-The sign-off mutation check on the RTL of 9b2d298 (commit 7399722) drew 30
-mutants over all modules and 20 in control logic.
+The sign-off mutation check of run r19, on the RTL of a17571c (commit
+872ecf6), drew 30 mutants over all modules and 20 in control logic, the
+same draw in both configurations. It set one mutant aside by its own rule
+and drew another in its place, and counted one that hung as caught.
 
 ================  ========  ====
 Mutants           Caught    Bar
 ================  ========  ====
-all modules       27 of 30  85%
-control logic     15 of 20  70%
+all modules       26 of 30  85%
+control logic     16 of 20  70%
 ================  ========  ====
 
-Eight mutants survived the draw. Mutant 91 is caught by
-``empty-chain-head-write`` in the ``append`` run, which was added after the
-draw. None of the other seven changes a result that the sign-off runs can
-see.
+Eight mutants survived the draw. Mutant 10 is caught by the ``wrap`` run,
+which ``make signoff`` runs and the sign-off command does not. None of the
+other seven changes a result that the sign-off runs can see.
 
 ======  =======  ==============================================  ====================================
 Mutant  Set      Change                                          Outcome
 ======  =======  ==============================================  ====================================
 5       all      ``tag_live`` stuck at 1 in ``tag_on_oldest``    not shown at the ports, timing of an
-                 of ``u_append`` (``umq_append.v``, line 215)    append at oldest sequence 0 only
+                 of ``u_append`` (``umq_append.v``, line 219)    append at oldest sequence 0 only
 6       all      ``!unlinked[1]`` stuck at 1 in ``tag_pending``  equivalent at the ports, argued
                  of ``u_compact`` (``umq_compact.v``, line 379)
+10      all      bit 7 of ``u_bucket.scrub_word`` stuck at 1 at  caught by ``wrap``, shown only
+                 the netlist's flop (``umq_bucket.v``)           after the 20-bit sequence wrap
 29      all      ``entry_valid[5]`` stuck at 1 in the lock       equivalent, proved by
                  block ``link_tag_block`` of ``u_append``        ``make proof-link-pending``
-                 (``umq_append.v``, line 515)
-91      control  ``snoop_source_valid`` stuck at 1 in walker     caught by ``append``,
-                 8's ``snoop_hit`` (``umq_walker.v``, line 247)  ``empty-chain-head-write``
+                 (``umq_append.v``, line 535)
 94      control  walker 9's ``query_found`` stuck at 1 in        equivalent at the ports, argued
                  ``query_match`` (``umq_walker.v``, line 416)
 98      control  ``u_bank1.recent_valid[1]`` stuck at 0 at the   not shown at the ports, reads that a
-                 netlist's flop (``umq_bank.v``, line 399)       recent word would have saved
+                 netlist's flop (``umq_bank.v``)                 recent word would have saved
 104     control  ``!eval_continue`` stuck at 0 in walker 9's     equivalent at the ports, argued
                  ``walk_done`` (``umq_walker.v``, line 433)
 109     control  walker 7's ``query_found`` stuck at 1 in        equivalent at the ports, argued
                  ``capture_query`` (``umq_walker.v``, line 169)
 ======  =======  ==============================================  ====================================
 
-Each survivor was applied to a copy of ``rtl/`` outside the repository. The
-walker mutants take a walker index parameter, so that only the named walker
-changes, and mutant 98 takes a parameter of ``umq_bank`` set for ``u_bank1``
-alone. A probe in each copy printed the cycles in which the mutated term
-differs from the RTL's. The thirteen sign-off runs were run on each copy in
-the simulator without ``UMQ_WATCH``, at seeds 1 to 3, with the testbench
-that adds ``empty-chain-head-write``. A log equal to the RTL's is equal line
-for line, cycle counts and rest times included.
+Each survivor was applied to a copy of the RTL of a17571c outside the
+repository. The walker mutants take a walker index parameter, so that only
+the named walker changes, and mutant 98 takes a parameter of ``umq_bank``
+set for ``u_bank1`` alone; the two flop mutants hold the flop's output, so
+that its own next state reads the held bit too. The thirteen sign-off runs
+and ``wrap`` were run on each copy and on the RTL in the simulator without
+``UMQ_WATCH``, with the testbench of 872ecf6. A log equal to the RTL's is
+equal line for line, cycle counts and rest times included.
 
-======  ========================================  ========================================
-Mutant  Term differs from the RTL's               Thirteen runs at seeds 1 to 3
-======  ========================================  ========================================
-5       in every run, in the first appends after  39 logs equal to the RTL's
-        reset, but never where it changes a
-        retry or a lock grant
-6       never                                     39 logs equal to the RTL's
-29      never                                     39 logs equal to the RTL's
-91      in every run                              ``append`` fails at each seed,
-                                                  ``pending`` at seeds 2 and 3
-94      in ``full`` at each seed                  39 logs equal to the RTL's
-98      in every run                              all pass, figures and rest times differ
-104     in ``workload``, ``append``, ``compact``  39 logs equal to the RTL's
-        and ``random``
-109     in ``full`` at each seed                  39 logs equal to the RTL's
-======  ========================================  ========================================
+======  ========================================================================
+Mutant  Thirteen runs and ``wrap``
+======  ========================================================================
+5       seed 1: 14 logs equal to the RTL's
+6       seed 1: 14 logs equal to the RTL's
+10      seeds 1 to 3: the thirteen runs pass, 16 of their 39 logs differ from
+        the RTL's in figures and rest times; ``wrap`` fails at each seed
+29      seed 1: 14 logs equal to the RTL's
+94      seed 1: 14 logs equal to the RTL's
+98      seed 1: all pass, every log differs in figures and rest times
+104     seed 1: 14 logs equal to the RTL's
+109     seed 1: 14 logs equal to the RTL's
+======  ========================================================================
 
 Mutant 5. ``tag_on_oldest`` tells that the staged append's tag tail is the
 log's oldest entry. It feeds only the compactor retry rule (``tag_retry``) and
@@ -1355,28 +1353,32 @@ clear or clears in that edge. A pending bit therefore implies a valid entry,
 and both terms of the lock block take a pending bit, so the valid term
 changes nothing in any reachable state. ``make proof-link-pending`` proves
 that invariant by k-induction over the append unit with free inputs, and it
-passes on the RTL of 9b2d298. The check's own proof does not show the mutant
+passes on the RTL of a17571c. The check's own proof does not show the mutant
 equivalent.
 
-Mutant 91. ``snoop_hit`` takes the append unit's head write of the walker's
-chain, ahead of its snapshot, as the chain's new start. Held to valid in
-walker 8, it takes the append unit's last link registers in every cycle, so
-after the chain's last header G was claimed and reclaimed walker 8 reads G's
-sequence number as a head write. On an empty head it then hops to G, finds
-its next pointer unset and ends as a miss, while the header F that the
-search waits for is still on its way to its head write.
-``empty-chain-head-write`` (Runs) places that case in 8 rounds, and the
-receive of F misses in those accepted 2 or 3 edges after F. The ``append``
-run ends in ``BENCH FAIL`` at seeds 1 to 3, and ``claimed-append`` of
-``pending`` also fails at seeds 2 and 3.
+Mutant 10. The scrub visits the 512 words of the two bucket memories in
+turn, bit 8 choosing the memory and bits 0 to 7 the row, and zeroes a word
+whose valid bit is set and whose sequence number lies outside the live
+window (Microarchitecture, Bucket controller). With bit 7 held at 1 it
+visits only rows 128 to 255, the tail rows, twice as often, and never a
+head row. A head word left behind by its chain's last reclaim names a
+sequence number behind the oldest end, which every search and append reads
+as an empty chain until the 20-bit sequence number comes round again. In
+the thirteen runs, which end long before that, only the scrub's timing
+moves, at about one word every 513 cycles. In ``wrap``, receives of the
+headers with sequence numbers 1 to 4 past the wrap miss (``id 0 op 1:
+expected found 1 ... got found 0``) at seeds 1 to 3, which is what stale
+head words that the wrap brings back into the live window would give. The sign-off runs cannot reach the wrap in their length, so the
+mutant stays a survivor of the draw (Not covered).
 
 Mutant 94. On a query that finds nothing, walker 9 loads its target and
 position with the query's sequence number and marks its current entry fresh,
 in the edge that moves it to the done state. The ordering check reads the
 position of active walkers only, and a walker's target only for its own claim
 request, which follows a reload of the target. The fresh mark lasts one
-cycle and is read only in the claim state and in an evaluation. The probe
-found walker 9 ending such queries in ``full`` at each seed.
+cycle and is read only in the claim state and in an evaluation. On the RTL
+of 9b2d298 a probe in the mutated copy found walker 9 ending such queries in
+``full`` at seeds 1 to 3.
 
 Mutant 98. The valid bits of the recent pointer words shift up from bit 0,
 so with bit 1 held at 0 bits 2 to 7 are filled from it and only the newest
@@ -1390,17 +1392,17 @@ in bank 1 for every four appends, because a bank-1 entry takes at most one
 source link, one tag link and one tombstone. That is six more engine cycles
 of the sixteen that four appends have at the rate limit, and inner splice
 rewrites add one update for each claim behind a live entry. The append rate checks stay within 4 cycles
-on the mutant. At seeds 1 to 3 ``R2-dense-chains`` gives 3.385, 3.623 and
-3.470 cycles against 2.900, 2.807 and 2.995 on the RTL, and ``R2`` in
-``workload`` gives 3.471 against 2.919 at seed 1. No check was written that
+on the mutant. At seed 1 ``R2-dense-chains`` gives 3.549 cycles against
+3.050 on the RTL, and ``R2`` in ``workload`` gives 3.462 against 2.961. No check was written that
 takes the mutant beyond the limit while the RTL stays well within it.
 
 Mutant 104. ``walk_done`` stops the position load in the evaluation that
 ends a chain walk. Held to load, the position takes the end position as the
 walker moves to the done state, where it is not active. The ordering check
 reads positions of active walkers only, and the next load of the walker
-loads the position again, so the value is never used. The probe found the
-term differing in ``workload``, ``append``, ``compact`` and ``random``.
+loads the position again, so the value is never used. On the RTL of
+9b2d298 a probe in the mutated copy found the term differing in
+``workload``, ``append``, ``compact`` and ``random``.
 
 Mutant 109. On a query that finds nothing, walker 7 also loads its header
 register, and its wildcard key fields, from the query's output. The walker
@@ -1424,7 +1426,7 @@ Not covered
 
 * The 20-bit sequence wrap and the scrub run only in ``wrap``, which
   ``make signoff`` runs but the sign-off command does not. A scrub that skips
-  a word changes no result before the wrap.
+  a word changes no result before the wrap (mutant 10 of run r19).
 * ``scrub-holds-append`` meets the scrub on source indices 96 to 105 and in
   the tag memory only because the testbench deposits the scrub's word and
   timer. The scrub's own way from word 127 to 128 and from 255 to 0, and its
