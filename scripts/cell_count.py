@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(", re.MULTILINE)
 KEYWORDS = {"module", "input", "output", "wire", "inout", "assign"}
 
 
