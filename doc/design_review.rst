@@ -562,7 +562,7 @@ put the appends in step with the claims.
        core on that RTL, against 51.27% on 15a01b8.
      - moderate
      - The tails are kept in the bucket memories again, taken by a swap.
-       The RTL of a17571c has 62,614 cells and 7,864 um2 and starts at
+       The RTL of a17571c has 62,614 cells and 7,865 um2 and starts at
        51.21%. The miss of the plan's 48% stays open, listed as
        ``floorplan_utilization`` in ``signoff/pending``.
      - ``make synth``, ``make place`` and ``make check-floorplan`` on

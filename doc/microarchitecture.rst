@@ -1009,7 +1009,7 @@ memories and the compactor's reads rank above appends once they have waited.
 
 The chains' tails take rows 128 to 255 of both bucket macros, so the append
 unit holds only the old tail words of the appends in its prepare and tail
-stages. ``make synth`` on the RTL of a17571c gives 62,614 cells and 7,864 um2
+stages. ``make synth`` on the RTL of a17571c gives 62,614 cells and 7,865 um2
 of cells. The floorplan check counts 51.21% starting utilization in the
 frozen core, against the 48% of the plan (``floorplan_utilization`` in
 ``signoff/pending``).
