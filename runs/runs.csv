@@ -39,3 +39,5 @@ rel5,d0fe085,10 walkers 62278 cells (netlist frozen at 24be1dc; layout byte-iden
 rel5_eco,d0fe085,ECO revision of rel5: changed share 0.47%,the same make signoff: ECO configuration SIGNOFF PASS at release with its faults check,29.9,0.0,10.6,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
 r18,7db6867,10 walkers 72221 cells (RTL of 03d0a3e with the tail table and held read ahead): 56.55% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF FAIL on routing (4 M2 markers left by the hold ECO's route); own checks pass; figures recorded in runs/signoff.csv,98.8,0.0,10.2,,4,,sign-off: setup func SS and hold func FF extracted
 r18_eco,7db6867,ECO revision of r18 in three rounds: 401 instances changed; changed share 0.45%,the same make signoff: ECO configuration SIGNOFF FAIL on the same routing markers; faults check passed,43.0,0.0,11.1,,4,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+r19,872ecf6,10 walkers 62614 cells (RTL of a17571c: tails in the bucket rows; chain limit; compactor ranks): 51.21% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF PASS; own checks pass with the utilization listed; figures recorded in runs/signoff.csv,55.0,0.0,11.0,1849 tracks on 1777 edges (all with free tracks),0,17828,sign-off: setup func SS and hold func FF extracted
+r19_eco,872ecf6,ECO revision of r19 in three rounds: 427 instances changed; changed share 0.56%,the same make signoff: ECO configuration SIGNOFF PASS with its faults check,14.8,0.0,11.0,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
