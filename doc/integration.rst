@@ -61,9 +61,9 @@ through the SRAMs rests on the macros' typical-only views with a 10% derate,
 so those arcs are estimates.
 
 The committed views of both revisions were written from the routed builds
-of the RTL of 03d0a3e, and the sign-off run r18 (commit 7db6867) found its
-own builds equal to them (``rebuilt``). That run failed the ``routing``
-check in both revisions on 4 markers on M2, and the block is not signed off.
+of the RTL of a17571c, and the sign-off run r19 (commit 872ecf6) found its
+own builds equal to them (``rebuilt``). That run passed every check of the
+sign-off command in both revisions.
 
 Placement
 ---------
@@ -134,7 +134,7 @@ In the ECO revision the match-result pins stand on the east half of the
 north edge, over the strip east of the macro row, in this order from west to
 east: ``res_valid``, ``res_ready``, ``res_data[0]``, ``res_data[1]`` and so
 on up to ``res_data[136]``. They are on M5, one every 0.24 um, from
-x = 204.876 um to x = 240.684 um in run r18, with the M5 supply straps
+x = 204.876 um to x = 240.684 um in run r19, with the M5 supply straps
 left clear. Every other pin keeps its layer, place and order from the base
 revision. ``build/eco/checks/pleat_umq.pins`` gives the pin order of the ECO
 revision by edge.
@@ -146,11 +146,12 @@ Supply
 and 21.6 um apart over the whole outline. The level above must join every
 strap. The specification's static drop limit of 3% holds per rail for the
 block as fed by the chip's grid, so the two levels share it. The block's own
-drop was 1.32% (9.2 mV) in the base revision and 1.35% in the ECO revision in run r18, fed at
-its M9 pins, with 3 mW for each log bank and 1 mW for each other SRAM, which
-leaves at most 1.65% for the grid above the block.
+drop was 1.10% (7.7 mV) on VDD and 1.04% on VSS in each revision in run
+r19, fed at its M9 pins, with 3 mW for each log bank and 1 mW for each
+other SRAM, which leaves at most 1.90% for the grid above the block.
 
-The block used 56.6 mW in each revision in run r18. This is
+The block used 52.7 mW in the base revision and 52.8 mW in the ECO
+revision in run r19. This is
 the sign-off power figure at the typical corner in the functional mode,
 with the activity of the testbench's ``workload`` run on the routed netlist
 and ``core_clk`` at 800 MHz.
@@ -160,11 +161,11 @@ Clocks and resets
 
 ``core_clk`` runs at 800 MHz and enters at the southwest corner, where the
 clock spine of the NIC ends. The spine must balance the block's insertion
-delay, which ``make check-clock`` measured at 322.3 ps in run r18, as the
+delay, which ``make check-clock`` measured at 340.2 ps in run r19, as the
 latest arrival at a register or SRAM clock pin at the slow corner with the
-5% late derate and extracted wires. The skew across those pins was 53.8 ps.
-The ECO revision keeps the tree, and its check read 322.6 ps and 54.1 ps in
-the same run.
+5% late derate and extracted wires. The skew across those pins was 74.2 ps.
+The latest pins are the SRAM clocks of banks 2 and 3. The ECO revision keeps
+the tree, and its check read 340.6 ps and 74.7 ps in the same run.
 The limits are 350 ps and 80 ps. The timing views carry the tree's latency
 at each corner as the clock pin's clock-tree arcs.
 
@@ -196,8 +197,8 @@ register port, both directions            5 ns                    5 ns
                                           chain's clock           chain's clock
 ========================================  ======================  ======================
 
-Hold margins at the fast corner are small. In run r18 the worst hold slack
-was 10.2 ps in the base revision and 11.1 ps in the ECO revision. Flat timing at the level above can read hold inside a macro a few
+Hold margins at the fast corner are small. In run r19 the worst hold slack
+was 11.0 ps in each revision. Flat timing at the level above can read hold inside a macro a few
 picoseconds worse than the block's own analysis, so the scan inputs must not
 arrive earlier than the clock's mean arrival at the block, and the level
 above should time hold with the fast view rather than rely on these margins.
@@ -223,7 +224,7 @@ The block has eight scan chains. Chains 0 to 6 are clocked by ``core_clk``
 and chain 7 by ``csr_clk``, and ``scan_in[n]`` and ``scan_out[n]`` are the
 ends of chain ``n``. ``scan_en`` is 0 in functional operation and 1 while
 the chains shift at 100 MHz. The ``core_clk`` chains are balanced to within
-one flop. In run r18 the eight chains hold 15,192 flops in all, which
+one flop. In run r19 the eight chains hold 12,038 flops in all, which
 ``make check-scan`` shifted through.
 ``make check-scan`` prints the length of each chain of a build. Flip-flops on
 the chains hold their data inverted between neighbours, because the kit's
@@ -254,6 +255,6 @@ views                  LEF (result pins), SDC (budgets) and pin order differ, an
 =====================  ==========================================================
 
 The ECO revision's insertion delay and skew are within 0.5 ps of the base
-revision's (run r18), and the rules
+revision's (run r19), and the rules
 above (budgets, pin edges, the 3% drop shared with the level above and the
 350 ps insertion limit) apply to it as to the base revision.

@@ -17,48 +17,45 @@ tighter request and result budgets and the result pins on the north edge.
 
 ## Targets and results
 
-The figures come from run r18, one `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 7db6867, which holds the RTL of 03d0a3e and the
-views of its layout (`runs/r18_record.rst`). Both configurations ended in
-SIGNOFF FAIL on one check, `routing`, with 4 markers on M2 that the hold
-ECO's route leaves; every other check of the command passed, and the
-project's own checks of both revisions passed. The block is not signed off.
+The figures come from run r19, one `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 872ecf6, which holds the RTL of a17571c and the
+views of its layout (`runs/r19_record.rst`). Both configurations ended in SIGNOFF PASS, and the project's own checks of
+both revisions passed, with the starting utilization listed as open.
 Paths through the SRAMs rest on their typical-only views with a 10% derate,
 so their slack is an estimate.
 
-| Target (specification) | Limit | Base revision (r18) | ECO revision (r18) |
+| Target (specification) | Limit | Base revision (r19) | ECO revision (r19) |
 |---|---|---|---|
-| core clock, setup at SS, func | 1.25 ns, no negative slack | +98.8 ps | +43.0 ps |
-| hold, func and shift, every corner | no negative slack | +10.2 ps at FF | +11.1 ps at FF |
+| core clock, setup at SS, func | 1.25 ns, no negative slack | +55.0 ps | +14.8 ps |
+| hold, func and shift, every corner | no negative slack | +11.0 ps at FF | +11.0 ps at FF |
 | request and result budgets | 500 ps base, 680 and 625 ps ECO | met (sign-off `slack`, `sdc`) | met (sign-off `slack`, `sdc`) |
-| clock skew, core clock | 80 ps | 53.8 ps (own check, SS) | 54.1 ps (own check, SS) |
-| clock insertion delay | 350 ps | 322.3 ps (own check, SS) | 322.6 ps (own check, SS) |
+| clock skew, core clock | 80 ps | 74.2 ps (own check, SS) | 74.7 ps (own check, SS) |
+| clock insertion delay | 350 ps | 340.2 ps (own check, SS) | 340.6 ps (own check, SS) |
 | SLVT share of cells | 35% | 0% | 0% |
-| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 56.55% (53.11% before the swap), not met | the same netlist |
+| starting utilization, scan flops swapped in | 48% (band 47.5% to 48.5%) | 51.21%, not met | the same netlist |
 | die area (locked at freeze) | 33,794 um2 | 33,794 um2 | 33,794 um2 |
-| router violations, DRC | 0 | 4 (sign-off `routing` fails), DRC 0 | 4, DRC 0 |
-| cells | about 50,000 (ceiling 100,000) | 72,221 after synthesis | the same netlist |
-| ECO disturbance | 2% of the frozen instances | | 0.45% (sign-off `goals`), 401 instances in three rounds |
+| router violations, DRC | 0 | 0 (sign-off `routing`), DRC passed | 0, DRC passed |
+| cells | about 50,000 (ceiling 100,000) | 62,614 after synthesis | the same netlist |
+| ECO disturbance | 2% of the frozen instances | | 0.56% (sign-off `goals`), 427 instances in three rounds |
 | ECO clock tree and function | frozen, equivalent | | sign-off `frozen` and `equiv` passed |
-| append interval, sustained (worst of 17 workload parts) | 4 cycles | 3.646 cycles (sign-off bench); 3.547 to 3.726 at seeds 1 to 8 | the same RTL |
-| append interval at 8, 16 and 24 walkers | 4 cycles | 3.533, 3.726, 3.890 (`make bench-walkers`; 8 walkers fails one room check, see Open) | the same RTL |
+| append interval, sustained (worst of 22 workload parts) | 4 cycles | 3.649 cycles (sign-off bench); 3.488 to 3.708 at seeds 1 to 4 over 8, 10, 16 and 24 walkers | the same RTL |
+| append interval at 8, 16 and 24 walkers | 4 cycles | 3.670, 3.520, 3.708 (`make bench-walkers`, seed 1) | the same RTL |
 | hops per pointer bank per cycle | at least 1 | 1.011 | the same RTL |
 | first-hit latency | 8 cycles | 8 | 8 |
 | added cycles per further hop | 2 | 2 | 2 |
-| power on the workload | (reported) | 56.6 mW | 56.6 mW |
+| power on the workload | (reported) | 52.7 mW | 52.8 mW |
 
-Coverage (99.8% of lines, 98.8% of branches) and the mutation draws (26 of
-30 over all modules, 15 of 20 in control logic) come from the sign-off
-command's function checks in run r18, the same in both configurations.
+Coverage (99.6% of lines, 98.4% of branches) and the mutation draws (26 of 30 over all modules, 16 of 20 in control logic) come from the sign-off
+command's function checks in run r19, the same in both configurations.
 
 ## Status
 
-The RTL of a17571c (62,612 cells after synthesis) is laid out in both
-revisions, and run r19 @R19RESULT@, with its figures in
+The RTL of a17571c (62,614 cells after synthesis) is laid out in both
+revisions, and run r19 ended in SIGNOFF PASS in both configurations, with its figures in
 `runs/signoff.csv` and `runs/r19_record.rst`. The starting utilization
-stands in `signoff/pending`@PENDINGMORE@. The last release is release 5
+stands in `signoff/pending`. The last release is release 5
 (commit d0fe085, `runs/rel5_release.rst`), of the earlier netlist of
-24be1dc; no release was made of the present RTL. @MAKETEST@
+24be1dc; no release was made of the present RTL. `make test` passed its four steps on a fresh clone of 872ecf6.
 
 Closed:
 
@@ -77,7 +74,7 @@ Closed:
   cycles an append at 10 walkers, 3.670 at 8, 3.520 at 16 and 3.708 at 24, and
   3.488 to 3.708 at seeds 1 to 4 over those counts, each part with its
   receives returning a result at least every 4 cycles. Each new part fails on
-  the RTL of b33951c. The fixes: tails back in the bucket memories' upper
+  the RTL of b33951c at 10 or 24 walkers or both. The fixes: tails back in the bucket memories' upper
   rows, taken by one read-first swap a memory; the append unit's head writes
   ahead of the next swap; the compactor's reads ranked above tombstones and
   appends once they have waited and its second read issued as the first
@@ -90,7 +87,8 @@ Closed:
   the tail table's 3,328 flops are gone.
 - Routing markers: the hold ECO stage and each ECO round move the cells at a
   router marker a site away and route their nets again
-  (`flow/route_markers.tcl`). @ROUTING@
+  (`flow/route_markers.tcl`). Run r19 left no router marker in either revision, and the sign-off
+  `routing` check passed in both.
 - Specification, Budgets: the splicer's bucket accesses rank below appends
   until they have waited 8 cycles.
 
@@ -114,7 +112,11 @@ Open:
 - Neither protocol model holds the tail swap, the chain limit, the shared
   hops, the give-up to an older claim, the held read ahead or the splice
   ages (Protocol models chapter).
-@MUTANTS@
+- Mutation: the draw of run r19 leaves eight survivors. Mutant 10, which
+  keeps the scrub off the head rows, fails only `wrap`, which the sign-off
+  command does not run; mutants 6, 29, 94, 104 and 109 are argued or proved
+  equivalent at the ports; mutants 5 and 98 change only timing, and no test
+  fails on 98 (Verification, Mutation results).
 - Both protocol models hold the walkers' read ahead and the log claims' head
   reads, and the message model fails, as it must, with the read ahead's
   snapshot test taken out. The pipeline model finds no error without that
