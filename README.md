@@ -82,7 +82,9 @@ Closed:
   dispatch; and appends in the prepare stage blocking the compactor's lock
   like those in the tail stage.
 - No latency, hop-rate or ordering figure got worse: first hit 8, further
-  hops 2, hops per bank 1.011.
+  hops 2, hops per bank 1.011, and the `order` run passes at 10, 16 and 24
+  walkers at seeds 1 to 4. At 8 walkers it fails as on the RTL before
+  these changes (Open).
 - Starting utilization back to 51.21% (56.55% on 03d0a3e, 51.27% before it):
   the tail table's 3,328 flops are gone.
 - Routing markers: the hold ECO stage and each ECO round move the cells at a
