@@ -83,8 +83,8 @@ Closed:
   like those in the tail stage.
 - No latency, hop-rate or ordering figure got worse: first hit 8, further
   hops 2, hops per bank 1.011, and the `order` run passes at 10, 16 and 24
-  walkers at seeds 1 to 4. At 8 walkers it fails as on the RTL before
-  these changes (Open).
+  walkers at seeds 1 to 4. At 8 walkers it fails on two checks whose
+  offers do not reach their case (Open).
 - Starting utilization back to 51.21% (56.55% on 03d0a3e, 51.27% before it):
   the tail table's 3,328 flops are gone.
 - Routing markers: the hold ECO stage and each ECO round move the cells at a
@@ -105,10 +105,13 @@ Open:
   cycles at seeds 1 to 4 (about 2 on the RTL with the tail table), within
   the limit of 4: every append takes a swap on both bucket memories and the
   compactor's reads rank above appends once they have waited.
-- The `order` run fails at 8 walkers (`probe-then-receive` wants two
-  receives accepted in consecutive cycles, and `ages-wrap` finds no round
-  that held a claim back), as it does on the RTL before these changes; the
-  run's checks assume 10 walkers.
+- The `order` run fails at 8 walkers at seeds 1 to 4, and its checks
+  assume 10 walkers. `probe-then-receive` does not get its two receives
+  accepted in consecutive cycles, as on the RTL of b33951c and 03d0a3e.
+  The watch part of `ages-wrap` finds no round that held a claim back on a
+  position behind the oldest end; its result checks pass. That part could
+  not be run on the older RTL, which lacks signals that the watch reads, so
+  whether it failed there at 8 walkers is not known.
 - `give-up-next-claimed` catches the fault in 2 of its 64 offer patterns, so
   a timing change of a cycle or two could move the case out of its grid.
 - Neither protocol model holds the tail swap, the chain limit, the shared
