@@ -1526,6 +1526,13 @@ Not covered
 * Counters are not run to their 2^32 wrap.
 * Walker counts other than 10 are simulated only in the ``workload`` run of
   ``make bench-walkers``, at 8, 16 and 24, and not in the sign-off build.
+  The ``order`` run, given ``+define+UMQ_WALKERS=N`` by hand on the RTL of
+  a17571c at seeds 1 to 4, passes at 16 and 24 walkers and fails at 8:
+  ``probe-then-receive`` does not get its two receives accepted in
+  consecutive cycles, and the watch part of ``ages-wrap`` finds no round
+  that held a claim back on a position behind the oldest end. Both are
+  checks whose offers are timed for 10 walkers; the run's result checks
+  pass. This miss is listed, not mended.
 * Register reads during traffic are held to bounds, not exact values, and
   RECLAIMED only to at most the headers accepted, since the compactor's
   timing is not specified.
