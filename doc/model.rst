@@ -415,8 +415,8 @@ latency                         a search alone in the block loses     pipeline
                                 entry 2
 no claim or rewrite dropped     a claim never finds the claim queue   both
                                 full, and a rewrite never finds its
-                                bank's registers taken (the second in
-                                the pipeline model only)
+                                bank's registers taken (the second
+                                in the pipeline model only)
 head writes pass claimed        every entry that a splice or the      both
 entries only                    oldest end takes off a chain by a
                                 head write, reached from the head
