@@ -41,3 +41,5 @@ r18,7db6867,10 walkers 72221 cells (RTL of 03d0a3e with the tail table and held 
 r18_eco,7db6867,ECO revision of r18 in three rounds: 401 instances changed; changed share 0.45%,the same make signoff: ECO configuration SIGNOFF FAIL on the same routing markers; faults check passed,43.0,0.0,11.1,,4,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
 r19,872ecf6,10 walkers 62614 cells (RTL of a17571c: tails in the bucket rows; chain limit; compactor ranks): 51.21% starting utilization after the scan swap,make signoff with --record from a clean clone: base SIGNOFF PASS; own checks pass with the utilization listed; figures recorded in runs/signoff.csv,55.0,0.0,11.0,1849 tracks on 1777 edges (all with free tracks),0,17828,sign-off: setup func SS and hold func FF extracted
 r19_eco,872ecf6,ECO revision of r19 in three rounds: 427 instances changed; changed share 0.56%,the same make signoff: ECO configuration SIGNOFF PASS with its faults check,14.8,0.0,11.0,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets
+rel6,ed8fee4,10 walkers 62614 cells (RTL of a17571c; layout byte-identical to r19): 51.21% starting utilization after the scan swap,make signoff with --release from a clean clone: base SIGNOFF PASS at release; own checks pass with the utilization listed,55.0,0.0,11.0,1849 tracks on 1777 edges (all with free tracks),0,17828,sign-off release run: setup func SS and hold func FF extracted
+rel6_eco,ed8fee4,ECO revision of rel6: changed share 0.56%,the same make signoff: ECO configuration SIGNOFF PASS at release with its faults check,14.8,0.0,11.0,,0,,sign-off: setup func SS and hold func FF extracted with the ECO budgets

@@ -53,9 +53,12 @@ command's function checks in run r19, the same in both configurations.
 The RTL of a17571c (62,614 cells after synthesis) is laid out in both
 revisions, and run r19 ended in SIGNOFF PASS in both configurations, with its figures in
 `runs/signoff.csv` and `runs/r19_record.rst`. The starting utilization
-stands in `signoff/pending`. The last release is release 5
-(commit d0fe085, `runs/rel5_release.rst`), of the earlier netlist of
-24be1dc; no release was made of the present RTL. `make test` passed its four steps on a fresh clone of 872ecf6.
+stands in `signoff/pending`. The last release is release 6 (run rel6,
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit ed8fee4,
+`runs/rel6_release.rst`), of the present RTL and layout: SIGNOFF PASS in
+both configurations at release, every figure equal to r19's, and the own
+checks of both revisions passed with the utilization listed. `make test`
+passed its four steps on a fresh clone of 872ecf6.
 
 Closed:
 
